@@ -1,23 +1,28 @@
 #!/usr/bin/env python3
 # ============================================================================
 # iologic_check.py
-# Pin registers and input delays as nextpnr packed them
+# Pin registers and input delays in the I/O logic
 # ============================================================================
 """Check that every bit of the named top-level ports has its registers and its
-input delay in the I/O logic beside its pad, in a netlist written by
-nextpnr-ecp5 with --write after packing or routing.
+input delay in the I/O logic beside its pad. The netlist is either one written
+by nextpnr-ecp5 with --write after packing or routing, or the JSON netlist of
+synth_ecp5 before placement.
 
 Each rule is PORT_REGEX=FEATURE[,FEATURE...], with the features
   out      output register in the I/O logic
   tri      tristate register in the I/O logic
   in       input register in the I/O logic
-  iddr     IDDRX1F in the I/O logic
+  iddr     IDDRX1F in the I/O logic, rising-edge output used
+  fall     IDDRX1F in the I/O logic, falling-edge output used
   oddr     ODDRX1F in the I/O logic
   delay=N  input delay programmed with N taps
 
-The delay is read from DELAY.DEL_VALUE, the word that reaches the bitstream,
-because a DELAYG mode name alone does not set it. The last line is the usual
-N passed, N failed count over the pins checked."""
+After packing, the delay is read from DELAY.DEL_VALUE, the word that reaches
+the bitstream, because a DELAYG mode name alone does not set it. Before
+placement it is the DEL_VALUE of the DELAYG on the pad's input, which nextpnr
+copies, and the registers are the cells that synth_ecp5 marked for the I/O
+logic and that connect to the pad without other logic. The last line is the
+usual N passed, N failed count over the pins checked."""
 
 import json
 import re
@@ -25,7 +30,11 @@ import sys
 
 IO_PRIMITIVES = {"OFS1P3DX", "OFS1P3BX", "OFS1P3IX", "OFS1P3JX", "IFS1P3DX", "IFS1P3BX",
                  "IFS1P3IX", "IFS1P3JX", "IDDRX1F", "ODDRX1F", "DELAYG", "DELAYF"}
-FEATURES = {"out", "tri", "in", "iddr", "oddr", "delay"}
+FEATURES = {"out", "tri", "in", "iddr", "fall", "oddr", "delay"}
+
+
+class NetlistError(Exception):
+    pass
 
 
 def parse_rule(text):
@@ -53,7 +62,25 @@ def word(value):
     return int(text, 2) if text and set(text) <= set("01") else None
 
 
-def problems_of(logic, wanted):
+def load_top(path):
+    try:
+        netlist = json.load(open(path))
+    except (OSError, ValueError) as error:
+        raise NetlistError(f"cannot read {path}: {error}")
+    modules = netlist.get("modules", {})
+    if len(modules) == 1:
+        return next(iter(modules.values()))
+    tops = [module for module in modules.values()
+            if word(module.get("attributes", {}).get("top")) == 1]
+    if len(tops) != 1:
+        raise NetlistError(f"{path}: expected one top module")
+    return tops[0]
+
+
+# ----------------------------------------------------------------------------
+# Packed or routed netlist
+# ----------------------------------------------------------------------------
+def packed_problems(logic, wanted):
     parameters = logic["parameters"]
     mode = parameters.get("MODE", "")
     connected = {port for port, bits in logic["connections"].items() if bits}
@@ -66,6 +93,8 @@ def problems_of(logic, wanted):
         found.append("input register not in the I/O logic")
     if wanted.get("iddr") and ("IDDRX1" not in mode or "RXDATA0" not in connected):
         found.append(f"mode {mode}, no IDDRX1F")
+    if wanted.get("fall") and ("IDDRX1" not in mode or "RXDATA1" not in connected):
+        found.append(f"mode {mode}, no falling-edge IDDRX1F output")
     if wanted.get("oddr") and "ODDRX1" not in mode:
         found.append(f"mode {mode}, no ODDRX1F")
     if "delay" in wanted:
@@ -75,58 +104,165 @@ def problems_of(logic, wanted):
     return found
 
 
-def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: iologic_check.py NETLIST.json PORT_REGEX=FEATURE[,FEATURE...] ...")
-    try:
-        rules = [parse_rule(text) for text in sys.argv[2:]]
-    except ValueError as error:
-        sys.exit(f"iologic_check.py: {error}")
-    try:
-        netlist = json.load(open(sys.argv[1]))
-    except (OSError, ValueError) as error:
-        sys.exit(f"iologic_check.py: cannot read {sys.argv[1]}: {error}")
-    modules = list(netlist.get("modules", {}).values())
-    if len(modules) != 1:
-        sys.exit("iologic_check.py: expected one top module")
-    cells = modules[0]["cells"]
-    ports = modules[0]["ports"]
-
+def check_packed(top, rules):
+    cells = top["cells"]
     pads = {}
     for name, cell in cells.items():
         if cell["type"] == "TRELLIS_IO":
             for bit in cell["connections"].get("B", []):
                 pads[bit] = name
 
+    def problems(bit, wanted):
+        pad = pads.get(bit)
+        if pad is None:
+            return ["no pad"]
+        logic = cells.get(f"{pad}$IOL")
+        if logic is None:
+            return ["no I/O logic"]
+        return packed_problems(logic, wanted)
+
+    lines, passed, failed = each_bit(top, rules, problems)
+    for name, cell in sorted(cells.items()):
+        if cell["type"] in IO_PRIMITIVES:
+            lines.append(f"{name}: {cell['type']} left outside the I/O logic")
+            failed += 1
+    return lines, passed, failed
+
+
+# ----------------------------------------------------------------------------
+# Synthesized netlist
+# ----------------------------------------------------------------------------
+# Output and input ports without a TRELLIS_IO connect straight to their cells,
+# because nextpnr adds those pads itself.
+def check_synthesized(top, rules):
+    cells = top["cells"]
+    drivers = {}
+    loads = {}
+    for name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if directions.get(port) == "output":
+                    drivers[bit] = (name, port)
+                else:
+                    loads.setdefault(bit, []).append((name, port))
+
+    pads = {}
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_IO":
+            for bit in cell["connections"].get("B", []):
+                pads[bit] = cell
+
+    def net(cell, port):
+        bits = cell["connections"].get(port, [])
+        return bits[0] if len(bits) == 1 and isinstance(bits[0], int) else None
+
+    def io_register(name, direction):
+        cell = cells[name]
+        if cell["type"] == "TRELLIS_FF":
+            return cell.get("attributes", {}).get("ioff_dir") == direction
+        prefix = "OFS1P3" if direction == "output" else "IFS1P3"
+        return cell["type"].startswith(prefix)
+
+    def problems(bit, wanted):
+        pad = pads.get(bit)
+        if pad is not None:
+            out_net, tri_net, in_net = net(pad, "I"), net(pad, "T"), net(pad, "O")
+        else:
+            out_net = tri_net = in_net = bit
+
+        found = []
+        driver = drivers.get(out_net)
+        if wanted.get("out") and not (driver and driver[1] == "Q" and io_register(driver[0], "output")):
+            found.append("output register not at the pad")
+        if wanted.get("oddr") and not (driver and cells[driver[0]]["type"] == "ODDRX1F"):
+            found.append("no ODDRX1F at the pad")
+        tristate = drivers.get(tri_net) if pad is not None else None
+        if wanted.get("tri") and not (tristate and tristate[1] == "Q" and io_register(tristate[0], "output")):
+            found.append("tristate register not at the pad")
+
+        delays = [name for name, port in loads.get(in_net, [])
+                  if cells[name]["type"] == "DELAYG" and port == "A"]
+        if "delay" in wanted:
+            if len(delays) != 1:
+                found.append(f"{len(delays)} DELAYG on the pad input, not 1")
+            else:
+                parameters = cells[delays[0]]["parameters"]
+                mode = parameters.get("DEL_MODE", "USER_DEFINED")
+                taps = word(parameters.get("DEL_VALUE", "0"))
+                if mode != "USER_DEFINED":
+                    found.append(f"input delay in mode {mode}, not USER_DEFINED")
+                if taps != wanted["delay"]:
+                    found.append(f"input delay {taps} taps, not {wanted['delay']}")
+
+        sampled = in_net
+        if len(delays) == 1:
+            sampled = net(cells[delays[0]], "Z")
+        registers = [(name, port) for name, port in loads.get(sampled, [])]
+        if wanted.get("in") and not any(port == "DI" and io_register(name, "input")
+                                        or cells[name]["type"].startswith("IFS1P3") and port == "D"
+                                        for name, port in registers):
+            found.append("input register not at the pad")
+        for feature, output in (("iddr", "Q0"), ("fall", "Q1")):
+            if not wanted.get(feature):
+                continue
+            iddr = [name for name, port in registers
+                    if cells[name]["type"] == "IDDRX1F" and port == "D"]
+            if not iddr or net(cells[iddr[0]], output) not in loads:
+                found.append(f"no IDDRX1F at the pad with {output} used")
+        return found
+
+    return each_bit(top, rules, problems)
+
+
+# ----------------------------------------------------------------------------
+# Rules over port bits
+# ----------------------------------------------------------------------------
+def each_bit(top, rules, problems):
+    ports = top["ports"]
+    lines = []
     passed = failed = 0
     for pattern, wanted in rules:
         matched = [port for port in sorted(ports) if pattern.fullmatch(port)]
         if not matched:
-            print(f"{pattern.pattern}: no such port")
+            lines.append(f"{pattern.pattern}: no such port")
             failed += 1
             continue
         for port in matched:
             bits = ports[port]["bits"]
             for index, bit in enumerate(bits):
                 label = f"{port}[{index}]" if len(bits) > 1 else port
-                pad = pads.get(bit)
-                logic = cells.get(f"{pad}$IOL") if pad else None
-                if pad is None:
-                    found = ["no pad"]
-                elif logic is None:
-                    found = ["no I/O logic"]
-                else:
-                    found = problems_of(logic, wanted)
-                for problem in found:
-                    print(f"{label}: {problem}")
+                found = problems(bit, wanted)
+                lines.extend(f"{label}: {problem}" for problem in found)
                 failed += bool(found)
                 passed += not found
+    return lines, passed, failed
 
-    for name, cell in sorted(cells.items()):
-        if cell["type"] in IO_PRIMITIVES:
-            print(f"{name}: {cell['type']} left outside the I/O logic")
-            failed += 1
 
+def check(path, rules):
+    """Return the problem lines and the passed and failed pin counts, and
+    whether the netlist had been packed."""
+    top = load_top(path)
+    packed = any(cell["type"] in ("IOLOGIC", "SIOLOGIC") for cell in top["cells"].values())
+    if packed:
+        lines, passed, failed = check_packed(top, rules)
+    else:
+        lines, passed, failed = check_synthesized(top, rules)
+    return lines, passed, failed, packed
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: iologic_check.py NETLIST.json PORT_REGEX=FEATURE[,FEATURE...] ...")
+    try:
+        rules = [parse_rule(text) for text in sys.argv[2:]]
+        lines, passed, failed, _ = check(sys.argv[1], rules)
+    except (ValueError, NetlistError) as error:
+        sys.exit(f"iologic_check.py: {error}")
+    for line in lines:
+        print(line)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or passed == 0 else 0
 
