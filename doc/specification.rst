@@ -735,7 +735,7 @@ are used.
 Column commands run back to back within the open row. Each command, address, DQ output,
 DQ output-enable and DQ input register sits in the I/O block on clk_sys. The SDRAM clock
 is an inverted ODDRX1F of clk_sys, and read data is captured on the falling edge of
-clk_sys behind a DELAYG of 96 taps (section 10.4). A reset of clk_sys initializes the
+clk_sys behind a DELAYG of 99 taps (section 10.4). A reset of clk_sys initializes the
 device again, and a per-device epoch marks each buffer written before it, and its
 later read returns ``pb_rd_error``.
 
@@ -1031,13 +1031,41 @@ Both fit the device, and the design is neither padded nor cut to meet either est
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures marked (A) in this section are assumed datasheet or board figures. They must
-be replaced by the figures of the parts fitted, and the budgets redone, before the
-prototype meets real hardware. The PHYs are assumed to run in RGMII-ID mode with the
-receive clock delayed inside the PHY and no transmit delay (RGMII-RXID strapping), because
-the transmit clock is already delayed by clk_tx90. The SDRAM is the assumed 8M x 32 SDR
-device of the 166 MHz grade at CAS latency 3 (section 5.3). The USB bridge is an
-FT232H-style 245 synchronous FIFO at 60 MHz. The ECP5 figures are those of speed
-grade 8. The DELAYG delay step is assumed to be 25 ps (A).
+be replaced by the figures of the parts fitted and of the board, and the budgets redone,
+before the prototype meets real hardware. The PHYs are assumed to run in RGMII-ID mode
+with the receive clock delayed inside the PHY and no transmit delay (RGMII-RXID
+strapping), because the transmit clock is already delayed by clk_tx90. The SDRAM is the
+assumed 8M x 32 SDR device of the 166 MHz grade at CAS latency 3 (section 5.3). The USB
+bridge is an FT232H-style 245 synchronous FIFO at 60 MHz. The ECP5 figures are those of
+speed grade 8.
+
+The FPGA and board figures that several budgets share are given below. The cell figures
+are the lowest and highest of the Project Trellis timing database for speed grade 8
+(cells IOLOGIC and PIO). That database leaves out the clock network and the board load,
+so the clock skew and duty-cycle figures stand for the network, from the PLL to the I/O
+cells, and a budget adds the load where it matters.
+
+================================================  ================  =======
+Figure                                            Value             Source
+================================================  ================  =======
+DELAYG delay step                                 25 ps             (A)
+Primary clock skew, I/O cells in one bank         0.15 ns           (A)
+Primary clock skew, I/O cells in two banks        0.40 ns           (A)
+Duty-cycle error of a PLL clock at the I/O cells  0.10 ns           (A)
+Board flight of one trace, FPGA to a device       0.30 to 0.50 ns   (A)
+Board skew between the traces of one interface    0.10 ns           (A)
+Output register (OREG), clock to output           1.02 ns           Trellis
+Tristate register (TSREG), clock to output        0.76 ns           Trellis
+ODDRX1F, clock to output                          0.74 ns           Trellis
+IDDRX1F, setup and hold of the data input         0.31 and 0.20 ns  Trellis
+LVCMOS33 output buffer, data to pad               1.82 to 2.19 ns   Trellis
+LVCMOS33 output buffer, enable to pad             2.11 to 2.54 ns   Trellis
+LVCMOS33 input buffer, pad to data                0.92 to 0.97 ns   Trellis
+================================================  ================  =======
+
+A path between the I/O cells of two banks takes the skew between banks, because the
+clock network delay to the two ends is not common to them. A path within one bank takes
+the skew within a bank.
 
 nextpnr does not time the pads, so every budget in this section is kept by hand. The
 RGMII, SDRAM and USB interfaces keep their registers in the I/O logic beside the pads,
@@ -1047,8 +1075,11 @@ then programs zero taps whatever mode is named, while a mode given without any v
 would get the packer's own table (39 taps for SCLK_CENTERED, 59 for SCLK_ZEROHOLD).
 
 The unit tests of the MAC and the USB bridge pack their pin cells on the real pins and
-check every register and the programmed tap count of this section, and the packet-buffer
-test does the same for the SDRAM registers and checks that their delay is programmed.
+check every register and the programmed tap count of this section. The packet-buffer
+test does the same for the SDRAM pins with ``tests/unit/pbuf/iopack_check.py``, which
+reads the read budget of section 10.4 from this document, derives the centered tap count
+from its items, and fails unless the table and every DQ delay of the netlist carry that
+count. The same check takes the synthesized or the routed netlist of the whole design.
 
 10.2 RGMII receive
 ~~~~~~~~~~~~~~~~~~
@@ -1080,8 +1111,10 @@ RGMII Timing, Table 7-1). The budget for both ports is given below.
 
 TXD and TX_CTL leave through ODDRX1F cells on clk_sys, and TXC through an ODDRX1F on
 clk_tx90, which lags clk_sys by 2 ns. The PHY therefore sees the clock centered in the
-data. The budget for both ports is given below. If the routed skew of the two clock nets
-is larger than assumed, the phase of clk_tx90 can be moved in 0.25 ns steps (FPHASE).
+data. Every half of the DDR word lies between a rising and a falling edge, so the
+duty-cycle error of section 10.1 comes off both sides. The budget for both ports is given
+below. If the routed skew of the two clock nets is larger than assumed, the phase of
+clk_tx90 can be moved in 0.25 ns steps (FPHASE).
 
 +--------------------------------------------------------+------------+-----------+
 | Item                                                   | Setup (ns) | Hold (ns) |
@@ -1093,19 +1126,28 @@ is larger than assumed, the phase of clk_tx90 can be moved in 0.25 ns steps (FPH
 +--------------------------------------------------------+------------+-----------+
 | Skew of the clk_sys and clk_tx90 nets at the I/O (A)   | -0.20      | -0.20     |
 +--------------------------------------------------------+------------+-----------+
+| Duty-cycle error of clk_sys and clk_tx90 (A)           | -0.10      | -0.10     |
++--------------------------------------------------------+------------+-----------+
 | Board skew, TXD and TX_CTL to TXC (A)                  | -0.10      | -0.10     |
 +--------------------------------------------------------+------------+-----------+
 | PHY receive setup and hold without internal delay (A)  | -1.00      | -1.00     |
 +--------------------------------------------------------+------------+-----------+
-| Margin                                                 | 0.40       | 0.40      |
+| Margin                                                 | 0.30       | 0.30      |
 +--------------------------------------------------------+------------+-----------+
 
 10.4 SDRAM
 ~~~~~~~~~~
 
-Command, address and write data leave IOB registers on the rising edge of clk_sys, and
-the SDRAM clock is inverted, so its rising edge comes half a cycle after the outputs
-change. The budget for both devices is given below.
+Command, address and write data leave output registers on the rising edge of clk_sys.
+The SDRAM clock leaves an ODDRX1F that drives it low in the first half of every clk_sys
+cycle and high in the second, so its rising edge comes with the falling edge of clk_sys,
+half a cycle after the outputs change. Read data is captured on the falling edge of
+clk_sys by an IDDRX1F behind a DELAYG.
+
+SDRAM A has its clock, command and address in bank 0 and its DQ and DQM in bank 1.
+SDRAM B has its clock, command, bank address, DQ and DQM in bank 3 and its address in
+bank 2 (section 11.1). The budget of the outputs that are not in the bank of their clock
+(DQ and DQM of SDRAM A, the address of SDRAM B) is given below.
 
 +--------------------------------------------------------+------------+-----------+
 | Item                                                   | Setup (ns) | Hold (ns) |
@@ -1113,62 +1155,92 @@ change. The budget for both devices is given below.
 | SDRAM clock edge after the output change (inverted     | 4.00       | 4.00      |
 | clock), and before the next change                     |            |           |
 +--------------------------------------------------------+------------+-----------+
-| ECP5 output skew between IOB outputs of one bank (A)   | -0.30      | -0.30     |
+| Duty-cycle error of clk_sys (A)                        | -0.10      | -0.10     |
++--------------------------------------------------------+------------+-----------+
+| Output register 1.02 ns against ODDRX1F 0.74 ns        | -0.28      | 0.28      |
++--------------------------------------------------------+------------+-----------+
+| ECP5 output buffer skew between two pins (A)           | -0.30      | -0.30     |
++--------------------------------------------------------+------------+-----------+
+| Primary clock skew, I/O cells in two banks (A)         | -0.40      | -0.40     |
 +--------------------------------------------------------+------------+-----------+
 | Board skew, signal to clock (A)                        | -0.10      | -0.10     |
 +--------------------------------------------------------+------------+-----------+
 | SDRAM input setup 1.5 ns and hold 0.8 ns (A)           | -1.50      | -0.80     |
 +--------------------------------------------------------+------------+-----------+
-| Margin                                                 | 2.10       | 2.80      |
+| Margin                                                 | 1.32       | 2.58      |
 +--------------------------------------------------------+------------+-----------+
 
-Read data is launched by the SDRAM clock and returns to IOB input registers. The window
-in which it can change is given below, measured from the rising edge of clk_sys that
-launches the SDRAM clock edge, with the clock-network delay common to both ends left out.
+The outputs in the bank of their clock take the skew within a bank instead and keep
+1.57 ns of setup and 2.83 ns of hold margin. The first beat of a write turns the
+data lines on through the tristate register and the buffer enable, at most 0.76 + 2.54 =
+3.30 ns after the clock against 1.02 + 2.19 = 3.21 ns for the output register, which
+leaves 1.23 ns of setup margin on the DQ lines of SDRAM A.
+
+Read data is launched by the SDRAM clock and returns to the IDDRX1F cells. The budget
+below is measured from the falling edge of clk_sys at the ODDRX1F that raises the SDRAM
+clock. The beat launched by that SDRAM clock edge is captured by the falling edge two
+cycles later, and the next beat is launched one cycle after it. In the setup column the
+items delay the latest arrival of the beat, and in the hold column they delay the
+earliest change to the next beat. The figures are those of SDRAM A, whose clock and DQ
+lie in two banks. The lower figure from the register to the clock ball is that of the
+Trellis database (0.74 + 1.82 ns), which has no load, and the upper one allows for the
+board load.
+
+.. sdram-read-budget
 
 +--------------------------------------------------------+------------+-----------+
-| Item                                                   | Earliest   | Latest    |
-|                                                        | change     | settle    |
-|                                                        | (ns)       | (ns)      |
+| Item                                                   | Setup (ns) | Hold (ns) |
 +========================================================+============+===========+
-| Half cycle from the clk_sys edge to the SDRAM clock    | 4.00       | 4.00      |
-| edge                                                   |            |           |
+| Capture edge 16 ns after the launching edge, and 8 ns  | 16.00      | -8.00     |
+| after the next one                                     |            |           |
 +--------------------------------------------------------+------------+-----------+
-| IOB output register to pin (A)                         | 3.00       | 4.50      |
+| Register to the SDRAM clock ball, 2.56 ns (Trellis) to | -4.50      | 2.56      |
+| 4.50 ns (A)                                            |            |           |
 +--------------------------------------------------------+------------+-----------+
-| Board flight, clock out (A)                            | 0.40       | 0.40      |
+| Board flight, clock out (A)                            | -0.50      | 0.30      |
 +--------------------------------------------------------+------------+-----------+
-| SDRAM output hold tOH and access time tAC at CAS       | 2.50       | 5.40      |
+| SDRAM access time tAC and output hold tOH at CAS       | -5.40      | 2.50      |
 | latency 3 (A)                                          |            |           |
 +--------------------------------------------------------+------------+-----------+
-| Board flight, data in (A)                              | 0.40       | 0.40      |
+| Board flight, data in (A)                              | -0.50      | 0.30      |
 +--------------------------------------------------------+------------+-----------+
-| Pin to IOB input register (A)                          | 0.80       | 1.60      |
+| Ball to the IDDRX1F data input at zero taps (A)        | -1.60      | 0.80      |
 +--------------------------------------------------------+------------+-----------+
-| DELAYG, 96 taps of 25 ps (A)                           | 2.40       | 2.40      |
+| IDDRX1F setup and hold                                 | -0.31      | -0.20     |
 +--------------------------------------------------------+------------+-----------+
-| Total after the launching edge                         | 13.50      | 18.70     |
+| Primary clock skew, I/O cells in two banks (A)         | -0.40      | -0.40     |
++--------------------------------------------------------+------------+-----------+
+| DELAYG, 99 taps of 25 ps (A)                           | -2.48      | 2.48      |
++--------------------------------------------------------+------------+-----------+
+| Margin                                                 | 0.31       | 0.34      |
 +--------------------------------------------------------+------------+-----------+
 
-The data is stable from 18.70 ns until the next change at 13.50 + 8.00 = 21.50 ns. It is
-captured on the falling edge of clk_sys at 20.00 ns, with an assumed IOB register setup of
-0.2 ns and hold of 0.4 ns (A), which leaves 1.10 ns of setup margin and 1.10 ns of hold
-margin. The delay D is chosen to center the capture edge. Without it the data settles at
-16.30 ns and changes at 11.10 + 8.00 = 19.10 ns, so the setup margin is 3.50 ns - D and
-the hold margin D - 1.30 ns, which are equal at D = 2.40 ns (96 taps, READ_DELAY_TAPS).
-The controller counts the CAS latency and the IOB stages in whole cycles from the read
-command to this edge.
+The delay D is chosen to center the capture edge. Without it the items leave
+2.79 ns - D of setup margin and D - 2.14 ns of hold margin, which are equal at
+D = 2.465 ns, and the nearest tap count is 99 (READ_DELAY_TAPS of ``sdram_io``). SDRAM B
+has its clock and DQ in bank 3 and takes the skew within a bank, so with the same delay
+it keeps 0.56 ns of setup and 0.59 ns of hold margin. The controller counts the CAS
+latency and the I/O stages in whole cycles from the read command to this edge.
 
-The -6A grade in the Micron data sheet 256Mb: x4, x8, x16 SDRAM (Electrical
-Specifications, AC Operating Conditions, Table 12) gives the same access time of 5.4 ns,
-input setup of 1.5 ns and hold of 0.8 ns, and an output hold of 3.0 ns into its test load
-or 1.8 ns unloaded. The assumed 2.5 ns lies between the two. At 1.8 ns the hold margin
-falls to 0.40 ns, and 110 taps would balance the window at 0.75 ns on either side, so the
-tap count must be checked against the output hold of the part fitted.
+The margins are small and rest on two assumed figures that the fitted parts must
+confirm before the delay is fixed. They hold for a DELAYG step between 22 and 28 ps. At
+the step of about 46 ps that section 10.5 considers, 99 taps would leave -1.76 ns of
+setup margin, and 54 taps would center the window. The -6A grade in the Micron data
+sheet 256Mb: x4, x8, x16 SDRAM (Electrical Specifications, AC Operating Conditions,
+Table 12) gives the same access time of 5.4 ns, input setup of 1.5 ns and hold of 0.8 ns,
+and an output hold of 3.0 ns into its test load or 1.8 ns unloaded. The assumed 2.5 ns
+lies between the two. The window of SDRAM A closes at an output hold of 1.85 ns, so at
+1.8 ns no tap count meets both setup and hold, while SDRAM B keeps 0.21 ns of setup and
+0.24 ns of hold margin at 113 taps. A part that holds its output for less than 1.85 ns
+needs a capture clock fed back from the SDRAM clock ball, which takes the clock output
+and both flights out of the window but needs a spare PCLK ball and a pinout change.
 
-The unit testbench of the packet buffer runs its SDRAM models at both corners of this
-table, with the delay line modeled at 25 ps per tap between the pad and the capture
-register, and it fails at the early corner with 35 taps or fewer.
+The unit testbench of the packet buffer delays the read data in the pin cell by the
+programmed taps at 25 ps each, and it checks the IDDRX1F setup and hold of section 10.1
+at every falling edge of clk_sys. A violation stops the test. Its two corners take 3.00
+and 4.50 ns from the register to the clock ball, 0.40 ns of flight each way and no clock
+skew, so it fails at 43 taps or fewer, and the netlist check of section 10.1 holds the
+delay to the count of this table.
 
 10.5 USB FIFO
 ~~~~~~~~~~~~~
@@ -1179,12 +1251,17 @@ beside its pad (``usb_io``). RD#, WR#, OE# and each data line have an output reg
 each data line has its own tristate register, and each data line, RXF# and TXE# has an
 input register behind a DELAYG of 127 taps. The FT232H-style FIFO (A) drives RXF#, TXE#
 and data 1.0 to 7.15 ns after the rising edge and needs its inputs 8.0 ns before the next
-edge with zero hold. The budget is given below.
+edge with zero hold. The FT232H times its inputs against its own CLKOUT, so an output
+path includes the flight of ``usb_clk`` to the FPGA and the flight of the output back
+(section 10.1), while an input path sees only the skew between its trace and the
+clock's. The budget is given below.
 
 +--------------------------------------------------------+------------+-----------+
 | Item                                                   | Setup (ns) | Hold (ns) |
 +========================================================+============+===========+
 | Outputs (RD#, WR#, OE#, D): clock period               | 16.67      |           |
++--------------------------------------------------------+------------+-----------+
+| Outputs: board flight of usb_clk to the FPGA (A)       | -0.50      | 0.30      |
 +--------------------------------------------------------+------------+-----------+
 | Outputs: ECP5 clock to output, PCLK pin clock, IOB     | -5.50      | 1.00      |
 | output register (A)                                    |            |           |
@@ -1192,11 +1269,11 @@ edge with zero hold. The budget is given below.
 | Outputs: bus enable through the IOB tristate register, | -0.09      |           |
 | later than the output register                         |            |           |
 +--------------------------------------------------------+------------+-----------+
-| Outputs: board skew (A)                                | -0.10      | -0.10     |
+| Outputs: board flight to the FT232H (A)                | -0.50      | 0.30      |
 +--------------------------------------------------------+------------+-----------+
 | Outputs: FT232H input setup 8.0 ns and hold 0 ns (A)   | -8.00      | 0.00      |
 +--------------------------------------------------------+------------+-----------+
-| Outputs: margin                                        | 2.98       | 0.90      |
+| Outputs: margin                                        | 2.08       | 1.60      |
 +--------------------------------------------------------+------------+-----------+
 | Inputs (RXF#, TXE#, D): clock period less FT232H       | 9.52       |           |
 | output delay 7.15 ns max (A)                           |            |           |
@@ -1214,10 +1291,9 @@ edge with zero hold. The budget is given below.
 +--------------------------------------------------------+------------+-----------+
 
 The first byte of a write turns the data lines on at the edge where WR# falls, so the
-tristate path sets the output margin. It is 0.09 ns slower than the output path in the speed grade 8 cell
-figures of the Trellis timing database (tristate register 0.76 ns against 1.02 ns, but
-pad enable 2.54 ns against 2.19 ns for LVCMOS33), which leaves 2.98 ns, and 3.07 ns for
-the strobes. OE# is asserted one cycle before RD#, so the data bus turns around without
+tristate path sets the output margin. In the Trellis figures of section 10.1 it is
+0.09 ns slower than the output path (0.76 + 2.54 ns against 1.02 + 2.19 ns), which
+leaves 2.08 ns, and 2.17 ns for the strobes. OE# is asserted one cycle before RD#, so the data bus turns around without
 contention. The strobe and tristate registers are preset registers, so the strobes are
 high and the bus is released from configuration on.
 
