@@ -4,7 +4,7 @@
 // ============================================================================
 
 module sdram_io #(
-  parameter int READ_DELAY_TAPS = 96
+  parameter int READ_DELAY_TAPS = 99
 ) (
   input  logic        clk_sys,
 
