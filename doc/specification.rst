@@ -1217,10 +1217,11 @@ board load.
 
 The delay D is chosen to center the capture edge. Without it the items leave
 2.79 ns - D of setup margin and D - 2.14 ns of hold margin, which are equal at
-D = 2.465 ns, and the nearest tap count is 99 (READ_DELAY_TAPS of ``sdram_io``). SDRAM B
-has its clock and DQ in bank 3 and takes the skew within a bank, so with the same delay
-it keeps 0.56 ns of setup and 0.59 ns of hold margin. The controller counts the CAS
-latency and the I/O stages in whole cycles from the read command to this edge.
+D = 2.465 ns, and the nearest tap count is 99 (READ_DELAY_TAPS of ``pbuf_top`` and
+``sdram_io``). SDRAM B has its clock and DQ in bank 3 and takes the skew within a bank,
+so with the same delay it keeps 0.56 ns of setup and 0.59 ns of hold margin. The
+controller counts the CAS latency and the I/O stages in whole cycles from the read
+command to this edge.
 
 The margins are small and rest on two assumed figures that the fitted parts must
 confirm before the delay is fixed. They hold for a DELAYG step between 22 and 28 ps. At
@@ -1230,10 +1231,11 @@ sheet 256Mb: x4, x8, x16 SDRAM (Electrical Specifications, AC Operating Conditio
 Table 12) gives the same access time of 5.4 ns, input setup of 1.5 ns and hold of 0.8 ns,
 and an output hold of 3.0 ns into its test load or 1.8 ns unloaded. The assumed 2.5 ns
 lies between the two. The window of SDRAM A closes at an output hold of 1.85 ns, so at
-1.8 ns no tap count meets both setup and hold, while SDRAM B keeps 0.21 ns of setup and
-0.24 ns of hold margin at 113 taps. A part that holds its output for less than 1.85 ns
-needs a capture clock fed back from the SDRAM clock ball, which takes the clock output
-and both flights out of the window but needs a spare PCLK ball and a pinout change.
+1.8 ns no tap count meets both setup and hold, while SDRAM B keeps about 0.22 ns on
+either side at 113 taps. A part that holds its output for less than 1.85 ns needs a
+capture clock fed back from the SDRAM end of the clock trace over a trace matched to the
+data lines. That takes the clock output and the flights out of the window, but it needs
+a spare PCLK ball and a pinout change.
 
 The unit testbench of the packet buffer delays the read data in the pin cell by the
 programmed taps at 25 ps each, and it checks the IDDRX1F setup and hold of section 10.1
