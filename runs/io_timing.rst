@@ -17,7 +17,9 @@ Each interface was packed on its real pins with the balls of ``constr/sfc_top.lp
 ``DELAY.DEL_VALUE`` of each I/O logic cell with ``tools/iologic_check.py``, and the
 register-to-pad delays from the routed netlist and SDF with ``tools/pad_paths.py``.
 nextpnr-ecp5 0.11.1 times none of these paths, so the budgets of the Specification,
-section 10, are kept by hand.
+section 10, are kept by hand. Sections 6 and 7 record a later change, in which the SDRAM
+read delay was checked against its budget and every budget was redone against the
+pinout.
 
 2 Delay taps as programmed
 ==========================
@@ -90,10 +92,104 @@ The USB input figure before the change takes the register without any delay (hol
 2.7 ns), which is how the inputs were built. The MDIO figure before applies to both cell
 views since the synchronizer steps with rb_enable.
 
-6 Not checked
-=============
+6 SDRAM read delay against its budget
+=====================================
 
-Every datasheet figure marked (A) in section 10 is still assumed, among them the 25 ps
-tap step, the ECP5 register figures and the FT232H timing, which the reference search did
-not find. The clock insertion delay is not modeled by nextpnr. No run on hardware was
-made, and the full design was not placed and routed for this record.
+The packing check of the packet buffer only asked for a nonzero DEL_VALUE on the DQ
+lines, and the capture registers of the simulation had no setup or hold. A read delay
+of 40 taps therefore passed the unit test, although the budget of that time left it
+-0.30 ns of hold. The check (``tests/unit/pbuf/iopack_check.py``) now reads the read
+budget of the Specification, section 10.4, derives the centered tap count from its items
+and fails unless the table and every DQ delay of the netlist carry it. The pin model of
+the test (``tests/unit/pbuf/delayg_model.sv``) checks the IDDRX1F setup and hold of the
+Trellis speed grade 8 figures, 305 ps and 197 ps, at every falling edge of clk_sys and
+stops the run on a violation.
+
+Each check was run on copies of the tree with the delay of ``pbuf_top`` set to 40, 43,
+44 and 99 taps, and on netlists of the whole design: the synthesized netlist of run 2
+(``runs/full_size``) and its routed netlist of seed 4, both with 96 taps, copies of the
+two with the 64 DQ delays rewritten to 40 taps, and a new synthesis of the 99-tap copy
+(246 s) with ``nextpnr-ecp5 --pack-only`` after it. The lines below come from the 40-tap
+runs.
+
+::
+
+  ERROR @230624100: tb_pbuf.dut.u_io_b.g_dq[1].u_in.u_capture_check: DQ hold 100 ps after the falling clk_sys edge, 197 ps needed
+  model view: 0 passed, 1 failed
+  sda_dq[0]: input delay 40 taps, not 99
+  iopack: 114 SDRAM pins checked in the nextpnr netlist, 64 problems
+
+The results are given below. A failing netlist check lists one line for each of the 64
+DQ lines.
+
+========================================  ==================  ==============  ==============
+Check                                     40 taps             96 taps         99 taps
+========================================  ==================  ==============  ==============
+Pin model, early corner (model view)      fails, hold 100 ps  passes          passes
+Pin model, late corner (wrapper view)     passes              passes          passes
+Harness netlist after packing             fails               fails           passes
+Whole design, synthesized netlist         fails               fails           passes
+Whole design, netlist after packing       not run             not run         passes
+Whole design, routed netlist of run 2     fails               fails           not run
+========================================  ==================  ==============  ==============
+
+The pin model passes at 44 taps and fails at 43 with a hold of 175 ps. Only the early
+corner can fail on a short delay, and its board figures are not yet those of the new
+budget (section 8). The unit test on the committed tree fails its packing check with 64
+problems after both views pass, because ``pbuf_top`` still passes 96 taps to
+``sdram_io`` (section 8).
+
+7 Budgets against the pinout
+============================
+
+The SDRAM budget used the skew between outputs of one bank and took the clock network
+delay as common to both ends of every path. SDRAM A has its clock in bank 0 and its DQ
+in bank 1, and SDRAM B its clock in bank 3 and its address in bank 2 (``constr/sfc_top.lpf``
+and the Pin Plan). The USB output budget left out the flight of ``usb_clk`` to the
+FPGA and the flight of the outputs back. The Specification, section 10.1, now lists the
+shared FPGA and board figures: the clock skew within a bank and between banks, the
+duty-cycle error, the board flight as a range and the I/O cell figures of the Trellis
+database. The lowest register-to-pad figure of that database for the SDRAM clock,
+2.56 ns, lies below the 3.00 ns assumed before, so the budget takes it. The register
+setup and hold of 0.2 ns and 0.4 ns (A) became the IDDRX1F figures of 0.31 ns and
+0.20 ns. The centered read delay moved from 96 to 99 taps, and 96 taps would leave
+0.39 ns of setup and 0.26 ns of hold margin on SDRAM A.
+
+The margins of the Specification, section 10, before and after are given below, in ns.
+
+==============================================  ================  ================
+Interface                                       Before            After
+==============================================  ================  ================
+SDRAM outputs in another bank than the clock    2.10 and 2.80     1.32 and 2.58
+SDRAM outputs in the bank of the clock          2.10 and 2.80     1.57 and 2.83
+SDRAM A first write beat, setup                 not bounded       1.23
+SDRAM A read, setup and hold                    1.10 and 1.10     0.31 and 0.34
+SDRAM B read, setup and hold                    1.10 and 1.10     0.56 and 0.59
+USB outputs, setup and hold                     2.98 and 0.90     2.08 and 1.60
+USB strobes, setup                              3.07              2.17
+USB inputs, setup and hold                      6.24 and 1.38     6.24 and 1.38
+RGMII receive, setup and hold                   0.58 and 0.58     0.58 and 0.58
+RGMII transmit, setup and hold                  0.40 and 0.40     0.30 and 0.30
+==============================================  ================  ================
+
+Every margin stays positive with the assumed figures. The SDRAM A read margin holds
+only for a tap step between 22 and 28 ps and an SDRAM output hold of at least 1.85 ns.
+At the 46 ps step that the USB budget considers, 99 taps would leave -1.76 ns of setup.
+
+8 Open and not checked
+======================
+
+``rtl/shell/pbuf_top.sv`` sets READ_DELAY_TAPS to 96 and passes it to ``sdram_io``, so
+the design still carries 96 taps until that default becomes 99. The corners of the
+packet-buffer testbench (``tests/unit/pbuf/tb_pbuf.sv``) still take 3.00 ns at least from
+the register to the clock ball, 0.40 ns flights and no clock skew. The SDRAM model of the
+top-level testbench (``tb/sdram_model.h``) and Verification, section 1.3,
+still use the 96-tap window of 14.7 ns to 17.5 ns, where the new budget gives 14.98 ns
+to 16.94 ns with 99 taps. These must be brought to the new budget.
+
+Every figure marked (A) in section 10 is still assumed, among them the 25 ps tap step,
+the clock skew and duty-cycle figures, which the Trellis database does not hold, the
+board flights and the FT232H timing. The reference search found neither the ECP5 family
+data sheet nor the FT232H data sheet. nextpnr does not model the clock insertion delay.
+The routed check at 99 taps was not made, because the whole design was not placed and
+routed again for this record. No run on hardware was made.
