@@ -1092,7 +1092,9 @@ centered-receive figures assume, given as a tap count so that nextpnr programs i
 against the clock, and the margins below would become 1.56 ns of setup and -0.40 ns of
 hold. The PHY figure is the minimum TsetupT and TholdT of RGMII v2.0 for a transmitter
 with integrated delay, 1.2 ns, as the KSZ9031RNX data sheet lists them (section 7.1,
-RGMII Timing, Table 7-1). The budget for both ports is given below.
+RGMII Timing, Table 7-1). RXC and its data lines share one bank, and the centered-receive
+figure includes the clock path from the PCLK ball, so no skew of section 10.1 is added.
+The budget for both ports is given below.
 
 +--------------------------------------------------------+------------+-----------+
 | Item                                                   | Setup (ns) | Hold (ns) |
@@ -1248,15 +1250,16 @@ delay to the count of this table.
 ~~~~~~~~~~~~~
 
 The bridge drives ``usb_clk`` to a PCLK ball, and the FPGA launches and captures on its
-rising edge through the primary clock network. Every USB register sits in the I/O logic
-beside its pad (``usb_io``). RD#, WR#, OE# and each data line have an output register,
-each data line has its own tristate register, and each data line, RXF# and TXE# has an
-input register behind a DELAYG of 127 taps. The FT232H-style FIFO (A) drives RXF#, TXE#
-and data 1.0 to 7.15 ns after the rising edge and needs its inputs 8.0 ns before the next
-edge with zero hold. The FT232H times its inputs against its own CLKOUT, so an output
-path includes the flight of ``usb_clk`` to the FPGA and the flight of the output back
-(section 10.1), while an input path sees only the skew between its trace and the
-clock's. The budget is given below.
+rising edge through the primary clock network. Every USB pin shares bank 2 with
+``usb_clk``, and the pin-clock figures below include the clock network. Every USB
+register sits in the I/O logic beside its pad (``usb_io``). RD#, WR#, OE# and each data
+line have an output register, each data line has its own tristate register, and each data
+line, RXF# and TXE# has an input register behind a DELAYG of 127 taps. The FT232H-style
+FIFO (A) drives RXF#, TXE# and data 1.0 to 7.15 ns after the rising edge and needs its
+inputs 8.0 ns before the next edge with zero hold. The FT232H times its inputs against
+its own CLKOUT, so an output path includes the flight of ``usb_clk`` to the FPGA and the
+flight of the output back (section 10.1), while an input path sees only the skew between
+its trace and the clock's. The budget is given below.
 
 +--------------------------------------------------------+------------+-----------+
 | Item                                                   | Setup (ns) | Hold (ns) |
