@@ -4,20 +4,21 @@
 # ============================================================================
 
 ROOT  := $(abspath ../../..)
+RTL   ?= $(ROOT)/rtl
 BUILD := $(ROOT)/build/ft/flowtable
 SEED  ?= 1
 
-SOURCES := $(ROOT)/rtl/common/sfc_pkg.sv \
-           $(ROOT)/rtl/common/rb_target.sv \
-           $(ROOT)/rtl/common/flop_fifo.sv \
-           $(ROOT)/rtl/common/secded_enc.sv \
-           $(ROOT)/rtl/common/secded_dec.sv \
-           $(ROOT)/rtl/common/secded_72_64.sv \
-           $(ROOT)/rtl/seq/sfc_flowtable.sv \
+SOURCES := $(RTL)/common/sfc_pkg.sv \
+           $(RTL)/common/rb_target.sv \
+           $(RTL)/common/flop_fifo.sv \
+           $(RTL)/common/secded_enc.sv \
+           $(RTL)/common/secded_dec.sv \
+           $(RTL)/common/secded_72_64.sv \
+           $(RTL)/seq/sfc_flowtable.sv \
            tb_flowtable.sv
 
-VIEW_model := $(wildcard $(ROOT)/rtl/cells/model/*.sv)
-VIEW_ecp5  := $(wildcard $(ROOT)/rtl/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp5/*.v)
+VIEW_model := $(wildcard $(RTL)/cells/model/*.sv)
+VIEW_ecp5  := $(wildcard $(RTL)/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp5/*.v)
 
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
              -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --top-module tb_flowtable
@@ -47,16 +48,16 @@ model ecp5:
 # ----------------------------------------------------------------------------
 # Unknown values after reset, Icarus with the model view
 # ----------------------------------------------------------------------------
-FOURSTATE := $(ROOT)/rtl/common/sfc_pkg.sv \
-             $(ROOT)/rtl/common/rb_target.sv \
-             $(ROOT)/rtl/common/flop_fifo.sv \
-             $(ROOT)/rtl/common/secded_enc.sv \
-             $(ROOT)/rtl/common/secded_dec.sv \
-             $(ROOT)/rtl/common/secded_72_64.sv \
-             $(ROOT)/rtl/cells/model/cell_sram_dc.sv \
-             $(ROOT)/rtl/cells/model/cell_sram_2p.sv \
-             $(ROOT)/rtl/seq/sfc_flowtable.sv \
-             $(ROOT)/rtl/seq/sfc_ingress.sv \
+FOURSTATE := $(RTL)/common/sfc_pkg.sv \
+             $(RTL)/common/rb_target.sv \
+             $(RTL)/common/flop_fifo.sv \
+             $(RTL)/common/secded_enc.sv \
+             $(RTL)/common/secded_dec.sv \
+             $(RTL)/common/secded_72_64.sv \
+             $(RTL)/cells/model/cell_sram_dc.sv \
+             $(RTL)/cells/model/cell_sram_2p.sv \
+             $(RTL)/seq/sfc_flowtable.sv \
+             $(RTL)/seq/sfc_ingress.sv \
              tb_fourstate.sv
 
 fourstate:

@@ -248,6 +248,16 @@ module tb_flowtable;
   // software read snapshot
   entry_t sw_read_snapshot;
 
+  // software commands as the bench wrote them, in order
+  typedef struct {
+    bit          is_write;
+    logic [11:0] flow;
+    logic [17:0] config_bits;
+    logic [7:0]  inject;
+  } sw_command_t;
+
+  sw_command_t sw_commands [$];
+
   function automatic logic [8:0] tail_tag_of(input entry_t e);
     if (e.tail_id < 0)
       return 9'd0;
@@ -290,6 +300,7 @@ module tb_flowtable;
     expect_issue.delete();
     expect_free.delete();
     expect_events.delete();
+    sw_commands.delete();
     issue_tag.delete();
     in_egress.delete();
     issue_granted   = 0;
@@ -364,24 +375,26 @@ module tb_flowtable;
     in_flight_count--;
   endfunction
 
-  function automatic void ref_software(input logic [2:0] kind, input logic [11:0] flow,
-                                       input logic [17:0] config_bits, input logic [7:0] inject);
+  function automatic void ref_software(input sw_command_t command);
     int f;
-    f = int'(flow);
+    f = int'(command.flow);
     ref_ecc(f);
-    if (kind == 3'd3) begin
-      table_ref[f].valid       = config_bits[0];
-      table_ref[f].pass_list   = config_bits[12:1];
-      table_ref[f].egress_port = config_bits[13];
-      table_ref[f].profile     = config_bits[17:14];
-      table_ref[f].ecc_error   = $countones(inject);
-      ref_event(EV_SW_WRITE, flow, '0, '0, -1);
+    if (command.is_write) begin
+      table_ref[f].valid       = command.config_bits[0];
+      table_ref[f].pass_list   = command.config_bits[12:1];
+      table_ref[f].egress_port = command.config_bits[13];
+      table_ref[f].profile     = command.config_bits[17:14];
+      table_ref[f].ecc_error   = $countones(command.inject);
+      ref_event(EV_SW_WRITE, command.flow, '0, '0, -1);
       ref_sw_writes++;
     end else begin
       sw_read_snapshot = table_ref[f];
     end
   endfunction
 
+  // Only the instant of a software grant is taken from the design. The
+  // command itself comes from the bench, so a wrongly latched index, field or
+  // mask shows up in the readback and the descriptors.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < 2; p++)
@@ -389,8 +402,12 @@ module tb_flowtable;
           ref_record(rec[p]);
       if (release_valid && release_ready)
         ref_release(release_tag, release_flow);
-      if (dut.grant[3])
-        ref_software(3'(dut.sw_kind), dut.sw_flow, dut.sw_config, dut.sw_inject);
+      if (dut.grant[3]) begin
+        if (sw_commands.size() == 0)
+          check(0, "software grant without a command");
+        else
+          ref_software(sw_commands.pop_front());
+      end
     end
   end
 
@@ -564,6 +581,19 @@ module tb_flowtable;
       polls++;
     end while (value[31] && polls < 1000);
     check(!value[31], "FT_COMMAND busy clears");
+    check(sw_commands.size() == 0, "software command granted before busy clears");
+  endtask
+
+  task automatic ft_command(input bit is_write, input int flow, input logic [17:0] config_bits,
+                            input logic [7:0] inject);
+    sw_command_t command;
+    command.is_write    = is_write;
+    command.flow        = 12'(flow);
+    command.config_bits = config_bits;
+    command.inject      = inject;
+    sw_commands.push_back(command);
+    bus_write(12'h008, is_write ? 32'd2 : 32'd1);
+    ft_wait_idle();
   endtask
 
   function automatic logic [17:0] config_word(input bit valid, input logic [11:0] pass_list,
@@ -576,8 +606,7 @@ module tb_flowtable;
     bus_write(12'h004, 32'(config_bits));
     if (inject != 0)
       bus_write(12'h02C, 32'(inject));
-    bus_write(12'h008, 32'd2);
-    ft_wait_idle();
+    ft_command(1'b1, flow, config_bits, inject);
   endtask
 
   // Reads an entry and compares it with the model at the moment of the read.
@@ -586,8 +615,7 @@ module tb_flowtable;
     logic [31:0] state_value;
     entry_t      e;
     bus_write(12'h000, 32'(flow));
-    bus_write(12'h008, 32'd1);
-    ft_wait_idle();
+    ft_command(1'b0, flow, '0, '0);
     e = sw_read_snapshot;
     bus_read(12'h004, config_value);
     bus_read(12'h00C, state_value);
