@@ -4,6 +4,7 @@
 # ============================================================================
 
 ROOT  := $(abspath ../../..)
+RTL   ?= $(ROOT)/rtl
 BUILD := $(ROOT)/build/pool/unit_pool
 SEED  ?= 1
 UNIT  := pool
@@ -11,13 +12,13 @@ UNIT  := pool
 OOC_TOP   := sfc_pool
 OOC_EXTRA :=
 
-SOURCES := $(ROOT)/rtl/common/sfc_pkg.sv \
-           $(ROOT)/rtl/common/rb_target.sv \
-           $(ROOT)/rtl/seq/sfc_pool.sv \
+SOURCES := $(RTL)/common/sfc_pkg.sv \
+           $(RTL)/common/rb_target.sv \
+           $(RTL)/seq/sfc_pool.sv \
            tb_pool.sv
 
-VIEW_model := $(wildcard $(ROOT)/rtl/cells/model/*.sv)
-VIEW_ecp5  := $(wildcard $(ROOT)/rtl/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp5/*.v)
+VIEW_model := $(wildcard $(RTL)/cells/model/*.sv)
+VIEW_ecp5  := $(wildcard $(RTL)/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp5/*.v)
 
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
              -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD +define+SFC_ASSERT --top-module tb_pool
@@ -52,7 +53,7 @@ ooc:
 	@mkdir -p $(BUILD)/ooc
 	python3 $(ROOT)/flow/blackboxes.py $(ROOT)/sim/ecp5 $(BUILD)/ooc/blackboxes.sv
 	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth.log -p "read_slang -D SYNTHESIS \
-	  $(BUILD)/ooc/blackboxes.sv $(ROOT)/rtl/cells/ecp5/*.sv $(filter-out %/tb_$(UNIT).sv,$(SOURCES)) \
+	  $(BUILD)/ooc/blackboxes.sv $(RTL)/cells/ecp5/*.sv $(filter-out %/tb_$(UNIT).sv,$(SOURCES)) \
 	  $(OOC_EXTRA) --top $(OOC_TOP); \
 	  synth_ecp5 -nowidelut -top $(OOC_TOP) -json $(BUILD)/ooc/$(OOC_TOP).json; \
 	  tee -q -o $(BUILD)/ooc/utilization.txt stat"

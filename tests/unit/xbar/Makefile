@@ -4,19 +4,21 @@
 # ============================================================================
 
 ROOT  := $(abspath ../../..)
+RTL   ?= $(ROOT)/rtl
 BUILD := $(ROOT)/build/pool/unit_xbar
 SEED  ?= 1
 TESTS := tb_xbar tb_chain
 
 OOC_TOP := xbar_timing_harness
 
-SOURCES := $(ROOT)/rtl/common/sfc_pkg.sv \
-           $(ROOT)/rtl/common/rb_target.sv \
-           $(ROOT)/rtl/seq/sfc_xbar.sv \
-           $(ROOT)/rtl/seq/sfc_pool.sv
+SOURCES := $(RTL)/common/sfc_pkg.sv \
+           $(RTL)/common/rb_target.sv \
+           $(RTL)/common/flop_fifo.sv \
+           $(RTL)/seq/sfc_xbar.sv \
+           $(RTL)/seq/sfc_pool.sv
 
-VIEW_model := $(wildcard $(ROOT)/rtl/cells/model/*.sv)
-VIEW_ecp5  := $(wildcard $(ROOT)/rtl/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp5/*.v)
+VIEW_model := $(wildcard $(RTL)/cells/model/*.sv)
+VIEW_ecp5  := $(wildcard $(RTL)/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp5/*.v)
 
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
              -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD +define+SFC_ASSERT
@@ -57,7 +59,7 @@ ooc:
 	@mkdir -p $(BUILD)/ooc
 	python3 $(ROOT)/flow/blackboxes.py $(ROOT)/sim/ecp5 $(BUILD)/ooc/blackboxes.sv
 	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth.log -p "read_slang -D SYNTHESIS \
-	  $(BUILD)/ooc/blackboxes.sv $(ROOT)/rtl/cells/ecp5/*.sv $(SOURCES) xbar_timing_harness.sv \
+	  $(BUILD)/ooc/blackboxes.sv $(RTL)/cells/ecp5/*.sv $(SOURCES) xbar_timing_harness.sv \
 	  --top $(OOC_TOP); \
 	  synth_ecp5 -nowidelut -top $(OOC_TOP) -json $(BUILD)/ooc/$(OOC_TOP).json; \
 	  tee -q -o $(BUILD)/ooc/utilization.txt stat"
