@@ -19,8 +19,16 @@ module tb_pool;
   localparam logic [11:0] REG_VERDICT_EXCEPTION = 12'h01C;
   localparam logic [11:0] REG_POOL_STATUS       = 12'h020;
 
-  // Fixed cycles from the accepting cycle to the return write, beyond the hold
+  localparam int IN_DEPTH    = 16;
+  localparam int STATUS_FILL = 9;
+
+  // Cycles from the take to the return write, beyond the hold
   localparam int OVERHEAD = 3;
+
+  // The dispatch event is traced two cycles after the take, once the rule
+  // read has been issued, and the return event one cycle after the return
+  // write. The bench finds both instants from the events.
+  localparam int DISPATCH_DELAY = 2;
 
   // --------------------------------------------------------------------------
   // Clock, resets, results
@@ -145,8 +153,10 @@ module tb_pool;
   int     exp_hold    [512];
   logic [1:0] exp_verdict [512];
   bit     exp_either  [512];
+  longint accept_cycle [512];
   longint take_cycle  [512];
   longint return_cycle [512];
+  int     queued [$];
   bit     exact_timing = 1'b0;
   int     in_flight = 0;
   int     dispatched_count = 0;
@@ -165,9 +175,10 @@ module tb_pool;
       automatic rule_entry_t rule = rule_model[index];
       automatic int tag = int'(in_desc.tag);
       check(!outstanding[tag], $sformatf("tag %0d dispatched twice", tag));
-      sent[tag]        = in_desc;
-      outstanding[tag] = 1'b1;
-      take_cycle[tag]  = cycle;
+      sent[tag]         = in_desc;
+      outstanding[tag]  = 1'b1;
+      accept_cycle[tag] = cycle;
+      queued.push_back(tag);
       exp_hold[tag]    = int'(rule.service_cycles) + int'(lfsr_model[7:0] & rule.jitter_mask);
       exp_verdict[tag] = rule.verdict;
       exp_either[tag]  = rule_in_flux[index];
@@ -177,15 +188,78 @@ module tb_pool;
     end
   end
 
-  // return events give the cycle of the return write
+  // --------------------------------------------------------------------------
+  // Input queue model, exact to the cycle
+  // --------------------------------------------------------------------------
+  // Cycle e is judged at the end of cycle e + DISPATCH_DELAY, when its take
+  // and return write are known from the events. The model holds the queue
+  // fill and the busy slots at the start of the cycle being judged.
+  localparam int RING = 64;
+
+  bit  ring_push   [RING];
+  bit  ring_ready  [RING];
+  bit  ring_reset  [RING];
+  bit  ring_take   [RING];
+  bit  ring_return [RING];
+  int  model_fill  = 0;
+  int  model_busy  = 0;
+  int  fill_peak   = 0;
+  bit  queue_check = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_core_n && trace.valid) begin
+    automatic int now = int'(cycle % RING);
+    ring_push[now]   = in_valid && in_ready;
+    ring_ready[now]  = in_ready;
+    ring_reset[now]  = !rst_core_n;
+    ring_take[now]   = 1'b0;
+    ring_return[now] = 1'b0;
+
+    if (!rst_core_n) begin
+      queued.delete();
+    end else if (trace.valid) begin
       signature = signature * 31 + {cycle[31:0], trace.code, 7'h0, trace.tag};
       if (dump_trace) $display("TRACE %0d %h %0d", cycle, trace.code, trace.tag);
-      if (trace.code == EV_POOL_RETURN + 8'(K))
+      if (trace.code == EV_POOL_RETURN + 8'(K)) begin
         return_cycle[trace.tag] = cycle - 1;
-      else
-        check(trace.code == EV_POOL_START + 8'(K), $sformatf("trace code %h", trace.code));
+        ring_return[int'((cycle - 1) % RING)] = 1'b1;
+      end else if (trace.code == EV_POOL_START + 8'(K)) begin
+        take_cycle[trace.tag] = cycle - DISPATCH_DELAY;
+        ring_take[int'((cycle - DISPATCH_DELAY) % RING)] = 1'b1;
+        if (queued.size() == 0)
+          check(1'b0, $sformatf("tag %0d dispatched from an empty queue", trace.tag));
+        else
+          check(int'(trace.tag) == queued.pop_front(),
+                $sformatf("tag %0d dispatched out of queue order", trace.tag));
+      end else begin
+        check(1'b0, $sformatf("trace code %h", trace.code));
+      end
+    end
+
+    if (cycle > DISPATCH_DELAY + 1) begin
+      automatic int  e         = int'((cycle - DISPATCH_DELAY) % RING);
+      automatic int  previous  = int'((cycle - DISPATCH_DELAY - 1) % RING);
+      automatic int  following = int'((cycle - DISPATCH_DELAY + 1) % RING);
+      automatic bit  open      = !ring_reset[e] && !ring_reset[previous];
+      automatic bit  may_take  = !ring_reset[e] && model_fill > 0 && model_busy < NUM_SLOTS;
+      if (queue_check) begin
+        check(ring_ready[e] == (open && model_fill < IN_DEPTH),
+              $sformatf("cycle %0d: ready %0d with %0d queued", cycle - DISPATCH_DELAY,
+                        ring_ready[e], model_fill));
+        // a take just before a reset loses its event with the reset
+        if (!ring_reset[following])
+          check(ring_take[e] == may_take,
+                $sformatf("cycle %0d: take %0d with %0d queued and %0d slots busy",
+                          cycle - DISPATCH_DELAY, ring_take[e], model_fill, model_busy));
+      end
+      if (ring_reset[e]) begin
+        model_fill = 0;
+        model_busy = 0;
+      end else begin
+        model_fill += int'(ring_push[e]) - int'(ring_take[e]);
+        model_busy += int'(ring_take[e]) - int'(ring_return[e]);
+      end
+      if (model_fill > fill_peak)
+        fill_peak = model_fill;
     end
   end
 
@@ -506,6 +580,98 @@ module tb_pool;
           return_order[5] == pass1_tags[5], "pass-1 work leaves in return order when unblocked");
   endtask
 
+  function automatic int status_fill(input logic [31:0] value);
+    return int'(value[STATUS_FILL +: 5]);
+  endfunction
+
+  // Long service keeps every slot busy while the queue fills, so the queue
+  // must take exactly IN_DEPTH more and open again two cycles after the
+  // first return write, when the freed slot has taken the next head.
+  task automatic queue_fill(input logic [3:0] profile, output int first_tag);
+    logic [31:0] value;
+    int          accepted;
+    longint      reopen;
+    write_rule({profile, 4'h0}, VERDICT_PASS, 400, 8'h00);
+    first_tag = next_tag;
+    accepted  = dispatched_count;
+    for (int i = 0; i < NUM_SLOTS + IN_DEPTH + 4; i++)
+      send(draw_range(0, 0, 3), profile, 4'h0);
+    repeat (60) @(posedge clk);
+    check(dispatched_count - accepted == NUM_SLOTS + IN_DEPTH,
+          $sformatf("queue takes %0d behind four busy slots", dispatched_count - accepted - NUM_SLOTS));
+    check(!in_ready && in_valid, "input closed while the queue is full");
+    bus_read(REG_POOL_STATUS, value);
+    check(value[3:0] == 4'hF && status_fill(value) == IN_DEPTH,
+          $sformatf("POOL_STATUS %h with four busy slots and a full queue", value));
+  endtask
+
+  task automatic queue_behind_busy_slots();
+    int     first;
+    int     fifth;
+    int     next;
+    queue_fill(4'h8, first);
+    fifth = (first + NUM_SLOTS) % 512;
+    next  = (first + NUM_SLOTS + IN_DEPTH) % 512;
+    wait (!outstanding[first]);
+    wait (outstanding[next]);
+    repeat (DISPATCH_DELAY + 1) @(posedge clk);
+    check(accept_cycle[next] == return_cycle[first] + 2,
+          $sformatf("a full queue takes again %0d cycles after the first return write, 2 expected",
+                    accept_cycle[next] - return_cycle[first]));
+    check(take_cycle[fifth] == return_cycle[first] + 1,
+          "the freed slot takes the queue head in the cycle after the return write");
+    wait_idle("queue behind busy slots");
+  endtask
+
+  // A core reset empties the queue and the slots, and nothing queued before
+  // it returns. The descriptor held on the input is taken after the reset.
+  task automatic queue_core_reset();
+    logic [31:0] value;
+    int          first;
+    int          counts [4];
+    queue_fill(4'h9, first);
+    queue_check = 1'b0;
+    @(negedge clk);
+    rst_core_n <= 1'b0;
+    @(posedge clk);
+    in_queue.delete();
+    repeat (16) @(posedge clk);
+    for (int t = 0; t < 512; t++)
+      if (!(in_valid && t == int'(in_desc.tag)))
+        outstanding[t] = 1'b0;
+    in_flight = 0;
+    @(negedge clk);
+    rst_core_n <= 1'b1;
+    repeat (4) @(posedge clk);
+    queue_check = 1'b1;
+    bus_read(REG_POOL_STATUS, value);
+    check($countones(value[3:0]) == 1 && value[7:4] == 4'h0 && status_fill(value) == 0,
+          $sformatf("POOL_STATUS %h after a core reset with a full queue", value));
+    read_counters(counts);
+    check(counts[0] == 1 && counts[1] == 0,
+          $sformatf("DISPATCHED %0d, RETURNED %0d after the core reset", counts[0], counts[1]));
+    wait_idle("queue emptied by a core reset", 20000);
+    read_counters(counts);
+    check(counts[0] == 1 && counts[1] == 1,
+          $sformatf("DISPATCHED %0d, RETURNED %0d once the held descriptor is back", counts[0],
+                    counts[1]));
+  endtask
+
+  // A register-bus reset leaves the queue and the slots alone.
+  task automatic queue_bus_reset();
+    logic [31:0] value;
+    int          first;
+    queue_fill(4'hA, first);
+    @(negedge clk);
+    rst_rb_n <= 1'b0;
+    repeat (10) @(negedge clk);
+    rst_rb_n <= 1'b1;
+    bus_read(REG_POOL_STATUS, value);
+    check(value[3:0] == 4'hF && status_fill(value) == IN_DEPTH,
+          $sformatf("POOL_STATUS %h after a bus reset with a full queue", value));
+    wait_idle("queue through a bus reset");
+  endtask
+
   task automatic rule_write_under_traffic();
     rule_entry_t first;
     rule_entry_t second;
@@ -560,6 +726,7 @@ module tb_pool;
     repeat (200) @(posedge clk);
 
     // the descriptor on the input during the reset is taken after it
+    queue_check = 1'b0;
     @(negedge clk);
     rst_core_n <= 1'b0;
     @(posedge clk);
@@ -579,6 +746,7 @@ module tb_pool;
     @(negedge clk);
     check(in_ready && in_valid, "input open in the first cycle after a core reset");
     @(posedge clk);
+    queue_check = 1'b1;
     bus_read(REG_DISPATCHED, value);
     check(bus_wait <= 4, $sformatf("first access after core reset answered after %0d bus cycles",
                                    bus_wait));
@@ -639,6 +807,7 @@ module tb_pool;
     rst_core_n <= 1'b1;
 
     power_on_sweep();
+    queue_check = 1'b1;
     occupancy();
     out_of_order();
     verdicts();
@@ -650,8 +819,12 @@ module tb_pool;
     check(counts[0] == dispatched_count && counts[1] == returned_count,
           $sformatf("DISPATCHED %0d and RETURNED %0d match %0d sent", counts[0], counts[1],
                     dispatched_count));
+    queue_behind_busy_slots();
+    queue_bus_reset();
+    queue_core_reset();
     core_reset_in_traffic();
     bus_reset_in_traffic();
+    $display("input queue peak fill %0d", fill_peak);
 
     $display("trace signature %016h", signature);
     $display("%0d passed, %0d failed", passed, failed);
