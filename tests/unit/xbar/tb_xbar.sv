@@ -8,8 +8,9 @@
 module tb_xbar;
   import sfc_pkg::*;
 
-  localparam int SOURCES = NUM_PASSES;
-  localparam int SINKS   = NUM_POOLS + NUM_PASSES;
+  localparam int SOURCES    = NUM_PASSES;
+  localparam int SINKS      = NUM_POOLS + NUM_PASSES;
+  localparam int CANDIDATES = NUM_POOLS + 1;
 
   // --------------------------------------------------------------------------
   // Clock, resets, results
@@ -26,7 +27,7 @@ module tb_xbar;
   int passed = 0;
   int failed = 0;
 
-  task automatic check(input bit ok, input string what);
+  function automatic void check(input bit ok, input string what);
     if (ok) begin
       passed++;
     end else begin
@@ -34,7 +35,7 @@ module tb_xbar;
       if (failed <= 30)
         $display("FAIL %0t: %s", $time, what);
     end
-  endtask
+  endfunction
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -134,6 +135,8 @@ module tb_xbar;
   // sink it must reach and the candidate it came from.
   int        expected_sink [int];
   int        origin        [int];
+  longint    grant_cycle   [int];
+  longint    arrive_cycle  [int];
   int        sink_order    [SINKS][$];
   int        sink_count    [SINKS];
   int        direct_count  [NUM_PASSES];
@@ -158,12 +161,7 @@ module tb_xbar;
                                                expected_sink[id]));
     sink_order[sink].push_back(origin[id]);
     sink_count[sink]++;
-    if (sink >= NUM_POOLS) begin
-      if (origin[id] >= 100)
-        from_pool_count[sink - NUM_POOLS]++;
-      else
-        direct_count[sink - NUM_POOLS]++;
-    end
+    arrive_cycle[id] = cycle;
     expected_sink.delete(id);
   endtask
 
@@ -254,46 +252,153 @@ module tb_xbar;
   end
 
   // --------------------------------------------------------------------------
-  // Sinks and handshake checks
+  // Sinks
   // --------------------------------------------------------------------------
+  // pool_ready stands for the registered room flag of a pool's input queue
   int    pool_stall_percent = 0;
   int    arr_stall_percent  = 0;
   bit    pool_blocked [NUM_POOLS]  = '{0, 0, 0, 0};
   bit    arr_blocked  [NUM_PASSES] = '{0, 0, 0, 0};
-  bit    sink_held    [SINKS];
-  desc_t sink_held_desc [SINKS];
 
   always @(posedge clk) begin
-    if (rst_core_n) begin
-      for (int k = 0; k < NUM_POOLS; k++) begin
-        if (sink_held[k])
-          check(pool_valid[k] && pool_desc[k] == sink_held_desc[k],
-                $sformatf("pool %0d input changed while held", k));
-        sink_held[k]      = pool_valid[k] && !pool_ready[k];
-        sink_held_desc[k] = pool_desc[k];
-        if (pool_valid[k] && pool_ready[k])
-          arrive(k, pool_desc[k]);
-      end
-      for (int r = 0; r < NUM_PASSES; r++) begin
-        if (sink_held[NUM_POOLS + r])
-          check(arr_valid[r] && arr_desc[r] == sink_held_desc[NUM_POOLS + r],
-                $sformatf("reorder point %0d input changed while held", r));
-        sink_held[NUM_POOLS + r]      = arr_valid[r] && !arr_ready[r];
-        sink_held_desc[NUM_POOLS + r] = arr_desc[r];
-        if (arr_valid[r] && arr_ready[r])
-          arrive(NUM_POOLS + r, arr_desc[r]);
-      end
-
-      // a source may only see ready for its own destination
-      for (int s = 0; s < SOURCES; s++)
-        if (src_ready[s] && !src_valid[s])
-          check(1'b0, $sformatf("ready to idle source %0d", s));
-    end
-
     for (int k = 0; k < NUM_POOLS; k++)
       pool_ready[k] <= !pool_blocked[k] && (draw(2) % 100 >= pool_stall_percent);
     for (int r = 0; r < NUM_PASSES; r++)
       arr_ready[r] <= !arr_blocked[r] && (draw(2) % 100 >= arr_stall_percent);
+  end
+
+  // --------------------------------------------------------------------------
+  // Arbiter and queue models, exact to the cycle
+  // --------------------------------------------------------------------------
+  // A last grant of -1 is unknown, as after a core reset. The first grant may
+  // then go to any requester, and the round robin is exact from there on.
+  int    pool_last   [NUM_POOLS];
+  int    arr_last    [NUM_PASSES];
+  desc_t arr_queue   [NUM_PASSES][$];
+  int    queue_peak  [NUM_PASSES];
+  int    waits_on_own_pool;
+  int    waits_on_arbiter;
+
+  function automatic int next_after(input int last, input bit [7:0] request, input int size);
+    for (int step = 1; step <= size; step++) begin
+      automatic int candidate = (last + step) % size;
+      if (request[candidate])
+        return candidate;
+    end
+    return -1;
+  endfunction
+
+  // Picks the winner that the model expects, or with the last grant unknown
+  // the requester that the design granted. Returns -1 for no grant.
+  function automatic int winner(input int last, input bit [7:0] request, input bit [7:0] granted,
+                                input int size, input bit expect_grant, input string where);
+    automatic int pick;
+    if (!expect_grant)
+      return -1;
+    if (last >= 0)
+      return next_after(last, request, size);
+    pick = -1;
+    for (int c = 0; c < size; c++)
+      if (granted[c] && request[c])
+        pick = c;
+    check(pick >= 0 && $countones(granted & request) == 1,
+          $sformatf("%s: one of the requesters %b is granted (%b)", where, request, granted));
+    return pick;
+  endfunction
+
+  always @(posedge clk) begin
+    automatic bit [SOURCES-1:0]                 expect_src_ready = '0;
+    automatic bit [NUM_POOLS-1:0][NUM_PASSES-1:0] expect_ret_ready = '0;
+
+    if (!rst_core_n) begin
+      check(pool_valid == '0 && arr_valid == '0, "no valid toward pools or reorder points in reset");
+      check(src_ready == '0 && ret_ready == '0, "no ready toward sources or pools in reset");
+      for (int k = 0; k < NUM_POOLS; k++)
+        pool_last[k] = -1;
+      for (int r = 0; r < NUM_PASSES; r++) begin
+        arr_last[r] = -1;
+        arr_queue[r].delete();
+      end
+    end else begin
+      // pool inputs
+      for (int k = 0; k < NUM_POOLS; k++) begin
+        automatic bit [7:0] request = '0;
+        automatic bit [7:0] granted = '0;
+        automatic int       g;
+        for (int s = 0; s < SOURCES; s++) begin
+          request[s] = src_valid[s] && route(s, src_desc[s]) == k;
+          granted[s] = src_ready[s];
+        end
+        check(pool_valid[k] == (pool_ready[k] && request != '0),
+              $sformatf("pool %0d: valid %0d with ready %0d and requests %b", k, pool_valid[k],
+                        pool_ready[k], request[SOURCES-1:0]));
+        g = winner(pool_last[k], request, granted, SOURCES, pool_ready[k] && request != '0,
+                   $sformatf("pool %0d", k));
+        for (int s = 0; s < SOURCES; s++)
+          if (request[s] && s != g) begin
+            if (pool_ready[k])
+              waits_on_arbiter++;
+            else
+              waits_on_own_pool++;
+          end
+        if (g >= 0) begin
+          expect_src_ready[g] = 1'b1;
+          check(pool_desc[k] == src_desc[g], $sformatf("pool %0d carries the head of source %0d", k, g));
+          grant_cycle[int'(src_desc[g].seq)] = cycle;
+          if (pool_valid[k] && pool_ready[k])
+            arrive(k, pool_desc[k]);
+          pool_last[k] = g;
+        end
+      end
+
+      // reorder-point inputs and their queues
+      for (int r = 0; r < NUM_PASSES; r++) begin
+        automatic bit [7:0] request = '0;
+        automatic bit [7:0] granted = '0;
+        automatic int       count   = arr_queue[r].size();
+        automatic int       g;
+        automatic desc_t    entering;
+        for (int k = 0; k < NUM_POOLS; k++) begin
+          request[k] = ret_valid[k][r];
+          granted[k] = ret_ready[k][r];
+        end
+        request[NUM_POOLS] = src_valid[r] && route(r, src_desc[r]) == NUM_POOLS + r;
+        granted[NUM_POOLS] = src_ready[r] && request[NUM_POOLS];
+        g = winner(arr_last[r], request, granted, CANDIDATES, count < 2 && request != '0,
+                   $sformatf("reorder point %0d", r));
+
+        check(arr_valid[r] == (count != 0),
+              $sformatf("reorder point %0d: valid %0d with %0d queued", r, arr_valid[r], count));
+        if (count != 0) begin
+          check(arr_desc[r] == arr_queue[r][0],
+                $sformatf("reorder point %0d: head of its queue", r));
+          if (arr_ready[r])
+            arrive(NUM_POOLS + r, arr_queue[r].pop_front());
+        end
+
+        if (g >= 0) begin
+          if (g == NUM_POOLS) begin
+            expect_src_ready[r] = 1'b1;
+            entering = src_desc[r];
+            direct_count[r]++;
+          end else begin
+            expect_ret_ready[g][r] = 1'b1;
+            entering = ret_desc[g][r];
+            from_pool_count[r]++;
+          end
+          grant_cycle[int'(entering.seq)] = cycle;
+          arr_queue[r].push_back(entering);
+          arr_last[r] = g;
+          if (arr_queue[r].size() > queue_peak[r])
+            queue_peak[r] = arr_queue[r].size();
+        end
+      end
+
+      check(src_ready == expect_src_ready,
+            $sformatf("source ready %b, expected %b", src_ready, expect_src_ready));
+      check(ret_ready == expect_ret_ready,
+            $sformatf("return ready %h, expected %h", ret_ready, expect_ret_ready));
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -343,6 +448,11 @@ module tb_xbar;
     return list;
   endfunction
 
+  // every pass of source s to pool k
+  function automatic logic [11:0] to_pool(input int k);
+    return pass_list_of(4'b1111, {4{2'(k)}});
+  endfunction
+
   task automatic wait_drained(input string when, input int limit = 100000);
     int t;
     bit empty;
@@ -360,6 +470,16 @@ module tb_xbar;
       sink_order[i].delete();
   endtask
 
+  // Checks that a sink took its candidates in turn: every window of the given
+  // size names each candidate once.
+  function automatic bit in_turn(input int sink, input int size);
+    for (int i = 0; i + size <= sink_order[sink].size(); i++)
+      for (int j = i + 1; j < i + size; j++)
+        if (sink_order[sink][i] == sink_order[sink][j])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic routing();
     // pass s enabled to pool (s + 1) % 4, disabled, and enabled but skipped
     for (int s = 0; s < SOURCES; s++) begin
@@ -375,57 +495,110 @@ module tb_xbar;
             $sformatf("source %0d: one to its pool, disabled and skip direct", s));
   endtask
 
-  task automatic pool_priority();
+  task automatic pool_round_robin();
     clear_orders();
     pool_blocked[1] = 1'b1;
-    for (int s = 0; s < SOURCES; s++)
-      send(s, 1'b0, pass_list_of(4'b1111, 8'b01010101));
+    for (int i = 0; i < 3; i++)
+      for (int s = 0; s < SOURCES; s++)
+        send(s, 1'b0, to_pool(1));
     repeat (10) @(posedge clk);
     pool_blocked[1] = 1'b0;
-    wait_drained("pool priority");
-    check(sink_order[1].size() == 4 && sink_order[1][0] == 3 && sink_order[1][1] == 2 &&
-          sink_order[1][2] == 1 && sink_order[1][3] == 0,
-          "pool input serves pass 3, 2, 1, then ingress");
+    wait_drained("pool round robin");
+    check(sink_order[1].size() == 12 && in_turn(1, SOURCES),
+          "pool 1 takes the four sources in turn");
 
-    // a grant that met a busy pool stays until taken
+    // a pool that opens for one cycle at a time still serves them in turn
     clear_orders();
-    pool_blocked[1] = 1'b1;
-    send(0, 1'b0, pass_list_of(4'b1111, 8'b01010101));
-    repeat (10) @(posedge clk);
-    send(3, 1'b0, pass_list_of(4'b1111, 8'b01010101));
-    send(2, 1'b0, pass_list_of(4'b1111, 8'b01010101));
-    repeat (10) @(posedge clk);
-    pool_blocked[1] = 1'b0;
-    wait_drained("pool priority, held grant");
-    check(sink_order[1].size() == 3 && sink_order[1][0] == 0 && sink_order[1][1] == 3 &&
-          sink_order[1][2] == 2, "held ingress grant goes first, then pass 3 and 2");
+    pool_stall_percent = 80;
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < SOURCES; s++)
+        send(s, 1'b0, to_pool(2));
+    wait_drained("pool round robin, stalling pool");
+    pool_stall_percent = 0;
+    check(sink_order[2].size() == 16 && in_turn(2, SOURCES),
+          "a stalling pool 2 takes the four sources in turn");
   endtask
 
-  task automatic round_robin();
-    int expected [10] = '{100 + 2, 100 + 6, 100 + 10, 100 + 14, 2,
-                          100 + 2, 100 + 6, 100 + 10, 100 + 14, 2};
-    bit in_order;
+  // A head waiting for a full pool holds only its own source. Later
+  // descriptors of that source wait behind it whatever their pool, because
+  // each source offers one head.
+  task automatic no_head_of_line();
+    int delivered [SINKS];
+    clear_orders();
+    pool_blocked[1] = 1'b1;
+    send(0, 1'b0, to_pool(1));
+    send(0, 1'b0, to_pool(2));
+    for (int i = 0; i < 5; i++) begin
+      send(1, 1'b0, to_pool(2));
+      send(2, 1'b0, to_pool(3));
+      send(3, 1'b0, pass_list_of(4'b0000, 8'h00));
+    end
+    repeat (60) @(posedge clk);
+    check(sink_order[2].size() == 5 && sink_order[3].size() == 5 &&
+          sink_order[NUM_POOLS + 3].size() == 5,
+          "sources 1 to 3 pass while source 0 waits for pool 1");
+    check(expected_sink.num() == 2 && sink_order[1].size() == 0,
+          "source 0 waits for pool 1, and its next descriptor waits behind it");
+    pool_blocked[1] = 1'b0;
+    wait_drained("no head-of-line blocking");
+  endtask
+
+  task automatic rp_round_robin();
     clear_orders();
     arr_blocked[2] = 1'b1;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       for (int k = 0; k < NUM_POOLS; k++)
         send_return(k, 2);
       send(2, 1'b0, pass_list_of(4'b0000, 8'h00));
     end
     repeat (10) @(posedge clk);
+    check(arr_queue[2].size() == 2 && sink_order[NUM_POOLS + 2].size() == 0,
+          "reorder point 2 queue holds two while blocked");
     arr_blocked[2] = 1'b0;
-    wait_drained("round robin");
-    in_order = (sink_order[NUM_POOLS + 2].size() == 10);
-    for (int i = 0; i < 10 && in_order; i++)
-      in_order = (sink_order[NUM_POOLS + 2][i] == expected[i]);
-    check(in_order, "reorder point 2 input takes pools 0 to 3 and the direct path in turn");
+    wait_drained("reorder-point round robin");
+    check(sink_order[NUM_POOLS + 2].size() == 15 && in_turn(NUM_POOLS + 2, CANDIDATES),
+          "reorder point 2 input takes pools 0 to 3 and the direct path in turn");
+  endtask
+
+  // The queue in front of a reorder point registers the crossbar's output.
+  // A lone return reaches the reorder point in the cycle after its grant, and
+  // the queue's ready comes from its count, so a full queue refuses even in
+  // the cycle in which the reorder point takes its head.
+  task automatic registered_output();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int          id;
+    clear_orders();
+    arr_stall_percent = 0;
+    repeat (4) @(posedge clk);
+    id = next_id;
+    send_return(1, 1);
+    wait_drained("registered output");
+    check(arrive_cycle[id] == grant_cycle[id] + 1,
+          $sformatf("return reaches reorder point 1 %0d cycles after its grant",
+                    arrive_cycle[id] - grant_cycle[id]));
+
+    bus_read(12'h024, count_before);
+    arr_blocked[1] = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      send_return(0, 1);
+      send_return(3, 1);
+    end
+    repeat (20) @(posedge clk);
+    bus_read(12'h024, count_after);
+    check(count_after - count_before == 2,
+          $sformatf("FROM_POOLS1 counts %0d entries into a blocked queue", count_after - count_before));
+    check(ret_valid[0][1] && ret_valid[3][1] && !ret_ready[0][1] && !ret_ready[3][1],
+          "pool heads wait while the queue of reorder point 1 is full");
+    arr_blocked[1] = 1'b0;
+    wait_drained("registered output, full queue");
   endtask
 
   task automatic heads_apart();
     clear_orders();
     arr_blocked[1] = 1'b1;
-    send_return(0, 1);
-    send_return(0, 1);
+    for (int i = 0; i < 4; i++)
+      send_return(0, 1);
     send_return(0, 2);
     send_return(0, 3);
     send_return(0, 0);
@@ -481,6 +654,9 @@ module tb_xbar;
     end
   endtask
 
+  // The reorder-point queues are full when the reset comes, and their
+  // descriptors are lost with it. Descriptors still offered by the sources
+  // go through after the reset.
   task automatic core_reset_in_traffic();
     logic [31:0] value;
     src_gap_percent    = 20;
@@ -489,6 +665,11 @@ module tb_xbar;
     for (int i = 0; i < 200; i++)
       send(draw_range(0, 0, 3), 1'b0, 12'(draw(0)));
     repeat (40) @(posedge clk);
+    for (int r = 0; r < NUM_PASSES; r++)
+      arr_blocked[r] = 1'b1;
+    repeat (20) @(posedge clk);
+    check(arr_queue[0].size() + arr_queue[1].size() + arr_queue[2].size() + arr_queue[3].size() > 4,
+          "reorder-point queues hold descriptors before the reset");
 
     @(negedge clk);
     rst_core_n <= 1'b0;
@@ -500,9 +681,10 @@ module tb_xbar;
     src_gap_percent    = 0;
     pool_stall_percent = 0;
     arr_stall_percent  = 0;
+    for (int r = 0; r < NUM_PASSES; r++)
+      arr_blocked[r] = 1'b0;
     repeat (4) @(posedge clk);
 
-    // the descriptors still offered go through in the first cycle after
     for (int s = 0; s < SOURCES; s++)
       if (src_valid[s]) begin
         expected_sink[int'(src_desc[s].seq)] = route(s, src_desc[s]);
@@ -510,6 +692,8 @@ module tb_xbar;
       end
     @(negedge clk);
     rst_core_n <= 1'b1;
+    #1;
+    check(arr_valid == '0, "reorder-point queues empty in the first cycle after a core reset");
     @(posedge clk);
     bus_read(12'h000, value);
     check(value == 32'(sink_count[0]), "POOL_IN0 read right after a core reset");
@@ -533,14 +717,20 @@ module tb_xbar;
     repeat (4) @(posedge clk);
 
     routing();
-    pool_priority();
-    round_robin();
+    pool_round_robin();
+    no_head_of_line();
+    rp_round_robin();
+    registered_output();
     heads_apart();
     counters("directed");
     random_traffic(4000);
     counters("random");
     core_reset_in_traffic();
 
+    $display("source cycles waiting for a pool that refused %0d, lost to round robin %0d",
+             waits_on_own_pool, waits_on_arbiter);
+    $display("reorder-point queue peak %0d %0d %0d %0d", queue_peak[0], queue_peak[1], queue_peak[2],
+             queue_peak[3]);
     $display("trace signature %016h", signature);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
