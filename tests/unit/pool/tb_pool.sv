@@ -156,6 +156,8 @@ module tb_pool;
   longint accept_cycle [512];
   longint take_cycle  [512];
   longint return_cycle [512];
+  longint leave_cycle [512];
+  longint head_cycle [NUM_PASSES] = '{-10, -10, -10, -10};
   int     queued [$];
   bit     exact_timing = 1'b0;
   int     in_flight = 0;
@@ -239,12 +241,15 @@ module tb_pool;
       automatic int  e         = int'((cycle - DISPATCH_DELAY) % RING);
       automatic int  previous  = int'((cycle - DISPATCH_DELAY - 1) % RING);
       automatic int  following = int'((cycle - DISPATCH_DELAY + 1) % RING);
-      automatic bit  open      = !ring_reset[e] && !ring_reset[previous];
+      automatic bit  released  = !ring_reset[e] && ring_reset[previous];
       automatic bit  may_take  = !ring_reset[e] && model_fill > 0 && model_busy < NUM_SLOTS;
       if (queue_check) begin
-        check(ring_ready[e] == (open && model_fill < IN_DEPTH),
-              $sformatf("cycle %0d: ready %0d with %0d queued", cycle - DISPATCH_DELAY,
-                        ring_ready[e], model_fill));
+        // The running flag may open the input in the first cycle after a
+        // core reset or one cycle later.
+        if (!released)
+          check(ring_ready[e] == (!ring_reset[e] && model_fill < IN_DEPTH),
+                $sformatf("cycle %0d: ready %0d with %0d queued", cycle - DISPATCH_DELAY,
+                          ring_ready[e], model_fill));
         // a take just before a reset loses its event with the reset
         if (!ring_reset[following])
           check(ring_take[e] == may_take,
@@ -300,6 +305,13 @@ module tb_pool;
         check(hold >= exp_hold[tag], $sformatf("tag %0d held %0d cycles, at least %0d expected",
                                                tag, hold, exp_hold[tag]));
     end
+    check(cycle >= return_cycle[tag] + 2,
+          $sformatf("tag %0d leaves its head %0d cycles after the return write, 2 at the earliest",
+                    tag, cycle - return_cycle[tag]));
+    check(cycle >= head_cycle[r] + 2,
+          $sformatf("head %0d passes two descriptors %0d cycles apart", r, cycle - head_cycle[r]));
+    head_cycle[r]    = cycle;
+    leave_cycle[tag] = cycle;
     verdict_seen[d.verdict]++;
     outstanding[tag] = 1'b0;
     in_flight--;
@@ -498,6 +510,10 @@ module tb_pool;
                     take_cycle[first + 4] - take_cycle[first]));
     check(return_cycle[first] - take_cycle[first] == 16 + OVERHEAD,
           "first return write 19 cycles after it was taken");
+    check(take_cycle[first] == accept_cycle[first] + 1,
+          "an idle slot takes a descriptor in the cycle after it enters the queue");
+    check(leave_cycle[first] == return_cycle[first] + 2,
+          "a return reaches its open head two cycles after the return write");
     $display("slot occupancy with service 16, no jitter: %0d cycles",
              take_cycle[first + 4] - take_cycle[first]);
   endtask
@@ -655,6 +671,39 @@ module tb_pool;
     check(counts[0] == 1 && counts[1] == 1,
           $sformatf("DISPATCHED %0d, RETURNED %0d once the held descriptor is back", counts[0],
                     counts[1]));
+  endtask
+
+  // A core reset also empties the return buffer and its heads.
+  task automatic return_buffer_core_reset();
+    logic [31:0] value;
+    int          counts [4];
+    write_rule(8'hB0, VERDICT_PASS, 4, 8'h00);
+    ret_blocked[1] = 1'b1;
+    for (int i = 0; i < 6; i++)
+      send(1, 4'hB, 4'h0);
+    repeat (60) @(posedge clk);
+    bus_read(REG_POOL_STATUS, value);
+    check(value[7:4] == 4'b0010 && $countones(value[3:0]) == 1,
+          $sformatf("POOL_STATUS %h with the pass-1 buffer full", value));
+    queue_check = 1'b0;
+    @(negedge clk);
+    rst_core_n <= 1'b0;
+    repeat (16) @(posedge clk);
+    for (int t = 0; t < 512; t++)
+      outstanding[t] = 1'b0;
+    in_flight = 0;
+    @(negedge clk);
+    rst_core_n <= 1'b1;
+    repeat (4) @(posedge clk);
+    queue_check = 1'b1;
+    ret_blocked[1] = 1'b0;
+    bus_read(REG_POOL_STATUS, value);
+    check(value[13:0] == 14'h0, $sformatf("POOL_STATUS %h after a core reset with a full return buffer",
+                                         value));
+    repeat (100) @(posedge clk);
+    read_counters(counts);
+    check(counts[0] == 0 && counts[1] == 0, $sformatf("nothing dispatched or returned after the reset (%0d %0d)",
+                                                      counts[0], counts[1]));
   endtask
 
   // A register-bus reset leaves the queue and the slots alone.
@@ -822,6 +871,7 @@ module tb_pool;
     queue_behind_busy_slots();
     queue_bus_reset();
     queue_core_reset();
+    return_buffer_core_reset();
     core_reset_in_traffic();
     bus_reset_in_traffic();
     $display("input queue peak fill %0d", fill_peak);

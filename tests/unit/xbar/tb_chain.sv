@@ -211,11 +211,34 @@ module tb_chain;
     end
   end
 
+  // A return written into an empty return FIFO reaches arr three cycles after
+  // the return write at the earliest.
+  longint write_cycle [int];
+  int     return_latency_min = 1000;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < NUM_POOLS; k++)
+      if (rst_core_n && pool_trace[k].valid && pool_trace[k].code == EV_POOL_RETURN + 8'(k))
+        write_cycle[int'(pool_trace[k].seq)] = cycle - 1;
+  end
+
   always @(posedge clk) begin
     for (int r = 0; r < NUM_PASSES; r++) begin
       if (arr_valid[r] && arr_ready[r]) begin
         automatic desc_t d = arr_desc[r];
         signature = signature * 31 + {cycle[31:0], 8'(r), d.seq};
+        if (!d.skip && d.pass_list[r].enable) begin
+          if (!write_cycle.exists(int'(d.seq))) begin
+            check(1'b0, $sformatf("id %0d reaches reorder point %0d without a return event", d.seq, r));
+          end else begin
+            automatic longint latency = cycle - write_cycle[int'(d.seq)];
+            check(latency >= 3, $sformatf("id %0d reaches reorder point %0d %0d cycles after its return write",
+                                          d.seq, r, latency));
+            if (latency < return_latency_min)
+              return_latency_min = int'(latency);
+            write_cycle.delete(int'(d.seq));
+          end
+        end
         check(int'(d.pass_index) == r, $sformatf("pass_index %0d at reorder point %0d",
                                                  d.pass_index, r));
         if (!d.skip && d.pass_list[r].enable)
@@ -275,6 +298,8 @@ module tb_chain;
     end
   end
 
+  bit same_pool = 1'b0;
+
   task automatic issue();
     desc_t d;
     d = desc_t'({draw(0), draw(0), draw(0), draw(0)});
@@ -287,6 +312,9 @@ module tb_chain;
     d.profile    = (draw(0) % 4 == 0) ? 4'h3 : 4'h0;
     for (int p = 0; p < NUM_PASSES; p++)
       d.pass_list[p].enable = (draw(0) % 5 != 0);
+    if (same_pool && draw(0) % 2 == 0)
+      for (int p = 0; p < NUM_PASSES; p++)
+        d.pass_list[p] = '{enable: 1'b1, pool: d.pass_list[0].pool};
     predict(d);
     ingress_queue.push_back(d);
     next_id++;
@@ -332,7 +360,7 @@ module tb_chain;
     @(posedge clk);
   endtask
 
-  task automatic program_rules();
+  task automatic program_rules(input int service_base);
     logic [31:0] unused;
     for (int k = 0; k < NUM_POOLS; k++) begin
       bus_access(k, 1'b1, 12'h008, 32'h1000 + 32'(k), unused);
@@ -340,8 +368,8 @@ module tb_chain;
         automatic desc_t probe = '0;
         automatic rule_entry_t entry;
         probe.l4_dport = 16'(dport);
-        entry = '{verdict: rule_verdict(k, probe), service_cycles: 12'(4 + 3 * k + dport),
-                  jitter_mask: 8'h07};
+        entry = '{verdict: rule_verdict(k, probe),
+                  service_cycles: 12'(service_base + 3 * k + dport), jitter_mask: 8'h07};
         bus_access(k, 1'b1, 12'h000, 32'(dport), unused);
         bus_access(k, 1'b1, 12'h004, 32'(entry), unused);
       end
@@ -351,6 +379,10 @@ module tb_chain;
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
+  localparam int STATUS_FILL = 9;
+
+  int fill_peak [NUM_POOLS] = '{0, 0, 0, 0};
+
   initial begin
     int          seed;
     int          t;
@@ -366,7 +398,7 @@ module tb_chain;
     rst_rb_n   <= 1'b1;
     rst_core_n <= 1'b1;
     repeat (300) @(posedge clk);
-    program_rules();
+    program_rules(4);
 
     for (int i = 0; i < 3000; i++)
       issue();
@@ -377,6 +409,33 @@ module tb_chain;
           delivered_exceptions == expected_exceptions,
           $sformatf("%0d delivered, %0d skips of %0d, %0d exceptions of %0d", delivered,
                     delivered_skips, expected_skips, delivered_exceptions, expected_exceptions));
+
+    // Long service and pass-lists that name one pool on every pass keep the
+    // pool queues full while reorder points feed them again. Every
+    // descriptor must still leave, whatever pools the pass-lists reuse.
+    program_rules(150);
+    same_pool = 1'b1;
+    for (int i = 0; i < 1500; i++)
+      issue();
+    for (t = 0; t < 100000 && fate.num() != 0; t++)
+      for (int k = 0; k < NUM_POOLS; k++) begin
+        bus_access(k, 1'b0, 12'h020, '0, value);
+        if (int'(value[STATUS_FILL +: 5]) > fill_peak[k])
+          fill_peak[k] = int'(value[STATUS_FILL +: 5]);
+      end
+    check(fate.num() == 0, $sformatf("every descriptor left pass 3 with pools reused (%0d missing)",
+                                     fate.num()));
+    check(delivered == 4500 && delivered_skips == expected_skips &&
+          delivered_exceptions == expected_exceptions,
+          $sformatf("%0d delivered, %0d skips of %0d, %0d exceptions of %0d", delivered,
+                    delivered_skips, expected_skips, delivered_exceptions, expected_exceptions));
+    $display("pool queue peak fill %0d %0d %0d %0d", fill_peak[0], fill_peak[1], fill_peak[2],
+             fill_peak[3]);
+    $display("shortest return write to arrival %0d cycles", return_latency_min);
+    check(return_latency_min == 3, "an uncontended return reaches its reorder point in three cycles");
+    for (int k = 0; k < NUM_POOLS; k++)
+      check(fill_peak[k] == 16, $sformatf("pool %0d queue filled under load (peak %0d)", k,
+                                          fill_peak[k]));
 
     for (int k = 0; k < NUM_POOLS; k++) begin
       bus_access(NUM_POOLS, 1'b0, 12'h000 + 12'(4 * k), '0, value);
