@@ -63,7 +63,7 @@ ooc:
 	  --top $(OOC_TOP); \
 	  synth_ecp5 -nowidelut -top $(OOC_TOP) -json $(BUILD)/ooc/$(OOC_TOP).json; \
 	  tee -q -o $(BUILD)/ooc/utilization.txt stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer heap \
 	  --freq 67 --seed 1 --json $(BUILD)/ooc/$(OOC_TOP).json --log $(BUILD)/ooc/pnr.log \
 	  > /dev/null 2>&1 || { tail -n 20 $(BUILD)/ooc/pnr.log; exit 1; }
 	@grep -E ' (LUT4|CCU2C|TRELLIS_FF|DP16KD)$$' $(BUILD)/ooc/utilization.txt

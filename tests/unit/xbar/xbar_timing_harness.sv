@@ -3,9 +3,9 @@
 // Registers around the crossbar for out-of-context timing
 // ============================================================================
 
-// The crossbar is combinational between the release and head registers of its
-// neighbours and their input registers. Out of context those paths end at
-// ports and go untimed, so every port is registered here instead.
+// The crossbar's paths start at the release and head registers of its
+// neighbours and end at their input queues. Out of context those paths end
+// at ports and go untimed, so every port is registered here instead.
 module xbar_timing_harness
   import sfc_pkg::*;
 (
