@@ -28,8 +28,11 @@ VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 # ----------------------------------------------------------------------------
 # Both views, equal traces, one closing line
 # ----------------------------------------------------------------------------
-# The two views must produce the same trace, cycle for cycle.
-test: model ecp5
+# The two views must produce the same trace, cycle for cycle. A failing view
+# does not stop the other one.
+test:
+	-@$(MAKE) --no-print-directory model
+	-@$(MAKE) --no-print-directory ecp5
 	@a=$$(grep '^trace signature' $(BUILD)/model.log); \
 	 b=$$(grep '^trace signature' $(BUILD)/ecp5.log); \
 	 if [ -n "$$a" ] && [ "$$a" = "$$b" ]; then echo "1 passed, 0 failed" > $(BUILD)/views.log; \
