@@ -6,6 +6,11 @@
 // The bus runs on rb_clk. This adapter samples it only in rb_phase cycles and
 // changes rb_ack only at the end of one, so each bus cycle is seen once and
 // the answer holds for exactly one bus cycle in both cell views.
+//
+// The fabric holds a valid for up to 16 bus cycles and answers it with the
+// time-out once that has passed. A valid that was already high in the last
+// cycle of reset is therefore left alone until it falls, so that an access
+// answered as a time-out never takes effect after the release.
 module rb_target (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,9 +34,17 @@ module rb_target (
   state_t      state;
   logic [31:0] answer;
   logic        is_write;
+  logic        stale;
 
   assign csr_rd = (state == ISSUE) && !is_write;
   assign csr_wr = (state == ISSUE) &&  is_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stale <= rb_valid;
+    else if (rb_phase && !rb_valid)
+      stale <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,7 +61,7 @@ module rb_target (
 
       case (state)
         IDLE: begin
-          if (rb_phase && rb_valid && !rb_ack) begin
+          if (rb_phase && rb_valid && !rb_ack && !stale) begin
             is_write  <= rb_write;
             csr_addr  <= rb_addr;
             csr_wdata <= rb_wdata;
