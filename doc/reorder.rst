@@ -19,14 +19,15 @@ S0     Take the pseudo-arrival if one is waiting, otherwise the arrival. Issue t
 S1     Link answer, with the broadcast and queued clears of the S0 cycle applied.
        Stored-state answer compared with the operation's flow and sequence number.
        Encode the arrival descriptor and write it to the descriptor store by tag.
-S2     Expected word leaves the block RAM output register and is corrected
-       (``secded_22_16``). Flow comparisons against the operations in S3, S4, H1 and H2
-       are registered as bypass hits.
-S3     The loop: bypass select, compare with the sequence number, increment. Decide
-       release, store or nothing, and form the pseudo-arrival of the successor.
-S4     Encode and write the expected value back. Write the stored state (present on a
-       store, cleared when a pseudo-arrival releases). Push a released tag into the
-       release FIFO.
+S2     Expected word leaves the block RAM output register and is corrected (17 data
+       bits, six check bits). Flow comparisons against the operations in S3, S4, H1 and
+       H2 are registered as bypass hits.
+S3     The loop: bypass select of the expected value and poison bit, compare with the
+       sequence number, increment. Decide release, store or nothing, and form the
+       pseudo-arrival of the successor.
+S4     Encode and write the expected value and poison bit back. Write the stored state
+       (present on a store, clear with the flow, sequence number and ``unordered`` on
+       every release). Push a released tag into the release FIFO.
 H1-H3  The last three results of S4, kept only for the bypass.
 =====  ==================================================================================
 
@@ -71,11 +72,13 @@ before the write would move the write one edge later and need a fifth level.
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 When an operation releases in S3 and its link is valid, the successor is registered as a
-pseudo-arrival with the successor's tag, the same flow and the sequence number plus one.
+pseudo-arrival with the successor's tag, the same flow and the operation's sequence number
+plus one.
 It enters S0 in the next cycle, ahead of any arrival, and ``arr_ready`` is low in that
 cycle only. In its own S3 the pseudo-arrival releases when all of the following hold:
 
-- its sequence number equals the bypassed expected value of the flow,
+- its sequence number equals the bypassed expected value of the flow, or the flow is
+  poisoned (section 4.9),
 - the stored-state word read in its S0 has the present bit set,
 - the stored flow and sequence number equal those of the pseudo-arrival.
 
@@ -115,8 +118,11 @@ Released tags leave in release order through a FIFO of 512 tags, which can hold 
 tag in flight, so S4 never waits. The output stage reads the descriptor store (two
 cycles), corrects both words, decides the outcome and then offers ``rel`` and, for a
 drop, ``free`` together. It takes the next tag when both handshakes and its trace event
-are done, which gives one release every five cycles while ``rel_ready`` is high. The
-outcome is decided as listed below, with ``port_up`` sampled in the deciding cycle.
+are done, which gives one release every five cycles while ``rel_ready`` is high. A
+descriptor with a double-bit error takes three cycles more, or longer while
+pseudo-arrivals hold the stored-state port, because its flow and sequence number are read back from the
+stored-state array (section 4.9.3). The outcome is decided as listed below, with
+``port_up`` sampled in the deciding cycle.
 
 ==================================  ========================  =====  ===================  =====
 Descriptor at release               Leaves as                 Free   Counted in           Event
@@ -126,10 +132,17 @@ verdict 1 (drop)                    skip                      yes    DROPS      
 verdict 2 or 3                      skip with exception       yes    EXCEPTIONS           0x3C+r
 verdict 0, egress port down         skip                      yes    PORT_DOWN_DROPS      0x38+r
 verdict 0, egress port up           unchanged                 no     RELEASES             0x34+r
+double-bit error in word 1 only     skip, fields read back    (1)    ECC_DROPS            0x38+r
+double-bit error in word 0          skip, fields read back    no     ECC_DROPS and        0x38+r
+                                                                     ECC_UNFREED
 ==================================  ========================  =====  ===================  =====
 
+(1) The buffer is freed unless word 0 marks the descriptor as a skip already. The rows
+are taken in order, and a double-bit error overrides every other row.
+
 Every release leaves with ``pass_index`` r + 1 and verdict 0, so a verdict is acted on
-once, at the reorder point of its pass. RELEASES counts every ``rel`` handshake.
+once, at the reorder point of its pass. RELEASES counts every ``rel`` handshake, and
+ECC_DROPS releases count in RELEASES as well.
 
 4.6.6 Memories
 ^^^^^^^^^^^^^^
@@ -144,24 +157,25 @@ Memory                  Words       OUTREG  Block RAMs  Written           Read
 Expected sequence       4,096 x 24  1       6           S4, sweep         S0, by flow
 Descriptor store        512 x 144   1       4           S1, arrivals      output stage
 Link array              512 x 10    0       1           broadcast, sweep  S0, by tag
-Stored state            512 x 29    0       1           S4, sweep         S0, by tag
+Stored state            512 x 30    0       1           S4, sweep         S0, output stage
 Release FIFO            512 x 9     0       1           S4                output stage
 ======================  ==========  ======  ==========  ================  ================
 
 The expected table has six 4K x 4 tiles, so its read has no depth multiplexer. The
-stored-state word is {present, flow, seq}. The clear queue (8 x 9) and the pipeline are
-flops.
+stored-state word is {present, unordered, flow, seq}. The output stage reads it only for a
+descriptor with a double-bit error, in a cycle in which S0 takes no operation. The clear
+queue (8 x 9) and the pipeline are flops.
 
 4.6.7 Init sweep and reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A core reset starts a sweep of 4,096 cycles that writes zero, a valid codeword, to every
-expected-sequence entry. Its first 512 cycles also clear every link and stored-state
+A core reset starts a sweep of 4,096 cycles that writes zero, a valid codeword with the
+poison bit clear, to every expected-sequence entry. Its first 512 cycles also clear every link and stored-state
 word. ``arr_ready`` is low and ``sweep_done`` is low until the sweep ends. Broadcasts
 during the sweep are ignored, since the flow table is sweeping too and issues nothing.
 The descriptor store is not swept, because a word is always written by its arrival before
-the output stage reads it. The counters, the clear queue and the release FIFO are cleared
-by the reset.
+the output stage reads it. The counters, ECC_INJECT, the clear queue and the release FIFO
+are cleared by the reset.
 
 4.6.8 Trace and ECC
 ^^^^^^^^^^^^^^^^^^^
@@ -170,30 +184,35 @@ The point emits one event per cycle. A store event (0x30+r) is sent at once. The
 event waits for a cycle without a store event, and the output stage holds its release
 until then. ECC events (0x71, 0x72) from the expected table and the descriptor store wait
 in one register, and a second one that comes while it is full is counted but not traced.
-A single-bit error is corrected in the data used, and the expected entry is rewritten
-with correct check bits in S4. A double-bit error is counted in ECC_DOUBLE, and the word
-is used as read.
+An expected-table error is seen only when S3 takes the value from the table. A
+single-bit error is then corrected in the data used, and the entry is rewritten with
+correct check bits in S4. A double-bit error poisons the flow, and a double-bit error in
+a stored descriptor turns its release into a skip, as given in section 4.9.
 
 4.6.9 Timing and size
 ^^^^^^^^^^^^^^^^^^^^^
 
 The point was placed and routed alone (``make -C tests/unit/reorder ooc``, wrapper view,
 ``synth_ecp5 -nowidelut``, nextpnr out of context with a 67 MHz constraint) on seeds 1 to
-4. The results are listed below.
+4. The results are listed below, before and after the ECC outcomes of section 4.9 were
+added (poison bit, unordered descriptors, read-back of a lost descriptor, four counters
+and ECC_INJECT).
 
-========================  ===============================
-Figure                    Value
-========================  ===============================
-Maximum frequency         101.6 to 107.6 MHz, target 67
-LUT4                      1,667
-CCU2C                     156
-Flip-flops                1,227
-DP16KD                    13
-========================  ===============================
+========================  ==========================  ==========================
+Figure                    Before                      With the ECC outcomes
+========================  ==========================  ==========================
+Maximum frequency         101.6 to 107.6 MHz          92.5 to 98.1 MHz
+LUT4                      1,667                       1,915
+CCU2C                     156                         228
+Flip-flops                1,227                       1,459
+DP16KD                    13                          13
+========================  ==========================  ==========================
 
 On every seed the critical path runs from the descriptor-store output through the SECDED
-correction of the output stage into its register (9.3 to 9.9 ns). The expected-sequence
-loop is shorter.
+correction of the output stage into its register, 9.3 to 9.9 ns before and 10.2 to
+10.8 ns with the ECC outcomes, against the 14.9 ns of the 67 MHz target. The release
+output leaves a lost descriptor from the registered error flag, so the decoders drive no
+state register. The expected-sequence loop is shorter.
 
 4.6.10 Protocol models
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -4,8 +4,8 @@
 .. ============================================================================
 
 Reorder point r has its registers at 0x7000 + r x 0x400. They are listed below. A core
-reset clears every one of them, and the counters saturate at 0xFFFF_FFFF. Writes to the
-window complete without effect.
+reset clears every one of them, and the counters saturate at 0xFFFF_FFFF. Writes to any
+register but ECC_INJECT complete without effect.
 
 ======  ===============  =======  ======  =====  =================================================
 Offset  Name             Bits     Access  Reset  Description
@@ -21,11 +21,45 @@ Offset  Name             Bits     Access  Reset  Description
                                                  descriptor store
 0x01C   ECC_DOUBLE       [31:0]   RO      0      Double-bit errors, both memories
 0x020   RELEASE_WAITING  [9:0]    RO      0      Released tags waiting in the release FIFO
+0x024   ECC_DROPS        [31:0]   RO      0      Releases turned into skips by a double-bit
+                                                 error in the stored descriptor
+0x028   ECC_UNFREED      [31:0]   RO      0      ECC_DROPS releases whose word 0 was lost, so
+                                                 that no buffer was freed
+0x02C   UNORDERED        [31:0]   RO      0      Releases made without the order check, of a
+                                                 poisoned flow or an unordered descriptor
+0x030   SEQ_LOST         [31:0]   RO      0      Double-bit errors in an expected entry that
+                                                 poisoned its flow
+0x034   ECC_INJECT       [7:0]    RW      0      mask: bits to flip in data bits [7:0]
+\       \                [8]      RW      0      expected: flip in the next expected-table write
+                                                 of the flow, self-clearing
+\       \                [9]      RW      0      word0: flip in word 0 of the next descriptor
+                                                 stored for the flow, self-clearing
+\       \                [10]     RW      0      word1: flip in word 1 of that descriptor,
+                                                 self-clearing
+\       \                [23:12]  RW      0      flow: flow whose writes take the mask
 ======  ===============  =======  ======  =====  =================================================
 
-A release counts in at most one of DROPS, EXCEPTIONS and PORT_DOWN_DROPS, and the point
-frees one buffer for each of them. A skip that arrives is released as a skip and counts
+A release counts in at most one of DROPS, EXCEPTIONS, PORT_DOWN_DROPS and ECC_DROPS. The
+point frees one buffer for each of the first three, and for each ECC_DROPS release that is
+in neither ECC_UNFREED nor a skip on arrival. A skip that arrives is released as a skip and counts
 only in ARRIVALS and RELEASES. Once every packet in flight has passed the point, RELEASES
 equals ARRIVALS and STORED_NOW and RELEASE_WAITING are zero. Event 0x30+r is traced for
 each store, and exactly one of 0x34+r, 0x38+r or 0x3C+r for each release, with the flow,
-tag and sequence number of the descriptor.
+tag and sequence number of the descriptor. An ECC_DROPS release is traced as 0x38+r.
+
+ECC_DOUBLE counts each double-bit error that the point acts on, so with the traffic stopped
+it equals SEQ_LOST + ECC_DROPS. UNORDERED counts every release of a flow after it was
+poisoned at the point, and every release of a descriptor with ``unordered`` set. The
+outcomes are those of the Specification, section 4.9.
+
+ECC_INJECT is a test aid. A write arms the targets whose bits are set, replacing the
+whole register. Each armed target flips the mask bits in data bits [7:0] of its next write
+for the named flow, after the check bits are computed, and its bit then clears. The
+expected table takes the mask at the write-back of the next operation of the flow, and the
+flipped bits reach value bits [7:0]. The descriptor store takes it when the next arrival of
+the flow is stored, in word 0 (``tag`` and ``flow`` bits) or word 1 (``verdict``,
+``pass_index`` and ``pass_list`` bits). One bit set plants a single-bit error, two bits a
+double-bit error. An expected-table error is seen by the next operation of the flow that
+reads the entry from the table, and it is erased unseen if that operation takes the value
+from the bypass, that is, if it enters S0 no later than the S4 cycle of the operation
+that wrote the error.

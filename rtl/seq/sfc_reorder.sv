@@ -60,6 +60,14 @@ module sfc_reorder
   localparam logic [11:0] ADDR_ECC_CORRECTED   = 12'h018;
   localparam logic [11:0] ADDR_ECC_DOUBLE      = 12'h01C;
   localparam logic [11:0] ADDR_RELEASE_WAITING = 12'h020;
+  localparam logic [11:0] ADDR_ECC_DROPS       = 12'h024;
+  localparam logic [11:0] ADDR_ECC_UNFREED     = 12'h028;
+  localparam logic [11:0] ADDR_UNORDERED       = 12'h02C;
+  localparam logic [11:0] ADDR_SEQ_LOST        = 12'h030;
+  localparam logic [11:0] ADDR_ECC_INJECT      = 12'h034;
+
+  // descriptor bit 124, set by the flow table for a flow whose order is lost
+  localparam int DESC_UNORDERED = 0;
 
   localparam logic [7:0] CODE_STORE = EV_RP_STORE + 8'(RP_INDEX);
 
@@ -94,6 +102,7 @@ module sfc_reorder
   typedef struct packed {
     logic              valid;
     logic              pseudo;
+    logic              unordered;
     logic [TAG_W-1:0]  tag;
     logic [FLOW_W-1:0] flow;
     logic [SEQ_W-1:0]  seq;
@@ -102,6 +111,7 @@ module sfc_reorder
   typedef struct packed {
     logic              valid;
     logic [FLOW_W-1:0] flow;
+    logic              poison;
     logic [SEQ_W-1:0]  value;
   } history_t;
 
@@ -118,12 +128,15 @@ module sfc_reorder
   logic [TAG_W-1:0] s3_link_next;
   logic             s3_stored_ok;
   logic [SEQ_W-1:0] s3_expected;
+  logic             s3_expected_poison;
   logic             s3_corrected;
   logic             s3_double;
   logic [BYPASS_DEPTH-1:0] s3_hit;
   logic [SEQ_W-1:0] s4_value;
+  logic             s4_poison;
   logic             s4_release;
   logic             s4_store;
+  logic             s4_unchecked;
 
   history_t         history [BYPASS_DEPTH-1];
   history_t         level   [BYPASS_DEPTH];
@@ -137,33 +150,55 @@ module sfc_reorder
   // S0: pseudo-arrival or arrival, table reads
   // --------------------------------------------------------------------------
   logic arrival;
+  logic recover_request;
+  logic recover_grant;
 
-  assign arr_ready = rst_n && !sweep_active && !pseudo_valid;
-  assign arrival   = arr_valid && arr_ready;
+  // The release output takes the stored-state read port for a descriptor it
+  // cannot decode. Arrivals wait for that one cycle, so the port is never
+  // held off for longer than a chain of pseudo-arrivals runs.
+  assign arr_ready     = rst_n && !sweep_active && !pseudo_valid && !recover_request;
+  assign arrival       = arr_valid && arr_ready;
+  assign recover_grant = recover_request && !pseudo_valid;
 
   always_comb begin
-    s0.valid  = pseudo_valid || arrival;
-    s0.pseudo = pseudo_valid;
-    s0.tag    = pseudo_valid ? pseudo_tag  : arr_desc.tag;
-    s0.flow   = pseudo_valid ? pseudo_flow : arr_desc.flow;
-    s0.seq    = pseudo_valid ? pseudo_seq  : arr_desc.seq;
+    s0.valid     = pseudo_valid || arrival;
+    s0.pseudo    = pseudo_valid;
+    s0.unordered = !pseudo_valid && arr_desc.reserved[DESC_UNORDERED];
+    s0.tag       = pseudo_valid ? pseudo_tag  : arr_desc.tag;
+    s0.flow      = pseudo_valid ? pseudo_flow : arr_desc.flow;
+    s0.seq       = pseudo_valid ? pseudo_seq  : arr_desc.seq;
   end
 
-  // expected-sequence table, six 4K x 4 tiles, written in S4
+  // test aid: error mask for the next write of one flow
+  logic [7:0]        inject_mask;
+  logic              inject_expected;
+  logic              inject_word0;
+  logic              inject_word1;
+  logic [FLOW_W-1:0] inject_flow;
+  logic              inject_expected_now;
+  logic              inject_store_now;
+
+  // expected-sequence table {poison, expected_seq}, six 4K x 4 tiles, written
+  // in S4. The word is {0, poison, check[5:0], expected_seq[15:0]}.
   logic              expected_we;
   logic [FLOW_W-1:0] expected_waddr;
   logic [23:0]       expected_wdata;
   logic [23:0]       expected_rdata;
   logic [5:0]        expected_check;
 
-  secded_22_16_enc u_expected_enc (
-    .data  (s4_value),
+  secded_enc #(.DATA_W(SEQ_W + 1), .CHECK_W(6)) u_expected_enc (
+    .data  ({s4_poison, s4_value}),
     .check (expected_check)
   );
 
+  assign inject_expected_now = inject_expected && !sweep_active && s4.valid &&
+                               (s4.flow == inject_flow);
+
   assign expected_we    = sweep_active || s4.valid;
   assign expected_waddr = sweep_active ? sweep_index : s4.flow;
-  assign expected_wdata = sweep_active ? 24'h0 : {2'b00, expected_check, s4_value};
+  assign expected_wdata = sweep_active ? 24'h0 :
+                          {1'b0, s4_poison, expected_check,
+                           s4_value ^ {8'h00, inject_expected_now ? inject_mask : 8'h00}};
 
   cell_sram_2p #(.WIDTH(24), .DEPTH(NUM_FLOWS), .OUTREG(1)) u_expected (
     .clk   (clk),
@@ -198,8 +233,13 @@ module sfc_reorder
   );
 
   // present bit with stored flow and sequence, written in S4
+  //
+  // Every release also writes its word with present clear, so the flow,
+  // sequence number and unordered bit of a released tag stay here for the
+  // release output until the tag arrives again.
   typedef struct packed {
     logic              present;
+    logic              unordered;
     logic [FLOW_W-1:0] flow;
     logic [SEQ_W-1:0]  seq;
   } stored_t;
@@ -208,13 +248,15 @@ module sfc_reorder
   logic [TAG_W-1:0] stored_waddr;
   stored_t          stored_wdata;
   stored_t          stored_rdata;
+  logic [TAG_W-1:0] recover_tag;
 
   always_comb begin
-    stored_we            = sweep_tags || (s4.valid && (s4_store || (s4_release && s4.pseudo)));
-    stored_waddr         = sweep_tags ? sweep_index[TAG_W-1:0] : s4.tag;
-    stored_wdata.present = !sweep_tags && s4_store;
-    stored_wdata.flow    = s4.flow;
-    stored_wdata.seq     = s4.seq;
+    stored_we              = sweep_tags || (s4.valid && (s4_store || s4_release));
+    stored_waddr           = sweep_tags ? sweep_index[TAG_W-1:0] : s4.tag;
+    stored_wdata.present   = !sweep_tags && s4_store;
+    stored_wdata.unordered = !sweep_tags && s4.unordered;
+    stored_wdata.flow      = s4.flow;
+    stored_wdata.seq       = s4.seq;
   end
 
   cell_sram_2p #(.WIDTH($bits(stored_t)), .DEPTH(NUM_TAGS), .OUTREG(0)) u_stored (
@@ -222,8 +264,8 @@ module sfc_reorder
     .we    (stored_we),
     .waddr (stored_waddr),
     .wdata (stored_wdata),
-    .re    (s0.valid),
-    .raddr (s0.tag),
+    .re    (s0.valid || recover_grant),
+    .raddr (recover_grant ? recover_tag : s0.tag),
     .rdata (stored_rdata)
   );
 
@@ -255,13 +297,19 @@ module sfc_reorder
     .check (store_check1)
   );
 
-  assign store_we = s1.valid && !s1.pseudo;
+  logic [143:0] store_error;
+
+  assign store_we         = s1.valid && !s1.pseudo;
+  assign inject_store_now = (inject_word0 || inject_word1) && store_we &&
+                            (s1.flow == inject_flow);
+  assign store_error      = {72'h0, inject_store_now && inject_word1 ? inject_mask : 8'h00,
+                             56'h0, inject_store_now && inject_word0 ? inject_mask : 8'h00};
 
   cell_sram_2p #(.WIDTH(144), .DEPTH(NUM_TAGS), .OUTREG(1)) u_store (
     .clk   (clk),
     .we    (store_we),
     .waddr (s1.tag),
-    .wdata ({store_check1, store_check0, arrival_desc}),
+    .wdata ({store_check1, store_check0, arrival_desc} ^ store_error),
     .re    (store_re),
     .raddr (store_raddr),
     .rdata (store_rdata)
@@ -276,13 +324,14 @@ module sfc_reorder
   // S2: corrected expected value, bypass hits for S3
   // --------------------------------------------------------------------------
   logic [SEQ_W-1:0] expected_fixed;
+  logic             expected_fixed_poison;
   logic             expected_single;
   logic             expected_double;
 
-  secded_22_16_dec u_expected_dec (
-    .data_in      (expected_rdata[15:0]),
+  secded_dec #(.DATA_W(SEQ_W + 1), .CHECK_W(6)) u_expected_dec (
+    .data_in      ({expected_rdata[22], expected_rdata[15:0]}),
     .check_in     (expected_rdata[21:16]),
-    .data_out     (expected_fixed),
+    .data_out     ({expected_fixed_poison, expected_fixed}),
     .single_error (expected_single),
     .double_error (expected_double)
   );
@@ -293,9 +342,10 @@ module sfc_reorder
 
   // bypass levels, newest first: S4, then H1, H2, H3
   always_comb begin
-    level[0].valid = s4.valid;
-    level[0].flow  = s4.flow;
-    level[0].value = s4_value;
+    level[0].valid  = s4.valid;
+    level[0].flow   = s4.flow;
+    level[0].poison = s4_poison;
+    level[0].value  = s4_value;
     for (int d = 1; d < BYPASS_DEPTH; d++)
       level[d] = history[d-1];
   end
@@ -309,19 +359,36 @@ module sfc_reorder
   // --------------------------------------------------------------------------
   // S3: bypass select, compare, increment
   // --------------------------------------------------------------------------
+  // A double-bit error in a value taken from the table poisons the flow, and
+  // a poisoned flow or an unordered descriptor is released without the
+  // compare. A value from the bypass hides an error, which is then neither
+  // counted nor traced, and the write-back repairs the entry.
   logic [SEQ_W-1:0] current;
+  logic             current_poison;
+  logic             unchecked;
   logic [SEQ_W-1:0] incremented;
   logic             release_now;
+  logic             table_used;
+  logic             table_corrected;
+  logic             poisoning;
 
   always_comb begin
-    current = s3_expected;
+    current        = s3_expected;
+    current_poison = s3_expected_poison || s3_double;
     for (int d = BYPASS_DEPTH - 1; d >= 0; d--)
-      if (s3_hit[d])
-        current = level[d].value;
+      if (s3_hit[d]) begin
+        current        = level[d].value;
+        current_poison = level[d].poison;
+      end
   end
 
-  assign incremented = current + 1'b1;
-  assign release_now = s3.valid && (s3.seq == current) && (!s3.pseudo || s3_stored_ok);
+  assign table_used      = (s3_hit == '0);
+  assign table_corrected = s3_corrected && table_used;
+  assign poisoning       = s3_double && table_used;
+  assign unchecked       = current_poison || s3.unordered;
+  assign incremented     = current + 1'b1;
+  assign release_now     = s3.valid && (unchecked || (s3.seq == current)) &&
+                           (!s3.pseudo || s3_stored_ok);
 
   // --------------------------------------------------------------------------
   // Stage advance
@@ -347,22 +414,26 @@ module sfc_reorder
   end
 
   always_ff @(posedge clk) begin
-    s1.pseudo <= s0.pseudo;
-    s1.tag    <= s0.tag;
-    s1.flow   <= s0.flow;
-    s1.seq    <= s0.seq;
-    s2.pseudo <= s1.pseudo;
-    s2.tag    <= s1.tag;
-    s2.flow   <= s1.flow;
-    s2.seq    <= s1.seq;
-    s3.pseudo <= s2.pseudo;
-    s3.tag    <= s2.tag;
-    s3.flow   <= s2.flow;
-    s3.seq    <= s2.seq;
-    s4.pseudo <= s3.pseudo;
-    s4.tag    <= s3.tag;
-    s4.flow   <= s3.flow;
-    s4.seq    <= s3.seq;
+    s1.pseudo    <= s0.pseudo;
+    s1.unordered <= s0.unordered;
+    s1.tag       <= s0.tag;
+    s1.flow      <= s0.flow;
+    s1.seq       <= s0.seq;
+    s2.pseudo    <= s1.pseudo;
+    s2.unordered <= s1.unordered;
+    s2.tag       <= s1.tag;
+    s2.flow      <= s1.flow;
+    s2.seq       <= s1.seq;
+    s3.pseudo    <= s2.pseudo;
+    s3.unordered <= s2.unordered;
+    s3.tag       <= s2.tag;
+    s3.flow      <= s2.flow;
+    s3.seq       <= s2.seq;
+    s4.pseudo    <= s3.pseudo;
+    s4.unordered <= s3.unordered;
+    s4.tag       <= s3.tag;
+    s4.flow      <= s3.flow;
+    s4.seq       <= s3.seq;
 
     s2_link_valid <= link_valid;
     s2_link_next  <= link_next;
@@ -371,23 +442,27 @@ module sfc_reorder
     s3_link_valid <= s2_link_valid;
     s3_link_next  <= s2_link_next;
     s3_stored_ok  <= s2_stored_ok;
-    s3_expected   <= expected_fixed;
-    s3_corrected  <= s2.valid && expected_single;
-    s3_double     <= s2.valid && expected_double;
-    s3_hit        <= s2_hit;
+    s3_expected        <= expected_fixed;
+    s3_expected_poison <= expected_fixed_poison;
+    s3_corrected       <= s2.valid && expected_single;
+    s3_double          <= s2.valid && expected_double;
+    s3_hit             <= s2_hit;
 
-    s4_value   <= release_now ? incremented : current;
-    s4_release <= release_now;
-    s4_store   <= s3.valid && !s3.pseudo && !release_now;
+    s4_value     <= (release_now && !unchecked) ? incremented : current;
+    s4_poison    <= current_poison;
+    s4_release   <= release_now;
+    s4_store     <= s3.valid && !s3.pseudo && !release_now;
+    s4_unchecked <= unchecked;
 
     for (int d = 0; d < BYPASS_DEPTH - 1; d++) begin
-      history[d].flow  <= level[d].flow;
-      history[d].value <= level[d].value;
+      history[d].flow   <= level[d].flow;
+      history[d].poison <= level[d].poison;
+      history[d].value  <= level[d].value;
     end
 
     pseudo_tag  <= s3_link_next;
     pseudo_flow <= s3.flow;
-    pseudo_seq  <= incremented;
+    pseudo_seq  <= s3.seq + 1'b1;
   end
 
   // --------------------------------------------------------------------------
@@ -425,34 +500,44 @@ module sfc_reorder
   logic         count_port_down;
   logic         count_store_corrected;
   logic         count_store_double;
+  logic         count_ecc_drop;
+  logic         count_ecc_unfreed;
   logic [TAG_W-1:0] store_error_tag;
 
   sfc_reorder_release #(.RP_INDEX(RP_INDEX)) u_release (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .tag_valid       (fifo_out_valid),
-    .tag_ready       (fifo_out_ready),
-    .tag             (fifo_out_tag),
-    .store_re        (store_re),
-    .store_raddr     (store_raddr),
-    .store_rdata     (store_rdata),
-    .port_up         (port_up),
-    .rel_valid       (out_rel_valid),
-    .rel_ready       (rel_ready),
-    .rel_desc        (rel_desc),
-    .free_valid      (out_free_valid),
-    .free_ready      (free_ready),
-    .free_handle     (free_handle),
-    .event_valid     (release_event_valid),
-    .event_taken     (release_event_taken),
-    .event_word      (release_event),
-    .count_release   (count_release),
-    .count_drop      (count_drop),
-    .count_exception (count_exception),
-    .count_port_down (count_port_down),
-    .count_corrected (count_store_corrected),
-    .count_double    (count_store_double),
-    .read_tag        (store_error_tag)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .tag_valid         (fifo_out_valid),
+    .tag_ready         (fifo_out_ready),
+    .tag               (fifo_out_tag),
+    .store_re          (store_re),
+    .store_raddr       (store_raddr),
+    .store_rdata       (store_rdata),
+    .recover_valid     (recover_request),
+    .recover_tag       (recover_tag),
+    .recover_grant     (recover_grant),
+    .recover_flow      (stored_rdata.flow),
+    .recover_seq       (stored_rdata.seq),
+    .recover_unordered (stored_rdata.unordered),
+    .port_up           (port_up),
+    .rel_valid         (out_rel_valid),
+    .rel_ready         (rel_ready),
+    .rel_desc          (rel_desc),
+    .free_valid        (out_free_valid),
+    .free_ready        (free_ready),
+    .free_handle       (free_handle),
+    .event_valid       (release_event_valid),
+    .event_taken       (release_event_taken),
+    .event_word        (release_event),
+    .count_release     (count_release),
+    .count_drop        (count_drop),
+    .count_exception   (count_exception),
+    .count_port_down   (count_port_down),
+    .count_corrected   (count_store_corrected),
+    .count_double      (count_store_double),
+    .count_ecc_drop    (count_ecc_drop),
+    .count_ecc_unfreed (count_ecc_unfreed),
+    .read_tag          (store_error_tag)
   );
 
   assign rel_valid  = out_rel_valid && rst_n;
@@ -477,9 +562,9 @@ module sfc_reorder
     ecc_new             = 1'b0;
     ecc_new_event       = '0;
     ecc_new_event.valid = 1'b1;
-    if (s3_double || s3_corrected) begin
+    if (poisoning || table_corrected) begin
       ecc_new            = 1'b1;
-      ecc_new_event.code = s3_double ? EV_ECC_DOUBLE : EV_ECC_CORRECT;
+      ecc_new_event.code = poisoning ? EV_ECC_DOUBLE : EV_ECC_CORRECT;
       ecc_new_event.flow = s3.flow;
       ecc_new_event.tag  = s3.tag;
     end else if (count_store_double || count_store_corrected) begin
@@ -527,6 +612,10 @@ module sfc_reorder
   logic [31:0] port_down_drops;
   logic [31:0] ecc_corrected;
   logic [31:0] ecc_double;
+  logic [31:0] ecc_drops;
+  logic [31:0] ecc_unfreed;
+  logic [31:0] unordered;
+  logic [31:0] seq_lost;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -538,16 +627,25 @@ module sfc_reorder
       port_down_drops <= '0;
       ecc_corrected   <= '0;
       ecc_double      <= '0;
+      ecc_drops       <= '0;
+      ecc_unfreed     <= '0;
+      unordered       <= '0;
+      seq_lost        <= '0;
     end else begin
       if (arrival)         arrivals        <= saturating_inc(arrivals);
       if (count_release)   releases        <= saturating_inc(releases);
       if (count_drop)      drops           <= saturating_inc(drops);
       if (count_exception) exceptions      <= saturating_inc(exceptions);
       if (count_port_down) port_down_drops <= saturating_inc(port_down_drops);
-      if (s3_corrected || count_store_corrected)
+      if (table_corrected || count_store_corrected)
         ecc_corrected <= saturating_inc(ecc_corrected);
-      if (s3_double || count_store_double)
+      if (poisoning || count_store_double)
         ecc_double <= saturating_inc(ecc_double);
+      if (count_ecc_drop)    ecc_drops   <= saturating_inc(ecc_drops);
+      if (count_ecc_unfreed) ecc_unfreed <= saturating_inc(ecc_unfreed);
+      if (poisoning)         seq_lost    <= saturating_inc(seq_lost);
+      if (s4.valid && s4_release && s4_unchecked)
+        unordered <= saturating_inc(unordered);
 
       if (store_event)
         stored_now <= stored_now + 1'b1;
@@ -583,6 +681,30 @@ module sfc_reorder
     .csr_rdata (csr_rdata)
   );
 
+  // An armed target takes the mask at its next write for the flow and disarms.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_mask     <= '0;
+      inject_expected <= 1'b0;
+      inject_word0    <= 1'b0;
+      inject_word1    <= 1'b0;
+      inject_flow     <= '0;
+    end else if (csr_wr && csr_addr == ADDR_ECC_INJECT) begin
+      inject_mask     <= csr_wdata[7:0];
+      inject_expected <= csr_wdata[8];
+      inject_word0    <= csr_wdata[9];
+      inject_word1    <= csr_wdata[10];
+      inject_flow     <= csr_wdata[23:12];
+    end else begin
+      if (inject_expected_now)
+        inject_expected <= 1'b0;
+      if (inject_store_now) begin
+        inject_word0 <= 1'b0;
+        inject_word1 <= 1'b0;
+      end
+    end
+  end
+
   always_comb begin
     case (csr_addr)
       ADDR_ARRIVALS:        csr_rdata = arrivals;
@@ -594,6 +716,12 @@ module sfc_reorder
       ADDR_ECC_CORRECTED:   csr_rdata = ecc_corrected;
       ADDR_ECC_DOUBLE:      csr_rdata = ecc_double;
       ADDR_RELEASE_WAITING: csr_rdata = 32'(fifo_count);
+      ADDR_ECC_DROPS:       csr_rdata = ecc_drops;
+      ADDR_ECC_UNFREED:     csr_rdata = ecc_unfreed;
+      ADDR_UNORDERED:       csr_rdata = unordered;
+      ADDR_SEQ_LOST:        csr_rdata = seq_lost;
+      ADDR_ECC_INJECT:      csr_rdata = {8'h00, inject_flow, 1'b0, inject_word1, inject_word0,
+                                         inject_expected, inject_mask};
       default:              csr_rdata = 32'h0;
     endcase
   end
@@ -625,7 +753,7 @@ module sfc_reorder
         held[arr_desc.tag] <= 1'b1;
       end
 
-      if (s3.valid && !s3.pseudo)
+      if (s3.valid && !s3.pseudo && !unchecked)
         assert (distance < SEQ_W'(NUM_TAGS))
           else $error("rp%0d: flow %0d seq %0d behind expected %0d", RP_INDEX, s3.flow,
                       s3.seq, current);
@@ -633,14 +761,16 @@ module sfc_reorder
       if (fifo_push) begin
         assert (held[s4.tag])
           else $error("rp%0d: release of tag %0d not held", RP_INDEX, s4.tag);
-        assert (!seen_flow[s4.flow] || s4.seq == last_seq[s4.flow] + 1'b1)
+        assert (s4_unchecked || !seen_flow[s4.flow] || s4.seq == last_seq[s4.flow] + 1'b1)
           else $error("rp%0d: flow %0d released seq %0d after %0d", RP_INDEX, s4.flow,
                       s4.seq, last_seq[s4.flow]);
         assert (fifo_in_ready)
           else $error("rp%0d: release FIFO full", RP_INDEX);
-        held[s4.tag]       <= 1'b0;
-        seen_flow[s4.flow]   <= 1'b1;
-        last_seq[s4.flow]    <= s4.seq;
+        held[s4.tag] <= 1'b0;
+        if (!s4_unchecked) begin
+          seen_flow[s4.flow] <= 1'b1;
+          last_seq[s4.flow]  <= s4.seq;
+        end
       end
 
       assert (!(lnk_set_valid && lnk_clr_valid && lnk_set_from == lnk_clr_tag))

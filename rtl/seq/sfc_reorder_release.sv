@@ -21,6 +21,15 @@ module sfc_reorder_release
   output logic [TAG_W-1:0]     store_raddr,
   input  logic [143:0]         store_rdata,
 
+  // flow, sequence number and unordered bit of a tag whose descriptor has a
+  // double-bit error, from the stored-state array one cycle after the grant
+  output logic                 recover_valid,
+  output logic [TAG_W-1:0]     recover_tag,
+  input  logic                 recover_grant,
+  input  logic [FLOW_W-1:0]    recover_flow,
+  input  logic [SEQ_W-1:0]     recover_seq,
+  input  logic                 recover_unordered,
+
   input  logic [NUM_PORTS-1:0] port_up,
 
   output logic                 rel_valid,
@@ -42,10 +51,14 @@ module sfc_reorder_release
   output logic                 count_port_down,
   output logic                 count_corrected,
   output logic                 count_double,
+  output logic                 count_ecc_drop,
+  output logic                 count_ecc_unfreed,
   output logic [TAG_W-1:0]     read_tag
 );
 
-  typedef enum logic [2:0] {IDLE, READ, DECODE, DECIDE, SEND} state_t;
+  localparam int DESC_UNORDERED = 0;
+
+  typedef enum logic [2:0] {IDLE, READ, DECODE, RECOVER, FETCH, DECIDE, SEND} state_t;
 
   state_t           state;
   logic [TAG_W-1:0] current_tag;
@@ -81,12 +94,41 @@ module sfc_reorder_release
   desc_t decoded;
   logic  decoded_single;
   logic  decoded_double;
+  logic  word0_lost;
 
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       decoded        <= desc_t'({word1, word0});
       decoded_single <= |single_error;
       decoded_double <= |double_error;
+      word0_lost     <= double_error[0];
+    end
+  end
+
+  // A descriptor with a double-bit error leaves as a skip. Its place comes
+  // from the stored-state array, and its buffer is freed only when word 0,
+  // which holds the handle and the skip bit, is intact. The detour starts
+  // from DECIDE on the registered error, to keep the decoder off the state.
+  logic              lost;
+  logic              fetched;
+  logic              detour;
+  logic [FLOW_W-1:0] lost_flow;
+  logic [SEQ_W-1:0]  lost_seq;
+  logic              lost_unordered;
+
+  assign lost          = decoded_double;
+  assign detour        = lost && !fetched;
+  assign recover_valid = (state == RECOVER);
+  assign recover_tag   = current_tag;
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE)
+      fetched <= 1'b0;
+    if (state == FETCH) begin
+      fetched        <= 1'b1;
+      lost_flow      <= recover_flow;
+      lost_seq       <= recover_seq;
+      lost_unordered <= recover_unordered;
     end
   end
 
@@ -98,12 +140,14 @@ module sfc_reorder_release
   logic  drop_verdict;
   logic  exception_verdict;
   logic  port_down;
+  logic  lost_free;
   desc_t outgoing;
 
-  assign drop_verdict      = !decoded.skip && (decoded.verdict == VERDICT_DROP);
-  assign exception_verdict = !decoded.skip && decoded.verdict[1];
-  assign port_down         = !decoded.skip && !drop_verdict && !exception_verdict &&
+  assign drop_verdict      = !lost && !decoded.skip && (decoded.verdict == VERDICT_DROP);
+  assign exception_verdict = !lost && !decoded.skip && decoded.verdict[1];
+  assign port_down         = !lost && !decoded.skip && !drop_verdict && !exception_verdict &&
                              !port_up[decoded.egress_port];
+  assign lost_free         = lost && !word0_lost && !decoded.skip;
 
   always_comb begin
     outgoing            = decoded;
@@ -114,6 +158,15 @@ module sfc_reorder_release
       outgoing.skip = 1'b1;
     if (exception_verdict)
       outgoing.exception = 1'b1;
+    if (lost) begin
+      outgoing                          = '0;
+      outgoing.tag                      = current_tag;
+      outgoing.flow                     = lost_flow;
+      outgoing.seq                      = lost_seq;
+      outgoing.skip                     = 1'b1;
+      outgoing.pass_index               = 2'(RP_INDEX + 1);
+      outgoing.reserved[DESC_UNORDERED] = lost_unordered;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -135,14 +188,20 @@ module sfc_reorder_release
       event_valid <= 1'b0;
     end else begin
       case (state)
-        IDLE:   if (store_re) state <= READ;
-        READ:   state <= DECODE;
-        DECODE: state <= DECIDE;
+        IDLE:    if (store_re) state <= READ;
+        READ:    state <= DECODE;
+        DECODE:  state <= DECIDE;
+        RECOVER: if (recover_grant) state <= FETCH;
+        FETCH:   state <= DECIDE;
         DECIDE: begin
-          rel_valid   <= 1'b1;
-          free_valid  <= drop_verdict || exception_verdict || port_down;
-          event_valid <= 1'b1;
-          state       <= SEND;
+          if (detour) begin
+            state <= RECOVER;
+          end else begin
+            rel_valid   <= 1'b1;
+            free_valid  <= drop_verdict || exception_verdict || port_down || lost_free;
+            event_valid <= 1'b1;
+            state       <= SEND;
+          end
         end
         SEND: begin
           if (rel_ready)
@@ -162,16 +221,16 @@ module sfc_reorder_release
   always_ff @(posedge clk) begin
     if (store_re)
       current_tag <= tag;
-    if (state == DECIDE) begin
+    if (state == DECIDE && !detour) begin
       rel_desc         <= outgoing;
       free_handle      <= decoded.handle;
       event_word.valid <= 1'b1;
-      event_word.flow  <= decoded.flow;
+      event_word.flow  <= outgoing.flow;
       event_word.tag   <= current_tag;
-      event_word.seq   <= decoded.seq;
+      event_word.seq   <= outgoing.seq;
       if (exception_verdict)
         event_word.code <= EV_RP_EXCEPTION + 8'(RP_INDEX);
-      else if (drop_verdict || port_down)
+      else if (drop_verdict || port_down || lost)
         event_word.code <= EV_RP_DROP + 8'(RP_INDEX);
       else
         event_word.code <= EV_RP_RELEASE + 8'(RP_INDEX);
@@ -183,13 +242,15 @@ module sfc_reorder_release
   // --------------------------------------------------------------------------
   logic deciding;
 
-  assign deciding        = (state == DECIDE);
-  assign count_release   = rel_valid && rel_ready;
-  assign count_drop      = deciding && drop_verdict;
-  assign count_exception = deciding && exception_verdict;
-  assign count_port_down = deciding && port_down;
-  assign count_corrected = deciding && decoded_single;
-  assign count_double    = deciding && decoded_double;
-  assign read_tag        = current_tag;
+  assign deciding          = (state == DECIDE) && !detour;
+  assign count_release     = rel_valid && rel_ready;
+  assign count_drop        = deciding && drop_verdict;
+  assign count_exception   = deciding && exception_verdict;
+  assign count_port_down   = deciding && port_down;
+  assign count_corrected   = deciding && decoded_single;
+  assign count_double      = deciding && decoded_double;
+  assign count_ecc_drop    = deciding && lost;
+  assign count_ecc_unfreed = deciding && lost && word0_lost;
+  assign read_tag          = current_tag;
 
 endmodule
