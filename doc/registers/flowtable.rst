@@ -29,12 +29,13 @@ Offset  Name            Bits     Access  Reset  Description
 0x028   ECC_DOUBLE      [31:0]   RO      0      Entries read with a double-bit error
 0x02C   FT_ECC_INJECT   [7:0]    RW      0      Error mask for the next write command
 0x030   TRACE_LOST      [31:0]   RO      0      Flow-table trace events lost
+0x034   FT_FLAGS        [0]      RO      0      unordered from the last read command
 ======  ==============  =======  ======  =====  =================================================
 
 A read command (1) copies the corrected entry, with every write granted before it
-applied, into FT_CONFIG and FT_STATE. A write command (2) merges FT_CONFIG into the entry
-and recomputes its check bits. It never changes ``next_seq``, ``tail_tag`` or
-``tail_valid``. FT_INDEX and FT_CONFIG are sampled when the command is written, and busy
+applied, into FT_CONFIG, FT_STATE and FT_FLAGS. A write command (2) merges FT_CONFIG into the entry
+and recomputes its check bits. It never changes ``next_seq``, ``tail_tag``,
+``tail_valid`` or ``unordered``. FT_INDEX and FT_CONFIG are sampled when the command is written, and busy
 clears in the cycle after the request leaves the pipeline's modify stage. A command
 written while busy is set, and any value other than 1 or 2, is ignored.
 
@@ -46,7 +47,12 @@ next read of the entry from the memory.
 
 A single-bit error is corrected, counted in ECC_CORRECTED and traced (0x71). A double-bit
 error is counted in ECC_DOUBLE and traced (0x72), and the entry is replaced by zero, which
-is invalid. The entry then stays invalid until software writes it. The counters and the
+is invalid. The entry then stays invalid until software writes it. Outside the reset sweep
+the replacement also sets ``unordered``, which FT_FLAGS[0] shows after a read command. A
+valid entry with ``unordered`` set issues its descriptors with ``unordered`` set and no
+successor link, until a core reset clears the bit (Specification, section 4.9). A read
+whose word the pipeline bypass replaces still counts and traces the error it finds, and
+the entry then keeps the bypassed word. The counters and the
 events cover the reads of the reset sweep, which follow the clearing of the counters, so
 errors found by the sweep after a core reset can be read once ``core_ready`` is high. The
 power-on sweep writes zero, ignores what it reads and counts nothing.

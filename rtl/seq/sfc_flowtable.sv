@@ -69,6 +69,11 @@ module sfc_flowtable
 
   localparam int QUEUE_DEPTH = 4;
 
+  // Entry bit 44 and descriptor bit 124: the flow's sequence state was lost
+  // to a double-bit error, and its descriptors are issued unordered.
+  localparam int ENTRY_UNORDERED = 0;
+  localparam int DESC_UNORDERED  = 0;
+
   // Requesters in round-robin order
   localparam int RQ_REC0    = 0;
   localparam int RQ_REC1    = 1;
@@ -275,7 +280,9 @@ module sfc_flowtable
   end
 
   // A double-bit error leaves nothing to trust, so the entry becomes zero,
-  // which is invalid. The power-on sweep writes zero without looking.
+  // which is invalid. Outside the reset sweep the reorder points still hold
+  // the flow's old sequence state, so the entry is also marked unordered.
+  // The power-on sweep writes zero without looking.
   logic s2_zero;
   logic s2_count_ecc;
 
@@ -283,10 +290,12 @@ module sfc_flowtable
   assign s2_count_ecc = s2_valid && !s2_zero;
 
   always_ff @(posedge clk) begin
-    if (s2_zero || (s2_count_ecc && ecc_double))
+    if (s2_zero || (s2_count_ecc && ecc_double)) begin
       s3_word <= '0;
-    else
+      s3_word.reserved[ENTRY_UNORDERED] <= (s2_req.kind != REQ_SWEEP);
+    end else begin
       s3_word <= flow_entry_t'(corrected);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -337,15 +346,22 @@ module sfc_flowtable
   assign s3_no_flow = s3_record && !base.valid;
   assign s3_release = s3_valid && s3_req.kind == REQ_RELEASE;
 
+  logic base_unordered;
+
+  assign base_unordered = base.reserved[ENTRY_UNORDERED];
+
   always_comb begin
-    next_word          = base;
-    next_word.reserved = '0;
+    next_word                           = base;
+    next_word.reserved                  = '0;
+    next_word.reserved[ENTRY_UNORDERED] = base_unordered;
     case (s3_req.kind)
       REQ_RECORD: begin
         if (base.valid) begin
-          next_word.next_seq   = base.next_seq + 1'b1;
-          next_word.tail_tag   = s3_tag;
-          next_word.tail_valid = 1'b1;
+          next_word.next_seq = base.next_seq + 1'b1;
+          if (!base_unordered) begin
+            next_word.tail_tag   = s3_tag;
+            next_word.tail_valid = 1'b1;
+          end
         end
       end
       REQ_RELEASE: begin
@@ -362,6 +378,7 @@ module sfc_flowtable
         next_word.next_seq   = '0;
         next_word.tail_tag   = '0;
         next_word.tail_valid = 1'b0;
+        next_word.reserved   = '0;
       end
       default: ;
     endcase
@@ -411,6 +428,7 @@ module sfc_flowtable
     new_desc.l4_dport     = s3_req.rec.l4_dport;
     new_desc.profile      = base.profile;
     new_desc.pass_list    = base.pass_list;
+    new_desc.reserved[DESC_UNORDERED] = base_unordered;
   end
 
   // Room is reserved at the grant, so neither queue ever refuses a push.
@@ -578,6 +596,7 @@ module sfc_flowtable
   logic [FLOW_W-1:0] ft_index;
   logic [17:0]       ft_config;
   logic [25:0]       ft_state;
+  logic              ft_unordered;
   logic [7:0]        ft_inject;
   logic [31:0]       issued;
   logic [31:0]       no_flow_drops [NUM_PORTS];
@@ -593,16 +612,17 @@ module sfc_flowtable
   // software command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ft_index   <= '0;
-      ft_config  <= '0;
-      ft_state   <= '0;
-      ft_inject  <= '0;
-      sw_pending <= 1'b0;
-      sw_issued  <= 1'b0;
-      sw_kind    <= REQ_SW_READ;
-      sw_flow    <= '0;
-      sw_config  <= '0;
-      sw_inject  <= '0;
+      ft_index     <= '0;
+      ft_config    <= '0;
+      ft_state     <= '0;
+      ft_unordered <= 1'b0;
+      ft_inject    <= '0;
+      sw_pending   <= 1'b0;
+      sw_issued    <= 1'b0;
+      sw_kind      <= REQ_SW_READ;
+      sw_flow      <= '0;
+      sw_config    <= '0;
+      sw_inject    <= '0;
     end else begin
       if (csr_wr && csr_addr == 12'h000)
         ft_index <= csr_wdata[FLOW_W-1:0];
@@ -632,8 +652,9 @@ module sfc_flowtable
         sw_pending <= 1'b0;
         sw_issued  <= 1'b0;
         if (s3_req.kind == REQ_SW_READ) begin
-          ft_config <= {base.profile, base.egress_port, base.pass_list, base.valid};
-          ft_state  <= {base.tail_valid, base.tail_tag, base.next_seq};
+          ft_config    <= {base.profile, base.egress_port, base.pass_list, base.valid};
+          ft_state     <= {base.tail_valid, base.tail_tag, base.next_seq};
+          ft_unordered <= base_unordered;
         end
       end
     end
@@ -688,6 +709,7 @@ module sfc_flowtable
           12'h028: csr_rdata <= ecc_doubles;
           12'h02C: csr_rdata <= 32'(ft_inject);
           12'h030: csr_rdata <= trace_lost;
+          12'h034: csr_rdata <= 32'(ft_unordered);
           default: csr_rdata <= '0;
         endcase
       end
