@@ -184,9 +184,9 @@ both sides of each FIFO into a domain in reset are flushed. A free list that a r
 touches is rebuilt with every handle exactly once.
 
 A core reset starts the init sweep. Each flow-table entry is read, corrected and written
-back with ``next_seq``, ``tail_tag`` and ``tail_valid`` cleared and its configuration kept.
-An entry with a double-bit error is written as zero, which is invalid, and is counted in
-ECC_DOUBLE and traced (0x72). Each reorder point zeroes its expected-sequence table
+back with ``next_seq``, ``tail_tag``, ``tail_valid`` and ``unordered`` cleared and its
+configuration kept. An entry with a double-bit error is written as zero, which is invalid,
+and is counted in ECC_DOUBLE and traced (0x72). Each reorder point zeroes its expected-sequence table
 (4,096 cycles) and its link-valid bits, the tag free list and both buffer free lists are
 rebuilt, and the egress queues are emptied. STATUS.core_ready rises when all sweeps have
 ended, STATUS.core_reset_seen is set, and event 0x70 is traced. The ingress takes no frame
@@ -383,7 +383,8 @@ Bits       Field               Meaning
 [99:84]    ``l4_dport``        layer-4 destination port, 0 if none
 [107:100]  ``ip_proto``        IP protocol, 0 for non-IP frames
 [123:108]  ``timestamp``       clk_core cycle count at the end of the frame, modulo 2^16
-[127:124]  reserved            zero, held for a generation number and a timeout flag
+[124]      ``unordered``       released by every reorder point without the order check (4.9)
+[127:125]  reserved            zero, held for a generation number and a timeout flag
 =========  ==================  ==============================================================
 
 3.3 Flow entry
@@ -403,7 +404,8 @@ Bits       Field               Kind           Meaning
 [38:27]    ``pass_list``       configuration  as in the descriptor
 [39]       ``egress_port``     configuration  transmitting port
 [43:40]    ``profile``         configuration  rule-table profile
-[63:44]    reserved            none           zero
+[44]       ``unordered``       sequence       sequence state lost, descriptors issued unordered (4.9)
+[63:45]    reserved            none           zero
 =========  ==================  =============  ===============================================
 
 3.4 Flow key and index
@@ -425,9 +427,13 @@ flow entry and one sequence space. Their order is kept, but one can delay the ot
 3.5 Expected-sequence entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reorder point holds 4,096 expected-sequence entries, indexed by flow. An entry is
-``expected_seq[15:0]`` with six SECDED bits (``secded_22_16``), 22 bits stored in six
-4,096 x 4 tiles (24 bits wide, the top two zero).
+Each reorder point holds 4,096 expected-sequence entries, indexed by flow. The data of an
+entry are ``expected_seq[15:0]`` and a ``poison`` bit above them, 17 bits protected by six
+SECDED check bits (``secded_enc`` with 17 data bits). The entry is stored in six
+4,096 x 4 tiles as {0, ``poison``, check[5:0], ``expected_seq``}, so the check bits sit in
+bits [21:16] and the poison bit in bit 22. A poisoned entry marks a flow whose expected
+value was lost to a double-bit error (section 4.9). Zero is a valid codeword with poison
+clear, and the init sweep writes it.
 
 3.6 Trace word
 ~~~~~~~~~~~~~~
@@ -461,7 +467,7 @@ Code       Event
 0x22       software flow-table write
 0x30+r     reorder point r stored an arrival
 0x34+r     reorder point r released a descriptor
-0x38+r     reorder point r turned a drop verdict or a down port into a skip
+0x38+r     reorder point r turned a drop verdict, a down port or a lost descriptor into a skip
 0x3C+r     reorder point r turned an exception verdict into a skip
 0x40+k     pool k dispatched a descriptor to a slot
 0x44+k     pool k returned a descriptor
@@ -533,14 +539,16 @@ A frame whose flow entry is not valid is dropped at ingress and fails closed. It
 tag and no sequence number, its buffer is freed, NO_FLOW_DROPS of its port counts it and
 event 0x14+p is traced. An entry that reads with a double-bit error is replaced by zero,
 which is invalid, so the request that read it is handled the same way and the entry stays
-invalid until software writes it.
+invalid until software writes it. Outside the reset sweep the replacement also sets
+``unordered``, and the entry then issues unordered descriptors until the next core reset
+(section 4.9).
 
 A tag release from the egress names a tag and its flow. The entry is read, ``tail_valid``
 is cleared if ``tail_tag`` equals the released tag, and the entry is written back. Only
 then is the tag returned to the free list. TAG_RELEASES counts it and event 0x21 is traced.
 
-Software reaches the table through FT_INDEX, FT_CONFIG, FT_COMMAND and FT_STATE as a
-fourth requester. A read returns the corrected current word, including any write still in
+Software reaches the table through FT_INDEX, FT_CONFIG, FT_COMMAND, FT_STATE and FT_FLAGS
+as a fourth requester. A read returns the corrected current word, including any write still in
 the pipeline. A write merges the configuration fields of FT_CONFIG into the current word,
 recomputes the check bits and never changes the sequence fields, so a sequence number
 handed out between the software read and write is never handed out again. Event 0x22 is
@@ -618,7 +626,9 @@ init sweep runs. An arrival whose sequence number equals the expected value of i
 is released, and the release increments the expected value. Any other arrival is stored
 by tag in a 512 x 144 descriptor store and marked present. After a release, the successor
 found through the link (section 4.4) enters the same compare stage as a pseudo-arrival,
-so all expected-value writes and stores pass one ordering point in order.
+so all expected-value writes and stores pass one ordering point in order. A flow that
+is poisoned at this point and a descriptor marked ``unordered`` are released without the
+compare (section 4.9).
 
 The expected value of a flow is read, compared, incremented and written back in a
 pipeline. A bypass covers all writes still in flight between the read of an entry and
@@ -674,6 +684,118 @@ cycle after its grant at the earliest, and the merge passes one free per cycle w
 ``pb_free_ready`` is high. Each frame frees one buffer, so at minimum frames the merge
 carries 2.976 million frees a second, one every 16.8 core cycles. The order of frees from
 different sources is free, and a core reset empties the queue.
+
+4.9 Uncorrectable ECC errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow table, the expected-sequence tables and the descriptor stores carry SECDED check
+bits. A single-bit error is corrected in the data used, counted in ECC_CORRECTED of the
+unit and traced as 0x71. A double-bit error cannot be corrected, and the sequencer then
+gives up the order of one flow or the contents of one descriptor. It never stops a flow
+or a reorder point. Every packet still passes every reorder point and returns its tag at
+the egress, so no tag is lost or held twice. No buffer is freed through a handle that may
+be wrong. A buffer whose handle is lost stays allocated, is counted, and is recovered by
+the next core reset, which rebuilds the free lists. A double-bit error is counted in
+ECC_DOUBLE of its unit and traced as 0x72, with the flow for the flow table, the flow and
+tag of the operation for an expected table, and the tag alone for a descriptor store. The
+outcomes are listed below.
+
++---------------------------+---------------------------------------+---------------------------+------------------+
+| Double-bit error in       | Outcome                               | Counted in                | Cleared by       |
++===========================+=======================================+===========================+==================+
+| Flow entry, read outside  | Entry zeroed with ``unordered`` set.  | FT ECC_DOUBLE             | core reset sweep |
+| the reset sweep           | Frames are no-flow drops until        |                           |                  |
+|                           | software writes the entry, and are    |                           |                  |
+|                           | then issued unordered.                |                           |                  |
++---------------------------+---------------------------------------+---------------------------+------------------+
+| Flow entry, read by the   | Entry zeroed, ``unordered`` clear.    | FT ECC_DOUBLE             | nothing to clear |
+| reset sweep               | Frames are no-flow drops until        |                           |                  |
+|                           | software writes the entry, and are    |                           |                  |
+|                           | then ordered from sequence 0.         |                           |                  |
++---------------------------+---------------------------------------+---------------------------+------------------+
+| Expected entry, value     | Flow poisoned at this point. Its      | RP ECC_DOUBLE, SEQ_LOST,  | core reset sweep |
+| taken from the table      | later releases there skip the order   | and UNORDERED for each    |                  |
+|                           | check.                                | release without the check |                  |
++---------------------------+---------------------------------------+---------------------------+------------------+
+| Expected entry, value     | None. The operation's write-back      | not counted, not traced   | write-back       |
+| taken from the bypass     | replaces the word.                    |                           |                  |
++---------------------------+---------------------------------------+---------------------------+------------------+
+| Descriptor word 1 only    | Released as a skip. The buffer is     | RP ECC_DOUBLE, ECC_DROPS  | nothing to clear |
+|                           | freed unless the descriptor was a     |                           |                  |
+|                           | skip already.                         |                           |                  |
++---------------------------+---------------------------------------+---------------------------+------------------+
+| Descriptor word 0, with   | Released as a skip. No buffer is      | RP ECC_DOUBLE, ECC_DROPS, | core reset       |
+| or without word 1         | freed.                                | ECC_UNFREED               | (the buffer)     |
++---------------------------+---------------------------------------+---------------------------+------------------+
+
+4.9.1 Flow entry
+^^^^^^^^^^^^^^^^
+
+An entry that reads with a double-bit error outside the reset sweep is
+written back as zero with ``unordered`` (entry bit 44) set. The zero entry is invalid, so
+the request that read it is handled as for an invalid entry (section 4.3): a frame record
+becomes a no-flow drop, a tag release returns its tag, and a software write merges its
+configuration into the zero entry. The reorder points still hold the expected values of
+the packets of the flow that are in flight, and those packets are released there in order
+as before. A software write keeps ``unordered``, which only the reset sweep clears. While
+it is set, a frame of the valid entry is issued with descriptor bit 124 (``unordered``)
+set and ``seq = next_seq`` as usual, and ``next_seq`` is incremented. Its issue broadcasts
+``lnk_clr`` for its tag and no ``lnk_set``, and it leaves ``tail_tag`` and ``tail_valid``
+unchanged. Every reorder point releases an unordered descriptor once it reaches the
+compare stage, without changing the expected value or the poison bit of the flow, and
+counts the release in UNORDERED. The flow's frames therefore leave in the order in which
+they reach reorder point 3, and each of its packets counts once in UNORDERED of every
+reorder point. FT_FLAGS[0] gives the bit of the entry read by the last read command.
+Software that needs the order of the flow back requests a core reset.
+
+4.9.2 Expected-sequence entry
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An operation in S3 that takes its expected value from the table and
+finds a double-bit error poisons its flow at that point. It is released whatever its
+sequence number, and its write-back stores the entry with ``poison`` set and good check
+bits. While a flow is poisoned at reorder point r, an arrival of it is released as it
+reaches the compare stage and is never stored, and a pseudo-arrival releases its successor
+when the present bit is set and the stored flow and sequence number match, without the
+compare. The expected value is neither compared nor changed. Each of these releases counts
+in UNORDERED, and SEQ_LOST counts the error. Packets of the flow stored before the error
+are released with their predecessors, so none is left behind. At reorder points 0 to 2
+the flow is released in the order in which its packets reach the compare stage, and the
+next reorder point orders it again, so only the counters show the error. At reorder point 3 the flow leaves the egress in the order in
+which its packets reach that point, until the next core reset, whose sweep clears every
+poison bit. Software that needs the order of the flow back requests a core reset. A
+double-bit error in a word that the bypass replaces (section 4.6.2) is neither counted nor
+traced, and the write-back of the operation that read it repairs the entry.
+
+4.9.3 Descriptor store
+^^^^^^^^^^^^^^^^^^^^^^
+
+A stored descriptor has two 72-bit words, each with its own check
+bits (section 3.2). When the release output finds a double-bit error in either word of a
+released tag, it reads the flow, sequence number and ``unordered`` bit of the tag from the
+stored-state array, which every release writes in S4, and sends the packet on as a skip
+with these fields, its tag, ``pass_index`` r + 1 and every other field zero. The read
+takes the stored-state port in a cycle without a pseudo-arrival, and ``arr_ready`` is low
+for that one cycle. The packet keeps its place at the later reorder points, is retired as
+a skip at the egress, and returns its tag there. ECC_DROPS counts it, and event 0x38+r
+carries the flow, tag and sequence number read back. DROPS, EXCEPTIONS and PORT_DOWN_DROPS
+do not count it, and the verdict and the remaining passes of the descriptor are not acted
+on. When word 0 is intact, its handle and skip bit are trusted, and the buffer is freed at
+this point unless the descriptor was already a skip. When word 0 has the error, nothing is
+freed and ECC_UNFREED counts the release. The buffer that the packet held, if it was not a
+skip, then stays allocated until the next core reset, and the free count of its device
+(FREE_COUNT0 or FREE_COUNT1 of the packet buffer) stays one lower with the traffic stopped.
+
+4.9.4 Error injection
+^^^^^^^^^^^^^^^^^^^^^
+
+FT_ECC_INJECT of the flow table and ECC_INJECT of each reorder point plant
+errors through the register bus. The flipped bits are written with the next write of the
+chosen memory, after the check bits are computed, and the next read of the word from the
+memory finds them. The flow table counts that read's error even when its bypass supplies
+the entry, and then keeps the bypassed entry. An expected-table read whose value the
+bypass supplies neither counts nor keeps the error. The exact rules are given with each
+register in the Interface Specification.
 
 ---------------
 5 Packet buffer
