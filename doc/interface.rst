@@ -184,10 +184,23 @@ after 16 bus cycles with read data ``0xDEAD_0000 | addr[15:12]`` (0xDEAD_0005 fo
 flow table, for example), completes a write without effect, and counts the event in the
 global RB_TIMEOUTS counter. The USB response of such an access is sent as usual.
 
+The fabric holds the valid of an access for up to 16 bus cycles, so an access presented
+shortly before a reset ends is still waiting when it does. The targets of windows 0x3000
+to 0xA000 therefore take an access only if its valid rose at or after the clk_core edge
+that ends their reset. An access whose valid was already high in the last clk_core cycle
+of the reset is left alone until its valid falls, and the fabric answers it as a
+time-out. It is never carried out, a write to it has no effect and a read has no side
+effect (READ_DATA2 does not step READ_INDEX, for example). The time-out answer and the
+RB_TIMEOUTS count are therefore exact for every access presented while its target is in
+reset, whenever the reset ends.
+
 An access presented in the first bus cycle after the reset of its target ends is answered
-normally, with the reset values of the target's registers. A write of RESET_REQ that
-resets the register bus itself is acknowledged before the reset is asserted. An access
-that was in flight when the register bus was reset is answered as a time-out.
+normally, with the reset values of the target's registers. An access that a target has
+already taken when its reset is asserted is also answered as a time-out. A write among
+them may have taken effect before the reset, and keeps that effect on a register that the
+reset does not clear (a rule-table entry, for example). A write of RESET_REQ that resets
+the register bus itself is acknowledged before the reset is asserted. An access that was
+in flight when the register bus was reset is answered as a time-out.
 
 -----------------
 4 Register map
@@ -207,9 +220,10 @@ Window          Unit            Registers added beyond the fixed set
                                 MAC_ADDR_LO (0x03C), PHY_CTRL (0x040)
 0x3000          packet buffer   every register, PB_STATUS (0x000) to REFRESHES1 (0x02C)
 0x4000          ingress         TRACE_LOST (0x018)
-0x5000          flow table      FT_ECC_INJECT (0x02C), TRACE_LOST (0x030)
+0x5000          flow table      FT_ECC_INJECT (0x02C), TRACE_LOST (0x030), FT_FLAGS (0x034)
 0x6000          pools           POOL_STATUS (0x020)
-0x7000          reorder points  RELEASE_WAITING (0x020)
+0x7000          reorder points  RELEASE_WAITING (0x020), ECC_DROPS (0x024), ECC_UNFREED (0x028),
+                                UNORDERED (0x02C), SEQ_LOST (0x030), ECC_INJECT (0x034)
 0x8000          egress          QUEUE_DEPTH0 (0x020), QUEUE_DEPTH1 (0x024), TAG_RELEASE_PENDING (0x028)
 0x9000          trace capture   TRIGGER_INDEX (0x040)
 0xA000          crossbar        every register, POOL_IN0 (0x000) to FROM_POOLS3 (0x02C)
@@ -321,6 +335,15 @@ allows.
 +--------------------------------+----------------------------------------------------------------------------+
 | Register access to a target    | The fabric answers after 16 bus cycles with read data 0xDEAD_0000 |        |
 | whose domain is still in reset | addr[15:12], a write has no effect, and RB_TIMEOUTS counts it.             |
++--------------------------------+----------------------------------------------------------------------------+
+| Register access presented      | Answered as a time-out as above, also when the reset ends within the 16    |
+| while the target is in reset,  | bus cycles. The target ignores it after the release, so it is never        |
+| its reset ending before the    | carried out and a read of it has no side effect (section 3.3).             |
+| time-out                       |                                                                            |
++--------------------------------+----------------------------------------------------------------------------+
+| ECC_INJECT of a reorder point  | The mask is taken by the first write of the armed memory for that flow     |
+| armed while an operation of    | that follows the register write. A write in the cycle of the register      |
+| the flow writes                | write itself does not take it.                                             |
 +--------------------------------+----------------------------------------------------------------------------+
 | Write of RESET_REQ that resets | The write is acknowledged, and its USB response sent, before the reset is  |
 | the register bus               | asserted.                                                                  |
