@@ -14,6 +14,7 @@ const char* fate_name(FateKind kind) {
     case FateKind::NoFlow: return "no-flow";
     case FateKind::VerdictDrop: return "drop";
     case FateKind::Exception: return "exception";
+    case FateKind::EccDrop: return "ecc-drop";
   }
   return "?";
 }
@@ -132,7 +133,62 @@ std::vector<Fate> ReferenceModel::fates(uint16_t flow, uint16_t l4_dport, simtim
       if (pool == 4) break;
     }
   }
+  return with_ecc(flow, t, out);
+}
+
+// ----------------------------------------------------------------------------
+// ECC outcomes
+// ----------------------------------------------------------------------------
+std::vector<Fate> ReferenceModel::with_ecc(uint16_t flow, simtime_t t, const std::vector<Fate>& in) const {
+  std::vector<Fate> out = in;
+  for (const auto& m : marks_) {
+    if (m.flow != flow) continue;
+    bool inside = t >= m.from && t < m.to;
+    bool maybe = m.kind == EccMark::Poison && t < m.from && t + poison_reach >= m.from;
+    if (!inside && !maybe) continue;
+    std::vector<Fate> next;
+    auto keep = [&next](const Fate& f) {
+      if (std::find(next.begin(), next.end(), f) == next.end()) next.push_back(f);
+    };
+    for (const auto& f : out) {
+      if (f.kind == FateKind::MacDrop || f.kind == FateKind::NoFlow) {
+        keep(f);
+        continue;
+      }
+      if (maybe) keep(f);
+      Fate g = f;
+      if (m.kind == EccMark::Entry) g.unchecked = 15;
+      if (m.kind == EccMark::Poison) g.unchecked |= 1 << m.point;
+      if (m.kind == EccMark::Lost && g.lost_at < 0) {
+        // a packet that is already a skip stays one and only counts the error
+        int last = g.kind == FateKind::Transmit ? 3 : g.pass;
+        g.lost_at = m.point;
+        g.lost_word0 = m.word0;
+        if (m.point <= last) {
+          if (g.pass == m.point) g.lost_verdict = g.kind == FateKind::VerdictDrop ? 1 : 2;
+          g.kind = FateKind::EccDrop;
+          g.pass = m.point;
+          for (int pass = m.point + 1; pass < 4; pass++) g.pools[size_t(pass)] = -1;
+        }
+      }
+      keep(g);
+    }
+    out = next;
+  }
   return out;
+}
+
+void ReferenceModel::core_reset(simtime_t at) {
+  for (auto& m : marks_)
+    if (m.kind != EccMark::Lost && m.to > at) m.to = at;
+}
+
+void ReferenceModel::add_planted(CounterSet& predicted) const {
+  for (const auto& m : marks_) {
+    if (m.kind != EccMark::Poison) continue;
+    predicted.add(strprintf("rp%d.seq_lost", m.point), 1);
+    predicted.add(strprintf("rp%d.ecc_double", m.point), 1);
+  }
 }
 
 std::map<std::string, uint64_t> ReferenceModel::contribution(const Fate& fate, int port) {
@@ -170,11 +226,23 @@ std::map<std::string, uint64_t> ReferenceModel::contribution(const Fate& fate, i
     c[strprintf("pool%d.exception", fate.pools[size_t(fate.pass)])] = 1;
     c[strprintf("rp%d.exceptions", fate.pass)] = 1;
     c["eg.skips"] = 1;
+  } else if (fate.kind == FateKind::EccDrop) {
+    // the pool's verdict is counted there, the point counts only the loss
+    if (fate.lost_verdict == 1) c[strprintf("pool%d.drop", fate.pools[size_t(fate.pass)])] = 1;
+    if (fate.lost_verdict == 2) c[strprintf("pool%d.exception", fate.pools[size_t(fate.pass)])] = 1;
+    c["eg.skips"] = 1;
   } else {
     c[strprintf("eg.queued%d", fate.egress)] = 1;
     c[strprintf("eg.sent%d", fate.egress)] = 1;
     c[strprintf("pb.reads%d", port)] = 1;
   }
+  if (fate.lost_at >= 0) {
+    c[strprintf("rp%d.ecc_drops", fate.lost_at)] = 1;
+    c[strprintf("rp%d.ecc_double", fate.lost_at)] = 1;
+    if (fate.lost_word0) c[strprintf("rp%d.ecc_unfreed", fate.lost_at)] = 1;
+  }
+  for (int r = 0; r < 4; r++)
+    if ((fate.unchecked >> r) & 1) c[strprintf("rp%d.unordered", r)] = 1;
   return c;
 }
 
@@ -328,9 +396,13 @@ void Scoreboard::on_received(int port, const Bytes& frame, simtime_t start, simt
     return;
   }
   bool allowed = false;
+  bool order_free = false;  // the last point released it without the order check
   std::vector<Fate> outcomes = fates(r);
   for (const auto& fate : outcomes)
-    if (fate.kind == FateKind::Transmit && fate.egress == port) allowed = true;
+    if (fate.kind == FateKind::Transmit && fate.egress == port) {
+      allowed = true;
+      order_free |= (fate.unchecked & 8) != 0;
+    }
   if (!allowed) {
     std::string expected;
     for (const auto& fate : outcomes) expected += strprintf(" %s/%d", fate_name(fate.kind), fate.egress);
@@ -338,6 +410,7 @@ void Scoreboard::on_received(int port, const Bytes& frame, simtime_t start, simt
                                            id, r.flow_index, r.in_port, port, expected.c_str()));
     return;
   }
+  if (order_free) return;
   auto key = std::make_tuple(int(r.flow_index), r.in_port, port);
   uint64_t& last = last_out_order_[key];
   if (r.order <= last)

@@ -33,16 +33,24 @@ struct RuleModel {
   int jitter = 0;
 };
 
-enum class FateKind { Transmit, MacDrop, NoFlow, VerdictDrop, Exception };
+enum class FateKind { Transmit, MacDrop, NoFlow, VerdictDrop, Exception, EccDrop };
 
 struct Fate {
   FateKind kind = FateKind::Transmit;
-  int pass = -1;                         // pass whose verdict dropped it
+  int pass = -1;                         // pass whose verdict dropped it, or whose point lost it
   int egress = -1;
   int flow = 0;
   std::array<int, 4> pools{{-1, -1, -1, -1}};  // pool that ran each pass
+  // ECC outcomes: the point whose stored descriptor had a double-bit error,
+  // whether word 0 was lost with it, the verdict its pool gave on that pass,
+  // and the points that release the packet without the order check
+  int lost_at = -1;
+  bool lost_word0 = false;
+  int lost_verdict = 0;
+  int unchecked = 0;
   bool operator==(const Fate& o) const {
-    return kind == o.kind && pass == o.pass && egress == o.egress && pools == o.pools;
+    return kind == o.kind && pass == o.pass && egress == o.egress && pools == o.pools && lost_at == o.lost_at &&
+           lost_word0 == o.lost_word0 && unchecked == o.unchecked;
   }
 };
 
@@ -96,6 +104,24 @@ class ReferenceModel {
   // the table lookups of a frame happen within this time after it arrived
   simtime_t race_after = 100 * US;
 
+  // ECC outcomes, each for the frames of one flow that finished arriving in
+  // [from, to). A flow entry zeroed by a double-bit error issues unordered
+  // descriptors until a core reset. A poisoned expected entry releases the
+  // flow unchecked at that point until a core reset, and frames up to
+  // poison_reach before `from` may still be held there. A lost descriptor
+  // leaves its point as a skip.
+  void flow_unordered(uint16_t flow, simtime_t from) { marks_.push_back({EccMark::Entry, -1, flow, false, from, NEVER}); }
+  void point_poisoned(int point, uint16_t flow, simtime_t from) {
+    marks_.push_back({EccMark::Poison, point, flow, false, from, NEVER});
+  }
+  void descriptor_lost(int point, uint16_t flow, bool word0, simtime_t from, simtime_t to) {
+    marks_.push_back({EccMark::Lost, point, flow, word0, from, to});
+  }
+  void core_reset(simtime_t at);
+  simtime_t poison_reach = 2000 * US;
+  // counts of each poisoning, which belong to no frame
+  void add_planted(CounterSet& predicted) const;
+
   template <typename T>
   struct Version {
     simtime_t issued, done;
@@ -105,6 +131,16 @@ class ReferenceModel {
  private:
   std::vector<std::vector<Version<FlowEntryModel>>> flows_;
   std::array<std::array<std::vector<Version<RuleModel>>, 256>, 4> rules_;
+
+  struct EccMark {
+    enum Kind { Entry, Poison, Lost } kind;
+    int point;
+    uint16_t flow;
+    bool word0;
+    simtime_t from, to;
+  };
+  std::vector<EccMark> marks_;
+  std::vector<Fate> with_ecc(uint16_t flow, simtime_t t, const std::vector<Fate>& in) const;
 };
 
 // ----------------------------------------------------------------------------
