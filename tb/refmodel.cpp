@@ -257,6 +257,7 @@ void Scoreboard::on_sent(int port, const PhyTxItem& item, simtime_t start, simti
   r.on_wire = true;
   r.start = start;
   r.end = end;
+  load_dirty_ = true;
   stats.sent++;
   if (!stats.rx_first[port]) stats.rx_first[port] = start;
   stats.rx_last[port] = end;
@@ -302,6 +303,10 @@ void Scoreboard::on_received(int port, const Bytes& frame, simtime_t start, simt
   if (!stats.tx_first[port]) stats.tx_first[port] = start;
   stats.tx_last[port] = end;
   stats.tx_bytes[port] += frame.size() + 4 + 20;  // with preamble and gap
+  take_output(port, frame, end, false);
+}
+
+void Scoreboard::take_output(int port, const Bytes& frame, simtime_t end, bool lost) {
   uint32_t id = frame_id_of(frame);
   auto it = records_.find(id);
   if (it == records_.end()) {
@@ -322,7 +327,9 @@ void Scoreboard::on_received(int port, const Bytes& frame, simtime_t start, simt
     return;
   }
   r.transmitted = true;
+  r.lost_on_wire = lost;
   r.tx_port = port;
+  r.tx_end = end;
   if (!r.on_wire) {
     errors().error(end, "score", strprintf("frame 0x%08x left before it was received", id));
     return;
@@ -361,23 +368,6 @@ size_t Scoreboard::outstanding(simtime_t) const {
   return n;
 }
 
-bool Scoreboard::excused(const FrameRecord& r, const std::vector<Fate>& outcomes) const {
-  for (const auto& w : windows_) {
-    simtime_t late = w.to + after_window;
-    if (r.end > late) continue;
-    if ((w.ingress_mask >> r.in_port) & 1) {
-      simtime_t early = w.from > fifo_window ? w.from - fifo_window : 0;
-      if (r.end >= early) return true;
-    }
-    simtime_t early = w.from > inflight_window ? w.from - inflight_window : 0;
-    if (r.end < early) continue;
-    if (w.all_in_flight) return true;
-    for (const auto& f : outcomes)
-      if (f.kind == FateKind::Transmit && ((w.egress_mask >> f.egress) & 1)) return true;
-  }
-  return false;
-}
-
 void Scoreboard::finish(simtime_t now, CounterSet& predicted) {
   std::vector<uint32_t> ids;
   for (const auto& kv : records_) ids.push_back(kv.first);
@@ -390,7 +380,6 @@ void Scoreboard::finish(simtime_t now, CounterSet& predicted) {
     if (outcomes.size() > 1) ambiguous = true;
     std::vector<std::map<std::string, uint64_t>> options;
     for (const auto& f : outcomes) options.push_back(ReferenceModel::contribution(f, r.in_port));
-    predicted.add_alternatives(options);
     bool all_transmit = !outcomes.empty();
     bool any_transmit = false;
     for (const auto& f : outcomes) {
@@ -398,16 +387,28 @@ void Scoreboard::finish(simtime_t now, CounterSet& predicted) {
       any_transmit |= f.kind == FateKind::Transmit;
     }
     if (all_transmit) stats.expected++;
-    if (r.transmitted) continue;
+    if (r.transmitted) {
+      check_departure(r);
+      predicted.add_alternatives(options);
+      continue;
+    }
     if (!any_transmit) {
       stats.dropped_as_predicted++;
+      predicted.add_alternatives(options);
       continue;
     }
-    if (!all_transmit) continue;
-    if (excused(r, outcomes)) {
+    if (!all_transmit) {
+      predicted.add_alternatives(options);
+      continue;
+    }
+    int why = excuses(r, outcomes);
+    if (why) {
       stats.excused++;
+      if (why & (ByIngress | ByEgress)) options = outage_options(r, outcomes, why);
+      predicted.add_alternatives(options);
       continue;
     }
+    predicted.add_alternatives(options);
     stats.missing++;
     if (reported++ < 10)
       errors().error(now, "score", strprintf("frame 0x%08x (flow 0x%03x, %zu bytes, from port %d at %.3f us) never left on port %d",
@@ -416,4 +417,225 @@ void Scoreboard::finish(simtime_t now, CounterSet& predicted) {
   }
   if (stats.missing > 10)
     errors().error(now, "score", strprintf("%llu frames missing in all", (unsigned long long)stats.missing));
+  finish_outages(now);
+}
+
+// ----------------------------------------------------------------------------
+// Link and clock loss
+// ----------------------------------------------------------------------------
+void Scoreboard::on_lost(int port, const Bytes& frame, simtime_t, simtime_t end) { take_output(port, frame, end, true); }
+
+void Scoreboard::on_link(int port, bool up, bool clock, simtime_t at) {
+  if (!up) {
+    outages_.push_back(Outage{port, clock, at, NEVER});
+    return;
+  }
+  for (auto it = outages_.rbegin(); it != outages_.rend(); ++it)
+    if (it->port == port && it->clock == clock && it->up == NEVER) {
+      it->up = at;
+      return;
+    }
+}
+
+static uint64_t words_of(const FrameRecord& r) { return (r.data.size() + 7) / 8; }
+
+static simtime_t wire_time(const FrameRecord& r) { return simtime_t(r.data.size() + 4 + 20) * 8 * NS; }
+
+void Scoreboard::build_egress_load() const {
+  if (!load_dirty_) return;
+  std::array<std::vector<std::pair<simtime_t, simtime_t>>, 2> arrivals;
+  for (const auto& kv : records_) {
+    const FrameRecord& r = kv.second;
+    if (!r.on_wire || !r.good) continue;
+    int ports = 0;
+    for (const auto& f : fates(r))
+      if (f.kind == FateKind::Transmit && f.egress >= 0) ports |= 1 << f.egress;
+    for (int q = 0; q < 2; q++)
+      if ((ports >> q) & 1) arrivals[size_t(q)].push_back({r.end, wire_time(r)});
+  }
+  for (int q = 0; q < 2; q++) {
+    auto& list = arrivals[size_t(q)];
+    std::sort(list.begin(), list.end());
+    EgressLoad& load = load_[size_t(q)];
+    load.end.clear();
+    load.finish.clear();
+    simtime_t busy_until = 0;
+    for (const auto& a : list) {
+      busy_until = std::max(busy_until, a.first) + a.second;
+      load.end.push_back(a.first);
+      load.finish.push_back(busy_until);
+    }
+  }
+  load_dirty_ = false;
+}
+
+// Latest time the frame can still be inside the DUT: every frame for the port
+// that ended arriving up to one sequencer bound after it has been sent by a
+// work-conserving port at line rate, one sequencer bound and one transmit
+// bound later, plus any time the partner held the port by PAUSE.
+simtime_t Scoreboard::done_bound(const FrameRecord& r, int egress) const {
+  build_egress_load();
+  simtime_t x = r.end + sequencer_bound;
+  const EgressLoad& load = load_[size_t(egress)];
+  simtime_t v = x;
+  auto it = std::upper_bound(load.end.begin(), load.end.end(), x);
+  if (it != load.end.begin()) v = std::max(v, load.finish[size_t(it - load.end.begin()) - 1]);
+  return v + sequencer_bound + transmit_bound + partner_hold[egress];
+}
+
+bool Scoreboard::ingress_outage(const FrameRecord& r, size_t index) const {
+  const Outage& o = outages_[index];
+  if (r.in_port != o.port) return false;
+  simtime_t back = o.up == NEVER ? NEVER : o.up + (o.clock ? clock_return : link_return);
+  if (r.start >= o.down && r.start <= back) return true;
+  if (!o.clock || r.end > o.down) return false;
+  // A stopped clock flushes the RX FIFO, which holds at most rx_fifo_words
+  // of the frames that ended last.
+  auto cached = fifo_oldest_.find(index);
+  if (cached == fifo_oldest_.end()) {
+    std::vector<std::pair<simtime_t, uint64_t>> before;
+    for (const auto& kv : records_) {
+      const FrameRecord& other = kv.second;
+      if (other.on_wire && other.in_port == o.port && other.end <= o.down) before.push_back({other.end, words_of(other)});
+    }
+    std::sort(before.rbegin(), before.rend());
+    simtime_t oldest = 0;
+    uint64_t words = 0;
+    for (const auto& b : before) {
+      words += b.second;
+      if (words >= uint64_t(rx_fifo_words)) {
+        oldest = b.first;
+        break;
+      }
+    }
+    cached = fifo_oldest_.insert({index, oldest}).first;
+  }
+  return r.end >= cached->second;
+}
+
+int Scoreboard::excuses(const FrameRecord& r, const std::vector<Fate>& outcomes) const {
+  int why = 0;
+  for (const auto& w : windows_) {
+    if (r.end > w.to + after_window) continue;
+    if ((w.ingress_mask >> r.in_port) & 1) {
+      simtime_t early = w.from > fifo_window ? w.from - fifo_window : 0;
+      if (r.end >= early) why |= ByReset;
+    }
+    for (const auto& f : outcomes) {
+      if (f.kind != FateKind::Transmit) continue;
+      bool affected = w.all_in_flight || ((w.egress_mask >> f.egress) & 1);
+      if (affected && done_bound(r, f.egress) >= w.from) why |= ByReset;
+    }
+  }
+  for (size_t i = 0; i < outages_.size(); i++) {
+    const Outage& o = outages_[i];
+    if (ingress_outage(r, i)) why |= ByIngress;
+    simtime_t back = o.up == NEVER ? NEVER : o.up + (o.clock ? clock_return : link_return);
+    if (r.end > back) continue;
+    for (const auto& f : outcomes)
+      if (f.kind == FateKind::Transmit && f.egress == o.port && done_bound(r, f.egress) >= o.down) why |= ByEgress;
+  }
+  return why;
+}
+
+void Scoreboard::check_departure(const FrameRecord& r) {
+  if (windows_.empty() && outages_.empty()) return;
+  if (r.lost_on_wire) {
+    loss.on_wire[r.tx_port]++;
+    loss.on_wire_words[r.tx_port] += words_of(r);
+    for (const auto& o : outages_)
+      if (o.port == r.tx_port && r.tx_end >= o.down && r.tx_end <= o.up && r.end >= o.down)
+        errors().error(r.tx_end, "score", strprintf("frame 0x%08x arrived %.3f us after port %d lost link and was sent into the dead link",
+                                                    r.id, to_us(r.end - o.down), o.port));
+  }
+  // frames that met a reset are not held to the bound
+  for (const auto& w : windows_) {
+    simtime_t early = w.from > fifo_window ? w.from - fifo_window : 0;
+    if (r.end <= w.to + after_window && r.tx_end >= early) return;
+  }
+  double slack = to_us(done_bound(r, r.tx_port)) - to_us(r.tx_end);
+  loss.worst_slack_us = std::min(loss.worst_slack_us, slack);
+  if (slack < 0) loss.bound_misses++;
+}
+
+std::vector<std::map<std::string, uint64_t>> Scoreboard::outage_options(const FrameRecord& r,
+                                                                        const std::vector<Fate>& outcomes, int why) {
+  std::vector<std::map<std::string, uint64_t>> options;
+  if (why & ByEgress)
+    for (const auto& f : outcomes)
+      if (f.kind == FateKind::Transmit)
+        for (int point = 0; point <= 4; point++) options.push_back(port_down_contribution(f, point));
+  if (why & ByIngress) {
+    // lost before admission: nothing counted in the sequencer
+    options.push_back({});
+    loss.ingress++;
+    loss.ingress_lost[r.in_port]++;
+  } else {
+    loss.egress_only++;
+  }
+  return options;
+}
+
+void Scoreboard::finish_outages(simtime_t now) {
+  if (windows_.empty() && outages_.empty()) return;
+  // The egress checks port_up as it takes a queue head, so at most the TX FIFO
+  // (512 words), the frame being read into it and one frame taken while the
+  // loss crossed into clk_core can still go out on a dead link.
+  const uint64_t dead_link_words = 512 + 2 * 190;
+  for (int q = 0; q < 2; q++)
+    if (loss.on_wire_words[q] > dead_link_words)
+      errors().error(now, "score", strprintf("port %d sent %llu words into a dead link, at most %llu expected", q,
+                                             (unsigned long long)loss.on_wire_words[q],
+                                             (unsigned long long)dead_link_words));
+  if (loss.bound_misses)
+    errors().error(now, "score", strprintf("%llu frames left after their in-flight bound (worst by %.3f us), so the "
+                                           "bound that excuses lost frames does not hold",
+                                           (unsigned long long)loss.bound_misses, -loss.worst_slack_us));
+}
+
+std::map<std::string, uint64_t> port_down_contribution(const Fate& fate, int point) {
+  std::map<std::string, uint64_t> c;
+  c["ft.issued"] = 1;
+  c["ft.tag_releases"] = 1;
+  c[strprintf("flow%03x.issued", fate.flow)] = 1;
+  for (int r = 0; r < 4; r++) {
+    c[strprintf("rp%d.arrivals", r)] = 1;
+    c[strprintf("rp%d.releases", r)] = 1;
+  }
+  for (int pass = 0; pass < 4; pass++) {
+    int pool = pass <= point ? fate.pools[size_t(pass)] : -1;
+    if (pool < 0) {
+      c[strprintf("xbar.direct%d", pass)] += 1;
+      continue;
+    }
+    c[strprintf("pool%d.dispatched", pool)] += 1;
+    c[strprintf("pool%d.returned", pool)] += 1;
+    c[strprintf("xbar.pool_in%d", pool)] += 1;
+    c[strprintf("xbar.from_pools%d", pass)] += 1;
+  }
+  if (point < 4) {
+    c[strprintf("rp%d.port_down", point)] = 1;
+    c["eg.skips"] = 1;
+  } else {
+    c[strprintf("eg.queued%d", fate.egress)] = 1;
+    c[strprintf("eg.port_down%d", fate.egress)] = 1;
+  }
+  return c;
+}
+
+// ----------------------------------------------------------------------------
+// Rate criterion
+// ----------------------------------------------------------------------------
+void Scoreboard::window_bytes(simtime_t from, simtime_t to, uint64_t offered[2], uint64_t carried[2]) const {
+  for (int q = 0; q < 2; q++) offered[q] = carried[q] = 0;
+  for (const auto& kv : records_) {
+    const FrameRecord& r = kv.second;
+    if (!r.on_wire || !r.good) continue;
+    uint64_t bytes = r.data.size() + 4 + 20;
+    if (r.end >= from && r.end <= to) {
+      std::vector<Fate> outcomes = fates(r);
+      if (!outcomes.empty() && outcomes[0].kind == FateKind::Transmit) offered[outcomes[0].egress] += bytes;
+    }
+    if (r.transmitted && !r.lost_on_wire && r.tx_end >= from && r.tx_end <= to) carried[r.tx_port] += bytes;
+  }
 }

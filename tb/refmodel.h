@@ -157,7 +157,27 @@ struct FrameRecord {
   bool good = false;
   bool maybe_cut = false;    // cut so late that it may have been taken whole
   bool transmitted = false;
+  bool lost_on_wire = false; // sent by the DUT while the partner's link was down
   int tx_port = -1;
+  simtime_t tx_end = 0;
+};
+
+// Link or receive clock of one port lost from `down` to `up`, as the PHY saw it
+struct Outage {
+  int port = 0;
+  bool clock = false;
+  simtime_t down = NEVER, up = NEVER;
+};
+
+// Frames lost around link and clock losses, by what may have taken them
+struct OutageLoss {
+  uint64_t egress_only = 0;       // may only have left through the port-down drop path
+  uint64_t ingress = 0;           // may have been lost before admission
+  uint64_t on_wire[2] = {0, 0};   // sent into a dead link
+  uint64_t on_wire_words[2] = {0, 0};
+  uint64_t ingress_lost[2] = {0, 0};
+  uint64_t bound_misses = 0;      // frames that left after their in-flight bound
+  double worst_slack_us = 1e30;   // least margin of any frame to its bound
 };
 
 class Scoreboard {
@@ -168,6 +188,12 @@ class Scoreboard {
   void on_sent(int port, const PhyTxItem& item, simtime_t start, simtime_t end, bool complete, bool uncertain = false);
   void on_received(int port, const Bytes& frame, simtime_t start, simtime_t end);
   void add_window(const LossWindow& window) { windows_.push_back(window); }
+  void on_lost(int port, const Bytes& frame, simtime_t start, simtime_t end);
+  void on_link(int port, bool up, bool clock, simtime_t at);
+  const std::vector<Outage>& outages() const { return outages_; }
+  // wire bytes offered for each egress (by arrival end) and carried on it (by
+  // departure end) in [from, to]
+  void window_bytes(simtime_t from, simtime_t to, uint64_t offered[2], uint64_t carried[2]) const;
 
   // frames still expected at the egress
   size_t outstanding(simtime_t now) const;
@@ -189,10 +215,30 @@ class Scoreboard {
 
   simtime_t fifo_window = 100 * US;
   simtime_t after_window = 20 * US;
-  simtime_t inflight_window = 2000 * US;
+
+  // ---- in-flight bound, set by the bench
+  simtime_t sequencer_bound = 0;       // wire end of a frame to its egress queue
+  simtime_t transmit_bound = 0;        // queue head to the wire, beyond the wire time
+  simtime_t partner_hold[2] = {0, 0};  // time the partner held the DUT by PAUSE
+  simtime_t link_return = 0;           // link-up to port_up and the first frame taken
+  simtime_t clock_return = 0;          // clock start to the same, through the RX reset
+  int rx_fifo_words = 1024;
+  OutageLoss loss;
 
  private:
-  bool excused(const FrameRecord& r, const std::vector<Fate>& fates) const;
+  enum Excuse { ByReset = 1, ByIngress = 2, ByEgress = 4 };
+  bool excused(const FrameRecord& r, const std::vector<Fate>& outcomes) const {
+    return excuses(r, outcomes) != 0;
+  }
+  int excuses(const FrameRecord& r, const std::vector<Fate>& outcomes) const;
+  simtime_t done_bound(const FrameRecord& r, int egress) const;
+  void build_egress_load() const;
+  bool ingress_outage(const FrameRecord& r, size_t outage) const;
+  void take_output(int port, const Bytes& frame, simtime_t end, bool lost);
+  void check_departure(const FrameRecord& r);
+  std::vector<std::map<std::string, uint64_t>> outage_options(const FrameRecord& r, const std::vector<Fate>& outcomes,
+                                                               int why);
+  void finish_outages(simtime_t now);
   // outcomes are worked out when needed, so that table changes recorded after
   // the frame arrived are taken into account
   std::vector<Fate> fates(const FrameRecord& r) const;
@@ -204,4 +250,18 @@ class Scoreboard {
   std::map<std::tuple<int, int, int>, uint64_t> last_out_order_;  // (flow, in_port, egress)
   std::vector<LossWindow> windows_;
   std::map<uint32_t, bool> seen_;
+
+  // fluid model of each egress port at line rate, rebuilt after new frames
+  struct EgressLoad {
+    std::vector<simtime_t> end, finish;
+  };
+  std::vector<Outage> outages_;
+  mutable std::array<EgressLoad, 2> load_;
+  mutable bool load_dirty_ = true;
+  mutable std::map<size_t, simtime_t> fifo_oldest_;  // outage to oldest frame end its flush may take
 };
+
+// Counter contributions of a frame that left through the port-down drop path:
+// dropped at the release of reorder point `point` (0 to 3), or freed unsent
+// from the egress queue (point 4)
+std::map<std::string, uint64_t> port_down_contribution(const Fate& fate, int point);

@@ -148,6 +148,7 @@ void RgmiiPhy::advance(simtime_t now) {
 void RgmiiPhy::link_down(simtime_t now) {
   if (!link_) return;
   link_ = false;
+  if (on_link) on_link(port_, false, false, now);
   // A partner that loses link forgets the pause it was holding.
   partner_pause_until_ = 0;
   // A frame whose last byte is already on the pins still completes.
@@ -161,11 +162,16 @@ void RgmiiPhy::link_down(simtime_t now) {
   urgent_.clear();
 }
 
-void RgmiiPhy::link_up(simtime_t) { link_ = true; }
+void RgmiiPhy::link_up(simtime_t now) {
+  if (link_) return;
+  link_ = true;
+  if (on_link) on_link(port_, true, false, now);
+}
 
 void RgmiiPhy::clock_stop(simtime_t now) {
   if (!running_) return;
   running_ = false;
+  if (on_link) on_link(port_, false, true, now);
   // With its last byte on the pins, the frame may or may not have been taken
   // whole before the clock stopped, so either outcome is legal.
   if (in_item_) {
@@ -180,6 +186,7 @@ void RgmiiPhy::clock_stop(simtime_t now) {
 void RgmiiPhy::clock_start(simtime_t now) {
   if (running_) return;
   running_ = true;
+  if (on_link) on_link(port_, true, true, now);
   ideal_time_ = double(now);
   next_event_ = now;
   clock_phase_ = false;
@@ -260,7 +267,18 @@ void RgmiiPhy::observe(simtime_t now, uint8_t txc, uint8_t txd, uint8_t tx_ctl) 
 
 void RgmiiPhy::finish_rx_frame(simtime_t now) {
   if (!rx_link_at_start_ || !link_) {
+    // decoded anyway, so that the scoreboard knows which frames the dead link took
     stats.rx_lost_link_down++;
+    size_t start = 0;
+    while (start < rx_bytes_.size() && rx_bytes_[start] == 0x55) start++;
+    if (start == 7 && start < rx_bytes_.size() && rx_bytes_[start] == 0xD5) {
+      Bytes frame(rx_bytes_.begin() + 8, rx_bytes_.end());
+      if (frame.size() >= 64 && fcs_good(frame)) {
+        frame.resize(frame.size() - 4);
+        if (is_pause(frame, nullptr)) stats.rx_lost_pause++;
+        else if (on_lost) on_lost(port_, frame, rx_start_, now);
+      }
+    }
     return;
   }
   // A reset may cut the frame being sent; inside its window that is expected.

@@ -61,12 +61,16 @@ class RgmiiPhy {
       on_sent;
   // Frame from the DUT: bytes without preamble and FCS, fcs_ok, start time
   std::function<void(int port, const Bytes& frame, simtime_t start, simtime_t end)> on_received;
+  // Data frame from the DUT that the partner lost because its link was down
+  std::function<void(int port, const Bytes& frame, simtime_t start, simtime_t end)> on_lost;
+  // Link or receive clock lost (up false) or back (up true), at the instant it happens
+  std::function<void(int port, bool up, bool clock, simtime_t at)> on_link;
 
   // ---- statistics
   struct Stats {
     uint64_t sent_frames = 0, sent_cut = 0, sent_pause = 0;
     uint64_t rx_frames = 0, rx_bytes = 0, rx_pause_xoff = 0, rx_pause_xon = 0;
-    uint64_t rx_lost_link_down = 0, rx_tolerated = 0;
+    uint64_t rx_lost_link_down = 0, rx_lost_pause = 0, rx_tolerated = 0;
     simtime_t rx_first = 0, rx_last = 0;
     simtime_t paused_time = 0;      // time the partner held frames because of PAUSE
   } stats;

@@ -384,6 +384,16 @@ static bool load_lines(const std::string& path, Scenario& s, std::string& messag
       long long port, count;
       if (!get_int("port", 0, port) || !get_int("min", 1, count) || port < 0 || port > 1) return fail("bad expect_cut");
       s.expect_cut[port] = int(count);
+    } else if (keyword == "expect_port_down") {
+      long long count;
+      if (!get_int("min", 1, count) || count < 0) return fail("bad expect_port_down");
+      s.expect_port_down = int(count);
+    } else if (keyword == "rate_criterion") {
+      if (!args.count("percent")) return fail("rate_criterion needs percent=");
+      s.rate_percent = std::strtod(args["percent"].c_str(), nullptr);
+      if (args.count("from") && !parse_time_us(args["from"], s.rate_from_us)) return fail("bad rate_criterion from");
+      if (s.rate_percent <= 0 || s.rate_percent > 100) return fail("bad rate_criterion percent");
+      s.no_pause = true;
     } else if (keyword == "min_rate") {
       long long port;
       if (!get_int("port", 0, port) || port < 0 || port > 1) return fail("bad min_rate");

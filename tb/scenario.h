@@ -92,6 +92,10 @@ struct Scenario {
   int expect_cut[2] = {0, 0};    // frames the partner must have cut by link or clock loss
   double min_percent[2] = {0, 0};   // egress wire utilization
   bool no_pause = false;       // the design must not pause a partner during traffic
+  int expect_port_down = 0;    // fewest frames the port-down drop path must take
+  // rate criterion: each egress carries this share of the load offered for it
+  double rate_percent = 0;
+  double rate_from_us = 100;   // start of the measured window after traffic starts
   bool check_flow_state = true;
 
   const FlowSpec* flow(const std::string& name) const;

@@ -86,6 +86,7 @@ class Bench {
   void register_step(bool is_write, uint16_t addr, uint32_t value, uint32_t mask, const std::string& line);
   void mdio_step(const RegisterStep& step);
   void trace_capture_check();
+  void set_inflight_bound();
   void drain();
   void final_checks();
   void report();
@@ -120,11 +121,14 @@ class Bench {
   std::map<std::string, uint32_t> readback_;
   std::map<uint16_t, int> hammer_answers_, hammer_timeouts_;
 
-  // trace words from the offload stream
-  bool disruptive_ = false;
+  // a reset makes counters inexact; a core, RX or clock loss flushes RX FIFOs
+  bool reset_seen_ = false;
+  bool flushed_[2] = {false, false};
   uint8_t phy_int_n_[2] = {1, 1};
   uint64_t refreshes_at_read_[2] = {0, 0};
-  int ecc_planted_[2] = {0, 0};   // flow entries written with one and with two flipped bits   // a reset or a link event makes counters inexact
+  int ecc_planted_[2] = {0, 0};   // flow entries written with one and with two flipped bits
+
+  // trace words from the offload stream
   uint64_t trace_words_ = 0;
   uint64_t trace_back_steps_ = 0;
  public:
@@ -150,6 +154,11 @@ Bench::Bench(VerilatedContext* context, const Scenario& scenario)
       score_.on_sent(port, item, s, e, complete, uncertain);
     };
     phy_[p].on_received = [this](int port, const Bytes& f, simtime_t s, simtime_t e) { score_.on_received(port, f, s, e); };
+    phy_[p].on_lost = [this](int port, const Bytes& f, simtime_t s, simtime_t e) { score_.on_lost(port, f, s, e); };
+    phy_[p].on_link = [this](int port, bool up, bool clock, simtime_t t) {
+      if (traffic_start_) score_.on_link(port, up, clock, t);
+      if (!up && clock) flushed_[port] = true;
+    };
     phy_[p].set_honor_pause(scenario.honor_pause[p]);
     // rxc phase differs per port so the two RX domains never line up exactly
     phy_[p].set_ppm(scenario.ppm_start[p], scenario.ppm_start[p], 0, 1);
@@ -382,7 +391,7 @@ void Bench::background() {
   host_.read(addr, [this, addr](uint32_t v) {
     // counters never go back and never tear, unless a reset cleared them
     auto it = background_last_.find(addr);
-    if (it != background_last_.end() && v < it->second && addr != 0x000C && addr != 0x9004 && !disruptive_)
+    if (it != background_last_.end() && v < it->second && addr != 0x000C && addr != 0x9004 && !reset_seen_)
       errors().error(now_, "seq", strprintf("counter 0x%04x went back from %u to %u", addr, it->second, v));
     background_last_[addr] = v;
     pump();
@@ -544,6 +553,7 @@ void Bench::configure() {
 
 void Bench::start_traffic() {
   traffic_start_ = now_;
+  set_inflight_bound();
   counting_releases = true;
   errors().note(now_, "seq", "traffic starts");
   for (int p = 0; p < 2; p++) {
@@ -581,6 +591,28 @@ static int arg_int(const EventSpec& e, const char* key, int fallback) {
   return int(std::strtol(it->second.c_str(), nullptr, 0));
 }
 
+// ---- in-flight bound
+void Bench::set_inflight_bound() {
+  const simtime_t core_cycle = 20 * NS, sys_cycle = 8 * NS, rxc_cycle = 8 * NS, byte_time = 8 * NS;
+  int occupancy = 16 + 4;
+  for (const auto& rule : scenario_.rules) occupancy = std::max(occupancy, rule.service + rule.jitter + 4);
+  for (const auto& e : scenario_.events)
+    if (e.action == "rule") occupancy = std::max(occupancy, arg_int(e, "service", 16) + arg_int(e, "jitter", 0) + 4);
+
+  simtime_t rx_fifo = simtime_t(score_.rx_fifo_words) * core_cycle;
+  simtime_t pass = simtime_t(2 * occupancy + 32) * core_cycle;
+  score_.sequencer_bound = rx_fifo + 4 * pass;
+
+  simtime_t sdram_wait = 2 * 779 * sys_cycle;
+  simtime_t tx_fifo_fill = 190 * core_cycle;
+  score_.transmit_bound = sdram_wait + tx_fifo_fill;
+
+  // In-band status is sent only between frames, so port_up can return one
+  // maximum frame after the link does.
+  score_.link_return = 1538 * byte_time + 1 * US;
+  score_.clock_return = (16 * 8 + 1024) * rxc_cycle + score_.link_return;
+}
+
 void Bench::schedule_events() {
   for (const auto& e : scenario_.events) {
     simtime_t t = traffic_start_ + simtime_t(e.at_us * double(US));
@@ -591,7 +623,7 @@ void Bench::schedule_events() {
 void Bench::event(const EventSpec& e) {
   errors().note(now_, "event", e.line);
   int port = arg_int(e, "port", 0);
-  if (e.action == "reset" || e.action == "link_down" || e.action == "clock_stop") disruptive_ = true;
+  if (e.action == "reset") reset_seen_ = true;
   if (e.action == "reset") {
     std::string domain = e.args.count("domain") ? e.args.at("domain") : "core";
     int bit = regs::domain_bit(domain);
@@ -606,6 +638,7 @@ void Bench::event(const EventSpec& e) {
     simtime_t span = 40 * US;
     if (domain == "core") {
       // the TX FIFOs are flushed on the core side, so a frame being sent may be cut
+      flushed_[0] = flushed_[1] = true;
       w.all_in_flight = true;
       w.to = now_ + 150 * US;
       probe = regs::FT_TAG_FREE;
@@ -632,6 +665,7 @@ void Bench::event(const EventSpec& e) {
       // port_up stays low until in-band status is seen again, so the port is
       // also down as an egress for a while
       int p = domain == "rx0" ? 0 : 1;
+      flushed_[p] = true;
       w.ingress_mask = 1 << p;
       w.egress_mask = 1 << p;
       w.to = now_ + 40 * US;
@@ -673,14 +707,8 @@ void Bench::event(const EventSpec& e) {
     }
     pump();
   } else if (e.action == "link_down" || e.action == "clock_stop") {
-    LossWindow w;
-    w.from = now_;
+    // the PHY reports the instants of loss and return to the scoreboard
     simtime_t length = arg_time(e, "for", 50);
-    w.to = now_ + length + 40 * US;
-    w.ingress_mask = 1 << port;
-    w.egress_mask = 1 << port;
-    w.why = e.action;
-    score_.add_window(w);
     // with midframe=1 the drop waits for the next frame to be half sent
     bool midframe = arg_int(e, "midframe", 0) != 0;
     if (e.action == "link_down") {
@@ -755,6 +783,27 @@ void Bench::drain() {
                                        (unsigned long long)score_.stats.sent));
   for (int p = 0; p < 2; p++) phy_[p].source = nullptr;
   drain_deadline_ = now_ + simtime_t(scenario_.drain_us * double(US));
+
+  // PAUSE from a partner stops its port, so the quanta it sent extend the bound
+  for (const auto& e : scenario_.events)
+    if (e.action == "pause") {
+      int p = arg_int(e, "port", 0);
+      score_.partner_hold[p] += simtime_t(uint16_t(arg_int(e, "quanta", 0xFFFF))) * 512 * NS;
+    }
+
+  // the traffic after the last link or clock return must all arrive
+  simtime_t last_return = 0;
+  for (const auto& o : score_.outages()) {
+    if (o.up == NEVER) {
+      errors().error(now_, "event", strprintf("port %d lost its %s and never got it back", o.port,
+                                              o.clock ? "receive clock" : "link"));
+      continue;
+    }
+    last_return = std::max(last_return, o.up);
+  }
+  if (last_return && now_ < last_return + 100 * US)
+    errors().error(now_, "event", strprintf("traffic stops %.1f us after the last link or clock return, 100 us needed",
+                                            to_us(now_ - last_return)));
   auto poll_drain = std::make_shared<std::function<void()>>();
   *poll_drain = [this, poll_drain] {
     if (score_.outstanding(now_) == 0 || now_ >= drain_deadline_) {
@@ -896,26 +945,33 @@ void Bench::report() {
   CounterSet predicted;
   score_.finish(now_, predicted);
 
-  // frame errors that never reach the sequencer
   // frame errors the MAC and the ingress count (Interface Specification 4.2, 4.4)
+  const OutageLoss& loss = score_.loss;
   for (int p = 0; p < 2; p++) {
     const auto& st = score_.stats;
     uint64_t errored = st.fcs[p] + st.runt[p] + st.giant[p] + st.rxer[p];
-    predicted.add(strprintf("in.frames%d", p), st.good[p]);
-    predicted.add(strprintf("in.err%d", p), errored);
-    predicted.add(strprintf("in.aborts%d", p), 0);
-    predicted.add(strprintf("mac%d.rx_frames", p), st.good[p]);
-    predicted.add(strprintf("mac%d.rx_fcs", p), st.fcs[p]);
-    predicted.add(strprintf("mac%d.rx_length", p), st.runt[p] + st.giant[p]);
-    predicted.add(strprintf("mac%d.rx_aborts", p), st.rxer[p]);
+    // A frame cut by link or clock loss may be counted as any one error, or
+    // not at all, and a good frame lost before admission may miss the MAC too.
+    uint64_t cut = st.cut_on[p];
+    uint64_t lost = loss.ingress_lost[p];
+    uint64_t clock_losses = 0;
+    for (const auto& o : score_.outages()) clock_losses += o.port == p && o.clock;
+    predicted.add(strprintf("in.frames%d", p), st.good[p] - lost, st.good[p]);
+    predicted.add(strprintf("in.err%d", p), errored, errored + cut);
+    predicted.add(strprintf("in.aborts%d", p), 0, cut + lost);
+    predicted.add(strprintf("mac%d.rx_frames", p), st.good[p] - lost, st.good[p]);
+    predicted.add(strprintf("mac%d.rx_fcs", p), st.fcs[p], st.fcs[p] + cut);
+    predicted.add(strprintf("mac%d.rx_length", p), st.runt[p] + st.giant[p], st.runt[p] + st.giant[p] + cut);
+    predicted.add(strprintf("mac%d.rx_aborts", p), st.rxer[p], st.rxer[p] + cut);
     predicted.add(strprintf("mac%d.rx_pause", p), phy_[p].stats.sent_pause);
-    predicted.add(strprintf("mac%d.tx_frames", p), phy_[p].stats.rx_frames);
-    predicted.add(strprintf("mac%d.tx_pause", p), phy_[p].stats.rx_pause_xoff + phy_[p].stats.rx_pause_xon);
+    predicted.add(strprintf("mac%d.tx_frames", p), phy_[p].stats.rx_frames + loss.on_wire[p]);
+    predicted.add(strprintf("mac%d.tx_pause", p),
+                  phy_[p].stats.rx_pause_xoff + phy_[p].stats.rx_pause_xon + phy_[p].stats.rx_lost_pause);
     predicted.add(strprintf("mac%d.tx_aborts", p), 0);
     predicted.add(strprintf("mac%d.tx_error_drops", p), 0);
-    predicted.add(strprintf("mac%d.rx_clock_losses", p), 0);
+    predicted.add(strprintf("mac%d.rx_clock_losses", p), clock_losses);
     // every frame the ingress starts is written, errored ones included
-    predicted.add(strprintf("pb.writes%d", p), st.good[p] + errored);
+    predicted.add(strprintf("pb.writes%d", p), st.good[p] + errored - lost, st.good[p] + errored + cut);
     predicted.add(strprintf("pb.read_errors%d", p), 0);
     uint64_t refreshes = refreshes_at_read_[p];
     predicted.add(strprintf("pb.refreshes%d", p), refreshes > 2 ? refreshes - 2 : 0, refreshes);
@@ -929,18 +985,30 @@ void Bench::report() {
       rb_cleared = true;
   if (!rb_cleared) {
     uint32_t timeouts = readback_["glob.rb_timeouts"];
-    if (timeouts < host_.timeout_answers || (!disruptive_ && timeouts != 0))
+    if (timeouts < host_.timeout_answers || (!reset_seen_ && timeouts != 0))
       errors().error(now_, "count", strprintf("RB_TIMEOUTS %u with %llu reads answered by the time-out", timeouts,
                                               (unsigned long long)host_.timeout_answers));
   }
   // each planted error is seen once, by the first read of the entry from memory
   predicted.add("ft.ecc_corrected", uint64_t(ecc_planted_[0]));
   predicted.add("ft.ecc_double", uint64_t(ecc_planted_[1]));
-  bool exact = scenario_.exact_counters && !disruptive_;
+
+  // Every counter not named so far must read zero. RX overflow and the bus
+  // time-outs have checks of their own.
+  for (const auto& kv : regs::counters()) {
+    const std::string& name = kv.first;
+    if (name == "glob.rb_timeouts" || name.find(".rx_overflow") != std::string::npos) continue;
+    if (!predicted.all().count(name)) predicted.add(name, 0);
+  }
+  bool exact = scenario_.exact_counters && !reset_seen_;
   if (exact) {
     for (const auto& kv : predicted.all()) {
+      if (kv.first.compare(0, 4, "flow") == 0) continue;
       auto it = readback_.find(kv.first);
-      if (it == readback_.end()) continue;
+      if (it == readback_.end()) {
+        errors().error(now_, "count", strprintf("%s predicted but never read", kv.first.c_str()));
+        continue;
+      }
       uint64_t v = it->second;
       if (v < kv.second.min || v > kv.second.max)
         errors().error(now_, "count", strprintf("%s = %llu, expected %llu..%llu", kv.first.c_str(), (unsigned long long)v,
@@ -948,9 +1016,10 @@ void Bench::report() {
     }
   }
   // A partner that honours PAUSE must never see a frame dropped for room. A
-  // flush by a core or RX reset counts there too, so those cases are left out.
+  // flush by a core reset, an RX reset or a stopped clock counts there too,
+  // so only a port whose FIFO was flushed is left out.
   for (int p = 0; p < 2; p++)
-    if (!scenario_.allow_overflow && !disruptive_ && readback_[strprintf("mac%d.rx_overflow", p)])
+    if (!scenario_.allow_overflow && !flushed_[p] && readback_[strprintf("mac%d.rx_overflow", p)])
       errors().error(now_, "count", strprintf("MAC %d dropped %u frames on RX FIFO overflow", p,
                                               readback_[strprintf("mac%d.rx_overflow", p)]));
   if (scenario_.check_flow_state && exact) {
@@ -967,6 +1036,35 @@ void Bench::report() {
                                                 (unsigned long long)issued.max));
     }
   }
+  // ---- port-down drop path
+  // Each frame lost to a link or clock loss after its admission leaves through
+  // exactly one port-down drop, and one lost before admission through none.
+  uint64_t port_down = 0;
+  for (int r = 0; r < 4; r++) port_down += readback_[strprintf("rp%d.port_down", r)];
+  port_down += readback_["eg.port_down0"] + readback_["eg.port_down1"];
+  uint64_t down_low = std::max<uint64_t>(loss.egress_only, uint64_t(scenario_.expect_port_down));
+  uint64_t down_high = loss.egress_only + loss.ingress;
+  if (!reset_seen_ && (port_down < down_low || port_down > down_high))
+    errors().error(now_, "count", strprintf("port-down drops %llu, expected %llu..%llu", (unsigned long long)port_down,
+                                            (unsigned long long)down_low, (unsigned long long)down_high));
+
+  // ---- rate criterion
+  simtime_t window_from = traffic_start_ + simtime_t(scenario_.rate_from_us * double(US));
+  simtime_t window_to = traffic_start_ + simtime_t(scenario_.traffic_us * double(US));
+  uint64_t offered[2], carried[2];
+  score_.window_bytes(window_from, window_to, offered, carried);
+  if (scenario_.rate_percent > 0) {
+    for (int q = 0; q < 2; q++)
+      if (double(carried[q]) < scenario_.rate_percent / 100.0 * double(offered[q]))
+        errors().error(now_, "rate", strprintf("port %d carried %.2f%% of the load offered for it, below %.1f%%", q,
+                                               offered[q] ? 100.0 * double(carried[q]) / double(offered[q]) : 0.0,
+                                               scenario_.rate_percent));
+    if (score_.stats.received != score_.stats.expected || score_.stats.excused)
+      errors().error(now_, "rate", strprintf("%llu of %llu frames delivered, every one required",
+                                             (unsigned long long)score_.stats.received,
+                                             (unsigned long long)score_.stats.expected));
+  }
+
   for (int p = 0; p < 2; p++) {
     if (int(phy_[p].stats.sent_cut) < scenario_.expect_cut[p])
       errors().error(now_, "event", strprintf("port %d: %llu frames cut mid-frame, at least %d expected", p,
@@ -983,6 +1081,24 @@ void Bench::report() {
               (unsigned long long)score_.stats.received, (unsigned long long)score_.stats.expected,
               (unsigned long long)score_.stats.excused, (unsigned long long)score_.stats.missing,
               (unsigned long long)score_.stats.dropped_as_predicted);
+  if (!score_.outages().empty()) {
+    for (const auto& o : score_.outages())
+      std::printf("%-15s port %d from %.3f to %.3f us\n", o.clock ? "clock loss" : "link loss", o.port,
+                  to_us(o.down - traffic_start_), o.up == NEVER ? -1.0 : to_us(o.up - traffic_start_));
+    std::printf("                lost %llu by the drop path only, %llu maybe before admission, %llu/%llu sent into a "
+                "dead link (%llu/%llu words)\n", (unsigned long long)loss.egress_only, (unsigned long long)loss.ingress,
+                (unsigned long long)loss.on_wire[0], (unsigned long long)loss.on_wire[1],
+                (unsigned long long)loss.on_wire_words[0], (unsigned long long)loss.on_wire_words[1]);
+    std::printf("                port-down drops %llu of %llu..%llu\n", (unsigned long long)port_down,
+                (unsigned long long)down_low, (unsigned long long)down_high);
+  }
+  if (loss.worst_slack_us < 1e29)
+    std::printf("in-flight bound sequencer %.1f us, transmit %.1f us, least margin of a frame %.1f us, %llu late\n",
+                to_us(score_.sequencer_bound), to_us(score_.transmit_bound), loss.worst_slack_us,
+                (unsigned long long)loss.bound_misses);
+  std::printf("offered, carried %.0f/%.0f us of port 0 wire, %.0f/%.0f us of port 1 from %.0f us to the end of traffic\n",
+              double(offered[0]) * 0.008, double(carried[0]) * 0.008, double(offered[1]) * 0.008,
+              double(carried[1]) * 0.008, scenario_.rate_from_us);
   for (int p = 0; p < 2; p++) {
     // wire utilization from the start of the first frame to the end of the last
     double span = to_us(score_.stats.tx_last[p] - score_.stats.tx_first[p]);
