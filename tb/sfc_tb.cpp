@@ -806,7 +806,12 @@ void Bench::drain() {
                                             to_us(now_ - last_return)));
   auto poll_drain = std::make_shared<std::function<void()>>();
   *poll_drain = [this, poll_drain] {
-    if (score_.outstanding(now_) == 0 || now_ >= drain_deadline_) {
+    size_t outstanding = score_.outstanding(now_);
+    if (outstanding == 0 || now_ >= drain_deadline_) {
+      // frames that leave during the end-of-run reads would race the counters
+      if (outstanding)
+        errors().error(now_, "drain", strprintf("%zu frames still expected after the drain time of %.0f us", outstanding,
+                                                scenario_.drain_us));
       background_on_ = false;
       at(now_ + 10 * US, [this] { final_checks(); });
       return;
@@ -1069,9 +1074,13 @@ void Bench::report() {
     if (int(phy_[p].stats.sent_cut) < scenario_.expect_cut[p])
       errors().error(now_, "event", strprintf("port %d: %llu frames cut mid-frame, at least %d expected", p,
                                               (unsigned long long)phy_[p].stats.sent_cut, scenario_.expect_cut[p]));
-    if (scenario_.expect_xoff[p] && int(phy_[p].stats.rx_pause_xoff) < scenario_.expect_xoff[p])
-      errors().error(now_, "pause", strprintf("port %d sent %llu XOFF PAUSE frames, at least %d expected", p,
-                                              (unsigned long long)phy_[p].stats.rx_pause_xoff, scenario_.expect_xoff[p]));
+    // the free lists are rebuilt at power-on with XOFF high, so only PAUSE
+    // frames sent once traffic has started count
+    int xoff_in_traffic = 0;
+    for (const auto& pause : phy_[p].pauses) xoff_in_traffic += pause.first >= traffic_start_ && pause.second;
+    if (xoff_in_traffic < scenario_.expect_xoff[p])
+      errors().error(now_, "pause", strprintf("port %d sent %d XOFF PAUSE frames during traffic, at least %d expected", p,
+                                              xoff_in_traffic, scenario_.expect_xoff[p]));
   }
 
   std::printf("\n---- %s\n", scenario_.name.c_str());
