@@ -187,17 +187,18 @@ each frame the design sends against the record of the frame that came in and fai
 run when the bytes differ, when a frame leaves twice, on a port it may not use, or when
 the frame was meant to be dropped. Per flow index, ingress port and egress port, frames
 must leave in the order they arrived. At the end every frame whose outcomes all say
-transmit must have left, unless a loss window excuses it.
+transmit must have left, unless a reset, a link loss or a clock loss excuses it
+(section 2.3). The drain after the traffic must end within the case's drain time, so that
+no frame leaves while the counters are read.
 
-A reset, a link loss or a clock loss opens a loss window. Frames arriving on an affected
-port from 100 us before the window to 20 us after it, frames in flight for an affected
-egress port, and for a core or clk_sys reset every frame in flight may be lost. Frames
-that arrive after the window must leave. Those cases check the transmitted frames, order
-and recovery, but not the exact counters.
+2.1 Counters
+============
 
 The counters below are predicted as ranges and read back at the end of every case
-without a reset or link event. A range is wider than one value only for frames that race
-a table change.
+without a reset. A range is wider than one value only for frames that race a table
+change and, in a case with link or clock losses, for the frames those losses take
+(section 2.3). Every other counter of the register map, such as the ECC counters of the
+reorder points, is predicted as zero.
 
 ===============================  ==================================================================
 Counter                          Prediction
@@ -216,15 +217,24 @@ FRAMES, ERR_DROPS, ABORTS        good frames, errored frames and none, per port
 RX_FRAMES, RX_FCS_ERRORS         good frames and bad-FCS frames, per port
 RX_LENGTH_ERRORS, RX_ABORTS      runts and giants, frames with RX_ER
 RX_PAUSE_FRAMES                  PAUSE frames the partner sent
-TX_FRAMES, TX_PAUSE_FRAMES       data frames and PAUSE frames the partner received
+TX_FRAMES, TX_PAUSE_FRAMES       data frames and PAUSE frames the partner received or lost on a
+                                 dead link
 TX_ABORTS, TX_ERROR_DROPS        zero
+RX_CLOCK_LOSSES                  receive-clock losses of the port
 WRITES, READS, READ_ERRORS       frames started per device, frames sent per device, zero
 REFRESHES                        the device model's count when the answer arrived, less up to two
-RX_OVERFLOW_DROPS                zero, unless the case allows overflow
+PORT_DOWN_DROPS                  zero without link or clock loss, otherwise section 2.3
+PORT_DOWN_FREED0/1               the same
+RX_OVERFLOW_DROPS                zero, unless the case allows overflow or a core reset, a reset of
+                                 the port's RX domain or a stopped receive clock flushed the
+                                 port's RX FIFO
 ECC_CORRECTED, ECC_DOUBLE        one for each flow entry written with one or two flipped bits
 RB_TIMEOUTS                      zero, and after a reset at least the reads the host saw
                                  answered with 0xDEAD_0000 | window
 ===============================  ==================================================================
+
+2.2 End state
+=============
 
 Every case, including those with resets, ends with the checks below once the traffic has
 drained. The free counts check that every buffer was freed exactly once.
@@ -243,6 +253,105 @@ FREE_COUNT0/1                    2,048, or 2,047 while the ingress of the port h
 FT_STATE                         ``tail_valid`` clear for every flow, and without resets
                                  ``next_seq`` equal to the frames admitted for the flow
 ===============================  ==================================================================
+
+2.3 Resets, link loss and clock loss
+====================================
+
+A frame that a reset, a link loss or a clock loss may take is excused, and every other
+frame must leave. The PHY model reports the instant at which it drops and restores the
+link or the receive clock, and for ``midframe=1`` that is the instant it cuts the frame.
+The frames excused by each event are listed below. T(f) is the in-flight bound of frame f
+(section 2.4), and a frame is bound for port p when one of its outcomes leaves on p.
+
+=======================  =====================================================================
+Event on port p          Frames excused
+=======================  =====================================================================
+Core or clk_sys reset    frames with T(f) after the reset that ended arriving no later than
+                         20 us after the reset window (150 us core, 300 us clk_sys)
+RX reset of port p       frames from p that ended from 100 us before the reset to 60 us
+                         after it, and frames bound for p with T(f) after the reset that
+                         ended no later than 60 us after it
+Link loss                frames from p that started between the loss and the link return
+                         (link-up plus 13.3 us), and frames bound for p with T(f) after the
+                         loss that ended arriving before the link return
+Clock loss               as for link loss with the clock return (clock start plus 22.5 us),
+                         and frames from p among the last 1,024 words received before the
+                         loss, which the flush of the RX FIFO may take
+=======================  =====================================================================
+
+The link return is one maximum frame (1,538 byte times, 12.3 us) and 1 us more, because
+the in-band status that raises ``port_up`` is sent only between frames and the partner may
+start a frame at the instant the link returns. The clock return adds the 16 toggles of 8
+rxc cycles that show the clock alive and the 1,024 rxc edges of the RX reset (9.2 us).
+
+Each excused frame is accounted for. A frame that only the egress side excuses was
+admitted, so it leaves through exactly one port-down drop, PORT_DOWN_DROPS of one reorder
+point or PORT_DOWN_FREED of its port. A frame that the ingress side excuses may have been
+lost before admission and then counts in none. The sum of the port-down counters must
+lie between the two totals, and not below ``expect_port_down``. In a case with link or
+clock losses and no reset every counter is still predicted. An excused frame then counts
+as any one of its five port-down outcomes or, if the ingress side excuses it, as not
+admitted. A frame cut by the loss may count as any one receive error or as none, and a
+good frame lost before admission may be missing from FRAMES, RX_FRAMES and WRITES.
+
+The partner decodes the frames that the design sends while its link is down. Each of them
+must have ended arriving before the loss, and their words on one port must not exceed 892:
+the TX FIFO (512), the frame being read into it when the loss is seen (190) and one frame
+taken while the loss crosses into clk_core (190). The traffic must go on for at least
+100 us after the last link or clock return, and all of it must arrive.
+
+2.4 In-flight bound
+===================
+
+The in-flight bound T(f) is the latest time at which frame f, bound for port q, can still
+be inside the design. With e(f) the end of the frame on the receive wire it is
+
+   T(f) = V_q(e(f) + S) + S + X + H_q
+
+where V_q(t) is the time at which a port sending at line rate without a break has sent
+every frame bound for q that ended arriving by t, S the sequencer bound, X the transmit
+bound and H_q the PAUSE quanta that the partner of q sent in the case. Every frame that
+reaches the queue of q reaches it within S of its arrival, and the egress never idles while
+its queue holds a frame, so all of them have left by V_q(e(f) + S) + S, plus X for the
+memory read and the TX FIFO. The terms are derived below.
+
+===========================  ============================================  ====================
+Term                         Derivation                                    Shared flow set
+===========================  ============================================  ====================
+RX FIFO wait                 1,024 words ahead of the frame at one word    20.5 us
+                             per core cycle (Specification, sections 4.2
+                             and 6)
+Pass                         2 x (service + jitter mask + 4) + 32 core     4.1 us
+                             cycles for the slowest rule of the case: one
+                             slot occupancy (Interface Specification,
+                             section 4.6) waiting for a slot, one in it,
+                             and 32 cycles for the crossbar, the return
+                             buffer and the reorder pipeline
+Sequencer bound S            RX FIFO wait and four passes                  37.0 us
+Transmit bound X             a read behind one write and one read of       16.3 us
+                             maximum frames on its device, 2 x 779
+                             clk_sys cycles (Specification, section 9.3),
+                             and 190 core cycles to fill the TX FIFO
+                             before the MAC starts the frame
+===========================  ============================================  ====================
+
+The last column is the value for the rules of ``top_flows.inc`` (slowest 20 + 63 + 4
+cycles), which most CI cases share. The waits at a reorder point for a late predecessor
+of the same flow need no term of their own, because the predecessor arrived earlier and
+is held to the same bound. A pool that is overloaded, or a sequencer that is short of tags,
+can keep a frame longer than S, so the bound is itself checked. Every frame that leaves,
+except those that arrived or left within the span of a reset, must leave by its T(f), and
+the run fails otherwise. The least margin of any frame is reported.
+
+2.5 Rate criterion
+==================
+
+A case with ``rate_criterion`` measures each egress port from ``from`` after the start of
+traffic to its end. The wire bytes (frame, preamble and gap) that the port sent in that
+window must reach the given share of the wire bytes of the frames bound for it that
+ended arriving in the window. The case also fails on any XOFF PAUSE frame during
+traffic, on any frame lost or excused, and on a drain that does not finish within the
+drain time.
 
 ----------------
 3 Scenario files
@@ -287,7 +396,12 @@ Statement                                 Meaning
 ``expect_cut port= min=``                 fewest frames the partner must have cut mid-frame
 ``exact_counters``                        compare the counters at the end
 ``allow_overflow``                        accept RX FIFO overflow drops
-``expect_xoff port= min=``                fewest PAUSE 0xFFFF frames the design must send
+``expect_xoff port= min=``                fewest PAUSE 0xFFFF frames the design must send after
+                                          traffic starts (the power-on ones do not count)
+``expect_port_down min=``                 fewest frames that must leave through the port-down
+                                          drop path
+``rate_criterion percent= from=``         share of the offered load each egress must carry from
+                                          ``from`` after traffic starts (section 2.5)
 ``min_rate port= percent=``               lowest egress wire utilization
 ``at T ACTION ...``                       ``reset domain=``, ``link_down``, ``clock_stop`` (with
                                           ``for=``, and ``midframe=1`` to wait until a frame is half
@@ -331,7 +445,7 @@ Case                         What it checks                                     
                              line rate, held frames drain in order after XON
 ``ci_xoff_bounce``           tags exhausted by slow pools, XOFF on both ports, link bounce  DR-6
                              on port 0 during XOFF, PAUSE again within 20 us of link-up,
-                             no overflow drop
+                             no overflow drop on either port
 ``ci_xoff_paused``           the partner pauses the design and keeps sending, the design's  DR-6
                              own PAUSE still leaves
 ``ci_empty_passlists``       maximum frames read while minimum frames with empty            DR-15
@@ -347,9 +461,14 @@ Case                         What it checks                                     
 ``ci_reset_rx1``
 ``ci_reset_usb``             USB-domain reset alone, host resynchronizes                    DR-14
 ``ci_link_loss``             link lost mid-frame on each port, drop path at the reorder
-                             points and at a backed-up egress queue, resume
-``ci_clock_loss``            receive clock stopped mid-frame on each port, resume, clock
-                             losses counted
+                             points and at a backed-up egress queue, every lost frame
+                             accounted for, 120 us of traffic after the last link-up
+``ci_clock_loss``            receive clock stopped mid-frame on each port, every lost
+                             frame accounted for, clock losses counted, 125 us of
+                             traffic after the last clock return
+``ci_pool_reuse``            pass-lists naming pools 0 and 1 twice in crossing orders at    DR-10
+                             line rate with minimum frames, pools overloaded, both
+                             partners paused, nothing lost, all traffic drained
 ``ci_drift``                 receive clocks drifting over +-100 ppm in opposite directions
                              with minimum frames
 ``ci_registers``             reset values, read-write and read-only behavior and
@@ -371,12 +490,24 @@ spacing. DR-10 is covered by the full-length runs.
 4.2 Full-length runs
 ====================
 
-The full-length cases run both ports at line rate for 2 ms with frames of 64, 65, 128,
-256, 512, 1,024 and 1,518 bytes, four-pass lists that give each pool one pass of all
-traffic, and the 57-cycle mean slot setting (service 44, jitter mask 0x0F). Each run
-reports the ingress and egress wire utilization of both ports, the PAUSE frames the
-design sent and the SDRAM bus use, and fails if the design pauses a partner during the
-traffic or loses a frame. They are not part of CI.
+The full-length cases run both ports at line rate for 2 ms, with four-pass lists that
+give each pool one pass of all traffic and the 57-cycle mean slot setting (service 44,
+jitter mask 0x0F). Each case has one frame size of 64, 65, 69, 73, 128, 256, 512, 1,024
+and 1,518 bytes, and one more draws every size from 64 to 1,518 bytes uniformly. The
+sizes near the minimum follow the frame word and the SDRAM beat. A frame of N bytes is
+stored as N - 4 bytes in 64-bit words, and each word is two 32-bit SDRAM beats with one
+column command per beat (Specification, sections 3.1 and 9.3). At 65 bytes the last word
+holds five bytes, one byte past a beat boundary. At 69 bytes it holds a single byte, one
+past a word boundary, which costs two more beats and gives the highest SDRAM load of any
+size (55 of 89 cycles). At 73 bytes it holds five bytes again, one past the 17th beat.
+
+Every full-length case carries the rate criterion of section 2.5 with 99 percent from
+100 us to the end of traffic, so each egress must carry at least 99 percent of the load
+offered for it, no XOFF may leave during traffic, no frame may be lost and the drain must
+finish within 500 us. Each run also reports the ingress and egress wire utilization of
+both ports, the PAUSE frames and the SDRAM bus use. ``make -C tests/top full`` runs the
+ten cases one after another in the model view, which takes about one minute after the
+build. They are not part of CI.
 
 4.3 Coverage, four-state check and self-tests
 =============================================
@@ -431,10 +562,30 @@ Target          Work
 6.1 CI cases
 ============
 
-The results of this section were taken on a clean export of commit c8fef2e. The 22 CI
-cases pass in both cell views with the seed of each case, 66 passed and 0 failed: 44 runs
-and 22 comparisons of the cycle traces, which are identical in every case. The model view
-also passes all 22 cases with each of the seeds 1 to 26.
+The CI cases were run on commit 75f99b8, whose RTL is that of c8fef2e, with the checks of
+sections 2.1 to 2.5. The 23 cases pass in both cell views with the seed of each case, 69
+passed and 0 failed: 46 runs and 23 comparisons of the cycle traces, which are identical
+in every case. The model view also passes all 23 cases with each of the seeds 1 to 26.
+With three jobs the 46 runs take 18 seconds after the build.
+
+The figures of the cases with losses are given below for the seed of each case. The
+margin is the least time by which any frame that left beat its in-flight bound, and over
+the 26 further seeds it is never below 63.1 us.
+
+==================  ===========  =============  ===========  =========  ===========
+Case                Drop path    Maybe before   Sent into    Port-down  Least
+                    only         admission      a dead link  drops      margin (us)
+==================  ===========  =============  ===========  =========  ===========
+``ci_link_loss``    28           0              29           28         63.3
+``ci_clock_loss``   18           6              0            18         73.7
+``ci_xoff_bounce``  0            0              0            0          1,016.8
+==================  ===========  =============  ===========  =========  ===========
+
+In ``ci_link_loss`` the design sends 6 frames (94 words) into the dead link of port 0 and
+23 frames (267 words) into that of port 1, all of them taken by the egress before the
+loss, against the bound of 892 words. The RX overflow check passes on every port whose
+FIFO no reset or clock loss flushed, ``ci_xoff_bounce`` included, and ``ci_pool_reuse`` pauses each partner during traffic (port 0 once, port 1
+three times) and delivers all 623 frames.
 
 An earlier state of the design failed every trace comparison at its first MAC statistics
 read, shown below for ``ci_reset_core``. Four two-flop synchronizers on rb_clk had no
@@ -506,24 +657,32 @@ out, rates, PAUSE frames, SDRAM commands and trace words) is the same as on the 
 6.5 Full-length runs
 ====================
 
-The full-length cases were run in the model view of the same export with 2 ms of traffic
-on both ports (``make -C tests/top full``). The table below gives the wire utilization
-measured at each port from its first frame to its last, and the XOFF PAUSE frames the
-design sent during the traffic. No frame was lost in any run.
+The full-length cases were run in the model view on commit 75f99b8 with 2 ms of traffic
+on both ports (``make -C tests/top full``), 52 seconds for all ten. The table below gives
+the wire utilization measured at each port from its first frame to its last, the share of
+the offered load that each egress carried from 100 us to the end of traffic, against the
+criterion of 99 percent, and the XOFF PAUSE frames the design sent during the traffic. No
+frame was lost in any run.
 
-=====  ==============  ==============  ==============  ==============  ===========  ===========
-Bytes  Port 0 in (%)   Port 0 out (%)  Port 1 in (%)   Port 1 out (%)  XOFF port 0  XOFF port 1
-=====  ==============  ==============  ==============  ==============  ===========  ===========
-64     100.0           93.5            96.3            97.4            0            3
-65     100.0           94.5            96.6            97.8            0            3
-128    100.0           99.9            100.0           100.0           0            0
-256    100.0           100.0           100.0           100.0           0            0
-512    100.0           100.0           100.0           100.0           0            0
-1,024  100.0           100.0           100.0           100.0           0            0
-1,518  100.0           100.0           100.0           100.0           0            0
-=====  ==============  ==============  ==============  ==============  ===========  ===========
+=======  =======  ========  =======  ========  ==========  ==========  =====  =====  ======
+Bytes    Port 0   Port 0    Port 1   Port 1    Egress 0    Egress 1    XOFF   XOFF   Result
+         in (%)   out (%)   in (%)   out (%)   share (%)   share (%)   0      1
+=======  =======  ========  =======  ========  ==========  ==========  =====  =====  ======
+64       100.0    93.5      96.3     97.4      97.39       97.63       0      3      fail
+65       100.0    94.5      96.6     97.8      98.11       97.78       0      3      fail
+69       100.0    99.5      100.0    99.6      99.68       99.79       0      0      pass
+73       100.0    99.8      100.0    99.8      99.89       99.89       0      0      pass
+128      100.0    99.9      100.0    100.0     99.95       99.95       0      0      pass
+256      100.0    100.0     100.0    100.0     100.00      100.00      0      0      pass
+512      100.0    100.0     100.0    100.0     100.21      100.21      0      0      pass
+1,024    100.0    100.0     100.0    100.0     100.00      100.00      0      0      pass
+1,518    100.0    100.0     100.0    100.0     100.00      100.00      0      0      pass
+64-1518  100.0    99.4      100.0    99.2      100.53      99.58       0      0      pass
+=======  =======  ========  =======  ========  ==========  ==========  =====  =====  ======
 
-At 64 and 65 bytes port 1 pauses its partner three times, so the line-rate target is not
+A share above 100 percent means that the frames in flight at the start of the window
+outweighed those in flight at its end. At 64 and 65 bytes port 1 pauses its partner three
+times and both egress ports carry less than 99 percent, so the line-rate target is not
 met there. The RX FIFO of port 1 passes 4 KB while tags and buffers are plentiful. Probes
 of the core handshakes (not committed) show why. The flow table's descriptor output to
 the crossbar waits in 78 percent of core cycles, in 19 waits of more than 128 cycles over
@@ -539,8 +698,9 @@ rate also shows.
 ==================
 
 Each check of the bench was seen to fail on a planted fault, in a copy of one or two
-design files built in place of the originals and never committed. The faults and the check
-that caught each are listed below.
+design files, of the bench or of a case, built in place of the originals and never
+committed. The faults and the check that caught each are listed below. The faults from
+the RX overflow one on were run in the model view only.
 
 ======================================================  ==========================================
 Fault                                                   Failure reported
@@ -559,7 +719,37 @@ Every domain reset 1 ns after its clock edge            reset monitor stop in th
                                                         both views (12 of 66 failed)
 Core reset alone 1 ns after its clock edge              reset monitor stop in ``ci_reset_core``,
                                                         both views (2 of 66 failed)
+RX MAC counting every frame as an overflow drop for     RX overflow drops on port 0 in
+5 us after link-up                                      ``ci_xoff_bounce``, on both ports in
+                                                        ``ci_link_loss``
+``port_up`` held low for 50 us after link-up            frames after the link return never left,
+                                                        drain time exceeded, in ``ci_link_loss``
+                                                        and ``ci_clock_loss``
+``port_up`` following the receive clock only            frames that arrived after the loss sent
+                                                        into the dead link, in ``ci_link_loss``
+READ_ERRORS also counting one in 64 frames of port 1    READ_ERRORS 2 against 0 in
+                                                        ``ci_short_stalls``
+TX MAC gap stretched to 89 percent of line rate         port 0 carried 88.96 and port 1 89.61
+                                                        percent in ``full_rate_1518``
+TX MAC gap stretched to 80 percent of line rate         79.87 percent carried and the drain time
+                                                        exceeded in ``full_rate_1518``
+In-flight bound divided by 20 (bench copy)              167 frames left after their bound in
+                                                        ``ci_link_loss``, 123 in ``ci_clock_loss``
+Lower port-down bound raised by one (bench copy)        port-down drops 28 outside 29..28
+``ci_link_loss`` and ``ci_clock_loss`` as they were     traffic stops 60 and 85 us after the last
+before their traffic was lengthened                     return, 100 us needed
 ======================================================  ==========================================
+
+Each of the first five faults in the second group passed the bench of commit a0dcddb,
+which left out the overflow check after any link or clock event, excused every frame
+bound for a port that lost link from 2,000 us before the loss to 60 us after the link
+returned,
+compared only the counters that some frame contributed to and judged the full-length
+cases by XOFF alone. The 80 percent copy failed that bench too, on one TX_FRAMES count
+that was read while its last frame was still leaving. The same bench also counted the
+PAUSE frames of power-on towards ``expect_xoff``, so a case passed ``expect_xoff`` on a
+port that never paused its partner during traffic. A first version of
+``ci_pool_reuse`` showed this on port 0.
 
 The self-tests plant a fault for each model checker as well (bad FCS, TX_ER, tRCD, tRAS,
 tRP, an early command, lapsed refresh, DQ contention, early capture, a mismatched USB
@@ -584,3 +774,13 @@ further seeds of the CI cases run in the model view only, and the full-length ru
 compared between the views. Timing is outside this plan. The first full-size run missed
 clk_core and clk_sys (``runs/full_size/README.rst``), and the line-rate target is not met
 at 64 and 65 bytes (section 6.5).
+
+The in-flight bound of section 2.4 is conservative. In the CI cases every frame that left
+did so at least 63 us before its bound, so a design that lost a frame through the drop
+path well before a link loss would still be excused for it, though the port-down count
+would then show it. ``ci_xoff_bounce`` does not bring the RX FIFO of port 0 close to full
+at the link bounce. A copy of the TX MAC that sends its link-up PAUSE 19 us late fails
+the 20 us PAUSE check of that case before any frame overflows, so the overflow check is
+shown there only with the fault of section 6.6 that counts frames as overflow drops.
+Frames that meet a reset are not held to the in-flight bound, because a reset may hold
+them in an RX FIFO for as long as its sweep lasts.
