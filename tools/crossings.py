@@ -52,6 +52,12 @@ DUAL_CLOCK_MEMORIES = ["rtl/cells/ecp5/cell_sram_dc.sv"]
 
 DATA_PORTS = {"DI", "M"}
 
+# Inputs that must come straight from one register, through nothing but
+# buffers and inverters. Logic that combines two signals can glitch, and a
+# glitch sampled here becomes a value the source never held.
+SINGLE_SOURCE = ("level synchronizer", "reset generator", "synchronizer reset")
+LUT_INPUTS = ("A", "B", "C", "D")
+
 
 def source_of(cell):
     """(file, line) of the process a cell came from."""
@@ -222,6 +228,59 @@ class Crossings:
                 if cell.role(port)[0] == COMB_IN:
                     frontier.append((net, level + 1))
         return found, depth
+
+    # ------------------------------------------------------------------------
+    # Whole fan-in of a synchronizer or reset-generator input
+    # ------------------------------------------------------------------------
+    def constant(self, bit):
+        driver = self.netlist.driver.get(bit)
+        if driver is None:
+            return False
+        cell = self.netlist.cells[driver[0]]
+        return cell.type == "TRELLIS_COMB" and driver[1] == "F" and \
+            not any(cell.connected(port) for port in LUT_INPUTS + ("FCI", "M", "F1", "FXA", "FXB", "WCK"))
+
+    def live_inputs(self, cell, port):
+        """Non-constant nets that a combinational output depends on."""
+        inputs = [(pin, net) for pin, net in cell.pins.items()
+                  if cell.role(pin)[0] == COMB_IN and not self.constant(net)]
+        lut_only = cell.type == "TRELLIS_COMB" and port == "F" and \
+            cell.params.get("MODE", "LOGIC") == "LOGIC" and all(pin in LUT_INPUTS for pin, _ in inputs)
+        init = cell.params.get("INITVAL")
+        if lut_only and isinstance(init, int):
+            used = []
+            for pin, net in inputs:
+                step = 1 << LUT_INPUTS.index(pin)
+                if any(((init >> index) & 1) != ((init >> (index ^ step)) & 1) for index in range(16)):
+                    used.append((pin, net))
+            inputs = used
+        return [net for _, net in inputs]
+
+    def fan_in(self, bit):
+        """Registers and combining cells between a net and every register or pin behind it."""
+        registers, gates = set(), set()
+        stack, seen = [bit], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.netlist.driver.get(current)
+            if driver is None or self.constant(current):
+                continue
+            cell = self.netlist.cells[driver[0]]
+            kind, _ = cell.role(driver[1])
+            if kind == REG_OUT or cell.is_distributed_ram():
+                registers.add(driver)
+                if kind == REG_OUT:
+                    continue
+            if kind not in (COMB_OUT, REG_OUT):
+                continue
+            inputs = self.live_inputs(cell, driver[1])
+            if len(inputs) > 1 or cell.is_distributed_ram():
+                gates.add(cell.name)
+            stack.extend(inputs)
+        return registers, gates
 
     # ------------------------------------------------------------------------
     # Latest arrival from one launch domain, from the SDF
@@ -447,9 +506,22 @@ class Crossings:
         elif kind in ("level synchronizer", "handshake data"):
             self.problems.append(f"no clock period for {domain} or {clock['domain']}")
 
+        fed = None
+        if kind in SINGLE_SOURCE:
+            registers, gates = self.fan_in(bit)
+            if len(registers) > 1 or gates:
+                parts = []
+                if len(registers) > 1:
+                    parts.append(f"{len(registers)} source registers")
+                if gates:
+                    parts.append(f"{len(gates)} combining cells ({sorted(gates)[0]})")
+                fed = " and ".join(parts)
+
         verdict = "pass"
         if kind in ("unsynchronized", "asynchronous reset"):
             verdict = "unsynchronized"
+        elif fed:
+            verdict = "fed by logic"
         elif kind in ("level synchronizer", "handshake data"):
             if delay is None:
                 verdict = "no delay"
@@ -462,7 +534,7 @@ class Crossings:
             "from": domain, "to": clock["domain"], "kind": kind, "instance": instance,
             "pin": f"{cell.name}/{port}", "delay_ns": delay, "bound_ns": bound,
             "sources": source_names, "logic": logic, "verdict": verdict,
-            "note": note if delay is None else None,
+            "note": fed if fed else (note if delay is None else None),
         }
 
 
@@ -555,12 +627,16 @@ def markdown(result, title="Clock-domain crossings"):
     failing = [row for row in rows if row["verdict"] != "pass"]
     if failing:
         lines += ["", "The failing crossings start at the registers below.", "",
-                  "| Instance | From | To | Sources | Logic levels |", "|---|---|---|---|---:|"]
+                  "| Instance | From | To | Sources | Logic levels | Cause |", "|---|---|---|---|---:|---|"]
         for row in failing[:200]:
+            cause = row["notes"][0] if row["notes"] else row["verdict"]
+            if len(row["notes"]) > 1:
+                cause += f", and {len(row['notes']) - 1} more bits"
             lines.append(f"| `{row['instance']}` | {row['from']} | {row['to']} | "
-                         f"{', '.join(f'`{name}`' for name in row['sources'])} | {row['max_logic']} |")
+                         f"{', '.join(f'`{name}`' for name in row['sources'])} | {row['max_logic']} | "
+                         f"{cause} |")
         if len(failing) > 200:
-            lines.append(f"| {len(failing) - 200} more | | | | |")
+            lines.append(f"| {len(failing) - 200} more | | | | | |")
     if result["problems"]:
         lines += ["", "The check met these problems:", ""]
         lines += [f"- {problem}" for problem in result["problems"]]

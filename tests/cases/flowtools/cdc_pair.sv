@@ -34,8 +34,17 @@ module cdc_pair (
   // --------------------------------------------------------------------------
   // Level synchronizer
   // --------------------------------------------------------------------------
+  logic [3:0] level_in;
+
+`ifdef PLANT_COMPARE
+  // planted fault: a compare of eight clk_a flops in place of a register
+  assign level_in = {source[3:1], count >= 8'd200};
+`else
+  assign level_in = source;
+`endif
+
   sync_2ff #(.WIDTH(4)) u_level (
-    .clk (clk_b), .rst_n (por_n), .async_in (source), .sync_out (level_out));
+    .clk (clk_b), .rst_n (por_n), .async_in (level_in), .sync_out (level_out));
 
   // --------------------------------------------------------------------------
   // Gray-pointer FIFO
@@ -94,14 +103,40 @@ module cdc_pair (
   OFS1P3DX u_pin (.CD (1'b0), .SP (1'b1), .SCLK (clk_a), .D (count[7]), .Q (pin_out));
 
   // --------------------------------------------------------------------------
+  // Reset generator in clk_b, asserted from clk_a
+  // --------------------------------------------------------------------------
+  logic stop;
+  logic stop_b;
+  logic reset_b_n;
+
+  always_ff @(posedge clk_a)
+    stop <= push && pop;
+
+`ifdef PLANT_RESET_LOGIC
+  // planted fault: two clk_a flops combined into the asynchronous reset
+  assign stop_b = stop || source[2];
+`else
+  assign stop_b = stop;
+`endif
+
+  sfc_reset_domain #(.HOLD(4)) u_reset_b (
+    .clk (clk_b), .enable (1'b1), .arst (stop_b), .start (1'b0), .warn (), .rst_n (reset_b_n));
+
+  // --------------------------------------------------------------------------
   // Planted fault: a clk_a register read straight into clk_b
   // --------------------------------------------------------------------------
 `ifdef PLANT_LEAK
-  always_ff @(posedge clk_b)
-    leak_out <= ^source;
+  always_ff @(posedge clk_b or negedge reset_b_n)
+    if (!reset_b_n)
+      leak_out <= 1'b0;
+    else
+      leak_out <= ^source;
 `else
-  always_ff @(posedge clk_b)
-    leak_out <= level_out[0];
+  always_ff @(posedge clk_b or negedge reset_b_n)
+    if (!reset_b_n)
+      leak_out <= 1'b0;
+    else
+      leak_out <= level_out[0];
 `endif
 
 endmodule

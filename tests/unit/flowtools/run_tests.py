@@ -77,9 +77,12 @@ def build_cases():
 
     common = [blackboxes, "rtl/common/sync_2ff.sv", "rtl/common/sync_2ff_en.sv", "rtl/common/fifo_out_stage.sv",
               "rtl/common/async_fifo.sv", "rtl/cells/ecp5/cell_sram_dc.sv",
-              "rtl/shell/mac_snapshot.sv", "tests/cases/flowtools/cdc_pair.sv"]
+              "rtl/shell/mac_snapshot.sv", "rtl/shell/sfc_reset_domain.sv",
+              "tests/cases/flowtools/cdc_pair.sv"]
     good = synthesize("good", "cdc_pair", common)
     leak = synthesize("leak", "cdc_pair", common, ["PLANT_LEAK"])
+    compare = synthesize("compare", "cdc_pair", common, ["PLANT_COMPARE"])
+    reset_logic = synthesize("reset_logic", "cdc_pair", common, ["PLANT_RESET_LOGIC"])
     skew = synthesize("skew", "hold_skew", [lut4, "tests/cases/flowtools/hold_skew.sv"])
 
     fast_lpf = BUILD / "cdc_pair_fast.lpf"
@@ -93,6 +96,8 @@ def build_cases():
         place(good, CASES / "cdc_pair.lpf", BUILD / "good" / "pnr" / f"seed{seed}", seed)
     place(good, fast_lpf, BUILD / "good" / "pnr" / "seed3")
     place(leak, CASES / "cdc_pair.lpf", BUILD / "leak" / "pnr" / "seed1")
+    place(compare, CASES / "cdc_pair.lpf", BUILD / "compare" / "pnr" / "seed1")
+    place(reset_logic, CASES / "cdc_pair.lpf", BUILD / "reset_logic" / "pnr" / "seed1")
     place(skew, CASES / "hold_skew.lpf", BUILD / "skew" / "pnr" / "seed1")
 
 
@@ -183,8 +188,29 @@ def test_crossings():
     failing = [row for row in rows if row["verdict"] != "pass"]
     check("crossings fail on the planted leak", result.returncode == 2, result.stdout[-400:])
     check("crossings name the leaking register",
-          len(failing) == 1 and any(name.startswith("source") for name in failing[0]["sources"]),
+          len(failing) == 1 and any(name.startswith(("source", "level_in")) for name in failing[0]["sources"]),
           json.dumps(failing)[:300])
+
+    generators = [row for row in rows if row["kind"] == "reset generator"]
+    check("crossings find the reset generator",
+          generators and all(row["from"] == "clk_a" and row["verdict"] == "pass" for row in generators),
+          json.dumps(generators)[:300])
+
+    # a synchronizer fed by a compare, and a reset generator fed by an OR of two
+    # flops, each routed well inside the bound
+    for name, kind in (("compare", "level synchronizer"), ("reset_logic", "reset generator")):
+        seed = BUILD / name / "pnr" / "seed1"
+        result = crossing_run(seed, name=f"crossings_{name}")
+        rows = json.loads((BUILD / f"crossings_{name}.json").read_text())["crossings"] \
+            if result.returncode != 1 else []
+        failing = [row for row in rows if row["verdict"] != "pass"]
+        check(f"crossings fail a {kind} fed by logic", result.returncode == 2, result.stdout[-400:])
+        check(f"crossings name the {kind} fed by logic",
+              failing and all(row["kind"] == kind and row["verdict"] == "fed by logic" for row in failing)
+              and (kind != "level synchronizer" or [row["instance"] for row in failing] == ["u_level"])
+              and all(row["worst_ns"] is None or row["worst_ns"] < row["bound_ns"]
+                      for row in failing if row["bound_ns"]),
+              json.dumps(failing)[:400])
 
     # a report without the per-net timing
     report = json.loads((good / "report.json").read_text())
