@@ -305,6 +305,54 @@ def test_report():
 
 
 # ----------------------------------------------------------------------------
+# Packing and device resources
+# ----------------------------------------------------------------------------
+def pack(netlist, lpf, name):
+    log = BUILD / "pack" / f"{name}.log"
+    log.parent.mkdir(parents=True, exist_ok=True)
+    packed = run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--pack-only",
+                  "--json", netlist, "--lpf", lpf, "--log", log])
+    return packed.returncode, tool("pack_check.py", log)
+
+
+def test_pack():
+    netlist = BUILD / "good" / "synth" / "design.json"
+    status, result = pack(netlist, CASES / "cdc_pair.lpf", "good")
+    check("pack passes the two-clock block", status == 0 and result.returncode == 0, result.stdout[-300:])
+
+    # more block RAM than the device has, which nextpnr packs without an error
+    design = json.loads(netlist.read_text())
+    module = next(module for module in design["modules"].values()
+                  if module.get("attributes", {}).get("top") not in (None, 0, "0", "0" * 32))
+    rams = [cell for cell in module["cells"].values() if cell["type"] == "DP16KD"]
+    net = 1 + max(bit for cell in module["cells"].values() for bits in cell["connections"].values()
+                  for bit in bits if isinstance(bit, int))
+    for index in range(208):
+        copy = json.loads(json.dumps(rams[0]))
+        for port, bits in copy["connections"].items():
+            if copy["port_directions"][port] == "output":
+                copy["connections"][port] = list(range(net, net + len(bits)))
+                net += len(bits)
+        module["cells"][f"extra_ram_{index}"] = copy
+    overfull = BUILD / "pack" / "overfull.json"
+    overfull.write_text(json.dumps(design))
+    status, result = pack(overfull, CASES / "cdc_pair.lpf", "overfull")
+    check("nextpnr packs 209 block RAMs without an error", status == 0)
+    check("pack fails 209 block RAMs", result.returncode == 2 and "DP16KD needs 209" in result.stdout,
+          result.stdout[-300:])
+
+    lpf = BUILD / "pack" / "wrong_site.lpf"
+    constraints = (CASES / "cdc_pair.lpf").read_text()
+    lpf.write_text(constraints.replace('"pin_out"      SITE "A14"', '"pin_out"      SITE "A99"'))
+    status, result = pack(netlist, lpf, "wrong_site")
+    check("pack fails a site the package does not have", lpf.read_text() != constraints and
+          status != 0 and result.returncode == 1, result.stdout[-300:])
+
+    result = tool("pack_check.py", BUILD / "pack" / "absent.log")
+    check("pack check stops on a missing log", result.returncode == 1)
+
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 def test_floorplan():
@@ -332,6 +380,7 @@ def main():
     test_hold()
     test_crossings()
     test_report()
+    test_pack()
     test_floorplan()
     print(f"{len(PASSED)} passed, {len(FAILED)} failed")
     return 1 if FAILED else 0
