@@ -6,10 +6,15 @@
 """The table tests/mutants.tsv holds one planted fault per row: the file, the
 exact source line it applies to, the operator, the mutated line and the check
 that must catch it. `draw` appends rows picked by a seeded generator from the
-fixed operator list; it never rewrites existing rows. `run` copies the tree,
-plants each fault in its copy and runs the row's check, which must fail. A
+fixed operator list; it never rewrites existing rows. `run` first builds and
+runs every check in an unplanted copy of the tree, where it must pass. It then
+copies the tree for each row, plants the fault, builds the copy with the
+build step of the row's check and runs the check, which must fail. A planted
+copy that does not build is reported as such and never counts as caught. A
 row whose line cannot be found any more is an error, so a renamed or moved
-line has to be followed by hand."""
+line has to be followed by hand. `retire` removes a row only when its planted
+copy does not build or its line has been deleted, and draws another of the
+same kind."""
 
 import argparse
 import pathlib
@@ -43,6 +48,18 @@ OPERATORS = {
 DESIGN_GLOBS = ["rtl/seq/*.sv"]
 CONSTRAINT_GLOBS = ["constr/*.lpf"]
 
+# Build step of each known check. A constraint check reads the file it tests
+# and has none. A check without an entry cannot be run.
+BUILD_STEPS = {
+    "make -C tests/top ci": "make -C tests/top build",
+    "make top":             "make -C tests/top build",
+    "make pack":            "make synth",
+    "make pins":            None,
+    "python3 tools/pinplan.py --check": None,
+}
+
+COPY_IGNORE = shutil.ignore_patterns("build", ".git", "__pycache__")
+
 
 def apply(operator, line):
     pattern, replacement = OPERATORS[operator]
@@ -70,9 +87,27 @@ def read_table():
     return rows
 
 
-def write_table(rows):
+def read_retired():
+    """Comment lines of the table, with the fields of each row that left it."""
+    if not TABLE.exists():
+        return []
+    retired = []
+    for text in TABLE.read_text().splitlines():
+        if not text.startswith("#"):
+            continue
+        fields = text[1:].split("\t")
+        entry = {"line": text}
+        if fields[0].startswith("retired") and len(fields) == len(COLUMNS) + 1:
+            entry.update(zip(COLUMNS, fields[1:]))
+        retired.append(entry)
+    return retired
+
+
+def write_table(rows, retired=None):
+    retired = read_retired() if retired is None else retired
     lines = ["\t".join(COLUMNS)]
     lines += ["\t".join(row[column] for column in COLUMNS) for row in rows]
+    lines += [row["line"] for row in retired]
     TABLE.write_text("\n".join(lines) + "\n")
 
 
@@ -102,8 +137,9 @@ def draw(args):
         "design": list(candidate_lines(DESIGN_GLOBS, design_ops)),
         "constraint": list(candidate_lines(CONSTRAINT_GLOBS, ["frequency_halved", "io_type_swapped"])),
     }
-    taken = {(row["file"], row["original"]) for row in rows}
-    next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
+    retired = read_retired()
+    taken = {(row["file"], row["original"]) for row in rows + retired if "original" in row}
+    next_id = 1 + max([int(row["id"][1:]) for row in rows + retired if "id" in row] or [0])
     wanted = [("design", args.design), ("constraint", args.constraint)]
     for kind, count in wanted:
         choices = [item for item in pools[kind] if (item[0], item[1]) not in taken]
@@ -132,40 +168,139 @@ def plant(row, copy):
     return None
 
 
-def run_one(row, work):
-    copy = work / row["id"]
+def fresh_copy(work, name):
+    copy = work / name
     if copy.exists():
         shutil.rmtree(copy)
-    shutil.copytree(ROOT, copy, ignore=shutil.ignore_patterns("build", ".git"), symlinks=False)
+    shutil.copytree(ROOT, copy, ignore=COPY_IGNORE, symlinks=False)
     (copy / "build").mkdir()
+    return copy
+
+
+def shell(command, copy, log):
+    result = subprocess.run(["bash", "-c", command], cwd=copy, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True, timeout=3600)
+    log.write_text(result.stdout)
+    return result.returncode, result.stdout[-1500:]
+
+
+def build_and_check(check, copy, log_stem):
+    """('built' or 'no build', check exit status or None, output tail)."""
+    build = BUILD_STEPS[check]
+    if build:
+        status, tail = shell(build, copy, log_stem.with_suffix(".build.log"))
+        if status != 0:
+            return "no build", None, tail
+    status, tail = shell(check, copy, log_stem.with_suffix(".check.log"))
+    return "built", status, tail
+
+
+def run_clean(check, index, work):
+    copy = fresh_copy(work, f"clean{index}")
+    built, status, tail = build_and_check(check, copy, work / f"clean{index}")
+    if built != "built":
+        return check, "does not build", tail
+    return check, "passes" if status == 0 else "fails", tail
+
+
+def run_one(row, work):
+    copy = fresh_copy(work, row["id"])
     problem = plant(row, copy)
     if problem:
         return row["id"], "error", problem
-    result = subprocess.run(["bash", "-c", row["check"]], cwd=copy, capture_output=True, text=True,
-                            timeout=3600)
-    tail = (result.stdout + result.stderr)[-1500:]
-    verdict = "caught" if result.returncode != 0 else "missed"
-    return row["id"], verdict, tail
+    built, status, tail = build_and_check(row["check"], copy, work / row["id"])
+    if built != "built":
+        return row["id"], "does not build", tail
+    return row["id"], "caught" if status != 0 else "missed", tail
 
 
 def run(args):
     rows = read_table()
     if len(rows) < 3:
         sys.exit("mutate.py: the table holds fewer than three rows")
+    selected = [row for row in rows if not args.only or row["id"] in args.only]
+    unknown = sorted({row["check"] for row in selected if row["check"] not in BUILD_STEPS})
+    if unknown:
+        sys.exit(f"mutate.py: no build step known for check {', '.join(unknown)}")
     work = ROOT / "build" / "mutants"
     work.mkdir(parents=True, exist_ok=True)
-    selected = [row for row in rows if not args.only or row["id"] in args.only]
-    caught = missed = 0
+    checks = sorted({row["check"] for row in selected})
+    passed = set(args.passed_on_clean or [])
+    stray = sorted(passed - set(checks))
+    if stray:
+        sys.exit(f"mutate.py: no row has the check {', '.join(stray)}")
+
+    # The clean runs go side by side with the planted ones, and their verdicts
+    # are applied at the end. A check that the caller has just passed on this
+    # tree is not run again.
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for row_id, verdict, detail in pool.map(lambda row: run_one(row, work), selected):
-            print(f"{row_id}: {verdict}")
-            if verdict == "caught":
-                caught += 1
-            else:
-                missed += 1
-                print(detail)
-    print(f"mutants: {caught} passed, {missed} failed")
-    return 1 if missed else 0
+        clean = [pool.submit(run_clean, check, index, work)
+                 for index, check in enumerate(checks) if check not in passed]
+        planted = [pool.submit(run_one, row, work) for row in selected]
+        clean = {check: (verdict, tail) for check, verdict, tail in (job.result() for job in clean)}
+        clean.update({check: ("passes", "") for check in passed})
+        planted = [job.result() for job in planted]
+
+    broken_checks = {check for check, (verdict, _) in clean.items() if verdict != "passes"}
+    for check in checks:
+        verdict, tail = clean[check]
+        print(f"clean tree, {check}: {verdict}" + (" (in this run, before the copies)" if check in passed else ""))
+        if verdict != "passes":
+            print(tail)
+
+    counts = {}
+    by_id = {row["id"]: row for row in selected}
+    for row_id, verdict, detail in planted:
+        if verdict == "caught" and by_id[row_id]["check"] in broken_checks:
+            verdict = "check fails on the clean tree"
+        counts[verdict] = counts.get(verdict, 0) + 1
+        print(f"{row_id}: {verdict}")
+        if verdict == "does not build":
+            print(f"{row_id} leaves the table by its rules: "
+                  f"python3 tools/mutate.py retire {row_id} --seed N")
+        if verdict != "caught":
+            print(detail)
+    caught = counts.get("caught", 0)
+    print(f"mutants: {caught} passed, {len(planted) - caught} failed "
+          f"({', '.join(f'{count} {verdict}' for verdict, count in sorted(counts.items()))})")
+    return 0 if caught == len(planted) and not broken_checks else 1
+
+
+def retire(args):
+    rows = read_table()
+    matches = [row for row in rows if row["id"] == args.id]
+    if not matches:
+        sys.exit(f"mutate.py: no row {args.id}")
+    row = matches[0]
+    work = ROOT / "build" / "mutants"
+    work.mkdir(parents=True, exist_ok=True)
+    if args.deleted:
+        text = (ROOT / row["file"]).read_text().splitlines() if (ROOT / row["file"]).is_file() else []
+        if row["original"] in text:
+            sys.exit(f"mutate.py: the line of {row['id']} is still in {row['file']}")
+    else:
+        if row["check"] not in BUILD_STEPS:
+            sys.exit(f"mutate.py: no build step known for check {row['check']}")
+        copy = fresh_copy(work, row["id"])
+        problem = plant(row, copy)
+        if problem:
+            sys.exit(f"mutate.py: {problem}")
+        build = BUILD_STEPS[row["check"]]
+        status = shell(build, copy, work / f"{row['id']}.build.log")[0] if build else 0
+        if status == 0:
+            sys.exit(f"mutate.py: {row['id']} builds, so it stays in the table")
+    reason = "line deleted" if args.deleted else "does not build"
+    rows.remove(row)
+    retired = read_retired()
+    retired.append({"line": "#" + "\t".join([f"retired, {reason}"] + [row[column] for column in COLUMNS]),
+                    **row})
+    write_table(rows, retired)
+    kind = "constraint" if any(pathlib.PurePath(row["file"]).match(pattern)
+                               for pattern in CONSTRAINT_GLOBS) else "design"
+    print(f"{row['id']} leaves the table ({reason})")
+    draw(argparse.Namespace(seed=args.seed, design=int(kind == "design"),
+                            constraint=int(kind == "constraint"), check_design=row["check"],
+                            check_constraint=row["check"]))
 
 
 def main():
@@ -180,8 +315,15 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=3)
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--passed-on-clean", action="append", metavar="CHECK",
+                            help="a row's check that has just passed on this unplanted tree")
+    retire_parser = commands.add_parser("retire")
+    retire_parser.add_argument("id")
+    retire_parser.add_argument("--seed", type=int, required=True)
+    retire_parser.add_argument("--deleted", action="store_true",
+                               help="the row's line was deleted from its file")
     args = parser.parse_args()
-    return draw(args) if args.command == "draw" else run(args)
+    return {"draw": draw, "run": run, "retire": retire}[args.command](args)
 
 
 if __name__ == "__main__":
