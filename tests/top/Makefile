@@ -37,7 +37,7 @@ VERILATOR := verilator --cc --exe --build -j $(JOBS) --timing --pins-inout-enabl
 # CI: short cases in both cell views, traces compared
 # ----------------------------------------------------------------------------
 ci: $(BUILD)/model/sfc_tb $(BUILD)/ecp5/sfc_tb
-	python3 run_top.py --build $(BUILD) --views model,ecp5 --compare --out $(BUILD)/ci $(CI_CASES)
+	python3 run_top.py --build $(BUILD) --views model,ecp5 --compare --jobs $(JOBS) --out $(BUILD)/ci $(CI_CASES)
 
 build: $(BUILD)/model/sfc_tb $(BUILD)/ecp5/sfc_tb
 
@@ -56,17 +56,30 @@ $(BUILD)/model/sfc_tb $(BUILD)/ecp5/sfc_tb: $(BUILD)/%/sfc_tb: $(RTL) $(CELLS_mo
 # Full-length runs, model view (outside CI)
 # ----------------------------------------------------------------------------
 full: $(BUILD)/model/sfc_tb
-	python3 run_top.py --build $(BUILD) --views model --out $(BUILD)/full --timeout 14400 $(FULL_CASES)
+	python3 run_top.py --build $(BUILD) --views model --jobs $(JOBS) --out $(BUILD)/full --timeout 14400 $(FULL_CASES)
 
 # ----------------------------------------------------------------------------
 # Line coverage of rtl/ over the CI cases, model view
 # ----------------------------------------------------------------------------
+# Only the runs that pass are merged, and a failing run fails the target
+# after the figure is printed.
+COVERAGE := $(BUILD)/coverage
+
 coverage: $(BUILD)/cov/sfc_tb
-	rm -f $(BUILD)/coverage/*.cov
-	python3 run_top.py --build $(BUILD) --views cov --coverage --out $(BUILD)/coverage $(CI_CASES) || true
-	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/*.cov
-	verilator_coverage --write-info $(BUILD)/coverage/merged.info $(BUILD)/coverage/merged.dat
-	python3 coverage_report.py $(BUILD)/coverage/merged.info --root $(ROOT) --target 90
+	rm -rf $(COVERAGE)
+	mkdir -p $(COVERAGE)
+	python3 run_top.py --build $(BUILD) --views cov --coverage --jobs $(JOBS) --out $(COVERAGE) \
+	  $(CI_CASES) > $(COVERAGE)/runs.txt; echo $$? > $(COVERAGE)/runs.status
+	cat $(COVERAGE)/runs.txt
+	awk '$$1 == "PASS" && $$3 == "cov" { print dir "/" $$2 ".cov.cov" }' dir=$(COVERAGE) \
+	  $(COVERAGE)/runs.txt > $(COVERAGE)/passing.txt
+	test -s $(COVERAGE)/passing.txt || { echo "coverage: no run passed"; exit 1; }
+	verilator_coverage --write $(COVERAGE)/merged.dat $$(cat $(COVERAGE)/passing.txt)
+	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/merged.dat
+	python3 coverage_report.py $(COVERAGE)/merged.info --root $(ROOT) --target 90
+	@failed=$$(grep -c '^FAIL' $(COVERAGE)/runs.txt); \
+	  if [ "$$(cat $(COVERAGE)/runs.status)" != 0 ] || [ "$$failed" != 0 ]; then \
+	    echo "coverage: $$failed of $(words $(CI_CASES)) runs failed and are not counted"; exit 1; fi
 
 $(BUILD)/cov/sfc_tb: $(RTL) $(CELLS_model) $(PRIMITIVES) $(MONITOR) $(TB_CPP) $(TB_H) Makefile
 	@mkdir -p $(BUILD)/cov
@@ -81,7 +94,7 @@ NETLIST     := $(BUILD)/netlist/sfc_top_netlist.v
 SMOKE_CASES := $(ROOT)/tests/cases/top_ci_short_stalls.txt
 
 netlist: $(BUILD)/netlist/sfc_tb
-	python3 run_top.py --build $(BUILD) --views netlist --out $(BUILD)/netlist-run --timeout 7200 $(SMOKE_CASES)
+	python3 run_top.py --build $(BUILD) --views netlist --jobs $(JOBS) --out $(BUILD)/netlist-run --timeout 7200 $(SMOKE_CASES)
 
 $(NETLIST): $(RTL) $(CELLS_ecp5) $(PRIMITIVES)
 	@mkdir -p $(dir $@)
