@@ -95,8 +95,8 @@ def log_utilization(text):
 
 def run_time(directory, text):
     """Placer and router seconds from the log, and wall seconds from file times."""
-    placer = sum(float(value) for value in re.findall(r"placement time ([\d.]+)s", text))
-    router = sum(float(value) for value in re.findall(r"Router\d? time ([\d.]+)s", text))
+    placer = [float(value) for value in re.findall(r"placement time ([\d.]+)s", text)]
+    router = [float(value) for value in re.findall(r"^Info: Router\d? time ([\d.]+)s", text, re.M)]
     log = directory / "pnr.log"
     outputs = [path for path in directory.iterdir() if path.is_file()]
     wall = None
@@ -108,8 +108,8 @@ def run_time(directory, text):
     if birth > 0:
         wall = max(path.stat().st_mtime for path in outputs) - birth
     return {
-        "placer_s": round(placer, 1) if placer else None,
-        "router_s": round(router, 1) if router else None,
+        "placer_s": round(sum(placer), 1) if placer else None,
+        "router_s": round(sum(router), 1) if router else None,
         "wall_s": round(wall) if wall is not None else None,
     }
 
@@ -148,8 +148,8 @@ def seed_report(build, seed, sources, targets):
 
     if text:
         result["time"] = run_time(directory, text)
-        if result["time"]["wall_s"] is None and result["time"]["router_s"] is None:
-            result["broken"].append("no run time in the log and no file times")
+        if result["time"]["router_s"] is None:
+            result["broken"].append("the log gives no router time")
 
     # hold and crossings
     netlist = sdf = None
@@ -331,6 +331,19 @@ def summary_line(results):
     return text + "."
 
 
+def time_table(results):
+    lines = ["The seeds took the times below. Router time is the sum of the router passes that the "
+             "log reports, and the wall time runs from the creation of the log to the last output.", "",
+             "| Seed | Result | Router time (min) | Placement refinement (min) | Wall time (min) |",
+             "|---:|---|---:|---:|---:|"]
+    for result in results:
+        time = result.get("time", {})
+        minutes = [number(time[key] / 60, 1) if time.get(key) is not None else "none"
+                   for key in ("router_s", "placer_s", "wall_s")]
+        lines.append(f"| {result['seed']} | {verdict(result)} | " + " | ".join(minutes) + " |")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=(
         "Exit status 0 when the committed seed (the first one named) and at least one other "
@@ -342,6 +355,7 @@ def main():
                         help="checkout the design was built from")
     parser.add_argument("--target", action="append", metavar="CLOCK=MHZ",
                         help="clock target in place of the specification's set (repeatable)")
+    parser.add_argument("--out", help="report folder (default: <build>/report)")
     args = parser.parse_args()
 
     targets = TARGETS
@@ -360,11 +374,11 @@ def main():
     synth = build / "synth" / "utilization.txt"
     broken_synth = [] if synth.is_file() else [f"{synth} is missing"]
 
-    out = build / "report"
+    out = pathlib.Path(args.out) if args.out else build / "report"
     out.mkdir(parents=True, exist_ok=True)
     line = summary_line(results)
-    text = "# Implementation summary\n\n" + line + "\n\n" + "\n".join(seed_markdown(result, targets)
-                                                                      for result in results)
+    text = ("# Implementation summary\n\n" + line + "\n\n" + time_table(results) + "\n" +
+            "\n".join(seed_markdown(result, targets) for result in results))
     if broken_synth:
         text += "\n" + "\n".join(f"- {problem}" for problem in broken_synth) + "\n"
     (out / "summary.md").write_text(text)

@@ -264,6 +264,8 @@ def test_report():
     seed = summary.get("seeds", [{}])[0]
     check("report counts the block RAM", seed.get("utilization", {}).get("DP16KD", {}).get("used") == 1)
     check("report gives a run time", seed.get("time", {}).get("wall_s") is not None)
+    check("report gives the router time", seed.get("time", {}).get("router_s") is not None and
+          "| Router time (min) |" in (build / "report" / "summary.md").read_text())
 
     result = report_run(build, "3", "1")
     summary = json.loads((build / "report" / "summary.json").read_text())
@@ -294,6 +296,13 @@ def test_report():
     log.write_text(log.read_text().replace("Max frequency for clock", "Max freq for clock"))
     result = report_run(build, "1", "6")
     check("report stops when the log has no frequencies", result.returncode == 1)
+
+    copy_seed(build / "pnr" / "seed2", build / "pnr" / "seed7")
+    log = build / "pnr" / "seed7" / "pnr.log"
+    log.write_text(log.read_text().replace("Router1 time", "Router1 took"))
+    result = report_run(build, "1", "7")
+    check("report stops when the log has no router time",
+          result.returncode == 1 and "no router time" in result.stdout, result.stdout[-300:])
 
     result = report_run(build, "1", "9")
     check("report stops on a missing seed", result.returncode == 1)
