@@ -3,10 +3,12 @@
 # Lint, test, synthesis and implementation targets
 # ============================================================================
 
-BUILD   := build
-SEED    := $(shell cat flow/seed)
-SEEDS   := $(SEED) $(filter-out $(SEED),1 2 3 4)
-JOBS    ?= 8
+BUILD     := build
+SEED      := $(shell cat flow/seed)
+SEEDS     := $(SEED) $(filter-out $(SEED),1 2 3 4)
+JOBS      ?= 8
+CI_JOBS   ?= 4
+PRE_PLACE ?=
 export TMPDIR := /tmp
 
 # ----------------------------------------------------------------------------
@@ -20,40 +22,55 @@ SIM_ECP5    := $(sort $(wildcard sim/ecp5/*.v))
 LPF         := constr/sfc_top.lpf
 TOP         := sfc_top
 
-.PHONY: all ci test pins lint unit top synth pnr pack full mutants model clean tools-check
+.PHONY: all ci ci-steps test pins lint unit top synth pack pnr full mutants model clean tools-check
 
 all: test
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
 # ----------------------------------------------------------------------------
-ci: tools-check pins lint unit top synth pack mutants
+# The steps write separate build folders and run side by side. -k lets every
+# step finish, and any failing step fails ci.
+ci: tools-check
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-steps
+
+ci-steps: pins lint unit top synth pack mutants
 
 test: ci
 
 tools-check:
-	@for tool in yosys nextpnr-ecp5 ecppack verilator iverilog python3 g++; do \
+	@for tool in yosys nextpnr-ecp5 verilator iverilog python3 g++; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 pins:
 	python3 tools/pinplan.py --check
 
 lint:
-	mkdir -p $(BUILD)
+	mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wno-fatal --top-module $(TOP) flow/lint.vlt \
-	  $(CELLS_MODEL) $(SIM_ECP5) $(DESIGN) 2>&1 | tee $(BUILD)/lint_model.log
+	  $(CELLS_MODEL) $(SIM_ECP5) $(DESIGN) > $(BUILD)/lint/model.log 2>&1 || \
+	  { cat $(BUILD)/lint/model.log; exit 1; }
 	verilator --lint-only -Wno-fatal --top-module $(TOP) flow/lint.vlt \
-	  $(CELLS_ECP5) $(SIM_ECP5) $(DESIGN) 2>&1 | tee $(BUILD)/lint_ecp5.log
-	python3 tools/lint_check.py $(BUILD)/lint_model.log $(BUILD)/lint_ecp5.log
+	  $(CELLS_ECP5) $(SIM_ECP5) $(DESIGN) > $(BUILD)/lint/ecp5.log 2>&1 || \
+	  { cat $(BUILD)/lint/ecp5.log; exit 1; }
+	python3 tools/lint_check.py $(BUILD)/lint/model.log $(BUILD)/lint/ecp5.log
 
 unit:
-	python3 tools/run_units.py tests/unit
+	python3 tools/run_units.py --jobs $(JOBS) tests/unit
 
 top:
-	$(MAKE) -C tests/top ci
+	$(MAKE) -C tests/top ci JOBS=$(JOBS)
+
+# The planted copies start once the same checks have passed on this tree,
+# which is the clean run that each row needs.
+MUTANT_JOBS ?= 3
+
+mutants: top pins
+	python3 tools/mutate.py run --jobs $(MUTANT_JOBS) \
+	  --passed-on-clean "make -C tests/top ci" --passed-on-clean "python3 tools/pinplan.py --check"
 
 # ----------------------------------------------------------------------------
-# Implementation
+# Synthesis and packing
 # ----------------------------------------------------------------------------
 $(BUILD)/synth/ecp5_blackboxes.sv: $(SIM_ECP5) flow/blackboxes.py
 	mkdir -p $(dir $@)
@@ -65,36 +82,45 @@ synth: $(BUILD)/synth/ecp5_blackboxes.sv
 	  --outputs $(BUILD)/synth/$(TOP).json -- \
 	  bash flow/synth.sh $(BUILD)/synth $(TOP) $(BUILD)/synth/ecp5_blackboxes.sv $(CELLS_ECP5) $(DESIGN)
 
-# A seed that misses timing still packs here; its timing verdict comes from
-# tools/report.py in the full run, which never waives it.
+# Packing places every I/O at its LPF site and maps the netlist onto the
+# device's cells, but nextpnr prints the utilisation without failing on an
+# overflow, so pack_check.py compares each count with the device.
+pack: synth
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only --lpf $(LPF) \
+	  --json $(BUILD)/synth/$(TOP).json --log $(BUILD)/pack/pack.log > /dev/null 2>&1 || \
+	  { grep '^ERROR' $(BUILD)/pack/pack.log; exit 1; }
+	python3 tools/pack_check.py $(BUILD)/pack/pack.log
+
+# ----------------------------------------------------------------------------
+# Full-size implementation, outside CI
+# ----------------------------------------------------------------------------
+PNR_INPUTS = $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr.sh $(PRE_PLACE)
+
 pnr: synth
-	python3 tools/stage.py --stamp $(BUILD)/pnr/seed$(SEED).stamp \
-	  --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr.sh flow/pnr_status.sh \
+	python3 tools/stage.py --stamp $(BUILD)/pnr/seed$(SEED).stamp --inputs $(PNR_INPUTS) \
 	  --outputs $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/timing_status -- \
-	  bash flow/pnr_status.sh $(BUILD)/synth/$(TOP).json $(LPF) $(SEED) $(BUILD)/pnr/seed$(SEED)
+	  bash flow/pnr.sh $(BUILD)/synth/$(TOP).json $(LPF) $(SEED) $(BUILD)/pnr/seed$(SEED) $(PRE_PLACE)
 
-pack: pnr
-	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
-	@ls -l $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
-	@cat $(BUILD)/pnr/seed$(SEED)/timing_status
-
-# full-size run: committed seed and three others side by side
+# The committed seed and three others route side by side. A seed that misses
+# timing is still routed and reported, and report.py gives the verdict, so
+# the setup report runs first and its failure is kept for the end.
 full: synth
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} python3 tools/stage.py \
-	  --stamp $(BUILD)/pnr/seed{}.stamp \
-	  --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr.sh flow/pnr_status.sh \
+	  --stamp $(BUILD)/pnr/seed{}.stamp --inputs $(PNR_INPUTS) \
 	  --outputs $(BUILD)/pnr/seed{}/$(TOP).config $(BUILD)/pnr/seed{}/timing_status -- \
-	  bash flow/pnr_status.sh $(BUILD)/synth/$(TOP).json $(LPF) {} $(BUILD)/pnr/seed{}
+	  bash flow/pnr.sh $(BUILD)/synth/$(TOP).json $(LPF) {} $(BUILD)/pnr/seed{} $(PRE_PLACE)
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+	@ls -l $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 	mkdir -p $(BUILD)/report
 	python3 tools/floorplan.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/report/floorplan.png \
 	  --title "sfc_top seed $(SEED)"
-	-python3 tools/setup_paths.py $(BUILD)/pnr/seed$(SEED) \
-	  --markdown $(BUILD)/report/setup_$(SEED).md --json $(BUILD)/report/setup_$(SEED).json
-	python3 tools/report.py $(BUILD) $(SEEDS)
-
-mutants:
-	python3 tools/mutate.py run
+	status=0; \
+	python3 tools/setup_paths.py $(BUILD)/pnr/seed$(SEED) \
+	  --markdown $(BUILD)/report/setup_$(SEED).md --json $(BUILD)/report/setup_$(SEED).json || status=$$?; \
+	python3 tools/report.py $(BUILD) $(SEEDS) || exit $$?; \
+	[ $$status -eq 0 ] || echo "setup_paths.py failed with status $$status"; \
+	exit $$status
 
 model:
 	$(MAKE) -C model all
