@@ -10,8 +10,9 @@ top=$2
 shift 2
 mkdir -p "$out"
 
-yosys -l "$out/synth.log" -p "
+yosys -q -l "$out/synth.log" -p "
 read_slang -D SYNTHESIS $* --top $top
 synth_ecp5 -nowidelut -top $top -json $out/$top.json
 tee -o $out/utilization.txt stat
 "
+cat "$out/utilization.txt"
