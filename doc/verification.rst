@@ -382,8 +382,9 @@ traffic or loses a frame. They are not part of CI.
 =============================================
 
 The coverage build adds Verilator line coverage to the model view and runs the CI cases.
-``tests/top/coverage_report.py`` reports the share of instrumented lines under ``rtl/``
-that ran, with a target of 90 percent.
+Only the runs that pass are merged, and ``tests/top/coverage_report.py`` reports the share
+of instrumented lines under ``rtl/`` that they ran, with a target of 90 percent. A failing
+run fails the target after the figure is printed.
 
 The four-state check converts the model view of the RTL with ``read_slang`` and ``proc``
 into plain Verilog, because Icarus reads no SystemVerilog assignment patterns, and runs it
@@ -417,7 +418,7 @@ Target          Work
 ==============  ==================================================================
 ``ci``          both views built, every ``top_ci_*`` case in each, traces compared
 ``full``        the ``top_full_*`` cases in the model view
-``coverage``    the CI cases in a coverage build, line coverage of ``rtl/``
+``coverage``    the CI cases in a coverage build, ``rtl/`` lines run by passing cases
 ``fourstate``   the Icarus four-state check
 ``netlist``     synthesis and the smoke test on the netlist, outside CI
 ``selftest``    the model self-tests
