@@ -3,18 +3,11 @@
 # mutate.py
 # Planted-bug table: draw faults, plant them, expect a check to fail
 # ============================================================================
-"""The table tests/mutants.tsv holds one planted fault per row: the file, the
-exact source line it applies to, the operator, the mutated line and the check
-that must catch it. `draw` appends rows picked by a seeded generator from the
-fixed operator list; it never rewrites existing rows. `run` first builds and
-runs every check in an unplanted copy of the tree, where it must pass. It then
-copies the tree for each row, plants the fault, builds the copy with the
-build step of the row's check and runs the check, which must fail. A planted
-copy that does not build is reported as such and never counts as caught. A
-row whose line cannot be found any more is an error, so a renamed or moved
-line has to be followed by hand. `retire` removes a row only when its planted
-copy does not build or its line has been deleted, and draws another of the
-same kind."""
+"""A row leaves tests/mutants.tsv only when its planted copy does not build or
+its line has been deleted (`retire`), and is then kept as a comment. A row
+whose line cannot be found is an error, so a renamed or moved line has to be
+followed by hand. A check counts a fault as caught only if the copy builds and
+the same check passes on the unplanted tree."""
 
 import argparse
 import pathlib
