@@ -34,28 +34,43 @@ every I/O cell. The documents in `doc/` are the reference:
 make ci
 ```
 
-`.ci/run` installs the Debian packages it needs and calls exactly this. It runs, in order:
+`.ci/run` installs the Debian packages it needs and calls exactly this. The steps below
+write separate build folders and run side by side (`CI_JOBS`, 4 by default, and `JOBS`
+within a step), and a failing step fails `make ci` once the others have finished.
+Through `.ci/run` with an empty HOME and a cold build folder, `make ci` took 7.4 minutes
+on commit 35c81ab with `CI_JOBS=3 JOBS=1 MUTANT_JOBS=2`, on a 15-core machine that other
+work shared (3.2 cores busy on average). The unit tests, run one unit at a time, were the
+longest step. Synthesis and packing ended after 2.4 minutes, the top-level cases after
+2.9 and the planted bugs after 5.7. An earlier run on commit e7cd572, with the machine
+more heavily loaded, took 12.2 minutes.
 
 | Step | Make target | What it checks |
 |---|---|---|
-| tools | `tools-check` | Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus are present (a missing tool fails) |
+| tools | `tools-check` | Yosys, nextpnr-ecp5, Verilator, Icarus, python3 and g++ are present (a missing tool fails) |
 | pins | `pins` | the committed LPF and pin table equal what `tools/pinplan.py` derives from the Trellis database |
 | lint | `lint` | Verilator lint of `sfc_top` in both cell views, no message left after `flow/lint.vlt` |
-| unit | `unit` | every unit testbench under `tests/unit` in both cell views |
+| unit | `unit` | every unit testbench under `tests/unit` in both cell views, and the flow tools on small blocks |
 | top | `top` | the top-level testbench on the CI cases in both cell views, with the cycle traces of `sfc_core` compared |
 | synth | `synth` | whole-design `synth_ecp5 -nowidelut` |
-| pack | `pack` | place and route of the committed seed and `ecppack`; a seed that routes but misses timing still packs, and its status is printed |
-| mutants | `mutants` | each planted fault of `tests/mutants.tsv` in a copy of the tree must make its check fail |
+| pack | `pack` | `nextpnr-ecp5 --pack-only` with the committed LPF fails a port without a site or on a ball the package lacks, and `tools/pack_check.py` fails any resource used beyond the device's count |
+| mutants | `mutants` | after `top` and `pins` have passed on the tree, each planted fault of `tests/mutants.tsv` is built in a copy of the tree and must make its check fail, and a copy that does not build fails the step |
+
+The pack step does not see two ports on one ball or an I/O standard that disagrees with
+its bank, which only `pins` and a full place and route catch.
 
 Other targets, run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make full` | synthesis, the committed seed and three others side by side, `ecppack`, the floorplan picture and `tools/report.py` (Fmax and hold of every clock, crossings, utilization) |
+| `make full` | synthesis, place and route of the committed seed and three others side by side, `ecppack` of the committed seed, the floorplan picture, the setup paths of the committed seed (`tools/setup_paths.py`) and `tools/report.py` (Fmax and hold of every clock, crossings, utilization, router time of each seed) |
+| `make pnr` | place and route of the committed seed alone |
 | `make model` | the two Murphi models of the reorder protocol with rumur (`apt-get install rumur`) |
 | `make -C tests/top full` | full-length line-rate runs |
-| `make -C tests/top coverage` | line coverage of `rtl/` over the CI cases |
+| `make -C tests/top coverage` | line coverage of `rtl/` over the passing CI cases, with a failing case failing the target |
 | `make -C tests/top fourstate` | Icarus four-state check of every output after reset |
+
+`PRE_PLACE=FILE` passes a placement script to nextpnr (`--pre-place`) in `make pnr` and
+`make full`.
 
 `build/` holds every output and is never committed; a stage reruns when the content of its
 inputs changes (`tools/stage.py`).
