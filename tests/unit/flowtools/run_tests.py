@@ -77,9 +77,12 @@ def build_cases():
 
     common = [blackboxes, "rtl/common/sync_2ff.sv", "rtl/common/sync_2ff_en.sv", "rtl/common/fifo_out_stage.sv",
               "rtl/common/async_fifo.sv", "rtl/cells/ecp5/cell_sram_dc.sv",
-              "rtl/shell/mac_snapshot.sv", "tests/cases/flowtools/cdc_pair.sv"]
+              "rtl/shell/mac_snapshot.sv", "rtl/shell/sfc_reset_domain.sv",
+              "tests/cases/flowtools/cdc_pair.sv"]
     good = synthesize("good", "cdc_pair", common)
     leak = synthesize("leak", "cdc_pair", common, ["PLANT_LEAK"])
+    compare = synthesize("compare", "cdc_pair", common, ["PLANT_COMPARE"])
+    reset_logic = synthesize("reset_logic", "cdc_pair", common, ["PLANT_RESET_LOGIC"])
     skew = synthesize("skew", "hold_skew", [lut4, "tests/cases/flowtools/hold_skew.sv"])
 
     fast_lpf = BUILD / "cdc_pair_fast.lpf"
@@ -93,6 +96,8 @@ def build_cases():
         place(good, CASES / "cdc_pair.lpf", BUILD / "good" / "pnr" / f"seed{seed}", seed)
     place(good, fast_lpf, BUILD / "good" / "pnr" / "seed3")
     place(leak, CASES / "cdc_pair.lpf", BUILD / "leak" / "pnr" / "seed1")
+    place(compare, CASES / "cdc_pair.lpf", BUILD / "compare" / "pnr" / "seed1")
+    place(reset_logic, CASES / "cdc_pair.lpf", BUILD / "reset_logic" / "pnr" / "seed1")
     place(skew, CASES / "hold_skew.lpf", BUILD / "skew" / "pnr" / "seed1")
 
 
@@ -183,8 +188,29 @@ def test_crossings():
     failing = [row for row in rows if row["verdict"] != "pass"]
     check("crossings fail on the planted leak", result.returncode == 2, result.stdout[-400:])
     check("crossings name the leaking register",
-          len(failing) == 1 and any(name.startswith("source") for name in failing[0]["sources"]),
+          len(failing) == 1 and any(name.startswith(("source", "level_in")) for name in failing[0]["sources"]),
           json.dumps(failing)[:300])
+
+    generators = [row for row in rows if row["kind"] == "reset generator"]
+    check("crossings find the reset generator",
+          generators and all(row["from"] == "clk_a" and row["verdict"] == "pass" for row in generators),
+          json.dumps(generators)[:300])
+
+    # a synchronizer fed by a compare, and a reset generator fed by an OR of two
+    # flops, each routed well inside the bound
+    for name, kind in (("compare", "level synchronizer"), ("reset_logic", "reset generator")):
+        seed = BUILD / name / "pnr" / "seed1"
+        result = crossing_run(seed, name=f"crossings_{name}")
+        rows = json.loads((BUILD / f"crossings_{name}.json").read_text())["crossings"] \
+            if result.returncode != 1 else []
+        failing = [row for row in rows if row["verdict"] != "pass"]
+        check(f"crossings fail a {kind} fed by logic", result.returncode == 2, result.stdout[-400:])
+        check(f"crossings name the {kind} fed by logic",
+              failing and all(row["kind"] == kind and row["verdict"] == "fed by logic" for row in failing)
+              and (kind != "level synchronizer" or [row["instance"] for row in failing] == ["u_level"])
+              and all(row["worst_ns"] is None or row["worst_ns"] < row["bound_ns"]
+                      for row in failing if row["bound_ns"]),
+              json.dumps(failing)[:400])
 
     # a report without the per-net timing
     report = json.loads((good / "report.json").read_text())
@@ -238,6 +264,8 @@ def test_report():
     seed = summary.get("seeds", [{}])[0]
     check("report counts the block RAM", seed.get("utilization", {}).get("DP16KD", {}).get("used") == 1)
     check("report gives a run time", seed.get("time", {}).get("wall_s") is not None)
+    check("report gives the router time", seed.get("time", {}).get("router_s") is not None and
+          "| Router time (min) |" in (build / "report" / "summary.md").read_text())
 
     result = report_run(build, "3", "1")
     summary = json.loads((build / "report" / "summary.json").read_text())
@@ -269,6 +297,13 @@ def test_report():
     result = report_run(build, "1", "6")
     check("report stops when the log has no frequencies", result.returncode == 1)
 
+    copy_seed(build / "pnr" / "seed2", build / "pnr" / "seed7")
+    log = build / "pnr" / "seed7" / "pnr.log"
+    log.write_text(log.read_text().replace("Router1 time", "Router1 took"))
+    result = report_run(build, "1", "7")
+    check("report stops when the log has no router time",
+          result.returncode == 1 and "no router time" in result.stdout, result.stdout[-300:])
+
     result = report_run(build, "1", "9")
     check("report stops on a missing seed", result.returncode == 1)
 
@@ -276,6 +311,54 @@ def test_report():
     result = report_run(leak, "1")
     check("report fails a seed with an unsynchronized crossing", result.returncode == 2,
           result.stdout[-300:])
+
+
+# ----------------------------------------------------------------------------
+# Packing and device resources
+# ----------------------------------------------------------------------------
+def pack(netlist, lpf, name):
+    log = BUILD / "pack" / f"{name}.log"
+    log.parent.mkdir(parents=True, exist_ok=True)
+    packed = run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--pack-only",
+                  "--json", netlist, "--lpf", lpf, "--log", log])
+    return packed.returncode, tool("pack_check.py", log)
+
+
+def test_pack():
+    netlist = BUILD / "good" / "synth" / "design.json"
+    status, result = pack(netlist, CASES / "cdc_pair.lpf", "good")
+    check("pack passes the two-clock block", status == 0 and result.returncode == 0, result.stdout[-300:])
+
+    # more block RAM than the device has, which nextpnr packs without an error
+    design = json.loads(netlist.read_text())
+    module = next(module for module in design["modules"].values()
+                  if module.get("attributes", {}).get("top") not in (None, 0, "0", "0" * 32))
+    rams = [cell for cell in module["cells"].values() if cell["type"] == "DP16KD"]
+    net = 1 + max(bit for cell in module["cells"].values() for bits in cell["connections"].values()
+                  for bit in bits if isinstance(bit, int))
+    for index in range(208):
+        copy = json.loads(json.dumps(rams[0]))
+        for port, bits in copy["connections"].items():
+            if copy["port_directions"][port] == "output":
+                copy["connections"][port] = list(range(net, net + len(bits)))
+                net += len(bits)
+        module["cells"][f"extra_ram_{index}"] = copy
+    overfull = BUILD / "pack" / "overfull.json"
+    overfull.write_text(json.dumps(design))
+    status, result = pack(overfull, CASES / "cdc_pair.lpf", "overfull")
+    check("nextpnr packs 209 block RAMs without an error", status == 0)
+    check("pack fails 209 block RAMs", result.returncode == 2 and "DP16KD needs 209" in result.stdout,
+          result.stdout[-300:])
+
+    lpf = BUILD / "pack" / "wrong_site.lpf"
+    constraints = (CASES / "cdc_pair.lpf").read_text()
+    lpf.write_text(constraints.replace('"pin_out"      SITE "A14"', '"pin_out"      SITE "A99"'))
+    status, result = pack(netlist, lpf, "wrong_site")
+    check("pack fails a site the package does not have", lpf.read_text() != constraints and
+          status != 0 and result.returncode == 1, result.stdout[-300:])
+
+    result = tool("pack_check.py", BUILD / "pack" / "absent.log")
+    check("pack check stops on a missing log", result.returncode == 1)
 
 
 # ----------------------------------------------------------------------------
@@ -306,6 +389,7 @@ def main():
     test_hold()
     test_crossings()
     test_report()
+    test_pack()
     test_floorplan()
     print(f"{len(PASSED)} passed, {len(FAILED)} failed")
     return 1 if FAILED else 0
