@@ -157,7 +157,10 @@ std::vector<Fate> ReferenceModel::with_ecc(uint16_t flow, simtime_t t, const std
       }
       if (maybe) keep(f);
       Fate g = f;
-      if (m.kind == EccMark::Entry) g.unchecked = 15;
+      if (m.kind == EccMark::Entry) {
+        g.unchecked = 15;
+        g.restarted = true;
+      }
       if (m.kind == EccMark::Poison) g.unchecked |= 1 << m.point;
       if (m.kind == EccMark::Lost && g.lost_at < 0) {
         // a packet that is already a skip stays one and only counts the error
@@ -189,6 +192,13 @@ void ReferenceModel::add_planted(CounterSet& predicted) const {
     predicted.add(strprintf("rp%d.seq_lost", m.point), 1);
     predicted.add(strprintf("rp%d.ecc_double", m.point), 1);
   }
+  for (int point : corrected_) predicted.add(strprintf("rp%d.ecc_corrected", point), 1);
+}
+
+bool ReferenceModel::entry_unordered(uint16_t flow, simtime_t t) const {
+  for (const auto& m : marks_)
+    if (m.kind == EccMark::Entry && m.flow == flow && m.from <= t && m.to > t) return true;
+  return false;
 }
 
 std::map<std::string, uint64_t> ReferenceModel::contribution(const Fate& fate, int port) {
@@ -200,7 +210,7 @@ std::map<std::string, uint64_t> ReferenceModel::contribution(const Fate& fate, i
   }
   c["ft.issued"] = 1;
   c["ft.tag_releases"] = 1;
-  c[strprintf("flow%03x.issued", fate.flow)] = 1;
+  c[strprintf(fate.restarted ? "flow%03x.reissued" : "flow%03x.issued", fate.flow)] = 1;
   for (int r = 0; r < 4; r++) {
     c[strprintf("rp%d.arrivals", r)] = 1;
     c[strprintf("rp%d.releases", r)] = 1;
@@ -255,8 +265,28 @@ TrafficGenerator::TrafficGenerator(int port, const Scenario& scenario, uint64_t 
     if (t.port == port) specs_.push_back(&t);
 }
 
+void TrafficGenerator::send_now(const FlowSpec* flow, int size, int count) {
+  for (int i = 0; i < count; i++) queued_.push_back({flow, size});
+}
+
 bool TrafficGenerator::next(simtime_t now, PhyTxItem& item) {
-  if (!running_ || now < next_start_) return false;
+  if (!running_) return false;
+  if (!queued_.empty()) {
+    const FlowSpec* flow = queued_.front().first;
+    int size = queued_.front().second;
+    queued_.pop_front();
+    Bytes data = build_frame(flow->key, size, 0, random_);
+    uint64_t record = make_record ? make_record(port_, data, FrameError::None) : 0;
+    uint32_t id = uint32_t(record);
+    for (int i = 0; i < 4; i++) data[data.size() - 4 + size_t(i)] = uint8_t(id >> (24 - 8 * i));
+    item = PhyTxItem{};
+    item.data = data;
+    item.record = record;
+    generated++;
+    next_start_ = std::max(next_start_, now + simtime_t((8.0 + double(data.size()) + 4.0 + 12.0) * 8000.0));
+    return true;
+  }
+  if (now < next_start_) return false;
   double elapsed_us = to_us(now - t0_);
   std::vector<const TrafficSpec*> active;
   for (const auto* t : specs_) {
@@ -441,6 +471,23 @@ size_t Scoreboard::outstanding(simtime_t) const {
   return n;
 }
 
+int Scoreboard::overtakes(uint16_t flow_index, int in_port) const {
+  std::vector<std::pair<simtime_t, uint64_t>> departures;
+  for (const auto& kv : records_) {
+    const FrameRecord& r = kv.second;
+    if (r.transmitted && !r.lost_on_wire && r.good && r.flow_index == flow_index && r.in_port == in_port)
+      departures.push_back({r.tx_end, r.order});
+  }
+  std::sort(departures.begin(), departures.end());
+  int count = 0;
+  uint64_t least_later = ~0ull;
+  for (auto it = departures.rbegin(); it != departures.rend(); ++it) {
+    if (it->second > least_later) count++;
+    least_later = std::min(least_later, it->second);
+  }
+  return count;
+}
+
 void Scoreboard::finish(simtime_t now, CounterSet& predicted) {
   std::vector<uint32_t> ids;
   for (const auto& kv : records_) ids.push_back(kv.first);
@@ -460,6 +507,15 @@ void Scoreboard::finish(simtime_t now, CounterSet& predicted) {
       any_transmit |= f.kind == FateKind::Transmit;
     }
     if (all_transmit) stats.expected++;
+    uint64_t leak_min = 1, leak_max = 0;
+    for (const auto& f : outcomes) {
+      leak_min = std::min<uint64_t>(leak_min, f.leaks());
+      leak_max = std::max<uint64_t>(leak_max, f.leaks());
+    }
+    if (!outcomes.empty()) {
+      stats.leaked_min[r.in_port] += leak_min;
+      stats.leaked_max[r.in_port] += leak_max;
+    }
     if (r.transmitted) {
       check_departure(r);
       predicted.add_alternatives(options);
@@ -670,7 +726,7 @@ std::map<std::string, uint64_t> port_down_contribution(const Fate& fate, int poi
   std::map<std::string, uint64_t> c;
   c["ft.issued"] = 1;
   c["ft.tag_releases"] = 1;
-  c[strprintf("flow%03x.issued", fate.flow)] = 1;
+  c[strprintf(fate.restarted ? "flow%03x.reissued" : "flow%03x.issued", fate.flow)] = 1;
   for (int r = 0; r < 4; r++) {
     c[strprintf("rp%d.arrivals", r)] = 1;
     c[strprintf("rp%d.releases", r)] = 1;

@@ -5,6 +5,7 @@
 #pragma once
 
 #include <array>
+#include <deque>
 #include <map>
 #include <string>
 #include <unordered_map>
@@ -48,10 +49,15 @@ struct Fate {
   bool lost_word0 = false;
   int lost_verdict = 0;
   int unchecked = 0;
+  // issued after a double-bit error zeroed the entry, so its sequence number
+  // counts from zero again
+  bool restarted = false;
   bool operator==(const Fate& o) const {
     return kind == o.kind && pass == o.pass && egress == o.egress && pools == o.pools && lost_at == o.lost_at &&
-           lost_word0 == o.lost_word0 && unchecked == o.unchecked;
+           lost_word0 == o.lost_word0 && unchecked == o.unchecked && restarted == o.restarted;
   }
+  // a buffer that stays allocated until the next core reset
+  bool leaks() const { return kind == FateKind::EccDrop && lost_word0; }
 };
 
 const char* fate_name(FateKind kind);
@@ -117,10 +123,14 @@ class ReferenceModel {
   void descriptor_lost(int point, uint16_t flow, bool word0, simtime_t from, simtime_t to) {
     marks_.push_back({EccMark::Lost, point, flow, word0, from, to});
   }
+  // a single-bit error planted at a point is corrected once
+  void corrected(int point) { corrected_.push_back(point); }
   void core_reset(simtime_t at);
   simtime_t poison_reach = 2000 * US;
-  // counts of each poisoning, which belong to no frame
+  // counts of each poisoning and correction, which belong to no frame
   void add_planted(CounterSet& predicted) const;
+  // the entry's unordered bit as a read command shows it at `t`
+  bool entry_unordered(uint16_t flow, simtime_t t) const;
 
   template <typename T>
   struct Version {
@@ -140,6 +150,7 @@ class ReferenceModel {
     simtime_t from, to;
   };
   std::vector<EccMark> marks_;
+  std::vector<int> corrected_;
   std::vector<Fate> with_ecc(uint16_t flow, simtime_t t, const std::vector<Fate>& in) const;
 };
 
@@ -155,10 +166,14 @@ class TrafficGenerator {
   bool running() const { return running_; }
   // PHY pull: a frame when one is due
   bool next(simtime_t now, PhyTxItem& item);
+  // frames of one flow sent ahead of the traffic statements, as soon as the
+  // wire is free
+  void send_now(const FlowSpec* flow, int size, int count);
   std::function<uint64_t(int port, const Bytes& data, FrameError error)> make_record;
   uint64_t generated = 0;
 
  private:
+  std::deque<std::pair<const FlowSpec*, int>> queued_;
   int port_;
   const Scenario& scenario_;
   Random random_;
@@ -233,11 +248,14 @@ class Scoreboard {
 
   // frames still expected at the egress
   size_t outstanding(simtime_t now) const;
+  // frames of one flow and ingress port that left ahead of one that arrived before them
+  int overtakes(uint16_t flow_index, int in_port) const;
   // end of run: every frame accounted for; returns the predicted counters
   void finish(simtime_t now, CounterSet& predicted);
 
   struct Stats {
     uint64_t sent = 0, received = 0, expected = 0, excused = 0, missing = 0, dropped_as_predicted = 0;
+    uint64_t leaked_min[2] = {0, 0}, leaked_max[2] = {0, 0};  // buffers of each device lost with word 0
     uint64_t errored = 0, cut = 0;
     uint64_t wire_frames[2] = {0, 0};
     uint64_t good[2] = {0, 0}, fcs[2] = {0, 0}, runt[2] = {0, 0}, giant[2] = {0, 0}, rxer[2] = {0, 0};

@@ -17,6 +17,7 @@ constexpr uint16_t ID = 0x0000;
 constexpr uint16_t STATUS = 0x0004;
 constexpr uint16_t RESET_REQ = 0x0008;
 constexpr uint16_t SCRATCH = 0x000C;
+constexpr uint16_t RB_TIMEOUTS = 0x0014;
 constexpr uint32_t ID_VALUE = 0x5FC00001;
 
 constexpr uint32_t STATUS_CORE_RESET_SEEN = 1u << 0;
@@ -64,7 +65,9 @@ constexpr uint16_t FT_COMMAND = 0x5008;
 constexpr uint16_t FT_STATE = 0x500C;
 constexpr uint16_t FT_TAG_FREE = 0x5020;
 constexpr uint16_t FT_ECC_INJECT = 0x502C;
+constexpr uint16_t FT_FLAGS = 0x5034;
 constexpr uint32_t FT_BUSY = 1u << 31;
+constexpr uint32_t FT_FLAGS_UNORDERED = 1u << 0;
 
 inline uint32_t ft_config(bool valid, uint16_t pass_list, int egress, int profile) {
   return uint32_t(valid) | uint32_t(pass_list & 0xFFF) << 1 | uint32_t(egress & 1) << 13 | uint32_t(profile & 15) << 14;
@@ -83,7 +86,20 @@ inline uint32_t rule_data(int verdict, int service, int jitter) {
 // ---- reorder points
 inline uint16_t rp(int r, uint16_t offset) { return uint16_t(0x7000 + 0x400 * r + offset); }
 constexpr uint16_t RP_STORED_NOW = 0x008;
+constexpr uint16_t RP_ECC_DROPS = 0x024;
+constexpr uint16_t RP_ECC_UNFREED = 0x028;
+constexpr uint16_t RP_UNORDERED = 0x02C;
+constexpr uint16_t RP_SEQ_LOST = 0x030;
+constexpr uint16_t RP_ECC_INJECT = 0x034;
 constexpr uint16_t POOL_STATUS = 0x020;
+
+// ECC_INJECT targets: expected table, descriptor word 0, descriptor word 1
+enum class EccTarget { Expected, Word0, Word1 };
+
+inline uint32_t ecc_inject(EccTarget target, uint8_t mask, uint16_t flow) {
+  uint32_t bit = target == EccTarget::Expected ? 8u : target == EccTarget::Word0 ? 9u : 10u;
+  return uint32_t(mask) | 1u << bit | uint32_t(flow & 0xFFF) << 12;
+}
 
 // ---- packet buffer
 constexpr uint16_t PB_STATUS = 0x3000;
@@ -151,7 +167,7 @@ inline const std::map<std::string, uint16_t>& counters() {
       table[strprintf("pb.refreshes%d", d)] = uint16_t(0x3028 + 4 * d);
     }
     table["pb.sdram_resets"] = 0x300C;
-    table["glob.rb_timeouts"] = 0x0014;
+    table["glob.rb_timeouts"] = RB_TIMEOUTS;
     for (int r = 0; r < 4; r++) {
       table[strprintf("xbar.pool_in%d", r)] = uint16_t(0xA000 + 4 * r);
       table[strprintf("xbar.direct%d", r)] = uint16_t(0xA010 + 4 * r);
@@ -171,6 +187,10 @@ inline const std::map<std::string, uint16_t>& counters() {
       table[strprintf("rp%d.port_down", k)] = rp(k, 0x014);
       table[strprintf("rp%d.ecc_corrected", k)] = rp(k, 0x018);
       table[strprintf("rp%d.ecc_double", k)] = rp(k, 0x01C);
+      table[strprintf("rp%d.ecc_drops", k)] = rp(k, RP_ECC_DROPS);
+      table[strprintf("rp%d.ecc_unfreed", k)] = rp(k, RP_ECC_UNFREED);
+      table[strprintf("rp%d.unordered", k)] = rp(k, RP_UNORDERED);
+      table[strprintf("rp%d.seq_lost", k)] = rp(k, RP_SEQ_LOST);
     }
   }
   return table;

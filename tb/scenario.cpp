@@ -113,6 +113,19 @@ bool load_scenario(const std::string& path, Scenario& s, std::string& message) {
     message = path + ": trace_capture names unknown flow " + s.trace_flow;
     return false;
   }
+  for (const auto& kv : s.expect_overtakes)
+    if (!s.flow(kv.first)) {
+      message = path + ": expect_overtakes names unknown flow " + kv.first;
+      return false;
+    }
+  for (const auto& e : s.events) {
+    if (e.action != "ecc_inject" && e.action != "send") continue;
+    auto it = e.args.find("flow");
+    if (it == e.args.end() || !s.flow(it->second)) {
+      message = path + ": " + e.action + " needs flow= naming a known flow: " + e.line;
+      return false;
+    }
+  }
   if (s.trace_capture && s.trace_offload) {
     message = path + ": trace_capture and trace_offload both use the one capture";
     return false;
@@ -384,6 +397,10 @@ static bool load_lines(const std::string& path, Scenario& s, std::string& messag
       long long port, count;
       if (!get_int("port", 0, port) || !get_int("min", 1, count) || port < 0 || port > 1) return fail("bad expect_cut");
       s.expect_cut[port] = int(count);
+    } else if (keyword == "expect_overtakes") {
+      long long count;
+      if (!args.count("flow") || !get_int("min", 1, count) || count < 1) return fail("bad expect_overtakes");
+      s.expect_overtakes[args["flow"]] = int(count);
     } else if (keyword == "expect_port_down") {
       long long count;
       if (!get_int("min", 1, count) || count < 0) return fail("bad expect_port_down");
@@ -407,7 +424,7 @@ static bool load_lines(const std::string& path, Scenario& s, std::string& messag
       if (!plain.empty()) e.args["_"] = plain[0];
       static const char* known[] = {"reset", "link_down", "link_up", "clock_stop", "clock_start", "pause",
                                     "usb_throttle", "set_flow", "rule", "check_xoff", "reg_write", "reg_expect",
-                                    nullptr};
+                                    "ecc_inject", "send", "reset_straddle", nullptr};
       bool ok = false;
       for (int i = 0; known[i]; i++) ok |= e.action == known[i];
       if (!ok) return fail("unknown event " + e.action);

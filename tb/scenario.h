@@ -97,6 +97,8 @@ struct Scenario {
   double rate_percent = 0;
   double rate_from_us = 100;   // start of the measured window after traffic starts
   bool check_flow_state = true;
+  // fewest frames of a flow that must leave ahead of one that arrived before them
+  std::map<std::string, int> expect_overtakes;
 
   const FlowSpec* flow(const std::string& name) const;
 };

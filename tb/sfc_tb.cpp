@@ -34,10 +34,33 @@ extern "C" void tb_first_bus_cycle(int domain, int cycles) {
   if (counting_releases && domain >= 0 && domain < 6) release_delay[domain].push_back(cycles);
 }
 
-static uint16_t flow_index_of(const FlowSpec& flow) {
-  Random random(1);
-  return parse_key(build_frame(flow.key, 64, 0, random)).flow;
+// Flow-table register accesses around a core reset, from the monitor bound
+// into sfc_flowtable
+struct TargetAccess {
+  bool write;
+  int addr, position;
+  bool held_in_reset;
+  int releases;            // releases seen when the access ended
+};
+static std::vector<TargetAccess> flowtable_accesses;
+static int flowtable_releases = 0;
+static bool flowtable_release_held = false;
+
+extern "C" void tb_flowtable_access(int write, int addr, int position, int high_in_reset) {
+  flowtable_accesses.push_back({write != 0, addr, position, high_in_reset != 0, flowtable_releases});
 }
+
+extern "C" void tb_flowtable_release(int valid_high) {
+  flowtable_releases++;
+  flowtable_release_held = valid_high != 0;
+}
+
+static ParsedKey key_of(const FlowSpec& flow) {
+  Random random(1);
+  return parse_key(build_frame(flow.key, 64, 0, random));
+}
+
+static uint16_t flow_index_of(const FlowSpec& flow) { return key_of(flow).flow; }
 
 // ----------------------------------------------------------------------------
 // Register-access sequence
@@ -86,6 +109,11 @@ class Bench {
   void register_step(bool is_write, uint16_t addr, uint32_t value, uint32_t mask, const std::string& line);
   void mdio_step(const RegisterStep& step);
   void trace_capture_check();
+  void core_reset_seen();
+  void ecc_plant(const EventSpec& e);
+  void frame_arrived(const PhyTxItem& item, simtime_t end, bool complete);
+  void straddle_attempt();
+  void straddle_evaluate();
   void set_inflight_bound();
   void drain();
   void final_checks();
@@ -128,6 +156,33 @@ class Bench {
   uint64_t refreshes_at_read_[2] = {0, 0};
   int ecc_planted_[2] = {0, 0};   // flow entries written with one and with two flipped bits
 
+  // ---- reorder-point ECC plants
+  struct Plant {
+    int point;
+    uint16_t flow;
+    uint16_t dport;               // sub-flow whose next frame a descriptor plant takes
+    regs::EccTarget target;
+    bool word0;
+    simtime_t issued, answered;
+    bool lost_marked;
+    std::string line;
+  };
+  std::vector<Plant> plants_;
+  std::map<uint16_t, simtime_t> last_arrival_;   // flow index to the end of its last good frame
+
+  // ---- access across the end of a core reset
+  struct Straddle {
+    bool active = false;
+    bool write_probe = true;
+    int attempt = 0, tries = 0, max_tries = 10;
+    int delay = 0, low = -1, high = -1;     // probe delay in usb_clk cycles and its search bounds
+    uint32_t primed = 0, answer = 0, index_after = 0, timeouts_before = 0, timeouts_after = 0;
+    size_t accesses_before = 0;
+    int releases_before = 0;
+    bool straddle_met[2] = {false, false}, first_met[2] = {false, false};   // [write]
+    std::vector<std::string> lines;
+  } straddle_;
+
   // trace words from the offload stream
   uint64_t trace_words_ = 0;
   uint64_t trace_back_steps_ = 0;
@@ -152,6 +207,7 @@ Bench::Bench(VerilatedContext* context, const Scenario& scenario)
     phy_[p].source = [g](simtime_t t, PhyTxItem& item) { return g->next(t, item); };
     phy_[p].on_sent = [this](int port, const PhyTxItem& item, simtime_t s, simtime_t e, bool complete, bool uncertain) {
       score_.on_sent(port, item, s, e, complete, uncertain);
+      frame_arrived(item, e, complete);
     };
     phy_[p].on_received = [this](int port, const Bytes& f, simtime_t s, simtime_t e) { score_.on_received(port, f, s, e); };
     phy_[p].on_lost = [this](int port, const Bytes& f, simtime_t s, simtime_t e) { score_.on_lost(port, f, s, e); };
@@ -429,7 +485,11 @@ void Bench::program_flow(const FlowSpec& flow, const FlowEntryModel& requested, 
   if (ecc_inject) write(regs::FT_ECC_INJECT, ecc_inject);
   write(regs::FT_INDEX, index);
   write(regs::FT_CONFIG, regs::ft_config(entry.valid, entry.pass_list, entry.egress, entry.profile));
-  call([this, index, entry, version] { *version = reference_.set_flow(now_, index, entry); });
+  // the entry read that finds the error zeroes it and sets unordered
+  call([this, index, entry, version, flipped] {
+    *version = reference_.set_flow(now_, index, entry);
+    if (flipped == 2) reference_.flow_unordered(index, now_);
+  });
   write(regs::FT_COMMAND, 2);
   poll(regs::FT_COMMAND, regs::FT_BUSY, 0, 50 * US, "FT_COMMAND busy");
   call([this, index, version] { reference_.flow_done(index, *version, now_); });
@@ -602,6 +662,8 @@ void Bench::set_inflight_bound() {
   simtime_t rx_fifo = simtime_t(score_.rx_fifo_words) * core_cycle;
   simtime_t pass = simtime_t(2 * occupancy + 32) * core_cycle;
   score_.sequencer_bound = rx_fifo + 4 * pass;
+  // a frame of a poisoned flow that ended this long before the plant has passed every point
+  reference_.poison_reach = score_.sequencer_bound;
 
   simtime_t sdram_wait = 2 * 779 * sys_cycle;
   simtime_t tx_fifo_fill = 190 * core_cycle;
@@ -637,16 +699,9 @@ void Bench::event(const EventSpec& e) {
     uint16_t probe = regs::SCRATCH;
     simtime_t span = 40 * US;
     if (domain == "core") {
-      // the TX FIFOs are flushed on the core side, so a frame being sent may be cut
-      flushed_[0] = flushed_[1] = true;
-      w.all_in_flight = true;
-      w.to = now_ + 150 * US;
+      core_reset_seen();
       probe = regs::FT_TAG_FREE;
       span = 150 * US;
-      for (int i = 0; i < 2; i++) {
-        phy_[i].tolerate_from = now_;
-        phy_[i].tolerate_until = now_ + 30 * US;
-      }
     } else if (domain == "sys") {
       w.all_in_flight = true;
       w.to = now_ + 300 * US;
@@ -680,7 +735,7 @@ void Bench::event(const EventSpec& e) {
       w.to = now_;
       probe = regs::ID;
     }
-    score_.add_window(w);
+    if (domain != "core") score_.add_window(w);
     if (domain == "usb") {
       host_.set_tolerant(true);
       write(regs::RESET_REQ, 1u << bit);
@@ -742,7 +797,12 @@ void Bench::event(const EventSpec& e) {
     entry.egress = arg_int(e, "egress", entry.egress);
     entry.profile = arg_int(e, "profile", entry.profile);
     entry.valid = arg_int(e, "valid", entry.valid) != 0;
-    program_flow(*flow, entry);
+    int mask = arg_int(e, "ecc_inject", 0);
+    if (mask < 0 || mask > 255) {
+      errors().error(now_, "event", "set_flow: ecc_inject is an 8-bit mask: " + e.line);
+      return;
+    }
+    program_flow(*flow, entry, uint8_t(mask));
     pump();
   } else if (e.action == "rule") {
     RuleSpec r;
@@ -766,12 +826,242 @@ void Bench::event(const EventSpec& e) {
         errors().error(now_, "pause", strprintf("no PAUSE 0xFFFF from port %d between %.1f and %.1f us", port,
                                                 to_us(from), to_us(until)));
     });
+  } else if (e.action == "ecc_inject") {
+    ecc_plant(e);
+    pump();
+  } else if (e.action == "send") {
+    const FlowSpec* flow = scenario_.flow(e.args.at("flow"));
+    generator_[flow->port]->send_now(flow, arg_int(e, "size", 64), arg_int(e, "count", 1));
+  } else if (e.action == "reset_straddle") {
+    if (straddle_.active || straddle_.attempt) {
+      errors().error(now_, "event", "only one reset_straddle per case: " + e.line);
+      return;
+    }
+    straddle_.active = true;
+    straddle_.max_tries = arg_int(e, "tries", 10);
+    call([this] { straddle_attempt(); }, "straddle");
+    pump();
   } else if (e.action == "reg_write" || e.action == "reg_expect") {
     uint32_t mask = e.args.count("mask") ? uint32_t(std::strtoul(e.args.at("mask").c_str(), nullptr, 0)) : 0xFFFFFFFFu;
     register_step(e.action == "reg_write", uint16_t(arg_int(e, "addr", 0)),
                   uint32_t(std::strtoul(e.args.count("value") ? e.args.at("value").c_str() : "0", nullptr, 0)), mask,
                   e.line);
     pump();
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Core reset, ECC plants and the access across the end of a reset
+// ----------------------------------------------------------------------------
+void Bench::core_reset_seen() {
+  reset_seen_ = true;
+  // the TX FIFOs are flushed on the core side, so a frame being sent may be cut
+  flushed_[0] = flushed_[1] = true;
+  LossWindow w;
+  w.from = now_;
+  w.to = now_ + 150 * US;
+  w.all_in_flight = true;
+  w.why = "reset core";
+  score_.add_window(w);
+  for (int i = 0; i < 2; i++) {
+    phy_[i].tolerate_from = now_;
+    phy_[i].tolerate_until = now_ + 30 * US;
+  }
+  reference_.core_reset(now_);
+}
+
+void Bench::ecc_plant(const EventSpec& e) {
+  const FlowSpec* flow = scenario_.flow(e.args.at("flow"));
+  int point = arg_int(e, "point", -1);
+  std::string target = e.args.count("target") ? e.args.at("target") : "";
+  int mask = arg_int(e, "mask", 0);
+  int flipped = __builtin_popcount(unsigned(mask));
+  if (point < 0 || point > 3 || (target != "expected" && target != "word0" && target != "word1") || mask < 0 ||
+      mask > 255 || flipped < 1 || flipped > 2) {
+    errors().error(now_, "event", "ecc_inject needs point=0..3, target=expected|word0|word1 and a mask of one or "
+                                  "two bits: " + e.line);
+    return;
+  }
+  ParsedKey key = key_of(*flow);
+  Plant plant;
+  plant.point = point;
+  plant.flow = key.flow;
+  plant.dport = key.l4_dport;
+  plant.target = target == "expected" ? regs::EccTarget::Expected
+                 : target == "word0"  ? regs::EccTarget::Word0
+                                      : regs::EccTarget::Word1;
+  plant.word0 = target == "word0";
+  plant.issued = now_;
+  plant.answered = NEVER;
+  plant.lost_marked = false;
+  plant.line = e.line;
+  size_t n = plants_.size();
+  plants_.push_back(plant);
+  write(regs::rp(point, regs::RP_ECC_INJECT), regs::ecc_inject(plant.target, uint8_t(mask), key.flow),
+        [this, n, flipped](uint32_t) {
+          Plant& p = plants_[n];
+          p.answered = now_;
+          if (flipped == 1) {
+            reference_.corrected(p.point);
+            p.lost_marked = true;
+            return;
+          }
+          // A frame of the flow that may still be on its way to the point could
+          // take the error in place of the one the case means, so the case must
+          // keep the flow quiet for one sequencer bound before the plant.
+          auto it = last_arrival_.find(p.flow);
+          if (it != last_arrival_.end() && it->second + score_.sequencer_bound > p.issued)
+            errors().error(now_, "event", strprintf("flow 0x%03x had a frame end %.1f us before the plant, within the "
+                                                    "sequencer bound of %.1f us: %s", p.flow,
+                                                    to_us(p.issued) - to_us(std::min(it->second, p.issued)),
+                                                    to_us(score_.sequencer_bound), p.line.c_str()));
+          if (p.target == regs::EccTarget::Expected) {
+            reference_.point_poisoned(p.point, p.flow, now_);
+            p.lost_marked = true;
+          }
+        });
+}
+
+// A planted descriptor error lands on the first frame of its sub-flow that ends
+// arriving after the plant, which the case arranges to be the first arrival of
+// the flow at the point.
+void Bench::frame_arrived(const PhyTxItem& item, simtime_t end, bool complete) {
+  if (!item.record || item.data.size() < 14) return;
+  ParsedKey key = parse_key(item.data);
+  last_arrival_[key.flow] = end;
+  if (!complete || item.bad_fcs || item.rx_er_at >= 0 || item.data.size() < 60) return;
+  for (auto& p : plants_) {
+    if (p.lost_marked || p.answered == NEVER || end <= p.answered || p.target == regs::EccTarget::Expected) continue;
+    if (key.flow != p.flow || key.l4_dport != p.dport) continue;
+    reference_.descriptor_lost(p.point, p.flow, p.word0, end, end + 1);
+    p.lost_marked = true;
+  }
+}
+
+// One core reset with a flow-table access aimed at the end of it. The probe
+// command is handed to the USB FIFO `delay` usb_clk cycles after the reset
+// request, and the monitor in sfc_flowtable reports where its valid rose.
+void Bench::straddle_attempt() {
+  Straddle& st = straddle_;
+  st.attempt++;
+  st.tries++;
+  st.primed = 0x5A0u + uint32_t(st.attempt);
+  write(regs::FT_INDEX, st.primed);
+  read(regs::FT_INDEX, [this](uint32_t v) {
+    if ((v & 0xFFF) != straddle_.primed)
+      errors().error(now_, "reset", strprintf("FT_INDEX reads 0x%03x, 0x%03x written", v & 0xFFF, straddle_.primed));
+  });
+  read(regs::RB_TIMEOUTS, [this](uint32_t v) { straddle_.timeouts_before = v; });
+  call([this] {
+    // Every attempt starts on a 200 ns grid, a common multiple of the usb_clk,
+    // clk_core and bus periods, so that it meets the same clock phases.
+    const simtime_t grid = 200 * NS, origin = 20 * NS;
+    simtime_t start = (now_ + 1 * US - origin) / grid * grid + grid + origin + 1 * NS;
+    simtime_t probe_at = start + simtime_t(std::llround(double(straddle_.delay) * 50000.0 / 3.0));
+    op_blocked_ = true;
+    at(start, [this] {
+      straddle_.accesses_before = flowtable_accesses.size();
+      straddle_.releases_before = flowtable_releases;
+      core_reset_seen();
+      host_.write(regs::RESET_REQ, 1, nullptr);
+    });
+    at(probe_at, [this] {
+      auto done = [this](uint32_t v) {
+        straddle_.answer = v;
+        op_blocked_ = false;
+        pump();
+      };
+      if (straddle_.write_probe) host_.write(regs::FT_INDEX, 0x100u + uint32_t(straddle_.attempt), done);
+      else host_.read(regs::FT_INDEX, done);
+    });
+  }, "straddle reset");
+  poll(regs::STATUS, regs::STATUS_IN_RESET | regs::STATUS_CORE_READY, regs::STATUS_CORE_READY, 400 * US,
+       "STATUS after a straddled core reset");
+  read(regs::FT_INDEX, [this](uint32_t v) { straddle_.index_after = v & 0xFFF; });
+  read(regs::RB_TIMEOUTS, [this](uint32_t v) { straddle_.timeouts_after = v; });
+  call([this] { straddle_evaluate(); }, "straddle result");
+}
+
+void Bench::straddle_evaluate() {
+  Straddle& st = straddle_;
+  bool w = st.write_probe;
+  const char* kind = w ? "write" : "read";
+  const TargetAccess* probe = nullptr;
+  if (st.accesses_before < flowtable_accesses.size()) probe = &flowtable_accesses[st.accesses_before];
+  if (!probe || probe->write != w || probe->addr != (regs::FT_INDEX & 0xFFF)) {
+    errors().error(now_, "reset", strprintf("straddle %d: the %s probe of FT_INDEX was not the first flow-table "
+                                            "access after the reset request", st.attempt, kind));
+    st.active = false;
+    return;
+  }
+  enum { Before, Held, After } where;
+  if (probe->held_in_reset) where = Held;
+  else if (probe->releases == st.releases_before) where = Before;
+  else where = After;
+  uint32_t timeouts = st.timeouts_after - st.timeouts_before;
+  uint32_t written = 0x100u + uint32_t(st.attempt);
+  auto fail = [&](const std::string& text) {
+    errors().error(now_, "reset", strprintf("straddle %d, %s probe at bus cycle %d: %s", st.attempt, kind,
+                                            probe->position, text.c_str()));
+  };
+  if (where == Held) {
+    if (!w && st.answer != 0xDEAD0005u) fail(strprintf("answered 0x%08x, the time-out 0xDEAD0005 expected", st.answer));
+    if (st.index_after != 0) fail(strprintf("FT_INDEX reads 0x%03x after the reset, so the access took effect", st.index_after));
+    if (timeouts != 1) fail(strprintf("RB_TIMEOUTS rose by %u, 1 expected", timeouts));
+    if (!flowtable_release_held) fail("the monitor saw the valid low at the release");
+  } else if (where == After) {
+    if (!w && st.answer != 0) fail(strprintf("answered 0x%08x, the reset value 0 expected", st.answer));
+    uint32_t want = w ? written : 0;
+    if (st.index_after != want) fail(strprintf("FT_INDEX reads 0x%03x afterwards, 0x%03x expected", st.index_after, want));
+    if (timeouts != 0) fail(strprintf("RB_TIMEOUTS rose by %u, 0 expected", timeouts));
+  } else {
+    if (!w && st.answer != st.primed) fail(strprintf("answered 0x%08x before the reset, 0x%03x expected", st.answer, st.primed));
+    if (st.index_after != 0) fail(strprintf("FT_INDEX reads 0x%03x after the reset, 0 expected", st.index_after));
+    if (timeouts != 0) fail(strprintf("RB_TIMEOUTS rose by %u, 0 expected", timeouts));
+  }
+  static const char* where_names[3] = {"served before the reset", "held across the release", "presented after it"};
+  st.lines.push_back(strprintf("%-5s delay %2d usb cycles, valid rose at bus cycle %3d, %s, answer 0x%08x, FT_INDEX "
+                               "0x%03x after, time-outs +%u", kind, st.delay, probe->position, where_names[where],
+                               st.answer, st.index_after, timeouts));
+  if (where == Held) st.straddle_met[w] = true;
+  if (where == After && probe->position == 0) st.first_met[w] = true;
+
+  // Aim the next probe: a valid that rose too early moves the probe later,
+  // one that rose too late earlier, by bisection once both sides are known.
+  // One usb_clk cycle is 0.42 bus cycles.
+  int next = st.delay;
+  if (!st.first_met[w]) {
+    bool early = where != After;
+    if (early) st.low = st.delay;
+    else st.high = st.delay;
+    if (st.low >= 0 && st.high >= 0) next = (st.low + st.high) / 2;
+    else if (early) next = st.delay + std::max(1, where == Held ? int(std::lround(-probe->position * 2.4)) : 4);
+    else next = std::max(0, st.delay - std::max(1, int(std::lround(probe->position * 2.4))));
+    if (next == st.low || next == st.high) {
+      errors().error(now_, "reset", strprintf("no %s probe can be presented in the first bus cycle after a core reset: "
+                                              "delay %d is early and %d late", kind, st.low, st.high));
+      st.tries = st.max_tries;
+    }
+  } else if (!st.straddle_met[w]) {
+    next = std::max(0, st.delay - 3);
+  }
+  bool done = st.first_met[w] && st.straddle_met[w];
+  if (!done && st.tries >= st.max_tries) {
+    errors().error(now_, "reset", strprintf("%d attempts without a %s probe %s", st.tries, kind,
+                                            st.first_met[w] ? "held across the release" : "in the first bus cycle after it"));
+    done = true;
+  }
+  if (done && w) {
+    st.write_probe = false;
+    st.tries = 0;
+    st.delay = 0;
+    st.low = st.high = -1;
+    straddle_attempt();
+  } else if (!done) {
+    st.delay = next;
+    straddle_attempt();
+  } else {
+    st.active = false;
   }
 }
 
@@ -882,6 +1172,8 @@ void Bench::trace_capture_check() {
 
 void Bench::final_checks() {
   errors().note(now_, "seq", "end of run checks");
+  if (straddle_.active)
+    errors().error(now_, "reset", "the reset_straddle attempts were still running when the traffic had drained");
   wait(1 * US);
   if (scenario_.trace_capture) trace_capture_check();
   for (const auto& step : scenario_.end_steps) register_step(false, step.addr, step.value, step.mask, step.line);
@@ -918,13 +1210,10 @@ void Bench::final_checks() {
   read(regs::PB_STATUS, [this](uint32_t v) {
     if ((v & 0xF) != 0xF) errors().error(now_, "check", strprintf("PB_STATUS 0x%x at the end, ready and both devices in service expected", v));
   });
+  // checked with the buffers that lost descriptors keep, once they are known
   for (int d = 0; d < 2; d++)
-    // the ingress of the device's port may hold one buffer ahead of its next frame
-    read(d ? regs::PB_FREE_COUNT1 : regs::PB_FREE_COUNT0, [this, d](uint32_t v) {
-      uint32_t count = v & 0x1FFF;
-      if (count != 2048 && count != 2047)
-        errors().error(now_, "check", strprintf("device %d has %u free buffers at the end, 2047 or 2048 expected", d, count));
-    });
+    read(d ? regs::PB_FREE_COUNT1 : regs::PB_FREE_COUNT0,
+         [this, d](uint32_t v) { readback_[strprintf("pb.free_count%d", d)] = v & 0x1FFF; });
   for (int k = 0; k < 4; k++)
     read(regs::pool(k, regs::POOL_STATUS), [this, k](uint32_t v) {
       if (v & 0x1FF) errors().error(now_, "check", strprintf("pool %d status 0x%03x at the end", k, v & 0x1FF));
@@ -939,6 +1228,12 @@ void Bench::final_checks() {
         if (v & (1u << 25))
           errors().error(now_, "check", strprintf("flow 0x%03x still has tail_valid set after the drain", index));
         readback_[strprintf("flow%03x.next_seq", index)] = v & 0xFFFF;
+      });
+      read(regs::FT_FLAGS, [this, index](uint32_t v) {
+        bool unordered = (v & regs::FT_FLAGS_UNORDERED) != 0;
+        if (unordered != reference_.entry_unordered(index, now_))
+          errors().error(now_, "check", strprintf("flow 0x%03x: FT_FLAGS.unordered %d, %d expected", index, unordered,
+                                                  !unordered));
       });
     }
   }
@@ -997,6 +1292,41 @@ void Bench::report() {
   // each planted error is seen once, by the first read of the entry from memory
   predicted.add("ft.ecc_corrected", uint64_t(ecc_planted_[0]));
   predicted.add("ft.ecc_double", uint64_t(ecc_planted_[1]));
+  reference_.add_planted(predicted);
+  for (const auto& p : plants_)
+    if (!p.lost_marked)
+      errors().error(now_, "event", strprintf("no frame of flow 0x%03x arrived after the plant: %s", p.flow, p.line.c_str()));
+
+  // Every buffer is freed exactly once, except the buffer of a descriptor whose
+  // word 0 was lost, which stays allocated until a core reset. The ingress of
+  // the port may also hold one buffer ahead of its next frame.
+  uint64_t leaked[2] = {0, 0};
+  for (int d = 0; d < 2; d++) {
+    const auto& st = score_.stats;
+    leaked[d] = st.leaked_max[d];
+    uint32_t count = readback_[strprintf("pb.free_count%d", d)];
+    uint64_t high = 2048 - st.leaked_min[d], low = 2047 - st.leaked_max[d];
+    if (reset_seen_) low = 2047 - st.leaked_max[d], high = 2048;
+    if (count < low || count > high)
+      errors().error(now_, "check", strprintf("device %d has %u free buffers at the end, %llu to %llu expected", d, count,
+                                              (unsigned long long)low, (unsigned long long)high));
+  }
+
+  // The design must not hold its partner in XOFF once the traffic has drained.
+  for (int p = 0; p < 2; p++)
+    if (!phy_[p].pauses.empty() && phy_[p].pauses.back().second != 0)
+      errors().error(now_, "pause", strprintf("port %d: the last PAUSE from the design (%.1f us) carries quanta 0x%04x, "
+                                              "an XON was expected after the drain", p,
+                                              to_us(phy_[p].pauses.back().first), phy_[p].pauses.back().second));
+
+  for (const auto& kv : scenario_.expect_overtakes) {
+    const FlowSpec* flow = scenario_.flow(kv.first);
+    int overtakes = score_.overtakes(flow_index_of(*flow), flow->port);
+    std::printf("flow %-10s %d frames left ahead of an earlier one\n", kv.first.c_str(), overtakes);
+    if (overtakes < kv.second)
+      errors().error(now_, "order", strprintf("flow %s: %d frames left ahead of an earlier one, at least %d expected",
+                                              kv.first.c_str(), overtakes, kv.second));
+  }
 
   // Every counter not named so far must read zero. RX overflow and the bus
   // time-outs have checks of their own.
@@ -1032,7 +1362,9 @@ void Bench::report() {
     for (const auto& flow : scenario_.flows) {
       uint16_t index = flow_index_of(flow);
       std::string name = strprintf("flow%03x.next_seq", index);
-      CounterRange issued = predicted.get(strprintf("flow%03x.issued", index));
+      // a zeroed entry counts again from zero
+      bool zeroed = reference_.entry_unordered(index, now_);
+      CounterRange issued = predicted.get(strprintf(zeroed ? "flow%03x.reissued" : "flow%03x.issued", index));
       auto it = readback_.find(name);
       if (it == readback_.end()) continue;
       if (it->second < (issued.min & 0xFFFF) || it->second > (issued.max & 0xFFFF))
@@ -1151,6 +1483,17 @@ void Bench::report() {
   std::printf("drop path       read errors %u, port-down frees %u/%u, port-down drops at reorder points %u, "
               "ingress aborts %u/%u\n", value("eg.read_errors"), value("eg.port_down0"), value("eg.port_down1"), rp_down,
               value("in.aborts0"), value("in.aborts1"));
+  if (!plants_.empty() || score_.stats.leaked_max[0] || score_.stats.leaked_max[1])
+    std::printf("ecc             %zu reorder-point plants, buffers kept by lost descriptors %llu/%llu\n",
+                plants_.size(), (unsigned long long)leaked[0], (unsigned long long)leaked[1]);
+  for (const auto& line : straddle_.lines) std::printf("straddle        %s\n", line.c_str());
+  if (straddle_.attempt) {
+    const char* goals[4] = {"write held across the release", "write in the first bus cycle after it",
+                            "read held across the release", "read in the first bus cycle after it"};
+    bool met[4] = {straddle_.straddle_met[1], straddle_.first_met[1], straddle_.straddle_met[0], straddle_.first_met[0]};
+    for (int g = 0; g < 4; g++)
+      if (!met[g]) errors().error(now_, "reset", strprintf("no core reset met a %s", goals[g]));
+  }
   for (const auto& kv : hammer_answers_)
     std::printf("reset probe     0x%04x answered %d times, timed out %d times\n", kv.first, kv.second,
                 hammer_timeouts_[kv.first]);

@@ -52,3 +52,61 @@ module top_reset_monitor (
 endmodule
 
 bind sfc_top top_reset_monitor u_reset_monitor (.*);
+
+// ----------------------------------------------------------------------------
+// Flow-table accesses around a core reset
+// ----------------------------------------------------------------------------
+// Bound into sfc_flowtable. Each access that its register port sees is
+// reported when its valid falls, with the bus cycle in which the valid rose
+// counted from the first bus cycle after the last release of the unit's reset
+// (0 is that cycle, negative counts end before it), and whether the valid was
+// high in any clk_core cycle of the reset.
+module flowtable_access_monitor (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        rb_phase,
+  input logic        rb_valid,
+  input logic        rb_write,
+  input logic [11:0] rb_addr
+);
+
+  import "DPI-C" function void tb_flowtable_access(input int write, input int addr, input int position,
+                                                   input int high_in_reset);
+  import "DPI-C" function void tb_flowtable_release(input int valid_high);
+
+  logic in_reset  = 1'b0;
+  logic active    = 1'b0;
+  logic held      = 1'b0;
+  logic write     = 1'b0;
+  int   address   = 0;
+  int   bus       = 0;
+  int   rise_bus  = 0;
+  int   release_bus = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      in_reset = 1'b1;
+      if (active) held = 1'b1;
+    end else if (in_reset) begin
+      in_reset    = 1'b0;
+      release_bus = bus;
+      tb_flowtable_release(int'(rb_valid));
+    end
+
+    if (rb_valid && !active) begin
+      active   = 1'b1;
+      held     = !rst_n;
+      write    = rb_write;
+      address  = int'(rb_addr);
+      rise_bus = bus;
+    end else if (!rb_valid && active) begin
+      active = 1'b0;
+      tb_flowtable_access(int'(write), address, rise_bus - release_bus, int'(held));
+    end
+
+    if (rb_phase) bus++;
+  end
+
+endmodule
+
+bind sfc_flowtable flowtable_access_monitor u_access_monitor (.*);
