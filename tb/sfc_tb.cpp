@@ -38,21 +38,22 @@ extern "C" void tb_first_bus_cycle(int domain, int cycles) {
 // into sfc_flowtable
 struct TargetAccess {
   bool write;
-  int addr, position;
+  int addr, rise_cycle;
   bool held_in_reset;
-  int releases;            // releases seen when the access ended
+};
+struct TargetRelease {
+  int first_cycle;
+  bool valid_high;
 };
 static std::vector<TargetAccess> flowtable_accesses;
-static int flowtable_releases = 0;
-static bool flowtable_release_held = false;
+static std::vector<TargetRelease> flowtable_releases;
 
-extern "C" void tb_flowtable_access(int write, int addr, int position, int high_in_reset) {
-  flowtable_accesses.push_back({write != 0, addr, position, high_in_reset != 0, flowtable_releases});
+extern "C" void tb_flowtable_access(int write, int addr, int rise_cycle, int high_in_reset) {
+  flowtable_accesses.push_back({write != 0, addr, rise_cycle, high_in_reset != 0});
 }
 
-extern "C" void tb_flowtable_release(int valid_high) {
-  flowtable_releases++;
-  flowtable_release_held = valid_high != 0;
+extern "C" void tb_flowtable_release(int first_cycle, int valid_high) {
+  flowtable_releases.push_back({first_cycle, valid_high != 0});
 }
 
 static ParsedKey key_of(const FlowSpec& flow) {
@@ -177,8 +178,7 @@ class Bench {
     int attempt = 0, tries = 0, max_tries = 10;
     int delay = 0, low = -1, high = -1;     // probe delay in usb_clk cycles and its search bounds
     uint32_t primed = 0, answer = 0, index_after = 0, timeouts_before = 0, timeouts_after = 0;
-    size_t accesses_before = 0;
-    int releases_before = 0;
+    size_t accesses_before = 0, releases_before = 0;
     bool straddle_met[2] = {false, false}, first_met[2] = {false, false};   // [write]
     std::vector<std::string> lines;
   } straddle_;
@@ -961,7 +961,7 @@ void Bench::straddle_attempt() {
     op_blocked_ = true;
     at(start, [this] {
       straddle_.accesses_before = flowtable_accesses.size();
-      straddle_.releases_before = flowtable_releases;
+      straddle_.releases_before = flowtable_releases.size();
       core_reset_seen();
       host_.write(regs::RESET_REQ, 1, nullptr);
     });
@@ -988,27 +988,29 @@ void Bench::straddle_evaluate() {
   const char* kind = w ? "write" : "read";
   const TargetAccess* probe = nullptr;
   if (st.accesses_before < flowtable_accesses.size()) probe = &flowtable_accesses[st.accesses_before];
-  if (!probe || probe->write != w || probe->addr != (regs::FT_INDEX & 0xFFF)) {
-    errors().error(now_, "reset", strprintf("straddle %d: the %s probe of FT_INDEX was not the first flow-table "
-                                            "access after the reset request", st.attempt, kind));
+  if (!probe || probe->write != w || probe->addr != (regs::FT_INDEX & 0xFFF) ||
+      st.releases_before >= flowtable_releases.size()) {
+    errors().error(now_, "reset", strprintf("straddle %d: no release of the flow table, or the %s probe of FT_INDEX "
+                                            "was not its first access after the reset request", st.attempt, kind));
     st.active = false;
     return;
   }
-  enum { Before, Held, After } where;
-  if (probe->held_in_reset) where = Held;
-  else if (probe->releases == st.releases_before) where = Before;
-  else where = After;
+  const TargetRelease& release = flowtable_releases[st.releases_before];
+  // bus cycle of the rise, 0 being the first bus cycle after the release
+  int position = probe->rise_cycle - release.first_cycle;
+  enum { Before, InReset, Held, After } where;
+  if (probe->held_in_reset) where = release.valid_high ? Held : InReset;
+  else where = position < 0 ? Before : After;
   uint32_t timeouts = st.timeouts_after - st.timeouts_before;
   uint32_t written = 0x100u + uint32_t(st.attempt);
   auto fail = [&](const std::string& text) {
-    errors().error(now_, "reset", strprintf("straddle %d, %s probe at bus cycle %d: %s", st.attempt, kind,
-                                            probe->position, text.c_str()));
+    errors().error(now_, "reset", strprintf("straddle %d, %s probe at bus cycle %d: %s", st.attempt, kind, position,
+                                            text.c_str()));
   };
-  if (where == Held) {
+  if (where == Held || where == InReset) {
     if (!w && st.answer != 0xDEAD0005u) fail(strprintf("answered 0x%08x, the time-out 0xDEAD0005 expected", st.answer));
     if (st.index_after != 0) fail(strprintf("FT_INDEX reads 0x%03x after the reset, so the access took effect", st.index_after));
     if (timeouts != 1) fail(strprintf("RB_TIMEOUTS rose by %u, 1 expected", timeouts));
-    if (!flowtable_release_held) fail("the monitor saw the valid low at the release");
   } else if (where == After) {
     if (!w && st.answer != 0) fail(strprintf("answered 0x%08x, the reset value 0 expected", st.answer));
     uint32_t want = w ? written : 0;
@@ -1019,12 +1021,13 @@ void Bench::straddle_evaluate() {
     if (st.index_after != 0) fail(strprintf("FT_INDEX reads 0x%03x after the reset, 0 expected", st.index_after));
     if (timeouts != 0) fail(strprintf("RB_TIMEOUTS rose by %u, 0 expected", timeouts));
   }
-  static const char* where_names[3] = {"served before the reset", "held across the release", "presented after it"};
+  static const char* where_names[4] = {"served before the reset", "timed out inside the reset",
+                                       "held across the release", "presented after the release"};
   st.lines.push_back(strprintf("%-5s delay %2d usb cycles, valid rose at bus cycle %3d, %s, answer 0x%08x, FT_INDEX "
-                               "0x%03x after, time-outs +%u", kind, st.delay, probe->position, where_names[where],
-                               st.answer, st.index_after, timeouts));
+                               "0x%03x after, time-outs +%u", kind, st.delay, position, where_names[where], st.answer,
+                               st.index_after, timeouts));
   if (where == Held) st.straddle_met[w] = true;
-  if (where == After && probe->position == 0) st.first_met[w] = true;
+  if (where == After && position == 0) st.first_met[w] = true;
 
   // Aim the next probe: a valid that rose too early moves the probe later,
   // one that rose too late earlier, by bisection once both sides are known.
@@ -1035,8 +1038,8 @@ void Bench::straddle_evaluate() {
     if (early) st.low = st.delay;
     else st.high = st.delay;
     if (st.low >= 0 && st.high >= 0) next = (st.low + st.high) / 2;
-    else if (early) next = st.delay + std::max(1, where == Held ? int(std::lround(-probe->position * 2.4)) : 4);
-    else next = std::max(0, st.delay - std::max(1, int(std::lround(probe->position * 2.4))));
+    else if (early) next = st.delay + std::max(1, int(std::lround(-position * 2.4)));
+    else next = std::max(0, st.delay - std::max(1, int(std::lround(position * 2.4))));
     if (next == st.low || next == st.high) {
       errors().error(now_, "reset", strprintf("no %s probe can be presented in the first bus cycle after a core reset: "
                                               "delay %d is early and %d late", kind, st.low, st.high));

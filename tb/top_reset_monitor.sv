@@ -56,11 +56,11 @@ bind sfc_top top_reset_monitor u_reset_monitor (.*);
 // ----------------------------------------------------------------------------
 // Flow-table accesses around a core reset
 // ----------------------------------------------------------------------------
-// Bound into sfc_flowtable. Each access that its register port sees is
-// reported when its valid falls, with the bus cycle in which the valid rose
-// counted from the first bus cycle after the last release of the unit's reset
-// (0 is that cycle, negative counts end before it), and whether the valid was
-// high in any clk_core cycle of the reset.
+// Bound into sfc_flowtable. Bus cycles are numbered from power-on. Each access
+// that the unit's register port sees is reported when its valid falls, with
+// the bus cycle in which the valid rose and whether it was high in any
+// clk_core cycle of a reset. Each release of the unit's reset is reported with
+// the number of the first bus cycle after it and whether a valid was high.
 module flowtable_access_monitor (
   input logic        clk,
   input logic        rst_n,
@@ -70,27 +70,25 @@ module flowtable_access_monitor (
   input logic [11:0] rb_addr
 );
 
-  import "DPI-C" function void tb_flowtable_access(input int write, input int addr, input int position,
+  import "DPI-C" function void tb_flowtable_access(input int write, input int addr, input int rise_cycle,
                                                    input int high_in_reset);
-  import "DPI-C" function void tb_flowtable_release(input int valid_high);
+  import "DPI-C" function void tb_flowtable_release(input int first_cycle, input int valid_high);
 
-  logic in_reset  = 1'b0;
-  logic active    = 1'b0;
-  logic held      = 1'b0;
-  logic write     = 1'b0;
-  int   address   = 0;
-  int   bus       = 0;
-  int   rise_bus  = 0;
-  int   release_bus = 0;
+  logic in_reset = 1'b0;
+  logic active   = 1'b0;
+  logic held     = 1'b0;
+  logic write    = 1'b0;
+  int   address  = 0;
+  int   bus      = 0;
+  int   rise_bus = 0;
 
   always @(negedge clk) begin
     if (!rst_n) begin
       in_reset = 1'b1;
       if (active) held = 1'b1;
     end else if (in_reset) begin
-      in_reset    = 1'b0;
-      release_bus = bus;
-      tb_flowtable_release(int'(rb_valid));
+      in_reset = 1'b0;
+      tb_flowtable_release(bus, int'(rb_valid));
     end
 
     if (rb_valid && !active) begin
@@ -101,7 +99,7 @@ module flowtable_access_monitor (
       rise_bus = bus;
     end else if (!rb_valid && active) begin
       active = 1'b0;
-      tb_flowtable_access(int'(write), address, rise_bus - release_bus, int'(held));
+      tb_flowtable_access(int'(write), address, rise_bus, int'(held));
     end
 
     if (rb_phase) bus++;
