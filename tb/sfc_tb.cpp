@@ -1301,15 +1301,15 @@ void Bench::report() {
       errors().error(now_, "event", strprintf("no frame of flow 0x%03x arrived after the plant: %s", p.flow, p.line.c_str()));
 
   // Every buffer is freed exactly once, except the buffer of a descriptor whose
-  // word 0 was lost, which stays allocated until a core reset. The ingress of
-  // the port may also hold one buffer ahead of its next frame.
+  // word 0 was lost, which stays allocated until a core reset. The idle
+  // ingress of the port holds one buffer ahead of its next frame.
   uint64_t leaked[2] = {0, 0};
   for (int d = 0; d < 2; d++) {
     const auto& st = score_.stats;
     leaked[d] = st.leaked_max[d];
     uint32_t count = readback_[strprintf("pb.free_count%d", d)];
-    uint64_t high = 2048 - st.leaked_min[d], low = 2047 - st.leaked_max[d];
-    if (reset_seen_) low = 2047 - st.leaked_max[d], high = 2048;
+    uint64_t high = 2047 - st.leaked_min[d], low = 2047 - st.leaked_max[d];
+    if (reset_seen_) high = 2047;
     if (count < low || count > high)
       errors().error(now_, "check", strprintf("device %d has %u free buffers at the end, %llu to %llu expected", d, count,
                                               (unsigned long long)low, (unsigned long long)high));
