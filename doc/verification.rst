@@ -478,6 +478,28 @@ Case                         What it checks                                     
 ``ci_ecc``                   flow entries written with a single-bit and a double-bit        DR-16
                              error: one corrected and counted, the other failing closed,
                              and VLAN-tagged frames of up to 1,522 bytes
+``ci_ecc_poison``            double-bit errors planted through ECC_INJECT in the expected
+                             entries of two flows at points 1 and 3 while a packet of each
+                             is held there: the flow released at once without the order
+                             check, UNORDERED and SEQ_LOST exact, nothing left stored, the
+                             flow of point 1 still in order at the egress, the flow of
+                             point 3 overtaking its slow frame, and a single-bit error
+                             corrected and counted once
+``ci_ecc_descriptor``        double-bit errors planted in stored descriptors: word 0 at
+                             point 1 (skip, ECC_UNFREED, its buffer kept, FREE_COUNT0 one
+                             lower), word 1 at point 2 (skip, buffer freed there), word 1
+                             of a skip at point 3 (nothing freed twice), every tag
+                             returned and a single-bit error corrected
+``ci_ecc_flow_entry``        a flow entry rewritten in mid-traffic with a double-bit        DR-16
+                             error: no-flow drops until software writes it valid again,
+                             then unordered descriptors from sequence 0, UNORDERED at all
+                             four points, FT_FLAGS set, a slow frame overtaken at the
+                             egress, and a single-bit error in another entry corrected
+``ci_reset_straddle``        flow-table accesses aimed at the end of core resets in
+                             mid-traffic: a read and a write held across the release get
+                             the time-out and have no effect, a read and a write whose
+                             valid rises in the first bus cycle after it are served with
+                             the reset value and take effect, RB_TIMEOUTS counts exactly
 ``ci_trace_capture``         a triggered capture read through registers under traffic:      DR-4
                              window size, trigger position, enabled units only,
                              consecutive sequence numbers per flow

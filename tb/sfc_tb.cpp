@@ -44,6 +44,7 @@ struct TargetAccess {
 struct TargetRelease {
   int first_cycle;
   bool valid_high;
+  uint64_t at;             // simulation time of the report
 };
 static std::vector<TargetAccess> flowtable_accesses;
 static std::vector<TargetRelease> flowtable_releases;
@@ -53,7 +54,7 @@ extern "C" void tb_flowtable_access(int write, int addr, int rise_cycle, int hig
 }
 
 extern "C" void tb_flowtable_release(int first_cycle, int valid_high) {
-  flowtable_releases.push_back({first_cycle, valid_high != 0});
+  flowtable_releases.push_back({first_cycle, valid_high != 0, uint64_t(Verilated::threadContextp()->time())});
 }
 
 static ParsedKey key_of(const FlowSpec& flow) {
@@ -1500,6 +1501,19 @@ void Bench::report() {
   for (const auto& kv : hammer_answers_)
     std::printf("reset probe     0x%04x answered %d times, timed out %d times\n", kv.first, kv.second,
                 hammer_timeouts_[kv.first]);
+  // where the flow-table accesses met each release of a core reset event
+  if (!straddle_.attempt)
+    for (const auto& release : flowtable_releases) {
+      int first = -1;
+      for (const auto& a : flowtable_accesses)
+        if (!a.held_in_reset && a.rise_cycle >= release.first_cycle) {
+          first = a.rise_cycle - release.first_cycle;
+          break;
+        }
+      if (release.at < traffic_start_) continue;
+      std::printf("core reset      flow-table valid %s at the release, first new access %d bus cycles after it\n",
+                  release.valid_high ? "held" : "low", first);
+    }
   // A read waiting at the fabric meets the first bus cycle after a core, clk_sys
   // or RX reset. A register-bus reset also resets the bridge's bus side, which
   // presents its next command once it has crossed, and a USB reset restarts
