@@ -144,7 +144,7 @@ module sfc_top (
       16'h101C, 16'h201C: return 32'h0000_0003;
       16'h5020: return 32'd512;
       16'h3000: return 32'h0000_000F;
-      16'h3004, 16'h3008: return 32'd2048;
+      16'h3004, 16'h3008: return 32'd2047;
       16'h6004, 16'h6404, 16'h6804, 16'h6C04: return 32'h0000_1000;
       default: return 32'h0;
     endcase
