@@ -180,7 +180,7 @@ class Bench {
     int delay = 0, low = -1, high = -1;     // probe delay in usb_clk cycles and its search bounds
     uint32_t primed = 0, answer = 0, index_after = 0, timeouts_before = 0, timeouts_after = 0;
     size_t accesses_before = 0, releases_before = 0;
-    bool straddle_met[2] = {false, false}, first_met[2] = {false, false};   // [write]
+    bool straddle_met[2] = {false, false}, first_met[2] = {false, false};   // indexed by write probe
     std::vector<std::string> lines;
   } straddle_;
 
