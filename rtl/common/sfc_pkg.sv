@@ -49,7 +49,8 @@ package sfc_pkg;
 
   typedef struct packed {
     // word 1
-    logic [3:0]        reserved;
+    logic [2:0]        reserved;
+    logic              unordered;
     logic [15:0]       timestamp;
     logic [7:0]        ip_proto;
     logic [15:0]       l4_dport;
@@ -73,7 +74,8 @@ package sfc_pkg;
   // Flow entry
   // --------------------------------------------------------------------------
   typedef struct packed {
-    logic [19:0]       reserved;
+    logic [18:0]       reserved;
+    logic              unordered;
     logic [3:0]        profile;
     logic              egress_port;
     pass_entry_t [3:0] pass_list;

@@ -69,11 +69,6 @@ module sfc_flowtable
 
   localparam int QUEUE_DEPTH = 4;
 
-  // Entry bit 44 and descriptor bit 124: the flow's sequence state was lost
-  // to a double-bit error, and its descriptors are issued unordered.
-  localparam int ENTRY_UNORDERED = 0;
-  localparam int DESC_UNORDERED  = 0;
-
   // Requesters in round-robin order
   localparam int RQ_REC0    = 0;
   localparam int RQ_REC1    = 1;
@@ -292,7 +287,7 @@ module sfc_flowtable
   always_ff @(posedge clk) begin
     if (s2_zero || (s2_count_ecc && ecc_double)) begin
       s3_word <= '0;
-      s3_word.reserved[ENTRY_UNORDERED] <= (s2_req.kind != REQ_SWEEP);
+      s3_word.unordered <= (s2_req.kind != REQ_SWEEP);
     end else begin
       s3_word <= flow_entry_t'(corrected);
     end
@@ -348,12 +343,11 @@ module sfc_flowtable
 
   logic base_unordered;
 
-  assign base_unordered = base.reserved[ENTRY_UNORDERED];
+  assign base_unordered = base.unordered;
 
   always_comb begin
-    next_word                           = base;
-    next_word.reserved                  = '0;
-    next_word.reserved[ENTRY_UNORDERED] = base_unordered;
+    next_word          = base;
+    next_word.reserved = '0;
     case (s3_req.kind)
       REQ_RECORD: begin
         if (base.valid) begin
@@ -378,7 +372,7 @@ module sfc_flowtable
         next_word.next_seq   = '0;
         next_word.tail_tag   = '0;
         next_word.tail_valid = 1'b0;
-        next_word.reserved   = '0;
+        next_word.unordered  = 1'b0;
       end
       default: ;
     endcase
@@ -428,7 +422,7 @@ module sfc_flowtable
     new_desc.l4_dport     = s3_req.rec.l4_dport;
     new_desc.profile      = base.profile;
     new_desc.pass_list    = base.pass_list;
-    new_desc.reserved[DESC_UNORDERED] = base_unordered;
+    new_desc.unordered    = base_unordered;
   end
 
   // Room is reserved at the grant, so neither queue ever refuses a push.

@@ -61,13 +61,11 @@ module sfc_reorder
   localparam logic [11:0] ADDR_ECC_DOUBLE      = 12'h01C;
   localparam logic [11:0] ADDR_RELEASE_WAITING = 12'h020;
   localparam logic [11:0] ADDR_ECC_DROPS       = 12'h024;
-  localparam logic [11:0] ADDR_ECC_UNFREED     = 12'h028;
+  localparam logic [11:0] ADDR_ECC_UNFREED0    = 12'h028;
   localparam logic [11:0] ADDR_UNORDERED       = 12'h02C;
   localparam logic [11:0] ADDR_SEQ_LOST        = 12'h030;
   localparam logic [11:0] ADDR_ECC_INJECT      = 12'h034;
-
-  // descriptor bit 124, set by the flow table for a flow whose order is lost
-  localparam int DESC_UNORDERED = 0;
+  localparam logic [11:0] ADDR_ECC_UNFREED1    = 12'h038;
 
   localparam logic [7:0] CODE_STORE = EV_RP_STORE + 8'(RP_INDEX);
 
@@ -103,6 +101,8 @@ module sfc_reorder
     logic              valid;
     logic              pseudo;
     logic              unordered;
+    logic              skip;
+    logic              ingress_port;
     logic [TAG_W-1:0]  tag;
     logic [FLOW_W-1:0] flow;
     logic [SEQ_W-1:0]  seq;
@@ -161,12 +161,14 @@ module sfc_reorder
   assign recover_grant = recover_request && !pseudo_valid;
 
   always_comb begin
-    s0.valid     = pseudo_valid || arrival;
-    s0.pseudo    = pseudo_valid;
-    s0.unordered = !pseudo_valid && arr_desc.reserved[DESC_UNORDERED];
-    s0.tag       = pseudo_valid ? pseudo_tag  : arr_desc.tag;
-    s0.flow      = pseudo_valid ? pseudo_flow : arr_desc.flow;
-    s0.seq       = pseudo_valid ? pseudo_seq  : arr_desc.seq;
+    s0.valid        = pseudo_valid || arrival;
+    s0.pseudo       = pseudo_valid;
+    s0.unordered    = !pseudo_valid && arr_desc.unordered;
+    s0.skip         = arr_desc.skip;
+    s0.ingress_port = arr_desc.ingress_port;
+    s0.tag          = pseudo_valid ? pseudo_tag  : arr_desc.tag;
+    s0.flow         = pseudo_valid ? pseudo_flow : arr_desc.flow;
+    s0.seq          = pseudo_valid ? pseudo_seq  : arr_desc.seq;
   end
 
   // test aid: error mask for the next write of one flow
@@ -234,12 +236,14 @@ module sfc_reorder
 
   // present bit with stored flow and sequence, written in S4
   //
-  // Every release also writes its word with present clear, so the flow,
-  // sequence number and unordered bit of a released tag stay here for the
+  // Every release also writes its word with present clear, so the place of a
+  // released tag, and whether it still owns a buffer, stay here for the
   // release output until the tag arrives again.
   typedef struct packed {
     logic              present;
     logic              unordered;
+    logic              skip;
+    logic              ingress_port;
     logic [FLOW_W-1:0] flow;
     logic [SEQ_W-1:0]  seq;
   } stored_t;
@@ -251,12 +255,14 @@ module sfc_reorder
   logic [TAG_W-1:0] recover_tag;
 
   always_comb begin
-    stored_we              = sweep_tags || (s4.valid && (s4_store || s4_release));
-    stored_waddr           = sweep_tags ? sweep_index[TAG_W-1:0] : s4.tag;
-    stored_wdata.present   = !sweep_tags && s4_store;
-    stored_wdata.unordered = !sweep_tags && s4.unordered;
-    stored_wdata.flow      = s4.flow;
-    stored_wdata.seq       = s4.seq;
+    stored_we                 = sweep_tags || (s4.valid && (s4_store || s4_release));
+    stored_waddr              = sweep_tags ? sweep_index[TAG_W-1:0] : s4.tag;
+    stored_wdata.present      = !sweep_tags && s4_store;
+    stored_wdata.unordered    = !sweep_tags && s4.unordered;
+    stored_wdata.skip         = !sweep_tags && s4.skip;
+    stored_wdata.ingress_port = !sweep_tags && s4.ingress_port;
+    stored_wdata.flow         = s4.flow;
+    stored_wdata.seq          = s4.seq;
   end
 
   cell_sram_2p #(.WIDTH($bits(stored_t)), .DEPTH(NUM_TAGS), .OUTREG(0)) u_stored (
@@ -414,26 +420,38 @@ module sfc_reorder
   end
 
   always_ff @(posedge clk) begin
-    s1.pseudo    <= s0.pseudo;
-    s1.unordered <= s0.unordered;
-    s1.tag       <= s0.tag;
-    s1.flow      <= s0.flow;
-    s1.seq       <= s0.seq;
-    s2.pseudo    <= s1.pseudo;
-    s2.unordered <= s1.unordered;
-    s2.tag       <= s1.tag;
-    s2.flow      <= s1.flow;
-    s2.seq       <= s1.seq;
-    s3.pseudo    <= s2.pseudo;
-    s3.unordered <= s2.unordered;
-    s3.tag       <= s2.tag;
-    s3.flow      <= s2.flow;
-    s3.seq       <= s2.seq;
-    s4.pseudo    <= s3.pseudo;
-    s4.unordered <= s3.unordered;
-    s4.tag       <= s3.tag;
-    s4.flow      <= s3.flow;
-    s4.seq       <= s3.seq;
+    s1.pseudo       <= s0.pseudo;
+    s1.unordered    <= s0.unordered;
+    s1.skip         <= s0.skip;
+    s1.ingress_port <= s0.ingress_port;
+    s1.tag          <= s0.tag;
+    s1.flow         <= s0.flow;
+    s1.seq          <= s0.seq;
+
+    // a pseudo-arrival takes its buffer state from the stored word
+    s2.pseudo       <= s1.pseudo;
+    s2.unordered    <= s1.unordered;
+    s2.skip         <= s1.pseudo ? stored_rdata.skip         : s1.skip;
+    s2.ingress_port <= s1.pseudo ? stored_rdata.ingress_port : s1.ingress_port;
+    s2.tag          <= s1.tag;
+    s2.flow         <= s1.flow;
+    s2.seq          <= s1.seq;
+
+    s3.pseudo       <= s2.pseudo;
+    s3.unordered    <= s2.unordered;
+    s3.skip         <= s2.skip;
+    s3.ingress_port <= s2.ingress_port;
+    s3.tag          <= s2.tag;
+    s3.flow         <= s2.flow;
+    s3.seq          <= s2.seq;
+
+    s4.pseudo       <= s3.pseudo;
+    s4.unordered    <= s3.unordered;
+    s4.skip         <= s3.skip;
+    s4.ingress_port <= s3.ingress_port;
+    s4.tag          <= s3.tag;
+    s4.flow         <= s3.flow;
+    s4.seq          <= s3.seq;
 
     s2_link_valid <= link_valid;
     s2_link_next  <= link_next;
@@ -501,7 +519,7 @@ module sfc_reorder
   logic         count_store_corrected;
   logic         count_store_double;
   logic         count_ecc_drop;
-  logic         count_ecc_unfreed;
+  logic [NUM_PORTS-1:0] count_ecc_unfreed;
   logic [TAG_W-1:0] store_error_tag;
 
   sfc_reorder_release #(.RP_INDEX(RP_INDEX)) u_release (
@@ -519,6 +537,8 @@ module sfc_reorder
     .recover_flow      (stored_rdata.flow),
     .recover_seq       (stored_rdata.seq),
     .recover_unordered (stored_rdata.unordered),
+    .recover_skip      (stored_rdata.skip),
+    .recover_port      (stored_rdata.ingress_port),
     .port_up           (port_up),
     .rel_valid         (out_rel_valid),
     .rel_ready         (rel_ready),
@@ -613,7 +633,7 @@ module sfc_reorder
   logic [31:0] ecc_corrected;
   logic [31:0] ecc_double;
   logic [31:0] ecc_drops;
-  logic [31:0] ecc_unfreed;
+  logic [31:0] ecc_unfreed [NUM_PORTS];
   logic [31:0] unordered;
   logic [31:0] seq_lost;
 
@@ -628,9 +648,10 @@ module sfc_reorder
       ecc_corrected   <= '0;
       ecc_double      <= '0;
       ecc_drops       <= '0;
-      ecc_unfreed     <= '0;
       unordered       <= '0;
       seq_lost        <= '0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        ecc_unfreed[p] <= '0;
     end else begin
       if (arrival)         arrivals        <= saturating_inc(arrivals);
       if (count_release)   releases        <= saturating_inc(releases);
@@ -642,7 +663,8 @@ module sfc_reorder
       if (poisoning || count_store_double)
         ecc_double <= saturating_inc(ecc_double);
       if (count_ecc_drop)    ecc_drops   <= saturating_inc(ecc_drops);
-      if (count_ecc_unfreed) ecc_unfreed <= saturating_inc(ecc_unfreed);
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (count_ecc_unfreed[p]) ecc_unfreed[p] <= saturating_inc(ecc_unfreed[p]);
       if (poisoning)         seq_lost    <= saturating_inc(seq_lost);
       if (s4.valid && s4_release && s4_unchecked)
         unordered <= saturating_inc(unordered);
@@ -717,11 +739,12 @@ module sfc_reorder
       ADDR_ECC_DOUBLE:      csr_rdata = ecc_double;
       ADDR_RELEASE_WAITING: csr_rdata = 32'(fifo_count);
       ADDR_ECC_DROPS:       csr_rdata = ecc_drops;
-      ADDR_ECC_UNFREED:     csr_rdata = ecc_unfreed;
+      ADDR_ECC_UNFREED0:    csr_rdata = ecc_unfreed[0];
       ADDR_UNORDERED:       csr_rdata = unordered;
       ADDR_SEQ_LOST:        csr_rdata = seq_lost;
       ADDR_ECC_INJECT:      csr_rdata = {8'h00, inject_flow, 1'b0, inject_word1, inject_word0,
                                          inject_expected, inject_mask};
+      ADDR_ECC_UNFREED1:    csr_rdata = ecc_unfreed[1];
       default:              csr_rdata = 32'h0;
     endcase
   end

@@ -21,14 +21,16 @@ module sfc_reorder_release
   output logic [TAG_W-1:0]     store_raddr,
   input  logic [143:0]         store_rdata,
 
-  // flow, sequence number and unordered bit of a tag whose descriptor has a
-  // double-bit error, from the stored-state array one cycle after the grant
+  // place and buffer state of a tag whose descriptor has a double-bit error,
+  // from the stored-state array one cycle after the grant
   output logic                 recover_valid,
   output logic [TAG_W-1:0]     recover_tag,
   input  logic                 recover_grant,
   input  logic [FLOW_W-1:0]    recover_flow,
   input  logic [SEQ_W-1:0]     recover_seq,
   input  logic                 recover_unordered,
+  input  logic                 recover_skip,
+  input  logic                 recover_port,
 
   input  logic [NUM_PORTS-1:0] port_up,
 
@@ -52,11 +54,9 @@ module sfc_reorder_release
   output logic                 count_corrected,
   output logic                 count_double,
   output logic                 count_ecc_drop,
-  output logic                 count_ecc_unfreed,
+  output logic [NUM_PORTS-1:0] count_ecc_unfreed,
   output logic [TAG_W-1:0]     read_tag
 );
-
-  localparam int DESC_UNORDERED = 0;
 
   typedef enum logic [2:0] {IDLE, READ, DECODE, RECOVER, FETCH, DECIDE, SEND} state_t;
 
@@ -107,14 +107,18 @@ module sfc_reorder_release
 
   // A descriptor with a double-bit error leaves as a skip. Its place comes
   // from the stored-state array, and its buffer is freed only when word 0,
-  // which holds the handle and the skip bit, is intact. The detour starts
-  // from DECIDE on the registered error, to keep the decoder off the state.
+  // which holds the handle and the skip bit, is intact. Otherwise the buffer
+  // stays allocated, and the stored skip bit and port say whose it is. The
+  // detour starts from DECIDE on the registered error, to keep the decoder
+  // off the state.
   logic              lost;
   logic              fetched;
   logic              detour;
   logic [FLOW_W-1:0] lost_flow;
   logic [SEQ_W-1:0]  lost_seq;
   logic              lost_unordered;
+  logic              lost_skip;
+  logic              lost_port;
 
   assign lost          = decoded_double;
   assign detour        = lost && !fetched;
@@ -129,6 +133,8 @@ module sfc_reorder_release
       lost_flow      <= recover_flow;
       lost_seq       <= recover_seq;
       lost_unordered <= recover_unordered;
+      lost_skip      <= recover_skip;
+      lost_port      <= recover_port;
     end
   end
 
@@ -159,13 +165,13 @@ module sfc_reorder_release
     if (exception_verdict)
       outgoing.exception = 1'b1;
     if (lost) begin
-      outgoing                          = '0;
-      outgoing.tag                      = current_tag;
-      outgoing.flow                     = lost_flow;
-      outgoing.seq                      = lost_seq;
-      outgoing.skip                     = 1'b1;
-      outgoing.pass_index               = 2'(RP_INDEX + 1);
-      outgoing.reserved[DESC_UNORDERED] = lost_unordered;
+      outgoing            = '0;
+      outgoing.tag        = current_tag;
+      outgoing.flow       = lost_flow;
+      outgoing.seq        = lost_seq;
+      outgoing.skip       = 1'b1;
+      outgoing.pass_index = 2'(RP_INDEX + 1);
+      outgoing.unordered  = lost_unordered;
     end
   end
 
@@ -250,7 +256,8 @@ module sfc_reorder_release
   assign count_corrected   = deciding && decoded_single;
   assign count_double      = deciding && decoded_double;
   assign count_ecc_drop    = deciding && lost;
-  assign count_ecc_unfreed = deciding && lost && word0_lost;
+  assign count_ecc_unfreed = (deciding && lost && word0_lost && !lost_skip) ?
+                             NUM_PORTS'(1) << lost_port : '0;
   assign read_tag          = current_tag;
 
 endmodule
