@@ -333,6 +333,15 @@ module sfc_flowtable
       base = hist_word[2];
   end
 
+  // A read that the bypass replaces counts nothing. The write it missed
+  // overwrites the word, so an error in it is never used, and an error is
+  // counted once, by the first request that takes the word from the memory.
+  logic count_single;
+  logic count_double;
+
+  assign count_single = s3_single && (s3_bypass == '0);
+  assign count_double = s3_double && (s3_bypass == '0);
+
   // --------------------------------------------------------------------------
   // Modify
   // --------------------------------------------------------------------------
@@ -597,6 +606,8 @@ module sfc_flowtable
   logic [31:0]       tag_releases;
   logic [31:0]       ecc_corrected;
   logic [31:0]       ecc_doubles;
+  logic              double_seen;
+  logic [FLOW_W-1:0] double_flow;
   logic [31:0]       trace_lost;
   logic              lost_event;
   logic              s3_sw_done;
@@ -661,6 +672,8 @@ module sfc_flowtable
       tag_releases  <= '0;
       ecc_corrected <= '0;
       ecc_doubles   <= '0;
+      double_seen   <= 1'b0;
+      double_flow   <= '0;
       trace_lost    <= '0;
       for (int p = 0; p < NUM_PORTS; p++)
         no_flow_drops[p] <= '0;
@@ -672,10 +685,14 @@ module sfc_flowtable
           no_flow_drops[p] <= no_flow_drops[p] + 1'b1;
       if (s3_release && tag_releases != '1)
         tag_releases <= tag_releases + 1'b1;
-      if (s3_single && ecc_corrected != '1)
+      if (count_single && ecc_corrected != '1)
         ecc_corrected <= ecc_corrected + 1'b1;
-      if (s3_double && ecc_doubles != '1)
+      if (count_double && ecc_doubles != '1)
         ecc_doubles <= ecc_doubles + 1'b1;
+      if (count_double) begin
+        double_seen <= 1'b1;
+        double_flow <= s3_req.flow;
+      end
       if (lost_event && trace_lost != '1)
         trace_lost <= trace_lost + 1'b1;
     end
@@ -704,6 +721,7 @@ module sfc_flowtable
           12'h02C: csr_rdata <= 32'(ft_inject);
           12'h030: csr_rdata <= trace_lost;
           12'h034: csr_rdata <= 32'(ft_unordered);
+          12'h038: csr_rdata <= {double_seen, 19'h0, double_flow};
           default: csr_rdata <= '0;
         endcase
       end
@@ -739,9 +757,9 @@ module sfc_flowtable
     if (sweep_finish) begin
       ecc_event.valid = 1'b1;
       ecc_event.code  = EV_SWEEP_DONE;
-    end else if (s3_single || s3_double) begin
+    end else if (count_single || count_double) begin
       ecc_event.valid = 1'b1;
-      ecc_event.code  = s3_double ? EV_ECC_DOUBLE : EV_ECC_CORRECT;
+      ecc_event.code  = count_double ? EV_ECC_DOUBLE : EV_ECC_CORRECT;
       ecc_event.flow  = s3_req.flow;
     end
   end
