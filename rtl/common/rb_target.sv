@@ -10,7 +10,9 @@
 // The fabric holds a valid for up to 16 bus cycles and answers it with the
 // time-out once that has passed. A valid that was already high in the last
 // cycle of reset is therefore left alone until it falls, so that an access
-// answered as a time-out never takes effect after the release.
+// answered as a time-out never takes effect after the release. A unit that
+// answers after the time-out gets no ack out, because the fabric would take
+// it as the answer to its next access of this window.
 module rb_target (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,6 +37,7 @@ module rb_target (
   logic [31:0] answer;
   logic        is_write;
   logic        stale;
+  logic        dropped;
 
   assign csr_rd = (state == ISSUE) && !is_write;
   assign csr_wr = (state == ISSUE) &&  is_write;
@@ -44,6 +47,13 @@ module rb_target (
       stale <= rb_valid;
     else if (rb_phase && !rb_valid)
       stale <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == IDLE)
+      dropped <= 1'b0;
+    else if (rb_phase && !rb_valid)
+      dropped <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -78,7 +88,7 @@ module rb_target (
         end
         ANSWER: begin
           if (rb_phase) begin
-            rb_ack   <= 1'b1;
+            rb_ack   <= rb_valid && !dropped;
             rb_rdata <= answer;
             state    <= IDLE;
           end
