@@ -239,7 +239,9 @@ std::map<std::string, uint64_t> ReferenceModel::contribution(const Fate& fate, i
   if (fate.lost_at >= 0) {
     c[strprintf("rp%d.ecc_drops", fate.lost_at)] = 1;
     c[strprintf("rp%d.ecc_double", fate.lost_at)] = 1;
-    if (fate.lost_word0) c[strprintf("rp%d.ecc_unfreed", fate.lost_at)] = 1;
+    // a packet that was a skip already owned no buffer, so nothing leaks
+    if (fate.lost_word0 && fate.kind == FateKind::EccDrop)
+      c[strprintf("rp%d.ecc_unfreed%d", fate.lost_at, port)] = 1;
   }
   for (int r = 0; r < 4; r++)
     if ((fate.unchecked >> r) & 1) c[strprintf("rp%d.unordered", r)] = 1;

@@ -42,8 +42,10 @@ struct Fate {
   int flow = 0;
   std::array<int, 4> pools{{-1, -1, -1, -1}};  // pool that ran each pass
   // ECC outcomes: the point whose stored descriptor had a double-bit error,
-  // whether word 0 was lost with it, the verdict its pool gave on that pass,
-  // and the points that release the packet without the order check
+  // whether word 0 was lost with it (the buffer of a packet that was not a
+  // skip there then leaks and counts in ECC_UNFREED of its ingress device),
+  // the verdict its pool gave on that pass, and the points that release the
+  // packet without the order check
   int lost_at = -1;
   bool lost_word0 = false;
   int lost_verdict = 0;
