@@ -25,19 +25,23 @@ S2     Expected word leaves the block RAM output register and is corrected (17 d
 S3     The loop: bypass select of the expected value and poison bit, compare with the
        sequence number, increment. Decide release, store or nothing, and form the
        pseudo-arrival of the successor.
-S4     Encode and write the expected value and poison bit back. Write the stored state
-       (present on a store, clear with the flow, sequence number and ``unordered`` on
-       every release). Push a released tag into the release FIFO.
+S4     Encode and write the expected value and poison bit back. On a store or a
+       release, write the stored-state word of the tag (present set by a store and
+       clear on a release, flow, sequence number, ``unordered``, ``skip``,
+       ``ingress_port``). Push a released tag into the release FIFO.
 H1-H3  The last three results of S4, kept only for the bypass.
 =====  ==================================================================================
 
-Every operation writes its flow's expected value back in S4, changed or not. A result
-in the bypass is therefore always the current value of its flow, and the bypass needs no
-write-valid qualifier. The loop holds only decoded values, and encoding sits in S4, so the
+Every operation writes its flow's expected value back in S4, changed or not, a store and
+an unordered descriptor included. A result in the bypass is therefore always the current
+17-bit word of its flow, poison bit included, and the bypass needs no write-valid
+qualifier. The loop holds only decoded values, and encoding sits in S4, so the
 loop path is the bypass multiplexer, a 16-bit compare and a 16-bit increment.
 
 A pseudo-arrival that fails its checks in S3 does nothing and writes back the value it
-read.
+read. It writes no stored state, because its tag may belong to a packet that is still on
+its way. A pseudo-arrival takes ``skip`` and ``ingress_port`` of its tag from the
+stored-state word that it reads in S0, and an arrival takes them from its descriptor.
 
 4.6.2 Bypass depth
 ^^^^^^^^^^^^^^^^^^
@@ -134,11 +138,17 @@ verdict 0, egress port down         skip                      yes    PORT_DOWN_D
 verdict 0, egress port up           unchanged                 no     RELEASES             0x34+r
 double-bit error in word 1 only     skip, fields read back    (1)    ECC_DROPS            0x38+r
 double-bit error in word 0          skip, fields read back    no     ECC_DROPS and        0x38+r
-                                                                     ECC_UNFREED
+                                                                     ECC_UNFREEDd (2)
 ==================================  ========================  =====  ===================  =====
 
-(1) The buffer is freed unless word 0 marks the descriptor as a skip already. The rows
-are taken in order, and a double-bit error overrides every other row.
+(1) The buffer is freed unless word 0 marks the descriptor as a skip already.
+
+(2) d is the stored ``ingress_port``, and only a descriptor whose stored ``skip`` bit is
+clear counts, because a skip owns no buffer.
+
+The rows are taken in order, and a double-bit error overrides every other row. A
+descriptor read counts once in ECC_DOUBLE whether one or both words have a double-bit
+error, and once in ECC_CORRECTED when a word has a single-bit error.
 
 Every release leaves with ``pass_index`` r + 1 and verdict 0, so a verdict is acted on
 once, at the reorder point of its pass. RELEASES counts every ``rel`` handshake, and
@@ -157,13 +167,14 @@ Memory                  Words       OUTREG  Block RAMs  Written           Read
 Expected sequence       4,096 x 24  1       6           S4, sweep         S0, by flow
 Descriptor store        512 x 144   1       4           S1, arrivals      output stage
 Link array              512 x 10    0       1           broadcast, sweep  S0, by tag
-Stored state            512 x 30    0       1           S4, sweep         S0, output stage
+Stored state            512 x 32    0       1           S4, sweep         S0, output stage
 Release FIFO            512 x 9     0       1           S4                output stage
 ======================  ==========  ======  ==========  ================  ================
 
 The expected table has six 4K x 4 tiles, so its read has no depth multiplexer. The
-stored-state word is {present, unordered, flow, seq}. The output stage reads it only for a
-descriptor with a double-bit error, in a cycle in which S0 takes no operation. The clear
+stored-state word is {present, unordered, skip, ingress_port, flow, seq}. The output stage
+reads it only for a descriptor with a double-bit error, in a cycle in which S0 takes no
+operation. The clear
 queue (8 x 9) and the pipeline are flops.
 
 4.6.7 Init sweep and reset
@@ -183,7 +194,10 @@ are cleared by the reset.
 The point emits one event per cycle. A store event (0x30+r) is sent at once. The release
 event waits for a cycle without a store event, and the output stage holds its release
 until then. ECC events (0x71, 0x72) from the expected table and the descriptor store wait
-in one register, and a second one that comes while it is full is counted but not traced.
+in one register. An event that comes while it is full is counted but not traced, and so is
+a descriptor event in the cycle of an expected-table event. A descriptor read with a
+double-bit error in one word and a single-bit error in the other counts in ECC_DOUBLE and
+ECC_CORRECTED and is traced as 0x72 only.
 An expected-table error is seen only when S3 takes the value from the table. A
 single-bit error is then corrected in the data used, and the entry is rewritten with
 correct check bits in S4. A double-bit error poisons the flow, and a double-bit error in

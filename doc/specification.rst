@@ -552,9 +552,16 @@ as a fourth requester. A read returns the corrected current word, including any 
 the pipeline. A write merges the configuration fields of FT_CONFIG into the current word,
 recomputes the check bits and never changes the sequence fields, so a sequence number
 handed out between the software read and write is never handed out again. Event 0x22 is
-traced. Single-bit errors are corrected and counted in ECC_CORRECTED (0x71), double-bit
-errors in ECC_DOUBLE (0x72). The free list holds 512 tags in a ``cell_sram_2p`` and is
-rebuilt at each core reset, and ``tag_free_count`` gives the number of free tags.
+traced. A command written during the init sweep waits, with FT_COMMAND busy, until the
+sweep has ended, and then acts on the swept entry.
+
+Single-bit errors are corrected and counted in ECC_CORRECTED (0x71), double-bit errors in
+ECC_DOUBLE (0x72), and ECC_DOUBLE_FLOW keeps the flow of the last double-bit error. Only a
+read whose word is used counts. A read whose word the bypass replaces counts nothing,
+because the write that it missed overwrites that word, so one error in the memory is
+counted and traced once however many requests read it. The free list holds 512 tags in a
+``cell_sram_2p`` and is rebuilt at each core reset, and ``tag_free_count`` gives the number
+of free tags.
 
 4.4 Tags, sequence numbers, skips and links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,7 +570,10 @@ A tag (0 to 511) names one packet from descriptor issue to its release at the eg
 The number of tags bounds the packets in flight to 512, and a memory indexed by tag
 holds all of them and cannot overflow. A sequence number is 16 bits and is
 compared only for equality. With at most 512 packets of a flow in flight, a number is
-never reused while an older packet with the same number is still in flight.
+never reused while an older ordered packet of the flow with the same number is still in
+flight. A flow entry that is zeroed at run time (section 4.9) restarts at 0 while older
+packets of the flow may still be in flight, but its new descriptors are unordered and are
+never stored or compared, so no reorder point confuses them with the old ones.
 
 Each packet visits each reorder point once, in pass order. Pass p goes through a pool
 when entry p of the pass-list is enabled and the descriptor is not a skip, and otherwise
@@ -588,10 +598,13 @@ another flow early. A successor that passes is fed back into the compare stage a
 pseudo-arrival (section 4.6).
 
 Ownership of a buffer passes from the free list to the ingress and then to the packet.
-A buffer is freed exactly once: by the ingress for an errored or aborted frame, by the
-flow table for a frame whose entry is not valid, by a reorder point for a drop, exception
-or down port, or by the egress after transmission, after a read error or for a down port.
-All of these frees reach the packet buffer through one merge (section 4.8).
+A buffer is freed at most once. It is freed by the ingress for an errored or aborted
+frame, by the flow table for a frame whose entry is not valid, by a reorder point for a
+drop, an exception, a down port or a stored descriptor that lost word 1 to a double-bit
+error, or by the egress after transmission, after a read error or for a down port. A
+stored descriptor that lost word 0 takes its handle with it, and its buffer stays
+allocated until the next core reset (section 4.9.3). All frees reach the packet buffer
+through one merge (section 4.8).
 
 4.5 Engine pools and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,11 +633,12 @@ blocking cannot close a loop between pools and reorder points.
 4.6 Reorder points
 ~~~~~~~~~~~~~~~~~~
 
-Reorder point r orders pass r. Its input ``arr`` takes one descriptor per cycle, and
-ready is low only in a cycle in which a pseudo-arrival enters the pipeline or while the
-init sweep runs. An arrival whose sequence number equals the expected value of its flow
-is released, and the release increments the expected value. Any other arrival is stored
-by tag in a 512 x 144 descriptor store and marked present. After a release, the successor
+Reorder point r orders pass r. Its input ``arr`` takes one descriptor per cycle. Ready is
+low only in a cycle in which a pseudo-arrival enters the pipeline, in the one cycle in
+which the release output reads back the place of a lost descriptor (section 4.9.3), and
+while the init sweep runs. An arrival whose sequence number equals the expected value of
+its flow is released, and the release increments the expected value. Any other arrival is
+stored by tag in a 512 x 144 descriptor store and marked present. After a release, the successor
 found through the link (section 4.4) enters the same compare stage as a pseudo-arrival,
 so all expected-value writes and stores pass one ordering point in order. A flow that
 is poisoned at this point and a descriptor marked ``unordered`` are released without the
@@ -638,7 +652,10 @@ value. The depth of the bypass follows from the pipeline and is derived in secti
 
 Released descriptors leave on ``rel`` in release order with ``pass_index`` advanced to
 r + 1, and a stalled ``rel`` never blocks arrivals, because released tags wait in a FIFO
-of 512. A drop verdict frees the buffer at this reorder point, and the packet goes on as a
+of 512. Every arrival is written to the descriptor store, also one that is released at
+once, and the release output reads it back and corrects it before it acts. Every free of a
+reorder point is therefore made there, after the ECC check, and never by the compare
+stage. A drop verdict frees the buffer at this reorder point, and the packet goes on as a
 skip. An exception or reserved verdict fails closed in the same way. The buffer is freed
 here, the packet travels with ``skip`` and ``exception`` set through the later reorder
 points and the egress, and its remaining passes are not run. A release toward an egress
@@ -691,25 +708,32 @@ different sources is free, and a core reset empties the queue.
 The flow table, the expected-sequence tables and the descriptor stores carry SECDED check
 bits. A single-bit error is corrected in the data used, counted in ECC_CORRECTED of the
 unit and traced as 0x71. A double-bit error cannot be corrected, and the sequencer then
-gives up the order of one flow or the contents of one descriptor. It never stops a flow
-or a reorder point. Every packet still passes every reorder point and returns its tag at
-the egress, so no tag is lost or held twice. No buffer is freed through a handle that may
-be wrong. A buffer whose handle is lost stays allocated, is counted, and is recovered by
-the next core reset, which rebuilds the free lists. A double-bit error is counted in
-ECC_DOUBLE of its unit and traced as 0x72, with the flow for the flow table, the flow and
-tag of the operation for an expected table, and the tag alone for a descriptor store. The
-outcomes are listed below.
+gives up the order of one flow, the contents of one descriptor or the configuration of
+one flow entry. It never stops a reorder point or holds a packet. Every packet still
+passes every reorder point and returns its tag at the egress, so no tag is lost or held
+twice. No buffer is freed through a handle that may be wrong. A buffer whose handle is
+lost stays allocated, is counted, and is recovered by the next core reset, which rebuilds
+the free lists. A flow entry that is lost drops the frames of its flow as no-flow drops
+until software writes it again.
+
+A double-bit error is counted in ECC_DOUBLE of its unit and traced as 0x72, with the flow
+for the flow table, the flow and tag of the operation for an expected table, and the tag
+alone for a descriptor store. An error is counted only by a read whose word is used, so a
+read whose word the bypass replaces counts nothing in the flow table and in the expected
+tables. A descriptor read counts at most once in ECC_DOUBLE and once in ECC_CORRECTED,
+whichever of its two words hold the errors. The outcomes are listed below, where d is the
+ingress port of the packet.
 
 +---------------------------+---------------------------------------+---------------------------+------------------+
 | Double-bit error in       | Outcome                               | Counted in                | Cleared by       |
 +===========================+=======================================+===========================+==================+
-| Flow entry, read outside  | Entry zeroed with ``unordered`` set.  | FT ECC_DOUBLE             | core reset sweep |
-| the reset sweep           | Frames are no-flow drops until        |                           |                  |
+| Flow entry, read outside  | Entry zeroed with ``unordered`` set.  | FT ECC_DOUBLE, flow in    | core reset sweep |
+| the reset sweep           | Frames are no-flow drops until        | ECC_DOUBLE_FLOW           |                  |
 |                           | software writes the entry, and are    |                           |                  |
 |                           | then issued unordered.                |                           |                  |
 +---------------------------+---------------------------------------+---------------------------+------------------+
-| Flow entry, read by the   | Entry zeroed, ``unordered`` clear.    | FT ECC_DOUBLE             | nothing to clear |
-| reset sweep               | Frames are no-flow drops until        |                           |                  |
+| Flow entry, read by the   | Entry zeroed, ``unordered`` clear.    | FT ECC_DOUBLE, flow in    | nothing to clear |
+| reset sweep               | Frames are no-flow drops until        | ECC_DOUBLE_FLOW           |                  |
 |                           | software writes the entry, and are    |                           |                  |
 |                           | then ordered from sequence 0.         |                           |                  |
 +---------------------------+---------------------------------------+---------------------------+------------------+
@@ -725,7 +749,8 @@ outcomes are listed below.
 |                           | skip already.                         |                           |                  |
 +---------------------------+---------------------------------------+---------------------------+------------------+
 | Descriptor word 0, with   | Released as a skip. No buffer is      | RP ECC_DOUBLE, ECC_DROPS, | core reset       |
-| or without word 1         | freed.                                | ECC_UNFREED               | (the buffer)     |
+| or without word 1         | freed.                                | and ECC_UNFREEDd unless   | (the buffer)     |
+|                           |                                       | it was a skip already     |                  |
 +---------------------------+---------------------------------------+---------------------------+------------------+
 
 4.9.1 Flow entry
@@ -741,61 +766,94 @@ as before. A software write keeps ``unordered``, which only the reset sweep clea
 it is set, a frame of the valid entry is issued with descriptor bit 124 (``unordered``)
 set and ``seq = next_seq`` as usual, and ``next_seq`` is incremented. Its issue broadcasts
 ``lnk_clr`` for its tag and no ``lnk_set``, and it leaves ``tail_tag`` and ``tail_valid``
-unchanged. Every reorder point releases an unordered descriptor once it reaches the
-compare stage, without changing the expected value or the poison bit of the flow, and
-counts the release in UNORDERED. The flow's frames therefore leave in the order in which
+unchanged.
+
+Every reorder point releases an unordered descriptor once it reaches the compare stage,
+without the compare, and counts the release in UNORDERED. The operation writes the
+expected entry of the flow back as it found it, so it changes neither the expected value
+nor the poison bit. The one exception is a double-bit error that the unordered operation
+itself reads from the table, which poisons the flow (section 4.9.2) and counts in SEQ_LOST
+as well. The write-back also takes an armed ECC_INJECT mask of the flow, as the write-back
+of any other operation does. The flow's frames therefore leave in the order in which
 they reach reorder point 3, and each of its packets counts once in UNORDERED of every
-reorder point. FT_FLAGS[0] gives the bit of the entry read by the last read command.
-Software that needs the order of the flow back requests a core reset.
+reorder point. FT_FLAGS[0] gives the bit of the entry read by the last read command, and
+ECC_DOUBLE_FLOW names the entry of the last double-bit error, so software finds a lost
+entry without reading all 4,096. Software that needs the order of the flow back requests a
+core reset.
 
 4.9.2 Expected-sequence entry
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An operation in S3 that takes its expected value from the table and
 finds a double-bit error poisons its flow at that point. It is released whatever its
-sequence number, and its write-back stores the entry with ``poison`` set and good check
-bits. While a flow is poisoned at reorder point r, an arrival of it is released as it
-reaches the compare stage and is never stored, and a pseudo-arrival releases its successor
-when the present bit is set and the stored flow and sequence number match, without the
-compare. The expected value is neither compared nor changed. Each of these releases counts
-in UNORDERED, and SEQ_LOST counts the error. Packets of the flow stored before the error
-are released with their predecessors, so none is left behind. At reorder points 0 to 2
-the flow is released in the order in which its packets reach the compare stage, and the
-next reorder point orders it again, so only the counters show the error. At reorder point 3 the flow leaves the egress in the order in
-which its packets reach that point, until the next core reset, whose sweep clears every
-poison bit. Software that needs the order of the flow back requests a core reset. A
-double-bit error in a word that the bypass replaces (section 4.6.2) is neither counted nor
-traced, and the write-back of the operation that read it repairs the entry.
+sequence number, and that release counts once in ECC_DOUBLE, SEQ_LOST and UNORDERED. Its
+write-back stores the entry with ``poison`` set and good check bits, and with the value
+bits as they were read, which mean nothing while ``poison`` is set. The bypass
+(section 4.6.2) forwards the whole 17-bit word, ``poison`` included. An operation that
+takes a poisoned word from the bypass is therefore handled exactly like one that reads it
+from the table, and a later arrival of the flow is released at any spacing from the
+poisoning operation, down to one cycle.
+
+While a flow is poisoned at reorder point r, the expected value is neither compared nor
+changed, and every operation writes the poisoned word back. An arrival of the flow is
+released as it reaches the compare stage and is never stored. A pseudo-arrival is released
+when the stored-state word of its tag has the present bit set, its stored flow equals the
+flow of the packet just released and its stored sequence number equals the sequence
+number of that packet plus one (section 4.6.3). Each of these releases counts in
+UNORDERED. A packet stored before the error waits for its predecessor as before, because
+the link of every ordered packet names its successor. The predecessor is released with or
+without the compare, and its pseudo-arrival then releases the stored packet, so every
+stored chain of the flow drains and none is left behind.
+
+At reorder points 0 to 2 the flow is released in the order in which its packets reach the
+compare stage, and the next reorder point orders it again, so only the counters show the
+error. At reorder point 3 the flow leaves the egress in the order in which its packets
+reach that point, until the next core reset, whose sweep clears every poison bit. Software
+that needs the order of the flow back requests a core reset. A double-bit error in a word
+that the bypass replaces is neither counted nor traced, and the write-back of the
+operation that read it repairs the entry.
 
 4.9.3 Descriptor store
 ^^^^^^^^^^^^^^^^^^^^^^
 
 A stored descriptor has two 72-bit words, each with its own check
-bits (section 3.2). When the release output finds a double-bit error in either word of a
-released tag, it reads the flow, sequence number and ``unordered`` bit of the tag from the
-stored-state array, which every release writes in S4, and sends the packet on as a skip
-with these fields, its tag, ``pass_index`` r + 1 and every other field zero. The read
-takes the stored-state port in a cycle without a pseudo-arrival, and ``arr_ready`` is low
-for that one cycle. The packet keeps its place at the later reorder points, is retired as
-a skip at the egress, and returns its tag there. ECC_DROPS counts it, and event 0x38+r
-carries the flow, tag and sequence number read back. DROPS, EXCEPTIONS and PORT_DOWN_DROPS
-do not count it, and the verdict and the remaining passes of the descriptor are not acted
-on. When word 0 is intact, its handle and skip bit are trusted, and the buffer is freed at
-this point unless the descriptor was already a skip. When word 0 has the error, nothing is
-freed and ECC_UNFREED counts the release. The buffer that the packet held, if it was not a
-skip, then stays allocated until the next core reset, and the free count of its device
-(FREE_COUNT0 or FREE_COUNT1 of the packet buffer) stays one lower with the traffic stopped.
+bits (section 3.2). Every store and every release writes the word of its tag in the
+stored-state array in S4 with present (set by a store, clear on a release), flow, sequence
+number, ``unordered``, ``skip`` and ``ingress_port``. The successor check of a
+pseudo-arrival reads only this array, and only the release output reads the descriptor
+store.
+
+When the release output finds a double-bit error in either word of a released tag, it
+reads the word of the tag back from the stored-state array and sends the packet on as a
+skip with its flow, sequence number and ``unordered`` bit, its tag, ``pass_index`` r + 1
+and every other field zero. The read takes the stored-state port in a cycle without a
+pseudo-arrival, and ``arr_ready`` is low for that one cycle. The packet keeps its place at
+the later reorder points, is retired as a skip at the egress, and returns its tag there.
+ECC_DROPS counts it, and event 0x38+r carries the flow, tag and sequence number read back.
+DROPS, EXCEPTIONS and PORT_DOWN_DROPS do not count it, and the verdict and the remaining
+passes of the descriptor are not acted on.
+
+When word 0 is intact, its handle and skip bit are trusted, and the buffer is freed at this
+point unless the descriptor was already a skip. When word 0 has the error, nothing is
+freed. If the stored ``skip`` bit is clear, the packet still owned its buffer, which then
+stays allocated until the next core reset, and the release counts in ECC_UNFREED0 or
+ECC_UNFREED1 after the stored ``ingress_port``. A skip owns no buffer and counts in
+neither. With the traffic stopped, the free count of device d (FREE_COUNT0 or FREE_COUNT1
+of the packet buffer) is therefore 2,048, less one while the ingress of port d holds a
+buffer, less the sum of ECC_UNFREEDd over the four reorder points.
 
 4.9.4 Error injection
 ^^^^^^^^^^^^^^^^^^^^^
 
 FT_ECC_INJECT of the flow table and ECC_INJECT of each reorder point plant
 errors through the register bus. The flipped bits are written with the next write of the
-chosen memory, after the check bits are computed, and the next read of the word from the
-memory finds them. The flow table counts that read's error even when its bypass supplies
-the entry, and then keeps the bypassed entry. An expected-table read whose value the
-bypass supplies neither counts nor keeps the error. The exact rules are given with each
-register in the Interface Specification.
+chosen memory that an operation makes, after the check bits are computed, and the next
+read of the word from the memory finds them. The init sweeps never take a mask, and the
+flow-table mask is taken only by a software write command. Every operation of a reorder
+point writes its expected entry back, a store included, and every arrival is written to
+the descriptor store, also one that is released at once. A read whose word the bypass
+replaces neither counts nor keeps the error, in the flow table as in the expected tables.
+The exact rules are given with each register in the Interface Specification.
 
 ---------------
 5 Packet buffer
