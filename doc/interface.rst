@@ -202,6 +202,12 @@ reset does not clear (a rule-table entry, for example). A write of RESET_REQ tha
 the register bus itself is acknowledged before the reset is asserted. An access that was
 in flight when the register bus was reset is answered as a time-out.
 
+A target that is out of reset but has not answered after 16 bus cycles gets the same
+time-out answer. Once the fabric has given the time-out, the target never acknowledges
+that access, so a late answer is never taken for the next access of its window. The access
+itself may still be carried out when the unit finishes it, and the target takes the next
+access only after that.
+
 -----------------
 4 Register map
 -----------------
@@ -220,10 +226,12 @@ Window          Unit            Registers added beyond the fixed set
                                 MAC_ADDR_LO (0x03C), PHY_CTRL (0x040)
 0x3000          packet buffer   every register, PB_STATUS (0x000) to REFRESHES1 (0x02C)
 0x4000          ingress         TRACE_LOST (0x018)
-0x5000          flow table      FT_ECC_INJECT (0x02C), TRACE_LOST (0x030), FT_FLAGS (0x034)
+0x5000          flow table      FT_ECC_INJECT (0x02C), TRACE_LOST (0x030), FT_FLAGS (0x034),
+                                ECC_DOUBLE_FLOW (0x038)
 0x6000          pools           POOL_STATUS (0x020)
-0x7000          reorder points  RELEASE_WAITING (0x020), ECC_DROPS (0x024), ECC_UNFREED (0x028),
-                                UNORDERED (0x02C), SEQ_LOST (0x030), ECC_INJECT (0x034)
+0x7000          reorder points  RELEASE_WAITING (0x020), ECC_DROPS (0x024), ECC_UNFREED0 (0x028),
+                                UNORDERED (0x02C), SEQ_LOST (0x030), ECC_INJECT (0x034),
+                                ECC_UNFREED1 (0x038)
 0x8000          egress          QUEUE_DEPTH0 (0x020), QUEUE_DEPTH1 (0x024), TAG_RELEASE_PENDING (0x028)
 0x9000          trace capture   TRIGGER_INDEX (0x040)
 0xA000          crossbar        every register, POOL_IN0 (0x000) to FROM_POOLS3 (0x02C)
@@ -319,6 +327,19 @@ allows.
 | FT_COMMAND written while       | The command is ignored. Software waits for busy to clear before the next   |
 | FT_COMMAND[31] (busy) is set   | command.                                                                   |
 +--------------------------------+----------------------------------------------------------------------------+
+| FT_COMMAND written during the  | The command is held with busy set until the sweep has ended and then acts  |
+| flow-table init sweep          | on the swept entry. A write is never overwritten by the sweep, a read      |
+|                                | returns the swept sequence fields, and the sweep never takes the           |
+|                                | FT_ECC_INJECT mask, which only a write command takes.                      |
++--------------------------------+----------------------------------------------------------------------------+
+| Core reset while a flow-table  | The command is dropped, busy reads 0 after the reset, and software         |
+| command is pending             | writes the command again.                                                  |
++--------------------------------+----------------------------------------------------------------------------+
+| Requests of one flow entry in  | The first request that takes the word from the memory counts the error in  |
+| a row, the entry holding a     | ECC_DOUBLE or ECC_CORRECTED and traces it once. A later request that takes |
+| planted or real ECC error      | the word from the bypass counts nothing and uses the word written before   |
+|                                | it.                                                                        |
++--------------------------------+----------------------------------------------------------------------------+
 | Rule-table write while a slot  | The slot gets the old or the new entry whole, never a mix. Which one it    |
 | reads the same entry           | gets is free.                                                              |
 +--------------------------------+----------------------------------------------------------------------------+
@@ -342,8 +363,15 @@ allows.
 | time-out                       |                                                                            |
 +--------------------------------+----------------------------------------------------------------------------+
 | ECC_INJECT of a reorder point  | The mask is taken by the first write of the armed memory for that flow     |
-| armed while an operation of    | that follows the register write. A write in the cycle of the register      |
-| the flow writes                | write itself does not take it.                                             |
+| armed while an operation of    | that an operation makes after the register write. A write in the cycle of  |
+| the flow writes                | the register write itself does not take it, and the init sweep never takes |
+|                                | it.                                                                        |
++--------------------------------+----------------------------------------------------------------------------+
+| Operations of one flow at a    | The operation that reads the error from the table poisons the flow, and    |
+| reorder point in consecutive   | every later one, whether it takes the poisoned word from the bypass or     |
+| cycles, its expected entry     | from the table, is released without the compare. A stored packet of the    |
+| holding a double-bit error     | flow is released by the pseudo-arrival of its predecessor's release.       |
+|                                | SEQ_LOST and ECC_DOUBLE count the error once.                              |
 +--------------------------------+----------------------------------------------------------------------------+
 | Write of RESET_REQ that resets | The write is acknowledged, and its USB response sent, before the reset is  |
 | the register bus               | asserted.                                                                  |
