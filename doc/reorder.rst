@@ -228,6 +228,12 @@ correction of the output stage into its register, 9.3 to 9.9 ns before and 10.2 
 output leaves a lost descriptor from the registered error flag, so the decoders drive no
 state register. The expected-sequence loop is shorter.
 
+The ``skip`` and ``ingress_port`` bits of the stored state and the second ECC_UNFREED
+counter were added after these runs. They bring the point to 1,940 LUT4, 244 CCU2C and
+1,502 flip-flops with the same 13 DP16KD. One run of each version with the heap placer on
+seed 1 gave 97.8 MHz with them and 90.5 MHz without them, which is within the spread
+between seeds, and the four-seed runs above were not repeated.
+
 4.6.10 Protocol models
 ^^^^^^^^^^^^^^^^^^^^^^
 
