@@ -202,7 +202,7 @@ reset does not clear (a rule-table entry, for example). A write of RESET_REQ tha
 the register bus itself is acknowledged before the reset is asserted. An access that was
 in flight when the register bus was reset is answered as a time-out.
 
-A target that is out of reset but has not answered after 16 bus cycles gets the same
+An access that a target out of reset has not answered after 16 bus cycles gets the same
 time-out answer. Once the fabric has given the time-out, the target never acknowledges
 that access, so a late answer is never taken for the next access of its window. The access
 itself may still be carried out when the unit finishes it, and the target takes the next

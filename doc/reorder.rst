@@ -174,8 +174,7 @@ Release FIFO            512 x 9     0       1           S4                output
 The expected table has six 4K x 4 tiles, so its read has no depth multiplexer. The
 stored-state word is {present, unordered, skip, ingress_port, flow, seq}. The output stage
 reads it only for a descriptor with a double-bit error, in a cycle in which S0 takes no
-operation. The clear
-queue (8 x 9) and the pipeline are flops.
+operation. The clear queue (8 x 9) and the pipeline are flops.
 
 4.6.7 Init sweep and reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
