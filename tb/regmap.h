@@ -87,10 +87,11 @@ inline uint32_t rule_data(int verdict, int service, int jitter) {
 inline uint16_t rp(int r, uint16_t offset) { return uint16_t(0x7000 + 0x400 * r + offset); }
 constexpr uint16_t RP_STORED_NOW = 0x008;
 constexpr uint16_t RP_ECC_DROPS = 0x024;
-constexpr uint16_t RP_ECC_UNFREED = 0x028;
+constexpr uint16_t RP_ECC_UNFREED0 = 0x028;
 constexpr uint16_t RP_UNORDERED = 0x02C;
 constexpr uint16_t RP_SEQ_LOST = 0x030;
 constexpr uint16_t RP_ECC_INJECT = 0x034;
+constexpr uint16_t RP_ECC_UNFREED1 = 0x038;
 constexpr uint16_t POOL_STATUS = 0x020;
 
 // ECC_INJECT targets: expected table, descriptor word 0, descriptor word 1
@@ -188,7 +189,8 @@ inline const std::map<std::string, uint16_t>& counters() {
       table[strprintf("rp%d.ecc_corrected", k)] = rp(k, 0x018);
       table[strprintf("rp%d.ecc_double", k)] = rp(k, 0x01C);
       table[strprintf("rp%d.ecc_drops", k)] = rp(k, RP_ECC_DROPS);
-      table[strprintf("rp%d.ecc_unfreed", k)] = rp(k, RP_ECC_UNFREED);
+      table[strprintf("rp%d.ecc_unfreed0", k)] = rp(k, RP_ECC_UNFREED0);
+      table[strprintf("rp%d.ecc_unfreed1", k)] = rp(k, RP_ECC_UNFREED1);
       table[strprintf("rp%d.unordered", k)] = rp(k, RP_UNORDERED);
       table[strprintf("rp%d.seq_lost", k)] = rp(k, RP_SEQ_LOST);
     }
