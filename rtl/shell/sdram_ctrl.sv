@@ -76,14 +76,20 @@ module sdram_ctrl
     S_WAIT, S_PRECHARGE, S_REFRESH1, S_REFRESH2, S_MODE, S_RUN
   } state_t;
 
+  localparam int RCD_W = (T_RCD > 1) ? $clog2(T_RCD) : 1;
+
+  // rcd_wait counts down from the slot's own activate to its first column
+  // command. Only the transfer that opened a bank sends columns to it, so
+  // tRCD is kept per slot rather than per bank.
   typedef struct packed {
-    logic       valid;
-    cmd_kind_t  kind;
-    logic       port;
-    logic [1:0] bank;
-    logic [8:0] row;
-    logic [7:0] words_m1;
-    logic       active;
+    logic             valid;
+    cmd_kind_t        kind;
+    logic             port;
+    logic [1:0]       bank;
+    logic [8:0]       row;
+    logic [7:0]       words_m1;
+    logic             active;
+    logic [RCD_W-1:0] rcd_wait;
   } slot_t;
 
   function automatic slot_t slot_from(input sdram_cmd_t entry);
@@ -95,11 +101,19 @@ module sdram_ctrl
     slot.row      = entry.buffer[10:2];
     slot.words_m1 = entry.words_m1;
     slot.active   = 1'b0;
+    slot.rcd_wait = '0;
     return slot;
+  endfunction
+
+  // column command possible in the next cycle, write data aside
+  function automatic logic column_due(input slot_t slot, input logic turnaround_ok);
+    return slot.valid && slot.active && (slot.rcd_wait <= RCD_W'(1)) &&
+           (slot.kind == CMD_READ || (slot.kind == CMD_WRITE && turnaround_ok));
   endfunction
 
   state_t            state;
   logic [INIT_W-1:0] init_count;
+  logic              init_expired;
   logic              running;
   logic              flushing;
   logic [REFI_W-1:0] refresh_timer;
@@ -113,35 +127,47 @@ module sdram_ctrl
   // --------------------------------------------------------------------------
   // Timers
   // --------------------------------------------------------------------------
-  // Each constraint has its own down-counter and a registered done flag, so
-  // the scheduler only ever looks at flags.
-  logic [3:0] rc_done;
+  // Each constraint has its own counter. The decisions read only the
+  // registered done flags, either for this cycle or for the next one.
+  logic [3:0] rc_next;
   logic [3:0] rp_done;
-  logic [3:0] rcd_done;
-  logic [3:0] ras_done;
-  logic [3:0] wr_done;
-  logic       rrd_done;
+  logic [3:0] rp_next;
+  logic [3:0] ras_next;
+  logic [3:0] wr_next;
+  logic       rrd_next;
   logic       rfc_done;
-  logic       rtw_done;
+  logic       rfc_next;
+  logic       rtw_next;
 
   logic [3:0] bank_open;
   logic [3:0] bank_released;
+  logic [3:0] bank_released_next;
 
+  logic       column_armed;
+  logic       column_armed_next;
+  logic       bus_free;
   logic       column_go;
   logic       precharge_go;
   logic       activate_go;
   logic       refresh_go;
   logic       discard_go;
+  logic       discard_armed;
+  logic       current_write;
+  logic       read_ending;
   logic       current_done;
-  logic [3:0] closing;
+  logic       advance;
+  logic [3:0] closing_next;
+  logic       closing_any;
   logic [1:0] close_bank;
+  logic [3:0] close_select;
+  logic [3:0] precharge_now;
+  logic [3:0] released_kept;
   logic       act_on_current;
   slot_t      act_slot;
   logic       act_wanted;
-  logic       act_bank_ready;
+  logic [3:0] act_bank_free;
   logic       refresh_due;
   logic       all_idle;
-  logic       promoted;
 
   // activate decided one cycle ahead
   logic       act_ready_q;
@@ -149,29 +175,69 @@ module sdram_ctrl
   logic       act_current_q;
   logic       promoted_q;
   logic [1:0] act_bank_q;
+  logic [3:0] act_bank_select_q;
   logic [8:0] act_row_q;
   logic       act_into_current;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_timer
+    logic act_start;
+    logic pre_start;
+    logic write_start;
+
+    assign act_start   = activate_go && act_bank_select_q[b];
+    assign pre_start   = precharge_now[b];
+    assign write_start = column_go && current_write && current.bank == 2'(b);
+
     sdram_timer #(.CYCLES(T_RC)) u_rc (
-      .clk (clk), .rst_n (rst_n), .start (activate_go && act_bank_q == 2'(b)), .done (rc_done[b]));
+      .clk (clk), .rst_n (rst_n), .start (act_start), .done (), .done_next (rc_next[b]));
     sdram_timer #(.CYCLES(T_RP)) u_rp (
-      .clk (clk), .rst_n (rst_n), .start (precharge_go && close_bank == 2'(b)), .done (rp_done[b]));
-    sdram_timer #(.CYCLES(T_RCD)) u_rcd (
-      .clk (clk), .rst_n (rst_n), .start (activate_go && act_bank_q == 2'(b)), .done (rcd_done[b]));
+      .clk (clk), .rst_n (rst_n), .start (pre_start), .done (rp_done[b]), .done_next (rp_next[b]));
     sdram_timer #(.CYCLES(T_RAS)) u_ras (
-      .clk (clk), .rst_n (rst_n), .start (activate_go && act_bank_q == 2'(b)), .done (ras_done[b]));
+      .clk (clk), .rst_n (rst_n), .start (act_start), .done (), .done_next (ras_next[b]));
     sdram_timer #(.CYCLES(T_WR)) u_wr (
-      .clk (clk), .rst_n (rst_n),
-      .start (column_go && current.kind == CMD_WRITE && current.bank == 2'(b)), .done (wr_done[b]));
+      .clk (clk), .rst_n (rst_n), .start (write_start), .done (), .done_next (wr_next[b]));
+
+    // A bank cannot be released while the current transfer uses it, so its
+    // own write commands need no term here, and a read that ends now releases
+    // it at once.
+    assign released_kept[b] = (flushing ? bank_open[b] : bank_released[b]) && !precharge_now[b];
+    assign closing_next[b]  = ras_next[b] && wr_next[b] &&
+                              (released_kept[b] || (read_ending && current.bank == 2'(b)));
   end
 
   sdram_timer #(.CYCLES(T_RRD)) u_rrd (
-    .clk (clk), .rst_n (rst_n), .start (activate_go), .done (rrd_done));
+    .clk (clk), .rst_n (rst_n), .start (activate_go), .done (), .done_next (rrd_next));
   sdram_timer #(.CYCLES(T_RFC)) u_rfc (
-    .clk (clk), .rst_n (rst_n), .start (refresh_go), .done (rfc_done));
+    .clk (clk), .rst_n (rst_n), .start (refresh_go), .done (rfc_done), .done_next (rfc_next));
   sdram_timer #(.CYCLES(T_RTW)) u_rtw (
-    .clk (clk), .rst_n (rst_n), .start (column_go && current.kind == CMD_READ), .done (rtw_done));
+    .clk (clk), .rst_n (rst_n), .start (column_go && current.kind == CMD_READ), .done (),
+    .done_next (rtw_next));
+
+  // --------------------------------------------------------------------------
+  // Write data
+  // --------------------------------------------------------------------------
+  // The next word is held here, so the column decision starts from a flop of
+  // this block and not from the FIFO output stage. The FIFO refills the
+  // register in the cycle its second half goes out, which keeps one beat per
+  // cycle. Nothing is taken during a flush, so no word of an abandoned frame
+  // is held after it.
+  logic [63:0] word;
+  logic        word_valid;
+  logic        word_used;
+
+  assign wdata_ready = !flushing && (!word_valid || word_used);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flushing)
+      word_valid <= 1'b0;
+    else if (wdata_ready)
+      word_valid <= wdata_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wdata_ready && wdata_valid)
+      word <= wdata;
+  end
 
   // --------------------------------------------------------------------------
   // Scheduler
@@ -179,15 +245,28 @@ module sdram_ctrl
   // One bus command per cycle, in this order: a column command of the current
   // transfer, a precharge of a released bank, an activate of the next row,
   // a refresh. Rows are closed after every transfer.
-  assign closing     = bank_released & ras_done & wr_done;
-  assign refresh_due = (refresh_debt != 3'd0);
-  assign all_idle    = (bank_open == 4'd0) && (rp_done == 4'hF) && rfc_done;
+  assign refresh_due   = (refresh_debt != 3'd0);
+  assign all_idle      = (bank_open == 4'd0) && (rp_done == 4'hF) && rfc_done;
+  assign current_write = (current.kind == CMD_WRITE);
+  assign read_ending   = column_armed && final_beat && (current.kind == CMD_READ);
 
-  always_comb begin
-    close_bank = 2'd0;
-    for (int b = 3; b >= 0; b--)
-      if (closing[b])
-        close_bank = 2'(b);
+  // A bank is closing once it is released and its tRAS and tWR have passed.
+  // The flags are formed a cycle ahead so that the precharge and activate
+  // decisions each take one look-up table from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing_any  <= 1'b0;
+      close_bank   <= 2'd0;
+      close_select <= 4'd0;
+    end else begin
+      closing_any  <= (closing_next != 4'd0);
+      close_select <= 4'd0;
+      for (int b = 3; b >= 0; b--)
+        if (closing_next[b]) begin
+          close_bank   <= 2'(b);
+          close_select <= 4'b0001 << b;
+        end
+    end
   end
 
   // The upcoming command is activated while the current one still moves data,
@@ -196,62 +275,67 @@ module sdram_ctrl
   assign act_slot       = act_on_current ? current : upcoming;
   assign act_wanted     = act_on_current ||
                           (upcoming.valid && (upcoming.kind != CMD_DISCARD) && !upcoming.active);
-  assign act_bank_ready = !bank_open[act_slot.bank] && rc_done[act_slot.bank] &&
-                          rp_done[act_slot.bank];
+  assign act_bank_free  = ~bank_open & rc_next & rp_next;
 
-  // The activate is judged on the state of the cycle before it goes out. In
-  // between, timers can only finish and rows can only close elsewhere; the
-  // one change that matters, an activate in that cycle, is excluded, and a
-  // target promoted to the current slot is followed there.
+  // The activate is judged one cycle ahead, on the timer flags of the cycle it
+  // goes out in. In between, timers can only finish and rows can only close
+  // elsewhere. The one change that matters, an activate in that cycle, is
+  // excluded, and a target promoted to the current slot is followed there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      act_ready_q   <= 1'b0;
-      act_issued_q  <= 1'b0;
-      act_current_q <= 1'b0;
-      promoted_q    <= 1'b0;
-      act_bank_q    <= 2'd0;
-      act_row_q     <= 9'd0;
+      act_ready_q       <= 1'b0;
+      act_issued_q      <= 1'b0;
+      act_current_q     <= 1'b0;
+      promoted_q        <= 1'b0;
+      act_bank_q        <= 2'd0;
+      act_bank_select_q <= 4'd0;
+      act_row_q         <= 9'd0;
     end else begin
-      act_ready_q   <= running && !flushing && act_wanted && !refresh_due && act_bank_ready &&
-                       rrd_done && rfc_done;
-      act_issued_q  <= activate_go;
-      act_current_q <= act_on_current;
-      promoted_q    <= promoted;
-      act_bank_q    <= act_slot.bank;
-      act_row_q     <= act_slot.row;
+      act_ready_q       <= running && !flushing && act_wanted && !refresh_due &&
+                           act_bank_free[act_slot.bank] && rrd_next && rfc_next;
+      act_issued_q      <= activate_go;
+      act_current_q     <= act_on_current;
+      promoted_q        <= advance && upcoming.valid;
+      act_bank_q        <= act_slot.bank;
+      act_bank_select_q <= 4'b0001 << act_slot.bank;
+      act_row_q         <= act_slot.row;
     end
   end
 
   assign act_into_current = act_current_q || promoted_q;
 
-  always_comb begin
-    column_go    = 1'b0;
-    precharge_go = 1'b0;
-    activate_go  = 1'b0;
-    refresh_go   = 1'b0;
-    discard_go   = 1'b0;
+  // A column command is armed one cycle ahead from the slot that will be
+  // current then. Only the write data is looked at in the cycle itself, and
+  // a write waiting for its data keeps the bus idle. The bus is free for the
+  // other commands exactly when no column command is armed.
+  assign column_armed_next =
+    running && !flushing && !cmd_flush &&
+    (advance ? column_due(upcoming, rtw_next && !(current.valid && current.kind == CMD_READ))
+             : column_due(current, rtw_next));
 
-    if (running && !flushing) begin
-      discard_go = current.valid && (current.kind == CMD_DISCARD) && wdata_valid;
-
-      if (current.valid && current.active && rcd_done[current.bank] &&
-          (current.kind == CMD_READ || (wdata_valid && rtw_done)))
-        column_go = 1'b1;
-      else if (closing != 4'd0)
-        precharge_go = 1'b1;
-      else if (act_ready_q && !act_issued_q)
-        activate_go = 1'b1;
-      else if (refresh_due && all_idle)
-        refresh_go = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_armed <= 1'b0;
+      bus_free     <= 1'b0;
+    end else begin
+      column_armed <= column_armed_next;
+      bus_free     <= running && !cmd_flush && !column_armed_next;
     end
   end
 
-  assign current_done = final_beat && (column_go || discard_go);
-  assign promoted     = (!current.valid || current_done) && upcoming.valid;
-  assign cmd_ready    = running && !cmd_flush && !flushing && !upcoming.valid;
-  assign wdata_ready  = (column_go && current.kind == CMD_WRITE && beat[0]) ||
-                        (discard_go && beat[0]);
-  assign ready        = running;
+  assign column_go     = column_armed && (!current_write || word_valid);
+  assign discard_go    = discard_armed && word_valid;
+  assign precharge_go  = bus_free && closing_any;
+  assign precharge_now = precharge_go ? close_select : 4'd0;
+  assign activate_go   = bus_free && !closing_any && act_ready_q && !act_issued_q;
+  assign refresh_go    = bus_free && !closing_any && !(act_ready_q && !act_issued_q) &&
+                         refresh_due && all_idle;
+
+  assign current_done  = final_beat && (column_go || discard_go);
+  assign advance       = !current.valid || current_done;
+  assign cmd_ready     = running && !cmd_flush && !flushing && !upcoming.valid;
+  assign word_used     = beat[0] && ((column_go && current_write) || discard_go);
+  assign ready         = running;
 
   // The flush is taken one cycle late everywhere except at the command FIFO,
   // which keeps the FIFO's reset fan-out off the scheduler. The one column
@@ -266,25 +350,31 @@ module sdram_ctrl
   // --------------------------------------------------------------------------
   // Init sequence, refresh timer
   // --------------------------------------------------------------------------
+  // init_expired is init_count == 0, kept as a flop for the pin registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= S_WAIT;
       init_count    <= INIT_W'(INIT_CYCLES);
+      init_expired  <= (INIT_CYCLES == 0);
       running       <= 1'b0;
       refresh_timer <= REFI_W'(REFRESH_INTERVAL - 1);
       refresh_debt  <= 3'd0;
     end else begin
-      if (init_count != '0)
-        init_count <= init_count - 1'b1;
+      if (!init_expired) begin
+        init_count   <= init_count - 1'b1;
+        init_expired <= (init_count == INIT_W'(1));
+      end
 
-      case (state)
-        S_WAIT:      if (init_count == '0) begin state <= S_PRECHARGE; end
-        S_PRECHARGE: if (init_count == '0) begin state <= S_REFRESH1; init_count <= INIT_W'(T_RP);    end
-        S_REFRESH1:  if (init_count == '0) begin state <= S_REFRESH2; init_count <= INIT_W'(REF_GAP); end
-        S_REFRESH2:  if (init_count == '0) begin state <= S_MODE;     init_count <= INIT_W'(REF_GAP); end
-        S_MODE:      if (init_count == '0) begin state <= S_RUN;      init_count <= INIT_W'(T_MRD);   end
-        default:     running <= (init_count == '0);
-      endcase
+      if (init_expired) begin
+        case (state)
+          S_WAIT:      begin state <= S_PRECHARGE; end
+          S_PRECHARGE: begin state <= S_REFRESH1; init_count <= INIT_W'(T_RP);    init_expired <= (T_RP == 0);    end
+          S_REFRESH1:  begin state <= S_REFRESH2; init_count <= INIT_W'(REF_GAP); init_expired <= (REF_GAP == 0); end
+          S_REFRESH2:  begin state <= S_MODE;     init_count <= INIT_W'(REF_GAP); init_expired <= (REF_GAP == 0); end
+          S_MODE:      begin state <= S_RUN;      init_count <= INIT_W'(T_MRD);   init_expired <= (T_MRD == 0);   end
+          default:     running <= 1'b1;
+        endcase
+      end
 
       if (running) begin
         if (refresh_timer == '0)
@@ -309,6 +399,7 @@ module sdram_ctrl
       upcoming.valid <= 1'b0;
       beat           <= '0;
       final_beat     <= 1'b0;
+      discard_armed  <= 1'b0;
     end else begin
       slot_t next_current;
       slot_t next_upcoming;
@@ -316,17 +407,26 @@ module sdram_ctrl
       next_current  = current;
       next_upcoming = upcoming;
 
-      if (activate_go && act_into_current)
-        next_current.active = 1'b1;
-      if (activate_go && !act_into_current)
-        next_upcoming.active = 1'b1;
+      if (current.rcd_wait != '0)
+        next_current.rcd_wait = current.rcd_wait - 1'b1;
+      if (upcoming.rcd_wait != '0)
+        next_upcoming.rcd_wait = upcoming.rcd_wait - 1'b1;
+
+      if (activate_go && act_into_current) begin
+        next_current.active   = 1'b1;
+        next_current.rcd_wait = RCD_W'(T_RCD - 1);
+      end
+      if (activate_go && !act_into_current) begin
+        next_upcoming.active   = 1'b1;
+        next_upcoming.rcd_wait = RCD_W'(T_RCD - 1);
+      end
 
       if (column_go || discard_go) begin
         beat       <= beat + 9'd1;
-        final_beat <= (beat + 9'd1 == {current.words_m1, 1'b1});
+        final_beat <= (beat == {current.words_m1, 1'b0});
       end
 
-      if (!current.valid || current_done) begin
+      if (advance) begin
         next_current        = next_upcoming;
         next_upcoming.valid = 1'b0;
         beat                <= '0;
@@ -336,8 +436,10 @@ module sdram_ctrl
       if (cmd_valid && cmd_ready)
         next_upcoming = slot_from(cmd);
 
-      current  <= next_current;
-      upcoming <= next_upcoming;
+      current       <= next_current;
+      upcoming      <= next_upcoming;
+      discard_armed <= running && !cmd_flush && next_current.valid &&
+                       (next_current.kind == CMD_DISCARD);
     end
   end
 
@@ -346,21 +448,22 @@ module sdram_ctrl
   // --------------------------------------------------------------------------
   // A bank is released when the transfer that opened it ends, or at a flush,
   // and is precharged from there.
+  always_comb begin
+    bank_released_next = released_kept;
+    if (current_done && current.kind != CMD_DISCARD)
+      bank_released_next[current.bank] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_open     <= 4'd0;
       bank_released <= 4'd0;
     end else begin
-      if (flushing)
-        bank_released <= bank_open;
-      if (current_done && current.kind != CMD_DISCARD)
-        bank_released[current.bank] <= 1'b1;
+      bank_released <= bank_released_next;
       if (activate_go)
-        bank_open[act_bank_q] <= 1'b1;
-      if (precharge_go) begin
-        bank_open[close_bank]     <= 1'b0;
-        bank_released[close_bank] <= 1'b0;
-      end
+        bank_open <= bank_open | act_bank_select_q;
+      if (precharge_go)
+        bank_open <= bank_open & ~close_select;
     end
   end
 
@@ -384,15 +487,15 @@ module sdram_ctrl
       sd_dqm                                 <= running ? 4'h0 : 4'hF;
 
       case (state)
-        S_PRECHARGE: if (init_count == '0) begin
+        S_PRECHARGE: if (init_expired) begin
           {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= OP_PRE;
           sd_addr                                <= 13'h0400;
         end
-        S_REFRESH1, S_REFRESH2: if (init_count == '0) begin
+        S_REFRESH1, S_REFRESH2: if (init_expired) begin
           {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= OP_REF;
           refresh_pulse                          <= 1'b1;
         end
-        S_MODE: if (init_count == '0) begin
+        S_MODE: if (init_expired) begin
           {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= OP_MRS;
           sd_ba                                  <= 2'd0;
           sd_addr                                <= MODE_WORD;
@@ -421,7 +524,7 @@ module sdram_ctrl
   end
 
   always_ff @(posedge clk) begin
-    sd_dq_out <= beat[0] ? wdata[63:32] : wdata[31:0];
+    sd_dq_out <= beat[0] ? word[63:32] : word[31:0];
   end
 
   // --------------------------------------------------------------------------
@@ -459,5 +562,17 @@ module sdram_ctrl
         rdata_push[return_port[READ_LATENCY]] <= 1'b1;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+`ifdef SFC_ASSERT
+  // The closing flags leave out the current transfer's own bank.
+  always_ff @(posedge clk) begin
+    if (rst_n && !flushing && current.valid && current.active)
+      assert (!bank_released[current.bank])
+        else $error("sdram_ctrl: bank %0d released while its transfer runs", current.bank);
+  end
+`endif
 
 endmodule
