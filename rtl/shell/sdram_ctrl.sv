@@ -154,6 +154,7 @@ module sdram_ctrl
   logic       discard_armed;
   logic       current_write;
   logic       read_ending;
+  logic       write_ending;
   logic       current_done;
   logic       advance;
   logic [3:0] closing_next;
@@ -198,11 +199,13 @@ module sdram_ctrl
       .clk (clk), .rst_n (rst_n), .start (write_start), .done (), .done_next (wr_next[b]));
 
     // A bank cannot be released while the current transfer uses it, so its
-    // own write commands need no term here, and a read that ends now releases
-    // it at once.
+    // own write commands need no term here. A transfer that ends now releases
+    // its bank at once, a write only when tWR is a single cycle.
     assign released_kept[b] = (flushing ? bank_open[b] : bank_released[b]) && !precharge_now[b];
-    assign closing_next[b]  = ras_next[b] && wr_next[b] &&
-                              (released_kept[b] || (read_ending && current.bank == 2'(b)));
+    assign closing_next[b]  = ras_next[b] &&
+                              (wr_next[b] && released_kept[b] ||
+                               wr_next[b] && read_ending && current.bank == 2'(b) ||
+                               (T_WR <= 1) && write_ending && current.bank == 2'(b));
   end
 
   sdram_timer #(.CYCLES(T_RRD)) u_rrd (
@@ -249,6 +252,7 @@ module sdram_ctrl
   assign all_idle      = (bank_open == 4'd0) && (rp_done == 4'hF) && rfc_done;
   assign current_write = (current.kind == CMD_WRITE);
   assign read_ending   = column_armed && final_beat && (current.kind == CMD_READ);
+  assign write_ending  = column_go && final_beat && current_write;
 
   // A bank is closing once it is released and its tRAS and tWR have passed.
   // The flags are formed a cycle ahead so that the precharge and activate
