@@ -207,6 +207,8 @@ module sfc_top
   logic [1:0][71:0] tx_data;
   logic [1:0]       tx_valid;
   logic [1:0]       tx_ready;
+  logic [1:0]       tx_fifo_ready;
+  logic             pb_ready;
   logic [1:0]       port_up;
   logic [9:0]       tag_free_count;
   logic [1:0][11:0] buffers_free;
@@ -293,8 +295,8 @@ module sfc_top
       .rx_ready       (rx_ready[port]),
       .rx_flush       (mac_rx_flush[port]),
       .tx_data        (tx_data[port]),
-      .tx_valid       (tx_valid[port]),
-      .tx_ready       (tx_ready[port]),
+      .tx_valid       (tx_valid[port] && pb_ready),
+      .tx_ready       (tx_fifo_ready[port]),
       .port_up        (port_up[port]),
       .rx_clock_alive (rx_clock_alive[port]),
       .tag_free_count (tag_free_count),
@@ -334,7 +336,11 @@ module sfc_top
   logic              pb_free_valid;
   logic              pb_free_ready;
   logic [11:0]       pb_free_handle;
-  logic              pb_ready;
+
+  // The TX FIFOs take words again two clk_core cycles after a clk_sys reset.
+  // Valid and ready are both held off until pb_ready, so the egress sends
+  // nothing before the SDRAMs are initialized, as the packet-buffer ports.
+  assign tx_ready = tx_fifo_ready & {2{pb_ready}};
 
   pbuf_top u_pbuf (
     .clk_core         (clk_core),
