@@ -209,13 +209,15 @@ Interface Specification give, for each register, the resets that clear it.
 |                |                                        |                          | drops meanwhile. The reset ends 1,024 rxc edges    |
 |                |                                        |                          | after the clock is seen alive.                     |
 +----------------+----------------------------------------+--------------------------+----------------------------------------------------+
-| clk_sys        | Both SDRAM controllers, which          | Free lists, buffer       | pb_ready, pb_wr_ready, pb_rd_req_ready and         |
-| (rst_sys_n)    | initialize their devices again, and    | ownership and the        | tx_ready are low until the devices are             |
-|                | all stored frames are lost. Both TX    | descriptors in flight    | initialized. The partner sees the frame that was   |
-|                | MACs with the frame being sent and the | (all on clk_core). The   | being sent end with a bad FCS. Every packet whose  |
-|                | PAUSE timers. Both sides of the TX     | MAC statistics.          | data was written before the reset, or whose write  |
-|                | FIFOs and of the packet-buffer         |                          | was cut by it, reads back with pb_rd_error and     |
-|                | crossings.                             |                          | leaves the egress as an errored frame. The TX MAC  |
+| clk_sys        | Both SDRAM controllers, which          | Free lists, buffer       | pb_ready, pb_wr_ready and pb_rd_req_ready are low  |
+| (rst_sys_n)    | initialize their devices again, and    | ownership and the        | until the devices are initialized. tx_ready is     |
+|                | all stored frames are lost. Both TX    | descriptors in flight    | held low while pb_ready is low, so the egress      |
+|                | MACs with the frame being sent and the | (all on clk_core). The   | sends nothing before that (section 5.3 gives the   |
+|                | PAUSE timers. Both sides of the TX     | MAC statistics.          | first cycle). The partner sees the frame that was  |
+|                | FIFOs and of the packet-buffer         |                          | being sent end with a bad FCS. Every packet whose  |
+|                | crossings.                             |                          | data was written before the reset, or whose write  |
+|                |                                        |                          | was cut by it, reads back with pb_rd_error and     |
+|                |                                        |                          | leaves the egress as an errored frame. The TX MAC  |
 |                |                                        |                          | drops it, READ_ERRORS counts it, and its buffer is |
 |                |                                        |                          | freed. A PAUSE frame is sent at the end of the     |
 |                |                                        |                          | reset if XOFF is high.                             |
@@ -738,6 +740,41 @@ is an inverted ODDRX1F of clk_sys, and read data is captured on the falling edge
 clk_sys behind a DELAYG of 96 taps (section 10.4). A reset of clk_sys initializes the
 device again, and a per-device epoch marks each buffer written before it, and its
 later read returns ``pb_rd_error``.
+
+The controller holds two commands, the current transfer and the upcoming one, and puts
+at most one command on the bus in each cycle. A column command of the current transfer
+comes first, then a precharge of a bank whose transfer has ended, then the activate of
+the next row, then a refresh. Every row is closed after its transfer, and the upcoming
+row is activated while the current transfer still moves data, which hides its tRCD.
+Each decision is formed one cycle ahead from registered state: the column command is
+armed from the slot that will be current, every timer also holds its done flag for the
+next cycle, and the bank to close and the row to open are chosen a cycle early. Only
+the write data is looked at in the cycle itself. The next write word is held in a
+register of the controller, which the FIFO refills while the second half of the word
+goes out, so a write runs at one beat per cycle. A write that finds no word leaves the
+bus idle for that cycle. The spacing rules, in clk_sys cycles, are listed below.
+
+=======================  ======  ===========================================================
+Rule                     Cycles  From and to
+=======================  ======  ===========================================================
+tRCD                     3       activate to the first read or write of that row
+tRAS                     6       activate to precharge of the same bank
+tRC                      8       activate to activate of the same bank
+tRP                      3       precharge to activate of the same bank, or to refresh
+tWR                      2       last write to precharge of the same bank
+tRRD                     2       activate to activate of any bank
+tRFC                     8       refresh to the next activate or refresh
+Read to write            5       read to write, one idle DQ cycle after the read data at CAS
+                                 latency 3
+Refresh interval         960     between refreshes falling due, at most seven owed
+=======================  ======  ===========================================================
+
+Each controller sets its ready flag at the 12,575th clk_sys edge after the edge that
+releases ``rst_sys_n`` (100.6 us), three cycles after the mode register is loaded. Both
+controllers share the clock and the reset, so the two flags rise together. ``pb_ready``
+rises at the second clk_core edge after that clk_sys edge (an edge at the same instant is
+not counted), and ``tx_ready`` rises with it, so a word that the egress offers in that
+clk_core cycle is the first that a TX FIFO accepts.
 
 ---------------------
 6 Admission and PAUSE
