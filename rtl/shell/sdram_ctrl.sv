@@ -154,9 +154,11 @@ module sdram_ctrl
   logic       discard_armed;
   logic       current_write;
   logic       read_ending;
+  logic       word_ending;
   logic       write_ending;
   logic       current_done;
   logic       advance;
+  logic [3:0] closing;
   logic [3:0] closing_next;
   logic       closing_any;
   logic [1:0] close_bank;
@@ -250,28 +252,24 @@ module sdram_ctrl
   // a refresh. Rows are closed after every transfer.
   assign refresh_due   = (refresh_debt != 3'd0);
   assign all_idle      = (bank_open == 4'd0) && (rp_done == 4'hF) && rfc_done;
-  assign current_write = (current.kind == CMD_WRITE);
-  assign read_ending   = column_armed && final_beat && (current.kind == CMD_READ);
-  assign write_ending  = column_go && final_beat && current_write;
+  assign write_ending  = word_ending && word_valid && current_write;
 
   // A bank is closing once it is released and its tRAS and tWR have passed.
-  // The flags are formed a cycle ahead so that the precharge and activate
-  // decisions each take one look-up table from flops.
+  // The flags are formed a cycle ahead, so that the precharge and activate
+  // decisions start from flops. The lowest closing bank goes first.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      closing_any  <= 1'b0;
-      close_bank   <= 2'd0;
-      close_select <= 4'd0;
-    end else begin
-      closing_any  <= (closing_next != 4'd0);
-      close_select <= 4'd0;
-      for (int b = 3; b >= 0; b--)
-        if (closing_next[b]) begin
-          close_bank   <= 2'(b);
-          close_select <= 4'b0001 << b;
-        end
-    end
+    if (!rst_n)
+      closing <= 4'd0;
+    else
+      closing <= closing_next;
   end
+
+  assign closing_any  = (closing != 4'd0);
+  assign close_select = {closing[3] && closing[2:0] == 3'd0,
+                         closing[2] && closing[1:0] == 2'd0,
+                         closing[1] && !closing[0],
+                         closing[0]};
+  assign close_bank   = {close_select[3] || close_select[2], close_select[3] || close_select[1]};
 
   // The upcoming command is activated while the current one still moves data,
   // which hides its tRCD behind the transfer.
@@ -335,7 +333,7 @@ module sdram_ctrl
   assign refresh_go    = bus_free && !closing_any && !(act_ready_q && !act_issued_q) &&
                          refresh_due && all_idle;
 
-  assign current_done  = final_beat && (column_go || discard_go);
+  assign current_done  = read_ending || (word_ending && word_valid);
   assign advance       = !current.valid || current_done;
   assign cmd_ready     = running && !cmd_flush && !flushing && !upcoming.valid;
   assign word_used     = beat[0] && ((column_go && current_write) || discard_go);
@@ -397,6 +395,10 @@ module sdram_ctrl
   // --------------------------------------------------------------------------
   // Slots
   // --------------------------------------------------------------------------
+  // The kind of the current transfer and the way it ends are registered with
+  // the slot, so that its end takes one look-up table from flops: a read ends
+  // on its final beat, a write or discard on its final beat if the word is
+  // there.
   always_ff @(posedge clk) begin
     if (!rst_n || flushing) begin
       current.valid  <= 1'b0;
@@ -404,12 +406,19 @@ module sdram_ctrl
       beat           <= '0;
       final_beat     <= 1'b0;
       discard_armed  <= 1'b0;
+      read_ending    <= 1'b0;
+      word_ending    <= 1'b0;
     end else begin
-      slot_t next_current;
-      slot_t next_upcoming;
+      slot_t      next_current;
+      slot_t      next_upcoming;
+      logic [8:0] next_beat;
+      logic       next_final;
+      logic       next_discard;
 
       next_current  = current;
       next_upcoming = upcoming;
+      next_beat     = beat;
+      next_final    = final_beat;
 
       if (current.rcd_wait != '0)
         next_current.rcd_wait = current.rcd_wait - 1'b1;
@@ -426,24 +435,32 @@ module sdram_ctrl
       end
 
       if (column_go || discard_go) begin
-        beat       <= beat + 9'd1;
-        final_beat <= (beat == {current.words_m1, 1'b0});
+        next_beat  = beat + 9'd1;
+        next_final = (beat == {current.words_m1, 1'b0});
       end
 
       if (advance) begin
         next_current        = next_upcoming;
         next_upcoming.valid = 1'b0;
-        beat                <= '0;
-        final_beat          <= 1'b0;
+        next_beat           = '0;
+        next_final          = 1'b0;
       end
 
       if (cmd_valid && cmd_ready)
         next_upcoming = slot_from(cmd);
 
+      next_discard = running && !cmd_flush && next_current.valid &&
+                     (next_current.kind == CMD_DISCARD);
+
       current       <= next_current;
       upcoming      <= next_upcoming;
-      discard_armed <= running && !cmd_flush && next_current.valid &&
-                       (next_current.kind == CMD_DISCARD);
+      beat          <= next_beat;
+      final_beat    <= next_final;
+      current_write <= (next_current.kind == CMD_WRITE);
+      discard_armed <= next_discard;
+      read_ending   <= next_final && column_armed_next && (next_current.kind == CMD_READ);
+      word_ending   <= next_final && (column_armed_next && (next_current.kind == CMD_WRITE) ||
+                                      next_discard);
     end
   end
 
