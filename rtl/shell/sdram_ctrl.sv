@@ -114,6 +114,7 @@ module sdram_ctrl
   state_t            state;
   logic [INIT_W-1:0] init_count;
   logic              init_expired;
+  logic [INIT_W-1:0] init_reload;
   logic              running;
   logic              flushing;
   logic [REFI_W-1:0] refresh_timer;
@@ -353,6 +354,15 @@ module sdram_ctrl
   // Init sequence, refresh timer
   // --------------------------------------------------------------------------
   // init_expired is init_count == 0, kept as a flop for the pin registers
+  always_comb begin
+    case (state)
+      S_PRECHARGE:            init_reload = INIT_W'(T_RP);
+      S_REFRESH1, S_REFRESH2: init_reload = INIT_W'(REF_GAP);
+      S_MODE:                 init_reload = INIT_W'(T_MRD);
+      default:                init_reload = '0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= S_WAIT;
@@ -368,12 +378,14 @@ module sdram_ctrl
       end
 
       if (init_expired) begin
+        init_count   <= init_reload;
+        init_expired <= (init_reload == '0);
         case (state)
-          S_WAIT:      begin state <= S_PRECHARGE; end
-          S_PRECHARGE: begin state <= S_REFRESH1; init_count <= INIT_W'(T_RP);    init_expired <= (T_RP == 0);    end
-          S_REFRESH1:  begin state <= S_REFRESH2; init_count <= INIT_W'(REF_GAP); init_expired <= (REF_GAP == 0); end
-          S_REFRESH2:  begin state <= S_MODE;     init_count <= INIT_W'(REF_GAP); init_expired <= (REF_GAP == 0); end
-          S_MODE:      begin state <= S_RUN;      init_count <= INIT_W'(T_MRD);   init_expired <= (T_MRD == 0);   end
+          S_WAIT:      state   <= S_PRECHARGE;
+          S_PRECHARGE: state   <= S_REFRESH1;
+          S_REFRESH1:  state   <= S_REFRESH2;
+          S_REFRESH2:  state   <= S_MODE;
+          S_MODE:      state   <= S_RUN;
           default:     running <= 1'b1;
         endcase
       end
