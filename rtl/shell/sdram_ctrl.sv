@@ -118,6 +118,7 @@ module sdram_ctrl
   logic              running;
   logic              flushing;
   logic [REFI_W-1:0] refresh_timer;
+  logic              refresh_tick;
   logic [2:0]        refresh_debt;
 
   slot_t             current;
@@ -171,7 +172,8 @@ module sdram_ctrl
   logic       act_wanted;
   logic [3:0] act_bank_free;
   logic       refresh_due;
-  logic       all_idle;
+  logic       idle_q;
+  logic       refresh_issued_q;
 
   // activate decided one cycle ahead
   logic       act_ready_q;
@@ -252,7 +254,6 @@ module sdram_ctrl
   // transfer, a precharge of a released bank, an activate of the next row,
   // a refresh. Rows are closed after every transfer.
   assign refresh_due   = (refresh_debt != 3'd0);
-  assign all_idle      = (bank_open == 4'd0) && (rp_done == 4'hF) && rfc_done;
   assign write_ending  = word_ending && word_valid && current_write;
 
   // A bank is closing once it is released and its tRAS and tWR have passed.
@@ -331,14 +332,27 @@ module sdram_ctrl
   assign precharge_go  = bus_free && closing_any;
   assign precharge_now = precharge_go ? close_select : 4'd0;
   assign activate_go   = bus_free && !closing_any && act_ready_q && !act_issued_q;
-  assign refresh_go    = bus_free && !closing_any && !(act_ready_q && !act_issued_q) &&
-                         refresh_due && all_idle;
+  assign refresh_go    = bus_free && !closing_any && !act_ready_q && !act_issued_q &&
+                         !refresh_issued_q && refresh_due && idle_q;
 
   assign current_done  = read_ending || (word_ending && word_valid);
   assign advance       = !current.valid || current_done;
   assign cmd_ready     = running && !cmd_flush && !flushing && !upcoming.valid;
   assign word_used     = beat[0] && ((column_go && current_write) || discard_go);
   assign ready         = running;
+
+  // Every bank closed and past tRP and tRFC, seen one cycle late. Only an
+  // activate or a refresh in that cycle can make it stale, so both are
+  // excluded at the refresh itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_q           <= 1'b0;
+      refresh_issued_q <= 1'b0;
+    end else begin
+      idle_q           <= (bank_open == 4'd0) && (rp_done == 4'hF) && rfc_done;
+      refresh_issued_q <= refresh_go;
+    end
+  end
 
   // The flush is taken one cycle late everywhere except at the command FIFO,
   // which keeps the FIFO's reset fan-out off the scheduler. The one column
@@ -370,6 +384,7 @@ module sdram_ctrl
       init_expired  <= (INIT_CYCLES == 0);
       running       <= 1'b0;
       refresh_timer <= REFI_W'(REFRESH_INTERVAL - 1);
+      refresh_tick  <= (REFRESH_INTERVAL == 1);
       refresh_debt  <= 3'd0;
     end else begin
       if (!init_expired) begin
@@ -391,14 +406,17 @@ module sdram_ctrl
       end
 
       if (running) begin
-        if (refresh_timer == '0)
+        if (refresh_tick) begin
           refresh_timer <= REFI_W'(REFRESH_INTERVAL - 1);
-        else
+          refresh_tick  <= (REFRESH_INTERVAL == 1);
+        end else begin
           refresh_timer <= refresh_timer - 1'b1;
+          refresh_tick  <= (refresh_timer == REFI_W'(1));
+        end
 
-        if (refresh_timer == '0 && !refresh_go && refresh_debt != 3'd7)
+        if (refresh_tick && !refresh_go && refresh_debt != 3'd7)
           refresh_debt <= refresh_debt + 3'd1;
-        else if (refresh_timer != '0 && refresh_go)
+        else if (!refresh_tick && refresh_go)
           refresh_debt <= refresh_debt - 3'd1;
       end
     end
