@@ -103,7 +103,7 @@ Bank state                           ACTIVE to an idle bank, READ and WRITE to a
 The simulation has no delay in the I/O cells, the DELAYG or the board, so the device adds
 them to the read data it returns. Read data is valid at the design's capture registers
 only between the latest settle time and the earliest change time of the Specification,
-section 10.4, with its 96-tap DELAYG, which come to 14.7 ns and 17.5 ns after the SDRAM
+section 10.4, with its 99-tap DELAYG, which come to 14.98 ns and 16.94 ns after the SDRAM
 clock edge that follows the edge of the data. Outside that window, and on bytes masked by DQM, the device returns
 a value that changes at every step, so data captured at the wrong edge corrupts the
 frame and the scoreboard reports it. A clk_sys reset may stop refresh. During such a

@@ -37,12 +37,12 @@ struct SdramTiming {
   int cas_latency = 3;
   // Delays the simulation leaves out (assumed, Specification section 10.4):
   // IOB output and board flight of the SDRAM clock, and board flight,
-  // pin-to-register and the 96-tap DELAYG of the data coming back.
-  simtime_t clock_out_min = 3400 * PS;
-  simtime_t clock_out_max = 4900 * PS;
-  simtime_t read_delayg = 96 * 25 * PS;
-  simtime_t data_back_min = 1200 * PS + read_delayg;
-  simtime_t data_back_max = 2000 * PS + read_delayg;
+  // pin-to-register and the 99-tap DELAYG of the data coming back.
+  simtime_t clock_out_min = 2860 * PS;
+  simtime_t clock_out_max = 5000 * PS;
+  simtime_t read_delayg = 99 * 25 * PS;
+  simtime_t data_back_min = 1100 * PS + read_delayg;
+  simtime_t data_back_max = 2100 * PS + read_delayg;
 };
 
 struct SdramPins {

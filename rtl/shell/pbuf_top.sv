@@ -9,7 +9,7 @@ module pbuf_top
   parameter int INIT_CYCLES      = 12500,
   parameter int REFRESH_INTERVAL = 960,
   parameter int READ_LATENCY     = 7,
-  parameter int READ_DELAY_TAPS  = 96,
+  parameter int READ_DELAY_TAPS  = 99,
   parameter int T_RCD            = 3,
   parameter int T_RP             = 3,
   parameter int T_RAS            = 6,
