@@ -35,6 +35,7 @@ module sfc_pool
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
+  localparam int IN_DEPTH     = 16;
   localparam int RETURN_DEPTH = 4;
   localparam int RULES        = 256;
 
@@ -141,6 +142,50 @@ module sfc_pool
   end
 
   // --------------------------------------------------------------------------
+  // Input queue
+  // --------------------------------------------------------------------------
+  // Ready is the registered room flag, so no path runs from the slots or the
+  // read side of the queue back into the crossbar.
+  logic [3:0] queue_write_ptr;
+  logic [3:0] queue_read_ptr;
+  logic [4:0] queue_count;
+  logic [4:0] queue_count_next;
+  logic       queue_room;
+  logic       queue_push;
+  logic       queue_pop;
+  desc_t      queue_head;
+
+  assign in_ready   = running & rst_core_n & queue_room;
+  assign queue_push = in_valid & in_ready;
+
+  cell_regfile_2p #(.WIDTH($bits(desc_t)), .DEPTH(IN_DEPTH)) u_input_queue (
+    .clk   (clk),
+    .we    (queue_push),
+    .waddr (queue_write_ptr),
+    .wdata (in_desc),
+    .raddr (queue_read_ptr),
+    .rdata (queue_head)
+  );
+
+  assign queue_count_next = queue_count + 5'(queue_push) - 5'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      queue_write_ptr <= '0;
+      queue_read_ptr  <= '0;
+      queue_count     <= '0;
+      queue_room      <= 1'b1;
+    end else begin
+      if (queue_push)
+        queue_write_ptr <= queue_write_ptr + 4'd1;
+      if (queue_pop)
+        queue_read_ptr <= queue_read_ptr + 4'd1;
+      queue_count <= queue_count_next;
+      queue_room  <= (queue_count_next != 5'(IN_DEPTH));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Slot state
   // --------------------------------------------------------------------------
   slot_state_t [NUM_SLOTS-1:0] slot_state;
@@ -173,8 +218,8 @@ module sfc_pool
     end
   end
 
-  assign in_ready    = running & rst_core_n & (|slot_idle);
-  assign take        = in_valid & in_ready;
+  assign take        = rst_core_n & (queue_count != '0) & (|slot_idle);
+  assign queue_pop   = take;
   assign take_onehot = take ? free_onehot : '0;
 
   // slot descriptors on gated clocks
@@ -194,7 +239,7 @@ module sfc_pool
 
     always_ff @(posedge gclk) begin
       if (gclk_en)
-        stored <= in_desc;
+        stored <= queue_head;
     end
 
     assign slot_desc[i] = stored;
@@ -225,10 +270,10 @@ module sfc_pool
   always_ff @(posedge clk) begin
     if (take) begin
       lookup_slot  <= free_slot;
-      lookup_index <= {in_desc.profile, in_desc.l4_dport[3:0]};
-      lookup_flow  <= in_desc.flow;
-      lookup_tag   <= in_desc.tag;
-      lookup_seq   <= in_desc.seq;
+      lookup_index <= {queue_head.profile, queue_head.l4_dport[3:0]};
+      lookup_flow  <= queue_head.flow;
+      lookup_tag   <= queue_head.tag;
+      lookup_seq   <= queue_head.seq;
     end
     rule_slot <= lookup_slot;
   end
@@ -356,16 +401,13 @@ module sfc_pool
   logic [1:0]            fill_pass;
   logic                  fill;
   logic [1:0]            fill_last;
-  logic                  fill_pending;
-  logic [1:0]            fill_pending_pass;
   desc_t                 fill_data;
   desc_t                 head       [NUM_PASSES];
   logic [NUM_PASSES-1:0] head_valid;
 
   always_comb begin
     for (int r = 0; r < NUM_PASSES; r++)
-      fill_want[r] = (mem_count[r] != '0) && !head_valid[r] &&
-                     !(fill_pending && fill_pending_pass == 2'(r));
+      fill_want[r] = (mem_count[r] != '0) && !head_valid[r];
   end
 
   always_comb begin
@@ -381,19 +423,17 @@ module sfc_pool
     end
   end
 
-  cell_sram_2p #(.WIDTH($bits(desc_t)), .DEPTH(NUM_PASSES * RETURN_DEPTH), .OUTREG(0)) u_returns (
+  cell_regfile_2p #(.WIDTH($bits(desc_t)), .DEPTH(NUM_PASSES * RETURN_DEPTH)) u_returns (
     .clk   (clk),
     .we    (return_write),
     .waddr ({return_pass, write_ptr[return_pass]}),
     .wdata (return_word),
-    .re    (fill),
     .raddr ({fill_pass, read_ptr[fill_pass]}),
     .rdata (fill_data)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      fill_pending <= 1'b0;
       fill_last    <= 2'(NUM_PASSES - 1);
       head_valid   <= '0;
       for (int r = 0; r < NUM_PASSES; r++) begin
@@ -402,7 +442,6 @@ module sfc_pool
         read_ptr[r]  <= '0;
       end
     end else begin
-      fill_pending <= fill;
       if (fill)
         fill_last <= fill_pass;
 
@@ -415,7 +454,7 @@ module sfc_pool
                         + 3'(return_write && return_pass == 2'(r))
                         - 3'(fill && fill_pass == 2'(r));
 
-        if (fill_pending && fill_pending_pass == 2'(r))
+        if (fill && fill_pass == 2'(r))
           head_valid[r] <= 1'b1;
         else if (head_valid[r] && ret_ready[r])
           head_valid[r] <= 1'b0;
@@ -424,9 +463,8 @@ module sfc_pool
   end
 
   always_ff @(posedge clk) begin
-    fill_pending_pass <= fill_pass;
     for (int r = 0; r < NUM_PASSES; r++)
-      if (fill_pending && fill_pending_pass == 2'(r))
+      if (fill && fill_pass == 2'(r))
         head[r] <= fill_data;
   end
 
@@ -514,7 +552,8 @@ module sfc_pool
       ADDR_RETURNED:          read_word = returned;
       ADDR_VERDICT_DROP:      read_word = verdict_drops;
       ADDR_VERDICT_EXCEPTION: read_word = verdict_exceptions;
-      ADDR_POOL_STATUS:       read_word = {23'h0, sweep_active, head_valid, ~slot_idle};
+      ADDR_POOL_STATUS:       read_word = {18'h0, queue_count, sweep_active, head_valid,
+                                           ~slot_idle};
       default:                read_word = '0;
     endcase
   end
@@ -563,7 +602,7 @@ module sfc_pool
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_core_n && take)
+    if (rst_core_n && queue_push)
       assert (!in_desc.skip)
         else $error("sfc_pool %0d: skip descriptor dispatched", POOL_INDEX);
   end
