@@ -74,49 +74,54 @@ module sfc_xbar
   end
 
   // --------------------------------------------------------------------------
-  // Pool inputs, highest pass first
+  // Pool inputs, round robin
   // --------------------------------------------------------------------------
-  // A grant that met a busy pool is held until the pool takes it, so the
-  // payload stays put while valid is high. A higher pass that shows up in the
-  // meantime goes next.
-  logic [SOURCES-1:0] pool_grant  [NUM_POOLS];
-  logic [SOURCES-1:0] pool_held   [NUM_POOLS];
-  logic [NUM_POOLS-1:0] pool_locked;
+  // The ready of a pool is a registered room flag of its input queue, so valid
+  // is raised only with ready and every valid is a transfer. No grant has to
+  // be held from one cycle to the next.
+  logic [SOURCES-1:0] pool_grant [NUM_POOLS];
+  logic [1:0]         pool_last  [NUM_POOLS];
 
   for (genvar k = 0; k < NUM_POOLS; k++) begin : g_pool_input
     logic [SOURCES-1:0] request;
-    logic [SOURCES-1:0] priority_pick;
+    logic [SOURCES-1:0] round_pick;
     desc_t              selected;
 
     always_comb begin
       for (int s = 0; s < SOURCES; s++)
         request[s] = src_valid[s] && src_to_pool[s] && src_pool[s] == 2'(k);
-
-      priority_pick = '0;
-      for (int s = 0; s < SOURCES; s++)
-        if (request[s])
-          priority_pick = SOURCES'(1) << s;
     end
 
-    assign pool_grant[k] = pool_locked[k] ? pool_held[k] : priority_pick;
-    assign pool_valid[k] = rst_core_n & (|pool_grant[k]);
+    // first request after the last grant
+    always_comb begin
+      logic [1:0] candidate;
+      round_pick = '0;
+      for (int step = SOURCES; step >= 1; step--) begin
+        candidate = pool_last[k] + 2'(step);
+        if (request[candidate])
+          round_pick = SOURCES'(1) << candidate;
+      end
+    end
+
+    assign pool_grant[k] = (rst_core_n && pool_ready[k]) ? round_pick : '0;
+    assign pool_valid[k] = |pool_grant[k];
 
     always_comb begin
       selected = '0;
       for (int s = 0; s < SOURCES; s++)
-        if (pool_grant[k][s])
+        if (round_pick[s])
           selected = desc_t'(selected | src_desc[s]);
     end
 
     assign pool_desc[k] = selected;
 
     always_ff @(posedge clk) begin
-      if (!rst_core_n) begin
-        pool_locked[k] <= 1'b0;
-        pool_held[k]   <= '0;
-      end else begin
-        pool_locked[k] <= pool_valid[k] && !pool_ready[k];
-        pool_held[k]   <= pool_grant[k];
+      if (!rst_core_n)
+        pool_last[k] <= 2'(SOURCES - 1);
+      else begin
+        for (int s = 0; s < SOURCES; s++)
+          if (pool_grant[k][s])
+            pool_last[k] <= 2'(s);
       end
     end
   end
@@ -126,15 +131,22 @@ module sfc_xbar
   // --------------------------------------------------------------------------
   // Every pool offers one head per pass, so a return that waits here for a
   // busy reorder point never holds a return of the same pool for another one.
-  logic [CANDIDATES-1:0] arr_grant [NUM_PASSES];
-  logic [CANDIDATES-1:0] arr_held  [NUM_PASSES];
-  logic [NUM_PASSES-1:0] arr_locked;
-  logic [2:0]            arr_last  [NUM_PASSES];
+  // The winner enters a two-entry queue in front of the reorder point, whose
+  // ready depends on its count alone, so no path runs from a pool return head
+  // into a reorder point.
+  localparam int ARRIVAL_DEPTH = 2;
+
+  logic [CANDIDATES-1:0] arr_grant   [NUM_PASSES];
+  logic [2:0]            arr_last    [NUM_PASSES];
+  logic [NUM_PASSES-1:0] queue_ready;
+  logic [NUM_PASSES-1:0] queue_valid;
 
   for (genvar r = 0; r < NUM_PASSES; r++) begin : g_rp_input
     logic [CANDIDATES-1:0] request;
     logic [CANDIDATES-1:0] round_pick;
     desc_t                 selected;
+    logic                  head_valid;
+    logic [1:0]            count;
 
     always_comb begin
       for (int k = 0; k < NUM_POOLS; k++)
@@ -160,48 +172,54 @@ module sfc_xbar
       end
     end
 
-    assign arr_grant[r] = arr_locked[r] ? arr_held[r] : round_pick;
-    assign arr_valid[r] = rst_core_n & (|arr_grant[r]);
+    assign arr_grant[r]   = (rst_core_n && queue_ready[r]) ? round_pick : '0;
+    assign queue_valid[r] = |arr_grant[r];
 
     always_comb begin
       selected = '0;
       for (int k = 0; k < NUM_POOLS; k++)
-        if (arr_grant[r][k])
+        if (round_pick[k])
           selected = desc_t'(selected | ret_desc[k][r]);
-      if (arr_grant[r][DIRECT])
+      if (round_pick[DIRECT])
         selected = desc_t'(selected | src_desc[r]);
     end
 
-    assign arr_desc[r] = selected;
-
     always_ff @(posedge clk) begin
-      if (!rst_core_n) begin
-        arr_locked[r] <= 1'b0;
-        arr_held[r]   <= '0;
-        arr_last[r]   <= 3'(DIRECT);
-      end else begin
-        arr_locked[r] <= arr_valid[r] && !arr_ready[r];
-        arr_held[r]   <= arr_grant[r];
+      if (!rst_core_n)
+        arr_last[r] <= 3'(DIRECT);
+      else begin
         for (int c = 0; c < CANDIDATES; c++)
-          if (arr_valid[r] && arr_ready[r] && arr_grant[r][c])
+          if (arr_grant[r][c])
             arr_last[r] <= 3'(c);
       end
     end
+
+    flop_fifo #(.WIDTH($bits(desc_t)), .DEPTH(ARRIVAL_DEPTH)) u_arrival_queue (
+      .clk       (clk),
+      .rst_n     (rst_core_n),
+      .in_valid  (queue_valid[r]),
+      .in_ready  (queue_ready[r]),
+      .in_data   (selected),
+      .out_valid (head_valid),
+      .out_ready (arr_ready[r]),
+      .out_data  (arr_desc[r]),
+      .count     (count)
+    );
+
+    assign arr_valid[r] = rst_core_n & head_valid;
   end
 
   // --------------------------------------------------------------------------
   // Ready back to the sources
   // --------------------------------------------------------------------------
-  // Valid and ready are cut during a core reset, so no transfer slips past the
-  // arbiters while their state is cleared.
+  // Grants are cut during a core reset, so no transfer slips past the arbiters
+  // while their state is cleared.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      src_ready[s] = 1'b0;
+      src_ready[s] = arr_grant[s][DIRECT];
       for (int k = 0; k < NUM_POOLS; k++)
-        if (pool_grant[k][s] && pool_valid[k] && pool_ready[k])
+        if (pool_grant[k][s])
           src_ready[s] = 1'b1;
-      if (arr_grant[s][DIRECT] && arr_valid[s] && arr_ready[s])
-        src_ready[s] = 1'b1;
     end
 
     ing_ready = src_ready[0];
@@ -210,12 +228,14 @@ module sfc_xbar
 
     for (int k = 0; k < NUM_POOLS; k++)
       for (int r = 0; r < NUM_PASSES; r++)
-        ret_ready[k][r] = arr_grant[r][k] && arr_valid[r] && arr_ready[r];
+        ret_ready[k][r] = arr_grant[r][k];
   end
 
   // --------------------------------------------------------------------------
   // Transfer counters
   // --------------------------------------------------------------------------
+  // The reorder-point counters count entries into the queue in front of the
+  // reorder point, which may still hold two of them.
   logic [31:0] pool_in_count   [NUM_POOLS];
   logic [31:0] direct_count    [NUM_PASSES];
   logic [31:0] from_pool_count [NUM_PASSES];
@@ -230,12 +250,12 @@ module sfc_xbar
       end
     end else begin
       for (int k = 0; k < NUM_POOLS; k++)
-        if (pool_valid[k] && pool_ready[k])
+        if (pool_valid[k])
           pool_in_count[k] <= saturating_inc(pool_in_count[k]);
       for (int r = 0; r < NUM_PASSES; r++) begin
-        if (arr_valid[r] && arr_ready[r] && arr_grant[r][DIRECT])
+        if (arr_grant[r][DIRECT])
           direct_count[r] <= saturating_inc(direct_count[r]);
-        if (arr_valid[r] && arr_ready[r] && !arr_grant[r][DIRECT])
+        if (queue_valid[r] && !arr_grant[r][DIRECT])
           from_pool_count[r] <= saturating_inc(from_pool_count[r]);
       end
     end
