@@ -80,14 +80,15 @@ The sequencer and the shell infer no memory and no gated clock. Each memory, clo
 and clock divider is an instance of a library cell, and each cell exists in two views
 with the same module name and ports. The model view (``rtl/cells/model``) stands for the
 ASIC library. The ECP5 view (``rtl/cells/ecp5``, simulated with the primitive models in
-``sim/ecp5``) maps the cells to block RAM, clock enables and fabric logic. A build reads
-exactly one view. The cells are listed below.
+``sim/ecp5``) maps the cells to block RAM, distributed RAM, clock enables and fabric
+logic. A build reads exactly one view. The cells are listed below.
 
 ===================  =======================================  =======================================
 Cell                 Model view                               ECP5 view
 ===================  =======================================  =======================================
 ``cell_sram_2p``     behavioral array, one clock              DP16KD and PDPW16KD tiles
 ``cell_sram_dc``     behavioral array, write and read clock   DP16KD tiles, one clock per port
+``cell_regfile_2p``  flops and a read multiplexer             distributed RAM (TRELLIS_DPR16X4)
 ``cell_clock_gate``  latch gate, ``gclk_en`` tied high        ``gclk`` is the clock, ``gclk_en`` is the enable
 ``cell_clock_div2``  divided clock, ``div_enable`` tied high  ``div_clk`` is the clock, ``div_enable`` is ``div_phase``
 ===================  =======================================  =======================================
@@ -113,6 +114,16 @@ Depth       Tile
 8,192       8,192 x 2
 16,384      16,384 x 1
 ==========  ================================================
+
+``cell_regfile_2p`` is a register file with one write and one read port on one clock. A
+write of ``wdata`` to ``waddr`` takes effect at a rising edge where ``we`` is high, and
+``rdata`` shows the word at ``raddr`` in the same cycle, without a clock. A word written at
+an edge can therefore be read in the next cycle, and a read of the address being written
+returns the old word until the edge. The ECP5 view is a behavioral array that Yosys maps
+to distributed RAM, one TRELLIS_DPR16X4 for every 16 words of 4 bits, so a 16 x 128 file
+takes 32 of them and no other logic. The model view is a flop array with a read
+multiplexer. Both views give the same cycle behavior. An unwritten word reads as X in the
+model view and as zero in distributed RAM, and no user reads one.
 
 Register files of at most 32 entries may be built from flops. A gated flop is written
 ``always_ff @(posedge gclk) if (gclk_en)``, and a register-bus flop
@@ -588,15 +599,22 @@ All of these frees reach the packet buffer through one merge (section 4.8).
 4.5 Engine pools and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-There are four pools of four slots each. A pool takes descriptors from the ingress
-(pass 0) and from reorder points 0 to 2 (passes 1 to 3) through the crossbar, giving
-priority to the highest pass so that packets near the end of their chain drain first.
-The slot looks up the pool's rule table at index {profile, l4_dport[3:0]}. An entry
+There are four pools of four slots each. A pool receives descriptors from the crossbar
+into an input queue of 16 descriptors, held in a ``cell_regfile_2p``. In any cycle in
+which a slot is idle, that slot takes the head of the queue, at most one descriptor per
+cycle, and looks up the pool's rule table at index {profile, l4_dport[3:0]}. An entry
 holds {verdict[1:0], service_cycles[11:0], jitter_mask[7:0]}, and the slot holds the
 descriptor for ``service_cycles + (lfsr & jitter_mask)`` cycles, where ``lfsr`` is a
 16-bit LFSR of the pool seeded through POOL_CTRL. The slot then writes the verdict into
-the descriptor, moves it to the pool's return buffer and takes new work at once. A busy
-reorder-point input therefore does not hold a slot. Slots finish out of order.
+the descriptor, moves it to the pool's return buffer and takes new work at once. Slots
+finish out of order.
+
+The return buffer holds one FIFO of four descriptors per pass in a 16 x 128
+``cell_regfile_2p``, and each pass has its own head register towards the crossbar. A
+return for one reorder point therefore never holds a return of the same pool for another
+one, and a busy reorder-point input holds a slot only when the FIFO of that pass is full.
+A head is loaded in the cycle after the one in which it was taken at the earliest, so
+each pass of a pool returns at most one descriptor every two cycles.
 
 The rule tables are set at power-on to {pass, 16, 0} in all entries and are kept through
 a core reset. A rule-table write while a slot reads the same entry gives the slot either
@@ -604,10 +622,68 @@ the old or the new entry, never a mix. DISPATCHED, RETURNED, VERDICT_DROP and
 VERDICT_EXCEPTION count the traffic of each pool, and events 0x40+k and 0x44+k are
 traced.
 
-The input of reorder point r takes, in round-robin order, the pool returns whose
-``pass_index`` is r and the direct path for pass r. A return waiting for one reorder point
-does not hold the returns of the same pool for another reorder point, and head-of-line
-blocking cannot close a loop between pools and reorder points.
+4.5.1 Crossbar
+^^^^^^^^^^^^^^
+
+The crossbar has four sources, each offering one head. Source 0 is the descriptor queue
+of the flow table (pass 0), and source r + 1 is the release of reorder point r
+(pass r + 1). A head of pass p goes to the pool named by entry p of its pass-list, or on
+the direct path to reorder point p when that entry is disabled or the head is a skip.
+
+The input of pool k grants one of the sources whose head names pool k, in round-robin
+order starting after the source granted last. It grants only while the ready of pool k
+is high, and the grant is the transfer, so no grant is held from one cycle to the next.
+The ready of a pool is a register that is high while its input queue has room, gated by
+the pool's running flag and by the core reset. No combinational path runs from the slots
+or from the read side of the queue into the crossbar, and every crossbar path towards a
+pool ends at the write port of its input queue. A source waits only while another source
+wins its pool or the input queue of its pool is full. A descriptor behind a waiting head
+waits with it, but only once 16 descriptors are queued for that pool besides the four in
+its slots. Because the ready is a register that never depends on valid, this is the one
+stream inside the sequencer whose valid is raised only together with ready (section 4.1),
+and every cycle with valid high is a transfer.
+
+The input of reorder point r grants, in round-robin order, one of the pool return heads
+of pass r and the direct path of source r, on the same rule, and writes the winner into a
+queue of two descriptors that drives ``arr`` of the reorder point. The ready of this queue
+depends only on its count register, so no combinational path runs from a pool return head
+or from a source into a reorder point. The queue passes one descriptor per cycle while
+``arr_ready`` is high. A descriptor granted in one cycle reaches ``arr`` in the next at the
+earliest, so a return written into an empty return FIFO reaches ``arr`` three cycles after
+the return write at the earliest.
+
+The table below gives the buffers between the sources and the reorder points.
+
+=============================  =====  ===========  =====================================
+Buffer                         Count  Descriptors  Cell
+=============================  =====  ===========  =====================================
+Pool input queue               4      16           ``cell_regfile_2p``, 16 x 128
+Pool return FIFO, per pass     16     4            ``cell_regfile_2p``, 16 x 128 per pool
+Pool return head, per pass     16     1            flops
+Reorder-point input queue      4      2            ``flop_fifo``
+=============================  =====  ===========  =====================================
+
+Every buffer is in the core domain. A core reset empties all of them, and their
+descriptors are lost with the other packets in flight (section 2.3). A register-bus
+reset leaves them alone, and so does the loss of a link, because releases toward a port
+that is down are dropped at the reorder points (section 4.6).
+
+4.5.2 Freedom from deadlock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pools and reorder points cannot deadlock, whatever pools the pass-lists reuse. A
+reorder point refuses an arrival only in a cycle in which a pseudo-arrival enters its
+compare stage and while its init sweep runs. Its arrivals never wait for its own
+release, because released tags wait in a FIFO of 512 (section 4.6), and the egress never
+refuses a release. Every pseudo-arrival takes one stored descriptor out of the store,
+so after its init sweep a reorder point refuses at most 512 cycles in a row, and its
+input queue drains. The round robin of its input then takes every waiting return head of
+its pass within five grants. So every return head is taken and every return FIFO drains,
+every finished slot moves its descriptor out and frees, and every input queue drains into
+the freed slots. A source waiting for a full input queue thus waits a bounded time, and the round
+robin of the pool input grants it within four grants once the queue has room. The waits
+form a chain from the sources through the pools to the reorder points and the egress, and
+the chain has no cycle.
 
 4.6 Reorder points
 ~~~~~~~~~~~~~~~~~~
