@@ -22,13 +22,14 @@ Offset  Name               Bits     Access  Reset        Description
 0x020   POOL_STATUS        [3:0]    RO      0            Slot k busy
 \       \                  [7:4]    RO      0            Return head of pass r holds a descriptor
 \       \                  [8]      RO      1            Power-on sweep of the rule table running
+\       \                  [13:9]   RO      0            Descriptors in the input queue, 0 to 16
 ======  =================  =======  ======  ===========  ==============================================
 
 RULE_INDEX, POOL_CTRL and the rule table are configuration. Only power-on clears them,
 and the reset values of RULE_DATA are those that the power-on sweep writes into all 256
 entries ({pass, 16, 0}, read as 0x0000_1000). A core reset clears the counters, empties
-the slots and the return buffer and reloads the LFSR from POOL_CTRL. Counters saturate at
-0xFFFF_FFFF.
+the input queue, the slots and the return buffer and reloads the LFSR from POOL_CTRL.
+Counters saturate at 0xFFFF_FFFF.
 
 A write of RULE_DATA stores the whole entry at RULE_INDEX, and a read returns it. Both
 share the table port with the slots, so a read waits for a cycle without a rule lookup
@@ -42,9 +43,11 @@ dispatched descriptor uses the next state. A seed of zero holds it at zero and r
 the jitter.
 
 Besides the hold time, a slot is busy for a fixed overhead of four cycles: the cycle in
-which it takes the descriptor, the rule read, the cycle that loads the hold timer from
-the rule data, and the cycle that writes the descriptor into the return buffer. The
-crossbar adds no cycle, because it is combinational. At the line-rate setting the mean
+which it takes the descriptor from the input queue, the rule read, the cycle that loads
+the hold timer from the rule data, and the cycle that writes the descriptor into the
+return buffer. A descriptor written into the input queue at an edge is taken by a slot in
+the next cycle at the earliest, so it spends at least one cycle in the queue, which is not
+part of the occupancy. At the line-rate setting the mean
 occupancy ``service_cycles + mean(lfsr & jitter_mask) + 4`` must stay at or below 57
 cycles, so service_cycles 44 with jitter_mask 0x0F gives 44 + 7.5 + 4 = 55.5 cycles.
 The return write can be later than this when a lookup of a new descriptor takes the same
@@ -53,6 +56,8 @@ of the pass is full.
 
 The return buffer keeps one FIFO of four descriptors per pass, followed by one head
 register per pass towards the crossbar, so a pass holds up to five finished descriptors.
-A slot whose pass has no room holds its descriptor until room appears. Events 0x40+k
+A descriptor written into an empty FIFO is in its head two cycles after the return write
+at the earliest, and a head taken by the crossbar is loaded again in the next cycle at the
+earliest. A slot whose pass has no room holds its descriptor until room appears. Events 0x40+k
 (dispatch) and 0x44+k (return write) carry the flow, tag and sequence number of the
 descriptor.
