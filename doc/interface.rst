@@ -340,9 +340,9 @@ allows.
 | of the same buffer             | after the write command has been accepted and each device serves commands  |
 |                                | in acceptance order.                                                       |
 +--------------------------------+----------------------------------------------------------------------------+
-| Descriptors for one pool from  | The highest pass goes first. A grant that met a busy pool is held until    |
-| the ingress and from reorder   | the pool takes it.                                                         |
-| points in one cycle            |                                                                            |
+| Descriptors for one pool from  | Round robin, starting after the source granted last. One descriptor enters |
+| the ingress and from reorder   | the pool's input queue per cycle while the queue has room (Specification,  |
+| points in one cycle            | section 4.5.1).                                                            |
 +--------------------------------+----------------------------------------------------------------------------+
 | Pool returns and the direct    | Round robin. Order among packets of different flows is free, and order     |
 | path at one reorder-point      | within a flow is restored by the reorder point.                            |
