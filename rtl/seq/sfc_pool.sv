@@ -602,9 +602,12 @@ module sfc_pool
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_core_n && queue_push)
+    if (rst_core_n && queue_push) begin
       assert (!in_desc.skip)
         else $error("sfc_pool %0d: skip descriptor dispatched", POOL_INDEX);
+      assert (queue_count != 5'(IN_DEPTH))
+        else $error("sfc_pool %0d: write into a full input queue", POOL_INDEX);
+    end
   end
 `endif
 
