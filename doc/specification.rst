@@ -610,11 +610,12 @@ the descriptor, moves it to the pool's return buffer and takes new work at once.
 finish out of order.
 
 The return buffer holds one FIFO of four descriptors per pass in a 16 x 128
-``cell_regfile_2p``, and each pass has its own head register towards the crossbar. A
-return for one reorder point therefore never holds a return of the same pool for another
-one, and a busy reorder-point input holds a slot only when the FIFO of that pass is full.
-A head is loaded in the cycle after the one in which it was taken at the earliest, so
-each pass of a pool returns at most one descriptor every two cycles.
+``cell_regfile_2p``, written through a stage register one cycle after the slot frees, and
+each pass has its own head register towards the crossbar. A return for one reorder point
+therefore never holds a return of the same pool for another one, and a busy
+reorder-point input holds a slot only when the FIFO of that pass is full. A head is
+loaded in the cycle after the one in which it was taken at the earliest, so each pass of
+a pool returns at most one descriptor every two cycles.
 
 The rule tables are set at power-on to {pass, 16, 0} in all entries and are kept through
 a core reset. A rule-table write while a slot reads the same entry gives the slot either
@@ -649,8 +650,8 @@ queue of two descriptors that drives ``arr`` of the reorder point. The ready of 
 depends only on its count register, so no combinational path runs from a pool return head
 or from a source into a reorder point. The queue passes one descriptor per cycle while
 ``arr_ready`` is high. A descriptor granted in one cycle reaches ``arr`` in the next at the
-earliest, so a return written into an empty return FIFO reaches ``arr`` three cycles after
-the return write at the earliest.
+earliest, so a return into an empty return FIFO reaches ``arr`` four cycles after the slot
+frees at the earliest.
 
 The table below gives the buffers between the sources and the reorder points.
 

@@ -56,8 +56,9 @@ of the pass is full.
 
 The return buffer keeps one FIFO of four descriptors per pass, followed by one head
 register per pass towards the crossbar, so a pass holds up to five finished descriptors.
-A descriptor written into an empty FIFO is in its head two cycles after the return write
-at the earliest, and a head taken by the crossbar is loaded again in the next cycle at the
-earliest. A slot whose pass has no room holds its descriptor until room appears. Events 0x40+k
+The return write enters a stage register, and the FIFO is written from it in the next
+cycle, so a descriptor returned into an empty FIFO is in its head three cycles after the
+return write at the earliest. A head taken by the crossbar is loaded again in the next
+cycle at the earliest. A slot whose pass has no room holds its descriptor until room appears. Events 0x40+k
 (dispatch) and 0x44+k (return write) carry the flow, tag and sequence number of the
 descriptor.

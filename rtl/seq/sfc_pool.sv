@@ -396,6 +396,27 @@ module sfc_pool
     end
   end
 
+  // The pick ends in a stage register and the file is written one cycle later.
+  // The write address reaches every LUT RAM cell of the file, which can be
+  // placed far from the slots, so it must leave a register.
+  logic       stage_valid;
+  logic [3:0] stage_address;
+  desc_t      stage_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= return_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_write) begin
+      stage_address <= {return_pass, write_ptr[return_pass]};
+      stage_word    <= return_word;
+    end
+  end
+
   // head fill, round robin over passes
   logic [NUM_PASSES-1:0] fill_want;
   logic [1:0]            fill_pass;
@@ -405,9 +426,11 @@ module sfc_pool
   desc_t                 head       [NUM_PASSES];
   logic [NUM_PASSES-1:0] head_valid;
 
+  // a word still in the stage register is not yet readable
   always_comb begin
     for (int r = 0; r < NUM_PASSES; r++)
-      fill_want[r] = (mem_count[r] != '0) && !head_valid[r];
+      fill_want[r] = (mem_count[r] > 3'(stage_valid && stage_address[3:2] == 2'(r))) &&
+                     !head_valid[r];
   end
 
   always_comb begin
@@ -425,9 +448,9 @@ module sfc_pool
 
   cell_regfile_2p #(.WIDTH($bits(desc_t)), .DEPTH(NUM_PASSES * RETURN_DEPTH)) u_returns (
     .clk   (clk),
-    .we    (return_write),
-    .waddr ({return_pass, write_ptr[return_pass]}),
-    .wdata (return_word),
+    .we    (stage_valid),
+    .waddr (stage_address),
+    .wdata (stage_word),
     .raddr ({fill_pass, read_ptr[fill_pass]}),
     .rdata (fill_data)
   );
