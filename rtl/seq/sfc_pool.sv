@@ -169,6 +169,14 @@ module sfc_pool
 
   assign queue_count_next = queue_count + 5'(queue_push) - 5'(queue_pop);
 
+  // The push comes late through the crossbar, so it enters the room flag in
+  // the last gate rather than through the count adder.
+  logic queue_full_next;
+
+  assign queue_full_next = !queue_pop &&
+                           ((queue_count == 5'(IN_DEPTH)) ||
+                            (queue_count == 5'(IN_DEPTH - 1) && queue_push));
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       queue_write_ptr <= '0;
@@ -181,7 +189,7 @@ module sfc_pool
       if (queue_pop)
         queue_read_ptr <= queue_read_ptr + 4'd1;
       queue_count <= queue_count_next;
-      queue_room  <= (queue_count_next != 5'(IN_DEPTH));
+      queue_room  <= !queue_full_next;
     end
   end
 
@@ -203,7 +211,6 @@ module sfc_pool
   always_comb begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
       slot_idle[i] = (slot_state[i] == SLOT_IDLE);
-      slot_done[i] = (slot_state[i] == SLOT_SERVE) && (slot_timer[i] == '0);
     end
   end
 
@@ -501,21 +508,31 @@ module sfc_pool
   // --------------------------------------------------------------------------
   // Slot sequencing
   // --------------------------------------------------------------------------
+  // slot_done is kept as a register that is high exactly while the slot serves
+  // with its timer at zero, so the return pick starts from flops.
+  logic hold_zero;
+
+  assign hold_zero = (rule_rdata.service_cycles == '0) && (jitter == '0);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
       if (!rst_core_n) begin
         slot_state[i] <= SLOT_IDLE;
         slot_timer[i] <= '0;
+        slot_done[i]  <= 1'b0;
       end else if (take_onehot[i]) begin
         slot_state[i] <= SLOT_LOOKUP;
       end else if (rule_valid && rule_slot == 2'(i)) begin
         slot_state[i]   <= SLOT_SERVE;
         slot_timer[i]   <= hold_cycles;
         slot_verdict[i] <= rule_rdata.verdict;
+        slot_done[i]    <= hold_zero;
       end else if (return_pick[i]) begin
         slot_state[i] <= SLOT_IDLE;
+        slot_done[i]  <= 1'b0;
       end else if (slot_state[i] == SLOT_SERVE && slot_timer[i] != '0) begin
         slot_timer[i] <= slot_timer[i] - 13'd1;
+        slot_done[i]  <= (slot_timer[i] == 13'd1);
       end
     end
   end

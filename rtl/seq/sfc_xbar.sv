@@ -234,11 +234,29 @@ module sfc_xbar
   // --------------------------------------------------------------------------
   // Transfer counters
   // --------------------------------------------------------------------------
-  // The reorder-point counters count entries into the queue in front of the
-  // reorder point, which may still hold two of them.
-  logic [31:0] pool_in_count   [NUM_POOLS];
-  logic [31:0] direct_count    [NUM_PASSES];
-  logic [31:0] from_pool_count [NUM_PASSES];
+  // Each counter rises one cycle after its transfer, from a registered strobe,
+  // to keep the arbiters out of the counter paths. The reorder-point counters
+  // count entries into the queue in front of the reorder point.
+  logic [NUM_POOLS-1:0]  pool_in_strobe;
+  logic [NUM_PASSES-1:0] direct_strobe;
+  logic [NUM_PASSES-1:0] from_pool_strobe;
+  logic [31:0]           pool_in_count   [NUM_POOLS];
+  logic [31:0]           direct_count    [NUM_PASSES];
+  logic [31:0]           from_pool_count [NUM_PASSES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      pool_in_strobe   <= '0;
+      direct_strobe    <= '0;
+      from_pool_strobe <= '0;
+    end else begin
+      pool_in_strobe <= pool_valid;
+      for (int r = 0; r < NUM_PASSES; r++) begin
+        direct_strobe[r]    <= arr_grant[r][DIRECT];
+        from_pool_strobe[r] <= queue_valid[r] && !arr_grant[r][DIRECT];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -250,12 +268,12 @@ module sfc_xbar
       end
     end else begin
       for (int k = 0; k < NUM_POOLS; k++)
-        if (pool_valid[k])
+        if (pool_in_strobe[k])
           pool_in_count[k] <= saturating_inc(pool_in_count[k]);
       for (int r = 0; r < NUM_PASSES; r++) begin
-        if (arr_grant[r][DIRECT])
+        if (direct_strobe[r])
           direct_count[r] <= saturating_inc(direct_count[r]);
-        if (queue_valid[r] && !arr_grant[r][DIRECT])
+        if (from_pool_strobe[r])
           from_pool_count[r] <= saturating_inc(from_pool_count[r]);
       end
     end
