@@ -26,7 +26,7 @@ Offset  Name         Bits    Access  Reset  Description
 A descriptor of pass p goes to a pool when it is not a skip and entry p of its pass-list
 is enabled, and direct to reorder point p otherwise. Summed over the four reorder points,
 DIRECT and FROM_POOLS count every descriptor of every pass, so with the traffic stopped
-DIRECTr + FROM_POOLSr equals ISSUED of the flow table for each r. DIRECT and FROM_POOLS
-count at the entry of the two-descriptor queue in front of each reorder point, so they can
-lead the arrivals of that reorder point by two. Writes to the window complete without
-effect.
+DIRECTr + FROM_POOLSr equals ISSUED of the flow table for each r. A counter rises in the
+cycle after its transfer. DIRECT and FROM_POOLS count at the entry of the two-descriptor
+queue in front of each reorder point, so they can lead the arrivals of that reorder point
+by two. Writes to the window complete without effect.
