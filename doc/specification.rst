@@ -836,20 +836,73 @@ of its 50 million pipeline slots.
 With a four-pass list that names a different pool on each pass, each pool serves one
 pass of all traffic, one packet every 16.8 cycles at minimum frames. Its four slots give
 4 x 16.8 = 67.2 slot cycles per packet. The mean slot occupancy is ``service_cycles``,
-plus the mean of ``lfsr & jitter_mask``, plus the fixed overhead of the pool for taking
-the descriptor, the rule lookup and the return write (Interface Specification,
-section 4.6). It must stay at or below 57 cycles, 85 percent of 67.2, so that a
-pool can drain the burst that a reorder point releases after a late packet, and the
-line-rate runs use a setting that meets this bound. For a mask of 2^n - 1 the mean jitter
-is (2^n - 1) / 2, and service_cycles 44 with jitter_mask 0x0F gives 51.5 cycles before
-the fixed overhead. A pass-list that names one pool on more than one pass multiplies the
-load of that pool. It is legal, cannot reach line rate at minimum frames, and leads to
-PAUSE rather than to loss.
+plus the mean of ``lfsr & jitter_mask``, plus the fixed overhead of four cycles for taking
+the descriptor, the rule lookup, the timer load and the return write (Interface
+Specification, section 4.6). It must stay at or below 57 cycles, a slot utilization of
+57 / 67.2 = 84.8 percent, so that a pool keeps the rest of its slot time to drain the
+burst that a reorder point releases after a late packet. For a mask of 2^n - 1 the mean
+jitter is (2^n - 1) / 2, and service_cycles 44 with jitter_mask 0x0F gives
+44 + 7.5 + 4 = 55.5 cycles (82.6 percent). The line-rate runs use this setting. A
+pass-list that names one pool on more than one pass multiplies the load of that pool. It
+is legal, cannot reach line rate at minimum frames, and leads to PAUSE rather than to
+loss.
 
-The bound is not sufficient at 64 and 65 bytes. With the pool input serving the highest
-pass first (section 4.5), a pool at this setting leaves pass 0 waiting long enough that
-the RX FIFO of port 1 passes its XOFF level, and port 1 pauses its partner three times in
-2 ms (Verification, section 6.5). The line-rate target is not met there.
+Every crossbar source offers one head. A pool that could take a descriptor only into an
+idle slot would leave a head waiting for a busy pool in front of every descriptor behind
+it, including those bound for pools with idle slots. This head-of-line blocking saturates
+the slots at about 79 percent, below the 82.6 percent of the line-rate setting, and the
+RX FIFOs then fill until XOFF. The input queue of 16 descriptors in front of each pool
+(section 4.5) removes it. A head waits only while the queue of its own pool is full, and
+a slot that falls idle takes the queue head in the same cycle.
+
+The figures come from ``tools/pool_queue_model.py``, a cycle model of the flow-table issue
+queue, the crossbar arbitration, the slots and return buffers of the four pools and the
+four reorder points with their compare-stage and release timing. It runs the flows of the
+line-rate cases (eight four-pass flows whose pass-lists rotate the pools, each frame on a
+random flow of its port) with 64-byte frames on both ports at line rate, port 1 running
+100 ppm slow, and the LFSR seeds of those cases. Depth 0 stands for a pool without an
+input queue, with the highest pass first at its input. For each depth the model gives the
+slot utilization at saturation, with both ports always backlogged, and at line rate the
+share of the offered packets carried, the fill of the pool queues sampled every cycle,
+the share of cycles in which a source holds a head that the crossbar does not take, and
+the largest RX backlog. It leaves out skips, the direct path, software access and PAUSE,
+and treats the egress as always ready. The command ``python3 tools/pool_queue_model.py``
+gives the results below from 1,000,000 cycles after 50,000 of warm-up with seed 264.
+
+=========  =====  ===========  =======  ====  ==========  =======  =======  ==========
+Occupancy  Depth  Saturation   Carried  Mean  99.9th      Ingress  Release  RX backlog
+(cycles)          utilization           fill  percentile  blocked  blocked  (frames)
+=========  =====  ===========  =======  ====  ==========  =======  =======  ==========
+55.5       0      78.8 %       95.0 %   \-    \-          90.2 %   71.7 %   1,229
+55.5       2      86.5 %       100 %    0.49  2           10.0 %   6.3 %    2
+55.5       4      90.3 %       100 %    0.53  4           0.73 %   0.43 %   1
+55.5       8      94.3 %       100 %    0.54  5           0.15 %   0.10 %   1
+55.5       16     97.2 %       100 %    0.54  5           0.15 %   0.10 %   1
+57.0       0      78.9 %       92.8 %   \-    \-          90.5 %   72.4 %   1,917
+57.0       2      86.7 %       100 %    0.57  2           14.0 %   9.0 %    3
+57.0       4      90.4 %       100 %    0.62  4           1.12 %   0.68 %   1
+57.0       8      94.3 %       100 %    0.63  6           0.14 %   0.10 %   1
+57.0       16     97.1 %       100 %    0.63  6           0.14 %   0.10 %   1
+=========  =====  ===========  =======  ====  ==========  =======  =======  ==========
+
+The 57.0-cycle rows use service_cycles 46 with jitter_mask 0x0E, whose mean jitter is 7.
+Release blocked is the worst of the three reorder-point releases. Without a queue the
+pools carry only 93 to 95 percent of the offered packets, the RX backlog grows for the
+whole run and all 512 tags end up in use. With 16 entries at 57.0 cycles the largest fill
+seen is 9, so the queue never fills, and a source waits only in the 0.14 percent of cycles
+in which two heads meet at one pool. The saturation utilization of 97.1 percent leaves 12
+points above the bound. Depths of 2 and 4 also carry the load but stall the ingress in up
+to 14 and 1.1 percent of cycles, and a depth of 8 is filled at times. A queue of 16 entries
+takes no more LUT RAM than a shorter one, because a distributed RAM primitive is 16 words
+deep. With seed 1 the utilizations move by at most 0.7 points and the blocked shares by
+at most 1.1 points.
+
+The model checks that every issued descriptor is in exactly one place, that every reorder
+point and the egress release each flow in sequence order, and that descriptors keep
+leaving, and it exits with an error otherwise. Each of ``--fault drop-when-full`` (a
+queue write while full is lost) and ``--fault early-release`` (reorder point 3 releases
+on arrival) makes a check fail. The full-length runs of Verification, section 6.5, load
+the RTL in the same way.
 
 9.3 SDRAM cycles per minimum frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

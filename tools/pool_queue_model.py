@@ -630,8 +630,8 @@ def main():
                         help="pool input queue depths, 0 for the present design")
     parser.add_argument("--setting", nargs="+", default=["44:0x0F", "46:0x0E"],
                         help="service_cycles:jitter_mask pairs")
-    parser.add_argument("--cycles", type=int, default=400000)
-    parser.add_argument("--warmup", type=int, default=20000)
+    parser.add_argument("--cycles", type=int, default=1000000)
+    parser.add_argument("--warmup", type=int, default=50000)
     parser.add_argument("--seed", type=int, default=264)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--fault", choices=["drop-when-full", "early-release"],
