@@ -106,31 +106,51 @@ module tb_trace;
   // Register bus master
   // ==========================================================================
   // The master looks at the bus only at falling core edges, in the core
-  // cycle that ends at a bus edge, and drives only at the rising edge after.
-  // Nothing is read at a rising edge, where the two cell views order the
-  // divided clock differently in simulation.
+  // cycle that ends at a bus edge. Nothing is read at a rising edge, where
+  // the two cell views order the divided clock differently in simulation.
+  // The bus and the resets around it are driven at the falling edge after a
+  // bus edge, because Verilator applies an assignment made at a rising edge
+  // before the design samples that edge.
   task automatic bus_phase();
     do @(negedge clk); while (!rb_phase);
   endtask
 
-  task automatic bus_access(input bit write, input logic [11:0] addr,
-                            input logic [31:0] wdata, output logic [31:0] rdata);
-    automatic int waited = 0;
+  task automatic after_bus_edge();
     bus_phase();
-    @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  // The bench stands in for the fabric, which holds a valid for at most 16
+  // bus cycles and then gives the time-out answer itself.
+  localparam int TIMEOUT_CYCLES = 16;
+
+  task automatic bus_present(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
     rb_valid <= 1'b1;
     rb_write <= write;
     rb_addr  <= addr;
     rb_wdata <= wdata;
+  endtask
+
+  task automatic bus_answer(output bit acked, output logic [31:0] rdata);
+    automatic int waited = 0;
     do begin
       bus_phase();
       waited++;
-    end while (!rb_ack && waited < 200);
-    check(rb_ack, $sformatf("no answer at 0x%03x", addr));
+    end while (!rb_ack && waited < TIMEOUT_CYCLES);
+    acked = rb_ack;
     rdata = rb_rdata;
     signature = signature * 131 + rdata + cycle;
-    @(posedge clk);
+    @(negedge clk);
     rb_valid <= 1'b0;
+  endtask
+
+  task automatic bus_access(input bit write, input logic [11:0] addr,
+                            input logic [31:0] wdata, output logic [31:0] rdata);
+    bit acked;
+    after_bus_edge();
+    bus_present(write, addr, wdata);
+    bus_answer(acked, rdata);
+    check(acked, $sformatf("no answer at 0x%03x", addr));
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
@@ -577,43 +597,77 @@ module tb_trace;
     mode = 2;
     busy_percent = 20;
     repeat (200) @(posedge clk);
-    // A read is left waiting across the reset; the adapter must take it in
-    // the first bus cycle after the release.
+    // A READ_DATA2 read presented during the reset gets no answer and does
+    // not step READ_INDEX.
     fork
       begin
-        reg_read(T_ENABLE, value);
-        check(value == 32'h0000_7FFF, $sformatf("read across reset 0x%08x", value));
+        bit acked;
+        after_bus_edge();
+        bus_present(1'b0, T_DATA2, '0);
+        bus_answer(acked, value);
+        check(!acked, "read presented during a core reset answered");
       end
       begin
-        @(posedge clk);
+        @(negedge clk);
         rst_n <= 1'b0;
-        repeat (16) @(posedge clk);
+        repeat (16) @(negedge clk);
         rst_n <= 1'b1;
       end
     join
-    @(negedge clk);
     mode = 0;
     reg_read(T_STATUS, value);
     check(value == 32'h0, $sformatf("status 0x%08x after core reset", value));
+    reg_expect(T_INDEX, 32'h0);
     reg_expect(T_CTRL, OFFLOAD);
     reg_expect(T_POST, 32'd4095);
     reg_expect(T_PRE, 32'd3);
     reg_expect(T_LOST, 32'h0);
 
-    // Arm as the first access after a reset
-    fork
-      begin
-        @(posedge clk);
-        rst_n <= 1'b0;
-        repeat (16) @(posedge clk);
-        rst_n <= 1'b1;
-      end
-      begin
-        @(posedge clk);
-        @(posedge clk);
-        reg_write(T_CTRL, ARM | OFFLOAD);
-      end
-    join
+    // A write whose valid rises at the last bus edge of the reset, one core
+    // cycle before the release, has no effect.
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (14) @(negedge clk);
+    after_bus_edge();
+    bus_present(1'b1, T_PRE, 32'h155);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    begin
+      bit acked;
+      bus_answer(acked, value);
+      check(!acked, "write presented before the end of a core reset answered");
+    end
+    reg_expect(T_PRE, 32'd3);
+
+    // A read whose valid rises at the release, which is a bus edge, is the
+    // first access after the reset and is answered.
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (15) @(negedge clk);
+    after_bus_edge();
+    rst_n <= 1'b1;
+    bus_present(1'b0, T_ENABLE, '0);
+    begin
+      bit acked;
+      bus_answer(acked, value);
+      check(acked, "no answer to a read in the first bus cycle after a core reset");
+      check(value == 32'h0000_7FFF, $sformatf("first read after a core reset 0x%08x", value));
+    end
+
+    // Arm at the first bus edge after a release between bus edges
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (15) @(negedge clk);
+    after_bus_edge();
+    @(negedge clk);
+    rst_n <= 1'b1;
+    @(negedge clk);
+    bus_present(1'b1, T_CTRL, ARM | OFFLOAD);
+    begin
+      bit acked;
+      bus_answer(acked, value);
+      check(acked, "no answer to arm in the first bus cycle after a core reset");
+    end
     streamed.delete();
     order.delete();
     generated = 0;
