@@ -355,6 +355,7 @@ module tb_usb;
   int          slow_latency  = 2;
   int          slow_timer    = -1;
   int          slow_accesses = 0;
+  bit          slow_stalled  = 1'b0;
   logic [11:0] slow_addr_q;
 
   rb_target u_slow (
@@ -381,7 +382,7 @@ module tb_usb;
       slow_accesses++;
       slow_addr_q = slow_addr;
       slow_timer  = slow_latency;
-    end else if (slow_timer > 0) begin
+    end else if (slow_timer > 0 && !slow_stalled) begin
       slow_timer--;
     end
     if (slow_timer == 0) begin
@@ -673,25 +674,33 @@ module tb_usb;
     if (rb_phase && !rst_rb_n && !async_allowed)
       if (rbm_valid) check(1'b0, "bus request during bus reset");
 
-  // First cycle after a core reset: the trace target sees a waiting access
-  // in the first rb_phase cycle after rst_core_n rises.
-  int  core_first_hits = 0;
-  bit  core_was_reset  = 1'b0;
-  bit  core_first_open = 1'b0;
+  // Trace-window accesses around a core reset
+  // An access whose valid is high in any core cycle of the reset must get
+  // the time-out answer. One whose valid rises at the first bus edge at or
+  // after the release is a first-cycle access and is answered normally.
+  int  core_first_hits    = 0;
+  int  core_reset_accesses = 0;
+  bit  trace_valid_q      = 1'b0;
+  bit  trace_in_reset     = 1'b0;
+  bit  phase_q            = 1'b0;
+  int  bus_edges_released = 0;
 
   always @(negedge clk_core) begin
-    if (!rst_core_n) begin
-      core_was_reset  = 1'b1;
-      core_first_open = 1'b0;
-    end else if (core_was_reset) begin
-      core_was_reset  = 1'b0;
-      core_first_open = 1'b1;
-    end
-    if (rst_core_n && core_first_open && rb_phase) begin
-      if (tgt_valid[9] && !tgt_ack[9])
+    if (!rst_core_n)
+      bus_edges_released = 0;
+    else if (phase_q && bus_edges_released < 2)
+      bus_edges_released++;
+    if (tgt_valid[9] && !trace_valid_q) begin
+      trace_in_reset = 1'b0;
+      if (rst_core_n && bus_edges_released == 1)
         core_first_hits++;
-      core_first_open = 1'b0;
     end
+    if (tgt_valid[9] && !rst_core_n && !trace_in_reset) begin
+      trace_in_reset = 1'b1;
+      core_reset_accesses++;
+    end
+    trace_valid_q = tgt_valid[9];
+    phase_q       = rb_phase;
   end
 
   // Bus master start after a bus reset, in core cycles
@@ -756,6 +765,8 @@ module tb_usb;
   endtask
 
   logic [31:0] value;
+  logic [31:0] want;
+  logic [31:0] timeouts_before;
   logic [31:0] scratch_model;
   int          bad_bytes = 0;
   int          seed      = 1;
@@ -838,6 +849,20 @@ module tb_usb;
     slow_latency = 2;
     reg_expect(G_TIMEOUTS, 32'd4);
     reg_expect(16'h4028, 32'hC0DE_0028);
+
+    // The unit finishes a timed-out read only once the next access of its
+    // window is waiting, which must not take the late answer.
+    slow_accesses = 0;
+    slow_stalled  = 1'b1;
+    post_read(16'h402C, 32'hDEAD_0004, 1'b1);
+    post_read(16'h4030, 32'hC0DE_0030, 1'b1);
+    wait (tgt_valid[4] && tgt_addr == 12'h030);
+    wait_core(4);
+    slow_stalled = 1'b0;
+    wait_idle("read behind a late answer");
+    check(slow_accesses == 2, $sformatf("%0d accesses reached the slow target, expected 2",
+                                        slow_accesses));
+    reg_expect(G_TIMEOUTS, 32'd5);
 
     // ------------------------------------------------------------------------
     // Trace window read through registers
@@ -976,26 +1001,40 @@ module tb_usb;
     // ------------------------------------------------------------------------
     $display("%0t: %s", $time, "core reset");
     reg_write(T_ENABLE, 32'h0000_07FF);
-    // Odd passes run with the stream idle, so that the read can reach the
-    // trace target while it is still in reset.
+    reg_read(G_TIMEOUTS, timeouts_before);
+    // Even passes run with the stream busy. Odd passes run with the stream
+    // idle and no host gaps, so that each extra byte moves the read a little
+    // later, from inside the reset to past its first bus cycle.
     for (int k = 0; k < 24; k++) begin
-      generating   = !k[0];
+      automatic int pad = k[0] ? 12 + k / 2 : k / 2;
+      generating = !k[0];
+      u_ft.rx_gap_percent   = k[0] ? 0 : 10;
+      u_ft.tx_stall_percent = k[0] ? 0 : 10;
       if (k[0])
         trace_drain(1000);
       trace_strict = 1'b0;
       reg_write(T_CTRL, 32'h3);
       wait_core(100);
       post_write(G_RESET_REQ, 32'(REQ_CORE));
-      for (int b = 0; b < k / 2; b++)
+      for (int b = 0; b < pad; b++)
         host_bytes('{8'h33});
-      bad_bytes += k / 2;
-      post_read(T_ENABLE, 32'h0000_07FF, 1'b1);
-      wait_idle($sformatf("read after core reset, %0d bytes apart", k));
+      bad_bytes += pad;
+      post_read(T_ENABLE, 32'h0000_07FF, 1'b0);
+      wait_idle($sformatf("read after core reset, %0d bytes apart", pad));
+      want = trace_in_reset ? 32'hDEAD_0009 : 32'h0000_07FF;
+      check(last_read == want,
+            $sformatf("read 0x%04x %s the core reset returned 0x%08x, expected 0x%08x",
+                      T_ENABLE, trace_in_reset ? string'("during") : string'("after"),
+                      last_read, want));
       check(core_hold_seen >= 16, $sformatf("core reset held %0d cycles", core_hold_seen));
       check_trace_words();
     end
+    u_ft.rx_gap_percent   = 10;
+    u_ft.tx_stall_percent = 10;
     generating = 1'b0;
     check(core_first_hits > 0, "no access met the first cycle after a core reset");
+    check(core_reset_accesses > 0, "no access met a core reset");
+    reg_expect(G_TIMEOUTS, timeouts_before + 32'(core_reset_accesses));
     reg_read(G_STATUS, value);
     check(value[0], "core_reset_seen not set");
     reg_write(G_STATUS, 32'h1);
@@ -1114,8 +1153,8 @@ module tb_usb;
 
     check(u_ft.violations == 0, $sformatf("%0d USB protocol violations", u_ft.violations));
 
-    $display("responses %0d, trace words checked %0d, first-cycle core accesses %0d",
-             responses, trace_checked, core_first_hits);
+    $display("responses %0d, trace words checked %0d, core-reset time-outs %0d, first-cycle core accesses %0d",
+             responses, trace_checked, core_reset_accesses, core_first_hits);
     $display("trace signature %016x", signature);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
