@@ -720,16 +720,19 @@ module tb_usb;
   end
 
   // USB read start after a USB reset, in usb_clk cycles
-  longint usb_release_cycle = -1;
-  longint usb_first_open    = -1;
+  // Counted from the first cycle after the release in which the FT232H
+  // offers a byte, because the host model may hold RXF# high for a random
+  // gap just then.
+  longint usb_offer_cycle = -1;
+  longint usb_first_open  = -1;
 
   always @(posedge usb_clk) begin
-    if (rst_usb_n && usb_release_cycle < 0)
-      usb_release_cycle = usb_cycle;
     if (!rst_usb_n)
-      usb_release_cycle = -1;
-    if (!oe_n && usb_first_open < 0 && usb_release_cycle >= 0)
-      usb_first_open = usb_cycle - usb_release_cycle;
+      usb_offer_cycle = -1;
+    else if (!rxf_n && usb_offer_cycle < 0)
+      usb_offer_cycle = usb_cycle;
+    if (!oe_n && usb_first_open < 0 && usb_offer_cycle >= 0)
+      usb_first_open = usb_cycle - usb_offer_cycle;
   end
 
   // Bus protocol between fabric and targets
@@ -1078,7 +1081,8 @@ module tb_usb;
     wait_idle("read waiting across USB reset");
     check(usb_hold_seen >= 1024, $sformatf("USB reset held %0d edges", usb_hold_seen));
     check(usb_first_open >= 0 && usb_first_open <= 2,
-          $sformatf("OE# %0d cycles after USB release", usb_first_open));
+          $sformatf("OE# %0d cycles after the first byte offered after the USB release",
+                    usb_first_open));
     generating = 1'b0;
     trace_drain(3000);
 
