@@ -29,15 +29,16 @@ module tb_pbuf;
   // --------------------------------------------------------------------------
   // Board figures
   // --------------------------------------------------------------------------
-  // The corners of the SDRAM read budget, all assumed: I/O register to pad
-  // 3.0 or 4.5 ns, board 0.4 ns, pad to the input register 0.8 or 1.6 ns.
-  // The delay line adds its taps inside the pin cell (delayg_model.sv). The
-  // capture cycle of the controller depends on these figures.
+  // The corners of the SDRAM read budget: register to clock ball 2.56 ns
+  // (Trellis) or 4.5 ns (assumed), board 0.4 ns each way with no clock skew,
+  // ball to the input register 0.8 or 1.6 ns (assumed). The delay line adds
+  // its taps inside the pin cell (delayg_model.sv). The capture cycle of the
+  // controller depends on these figures.
 `ifdef TB_LATE_CORNER
   localparam realtime T_CO      = 4500.0;
   localparam realtime T_IN      = 1600.0;
 `else
-  localparam realtime T_CO      = 3000.0;
+  localparam realtime T_CO      = 2560.0;
   localparam realtime T_IN      = 800.0;
 `endif
   localparam realtime T_FLIGHT  = 400.0;
