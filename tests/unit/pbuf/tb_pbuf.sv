@@ -57,6 +57,7 @@ module tb_pbuf;
   logic rst_core_n = 1'b0;
   logic rst_sys_n  = 1'b0;
   logic rst_rb_n   = 1'b0;
+  logic por_n      = 1'b0;
 
   always #9997 clk_core = ~clk_core;
   always #4000 clk_sys  = ~clk_sys;
@@ -65,9 +66,11 @@ module tb_pbuf;
   logic rb_enable;
   logic rb_phase;
 
+  // The divider runs from power-on, as in the chip, so rb_clk keeps running
+  // through a reset of the register bus.
   cell_clock_div2 u_div (
     .clk        (clk_core),
-    .rst_n      (rst_rb_n),
+    .rst_n      (por_n),
     .div_clk    (rb_clk),
     .div_enable (rb_enable),
     .div_phase  (rb_phase)
@@ -584,25 +587,48 @@ module tb_pbuf;
   // --------------------------------------------------------------------------
   // Register bus master
   // --------------------------------------------------------------------------
-  task automatic rb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                           output logic [31:0] answer, output bit acked);
-    int waited;
-    do @(posedge rb_clk); while (!rb_enable);
+  // The bench stands in for the fabric, which holds a valid for at most 16
+  // bus cycles and then gives the time-out answer itself.
+  localparam int TIMEOUT_CYCLES = 16;
+
+  // The bus is sampled at falling core edges in the cycle that ends at a bus
+  // edge. Everything the bus and its resets see is driven at the falling edge
+  // after that bus edge, because Verilator applies an assignment made at a
+  // rising edge before the design samples that edge.
+  task automatic bus_phase();
+    do @(negedge clk_core); while (!rb_phase);
+  endtask
+
+  task automatic after_bus_edge();
+    bus_phase();
+    @(negedge clk_core);
+  endtask
+
+  task automatic rb_present(input bit write, input logic [11:0] address, input logic [31:0] data);
     rb_valid <= 1'b1;
     rb_write <= write;
     rb_addr  <= address;
     rb_wdata <= data;
+  endtask
+
+  task automatic rb_answer(output logic [31:0] answer, output bit acked);
+    int waited;
     waited = 0;
-    acked  = 0;
     do begin
-      @(posedge rb_clk);
-      if (rb_enable) begin
-        waited++;
-        if (rb_ack) acked = 1;
-      end
-    end while (!acked && waited < 64);
-    answer   = rb_rdata;
+      bus_phase();
+      waited++;
+    end while (!rb_ack && waited < TIMEOUT_CYCLES);
+    acked  = rb_ack;
+    answer = rb_rdata;
+    @(negedge clk_core);
     rb_valid <= 1'b0;
+  endtask
+
+  task automatic rb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                           output logic [31:0] answer, output bit acked);
+    after_bus_edge();
+    rb_present(write, address, data);
+    rb_answer(answer, acked);
   endtask
 
   task automatic rb_read(input logic [11:0] address, output logic [31:0] value);
@@ -715,6 +741,7 @@ module tb_pbuf;
     fork
       begin repeat (16) @(posedge clk_sys); rst_sys_n <= 1'b1; end
       begin core_cycles(16); rst_core_n <= 1'b1; rst_rb_n <= 1'b1; end
+      begin core_cycles(4); por_n <= 1'b1; end
     join
     released = $realtime;
     core_cycles(2);
@@ -722,7 +749,7 @@ module tb_pbuf;
       fail("ports open during the rebuild");
     wait_pb_ready("power on");
     if ($realtime - released < 100.0e6)
-      fail($sformatf("pb_ready after %0.1f us, errors_at_start the SDRAM init", ($realtime - released) / 1.0e6));
+      fail($sformatf("pb_ready after %0.1f us, before the end of the SDRAM init", ($realtime - released) / 1.0e6));
     if (!u_sdram_a.initialized || !u_sdram_b.initialized)
       fail("models not initialized when pb_ready rose");
     check_idle("power on");
@@ -932,8 +959,10 @@ module tb_pbuf;
   endtask
 
   task automatic test_core_reset();
-    int errors_at_start;
-    int errors_seen;
+    int          errors_at_start;
+    int          errors_seen;
+    logic [31:0] value;
+    bit          acked;
     errors_at_start = errors;
     run_traffic(300, 60, 1514, 10, 20);
     core_cycles(3000);
@@ -969,39 +998,73 @@ module tb_pbuf;
     wait_drained("after core reset", 300000);
     traffic_on = 0;
     check_idle("after core reset");
+
+    // A register read in the first bus cycle after a core reset that ends
+    // between bus edges gets the cleared counters.
+    after_bus_edge();
+    rst_core_n <= 1'b0;
+    repeat (8) after_bus_edge();
+    @(negedge clk_core);
+    rst_core_n <= 1'b1;
+    @(negedge clk_core);
+    rb_present(1'b0, 12'h010, '0);
+    rb_answer(value, acked);
+    if (!acked)
+      fail("no answer in the first bus cycle after the core reset");
+    else if (value != 32'd0)
+      fail($sformatf("WRITES0 read %0d in the first bus cycle after the core reset", value));
+    wait_pb_ready("second core reset");
+    check_idle("second core reset");
     finish_test("core reset in mid traffic", errors_at_start);
   endtask
 
   task automatic test_rb_reset();
-    int errors_at_start;
-    int waited;
+    int          errors_at_start;
+    logic [31:0] writes_before;
+    logic [31:0] value;
+    bit          acked;
     errors_at_start = errors;
-    @(posedge clk_core);
+    run_traffic(200, 60, 1514, 10, 20);
+    core_cycles(2000);
+    rb_read(12'h010, writes_before);
+
+    // A read presented during the reset is never carried out, also after the
+    // release, and gets no answer before the fabric's time-out.
+    after_bus_edge();
     rst_rb_n <= 1'b0;
-    core_cycles(4);
-    rb_valid <= 1'b1;
-    rb_write <= 1'b0;
-    rb_addr  <= 12'h004;
-    repeat (40) begin
-      @(posedge clk_core);
+    repeat (2) after_bus_edge();
+    rb_present(1'b0, 12'h004, '0);
+    repeat (20) begin
+      bus_phase();
       if (rb_ack)
         fail("register bus answered while in reset");
     end
-
-    // the request stays presented across the end of the reset
+    @(negedge clk_core);
     rst_rb_n <= 1'b1;
-    waited = 0;
-    do begin
-      @(posedge rb_clk);
-      waited++;
-    end while (!(rb_enable && rb_ack) && waited < 64);
-    if (!rb_ack)
-      fail("no answer after the register-bus reset");
-    else if (rb_rdata != 32'd2048)
-      fail($sformatf("FREE_COUNT0 read %0d after the bus reset", rb_rdata));
-    rb_valid <= 1'b0;
-    core_cycles(8);
-    finish_test("register-bus reset and first access after it", errors_at_start);
+    rb_answer(value, acked);
+    if (acked)
+      fail("read presented during the register-bus reset answered after it");
+
+    // A read presented in the first bus cycle after the release is answered,
+    // and the reset keeps the counters.
+    after_bus_edge();
+    rst_rb_n <= 1'b0;
+    repeat (16) after_bus_edge();
+    rst_rb_n <= 1'b1;
+    rb_present(1'b0, 12'h010, '0);
+    rb_answer(value, acked);
+    if (!acked)
+      fail("no answer in the first bus cycle after the register-bus reset");
+    else if (value < writes_before)
+      fail($sformatf("WRITES0 read %0d after the bus reset, %0d before it", value, writes_before));
+
+    wait_drained("bus reset", 300000);
+    traffic_on = 0;
+    check_idle("bus reset");
+    rb_read(12'h004, value);
+    if (value != 32'd2048)
+      fail($sformatf("FREE_COUNT0 read %0d after the bus reset", value));
+    finish_test("register-bus reset in mid traffic and first access after it", errors_at_start);
   endtask
 
   // --------------------------------------------------------------------------
