@@ -196,7 +196,7 @@ reset, whenever the reset ends.
 
 An access presented in the first bus cycle after the reset of its target ends is answered
 normally, with the reset values of the target's registers. An access that a target has
-already taken when its reset is asserted is also answered as a time-out. A write among
+taken and not yet answered when its reset is asserted is also answered as a time-out. A write among
 them may have taken effect before the reset, and keeps that effect on a register that the
 reset does not clear (a rule-table entry, for example). A write of RESET_REQ that resets
 the register bus itself is acknowledged before the reset is asserted. An access that was

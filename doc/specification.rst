@@ -1588,9 +1588,9 @@ a spare PCLK ball and a pinout change.
 
 The unit testbench of the packet buffer delays the read data in the pin cell by the
 programmed taps at 25 ps each, and it checks the IDDRX1F setup and hold of section 10.1
-at every falling edge of clk_sys. A violation stops the test. Its two corners take 3.00
+at every falling edge of clk_sys. A violation stops the test. Its two corners take 2.56
 and 4.50 ns from the register to the clock ball, 0.40 ns of flight each way and no clock
-skew, so it fails at 43 taps or fewer, and the netlist check of section 10.1 holds the
+skew, so it fails at 61 taps or fewer and at 136 taps or more, and the netlist check of section 10.1 holds the
 delay to the count of this table.
 
 10.5 USB FIFO
