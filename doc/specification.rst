@@ -189,6 +189,9 @@ asynchronous assertion during a flow-table write could store a whole valid word 
 an address. An RX or USB domain whose clock has stopped is held in reset asynchronously,
 which is safe because none of its SRAMs can be written without that clock. Each domain
 reset comes from one generator (``sfc_reset_domain``) clocked by the domain's own clock.
+The two MAC ports and the packet buffer each take ``rst_sys_n`` through a flop of their
+own (``reset_retime``), which asserts with it and releases one clk_sys cycle later. The
+domain-wide net then ends at three flops, and no release path runs across the die.
 
 No port accepts a transfer while the logic behind it is in reset. Ready is held low, and
 both sides of each FIFO into a domain in reset are flushed. A free list that a reset
@@ -1026,8 +1029,9 @@ Read to write            5       read to write, one idle DQ cycle after the read
 Refresh interval         960     between refreshes falling due, at most seven owed
 =======================  ======  ===========================================================
 
-Each controller sets its ready flag at the 12,575th clk_sys edge after the edge that
-releases ``rst_sys_n`` (100.6 us), three cycles after the mode register is loaded. Both
+Each controller sets its ready flag at the 12,576th clk_sys edge after the edge that
+releases ``rst_sys_n`` (100.6 us), three cycles after the mode register is loaded. The
+count includes the cycle of the packet buffer's own reset flop (section 2.2). Both
 controllers share the clock and the reset, so the two flags rise together. ``pb_ready``
 rises at the second clk_core edge after that clk_sys edge (an edge at the same instant is
 not counted), and ``tx_ready`` rises with it, so a word that the egress offers in that

@@ -264,6 +264,20 @@ module sfc_top
     .phy_mdio     (eth1_mdio)
   );
 
+  // clk_sys reset copies
+  // Each MAC port and the packet buffer take rst_sys_n through a flop of
+  // their own. The reset still asserts at once, and it releases one clk_sys
+  // cycle later, so the domain-wide net ends at three flops and no release
+  // path spans the die.
+  logic [1:0] rst_sys_mac_n;
+  logic       rst_sys_pbuf_n;
+
+  for (genvar port = 0; port < 2; port++) begin : g_sys_reset
+    reset_retime u_retime (.clk (clk_sys), .rst_in_n (rst_sys_n), .rst_out_n (rst_sys_mac_n[port]));
+  end
+
+  reset_retime u_sys_reset_pbuf (.clk (clk_sys), .rst_in_n (rst_sys_n), .rst_out_n (rst_sys_pbuf_n));
+
   for (genvar port = 0; port < 2; port++) begin : g_mac
     mac_port #(.PORT(port)) u_mac (
       .por_n          (por_n),
@@ -272,7 +286,7 @@ module sfc_top
       .clk_core       (clk_core),
       .rst_core_n     (rst_core_n),
       .clk_sys        (clk_sys),
-      .rst_sys_n      (rst_sys_n),
+      .rst_sys_n      (rst_sys_mac_n[port]),
       .rxc            (rxc[port]),
       .rst_rx_n       (rst_rx_n[port]),
       .rb_clk         (rb_clk),
@@ -346,7 +360,7 @@ module sfc_top
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .clk_sys          (clk_sys),
-    .rst_sys_n        (rst_sys_n),
+    .rst_sys_n        (rst_sys_pbuf_n),
     .rst_rb_n         (rst_rb_n),
     .rb_phase         (rb_phase),
     .rb_valid         (shell_valid[3]),
