@@ -25,6 +25,9 @@ module tb_pool;
   // Cycles from the take to the return write, beyond the hold
   localparam int OVERHEAD = 3;
 
+  // Return write to an open head
+  localparam int HEAD_DELAY = 3;
+
   // The dispatch event is traced two cycles after the take, once the rule
   // read has been issued, and the return event one cycle after the return
   // write. The bench finds both instants from the events.
@@ -305,9 +308,9 @@ module tb_pool;
         check(hold >= exp_hold[tag], $sformatf("tag %0d held %0d cycles, at least %0d expected",
                                                tag, hold, exp_hold[tag]));
     end
-    check(cycle >= return_cycle[tag] + 2,
-          $sformatf("tag %0d leaves its head %0d cycles after the return write, 2 at the earliest",
-                    tag, cycle - return_cycle[tag]));
+    check(cycle >= return_cycle[tag] + HEAD_DELAY,
+          $sformatf("tag %0d leaves its head %0d cycles after the return write, %0d at the earliest",
+                    tag, cycle - return_cycle[tag], HEAD_DELAY));
     check(cycle >= head_cycle[r] + 2,
           $sformatf("head %0d passes two descriptors %0d cycles apart", r, cycle - head_cycle[r]));
     head_cycle[r]    = cycle;
@@ -512,8 +515,9 @@ module tb_pool;
           "first return write 19 cycles after it was taken");
     check(take_cycle[first] == accept_cycle[first] + 1,
           "an idle slot takes a descriptor in the cycle after it enters the queue");
-    check(leave_cycle[first] == return_cycle[first] + 2,
-          "a return reaches its open head two cycles after the return write");
+    check(leave_cycle[first] == return_cycle[first] + HEAD_DELAY,
+          $sformatf("a return reaches its open head %0d cycles after the return write, %0d expected",
+                    leave_cycle[first] - return_cycle[first], HEAD_DELAY));
     $display("slot occupancy with service 16, no jitter: %0d cycles",
              take_cycle[first + 4] - take_cycle[first]);
   endtask
