@@ -211,8 +211,9 @@ module tb_chain;
     end
   end
 
-  // A return written into an empty return FIFO reaches arr three cycles after
-  // the return write at the earliest.
+  // Return write to arrival, at the earliest
+  localparam int ARRIVAL_DELAY = 4;
+
   longint write_cycle [int];
   int     return_latency_min = 1000;
 
@@ -232,8 +233,9 @@ module tb_chain;
             check(1'b0, $sformatf("id %0d reaches reorder point %0d without a return event", d.seq, r));
           end else begin
             automatic longint latency = cycle - write_cycle[int'(d.seq)];
-            check(latency >= 3, $sformatf("id %0d reaches reorder point %0d %0d cycles after its return write",
-                                          d.seq, r, latency));
+            check(latency >= ARRIVAL_DELAY,
+                  $sformatf("id %0d reaches reorder point %0d %0d cycles after its return write",
+                            d.seq, r, latency));
             if (latency < return_latency_min)
               return_latency_min = int'(latency);
             write_cycle.delete(int'(d.seq));
@@ -432,7 +434,9 @@ module tb_chain;
     $display("pool queue peak fill %0d %0d %0d %0d", fill_peak[0], fill_peak[1], fill_peak[2],
              fill_peak[3]);
     $display("shortest return write to arrival %0d cycles", return_latency_min);
-    check(return_latency_min == 3, "an uncontended return reaches its reorder point in three cycles");
+    check(return_latency_min == ARRIVAL_DELAY,
+          $sformatf("an uncontended return reaches its reorder point in %0d cycles, %0d expected",
+                    return_latency_min, ARRIVAL_DELAY));
     for (int k = 0; k < NUM_POOLS; k++)
       check(fill_peak[k] == 16, $sformatf("pool %0d queue filled under load (peak %0d)", k,
                                           fill_peak[k]));
