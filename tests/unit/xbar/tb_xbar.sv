@@ -306,9 +306,44 @@ module tb_xbar;
     return pick;
   endfunction
 
+  // Counter i is the register at offset 4 x i. A counter is written in the
+  // cycle after its transfer, so in every cycle it holds the transfers made
+  // up to two cycles before.
+  localparam int COUNTERS = NUM_POOLS + 2 * NUM_PASSES;
+
+  int counts_before [2][COUNTERS];
+
+  function automatic int model_count(input int i);
+    if (i < NUM_POOLS)
+      return sink_count[i];
+    if (i < NUM_POOLS + NUM_PASSES)
+      return direct_count[i - NUM_POOLS];
+    return from_pool_count[i - NUM_POOLS - NUM_PASSES];
+  endfunction
+
+  function automatic logic [31:0] register_count(input int i);
+    if (i < NUM_POOLS)
+      return dut.pool_in_count[i];
+    if (i < NUM_POOLS + NUM_PASSES)
+      return dut.direct_count[i - NUM_POOLS];
+    return dut.from_pool_count[i - NUM_POOLS - NUM_PASSES];
+  endfunction
+
   always @(posedge clk) begin
     automatic bit [SOURCES-1:0]                 expect_src_ready = '0;
     automatic bit [NUM_POOLS-1:0][NUM_PASSES-1:0] expect_ret_ready = '0;
+
+    if (rst_core_n) begin
+      automatic bit same  = 1'b1;
+      automatic int wrong = 0;
+      for (int i = COUNTERS - 1; i >= 0; i--)
+        if (register_count(i) != 32'(counts_before[1][i])) begin
+          same  = 1'b0;
+          wrong = i;
+        end
+      check(same, $sformatf("counter 0x%03h holds %0d with %0d transfers up to two cycles before",
+                            4 * wrong, register_count(wrong), counts_before[1][wrong]));
+    end
 
     if (!rst_core_n) begin
       check(pool_valid == '0 && arr_valid == '0, "no valid toward pools or reorder points in reset");
@@ -399,6 +434,10 @@ module tb_xbar;
       check(ret_ready == expect_ret_ready,
             $sformatf("return ready %h, expected %h", ret_ready, expect_ret_ready));
     end
+
+    counts_before[1] = counts_before[0];
+    for (int i = 0; i < COUNTERS; i++)
+      counts_before[0][i] = model_count(i);
   end
 
   // --------------------------------------------------------------------------
