@@ -189,9 +189,10 @@ asynchronous assertion during a flow-table write could store a whole valid word 
 an address. An RX or USB domain whose clock has stopped is held in reset asynchronously,
 which is safe because none of its SRAMs can be written without that clock. Each domain
 reset comes from one generator (``sfc_reset_domain``) clocked by the domain's own clock.
-The two MAC ports and the packet buffer each take ``rst_sys_n`` through a flop of their
-own (``reset_retime``), which asserts with it and releases one clk_sys cycle later. The
-domain-wide net then ends at three flops, and no release path runs across the die.
+The MAC ports and the packet buffer take ``rst_sys_n`` through flops of their own
+(``reset_retime``), one shared by both MAC ports at the left edge and one for the packet
+buffer. Each asserts with ``rst_sys_n`` and releases one clk_sys cycle later, so no
+release path runs across the die.
 
 No port accepts a transfer while the logic behind it is in reset. Ready is held low, and
 both sides of each FIFO into a domain in reset are flushed. A free list that a reset

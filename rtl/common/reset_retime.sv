@@ -6,17 +6,15 @@
 module reset_retime (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic release_n,
   output logic rst_out_n
 );
 
-  // Each copy must stay its own flop. Without keep, synthesis merges the
-  // copies, which share clock, reset and input, back into one wide net.
-  (* keep *)
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n)
       rst_out_n <= 1'b0;
     else
-      rst_out_n <= 1'b1;
+      rst_out_n <= release_n;
   end
 
 endmodule

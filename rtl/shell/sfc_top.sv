@@ -265,18 +265,28 @@ module sfc_top
   );
 
   // clk_sys reset copies
-  // Each MAC port and the packet buffer take rst_sys_n through a flop of
-  // their own. The reset still asserts at once, and it releases one clk_sys
-  // cycle later, so the domain-wide net ends at three flops and no release
-  // path spans the die.
-  logic [1:0] rst_sys_mac_n;
-  logic       rst_sys_pbuf_n;
+  // The MAC ports and the packet buffer take rst_sys_n through flops of their
+  // own. The reset still asserts at once and releases one clk_sys cycle later,
+  // so no release path spans the die. The MAC copy releases on por_sys_n,
+  // which rises before rst_sys_n and stays high through a clk_sys reset, only
+  // so that synthesis cannot merge it with the packet-buffer copy. Identical
+  // flops were merged into one net, keep attribute or not.
+  logic rst_sys_mac_n;
+  logic rst_sys_pbuf_n;
 
-  for (genvar port = 0; port < 2; port++) begin : g_sys_reset
-    reset_retime u_retime (.clk (clk_sys), .rst_in_n (rst_sys_n), .rst_out_n (rst_sys_mac_n[port]));
-  end
+  reset_retime u_sys_reset_mac (
+    .clk       (clk_sys),
+    .rst_in_n  (rst_sys_n),
+    .release_n (por_sys_n),
+    .rst_out_n (rst_sys_mac_n)
+  );
 
-  reset_retime u_sys_reset_pbuf (.clk (clk_sys), .rst_in_n (rst_sys_n), .rst_out_n (rst_sys_pbuf_n));
+  reset_retime u_sys_reset_pbuf (
+    .clk       (clk_sys),
+    .rst_in_n  (rst_sys_n),
+    .release_n (1'b1),
+    .rst_out_n (rst_sys_pbuf_n)
+  );
 
   for (genvar port = 0; port < 2; port++) begin : g_mac
     mac_port #(.PORT(port)) u_mac (
@@ -286,7 +296,7 @@ module sfc_top
       .clk_core       (clk_core),
       .rst_core_n     (rst_core_n),
       .clk_sys        (clk_sys),
-      .rst_sys_n      (rst_sys_mac_n[port]),
+      .rst_sys_n      (rst_sys_mac_n),
       .rxc            (rxc[port]),
       .rst_rx_n       (rst_rx_n[port]),
       .rb_clk         (rb_clk),
