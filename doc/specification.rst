@@ -542,18 +542,29 @@ same-entry bypass in the pipeline covers all writes still in flight. Two request
 one entry therefore act in the order in which they entered the pipeline and each sees the result of
 the one before.
 
-A frame record whose entry is valid takes a tag from the free list and waits while none
-is free. It is never dropped for lack of a tag. The record gets ``seq = next_seq``, and
-``next_seq`` is incremented modulo 2^16. The flow table then broadcasts ``lnk_clr`` for the
-new tag and, if ``tail_valid`` is set, ``lnk_set`` from ``tail_tag`` to the new tag, and
-makes the new tag the tail with ``tail_valid`` set. Both broadcasts reach all reorder
-point in the same cycle as the descriptor's valid or earlier. The descriptor leaves with
-``pass_index`` 0 and verdict 0, the configuration fields of the entry and the header
-fields of the record. ISSUED counts it and event 0x20 is traced.
+The pipeline cannot stall once it has read an entry, so a frame record is granted only
+when its tag and the room for its result are already counted. A record takes part in the
+round robin only while ``tag_free_count`` is not zero and while the descriptor queue and
+the free queue of the flow table, four entries each, have room for it besides every
+record already in the pipeline. It takes its tag from the free list at the grant. A
+record that does not meet this rule waits at its ingress and is passed over by the round
+robin, so tag releases and software keep their turn and return tags while it waits. A
+record is never dropped for lack of a tag.
 
-A frame whose flow entry is not valid is dropped at ingress and fails closed. It gets no
-tag and no sequence number, its buffer is freed, NO_FLOW_DROPS of its port counts it and
-event 0x14+p is traced. An entry that reads with a double-bit error is replaced by zero,
+A record whose entry is valid gets ``seq = next_seq``, and ``next_seq`` is incremented
+modulo 2^16. The flow table then broadcasts ``lnk_clr`` for the new tag and, if
+``tail_valid`` is set, ``lnk_set`` from ``tail_tag`` to the new tag, and makes the new tag
+the tail with ``tail_valid`` set. The descriptor enters the descriptor queue at the edge
+that loads both broadcasts, so they reach every reorder point in the first cycle in which
+the descriptor can be valid at the queue output. The descriptor reaches a reorder point
+one cycle later at the earliest, through the queue in front of the point
+(section 4.5.1). It leaves with ``pass_index`` 0 and verdict 0, the configuration fields
+of the entry and the header fields of the record. ISSUED counts it and event 0x20 is
+traced.
+
+A frame whose flow entry is not valid is dropped at ingress and fails closed. The tag
+taken at its grant returns to the free list, it gets no sequence number, its buffer is
+freed, NO_FLOW_DROPS of its port counts it and event 0x14+p is traced. An entry that reads with a double-bit error is replaced by zero,
 which is invalid, so the request that read it is handled the same way and the entry stays
 invalid until software writes it. Outside the reset sweep the replacement also sets
 ``unordered``, and the entry then issues unordered descriptors until the next core reset
