@@ -76,7 +76,7 @@ views give the same cycle trace, because the chip team compares traces cycle by 
 1.2 Library cells
 ~~~~~~~~~~~~~~~~~
 
-The sequencer and the shell infer no memory and no gated clock. Each memory, clock gate
+The sequencer and the shell infer no block RAM and no gated clock. Each memory, clock gate
 and clock divider is an instance of a library cell, and each cell exists in two views
 with the same module name and ports. The model view (``rtl/cells/model``) stands for the
 ASIC library. The ECP5 view (``rtl/cells/ecp5``, simulated with the primitive models in
@@ -125,7 +125,13 @@ takes 32 of them and no other logic. The model view is a flop array with a read
 multiplexer. Both views give the same cycle behavior. An unwritten word reads as X in the
 model view and as zero in distributed RAM, and no user reads one.
 
-Register files of at most 32 entries may be built from flops. A gated flop is written
+Register files of at most 32 entries may be built from flops, and the same source then
+serves both views. Such a file with a registered write and an unregistered read
+(``flop_fifo`` and the FIFO output stage ``fifo_out_stage``) is mapped by Yosys to
+distributed RAM in the ECP5 build, like the ECP5 view of ``cell_regfile_2p``, and keeps
+the cycle behavior of the flops. The reorder-point input queues of the crossbar
+(section 4.5.1) and the descriptor queue of the flow table are built in this way, and
+section 9.7 counts their cells. A gated flop is written
 ``always_ff @(posedge gclk) if (gclk_en)``, and a register-bus flop
 ``always_ff @(posedge rb_clk) if (rb_enable)``, so that both views load the flop in the
 same cycles. Core-clock logic at a register-bus boundary qualifies its strobes with
@@ -507,10 +513,18 @@ Code       Event
 4.1 Handshake
 ~~~~~~~~~~~~~
 
-Every stream inside the sequencer and at its ports is valid and ready. A transfer takes
-place in a cycle where both are high. Valid never waits for ready, and the payload holds
-while valid is high and ready is low. The link broadcasts of section 4.3 are the one
-exception. They have no ready and are always applied.
+Every stream between the blocks of the sequencer and at its ports is valid and ready. A
+transfer takes place in a cycle where both are high. Valid never waits for ready, and the
+payload holds while valid is high and ready is low. Two streams between blocks differ.
+The link broadcasts of section 4.3 have no ready and are always applied. The crossbar
+raises the valid of a pool input only together with its ready (section 4.5.1), so every
+cycle with that valid high is a transfer.
+
+Inside a block, an arbiter that writes into its own queue follows the same rule as the
+pool input, which applies to the reorder-point input queues of the crossbar and the queue
+of the buffer-free merge. A queue that can never refuse a write has no ready, because its
+room is reserved at the grant (the descriptor and free queues of the flow table) or it
+holds every tag in flight (the release FIFO of each reorder point).
 
 4.2 Ingress
 ~~~~~~~~~~~
@@ -637,28 +651,55 @@ through one merge (section 4.8).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 There are four pools of four slots each. A pool receives descriptors from the crossbar
-into an input queue of 16 descriptors, held in a ``cell_regfile_2p``. In any cycle in
-which a slot is idle, that slot takes the head of the queue, at most one descriptor per
-cycle, and looks up the pool's rule table at index {profile, l4_dport[3:0]}. An entry
-holds {verdict[1:0], service_cycles[11:0], jitter_mask[7:0]}, and the slot holds the
-descriptor for ``service_cycles + (lfsr & jitter_mask)`` cycles, where ``lfsr`` is a
-16-bit LFSR of the pool seeded through POOL_CTRL. The slot then writes the verdict into
-the descriptor, moves it to the pool's return buffer and takes new work at once. Slots
-finish out of order.
+into an input queue of 16 descriptors, held in a ``cell_regfile_2p`` with one read port.
+In every cycle in which the queue holds a descriptor and a slot is idle, the idle slot of
+lowest number takes the head, so the pool takes at most one descriptor per cycle. A
+second slot that is idle in the same cycle takes the next descriptor one cycle later. A
+descriptor written into the queue at an edge can be taken in the next cycle.
+
+In the cycle after the take, the slot looks up the pool's rule table at index
+{profile, l4_dport[3:0]}. An entry holds {verdict[1:0], service_cycles[11:0],
+jitter_mask[7:0]}, and the slot holds the descriptor for
+``service_cycles + (lfsr & jitter_mask)`` cycles, where ``lfsr`` is a 16-bit LFSR of the
+pool seeded through POOL_CTRL. The LFSR steps once per lookup, so the descriptors use its
+successive states in the order in which they leave the queue, whichever slot takes them.
+The slot then writes the verdict into the descriptor and returns it to the pool's return
+buffer, and it is idle from the next cycle. Slots finish out of order.
 
 The return buffer holds one FIFO of four descriptors per pass in a 16 x 128
-``cell_regfile_2p``, written through a stage register one cycle after the slot frees, and
-each pass has its own head register towards the crossbar. A return for one reorder point
-therefore never holds a return of the same pool for another one, and a busy
-reorder-point input holds a slot only when the FIFO of that pass is full. A head is
-loaded in the cycle after the one in which it was taken at the earliest, so each pass of
-a pool returns at most one descriptor every two cycles.
+``cell_regfile_2p`` with one write port and one read port, and each pass has its own head
+register towards the crossbar. A finished slot is eligible for the write port while the
+FIFO of its pass has room, counting a descriptor of that pass still in the stage register
+of the write port. In each cycle the write port takes one eligible slot, in round-robin order starting
+after the slot returned last. This return write moves the descriptor into a stage
+register, and the file is written from it in the next cycle, because the write address
+must leave a register to reach every LUT RAM cell of the file. The read port loads one
+empty head per cycle from a FIFO that holds a descriptor already written into the file,
+in round-robin order over the passes starting after the pass loaded last. A head taken by
+the crossbar in one cycle can be loaded again in the next, so each pass of a pool returns
+at most one descriptor every two cycles. A descriptor returned into an empty FIFO is in
+its head three cycles after its return write at the earliest.
+
+Descriptors already in the return buffer for one reorder point never hold those for
+another, because a head that waits leaves the read port to the other passes and a full
+FIFO leaves the write port to the slots of other passes. A slot whose pass FIFO is full
+keeps its descriptor and stays busy, however. While slots wait in this way the pool has
+fewer slots for new work, and once all four wait, it takes nothing from its input queue
+and every source bound for it waits, whatever its pass. The wait lasts until the reorder
+point of that pass takes the head again, which follows its refusal run and its round
+robin (section 4.5.2).
+
+A return write is held off in the cycle in which the rule table is looked up for a new
+dispatch and is made in the next cycle without a lookup. Takes need idle slots and no slot
+becomes idle during such a run, so a return write is held off at most four cycles in a
+row. DISPATCHED counts each take, and event 0x40+k is made in the lookup cycle that
+follows it. RETURNED, VERDICT_DROP and VERDICT_EXCEPTION count at the return write, at most
+one per cycle, and event 0x44+k is made in the same cycle. Events 0x40+k and 0x44+k
+therefore never meet in one cycle, and the pool drops neither of them.
 
 The rule tables are set at power-on to {pass, 16, 0} in all entries and are kept through
 a core reset. A rule-table write while a slot reads the same entry gives the slot either
-the old or the new entry, never a mix. DISPATCHED, RETURNED, VERDICT_DROP and
-VERDICT_EXCEPTION count the traffic of each pool, and events 0x40+k and 0x44+k are
-traced.
+the old or the new entry, never a mix.
 
 4.5.1 Crossbar
 ^^^^^^^^^^^^^^
@@ -671,24 +712,32 @@ the direct path to reorder point p when that entry is disabled or the head is a 
 The input of pool k grants one of the sources whose head names pool k, in round-robin
 order starting after the source granted last. It grants only while the ready of pool k
 is high, and the grant is the transfer, so no grant is held from one cycle to the next.
-The ready of a pool is a register that is high while its input queue has room, gated by
-the pool's running flag and by the core reset. No combinational path runs from the slots
-or from the read side of the queue into the crossbar, and every crossbar path towards a
-pool ends at the write port of its input queue. A source waits only while another source
-wins its pool or the input queue of its pool is full. A descriptor behind a waiting head
-waits with it, but only once 16 descriptors are queued for that pool besides the four in
-its slots. Because the ready is a register that never depends on valid, this is the one
-stream inside the sequencer whose valid is raised only together with ready (section 4.1),
-and every cycle with valid high is a transfer.
+The ready of a pool is a register that is loaded at every edge from the next count of its
+input queue (the count, plus the grant, less the take) and set while that count is below
+16. It is therefore high in exactly the cycles in which the queue holds fewer than 16
+descriptors. It is gated by the core reset and by the pool's running flag, which is low
+in the first cycle after a core reset and until the power-on sweep of the rule table has
+ended. No combinational path runs from the slots or from the read side of the queue into
+the crossbar, and every crossbar path towards a pool ends at the write port of its input
+queue. Because the ready never depends on valid, the crossbar raises the valid of pool k
+only together with it, and every cycle with valid high is a transfer (section 4.1).
+
+A head bound for pool k waits while another source wins pool k and while the ready of
+pool k is low. A head on the direct path to reorder point r waits while another candidate
+wins that input and while the queue in front of the point is full, which follows cycles in
+which ``arr_ready`` is low, the cycle of a pseudo-arrival for example. The descriptors
+behind a waiting head wait with it, whatever pool they are bound for. A pool input queue
+is full only when 16 descriptors wait for the pool besides those in its slots.
 
 The input of reorder point r grants, in round-robin order, one of the pool return heads
 of pass r and the direct path of source r, on the same rule, and writes the winner into a
-queue of two descriptors that drives ``arr`` of the reorder point. The ready of this queue
-depends only on its count register, so no combinational path runs from a pool return head
-or from a source into a reorder point. The queue passes one descriptor per cycle while
-``arr_ready`` is high. A descriptor granted in one cycle reaches ``arr`` in the next at the
-earliest, so a return into an empty return FIFO reaches ``arr`` four cycles after the slot
-frees at the earliest.
+queue of two descriptors that drives ``arr`` of the reorder point. The queue is a
+``flop_fifo``, which the ECP5 build places in LUT RAM (section 1.2). Its ready depends only
+on its count register, so no combinational path runs from a pool return head or from a
+source into a reorder point. The queue passes one descriptor per cycle while ``arr_ready``
+is high. A descriptor granted in one cycle reaches ``arr`` in the next at the earliest, so a
+descriptor returned into an empty return FIFO reaches ``arr`` four cycles after its return
+write at the earliest.
 
 The table below gives the buffers between the sources and the reorder points.
 
@@ -698,7 +747,7 @@ Buffer                         Count  Descriptors  Cell
 Pool input queue               4      16           ``cell_regfile_2p``, 16 x 128
 Pool return FIFO, per pass     16     4            ``cell_regfile_2p``, 16 x 128 per pool
 Pool return head, per pass     16     1            flops
-Reorder-point input queue      4      2            ``flop_fifo``
+Reorder-point input queue      4      2            ``flop_fifo``, LUT RAM
 =============================  =====  ===========  =====================================
 
 Every buffer is in the core domain. A core reset empties all of them, and their
@@ -711,17 +760,27 @@ that is down are dropped at the reorder points (section 4.6).
 
 The pools and reorder points cannot deadlock, whatever pools the pass-lists reuse. A
 reorder point refuses an arrival only in a cycle in which a pseudo-arrival enters its
-compare stage and while its init sweep runs. Its arrivals never wait for its own
-release, because released tags wait in a FIFO of 512 (section 4.6), and the egress never
-refuses a release. Every pseudo-arrival takes one stored descriptor out of the store,
-so after its init sweep a reorder point refuses at most 512 cycles in a row, and its
-input queue drains. The round robin of its input then takes every waiting return head of
-its pass within five grants. So every return head is taken and every return FIFO drains,
-every finished slot moves its descriptor out and frees, and every input queue drains into
-the freed slots. A source waiting for a full input queue thus waits a bounded time, and the round
-robin of the pool input grants it within four grants once the queue has room. The waits
-form a chain from the sources through the pools to the reorder points and the egress, and
-the chain has no cycle.
+pipeline, in the cycle in which its release output reads back a lost descriptor, and
+while its init sweep runs. Its arrivals never wait for its own release, because released
+tags wait in a FIFO of 512 (section 4.6), and the egress never refuses a release.
+
+A pseudo-arrival either releases a stored descriptor or, when its successor has not
+arrived yet or its link is stale, does nothing and ends its chain. While the point
+refuses arrivals only pseudo-arrivals enter its pipeline, so every chain of a refusal run
+starts from one of the four operations that entered in the four cycles before it. Each of
+these chains starts with a released tag that is no longer in the store. With c chains, at
+most 512 - c stored descriptors can be released and c chains can end, which is 508 and 4
+for four chains. After its init sweep a reorder point therefore refuses at most 512
+cycles in a row for pseudo-arrivals, plus one cycle for each read-back in that time, and
+its input queue then drains.
+
+The round robin of its input then takes every waiting return head of its pass within five
+grants. So every return head is taken and every return FIFO drains, every slot that waits
+for a full FIFO moves its descriptor out and frees, and every input queue drains into the
+freed slots. A source waiting for a full input queue thus waits a bounded time, and the
+round robin of the pool input grants it within four grants once the queue has room. The
+waits form a chain from the sources through the pools to the reorder points and the
+egress, and the chain has no cycle.
 
 4.6 Reorder points
 ~~~~~~~~~~~~~~~~~~
