@@ -382,9 +382,13 @@ stores exactly those bytes.
 3.2 Descriptor
 ~~~~~~~~~~~~~~
 
-A descriptor has 128 data bits in two 64-bit words. Where it is stored, each word carries
-its own eight SECDED check bits (``secded_72_64``), as {check1, check0, word1, word0} in
-144 bits. The fields are listed below.
+A descriptor has 128 data bits in two 64-bit words. In the descriptor store of each
+reorder point, the one block RAM that holds descriptors, each word carries its own eight
+SECDED check bits (``secded_72_64``), as {check1, check0, word1, word0} in 144 bits. The
+LUT-RAM and flop queues on the way between the units hold the 128 data bits without check
+bits. These are the descriptor queue of the flow table, the input queues, slots and return
+buffers of the pools, and the reorder-point input queues. An upset in them is neither
+detected nor corrected, which the prototype accepts. The fields are listed below.
 
 =========  ==================  ==============================================================
 Bits       Field               Meaning
