@@ -1212,20 +1212,21 @@ plus the mean of ``lfsr & jitter_mask``, plus the fixed overhead of four cycles 
 the descriptor, the rule lookup, the timer load and the return write (Interface
 Specification, section 4.6). It must stay at or below 57 cycles, a slot utilization of
 57 / 67.2 = 84.8 percent, so that a pool keeps the rest of its slot time to drain the
-burst that a reorder point releases after a late packet. For a mask of 2^n - 1 the mean
-jitter is (2^n - 1) / 2, and service_cycles 44 with jitter_mask 0x0F gives
-44 + 7.5 + 4 = 55.5 cycles (82.6 percent). The line-rate runs use this setting. A
-pass-list that names one pool on more than one pass multiplies the load of that pool. It
-is legal, cannot reach line rate at minimum frames, and leads to PAUSE rather than to
-loss.
+burst that a reorder point releases after a late packet. Each bit of the mask adds half
+its weight to the mean jitter, so jitter_mask 0x0E gives (2 + 4 + 8) / 2 = 7. The
+line-rate runs use service_cycles 46 with jitter_mask 0x0E, which gives 46 + 7 + 4 = 57
+cycles, exactly the bound. The setting of service_cycles 44 with jitter_mask 0x0F gives
+44 + 7.5 + 4 = 55.5 cycles (82.6 percent). A return write held off by a lookup or by
+another slot (section 4.5) adds to these means, and the model below includes it.
 
 Every crossbar source offers one head. A pool that could take a descriptor only into an
 idle slot would leave a head waiting for a busy pool in front of every descriptor behind
 it, including those bound for pools with idle slots. This head-of-line blocking saturates
-the slots at about 79 percent, below the 82.6 percent of the line-rate setting, and the
+the slots at about 79 percent, below the 84.8 percent of the line-rate setting, and the
 RX FIFOs then fill until XOFF. The input queue of 16 descriptors in front of each pool
-(section 4.5) removes it. A head waits only while the queue of its own pool is full, and
-a slot that falls idle takes the queue head in the same cycle.
+(section 4.5) removes it. A head bound for a pool waits only while another head wins that
+pool or its queue is full. An idle slot takes the queue head in its first idle cycle, one
+slot per cycle, so a second idle slot takes the next descriptor one cycle later.
 
 The figures come from ``tools/pool_queue_model.py``, a cycle model of the flow-table issue
 queue, the crossbar arbitration, the slots and return buffers of the four pools and the
@@ -1257,8 +1258,7 @@ Occupancy  Depth  Saturation   Carried  Mean  99.9th      Ingress  Release  RX b
 57.0       16     97.1 %       100 %    0.63  6           0.14 %   0.10 %   1
 =========  =====  ===========  =======  ====  ==========  =======  =======  ==========
 
-The 57.0-cycle rows use service_cycles 46 with jitter_mask 0x0E, whose mean jitter is 7.
-Release blocked is the worst of the three reorder-point releases. Without a queue the
+The 57.0-cycle rows use the setting of the line-rate runs. Release blocked is the worst of the three reorder-point releases. Without a queue the
 pools carry only 93 to 95 percent of the offered packets, the RX backlog grows for the
 whole run and all 512 tags end up in use. With 16 entries at 57.0 cycles the largest fill
 seen is 9, so the queue never fills, and a source waits only in the 0.14 percent of cycles
@@ -1275,6 +1275,37 @@ leaving, and it exits with an error otherwise. Each of ``--fault drop-when-full`
 queue write while full is lost) and ``--fault early-release`` (reorder point 3 releases
 on arrival) makes a check fail. The full-length runs of Verification, section 6.5, load
 the RTL in the same way.
+
+A pass-list that names one pool on more than one pass multiplies the load of that pool,
+and line rate then holds only for larger frames. A pool named on k passes of every
+packet, with mean occupancy S and slot utilization u, serves one packet every
+k x S / (4 u) cycles. Frames of N bytes on both ports at line rate arrive every
+(N + 20) / 5 core cycles, since each takes N + 20 byte times of 8 ns on the wire and a
+core cycle is 20 ns, which is 16.8 cycles at 64 bytes. Line rate therefore needs
+k x S / (4 u) <= (N + 20) / 5, and the smallest frame at line rate is
+N = 5 k S / (4 u) - 20 bytes. The table below gives N at the utilization of the bound,
+57 / 67.2 = 84.8 percent, and at full utilization, which no pool reaches (the model
+saturates at 97.1 percent). The load is that of the pool at 64-byte frames.
+
+=================================  =====  =========  =============  ==========  ============
+Pass-lists                         k      S          N at 84.8 %    N at 100 %  Load at 64 B
+                                          (cycles)   (bytes)        (bytes)
+=================================  =====  =========  =============  ==========  ============
+A different pool on every pass     1      57.0       64             any         84.8 %
+0,1,0,1 and 1,0,1,0                2      55.5       144            119         165 %
+0,1,0,1 and 1,0,1,0                2      57.0       148            123         170 %
+One pool on every pass             4      55.5       308            258         330 %
+One pool on every pass             4      57.0       316            265         339 %
+=================================  =====  =========  =============  ==========  ============
+
+Pool reuse is a limit of the prototype. Line rate for every frame size from 64 bytes holds
+only for pass-lists that name each pool on at most one pass, as the rotated lists of the
+line-rate runs do. Pass-lists that reuse a pool are legal, and below their frame size N
+the pool is overloaded. The RX FIFOs then fill, the ports send PAUSE and no frame is lost.
+The case ``ci_pool_reuse`` of Verification, section 4.1, shows this for the lists
+0,1,0,1 and 1,0,1,0 at 64 bytes with service_cycles 44 and jitter_mask 0x0F (pools 0 and
+1 at 165 percent). No run of these lists at their line-rate size of 148 bytes has been
+made, so that figure rests on the arithmetic above.
 
 9.3 SDRAM cycles per minimum frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
