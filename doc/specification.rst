@@ -1412,72 +1412,97 @@ what was not stored.
 9.7 Logic and block RAM
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The customer's estimates per unit are given below next to the count of block RAM tiles
-that the tile rule of section 1.2 gives for the memories of each unit. Where the two
-differ, the customer's figure stands as the estimate and the arithmetic is recorded here.
-The tile counts equal the DP16KD cells of each unit in the netlist of the first full-size
-run, synthesized from commit 9a20971.
+The customer's estimates per unit are given below next to the block RAM (DP16KD) and LUT
+RAM (TRELLIS_DPR16X4) cells of each unit in the netlist of run 3 of the full-size runs
+(``runs/full_size``), whose synthesis inputs are those of commit 881ae1b. The cells are
+counted by their instance names, which the flattened netlist keeps for memories, and the
+DP16KD counts equal the tile rule of section 1.2. The flattened netlist names logic cells
+after nets, so LUTs and flip-flops are measured for the whole design only. Where the
+estimate and the netlist differ, the customer's figure stands as the estimate and the
+difference is recorded here.
 
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Unit                       | Count | LUTs         | EBR  | EBR by    | Basis of the tile count                      |
-|                            |       |              |      | tile      |                                              |
-|                            |       |              |      | count     |                                              |
-+============================+=======+==============+======+===========+==============================================+
-| RGMII MAC, FIFOs,          | 2     | 4,400        | 12   | 12        | RX FIFO 1,024 x 72 (4) and TX FIFO 512 x 72  |
-| statistics                 |       |              |      |           | (2) per port                                 |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Ingress parser and         | 2     | 3,600        | 4    | 0         | no memory                                    |
-| descriptor builder         |       |              |      |           |                                              |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Flow table and sequence    | 1     | 3,000        | 16   | 19        | table 4,096 x 72 in 4K x 4 tiles (18), tag   |
-| allocator                  |       |              |      |           | free list 512 x 9 (1)                        |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Engine-pool stand-ins      | 4     | 12,000       | 24   | 20        | per pool: rule table 256 x 22 (1), return    |
-|                            |       |              |      |           | buffer 16 x 128 (4)                          |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Reorder points             | 4     | 18,000       | 48   | 52        | per point: store 512 x 144 (4), expected     |
-|                            |       |              |      |           | table 4,096 x 24 (6), link array (1), stored |
-|                            |       |              |      |           | state (1), release FIFO (1)                  |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Packet-buffer manager and  | 1     | 5,500        | 20   | 20        | free lists 2 x 2,048 x 11 (4), buffer stamps |
-| SDRAM controllers          |       |              |      |           | 2 x 2,048 x 8 (2), write-data FIFOs 2 x 512  |
-|                            |       |              |      |           | x 64 (4), command FIFOs (2), read-data FIFOs |
-|                            |       |              |      |           | 4 x 512 x 64 (8)                             |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Egress scheduler and       | 1     | 2,500        | 6    | 7         | next handle and length per handle, 4,096 x   |
-| queues                     |       |              |      |           | 23 (6), tag-release FIFO 512 x 21 (1)        |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| USB bridge, register bus,  | 1     | 3,500        | 16   | 20        | trace 4,096 x 72 in 4K x 4 tiles (18),       |
-| trace                      |       |              |      |           | trace-stream FIFO 512 x 72 (2)               |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Pool and reorder-point     | 1     | about 4,000  | 0    | 0         | 144-bit multiplexers, not in the customer's  |
-| crossbar                   |       |              |      |           | table                                        |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Total                      |       | 52,500       | 146  | 150       | device: 83,640 LUT4 and 208 EBR              |
-|                            |       | (56,500 with |      |           |                                              |
-|                            |       | the          |      |           |                                              |
-|                            |       | crossbar)    |      |           |                                              |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Unit                   | Count | LUTs,      | EBR,     | DP16KD | DPR16X4 | Memories (DP16KD, or DPR16X4 marked DPR)         |
+|                        |       | estimate   | estimate |        |         |                                                  |
++========================+=======+============+==========+========+=========+==================================================+
+| RGMII MAC, FIFOs,      | 2     | 4,400      | 12       | 12     | 72      | per port: RX FIFO 1,024 x 72 (4), TX FIFO 512 x  |
+| statistics             |       |            |          |        |         | 72 (2), an output stage of 3 x 72 on each (18    |
+|                        |       |            |          |        |         | DPR)                                             |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Ingress parser and     | 2     | 3,600      | 4        | 0      | 0       | no memory                                        |
+| descriptor builder     |       |            |          |        |         |                                                  |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Flow table and         | 1     | 3,000      | 16       | 19     | 33      | table 4,096 x 72 in 4K x 4 tiles (18), tag free  |
+| sequence allocator     |       |            |          |        |         | list 512 x 9 (1), descriptor queue 4 x 128 (30   |
+|                        |       |            |          |        |         | DPR), free queue 4 x 12 (3 DPR)                  |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Engine-pool stand-ins  | 4     | 12,000     | 24       | 4      | 256     | per pool: rule table 256 x 22 (1), input queue   |
+|                        |       |            |          |        |         | 16 x 128 (32 DPR), return buffer 16 x 128 (32    |
+|                        |       |            |          |        |         | DPR)                                             |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Reorder points         | 4     | 18,000     | 48       | 52     | 12      | per point: store 512 x 144 (4), expected table   |
+|                        |       |            |          |        |         | 4,096 x 24 (6), link array (1), stored state     |
+|                        |       |            |          |        |         | (1), release FIFO 512 x 9 (1) with its output    |
+|                        |       |            |          |        |         | stage (3 DPR)                                    |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Packet-buffer manager  | 1     | 5,500      | 20       | 20     | 124     | free lists 2 x 2,048 x 11 (4), buffer stamps 2 x |
+| and SDRAM controllers  |       |            |          |        |         | 2,048 x 8 (2), write-data FIFOs 2 x 512 x 64     |
+|                        |       |            |          |        |         | (4), command FIFOs (2), read-data FIFOs 4 x 512  |
+|                        |       |            |          |        |         | x 64 (8), output stages of these FIFOs (108      |
+|                        |       |            |          |        |         | DPR), free-list and read-order queues (16 DPR)   |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Egress scheduler and   | 1     | 2,500      | 6        | 7      | 6       | next handle and length per handle, 4,096 x 23    |
+| queues                 |       |            |          |        |         | (6), tag-release FIFO 512 x 21 (1) with its      |
+|                        |       |            |          |        |         | output stage (6 DPR)                             |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| USB bridge, register   | 1     | 3,500      | 16       | 20     | 38      | trace 4,096 x 72 in 4K x 4 tiles (18),           |
+| bus, trace             |       |            |          |        |         | trace-stream FIFO 512 x 72 (2) with its output   |
+|                        |       |            |          |        |         | stage (18 DPR), offload stage of the trace       |
+|                        |       |            |          |        |         | buffer 3 x 72 (18 DPR), USB byte queue (2 DPR)   |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Pool and reorder-point | 1     | 4,100 (1)  | 0        | 0      | 128     | reorder-point input queues 2 x 128 (32 DPR       |
+| crossbar               |       |            |          |        |         | each), not in the customer's table               |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Buffer-free merge      | 1     | not given  | 0        | 0      | 3       | queue 2 x 12 (3 DPR), not in the customer's      |
+|                        |       |            |          |        |         | table                                            |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Total                  |       | 52,500     | 146      | 134    | 672     | device: 83,640 LUT4 and 208 EBR                  |
+|                        |       | (56,600    |          |        |         |                                                  |
+|                        |       | with the   |          |        |         |                                                  |
+|                        |       | crossbar)  |          |        |         |                                                  |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
 
-The crossbar adds about 4,000 LUTs of 144-bit multiplexers, which brings the LUT estimate
-to about 56,500 of 83,640 (68 percent). The tile count of 150 EBR is 4 more than the
-customer's 146 and 72 percent of the 208 of the device. The reorder points take 4 tiles
-more than estimated, the trace and USB bridge 4, the flow table 3 and the egress 1, while
-the ingress needs none of its 4 and the pools 4 fewer.
+(1) ``sfc_xbar`` synthesized alone with the script of the full-size runs
+(``synth_ecp5 -nowidelut``) gives 4,122 LUT4, 192 CCU2C, 128 TRELLIS_DPR16X4 and 553
+TRELLIS_FF. The 128-bit multiplexers of the four pool inputs (four sources each) and the
+four reorder-point inputs (five candidates each) take three LUT4 a bit, about 3,100 of
+them.
+
+The netlist holds 134 DP16KD, 12 fewer than the customer's 146 and 64 percent of the 208
+of the device. The pools take 4 tiles against 24 estimated, because their input queues
+and return buffers are LUT RAM. The reorder points take 4 tiles more than estimated, the
+trace and USB bridge 4, the flow table 3 and the egress 1, while the ingress needs none of
+its 4. With the crossbar the LUT estimate is about 56,600 of 83,640 (68 percent).
 
 The figures of record are those of the synthesis and placement reports of the full-size
-run. The utilization of the first full-size run, synthesized from commit 9a20971, is
-given below next to the customer's totals.
+run. The utilization of run 3 is given below next to the customer's totals. The packed
+counts are those of placement on seed 4.
 
-==========  ===================  =====================  ======
-Resource    Customer's estimate  First full-size run    Device
-==========  ===================  =====================  ======
-LUTs        52,500               35,082 (TRELLIS_COMB)  83,640
-Flip-flops  not given            25,218 (TRELLIS_FF)    83,640
-Block RAM   146                  150 (DP16KD)           208
-==========  ===================  =====================  ======
+==============  ===================  ==========================  =====================  ======
+Resource        Customer's estimate  Run 3, synthesis            Run 3, packed          Device
+==============  ===================  ==========================  =====================  ======
+LUTs            52,500               27,530 LUT4, 3,333 CCU2C    39,698 (TRELLIS_COMB)  83,640
+LUT RAM         not given            672 (TRELLIS_DPR16X4)       672 (TRELLIS_RAMW)     10,455
+Flip-flops      not given            27,269 (TRELLIS_FF)         27,064 (TRELLIS_FF)    83,640
+Block RAM       146                  134 (DP16KD)                134 (DP16KD)           208
+==============  ===================  ==========================  =====================  ======
 
-Both fit the device, and the design is neither padded nor cut to meet either estimate.
+The packed count of 39,698 TRELLIS_COMB (47 percent) holds 27,532 LUTs in logic mode,
+8,134 carry halves and 4,032 cells of LUT RAM, because each TRELLIS_DPR16X4 takes four
+RAM LUTs and two write-port cells. The LUT RAM of the pool queues and return buffers
+(256 primitives, 1,536 cells) and of the reorder-point input queues (128 primitives,
+768 cells) is the main part. The design fits the device, and it is neither padded nor
+cut to meet either estimate.
 
 ----------------------------
 10 External interface timing
