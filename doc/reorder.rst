@@ -266,8 +266,10 @@ release is routed at once), the register bus, the init sweep and resets, queue
 overflow (the modelled clear queue has room for every tag), the crossbar's round robin
 and the pools' priority, and the egress port queues. The message model applies a link
 broadcast at the issue, in every point at once. The RTL applies it in the cycle it
-arrives, which is the earliest cycle in which the descriptor can reach a point, and the
-pipeline model includes an arrival in that same cycle.
+arrives, the first cycle in which the descriptor can be valid at the flow table's queue
+output. The descriptor reaches a point one cycle later at the earliest (section 4.3), so
+the link is always in place before it. The pipeline model also allows an arrival in the
+cycle of the broadcast itself, which covers the RTL.
 
 4.6.11 Decisions taken from the models
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
