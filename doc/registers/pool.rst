@@ -47,9 +47,10 @@ which it takes the descriptor from the input queue, the rule read, the cycle tha
 the hold timer from the rule data, and the cycle that writes the descriptor into the
 return buffer. A descriptor written into the input queue at an edge is taken by a slot in
 the next cycle at the earliest, so it spends at least one cycle in the queue, which is not
-part of the occupancy. At the line-rate setting the mean
-occupancy ``service_cycles + mean(lfsr & jitter_mask) + 4`` must stay at or below 57
-cycles, so service_cycles 44 with jitter_mask 0x0F gives 44 + 7.5 + 4 = 55.5 cycles.
+part of the occupancy. For line rate the mean occupancy
+``service_cycles + mean(lfsr & jitter_mask) + 4`` must stay at or below 57 cycles
+(Specification, section 9.2). The line-rate runs use service_cycles 46 with jitter_mask
+0x0E, which gives 46 + 7 + 4 = 57 cycles.
 The return write can be later than this when a lookup of a new descriptor takes the same
 cycle, when other slots finish in the same cycle (round robin), or when the return buffer
 of the pass is full.
