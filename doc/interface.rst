@@ -399,3 +399,32 @@ allows.
 | path at one reorder-point      | within a flow is restored by the reorder point.                            |
 | input                          |                                                                            |
 +--------------------------------+----------------------------------------------------------------------------+
+| Two or more slots of one pool  | The queue has one read port. The idle slot of lowest number takes the      |
+| idle while its input queue     | head, and the next idle slot takes the next descriptor one cycle later if  |
+| holds descriptors              | the queue still holds one. Each descriptor uses the next LFSR state in the |
+|                                | order in which it leaves the queue, whichever slot takes it                |
+|                                | (Specification, section 4.5).                                              |
++--------------------------------+----------------------------------------------------------------------------+
+| Write and read of one entry of | The read is not used. An input-queue entry is written and read in one      |
+| a pool input queue or return   | cycle only while the queue is empty, and the take then waits for the next  |
+| buffer in one cycle            | cycle. A return-buffer entry that the stage register writes is never       |
+|                                | loaded into a head in that cycle, because the read port counts only words  |
+|                                | already in the file.                                                       |
++--------------------------------+----------------------------------------------------------------------------+
+| Several slots of one pool      | One return write per cycle, granted in round-robin order over the finished |
+| finished in one cycle          | slots whose pass FIFO has room, starting after the slot returned last. The |
+|                                | other slots stay busy until their turn. RETURNED and event 0x44+k follow   |
+|                                | the order of the return writes.                                            |
++--------------------------------+----------------------------------------------------------------------------+
+| Several empty pass heads of    | The one read port loads one head per cycle, in round-robin order over the  |
+| one pool, their FIFOs holding  | passes starting after the pass loaded last. A head taken by the crossbar   |
+| descriptors                    | in cycle c is read again in cycle c + 1 at the earliest and offered from   |
+|                                | cycle c + 2, so each pass returns at most one descriptor every two cycles. |
++--------------------------------+----------------------------------------------------------------------------+
+| A dispatch and a return write  | The return write of a slot that finishes in the lookup cycle of a new      |
+| of one pool in one cycle       | dispatch, the cycle in which event 0x40+k is made, is held off to the next |
+|                                | cycle without a lookup, which comes within four cycles. Events 0x40+k and  |
+|                                | 0x44+k therefore never fall in one cycle, and neither is lost. A take and  |
+|                                | a return write can fall in one cycle, and DISPATCHED and RETURNED then     |
+|                                | both count in it.                                                          |
++--------------------------------+----------------------------------------------------------------------------+
