@@ -519,7 +519,8 @@ Code       Event
 
 Every stream between the blocks of the sequencer and at its ports is valid and ready. A
 transfer takes place in a cycle where both are high. Valid never waits for ready, and the
-payload holds while valid is high and ready is low. Two streams between blocks differ.
+payload holds while valid is high and ready is low. Two streams between blocks are
+exceptions.
 The link broadcasts of section 4.3 have no ready and are always applied. The crossbar
 raises the valid of a pool input only together with its ready (section 4.5.1), so every
 cycle with that valid high is a transfer.
@@ -566,8 +567,8 @@ round robin only while ``tag_free_count`` is not zero and while the descriptor q
 the free queue of the flow table, four entries each, have room for it besides every
 record already in the pipeline. It takes its tag from the free list at the grant. A
 record that does not meet this rule waits at its ingress and is passed over by the round
-robin, so tag releases and software keep their turn and return tags while it waits. A
-record is never dropped for lack of a tag.
+robin, so tag releases and software keep their turn, and the releases return tags while it
+waits. A record is never dropped for lack of a tag.
 
 A record whose entry is valid gets ``seq = next_seq``, and ``next_seq`` is incremented
 modulo 2^16. The flow table then broadcasts ``lnk_clr`` for the new tag and, if
@@ -1225,8 +1226,9 @@ it, including those bound for pools with idle slots. This head-of-line blocking 
 the slots at about 79 percent, below the 84.8 percent of the line-rate setting, and the
 RX FIFOs then fill until XOFF. The input queue of 16 descriptors in front of each pool
 (section 4.5) removes it. A head bound for a pool waits only while another head wins that
-pool or its queue is full. An idle slot takes the queue head in its first idle cycle, one
-slot per cycle, so a second idle slot takes the next descriptor one cycle later.
+pool or its queue is full. A slot takes the queue head in the first cycle in which it is
+idle and the queue holds a descriptor, one slot per cycle, so a second idle slot takes the
+next descriptor one cycle later.
 
 The figures come from ``tools/pool_queue_model.py``, a cycle model of the flow-table issue
 queue, the crossbar arbitration, the slots and return buffers of the four pools and the
@@ -1497,9 +1499,9 @@ Flip-flops      not given            27,269 (TRELLIS_FF)         27,064 (TRELLIS
 Block RAM       146                  134 (DP16KD)                134 (DP16KD)           208
 ==============  ===================  ==========================  =====================  ======
 
-The packed count of 39,698 TRELLIS_COMB (47 percent) holds 27,532 LUTs in logic mode,
-8,134 carry halves and 4,032 cells of LUT RAM, because each TRELLIS_DPR16X4 takes four
-RAM LUTs and two write-port cells. The LUT RAM of the pool queues and return buffers
+The packed count of 39,698 TRELLIS_COMB (47 percent) holds 27,532 cells in logic mode,
+8,134 in carry mode and 4,032 in LUT RAM, because each TRELLIS_DPR16X4 takes four RAM
+cells and two write-port cells. The LUT RAM of the pool queues and return buffers
 (256 primitives, 1,536 cells) and of the reorder-point input queues (128 primitives,
 768 cells) is the main part. The design fits the device, and it is neither padded nor
 cut to meet either estimate.
