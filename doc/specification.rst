@@ -583,9 +583,9 @@ traced.
 
 A frame whose flow entry is not valid is dropped at ingress and fails closed. The tag
 taken at its grant returns to the free list, it gets no sequence number, its buffer is
-freed, NO_FLOW_DROPS of its port counts it and event 0x14+p is traced. An entry that reads with a double-bit error is replaced by zero,
-which is invalid, so the request that read it is handled the same way and the entry stays
-invalid until software writes it. Outside the reset sweep the replacement also sets
+freed, NO_FLOW_DROPS of its port counts it and event 0x14+p is traced. An entry that
+reads with a double-bit error is replaced by zero, which is invalid, so the request that
+read it is handled the same way and the entry stays invalid until software writes it. Outside the reset sweep the replacement also sets
 ``unordered``, and the entry then issues unordered descriptors until the next core reset
 (section 4.9).
 
@@ -779,7 +779,7 @@ for four chains. After its init sweep a reorder point therefore refuses at most 
 cycles in a row for pseudo-arrivals, plus one cycle for each read-back in that time, and
 its input queue then drains.
 
-The round robin of its input then takes every waiting return head of its pass within five
+The round robin of its input takes every waiting return head of its pass within five
 grants. So every return head is taken and every return FIFO drains, every slot that waits
 for a full FIFO moves its descriptor out and frees, and every input queue drains into the
 freed slots. A source waiting for a full input queue thus waits a bounded time, and the
