@@ -76,7 +76,7 @@ views give the same cycle trace, because the chip team compares traces cycle by 
 1.2 Library cells
 ~~~~~~~~~~~~~~~~~
 
-The sequencer and the shell infer no memory and no gated clock. Each memory, clock gate
+The sequencer and the shell infer no block RAM and no gated clock. Each memory, clock gate
 and clock divider is an instance of a library cell, and each cell exists in two views
 with the same module name and ports. The model view (``rtl/cells/model``) stands for the
 ASIC library. The ECP5 view (``rtl/cells/ecp5``, simulated with the primitive models in
@@ -125,7 +125,13 @@ takes 32 of them and no other logic. The model view is a flop array with a read
 multiplexer. Both views give the same cycle behavior. An unwritten word reads as X in the
 model view and as zero in distributed RAM, and no user reads one.
 
-Register files of at most 32 entries may be built from flops. A gated flop is written
+Register files of at most 32 entries may be built from flops, and the same source then
+serves both views. Such a file with a registered write and an unregistered read
+(``flop_fifo`` and the FIFO output stage ``fifo_out_stage``) is mapped by Yosys to
+distributed RAM in the ECP5 build, like the ECP5 view of ``cell_regfile_2p``, and keeps
+the cycle behavior of the flops. The reorder-point input queues of the crossbar
+(section 4.5.1) and the descriptor queue of the flow table are built in this way, and
+section 9.7 counts their cells. A gated flop is written
 ``always_ff @(posedge gclk) if (gclk_en)``, and a register-bus flop
 ``always_ff @(posedge rb_clk) if (rb_enable)``, so that both views load the flop in the
 same cycles. Core-clock logic at a register-bus boundary qualifies its strobes with
@@ -377,9 +383,13 @@ stores exactly those bytes.
 3.2 Descriptor
 ~~~~~~~~~~~~~~
 
-A descriptor has 128 data bits in two 64-bit words. Where it is stored, each word carries
-its own eight SECDED check bits (``secded_72_64``), as {check1, check0, word1, word0} in
-144 bits. The fields are listed below.
+A descriptor has 128 data bits in two 64-bit words. In the descriptor store of each
+reorder point, the one block RAM that holds descriptors, each word carries its own eight
+SECDED check bits (``secded_72_64``), as {check1, check0, word1, word0} in 144 bits. The
+LUT-RAM and flop queues on the way between the units hold the 128 data bits without check
+bits. These are the descriptor queue of the flow table, the input queues, slots and return
+buffers of the pools, and the reorder-point input queues. An upset in them is neither
+detected nor corrected, which the prototype accepts. The fields are listed below.
 
 =========  ==================  ==============================================================
 Bits       Field               Meaning
@@ -508,10 +518,19 @@ Code       Event
 4.1 Handshake
 ~~~~~~~~~~~~~
 
-Every stream inside the sequencer and at its ports is valid and ready. A transfer takes
-place in a cycle where both are high. Valid never waits for ready, and the payload holds
-while valid is high and ready is low. The link broadcasts of section 4.3 are the one
-exception. They have no ready and are always applied.
+Every stream between the blocks of the sequencer and at its ports is valid and ready. A
+transfer takes place in a cycle where both are high. Valid never waits for ready, and the
+payload holds while valid is high and ready is low. Two streams between blocks are
+exceptions.
+The link broadcasts of section 4.3 have no ready and are always applied. The crossbar
+raises the valid of a pool input only together with its ready (section 4.5.1), so every
+cycle with that valid high is a transfer.
+
+Inside a block, an arbiter that writes into its own queue follows the same rule as the
+pool input, which applies to the reorder-point input queues of the crossbar and the queue
+of the buffer-free merge. A queue that can never refuse a write has no ready, because its
+room is reserved at the grant (the descriptor and free queues of the flow table) or it
+holds every tag in flight (the release FIFO of each reorder point).
 
 4.2 Ingress
 ~~~~~~~~~~~
@@ -543,20 +562,31 @@ same-entry bypass in the pipeline covers all writes still in flight. Two request
 one entry therefore act in the order in which they entered the pipeline and each sees the result of
 the one before.
 
-A frame record whose entry is valid takes a tag from the free list and waits while none
-is free. It is never dropped for lack of a tag. The record gets ``seq = next_seq``, and
-``next_seq`` is incremented modulo 2^16. The flow table then broadcasts ``lnk_clr`` for the
-new tag and, if ``tail_valid`` is set, ``lnk_set`` from ``tail_tag`` to the new tag, and
-makes the new tag the tail with ``tail_valid`` set. Both broadcasts reach all reorder
-point in the same cycle as the descriptor's valid or earlier. The descriptor leaves with
-``pass_index`` 0 and verdict 0, the configuration fields of the entry and the header
-fields of the record. ISSUED counts it and event 0x20 is traced.
+The pipeline cannot stall once it has read an entry, so a frame record is granted only
+when its tag and the room for its result are already counted. A record takes part in the
+round robin only while ``tag_free_count`` is not zero and while the descriptor queue and
+the free queue of the flow table, four entries each, have room for it besides every
+record already in the pipeline. It takes its tag from the free list at the grant. A
+record that does not meet this rule waits at its ingress and is passed over by the round
+robin, so tag releases and software keep their turn, and the releases return tags while it
+waits. A record is never dropped for lack of a tag.
 
-A frame whose flow entry is not valid is dropped at ingress and fails closed. It gets no
-tag and no sequence number, its buffer is freed, NO_FLOW_DROPS of its port counts it and
-event 0x14+p is traced. An entry that reads with a double-bit error is replaced by zero,
-which is invalid, so the request that read it is handled the same way and the entry stays
-invalid until software writes it. Outside the reset sweep the replacement also sets
+A record whose entry is valid gets ``seq = next_seq``, and ``next_seq`` is incremented
+modulo 2^16. The flow table then broadcasts ``lnk_clr`` for the new tag and, if
+``tail_valid`` is set, ``lnk_set`` from ``tail_tag`` to the new tag, and makes the new tag
+the tail with ``tail_valid`` set. The descriptor enters the descriptor queue at the edge
+that loads both broadcasts, so they reach every reorder point in the first cycle in which
+the descriptor can be valid at the queue output. The descriptor reaches a reorder point
+one cycle later at the earliest, through the queue in front of the point
+(section 4.5.1). It leaves with ``pass_index`` 0 and verdict 0, the configuration fields
+of the entry and the header fields of the record. ISSUED counts it and event 0x20 is
+traced.
+
+A frame whose flow entry is not valid is dropped at ingress and fails closed. The tag
+taken at its grant returns to the free list, it gets no sequence number, its buffer is
+freed, NO_FLOW_DROPS of its port counts it and event 0x14+p is traced. An entry that
+reads with a double-bit error is replaced by zero, which is invalid, so the request that
+read it is handled the same way and the entry stays invalid until software writes it. Outside the reset sweep the replacement also sets
 ``unordered``, and the entry then issues unordered descriptors until the next core reset
 (section 4.9).
 
@@ -627,28 +657,55 @@ through one merge (section 4.8).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 There are four pools of four slots each. A pool receives descriptors from the crossbar
-into an input queue of 16 descriptors, held in a ``cell_regfile_2p``. In any cycle in
-which a slot is idle, that slot takes the head of the queue, at most one descriptor per
-cycle, and looks up the pool's rule table at index {profile, l4_dport[3:0]}. An entry
-holds {verdict[1:0], service_cycles[11:0], jitter_mask[7:0]}, and the slot holds the
-descriptor for ``service_cycles + (lfsr & jitter_mask)`` cycles, where ``lfsr`` is a
-16-bit LFSR of the pool seeded through POOL_CTRL. The slot then writes the verdict into
-the descriptor, moves it to the pool's return buffer and takes new work at once. Slots
-finish out of order.
+into an input queue of 16 descriptors, held in a ``cell_regfile_2p`` with one read port.
+In every cycle in which the queue holds a descriptor and a slot is idle, the idle slot of
+lowest number takes the head, so the pool takes at most one descriptor per cycle. A
+second slot that is idle in the same cycle takes the next descriptor one cycle later. A
+descriptor written into the queue at an edge can be taken in the next cycle.
+
+In the cycle after the take, the slot looks up the pool's rule table at index
+{profile, l4_dport[3:0]}. An entry holds {verdict[1:0], service_cycles[11:0],
+jitter_mask[7:0]}, and the slot holds the descriptor for
+``service_cycles + (lfsr & jitter_mask)`` cycles, where ``lfsr`` is a 16-bit LFSR of the
+pool seeded through POOL_CTRL. The LFSR steps once per lookup, so the descriptors use its
+successive states in the order in which they leave the queue, whichever slot takes them.
+The slot then writes the verdict into the descriptor and returns it to the pool's return
+buffer, and it is idle from the next cycle. Slots finish out of order.
 
 The return buffer holds one FIFO of four descriptors per pass in a 16 x 128
-``cell_regfile_2p``, written through a stage register one cycle after the slot frees, and
-each pass has its own head register towards the crossbar. A return for one reorder point
-therefore never holds a return of the same pool for another one, and a busy
-reorder-point input holds a slot only when the FIFO of that pass is full. A head is
-loaded in the cycle after the one in which it was taken at the earliest, so each pass of
-a pool returns at most one descriptor every two cycles.
+``cell_regfile_2p`` with one write port and one read port, and each pass has its own head
+register towards the crossbar. A finished slot is eligible for the write port while the
+FIFO of its pass has room, counting a descriptor of that pass still in the stage register
+of the write port. In each cycle the write port takes one eligible slot, in round-robin order starting
+after the slot returned last. This return write moves the descriptor into a stage
+register, and the file is written from it in the next cycle, because the write address
+must leave a register to reach every LUT RAM cell of the file. The read port loads one
+empty head per cycle from a FIFO that holds a descriptor already written into the file,
+in round-robin order over the passes starting after the pass loaded last. A head taken by
+the crossbar in one cycle can be loaded again in the next, so each pass of a pool returns
+at most one descriptor every two cycles. A descriptor returned into an empty FIFO is in
+its head three cycles after its return write at the earliest.
+
+Descriptors already in the return buffer for one reorder point never hold those for
+another, because a head that waits leaves the read port to the other passes and a full
+FIFO leaves the write port to the slots of other passes. A slot whose pass FIFO is full
+keeps its descriptor and stays busy, however. While slots wait in this way the pool has
+fewer slots for new work, and once all four wait, it takes nothing from its input queue
+and every source bound for it waits, whatever its pass. The wait lasts until the reorder
+point of that pass takes the head again, which follows its refusal run and its round
+robin (section 4.5.2).
+
+A return write is held off in the cycle in which the rule table is looked up for a new
+dispatch and is made in the next cycle without a lookup. Takes need idle slots and no slot
+becomes idle during such a run, so a return write is held off at most four cycles in a
+row. DISPATCHED counts each take, and event 0x40+k is made in the lookup cycle that
+follows it. RETURNED, VERDICT_DROP and VERDICT_EXCEPTION count at the return write, at most
+one per cycle, and event 0x44+k is made in the same cycle. Events 0x40+k and 0x44+k
+therefore never meet in one cycle, and the pool drops neither of them.
 
 The rule tables are set at power-on to {pass, 16, 0} in all entries and are kept through
 a core reset. A rule-table write while a slot reads the same entry gives the slot either
-the old or the new entry, never a mix. DISPATCHED, RETURNED, VERDICT_DROP and
-VERDICT_EXCEPTION count the traffic of each pool, and events 0x40+k and 0x44+k are
-traced.
+the old or the new entry, never a mix.
 
 4.5.1 Crossbar
 ^^^^^^^^^^^^^^
@@ -661,24 +718,32 @@ the direct path to reorder point p when that entry is disabled or the head is a 
 The input of pool k grants one of the sources whose head names pool k, in round-robin
 order starting after the source granted last. It grants only while the ready of pool k
 is high, and the grant is the transfer, so no grant is held from one cycle to the next.
-The ready of a pool is a register that is high while its input queue has room, gated by
-the pool's running flag and by the core reset. No combinational path runs from the slots
-or from the read side of the queue into the crossbar, and every crossbar path towards a
-pool ends at the write port of its input queue. A source waits only while another source
-wins its pool or the input queue of its pool is full. A descriptor behind a waiting head
-waits with it, but only once 16 descriptors are queued for that pool besides the four in
-its slots. Because the ready is a register that never depends on valid, this is the one
-stream inside the sequencer whose valid is raised only together with ready (section 4.1),
-and every cycle with valid high is a transfer.
+The ready of a pool is a register that is loaded at every edge from the next count of its
+input queue (the count, plus the grant, less the take) and set while that count is below
+16. It is therefore high in exactly the cycles in which the queue holds fewer than 16
+descriptors. It is gated by the core reset and by the pool's running flag, which is low
+in the first cycle after a core reset and until the power-on sweep of the rule table has
+ended. No combinational path runs from the slots or from the read side of the queue into
+the crossbar, and every crossbar path towards a pool ends at the write port of its input
+queue. Because the ready never depends on valid, the crossbar raises the valid of pool k
+only together with it, and every cycle with valid high is a transfer (section 4.1).
+
+A head bound for pool k waits while another source wins pool k and while the ready of
+pool k is low. A head on the direct path to reorder point r waits while another candidate
+wins that input and while the queue in front of the point is full, which follows cycles in
+which ``arr_ready`` is low, the cycle of a pseudo-arrival for example. The descriptors
+behind a waiting head wait with it, whatever pool they are bound for. A pool input queue
+is full only when 16 descriptors wait for the pool besides those in its slots.
 
 The input of reorder point r grants, in round-robin order, one of the pool return heads
 of pass r and the direct path of source r, on the same rule, and writes the winner into a
-queue of two descriptors that drives ``arr`` of the reorder point. The ready of this queue
-depends only on its count register, so no combinational path runs from a pool return head
-or from a source into a reorder point. The queue passes one descriptor per cycle while
-``arr_ready`` is high. A descriptor granted in one cycle reaches ``arr`` in the next at the
-earliest, so a return into an empty return FIFO reaches ``arr`` four cycles after the slot
-frees at the earliest.
+queue of two descriptors that drives ``arr`` of the reorder point. The queue is a
+``flop_fifo``, which the ECP5 build places in LUT RAM (section 1.2). Its ready depends only
+on its count register, so no combinational path runs from a pool return head or from a
+source into a reorder point. The queue passes one descriptor per cycle while ``arr_ready``
+is high. A descriptor granted in one cycle reaches ``arr`` in the next at the earliest, so a
+descriptor returned into an empty return FIFO reaches ``arr`` four cycles after its return
+write at the earliest.
 
 The table below gives the buffers between the sources and the reorder points.
 
@@ -688,7 +753,7 @@ Buffer                         Count  Descriptors  Cell
 Pool input queue               4      16           ``cell_regfile_2p``, 16 x 128
 Pool return FIFO, per pass     16     4            ``cell_regfile_2p``, 16 x 128 per pool
 Pool return head, per pass     16     1            flops
-Reorder-point input queue      4      2            ``flop_fifo``
+Reorder-point input queue      4      2            ``flop_fifo``, LUT RAM
 =============================  =====  ===========  =====================================
 
 Every buffer is in the core domain. A core reset empties all of them, and their
@@ -701,17 +766,27 @@ that is down are dropped at the reorder points (section 4.6).
 
 The pools and reorder points cannot deadlock, whatever pools the pass-lists reuse. A
 reorder point refuses an arrival only in a cycle in which a pseudo-arrival enters its
-compare stage and while its init sweep runs. Its arrivals never wait for its own
-release, because released tags wait in a FIFO of 512 (section 4.6), and the egress never
-refuses a release. Every pseudo-arrival takes one stored descriptor out of the store,
-so after its init sweep a reorder point refuses at most 512 cycles in a row, and its
-input queue drains. The round robin of its input then takes every waiting return head of
-its pass within five grants. So every return head is taken and every return FIFO drains,
-every finished slot moves its descriptor out and frees, and every input queue drains into
-the freed slots. A source waiting for a full input queue thus waits a bounded time, and the round
-robin of the pool input grants it within four grants once the queue has room. The waits
-form a chain from the sources through the pools to the reorder points and the egress, and
-the chain has no cycle.
+pipeline, in the cycle in which its release output reads back a lost descriptor, and
+while its init sweep runs. Its arrivals never wait for its own release, because released
+tags wait in a FIFO of 512 (section 4.6), and the egress never refuses a release.
+
+A pseudo-arrival either releases a stored descriptor or, when its successor has not
+arrived yet or its link is stale, does nothing and ends its chain. While the point
+refuses arrivals only pseudo-arrivals enter its pipeline, so every chain of a refusal run
+starts from one of the four operations that entered in the four cycles before it. Each of
+these chains starts with a released tag that is no longer in the store. With c chains, at
+most 512 - c stored descriptors can be released and c chains can end, which is 508 and 4
+for four chains. After its init sweep a reorder point therefore refuses at most 512
+cycles in a row for pseudo-arrivals, plus one cycle for each read-back in that time, and
+its input queue then drains.
+
+The round robin of its input takes every waiting return head of its pass within five
+grants. So every return head is taken and every return FIFO drains, every slot that waits
+for a full FIFO moves its descriptor out and frees, and every input queue drains into the
+freed slots. A source waiting for a full input queue thus waits a bounded time, and the
+round robin of the pool input grants it within four grants once the queue has room. The
+waits form a chain from the sources through the pools to the reorder points and the
+egress, and the chain has no cycle.
 
 4.6 Reorder points
 ~~~~~~~~~~~~~~~~~~
@@ -1139,20 +1214,22 @@ plus the mean of ``lfsr & jitter_mask``, plus the fixed overhead of four cycles 
 the descriptor, the rule lookup, the timer load and the return write (Interface
 Specification, section 4.6). It must stay at or below 57 cycles, a slot utilization of
 57 / 67.2 = 84.8 percent, so that a pool keeps the rest of its slot time to drain the
-burst that a reorder point releases after a late packet. For a mask of 2^n - 1 the mean
-jitter is (2^n - 1) / 2, and service_cycles 44 with jitter_mask 0x0F gives
-44 + 7.5 + 4 = 55.5 cycles (82.6 percent). The line-rate runs use this setting. A
-pass-list that names one pool on more than one pass multiplies the load of that pool. It
-is legal, cannot reach line rate at minimum frames, and leads to PAUSE rather than to
-loss.
+burst that a reorder point releases after a late packet. Each bit of the mask adds half
+its weight to the mean jitter, so jitter_mask 0x0E gives (2 + 4 + 8) / 2 = 7. The
+line-rate runs use service_cycles 46 with jitter_mask 0x0E, which gives 46 + 7 + 4 = 57
+cycles, exactly the bound. The setting of service_cycles 44 with jitter_mask 0x0F gives
+44 + 7.5 + 4 = 55.5 cycles (82.6 percent). A return write held off by a lookup or by
+another slot (section 4.5) adds to these means, and the model below includes it.
 
 Every crossbar source offers one head. A pool that could take a descriptor only into an
 idle slot would leave a head waiting for a busy pool in front of every descriptor behind
 it, including those bound for pools with idle slots. This head-of-line blocking saturates
-the slots at about 79 percent, below the 82.6 percent of the line-rate setting, and the
+the slots at about 79 percent, below the 84.8 percent of the line-rate setting, and the
 RX FIFOs then fill until XOFF. The input queue of 16 descriptors in front of each pool
-(section 4.5) removes it. A head waits only while the queue of its own pool is full, and
-a slot that falls idle takes the queue head in the same cycle.
+(section 4.5) removes it. A head bound for a pool waits only while another head wins that
+pool or its queue is full. A slot takes the queue head in the first cycle in which it is
+idle and the queue holds a descriptor, one slot per cycle, so a second idle slot takes the
+next descriptor one cycle later.
 
 The figures come from ``tools/pool_queue_model.py``, a cycle model of the flow-table issue
 queue, the crossbar arbitration, the slots and return buffers of the four pools and the
@@ -1184,8 +1261,7 @@ Occupancy  Depth  Saturation   Carried  Mean  99.9th      Ingress  Release  RX b
 57.0       16     97.1 %       100 %    0.63  6           0.14 %   0.10 %   1
 =========  =====  ===========  =======  ====  ==========  =======  =======  ==========
 
-The 57.0-cycle rows use service_cycles 46 with jitter_mask 0x0E, whose mean jitter is 7.
-Release blocked is the worst of the three reorder-point releases. Without a queue the
+The 57.0-cycle rows use the setting of the line-rate runs. Release blocked is the worst of the three reorder-point releases. Without a queue the
 pools carry only 93 to 95 percent of the offered packets, the RX backlog grows for the
 whole run and all 512 tags end up in use. With 16 entries at 57.0 cycles the largest fill
 seen is 9, so the queue never fills, and a source waits only in the 0.14 percent of cycles
@@ -1202,6 +1278,37 @@ leaving, and it exits with an error otherwise. Each of ``--fault drop-when-full`
 queue write while full is lost) and ``--fault early-release`` (reorder point 3 releases
 on arrival) makes a check fail. The full-length runs of Verification, section 6.5, load
 the RTL in the same way.
+
+A pass-list that names one pool on more than one pass multiplies the load of that pool,
+and line rate then holds only for larger frames. A pool named on k passes of every
+packet, with mean occupancy S and slot utilization u, serves one packet every
+k x S / (4 u) cycles. Frames of N bytes on both ports at line rate arrive every
+(N + 20) / 5 core cycles, since each takes N + 20 byte times of 8 ns on the wire and a
+core cycle is 20 ns, which is 16.8 cycles at 64 bytes. Line rate therefore needs
+k x S / (4 u) <= (N + 20) / 5, and the smallest frame at line rate is
+N = 5 k S / (4 u) - 20 bytes. The table below gives N at the utilization of the bound,
+57 / 67.2 = 84.8 percent, and at full utilization, which no pool reaches (the model
+saturates at 97.1 percent). The load is that of the pool at 64-byte frames.
+
+=================================  =====  =========  =============  ==========  ============
+Pass-lists                         k      S          N at 84.8 %    N at 100 %  Load at 64 B
+                                          (cycles)   (bytes)        (bytes)
+=================================  =====  =========  =============  ==========  ============
+A different pool on every pass     1      57.0       64             any         84.8 %
+0,1,0,1 and 1,0,1,0                2      55.5       144            119         165 %
+0,1,0,1 and 1,0,1,0                2      57.0       148            123         170 %
+One pool on every pass             4      55.5       308            258         330 %
+One pool on every pass             4      57.0       316            265         339 %
+=================================  =====  =========  =============  ==========  ============
+
+Pool reuse is a limit of the prototype. Line rate for every frame size from 64 bytes holds
+only for pass-lists that name each pool on at most one pass, as the rotated lists of the
+line-rate runs do. Pass-lists that reuse a pool are legal, and below their frame size N
+the pool is overloaded. The RX FIFOs then fill, the ports send PAUSE and no frame is lost.
+The case ``ci_pool_reuse`` of Verification, section 4.1, shows this for the lists
+0,1,0,1 and 1,0,1,0 at 64 bytes with service_cycles 44 and jitter_mask 0x0F (pools 0 and
+1 at 165 percent). No run of these lists at their line-rate size of 148 bytes has been
+made, so that figure rests on the arithmetic above.
 
 9.3 SDRAM cycles per minimum frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1308,72 +1415,97 @@ what was not stored.
 9.7 Logic and block RAM
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The customer's estimates per unit are given below next to the count of block RAM tiles
-that the tile rule of section 1.2 gives for the memories of each unit. Where the two
-differ, the customer's figure stands as the estimate and the arithmetic is recorded here.
-The tile counts equal the DP16KD cells of each unit in the netlist of the first full-size
-run, synthesized from commit 9a20971.
+The customer's estimates per unit are given below next to the block RAM (DP16KD) and LUT
+RAM (TRELLIS_DPR16X4) cells of each unit in the netlist of run 3 of the full-size runs
+(``runs/full_size``), whose synthesis inputs are those of commit 881ae1b. The cells are
+counted by their instance names, which the flattened netlist keeps for memories, and the
+DP16KD counts equal the tile rule of section 1.2. The flattened netlist names logic cells
+after nets, so LUTs and flip-flops are measured for the whole design only. Where the
+estimate and the netlist differ, the customer's figure stands as the estimate and the
+difference is recorded here.
 
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Unit                       | Count | LUTs         | EBR  | EBR by    | Basis of the tile count                      |
-|                            |       |              |      | tile      |                                              |
-|                            |       |              |      | count     |                                              |
-+============================+=======+==============+======+===========+==============================================+
-| RGMII MAC, FIFOs,          | 2     | 4,400        | 12   | 12        | RX FIFO 1,024 x 72 (4) and TX FIFO 512 x 72  |
-| statistics                 |       |              |      |           | (2) per port                                 |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Ingress parser and         | 2     | 3,600        | 4    | 0         | no memory                                    |
-| descriptor builder         |       |              |      |           |                                              |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Flow table and sequence    | 1     | 3,000        | 16   | 19        | table 4,096 x 72 in 4K x 4 tiles (18), tag   |
-| allocator                  |       |              |      |           | free list 512 x 9 (1)                        |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Engine-pool stand-ins      | 4     | 12,000       | 24   | 20        | per pool: rule table 256 x 22 (1), return    |
-|                            |       |              |      |           | buffer 16 x 128 (4)                          |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Reorder points             | 4     | 18,000       | 48   | 52        | per point: store 512 x 144 (4), expected     |
-|                            |       |              |      |           | table 4,096 x 24 (6), link array (1), stored |
-|                            |       |              |      |           | state (1), release FIFO (1)                  |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Packet-buffer manager and  | 1     | 5,500        | 20   | 20        | free lists 2 x 2,048 x 11 (4), buffer stamps |
-| SDRAM controllers          |       |              |      |           | 2 x 2,048 x 8 (2), write-data FIFOs 2 x 512  |
-|                            |       |              |      |           | x 64 (4), command FIFOs (2), read-data FIFOs |
-|                            |       |              |      |           | 4 x 512 x 64 (8)                             |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Egress scheduler and       | 1     | 2,500        | 6    | 7         | next handle and length per handle, 4,096 x   |
-| queues                     |       |              |      |           | 23 (6), tag-release FIFO 512 x 21 (1)        |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| USB bridge, register bus,  | 1     | 3,500        | 16   | 20        | trace 4,096 x 72 in 4K x 4 tiles (18),       |
-| trace                      |       |              |      |           | trace-stream FIFO 512 x 72 (2)               |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Pool and reorder-point     | 1     | about 4,000  | 0    | 0         | 144-bit multiplexers, not in the customer's  |
-| crossbar                   |       |              |      |           | table                                        |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
-| Total                      |       | 52,500       | 146  | 150       | device: 83,640 LUT4 and 208 EBR              |
-|                            |       | (56,500 with |      |           |                                              |
-|                            |       | the          |      |           |                                              |
-|                            |       | crossbar)    |      |           |                                              |
-+----------------------------+-------+--------------+------+-----------+----------------------------------------------+
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Unit                   | Count | LUTs,      | EBR,     | DP16KD | DPR16X4 | Memories (DP16KD, or DPR16X4 marked DPR)         |
+|                        |       | estimate   | estimate |        |         |                                                  |
++========================+=======+============+==========+========+=========+==================================================+
+| RGMII MAC, FIFOs,      | 2     | 4,400      | 12       | 12     | 72      | per port: RX FIFO 1,024 x 72 (4), TX FIFO 512 x  |
+| statistics             |       |            |          |        |         | 72 (2), an output stage of 3 x 72 on each (18    |
+|                        |       |            |          |        |         | DPR)                                             |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Ingress parser and     | 2     | 3,600      | 4        | 0      | 0       | no memory                                        |
+| descriptor builder     |       |            |          |        |         |                                                  |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Flow table and         | 1     | 3,000      | 16       | 19     | 33      | table 4,096 x 72 in 4K x 4 tiles (18), tag free  |
+| sequence allocator     |       |            |          |        |         | list 512 x 9 (1), descriptor queue 4 x 128 (30   |
+|                        |       |            |          |        |         | DPR), free queue 4 x 12 (3 DPR)                  |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Engine-pool stand-ins  | 4     | 12,000     | 24       | 4      | 256     | per pool: rule table 256 x 22 (1), input queue   |
+|                        |       |            |          |        |         | 16 x 128 (32 DPR), return buffer 16 x 128 (32    |
+|                        |       |            |          |        |         | DPR)                                             |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Reorder points         | 4     | 18,000     | 48       | 52     | 12      | per point: store 512 x 144 (4), expected table   |
+|                        |       |            |          |        |         | 4,096 x 24 (6), link array (1), stored state     |
+|                        |       |            |          |        |         | (1), release FIFO 512 x 9 (1) with its output    |
+|                        |       |            |          |        |         | stage (3 DPR)                                    |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Packet-buffer manager  | 1     | 5,500      | 20       | 20     | 124     | free lists 2 x 2,048 x 11 (4), buffer stamps 2 x |
+| and SDRAM controllers  |       |            |          |        |         | 2,048 x 8 (2), write-data FIFOs 2 x 512 x 64     |
+|                        |       |            |          |        |         | (4), command FIFOs (2), read-data FIFOs 4 x 512  |
+|                        |       |            |          |        |         | x 64 (8), output stages of these FIFOs (108      |
+|                        |       |            |          |        |         | DPR), free-list and read-order queues (16 DPR)   |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Egress scheduler and   | 1     | 2,500      | 6        | 7      | 6       | next handle and length per handle, 4,096 x 23    |
+| queues                 |       |            |          |        |         | (6), tag-release FIFO 512 x 21 (1) with its      |
+|                        |       |            |          |        |         | output stage (6 DPR)                             |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| USB bridge, register   | 1     | 3,500      | 16       | 20     | 38      | trace 4,096 x 72 in 4K x 4 tiles (18),           |
+| bus, trace             |       |            |          |        |         | trace-stream FIFO 512 x 72 (2) with its output   |
+|                        |       |            |          |        |         | stage (18 DPR), offload stage of the trace       |
+|                        |       |            |          |        |         | buffer 3 x 72 (18 DPR), USB byte queue (2 DPR)   |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Pool and reorder-point | 1     | 4,100 (1)  | 0        | 0      | 128     | reorder-point input queues 2 x 128 (32 DPR       |
+| crossbar               |       |            |          |        |         | each), not in the customer's table               |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Buffer-free merge      | 1     | not given  | 0        | 0      | 3       | queue 2 x 12 (3 DPR), not in the customer's      |
+|                        |       |            |          |        |         | table                                            |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
+| Total                  |       | 52,500     | 146      | 134    | 672     | device: 83,640 LUT4 and 208 EBR                  |
+|                        |       | (56,600    |          |        |         |                                                  |
+|                        |       | with the   |          |        |         |                                                  |
+|                        |       | crossbar)  |          |        |         |                                                  |
++------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
 
-The crossbar adds about 4,000 LUTs of 144-bit multiplexers, which brings the LUT estimate
-to about 56,500 of 83,640 (68 percent). The tile count of 150 EBR is 4 more than the
-customer's 146 and 72 percent of the 208 of the device. The reorder points take 4 tiles
-more than estimated, the trace and USB bridge 4, the flow table 3 and the egress 1, while
-the ingress needs none of its 4 and the pools 4 fewer.
+(1) ``sfc_xbar`` synthesized alone with the script of the full-size runs
+(``synth_ecp5 -nowidelut``) gives 4,122 LUT4, 192 CCU2C, 128 TRELLIS_DPR16X4 and 553
+TRELLIS_FF. The 128-bit multiplexers of the four pool inputs (four sources each) and the
+four reorder-point inputs (five candidates each) take three LUT4 a bit, about 3,100 of
+them.
+
+The netlist holds 134 DP16KD, 12 fewer than the customer's 146 and 64 percent of the 208
+of the device. The pools take 4 tiles against 24 estimated, because their input queues
+and return buffers are LUT RAM. The reorder points take 4 tiles more than estimated, the
+trace and USB bridge 4, the flow table 3 and the egress 1, while the ingress needs none of
+its 4. With the crossbar the LUT estimate is about 56,600 of 83,640 (68 percent).
 
 The figures of record are those of the synthesis and placement reports of the full-size
-run. The utilization of the first full-size run, synthesized from commit 9a20971, is
-given below next to the customer's totals.
+run. The utilization of run 3 is given below next to the customer's totals. The packed
+counts are those of placement on seed 4.
 
-==========  ===================  =====================  ======
-Resource    Customer's estimate  First full-size run    Device
-==========  ===================  =====================  ======
-LUTs        52,500               35,082 (TRELLIS_COMB)  83,640
-Flip-flops  not given            25,218 (TRELLIS_FF)    83,640
-Block RAM   146                  150 (DP16KD)           208
-==========  ===================  =====================  ======
+==============  ===================  ==========================  =====================  ======
+Resource        Customer's estimate  Run 3, synthesis            Run 3, packed          Device
+==============  ===================  ==========================  =====================  ======
+LUTs            52,500               27,530 LUT4, 3,333 CCU2C    39,698 (TRELLIS_COMB)  83,640
+LUT RAM         not given            672 (TRELLIS_DPR16X4)       672 (TRELLIS_RAMW)     10,455
+Flip-flops      not given            27,269 (TRELLIS_FF)         27,064 (TRELLIS_FF)    83,640
+Block RAM       146                  134 (DP16KD)                134 (DP16KD)           208
+==============  ===================  ==========================  =====================  ======
 
-Both fit the device, and the design is neither padded nor cut to meet either estimate.
+The packed count of 39,698 TRELLIS_COMB (47 percent) holds 27,532 cells in logic mode,
+8,134 in carry mode and 4,032 in LUT RAM, because each TRELLIS_DPR16X4 takes four RAM
+cells and two write-port cells. The LUT RAM of the pool queues and return buffers
+(256 primitives, 1,536 cells) and of the reorder-point input queues (128 primitives,
+768 cells) is the main part. The design fits the device, and it is neither padded nor
+cut to meet either estimate.
 
 ----------------------------
 10 External interface timing
