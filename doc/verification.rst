@@ -513,8 +513,8 @@ spacing. DR-10 is covered by the full-length runs.
 ====================
 
 The full-length cases run both ports at line rate for 2 ms, with four-pass lists that
-give each pool one pass of all traffic and the 57-cycle mean slot setting (service 44,
-jitter mask 0x0F). Each case has one frame size of 64, 65, 69, 73, 128, 256, 512, 1,024
+give each pool one pass of all traffic and the 57-cycle mean slot bound (service 46,
+jitter mask 0x0E, 4 cycles of pool overhead). Each case has one frame size of 64, 65, 69, 73, 128, 256, 512, 1,024
 and 1,518 bytes, and one more draws every size from 64 to 1,518 bytes uniformly. The
 sizes near the minimum follow the frame word and the SDRAM beat. A frame of N bytes is
 stored as N - 4 bytes in 64-bit words, and each word is two 32-bit SDRAM beats with one
