@@ -123,6 +123,99 @@ The next step is a register between the write-data availability and the column d
 in ``sdram_ctrl``, so that the decision starts from flops.
 
 Routing again took most of the time. The router spends 30 to 60 minutes clearing
-overused wires on each seed, which is the main share of a CI run.
+overused wires on each seed, which is the main share of a CI run. Seed 3 finished later,
+after 103 minutes of routing, and met every clock (clk_core 54.65, clk_sys 126.94 MHz).
+``runs/congestion.rst`` reads the router's overuse of this run by location and net.
 
-The placement picture in this folder is of seed 4.
+3 Run 3: pool input queues and the SDRAM controller from flops
+================================================================
+
+``make full BUILD=build/run3`` ran on commit 881ae1b. It has the 16-entry pool input queues,
+the registered crossbar outputs and the LUT-RAM return buffers (Specification, section
+4.5), the SDRAM controller that decides every command from flops (section 5.3), and the
+uncorrectable-ECC outcomes (section 4.9).
+
+=====  ===========  ===========  ===========  ===========  ===========  ==========
+Seed   clk_core     clk_sys      eth0_rxc     eth1_rxc     usb_clk      Routing
+=====  ===========  ===========  ===========  ===========  ===========  ==========
+1      64.81        136.72       163.32       152.30       104.25       644 s
+2      61.58        142.21       167.62       140.00       114.68       797 s
+3      58.75        131.77       156.62       157.83       124.89       634 s
+4      57.71        120.31 fail  155.91       151.33       111.91       332 s
+=====  ===========  ===========  ===========  ===========  ===========  ==========
+
+Routing fell from 31 to 103 minutes a seed to 6 to 13 minutes, because the crossbar no
+longer carries a 128-bit path through a combinational multiplexer from any pool head into
+any reorder point or from any source into any pool slot. Seeds 1 to 3 meet every clock,
+with a worst hold slack of 0.359 ns and 92 crossings, none failing. Seed 4, the committed
+seed, misses clk_sys by 0.312 ns on 14 endpoints, all on one path. The release of the
+clk_sys reset left its generator at the right of the die and ran through one inverter to
+the TX MAC flops at the left edge:
+
+::
+
+  clk-to-q  0.40  0.40 Source u_reset.u_sys.rst_n_TRELLIS_FF_Q.Q
+  routing   2.59  2.99 Net rst_sys_n (102,56) -> (92,21)
+  logic     0.18  3.17 Source u_pbuf.u_manager...u_wr_reset_to_rd.async_in_LUT4_Z.F
+  routing   4.86  8.02 Net u_reset.domain_reset[2] (92,21) -> (7,50)
+  setup     0.29  8.31 Source g_mac[1].u_mac.u_tx.hold_count_TRELLIS_FF_Q_5.LSR
+
+The MAC ports and the packet buffer were given local copies of the reset
+(``reset_retime``, Specification, section 2.2), which release one clk_sys cycle later.
+
+4 Runs 4 and 5: local reset copies merged by synthesis
+=======================================================
+
+Run 4 (commit bc71162) had three identical copies, one per MAC port and one for the
+packet buffer. Synthesis merged them into one flop, and seeds 3 and 4 missed clk_sys at
+107.90 and 120.48 MHz on the same path, now starting at that flop. Run 5 (commit 36233b0)
+added a keep attribute and was stopped after synthesis. The copies were then made to
+differ (the MAC copy releases on ``por_sys_n``), which synthesis cannot merge.
+
+5 Run 6: every seed meets every clock
+======================================
+
+``make full BUILD=build/run6`` ran on commit 5059902. No RTL, constraint or flow-script
+file has changed since. The figures come from ``tools/report.py``,
+``tools/hold_check.py``, ``tools/crossings.py`` and ``tools/setup_paths.py``.
+
+=====  ===========  ===========  ===========  ===========  ===========  ========  =========
+Seed   clk_core     clk_sys      eth0_rxc     eth1_rxc     usb_clk      Routing   Worst hold
+=====  ===========  ===========  ===========  ===========  ===========  ========  =========
+1      61.79        135.52       167.84       143.62       121.71       462 s     0.359 ns
+2      56.30        127.80       146.91       155.84       106.89       424 s     0.317 ns
+3      60.55        128.01       148.92       156.59       117.48       438 s     0.317 ns
+4      64.35        145.73       152.91       149.75       114.06       496 s     0.317 ns
+=====  ===========  ===========  ===========  ===========  ===========  ========  =========
+
+Each seed took 12 to 13 minutes of place and route. Hold has no input below zero over
+80,623 register inputs on any seed. The crossing check finds 94 crossings on each seed,
+none failing. The two more than in run 3 are reset synchronizers of two FIFOs that
+synthesis had shared with others while their resets were one net.
+
+The device resources of seed 4 are listed below.
+
+=============================  ========  ==========  =======
+Resource                       Used      Available   Share
+=============================  ========  ==========  =======
+LUT4 (TRELLIS_COMB)            39,817    83,640      48 %
+of which LUT RAM               2,688     10,455      25 %
+Flip-flops (TRELLIS_FF)        27,073    83,640      32 %
+Block RAM (DP16KD)             134       208         64 %
+I/O pads                       169       259         65 %
+I/O registers (IOLOGIC)        92        224         41 %
+I/O registers (SIOLOGIC)       57        141         40 %
+PLL (EHXPLLL)                  1         4           25 %
+=============================  ========  ==========  =======
+
+clk_core keeps 13 to 29 percent over its 50 MHz, short of the third that a unit timed
+alone should keep. Its worst paths differ by seed (egress, reorder-point release through
+the crossbar ready, flow-table issue, packet-buffer manager to ingress) and are 75 to 85
+percent routing, so no one path family sets it. clk_sys keeps 2 to 17 percent.
+
+The placement picture in this folder is of seed 4 of this run. The placer put the
+sequencer in the middle of the die with the pools to the left, the reorder points below
+and the crossbar between them, the packet buffer and USB bridge at the right beside their
+banks, and the trace capture and flow table at the top. The MAC logic sits near the
+middle rather than at its pins, which costs nothing measurable: the RX clocks keep 15 to
+34 percent. No region constraint was used in this run.
