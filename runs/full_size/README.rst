@@ -209,9 +209,11 @@ PLL (EHXPLLL)                  1         4           25 %
 =============================  ========  ==========  =======
 
 clk_core keeps 13 to 29 percent over its 50 MHz, short of the third that a unit timed
-alone should keep. Its worst paths differ by seed (egress, reorder-point release through
-the crossbar ready, flow-table issue, packet-buffer manager to ingress) and are 75 to 85
-percent routing, so no one path family sets it. clk_sys keeps 2 to 17 percent.
+alone should keep. On seeds 1 to 3 the worst path is the flow table's grant, from the
+pipeline's valid flags and queue counts through the record-room rule and the round robin
+into the stage-0 request, and on seed 4 it is the egress transmit engine into its SENT
+counter. 76 to 83 percent of each is routing. A record-room flag computed a cycle ahead
+would take the flow-table path out. clk_sys keeps 2 to 17 percent.
 
 The placement picture in this folder is of seed 4 of this run. The placer put the
 sequencer in the middle of the die with the pools to the left, the reorder points below
