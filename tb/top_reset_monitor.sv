@@ -1,6 +1,6 @@
 // ============================================================================
 // top_reset_monitor.sv
-// Bus cycles from each domain reset release to an access
+// Monitors of the accesses around domain reset releases
 // ============================================================================
 
 // Bound into sfc_top. For every release of a domain reset it tells the bench
@@ -108,3 +108,143 @@ module flowtable_access_monitor (
 endmodule
 
 bind sfc_flowtable flowtable_access_monitor u_access_monitor (.*);
+
+// ----------------------------------------------------------------------------
+// Transmit ready around a clk_sys reset
+// ----------------------------------------------------------------------------
+// Bound into sfc_top. Neither tx_ready nor a TX FIFO write may be high while
+// pb_ready is low, and every word the egress sees taken must be written. After
+// each release of rst_sys_n both SDRAM ready flags must rise at the 12,576th
+// clk_sys edge, and pb_ready and both tx_ready at the second clk_core edge
+// after that one. Edges that fall at the same instant are not counted. A reset
+// of clk_sys alone, with por_sys_n high throughout, must also see a word taken
+// in the first cycle of tx_ready.
+module tx_ready_monitor (
+  input logic       clk_core,
+  input logic       clk_sys,
+  input logic       rst_sys_n,
+  input logic       por_sys_n,
+  input logic       pb_ready,
+  input logic [1:0] sdram_ready,
+  input logic [1:0] tx_valid,
+  input logic [1:0] tx_ready,
+  input logic [1:0] fifo_write,
+  input logic [1:0] gmii_tx_en
+);
+
+  localparam int READY_EDGE = 12576;
+
+  time   release_time = 0;
+  time   ready_time   = 0;
+  bit    power_on     = 1'b1;
+  bit    alone        = 1'b0;
+  bit    counting     = 1'b0;
+  bit    flags_seen   = 1'b0;
+  bit    ready_edge   = 1'b0;
+  bit    waiting      = 1'b0;
+  int    sys_edges    = 0;
+  int    core_edges   = 0;
+  int    checked      = 0;
+  string kind;
+
+  // Power-on or reset alone
+  always @(posedge clk_sys)
+    if (!por_sys_n) power_on = 1'b1;
+
+  always @(negedge rst_sys_n) begin
+    counting = 1'b0;
+    waiting  = 1'b0;
+    if (por_sys_n)
+      $display("tx_ready_monitor: clk_sys reset asserted at %0t ps, frames on the wire %b", $time, gmii_tx_en);
+  end
+
+  always @(posedge rst_sys_n) begin
+    release_time = $time;
+    alone        = !power_on;
+    power_on     = 1'b0;
+    counting     = 1'b1;
+    flags_seen   = 1'b0;
+    ready_edge   = 1'b0;
+    waiting      = 1'b1;
+    sys_edges    = 0;
+    core_edges   = 0;
+  end
+
+  // Edge counts
+  always @(posedge clk_sys)
+    if (counting && $time > release_time) begin
+      sys_edges++;
+      if (sys_edges == READY_EDGE) begin
+        ready_time = $time;
+        ready_edge = 1'b1;
+      end
+    end
+
+  always @(posedge clk_core)
+    if (ready_edge && $time > ready_time) core_edges++;
+
+  // SDRAM ready flags, sampled between clk_sys edges
+  always @(negedge clk_sys)
+    if (counting && !flags_seen && sdram_ready != 2'b00) begin
+      flags_seen = 1'b1;
+      if (sdram_ready != 2'b11)
+        $error("tx_ready_monitor: SDRAM ready flags %b apart at clk_sys edge %0d after the release at %0t ps",
+               sdram_ready, sys_edges, release_time);
+      if (sys_edges != READY_EDGE)
+        $error("tx_ready_monitor: SDRAM ready flags rose at clk_sys edge %0d after the release at %0t ps, %0d expected",
+               sys_edges, release_time, READY_EDGE);
+    end
+
+  // Handshake and the first cycle, sampled between clk_core edges
+  always @(negedge clk_core) begin
+    for (int port = 0; port < 2; port++) begin
+      if (!pb_ready && tx_ready[port])
+        $error("tx_ready_monitor: tx_ready[%0d] high while pb_ready is low", port);
+      if (!pb_ready && fifo_write[port])
+        $error("tx_ready_monitor: TX FIFO %0d written while pb_ready is low", port);
+      if ((tx_valid[port] && tx_ready[port]) != fifo_write[port])
+        $error("tx_ready_monitor: egress transfer %b and TX FIFO %0d write %b differ",
+               tx_valid[port] && tx_ready[port], port, fifo_write[port]);
+    end
+
+    if (waiting && (pb_ready || core_edges >= 2)) begin
+      waiting  = 1'b0;
+      counting = 1'b0;
+      checked++;
+      if (!pb_ready || !ready_edge || core_edges != 2)
+        $error("tx_ready_monitor: pb_ready %b at clk_core edge %0d after the flag edge, clk_sys edge %0d after %0t ps",
+               pb_ready, core_edges, sys_edges, release_time);
+      if (tx_ready != 2'b11)
+        $error("tx_ready_monitor: tx_ready %b in the first cycle of pb_ready after the release at %0t ps",
+               tx_ready, release_time);
+      kind = alone ? "clk_sys reset" : "power-on";
+      $display("tx_ready_monitor: %s released at %0t ps, pb_ready at %0t ps, words taken in its first cycle %b",
+               kind, release_time, $time, tx_valid & tx_ready);
+      if (alone && !(|(tx_valid & tx_ready)))
+        $error("tx_ready_monitor: no word taken in the first cycle of tx_ready after the reset released at %0t ps",
+               release_time);
+    end
+  end
+
+  final begin
+    if (checked == 0)
+      $error("tx_ready_monitor: no release of rst_sys_n reached a pb_ready check");
+    if (waiting)
+      $error("tx_ready_monitor: run ended %0d clk_sys edges after the release at %0t ps, before pb_ready rose",
+             sys_edges, release_time);
+  end
+
+endmodule
+
+bind sfc_top tx_ready_monitor u_tx_ready_monitor (
+  .clk_core    (clk_core),
+  .clk_sys     (clk_sys),
+  .rst_sys_n   (rst_sys_n),
+  .por_sys_n   (por_sys_n),
+  .pb_ready    (pb_ready),
+  .sdram_ready (u_pbuf.ctrl_ready),
+  .tx_valid    (tx_valid),
+  .tx_ready    (tx_ready),
+  .fifo_write  ({g_mac[1].u_mac.u_tx_fifo.accept, g_mac[0].u_mac.u_tx_fifo.accept}),
+  .gmii_tx_en  (gmii_tx_en)
+);
