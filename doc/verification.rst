@@ -455,8 +455,11 @@ Case                         What it checks                                     
 ``ci_reset_core``            core reset alone in mid-traffic, access in the first bus       DR-7, DR-14
                              cycle after it, traffic resumes on the kept configuration
 ``ci_reset_rb``              register-bus reset alone, SCRATCH cleared, traffic untouched   DR-14
-``ci_reset_sys``             clk_sys reset alone, SDRAM initialized again, lost frames      DR-9, DR-14
-                             dropped, traffic resumes
+``ci_reset_sys``             clk_sys reset alone in mid-traffic with port 1 paused by its   DR-9, DR-14
+                             partner, SDRAM initialized again, lost frames dropped,
+                             pb_ready and tx_ready rising at their stated edges, a word
+                             taken by each TX FIFO in the first cycle of tx_ready,
+                             traffic resumes
 ``ci_reset_rx0``,            receive-domain reset of one port alone                         DR-14
 ``ci_reset_rx1``
 ``ci_reset_usb``             USB-domain reset alone, host resynchronizes                    DR-14
