@@ -6,9 +6,10 @@ The top-level testbench runs ``sfc_top`` in Verilator and reaches it only throug
 pins. Models of the two RGMII PHYs, the two SDRAM devices, the USB FIFO and the PHY
 management interface surround the design, and a reference model predicts, for every
 frame that enters, whether it must leave, on which port, with which bytes and in which
-order, and what the counters read at the end. The same C++ bench is linked with each
+order, and what every counter reads at the end. The same C++ bench is linked with each
 cell view of the design, and the cycle trace of ``sfc_core`` from the two builds must
-be identical.
+be identical. Unit testbenches under ``tests/unit`` check each RTL unit in both cell
+views, and the flow scripts on small blocks.
 
 -----------
 1 Testbench
@@ -19,20 +20,26 @@ be identical.
 
 The parts of the bench are listed below. All of them live in ``tb/``.
 
-==========================  ====================================================================
-Part                        Function
-==========================  ====================================================================
-``sfc_tb.cpp``              event loop, pin glue, register sequence, timed events, end checks
-``rgmii_phy.cpp``           RGMII-ID PHY and link partner of one port
-``sdram_model.cpp``         8M x 32 SDR SDRAM with its own timing checks
-``usb_host.cpp``            host side of the 245 synchronous FIFO and the command framing
-``mdio_phy.h``              clause 22 management slave of the PHY
-``refmodel.cpp``            reference model, frame generator and egress scoreboard
-``scenario.cpp``            scenario-file parser
-``frame.cpp``               frame builder, FCS, flow key and index
-``selftest/selftest.cpp``   checks of the models against each other, without the design
-``stub/sfc_top.sv``         loopback stand-in used to bring the bench up, not part of the design
-==========================  ====================================================================
+============================  ==================================================================
+Part                          Function
+============================  ==================================================================
+``sfc_tb.cpp``                event loop, pin glue, register sequence, timed events, ECC plants,
+                              end checks
+``rgmii_phy.cpp``             RGMII-ID PHY and link partner of one port
+``sdram_model.cpp``           8M x 32 SDR SDRAM with its own timing checks
+``usb_host.cpp``              host side of the 245 synchronous FIFO and the command framing
+``mdio_phy.h``                clause 22 management slave of the PHY
+``refmodel.cpp``              reference model, frame generator and egress scoreboard
+``scenario.cpp``              scenario-file parser
+``frame.cpp``                 frame builder, FCS, flow key and index
+``regmap.h``                  register addresses and the counters read at the end
+``top_reset_monitor.sv``      bus cycles from each domain reset release to an access, and the
+                              flow-table accesses around a core reset
+``reset_sync_monitor.sv``     domain resets asserted only at an edge of their own clock
+``netlist_cells.v``           models of the ECP5 logic cells for the netlist build
+``selftest/selftest.cpp``     checks of the models against each other, without the design
+``stub/sfc_top.sv``           loopback stand-in used to bring the bench up, not part of the design
+============================  ==================================================================
 
 Time is kept in picoseconds, the precision of the ECP5 primitive models. The bench drives
 ``osc_clk`` at 25 MHz, and the system PLL model of ``sim/ecp5`` derives the core and
@@ -40,7 +47,8 @@ system clocks from it in both builds. Each step of the loop advances to the earl
 pending event of any model or of the design's own delayed processes, lets every model act
 on the outputs the design held before that instant, drives the new inputs and evaluates.
 Models that watch a clock the design drives (TXC, the SDRAM clock, MDC) sample after the
-evaluation in which the edge appears.
+evaluation in which the edge appears. The build defines ``SFC_ASSERT``, so the assertions
+of the RTL stop a run as well.
 
 1.2 RGMII PHY and link partner
 ==============================
@@ -62,10 +70,11 @@ Check                                   Rule
 Setup and hold at the PHY (assumed)     TXD and TX_CTL stable 1.0 ns before and after each TXC edge
 TXC period inside a frame               7.9 to 8.1 ns
 Preamble                                seven bytes of 0x55, then 0xD5
-FCS and length                          correct FCS, 64 to 1,518 bytes
+FCS and length                          correct FCS, 64 to 1,518 bytes, TX_EN never held for more
+                                        than 3,000 bytes
 Gap                                     at least 12 byte times between frames
 TX_ER                                   never asserted, no carrier extension
-PAUSE frames from the design            zero padding, quanta 0xFFFF or 0
+PAUSE frames from the design            zero padding, quanta 0xFFFF or 0, source the station address
 Partner's PAUSE                         no data frame starts later than 1,024 bit times after
                                         the end of a PAUSE frame sent by the partner and before
                                         its quanta expire
@@ -104,10 +113,10 @@ The simulation has no delay in the I/O cells, the DELAYG or the board, so the de
 them to the read data it returns. Read data is valid at the design's capture registers
 only between the latest settle time and the earliest change time of the Specification,
 section 10.4, with its 99-tap DELAYG, which come to 14.98 ns and 16.94 ns after the SDRAM
-clock edge that follows the edge of the data. Outside that window, and on bytes masked by DQM, the device returns
-a value that changes at every step, so data captured at the wrong edge corrupts the
-frame and the scoreboard reports it. A clk_sys reset may stop refresh. During such a
-reset the device accepts the lapse, forgets its contents and expects a new
+clock edge that follows the edge of the data. Outside that window, and on bytes masked by
+DQM, the device returns a value that changes at every step, so data captured at the wrong
+edge corrupts the frame and the scoreboard reports it. A clk_sys reset may stop refresh.
+During such a reset the device accepts the lapse, forgets its contents and expects a new
 initialization.
 
 1.4 USB FIFO and register access
@@ -119,8 +128,9 @@ fails the run when RD# is low without OE# low on the edge before, when WR# and O
 low together, when WR# is low with the data bus not driven, and on bus contention.
 Commands and responses follow the Interface Specification, section 2. Every response
 must match the oldest command outstanding in kind and address, and trace frames are
-decoded and checked for a known unit, a known event group and a timestamp that does not
-go back. A case can hold TXE# high for a while to throttle the design's sends.
+decoded and checked for a known unit, a known event group and a timestamp that goes back
+by no more than 64 cycles. A case can hold TXE# high for a while to throttle the
+design's sends.
 
 Register accesses run as a sequence: writes, reads with a check, polls with a time-out,
 waits, and steps that start traffic or record a table change. Up to eight commands are
@@ -130,8 +140,8 @@ without a reset in between. MDIO accesses go through MDIO_CTRL and MDIO_DATA of 
 window to the clause 22 slave of the PHY model, which answers at any PHY address, returns
 BMSR with the link state, and keeps what is written.
 
-1.5 Cycle trace
-===============
+1.5 Monitors
+============
 
 ``tests/top/gen_core_monitor.py`` copies the port list of ``sfc_core`` into a monitor
 that is bound into every instance of ``sfc_core``. At each falling edge of clk_core it
@@ -142,17 +152,23 @@ fails the case. ``+core_trace_hex`` adds the sampled vector to each line, with a
 line per port at the top, and ``tests/top/trace_diff.py`` then names the ports that
 differ in the first differing cycles.
 
-A second monitor, ``tb/top_reset_monitor.sv``, is bound into ``sfc_top`` and counts,
-through DPI, the bus cycles from the release of each domain reset to the first request on
-the bus master port. A reset case reads a register of the unit behind the reset back to
-back across the release, and fails unless a read met the first bus cycle after a core,
-clk_sys or RX reset. For an RX reset the read is a statistics register, because its
-snapshot waits for the domain in reset and so keeps the bus busy across the release. A
-register-bus reset also resets the bus side of the USB bridge, which presents its next
-command once it has crossed, so that case requires the first access within 16 bus
-cycles. A USB reset restarts the bridge itself, and that case only reports the delay.
+``tb/top_reset_monitor.sv`` holds two monitors. The first is bound into ``sfc_top`` and
+counts, through DPI, the bus cycles from the release of each domain reset to the first
+request on the bus master port. A reset case reads a register of the unit behind the
+reset back to back across the release, and fails unless a read met the first bus cycle
+after a core, clk_sys or RX reset. For an RX reset the read is a statistics register,
+because its snapshot waits for the domain in reset and so keeps the bus busy across the
+release. A register-bus reset also resets the bus side of the USB bridge, which presents
+its next command once it has crossed, so that case requires the first access within 16
+bus cycles. A USB reset restarts the bridge itself, and that case only reports the delay.
 
-A third monitor, ``tb/reset_sync_monitor.sv``, is bound into every domain reset generator
+The second is bound into ``sfc_flowtable``. It numbers bus cycles from power-on and
+reports every access that the unit's register port sees, once its valid falls, with the
+bus cycle in which the valid rose and whether the valid was high in any clk_core cycle of
+a reset. It also reports each release of the unit's reset with the first bus cycle after
+it and whether a valid was high at that instant. Section 2.7 uses these reports.
+
+``tb/reset_sync_monitor.sv`` is bound into every domain reset generator
 (``sfc_reset_domain``) and stops the run when a domain reset falls away from an edge of
 its own clock while neither power-on nor a stopped clock is the cause. The simulation has
 no delays, so it cannot show a flop or an SRAM input caught in mid-cycle, but it does show
@@ -170,7 +186,7 @@ The reference model holds the flow table and the four rule tables as the case pr
 them, with the time each change was issued and the time it was certainly in effect. For a
 frame that finished arriving at time t, every version of an entry that may be in effect
 between t and t + 100 us is a possible input, and each combination gives one legal
-outcome. Only frames that race a table change have more than one.
+outcome. Only frames that race a table change or a planted ECC error have more than one.
 
 A frame's outcome follows from its key (Specification, section 3.4) and the tables:
 
@@ -180,25 +196,32 @@ A frame's outcome follows from its key (Specification, section 3.4) and the tabl
 - each enabled pass p runs in pool ``pass_list[p].pool``, whose rule at
   {profile, ``l4_dport[3:0]``} gives the verdict. A drop ends the frame at pass p, and an
   exception or reserved verdict does the same and counts as an exception;
-- a frame that passes every enabled pass leaves on the entry's egress port.
+- a frame that passes every enabled pass leaves on the entry's egress port;
+- a planted double-bit error changes these outcomes as section 2.6 gives.
 
 Every frame carries a unique identifier in its last four bytes. The scoreboard matches
 each frame the design sends against the record of the frame that came in and fails the
 run when the bytes differ, when a frame leaves twice, on a port it may not use, or when
 the frame was meant to be dropped. Per flow index, ingress port and egress port, frames
-must leave in the order they arrived. At the end every frame whose outcomes all say
-transmit must have left, unless a reset, a link loss or a clock loss excuses it
-(section 2.3). The drain after the traffic must end within the case's drain time, so that
-no frame leaves while the counters are read.
+must leave in the order they arrived, except those that reorder point 3 released without
+the order check. At the end every frame whose outcomes all say transmit must have left,
+unless a reset, a link loss or a clock loss excuses it (section 2.3). The drain after the
+traffic must end within the case's drain time, so that no frame leaves while the counters
+are read.
 
 2.1 Counters
 ============
 
-The counters below are predicted as ranges and read back at the end of every case
-without a reset. A range is wider than one value only for frames that race a table
-change and, in a case with link or clock losses, for the frames those losses take
-(section 2.3). Every other counter of the register map, such as the ECC counters of the
-reorder points, is predicted as zero.
+The counters of ``tb/regmap.h`` are predicted as ranges and read back at the end of
+every case. They are the frame, error, drop, ECC and transfer counters of the MACs, the
+ingress, the flow table, the pools, the crossbar, the reorder points, the egress and the
+packet buffer, and RB_TIMEOUTS. A reset in mid-traffic clears some counters and takes
+frames that no range covers, so a case with a reset reads the counters without comparing
+them. A range is wider than one value only for frames that race a table change or a
+planted error and, in a case with link or clock losses, for the frames those losses take
+(section 2.3). The predictions are listed below, and every counter of ``tb/regmap.h`` not
+listed is predicted as zero. The trace-lost counters, USB_BAD_OPCODE and ECC_DOUBLE_FLOW
+are not predicted.
 
 ===============================  ==================================================================
 Counter                          Prediction
@@ -206,32 +229,45 @@ Counter                          Prediction
 ISSUED, TAG_RELEASES             frames admitted with a valid entry
 NO_FLOW_DROPS0/1                 frames of invalid entries, per port
 DISPATCHED, RETURNED             passes run in each pool
-VERDICT_DROP, VERDICT_EXCEPTION  verdicts of each pool, reserved ones as exceptions
+VERDICT_DROP, VERDICT_EXCEPTION  verdicts of each pool, reserved ones as exceptions, including
+                                 those of a packet whose descriptor is lost later at that pass
 ARRIVALS, RELEASES               frames admitted, at every reorder point
-DROPS, EXCEPTIONS                drop and exception verdicts of pass r
+DROPS, EXCEPTIONS                drop and exception verdicts of pass r, unless the descriptor
+                                 was lost at point r
 POOL_IN, DIRECT, FROM_POOLS      passes run in each pool, and the passes of each reorder point
                                  that came direct or from a pool
 QUEUED, SENT                     frames transmitted, per egress port
-SKIPS                            frames admitted and dropped by a verdict
+SKIPS                            frames admitted and turned into skips by a drop or exception
+                                 verdict, a lost descriptor or a port-down drop at a point
 FRAMES, ERR_DROPS, ABORTS        good frames, errored frames and none, per port
 RX_FRAMES, RX_FCS_ERRORS         good frames and bad-FCS frames, per port
 RX_LENGTH_ERRORS, RX_ABORTS      runts and giants, frames with RX_ER
 RX_PAUSE_FRAMES                  PAUSE frames the partner sent
 TX_FRAMES, TX_PAUSE_FRAMES       data frames and PAUSE frames the partner received or lost on a
                                  dead link
-TX_ABORTS, TX_ERROR_DROPS        zero
 RX_CLOCK_LOSSES                  receive-clock losses of the port
-WRITES, READS, READ_ERRORS       frames started per device, frames sent per device, zero
+WRITES, READS                    frames started per device, frames sent per device
 REFRESHES                        the device model's count when the answer arrived, less up to two
 PORT_DOWN_DROPS                  zero without link or clock loss, otherwise section 2.3
 PORT_DOWN_FREED0/1               the same
 RX_OVERFLOW_DROPS                zero, unless the case allows overflow or a core reset, a reset of
                                  the port's RX domain or a stopped receive clock flushed the
                                  port's RX FIFO
-ECC_CORRECTED, ECC_DOUBLE        one for each flow entry written with one or two flipped bits
-RB_TIMEOUTS                      zero, and after a reset at least the reads the host saw
-                                 answered with 0xDEAD_0000 | window
+FT ECC_CORRECTED, ECC_DOUBLE     one for each flow entry written with one or two flipped bits
+RP ECC_CORRECTED                 one for each single-bit plant at the point
+RP ECC_DOUBLE                    one for each expected-entry plant and each lost descriptor
+RP ECC_DROPS                     one for each lost descriptor
+RP ECC_UNFREED0/1                one for each lost word 0 of a packet that still owned its
+                                 buffer, by ingress device
+RP SEQ_LOST                      one for each expected-entry plant
+RP UNORDERED                     packets the point released without the order check
+RB_TIMEOUTS                      zero without a reset, and after a core, clk_sys or RX reset at
+                                 least the reads the host saw answered with 0xDEAD_0000 | window
 ===============================  ==================================================================
+
+An RX overflow drop on a port whose RX FIFO no reset or clock loss flushed fails the run
+in every case, with or without a reset, because a partner that honours PAUSE must never
+lose a frame for lack of room.
 
 2.2 End state
 =============
@@ -246,12 +282,17 @@ TAG_FREE                         512
 STORED_NOW, RELEASE_WAITING      zero at every reorder point
 QUEUE_DEPTH0/1                   zero
 TAG_RELEASE_PENDING              zero
-POOL_STATUS                      no slot busy, no return waiting
+POOL_STATUS                      no slot busy, no return head waiting, no rule sweep running
 PB_STATUS                        ready, both free lists rebuilt, both devices in service
-FREE_COUNT0/1                    2,048, or 2,047 while the ingress of the port holds one buffer
-                                 ahead of its next frame
+FREE_COUNT0/1                    2,047 (the idle ingress of the port holds one buffer), less
+                                 the buffers of device d kept by lost word-0 descriptors, which a
+                                 core reset returns
 FT_STATE                         ``tail_valid`` clear for every flow, and without resets
-                                 ``next_seq`` equal to the frames admitted for the flow
+                                 ``next_seq`` equal to the descriptors issued for the flow,
+                                 counted from zero after a double-bit error zeroed the entry
+FT_FLAGS                         ``unordered`` set exactly for the flows whose entry a
+                                 double-bit error zeroed since the last core reset
+Last PAUSE from the design       quanta 0 (XON) on every port that sent a PAUSE frame
 ===============================  ==================================================================
 
 2.3 Resets, link loss and clock loss
@@ -353,6 +394,76 @@ ended arriving in the window. The case also fails on any XOFF PAUSE frame during
 traffic, on any frame lost or excused, and on a drain that does not finish within the
 drain time.
 
+2.6 Planted ECC errors
+======================
+
+A case plants ECC errors through the injection registers of the design, and the bench
+tells the reference model what each plant must do. The plants and their predicted
+outcomes are listed below. A single-bit plant predicts one count in ECC_CORRECTED of its
+unit and changes no outcome.
+
+=============================  ================================================================
+Plant with two flipped bits    Predicted outcome
+=============================  ================================================================
+Flow entry (FT_ECC_INJECT,     The entry is taken as invalid from its write on, so the flow's
+taken by the entry's write)    frames are no-flow drops. Once software writes the entry
+                               again, its frames are issued unordered until a core reset:
+                               every reorder point counts each of them in UNORDERED,
+                               ``next_seq`` counts from zero and FT_FLAGS shows the bit.
+Expected entry of a flow at    The flow is poisoned at point r from the answer to the write
+point r (ECC_INJECT)           until a core reset. SEQ_LOST and ECC_DOUBLE count one, and
+                               each packet of the flow released at r counts in UNORDERED.
+                               At point 3 the egress order check is dropped for the flow.
+Descriptor word 0 or word 1    The first frame of the flow, with the same destination port,
+at point r (ECC_INJECT)        that ends arriving after the answer to the write loses its
+                               descriptor at r and leaves r as a skip. ECC_DROPS and
+                               ECC_DOUBLE count one. A lost word 0 of a packet that was not a
+                               skip already keeps its buffer and counts in ECC_UNFREED of its
+                               ingress device.
+=============================  ================================================================
+
+A frame of the flow that ended arriving up to one sequencer bound S before a poisoning
+plant may or may not be poisoned, and its counters are predicted as a range. Because a
+frame still on its way to the point could take a double-bit error in place of the one the
+case means, the run fails when a frame of the planted flow ended arriving less than S
+before a double-bit plant. A descriptor plant that no frame of its flow reaches fails the
+run as well. ``expect_overtakes`` then requires that at least the given number of frames
+of a flow left the egress ahead of a frame of the same flow that arrived before them,
+which shows that the order check was really given up. Nothing in the bench keeps frames
+away from a flow-entry plant, so the cases keep the flow quiet for more than 100 us around
+the entry write, because a request that takes the entry from the bypass erases the error
+unseen.
+
+2.7 Accesses across the end of a core reset
+===========================================
+
+``reset_straddle`` aims flow-table accesses at the end of core resets in mid-traffic.
+Each attempt writes FT_INDEX with a value of its own and reads it back, reads
+RB_TIMEOUTS, requests a core reset at a point of a 200 ns grid (a common multiple of the
+usb_clk, clk_core and bus periods) and hands one probe access of FT_INDEX to the USB FIFO
+a chosen number of usb_clk cycles later. The probe is a write in the first attempts and a
+read in the later ones. Once STATUS shows the core ready again, the bench reads FT_INDEX
+and RB_TIMEOUTS and judges the probe by where the flow-table monitor (section 1.5) saw
+its valid rise, as listed below.
+
+==============================  ===============================================================
+Probe valid                     Required result
+==============================  ===============================================================
+high in a clk_core cycle of     a read answered 0xDEAD_0005, FT_INDEX at its reset value 0
+the reset (inside it, or held   afterwards, RB_TIMEOUTS one higher
+across the release)
+risen after the release         a read answered with the reset value 0, a write taking effect,
+                                RB_TIMEOUTS unchanged
+served before the reset         a read answered with the written value, FT_INDEX 0 afterwards,
+                                RB_TIMEOUTS unchanged
+==============================  ===============================================================
+
+The bench moves the probe by whole usb_clk cycles, by bisection once it has seen both an
+early and a late probe, until a write and a read have each been held across the release
+and each risen in the first bus cycle after it. A kind that has not met both within the
+given number of tries fails the run, and so does a search that finds no delay between an
+early and a late probe.
+
 ----------------
 3 Scenario files
 ----------------
@@ -379,7 +490,8 @@ Statement                                 Meaning
                                           ``service=`` and ``jitter=``
 ``lfsr pool= seed=``                      POOL_CTRL seed
 ``traffic port= load= sizes=``            traffic of one port: load in percent of line rate, sizes as a
-                                          list or a range, ``flows=``, ``errors=fcs:p,runt:p,...``
+                                          list or a range, ``flows=``, ``errors=fcs:p,runt:p,...``,
+                                          ``start=`` and ``stop=``
 ``ppm port= start= end=``                 receive clock offset drifting over the traffic window
 ``honor_pause port= value=``              whether the partner obeys the design's PAUSE
 ``background_reads``, ``trace_offload``   counter reads and the trace stream during traffic
@@ -389,33 +501,57 @@ Statement                                 Meaning
                                           ``mask=``) before traffic, or as an event
 ``mdio_write``, ``mdio_expect``           a clause 22 access (``port=``, ``phy=``, ``reg=``,
                                           ``value=``) before traffic
-``no_pause``                              fail if the design sends XOFF during traffic
 ``end_expect``                            a checked read after the drain
 ``usb_raw bytes=``                        bytes sent to the bridge that are not commands
 ``phy_int``, ``pin_expect``               drive ``eth_int_n``, check ``eth_rst_n``
+``exact_counters off``                    read the counters at the end without comparing them
+``flow_state_check off``                  leave out the FT_STATE and FT_FLAGS checks
+``allow_overflow on``                     accept RX FIFO overflow drops
+``no_pause on``                           fail if the design sends XOFF during traffic
 ``expect_cut port= min=``                 fewest frames the partner must have cut mid-frame
-``exact_counters``                        compare the counters at the end
-``allow_overflow``                        accept RX FIFO overflow drops
 ``expect_xoff port= min=``                fewest PAUSE 0xFFFF frames the design must send after
                                           traffic starts (the power-on ones do not count)
 ``expect_port_down min=``                 fewest frames that must leave through the port-down
                                           drop path
+``expect_overtakes flow= min=``           fewest frames of the flow that must leave ahead of an
+                                          earlier frame of the same flow (section 2.6)
 ``rate_criterion percent= from=``         share of the offered load each egress must carry from
                                           ``from`` after traffic starts (section 2.5)
 ``min_rate port= percent=``               lowest egress wire utilization
-``at T ACTION ...``                       ``reset domain=``, ``link_down``, ``clock_stop`` (with
-                                          ``for=``, and ``midframe=1`` to wait until a frame is half
-                                          sent), ``pause port= quanta=``, ``usb_throttle for=``,
-                                          ``set_flow NAME ...``, ``rule ...``, ``check_xoff port= within=``,
-                                          ``reg_write``, ``reg_expect``
+``at T ACTION ...``                       a timed event, listed below
 ========================================  ===========================================================
+
+The actions of ``at`` are listed below.
+
+==============================================  =====================================================
+Action                                          Effect
+==============================================  =====================================================
+``reset domain=``                               RESET_REQ of one domain (core, rb, sys, rx0, rx1, usb)
+``link_down port= for=``, ``clock_stop ...``    link or receive clock lost for the given time, and
+                                                with ``midframe=1`` only once a frame is half sent
+``pause port= quanta=``                         a PAUSE frame from the partner
+``usb_throttle for=``                           TXE# held high
+``set_flow NAME ...``                           an entry rewritten with ``pass=``, ``egress=``,
+                                                ``profile=``, ``valid=`` and ``ecc_inject=``
+``rule ...``                                    a rule rewritten
+``check_xoff port= within=``                    a PAUSE 0xFFFF from the design must follow in time
+``reg_write``, ``reg_expect``                   as before traffic
+``ecc_inject point= target= flow= mask=``       ECC_INJECT of a reorder point, target ``expected``,
+                                                ``word0`` or ``word1``, one or two bits
+``send flow= count= size=``                     frames of one flow sent as soon as the wire is free,
+                                                ahead of the traffic statements
+``reset_straddle tries=``                       core resets with a flow-table access aimed at their
+                                                end (section 2.7), one per case
+==============================================  =====================================================
 
 A reset event writes RESET_REQ and then reads a register of the reset unit back to back
 until well after the reset ends (section 1.5). The run reports how many reads were
-answered normally and how many by the time-out. It then waits for STATUS to show no domain in reset
-and core_ready, checks that SCRATCH returned to zero after a register-bus reset and that
-core_reset_seen is set after a core reset. A USB reset makes the host drop answers it can
-no longer match and repeat its ID read until the bridge answers.
+answered normally and how many by the time-out. It then waits for STATUS to show no
+domain in reset and core_ready, checks that SCRATCH returned to zero after a register-bus
+reset and that core_reset_seen is set after a core reset. A USB reset makes the host drop
+answers it can no longer match and repeat its ID read until the bridge answers. Note that
+the parser also accepts the event names ``link_up`` and ``clock_start``, on which the
+bench takes no action. A loss always ends after its ``for=`` time.
 
 -----------
 4 Test plan
@@ -424,8 +560,9 @@ no longer match and repeat its ID read until the bridge answers.
 4.1 CI cases
 ============
 
-The short cases below run in CI in both cell views, with the cycle traces compared. The
-last column names the finding of the design review that the case covers.
+The 27 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
+with the cycle traces compared. The last column names the finding of the design review
+that the case covers.
 
 ===========================  =============================================================  ==============
 Case                         What it checks                                                 Finding
@@ -439,11 +576,11 @@ Case                         What it checks                                     
                              jittered pools, a drop in every pass, an exception, skips
                              interleaved with packets of one sequence space
 ``ci_tag_reuse``             sixteen flows reusing tags under jitter of up to 255 cycles    DR-1
-``ci_passlist_writes``       fourteen pass-list writes to flows under traffic; no frame     DR-3
+``ci_passlist_writes``       fourteen pass-list writes to flows under traffic, no frame     DR-3
                              lost, order kept, ``next_seq`` equal to frames admitted
 ``ci_long_pause``            port 1 paused by its partner, port 0 keeps 97 percent of       DR-5
                              line rate, held frames drain in order after XON
-``ci_xoff_bounce``           tags exhausted by slow pools, XOFF on both ports, link bounce  DR-6
+``ci_xoff_bounce``           tags exhausted by slow pools, XOFF on both ports, link bounce  DR-6, DR-46
                              on port 0 during XOFF, PAUSE again within 20 us of link-up,
                              no overflow drop on either port
 ``ci_xoff_paused``           the partner pauses the design and keeps sending, the design's  DR-6
@@ -460,15 +597,21 @@ Case                         What it checks                                     
 ``ci_reset_rx0``,            receive-domain reset of one port alone                         DR-14
 ``ci_reset_rx1``
 ``ci_reset_usb``             USB-domain reset alone, host resynchronizes                    DR-14
-``ci_link_loss``             link lost mid-frame on each port, drop path at the reorder
+``ci_reset_straddle``        flow-table accesses aimed at the end of core resets in         DR-53
+                             mid-traffic: a read and a write held across the release get
+                             the time-out and have no effect, a read and a write whose
+                             valid rises in the first bus cycle after it are served with
+                             the reset value and take effect, RB_TIMEOUTS counts exactly
+``ci_link_loss``             link lost mid-frame on each port, drop path at the reorder     DR-47
                              points and at a backed-up egress queue, every lost frame
                              accounted for, 120 us of traffic after the last link-up
-``ci_clock_loss``            receive clock stopped mid-frame on each port, every lost
+``ci_clock_loss``            receive clock stopped mid-frame on each port, every lost       DR-47
                              frame accounted for, clock losses counted, 125 us of
                              traffic after the last clock return
-``ci_pool_reuse``            pass-lists naming pools 0 and 1 twice in crossing orders at    DR-10
-                             line rate with minimum frames, pools overloaded, both
-                             partners paused, nothing lost, all traffic drained
+``ci_pool_reuse``            pass-lists naming pools 0 and 1 twice in crossing orders at    DR-22
+                             line rate with minimum frames at the 57-cycle slot bound,
+                             pools overloaded, both partners paused, nothing lost, all
+                             traffic drained
 ``ci_drift``                 receive clocks drifting over +-100 ppm in opposite directions
                              with minimum frames
 ``ci_registers``             reset values, read-write and read-only behavior and
@@ -478,28 +621,23 @@ Case                         What it checks                                     
 ``ci_ecc``                   flow entries written with a single-bit and a double-bit        DR-16
                              error: one corrected and counted, the other failing closed,
                              and VLAN-tagged frames of up to 1,522 bytes
-``ci_ecc_poison``            double-bit errors planted through ECC_INJECT in the expected
-                             entries of two flows at points 1 and 3 while a packet of each
-                             is held there: the flow released at once without the order
-                             check, UNORDERED and SEQ_LOST exact, nothing left stored, the
-                             flow of point 1 still in order at the egress, the flow of
-                             point 3 overtaking its slow frame, and a single-bit error
-                             corrected and counted once
-``ci_ecc_descriptor``        double-bit errors planted in stored descriptors: word 0 at
-                             point 1 (skip, ECC_UNFREED, its buffer kept, FREE_COUNT0 one
-                             lower), word 1 at point 2 (skip, buffer freed there), word 1
-                             of a skip at point 3 (nothing freed twice), every tag
+``ci_ecc_poison``            double-bit errors planted in the expected entries of two       DR-27, DR-58
+                             flows at points 1 and 3 while a packet of each is held
+                             there: the flow released at once without the order check,
+                             UNORDERED and SEQ_LOST exact, nothing left stored, the flow
+                             of point 1 still in order at the egress, the flow of point 3
+                             overtaking its slow frame, and a single-bit error corrected
+                             and counted once
+``ci_ecc_descriptor``        double-bit errors planted in stored descriptors: word 0 at     DR-28, DR-29,
+                             point 1 (skip, ECC_UNFREED0, its buffer kept, FREE_COUNT0      DR-58
+                             one lower), word 1 at point 2 (skip, buffer freed there),
+                             word 1 of a skip at point 3 (nothing freed twice), every tag
                              returned and a single-bit error corrected
-``ci_ecc_flow_entry``        a flow entry rewritten in mid-traffic with a double-bit        DR-16
+``ci_ecc_flow_entry``        a flow entry rewritten in mid-traffic with a double-bit        DR-16, DR-58
                              error: no-flow drops until software writes it valid again,
                              then unordered descriptors from sequence 0, UNORDERED at all
                              four points, FT_FLAGS set, a slow frame overtaken at the
                              egress, and a single-bit error in another entry corrected
-``ci_reset_straddle``        flow-table accesses aimed at the end of core resets in
-                             mid-traffic: a read and a write held across the release get
-                             the time-out and have no effect, a read and a write whose
-                             valid rises in the first bus cycle after it are served with
-                             the reset value and take effect, RB_TIMEOUTS counts exactly
 ``ci_trace_capture``         a triggered capture read through registers under traffic:      DR-4
                              window size, trigger position, enabled units only,
                              consecutive sequence numbers per flow
@@ -507,32 +645,90 @@ Case                         What it checks                                     
 
 The top-level bench does not cover DR-8 (second release), DR-11 and DR-12 (timing and
 resources), and covers DR-2 and DR-13 only through jittered pools, not at every cycle
-spacing. DR-10 is covered by the full-length runs.
+spacing. DR-10 and DR-42 are covered by the full-length runs.
 
 4.2 Full-length runs
 ====================
 
 The full-length cases run both ports at line rate for 2 ms, with four-pass lists that
 give each pool one pass of all traffic and the 57-cycle mean slot bound (service 46,
-jitter mask 0x0E, 4 cycles of pool overhead). Each case has one frame size of 64, 65, 69, 73, 128, 256, 512, 1,024
-and 1,518 bytes, and one more draws every size from 64 to 1,518 bytes uniformly. The
-sizes near the minimum follow the frame word and the SDRAM beat. A frame of N bytes is
-stored as N - 4 bytes in 64-bit words, and each word is two 32-bit SDRAM beats with one
-column command per beat (Specification, sections 3.1 and 9.3). At 65 bytes the last word
-holds five bytes, one byte past a beat boundary. At 69 bytes it holds a single byte, one
-past a word boundary, which costs two more beats and gives the highest SDRAM load of any
-size (55 of 89 cycles). At 73 bytes it holds five bytes again, one past the 17th beat.
+jitter mask 0x0E, 4 cycles of pool overhead). Each case has one frame size of 64, 65, 69,
+73, 128, 256, 512, 1,024 and 1,518 bytes, and one more draws every size from 64 to 1,518
+bytes uniformly. The sizes near the minimum follow the frame word and the SDRAM beat. A
+frame of N bytes is stored as N - 4 bytes in 64-bit words, and each word is two 32-bit
+SDRAM beats with one column command per beat (Specification, sections 3.1 and 9.3). At 65
+bytes the last word holds five bytes, one byte past a beat boundary. At 69 bytes it holds
+a single byte, one past a word boundary, which costs two more beats and gives the highest
+SDRAM load of any size (55 of 89 cycles). At 73 bytes it holds five bytes again, one past
+the 17th beat.
 
 Every full-length case carries the rate criterion of section 2.5 with 99 percent from
 100 us to the end of traffic, so each egress must carry at least 99 percent of the load
 offered for it, no XOFF may leave during traffic, no frame may be lost and the drain must
 finish within 500 us. Each run also reports the ingress and egress wire utilization of
 both ports, the PAUSE frames and the SDRAM bus use. ``make -C tests/top full`` runs the
-ten cases one after another in the model view, which takes about one minute after the
-build. They are not part of CI.
+ten cases in the model view. They are not part of CI.
 
-4.3 Coverage, four-state check and self-tests
-=============================================
+4.3 Unit testbenches
+====================
+
+``python3 tools/run_units.py tests/unit`` runs the ``test`` target of every unit folder
+and sums the closing ``N passed, N failed`` lines. A unit whose target fails or prints no
+closing line fails the run. Each RTL unit is built and run in both cell views, and the
+units that write a trace signature must give the same signature in both. The benches are
+listed below.
+
+==============  ================================================================================
+Unit            What its bench checks
+==============  ================================================================================
+common          SRAM and dual-clock FIFOs under random stalls, every single and double error
+                of both SECDED shapes
+egress          the egress scheduler against a reference: skips, read errors, port-down frees,
+                one port paused for long, random stalls and a core reset in traffic
+flowtable       issue, release, no-flow drops, tag exhaustion with 512 tags in flight,
+                run-time ECC and the core-reset sweep, with software commands applied at the
+                design's grant from the bench's own arguments; an Icarus four-state run of
+                flow table and ingress
+ingress         both parsers against a reference: directed frames, flush under stall, line
+                rate, random frames, core reset
+mac             one MAC port over RGMII in its own clock domains: frames, errors, cut frames,
+                PAUSE in both directions, statistics; the I/O cells of the packed port
+pbuf            both SDRAM controllers against their own device models with the read-budget
+                corners of the board (fails at 61 taps or fewer and at 136 or more), free
+                lists, resets of every domain in mid-traffic, first access after a
+                register-bus and a core reset; I/O packing and the derived 99-tap delay; an
+                Icarus four-state run
+pool            the input queue against a queue model in every cycle (ready, take, 16 entries
+                behind busy slots, reopening after the first return), hold times from the
+                dispatch event against the LFSR reference, a return reaching its open head
+                three cycles after the return write, a core reset emptying the queue and a
+                full return buffer, a bus reset keeping the queue
+regbus          ``rb_target`` across a reset of its domain: a valid high during the reset
+                gets the time-out and never reaches the unit, one that rises in the first bus
+                cycle after the release is served, on both phases of the release against the
+                bus clock and with resets shorter and longer than the time-out
+reorder         two chained reorder points replaying the ``model_*.txt`` counterexamples,
+                stalled releases, the release rate, random traffic, a core reset in traffic,
+                and ECC errors written into the arrays (model view only)
+trace           window, trigger, readout and offload of the trace capture, and accesses
+                presented during a core reset or in its last bus cycle getting no answer and
+                having no effect
+usb             USB bridge, register fabric and reset controller: time-outs, the trace window
+                and offload, every domain reset, a trace-window read meeting a core reset
+                answered 0xDEAD_0009, no late answer taken; the PLL frequencies and the
+                transmit clock phase; I/O packing
+xbar            the crossbar against a model in every cycle (round robin at every pool input,
+                two-entry reorder-point queues, every transfer counter), and the crossbar
+                with four pools through four passes (reused pass-lists filling every pool
+                queue, a return reaching its point four cycles after the return write)
+flowtools       ``hold_check.py``, ``crossings.py``, ``report.py``, ``pack_check.py`` and
+                ``floorplan.py`` on small placed and routed blocks, each with inputs that
+                must fail
+setuptools      ``setup_paths.py`` on a block of known path depth
+==============  ================================================================================
+
+4.4 Coverage, four-state check, netlist and self-tests
+======================================================
 
 The coverage build adds Verilator line coverage to the model view and runs the CI cases.
 Only the runs that pass are merged, and ``tests/top/coverage_report.py`` reports the share
@@ -559,17 +755,48 @@ no cycle trace.
 The self-tests connect the models to each other without the design and feed each of
 their checkers one planted fault, which must be reported.
 
+4.5 Planted bugs and implementation checks in CI
+================================================
+
+``tests/mutants.tsv`` lists the bugs that CI plants, drawn by ``tools/mutate.py`` from
+its fixed list of operators. ``make mutants`` starts once ``top`` and ``pins`` have
+passed on the tree, so each row's check is known to pass on the unplanted tree, and
+``tools/mutate.py run`` alone runs each check on an unplanted copy first. Each row
+is then planted in a copy of the tree, the copy is built, and the row's check must fail
+on it. A copy that does not build fails the step and is reported, and never counts as
+caught. The rows are listed below.
+
+====  ====================  ================================================  ======================================
+Row   File                  Fault                                             Check
+====  ====================  ================================================  ======================================
+M1    ``sfc_egress.sv``     ``arrive && arr_desc.skip`` made ``||``           ``make -C tests/top ci``
+M2    ``sfc_flowtable.sv``  ``&&`` of the issue-count room test made ``||``   ``make -C tests/top ci``
+M3    ``sfc_top.lpf``       ``eth1_txd[1]`` from LVCMOS25 to LVCMOS33         ``python3 tools/pinplan.py --check``
+====  ====================  ================================================  ======================================
+
+CI no longer places and routes the design. ``make pack`` runs ``nextpnr-ecp5
+--pack-only`` with the committed LPF, which fails a port without a site or on a ball that
+the package lacks, and ``tools/pack_check.py`` then fails any resource of the packed
+utilization beyond the device's count, because nextpnr packs more block RAMs than the
+device holds without an error. The crossing check of ``make full`` (``tools/crossings.py``)
+fails a level-synchronizer, reset-generator or synchronizer-reset input that is reached
+through more than one register or through a cell that combines signals, since a glitch
+sampled there becomes a value the source never held. The ``flowtools`` unit tests plant a
+compare and an OR of two flops in front of such inputs, and both must fail.
+
 -----------
 5 Running
 -----------
 
 The targets of ``tests/top/Makefile`` are listed below. Each prints ``N passed, N
 failed`` and exits non-zero on any failure, and a case that cannot be built or run fails.
+``BUILD`` names the build folder and ``JOBS`` the compile and run jobs.
 
 ==============  ==================================================================
 Target          Work
 ==============  ==================================================================
 ``ci``          both views built, every ``top_ci_*`` case in each, traces compared
+``build``       both views built, nothing run
 ``full``        the ``top_full_*`` cases in the model view
 ``coverage``    the CI cases in a coverage build, ``rtl/`` lines run by passing cases
 ``fourstate``   the Icarus four-state check
@@ -577,6 +804,9 @@ Target          Work
 ``selftest``    the model self-tests
 ``stub``        the loopback stand-in, to check the bench itself
 ==============  ==================================================================
+
+``tests/top/run_top.py`` runs any list of cases and takes ``--views``, ``--compare``,
+``--jobs``, ``--seed`` (one seed for every case in place of its own) and ``--timeout``.
 
 -----------
 6 Results
