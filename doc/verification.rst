@@ -812,33 +812,87 @@ Target          Work
 6 Results
 -----------
 
+Every figure in this section comes from commit b4cca82, run in a checkout of it with an
+empty build folder on a 15-core machine that other work shared, with four jobs side by
+side unless stated.
+
 6.1 CI cases
 ============
 
-The CI cases were run on commit 75f99b8, whose RTL is that of c8fef2e, with the checks of
-sections 2.1 to 2.5. The 23 cases pass in both cell views with the seed of each case, 69
-passed and 0 failed: 46 runs and 23 comparisons of the cycle traces, which are identical
-in every case. The model view also passes all 23 cases with each of the seeds 1 to 26.
-With three jobs the 46 runs take 18 seconds after the build.
+``run_top.py --views model,ecp5 --compare --jobs 4`` on the 27 CI cases gave 81 passed
+and 0 failed: 54 runs and 27 comparisons of the cycle traces, which are identical in
+every case (from 18,423 cycles in ``ci_errors`` to 123,423 in ``ci_reset_straddle``).
+The 54 runs took 18 seconds after the build. The model view also passes all 27 cases with
+each of the seeds 1 to 26 (702 runs, 4.1 minutes).
 
 The figures of the cases with losses are given below for the seed of each case. The
 margin is the least time by which any frame that left beat its in-flight bound, and over
-the 26 further seeds it is never below 63.1 us.
+the 26 further seeds it is never below 63.0 us.
 
 ==================  ===========  =============  ===========  =========  ===========
 Case                Drop path    Maybe before   Sent into    Port-down  Least
                     only         admission      a dead link  drops      margin (us)
 ==================  ===========  =============  ===========  =========  ===========
-``ci_link_loss``    28           0              29           28         63.3
-``ci_clock_loss``   18           6              0            18         73.7
-``ci_xoff_bounce``  0            0              0            0          1,016.8
+``ci_link_loss``    29           0              28           29         63.3
+``ci_clock_loss``   18           6              0            18         73.6
+``ci_xoff_bounce``  0            0              0            0          1,011.7
 ==================  ===========  =============  ===========  =========  ===========
 
-In ``ci_link_loss`` the design sends 6 frames (94 words) into the dead link of port 0 and
+In ``ci_link_loss`` the design sends 5 frames (85 words) into the dead link of port 0 and
 23 frames (267 words) into that of port 1, all of them taken by the egress before the
-loss, against the bound of 892 words. The RX overflow check passes on every port whose
-FIFO no reset or clock loss flushed, ``ci_xoff_bounce`` included, and ``ci_pool_reuse`` pauses each partner during traffic (port 0 once, port 1
-three times) and delivers all 623 frames.
+loss, against the bound of 892 words. Of its 29 port-down drops, 27 are made at reorder
+points and one at each egress queue. The RX overflow check passes on every port whose
+FIFO no reset or clock loss flushed, ``ci_xoff_bounce`` included, and ``ci_pool_reuse``
+pauses each partner during traffic (port 0 once, port 1 three times) and delivers all 666
+frames.
+
+The reset cases gave the figures below. The probe is the register that the case reads
+back to back across the release, and the first access counts bus cycles from the
+release, 0 being the first bus cycle after it.
+
+====================  ========  ============  =====================  ===========
+Case                  Frames    First access  Probe reads answered,  Least
+                      excused   (bus cycles)  timed out              margin (us)
+====================  ========  ============  =====================  ===========
+``ci_reset_core``     7         0             371, 2                 75.4
+``ci_reset_rb``       0         1             102, 0                 78.4
+``ci_reset_sys``      10        0             818, 0                 79.4
+``ci_reset_rx0``      10        0             87, 0                  76.5
+``ci_reset_rx1``      10        0             87, 0                  76.3
+``ci_reset_usb``      0         34            not probed             77.0
+====================  ========  ============  =====================  ===========
+
+``ci_reset_sys`` ends six frames as read errors, and in ``ci_reset_core`` a flow-table
+access was held across the release and the first new one came 16 bus cycles after it.
+``ci_reset_straddle`` met its four goals in six attempts, listed below.
+
+=====  ===========  ==========  =============================  ============  ========  =========
+Probe  Delay (usb   Valid rose  Where                          Answer        FT_INDEX  Time-outs
+       cycles)      (bus cyc.)                                               after
+=====  ===========  ==========  =============================  ============  ========  =========
+write  0            -27         timed out inside the reset     no data       0x000     +1
+write  65           -7          held across the release        no data       0x000     +1
+write  82           0           first bus cycle after it       no data       0x103     +0
+read   0            -27         timed out inside the reset     0xDEAD0005    0x000     +1
+read   65           -9          held across the release        0xDEAD0005    0x000     +1
+read   87           0           first bus cycle after it       0x00000000    0x000     +0
+=====  ===========  ==========  =============================  ============  ========  =========
+
+The counters of the ECC cases that read other than zero for the planted errors are given
+below. Every one equals its prediction.
+
+========================  ==========================================================================
+Case                      Counters
+========================  ==========================================================================
+``ci_ecc``                FT ECC_CORRECTED 1, FT ECC_DOUBLE 1, NO_FLOW_DROPS1 16
+``ci_ecc_poison``         RP0 ECC_CORRECTED 1, RP1 and RP3 ECC_DOUBLE 1 and SEQ_LOST 1, UNORDERED 28
+                          at RP1 and 27 at RP3, 7 frames of ``Q_fast`` ahead of an earlier one
+                          (3 required)
+``ci_ecc_descriptor``     RP0 ECC_CORRECTED 1, ECC_DOUBLE 1 and ECC_DROPS 1 at RP1, RP2 and RP3,
+                          RP1 ECC_UNFREED0 1, FREE_COUNT0 2,046, FREE_COUNT1 2,047
+``ci_ecc_flow_entry``     FT ECC_CORRECTED 1, FT ECC_DOUBLE 1, NO_FLOW_DROPS0 10, UNORDERED 23 at
+                          every point, 5 frames of ``E`` ahead of an earlier one (3 required)
+========================  ==========================================================================
 
 An earlier state of the design failed every trace comparison at its first MAC statistics
 read, shown below for ``ci_reset_core``. Four two-flop synchronizers on rb_clk had no
@@ -853,107 +907,131 @@ the MAC answered one bus cycle early. They now step with ``rb_enable``.
 6.2 Unit tests
 ==============
 
-``python3 tools/run_units.py tests/unit`` runs the test target of every unit folder, which
-builds and runs each RTL unit in both cell views. It was run on a clean export of commit
-eeedce1, which has the RTL, testbenches and top-level cases of c8fef2e and adds a test of
-the flow scripts (``setuptools``). The closing lines are given below. Each unit counts its
-own checks, so the figures do not compare between units, and ``flowtools`` and
-``setuptools`` test the flow scripts rather than RTL.
+``python3 tools/run_units.py --jobs 4 tests/unit`` took 4.0 minutes, and its lines are
+given below. Each unit counts its own checks, so the figures do not compare between
+units, and ``flowtools`` and ``setuptools`` test the flow scripts rather than RTL.
 
-=============  =========  ======
-Unit           Passed     Failed
-=============  =========  ======
-common         3          0
-egress         1,146,737  0
-flowtable      67,376     0
-flowtools      38         0
-ingress        129,943    0
-mac            4,482      0
-pbuf           24         0
-pool           14,445     0
-reorder        120        0
-setuptools     25         0
-trace          3,025      0
-usb            4,028      0
-xbar           59,424     0
-Total          1,429,670  0
-=============  =========  ======
+=============  =========  ======  ==========
+Unit           Passed     Failed  Time (s)
+=============  =========  ======  ==========
+common         3          0       44
+egress         1,146,737  0       22
+flowtable      67,780     0       20
+flowtools      50         0       24
+ingress        129,943    0       39
+mac            4,482      0       99
+pbuf           24         0       216
+pool           143,617    0       28
+regbus         102,067    0       19
+reorder        120        0       47
+setuptools     25         0       8
+trace          2,933      0       41
+usb            4,024      0       39
+xbar           169,210    0       33
+Total          1,771,015  0
+=============  =========  ======  ==========
 
-The last line of the run reads ``units: 1429670 passed, 0 failed``.
+The last line of the run reads ``units: 1771015 passed, 0 failed``.
 
 6.3 Coverage, four-state check and self-tests
 =============================================
 
-The coverage build ran the 22 CI cases and reached 97.6 percent of the 3,021 instrumented
-lines under ``rtl/``, against the target of 90 percent. The least covered files are
-``mac_tx.sv`` (89.9 percent) and ``sfc_trace.sv`` (91.1 percent).
+``make -C tests/top coverage`` ran the 27 CI cases, all of which passed, and reached 98.1
+percent of the 3,223 instrumented lines under ``rtl/`` (3,162 run), against the target of
+90 percent. The least covered files are listed below.
 
-The four-state check passes, 33 of 33 outputs defined from 100 us to 110 us. An
-earlier state of the design left 27 of them unknown. The RESET_REQ pulse flops of
-``sfc_global`` were reset only on ``rst_rb_n`` at an edge of ``rb_clk``, which the
-model-view divider holds still while ``por_n`` is low, so every domain reset generator
-took an unknown request. Once that was fixed on a copy, the PHY_CTRL flop of
-``mac_csr`` still took a write from an unknown bus request at the first ``rb_clk`` edge
-after power-on. The design has since changed the resets of both, and the check passes on
-it as committed.
+============================  =====  ====  =======
+File                          Lines  Run   Percent
+============================  =====  ====  =======
+``mac_tx.sv``                 188    169   89.9
+``sfc_trace.sv``              158    144   91.1
+``sfc_ingress_csr.sv``        59     55    93.2
+``rb_target.sv``              41     39    95.1
+``sfc_reset.sv``              33     32    97.0
+============================  =====  ====  =======
 
-The model self-tests pass, 40 of 40.
+The four-state check passes, 33 of 33 outputs defined in 10,000 samples from 100 us to
+110 us, in 56 seconds. An earlier state of the design left 27 of them unknown. The
+RESET_REQ pulse flops of ``sfc_global`` were reset only on ``rst_rb_n`` at an edge of
+``rb_clk``, which the model-view divider holds still while ``por_n`` is low, so every
+domain reset generator took an unknown request. Once that was fixed on a copy, the
+PHY_CTRL flop of ``mac_csr`` still took a write from an unknown bus request at the first
+``rb_clk`` edge after power-on. The design has since changed the resets of both.
+
+The model self-tests pass, 40 of 40, and the loopback stand-in passes its case.
 
 6.4 Netlist smoke test
 ======================
 
-Synthesis of the same export took 2.8 minutes and gave a netlist of 26,005 LUT4, 25,403
-flops, 2,968 carry cells, 288 distributed RAMs and 150 DP16KD. Its Verilator build took 11
-minutes with ten jobs. ``ci_short_stalls`` passes on it, and its summary (frames in and
-out, rates, PAUSE frames, SDRAM commands and trace words) is the same as on the RTL.
+``make -C tests/top netlist JOBS=3`` took 31 minutes. Synthesis took 2.5 minutes and gave
+a netlist of 27,651 LUT4, 27,278 TRELLIS_FF, 3,332 CCU2C, 672 TRELLIS_DPR16X4 and 134
+DP16KD, and its Verilator build took 28 minutes with three jobs. ``ci_short_stalls``
+passes on it in 3.2 seconds, and its summary (frames in and out, rates, PAUSE frames,
+SDRAM commands and trace words) is identical to that of the model view of the RTL.
 
 6.5 Full-length runs
 ====================
 
-The full-length cases were run in the model view on commit 75f99b8 with 2 ms of traffic
-on both ports (``make -C tests/top full``), 52 seconds for all ten. The table below gives
-the wire utilization measured at each port from its first frame to its last, the share of
-the offered load that each egress carried from 100 us to the end of traffic, against the
-criterion of 99 percent, and the XOFF PAUSE frames the design sent during the traffic. No
-frame was lost in any run.
+The ten full-length cases pass in the model view, 13.8 seconds for all ten with four
+jobs. The table below gives the wire utilization measured at each port from its first
+frame to its last, the wire time offered for each egress and carried by it from 100 us to
+the end of traffic (as the bench prints it, in whole microseconds), and the XOFF PAUSE
+frames that the design sent during traffic. No frame was lost in any run, and each
+passes the 99 percent criterion.
 
-=======  =======  ========  =======  ========  ==========  ==========  =====  =====  ======
-Bytes    Port 0   Port 0    Port 1   Port 1    Egress 0    Egress 1    XOFF   XOFF   Result
-         in (%)   out (%)   in (%)   out (%)   share (%)   share (%)   0      1
-=======  =======  ========  =======  ========  ==========  ==========  =====  =====  ======
-64       100.0    93.5      96.3     97.4      97.39       97.63       0      3      fail
-65       100.0    94.5      96.6     97.8      98.11       97.78       0      3      fail
-69       100.0    99.5      100.0    99.6      99.68       99.79       0      0      pass
-73       100.0    99.8      100.0    99.8      99.89       99.89       0      0      pass
-128      100.0    99.9      100.0    100.0     99.95       99.95       0      0      pass
-256      100.0    100.0     100.0    100.0     100.00      100.00      0      0      pass
-512      100.0    100.0     100.0    100.0     100.21      100.21      0      0      pass
-1,024    100.0    100.0     100.0    100.0     100.00      100.00      0      0      pass
-1,518    100.0    100.0     100.0    100.0     100.00      100.00      0      0      pass
-64-1518  100.0    99.4      100.0    99.2      100.53      99.58       0      0      pass
-=======  =======  ========  =======  ========  ==========  ==========  =====  =====  ======
+=======  =======  =======  =======  =======  =============  =============  ====  ====
+Bytes    Port 0   Port 0   Port 1   Port 1   Egress 0       Egress 1       XOFF  XOFF
+         in (%)   out (%)  in (%)   out (%)  offered,       offered,       0     1
+                                             carried (us)   carried (us)
+=======  =======  =======  =======  =======  =============  =============  ====  ====
+64       100.0    99.9     100.0    99.9     1900, 1899     1900, 1899     0     0
+65       100.0    99.9     100.0    99.9     1900, 1899     1900, 1899     0     0
+69       100.0    99.9     100.0    99.9     1900, 1899     1900, 1899     0     0
+73       100.0    99.9     100.0    99.9     1900, 1899     1900, 1899     0     0
+128      100.0    99.9     100.0    100.0    1900, 1899     1900, 1899     0     0
+256      100.0    100.0    100.0    100.0    1899, 1901     1899, 1901     0     0
+512      100.0    100.0    100.0    100.0    1898, 1898     1898, 1898     0     0
+1,024    100.0    100.0    100.0    100.0    1904, 1904     1904, 1904     0     0
+1,518    100.0    100.0    100.0    100.0    1895, 1895     1895, 1895     0     0
+64-1518  100.0    99.5     100.0    99.2     1895, 1905     1903, 1895     0     0
+=======  =======  =======  =======  =======  =============  =============  ====  ====
 
-A share above 100 percent means that the frames in flight at the start of the window
-outweighed those in flight at its end. At 64 and 65 bytes port 1 pauses its partner three
-times and both egress ports carry less than 99 percent, so the line-rate target is not
-met there. The RX FIFO of port 1 passes 4 KB while tags and buffers are plentiful. Probes
-of the core handshakes (not committed) show why. The flow table's descriptor output to
-the crossbar waits in 78 percent of core cycles, in 19 waits of more than 128 cycles over
-2 ms, because a pool input serves the ingress (pass 0) last. The frame records then wait
-for the flow table, port 1's in 64 percent of cycles and port 0's in 48 percent, and the
-RX FIFOs fill. Each SDRAM device carries data in 37.6 percent of its clocks at 64 bytes,
-so the buffer is not the limit. A copy of the 64-byte case with the service time lowered
-from 44 to 40 cycles, run once as a diagnosis and not part of the test set, carries line
-rate on both ports without XOFF (99.6 and 99.5 percent out), as the run record of the line
-rate also shows.
+Carried time above the offered time means that the frames in flight at the start of the
+window outweighed those in flight at its end. Each SDRAM device carries data in 38.2
+percent of its clocks at 64 bytes, 40.1 percent at 69 and at most 44.2 percent at 1,518
+bytes, so the buffer is not the limit. The 64- and 65-byte cases failed before the pool
+input queues, with port 1 pausing its partner three times in 2 ms, because a pool took
+work only into an idle slot and served the ingress pass last (DR-42).
 
 6.6 Planted faults
 ==================
 
-Each check of the bench was seen to fail on a planted fault, in a copy of one or two
+The checks of the bench were seen to fail on planted faults, each in a copy of one or two
 design files, of the bench or of a case, built in place of the originals and never
-committed. The faults and the check that caught each are listed below. The faults from
-the RX overflow one on were run in the model view only.
+committed. The faults below were run at commit b4cca82 in the model view, each on the
+case named, and each fails it.
+
+================================================  ==============================================
+Fault                                             Failure reported
+================================================  ==============================================
+Reorder release frees the buffer of a lost        device 0 has 2,047 free buffers at the end,
+word 0 as for a lost word 1                       2,046 expected, in ``ci_ecc_descriptor``
+Software write clears ``unordered`` of a zeroed   RTL assertion at point 0 (sequence 0 behind
+flow entry                                        expected 8) in ``ci_ecc_flow_entry``, and with
+                                                  the assertions left out FT_FLAGS.unordered 0,
+                                                  no frame of ``E`` ahead of an earlier one,
+                                                  8 frames never left, TAG_FREE 504
+Reorder point ignores the poison bit              RTL assertion at point 3 in ``ci_ecc_poison``,
+                                                  and with the assertions left out 55 frames
+                                                  never left, 55 descriptors still stored,
+                                                  no frame of ``Q_fast`` ahead of an earlier one
+``rb_target`` takes a valid held across the       a write held across the release took effect
+release of its reset                              and a read got 0 in place of 0xDEAD_0005,
+                                                  RB_TIMEOUTS unchanged, in ``ci_reset_straddle``
+================================================  ==============================================
+
+The faults below were run on earlier states of the bench and the design and were not run
+again at b4cca82. The faults from the RX overflow one on were run in the model view only.
 
 ======================================================  ==========================================
 Fault                                                   Failure reported
@@ -996,13 +1074,13 @@ before their traffic was lengthened                     return, 100 us needed
 Each of the first five faults in the second group passed the bench of commit a0dcddb,
 which left out the overflow check after any link or clock event, excused every frame
 bound for a port that lost link from 2,000 us before the loss to 60 us after the link
-returned,
-compared only the counters that some frame contributed to and judged the full-length
-cases by XOFF alone. The 80 percent copy failed that bench too, on one TX_FRAMES count
-that was read while its last frame was still leaving. The same bench also counted the
-PAUSE frames of power-on towards ``expect_xoff``, so a case passed ``expect_xoff`` on a
-port that never paused its partner during traffic. A first version of
-``ci_pool_reuse`` showed this on port 0.
+returned, compared only the counters that some frame contributed to and judged the
+full-length cases by XOFF alone. The 80 percent copy failed that bench too, on one
+TX_FRAMES count that was read while its last frame was still leaving. The same bench also
+counted the PAUSE frames of power-on towards ``expect_xoff``, so a case passed
+``expect_xoff`` on a port that never paused its partner during traffic. A first version
+of ``ci_pool_reuse`` showed this on port 0. An earlier free-count check accepted 2,048 or
+2,047 free buffers, and a design that freed the buffer of a lost word 0 passed it.
 
 The self-tests plant a fault for each model checker as well (bad FCS, TX_ER, tRCD, tRAS,
 tRP, an early command, lapsed refresh, DQ contention, early capture, a mismatched USB
@@ -1011,22 +1089,48 @@ as described in 6.1. With the late core reset, the trace comparison of ``ci_rese
 still passed, because both views stopped in the same cycle. A comparison therefore counts
 only beside runs that pass.
 
-6.7 Not covered
+6.7 Planted bugs of CI
+======================
+
+``python3 tools/mutate.py run --jobs 2`` with ``JOBS=1`` took 6.9 minutes. Both checks
+passed on the unplanted tree first, and each row was caught, as listed below.
+
+====  ==========================================================================================
+Row   Result
+====  ==========================================================================================
+M1    40 of 81 failed (20 cases in both views), among them SKIPS 2,687 against 0..20
+M2    6 of 81 failed (``ci_pool_reuse``, ``ci_xoff_bounce`` and ``ci_xoff_paused`` in both
+      views), with 485 frames left after the drain time and TAG_FREE 27
+M3    the LPF differs from the derived pin plan
+====  ==========================================================================================
+
+6.8 Not covered
 ===============
 
-DR-8 and the second release are not tested. The top-level bench plants ECC errors only
-in flow entries, not in the reorder-point memories, which have no injection register. The
-reorder unit test injects them into those memories in the model view only. The RGMII and
-SDRAM interfaces are checked against the assumed figures only at the pins of the
-simulation, which has no I/O or board delay except the read-data delays the SDRAM model
-adds.
+DR-8 and the second release are not tested. The top-level bench plants ECC errors in flow
+entries, expected entries and stored descriptors through the injection registers, but not
+in a chain of two stored packets of a poisoned flow, in a word that the bypass replaces,
+or in a flow entry read by the core-reset sweep. The reorder unit test writes bit errors
+straight into its arrays, in the model view only. The LUT-RAM and flop queues between the
+units have no check bits and are not planted. The RGMII and SDRAM interfaces are checked
+against the assumed figures only at the pins of the simulation, which has no I/O or board
+delay except the read-data delays the SDRAM model adds.
 
 The reset monitor sees only the instant at which a domain reset falls. The simulation has
-no delays, so a flop or an SRAM input caught in mid-cycle by a reset cannot be seen. The
-further seeds of the CI cases run in the model view only, and the full-length runs are not
-compared between the views. Timing is outside this plan. The first full-size run missed
-clk_core and clk_sys (``runs/full_size/README.rst``), and the line-rate target is not met
-at 64 and 65 bytes (section 6.5).
+no delays, so a flop or an SRAM input caught in mid-cycle by a reset cannot be seen. A
+register access in the first bus cycle after a register-bus or USB reset cannot be made
+from the pins, and only the unit tests make it. ``ci_reset_straddle`` aims its accesses at
+the flow table alone, and the other windows are covered by the unit tests of
+``rb_target``, the trace capture, the USB bridge and the packet buffer. No check of the
+top-level bench watches ``tx_ready`` against ``pb_ready`` after a clk_sys reset. The end
+check of POOL_STATUS leaves out the input-queue fill, which a frame left behind would
+show only as a missing frame. No planted fault on record shows the XON check after the
+drain, the trace-capture checks or the PAUSE source check failing.
+
+The further seeds of the CI cases run in the model view only, and the full-length runs are
+not compared between the views. The pass-lists that reuse a pool are run only overloaded,
+at 64 bytes, and not at their line-rate size of 148 bytes (DR-22). Timing is outside this
+plan, and its figures are in the run records of ``runs/``.
 
 The in-flight bound of section 2.4 is conservative. In the CI cases every frame that left
 did so at least 63 us before its bound, so a design that lost a frame through the drop
