@@ -152,7 +152,7 @@ fails the case. ``+core_trace_hex`` adds the sampled vector to each line, with a
 line per port at the top, and ``tests/top/trace_diff.py`` then names the ports that
 differ in the first differing cycles.
 
-``tb/top_reset_monitor.sv`` holds two monitors. The first is bound into ``sfc_top`` and
+``tb/top_reset_monitor.sv`` holds three monitors. The first is bound into ``sfc_top`` and
 counts, through DPI, the bus cycles from the release of each domain reset to the first
 request on the bus master port. A reset case reads a register of the unit behind the
 reset back to back across the release, and fails unless a read met the first bus cycle
@@ -167,6 +167,12 @@ reports every access that the unit's register port sees, once its valid falls, w
 bus cycle in which the valid rose and whether the valid was high in any clk_core cycle of
 a reset. It also reports each release of the unit's reset with the first bus cycle after
 it and whether a valid was high at that instant. Section 2.7 uses these reports.
+
+The third, ``tx_ready_monitor``, is bound into ``sfc_top`` and stops the run when
+``tx_ready`` or a TX FIFO write of either port is high while ``pb_ready`` is low. After
+every release of ``rst_sys_n`` it checks the SDRAM ready flags, ``pb_ready`` and
+``tx_ready`` against the edges of Specification, section 5.3, and after a clk_sys reset
+alone it requires a word taken in the first cycle in which ``tx_ready`` is high.
 
 ``tb/reset_sync_monitor.sv`` is bound into every domain reset generator
 (``sfc_reset_domain``) and stops the run when a domain reset falls away from an edge of
