@@ -133,10 +133,10 @@ below.
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
 | DR-12  | medium    | The resource table left out about      | Table corrected. The tile count    | Utilization of the first full-size run     |
 |        |           | 4,000 LUTs of 144-bit crossbar         | and the full-size figures are      | (make full, runs/full_size/README.rst),    |
-|        |           | multiplexers and counted 48 block RAMs | recorded next to the customer's    | synthesized from commit 9a20971: 35,082    |
+|        |           | multiplexers and counted 48 block RAMs | recorded next to the requirements' | synthesized from commit 9a20971: 35,082    |
 |        |           | for reorder points that need more.     | estimates (Specification, section  | LUT cells (TRELLIS_COMB), 25,218           |
 |        |           |                                        | 9.7), and both fit the device.     | flip-flops and 150 DP16KD of 208, against  |
-|        |           |                                        |                                    | the customer's 52,500 LUTs and 146 EBR.    |
+|        |           |                                        |                                    | the requirements' 52,500 LUTs and 146 EBR. |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
 | DR-13  | high      | Sequences 5 and 6 of one flow reach a  | The bypass covers every write in   | model/sfc_reorder_pipe.m, whose bypass_3   |
 |        |           | reorder point four cycles apart. The   | flight from the read issue to the  | variant fails the quiet-pipeline invariant |

@@ -158,7 +158,7 @@ ECC_DROPS releases count in RELEASES as well.
 ^^^^^^^^^^^^^^
 
 The memories of one reorder point are listed below. All are ``cell_sram_2p`` on
-clk_core. A point takes 13 block RAMs, 52 for the four, against 48 in the customer's
+clk_core. A point takes 13 block RAMs, 52 for the four, against 48 in the requirements'
 estimate.
 
 ======================  ==========  ======  ==========  ================  ================

@@ -1195,7 +1195,7 @@ A minimum frame occupies 84 byte times on the wire (64 bytes, 8 of preamble and 
 gap), which is 672 ns at 1 Gb/s. One port then carries 1.488 million frames a second and
 both ports 2.976 million. Each packet visits each reorder point once, and each reorder
 point therefore sees 2.976 million packets a second and has 50 / 2.976 = 16.8 core cycles per
-packet. The customer's figure of about 16 cycles is this budget rounded down.
+packet. The requirements' figure of about 16 cycles is this budget rounded down.
 
 A packet costs a reorder point one arrival and one release, and a release that wakes a
 stored successor costs one more cycle of the compare stage. Each reorder point must
@@ -1415,13 +1415,13 @@ what was not stored.
 9.7 Logic and block RAM
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The customer's estimates per unit are given below next to the block RAM (DP16KD) and LUT
+The requirements' estimates per unit are given below next to the block RAM (DP16KD) and LUT
 RAM (TRELLIS_DPR16X4) cells of each unit in the netlist of run 3 of the full-size runs
 (``runs/full_size``), whose synthesis inputs are those of commit 881ae1b. The cells are
 counted by their instance names, which the flattened netlist keeps for memories, and the
 DP16KD counts equal the tile rule of section 1.2. The flattened netlist names logic cells
 after nets, so LUTs and flip-flops are measured for the whole design only. Where the
-estimate and the netlist differ, the customer's figure stands as the estimate and the
+estimate and the netlist differ, the requirements' figure stands as the estimate and the
 difference is recorded here.
 
 +------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
@@ -1464,9 +1464,9 @@ difference is recorded here.
 |                        |       |            |          |        |         | buffer 3 x 72 (18 DPR), USB byte queue (2 DPR)   |
 +------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
 | Pool and reorder-point | 1     | 4,100 (1)  | 0        | 0      | 128     | reorder-point input queues 2 x 128 (32 DPR       |
-| crossbar               |       |            |          |        |         | each), not in the customer's table               |
+| crossbar               |       |            |          |        |         | each), not in the requirements' table            |
 +------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
-| Buffer-free merge      | 1     | not given  | 0        | 0      | 3       | queue 2 x 12 (3 DPR), not in the customer's      |
+| Buffer-free merge      | 1     | not given  | 0        | 0      | 3       | queue 2 x 12 (3 DPR), not in the requirements'   |
 |                        |       |            |          |        |         | table                                            |
 +------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
 | Total                  |       | 52,500     | 146      | 134    | 672     | device: 83,640 LUT4 and 208 EBR                  |
@@ -1481,18 +1481,18 @@ TRELLIS_FF. The 128-bit multiplexers of the four pool inputs (four sources each)
 four reorder-point inputs (five candidates each) take three LUT4 a bit, about 3,100 of
 them.
 
-The netlist holds 134 DP16KD, 12 fewer than the customer's 146 and 64 percent of the 208
+The netlist holds 134 DP16KD, 12 fewer than the requirements' 146 and 64 percent of the 208
 of the device. The pools take 4 tiles against 24 estimated, because their input queues
 and return buffers are LUT RAM. The reorder points take 4 tiles more than estimated, the
 trace and USB bridge 4, the flow table 3 and the egress 1, while the ingress needs none of
 its 4. With the crossbar the LUT estimate is about 56,600 of 83,640 (68 percent).
 
 The figures of record are those of the synthesis and placement reports of the full-size
-run. The utilization of run 3 is given below next to the customer's totals. The packed
+run. The utilization of run 3 is given below next to the requirements' totals. The packed
 counts are those of placement on seed 4.
 
 ==============  ===================  ==========================  =====================  ======
-Resource        Customer's estimate  Run 3, synthesis            Run 3, packed          Device
+Resource        Estimate             Run 3, synthesis            Run 3, packed          Device
 ==============  ===================  ==========================  =====================  ======
 LUTs            52,500               27,530 LUT4, 3,333 CCU2C    39,698 (TRELLIS_COMB)  83,640
 LUT RAM         not given            672 (TRELLIS_DPR16X4)       672 (TRELLIS_RAMW)     10,455

@@ -72,4 +72,4 @@ The runs time each clock alone. Paths between clocks, the gray pointers, the sna
 PAUSE handshake buses and the static station address, are not timed out of context and
 must be read from the routed delays of the full design. The RGMII pin cells
 (``mac_rgmii_io``) are not in this run, because they need placed I/O. The LUT count is
-about 12 percent above the customer's estimate of 2,200 per port.
+about 12 percent above the requirements' estimate of 2,200 per port.
