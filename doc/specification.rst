@@ -1905,6 +1905,10 @@ numbered as in the Interface Specification.
 |              |           | loss of usb_clk (asynchronous)           | the clock alive                    |
 +--------------+-----------+------------------------------------------+------------------------------------+
 
+``rst_sys_n`` reaches the MAC ports and the packet buffer through the two local copies of
+section 2.2, which release one clk_sys cycle after it. Every other reset reaches its
+domain directly.
+
 11.3 Floorplan
 ~~~~~~~~~~~~~~
 
