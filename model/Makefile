@@ -7,9 +7,10 @@ ROOT    := $(abspath ..)
 BUILD   := $(ROOT)/build/model
 LIMIT   := 300
 CFLAGS  := -O2 -mcx16
-RUMUR   := rumur --deadlock-detection stuck
+THREADS ?= 0
+RUMUR   := rumur --deadlock-detection stuck --threads $(THREADS)
 
-.PHONY: all messages pipe variants tools clean
+.PHONY: all messages messages_poison messages_lost pipe variants tools clean
 
 all: messages pipe variants
 
@@ -19,37 +20,69 @@ tools:
 	@mkdir -p $(BUILD)
 
 # ----------------------------------------------------------------------------
-# Shipped models, must report no error
+# Switch edits
 # ----------------------------------------------------------------------------
-# $(1) name, $(2) model source, $(3) sed edits of the variant switches
+NO_ECC          := -e 's/^\(  ECC_ERRORS *: \)1;/\10;/'
+TWO_ERRORS      := -e 's/^\(  ECC_ERRORS *: \)1;/\12;/'
+NO_EXPECTED     := -e 's/^\(  ERROR_EXPECTED *: \)true;/\1false;/'
+NO_DESCRIPTOR   := -e 's/^\(  ERROR_DESCRIPTOR *: \)true;/\1false;/'
+NO_FLOW_ENTRY   := -e 's/^\(  ERROR_FLOW_ENTRY *: \)true;/\1false;/'
+
+# $(1) name, $(2) model source, $(3) sed edits of the switches. Every edit
+# must change exactly one line, so a renamed switch stops the run.
 define build_model
-	sed $(3) $(2) > $(BUILD)/$(1).m
+	sed -e '' $(3) $(2) > $(BUILD)/$(1).m
+	test "$$(diff $(2) $(BUILD)/$(1).m | grep -c '^>')" -eq $(words $(filter -e,$(3))) \
+	  || { echo "$(1): a switch edit matched no line"; exit 1; }
 	$(RUMUR) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
 	gcc $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 endef
 
-messages: tools
-	$(call build_model,messages,sfc_messages.m,-e '')
-	./check_run.sh $(LIMIT) pass $(BUILD)/messages
+# ----------------------------------------------------------------------------
+# Shipped models, must report no error
+# ----------------------------------------------------------------------------
+# The message model runs in two parts, each with one error in effect at a
+# time, to stay within the limit.
+messages: messages_poison messages_lost
+
+messages_poison: tools
+	$(call build_model,messages_poison,sfc_messages.m,$(NO_DESCRIPTOR) $(NO_FLOW_ENTRY))
+	./check_run.sh $(LIMIT) pass $(BUILD)/messages_poison
+
+messages_lost: tools
+	$(call build_model,messages_lost,sfc_messages.m,$(NO_EXPECTED))
+	./check_run.sh $(LIMIT) pass $(BUILD)/messages_lost
 
 pipe: tools
-	$(call build_model,pipe,sfc_reorder_pipe.m,-e '')
+	$(call build_model,pipe,sfc_reorder_pipe.m,)
 	./check_run.sh $(LIMIT) pass $(BUILD)/pipe
 
 # ----------------------------------------------------------------------------
-# Variants with one fix removed, must each report their error
+# Variants with one rule broken, must each report their error
 # ----------------------------------------------------------------------------
 variants: tools
-	$(call build_model,stale_link,sfc_messages.m, \
+	$(call build_model,stale_link,sfc_messages.m,$(NO_ECC) \
 	  -e 's/^  LINK_VALID     : true;/  LINK_VALID     : false;/' \
 	  -e 's/^  CONTENT_CHECK  : true;/  CONTENT_CHECK  : false;/')
 	./check_run.sh $(LIMIT) "reorder point released out of order" $(BUILD)/stale_link
-	$(call build_model,free_first,sfc_messages.m, \
+	$(call build_model,free_first,sfc_messages.m,$(NO_ECC) \
 	  -e 's/^  TAIL_THEN_FREE : true;/  TAIL_THEN_FREE : false;/')
-	./check_run.sh $(LIMIT) "deadlock" $(BUILD)/free_first
-	$(call build_model,bypass_3,sfc_reorder_pipe.m, \
+	./check_run.sh $(LIMIT) "a stored descriptor waits for an earlier packet" $(BUILD)/free_first
+	$(call build_model,bypass_3,sfc_reorder_pipe.m,$(NO_ECC) \
 	  -e 's/^  BYPASS_DEPTH : 4;/  BYPASS_DEPTH : 3;/')
 	./check_run.sh $(LIMIT) "quiet pipeline holds the released count" $(BUILD)/bypass_3
+	$(call build_model,poison_compares,sfc_reorder_pipe.m,$(NO_DESCRIPTOR) $(NO_FLOW_ENTRY) \
+	  -e 's/^  POISON_SKIPS_COMPARE : true;/  POISON_SKIPS_COMPARE : false;/')
+	./check_run.sh $(LIMIT) "a stored descriptor waits for an earlier packet" $(BUILD)/poison_compares
+	$(call build_model,poison_link_only,sfc_messages.m,$(NO_DESCRIPTOR) $(NO_FLOW_ENTRY) \
+	  -e 's/^  CONTENT_CHECK  : true;/  CONTENT_CHECK  : false;/')
+	./check_run.sh $(LIMIT) "reorder point released out of order" $(BUILD)/poison_link_only
+	$(call build_model,word0_frees,sfc_messages.m,$(NO_EXPECTED) $(NO_FLOW_ENTRY) \
+	  -e 's/^  TRUST_WORD0    : true;/  TRUST_WORD0    : false;/')
+	./check_run.sh $(LIMIT) "buffer freed twice" $(BUILD)/word0_frees
+	$(call build_model,lost_unordered,sfc_messages.m,$(TWO_ERRORS) $(NO_EXPECTED) \
+	  -e 's/^  KEEP_UNORDERED : true;/  KEEP_UNORDERED : false;/')
+	./check_run.sh $(LIMIT) "expected value trails next_seq" $(BUILD)/lost_unordered
 
 clean:
 	rm -rf $(BUILD)

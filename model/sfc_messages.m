@@ -15,10 +15,19 @@ const
   SEQ_MOD        : 4;
   LINK_EVENTS    : 2;
 
-  -- Variant switches. The shipped design has all three true.
+  -- Variant switches. The shipped design has all five true.
   LINK_VALID     : true;   -- link-valid bit, cleared at issue, set by the link write
   CONTENT_CHECK  : true;   -- successor's stored flow and seq must equal the new expected
   TAIL_THEN_FREE : true;   -- egress returns a tag only after the tail update
+  TRUST_WORD0    : true;   -- a lost descriptor frees its buffer only from an intact word 0
+  KEEP_UNORDERED : true;   -- a lost descriptor keeps the unordered bit read back
+
+  -- Uncorrectable errors in effect at once: a poisoned flow at a point, an
+  -- unordered flow, or a stored descriptor not yet released.
+  ECC_ERRORS       : 1;
+  ERROR_EXPECTED   : true;
+  ERROR_DESCRIPTOR : true;
+  ERROR_FLOW_ENTRY : true;
 
 type
   flow_t    : 0..NUM_FLOWS-1;
@@ -29,6 +38,7 @@ type
   seq_t     : 0..SEQ_MOD-1;
   count_t   : 0..NUM_TAGS;
   verdict_t : enum { V_PASS, V_DROP, V_EXCEPTION };
+  lost_t    : enum { INTACT, WORD1_LOST, WORD0_LOST };
 
   -- where a tag is; a tag is in exactly one place
   loc_t : enum { L_FREE,          -- on the free list
@@ -46,16 +56,19 @@ type
     verdict    : verdict_t;
     skip       : boolean;
     exception  : boolean;
+    unordered  : boolean;
   end;
 
   flow_entry_t : record
     next_seq   : seq_t;
     tail_valid : boolean;
     tail_tag   : tag_t;
+    unordered  : boolean;
   end;
 
   rp_state_t : record
     expected    : array [flow_t] of seq_t;
+    poisoned    : array [flow_t] of boolean;
     present     : array [tag_t] of boolean;
     stored_flow : array [tag_t] of flow_t;
     stored_seq  : array [tag_t] of seq_t;
@@ -77,6 +90,7 @@ var
   pool_of      : array [tag_t] of pool_t;
   rp_of        : array [tag_t] of rp_t;
   desc         : array [tag_t] of desc_t;
+  desc_lost    : array [tag_t] of lost_t;
   buffer_live  : array [tag_t] of boolean;
   flow_table   : array [flow_t] of flow_entry_t;
   point        : array [rp_t] of rp_state_t;
@@ -89,6 +103,7 @@ var
   -- checker state, never read by the design
   released_rp     : array [rp_t] of array [flow_t] of seq_t;
   released_egress : array [flow_t] of seq_t;
+  ordered_next    : array [flow_t] of seq_t;
 
 -- ----------------------------------------------------------------------------
 -- Pass lists
@@ -122,15 +137,33 @@ begin
   return n;
 end;
 
--- descriptors of flow f not yet released at point r
+-- ordered descriptors of flow f not yet released at point r
 function outstanding(r : rp_t; f : flow_t) : count_t;
 var n : count_t;
 begin
   n := 0;
   for t : tag_t do
     if loc[t] != L_FREE then
-      if desc[t].flow = f & desc[t].pass_index <= r then n := n + 1; endif;
+      if desc[t].flow = f & !desc[t].unordered & desc[t].pass_index <= r then
+        n := n + 1;
+      endif;
     endif;
+  endfor;
+  return n;
+end;
+
+function errors_in_effect() : 0..NUM_PASSES*NUM_FLOWS+NUM_FLOWS+NUM_TAGS;
+var n : 0..NUM_PASSES*NUM_FLOWS+NUM_FLOWS+NUM_TAGS;
+begin
+  n := 0;
+  for f : flow_t do
+    if flow_table[f].unordered then n := n + 1; endif;
+    for r : rp_t do
+      if point[r].poisoned[f] then n := n + 1; endif;
+    endfor;
+  endfor;
+  for t : tag_t do
+    if desc_lost[t] != INTACT then n := n + 1; endif;
   endfor;
   return n;
 end;
@@ -141,6 +174,15 @@ end;
 -- With the link-valid bit, the link of a tag that is free or has already
 -- passed point r is never read before the next issue clears it. Wiping it
 -- keeps dead link contents from multiplying the state count.
+--
+-- With the content check, a link of a flow poisoned at r leads only to a
+-- descriptor of that flow stored at r. Once none is stored there, following
+-- the link releases nothing, so it is wiped as well.
+function stored_of_flow(r : rp_t; f : flow_t) : boolean;
+begin
+  return exists u : tag_t do point[r].present[u] & point[r].stored_flow[u] = f end;
+end;
+
 procedure forget_dead_links();
 begin
   if LINK_VALID then
@@ -152,8 +194,85 @@ begin
         elsif desc[t].pass_index > r then
           point[r].link_valid[t] := false;
           undefine point[r].link[t];
+        elsif CONTENT_CHECK & point[r].poisoned[desc[t].flow]
+              & !stored_of_flow(r, desc[t].flow) then
+          point[r].link_valid[t] := false;
+          undefine point[r].link[t];
         endif;
       endfor;
+    endfor;
+  endif;
+end;
+
+-- Once the last ordered packet of an unordered flow has left, its order
+-- counters and expected values are never read again.
+procedure forget_dead_order();
+var live : boolean;
+begin
+  for f : flow_t do
+    if flow_table[f].unordered & !isundefined(ordered_next[f]) then
+      live := false;
+      for t : tag_t do
+        if loc[t] != L_FREE then
+          if desc[t].flow = f & !desc[t].unordered then live := true; endif;
+        endif;
+      endfor;
+      if !live then
+        undefine ordered_next[f];
+        undefine released_egress[f];
+        for r : rp_t do
+          undefine point[r].expected[f];
+          undefine released_rp[r][f];
+        endfor;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- Sequence numbers are only compared for equality within a flow and
+-- incremented, so the model counts them from the flow's next ordered issue.
+-- Shifting every number of a flow by one amount changes no rule, and
+-- ordered_next stays 0.
+function seq_minus(s : seq_t; d : seq_t) : seq_t;
+begin
+  return (s + SEQ_MOD - d) % SEQ_MOD;
+end;
+
+procedure normalize_seqs(f : flow_t);
+var d : seq_t;
+begin
+  if isundefined(ordered_next[f]) then return; endif;
+  d := ordered_next[f];
+  if d != 0 then
+    ordered_next[f] := 0;
+    flow_table[f].next_seq := seq_minus(flow_table[f].next_seq, d);
+    if !isundefined(released_egress[f]) then
+      released_egress[f] := seq_minus(released_egress[f], d);
+    endif;
+    for t : tag_t do
+      if loc[t] != L_FREE then
+        if desc[t].flow = f then desc[t].seq := seq_minus(desc[t].seq, d); endif;
+      endif;
+    endfor;
+    for r : rp_t do
+      if !isundefined(point[r].expected[f]) then
+        point[r].expected[f] := seq_minus(point[r].expected[f], d);
+      endif;
+      if !isundefined(released_rp[r][f]) then
+        released_rp[r][f] := seq_minus(released_rp[r][f], d);
+      endif;
+      for t : tag_t do
+        if point[r].present[t] then
+          if point[r].stored_flow[t] = f then
+            point[r].stored_seq[t] := seq_minus(point[r].stored_seq[t], d);
+          endif;
+        endif;
+      endfor;
+      if point[r].walk_valid then
+        if point[r].walk_flow = f then
+          point[r].walk_seq := seq_minus(point[r].walk_seq, d);
+        endif;
+      endif;
     endfor;
   endif;
 end;
@@ -172,6 +291,7 @@ begin
   undefine pool_of[t];
   undefine rp_of[t];
   undefine desc[t];
+  forget_dead_order();
 end;
 
 -- crossbar: next pool, direct path, or egress
@@ -194,16 +314,33 @@ begin
   endif;
 end;
 
--- release of t at point r; f is the flow whose expected value the point advances
+-- release of t at point r, of flow f
 procedure release(r : rp_t; t : tag_t; f : flow_t);
 begin
-  assert desc[t].flow = f & desc[t].seq = released_rp[r][f]
-    "reorder point released out of order";
-  released_rp[r][desc[t].flow] := seq_next(released_rp[r][desc[t].flow]);
-  point[r].expected[f] := seq_next(point[r].expected[f]);
+  assert desc[t].flow = f "reorder point released out of order";
+  if !desc[t].unordered & !point[r].poisoned[f] then
+    assert desc[t].seq = released_rp[r][f] "reorder point released out of order";
+    released_rp[r][f] := seq_next(released_rp[r][f]);
+    point[r].expected[f] := seq_next(point[r].expected[f]);
+  endif;
+
+  -- lost descriptor: a skip with its place read back
+  if desc_lost[t] != INTACT then
+    if !TRUST_WORD0 then
+      free_buffer(t);
+    elsif desc_lost[t] = WORD1_LOST & !desc[t].skip then
+      free_buffer(t);
+    elsif !desc[t].skip then
+      -- handle lost, the buffer stays allocated until a core reset
+      buffer_live[t] := false;
+    endif;
+    desc[t].skip := true;
+    desc[t].exception := false;
+    desc[t].unordered := KEEP_UNORDERED & desc[t].unordered;
+    desc_lost[t] := INTACT;
 
   -- verdict and port state
-  if desc[t].skip then
+  elsif desc[t].skip then
     assert desc[t].verdict = V_PASS "skip carries a verdict";
   elsif desc[t].verdict != V_PASS then
     free_buffer(t);
@@ -228,7 +365,7 @@ begin
   endif;
   if point[r].walk_valid then
     point[r].walk_flow := f;
-    point[r].walk_seq  := point[r].expected[f];
+    point[r].walk_seq  := seq_next(desc[t].seq);
   endif;
 
   route(t);
@@ -244,6 +381,7 @@ begin
     buffer_live[t] := false;
     pending_tail[t].valid := false;
     undefine pending_tail[t].flow;
+    desc_lost[t] := INTACT;
     undefine pool_of[t];
     undefine rp_of[t];
     undefine desc[t];
@@ -252,11 +390,14 @@ begin
     flow_table[f].next_seq := 0;
     flow_table[f].tail_valid := false;
     undefine flow_table[f].tail_tag;
+    flow_table[f].unordered := false;
     released_egress[f] := 0;
+    ordered_next[f] := 0;
   endfor;
   for r : rp_t do
     for f : flow_t do
       point[r].expected[f] := 0;
+      point[r].poisoned[f] := false;
       released_rp[r][f] := 0;
     endfor;
     for t : tag_t do
@@ -285,17 +426,14 @@ ruleset f : flow_t; t : tag_t do
     loc[t] = L_FREE
   ==>
   begin
-    -- link broadcast to every point
+    -- link broadcast to every point, only lnk_clr for an unordered flow
     for r : rp_t do
       point[r].link_valid[t] := false;
-      if flow_table[f].tail_valid then
+      if !flow_table[f].unordered & flow_table[f].tail_valid then
         point[r].link[flow_table[f].tail_tag] := t;
         point[r].link_valid[flow_table[f].tail_tag] := true;
       endif;
     endfor;
-
-    flow_table[f].tail_tag := t;
-    flow_table[f].tail_valid := true;
 
     desc[t].flow := f;
     desc[t].seq := flow_table[f].next_seq;
@@ -303,9 +441,19 @@ ruleset f : flow_t; t : tag_t do
     desc[t].verdict := V_PASS;
     desc[t].skip := false;
     desc[t].exception := false;
-    flow_table[f].next_seq := seq_next(flow_table[f].next_seq);
+    desc[t].unordered := flow_table[f].unordered;
     buffer_live[t] := true;
+
+    -- An unordered descriptor's sequence number is never compared, so the
+    -- model gives every one the same number.
+    if !flow_table[f].unordered then
+      flow_table[f].tail_tag := t;
+      flow_table[f].tail_valid := true;
+      flow_table[f].next_seq := seq_next(flow_table[f].next_seq);
+      ordered_next[f] := flow_table[f].next_seq;
+    endif;
     route(t);
+    normalize_seqs(f);
     forget_dead_links();
   end;
 end;
@@ -384,7 +532,9 @@ ruleset r : rp_t; t : tag_t do
     assert desc[t].pass_index = r "arrival for another reorder point";
     assert !point[r].present[t] "arrival of a tag already stored";
     f := desc[t].flow;
-    if desc[t].seq = point[r].expected[f] then
+    if desc[t].unordered | point[r].poisoned[f] then
+      release(r, t, f);
+    elsif desc[t].seq = point[r].expected[f] then
       release(r, t, f);
     else
       point[r].present[t] := true;
@@ -445,8 +595,10 @@ begin
   assert loc[t] = L_TO_EGRESS & desc[t].pass_index = NUM_PASSES
     "egress got a descriptor that has passes left";
   f := desc[t].flow;
-  assert desc[t].seq = released_egress[f] "egress out of order";
-  released_egress[f] := seq_next(released_egress[f]);
+  if !desc[t].unordered & !point[NUM_PASSES-1].poisoned[f] then
+    assert desc[t].seq = released_egress[f] "egress out of order";
+    released_egress[f] := seq_next(released_egress[f]);
+  endif;
 
   -- sent, or freed unsent on a port that is down
   if desc[t].skip then
@@ -485,6 +637,49 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Uncorrectable errors
+-- ----------------------------------------------------------------------------
+-- The first S3 that takes the word from the table poisons the flow, and the
+-- packet it holds is released like any later one of the flow.
+ruleset r : rp_t; f : flow_t do
+  rule "expected-entry error"
+    ERROR_EXPECTED & errors_in_effect() < ECC_ERRORS & !point[r].poisoned[f]
+  ==>
+  begin
+    point[r].poisoned[f] := true;
+    undefine point[r].expected[f];
+    undefine released_rp[r][f];
+    if r = NUM_PASSES - 1 then undefine released_egress[f]; endif;
+  end;
+end;
+
+-- The read that finds it zeroes the entry and sets unordered. The frame
+-- that read it is a no-flow drop, and software writes the entry valid.
+ruleset f : flow_t do
+  rule "flow-entry error"
+    ERROR_FLOW_ENTRY & errors_in_effect() < ECC_ERRORS & !flow_table[f].unordered
+  ==>
+  begin
+    flow_table[f].next_seq := 0;
+    flow_table[f].tail_valid := false;
+    undefine flow_table[f].tail_tag;
+    flow_table[f].unordered := true;
+    forget_dead_order();
+  end;
+end;
+
+-- Any time between the store write at arrival and the read at release.
+ruleset t : tag_t; w : lost_t do
+  rule "stored-descriptor error"
+    ERROR_DESCRIPTOR & errors_in_effect() < ECC_ERRORS & w != INTACT
+      & (loc[t] = L_TO_RP | loc[t] = L_STORED) & desc_lost[t] = INTACT
+  ==>
+  begin
+    desc_lost[t] := w;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Properties
 -- ----------------------------------------------------------------------------
 invariant "present bit matches the stored descriptor"
@@ -494,7 +689,8 @@ invariant "present bit matches the stored descriptor"
 
 invariant "expected value trails next_seq by the descriptors still to pass"
   forall r : rp_t do forall f : flow_t do
-    (flow_table[f].next_seq + SEQ_MOD - point[r].expected[f]) % SEQ_MOD = outstanding(r, f)
+    point[r].poisoned[f] | isundefined(ordered_next[f])
+      | (ordered_next[f] + SEQ_MOD - point[r].expected[f]) % SEQ_MOD = outstanding(r, f)
   end end;
 
 invariant "buffer owned exactly while the descriptor is no skip"
@@ -507,9 +703,23 @@ invariant "buffer owned exactly while the descriptor is no skip"
 invariant "a valid link names the next descriptor of the flow"
   forall r : rp_t do forall t : tag_t do
     (LINK_VALID & TAIL_THEN_FREE & loc[t] != L_FREE & loc[t] != L_TAIL_UPDATE & point[r].link_valid[t])
-      -> (loc[point[r].link[t]] != L_FREE
+      -> (point[r].poisoned[desc[t].flow]
+          | loc[point[r].link[t]] != L_FREE
           & desc[point[r].link[t]].flow = desc[t].flow
           & desc[point[r].link[t]].seq = seq_next(desc[t].seq))
+  end end;
+
+invariant "no unordered descriptor is stored"
+  forall t : tag_t do loc[t] = L_STORED -> !desc[t].unordered end;
+
+invariant "a stored descriptor waits for an earlier packet still to arrive"
+  forall r : rp_t do forall t : tag_t do
+    (loc[t] = L_STORED & rp_of[t] = r & !point[r].walk_valid)
+      -> exists u : tag_t do
+           loc[u] != L_FREE & !(loc[u] = L_STORED & rp_of[u] = r)
+             & desc[u].flow = desc[t].flow & !desc[u].unordered
+             & desc[u].pass_index <= r
+         end
   end end;
 
 liveness "every tag can return to the free list"
