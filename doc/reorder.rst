@@ -218,37 +218,65 @@ state register. The expected-sequence loop is shorter.
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The protocol was checked with two Murphi models (``model/``, ``make model``) before the
-RTL was written. The message model has two flows, three tags, two pools of two slots, two
-reorder points and the egress. Pools return in any order with any verdict, the egress
-port can go down and come back, and tags are reused across flows. The pipeline model has
-one reorder point cycle by cycle with the stages, tables, bypass, pseudo-arrival and clear
-queue of this section, and an environment that issues, delivers arrivals in any order
-from the issue cycle on, and releases tags at the egress in flow order. Sequence numbers
-are modulo 4, which is enough for three tags in flight. The properties are listed below.
+RTL was written, and again when the outcomes of section 4.9 were added. The message model
+has two flows, three tags, two pools of two slots, two reorder points and the egress.
+Pools return in any order with any verdict, the egress port can go down and come back,
+and tags are reused across flows. The pipeline model has one reorder point cycle by cycle
+with the stages, tables, bypass, pseudo-arrival, clear queue and stored-state read-back of
+this section, and an environment that issues, delivers arrivals in any order from the
+issue cycle on, and releases tags at the egress in flow order. Sequence numbers are
+modulo 4, which is enough for three tags in flight.
 
-=====================================================  =========  =========
-Property                                               Messages   Pipeline
-=====================================================  =========  =========
-Per-flow release order at every point                  yes        yes
-Per-flow order at the egress                           yes        no
-Tag never freed twice, never lost                      yes        yes
-Buffer freed exactly once, skip owns no buffer         yes        no
-Present bit only for a stored descriptor               yes        yes
-Expected value trails issue by the packets still due   yes        no
-Valid link names the next packet of the flow           yes        no
-Quiet pipeline: expected value equals releases         no         yes
-Quiet pipeline: no stored descriptor left releasable   no         yes
-Unexpected message (wrong pass, tag already held)      yes        yes
-Deadlock, and every tag can return to the free list    yes        yes
-=====================================================  =========  =========
+Both models inject uncorrectable errors at any time, one in effect at a time. The
+pipeline model corrupts an expected-sequence word between any two edges, and the message
+model poisons a flow at either point. A stored descriptor can lose word 1 or word 0
+between its arrival and its release, and a flow entry can be zeroed with ``unordered``
+set. An error stays in effect until the write-back overwrites the word or the lost
+descriptor has been released, and a poisoned or unordered flow keeps it to the end of the
+run. In the pipeline model a flow poisoned at the point, and every unordered descriptor,
+may leave the egress in any order, as at reorder point 3. The properties are listed
+below. The exceptions for poisoned flows and unordered descriptors apply to every row
+that names an order.
 
-The models leave out the ECC, the descriptor store, the output stage and its stalls (a
-release is routed at once), the register bus, the init sweep and resets, queue
-overflow (the modelled clear queue has room for every tag), the crossbar's round robin
-and the pools' priority, and the egress port queues. The message model applies a link
-broadcast at the issue, in every point at once. The RTL applies it in the cycle it
-arrives, which is the earliest cycle in which the descriptor can reach a point, and the
-pipeline model includes an arrival in that same cycle.
+=============================================================  =========  =========
+Property                                                       Messages   Pipeline
+=============================================================  =========  =========
+Per-flow release order at every point                          yes        yes
+Per-flow order at the egress                                   yes        no
+Release without the compare only when poisoned or unordered    no         yes
+Tag released once per point, never freed twice, never lost     yes        yes
+Buffer freed at most once, skip owns no buffer                 yes        no
+Lost descriptor read back with its released place              no         yes
+Present bit only for a stored, ordered descriptor              yes        yes
+A stored descriptor waits for an earlier packet still to come  yes        yes
+Expected value trails issue by the ordered packets still due   yes        no
+Valid link names the next packet of the flow                   yes        no
+Quiet pipeline: expected value and poison bit match releases   no         yes
+Quiet pipeline: no stored descriptor left releasable           no         yes
+Unexpected message (wrong pass, tag already held)              yes        yes
+Deadlock, and every tag can return to the free list            yes        yes
+=============================================================  =========  =========
+
+The models leave out the descriptor contents beyond the fields listed in the models, the
+output stage and its stalls (a release is routed at once, and a lost descriptor asks for
+its read-back in its release cycle rather than behind the releases before it), the
+register bus, counters and trace, the init sweep and resets, queue overflow (the modelled
+clear queue has room for every tag), the crossbar's round robin and the pools' priority,
+and the egress port queues. The message model applies a link broadcast at the issue, in
+every point at once. The RTL applies it in the cycle it arrives, which is the earliest
+cycle in which the descriptor can reach a point, and the pipeline model includes an
+arrival in that same cycle.
+
+Of the ECC outcomes the models leave out single-bit errors, errors in the link array,
+stored-state array, free list, release FIFO and clear queue (none of which carries check
+bits), the flow-entry error read by the reset sweep, and the no-flow drops that a zeroed
+entry causes (the entry is taken as rewritten by software at once). A corrupted expected
+word decodes to one fixed value, and every unordered descriptor of a flow carries one
+sequence number, because neither is compared anywhere. A buffer whose handle is lost
+leaves the ownership check instead of being counted. Two errors in effect at once were
+checked by hand in the pipeline model only, and the message model checks its three error
+kinds in two runs (expected-entry errors, and the other two kinds), whose union ran once
+by hand.
 
 4.6.11 Decisions taken from the models
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -258,18 +286,37 @@ design.
 
 1. The bypass has four levels, not three. The three-level variant of the pipeline model
    stops a flow after one chain step.
-2. The link-valid bit and the stored flow and sequence check each keep a stale link from
-   releasing a packet early, and the model without either releases out of order (the
-   stale-link case of DR-1). Both are kept. The check costs only a compare, because the
-   pseudo-arrival carries the flow and sequence number anyway, and the valid bit spares
-   the pseudo-arrival cycles that stale links would take from arrivals.
+2. Without ECC errors, the link-valid bit and the stored flow and sequence check each
+   keep a stale link from releasing a packet early, and the model without either
+   releases out of order (the stale-link case of DR-1). Both are kept, and point 8 makes
+   the check necessary. The check costs only a compare, because the pseudo-arrival
+   carries the flow and sequence number anyway, and the valid bit spares the
+   pseudo-arrival cycles that stale links would take from arrivals.
 3. The egress returns a tag only after the tail update. With the order reversed a reused
-   tag becomes its own successor, the late update clears the new tail, and the flow
-   deadlocks.
+   tag becomes its own successor, the late update clears the new tail, and the next
+   packets of the flow stay stored.
 4. A pseudo-arrival is compared like an arrival and checks the present bit again in S3,
    instead of releasing on the strength of the link alone.
 5. The clear queue is checked at every lookup. Without that check the pipeline model
-   still passes, because of point 2, but explores four times the states through
+   still passes, because of point 2, but explores 4.6 times the states through
    pseudo-arrivals that do nothing.
 6. A verdict is cleared at the release that acts on it, so that a skip never carries one
    to a later point.
+7. A poisoned flow is released without the compare. Compared against the value that its
+   corrupted word decodes to, a flow stores its next arrival with nothing left to release
+   it.
+8. A flow poisoned at reorder point 3 returns its tags out of order, so a packet still
+   upstream of point 3 can hold a valid link to a tag that has been reissued to another
+   flow and stored there. Only the stored flow and sequence check refuses that link, and
+   the variant without it releases the reissued packet ahead of its own flow.
+9. A lost descriptor frees its buffer only from an intact word 0 that is no skip. Freeing
+   through the handle of every lost descriptor frees the buffer of a skip a second time.
+10. The read-back carries the ``unordered`` bit. Without it, an unordered packet whose
+    descriptor is lost at one point reaches the next as an ordered skip whose sequence
+    number lies outside the order of its flow.
+11. The stored-state word of a released tag is safe until its read-back, because only an
+    operation with the same tag writes it, and none can before the tag has left the
+    point. The pipeline model checks every read-back against the place released.
+12. A corrupted expected word that the bypass hides costs no order. The pipeline model
+    corrupts the word between any two edges, including the edge that rewrites it, and no
+    flow that was not poisoned is released out of order.
