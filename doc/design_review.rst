@@ -8,7 +8,7 @@ rates, buffer depths, clock crossings, resources and pins, and each fault was re
 with its failing case. The plan was then fixed, and the fixed plan was reviewed again in
 the same way, which gave findings DR-13 to DR-16. Two later architecture changes, the
 pool input queues and the outcomes of uncorrectable ECC errors, got the same review and
-gave findings DR-17 to DR-41. Findings DR-42 to DR-59 came from reading the built design
+gave findings DR-17 to DR-41. Findings DR-42 to DR-61 came from reading the built design
 and its testbench.
 
 Severity is high where traffic stops, is reordered or carries wrong data, medium where a
@@ -417,7 +417,7 @@ confirmed on the design or the bench before it was fixed.
 |        |           | clk_sys missed 125 MHz on seeds 1 and  |                                    |                                            |
 |        |           | 2 of run 2 (-0.26 ns).                 |                                    |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
-| DR-45  | medium    | The release net of the clk_sys reset   | A local reset flop at each MAC     | make full, run 4.                          |
+| DR-45  | medium    | The release net of the clk_sys reset   | A local reset flop at each MAC     | make full, run 6 (after DR-61).            |
 |        |           | spanned the die, and seed 4 of run 3   | port and at the packet buffer      |                                            |
 |        |           | missed 125 MHz (-0.31 ns into the TX   | (Specification, section 2.2).      |                                            |
 |        |           | MAC).                                  |                                    |                                            |
@@ -495,5 +495,18 @@ confirmed on the design or the bench before it was fixed.
 |        |           | carrying 80 % of line rate passed.     | offered load of its partner, with  | (Verification, section 6.6).               |
 |        |           |                                        | no XOFF during traffic, no loss    |                                            |
 |        |           |                                        | and a full drain.                  |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-60  | low       | Pipeline model with ECC errors: tag C  | None needed. The successor check   | make model (variant poison_link_only       |
+|        |           | of flow 1 is released early at a point | compares the stored flow and       | releases out of order). No directed        |
+|        |           | where flow 1 is poisoned, reissued to  | sequence as well as the link-valid | top-level test replays the sequence.       |
+|        |           | flow 0 and stored as a skip. B's valid | bit (Specification, section        |                                            |
+|        |           | link to C then names a packet of       | 4.9.2), and it is the only guard   |                                            |
+|        |           | another flow.                          | here.                              |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-61  | medium    | Three identical local copies of the    | The MAC copy releases on           | make full, run 6: clk_sys 127.80 to        |
+|        |           | clk_sys reset were merged by synthesis | por_sys_n, the packet-buffer copy  | 145.73 MHz on every seed                   |
+|        |           | into one flop, keep attribute or not,  | on a constant, so they cannot be   | (runs/full_size).                          |
+|        |           | so the release path crossed the die    | merged (Specification, section     |                                            |
+|        |           | again (run 4, seeds 3 and 4).          | 2.2).                              |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
 
