@@ -61,4 +61,7 @@ the RX clocks and 60 MHz for usb_clk.
 Nothing ran on hardware. The full-length cases ran in the model view only. The planted
 faults of ``doc/verification.rst`` that are kept as records of earlier runs were not run
 again. The models of ``make model`` at this commit leave out the uncorrectable-ECC
-outcomes of Specification, section 4.9.
+outcomes of Specification, section 4.9. The models that include them landed after the
+release, and ``make model`` on commit e2bd853 passes their three runs and fails the seven
+variants as it must (``runs/model/README.md``). That run was made in the working tree,
+not in a clean checkout.

@@ -102,7 +102,7 @@ pass-lists that reuse one pool on several passes is bounded rather than met at s
 | Four-state run: no unknown control output after reset | met | release runs: 33 of 33 outputs defined (`make -C tests/top fourstate`) |
 | Netlist smoke test | met, outside CI | release runs: `ci_short_stalls` passes on the synthesized netlist (`make -C tests/top netlist`, 32 minutes) |
 | Line rate, 64 to 1,518 bytes, four-pass lists, 57-cycle slot bound | met | release runs: 10 of 10 full-length cases (64, 65, 69, 73, 128, 256, 512, 1,024, 1,518 bytes and a 64 to 1,518 mix) carry at least 99 percent of the offered load with no XOFF during traffic and no loss (`runs/line_rate.rst`) |
-| Reorder protocol model-checked before its RTL | met for the protocol; see known issue 5 for the ECC outcomes | release runs: `make model`, both models pass (4,881,984 and 1,726,128 states) and three variants fail as they must (`runs/model/README.md`) |
+| Reorder protocol model-checked before its RTL | met for the protocol; the ECC outcomes were checked after their RTL (known issue 5) | release runs: `make model`, both models pass (4,881,984 and 1,726,128 states) and three variants fail as they must. On commit e2bd853, after the release, `make model` with the ECC outcomes passes three runs (3,085,809, 2,171,949 and 1,005,494 states) and seven variants fail as they must (`runs/model/README.md`) |
 | Planted bugs caught by CI | met | release runs: 3 of 3 caught, each check passing on the unplanted tree first (`tests/mutants.tsv`, two in `rtl/seq`, one in the LPF) |
 | Each external interface has a timing budget with assumed figures marked | met, margins on assumed figures | `doc/specification.rst` section 10, `runs/io_timing.rst` |
 | CI within about 20 minutes | met | release runs: `.ci/run` with an empty HOME passed in 4.1 minutes |
@@ -135,8 +135,10 @@ Each item is open, with its reason.
    needs a spare PCLK ball and a pinout change, is proposed in `doc/specification.rst`
    section 10.4 and not built.
 5. The uncorrectable-ECC outcomes (poisoned flow, lost stored descriptor, unordered flow;
-   `doc/specification.rst` section 4.9) were added after the protocol models, and the
-   models of the release commit leave them out. A chain of two stored packets of a poisoned flow, an error in a word the
+   `doc/specification.rst` section 4.9) were built before they were model-checked. The
+   models of the release commit leave them out, and the models that check them landed
+   after it (commit e2bd853). They leave out single-bit errors, errors in the arrays
+   without check bits, resets and counters (`doc/reorder.rst` section 4.6.10). A chain of two stored packets of a poisoned flow, an error in a word the
    bypass replaces and a flow entry read with a double-bit error by the core-reset sweep
    have no committed test.
 6. The LUT-RAM and flop queues of the pools and crossbar hold descriptors without check
