@@ -2,34 +2,34 @@
 # regions.py
 # Placement regions of the floorplan for nextpnr
 # ============================================================================
-#
-# Run by nextpnr-ecp5 with --pre-place. Tile X grows to the right and Y
-# downwards, and every rectangle is inclusive.
 
 # ----------------------------------------------------------------------------
 # Lanes and bands
 # ----------------------------------------------------------------------------
+# Tile X grows to the right and Y downwards, and every rectangle is inclusive.
 # Pool k and reorder point k share lane k, pools above the crossbar strip and
 # reorder points below it, so a pool head of pass r runs straight down its
 # own lane or sideways across the strip to reorder point r.
 LANES = [(18, 44), (45, 71), (72, 98), (99, 124)]
 
 TOP_BAND  = (2, 33)
-POOL_BAND = (34, 55)
+POOL_BAND = (34, 51)
 XBAR_BAND = (50, 57)
 RP_BAND   = (58, 93)
 
 # name, (x0, y0, x1, y1), cell-name prefixes
 REGIONS = [
-    ("sdram_a",   (64, 2, 100, 12),                        ["u_pbuf.g_device[0]."]),
-    ("sdram_b",   (110, 30, 124, 70),                      ["u_pbuf.g_device[1]."]),
+    ("mac0",      (2, 2, 17, 45),                          ["g_mac[0]."]),
+    ("mac1",      (2, 46, 17, 93),                         ["g_mac[1]."]),
+    ("sdram_a",   (18, 2, 112, 13),                        ["u_pbuf.g_device[0]."]),
+    ("sdram_b",   (108, 14, 124, 93),                      ["u_pbuf.g_device[1]."]),
     ("usb",       (100, 26, 124, 50),                      ["u_usb."]),
-    ("buffer",    (64, 2, 124, TOP_BAND[1]),               ["u_pbuf."]),
-    ("flows",     (18, 2, 66, TOP_BAND[1]),                ["u_core.u_flowtable.", "u_core.g_ingress[",
+    ("buffer",    (64, TOP_BAND[0], 124, TOP_BAND[1]),     ["u_pbuf."]),
+    ("flows",     (18, TOP_BAND[0], 66, TOP_BAND[1]),      ["u_core.u_flowtable.", "u_core.g_ingress[",
                                                             "u_core.u_ingress_csr.", "u_core.u_regbus."]),
     ("xbar",      (18, XBAR_BAND[0], 124, XBAR_BAND[1]),   ["u_core.u_xbar."]),
-    ("egress",    (60, RP_BAND[0], 85, RP_BAND[1]),        ["u_core.u_egress."]),
-    ("trace",     (18, RP_BAND[0], 124, RP_BAND[1]),       ["u_core.u_trace."]),
+    ("egress",    (90, RP_BAND[0], 124, RP_BAND[1]),       ["u_core.u_egress."]),
+    ("trace",     (18, RP_BAND[0], 89, RP_BAND[1]),        ["u_core.u_trace."]),
 ]
 
 for index, (x0, x1) in enumerate(LANES):
