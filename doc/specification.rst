@@ -1396,10 +1396,51 @@ numbered as in the Interface Specification.
 11.3 Floorplan
 ~~~~~~~~~~~~~~
 
-The placement follows the I/O. The MACs and their FIFOs sit at the left edge beside banks
-6 and 7, SDRAM controller A at the top beside banks 0 and 1, and SDRAM controller B and
-the USB bridge at the right edge beside banks 2 and 3. The sequencer fills the middle of
-the die. The flow table sits near the ingress parsers, and the four reorder points are
-spread over the block RAM rows around the crossbar so that the release and free paths of
-each reorder point stay short. nextpnr has no region constraints. This is intent, and
-the placement picture of each full-size run is checked against it.
+The floorplan follows the I/O and the path of a descriptor through the sequencer.
+``flow/regions.py`` gives it to nextpnr as rectangular regions through the
+``--pre-place`` hook, using ``ctx.createRectangularRegion`` and
+``ctx.constrainCellToRegion``. Each region is keyed to instance-name prefixes of the
+netlist (``u_core.g_pool[1].``, ``u_core.g_reorder[1].``), so it holds whatever logic
+those instances synthesize to. The tiles are counted with X to the right and Y
+downwards, and the device has block RAM rows at Y 22, 46, 70 and 82. The regions are
+listed below.
+
+===============  ============  ============  ===========================================
+Region           X             Y             Contents
+===============  ============  ============  ===========================================
+mac0             2 to 17       2 to 45       MAC of port 0, beside bank 7
+mac1             2 to 17       46 to 93      MAC of port 1, beside bank 6
+flows            18 to 66      2 to 33       flow table, ingress parsers and registers,
+                                             register-bus fabric
+buffer           64 to 124     2 to 33       packet-buffer manager and its registers
+sdram_a          18 to 112     2 to 13       SDRAM controller A, along banks 0 and 1
+sdram_b          108 to 124    14 to 93      SDRAM controller B, along banks 2 and 3
+usb              100 to 124    26 to 50      USB bridge, beside bank 2
+pool0 to pool3   lane k        34 to 51      pool k
+xbar             18 to 124     50 to 57      crossbar
+reorder0 to 3    lane k        58 to 93      reorder point k
+egress           90 to 124     58 to 93      egress, beside reorder point 3
+trace            18 to 89      58 to 93      trace capture
+===============  ============  ============  ===========================================
+
+Lane k is X 18 to 44, 45 to 71, 72 to 98 and 99 to 124 for k from 0 to 3. Pool k sits
+above the crossbar strip and reorder point k below it in the same lane, so a pool head
+reaches the reorder point of its own lane straight down and every other one across the
+strip, and the 128-bit paths of the core spread over the lower two thirds of the die
+instead of one quarter. The reorder points take their 52 block RAMs from rows 70 and 82,
+together with the egress and the trace, the pools theirs from row 46, and the MAC of
+port 0, the flow table, the buffer manager and the USB bridge share row 22. No region is
+filled beyond 49 percent of its LUTs.
+
+The reset controller, the global registers, the free merge and the carry chains that
+nextpnr names itself are left free. A carry chain takes the region of its named cells,
+and a flip-flop packed with a LUT takes the region of that LUT, because a cluster must
+lie in one region. The script stops the run when a region matches no cell, which means
+that the netlist was renamed, or when it holds more LUTs or block RAMs than its
+rectangle has.
+
+The static placer of nextpnr ignores the regions during its analytic step and moves
+cells into them only while legalising, after which the annealing refinement keeps them
+there. The effect on routing and timing, and the variants that were tried and dropped,
+are recorded in the run record "Router congestion and the floorplan". The flow script
+reads no region script yet.
