@@ -853,7 +853,7 @@ it, including those bound for pools with idle slots. This head-of-line blocking 
 the slots at about 79 percent, below the 82.6 percent of the line-rate setting, and the
 RX FIFOs then fill until XOFF. The input queue of 16 descriptors in front of each pool
 (section 4.5) removes it. A head waits only while the queue of its own pool is full, and
-a slot that falls idle takes the queue head in the same cycle.
+a slot takes the queue head in its first idle cycle.
 
 The figures come from ``tools/pool_queue_model.py``, a cycle model of the flow-table issue
 queue, the crossbar arbitration, the slots and return buffers of the four pools and the
