@@ -1441,6 +1441,7 @@ rectangle has.
 
 The static placer of nextpnr ignores the regions during its analytic step and moves
 cells into them only while legalising, after which the annealing refinement keeps them
-there. The effect on routing and timing, and the variants that were tried and dropped,
-are recorded in the run record "Router congestion and the floorplan". The flow script
-reads no region script yet.
+there. With it the router needs fewer iterations, but every static run missed clk_sys
+on the write-data path of an SDRAM controller, so ``flow/pnr.sh`` does not read the region
+script yet. The runs and the variants that were dropped are recorded in the run record
+"Router congestion and the floorplan".

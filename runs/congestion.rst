@@ -10,8 +10,9 @@ Router congestion and the floorplan
 1 Where the router spends its time
 ==================================
 
-Run 2 (``runs/full_size``) needed 408,000 to 562,000 router1 iterations for 163,977
-arcs on its four seeds, between 31 and 103 minutes of routing. The table below is taken
+Run 2 (run record "Full-size runs of sfc_top", section 2) needed 408,000 to 562,000
+router1 iterations for 163,977 arcs on its four seeds, between 31 and 103 minutes of
+routing. The table below is taken
 from the router1 logs of that run. An iteration routes one arc, so the count measures
 the rip-up work independently of the load on the machine, which the wall time does not.
 
@@ -40,7 +41,7 @@ iterations show what negotiation cannot clear.
   Info:     iter=23 wires=814353 overused=18888 overuse=19440 archfail=NA
 
 router2 brought the overuse down to 13,053 in eight iterations and then lost ground for
-15 iterations. It was stopped after 44 minutes, so router2 is no way out on this
+15 iterations. It was stopped after 44 minutes, and router2 was not pursued on this
 placement.
 
 1.1 By location
@@ -64,8 +65,8 @@ Y \\ X    8     16    24    32    40    48    56
 The hot area, X 8 to 63 and Y 40 to 87, is where the static placer put the four pools and
 the four reorder points, interleaved. The LUT fill there is 60 to 80 percent, while the
 whole device is at 42 percent and the quarter right of X 96 and below Y 56 is almost
-empty. The static placer spreads cells only to a target density of 70 percent, so a
-design at 42 percent is packed into about 60 percent of the die. The placement also
+empty. The static placer aims at a density of 70 percent, so a design at 42 percent is
+packed into about 60 percent of the die. The placement also
 pulls units away from their pins. The centre of each MAC lies at X 70 to 79 although its
 RGMII pins are at X 0, and the crossbar sits at X 78 while the pools it feeds are at X 38
 to 42.
@@ -128,9 +129,8 @@ left the cells that nextpnr adds at the ends of the chain outside it, and HeAP s
   'TRELLIS_COMB' after 10001 attempts, check constraints and utilisation.
 
 The static placer was still legalising the same netlist when it was stopped after 14
-minutes.
-Since then a whole carry chain takes the region of its named cells, and a flip-flop
-packed with a LUT follows that LUT.
+minutes. Since then a whole carry chain takes the region of its named cells, and a
+flip-flop packed with a LUT follows that LUT.
 
 The committed floorplan (A, Specification, section 11.3) and four variants were run as
 listed below.
@@ -176,17 +176,17 @@ did not place either. HeAP found no legal site for a flip-flop of pool 0, whose 
 the larger flow-table region overlapped.
 
 Floorplan A cuts the router iterations by 10 to 26 percent and the rip-ups by 19 to 38
-percent against the same seed of run 2. Placed by HeAP, which keeps every cell in its
-region from the start, it routes in 316,205 iterations, 44 percent fewer than run 2 on
-seed 3, and the whole run took 36 minutes under load. The static placer ignores the
-regions in its analytic step and moves cells into them only while legalising, which is
-why its gain is smaller and its legalising time varies.
+percent against the same seed of run 2. Placed by HeAP, which takes the regions into
+account while it spreads the cells, it routes in 316,205 iterations, 44 percent fewer
+than run 2 on seed 3, and the whole run took 36 minutes under load. The static placer
+ignores the regions in its analytic step and moves cells into them only while legalising,
+which is why its gain is smaller and its legalising time varies.
 
-The timing is worse. Every static run of A misses clk_sys by 0.6 to 5.2 MHz, on the path family
-of the known clk_sys issue, from the output stage of an SDRAM write-data FIFO, which sits
-with the buffer manager, through the read-to-write, column and activate decisions of its
-controller. On E the rectangle of controller B lies below the buffer manager, and the
-same path crosses between them:
+The timing is worse. Every static run of A misses clk_sys by 0.6 to 5.2 MHz, on the path
+family of the known clk_sys issue. It runs from the output stage of an SDRAM write-data
+FIFO, which sits with the buffer manager, through the read-to-write, column and activate
+decisions of its controller. On E the rectangle of controller B lies below the buffer
+manager, and the same path crosses between them:
 
 ::
 
