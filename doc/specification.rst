@@ -1428,20 +1428,20 @@ above the crossbar strip and reorder point k below it in the same lane, so a poo
 reaches the reorder point of its own lane straight down and every other one across the
 strip, and the 128-bit paths of the core spread over the lower two thirds of the die
 instead of one quarter. The reorder points take their 52 block RAMs from rows 70 and 82,
-together with the egress and the trace, the pools theirs from row 46, and the MAC of
-port 0, the flow table, the buffer manager and the USB bridge share row 22. No region is
-filled beyond 49 percent of its LUTs.
+together with the egress and the trace. The pools and the USB bridge use row 46, the MAC
+of port 0, the flow table and the buffer manager row 22, and the MAC of port 1 the left
+ends of rows 46, 70 and 82. No region is filled beyond 49 percent of its LUTs.
 
-The reset controller, the global registers, the free merge and the carry chains that
-nextpnr names itself are left free. A carry chain takes the region of its named cells,
-and a flip-flop packed with a LUT takes the region of that LUT, because a cluster must
-lie in one region. The script stops the run when a region matches no cell, which means
+The reset controller, the global registers and the free merge are left free. A carry
+chain, including the cells that nextpnr adds at its ends, takes the region of its named
+cells, and a flip-flop packed with a LUT takes the region of that LUT, because a cluster
+must lie in one region. The script stops the run when a region matches no cell, which means
 that the netlist was renamed, or when it holds more LUTs or block RAMs than its
 rectangle has.
 
 The static placer of nextpnr ignores the regions during its analytic step and moves
 cells into them only while legalising, after which the annealing refinement keeps them
-there. With it the router needs fewer iterations, but every static run missed clk_sys
-on the write-data path of an SDRAM controller, so ``flow/pnr.sh`` does not read the region
-script yet. The runs and the variants that were dropped are recorded in the run record
+there. With the floorplan the router needs fewer iterations, but every static run missed
+clk_sys on the write-data path of an SDRAM controller, so ``flow/pnr.sh`` does not read
+the region script yet. The runs and the variants that were dropped are recorded in the run record
 "Router congestion and the floorplan".
