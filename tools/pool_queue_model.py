@@ -10,21 +10,20 @@ import multiprocessing
 import random
 import sys
 
-PORTS = 2
-PASSES = 4
-POOLS = 4
-SLOTS = 4
-TAGS = 512
-XOFF_TAGS = 480
-RETURN_DEPTH = 4
+PORTS         = 2
+PASSES        = 4
+POOLS         = 4
+SLOTS         = 4
+TAGS          = 512
+RETURN_DEPTH  = 4
 ARRIVAL_DEPTH = 2
-ISSUE_DEPTH = 4
+ISSUE_DEPTH   = 4
 
 # 84 byte times of a minimum frame at 1 Gb/s, in 20 ns core cycles
 FRAME_CYCLES = 33.6
 
 # RX FIFO bytes above which XOFF rises, and the FIFO bytes of one minimum frame
-XOFF_BYTES = 4096
+XOFF_BYTES  = 4096
 FRAME_BYTES = 64
 
 # slot busy cycles besides the hold time: take, rule read, timer load, return write
@@ -36,7 +35,7 @@ TAG_RETURN_CYCLES = 8
 
 # reorder-point timing: S0 to S3, S3 to the release FIFO, tag to rel offer
 COMPARE_STAGE = 3
-RELEASE_PUSH = 2
+RELEASE_PUSH  = 2
 RELEASE_OFFER = 4
 
 STALL_LIMIT = 20000
