@@ -636,6 +636,8 @@ def main():
     parser.add_argument("--fault", choices=["drop-when-full", "early-release"],
                         help="run a broken variant, which the checks must catch")
     args = parser.parse_args()
+    if args.fault == "drop-when-full" and 0 in args.depth:
+        parser.error("--fault drop-when-full needs pool queues, so depth 0 cannot take it")
 
     settings = []
     for text in args.setting:
