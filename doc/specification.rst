@@ -900,8 +900,8 @@ at most 1.1 points.
 The model checks that every issued descriptor is in exactly one place, that every reorder
 point and the egress release each flow in sequence order, and that descriptors keep
 leaving, and it exits with an error otherwise. Each of ``--fault drop-when-full`` (a
-queue write while full is lost) and ``--fault early-release`` (reorder point 3 releases
-on arrival) makes a check fail. The full-length runs of Verification, section 6.5, load
+queue write while full is lost, run with ``--depth 2``) and ``--fault early-release``
+(reorder point 3 releases on arrival) makes a check fail. The full-length runs of Verification, section 6.5, load
 the RTL in the same way.
 
 9.3 SDRAM cycles per minimum frame
