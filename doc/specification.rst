@@ -1275,8 +1275,8 @@ at most 1.1 points.
 The model checks that every issued descriptor is in exactly one place, that every reorder
 point and the egress release each flow in sequence order, and that descriptors keep
 leaving, and it exits with an error otherwise. Each of ``--fault drop-when-full`` (a
-queue write while full is lost) and ``--fault early-release`` (reorder point 3 releases
-on arrival) makes a check fail. The full-length runs of Verification, section 6.5, load
+queue write while full is lost, run with ``--depth 2``) and ``--fault early-release``
+(reorder point 3 releases on arrival) makes a check fail. The full-length runs of Verification, section 6.5, load
 the RTL in the same way.
 
 A pass-list that names one pool on more than one pass multiplies the load of that pool,
@@ -1912,10 +1912,63 @@ domain directly.
 11.3 Floorplan
 ~~~~~~~~~~~~~~
 
-The placement follows the I/O. The MACs and their FIFOs sit at the left edge beside banks
-6 and 7, SDRAM controller A at the top beside banks 0 and 1, and SDRAM controller B and
-the USB bridge at the right edge beside banks 2 and 3. The sequencer fills the middle of
-the die. The flow table sits near the ingress parsers, and the four reorder points are
-spread over the block RAM rows around the crossbar so that the release and free paths of
-each reorder point stay short. nextpnr has no region constraints. This is intent, and
-the placement picture of each full-size run is checked against it.
+nextpnr-ecp5 takes region constraints from a Python script given with ``--pre-place``,
+in which ``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion`` confine cells
+to rectangles. ``flow/regions.py`` holds a floorplan in that form that follows the I/O
+and the path of a descriptor through the sequencer, and ``make full
+PRE_PLACE=flow/regions.py`` passes it. The release image is placed without it, for the
+reasons given at the end of this section. Each region is keyed to instance-name prefixes of the
+netlist (``u_core.g_pool[1].``, ``u_core.g_reorder[1].``), so it holds whatever logic
+those instances synthesize to. The tiles are counted with X to the right and Y
+downwards, and the device has block RAM rows at Y 22, 46, 70 and 82. The regions are
+listed below.
+
+===============  ============  ============  ===========================================
+Region           X             Y             Contents
+===============  ============  ============  ===========================================
+mac0             2 to 17       2 to 45       MAC of port 0, beside bank 7
+mac1             2 to 17       46 to 93      MAC of port 1, beside bank 6
+flows            18 to 66      2 to 33       flow table, ingress parsers and registers,
+                                             register-bus fabric
+buffer           64 to 124     2 to 33       packet-buffer manager and its registers
+sdram_a          18 to 112     2 to 13       SDRAM controller A, along banks 0 and 1
+sdram_b          108 to 124    14 to 93      SDRAM controller B, along banks 2 and 3
+usb              100 to 124    26 to 50      USB bridge, beside bank 2
+pool0 to pool3   lane k        34 to 51      pool k
+xbar             18 to 124     50 to 57      crossbar
+reorder0 to 3    lane k        58 to 93      reorder point k
+egress           90 to 124     58 to 93      egress, beside reorder point 3
+trace            18 to 89      58 to 93      trace capture
+===============  ============  ============  ===========================================
+
+Lane k is X 18 to 44, 45 to 71, 72 to 98 and 99 to 124 for k from 0 to 3. Pool k sits
+above the crossbar strip and reorder point k below it in the same lane, so a pool head
+reaches the reorder point of its own lane straight down and every other one across the
+strip, and the 128-bit paths of the core spread over the lower two thirds of the die
+instead of one quarter. The reorder points take their 52 block RAMs from rows 70 and 82,
+together with the egress and the trace. The pools and the USB bridge use row 46, the MAC
+of port 0, the flow table and the buffer manager row 22, and the MAC of port 1 the left
+ends of rows 46, 70 and 82. No region is filled beyond 49 percent of its LUTs.
+
+The reset controller, the global registers and the free merge are left free. A carry
+chain, including the cells that nextpnr adds at its ends, takes the region of its named
+cells, and a flip-flop packed with a LUT takes the region of that LUT, because a cluster
+must lie in one region. The script stops the run when a region matches no cell, which means
+that the netlist was renamed, or when it holds more LUTs or block RAMs than its
+rectangle has.
+
+The static placer of nextpnr ignores the regions during its analytic step and moves
+cells into them only while legalising, after which the annealing refinement keeps them
+there. The floorplan was drawn for the netlist whose congestion came from the
+combinational crossbar. On that netlist it cut the router's iterations by 10 to 26
+percent, but every static run missed clk_sys on the write-data path of an SDRAM
+controller (run record "Router congestion and the floorplan"). Once the pool input queues
+registered every crossbar output (section 4.5), the netlist routed in 7 to 8 minutes a
+seed without regions, and on that netlist the floorplan made the placement worse, with a
+placer estimate of 31.98 MHz for clk_core on seed 4 against 51.31 MHz without it. The
+release image therefore uses no region. Its placement, shown in the run record of the
+full-size runs (run 6), puts the pools at the left of the core, the reorder points below
+them and the crossbar between, the packet buffer and the USB bridge at the right beside
+banks 2 and 3, and the trace capture and the flow table at the top. The MAC logic is
+placed near the middle rather than beside banks 6 and 7, which the RX clock margins of
+15 to 34 percent allow.
