@@ -79,7 +79,10 @@ Release 1.0 is commit f5a9098. Every figure below names the run that made it, an
 the run records are in `runs/`. "Run 6" is `make full BUILD=build/run6` on commit
 5059902 (seeds 1 to 4 side by side, `runs/full_size`). No RTL, constraint or flow-script
 file has changed since that run. "Release runs" are the runs of `runs/release_1.0.rst`,
-made from a clean checkout of the release commit.
+made from a clean checkout of the release commit. The commits after the release commit
+change only documents and run records, the Murphi models, the pool queue model
+(`tools/pool_queue_model.py`) and the optional region script (`flow/regions.py`, not used
+by default). `.ci/run` with an empty HOME also passed in a clean checkout of commit c343481.
 
 Release 1.0 meets every requirement of the first release in the table below. It does not
 meet a third of margin on clk_core (13 to 29 percent on the four seeds), and line rate with
