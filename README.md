@@ -77,8 +77,8 @@ inputs changes (`tools/stage.py`).
 
 Release 1.0 is commit f5a9098. Every figure below names the run that made it, and
 the run records are in `runs/`. "Run 6" is `make full BUILD=build/run6` on commit
-5059902 (seeds 1 to 4 side by side, `runs/full_size`). No RTL, constraint or flow-script
-file has changed since that run. "Release runs" are the runs of `runs/release_1.0.rst`,
+5059902 (seeds 1 to 4 side by side, `runs/full_size`). No RTL or constraint file, and no
+flow script that `make full` runs by default, has changed since that run. "Release runs" are the runs of `runs/release_1.0.rst`,
 made from a clean checkout of the release commit. The commits after the release commit
 change only documents and run records, the Murphi models, the pool queue model
 (`tools/pool_queue_model.py`) and the optional region script (`flow/regions.py`, not used
