@@ -234,6 +234,21 @@ begin
   return (s + SEQ_MOD - d) % SEQ_MOD;
 end;
 
+procedure shift_op(var op : op_t; f : flow_t; d : seq_t);
+begin
+  if op.valid then
+    if op.flow = f then
+      op.seq := seq_minus(op.seq, d);
+      op.exp_read := seq_minus(op.exp_read, d);
+    endif;
+  endif;
+end;
+
+procedure shift_history(var h : history_t; f : flow_t; d : seq_t);
+begin
+  if h.valid then if h.flow = f then h.value := seq_minus(h.value, d); endif; endif;
+end;
+
 procedure normalize_seqs();
 var d : seq_t;
 begin
@@ -254,33 +269,18 @@ begin
           if meta[t].flow = f then meta[t].seq := seq_minus(meta[t].seq, d); endif;
         endif;
       endfor;
-      if s1.valid then
-        if s1.flow = f then
-          s1.seq := seq_minus(s1.seq, d);
-          s1.exp_read := seq_minus(s1.exp_read, d);
-        endif;
-      endif;
-      if s2.valid then
-        if s2.flow = f then
-          s2.seq := seq_minus(s2.seq, d);
-          s2.exp_read := seq_minus(s2.exp_read, d);
-        endif;
-      endif;
-      if s3.valid then
-        if s3.flow = f then
-          s3.seq := seq_minus(s3.seq, d);
-          s3.exp_read := seq_minus(s3.exp_read, d);
-        endif;
-      endif;
+      shift_op(s1, f, d);
+      shift_op(s2, f, d);
+      shift_op(s3, f, d);
       if s4.valid then
         if s4.flow = f then
           s4.seq := seq_minus(s4.seq, d);
           s4.value := seq_minus(s4.value, d);
         endif;
       endif;
-      if h1.valid then if h1.flow = f then h1.value := seq_minus(h1.value, d); endif; endif;
-      if h2.valid then if h2.flow = f then h2.value := seq_minus(h2.value, d); endif; endif;
-      if h3.valid then if h3.flow = f then h3.value := seq_minus(h3.value, d); endif; endif;
+      shift_history(h1, f, d);
+      shift_history(h2, f, d);
+      shift_history(h3, f, d);
       if pseudo.valid then
         if pseudo.flow = f then pseudo.seq := seq_minus(pseudo.seq, d); endif;
       endif;
