@@ -60,6 +60,10 @@ pipe: tools
 # ----------------------------------------------------------------------------
 # Variants with one rule broken, must each report their error
 # ----------------------------------------------------------------------------
+# A variant runs on one thread. With several, the first error reported can be
+# another one that the same broken rule causes, such as a read of an undefined
+# value, and the run would fail on a correct check.
+variants: RUMUR := rumur --deadlock-detection stuck --threads 1
 variants: tools
 	$(call build_model,stale_link,sfc_messages.m,$(NO_ECC) \
 	  -e 's/^  LINK_VALID     : true;/  LINK_VALID     : false;/' \
