@@ -1880,6 +1880,17 @@ A path between the I/O cells of two banks takes the skew between banks, because 
 clock network delay to the two ends is not common to them. A path within one bank takes
 the skew within a bank.
 
+The same two figures bound the skew between any two loads of one primary clock in the
+fabric, where nextpnr gives every load of a global net the same arrival. The Trellis
+database of the device (``globals.json``) divides the die into four quadrants (columns 0
+to 67 and 68 to 126, rows 0 to 46 and 47 to 95), each fed from the center by its own
+spine and tap columns. Two loads in one quadrant share that feed, and are allowed the
+skew within a bank (0.15 ns). Two loads in two quadrants share only the center and are
+allowed the skew between banks (0.40 ns), even where they sit side by side at the
+boundary. The hold check of the routed design (``tools/hold_check.py``) adds the
+allowance of each register pair to the required time and reports the slack with and
+without it.
+
 nextpnr does not time the pads, so every budget in this section is kept by hand. The
 RGMII, SDRAM and USB interfaces keep their registers in the I/O logic beside the pads,
 where the path to the pin does not depend on placement. A DELAYG or DELAYF is always

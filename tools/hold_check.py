@@ -19,6 +19,11 @@ from routed import (CLOCK, COMB_IN, COMB_OUT, REG_IN, REG_OUT, InputError, Netli
 
 WORST_PATHS = 10
 
+# Clock skew allowed between two loads of one primary clock (Specification,
+# section 10.1): loads in one quadrant of the clock tree, and in two.
+SKEW_SAME_QUADRANT = 150.0
+SKEW_TWO_QUADRANTS = 400.0
+
 
 # ----------------------------------------------------------------------------
 # Timing database
@@ -75,12 +80,36 @@ class Database:
         if self.ram_launch is None:
             raise InputError(f"{self.path} has no WCK to F figure for SDPRAME")
 
+    def load_quadrants(self, device):
+        path = self.path.parents[2] / device / "globals.json"
+        if not path.is_file():
+            raise InputError(f"no clock-tree quadrants for {device} ({path})")
+        quadrants = read_json(path).get("quadrants")
+        if not isinstance(quadrants, dict) or len(quadrants) != 4:
+            raise InputError(f"{path} does not give four quadrants")
+        self.quadrants = {}
+        for name, box in quadrants.items():
+            try:
+                self.quadrants[name] = (int(box["x0"]), int(box["x1"]), int(box["y0"]), int(box["y1"]))
+            except (KeyError, TypeError, ValueError):
+                raise InputError(f"{path}: quadrant {name} has no x0, x1, y0, y1")
+
+    def quadrant(self, location):
+        x, y = location
+        for name, (x0, x1, y0, y1) in self.quadrants.items():
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                return name
+        return None
+
 
 # ----------------------------------------------------------------------------
 # Analysis
 # ----------------------------------------------------------------------------
 class HoldAnalysis:
-    def __init__(self, netlist, sdf, database):
+    def __init__(self, netlist, sdf, database, skew_same=SKEW_SAME_QUADRANT,
+                 skew_two=SKEW_TWO_QUADRANTS):
+        self.skew_same = skew_same
+        self.skew_two = skew_two
         self.netlist = netlist
         self.sdf = sdf
         self.database = database
@@ -90,6 +119,13 @@ class HoldAnalysis:
 
     def problem(self, text):
         self.problems.append(text)
+
+    def quadrant_of(self, cell_name):
+        location = self.netlist.cells[cell_name].location
+        quadrant = self.database.quadrant(location) if location else None
+        if quadrant is None:
+            self.problem(f"{cell_name} is at {location}, in no quadrant of the clock tree")
+        return quadrant
 
     # ------------------------------------------------------------------------
     # Files agree
@@ -210,8 +246,10 @@ class HoldAnalysis:
     # Earliest arrival, one clock domain at a time
     # ------------------------------------------------------------------------
     def propagate(self):
+        # Earliest arrival from the launches of each quadrant apart, so that the
+        # skew allowance of a path follows where its two registers are.
         netlist = self.netlist
-        by_domain = {}
+        by_source = {}
         for cell_name, clock_port, port, delay in self.launches:
             clock = netlist.clock_of(cell_name, clock_port)
             if clock is None:
@@ -220,12 +258,13 @@ class HoldAnalysis:
             if edge is None:
                 self.problem(f"no clock arrival at {cell_name}/{clock_port}")
                 continue
-            by_domain.setdefault(clock["domain"], []).append(
+            quadrant = self.quadrant_of(cell_name)
+            by_source.setdefault((clock["domain"], quadrant), []).append(
                 ((cell_name, port), edge[0] + delay, (cell_name, clock_port)))
 
         self.arrival = {}
         self.previous = {}
-        for domain, starts in by_domain.items():
+        for source, starts in by_source.items():
             best = {}
             previous = {}
             queue = []
@@ -246,8 +285,8 @@ class HoldAnalysis:
                         best[successor] = arrival
                         previous[successor] = pin
                         heapq.heappush(queue, (arrival, successor))
-            self.arrival[domain] = best
-            self.previous[domain] = previous
+            self.arrival[source] = best
+            self.previous[source] = previous
 
     # ------------------------------------------------------------------------
     # Hold checks at every register input
@@ -264,8 +303,9 @@ class HoldAnalysis:
                 clock = netlist.clock_of(cell.name, clock_port)
                 if clock is None:
                     continue
-                arrivals = self.arrival.get(clock["domain"], {})
-                if (cell.name, port) not in arrivals:
+                sources = [(key, arrivals) for key, arrivals in self.arrival.items()
+                           if key[0] == clock["domain"] and (cell.name, port) in arrivals]
+                if not sources:
                     continue
 
                 check = self.sdf.checks.get((cell.name, port))
@@ -284,25 +324,36 @@ class HoldAnalysis:
                 if edge is None:
                     self.problem(f"no clock arrival at {cell.name}/{clock_port}")
                     continue
-                data = arrivals[(cell.name, port)]
-                required = edge[1] + hold[1]
+                quadrant = self.quadrant_of(cell.name)
+                worst = None
+                for key, arrivals in sources:
+                    skew = self.skew_same if key[1] == quadrant else self.skew_two
+                    data = arrivals[(cell.name, port)]
+                    slack = data - (edge[1] + hold[1] + skew)
+                    if worst is None or slack < worst["slack"]:
+                        worst = {"slack": slack, "arrival": data, "skew": skew, "source": key}
+                unskewed = min(arrivals[(cell.name, port)] for _, arrivals in sources) - (edge[1] + hold[1])
                 self.results.append({
                     "type": cell.type,
                     "domain": clock["domain"],
                     "endpoint": f"{cell.name}/{port}",
                     "pin": (cell.name, port),
-                    "slack": data - required,
-                    "arrival": data,
+                    "slack": worst["slack"],
+                    "unskewed": unskewed,
+                    "arrival": worst["arrival"],
                     "clock": edge[1],
                     "hold": hold[1],
+                    "skew": worst["skew"],
+                    "source": worst["source"],
+                    "quadrant": quadrant,
                 })
         if no_figure:
             self.problem(f"{len(no_figure)} register inputs on same-domain paths have no hold "
                          f"figure (first: {no_figure[0]})")
 
-    def path_to(self, domain, pin):
-        arrivals = self.arrival[domain]
-        previous = self.previous[domain]
+    def path_to(self, source, pin):
+        arrivals = self.arrival[source]
+        previous = self.previous[source]
         steps = []
         cursor = pin
         seen = set()
@@ -322,8 +373,14 @@ class HoldAnalysis:
         domains = {}
         for result in self.results:
             summary = domains.setdefault(result["domain"], {"endpoints": 0, "worst_slack_ns": None,
-                                                           "violations": 0})
+                                                           "violations": 0, "below_skew": 0,
+                                                           "worst_unskewed_ns": None})
             summary["endpoints"] += 1
+            unskewed = result["unskewed"] / 1000
+            if summary["worst_unskewed_ns"] is None or unskewed < summary["worst_unskewed_ns"]:
+                summary["worst_unskewed_ns"] = round(unskewed, 3)
+            if result["slack"] < 0 <= result["unskewed"]:
+                summary["below_skew"] += 1
             slack = result["slack"] / 1000
             if summary["worst_slack_ns"] is None or slack < summary["worst_slack_ns"]:
                 summary["worst_slack_ns"] = round(slack, 3)
@@ -338,7 +395,10 @@ class HoldAnalysis:
             "data_arrival_ns": round(result["arrival"] / 1000, 3),
             "clock_arrival_ns": round(result["clock"] / 1000, 3),
             "hold_ns": round(result["hold"] / 1000, 3),
-            "path": self.path_to(result["domain"], result["pin"]),
+            "skew_ns": round(result["skew"] / 1000, 3),
+            "launch_quadrant": result["source"][1],
+            "capture_quadrant": result["quadrant"],
+            "path": self.path_to(result["source"], result["pin"]),
         } for result in ranked]
 
         by_type = {}
@@ -356,7 +416,11 @@ class HoldAnalysis:
         else:
             status = "pass"
         worst_slack = min((summary["worst_slack_ns"] for summary in domains.values()), default=None)
+        worst_unskewed = min((summary["worst_unskewed_ns"] for summary in domains.values()), default=None)
         return {
+            "worst_unskewed_slack_ns": worst_unskewed,
+            "below_skew": sum(summary["below_skew"] for summary in domains.values()),
+            "skew_ns": {"same_quadrant": self.skew_same / 1000, "two_quadrants": self.skew_two / 1000},
             "status": status,
             "worst_slack_ns": worst_slack,
             "violations": violations,
@@ -369,20 +433,28 @@ class HoldAnalysis:
         }
 
 
-def analyse(netlist, sdf):
+DEVICES = {"lfe5u_25f": "LFE5U-25F", "lfe5u_45f": "LFE5U-45F", "lfe5u_85f": "LFE5U-85F"}
+
+
+def analyse(netlist, sdf, skew_same=SKEW_SAME_QUADRANT, skew_two=SKEW_TWO_QUADRANTS):
     speed = str(netlist.settings.get("arch.speed", "")).strip()
     if not speed:
         return error_result(f"{netlist.path} does not name its speed grade")
+    device = DEVICES.get(str(netlist.settings.get("arch.type", "")).strip())
+    if device is None:
+        return error_result(f"{netlist.path} names no known device (arch.type)")
     try:
         database = Database(speed)
-        return HoldAnalysis(netlist, sdf, database).run()
+        database.load_quadrants(device)
+        return HoldAnalysis(netlist, sdf, database, skew_same, skew_two).run()
     except InputError as error:
         return error_result(str(error))
 
 
 def error_result(text):
     return {"status": "error", "problems": [text], "domains": {}, "paths": [],
-            "worst_slack_ns": None, "violations": 0, "endpoints": 0}
+            "worst_slack_ns": None, "worst_unskewed_slack_ns": None, "below_skew": 0,
+            "violations": 0, "endpoints": 0}
 
 
 # ----------------------------------------------------------------------------
@@ -396,24 +468,29 @@ def markdown(result, title="Hold check"):
         lines += [f"- {problem}" for problem in result["problems"]]
         lines.append("")
         return "\n".join(lines)
+    skew = result["skew_ns"]
     lines.append(f"Worst hold slack {result['worst_slack_ns']:.3f} ns over {result['endpoints']} "
-                 f"register inputs, {result['violations']} below zero.")
+                 f"register inputs, {result['violations']} below zero, with a clock skew allowance of "
+                 f"{skew['same_quadrant']:.2f} ns between loads in one quadrant and "
+                 f"{skew['two_quadrants']:.2f} ns between quadrants. Without the allowance the worst "
+                 f"slack is {result['worst_unskewed_slack_ns']:.3f} ns, and {result['below_skew']} "
+                 f"inputs fail only because of it.")
     counts = ", ".join(f"{count} on {kind}" for kind, count in result.get("cell_types", {}).items())
     if counts:
         lines += ["", f"The inputs checked are {counts}."]
-    lines += ["", "| Clock | Endpoints | Worst slack (ns) | Violations |",
-              "|---|---:|---:|---:|"]
+    lines += ["", "| Clock | Endpoints | Worst slack (ns) | Without skew (ns) | Violations |",
+              "|---|---:|---:|---:|---:|"]
     for domain, summary in result["domains"].items():
         lines.append(f"| {domain} | {summary['endpoints']} | {summary['worst_slack_ns']:.3f} | "
-                     f"{summary['violations']} |")
+                     f"{summary['worst_unskewed_ns']:.3f} | {summary['violations']} |")
     lines += ["", "The worst paths are listed below.", "",
-              "| Slack (ns) | Clock | Start | End | Data (ns) | Clock (ns) | Hold (ns) |",
-              "|---:|---|---|---|---:|---:|---:|"]
+              "| Slack (ns) | Clock | Start | End | Data (ns) | Clock (ns) | Hold (ns) | Skew (ns) |",
+              "|---:|---|---|---|---:|---:|---:|---:|"]
     for path in result["paths"]:
         start = path["path"][0]["pin"] if path["path"] else ""
         lines.append(f"| {path['slack_ns']:.3f} | {path['domain']} | `{start}` | `{path['endpoint']}` | "
                      f"{path['data_arrival_ns']:.3f} | {path['clock_arrival_ns']:.3f} | "
-                     f"{path['hold_ns']:.3f} |")
+                     f"{path['hold_ns']:.3f} | {path['skew_ns']:.2f} |")
     lines.append("")
     return "\n".join(lines)
 
@@ -424,6 +501,10 @@ def main():
     parser.add_argument("--sdf", required=True, help="SDF written by nextpnr --sdf")
     parser.add_argument("--json", help="write the result here")
     parser.add_argument("--markdown", help="write a Markdown summary here")
+    parser.add_argument("--skew-same", type=float, default=SKEW_SAME_QUADRANT / 1000,
+                        help="skew allowance between loads in one quadrant, ns")
+    parser.add_argument("--skew-two", type=float, default=SKEW_TWO_QUADRANTS / 1000,
+                        help="skew allowance between loads in two quadrants, ns")
     args = parser.parse_args()
 
     try:
@@ -432,7 +513,7 @@ def main():
     except InputError as error:
         print(f"hold_check.py: {error}")
         return 1
-    result = analyse(netlist, sdf)
+    result = analyse(netlist, sdf, args.skew_same * 1000, args.skew_two * 1000)
     text = markdown(result)
     print(text)
     if args.json:

@@ -16,6 +16,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 CASES = ROOT / "tests" / "cases" / "flowtools"
 BUILD = ROOT / "build" / "flowtools" / "unit"
 TOOLS = ROOT / "tools"
+sys.path.insert(0, str(TOOLS))
 
 PASSED = []
 FAILED = []
@@ -26,9 +27,9 @@ def check(name, condition, detail=""):
     print(f"{'pass' if condition else 'FAIL'}  {name}" + (f"  ({detail})" if detail and not condition else ""))
 
 
-def run(command, log=None, cwd=ROOT):
+def run(command, log=None, cwd=ROOT, env=None):
     result = subprocess.run([str(part) for part in command], cwd=cwd, capture_output=True, text=True,
-                            env={**os.environ, "TMPDIR": "/tmp"})
+                            env={**os.environ, "TMPDIR": "/tmp", **{key: str(value) for key, value in (env or {}).items()}})
     if log:
         pathlib.Path(log).write_text(result.stdout + result.stderr)
     return result
@@ -153,6 +154,64 @@ def test_hold():
 
     result = tool("hold_check.py", "--routed", good / "routed.json", "--sdf", broken / "absent.sdf")
     check("hold stops on a missing SDF", result.returncode == 1)
+
+    # skew allowance: it enters the required time, and a path between two
+    # quadrants takes the larger one
+    summary_good = json.loads((BUILD / "hold_good.json").read_text())
+    unskewed = summary_good.get("worst_unskewed_slack_ns")
+    check("hold reports the slack without skew", isinstance(unskewed, float)
+          and unskewed >= summary_good.get("worst_slack_ns", unskewed))
+    wide = unskewed + 0.05 if isinstance(unskewed, float) else 1.0
+    result = tool("hold_check.py", "--routed", good / "routed.json", "--sdf", good / "sfc_top.sdf",
+                  "--skew-same", f"{wide:.3f}", "--skew-two", f"{wide:.3f}", "--json", BUILD / "hold_wide.json")
+    summary = json.loads((BUILD / "hold_wide.json").read_text()) if result.returncode != 1 else {}
+    check("hold fails when the skew allowance exceeds the slack", result.returncode == 2
+          and summary.get("below_skew", 0) > 0, result.stdout[-400:])
+
+    split = split_quadrants(good / "routed.json")
+    result = run([sys.executable, TOOLS / "hold_check.py", "--routed", good / "routed.json",
+                  "--sdf", good / "sfc_top.sdf", "--json", BUILD / "hold_split.json"],
+                 env={"TRELLIS_DB": split})
+    summary = json.loads((BUILD / "hold_split.json").read_text()) if result.returncode != 1 else {}
+    crossing = [path for path in summary.get("paths", [])
+                if path.get("launch_quadrant") != path.get("capture_quadrant")]
+    check("a path between two quadrants takes the larger allowance",
+          bool(crossing) and all(path["skew_ns"] == 0.4 for path in crossing), result.stdout[-400:])
+    check("the split lowers the worst slack", summary.get("worst_slack_ns", 9) < summary_good["worst_slack_ns"])
+
+    broken_db = split_quadrants(good / "routed.json", drop=True)
+    result = run([sys.executable, TOOLS / "hold_check.py", "--routed", good / "routed.json",
+                  "--sdf", good / "sfc_top.sdf"], env={"TRELLIS_DB": broken_db})
+    check("hold stops without the quadrants of the device", result.returncode == 1
+          and "quadrant" in result.stdout, result.stdout[-300:])
+
+
+def split_quadrants(routed, drop=False):
+    """A database folder whose quadrant boundary runs through the placed block."""
+    from routed import Netlist
+    root = BUILD / ("db_noquadrants" if drop else "db_split")
+    if root.exists():
+        shutil.rmtree(root)
+    source = None
+    for candidate in (pathlib.Path("/usr/local/share/trellis/database"), pathlib.Path("/usr/share/trellis/database")):
+        if (candidate / "ECP5").is_dir():
+            source = candidate
+    if source is None:
+        raise SystemExit("no Trellis database")
+    (root / "ECP5" / "timing").mkdir(parents=True)
+    (root / "ECP5" / "timing" / "speed_8").symlink_to(source / "ECP5" / "timing" / "speed_8")
+    (root / "ECP5" / "LFE5U-85F").mkdir()
+    netlist = Netlist(routed)
+    columns = sorted({cell.location[0] for cell in netlist.cells.values()
+                      if cell.location and cell.type == "TRELLIS_FF"})
+    middle = columns[len(columns) // 2]
+    quadrants = {"UL": {"x0": 0, "y0": 0, "x1": middle, "y1": 46},
+                 "UR": {"x0": middle + 1, "y0": 0, "x1": 126, "y1": 46},
+                 "LL": {"x0": 0, "y0": 47, "x1": middle, "y1": 95},
+                 "LR": {"x0": middle + 1, "y0": 47, "x1": 126, "y1": 95}}
+    if not drop:
+        (root / "ECP5" / "LFE5U-85F" / "globals.json").write_text(json.dumps({"quadrants": quadrants}))
+    return root
 
 
 # ----------------------------------------------------------------------------
