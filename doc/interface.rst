@@ -490,8 +490,8 @@ allows.
 | in the cycle of a pop          | by a pop in the same cycle.                                                |
 +--------------------------------+----------------------------------------------------------------------------+
 | Trace word that matches both   | Trigger modes either and both fire on it. The sequence mode takes it as    |
-| triggers                       | its first step only and fires on a later word that matches trigger 2       |
-|                                | (section 4.9).                                                             |
+| triggers                       | its first step while the first step is clear, and fires on it once the     |
+|                                | first step is set (section 4.9).                                           |
 +--------------------------------+----------------------------------------------------------------------------+
 | Arm or clear in the cycle of a | Arm and clear win, and the first step is clear afterwards.                 |
 | first-step match of the        |                                                                            |

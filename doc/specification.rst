@@ -1450,8 +1450,8 @@ or trigger 1 and then trigger 2 on a later word. Both triggers compare each word
 cycle before it is stored and register their matches, and the combination acts on the
 two matches in the cycle in which the word is stored, so a word that matches both
 triggers is seen by both in the same cycle. With either or both, such a word fires the
-capture. In the sequence mode it satisfies the first step only, and the capture fires on
-the next stored word that matches trigger 2. TRACE_STATUS shows whether the first step has been seen and which triggers
+capture. In the sequence mode it sets the first step while that is clear, and it fires
+the capture once the first step is set. TRACE_STATUS shows whether the first step has been seen and which triggers
 matched the word that fired. The registers and the exact rules are given in the Interface
 Specification, section 4.9.
 
@@ -1819,9 +1819,13 @@ For example, with L = 80 and one packet in 32 hanging, S <= (57 - 82 / 32) / (31
 mean occupancy is then 56.8 cycles. The pool carries every packet, the timed-out ones as
 skips, and the ports keep line rate, while each hung packet is lost and counted once in
 TIMEOUTS of its pool and EXCEPTIONS of its reorder point. A share of one in 32 at minimum
-frames makes 93,000 timeouts a second in each pool. Emptying the four logs then takes
-744,000 register reads a second, half of what the USB bridge carries (section 9.6), so a
-run that does not read the logs fills them and EXC_LOG_LOST counts the rest. This
+frames makes 93,000 timeouts a second in each pool, 372,000 in the four. Each record
+costs three register accesses, the reads of EXC_LOG_DATA0 and EXC_LOG_DATA1 and the write
+of its number to EXC_LOG_POP, and no status read is needed because EXC_LOG_DATA0[31]
+marks a record. Emptying the four logs then takes 1,116,000 accesses a second, about
+three quarters of the 1.5 million that the USB bridge carries (section 9.6), and leaves
+about 384,000 a second for all other register traffic. A run that does not read the logs
+fills them, and EXC_LOG_LOST counts the rest. This
 example rests on the arithmetic above, and the queue model of section 9.2 has no hung
 slots. The full-length run ``full_rate_64_hang`` with this setting is its check
 (Verification, sections 4.2 and 6.9).
