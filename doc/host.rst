@@ -1,0 +1,960 @@
+===================================================
+Service-Chaining Sequencer Prototype Lab Kit
+===================================================
+
+The lab kit lets an engineer bring a board up, configure a run, push traffic through the
+sequencer and explain what it did. It consists of a Python host package that speaks the
+USB framing of the Interface Specification, section 2, two transports below it, one
+register-map source from which the host constants and the testbench header are
+generated, and tools that replay pcap captures through the simulated board and compare
+event traces. The sequencer's cycle behavior outside the packet-buffer boundary does not
+change. The shell gains a device-time counter in the global window and a run-time RGMII
+receive delay in each MAC window.
+
+The parts of the kit are listed below.
+
+=====================  ============================  ===============================================
+Part                   Location                      Runs on
+=====================  ============================  ===============================================
+Host package           ``host/sfc_host``             either transport, ``python3 -m sfc_host``
+Register-map source    ``regmap/registers.toml``     ``tools/regmap.py`` writes ``tb/regmap_gen.h``
+                                                     and ``host/sfc_host/regmap.py``
+Simulated board        Verilator top level           TCP on 127.0.0.1, data port 7601 by default
+Hardware transport     ``host/sfc_host``             an FTDI bridge in synchronous 245 FIFO mode
+pcap replay            top-level testbench           RX traffic and egress of both ports
+=====================  ============================  ===============================================
+
+The hardware transport imports the FTDI library (``ftdi1``, the Python binding of
+libftdi1) only when it is selected. It cannot be run on the build machine, and no figure
+in this document comes from a board.
+
+-----------------
+1 Transports
+-----------------
+
+1.1 Byte stream
+~~~~~~~~~~~~~~~
+
+Both transports carry exactly the byte stream of the USB FIFO. Bytes from the host enter
+the bridge's host-to-device queue, and every byte that the design sends reaches the host
+in order. The host sees no difference between the two except speed. The simulated board
+runs about 3,000 times slower than the board, so the host takes every duration from the
+device-time counter (section 3).
+
+1.2 Simulated board
+~~~~~~~~~~~~~~~~~~~
+
+The Verilator top level runs continuously, also while no client is connected, with the
+testbench's PHY, SDRAM and USB models. The data port carries the FIFO stream for one
+client at a time. A second client is refused until the first has closed.
+
+A client close acts as a USB bus reset of the FIFO chip. Bytes that the design has not
+yet read and bytes that the client has not yet received are discarded, and the next
+connection starts with both queues empty. The design is not reset. Its command parser
+keeps whatever part of a command it had already read, and a trace frame or response it
+had started continues into the next connection. While no client is connected the board
+holds ``usb_rxf_n`` and ``usb_txe_n`` high, as a FIFO chip whose host neither writes nor
+reads, so the bridge waits and loses nothing.
+
+The control port (data port + 1) takes one text command a line and answers one line that
+starts with ``ok`` or ``error``. The commands are listed below. P is a port, 0 or 1.
+
+=========================  ======================================================================
+Command                    Answer and action
+=========================  ======================================================================
+``time``                   ``ok PS CYCLES``: simulated time in ps and clk_core cycles since
+                           power-on
+``rx P FILE``              Queues a pcap file for replay on port P, behind any file already
+                           queued there (section 6.2)
+``frames P N BYTES``       Queues N good test frames of BYTES bytes with FCS on port P, each
+                           with a new sequence number in its payload, at the minimum gap
+``link P up|down``         Sets the link of the PHY model, which stops and restarts its in-band
+                           status and receive frames
+``clock P stop|start``     Stops or restarts the receive clock of port P
+``rx_stats P``             ``ok SENT GOOD BAD PENDING``: frames the PHY model has sent on port
+                           P since power-on, good and deliberately bad, and frames still queued
+``quit``                   Ends the simulation after the answer
+=========================  ======================================================================
+
+Egress frames of each port go to ``port0.pcap`` and ``port1.pcap`` in the folder given by
+``--egress``. The board also takes ``--rx-tap-step PS`` (25 or 46) and ``--rx-corner
+fast|slow``, which set the receive eye model of section 9.2.
+
+1.3 Hardware transport
+~~~~~~~~~~~~~~~~~~~~~~
+
+The transport opens the FTDI device, sets synchronous 245 FIFO mode and a latency timer of
+1 ms, and purges both of the chip's buffers before the session start. The purge discards
+host bytes that the FPGA had not read, which may cut a command, and the session start then
+completes it. Step times on the board depend on the USB round trip, which is not known
+here, and the figures of section 8 give the bridge's own time only.
+
+-----------------
+2 Sessions
+-----------------
+
+2.1 Session start
+~~~~~~~~~~~~~~~~~
+
+Every session, on either transport, begins by sending the 16 bytes below as one write.
+T is a 32-bit token drawn at random for the session.
+
+=====  ========================================  ===============================================
+Byte   Value                                     Purpose
+=====  ========================================  ===============================================
+0-5    ``00 00 00 00 00 00``                     complete a command cut by the last session
+6-12   ``01 00 0C T3 T2 T1 T0``                  write T to SCRATCH (0x000C)
+13-15  ``02 00 0C``                              read SCRATCH
+=====  ========================================  ===============================================
+
+The host discards every received byte up to and including the read response ``82 00 0C
+T3 T2 T1 T0``. From the next byte on, the stream is parsed strictly. A byte that is not
+``0x81``, ``0x82`` or ``0x90`` where a frame starts, or a response that does not match the
+oldest outstanding command, is a framing error, and the host starts the session again with
+a new token. If the token has not arrived within the response time-out of section 2.4,
+the start is tried twice more, and the session then fails with the bytes received.
+
+The longest command, a register write, has seven bytes, so a command cut after its first
+byte lacks at most six. Six zero bytes therefore bring the parser to a command boundary
+whatever was cut, and the zero bytes that the cut command does not take are discarded as
+bad opcodes. The write of the token then lands on a boundary, and the token's return marks
+the first byte of the session, because responses keep command order and trace frames are
+never interleaved with them.
+
+USB_BAD_OPCODE grows by 6 - m in a session start, where m is the number of bytes that a
+cut command took. The count is cleared only at power-on, so the host cannot tell m from one
+reading, and the register-map test reads the counter as live.
+
+2.2 Commands cut by a session end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command cut after n bytes is completed by zero bytes, as listed below.
+
+=========  =====  ==============================================  ===========  ============
+Command    n      Access carried out                              Zeros taken  Bad opcodes
+=========  =====  ==============================================  ===========  ============
+write      1      write of 0 to 0x0000 (ID, read-only)            6            0
+write      2      write of 0 to addr[15:8] x 0x100                5            1
+write      3      write of 0 to the intended address              4            2
+write      4      intended address, data[23:0] = 0                3            3
+write      5      intended address, data[15:0] = 0                2            4
+write      6      intended address, data[7:0] = 0                 1            5
+read       1      read of 0x0000 (ID)                             2            4
+read       2      read of addr[15:8] x 0x100                      1            5
+=========  =====  ==============================================  ===========  ============
+
+A cut write therefore always has its low byte zero, and a cut read always reads an
+address whose low byte is zero. The addresses with a zero low byte are offset 0x000 of a
+window, of a pool (0x6000 + k x 0x400) or of a reorder point (0x7000 + r x 0x400), and
+undefined offsets. Among them, a write of zero changes FT_INDEX, RULE_INDEX and
+TRACE_CTRL.offload only, and a read has no side effect beyond the snapshot request of
+RX_FRAMES (0x1000, 0x2000).
+
+The outcome of a completed write for every writable field of the register map is given
+below. Fields not named are read-only, so the write has no effect.
+
+==========================  ===============================  ============================================
+Register                    Completed write                  Outcome and how the session handles it
+==========================  ===============================  ============================================
+RESET_REQ                   bits [5:0] zero                  no reset
+STATUS[0] (W1C)             bit 0 zero                       nothing cleared
+SCRATCH                     low byte zero                    overwritten by the token
+TRACE_CTRL                  arm, clear zero                  no arm or clear, offload cleared, set again
+                                                             by the next capture
+FT_COMMAND                  command 0                        ignored, no flow-table access
+FT_ECC_INJECT               mask 0                           an armed mask is cleared, nothing planted
+ECC_INJECT (reorder)        mask 0, [10:8] may be set        targets armed with mask 0 flip nothing and
+                                                             clear themselves
+EXC_LOG_POP                 number 0                         removes the oldest record only if its number
+                                                             is 0, which is the record the cut pop named,
+                                                             else nothing (a core reset in between can
+                                                             bring a new record 0)
+MDIO_CTRL                   register 0, PHY address with     starts an MDIO access to register 0 (basic
+                            [2:0] zero                       control), see below
+PHY_CTRL                    bit 0 zero                       PHY reset released, as in normal operation
+MAC_ADDR_LO                 low byte zero                    commits an address with byte 5 zero,
+                                                             rewritten by the configuration
+RX_DELAY                    taps 0 when n is 3 to 6          delay line stepped to tap 0, set again by
+                                                             the configuration or the sweep
+TIMEOUT_LIMIT               low byte zero, 0 for n 3 to 5    timeout changed or disabled, rewritten by
+                                                             the configuration
+POOL_CTRL                   low byte zero                    LFSR reseeded, rewritten by the configuration
+RULE_DATA                   low byte zero                    one rule entry changed (jitter 0, and
+                                                             more for smaller n), rewritten
+READ_DELAY_CONTROL          bit 0 zero                       no SDRAM sweep at the next clk_sys reset,
+                                                             written 1 by the configuration
+Other RW fields             low byte zero                    configuration changed, rewritten
+(indexes, depths,                                            and read back by the configuration
+triggers, masks, modes,
+EVENT_ENABLE, MDIO_DATA,
+MAC_ADDR_HI, FT_CONFIG)
+==========================  ===============================  ============================================
+
+No completed write resets a domain, arms or clears the capture, starts a flow-table
+command, plants an ECC error or removes a record that was not read. Configuration may have
+changed, so the host never relies on configuration written in an earlier session. Before
+a capture is armed the host reads back the whole configuration (section 5.4), and a
+capture is armed only on a configuration that was written or verified in the same
+session.
+
+MDIO_CTRL is the one register whose completed write starts an action, an MDIO access to
+register 0 of PHY address 0, 8, 16 or 24, which is a write of MDIO_DATA unless n is 6 and
+the read bit was set. The host keeps this harmless as follows. After every MDIO access it
+writes MDIO_DATA with the basic-control value of the configuration (``phy ... bmcr=``,
+0x1140 by default), and the bring-up writes no PHY register other than register 0. Any
+completed write then puts a basic-control value into register 0 of that address. Note
+that a PHY that answers address 0 as a broadcast takes it, and a value with the restart
+bit set restarts auto-negotiation. The bring-up reads register 0 of each PHY and the link
+in every run, so a changed PHY is found there. A PHY write that the engineer gives by hand
+(``mdio write``) has no such guard, and the tool says so.
+
+Reads have side effects in the registers below. A cut read never reaches them, and a
+repeated read is handled as section 2.4 gives.
+
+===========================  ===========================================================
+Register                     Read side effect
+===========================  ===========================================================
+READ_DATA0 (0x902C)          fetches the word at READ_INDEX and delays the offload stream
+                             by one cycle
+READ_DATA2 (0x9034)          steps READ_INDEX by one
+MAC counters (0x000-0x018,   request a snapshot of their group from the counting domain,
+0x028, 0x02C)                which changes no count
+RULE_DATA                    waits for a cycle without a rule lookup
+===========================  ===========================================================
+
+2.3 Socket close and USB reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A socket close is handled as a session end with a possible cut command, as above. A reset
+of the USB domain (RESET_REQ bit 5, or a stopped usb_clk) clears the parser, so a command
+that it cuts loses its first bytes and its tail is read after the release as new
+commands. The host therefore sends nothing while it has asked for a USB reset. It writes
+RESET_REQ with bit 5 alone, waits for the write response, and sends the session start,
+which the FIFO holds until the release. A USB reset that the host did not ask for shows as
+a response time-out and is handled there.
+
+2.4 Response time-out and repeated commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the design a response leaves within about 1.7 us of its command reaching the bridge,
+the 0.68 us access of Specification, section 9.6, the 16-bus-cycle fabric time-out of
+0.64 us and one trace frame of 10 bytes ahead of it (0.33 us). A missing response cannot
+be timed by the device, so the response time-out is wall-clock time. It is 1 s on the
+hardware transport and 10 s on the simulated board, measured from the last response or
+from the send when none is outstanding, and it is a backstop rather than a bound.
+
+The host keeps up to 512 commands outstanding. Plain reads and writes of configuration
+are pipelined, and every write of a field marked ``action`` is sent with no other command
+outstanding and waited for. After a time-out the host starts the session again and then
+treats each command whose response it lacks as given below.
+
+==============================  ====================================================================
+Command                         After a time-out
+==============================  ====================================================================
+read without read effect        repeated
+READ_DATA0 to READ_DATA2        READ_INDEX written with the index of the first word whose READ_DATA2
+                                response is missing, and the readout continues from there
+write of a configuration field  repeated with the same value
+EXC_LOG_POP                     repeated, since a second pop of one number removes nothing
+FT_COMMAND                      FT_COMMAND read until busy is clear, then repeated (a merge of the
+                                same FT_CONFIG and a read are both idempotent)
+MDIO_CTRL                       MDIO_CTRL read until busy is clear, then repeated
+TRACE_CTRL arm or clear         TRACE_CTRL and TRACE_STATUS read, repeated only if arm reads 0,
+                                done is clear and count is 0 (arm), or count is not 0 (clear)
+RX_DELAY, PHY_CTRL,             repeated, the end state being that of one write
+MAC_ADDR_LO, POOL_CTRL
+RESET_REQ                       never repeated. STATUS is read and reported (core_reset_seen tells
+                                whether a core reset happened, since the host clears it first)
+FT_ECC_INJECT, ECC_INJECT       never repeated, read back and reported
+==============================  ====================================================================
+
+Three failed session starts in a row end the session with an error that names the last
+command sent.
+
+-----------------
+3 Device time
+-----------------
+
+3.1 Cycle counter
+~~~~~~~~~~~~~~~~~
+
+The global window holds a free-running 64-bit count of clk_core cycles, given below. A
+power-on reset alone clears it, and it counts every clk_core cycle through every domain
+reset.
+
+======  ========  =======  ======  =====  ==========================================================
+Offset  Name      Bits     Access  Reset  Description
+======  ========  =======  ======  =====  ==========================================================
+0x018   CYCLE_LO  [31:0]   RO      0      Count bits [31:0]. A read latches bits [63:32] of the same
+                                          count into CYCLE_HI
+0x01C   CYCLE_HI  [31:0]   RO      0      Bits [63:32] latched by the last read of CYCLE_LO, 0 before
+                                          the first one
+======  ========  =======  ======  =====  ==========================================================
+
+The host reads CYCLE_LO and then CYCLE_HI as one pipelined pair. It is the only reader, so
+the pair is one count. At the nominal 50 MHz a cycle is 20 ns and the count never wraps in
+practice. The time of a reading is the cycle at which CYCLE_LO was read, within one access
+(0.68 us) of when the host sent the pair.
+
+3.2 Waits, dwells, deadlines and rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every duration in the kit is a number of clk_core cycles. A wait polls a register until a
+condition holds or a deadline in cycles has passed since the first poll. A dwell polls the
+cycle count until a number of cycles has passed. A rate is a counter difference divided
+by the cycle difference of the two readings, times 50 MHz.
+
+Between polls the host sleeps for a quarter of the remaining device time, converted to
+wall time with the ratio of cycles to wall seconds it has measured over the session.
+Each wait also has a wall-clock backstop of 5 s plus K times its device duration, with K
+10 on the hardware transport and 10,000 on the simulated board. A backstop that expires
+fails the step and reports the cycle count, which shows whether the device stopped or the
+deadline was simply too short.
+
+The host prints the measured ratio in the identification step. On the board it must be 50
+million cycles a wall second within 0.1 percent, which also checks the PLL. On the
+simulated board it is about 17,000, and it falls when the machine is loaded.
+
+-------------------------
+4 Register-map source
+-------------------------
+
+4.1 Source file
+~~~~~~~~~~~~~~~
+
+``regmap/registers.toml`` holds every register of the Interface Specification, section 4,
+and the registers of sections 3.1 and 9.2. It is read with ``tomllib``.
+``tools/regmap.py`` writes ``tb/regmap_gen.h``, which ``tb/regmap.h`` includes under its
+present names, and ``host/sfc_host/regmap.py``, and it fails when a register table of
+``doc/registers/*.rst`` differs from the source in an offset, name, bit range, access type
+or reset value. A window that repeats (MAC, pool, reorder point) is given once with its
+base addresses.
+
+Each register has ``name`` and ``offset``, and each field has the keys below.
+
+===============  ==========================================================================
+Key              Meaning
+===============  ==========================================================================
+``name``         field name, the register name for a whole-word field
+``bits``         ``"[msb:lsb]"`` or ``"[bit]"``
+``access``       RO, RW, W1C, W1, WO or RC (Interface Specification, section 3.2)
+``reset``        reset value of the field, or ``"-"`` where the table gives none
+``check``        ``reset``, ``bringup``, ``live`` or ``undefined``
+``bringup``      value after the design's own initialization, present exactly when
+                 ``check`` is ``bringup``
+``action``       true when a write starts something
+``safe``         true when the write test may write the field and restore it
+``read_effect``  true when a read changes state
+===============  ==========================================================================
+
+The ``bringup`` key is the one addition to the field list. The class needs a value to
+compare against, and the value after initialization differs from the reset value.
+
+4.2 Check classes
+~~~~~~~~~~~~~~~~~
+
+The register-map test reads every register once after power-on, when ``core_ready`` and
+``pb_ready`` are high, and compares each field by its class as below.
+
+===========  ==============================================================================
+Class        Compared with
+===========  ==============================================================================
+reset        the reset value
+bringup      the ``bringup`` value
+live         nothing, but a read answered by the bus time-out (0xDEAD_000u) fails
+undefined    nothing
+===========  ==============================================================================
+
+Every field is of class ``reset`` and has all flags false unless the table below says
+otherwise. The windows are those of the Interface Specification, section 3.1.
+
+========================  ===================  ==========  ========  =============================
+Register                  Field                Class       Value     Flags
+========================  ===================  ==========  ========  =============================
+STATUS                    core_ready [1]       bringup     1
+STATUS                    pll_lock [2]         bringup     1
+STATUS                    domains [8:3]        bringup     0
+RESET_REQ                 [5:0]                reset       0         action
+SCRATCH                   [31:0]               live                  safe
+USB_BAD_OPCODE            [31:0]               live
+RB_TIMEOUTS               [31:0]               live
+CYCLE_LO, CYCLE_HI        [31:0]               live
+LINK_STATUS               [0], [1], [3], [5]   live
+RX_CLOCK_LOSSES           [31:0]               live
+MDIO_CTRL                 every field                                action
+MDIO_DATA                 [15:0]                                     safe
+MAC_ADDR_HI               [15:0]                                     safe
+MAC_ADDR_LO               [31:0]                                     action
+PHY_CTRL                  [0]                                        action
+RX_DELAY                  taps [6:0]                                 safe
+RX_DELAY                  busy [31]            live
+PB_STATUS                 [0] to [3]           bringup     1 each
+FREE_COUNT0, 1            [11:0]               bringup     2,047
+SDRAM_RESETS              [31:0]               live
+REFRESHES0, 1             [31:0]               live
+READ_DELAY_CONTROL        [0]                                        safe
+READ_DELAY0, 1            taps, passing        live
+READ_DELAY0, 1            [8], [9]             bringup     1
+READ_WINDOW0, 1           every field          live
+FT_INDEX, FT_CONFIG       every field                                safe
+FT_COMMAND                [1:0]                                      action
+TAG_FREE                  [9:0]                bringup     512
+FT_ECC_INJECT             [7:0]                                      action
+RULE_INDEX, RULE_DATA     every field                                safe
+POOL_STATUS               sweep [8]            bringup     0
+TIMEOUT_LIMIT             [15:0]                                     safe
+EXC_LOG_POP               [1:0]                                      action
+ECC_INJECT                every field                                action
+TRACE_CTRL                every field                                action
+PRE_DEPTH to TRIG_MASK2   every field                                safe
+READ_INDEX                [11:0]                                     safe
+READ_DATA0                [31:0]               undefined             read_effect
+READ_DATA1                [31:0]               undefined
+READ_DATA2                [7:0]                undefined             read_effect
+EVENT_ENABLE              [15:0]                                     safe
+TRIG2_VALUE0 to           every field                                safe
+TRIG_MODE
+========================  ===================  ==========  ========  =============================
+
+POOL_CTRL is neither safe nor an action. A write reloads the LFSR, so it changes the hold
+times of later packets, and the write test leaves it alone. STATUS[0] is not safe either,
+because a write of 1 clears a flag that the test cannot set again.
+
+4.3 Register-map test
+~~~~~~~~~~~~~~~~~~~~~
+
+The test runs in CI on the simulated board through the host package. It starts a session,
+waits for ``core_ready`` and ``pb_ready`` with a deadline of 2 ms of device time, and reads
+every register once in address order, comparing by class. It then writes each ``safe``
+field, one at a time, with the complement of its value within the field, reads it back,
+checks the result by the access type, writes the original value and reads that back. It
+writes no field that is not marked ``safe``. At the end RB_TIMEOUTS must not have changed,
+and USB_BAD_OPCODE must have grown by exactly 6 for each session start and by nothing
+else.
+
+-----------------------------
+5 Configuration file
+-----------------------------
+
+5.1 Lines
+~~~~~~~~~
+
+A configuration is a text file that an engineer writes by hand. Each line holds a keyword
+and ``key=value`` arguments separated by spaces. Text after ``#`` is a comment, and blank
+lines are ignored. Numbers are decimal or ``0x`` hexadecimal. P is a port (0 or 1), K a
+pool (0 to 3, or ``*`` for all four). The lines are listed below, with defaults in
+parentheses.
+
+=================  ===========================================================================
+Keyword            Arguments
+=================  ===========================================================================
+``include``        FILE, relative to the including file
+``flow``           NAME, then either ``index=I`` or a key (below), and ``pass=`` (``-``),
+                   ``egress=Q``, ``profile=N`` (0), ``valid=0|1`` (1)
+``rule``           ``pool=K``, ``profile=N|*``, ``dport=D|*``, then any of ``service=S``,
+                   ``jitter=M``, ``verdict=pass|drop|exception|reserved``, ``hang=0|1``,
+                   ``late=0|1``
+``lfsr``           ``pool=K seed=X``
+``timeout_limit``  ``pool=K value=L`` (4,353, 0 disables)
+``trace``          ``enable=E`` (0xFFFF), ``pre=N`` (0), ``post=N`` (4,095), ``mode=M``,
+                   ``offload=0|1`` (1)
+``trigger``        ``1`` or ``2``, then field matches (below)
+``mac``            ``port=P address=02:00:00:00:00:01``
+``rx_delay``       ``port=P taps=T``
+``phy``            ``port=P address=A id=0xID1:0xID2 bmcr=0x1140``
+``sweep``          ``frames=N`` (1,000), ``bytes=B`` (64)
+``source``         ``command=COMMAND``, run as ``COMMAND frames P N B`` or ``COMMAND pcap P
+                   FILE`` on the board (the simulated board's control port)
+=================  ===========================================================================
+
+A flow key follows the Specification, section 3.4, in the form of the top-level test
+cases: ``type=tcp|udp`` with ``src=A.B.C.D:PORT dst=A.B.C.D:PORT``, ``type=icmp|ipopt|ipfrag``
+with ``src=`` and ``dst=`` addresses, or ``type=nonip`` with ``dmac=``, ``smac=`` and
+``ethertype=`` (0x88B5). The host computes the flow index from the key, and ``port=P``
+names the port the flow arrives on, which the comparison uses. A pass-list is up to four
+comma-separated pools, ``x`` for a disabled pass and ``-`` for an empty list, so
+``pass=0,x,2`` enables passes 0 and 2 on pools 0 and 2. The mode of ``trace`` is ``1``,
+``2``, ``either``, ``both`` or ``1then2`` (TRIG_MODE 0 to 4).
+
+A trigger names fields of the trace word, each ``any`` (the default) or a value, which
+sets the mask over the whole field: ``code=``, ``unit=``, ``flow=`` (an index or a flow
+name), ``tag=``, ``seq=`` and ``timestamp=``. ``value=`` and ``mask=`` give the 72-bit
+words directly and are used alone.
+
+5.2 Meaning and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every rule entry starts from its power-on value {hang 0, verdict pass, service 16, jitter
+0}, and each ``rule`` line sets the named fields of every entry it matches, in file order.
+The entry index is profile x 16 + D, where D is the low nibble of the destination port.
+Every flow entry not named in the file is written invalid with a zero pass-list.
+
+The loader refuses the file, with the line, for any of the following: an unknown keyword
+or key, a value out of its field (service above 4,095, jitter above 255, profile above 15,
+taps above 127), a pass-list of more than four passes, two flows on one index with
+different configuration, a trigger field that does not exist, and a missing ``phy`` or
+``sweep`` line when the bring-up needs it. Two flows on one index with equal
+configuration are accepted and listed, because they share one sequence space.
+
+A rule answers late when service + jitter + 3 exceeds the timeout limit of its pool
+(Specification, section 4.5.3). The loader lists every rule of a profile in use that can
+answer late. A rule marked ``late=1`` that cannot is an error, and one that can and is not
+marked is a warning, so the intent of each late setting is written in the file.
+
+5.3 Example
+~~~~~~~~~~~
+
+The file below sets one flow through all four pools, hangs pool 2 for port nibble 1, and
+captures from a flow's first tag release.
+
+.. code-block:: text
+
+   phy port=0 address=1 id=0x0141:0x0DD1
+   phy port=1 address=3 id=0x0141:0x0DD1
+   flow web port=0 type=tcp src=10.0.0.1:1000 dst=10.0.1.1:80 pass=0,1,2,3 egress=1 profile=1
+   flow dns port=1 type=udp src=10.1.0.2:5353 dst=10.1.1.2:4097 pass=2,3 egress=0 profile=1
+   rule pool=* profile=1 dport=* service=45 jitter=14
+   rule pool=2 profile=1 dport=1 hang=1
+   rule pool=1 profile=1 dport=0 service=150 jitter=0 late=1
+   timeout_limit pool=* value=100
+   lfsr pool=* seed=0xACE1
+   trace enable=0x01F0 pre=100 post=1000 mode=1
+   trigger 1 code=0x21 flow=web
+
+5.4 Write and read-back order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host writes the configuration in the order below and then reads every written value
+back. A difference fails the step and lists each register.
+
+1. TIMEOUT_LIMIT of each pool, before any rule, so a hang never meets a disabled timeout.
+2. The rule tables, 256 entries a pool (RULE_INDEX, RULE_DATA).
+3. POOL_CTRL of each pool.
+4. The flow table, 4,096 entries (FT_INDEX, FT_CONFIG, FT_COMMAND = 2).
+5. MAC_ADDR_HI, then MAC_ADDR_LO, READ_DELAY_CONTROL = 1, and RX_DELAY where the file
+   gives it.
+6. The trace depths, triggers, mode, EVENT_ENABLE and offload, with the capture disarmed.
+
+A flow entry is read back by writing FT_INDEX and FT_COMMAND = 1, reading FT_COMMAND until
+busy is clear and then reading FT_CONFIG. A merge leaves the sequence fields alone, so the
+configuration may be written under traffic. ``configure --verify`` does the read-back
+alone.
+
+-----------------------------
+6 Traffic from captures
+-----------------------------
+
+6.1 pcap files
+~~~~~~~~~~~~~~
+
+The kit reads and writes classic libpcap files, one per port, as below.
+
+=====================  ===============================================================================
+Item                   Rule
+=====================  ===============================================================================
+Magic                  0xA1B23C4D (nanoseconds) written, 0xA1B2C3D4 (microseconds) also read, in either
+                       byte order
+Link type              LINKTYPE_ETHERNET (1) in bits [15:0], any other refused
+FCS                    the F bit (bit 28) and the FCS length in 16-bit words (bits [31:29]). F set with
+                       length 2 means every frame ends in its 4-byte FCS, F clear means none, F set with
+                       another length is refused. Files written by the kit carry 0x5000_0001
+Record                 a record with captured length below its original length is refused
+=====================  ===============================================================================
+
+libpcap's own form of the FCS bits (bit 26 set, length in bits [31:28]) is read as well,
+and the two cannot be confused, because the kit's form sets bit 28 and libpcap's form with
+a length of 2 leaves it clear.
+
+6.2 Replay in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame without FCS that is shorter than 60 bytes is padded with zeros to 60 bytes, and
+then an FCS is appended. A frame with FCS is sent as it is, runts and bad FCS included.
+Every frame is sent with the 8-byte preamble. The preamble of frame i starts at t0 +
+(ts_i - ts_0), where t0 is the start of the replay and ts the pcap timestamp, or 12 byte
+times (96 ns) after the last byte of frame i - 1 if that is later. Replay starts
+when the ``rx`` command is taken, so the offset between the two ports is kept only to
+within the time between the two commands.
+
+Egress frames are written with their FCS and a timestamp at their first TX_EN, in
+simulated ns since power-on. The replay check runs a capture through the top-level
+testbench with the reference model, which takes each frame as sent, after padding. Every
+egress frame must equal the prediction in its bytes, port and per-flow order, and none may
+be missing. The pcap test inputs are generated by a script in ``tests/cases/`` and cover a
+frame without FCS of 54 bytes, one with FCS, a runt, a bad FCS and a burst below the
+minimum gap.
+
+6.3 Lab captures for replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A capture meant for replay is taken by one capture device on both ports, with nanosecond
+timestamps and the FCS kept, and it starts before the core reset of the run (section 7.1).
+The replay is then exact in the sense of section 7.3. A capture that breaks any of these
+is still replayed, and the comparison marks it approximate. The host records each pcap
+file with its magic, FCS bits and the engineer's statement of the device and start
+(``trace compare --pcap-device one|two --pcap-from-reset yes|no``) in the decoded header.
+
+-------------
+7 Trace
+-------------
+
+7.1 Capture
+~~~~~~~~~~~
+
+A capture for comparison starts at a core reset. The host verifies the configuration,
+sets trigger 1 to code 0x70 of unit 5 (the flow table's end of sweep) with TRIG_MODE 0,
+PRE_DEPTH 0 and POST_DEPTH 4,095, and EVENT_ENABLE 0x01F0 (units 4 to 8). It clears
+STATUS.core_reset_seen, writes RESET_REQ bit 0 and waits for the response. It then dwells
+100 cycles, which covers the 4 bus cycles before the reset, its 16 cycles and the
+synchronizer of STATUS, checks that STATUS shows core_reset_seen and the core bit clear,
+and arms. The flow-table sweep after the reset takes at least 4,096 cycles (82 us), so the
+arm lands before 0x70 is stored. The host reads TRACE_CTRL[0] back and arms again if it
+reads 0. The window is then the sweep-done word and the 4,095 words after it. Any other capture uses the triggers of the
+file and is compared as approximate.
+
+The host reads the window from the offload stream (TRACE_CTRL.offload 1) and fills any
+index that a session restart lost through READ_INDEX and READ_DATA. It then reads
+TRACE_STATUS, TRIGGER_INDEX, LOST_EVENTS and the TRACE_LOST counters of the ingress and
+flow-table windows.
+
+7.2 Decoded trace
+~~~~~~~~~~~~~~~~~
+
+A decoded trace is a text file. Its header lines start with ``#`` and hold one item each,
+as below.
+
+=====================  =================================================================
+Header item            Content
+=====================  =================================================================
+``# sfc-trace 1``      format and version, the first line
+``# source``           ``lab`` or ``sim``, transport and ID
+``# start``            ``core_reset`` or ``trigger``
+``# capture``          ``count=N trigger_index=I status=0x... lost_events=N
+                       trace_lost_ingress=N trace_lost_flowtable=N``
+``# setup``            ``enable=0x... pre=N post=N mode=M``
+``# trigger1``         each field as ``name=value``, ``name=value/mask`` or ``name=any``
+``# trigger2``         as trigger 1
+``# config``           file name and SHA-256
+``# pcap``             port, file name, SHA-256, ``ns|us``, ``fcs|nofcs``, device and
+                       start as stated
+=====================  =================================================================
+
+Each word then gives one line of whitespace-separated tokens: the window index (four
+digits), the time, ``u`` and the unit, the code, the event name, the fields as
+``key=value``, the marks and the raw word as ``w=`` and 18 hex digits. The time is the
+timestamp unwrapped over the window in clk_core cycles: 2^23 is added whenever a timestamp
+falls more than 2^22 below the largest seen so far. The marks are ``t1`` and ``t2`` where
+the word matches a trigger by the configured value and mask, and ``fire`` at
+TRIGGER_INDEX. For example:
+
+.. code-block:: text
+
+   0000 000004113 u5 0x70 sweep_done t1 fire w=705000000000001011
+   0213 000011734 u5 0x20 issue flow=0x1a3 tag=17 seq=0 w=2051a3088000002dd6
+
+The event names and fields are listed below, with p, q, r and k as in the Specification,
+section 3.6.
+
+=========  ======================  ====================  =========================================
+Code       Name                    Fields                Note
+=========  ======================  ====================  =========================================
+0x10+p     ``inP.accept``          flow, tag, seq
+0x12+p     ``inP.drop``            flow, tag, seq        tag 0
+0x14+p     ``inP.no_flow``         flow, tag, seq
+0x20       ``issue``               flow, tag, seq
+0x21       ``tag_release``         flow, tag, seq
+0x22       ``ft_write``            flow, tag, seq
+0x30+r     ``rpR.store``           flow, tag, seq
+0x34+r     ``rpR.release``         flow, tag, seq        also a skip that arrived as a skip
+0x38+r     ``rpR.skip_drop``       flow, tag, seq        drop, port down or lost descriptor
+0x3C+r     ``rpR.skip_exception``  flow, tag, seq
+0x40+k     ``poolK.dispatch``      flow, tag, seq
+0x44+k     ``poolK.return``        flow, tag, seq
+0x48+k     ``poolK.timeout``       flow, tag, seq
+0x4C+k     ``poolK.late``          flow, tag, seq
+0x50+q     ``egQ.queue``           flow, tag, seq
+0x52       ``eg.skip``             flow, tag, seq
+0x54+q     ``egQ.sent``            handle                sequence field
+0x56+q     ``egQ.port_down``       handle                sequence field
+0x60+p     ``macP.link_loss``      none
+0x62+p     ``macP.link_up``        none
+0x64+p     ``macP.xoff``           none
+0x66+p     ``macP.xon``            none
+0x70       ``sweep_done``          none
+0x71       ``ecc_single``          flow, tag, seq        unit says where
+0x72       ``ecc_double``          flow, tag, seq        unit says where
+other      ``unknown``             flow, tag, seq        counted in the summary
+=========  ======================  ====================  =========================================
+
+Flow and handle are hexadecimal, tag and seq decimal. A word whose fields should be zero
+and are not gets the mark ``odd``.
+
+7.3 Comparison
+~~~~~~~~~~~~~~
+
+``trace compare`` takes a lab trace and the trace of a simulation of the same pcap files
+and configuration, made by the same host procedure on the simulated board. Packets are
+keyed by flow index and sequence number, which both count from the core reset. The items
+below are compared for every key issued in both traces.
+
+=====================================  ============================================================
+Compared                               Taken from
+=====================================  ============================================================
+issue and ingress port                 ``issue``, ``inP.accept``
+outcome at each reorder point          one of ``rpR.release``, ``rpR.skip_drop``,
+                                       ``rpR.skip_exception``, or none
+timeouts and late answers per pool     ``poolK.timeout``, ``poolK.late``
+egress                                 ``egQ.queue`` with its port, or ``eg.skip``
+each flow's egress order               the sequence numbers of ``egQ.queue`` of the flow in order
+drops at ingress, per port             counts of ``inP.drop`` and ``inP.no_flow``
+=====================================  ============================================================
+
+Timestamps, tags, ``store`` events, pool dispatches and returns, the order between flows
+and the sent and port-down events are not compared. They depend on the pools' LFSR hold
+times, which one cycle of difference in arrival changes, and the sent events carry a
+buffer handle rather than a key. MAC and ECC events are listed but not compared.
+
+A flow's sequence numbers are compared up to the smaller of its counts in the two
+traces. Keys beyond that are listed as beyond the window when the shorter trace ended
+with a full window, and as a mismatch when it did not. A key issued in both but not
+finished in one, because the window ended, is listed and not compared.
+
+The result carries two qualifiers. It is incomplete when LOST_EVENTS or either TRACE_LOST
+counter is not zero in either trace, or a word is missing from the window. It is
+approximate when either trace does not start at a core reset, a pcap file has microsecond
+timestamps, lacks the FCS, was taken by two devices or does not start before the reset,
+or a flow arrives on both ports, whose order between the ports the replay keeps only
+approximately. Each mismatch is listed with its key, item, lab value and simulation
+value, the first 50 in full and the rest counted.
+
+The exit status is 0 for a match that is complete and exact, 1 for any mismatch, 2 when
+the comparison could not run (a missing file, a header item missing, an unparsed line),
+and 3 for a match that is incomplete or approximate.
+
+-------------------------
+8 Step times
+-------------------------
+
+The times below are those of the bridge from Specification, section 9.6: 30 MB/s towards
+the host, about 0.68 us an access, 1.5 million accesses a second with the commands
+pipelined. The simulated-board column multiplies by 3,000. On the board the USB round trip
+adds to every step that must wait for a response before it can go on.
+
+=========================  =========================================  ===========  ============
+Step                       Arithmetic                                 Board        Sim board
+=========================  =========================================  ===========  ============
+Session start              2 accesses and 6 bytes                     1.5 us       5 ms
+Device time                2 reads                                    1.4 us       4 ms
+Trace, offload             4,096 x 10 bytes / 30 MB/s                 1.37 ms      4.1 s
+Trace, registers           1 + 3 x 4,096 = 12,289 accesses            8.2 ms       25 s
+Counter dump               246 registers + 2 time reads = 248         0.17 ms      0.5 s
+Exception logs, 4 full     8 + 3 x 64 = 200 accesses                  0.13 ms      0.4 s
+Exception logs, sustained  3 accesses a record                        500,000
+                                                                      records/s
+Flow table written         3 x 4,096 = 12,288 accesses                8.2 ms       25 s
+Flow table read back       4 x 4,096 = 16,384 accesses                10.9 ms      33 s
+Rule tables                4 pools x 256 x (2 + 2) = 4,096            2.7 ms       8 s
+Whole configuration        about 32,900 accesses                      22 ms        66 s
+PHY setup                  about 8 MDIO accesses of 26 us             0.21 ms      0.6 s
+Receive sweep, one port    128 x (N x 672 ns + 20 accesses + 10 us)   N = 1,000:   N = 32:
+                                                                      89 ms        17 s
+=========================  =========================================  ===========  ============
+
+The trace readout through registers writes READ_INDEX once and reads three data
+registers a word, since READ_DATA2 steps the index. The counter dump reads every register
+except RESET_REQ, the four EXC_LOG_POP and the three READ_DATA registers, with the cycle
+count before and after. The exception-log figure reads EXC_LOG_STATUS and EXC_LOG_DATA0
+of every pool, then three accesses for each record the status counted, with the pop
+number taken from that DATA0 and counted up, so a pop never names a record that has not
+been read. Draining at the 93,000 timeouts a pool of Specification, section 9.8 needs
+1,116,000 accesses a second, so the other steps then run at about a quarter of their
+speed.
+
+-------------------------
+9 Bring-up
+-------------------------
+
+9.1 Steps and readings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``bringup`` runs the steps below in order and stops at the first that fails, naming the
+reading. The simulated board must pass every step.
+
+====  ==================  ==========================================  ========================================
+Step  Name                Expected reading                            A failure means
+====  ==================  ==========================================  ========================================
+1     identify            ID 0x5FC0_0001, the cycle count advancing   no answer: USB or FPGA not configured.
+                                                                      Wrong ID: another bitstream
+2     status              STATUS[2] and [1] set, [8:3] zero apart     a domain held in reset, its clock
+                          from rx0 and rx1 before the PHYs run        missing
+3     clocks              cycles a wall second 50 M within 0.1 %      PLL or oscillator wrong
+                          (board only). REFRESHES0 difference over
+                          the cycle difference 125 / (50 x 960) =
+                          0.0026 within 1 %, no traffic
+4     SDRAM               PB_STATUS[3:0] 0xF, FREE_COUNT0 and 1       no window (READ_DELAY bit 9 clear):
+                          2,047, READ_DELAYd bits 8 and 9 set,        the read timing of Specification,
+                          READ_WINDOWd width as Specification,        section 10.4 does not hold
+                          section 10.4 gives
+5     PHY                 PHY_CTRL 0, after 10 ms MDIO registers 2    no answer (0xFFFF): PHY address,
+                          and 3 equal the ``phy id``, register 0      MDC/MDIO or PHY reset
+                          equals ``bmcr`` (0x1140)
+6     link                LINK_STATUS [0], [1] and [3] set within     no link: cable, partner or
+                          5 s, STATUS rx bits clear                   auto-negotiation
+7     receive sweep       a window as section 9.2, RX_DELAY set to    see section 9.2
+                          its center
+8     configure           every value read back equal                 a register named with both values
+9     first traffic       N frames of each flow, from a pcap file     the first counter that falls short
+                          the host writes. RX_FRAMES, FRAMES and      shows the unit
+                          ISSUED grow by the frames sent, SENT by
+                          those whose rules pass at every pass,
+                          TIMEOUTS and DROPS by the others, no
+                          error counter changes
+10    trace               a capture from a core reset (section 7.1)   lost events: fewer units enabled
+                          with LOST_EVENTS 0 and a word for each of
+                          the first traffic's events
+====  ==================  ==========================================  ========================================
+
+9.2 RGMII receive-delay sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each MAC window holds the receive delay below, which replaces the fixed 39-tap DELAYG on
+every RX data and RX_CTL input of the port with a DELAYF.
+
+======  ========  =======  ======  =====  ==========================================================
+Offset  Name      Bits     Access  Reset  Description
+======  ========  =======  ======  =====  ==========================================================
+0x044   RX_DELAY  [6:0]    RW      27     Delay of the port's RX data and RX_CTL in taps. A write
+                                          sets the target, and the delay line is stepped to it
+\       \         [31]     RO      0      busy: the delay line is still moving to the target
+======  ========  =======  ======  =====  ==========================================================
+
+A power-on reset alone clears RX_DELAY, and a register-bus reset keeps it. The sweep runs
+with every flow entry invalid, as after power-on, so the sweep frames are dropped at the
+flow table and never leave.
+
+The host sweeps one port at a time, from tap 0 up to 127. At each tap it writes RX_DELAY,
+reads it until busy is clear, reads the receive counters of the port (RX_FRAMES,
+RX_FCS_ERRORS, RX_LENGTH_ERRORS, RX_ABORTS, RX_OVERFLOW_DROPS, RX_CLOCK_LOSSES,
+LINK_STATUS) and the cycle count, has the source send N frames of B bytes, waits until
+the source reports them sent and then 10 us of device time, and reads the counters again.
+On the simulated board the source is ``frames P N B`` and ``rx_stats P`` of the control
+port. On the board it is the command of the ``source`` line, which the host runs with the
+arguments ``frames P N B`` and which must return when the frames have left.
+
+A tap passes only when RX_FRAMES grew by exactly N and the four error counters did not
+grow. A tap where no frame starts (good and bad both 0), as at large delays where the
+capture shifts by a nibble, therefore fails. The widest run of passing taps is kept, the
+lower when two are equally wide, and RX_DELAY is set to first + (last - first) / 2. The
+sweep refuses, restores RX_DELAY to its value before the sweep and exits with status 1
+in any of the cases below.
+
+- The source sent fewer than N frames at a tap, or ``rx_stats`` shows fewer sent, so the
+  tap cannot be judged.
+- No tap passes.
+- The widest run is narrower than the narrowest window of the Specification, section
+  10.2 for the port's step reading and board corner.
+
+The in-band link status is static between frames, so it is read correctly at every tap,
+and a link that drops during the sweep is a real loss. A tap whose counters show a link
+loss (LINK_STATUS[3] clear at either reading, or RX_CLOCK_LOSSES grown) is void. The host
+then waits up to 5 s of device time for LINK_STATUS[3], dwells 1 ms and measures the same
+tap again. A tap void three times, or eight void taps in one sweep, make the sweep refuse
+as above.
+
+The simulated board models the eye: it delays RX data and RX_CTL by the tap count times
+the step of ``--rx-tap-step`` and captures with the IDDRX1F setup and hold of
+``--rx-corner``. The kit's sweep test runs each port at both step readings and both
+corners, and the window must be the one that the table of the Specification, section
+10.2 gives for that reading and corner. It also brings the link down and up again with
+``link P down`` and ``link P up`` in the middle of a sweep, and the result must equal that
+of a sweep without the loss. A source that sends fewer frames than asked must make the
+sweep refuse.
+
+-------------------------
+10 Host package
+-------------------------
+
+10.1 Command line
+~~~~~~~~~~~~~~~~~
+
+``python3 -m sfc_host [--sim HOST:PORT | --ftdi DEVICE] COMMAND`` runs one command in one
+session. The simulated board at 127.0.0.1:7601 is the default. The commands are listed
+below. Exit status 0 is a pass, 1 a failed check, 2 a command that could not run, and 3 a
+comparison that is incomplete or approximate.
+
+=================================  ===================================================================
+Command                            Action
+=================================  ===================================================================
+``id``                             session start, ID, cycle count and cycles a wall second
+``read REG``                       one read, by name (``pool2.TIMEOUTS``) or address
+``write REG VALUE``                one write, refused for an action field without ``--action``
+``dump [--every C] [--count N]``   counter dumps C cycles apart with rates
+``configure FILE [--verify]``      writes and reads back a configuration, or reads it back only
+``exclog [--follow C]``            drains the exception logs, once or every C cycles
+``mdio P PHY REG [VALUE]``         one MDIO read or write
+``trace arm FILE [--reset]``       verifies the configuration and arms, from a core reset with
+                                   ``--reset`` (section 7.1)
+``trace read OUT``                 waits for done and writes the decoded trace
+``trace compare LAB SIM``          compares two decoded traces (section 7.3)
+``bringup FILE [--steps A-B]``     the steps of section 9.1
+``sweep P FILE``                   the receive sweep of one port
+=================================  ===================================================================
+
+Register names are the block and its index, a dot and the register name: ``global``,
+``mac0``, ``mac1``, ``pbuf``, ``ingress``, ``flowtable``, ``pool0`` to ``pool3``, ``rp0`` to
+``rp3``, ``egress``, ``trace`` and ``xbar``. A dump prints one line a register with address,
+name, value, difference and rate a second. A counter that fell is shown as cleared, and
+one at 0xFFFF_FFFF as saturated.
+
+10.2 Library
+~~~~~~~~~~~~
+
+Scripts import the modules below. Each failure is an exception: ``BridgeTimeout``,
+``FramingError``, ``ConfigError`` or ``CheckFailed``.
+
+==================  =====================================================================
+Module              Contents
+==================  =====================================================================
+``transport``       ``SimTransport(host, port)``, ``FtdiTransport(device)`` with ``send``,
+                    ``receive`` and ``close``, ``SimControl(host, port)`` with ``command``
+``session``         ``Session(transport)``: ``start``, ``read``, ``write``, ``read_many``,
+                    ``write_many``, ``cycles``, ``wait_until``, ``dwell``, ``close``, and a
+                    callback for trace frames
+``regmap``          generated, every register and field with its keys
+``config``          ``load(path)``, ``Config.write(session)``, ``Config.verify(session)``
+``counters``        ``dump(session)``, ``rates(first, second)``
+``exclog``          ``drain(session)``, records with pool, number, flow, seq, tag, pass,
+                    slot and ingress timestamp
+``trace``           ``arm``, ``read``, ``decode``, ``compare``
+``pcap``            ``read(path)``, ``write(path, frames)``
+``bringup``         ``run(session, config, steps)``, ``sweep(session, port, source)``
+==================  =====================================================================
+
+-------------------------
+11 Verification
+-------------------------
+
+The kit's own tests run in CI against the simulated board and are listed below. Each must
+be seen to fail once on a bad input, as its entry says.
+
+===========================  ======================================================  ==============================
+Test                         Checks                                                  Fails on
+===========================  ======================================================  ==============================
+session after a cut          for a write cut at each n of 1 to 6 into every          no zero bytes sent before the
+                             writable register and a read cut at n 1 and 2, with     token
+                             offload streaming: close, reconnect, session start,
+                             the outcome of section 2.2, USB_BAD_OPCODE grown by
+                             6 - m
+register map                 section 4.3                                             a changed reset value in the
+                                                                                     source
+generator                    ``tools/regmap.py`` against ``doc/registers/*.rst``     a table row changed
+configuration                a file written and read back, each refusal of           a rule out of range, an
+                             section 5.2                                             index collision
+replay                       section 6.2                                             a frame without padding
+time-out and repeat          a USB reset during pipelined reads and a trace          a READ_DATA2 read repeated
+                             readout, each class of section 2.4                      as a plain read
+receive sweep                section 9.2, both readings and corners, a link loss,    a pass rule of "no bad
+                             a short source                                          frames"
+comparison                   a simulation against itself (match), with one verdict   a lost event not marking the
+                             changed (mismatch), with LOST_EVENTS set (incomplete)   result incomplete
+===========================  ======================================================  ==============================
