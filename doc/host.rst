@@ -97,7 +97,8 @@ here, and the figures of section 8 give the bridge's own time only.
 ~~~~~~~~~~~~~~~~~
 
 Every session, on either transport, begins by sending the 16 bytes below as one write.
-T is a 32-bit token drawn at random for the session.
+T is a 32-bit token drawn at random for the session, with none of its four bytes equal to
+0x01 or 0x02.
 
 =====  ========================================  ===============================================
 Byte   Value                                     Purpose
@@ -120,6 +121,11 @@ whatever was cut, and the zero bytes that the cut command does not take are disc
 bad opcodes. The write of the token then lands on a boundary, and the token's return marks
 the first byte of the session, because responses keep command order and trace frames are
 never interleaved with them.
+
+A session start that a USB reset cuts at any byte is harmless as well. The parser
+restarts on the rest of the 16 bytes, in which the only opcode that can follow a cut is
+the read of SCRATCH, because the token holds no opcode byte. That read does not return the
+token, and the start is tried again.
 
 USB_BAD_OPCODE grows by 6 - m in a session start, where m is the number of bytes that a
 cut command took. The count is cleared only at power-on, so the host cannot tell m from one
@@ -191,7 +197,8 @@ MAC_ADDR_HI, FT_CONFIG)
 ==========================  ===============================  ============================================
 
 No completed write resets a domain, arms or clears the capture, starts a flow-table
-command, plants an ECC error or removes a record that was not read. Configuration may have
+command or plants an ECC error, and a completed pop removes a record that was not read
+only in the case of a core reset given above. Configuration may have
 changed, so the host never relies on configuration written in an earlier session. Before
 a capture is armed the host reads back the whole configuration (section 5.4), and a
 capture is armed only on a configuration that was written or verified in the same
@@ -208,8 +215,9 @@ bit set restarts auto-negotiation. The bring-up reads register 0 of each PHY and
 in every run, so a changed PHY is found there. A PHY write that the engineer gives by hand
 (``mdio write``) has no such guard, and the tool says so.
 
-Reads have side effects in the registers below. A cut read never reaches them, and a
-repeated read is handled as section 2.4 gives.
+Reads have side effects in the registers below. Of them, a cut read can reach only
+RX_FRAMES, whose snapshot changes nothing, and a repeated read is handled as section 2.4
+gives.
 
 ===========================  ===========================================================
 Register                     Read side effect
@@ -227,11 +235,14 @@ RULE_DATA                    waits for a cycle without a rule lookup
 
 A socket close is handled as a session end with a possible cut command, as above. A reset
 of the USB domain (RESET_REQ bit 5, or a stopped usb_clk) clears the parser, so a command
-that it cuts loses its first bytes and its tail is read after the release as new
-commands. The host therefore sends nothing while it has asked for a USB reset. It writes
-RESET_REQ with bit 5 alone, waits for the write response, and sends the session start,
-which the FIFO holds until the release. A USB reset that the host did not ask for shows as
-a response time-out and is handled there.
+that it cuts loses its first bytes, and its tail is read after the release as new
+commands. The host therefore writes RESET_REQ with bit 5 alone, waits for the write
+response and sends only the session start after it, which section 2.1 shows to be
+harmless wherever the reset cuts it. A USB reset that the host did not ask for shows as a
+response time-out. On the board the host then purges the FTDI buffers before the session
+start, but a tail that the FPGA had already read after the release has been executed as
+commands, and nothing in the framing prevents that. The simulated board never stops
+usb_clk.
 
 2.4 Response time-out and repeated commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,8 +270,9 @@ EXC_LOG_POP                     repeated, since a second pop of one number remov
 FT_COMMAND                      FT_COMMAND read until busy is clear, then repeated (a merge of the
                                 same FT_CONFIG and a read are both idempotent)
 MDIO_CTRL                       MDIO_CTRL read until busy is clear, then repeated
-TRACE_CTRL arm or clear         TRACE_CTRL and TRACE_STATUS read, repeated only if arm reads 0,
-                                done is clear and count is 0 (arm), or count is not 0 (clear)
+TRACE_CTRL arm or clear         TRACE_CTRL and TRACE_STATUS read. The host clears the capture
+                                before every arm, so an arm is repeated only if arm reads 0, done
+                                is clear and count is 0. A clear is repeated if count is not 0
 RX_DELAY, PHY_CTRL,             repeated, the end state being that of one write
 MAC_ADDR_LO, POOL_CTRL
 RESET_REQ                       never repeated. STATUS is read and reported (core_reset_seen tells
@@ -492,8 +504,8 @@ Every flow entry not named in the file is written invalid with a zero pass-list.
 The loader refuses the file, with the line, for any of the following: an unknown keyword
 or key, a value out of its field (service above 4,095, jitter above 255, profile above 15,
 taps above 127), a pass-list of more than four passes, two flows on one index with
-different configuration, a trigger field that does not exist, and a missing ``phy`` or
-``sweep`` line when the bring-up needs it. Two flows on one index with equal
+different configuration, a trigger field that does not exist, and a missing ``phy``
+line, or ``source`` line on the board, when the bring-up needs it. Two flows on one index with equal
 configuration are accepted and listed, because they share one sequence space.
 
 A rule answers late when service + jitter + 3 exceeds the timeout limit of its pool
@@ -504,8 +516,9 @@ marked is a warning, so the intent of each late setting is written in the file.
 5.3 Example
 ~~~~~~~~~~~
 
-The file below sets one flow through all four pools, hangs pool 2 for port nibble 1, and
-captures from a flow's first tag release.
+The file below sends flow ``web`` through all four pools and flow ``dns`` through pools 2
+and 3. Pool 2 hangs on destination nibble 1, which is ``dns`` at its first pass, pool 1
+answers ``web`` late, and the capture fires on the first tag release of ``web``.
 
 .. code-block:: text
 
@@ -533,7 +546,8 @@ back. A difference fails the step and lists each register.
 4. The flow table, 4,096 entries (FT_INDEX, FT_CONFIG, FT_COMMAND = 2).
 5. MAC_ADDR_HI, then MAC_ADDR_LO, READ_DELAY_CONTROL = 1, and RX_DELAY where the file
    gives it.
-6. The trace depths, triggers, mode, EVENT_ENABLE and offload, with the capture disarmed.
+6. A clear of the capture, then the trace depths, triggers, mode, EVENT_ENABLE and
+   offload.
 
 A flow entry is read back by writing FT_INDEX and FT_COMMAND = 1, reading FT_COMMAND until
 busy is clear and then reading FT_CONFIG. A merge leaves the sequence fields alone, so the
@@ -590,9 +604,10 @@ minimum gap.
 A capture meant for replay is taken by one capture device on both ports, with nanosecond
 timestamps and the FCS kept, and it starts before the core reset of the run (section 7.1).
 The replay is then exact in the sense of section 7.3. A capture that breaks any of these
-is still replayed, and the comparison marks it approximate. The host records each pcap
-file with its magic, FCS bits and the engineer's statement of the device and start
-(``trace compare --pcap-device one|two --pcap-from-reset yes|no``) in the decoded header.
+is still replayed, and the comparison marks it approximate. The host reads the magic and
+FCS bits from the files themselves, and the engineer states the rest to ``trace compare``
+(``--pcap-device one|two``, ``--pcap-from-reset yes|no``). Without the statements the
+comparison takes two devices and a start after the reset.
 
 -------------
 7 Trace
@@ -609,8 +624,12 @@ STATUS.core_reset_seen, writes RESET_REQ bit 0 and waits for the response. It th
 synchronizer of STATUS, checks that STATUS shows core_reset_seen and the core bit clear,
 and arms. The flow-table sweep after the reset takes at least 4,096 cycles (82 us), so the
 arm lands before 0x70 is stored. The host reads TRACE_CTRL[0] back and arms again if it
-reads 0. The window is then the sweep-done word and the 4,095 words after it. Any other capture uses the triggers of the
-file and is compared as approximate.
+reads 0. The window is then the sweep-done word and the 4,095 words after it. Any other
+capture uses the triggers of the file and is compared as approximate.
+
+``trace replay`` makes the simulation side. It runs the same procedure on the simulated
+board with the same configuration and, once the capture is armed and ``core_ready`` is
+set, queues the pcap file of each port with ``rx``. Its decoded header names the files.
 
 The host reads the window from the offload stream (TRACE_CTRL.offload 1) and fills any
 index that a session restart lost through READ_INDEX and READ_DATA. It then reads
@@ -635,15 +654,15 @@ Header item            Content
 ``# trigger1``         each field as ``name=value``, ``name=value/mask`` or ``name=any``
 ``# trigger2``         as trigger 1
 ``# config``           file name and SHA-256
-``# pcap``             port, file name, SHA-256, ``ns|us``, ``fcs|nofcs``, device and
-                       start as stated
+``# pcap``             port, file name, SHA-256, ``ns|us`` and ``fcs|nofcs``, in a
+                       simulation trace only
 =====================  =================================================================
 
 Each word then gives one line of whitespace-separated tokens: the window index (four
 digits), the time, ``u`` and the unit, the code, the event name, the fields as
 ``key=value``, the marks and the raw word as ``w=`` and 18 hex digits. The time is the
-timestamp unwrapped over the window in clk_core cycles: 2^23 is added whenever a timestamp
-falls more than 2^22 below the largest seen so far. The marks are ``t1`` and ``t2`` where
+timestamp unwrapped over the window in clk_core cycles, with 2^23 added whenever a
+timestamp falls more than 2^22 below the largest seen so far. The marks are ``t1`` and ``t2`` where
 the word matches a trigger by the configured value and mask, and ``fire`` at
 TRIGGER_INDEX. For example:
 
@@ -658,12 +677,12 @@ section 3.6.
 =========  ======================  ====================  =========================================
 Code       Name                    Fields                Note
 =========  ======================  ====================  =========================================
-0x10+p     ``inP.accept``          flow, tag, seq
-0x12+p     ``inP.drop``            flow, tag, seq        tag 0
-0x14+p     ``inP.no_flow``         flow, tag, seq
+0x10+p     ``inP.accept``          flow
+0x12+p     ``inP.drop``            none
+0x14+p     ``inP.no_flow``         flow
 0x20       ``issue``               flow, tag, seq
-0x21       ``tag_release``         flow, tag, seq
-0x22       ``ft_write``            flow, tag, seq
+0x21       ``tag_release``         flow, tag
+0x22       ``ft_write``            flow
 0x30+r     ``rpR.store``           flow, tag, seq
 0x34+r     ``rpR.release``         flow, tag, seq        also a skip that arrived as a skip
 0x38+r     ``rpR.skip_drop``       flow, tag, seq        drop, port down or lost descriptor
@@ -681,13 +700,13 @@ Code       Name                    Fields                Note
 0x64+p     ``macP.xoff``           none
 0x66+p     ``macP.xon``            none
 0x70       ``sweep_done``          none
-0x71       ``ecc_single``          flow, tag, seq        unit says where
-0x72       ``ecc_double``          flow, tag, seq        unit says where
+0x71       ``ecc_single``          flow, tag, seq        unit says where, fields as emitted
+0x72       ``ecc_double``          flow, tag, seq        unit says where, fields as emitted
 other      ``unknown``             flow, tag, seq        counted in the summary
 =========  ======================  ====================  =========================================
 
-Flow and handle are hexadecimal, tag and seq decimal. A word whose fields should be zero
-and are not gets the mark ``odd``.
+Flow and handle are hexadecimal, tag and seq decimal. A field that the table does not
+name is printed only when it is not zero, and the word then gets the mark ``odd``.
 
 7.3 Comparison
 ~~~~~~~~~~~~~~
@@ -697,17 +716,19 @@ and configuration, made by the same host procedure on the simulated board. Packe
 keyed by flow index and sequence number, which both count from the core reset. The items
 below are compared for every key issued in both traces.
 
-=====================================  ============================================================
-Compared                               Taken from
-=====================================  ============================================================
-issue and ingress port                 ``issue``, ``inP.accept``
-outcome at each reorder point          one of ``rpR.release``, ``rpR.skip_drop``,
-                                       ``rpR.skip_exception``, or none
-timeouts and late answers per pool     ``poolK.timeout``, ``poolK.late``
-egress                                 ``egQ.queue`` with its port, or ``eg.skip``
-each flow's egress order               the sequence numbers of ``egQ.queue`` of the flow in order
-drops at ingress, per port             counts of ``inP.drop`` and ``inP.no_flow``
-=====================================  ============================================================
+=======================================  ============================================================
+Compared                                 Taken from
+=======================================  ============================================================
+issue                                    ``issue``
+outcome at each reorder point            one of ``rpR.release``, ``rpR.skip_drop``,
+                                         ``rpR.skip_exception``, or none
+timeouts and late answers per pool       ``poolK.timeout``, ``poolK.late``
+egress                                   ``egQ.queue`` with its port, or ``eg.skip``
+each flow's egress order                 the sequence numbers of ``egQ.queue`` of the flow in order
+frames accepted and dropped at ingress   counts of ``inP.accept`` by port and flow, of
+                                         ``inP.no_flow`` by port and flow and of ``inP.drop``
+                                         by port
+=======================================  ============================================================
 
 Timestamps, tags, ``store`` events, pool dispatches and returns, the order between flows
 and the sent and port-down events are not compared. They depend on the pools' LFSR hold
@@ -783,22 +804,22 @@ reading. The simulated board must pass every step.
 ====  ==================  ==========================================  ========================================
 Step  Name                Expected reading                            A failure means
 ====  ==================  ==========================================  ========================================
-1     identify            ID 0x5FC0_0001, the cycle count advancing   no answer: USB or FPGA not configured.
-                                                                      Wrong ID: another bitstream
+1     identify            ID 0x5FC0_0001, the cycle count advancing   no answer from USB or an unconfigured
+                                                                      FPGA, a wrong ID from another bitstream
 2     status              STATUS[2] and [1] set, [8:3] zero apart     a domain held in reset, its clock
                           from rx0 and rx1 before the PHYs run        missing
 3     clocks              cycles a wall second 50 M within 0.1 %      PLL or oscillator wrong
                           (board only). REFRESHES0 difference over
                           the cycle difference 125 / (50 x 960) =
                           0.0026 within 1 %, no traffic
-4     SDRAM               PB_STATUS[3:0] 0xF, FREE_COUNT0 and 1       no window (READ_DELAY bit 9 clear):
-                          2,047, READ_DELAYd bits 8 and 9 set,        the read timing of Specification,
-                          READ_WINDOWd width as Specification,        section 10.4 does not hold
+4     SDRAM               PB_STATUS[3:0] 0xF, FREE_COUNT0 and 1       READ_DELAY bit 9 clear when the read
+                          2,047, READ_DELAYd bits 8 and 9 set,        timing of Specification, section 10.4
+                          READ_WINDOWd width as Specification,        does not hold
                           section 10.4 gives
-5     PHY                 PHY_CTRL 0, after 10 ms MDIO registers 2    no answer (0xFFFF): PHY address,
-                          and 3 equal the ``phy id``, register 0      MDC/MDIO or PHY reset
+5     PHY                 PHY_CTRL 0, after 10 ms MDIO registers 2    0xFFFF from a wrong PHY address,
+                          and 3 equal the ``phy id``, register 0      MDC/MDIO or a PHY held in reset
                           equals ``bmcr`` (0x1140)
-6     link                LINK_STATUS [0], [1] and [3] set within     no link: cable, partner or
+6     link                LINK_STATUS [0], [1] and [3] set within     cable, link partner or
                           5 s, STATUS rx bits clear                   auto-negotiation
 7     receive sweep       a window as section 9.2, RX_DELAY set to    see section 9.2
                           its center
@@ -809,7 +830,7 @@ Step  Name                Expected reading                            A failure 
                           those whose rules pass at every pass,
                           TIMEOUTS and DROPS by the others, no
                           error counter changes
-10    trace               a capture from a core reset (section 7.1)   lost events: fewer units enabled
+10    trace               a capture from a core reset (section 7.1)   lost events call for fewer units
                           with LOST_EVENTS 0 and a word for each of
                           the first traffic's events
 ====  ==================  ==========================================  ========================================
@@ -895,6 +916,7 @@ Command                            Action
 ``trace arm FILE [--reset]``       verifies the configuration and arms, from a core reset with
                                    ``--reset`` (section 7.1)
 ``trace read OUT``                 waits for done and writes the decoded trace
+``trace replay FILE PCAP0 PCAP1``  the simulation side of a comparison (section 7.1)
 ``trace compare LAB SIM``          compares two decoded traces (section 7.3)
 ``bringup FILE [--steps A-B]``     the steps of section 9.1
 ``sweep P FILE``                   the receive sweep of one port
