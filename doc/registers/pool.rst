@@ -40,7 +40,7 @@ Offset  Name               Bits     Access  Reset        Description
 0x03C   EXC_LOG_DATA1      [11:0]   RO      0            Oldest record: flow
 \       \                  [13:12]  RO      0            Oldest record: record number, modulo 4
 \       \                  [31:16]  RO      0            Oldest record: ingress timestamp of the packet
-0x040   EXC_LOG_POP        [1:0]    WO      \-           Removes the oldest record if its number is written
+0x040   EXC_LOG_POP        [1:0]    WO      0            Removes the oldest record if its number is written
 ======  =================  =======  ======  ===========  ==============================================
 
 RULE_INDEX, POOL_CTRL, TIMEOUT_LIMIT and the rule table are configuration. Only power-on

@@ -30,9 +30,9 @@ Offset  Name           Bits     Access  Reset   Description
 0x020   TRIG_MASK1     [31:0]   RW      0       Trigger mask, word bits [63:32]
 0x024   TRIG_MASK2     [7:0]    RW      0       Trigger mask, word bits [71:64]
 0x028   READ_INDEX     [11:0]   RW      0       Window index of the next register read
-0x02C   READ_DATA0     [31:0]   RO      -       Fetches the word at READ_INDEX, returns bits [31:0]
-0x030   READ_DATA1     [31:0]   RO      -       Bits [63:32] of the last fetched word
-0x034   READ_DATA2     [7:0]    RO      -       Bits [71:64] of the last fetched word; steps READ_INDEX
+0x02C   READ_DATA0     [31:0]   RO      0       Fetches the word at READ_INDEX, returns bits [31:0]
+0x030   READ_DATA1     [31:0]   RO      0       Bits [63:32] of the last fetched word
+0x034   READ_DATA2     [7:0]    RO      0       Bits [71:64] of the last fetched word; steps READ_INDEX
 0x038   LOST_EVENTS    [31:0]   RO      0       Events dropped because their source queue was full
 0x03C   EVENT_ENABLE   [15:0]   RW      0xFFFF  Capture events of unit n when bit n is set
 0x040   TRIGGER_INDEX  [11:0]   RO      0       Window index of the trigger word, once triggered
