@@ -20,6 +20,8 @@ Offset  Name             Bits     Access  Reset        Description
 0x00C   SCRATCH          [31:0]   RW      0            Free for software
 0x010   USB_BAD_OPCODE   [31:0]   RO      0            Bytes the USB parser discarded as a first byte
 0x014   RB_TIMEOUTS      [31:0]   RO      0            Accesses answered by the bus time-out
+0x018   CYCLE_LO         [31:0]   RO      0            clk_core cycles [31:0], a read latches [63:32]
+0x01C   CYCLE_HI         [31:0]   RO      0            clk_core cycles [63:32] latched by CYCLE_LO
 ======  ===============  =======  ======  ===========  =====================================================
 
 core_reset_seen is set by a write of RESET_REQ with bit 0 set, in the same bus cycle, and

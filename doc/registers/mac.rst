@@ -41,6 +41,8 @@ Offset  Name               Bits     Access  Reset        Description
                                             + p          reset value 02-00-00-00-00-01 + p. A write
                                                          commits the whole address
 0x040   PHY_CTRL           [0]      RW      0            Hold the PHY in reset (``eth_rst_n`` low)
+0x044   RX_DELAY           [6:0]    RW      27           Delay of every RX data and RX_CTL input in taps
+\       \                  [31]     RO      0            Busy, the delay line is moving to the target
 ======  =================  =======  ======  ===========  ===============================================
 
 The receive counters (0x000 to 0x010 and 0x028) count in the rxc domain and the transmit
