@@ -22,7 +22,7 @@ SIM_ECP5    := $(sort $(wildcard sim/ecp5/*.v))
 LPF         := constr/sfc_top.lpf
 TOP         := sfc_top
 
-.PHONY: all ci ci-steps test pins settings lint unit top synth pack pack-log floors pnr full mutants model clean tools-check
+.PHONY: all ci ci-steps test pins settings regmap lint unit top synth pack pack-log floors pnr full mutants model clean tools-check
 
 all: test
 
@@ -34,7 +34,7 @@ all: test
 ci: tools-check
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: pins settings lint unit top synth pack mutants
+ci-steps: pins settings regmap lint unit top synth pack mutants
 
 test: ci
 
@@ -49,6 +49,9 @@ pins:
 
 settings:
 	python3 tools/flow_check.py
+
+regmap:
+	python3 tools/regmap.py --check
 
 lint:
 	mkdir -p $(BUILD)/lint
