@@ -469,7 +469,11 @@ def compare_page(window, path):
         if access != source_access:
             problems.append(f"{where}: {label} access is {access} on the page, {source_access} in the source")
         if (value, step) != (source_reset, source_step):
-            shown = "none" if source_reset is None else f"0x{source_reset:X}" + (" + p" if source_step else "")
+            if source_reset is None:
+                shown = "none"
+            else:
+                shown = f"0x{source_reset:X}" if reset_text.startswith("0x") else str(source_reset)
+                shown += " + p" if source_step else ""
             problems.append(f"{where}: {label} reset is {reset_text} on the page, {shown} in the source")
     for register in window.registers:
         for field in register.fields:
@@ -528,7 +532,7 @@ def main():
     registers = sum(len(window.registers) for window in windows)
     fields = sum(len(register.fields) for window in windows for register in window.registers)
     if problems:
-        print(f"regmap.py: {len(problems)} differences")
+        print(f"regmap.py: {len(problems)} difference(s) from the source")
         return 1
     print(f"regmap.py: {len(windows)} windows, {registers} registers, {fields} fields agree with "
           f"{len(pages)} pages and the generated files")
