@@ -248,6 +248,29 @@ Window          Unit            Registers added beyond the fixed set
 0xA000          crossbar        every register, POOL_IN0 (0x000) to FROM_POOLS3 (0x02C)
 ==============  ==============  =======================================================================
 
+Every table below is checked against the register map source ``regmap/registers.toml``,
+from which the testbench header and the host tables are generated (``make regmap``, run in
+CI). The check fails on any offset, name, bits, access type or reset value that differs,
+and on a generated file that differs from what the source gives. The access types are
+those of section 3.2. The source also gives each field one of the check classes below,
+used when a test reads every register once in address order after bring-up, and the flags
+that limit a write test.
+
+===========  ===================================================================================
+Class, flag  Meaning
+===========  ===================================================================================
+reset        reads its reset value at any time before software writes it
+bringup      reads a value fixed by bring-up, given as a number or a rule over other fields
+             (PB_STATUS ready bits, FREE_COUNT 2,047, TAG_FREE 512, the centered read delay)
+live         moves on its own, so only its width is checked and the bits outside it read 0
+undefined    not compared
+action       a write starts something (a reset, trace arm or clear, a flow-table command, PHY
+             control, an MDIO access, an ECC injection, a log pop or an address commit)
+safe         a write test may write the field and restore it, never set on an action field
+read effect  a read changes state (CYCLE_LO latches CYCLE_HI, READ_DATA0 fetches a trace word,
+             READ_DATA2 steps READ_INDEX), so the register is read once only
+===========  ===================================================================================
+
 4.1 Global registers
 ~~~~~~~~~~~~~~~~~~~~
 
