@@ -178,7 +178,7 @@ def check_field(field, register):
                            f"{field.width}-bit field {field.bits_text()}")
     if field.action and field.safe:
         raise MapError(f"{where}: an action field cannot be marked safe")
-    if field.safe and not any(part in ("RW",) for part in types):
+    if field.safe and "RW" not in types:
         raise MapError(f"{where}: only an RW field can be marked safe, this one is {field.access}")
     if field.action and not any(part in WRITABLE for part in types):
         raise MapError(f"{where}: an action field must be writable, this one is {field.access}")
