@@ -39,6 +39,7 @@ class UsbFifo {
 
   void send(const std::vector<uint8_t>& bytes) { to_device_.insert(to_device_.end(), bytes.begin(), bytes.end()); }
   size_t pending_to_device() const { return to_device_.size(); }
+  void flush_to_device() { to_device_.clear(); }
   void throttle(simtime_t from, simtime_t until) { throttle_from_ = from; throttle_until_ = until; }
 
   std::function<void(simtime_t now, uint8_t byte)> on_byte;

@@ -33,7 +33,7 @@ VERILATOR := verilator --cc --exe --build -j $(JOBS) --timing --pins-inout-enabl
              -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
              --top-module sfc_top -CFLAGS "-O2 -I$(TB)" -o sfc_tb
 
-.PHONY: ci full coverage fourstate netlist selftest stub build clean
+.PHONY: ci full coverage fourstate netlist selftest stub build board board-smoke clean
 
 # ----------------------------------------------------------------------------
 # CI: short cases in both cell views, traces compared
@@ -133,6 +133,23 @@ $(BUILD)/stub/sfc_tb: $(TB)/stub/sfc_top.sv $(PRIMITIVES) $(TB_CPP) $(TB_H) Make
 	$(VERILATOR) --Mdir $(BUILD)/stub/obj $(TB)/stub/sfc_top.sv $(ROOT)/sim/ecp5/EHXPLLL.v $(TB_CPP) \
 	  > $(BUILD)/stub/build.log 2>&1 || { tail -40 $(BUILD)/stub/build.log; exit 1; }
 	cp $(BUILD)/stub/obj/sfc_tb $@
+
+# ----------------------------------------------------------------------------
+# Simulated board, model view
+# ----------------------------------------------------------------------------
+BOARD_CPP := $(addprefix $(TB)/,tb_common.cpp frame.cpp rgmii_phy.cpp sdram_model.cpp usb_host.cpp pcap.cpp board.cpp)
+
+board: $(BUILD)/board/sfc_board
+
+$(BUILD)/board/sfc_board: $(RTL) $(CELLS_model) $(PRIMITIVES) $(BOARD_CPP) $(TB_H) Makefile
+	@mkdir -p $(BUILD)/board
+	$(subst -o sfc_tb,-o sfc_board,$(VERILATOR)) --Mdir $(BUILD)/board/obj $(CELLS_model) $(PRIMITIVES) $(RTL) $(BOARD_CPP) \
+	  > $(BUILD)/board/build.log 2>&1 || { tail -40 $(BUILD)/board/build.log; exit 1; }
+	cp $(BUILD)/board/obj/sfc_board $@
+
+board-smoke: $(BUILD)/board/sfc_board
+	python3 board_smoke.py --board $(BUILD)/board/sfc_board --out $(BUILD)/board-smoke \
+	  --capture $(ROOT)/tests/cases/board_mixed.pcap
 
 clean:
 	rm -rf $(BUILD)

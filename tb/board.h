@@ -1,0 +1,64 @@
+// ============================================================================
+// board.h
+// Simulated board options and socket service
+// ============================================================================
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <string>
+#include <vector>
+
+#include "tb_common.h"
+
+struct BoardOptions {
+  int port = 7601;
+  std::string egress_dir = ".";
+  std::string rx_file[2];
+  std::string corner = "typical";
+  simtime_t time_limit = NEVER;      // simulated
+  double wall_limit = 0;             // seconds, 0 for none
+  uint64_t poll_steps = 4096;
+};
+
+// Returns false with `message` on an unknown option or a bad value
+bool parse_board_options(int argc, char** argv, BoardOptions& options, std::string& message);
+
+// PHY clock delay of RGMII-ID at each board corner
+bool corner_clock_delay(const std::string& corner, simtime_t& delay);
+
+// ----------------------------------------------------------------------------
+// Sockets
+// ----------------------------------------------------------------------------
+// One data client and one control client at a time, every call non-blocking.
+class BoardSockets {
+ public:
+  ~BoardSockets();
+  bool listen(int data_port, std::string& message);
+
+  // One non-blocking pass: accepts, reads and writes what is ready
+  void service();
+
+  bool data_connected() const { return data_fd_ >= 0; }
+  std::vector<uint8_t> take_from_client();
+  void to_client(uint8_t byte) { if (data_fd_ >= 0) outgoing_.push_back(byte); else dropped_to_client++; }
+  size_t outgoing() const { return outgoing_.size(); }
+
+  // Complete lines from the control client, and answers to it
+  bool next_command(std::string& line);
+  void answer(const std::string& line);
+
+  uint64_t sessions = 0, closes = 0, dropped_to_client = 0, refused = 0;
+
+ private:
+  void close_data();
+  void close_control();
+  static int listen_on(int port, std::string& message);
+
+  int data_listen_ = -1, control_listen_ = -1;
+  int data_fd_ = -1, control_fd_ = -1;
+  std::vector<uint8_t> incoming_;
+  std::deque<uint8_t> outgoing_;
+  std::string control_in_, control_out_;
+  std::deque<std::string> commands_;
+};
