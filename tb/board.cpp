@@ -190,7 +190,28 @@ void BoardSockets::service() {
   }
   if (::poll(fds, nfds_t(count), 0) <= 0) return;
 
-  // new clients, a second one of a kind is refused
+  // data stream
+  uint8_t buffer[16384];
+  // read up to the end of file, so that a close is seen in this pass
+  while (data_index >= 0 && data_fd_ >= 0 && (fds[data_index].revents & (POLLIN | POLLHUP | POLLERR))) {
+    ssize_t got = ::recv(data_fd_, buffer, sizeof buffer, 0);
+    if (got > 0) {
+      incoming_.insert(incoming_.end(), buffer, buffer + got);
+      continue;
+    }
+    if (got == 0 || (errno != EAGAIN && errno != EWOULDBLOCK)) close_data();
+    break;
+  }
+  if (data_index >= 0 && data_fd_ >= 0 && (fds[data_index].revents & POLLOUT)) {
+    size_t length = std::min(outgoing_.size(), sizeof buffer);
+    std::copy(outgoing_.begin(), outgoing_.begin() + long(length), buffer);
+    ssize_t sent = ::send(data_fd_, buffer, length, MSG_NOSIGNAL);
+    if (sent > 0) outgoing_.erase(outgoing_.begin(), outgoing_.begin() + sent);
+    else if (sent < 0 && errno != EAGAIN && errno != EWOULDBLOCK) close_data();
+  }
+
+  // New clients after the reads, so that a close and a new connection in
+  // one pass start a new session. A second client of a kind is refused.
   if (fds[0].revents & POLLIN) {
     int fd = accept_one(data_listen_);
     if (fd >= 0 && data_fd_ >= 0) {
@@ -209,21 +230,6 @@ void BoardSockets::service() {
     } else if (fd >= 0) {
       control_fd_ = fd;
     }
-  }
-
-  // data stream
-  uint8_t buffer[16384];
-  if (data_index >= 0 && (fds[data_index].revents & (POLLIN | POLLHUP | POLLERR))) {
-    ssize_t got = ::recv(data_fd_, buffer, sizeof buffer, 0);
-    if (got > 0) incoming_.insert(incoming_.end(), buffer, buffer + got);
-    else if (got == 0 || (errno != EAGAIN && errno != EWOULDBLOCK)) close_data();
-  }
-  if (data_index >= 0 && data_fd_ >= 0 && (fds[data_index].revents & POLLOUT)) {
-    size_t length = std::min(outgoing_.size(), sizeof buffer);
-    std::copy(outgoing_.begin(), outgoing_.begin() + long(length), buffer);
-    ssize_t sent = ::send(data_fd_, buffer, length, MSG_NOSIGNAL);
-    if (sent > 0) outgoing_.erase(outgoing_.begin(), outgoing_.begin() + sent);
-    else if (sent < 0 && errno != EAGAIN && errno != EWOULDBLOCK) close_data();
   }
 
   // control lines
@@ -611,11 +617,14 @@ int Board::run() {
   drive_inputs();
   top_->eval();
   uint64_t steps = 0;
+  double service_seconds = 0;
   int status = 0;
   while (!quit_ && !context_->gotFinish()) {
     step();
     if (++steps % options_.poll_steps) continue;
+    auto service_start = std::chrono::steady_clock::now();
     service();
+    service_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - service_start).count();
     if (stop_requested) break;
     if (now_ >= options_.time_limit) {
       std::printf("sfc_board: time limit of %.1f us reached\n", to_us(options_.time_limit));
@@ -632,9 +641,10 @@ int Board::run() {
   top_->final();
   for (auto& writer : egress_) writer.close();
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
-  std::printf("sfc_board stopped at %.1f us after %.1f s, %llu clk_core cycles, %llu sessions, %d model errors\n",
-              to_us(now_), wall, (unsigned long long)core_cycles_, (unsigned long long)sockets_.sessions,
-              errors().count());
+  std::printf("sfc_board stopped at %.1f us after %.1f s, %llu clk_core cycles, %llu steps, %llu sessions, "
+              "%d model errors\n", to_us(now_), wall, (unsigned long long)core_cycles_, (unsigned long long)steps,
+              (unsigned long long)sockets_.sessions, errors().count());
+  std::printf("sfc_board socket service took %.3f s of the %.1f s\n", service_seconds, wall);
   return status;
 }
 

@@ -149,7 +149,9 @@ $(BUILD)/board/sfc_board: $(RTL) $(CELLS_model) $(PRIMITIVES) $(BOARD_CPP) $(TB_
 
 board-smoke: $(BUILD)/board/sfc_board
 	python3 board_smoke.py --board $(BUILD)/board/sfc_board --out $(BUILD)/board-smoke \
-	  --capture $(ROOT)/tests/cases/board_mixed.pcap
+	  --capture $(ROOT)/tests/cases/board_mixed_p0.pcap \
+	  --pair $(addprefix $(ROOT)/tests/cases/,board_line64_p0.pcap board_line64_p1.pcap) \
+	  --extra $(addprefix $(ROOT)/tests/cases/,board_errors_p0.pcap board_nofcs_p0.pcap)
 
 clean:
 	rm -rf $(BUILD)
