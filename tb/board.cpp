@@ -48,7 +48,8 @@ static bool parse_time(const std::string& text, simtime_t& value) {
 }
 
 bool corner_clock_delay(const std::string& corner, simtime_t& delay) {
-  // the PHY keeps at least 1.2 ns of data valid around each edge
+  // The early and late corners put the RXC edge 1.2 ns from either data edge,
+  // the least data-valid time of the PHY (Specification, section 10.2).
   if (corner == "typical") delay = 2000 * PS;
   else if (corner == "early") delay = 1200 * PS;
   else if (corner == "late") delay = 2800 * PS;
@@ -294,7 +295,6 @@ class Board {
   std::string command(const std::string& line);
   std::string queue_capture(int port, const std::string& path);
   std::string queue_test_frames(int port, long count, long bytes);
-  void egress_frame(int port, const Bytes& frame_with_fcs, simtime_t start);
 
   VerilatedContext* context_;
   std::unique_ptr<Vsfc_top> top_;
@@ -349,7 +349,7 @@ Board::Board(VerilatedContext* context, const BoardOptions& options)
     phy_[p].on_received = [this](int port, const Bytes& frame, simtime_t start, simtime_t) {
       Bytes wire = frame;
       append_fcs(wire);
-      egress_frame(port, wire, start);
+      egress_[port].write(start, wire);
     };
     phy_[p].on_lost = [this](int port, const Bytes&, simtime_t, simtime_t) { lost_[port]++; };
     // rxc phase differs per port so the two RX domains never line up exactly
@@ -409,7 +409,7 @@ void Board::observe_outputs() {
     for (; pauses_written_[p] < phy_[p].pauses.size(); pauses_written_[p]++) {
       Bytes wire = build_pause(phy_[p].station, phy_[p].pauses[pauses_written_[p]].second);
       append_fcs(wire);
-      egress_frame(p, wire, phy_[p].pauses[pauses_written_[p]].first - simtime_t(wire.size() + 8) * 8 * NS);
+      egress_[p].write(phy_[p].pauses[pauses_written_[p]].first - simtime_t(wire.size() + 8) * 8 * NS, wire);
     }
 }
 
@@ -453,10 +453,6 @@ void Board::step() {
 // ----------------------------------------------------------------------------
 // Traffic
 // ----------------------------------------------------------------------------
-void Board::egress_frame(int port, const Bytes& frame_with_fcs, simtime_t start) {
-  egress_[port].write(start, frame_with_fcs);
-}
-
 std::string Board::queue_capture(int port, const std::string& path) {
   PcapFile file;
   std::string message;
@@ -566,8 +562,8 @@ std::string Board::command(const std::string& line) {
 void Board::service() {
   sockets_.service();
 
-  // A client close resets the FIFO chip: bytes not yet read by the design and
-  // bytes not yet sent to the client are gone.
+  // A client close acts as a bus reset of the FIFO chip and discards the bytes
+  // that the design has not read and those not yet sent to the client.
   if (sockets_.closes != closes_seen_) {
     closes_seen_ = sockets_.closes;
     usb_.flush_to_device();
@@ -625,7 +621,11 @@ int Board::run() {
     auto service_start = std::chrono::steady_clock::now();
     service();
     service_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - service_start).count();
-    if (stop_requested) break;
+    if (stop_requested) {
+      std::printf("sfc_board: stopped by a signal\n");
+      status = 4;
+      break;
+    }
     if (now_ >= options_.time_limit) {
       std::printf("sfc_board: time limit of %.1f us reached\n", to_us(options_.time_limit));
       status = 3;

@@ -247,14 +247,16 @@ def read_pcap(path):
     magic, _, _, _, _, _, link_type = struct.unpack("<IHHiIII", data[:24])
     if magic not in (0xA1B2C3D4, 0xA1B23C4D):
         raise SmokeFailure(f"{path}: magic 0x{magic:08x}")
-    frames = []
+    frames, stamps = [], []
     at = 24
     while at + 16 <= len(data):
-        _, _, captured, _ = struct.unpack("<IIII", data[at:at + 16])
+        seconds, fraction, captured, _ = struct.unpack("<IIII", data[at:at + 16])
         if at + 16 + captured > len(data):
             break
         frames.append(data[at + 16:at + 16 + captured])
+        stamps.append(seconds * 10**9 + fraction * (1 if magic == 0xA1B23C4D else 1000))
         at += 16 + captured
+    read_pcap.stamps = stamps
     return link_type, frames
 
 
@@ -360,13 +362,28 @@ def mark_traffic(board, args):
 def replay(board, args, plan, programmed):
     """Replays each capture of `plan` on its ports and checks the egress."""
     expected = [0, 0]
+    spans = {}
     for capture, ports in plan:
         once = expected_egress(capture, programmed)
+        span = read_pcap.stamps[-1] - read_pcap.stamps[0]
         expected = [e + len(ports) * o for e, o in zip(expected, once)]
         for port in ports:
+            sent = int(board.command_ok(f"rx_stats {port}")["sent"])
+            start = int(board.command_ok("time")["time_ps"])
             answer = board.command_ok(f"rx {port} {capture}")
+            spans[port] = (span, start, sent + int(answer["frames"]))
             print(f"{os.path.basename(capture)} on port {port}: {answer['frames']} frames, "
                   f"{answer['bad_fcs']} with a bad FCS, {answer['padded']} padded")
+
+    # The last frame of a capture goes out no earlier than its stamp says and,
+    # with no PAUSE from the design, within a few us of it.
+    for port, (span, start, total) in spans.items():
+        board.wait_for(lambda: int(board.command_ok(f"rx_stats {port}")["sent"]) >= total,
+                       f"port {port} to send {total} frames")
+        took = (int(board.command_ok("time")["time_ps"]) - start) / 1e6
+        print(f"port {port}: capture spans {span / 1e3:.1f} us, replay took {took:.1f} us")
+        if took < span / 1e3 or took > span / 1e3 + args.replay_slack_us:
+            raise SmokeFailure(f"port {port}: replay took {took:.1f} us for a capture of {span / 1e3:.1f} us")
     traffic(board, args, expected, " and ".join(os.path.basename(capture) for capture, _ in plan))
 
 
@@ -437,6 +454,9 @@ def run(args):
         if scratch != 0x5EED0002 or identity != ID_VALUE:
             raise SmokeFailure(f"second session reads SCRATCH 0x{scratch:08x}, ID 0x{identity:08x}")
         print("second session: SCRATCH and ID read back")
+        errors = int(board.command_ok("errors")["errors"])
+        if errors:
+            raise SmokeFailure(f"the board's models report {errors} errors (log {board.log_path})")
         board.command_ok("quit")
         board.process.wait(timeout=args.timeout)
         if board.process.returncode != 0:
@@ -458,6 +478,8 @@ def main():
     parser.add_argument("--wall-limit", type=float, default=600.0, help="run time of the board, seconds")
     parser.add_argument("--idle", type=float, default=2.0, help="idle time between the two time commands")
     parser.add_argument("--settle-us", type=float, default=100.0)
+    parser.add_argument("--replay-slack-us", type=float, default=20.0,
+                        help="replay time allowed beyond the span of a capture")
     args = parser.parse_args()
     try:
         run(args)
