@@ -2036,3 +2036,181 @@ Sequence mode fires without its first step              the trigger word does no
 ======================================================  ==========================================
 
 The fault on a pop in the cycle of a timeout is listed in section 6.8 as not covered.
+
+-------------------
+7 Simulated board
+-------------------
+
+The simulated board is ``sfc_top`` in the model view, built with the PHY, SDRAM, USB FIFO
+and MDIO models of the top-level testbench, and run without a reference model or a
+scoreboard. It stands in for the board on a host. It powers up as the testbench does,
+with ``rst_btn_n`` held low for 2 us, and both links come up by themselves because the
+PHY models start with link and receive clock present. From then on it runs free, also
+while no client is connected, so the design's own clocks and counters advance while the
+host sleeps. ``make -C tests/top board`` builds ``build/tb/board/sfc_board`` from
+``tb/board.cpp`` and ``tb/pcap.cpp`` in 44 seconds with four jobs.
+
+The loop is that of the testbench (section 1.1). Every 4,096 steps, about 2.5 us of
+simulated time or 120 clk_core cycles, it makes one non-blocking pass over its sockets.
+On a 15-core machine shared with other work, the board ran 3,033 us of simulated time in
+15 seconds (about 5,000 times slower than the board), and the socket passes took 0.013
+seconds of them. A pass at every step cut the rate to 2,400 us in the same 15 seconds.
+
+7.1 Options
+===========
+
+The options of ``sfc_board`` are listed below. A bad option or value, or a capture that
+cannot be read, stops it with exit status 2 before the simulation starts.
+
+==========================  ==================================================================
+Option                      Effect
+==========================  ==================================================================
+``--port N``                data port N and control port N + 1 on 127.0.0.1 (7601)
+``--egress DIR``            folder of ``egress0.pcap`` and ``egress1.pcap`` (the working
+                            folder)
+``--rx0 FILE``              capture replayed on port 0 from simulated time 0
+``--rx1 FILE``              capture replayed on port 1 from simulated time 0
+``--corner C``              ``typical``, ``early`` or ``late``: RXC 2.0, 1.2 or 2.8 ns after
+                            the data of both PHYs
+``--time-limit T``          stop at simulated time T (``us``, ``ms``, ``s``), exit status 3
+``--wall-limit S``          stop after S seconds of run time, exit status 3
+``--poll-steps N``          loop steps between socket passes (4,096)
+==========================  ==================================================================
+
+Frames of ``--rx0`` and ``--rx1`` that arrive before the MAC has left reset are lost, so a
+host normally queues its captures with ``rx`` once the design is configured. The board
+exits with status 0 after ``quit``, and with status 4 when a signal stops it.
+Both egress files are flushed after every frame and closed at the exit.
+
+7.2 Sockets
+===========
+
+The data port carries the USB FIFO byte stream and nothing else. Bytes from the client
+join the host-to-device queue of the FIFO model, and every byte the design writes goes to
+the client. One data client is served at a time, and a second connection is closed at
+once. A close acts as a bus reset of the FIFO chip. The bytes the design has not read and
+those the client has not received are discarded, and the next connection starts with
+empty queues. A byte already presented on the data lines at the close can still be read
+by the design. Answers to commands sent before the close can reach the next client, so a
+session starts with six zero bytes, a write of a token to SCRATCH and a read of SCRATCH,
+and discards every byte up to the read answer carrying the token. TXE# is held high while
+more than 256 KiB wait for the client.
+
+The control port takes one command a line and answers one line that starts with ``ok``
+or ``error``. The commands are listed below.
+
+========================  =======================================================================
+Command                   Answer and effect
+========================  =======================================================================
+``time``                  ``time_ps`` simulated time and ``core_cycles`` rising edges of
+                          clk_core counted by the board since time 0
+``rx P FILE``             queues a capture for port P behind the frames already queued, and
+                          gives its frames, those with a bad FCS and those padded
+``frames P N BYTES``      queues N good frames of BYTES bytes (64 to 1,518, FCS included) on
+                          port P, TCP from 10.P.0.1:1024 to 10.0.1.1:80
+``link P up|down``        link of the PHY of port P, in-band status and MDIO register 1
+``clock P stop|start``    receive clock of the PHY of port P
+``rx_stats P``            frames queued, pending and sent towards the design, frames cut,
+                          PAUSE sent, bad FCS, padded, link and clock state, egress frames
+                          written, PAUSE frames received and frames lost to a link that was
+                          down
+``errors``                errors reported by the models since time 0
+``quit``                  stops the board after the answer
+========================  =======================================================================
+
+7.3 Captures
+============
+
+The board reads classic pcap files with the nanosecond magic 0xA1B2_3C4D or the
+microsecond magic, in either byte order, and only the Ethernet link type. The FCS bits of
+the link-type word (bits [31:28] give the FCS length in 16-bit words when bit 26 is set,
+PCAP Capture File Format, section "LinkType and additional information") tell whether
+the frames carry their FCS. A frame without FCS shorter than 60 bytes is padded with
+zeros to 60 bytes, and the PHY model appends the FCS. A frame with FCS is sent as
+captured, runts and bad FCS included. A record cut by the snapshot length, a truncated
+file or another link type is refused with an ``error`` answer. Each frame keeps its
+offset from the first record of its capture, counted from the moment the capture is
+queued, and the PHY model never starts a frame less than 12 bytes after the last one or
+without its 8-byte preamble. Frames wait in the queue while the link is down, the
+receive clock is stopped or the partner honors a PAUSE.
+
+Egress frames are written with their FCS, the link-type word 0x2400_0001 and the time of
+their first preamble byte. PAUSE frames end in the PHY model, so the board writes each
+one rebuilt from its quanta and the station address.
+
+``tools/pcapgen.py`` writes the captures below to ``tests/cases``. Their flows are those
+of ``top_flows.inc``, whose entries can be written over the register bus, and
+``pcapgen.py --list-flows`` prints the index and FT_CONFIG value of each.
+
+========================  ======  =============================================================
+Capture                   Frames  Content
+========================  ======  =============================================================
+``board_line64_p0/p1``    120     64-byte frames at line rate, flows of port 0 and of port 1
+``board_mixed_p0/p1``     60      64 to 1,518 bytes at 80 percent of line rate
+``board_errors_p0``       40      every fifth frame a 44-byte runt with a good FCS, every fifth
+                                  a frame with its FCS inverted
+``board_nofcs_p0``        40      no FCS, every second frame 42 to 58 bytes long
+========================  ======  =============================================================
+
+7.4 Smoke test
+==============
+
+``make -C tests/top board-smoke`` starts the board on a free pair of ports and runs
+``tests/top/board_smoke.py`` against it. The script opens a session, reads ID and STATUS,
+waits for ``core_ready`` and both links, and sends ``time`` twice two seconds apart with
+both sockets idle. It then writes the pool seeds, the rules and the flow entries of
+``top_flows.inc`` and of the two test-frame flows in the order of the testbench's
+configuration, with FT_COMMAND polled after every entry, and checks that ``rx`` of a
+missing file answers ``error``. Each replay must take no less than the span of its
+capture and at most 20 us more. Each egress file must then hold exactly the good frames
+of programmed flows for its port, counted from the captures by the script, and
+TX_FRAMES and TX_PAUSE_FRAMES of each MAC must advance by the data and PAUSE frames
+written. After the traffic the script drops the link of port 0 and stops the receive
+clock of port 1 and waits for each to return in LINK_STATUS. It closes the data socket
+with a command cut short, and the next session must read its own token and ID. The
+models must report no error. Every wait is bounded by 120 seconds, and a board that
+exits, a socket that times out or a count that differs fails the test with a message.
+
+The traffic of one run on commit 346e58d is given below. The ``frames`` commands sent 20
+frames of 128 bytes on port 0 and 12 of 1,518 bytes on port 1. The test passed in 21.0
+seconds.
+
+=================================  =========  ===============  ================  ============
+Traffic                            Ports      Egress 0 and 1   Replay            Capture span
+=================================  =========  ===============  ================  ============
+``board_mixed_p0``                 0 and 1    30 and 90        301.3, 298.3 us   283.4 us
+``board_line64_p0`` and ``_p1``    0 and 1    120 and 120      90.0, 87.3 us     80.0 us
+``board_errors_p0``                0          6 and 18         156.8 us          150.7 us
+``board_nofcs_p0``                 0          10 and 30        126.7 us          114.9 us
+``frames`` commands                0 and 1    12 and 20        not measured
+=================================  =========  ===============  ================  ============
+
+The design sent two XOFF frames and one XON frame on each port during its own bring-up,
+and none during the traffic. The failure paths were each seen once: the board stopped by a
+signal in the middle of the first replay (``board exited with code 4``), one frame more
+expected at each egress (``timed out after 20.0 s waiting for ... egress frames [31,
+91]``) and one frame fewer (``egress pcap holds [30, 90] data frames, expected [29,
+89]``).
+
+7.5 Limits
+==========
+
+The board does not model the following.
+
+* The receive eye. The DELAYF and IDDRX1F models pass data without delay or checks, so
+  ``--corner`` moves the RXC edge of the PHY models but changes no captured bit, and a
+  sweep of the receive delay finds every tap passing.
+* The FCS value of a frame captured with a bad FCS. The PHY model sends the correct FCS
+  with its last byte inverted in four bits, which the MAC counts as an FCS error like
+  the captured value.
+* Frames the PHY model rejects on the transmit side (TX_ER, a bad preamble or FCS, a
+  size out of range). They are reported as model errors and are not written to the
+  egress files.
+* The cycle counter of the global window. ``core_cycles`` counts from time 0 and not
+  from the power-on reset release, so it differs from CYCLE_LO and CYCLE_HI by a
+  constant.
+* Timing of the USB FIFO beyond the FT232H-style model of section 1.4, and any latency
+  of the host's USB stack. The socket passes add up to 2.5 us of simulated time to each
+  exchange.
+* The PHY interrupt lines, held high, and MDIO registers other than those of the MDIO
+  model.
