@@ -60,7 +60,7 @@ extern "C" void tb_flowtable_release(int first_cycle, int valid_high) {
 
 // Ports sampled against the raw reset of the domain behind them, from the
 // monitor bound into sfc_top: faults as they happen, counts at the end
-static int port_closed_cycles[10];
+static int port_closed_cycles[14];
 
 extern "C" void tb_port_reset_error(const char* text) {
   errors().error(simtime_t(Verilated::threadContextp()->time()), "reset", text);
@@ -68,7 +68,7 @@ extern "C" void tb_port_reset_error(const char* text) {
 
 extern "C" void tb_port_reset_summary(int port, int closed_cycles, int transfers) {
   (void)transfers;
-  if (port >= 0 && port < 10) port_closed_cycles[port] = closed_cycles;
+  if (port >= 0 && port < 14) port_closed_cycles[port] = closed_cycles;
 }
 
 // Transfers aimed at the first cycle after an RX, USB or register-bus reset:
@@ -2450,8 +2450,8 @@ int Bench::run() {
   for (const auto& e : scenario_.events) {
     if (e.action != "reset" && e.action != "reset_straddle") continue;
     std::string domain = e.args.count("domain") ? e.args.at("domain") : "core";
-    int first = domain == "sys" ? 0 : domain == "core" ? 7 : domain == "usb" ? 9 : -1;
-    int last = domain == "sys" ? 6 : domain == "core" ? 8 : domain == "usb" ? 9 : -1;
+    int first = domain == "sys" ? 0 : domain == "core" ? 7 : domain == "usb" ? 13 : -1;
+    int last = domain == "sys" ? 6 : domain == "core" ? 12 : domain == "usb" ? 13 : -1;
     for (int port = first; port >= 0 && port <= last; port++)
       if (port_closed_cycles[port] == 0)
         errors().error(now_, "reset", strprintf("port %d of the reset monitor was never sampled in a %s reset", port,

@@ -259,36 +259,40 @@ bind sfc_top tx_ready_monitor u_tx_ready_monitor (
 // exercise it cannot pass unchecked (the bench checks the counts reported
 // at the end).
 module port_reset_monitor (
-  input logic       clk_core,
-  input logic       clk_sys,
-  input logic [1:0] rxc,
-  input logic       core_closing,
-  input logic       sys_closing,
-  input logic       rst_core_n,
-  input logic       rst_sys_n,
-  input logic       rst_usb_n,
-  input logic       pb_ready,
-  input logic [1:0] tx_valid,
-  input logic [1:0] tx_ready,
-  input logic [1:0] tx_fifo_write,
-  input logic [1:0] pb_wr_valid,
-  input logic [1:0] pb_wr_ready,
-  input logic [1:0] pb_rd_req_valid,
-  input logic [1:0] pb_rd_req_ready,
-  input logic [1:0] pb_fifo_push,
-  input logic [1:0] rx_fifo_valid,
-  input logic [1:0] rx_fifo_ready,
-  input logic [1:0] rx_fifo_push,
-  input logic       tr_valid,
-  input logic       tr_ready,
-  input logic       tr_push
+  input logic             clk_core,
+  input logic             clk_sys,
+  input logic [1:0]       rxc,
+  input logic             core_closing,
+  input logic             sys_closing,
+  input logic             rst_core_n,
+  input logic             rst_sys_n,
+  input logic             rst_usb_n,
+  input logic             pb_ready,
+  input logic [1:0]       tx_valid,
+  input logic [1:0]       tx_ready,
+  input logic [1:0]       tx_fifo_write,
+  input logic [1:0]       pb_wr_valid,
+  input logic [1:0]       pb_wr_ready,
+  input logic [1:0]       pb_rd_req_valid,
+  input logic [1:0]       pb_rd_req_ready,
+  input logic [1:0]       pb_fifo_push,
+  input logic [1:0]       rx_fifo_valid,
+  input logic [1:0]       rx_fifo_ready,
+  input logic [1:0]       rx_fifo_push,
+  input logic [1:0][1:0]  rdata_push,
+  input logic [1:0][1:0]  rdata_ready,
+  input logic [1:0][1:0]  rdata_write,
+  input logic             tr_valid,
+  input logic             tr_ready,
+  input logic             tr_push
 );
 
   import "DPI-C" function void tb_port_reset_error(input string text);
   import "DPI-C" function void tb_port_reset_summary(input int port, input int closed_cycles, input int transfers);
 
-  // ports: pb, tx0, tx1, pb_wr0, pb_wr1, pb_rd0, pb_rd1, rx0, rx1, trace
-  localparam int PORTS = 10;
+  // ports: pb, tx0, tx1, pb_wr0, pb_wr1, pb_rd0, pb_rd1, rx0, rx1,
+  // read data of device 0 port 0, 0 1, 1 0 and 1 1, trace
+  localparam int PORTS = 14;
 
   int closed_cycles [PORTS];
   int transfers     [PORTS];
@@ -301,6 +305,8 @@ module port_reset_monitor (
       3, 4:    return $sformatf("pb_wr %0d", port - 3);
       5, 6:    return $sformatf("pb_rd_req %0d", port - 5);
       7, 8:    return $sformatf("RX FIFO %0d", port - 7);
+      9, 10, 11, 12:
+               return $sformatf("read data %0d.%0d", (port - 9) / 2, (port - 9) % 2);
       default: return "trace stream";
     endcase
   endfunction
@@ -340,9 +346,17 @@ module port_reset_monitor (
     end
   end
 
+  // clk_core behind the read-data FIFOs, whose writer is the SDRAM controller
+  always @(posedge clk_sys) begin
+    for (int d = 0; d < 2; d++)
+      for (int q = 0; q < 2; q++)
+        check(9 + 2 * d + q, !rst_core_n, rdata_ready[d][q], (rdata_push[d][q] && rdata_ready[d][q]) ||
+                                                              rdata_write[d][q]);
+  end
+
   // usb_clk behind the trace stream
   always @(posedge clk_core) begin
-    check(9, !rst_usb_n, tr_ready, (tr_valid && tr_ready) || tr_push);
+    check(13, !rst_usb_n, tr_ready, (tr_valid && tr_ready) || tr_push);
   end
 
   // Warning lengths: clk_core edges from core_closing to rst_core_n, and
@@ -390,7 +404,7 @@ module port_reset_monitor (
   final
     for (int i = 0; i < PORTS; i++) begin
       if (closed_cycles[i] != 0)
-        $display("port_reset_monitor: %-12s %0d cycles sampled in reset, %0d transfers, %0d faults",
+        $display("port_reset_monitor: %-13s %0d cycles sampled in reset, %0d transfers, %0d faults",
                  port_name(i), closed_cycles[i], transfers[i], faults[i]);
       tb_port_reset_summary(i, closed_cycles[i], transfers[i]);
     end
@@ -418,6 +432,12 @@ bind sfc_top port_reset_monitor u_port_reset_monitor (
   .rx_fifo_valid   ({g_mac[1].u_mac.rx_fifo_valid, g_mac[0].u_mac.rx_fifo_valid}),
   .rx_fifo_ready   ({g_mac[1].u_mac.rx_fifo_ready, g_mac[0].u_mac.rx_fifo_ready}),
   .rx_fifo_push    ({g_mac[1].u_mac.u_rx_fifo.push, g_mac[0].u_mac.u_rx_fifo.push}),
+  .rdata_push      (u_pbuf.ctrl_rdata_push),
+  .rdata_ready     (u_pbuf.u_manager.rfifo_push_ok),
+  .rdata_write     ({u_pbuf.u_manager.g_fifo[1].g_port[1].u_rdata.push,
+                     u_pbuf.u_manager.g_fifo[1].g_port[0].u_rdata.push,
+                     u_pbuf.u_manager.g_fifo[0].g_port[1].u_rdata.push,
+                     u_pbuf.u_manager.g_fifo[0].g_port[0].u_rdata.push}),
   .tr_valid        (tr_valid),
   .tr_ready        (tr_ready),
   .tr_push         (u_usb.u_trace_fifo.push)
