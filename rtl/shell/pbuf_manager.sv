@@ -11,6 +11,7 @@ module pbuf_manager
   input  logic                           clk_sys,
   input  logic                           rst_sys_n,
   input  logic                           sys_closing,
+  input  logic                           core_closing,
 
   // --------------------------------------------------------------------------
   // Packet-buffer boundary, clk_core
@@ -322,9 +323,20 @@ module pbuf_manager
   sdram_cmd_t [1:0]              cfifo_data;
   logic [1:0][CMD_LEVEL_W-1:0]   cfifo_level;
   logic [1:0][1:0]               rfifo_valid;
+  logic [1:0][1:0]               rfifo_room_sys;
   logic [1:0][1:0]               rfifo_push_ok;
+  logic                          core_closing_sys;
   logic [1:0][1:0]               rfifo_ready;
   logic [1:0][1:0][63:0]         rfifo_data;
+
+  // The read-data ports close ahead of a requested core reset, because the
+  // FIFOs see the reader's reset only through their own synchronizer. Words
+  // of a read cut by the warning are dropped here, and the controller
+  // abandons the rest of that read when the command FIFO flushes.
+
+  // crossing: core reset warning, clk_core to clk_sys
+  sync_2ff #(.RESET_VALUE(1'b1)) u_core_closing_sync (
+    .clk (clk_sys), .rst_n (rst_sys_n), .async_in (core_closing), .sync_out (core_closing_sys));
 
   for (genvar d = 0; d < 2; d++) begin : g_fifo
     // crossing: write data, clk_core to clk_sys
@@ -379,8 +391,8 @@ module pbuf_manager
       async_fifo #(.WIDTH(64), .DEPTH(RDATA_DEPTH)) u_rdata (
         .wr_clk      (clk_sys),
         .wr_rst_n    (rst_sys_n),
-        .wr_valid    (ctrl_rdata_push[d][q]),
-        .wr_ready    (rfifo_push_ok[d][q]),
+        .wr_valid    (ctrl_rdata_push[d][q] && !core_closing_sys),
+        .wr_ready    (rfifo_room_sys[d][q]),
         .wr_data     (ctrl_rdata[d]),
         .wr_level    (),
         .rd_clk      (clk_core),
@@ -391,6 +403,8 @@ module pbuf_manager
         .rd_level    (),
         .rd_flushing ()
       );
+
+      assign rfifo_push_ok[d][q] = rfifo_room_sys[d][q] && !core_closing_sys;
     end
   end
 
@@ -679,12 +693,13 @@ module pbuf_manager
     end
   end
 
-  // Every read-data push must find room, except while a flush drops it.
+  // Every read-data push must find room, except while a core reset or its
+  // warning drops it.
   always_ff @(posedge clk_sys) begin
     if (rst_sys_n) begin
       for (int d = 0; d < 2; d++)
         for (int q = 0; q < 2; q++)
-          assert (!ctrl_rdata_push[d][q] || rfifo_push_ok[d][q] || ctrl_cmd_flush[d])
+          assert (!ctrl_rdata_push[d][q] || rfifo_push_ok[d][q] || ctrl_cmd_flush[d] || core_closing_sys)
             else $error("pbuf: read data for device %0d port %0d overflowed its FIFO", d, q);
     end
   end

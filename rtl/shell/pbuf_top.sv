@@ -20,6 +20,7 @@ module pbuf_top
   input  logic                clk_sys,
   input  logic                rst_sys_n,
   input  logic                sys_closing,
+  input  logic                core_closing,
   input  logic                rst_rb_n,
   input  logic                rb_phase,
 
@@ -114,6 +115,7 @@ module pbuf_top
     .clk_sys          (clk_sys),
     .rst_sys_n        (rst_sys_n),
     .sys_closing      (sys_closing),
+    .core_closing     (core_closing),
     .pb_alloc_valid   (pb_alloc_valid),
     .pb_alloc_ready   (pb_alloc_ready),
     .pb_alloc_handle  (pb_alloc_handle),

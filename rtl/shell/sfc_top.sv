@@ -379,6 +379,7 @@ module sfc_top
     .clk_sys          (clk_sys),
     .rst_sys_n        (rst_sys_pbuf_n),
     .sys_closing      (sys_closing),
+    .core_closing     (core_closing),
     .rst_rb_n         (rst_rb_n),
     .rb_phase         (rb_phase),
     .rb_valid         (shell_valid[3]),

@@ -114,16 +114,18 @@ fourstate:
 # ----------------------------------------------------------------------------
 # Planted faults: each run must fail
 # ----------------------------------------------------------------------------
-PLANTS := double_free trcd trp tras twr refresh latency
+PLANTS := double_free trcd trp tras twr refresh latency no_core_warning
 
-flags_double_free :=
-flags_trcd        := +define+TB_T_RCD=2
-flags_trp         := +define+TB_T_RP=2
-flags_tras        := +define+TB_T_RAS=4
-flags_twr         := +define+TB_T_WR=1
-flags_refresh     := +define+TB_REFRESH_INTERVAL=1100
-flags_latency     := +define+TB_READ_LATENCY=6
-args_double_free  := +plant_double_free
+flags_double_free     :=
+flags_trcd            := +define+TB_T_RCD=2
+flags_trp             := +define+TB_T_RP=2
+flags_tras            := +define+TB_T_RAS=4
+flags_twr             := +define+TB_T_WR=1
+flags_refresh         := +define+TB_REFRESH_INTERVAL=1100
+flags_latency         := +define+TB_READ_LATENCY=6
+flags_no_core_warning :=
+args_double_free      := +plant_double_free
+args_no_core_warning  := +plant_no_core_warning
 
 selfcheck: $(addprefix plant-,$(PLANTS))
 	@cat $(addsuffix /result.txt,$(addprefix $(BUILD)/plant_,$(PLANTS)))

@@ -15,6 +15,7 @@ module grant_timing_harness
   input  logic                     clk_sys,
   input  logic                     rst_sys_n,
   input  logic                     sys_closing,
+  input  logic                     core_closing,
 
   input  logic [1:0]               word_valid,
   input  logic [1:0][11:0]         word_handle,
@@ -139,6 +140,7 @@ module grant_timing_harness
   // --------------------------------------------------------------------------
   logic                      rst_core_n_q;
   logic                      sys_closing_q;
+  logic                      core_closing_q;
   logic [1:0]                pb_alloc_ready_q;
   logic [1:0]                pb_rd_ready_q;
   logic                      pb_free_valid_q;
@@ -166,6 +168,7 @@ module grant_timing_harness
   always_ff @(posedge clk_core) begin
     rst_core_n_q     <= rst_core_n;
     sys_closing_q    <= sys_closing;
+    core_closing_q   <= core_closing;
     pb_alloc_ready_q <= pb_alloc_ready;
     pb_rd_ready_q    <= pb_rd_ready;
     pb_free_valid_q  <= pb_free_valid;
@@ -225,6 +228,7 @@ module grant_timing_harness
     .clk_sys          (clk_sys),
     .rst_sys_n        (rst_sys_n),
     .sys_closing      (sys_closing_q),
+    .core_closing     (core_closing_q),
     .pb_alloc_valid   (pb_alloc_valid_d),
     .pb_alloc_ready   (pb_alloc_ready_q),
     .pb_alloc_handle  (pb_alloc_handle_d),

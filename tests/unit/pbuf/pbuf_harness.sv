@@ -97,6 +97,7 @@ module pbuf_harness (
     .clk_sys          (clk_sys),
     .rst_sys_n        (rst_sys_n),
     .sys_closing      (1'b0),
+    .core_closing     (1'b0),
     .rst_rb_n         (rst_core_n),
     .rb_phase         (rb_phase),
     .rb_valid         (lfsr[0]),

@@ -57,6 +57,7 @@ module tb_pbuf;
   logic rst_core_n = 1'b0;
   logic rst_sys_n  = 1'b0;
   logic sys_closing = 1'b0;
+  logic core_closing = 1'b1;
   logic rst_rb_n   = 1'b0;
   logic por_n      = 1'b0;
 
@@ -137,6 +138,7 @@ module tb_pbuf;
     .clk_sys          (clk_sys),
     .rst_sys_n        (rst_sys_n),
     .sys_closing      (sys_closing),
+    .core_closing     (core_closing),
     .rst_rb_n         (rst_rb_n),
     .rb_phase         (rb_phase),
     .rb_valid         (rb_valid),
@@ -609,6 +611,43 @@ module tb_pbuf;
   end
 
   // --------------------------------------------------------------------------
+  // Read-data ports around a core reset
+  // --------------------------------------------------------------------------
+  // Sampled at clk_sys, as the controller sees them, against the raw core
+  // reset: no read-data FIFO may be ready or written while it is low. Words
+  // that the controller returns into a closed port are counted, so a run
+  // shows whether a read was cut.
+  int rdata_reset_samples;
+  int rdata_dropped;
+  bit plant_no_core_warning;
+
+  always @(posedge clk_sys) begin
+    if (rst_sys_n && !rst_core_n) begin
+      rdata_reset_samples++;
+      for (int d = 0; d < 2; d++)
+        for (int q = 0; q < 2; q++)
+          if (dut.u_manager.rfifo_push_ok[d][q])
+            fail($sformatf("read-data FIFO %0d.%0d open while the core is in reset", d, q));
+      if ({dut.u_manager.g_fifo[1].g_port[1].u_rdata.push, dut.u_manager.g_fifo[1].g_port[0].u_rdata.push,
+           dut.u_manager.g_fifo[0].g_port[1].u_rdata.push, dut.u_manager.g_fifo[0].g_port[0].u_rdata.push} != 4'b0000)
+        fail("read data written into a FIFO whose reader is in reset");
+    end
+    if (rst_sys_n)
+      rdata_dropped += $countones(dut.ctrl_rdata_push & ~dut.u_manager.rfifo_push_ok);
+  end
+
+  // a read returning data with at least 20 words still to come on either device
+  bit long_read;
+
+  always @(posedge clk_sys)
+    long_read = (dut.g_device[0].u_ctrl.current.valid && dut.g_device[0].u_ctrl.current.kind == pbuf_pkg::CMD_READ &&
+                 dut.g_device[0].u_ctrl.return_valid != '0 &&
+                 10'(dut.g_device[0].u_ctrl.beat) + 10'd40 < {1'b0, dut.g_device[0].u_ctrl.current.words_m1, 1'b0}) ||
+                (dut.g_device[1].u_ctrl.current.valid && dut.g_device[1].u_ctrl.current.kind == pbuf_pkg::CMD_READ &&
+                 dut.g_device[1].u_ctrl.return_valid != '0 &&
+                 10'(dut.g_device[1].u_ctrl.beat) + 10'd40 < {1'b0, dut.g_device[1].u_ctrl.current.words_m1, 1'b0});
+
+  // --------------------------------------------------------------------------
   // Register bus master
   // --------------------------------------------------------------------------
   // The bench stands in for the fabric, which holds a valid for at most 16
@@ -779,7 +818,7 @@ module tb_pbuf;
     errors_at_start = errors;
     fork
       begin repeat (16) @(posedge clk_sys); rst_sys_n <= 1'b1; end
-      begin core_cycles(16); rst_core_n <= 1'b1; rst_rb_n <= 1'b1; end
+      begin core_cycles(16); rst_core_n <= 1'b1; rst_rb_n <= 1'b1; @(posedge clk_core); core_closing <= 1'b0; end
       begin core_cycles(4); por_n <= 1'b1; end
     join
     released = $realtime;
@@ -1060,13 +1099,31 @@ module tb_pbuf;
   task automatic test_core_reset();
     int          errors_at_start;
     int          errors_seen;
+    int          samples_before;
+    int          waited;
     logic [31:0] value;
     bit          acked;
     errors_at_start = errors;
     run_traffic(300, 60, 1514, 10, 20);
     core_cycles(3000);
 
+    // the warning starts while a long read returns its data
+    waited = 0;
+    while (!long_read && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!long_read)
+      fail("no long read found to cut with the core reset");
+
+    // As in sfc_reset, core_closing rises at a core edge, rst_core_n falls
+    // at the third core edge after it, and core_closing falls one core edge
+    // after the release.
+    samples_before = rdata_reset_samples;
+    rdata_dropped  = 0;
     @(posedge clk_core);
+    core_closing <= !plant_no_core_warning;
+    core_cycles(3);
     rst_core_n <= 1'b0;
     traffic_on = 0;
     core_cycles(CORE_RESET_CYCLES);
@@ -1082,8 +1139,15 @@ module tb_pbuf;
     owned[12'h123]        = 1;
     expect_error[12'h123] = 1;
     @(posedge clk_core);
+    core_closing <= 1'b0;
     if (pb_free_ready || pb_alloc_valid != 2'b00 || pb_ready)
       fail("ports open in the first cycle after the core reset");
+    if (rdata_reset_samples == samples_before)
+      fail("read-data ports never sampled in the core reset");
+    $display("  core reset: %0d read-data words dropped at the closed ports, %0d clk_sys edges sampled in reset",
+             rdata_dropped, rdata_reset_samples - samples_before);
+    if (rdata_dropped == 0 && !plant_no_core_warning)
+      fail("no read-data word was dropped at a closed port in the core reset");
     wait_pb_ready("core reset");
     wait (expect_queue[0].size() == 0 && read_queue[0].size() == 0);
     core_cycles(20);
@@ -1100,12 +1164,15 @@ module tb_pbuf;
 
     // A register read in the first bus cycle after a core reset that ends
     // between bus edges gets the cleared counters.
+    core_closing <= !plant_no_core_warning;
+    core_cycles(3);
     after_bus_edge();
     rst_core_n <= 1'b0;
     repeat (8) after_bus_edge();
     @(negedge clk_core);
     rst_core_n <= 1'b1;
     @(negedge clk_core);
+    core_closing <= 1'b0;
     rb_present(1'b0, 12'h010, '0);
     rb_answer(value, acked);
     if (!acked)
@@ -1172,7 +1239,8 @@ module tb_pbuf;
   initial begin
     traffic_on = 0; hold_reads = 0; alloc_all = 0; sdram_down = 0;
     cut_percent = 0; frames_cut = 0;
-    plant_double_free = $test$plusargs("plant_double_free");
+    plant_double_free     = $test$plusargs("plant_double_free");
+    plant_no_core_warning = $test$plusargs("plant_no_core_warning");
     planted = 0;
     for (int i = 0; i < 2; i++) begin
       writer_busy[i] = 0;

@@ -46,6 +46,7 @@ module tb_pbuf_x;
   pbuf_top #(.INIT_CYCLES(200)) dut (
     .clk_core (clk_core), .rst_core_n (rst_core_n), .clk_sys (clk_sys), .rst_sys_n (rst_sys_n),
     .sys_closing (1'b0),
+    .core_closing (1'b0),
     .rst_rb_n (rst_core_n), .rb_phase (1'b0),
     .rb_valid (1'b0), .rb_write (1'b0), .rb_addr (12'd0), .rb_wdata (32'd0),
     .rb_ack (rb_ack), .rb_rdata (rb_rdata),
