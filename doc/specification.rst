@@ -219,7 +219,13 @@ Domain      Closing flop        Ports closed                       Reset asserte
 ==========  ==================  =================================  ===========================================
 core        ``core_closing``,   RX FIFO write port of each MAC,    at the 3rd clk_core edge after
             clk_core            closed in rxc through sync_2ff     ``core_closing`` rises, which is 4 clk_core
-            (``CORE_DELAY`` 4)  within 3 rxc edges (24 ns)         cycles after the request is taken
+            (``CORE_DELAY`` 4)  within 3 rxc edges (24 ns), and    cycles after the request is taken
+                                the write port of each of the
+                                four packet-buffer read-data
+                                FIFOs (device and egress port),
+                                closed in clk_sys through
+                                sync_2ff within 3 clk_sys edges
+                                (24 ns)
 clk_sys     ``sys_closing``,    ``pb_ready``, ``pb_wr_ready``,     at the 7th clk_sys edge after
             clk_core            ``pb_rd_req_ready`` and so         ``sys_closing`` rises (the 8th if the
             (``SYS_DELAY`` 4)   ``tx_ready``, from the edge at     synchronizer resolves late), at least 48 ns
@@ -231,11 +237,20 @@ USB         ``usb_closing``,    trace stream (``tr_ready``), from  after the 64-
 
 The 48 ns of the clk_sys phase also covers the command that the packet-buffer front end
 pushes one clk_core cycle after a grant. The core phase leaves 60 ns for the warning to
-cross into rxc, against 24 ns at most. ``sys_closing`` and ``usb_closing`` fall once the
-release of their domain has been seen in clk_core through sync_2ff. A reset caused by a
-stopped RX or USB clock, or by power-on, has no warning, because nothing announces it. No
-port leads into an RX domain, and the ports into the register bus hold their commands in
-the USB bridge (section 2.3).
+cross into rxc and clk_sys, against 24 ns at most in either. ``sys_closing`` and
+``usb_closing`` fall once the release of their domain has been seen in clk_core through
+sync_2ff. A reset caused by a stopped RX or USB clock, or by power-on, has no warning,
+because nothing announces it. No port leads into an RX domain, and the ports into the
+register bus hold their commands in the USB bridge (section 2.3).
+
+The SDRAM controllers keep running through a core reset, so refresh continues and the
+devices stay initialized. A read whose data is being returned when the read-data ports
+close loses its remaining words at the closed port. The controller abandons that read and
+every queued command once its command FIFO flushes, at the 3rd or 4th clk_sys edge after
+the reset asserts, and precharges the open banks as after any flush. The read-return
+order, the committed word counts, the epoch stamps and both free lists are cleared or
+rebuilt with the core, so no state waits for the lost words after the release. The
+packet whose read was cut is discarded with every other packet in flight (section 2.3).
 
 A core reset starts the init sweep. Each flow-table entry is read, corrected and written
 back with ``next_seq``, ``tail_tag``, ``tail_valid`` and ``unordered`` cleared and its
@@ -284,16 +299,18 @@ Interface Specification give, for each register, the resets that clear it.
 +----------------+----------------------------------------+--------------------------+----------------------------------------------------+
 | Core           | All sequence state: flow-table         | Flow-table configuration | Packets in flight are discarded without            |
 | (rst_core_n)   | sequence fields, expected-sequence     | fields, pool rule        | transmission, and their buffers are free again     |
-|                | tables, link-valid and present bits,   | tables, trace            | after the rebuild. The RX FIFO write ports close 3 |
-|                | stored descriptors, pool slots and     | configuration, the       | clk_core edges before the reset (section 2.2), the |
-|                | queues, crossbar, egress queues. The   | register-bus fabric and  | RX FIFOs are flushed, and a frame being sent may   |
-|                | tag and buffer free lists, which are   | global registers, the    | end with a bad FCS. rx_ready is low until the      |
-|                | rebuilt. Registers of windows 0x3000   | MAC and SDRAM domains.   | sweep ends (STATUS.core_ready). Accesses to        |
-|                | to 0xA000 that their tables mark as    |                          | windows 0x3000 to 0xA000 get the time-out answer   |
-|                | cleared by a core reset, which include |                          | while the reset is asserted.                       |
-|                | every counter there. The trace capture |                          | STATUS.core_reset_seen is set. Both ports may send |
-|                | state. The clk_core side of every      |                          | PAUSE while the free lists are rebuilt. Event 0x70 |
-|                | FIFO.                                  |                          | marks the end of the sweep.                        |
+|                | tables, link-valid and present bits,   | tables, trace            | after the rebuild. The RX FIFO write ports and the |
+|                | stored descriptors, pool slots and     | configuration, the       | packet-buffer read-data ports close 3 clk_core     |
+|                | queues, crossbar, egress queues. The   | register-bus fabric and  | edges before the reset (section 2.2), and read     |
+|                | tag and buffer free lists, which are   | global registers, the    | data still returning is dropped at the closed      |
+|                | rebuilt. Registers of windows 0x3000   | MAC and SDRAM domains.   | port. The RX FIFOs and the read-data FIFOs are     |
+|                | to 0xA000 that their tables mark as    |                          | flushed, and a frame being sent may end with a bad |
+|                | cleared by a core reset, which include |                          | FCS. rx_ready is low until the sweep ends          |
+|                | every counter there. The trace capture |                          | (STATUS.core_ready). Accesses to windows 0x3000 to |
+|                | state. The clk_core side of every      |                          | 0xA000 get the time-out answer while the reset is  |
+|                | FIFO.                                  |                          | asserted. STATUS.core_reset_seen is set. Both      |
+|                |                                        |                          | ports may send PAUSE while the free lists are      |
+|                |                                        |                          | rebuilt. Event 0x70 marks the end of the sweep.    |
 +----------------+----------------------------------------+--------------------------+----------------------------------------------------+
 | Register bus   | Register-bus fabric. SCRATCH and       | All traffic. Every other | The write to RESET_REQ that requests this reset is |
 | (rst_rb_n)     | RB_TIMEOUTS. MDIO_CTRL and MDIO_DATA   | register, including      | acknowledged before the reset is asserted. A       |
@@ -396,7 +413,8 @@ both cell views.
 |                                | p and usb_clk            | generator, so assertion and release  | period of    |
 |                                |                          | are both synchronous                 | the pair     |
 +--------------------------------+--------------------------+--------------------------------------+--------------+
-| Core reset warning, each port  | clk_core to rxc p        | sync_2ff on ``core_closing``         | 8.0          |
+| Core reset warning, each RX    | clk_core to rxc p and    | sync_2ff on ``core_closing``         | 8.0          |
+| port and the packet buffer     | clk_sys                  |                                      |              |
 +--------------------------------+--------------------------+--------------------------------------+--------------+
 | Domain reset status            | every domain to rb_clk   | two flops stepping with rb_enable,   | smaller      |
 |                                | and clk_core             | sync_2ff into clk_core               | period of    |
