@@ -202,13 +202,13 @@ cycle of each port, checked at the port itself, are those of section 2.8.
 port's flops see it, against the raw domain reset rather than against a synchronized copy
 such as ``pb_ready``. The ports and the resets they are held against are ``pb_ready``,
 ``tx_ready``, ``pb_wr``, ``pb_rd_req`` and the pushes into the TX and packet-buffer FIFOs
-against ``rst_sys_n``, the write port of each RX FIFO (at rxc) against ``rst_core_n``, and
-the trace stream against ``rst_usb_n``. A ready or a transfer in a sampled cycle of the
-reset is a fault. It also requires ``rst_core_n`` to assert exactly 3 clk_core edges
-after ``core_closing`` rises and ``rst_sys_n`` at the 7th clk_sys edge after
-``sys_closing`` (Specification, section 2.2). At the end of a run the bench fails a case
-whose requested core, clk_sys or USB reset was never sampled by the monitor on every port
-behind it.
+against ``rst_sys_n``, the write port of each RX FIFO (at rxc) and of each of the four
+packet-buffer read-data FIFOs (at clk_sys) against ``rst_core_n``, and the trace stream
+against ``rst_usb_n``. A ready or a transfer in a sampled cycle of the reset is a fault.
+It also requires ``rst_core_n`` to assert exactly 3 clk_core edges after ``core_closing``
+rises and ``rst_sys_n`` at the 7th clk_sys edge after ``sys_closing`` (Specification,
+section 2.2). At the end of a run the bench fails a case whose requested core, clk_sys or
+USB reset was never sampled by the monitor on every port behind it.
 
 ``tb/rate_monitor.sv`` holds two monitors. The first is bound into every pool and
 reports each slot service through DPI with its length in core cycles, from the cycle in
@@ -1600,6 +1600,13 @@ probes set to 99 (bench copy)                     bus cycle 2) against 99 in ``c
                                                   ``ci_reset_rb``
 ``pbuf_manager`` ignoring ``sys_closing``         ``pb_ready`` high and both write ports taking
 (unit bench of the packet buffer, model view)     words after ``sys_closing`` rose, 15 errors
+Design of commit 07be597, ``ci_reset_core`` and   each of the four read-data FIFO write ports
+``ci_timeout_reset_core`` (monitor of commit      ready at 2 clk_sys edges after ``rst_core_n``
+8b659c4)                                          fell, and in ``ci_reset_core`` one word of
+                                                  device 1 for port 0 written (8 faults each)
+Core reset without its warning (plant             read-data FIFO 0.0 open while the core is in
+``no_core_warning`` of the unit bench of the      reset, at the clk_sys edge after
+packet buffer, model view)                        ``rst_core_n`` fell
 ================================================  ==============================================
 
 The line-rate checks of section 2.5 were seen to fail on the faults below, run at
