@@ -16,10 +16,12 @@ module pool_slot_monitor #(
   input logic                          clk,
   input logic                          rst_core_n,
   input logic [sfc_pkg::NUM_SLOTS-1:0] take_onehot,
-  input logic [sfc_pkg::NUM_SLOTS-1:0] return_pick
+  input logic [sfc_pkg::NUM_SLOTS-1:0] return_pick,
+  input logic                          pick_forced
 );
 
   import "DPI-C" function void tb_pool_service(input int pool, input int cycles);
+  import "DPI-C" function void tb_pool_timeout(input int pool);
 
   longint cycle = 0;
   longint taken [sfc_pkg::NUM_SLOTS];
@@ -27,6 +29,8 @@ module pool_slot_monitor #(
 
   always @(negedge clk) begin
     cycle++;
+    if (rst_core_n && pick_forced)
+      tb_pool_timeout(POOL);
     for (int i = 0; i < sfc_pkg::NUM_SLOTS; i++) begin
       if (!rst_core_n) begin
         busy[i] = 1'b0;
@@ -49,7 +53,8 @@ bind sfc_pool pool_slot_monitor #(.POOL(POOL_INDEX)) u_slot_monitor (
   .clk         (clk),
   .rst_core_n  (rst_core_n),
   .take_onehot (take_onehot),
-  .return_pick (return_pick)
+  .return_pick (return_pick),
+  .pick_forced (pick_forced)
 );
 
 // ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 #include "refmodel.h"
 
 #include <algorithm>
+#include <cstdint>
 #include <tuple>
 
 const char* fate_name(FateKind kind) {
@@ -24,10 +25,21 @@ const char* fate_name(FateKind kind) {
 // ----------------------------------------------------------------------------
 // Counter ranges
 // ----------------------------------------------------------------------------
-void CounterSet::add(const std::string& name, uint64_t min, uint64_t max) {
+void CounterSet::add_counter(const std::string& name, uint64_t min, uint64_t max) {
   auto& c = counters_[name];
   c.min += min;
   c.max += max;
+}
+
+void CounterSet::add(const std::string& name, uint64_t min, uint64_t max) {
+  add_counter(name, min, max);
+  for (auto& kv : relations_) {
+    auto it = kv.second.weights.find(name);
+    if (it == kv.second.weights.end()) continue;
+    int64_t low = int64_t(min) * it->second, high = int64_t(max) * it->second;
+    kv.second.min += std::min(low, high);
+    kv.second.max += std::max(low, high);
+  }
 }
 
 void CounterSet::add_alternatives(const std::vector<std::map<std::string, uint64_t>>& options) {
@@ -42,8 +54,29 @@ void CounterSet::add_alternatives(const std::vector<std::map<std::string, uint64
       lo = std::min(lo, v);
       hi = std::max(hi, v);
     }
-    add(n.first, lo, hi);
+    add_counter(n.first, lo, hi);
   }
+
+  // each relation over the same alternatives, taken whole
+  for (auto& kv : relations_) {
+    int64_t lo = INT64_MAX, hi = INT64_MIN;
+    for (const auto& o : options) {
+      int64_t sum = 0;
+      for (const auto& w : kv.second.weights) {
+        auto it = o.find(w.first);
+        if (it != o.end()) sum += int64_t(it->second) * w.second;
+      }
+      lo = std::min(lo, sum);
+      hi = std::max(hi, sum);
+    }
+    if (options.empty()) lo = hi = 0;
+    kv.second.min += lo;
+    kv.second.max += hi;
+  }
+}
+
+void CounterSet::relate(const std::string& name, const std::map<std::string, int>& weights) {
+  relations_[name].weights = weights;
 }
 
 CounterRange CounterSet::get(const std::string& name) const {

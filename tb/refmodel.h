@@ -76,6 +76,14 @@ struct CounterRange {
   uint64_t min = 0, max = 0;
 };
 
+// A weighted sum of counters, predicted as one range. A frame whose
+// alternatives move a count from one counter to another keeps the sum, which
+// the separate ranges of the two counters cannot hold.
+struct CounterRelation {
+  std::map<std::string, int> weights;
+  int64_t min = 0, max = 0;
+};
+
 class CounterSet {
  public:
   void add(const std::string& name, uint64_t min, uint64_t max);
@@ -85,8 +93,15 @@ class CounterSet {
   const std::map<std::string, CounterRange>& all() const { return counters_; }
   CounterRange get(const std::string& name) const;
 
+  // Declared before the first add, so that every contribution reaches it
+  void relate(const std::string& name, const std::map<std::string, int>& weights);
+  const std::map<std::string, CounterRelation>& relations() const { return relations_; }
+
  private:
+  void add_counter(const std::string& name, uint64_t min, uint64_t max);
+
   std::map<std::string, CounterRange> counters_;
+  std::map<std::string, CounterRelation> relations_;
 };
 
 // ----------------------------------------------------------------------------

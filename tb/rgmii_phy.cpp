@@ -298,25 +298,30 @@ void RgmiiPhy::finish_rx_frame(simtime_t now) {
     }
     return;
   }
-  // A reset may cut the frame being sent; inside its window that is expected.
-  bool tolerated = now >= tolerate_from && now <= tolerate_until;
+  bool tolerated = false;
+  for (const auto& w : cut_windows_) tolerated |= now >= w.first && now <= w.second;
+  auto bad = [&](const std::string& what) {
+    if (!tolerated) {
+      error(now, what);
+      return;
+    }
+    stats.rx_tolerated++;
+    bad_frames.push_back({rx_start_, now, what});
+  };
   if (rx_er_seen_) {
-    if (tolerated) { stats.rx_tolerated++; return; }
-    error(now, "TX_ER inside a frame");
+    bad("TX_ER inside a frame");
     return;
   }
   size_t preamble = 0;
   while (preamble < rx_bytes_.size() && rx_bytes_[preamble] == 0x55) preamble++;
   if (preamble != 7 || preamble >= rx_bytes_.size() || rx_bytes_[preamble] != 0xD5) {
-    if (tolerated) { stats.rx_tolerated++; return; }
-    error(now, strprintf("bad preamble (%zu bytes of 0x55, then 0x%02x)", preamble,
-                         preamble < rx_bytes_.size() ? rx_bytes_[preamble] : 0));
+    bad(strprintf("bad preamble (%zu bytes of 0x55, then 0x%02x)", preamble,
+                  preamble < rx_bytes_.size() ? rx_bytes_[preamble] : 0));
     return;
   }
   Bytes frame(rx_bytes_.begin() + 8, rx_bytes_.end());
   if (!fcs_good(frame)) {
-    if (tolerated) { stats.rx_tolerated++; return; }
-    error(now, strprintf("bad FCS on a %zu-byte frame: %s", frame.size(), hex_bytes(frame, 24).c_str()));
+    bad(strprintf("bad FCS on a %zu-byte frame: %s", frame.size(), hex_bytes(frame, 24).c_str()));
     return;
   }
   bool tagged = frame.size() > 14 && frame[12] == 0x81 && frame[13] == 0x00;

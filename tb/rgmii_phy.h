@@ -86,9 +86,15 @@ class RgmiiPhy {
   // Source address the DUT's own PAUSE frames must carry (its station address)
   std::array<uint8_t, 6> station{{0x02, 0, 0, 0, 0, 1}};
 
-  // Window in which a cut or errored frame from the DUT is expected (TX reset)
-  simtime_t tolerate_from = NEVER;
-  simtime_t tolerate_until = 0;
+  // A core or clk_sys reset may cut the frame being sent. A bad frame that
+  // ends in one of these windows is kept for the bench to judge against the
+  // reset edges, and any other fails the run.
+  void allow_cut(simtime_t from, simtime_t until) { cut_windows_.push_back({from, until}); }
+  struct BadFrame {
+    simtime_t start, end;
+    std::string what;
+  };
+  std::vector<BadFrame> bad_frames;
 
   // Partner's own pause timer (PAUSE from the DUT)
   simtime_t partner_paused_until() const { return partner_pause_until_; }
@@ -142,6 +148,7 @@ class RgmiiPhy {
   bool cut_clock_ = false;
   bool holding_ = false;
   bool start_now_ = false;
+  std::vector<std::pair<simtime_t, simtime_t>> cut_windows_;
 
   double ppm_start_ = 0.0, ppm_end_ = 0.0;
   simtime_t ppm_t0_ = 0, ppm_t1_ = 1;

@@ -447,6 +447,18 @@ static bool load_lines(const std::string& path, Scenario& s, std::string& messag
       for (int k = 0; k < 4; k++)
         if (pool < 0 || pool == k) s.occupancy_min[k] = least;
       if (pool >= 0) s.occupancy_named[pool] = true;
+    } else if (keyword == "stored_share") {
+      if (!args.count("min")) return fail("stored_share needs min=");
+      s.stored_share_min = std::strtod(args["min"].c_str(), nullptr);
+      if (s.stored_share_min <= 0 || s.stored_share_min > 100) return fail("bad stored_share min");
+    } else if (keyword == "pb_first_cycle") {
+      long long count;
+      if (!get_int("min", 1, count) || count < 1) return fail("bad pb_first_cycle");
+      s.pb_first_cycle_min = int(count);
+    } else if (keyword == "reset_timeouts") {
+      long long count;
+      if (!get_int("min", 1, count) || count < 1) return fail("bad reset_timeouts");
+      s.reset_timeouts_min = int(count);
     } else if (keyword == "min_rate") {
       long long port;
       if (!get_int("port", 0, port) || port < 0 || port > 1) return fail("bad min_rate");

@@ -116,6 +116,9 @@ struct Scenario {
   double occupancy_min[4] = {0, 0, 0, 0};   // least mean slot occupancy of each pool that served, in core cycles
   bool occupancy_named[4] = {false, false, false, false};   // pools that must serve
   bool check_flow_state = true;
+  double stored_share_min = 0;   // least share of arrivals stored at every reorder point, percent
+  int pb_first_cycle_min = 0;    // transfers presented in the first cycle of pb_ready after each clk_sys reset
+  int reset_timeouts_min = 0;    // forced skips while each domain reset other than a core reset is asserted
   // fewest frames of a flow that must leave ahead of one that arrived before them
   std::map<std::string, int> expect_overtakes;
 

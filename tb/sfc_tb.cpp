@@ -133,6 +133,26 @@ extern "C" void tb_reorder_store(int point, int stored) {
   reorder_stored_most[point] = std::max(reorder_stored_most[point], stored);
 }
 
+// Forced skips of every pool, from the slot monitor
+static std::vector<std::pair<int, simtime_t>> pool_timeouts;
+
+extern "C" void tb_pool_timeout(int pool) {
+  pool_timeouts.push_back({pool, simtime_t(Verilated::threadContextp()->time())});
+}
+
+// Transfers presented and taken in the first cycle of pb_ready after each
+// clk_sys reset alone
+struct PbFirstCycle {
+  int write_valid, write_taken, read_valid, read_taken;
+  simtime_t at;
+};
+static std::vector<PbFirstCycle> pb_first_cycles;
+
+extern "C" void tb_pb_first_cycle(int write_valid, int write_taken, int read_valid, int read_taken) {
+  pb_first_cycles.push_back(
+      {write_valid, write_taken, read_valid, read_taken, simtime_t(Verilated::threadContextp()->time())});
+}
+
 // Port state, port-down drops and domain reset levels, from the monitor bound
 // into sfc_top
 struct LossEvent {
@@ -222,6 +242,7 @@ class Bench {
   void watch_loss_events();
   void resolve_resets();
   void check_port_down_times();
+  void check_cut_frames();
   int epoch_of(uint16_t addr) const;
   void set_inflight_bound();
   void drain();
@@ -320,6 +341,8 @@ class Bench {
   bool core_reset_requested_ = false;
   bool any_reset_ = false;
   std::vector<std::string> reset_timeouts_;
+  std::vector<std::pair<int, simtime_t>> domain_requests_;   // RESET_REQ bit and request time of each reset event
+  void check_reset_windows();
 
   // trace words from the offload stream
   uint64_t trace_words_ = 0;
@@ -923,6 +946,7 @@ void Bench::event(const EventSpec& e) {
       return;
     }
     simtime_t request = now_;
+    domain_requests_.push_back({bit, now_});
     uint64_t answers = host_.timeout_answers;
     uint16_t probe = regs::SCRATCH;
     simtime_t span = 40 * US;
@@ -937,8 +961,7 @@ void Bench::event(const EventSpec& e) {
       span = 300 * US;
       for (int i = 0; i < 2; i++) {
         sdram_[i].allow_lapse(true);
-        phy_[i].tolerate_from = now_;
-        phy_[i].tolerate_until = now_ + 30 * US;
+        phy_[i].allow_cut(now_, now_ + 30 * US);
       }
       at(now_ + 400 * US, [this] {
         sdram_[0].allow_lapse(false);
@@ -1153,8 +1176,7 @@ void Bench::core_reset_seen() {
   w.why = "reset core";
   score_.add_window(w);
   for (int i = 0; i < 2; i++) {
-    phy_[i].tolerate_from = now_;
-    phy_[i].tolerate_until = now_ + 30 * US;
+    phy_[i].allow_cut(now_, now_ + 30 * US);
   }
   reference_.core_reset(now_);
 }
@@ -1349,6 +1371,105 @@ void Bench::resolve_resets() {
 // reset of the port, and every port-down drop must fall while port_up is low
 // or just after it rose again, since the egress takes the port state when it
 // starts a job and frees the buffer later.
+// Forced skips while each domain reset was asserted, and the transfers in
+// the first cycle of pb_ready after each clk_sys reset
+void Bench::check_reset_windows() {
+  const char* names[6] = {"core", "rb", "sys", "rx0", "rx1", "usb"};
+  int resets = 0;
+  for (const auto& request : domain_requests_) {
+    int bit = request.first;
+    simtime_t asserted = NEVER, released = NEVER;
+    for (const auto& e : loss_events) {
+      if (e.kind != LossEvent::Reset || e.index != bit || e.at < request.second) continue;
+      if (asserted == NEVER && e.value == 0) {
+        asserted = e.at;
+      } else if (asserted != NEVER && e.value == 1) {
+        released = e.at;
+        break;
+      }
+    }
+    if (bit == 0) continue;
+    resets++;
+    if (asserted == NEVER || released == NEVER) {
+      errors().error(now_, "reset", strprintf("%s reset requested at %.3f us was not seen asserted and released",
+                                              names[bit], to_us(request.second)));
+      continue;
+    }
+    int inside = 0;
+    for (const auto& t : pool_timeouts) inside += t.second >= asserted && t.second <= released;
+    if (!scenario_.limits.empty())
+      std::printf("reset timeouts  %d forced skips while the %s reset was asserted, %.3f to %.3f us\n", inside,
+                  names[bit], to_us(asserted), to_us(released));
+    if (inside < scenario_.reset_timeouts_min)
+      errors().error(now_, "reset", strprintf("%d forced skips while the %s reset was asserted (%.3f to %.3f us), at "
+                                              "least %d required", inside, names[bit], to_us(asserted),
+                                              to_us(released), scenario_.reset_timeouts_min));
+  }
+  if (scenario_.reset_timeouts_min > 0 && !resets)
+    errors().error(now_, "reset", "the case asks for forced skips inside a reset but requests no reset other than core");
+
+  for (simtime_t request : sys_requests_) {
+    const PbFirstCycle* first = nullptr;
+    for (const auto& c : pb_first_cycles)
+      if (!first && c.at >= request) first = &c;
+    if (!first) {
+      if (scenario_.pb_first_cycle_min > 0)
+        errors().error(now_, "reset", strprintf("no first cycle of pb_ready reported after the clk_sys reset at %.3f us",
+                                                to_us(request)));
+      continue;
+    }
+    int presented = first->write_valid + first->read_valid;
+    std::printf("pb first cycle  %.3f us: %d write words and %d read requests presented, %d and %d taken\n",
+                to_us(first->at), first->write_valid, first->read_valid, first->write_taken, first->read_taken);
+    if (presented < scenario_.pb_first_cycle_min)
+      errors().error(now_, "reset", strprintf("%d transfers presented in the first cycle of pb_ready at %.3f us, at "
+                                              "least %d required", presented, to_us(first->at),
+                                              scenario_.pb_first_cycle_min));
+  }
+  if (scenario_.pb_first_cycle_min > 0 && sys_requests_.empty())
+    errors().error(now_, "reset", "the case asks for a transfer in the first cycle of pb_ready but resets no clk_sys");
+}
+
+// A core or clk_sys reset may cut only the frame on the wire when it
+// asserts, one on each port. The loss monitor samples the reset at the
+// falling edge of clk_core, so its instant may be one core cycle late.
+// A core reset reaches the read side of the TX FIFO through two clk_sys
+// flops, and a start decision reaches the pins three clk_sys registers
+// later, so a frame may start up to 5 clk_sys cycles after the assertion.
+void Bench::check_cut_frames() {
+  const simtime_t sample = 20 * NS;
+  const simtime_t crossing = 40 * NS;
+  int total[2] = {0, 0};
+  for (int p = 0; p < 2; p++) {
+    std::vector<bool> used(reset_marks_.size(), false);
+    for (const auto& bad : phy_[p].bad_frames) {
+      size_t found = reset_marks_.size();
+      for (size_t k = 0; k < reset_marks_.size() && found == reset_marks_.size(); k++) {
+        const ResetMark& m = reset_marks_[k];
+        if (!used[k] && bad.start < m.asserted + crossing && bad.end + sample >= m.asserted &&
+            bad.end <= m.request + 30 * US)
+          found = k;
+      }
+      if (found == reset_marks_.size()) {
+        std::string near;
+        for (const auto& m : reset_marks_)
+          if (bad.end >= m.request && bad.end <= m.request + 30 * US)
+            near += strprintf(", %s reset requested at %.3f us and asserted at %.3f us", m.core ? "core" : "clk_sys",
+                              to_us(m.request), to_us(m.asserted));
+        errors().error(now_, "reset", strprintf("port %d: %s from %.3f to %.3f us, not the one frame on the wire "
+                                                "when a reset asserted%s", p, bad.what.c_str(), to_us(bad.start),
+                                                to_us(bad.end), near.c_str()));
+        continue;
+      }
+      used[found] = true;
+      total[p]++;
+    }
+  }
+  if (!reset_marks_.empty())
+    std::printf("cut frames      %d on port 0, %d on port 1, at most one a port for each of %zu core and clk_sys "
+                "resets\n", total[0], total[1], reset_marks_.size());
+}
+
 void Bench::check_port_down_times() {
   bool events = false, seen = false;
   for (const auto& e : scenario_.events)
@@ -1956,9 +2077,22 @@ void Bench::final_checks() {
 
 void Bench::report() {
   CounterSet predicted;
+
+  // A frame that a clk_sys reset takes counts as sent or as a read error, but
+  // in the packet buffer, the egress and its TX MAC alike.
+  for (int q = 0; q < 2; q++) {
+    predicted.relate(strprintf("SENT%d + PB READ_ERRORS%d", q, q),
+                     {{strprintf("eg.sent%d", q), 1}, {strprintf("pb.read_errors%d", q), 1}});
+    predicted.relate(strprintf("PB READ_ERRORS%d - MAC %d TX_ERROR_DROPS", q, q),
+                     {{strprintf("pb.read_errors%d", q), 1}, {strprintf("mac%d.tx_error_drops", q), -1}});
+  }
+  predicted.relate("EG READ_ERRORS - PB READ_ERRORS0 - PB READ_ERRORS1",
+                   {{"eg.read_errors", 1}, {"pb.read_errors0", -1}, {"pb.read_errors1", -1}});
+
   resolve_resets();
   score_.finish(now_, predicted);
   check_port_down_times();
+  check_cut_frames();
 
   // frame errors the MAC and the ingress count (Interface Specification 4.2, 4.4)
   const OutageLoss& loss = score_.loss;
@@ -2098,6 +2232,27 @@ void Bench::report() {
                                                 (unsigned long long)kv.second.min, (unsigned long long)kv.second.max));
     }
   }
+  if (exact) {
+    for (const auto& kv : predicted.relations()) {
+      int64_t value = 0;
+      bool read = true;
+      for (const auto& w : kv.second.weights) {
+        auto it = readback_.find(w.first);
+        if (it == readback_.end()) read = false;
+        else value += int64_t(it->second) * w.second;
+      }
+      if (!read) {
+        errors().error(now_, "count", kv.first + " predicted but not every counter of it was read");
+        continue;
+      }
+      std::printf("relation        %s = %lld, expected %lld..%lld\n", kv.first.c_str(), (long long)value,
+                  (long long)kv.second.min, (long long)kv.second.max);
+      if (value < kv.second.min || value > kv.second.max)
+        errors().error(now_, "count", strprintf("%s = %lld, expected %lld..%lld", kv.first.c_str(), (long long)value,
+                                                (long long)kv.second.min, (long long)kv.second.max));
+    }
+  }
+
   // The offload stream, where it carries a timeout event, gives the tag that
   // the log record must hold.
   int tags_checked = 0;
@@ -2280,9 +2435,12 @@ void Bench::report() {
   }
   for (int r = 0; r < 4; r++) {
     uint32_t arrivals = readback_[strprintf("rp%d.arrivals", r)];
+    double share = arrivals ? 100.0 * double(reorder_stores[r]) / double(arrivals) : 0.0;
     std::printf("reorder %d       %llu of %u arrivals stored (%.2f%%), at most %d stored at once\n", r,
-                (unsigned long long)reorder_stores[r], arrivals,
-                arrivals ? 100.0 * double(reorder_stores[r]) / double(arrivals) : 0.0, reorder_stored_most[r]);
+                (unsigned long long)reorder_stores[r], arrivals, share, reorder_stored_most[r]);
+    if (scenario_.stored_share_min > 0 && (!arrivals || share < scenario_.stored_share_min))
+      errors().error(now_, "rate", strprintf("reorder point %d stored %.2f%% of %u arrivals, at least %.2f%% required", r,
+                                             share, arrivals, scenario_.stored_share_min));
   }
   std::printf("rule entries    %d read back\n", rules_read_back_);
   for (int p = 0; p < 2; p++) {
@@ -2377,6 +2535,7 @@ void Bench::report() {
                 "against the trace\n", (unsigned long long)exc_.wrong_pops, (unsigned long long)exc_.repeated_pops,
                 (unsigned long long)exc_.empty_pops, tags_checked);
   for (const auto& line : reset_timeouts_) std::printf("reset timeouts  %s\n", line.c_str());
+  check_reset_windows();
   for (const auto& line : straddle_.lines) std::printf("straddle        %s\n", line.c_str());
   if (straddle_.attempt) {
     const char* goals[4] = {"write held across the release", "write in the first bus cycle after it",

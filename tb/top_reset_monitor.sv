@@ -584,6 +584,8 @@ module pb_first_cycle_monitor (
 );
 
   import "DPI-C" function void tb_port_reset_error(input string text);
+  import "DPI-C" function void tb_pb_first_cycle(input int write_valid, input int write_taken,
+                                                 input int read_valid, input int read_taken);
 
   typedef struct {
     int  handle;
@@ -626,6 +628,8 @@ module pb_first_cycle_monitor (
       rd_taken = |(pb_rd_req_valid & pb_rd_req_ready);
       $display("pb_first_cycle_monitor: first cycle of pb_ready at %0t ps, write valid %b taken %b, read request valid %b taken %b",
                $time, pb_wr_valid, pb_wr_valid & pb_wr_ready, pb_rd_req_valid, pb_rd_req_valid & pb_rd_req_ready);
+      tb_pb_first_cycle($countones(pb_wr_valid), $countones(pb_wr_valid & pb_wr_ready),
+                        $countones(pb_rd_req_valid), $countones(pb_rd_req_valid & pb_rd_req_ready));
       if ((pb_wr_valid & ~pb_wr_ready) != 2'b00 || (pb_rd_req_valid & ~pb_rd_req_ready) != 2'b00)
         tb_port_reset_error("a transfer presented in the first cycle of pb_ready after a clk_sys reset was not taken");
     end
