@@ -85,6 +85,16 @@ Partner's PAUSE                         no data frame starts later than 1,024 bi
                                         its quanta expire
 ======================================  ==============================================================
 
+A core or clk_sys reset may cut the frame being sent, so a frame with a bad preamble, a bad
+FCS or TX_ER that ends within 30 us of a reset event is kept and judged at the end of the
+run. Each such reset excuses at most one of them on each port, and only a frame that was
+on the wire when the reset asserted, that is one that started before the assertion and
+ended after it. The loss monitor samples the reset one core cycle late at most, and a core
+reset reaches the read side of the TX FIFO through two clk_sys flops, after which a start
+decision takes three clk_sys registers to reach the pins. The start is therefore allowed
+up to 40 ns (5 clk_sys cycles) after the sampled assertion. Any other bad frame fails the
+run, and the run reports how many were excused on each port.
+
 The partner honours a PAUSE frame from the design for quanta x 512 bit times, unless the
 case turns that off.
 
@@ -185,9 +195,10 @@ Monitor                       Bound into          What it checks or reports
                                                   ``rst_usb_n``
 ``global_access_monitor``     ``sfc_global``      the bus cycle of the first access that the global
                                                   registers see after each release of ``rst_rb_n``
-``pb_first_cycle_monitor``    ``sfc_top``         transfers presented in the first cycle of
-                                                  ``pb_ready`` after a clk_sys reset alone, and the
-                                                  answers of those taken
+``pb_first_cycle_monitor``    ``sfc_top``         transfers presented and taken in the first cycle
+                                                  of ``pb_ready`` after a clk_sys reset alone,
+                                                  reported through DPI, and the answers of those
+                                                  taken
 ============================  ==================  =================================================
 
 A reset case reads a register of the unit behind the reset back to back across the
@@ -213,7 +224,8 @@ behind it.
 ``tb/rate_monitor.sv`` holds two monitors. The first is bound into every pool and
 reports each slot service through DPI with its length in core cycles, from the cycle in
 which the slot takes the queue head to the cycle of its return pick, both counted,
-because a slot freed by a pick can take again in the next cycle. The second is bound into
+because a slot freed by a pick can take again in the next cycle. It also reports the
+instant of every forced skip, the cycle in which TIMEOUTS counts. The second is bound into
 every reorder point and reports each stored arrival with the number of descriptors then
 stored. Section 2.5 uses both.
 
@@ -433,6 +445,22 @@ takes counts as sent by the egress (flushed from the TX FIFO or cut on the wire)
 read error, in READ_ERRORS of the egress, READ_ERRORS of the packet buffer for its egress
 port and TX_ERROR_DROPS of its egress MAC.
 
+The separate ranges of those counters would accept a frame counted in none of them, so
+the sums below are predicted as well. Each frame adds the least and the greatest value
+of each sum over its own outcomes, so a frame that a clk_sys reset takes adds exactly
+one to the first sum and nothing to the others. The run prints every sum with its range.
+
+=========================================  ===================================================
+Sum                                        Prediction
+=========================================  ===================================================
+SENTq + READ_ERRORSq of the packet buffer  frames that reached egress q and were not freed
+                                           by the port-down path
+READ_ERRORSq of the packet buffer -        zero
+TX_ERROR_DROPS of MAC q
+READ_ERRORS of the egress - READ_ERRORS0   zero
+- READ_ERRORS1 of the packet buffer
+=========================================  ===================================================
+
 The link return is one maximum frame (1,538 byte times, 12.3 us) and 1 us more, because
 the in-band status that raises ``port_up`` is sent only between frames and the partner may
 start a frame at the instant the link returns. The clock return adds the 16 toggles of 8
@@ -539,7 +567,9 @@ After the tables are programmed, every rule entry that a rule statement wrote, a
 0 of each pool, is read back once through RULE_INDEX and RULE_DATA, so a rule write that
 was lost or went to another entry fails the case. A rule rewritten as an event is read
 back the same way after its write. Each run also prints the share of arrivals that each
-reorder point stored and the most descriptors it held at once.
+reorder point stored and the most descriptors it held at once. ``stored_share min=``
+requires that share, in percent, at every reorder point, and a point without arrivals
+fails it.
 
 2.6 Planted ECC errors
 ======================
@@ -634,11 +664,12 @@ Register bus   A SCRATCH read is handed to the FIFO 1 us after  the read reaches
                the request and crosses to the bridge's bus      bus cycle 2 after the release and is
                side, which is in reset.                         answered 0
 clk_sys        ``pb_first_cycle_monitor`` watches the first     every transfer presented there taken,
-               cycle of ``pb_ready``. The ingress presents      a read answered with ``pb_rd_error``
-               there only a word it held across the reset,      on every word, a frame written from
-               and the egress no read request, so the unit      there read back without it. In the
-               bench of the packet buffer (section 4.3) holds   unit bench one of each must be taken.
-               a write word and a read request waiting there.
+               cycle of ``pb_ready``. At the top level the      a read answered with ``pb_rd_error``
+               ingress presents there a word it held across     on every word, a frame written from
+               the reset, and in ``ci_timeout_reset_sys`` the   there read back without it. With
+               egress a read request. The unit bench of the     ``pb_first_cycle min=``, at least that
+               packet buffer (section 4.3) holds a write word   many transfers presented. In the unit
+               and a read request waiting there.                bench one of each must be taken.
 core           ``reset_straddle`` (section 2.7)                 as section 2.7
 =============  ===============================================  ======================================
 
@@ -743,6 +774,13 @@ Statement                                 Meaning
                                           in flight it may add (section 2.5)
 ``slot_occupancy min=``                   least mean slot occupancy of each pool that served, or
                                           of ``pool=`` (section 2.5)
+``stored_share min=``                     least share of arrivals, in percent, stored at every
+                                          reorder point (section 2.5)
+``pb_first_cycle min=``                   fewest transfers presented in the first cycle of
+                                          ``pb_ready`` after each clk_sys reset (section 2.8)
+``reset_timeouts min=``                   fewest forced skips while each reset other than a core
+                                          reset is asserted, from the assertion to the release
+                                          that the loss monitor saw
 ``min_rate port= percent=``               lowest egress wire utilization
 ``at T ACTION ...``                       a timed event, listed below
 ========================================  ===========================================================
@@ -780,7 +818,7 @@ reset also makes the probe of section 2.8. A USB reset makes the host drop answe
 no longer match and repeat its ID read until the bridge answers. The exception-log reader
 stands still from before the request until STATUS shows the domain out of reset, and in a
 case with a limit the timeouts of all pools are read on both sides of the reset and
-reported. Note that
+reported, with the forced skips that fell while the domain was in reset. Note that
 the parser also accepts the event names ``link_up`` and ``clock_start``, on which the
 bench takes no action. A loss always ends after its ``for=`` time.
 
@@ -827,8 +865,10 @@ Case                         What it checks                                     
 ``ci_reset_sys``             clk_sys reset alone in mid-traffic with port 1 paused by its   DR-9, DR-14
                              partner, SDRAM initialized again, lost frames dropped,
                              pb_ready and tx_ready rising at their stated edges, a word
-                             taken by each TX FIFO in the first cycle of tx_ready,
-                             traffic resumes
+                             taken by each TX FIFO in the first cycle of tx_ready and a
+                             held word presented and taken in the first cycle of
+                             pb_ready, read errors counted alike by the packet buffer,
+                             the egress and the TX MAC, traffic resumes
 ``ci_reset_rx0``,            receive-domain reset of one port alone, a preamble on the      DR-14
 ``ci_reset_rx1``             first rxc edge after the release received as a good frame
 ``ci_reset_usb``             USB-domain reset alone, host resynchronizes, the first byte    DR-14
@@ -892,9 +932,11 @@ Case                         What it checks                                     
 ``ci_timeout_reset_core``    core reset with slots hung and aborted, logs and record         DR-8
                              numbers restarting from 0, limits and rules kept
 ``ci_timeout_reset_rb``,     a register-bus, USB, RX or clk_sys reset alone while engines   DR-8
-``ci_timeout_reset_usb``,    time out, TIMEOUTS and LATE_ANSWERS exact up to the frames
-``ci_timeout_reset_rx1``,    the reset may take, log numbering unbroken
-``ci_timeout_reset_sys``
+``ci_timeout_reset_usb``,    time out, at least one forced skip while the domain is in
+``ci_timeout_reset_rx1``,    reset, TIMEOUTS and LATE_ANSWERS exact up to the frames the
+``ci_timeout_reset_sys``     reset may take, log numbering unbroken, and for the clk_sys
+                             reset a read request presented and taken in the first cycle
+                             of pb_ready
 ``ci_timeout_link_loss``     timeouts at pass 0 while the egress port has lost its link,    DR-8
                              counted as exceptions before the port-down rule, and at
                              pass 1, where the port-down skip may come first
@@ -932,7 +974,9 @@ point. The ``top_full_jitter_*`` cases keep the 57-cycle mean with wide masks at
 for 2 ms. ``full_jitter_wide`` uses service 22 with mask 0x3E (26 to 88 cycles),
 ``full_jitter_sparse`` service 2 with mask 0x66 (6 to 108 cycles in four groups), and
 ``full_jitter_drop`` the wide setting with a fifth of the frames in flows that pool 2
-drops, on the first pass of one flow and the third of another.
+drops, on the first pass of one flow and the third of another. Each requires a stored
+share at every reorder point of 1.5, 5 and 1 percent in that order, against at most 0.32
+percent with mask 0x0E.
 
 The ``top_full_reuse_*`` cases run pass-lists that name a pool on more than one pass
 (Specification, section 9.2) for 2 ms. ``full_reuse_alternate`` (0,1,0,1 and 1,0,1,0 at
@@ -1887,8 +1931,10 @@ The reset monitor sees only the instant at which a domain reset falls. The simul
 no delays, so a flop or an SRAM input caught in mid-cycle by a reset cannot be seen. A
 register access in the first bus cycle after a register-bus or USB reset cannot be made
 from the pins, because the bus master leaves the register-bus reset with the bus, and
-only the unit tests make it. At the top level the first-cycle transfer into the packet
-buffer is only watched, and a reset caused by a stopped USB clock, which closes the trace
+only the unit tests make it. At the top level a write word and a read request reach the
+first cycle of ``pb_ready``, each in one case. The read is answered with ``pb_rd_error``
+as required, but the held word of ``ci_reset_sys`` continues a frame whose write the reset
+cut, so no answer of a frame written from that cycle is checked, and a reset caused by a stopped USB clock, which closes the trace
 stream without a warning, is not run. ``ci_reset_straddle`` aims its accesses at
 the flow table alone, and the other windows are covered by the unit tests of
 ``rb_target``, the trace capture, the USB bridge and the packet buffer. The transfers
@@ -1935,8 +1981,12 @@ record then passes ``ci_timeout_log`` (section 6.9). No case writes TIMEOUT_LIMI
 traffic, so a take in the cycle of the write is not aimed at, and no case uses limits 1
 and 2, a limit of 0 with traffic or a rule whose jitter reaches across the limit (the
 model allows both outcomes there). The timeouts of the reset cases are bracketed by reads
-before the request and after the release, so they show that slots timed out around each
-reset, not in its cycles. The hung share of ``full_rate_64_hang`` is drawn per frame, so
+before the request and after the release, and the forced skips inside a reset are seen
+only at the instant TIMEOUTS counts, one or more in each case but a single one in
+``ci_timeout_reset_rb`` and ``ci_timeout_reset_sys``. A timeout inside a core reset cannot
+happen, because the pools are held in reset, and ``ci_timeout_reset_core`` requires none.
+A frame that the TX MAC starts up to 40 ns after a core reset asserts and then cuts is
+excused as the frame being sent (section 1.2). The hung share of ``full_rate_64_hang`` is drawn per frame, so
 pool 2 saw 209 hangs against the 186 of one in 32, and the run holds for that draw only.
 The top-level bench runs the timeout cases in both views but the full-length cases in the
 model view only.
@@ -2036,3 +2086,61 @@ Sequence mode fires without its first step              the trigger word does no
 ======================================================  ==========================================
 
 The fault on a pop in the cycle of a timeout is listed in section 6.8 as not covered.
+
+6.10 Read errors, cut frames and reset windows
+==============================================
+
+The checks of sections 1.2, 2.3, 2.5 and 2.8 that this subsection names were added in
+commit a0a547e, and ``run_top.py --views model,ecp5 --compare --jobs 2`` on the 39 CI
+cases then gave 117 passed and 0 failed. The figures below are the same in both views.
+
+In ``ci_reset_sys`` the egress counted 16 read errors, and SENT0 and SENT1 with the read
+errors of the packet buffer came to 166 and 174, each predicted as exactly that. In
+``ci_timeout_reset_sys`` there were 6 read errors and the sums were 79 and 110, again
+exact. The two differences read 0 in every case. The cut frames and reset windows of the
+cases that have them are listed below.
+
+============================  ===========  ===============  ==================================
+Case                          Cut frames,  Forced skips in  First cycle of ``pb_ready``
+                              port 0 / 1   the reset
+============================  ===========  ===============  ==================================
+``ci_reset_core``             1 / 0
+``ci_reset_straddle``         4 / 1
+``ci_reset_sys``              1 / 0                         one write word presented and taken
+``ci_timeout_reset_core``     1 / 0
+``ci_timeout_reset_rb``                    1 in 2.56 us
+``ci_timeout_reset_usb``                   18 in 17.06 us
+``ci_timeout_reset_rx1``                   3 in 8.20 us
+``ci_timeout_reset_sys``      0 / 0        1 in 0.50 us     one read request presented and
+                                                            taken
+============================  ===========  ===============  ==================================
+
+The frame cut in ``ci_reset_core`` started on the pins 16 ns after the sampled assertion
+of the core reset and ended with TX_ER 200 ns later, so it is excused only through the
+40 ns of section 1.2. The TX MAC started it from a whole frame in the TX FIFO before the
+reset reached the read side. With no allowance the other four cases with core or clk_sys
+resets still pass, ``ci_reset_straddle`` with its six core resets included. The
+full-length cases ``full_jitter_wide``, ``_sparse`` and ``_drop`` passed with stored
+shares of 1.98 to 3.64, 7.83 to 10.61 and 1.41 to 2.75 percent.
+
+The faults below were run in the model view on copies of the tree, never committed.
+
+=========================================  ===================================================
+Fault                                      Failure reported
+=========================================  ===================================================
+Egress frees a read-errored packet         EG READ_ERRORS - PB READ_ERRORS0 - PB READ_ERRORS1
+without counting it in READ_ERRORS         = -16 in ``ci_reset_sys`` and -6 in
+                                           ``ci_timeout_reset_sys``. The bench before these
+                                           sums passed both cases
+TX MAC keeps the CRC of an aborted frame   the PAUSE frame of port 0 at 296.28 us with a bad
+for the next one                           FCS, not the one frame on the wire when the core
+                                           reset asserted, in ``ci_reset_core``, with three
+                                           frames missing after it
+No start allowance after the assertion     the TX_ER frame of ``ci_reset_core`` above
+Traffic of ``ci_reset_sys`` stopped at     0 transfers presented in the first cycle of
+70 us, ahead of its reset event at 80 us   ``pb_ready``, at least 1 required
+``ci_timeout_reset_rb`` without the hung   0 forced skips while the rb reset was asserted
+and late flows                             (685.49 to 688.05 us), at least 1 required
+``full_jitter_wide`` with mask 0x0E        stored 0 to 0.08 percent at the four points, at
+(service 46), 400 us of traffic            least 1.5 required
+=========================================  ===================================================

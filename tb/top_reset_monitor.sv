@@ -562,9 +562,9 @@ bind sfc_global global_access_monitor u_global_access_monitor (.*);
 // request presented in the first clk_core cycle of pb_ready must be taken.
 // A read taken there names a buffer written before the reset, so every word
 // of its answer must carry pb_rd_error, and a frame whose write starts there
-// must later read back without it. The ingress and egress present nothing in
-// that cycle, so the unit testbench of the packet buffer aims transfers at
-// it instead.
+// must later read back without it. The ingress presents there only a word
+// held across the reset and the egress seldom a read request, so the unit
+// testbench of the packet buffer aims both transfers at it as well.
 module pb_first_cycle_monitor (
   input logic             clk_core,
   input logic             rst_sys_n,
