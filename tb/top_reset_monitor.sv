@@ -582,9 +582,9 @@ bind sfc_global global_access_monitor u_global_access_monitor (.*);
 // request presented in the first clk_core cycle of pb_ready must be taken.
 // A read taken there names a buffer written before the reset, so every word
 // of its answer must carry pb_rd_error, and a frame whose write starts there
-// must later read back without it. The ingress and egress present nothing in
-// that cycle, so the unit testbench of the packet buffer aims transfers at
-// it instead.
+// must later read back without it. The ingress presents there only a word
+// held across the reset and the egress seldom a read request, so the unit
+// testbench of the packet buffer aims both transfers at it as well.
 module pb_first_cycle_monitor (
   input logic             clk_core,
   input logic             rst_sys_n,
@@ -604,6 +604,8 @@ module pb_first_cycle_monitor (
 );
 
   import "DPI-C" function void tb_port_reset_error(input string text);
+  import "DPI-C" function void tb_pb_first_cycle(input int write_valid, input int write_taken,
+                                                 input int read_valid, input int read_taken);
 
   typedef struct {
     int  handle;
@@ -646,6 +648,8 @@ module pb_first_cycle_monitor (
       rd_taken = |(pb_rd_req_valid & pb_rd_req_ready);
       $display("pb_first_cycle_monitor: first cycle of pb_ready at %0t ps, write valid %b taken %b, read request valid %b taken %b",
                $time, pb_wr_valid, pb_wr_valid & pb_wr_ready, pb_rd_req_valid, pb_rd_req_valid & pb_rd_req_ready);
+      tb_pb_first_cycle($countones(pb_wr_valid), $countones(pb_wr_valid & pb_wr_ready),
+                        $countones(pb_rd_req_valid), $countones(pb_rd_req_valid & pb_rd_req_ready));
       if ((pb_wr_valid & ~pb_wr_ready) != 2'b00 || (pb_rd_req_valid & ~pb_rd_req_ready) != 2'b00)
         tb_port_reset_error("a transfer presented in the first cycle of pb_ready after a clk_sys reset was not taken");
     end
