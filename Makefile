@@ -22,7 +22,7 @@ SIM_ECP5    := $(sort $(wildcard sim/ecp5/*.v))
 LPF         := constr/sfc_top.lpf
 TOP         := sfc_top
 
-.PHONY: all ci ci-steps test pins settings lint unit top synth pack pack-log floors pnr full mutants model clean tools-check
+.PHONY: all ci ci-steps test pins settings lint unit top synth synth-units pack pack-log floors pnr full mutants model clean tools-check
 
 all: test
 
@@ -34,7 +34,7 @@ all: test
 ci: tools-check
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: pins settings lint unit top synth pack mutants
+ci-steps: pins settings lint unit top synth synth-units pack mutants
 
 test: ci
 
@@ -88,13 +88,23 @@ synth: $(BUILD)/synth/ecp5_blackboxes.sv
 	  --outputs $(BUILD)/synth/$(TOP).json -- \
 	  bash flow/synth.sh $(BUILD)/synth $(TOP) $(BUILD)/synth/ecp5_blackboxes.sv $(CELLS_ECP5) $(DESIGN)
 
+# The flattened netlist names logic cells after nets, so the cells of each
+# unit instance are counted in a second synthesis that keeps the units.
+synth-units: $(BUILD)/synth/ecp5_blackboxes.sv
+	python3 tools/stage.py --stamp $(BUILD)/units/units.stamp \
+	  --inputs $(CELLS_ECP5) $(DESIGN) $(BUILD)/synth/ecp5_blackboxes.sv flow/synth_units.sh \
+	  --outputs $(BUILD)/units/$(TOP).json -- \
+	  bash flow/synth_units.sh $(BUILD)/units $(TOP) $(BUILD)/synth/ecp5_blackboxes.sv $(CELLS_ECP5) $(DESIGN)
+
 # Packing places every I/O at its LPF site and maps the netlist onto the
 # device's cells, but nextpnr prints the utilisation without failing on an
-# overflow. pack_check.py compares each count with the device, and block RAM
-# per unit and the logic totals with flow/floors.tsv, so that a unit that
+# overflow. pack_check.py compares each count with the device, block RAM per
+# unit and the logic totals with flow/floors.tsv, and the LUT4, CCU2C, LUT RAM,
+# flip-flops and block RAM of every unit instance, so that a unit that
 # synthesis removed or shrank fails here.
-pack: pack-log
-	python3 tools/pack_check.py $(BUILD)/pack/pack.log $(BUILD)/synth/$(TOP).json
+pack: pack-log synth-units
+	python3 tools/pack_check.py $(BUILD)/pack/pack.log $(BUILD)/synth/$(TOP).json \
+	  --units $(BUILD)/units/$(TOP).json
 
 pack-log: synth
 	mkdir -p $(BUILD)/pack
@@ -104,8 +114,9 @@ pack-log: synth
 
 # A change of the design that moves the floors on purpose is followed by a
 # new floor file from this target, committed with it.
-floors: pack-log
-	python3 tools/floors.py $(BUILD)/synth/$(TOP).json $(BUILD)/pack/pack.log
+floors: pack-log synth-units
+	python3 tools/floors.py $(BUILD)/synth/$(TOP).json $(BUILD)/pack/pack.log \
+	  --units $(BUILD)/units/$(TOP).json
 
 # ----------------------------------------------------------------------------
 # Full-size implementation, outside CI

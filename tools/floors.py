@@ -4,7 +4,8 @@
 # Resource floors of sfc_top from a synthesis and pack
 # ============================================================================
 """Writes flow/floors.tsv from a synthesized netlist and a nextpnr log that holds
-its device utilisation (a --pack-only log or the log of a full run). pack_check.py
+its device utilisation (a --pack-only log or the log of a full run), and the cells
+of every unit instance from the netlist of flow/synth_units.sh. pack_check.py
 reads the file back."""
 
 import argparse
@@ -20,6 +21,12 @@ FLOORS = ROOT / "flow" / "floors.tsv"
 
 # Logic may move by this share between the floor run and a later build.
 LOGIC_TOLERANCE = 0.03
+
+# Like instances with the same logic differ by up to 2.9 percent in LUT4 from
+# the mapping alone, so the logic of an instance gets 5 percent.
+INSTANCE_TOLERANCE = 0.05
+CELL_TYPES = ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD")
+EXACT_TYPES = ("TRELLIS_DPR16X4", "DP16KD")
 
 LINE = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%\s*$")
 TOTALS = ("TRELLIS_COMB", "TRELLIS_FF")
@@ -89,6 +96,54 @@ def block_ram_by_unit(netlist_path, top="sfc_top"):
     return dict(sorted(counts.items()))
 
 
+def load_modules(netlist_path, top):
+    path = pathlib.Path(netlist_path)
+    if not path.is_file():
+        raise FloorError(f"{path} is missing")
+    try:
+        modules = json.loads(path.read_text())["modules"]
+        modules[top]["cells"]
+    except (ValueError, KeyError) as error:
+        raise FloorError(f"{path} has no cells of {top} ({error})")
+    return modules
+
+
+def is_blackbox(module):
+    value = module.get("attributes", {}).get("blackbox", 0)
+    return int(value, 2) != 0 if isinstance(value, str) else bool(value)
+
+
+def cells_by_instance(netlist_path, top="sfc_top"):
+    """{instance: {cell type: count}} of a netlist that keeps the units as
+    modules. Cells outside every unit count under the name of the top."""
+    modules = load_modules(netlist_path, top)
+    instances = {}
+
+    def walk(module_name, instance):
+        counts = dict.fromkeys(CELL_TYPES, 0)
+        for name, cell in modules[module_name]["cells"].items():
+            kind = cell.get("type")
+            if kind in modules and not is_blackbox(modules[kind]):
+                walk(kind, name if instance == top else f"{instance}.{name}")
+            elif kind in counts:
+                counts[kind] += 1
+        instances[instance] = counts
+
+    walk(top, top)
+    if len(instances) < 2:
+        raise FloorError(f"{netlist_path} keeps no unit below {top}")
+    return dict(sorted(instances.items()))
+
+
+def cell_totals(netlist_path, top="sfc_top"):
+    """{cell type: count} of a flattened netlist."""
+    counts = dict.fromkeys(CELL_TYPES, 0)
+    for cell in load_modules(netlist_path, top)[top]["cells"].values():
+        if cell.get("type") in counts:
+            counts[cell["type"]] += 1
+    return counts
+
+
 # ----------------------------------------------------------------------------
 # Floor file
 # ----------------------------------------------------------------------------
@@ -96,17 +151,22 @@ def read_floors(path=FLOORS):
     path = pathlib.Path(path)
     if not path.is_file():
         raise FloorError(f"{path} is missing")
-    floors = {"unit": {}, "total": {}, "device": {}, "tolerance": None}
+    floors = {"unit": {}, "total": {}, "device": {}, "instance": {}, "tolerance": None,
+              "instance_tolerance": None}
     for number, text in enumerate(path.read_text().splitlines(), 1):
         if not text.strip() or text.startswith(("#", "kind\t")):
             continue
         fields = text.split("\t")
-        if len(fields) != 3 or fields[0] not in ("unit", "total", "device", "tolerance"):
+        if len(fields) != 3 or fields[0] not in ("unit", "total", "device", "tolerance") + CELL_TYPES:
             raise FloorError(f"{path}:{number}: cannot read '{text}'")
         kind, name, value = fields
         try:
-            if kind == "tolerance":
-                floors["tolerance"] = float(value)
+            if kind == "tolerance" and name in ("logic", "instance"):
+                floors["tolerance" if name == "logic" else "instance_tolerance"] = float(value)
+            elif kind == "tolerance":
+                raise FloorError(f"{path}:{number}: no tolerance is named '{name}'")
+            elif kind in CELL_TYPES:
+                floors["instance"].setdefault(name, dict.fromkeys(CELL_TYPES, 0))[kind] = int(value)
             else:
                 floors[kind][name] = int(value)
         except ValueError:
@@ -116,10 +176,12 @@ def read_floors(path=FLOORS):
     for name in TOTALS:
         if name not in floors["total"]:
             raise FloorError(f"{path} has no total of {name}")
+    if floors["instance"] and floors["instance_tolerance"] is None:
+        raise FloorError(f"{path} has instance rows without their tolerance")
     return floors
 
 
-def write_floors(units, used, source, path=FLOORS):
+def write_floors(units, used, source, path=FLOORS, instances=None):
     lines = [
         "# " + "=" * 76,
         "# floors.tsv",
@@ -130,9 +192,13 @@ def write_floors(units, used, source, path=FLOORS):
         "kind\tname\tvalue",
         f"tolerance\tlogic\t{LOGIC_TOLERANCE}",
     ]
+    if instances:
+        lines.append(f"tolerance\tinstance\t{INSTANCE_TOLERANCE}")
     lines += [f"unit\t{name}\t{count}" for name, count in units.items()]
     lines += [f"total\t{name}\t{used[name][0]}" for name in TOTALS]
     lines += [f"device\t{name}\t{used[name][1]}" for name in DEVICE]
+    for name, counts in (instances or {}).items():
+        lines += [f"{kind}\t{name}\t{counts[kind]}" for kind in CELL_TYPES]
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -149,19 +215,22 @@ def main():
     parser = argparse.ArgumentParser(description="Write flow/floors.tsv from a build")
     parser.add_argument("netlist", help="synthesized sfc_top.json")
     parser.add_argument("log", help="nextpnr log with the device utilisation table")
+    parser.add_argument("--units", help="netlist of flow/synth_units.sh, for the cells of each instance")
     parser.add_argument("--out", default=str(FLOORS))
     parser.add_argument("--source", help="run named in the file (default: the checkout's commit)")
     args = parser.parse_args()
     try:
         units = block_ram_by_unit(args.netlist)
         used = read_log(args.log)
+        instances = cells_by_instance(args.units) if args.units else None
     except FloorError as error:
         print(f"floors.py: {error}")
         return 1
     source = args.source or f"make floors on commit {commit_name()}"
-    write_floors(units, used, source, args.out)
+    write_floors(units, used, source, args.out, instances)
     print(f"floors.py: {sum(units.values())} DP16KD in {len(units)} units, "
-          f"{used['TRELLIS_COMB'][0]} TRELLIS_COMB, {used['TRELLIS_FF'][0]} TRELLIS_FF -> {args.out}")
+          f"{used['TRELLIS_COMB'][0]} TRELLIS_COMB, {used['TRELLIS_FF'][0]} TRELLIS_FF"
+          + (f", cells of {len(instances)} instances" if instances else "") + f" -> {args.out}")
     return 0
 
 
