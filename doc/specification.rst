@@ -1706,9 +1706,8 @@ The requirements' estimates per unit are given below next to the block RAM (DP16
 RAM (TRELLIS_DPR16X4) cells of each unit in the netlist of run 10 of the full-size runs
 (``runs/full_size``), whose synthesis inputs are those of commit 2aca615. The cells are
 counted by their instance names, which the flattened netlist keeps for memories, and the
-DP16KD counts equal the tile rule of section 1.2. The flattened netlist names logic cells
-after nets, so LUTs and flip-flops are measured for the whole design only. Where the
-estimate and the netlist differ, the requirements' figure stands as the estimate and the
+DP16KD counts equal the tile rule of section 1.2. LUTs and flip-flops of each unit are
+given further below. Where the estimate and the netlist differ, the requirements' figure stands as the estimate and the
 difference is recorded here.
 
 +------------------------+-------+------------+----------+--------+---------+--------------------------------------------------+
@@ -1775,6 +1774,67 @@ of the device. The pools take 4 tiles against 24 estimated, because their input 
 and return buffers are LUT RAM. The reorder points take 4 tiles more than estimated, the
 trace and USB bridge 4, the flow table 3 and the egress 1, while the ingress needs none of
 its 4. With the crossbar the LUT estimate is about 56,600 of 83,640 (68 percent).
+
+The flattened netlist names logic cells after nets, so the logic of each unit instance is
+counted in a second synthesis (``flow/synth_units.sh``) that keeps every instance below as
+a module of its own and flattens the rest. Constants and unused outputs are pushed across
+the kept boundaries (Yosys ``opt_hier``), so an instance whose results its parent drops
+loses its logic there as it does in the flattened netlist. The cells of each instance
+from the synthesis inputs of commit 07be597 are listed below. The row ``sfc_top`` holds
+the logic outside the instances, which is the top level of the sequencer, the ingress
+registers, the global registers and the reset controller.
+
+=================================  =================  ======  =====  =======  ======  ======
+Instance                           Unit               LUT4    CCU2C  DPR16X4  FF      DP16KD
+=================================  =================  ======  =====  =======  ======  ======
+``g_mac[0].u_mac``                 RGMII MAC          1,656   288    36       2,319   6
+``g_mac[1].u_mac``                 RGMII MAC          1,666   288    36       2,319   6
+``u_core.g_ingress[0].u_ingress``  Ingress parser     325     20     0        489     0
+``u_core.g_ingress[1].u_ingress``  Ingress parser     325     20     0        492     0
+``u_core.u_flowtable``             Flow table         1,601   146    33       1,584   19
+``u_core.g_pool[0].u_pool``        Engine pool        1,437   189    79       1,894   1
+``u_core.g_pool[1].u_pool``        Engine pool        1,420   189    79       1,894   1
+``u_core.g_pool[2].u_pool``        Engine pool        1,420   189    79       1,894   1
+``u_core.g_pool[3].u_pool``        Engine pool        1,422   189    79       1,894   1
+``u_core.g_reorder[0].u_reorder``  Reorder point      1,983   239    3        1,495   13
+``u_core.g_reorder[1].u_reorder``  Reorder point      1,927   239    3        1,495   13
+``u_core.g_reorder[2].u_reorder``  Reorder point      1,932   239    3        1,495   13
+``u_core.g_reorder[3].u_reorder``  Reorder point      1,872   239    3        1,370   13
+``u_pbuf``                         Packet buffer      3,114   558    176      3,032   20
+``u_core.u_egress``                Egress             620     162    6        649     7
+``u_usb``                          USB bridge         487     31     20       667     2
+``u_core.u_regbus``                Register bus       280     16     0        129     0
+``u_core.u_trace``                 Trace              2,358   117    18       2,402   18
+``u_core.u_xbar``                  Crossbar           4,141   192    128      547     0
+``u_core.u_free_merge``            Buffer-free merge  118     0      3        7       0
+``sfc_top``                        Outside units      1,084   149    0        694     0
+Total                                                 31,188  3,699  784      28,761  134
+=================================  =================  ======  =====  =======  ======  ======
+
+The kept boundaries stop part of the optimization of the whole-design synthesis. The totals
+of the two netlists of the same inputs are compared below.
+
+===============  =====================  =====================  ==========
+Cell             Flattened (synth.sh)   Units kept             Difference
+===============  =====================  =====================  ==========
+LUT4             29,923                 31,188                 +4.2 %
+CCU2C            3,747                  3,699                  -1.3 %
+TRELLIS_DPR16X4  784                    784                    0
+TRELLIS_FF       28,708                 28,761                 +0.2 %
+DP16KD           134                    134                    0
+===============  =====================  =====================  ==========
+
+Without ``opt_hier`` the kept netlist holds 31,881 LUT4 (+6.5 %) and 29,348 flip-flops
+(+2.2 %), and the register bus keeps 231 LUT4 whose outputs its parent does not use. Two
+runs of the same inputs give the same counts, so the spread that the floors must allow
+comes from the mapping of the logic alone. Instances of one unit that differ only in
+their index differ by up to 2.9 % in LUT4 (reorder points 0 to 2, 1,927 to 1,983) and by
+at most 3 flip-flops, and their CCU2C, LUT RAM and block RAM agree. The pack step therefore compares the LUT4, CCU2C and
+flip-flops of every instance with ``flow/floors.tsv`` within 5 %, and its LUT RAM and
+block RAM exactly. The two netlists must hold the same LUT RAM and block RAM and agree
+within 10 % in logic. One ingress parser, the smallest unit that must not vanish unseen,
+is about 1 % of the design and so passes the 3 % whole-design totals, while its own floor
+catches it.
 
 The figures of record are those of the synthesis and placement reports of the full-size
 run. The utilization of run 10 is given below next to the requirements' totals. The
