@@ -1217,8 +1217,11 @@ utilization beyond the device's count, because nextpnr packs more block RAMs tha
 device holds without an error, and compares the design with the floors of
 ``flow/floors.tsv``. The DP16KD count of every unit (an instance below ``sfc_top``, or
 below ``u_core`` for the sequencer) must equal its floor exactly, and the TRELLIS_COMB and
-TRELLIS_FF totals must lie within 3 percent of theirs, so a unit that synthesis removed or
-shrank fails CI. The floors come from run 6 and are written by ``tools/floors.py``. A
+TRELLIS_FF totals must lie within 3 percent of theirs. The LUT4, CCU2C, LUT RAM,
+flip-flops and block RAM of every unit instance are counted in a synthesis that keeps the
+units (``make synth-units``) and compared with their floors as Specification, section 9.7
+gives, so a unit or one instance of it that synthesis removed or shrank fails CI. The
+floors are written by ``tools/floors.py``. A
 change of the design that moves them on purpose is followed by ``make floors``, which
 synthesizes and packs the tree and writes the file again, and the new file is committed
 with the change.
@@ -1270,7 +1273,8 @@ Step            Work
 ``unit``        every unit folder of section 4.3 through ``tools/run_units.py``
 ``top``         the ``ci`` target above
 ``synth``       ``synth_ecp5 -nowidelut`` of the whole design
-``pack``        ``nextpnr-ecp5 --pack-only`` and ``pack_check.py`` (section 4.5)
+``pack``        ``nextpnr-ecp5 --pack-only``, ``make synth-units`` and ``pack_check.py``
+                (section 4.5)
 ``mutants``     the planted bugs of section 4.5, once ``top``, ``pins`` and
                 ``settings`` have passed
 ==============  ==================================================================
