@@ -133,6 +133,7 @@ class Bridge:
 
         # unit state
         self.flow_table = {}
+        self.rule_tables = {pool: {} for pool in range(4)}
         self.ft_busy_reads = 2
         self.ft_busy = 0
         self.mdio_busy_reads = 2
@@ -272,6 +273,11 @@ class Bridge:
             self.read_index = value & 0xFFF
             self.registers[address] = self.read_index
             return
+        if name == "RULE_DATA":
+            index = self.registers[address - 4] & 0xFF
+            self.rule_tables[register.instance][index] = value & 0x7FFFFF
+            self.registers[address] = value & 0x7FFFFF
+            return
         if name == "EXC_LOG_POP":
             records = self.exception_logs[register.instance]
             if records and records[0][0] == value & 3:
@@ -301,6 +307,9 @@ class Bridge:
             busy = self.mdio_busy.get(address, 0)
             value = self.registers[address] | ((1 << 31) if busy else 0)
             self.mdio_busy[address] = max(0, busy - 1)
+        elif name == "RULE_DATA":
+            index = self.registers[address - 4] & 0xFF
+            value = self.rule_tables[register.instance].get(index, 16 << 8)
         elif name == "TRACE_CTRL":
             value = self.registers[address] | self.trace_armed
         elif name == "TRACE_STATUS":

@@ -1,0 +1,180 @@
+# ============================================================================
+# test_trace.py
+# Decoded-trace format and the trace comparison
+# ============================================================================
+
+import re
+import shutil
+import unittest
+
+import support
+import tracegen
+
+LINE = re.compile(r"^(\d{4}) (\d{9}) u(\d+) 0x([0-9a-f]{2}) (\S+)((?: \S+)*) w=([0-9a-f]{18})$")
+HEADER_ITEMS = ("source", "start", "capture", "setup", "trigger1", "trigger2", "config")
+
+
+def check_decoded(text, simulation=None):
+    """Problems of a decoded trace against the Decoded trace section: header items, the
+    line of every word and its agreement with the raw word, and the unwrapped time."""
+    problems = []
+    lines = text.splitlines()
+    if not lines or lines[0] != "# sfc-trace 1":
+        return ["first line is not '# sfc-trace 1'"]
+    items = [line[2:].split(" ", 1)[0] for line in lines if line.startswith("# ")]
+    for item in HEADER_ITEMS:
+        if item not in items:
+            problems.append(f"header item {item} missing")
+    if simulation is not None and ("pcap" in items) != simulation:
+        problems.append("pcap lines belong to a simulation trace only")
+    largest = None
+    previous_index = -1
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        match = LINE.match(line)
+        if not match:
+            problems.append(f"line {number} unparsed: {line}")
+            continue
+        index, time, unit, code, name, rest, raw = match.groups()
+        value = int(raw, 16)
+        parts = tracegen.fields_of(value)
+        expected_name, shown = tracegen.EVENTS.get(parts["code"], ("unknown", ("flow", "tag", "seq")))
+        if int(index) <= previous_index:
+            problems.append(f"line {number}: window index not rising")
+        previous_index = int(index)
+        if int(unit) != parts["unit"] or int(code, 16) != parts["code"] or name != expected_name:
+            problems.append(f"line {number}: u{unit} 0x{code} {name} against the raw word")
+        tokens = rest.split()
+        pairs = dict(token.split("=", 1) for token in tokens if "=" in token)
+        for key in shown:
+            field = parts["seq"] if key == "handle" else parts[key]
+            if key not in pairs or int(pairs[key], 16 if key in tracegen.HEX_FIELDS else 10) != field:
+                problems.append(f"line {number}: {key} missing or against the raw word")
+        marks = [token for token in tokens if "=" not in token]
+        if any(mark not in ("t1", "t2", "fire", "odd") for mark in marks):
+            problems.append(f"line {number}: unknown mark in {marks}")
+
+        # time unwrapped over 2^23 from the timestamps
+        stamp = parts["timestamp"]
+        if largest is not None:
+            unwrapped = largest - (largest & 0x7FFFFF) + stamp
+            if stamp < (largest & 0x7FFFFF) - (1 << 22):
+                unwrapped += 1 << 23
+            if int(time) != unwrapped:
+                problems.append(f"line {number}: time {time} where the timestamps give {unwrapped}")
+        largest = max(largest or 0, int(time))
+    return problems
+
+
+class Generator(unittest.TestCase):
+    """The scripted traces are well formed themselves."""
+
+    def test_scripted_trace_is_well_formed(self):
+        for seed in (1, 2):
+            self.assertEqual(check_decoded(tracegen.text(tracegen.run(seed)), simulation=True), [])
+        self.assertEqual(check_decoded(tracegen.text(tracegen.run(1), source="lab"), simulation=False), [])
+
+    def test_the_checker_refuses_a_wrong_field(self):
+        text = tracegen.text(tracegen.run(1)).replace(" seq=3 ", " seq=4 ", 1)
+        self.assertTrue(check_decoded(text))
+
+    def test_the_seeds_change_order_between_flows(self):
+        first = [value for _, value in tracegen.run(1)]
+        second = [value for _, value in tracegen.run(2)]
+        self.assertNotEqual(first, second)
+
+
+class Comparison(unittest.TestCase):
+    """trace compare on scripted traces: 0 match, 1 mismatch, 2 not run, 3 incomplete or approximate."""
+
+    def setUp(self):
+        self.folder = support.scratch_folder("compare")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder, ignore_errors=True)
+
+    def compare(self, lab, simulation, *options):
+        lab_path, simulation_path = self.folder / "lab.trace", self.folder / "sim.trace"
+        lab_path.write_text(lab)
+        simulation_path.write_text(simulation)
+        result = support.run_cli(["trace", "compare", str(lab_path), str(simulation_path), *options], timeout=120)
+        return result.returncode, result.stdout + result.stderr
+
+    def expect(self, status, lab, simulation, *options):
+        code, output = self.compare(lab, simulation, *options)
+        self.assertEqual(code, status, output[-3000:])
+        return output
+
+    def simulation(self, seed=1, **options):
+        return tracegen.text(tracegen.run(seed), **options)
+
+    def lab(self, seed=1, run_options=None, **options):
+        return tracegen.text(tracegen.run(seed, **(run_options or {})), source="lab", **options)
+
+    # ---- matches
+    def test_simulation_against_itself(self):
+        self.expect(0, self.lab(), self.simulation(), "--pcap-device", "one", "--pcap-from-start", "yes")
+
+    def test_hold_times_differ(self):
+        self.expect(0, self.lab(seed=7), self.simulation(seed=1), "--pcap-device", "one", "--pcap-from-start", "yes")
+
+    # ---- mismatches
+    def test_one_verdict_changed(self):
+        flows = [tracegen.Flow(f.index, f.port, f.pools, f.egress, f.packets, f.drops | {(5, 2)}, f.exceptions)
+                 if f.index == 0x1A3 else f for f in tracegen.FLOWS]
+        output = self.expect(1, self.lab(run_options=dict(flows=flows)), self.simulation(),
+                             "--pcap-device", "one", "--pcap-from-start", "yes")
+        self.assertIn("0x1a3", output.lower())
+
+    def test_reordered_release(self):
+        self.expect(1, self.lab(run_options=dict(swap=(0x1A3, 2, 3))), self.simulation(),
+                    "--pcap-device", "one", "--pcap-from-start", "yes")
+
+    def test_missing_skip(self):
+        self.expect(1, self.lab(run_options=dict(missing_skip=(0x1A3, 4, 2))), self.simulation(),
+                    "--pcap-device", "one", "--pcap-from-start", "yes")
+
+    # ---- incomplete
+    def test_lost_events_make_a_match_incomplete(self):
+        self.expect(3, self.lab(lost_events=5), self.simulation(), "--pcap-device", "one", "--pcap-from-start", "yes")
+
+    def test_words_lost_are_possibly_lost_not_mismatches(self):
+        self.expect(3, self.lab(lost_events=2, drop_words=(20, 21)), self.simulation(),
+                    "--pcap-device", "one", "--pcap-from-start", "yes")
+
+    def test_a_changed_outcome_stays_a_mismatch_with_losses(self):
+        flows = [tracegen.Flow(f.index, f.port, f.pools, f.egress, f.packets, f.drops | {(7, 1)}, f.exceptions)
+                 if f.index == 0x1A3 else f for f in tracegen.FLOWS]
+        self.expect(1, self.lab(lost_events=3, run_options=dict(flows=flows)), self.simulation(),
+                    "--pcap-device", "one", "--pcap-from-start", "yes")
+
+    # ---- approximate
+    def test_capture_from_a_trigger_is_approximate(self):
+        self.expect(3, self.lab(start="trigger"), self.simulation(), "--pcap-device", "one", "--pcap-from-start", "yes")
+
+    def test_microsecond_capture_is_approximate(self):
+        self.expect(3, self.lab(), self.simulation(pcap_unit="us"), "--pcap-device", "one", "--pcap-from-start", "yes")
+
+    def test_two_capture_devices_by_default_is_approximate(self):
+        self.expect(3, self.lab(), self.simulation())
+
+    # ---- could not run
+    def test_missing_file(self):
+        result = support.run_cli(["trace", "compare", str(self.folder / "none.trace"), str(self.folder / "no.trace")])
+        self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
+
+    def test_missing_header_item(self):
+        self.expect(2, self.lab(skip_header=("capture",)), self.simulation())
+
+    def test_unparsed_line(self):
+        self.expect(2, self.lab() + "0999 this is not a word\n", self.simulation())
+
+    def test_no_common_key(self):
+        moved = [tracegen.Flow(f.index ^ 0x800, f.port, f.pools, f.egress, f.packets, f.drops, f.exceptions)
+                 for f in tracegen.FLOWS]
+        self.expect(2, self.lab(run_options=dict(flows=moved)), self.simulation())
+
+
+if __name__ == "__main__":
+    unittest.main()
