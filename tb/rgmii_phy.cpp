@@ -137,7 +137,7 @@ void RgmiiPhy::load_next_symbol(simtime_t now) {
 void RgmiiPhy::advance(simtime_t now) {
   if (!running_ || now != next_event_) return;
   if (!clock_phase_) {
-    // data changes at the ideal edge; the PHY delays its clock by 2 ns
+    // data changes at the ideal edge, and RXC follows by the corner's delay
     if (half_ == 0) {
       load_next_symbol(now);
       if (!running_) return;

@@ -98,8 +98,13 @@ class RgmiiPhy {
   // Setup and hold the PHY needs on TXD/TX_CTL against TXC (assumed 1.0 ns)
   simtime_t tx_setup = 1000 * PS;
   simtime_t tx_hold = 1000 * PS;
-  // PHY-internal receive clock delay of RGMII-ID
-  simtime_t rx_clock_delay = 2000 * PS;
+  // RXC after the data change, by corner of the receive eye (Specification,
+  // section 10.2): the PHY's own clock delay, the board skew and the FPGA
+  // clock path that the simulation leaves out
+  enum RxCorner { RX_LATE_DATA, RX_NOMINAL, RX_EARLY_DATA };
+  static constexpr simtime_t rx_corner_delay[3] = {2130 * PS, 3030 * PS, 3930 * PS};
+  void set_rx_corner(RxCorner corner) { rx_clock_delay = rx_corner_delay[corner]; }
+  simtime_t rx_clock_delay = rx_corner_delay[RX_NOMINAL];
   // PAUSE reaction the partner allows the DUT (1024 bit times at 1 Gb/s)
   simtime_t pause_reaction = 1024 * NS;
 

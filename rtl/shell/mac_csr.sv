@@ -4,9 +4,10 @@
 // ============================================================================
 
 module mac_csr #(
-  parameter logic [47:0] STATION_RESET = 48'h0200_0000_0001,
-  parameter int          RX_COUNT      = 6,
-  parameter int          TX_COUNT      = 3
+  parameter logic [47:0] STATION_RESET  = 48'h0200_0000_0001,
+  parameter int          RX_COUNT       = 6,
+  parameter int          TX_COUNT       = 3,
+  parameter int          RX_DELAY_RESET = 27
 ) (
   input  logic                   rb_clk,
   input  logic                   rb_enable,
@@ -45,7 +46,9 @@ module mac_csr #(
   input  logic [15:0]            mdio_read_data,
 
   output logic [47:0]            station_committed,
-  output logic                   phy_reset
+  output logic                   phy_reset,
+  output logic [6:0]             rx_delay_target,
+  input  logic                   rx_delay_busy
 );
 
   // --------------------------------------------------------------------------
@@ -68,6 +71,7 @@ module mac_csr #(
   localparam logic [11:0] MAC_ADDR_HI       = 12'h038;
   localparam logic [11:0] MAC_ADDR_LO       = 12'h03C;
   localparam logic [11:0] PHY_CTRL          = 12'h040;
+  localparam logic [11:0] RX_DELAY          = 12'h044;
 
   // A read that finds no answer after this many bus cycles returns the last
   // snapshot, because the counting clock has stopped. An answer takes about
@@ -95,6 +99,7 @@ module mac_csr #(
       station_address   <= STATION_RESET;
       station_committed <= STATION_RESET;
       phy_reset         <= 1'b0;
+      rx_delay_target   <= 7'(RX_DELAY_RESET);
     end else if (rb_enable && take && rb_write) begin
       case (rb_addr)
         MAC_ADDR_HI: station_address[47:32] <= rb_wdata[15:0];
@@ -103,6 +108,7 @@ module mac_csr #(
           station_committed     <= {station_address[47:32], rb_wdata};
         end
         PHY_CTRL:    phy_reset <= rb_wdata[0];
+        RX_DELAY:    rx_delay_target <= rb_wdata[6:0];
         default: ;
       endcase
     end
@@ -176,6 +182,7 @@ module mac_csr #(
       MAC_ADDR_HI:       read_value = {16'h0, station_address[47:32]};
       MAC_ADDR_LO:       read_value = station_address[31:0];
       PHY_CTRL:          read_value = {31'h0, phy_reset};
+      RX_DELAY:          read_value = {rx_delay_busy, 24'h0, rx_delay_target};
       default:           read_value = '0;
     endcase
   end

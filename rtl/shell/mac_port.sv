@@ -7,7 +7,8 @@ module mac_port
   import sfc_pkg::*;
 #(
   parameter int PORT           = 0,
-  parameter int PAUSE_REFRESH  = mac_pkg::PAUSE_REFRESH_CYCLES
+  parameter int PAUSE_REFRESH  = mac_pkg::PAUSE_REFRESH_CYCLES,
+  parameter int RX_DELAY_RESET = 27
 ) (
   input  logic         por_n,
   input  logic         por_sys_n,
@@ -26,6 +27,9 @@ module mac_port
   input  logic [7:0]   gmii_rxd,
   input  logic         gmii_rx_dv,
   input  logic         gmii_rx_er,
+  output logic         rx_delay_loadn,
+  output logic         rx_delay_move,
+  output logic         rx_delay_direction,
   output logic [7:0]   gmii_txd,
   output logic         gmii_tx_en,
   output logic         gmii_tx_er,
@@ -502,6 +506,8 @@ module mac_port
   logic                   mdio_read_done;
   logic [15:0]            mdio_read_data;
   logic                   phy_reset;
+  logic [6:0]             rx_delay_target;
+  logic                   rx_delay_busy;
 
   mac_snapshot #(.COUNT(RX_COUNT)) u_rx_snapshot (
     .por_n        (por_n),
@@ -564,9 +570,10 @@ module mac_port
   // Core-domain values are read directly: rb_clk is divided from clk_core
   // and both views keep the two in phase.
   mac_csr #(
-    .STATION_RESET (STATION_RESET),
-    .RX_COUNT      (RX_COUNT),
-    .TX_COUNT      (TX_COUNT)
+    .STATION_RESET  (STATION_RESET),
+    .RX_COUNT       (RX_COUNT),
+    .TX_COUNT       (TX_COUNT),
+    .RX_DELAY_RESET (RX_DELAY_RESET)
   ) u_csr (
     .rb_clk            (rb_clk),
     .rb_enable         (rb_enable),
@@ -600,8 +607,59 @@ module mac_port
     .mdio_read_done    (mdio_read_done),
     .mdio_read_data    (mdio_read_data),
     .station_committed (station_committed),
-    .phy_reset         (phy_reset)
+    .phy_reset         (phy_reset),
+    .rx_delay_target   (rx_delay_target),
+    .rx_delay_busy     (rx_delay_busy)
   );
+
+  // --------------------------------------------------------------------------
+  // RX delay line
+  // --------------------------------------------------------------------------
+  // The delay is stepped from the bus clock, which runs while rxc is away.
+  // One tap takes six bus cycles: DIRECTION settles for two, then MOVE is
+  // high for two and low for two. LOADN is low from power-on until the first
+  // bus cycle, which puts the line and rx_delay_tap on the same count.
+  logic [6:0] rx_delay_tap;
+  logic [2:0] rx_delay_phase;
+
+  always_ff @(posedge rb_clk or negedge por_n) begin
+    if (!por_n) begin
+      rx_delay_loadn     <= 1'b0;
+      rx_delay_move      <= 1'b0;
+      rx_delay_direction <= 1'b0;
+      rx_delay_tap       <= 7'(RX_DELAY_RESET);
+      rx_delay_phase     <= '0;
+    end else if (rb_enable) begin
+      rx_delay_loadn <= 1'b1;
+
+      case (rx_delay_phase)
+        3'd0: begin
+          if (rx_delay_loadn && rx_delay_tap != rx_delay_target) begin
+            rx_delay_direction <= (rx_delay_target < rx_delay_tap);
+            rx_delay_phase     <= 3'd1;
+          end
+        end
+
+        3'd2: begin
+          rx_delay_move  <= 1'b1;
+          rx_delay_phase <= 3'd3;
+        end
+
+        3'd4: begin
+          rx_delay_move  <= 1'b0;
+          rx_delay_tap   <= rx_delay_direction ? rx_delay_tap - 1'b1 : rx_delay_tap + 1'b1;
+          rx_delay_phase <= 3'd5;
+        end
+
+        3'd5: rx_delay_phase <= 3'd0;
+
+        default: rx_delay_phase <= rx_delay_phase + 1'b1;
+      endcase
+    end
+  end
+
+  assign rx_delay_busy = !rx_delay_loadn || (rx_delay_phase != '0) ||
+                         (rx_delay_tap != rx_delay_target);
 
   mac_mdio u_mdio (
     .rb_clk      (rb_clk),

@@ -3,13 +3,19 @@
 // RGMII and MDIO pin cells of one port
 // ============================================================================
 
-module mac_rgmii_io (
+module mac_rgmii_io #(
+  parameter int RX_DELAY_RESET = 27
+) (
   input  logic       rgmii_rxc,
   input  logic [3:0] rgmii_rxd,
   input  logic       rgmii_rx_ctl,
   output logic [7:0] gmii_rxd,
   output logic       gmii_rx_dv,
   output logic       gmii_rx_er,
+
+  input  logic       rx_delay_loadn,
+  input  logic       rx_delay_move,
+  input  logic       rx_delay_direction,
 
   input  logic       clk_sys,
   input  logic       clk_tx90,
@@ -32,11 +38,9 @@ module mac_rgmii_io (
   // Receive
   // --------------------------------------------------------------------------
   // The PHY runs in RGMII-ID mode, so RXC arrives centered in the data eye.
-  // The data delay is that of the SCLK_CENTERED setting, which the centered
-  // receive figures of the ECP5 assume. It is given as a tap count because
-  // nextpnr programs zero taps for a mode name without a value.
-  localparam int RX_DELAY_TAPS = 39;
-
+  // The data delay is a DELAYF that the register bus steps. Its load value is
+  // given as a tap count, because nextpnr programs zero taps for a mode name
+  // without a value, and it must equal the reset value of RX_DELAY.
   logic [4:0] rx_pin;
   logic [4:0] rx_delayed;
   logic [4:0] rx_rise;
@@ -45,9 +49,13 @@ module mac_rgmii_io (
   assign rx_pin = {rgmii_rx_ctl, rgmii_rxd};
 
   for (genvar line = 0; line < 5; line++) begin : g_rx
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) u_delay (
-      .A (rx_pin[line]),
-      .Z (rx_delayed[line])
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_RESET)) u_delay (
+      .A         (rx_pin[line]),
+      .LOADN     (rx_delay_loadn),
+      .MOVE      (rx_delay_move),
+      .DIRECTION (rx_delay_direction),
+      .Z         (rx_delayed[line]),
+      .CFLAG     ()
     );
 
     IDDRX1F u_iddr (

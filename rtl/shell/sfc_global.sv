@@ -1,9 +1,10 @@
 // ============================================================================
 // sfc_global.sv
-// Global registers: identity, status and domain resets
+// Global registers: identity, status, resets, cycle count
 // ============================================================================
 
 module sfc_global (
+  input  logic        clk_core,
   input  logic        rb_clk,
   input  logic        rb_enable,
   input  logic        rst_rb_n,
@@ -33,6 +34,8 @@ module sfc_global (
   localparam logic [11:0] ADDR_SCRATCH    = 12'h00C;
   localparam logic [11:0] ADDR_BAD_OPCODE = 12'h010;
   localparam logic [11:0] ADDR_TIMEOUTS   = 12'h014;
+  localparam logic [11:0] ADDR_CYCLE_LO   = 12'h018;
+  localparam logic [11:0] ADDR_CYCLE_HI   = 12'h01C;
 
   logic        accept;
   logic        write_reset_req;
@@ -78,6 +81,32 @@ module sfc_global (
   assign status = {23'h0, in_reset, pll_lock_sync, core_ready_q, core_reset_seen};
 
   // --------------------------------------------------------------------------
+  // Device time
+  // --------------------------------------------------------------------------
+  // The count runs on clk_core through every domain reset. rb_clk is divided
+  // from clk_core and in phase with it, so the bus reads the count directly,
+  // and a read of CYCLE_LO takes the high half from the same cycle.
+  logic [63:0] cycle_count;
+  logic [31:0] cycle_high;
+  logic        read_cycle_low;
+
+  always_ff @(posedge clk_core or negedge por_n) begin
+    if (!por_n)
+      cycle_count <= '0;
+    else
+      cycle_count <= cycle_count + 1'b1;
+  end
+
+  assign read_cycle_low = rst_rb_n && accept && !rb_write && (rb_addr == ADDR_CYCLE_LO);
+
+  always_ff @(posedge rb_clk or negedge por_n) begin
+    if (!por_n)
+      cycle_high <= '0;
+    else if (rb_enable && read_cycle_low)
+      cycle_high <= cycle_count[63:32];
+  end
+
+  // --------------------------------------------------------------------------
   // Bus target
   // --------------------------------------------------------------------------
   always_ff @(posedge rb_clk) begin
@@ -105,6 +134,8 @@ module sfc_global (
             ADDR_SCRATCH:    rb_rdata <= scratch;
             ADDR_BAD_OPCODE: rb_rdata <= usb_bad_opcode;
             ADDR_TIMEOUTS:   rb_rdata <= rb_timeouts;
+            ADDR_CYCLE_LO:   rb_rdata <= cycle_count[31:0];
+            ADDR_CYCLE_HI:   rb_rdata <= cycle_high;
             default:         rb_rdata <= '0;
           endcase
         end else if (accept) begin

@@ -173,6 +173,7 @@ module sfc_top
   end
 
   sfc_global u_global (
+    .clk_core       (clk_core),
     .rb_clk         (rb_clk),
     .rb_enable      (rb_enable),
     .rst_rb_n       (rst_rb_n),
@@ -219,6 +220,9 @@ module sfc_top
   logic [9:0]       tag_free_count;
   logic [1:0][11:0] buffers_free;
   trace_event_t [1:0] mac_trace;
+  logic [1:0]       rx_delay_loadn;
+  logic [1:0]       rx_delay_move;
+  logic [1:0]       rx_delay_direction;
 
   assign phy_int_n = {eth1_int_n, eth0_int_n};
   assign eth0_rst_n = phy_rst_n[0];
@@ -231,6 +235,9 @@ module sfc_top
     .gmii_rxd     (gmii_rxd[0]),
     .gmii_rx_dv   (gmii_rx_dv[0]),
     .gmii_rx_er   (gmii_rx_er[0]),
+    .rx_delay_loadn     (rx_delay_loadn[0]),
+    .rx_delay_move      (rx_delay_move[0]),
+    .rx_delay_direction (rx_delay_direction[0]),
     .clk_sys      (clk_sys),
     .clk_tx90     (clk_tx90),
     .gmii_txd     (gmii_txd[0]),
@@ -254,6 +261,9 @@ module sfc_top
     .gmii_rxd     (gmii_rxd[1]),
     .gmii_rx_dv   (gmii_rx_dv[1]),
     .gmii_rx_er   (gmii_rx_er[1]),
+    .rx_delay_loadn     (rx_delay_loadn[1]),
+    .rx_delay_move      (rx_delay_move[1]),
+    .rx_delay_direction (rx_delay_direction[1]),
     .clk_sys      (clk_sys),
     .clk_tx90     (clk_tx90),
     .gmii_txd     (gmii_txd[1]),
@@ -312,6 +322,9 @@ module sfc_top
       .gmii_rxd       (gmii_rxd[port]),
       .gmii_rx_dv     (gmii_rx_dv[port]),
       .gmii_rx_er     (gmii_rx_er[port]),
+      .rx_delay_loadn     (rx_delay_loadn[port]),
+      .rx_delay_move      (rx_delay_move[port]),
+      .rx_delay_direction (rx_delay_direction[port]),
       .gmii_txd       (gmii_txd[port]),
       .gmii_tx_en     (gmii_tx_en[port]),
       .gmii_tx_er     (gmii_tx_er[port]),

@@ -25,7 +25,7 @@ SOURCES := $(ROOT)/rtl/common/sfc_pkg.sv \
            tb_mac.sv
 
 # the pin cells have no library view, so both builds read their models
-PIN_MODELS := $(addprefix $(ROOT)/sim/ecp5/,IDDRX1F.v ODDRX1F.v DELAYG.v BB.v)
+PIN_MODELS := $(addprefix $(ROOT)/sim/ecp5/,IDDRX1F.v ODDRX1F.v DELAYF.v BB.v)
 
 VIEW_model := $(wildcard $(ROOT)/rtl/cells/model/*.sv) $(PIN_MODELS)
 VIEW_ecp5  := $(wildcard $(ROOT)/rtl/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp5/*.v)
@@ -33,31 +33,72 @@ VIEW_ecp5  := $(wildcard $(ROOT)/rtl/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
              -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ps/1fs --top-module tb_mac
 
-.PHONY: test model ecp5 iopack lint timing clean
+.PHONY: test model ecp5 eyes iopack lint timing clean
 
 # ----------------------------------------------------------------------------
-# Both views and the pin cells, one closing line
+# Both views, the receive eye and the pin cells, one closing line
 # ----------------------------------------------------------------------------
-test: model ecp5 iopack
-	@cat $(BUILD)/model.log $(BUILD)/ecp5.log $(BUILD)/iopack.log | \
+EYES := eye_late25 eye_early25 eye_late46 eye_early46 fixed_late46
+
+test: model ecp5 eyes iopack
+	@cat $(BUILD)/model.log $(BUILD)/ecp5.log $(addprefix $(BUILD)/,$(addsuffix .result,$(EYES))) \
+	  $(BUILD)/iopack.log | \
 	  awk '/ passed, .* failed$$/ { p += $$1; f += $$3; n++ } \
-	       END { printf "%d passed, %d failed\n", p, f; exit (f != 0 || n != 3) }'
+	       END { printf "%d passed, %d failed\n", p, f; exit (f != 0 || n != 8) }'
+
+# The DELAYF model takes its tap step from +delay_step_ps. The model view
+# runs at 25 ps and the wrapper view at 46 ps, both at the nominal corner.
+STEP_model := 25
+STEP_ecp5  := 46
 
 model ecp5:
 	@mkdir -p $(BUILD)/$@
 	$(VERILATOR) -Mdir $(BUILD)/$@ $(VIEW_$@) $(SOURCES) > $(BUILD)/$@/build.log 2>&1 || \
 	  { cat $(BUILD)/$@/build.log; echo "0 passed, 1 failed" > $(BUILD)/$@.log; exit 1; }
-	$(BUILD)/$@/Vtb_mac +seed=$(SEED) > $(BUILD)/$@.log 2>&1 || true
+	$(BUILD)/$@/Vtb_mac +seed=$(SEED) +delay_step_ps=$(STEP_$@) +rx_corner=nominal > $(BUILD)/$@.log 2>&1 || true
 	@echo "$@ view:"; tail -n 25 $(BUILD)/$@.log
 	@grep -q ' passed, 0 failed$$' $(BUILD)/$@.log
 
 # ----------------------------------------------------------------------------
+# Receive eye at the late and early corners
+# ----------------------------------------------------------------------------
+# Each eye run steps RX_DELAY over every tap, sorts the taps by the frames
+# received, compares them with the window table of the RGMII receive budget
+# and receives frames at the reset value. The fixed run holds a delay in the
+# nibble-shifted zone and passes only if the testbench fails on the frames.
+view_eye_late25   := model
+view_eye_early25  := model
+view_eye_late46   := ecp5
+view_eye_early46  := ecp5
+view_fixed_late46 := ecp5
+args_eye_late25   := +delay_step_ps=25 +rx_corner=late
+args_eye_early25  := +delay_step_ps=25 +rx_corner=early
+args_eye_late46   := +delay_step_ps=46 +rx_corner=late
+args_eye_early46  := +delay_step_ps=46 +rx_corner=early
+args_fixed_late46 := +delay_step_ps=46 +rx_corner=late +rx_delay=80
+
+eyes: $(addprefix run-,$(EYES))
+
+run-%: model ecp5
+	@$(BUILD)/$(view_$*)/Vtb_mac +seed=$(SEED) +eye $(args_$*) > $(BUILD)/$*.log 2>&1; echo $$? > $(BUILD)/$*.status; \
+	  grep -E "^(FAIL|eye)" $(BUILD)/$*.log | head -12; \
+	  case $* in \
+	    fixed_*) if [ "`cat $(BUILD)/$*.status`" != 0 ] && grep -q "FAIL.*frames at the set delay" $(BUILD)/$*.log; \
+	             then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; fi > $(BUILD)/$*.result ;; \
+	    *)       grep -E "^[0-9]+ passed, [0-9]+ failed" $(BUILD)/$*.log | tail -1 > $(BUILD)/$*.result; \
+	             test -s $(BUILD)/$*.result && [ "`cat $(BUILD)/$*.status`" = 0 ] || \
+	               echo "0 passed, 1 failed" > $(BUILD)/$*.result ;; \
+	  esac; \
+	  echo "$*: `cat $(BUILD)/$*.result`"
+
+# ----------------------------------------------------------------------------
 # Pin cells on the real pins
 # ----------------------------------------------------------------------------
-# The tap count is the one the RGMII receive budget of the specification uses.
+# The load value is the reset value of RX_DELAY, and the bus must be able to
+# step the delay.
 PINS      := $(BUILD)/pins
-RX_TAPS   := 39
-PIN_RULES := 'eth[01]_rxd=iddr,delay=$(RX_TAPS)' 'eth[01]_rx_ctl=iddr,delay=$(RX_TAPS)' \
+RX_TAPS   := 27
+PIN_RULES := 'eth[01]_rxd=iddr,delay=$(RX_TAPS),stepped' 'eth[01]_rx_ctl=iddr,delay=$(RX_TAPS),stepped' \
              'eth[01]_txd=oddr' 'eth[01]_tx_ctl=oddr' 'eth[01]_txc=oddr'
 
 $(PINS)/harness.json: $(MAC)/mac_rgmii_io.sv rgmii_harness.sv $(wildcard $(ROOT)/sim/ecp5/*.v)

@@ -5,7 +5,8 @@
 
 // Transmit data and the MDIO drive come from an LFSR, and the received bytes
 // are folded into a test point, which keeps every pin cell alive through
-// synthesis. The oscillator stands in for clk_sys and clk_tx90.
+// synthesis. The oscillator stands in for clk_sys and clk_tx90, and three
+// LFSR bits step the receive delays.
 module rgmii_harness (
   input  logic       osc_clk,
   output logic [1:0] tp,
@@ -49,6 +50,9 @@ module rgmii_harness (
     .gmii_rxd     (rxd0),
     .gmii_rx_dv   (rx_dv0),
     .gmii_rx_er   (rx_er0),
+    .rx_delay_loadn     (lfsr[13]),
+    .rx_delay_move      (lfsr[14]),
+    .rx_delay_direction (lfsr[15]),
     .clk_sys      (osc_clk),
     .clk_tx90     (osc_clk),
     .gmii_txd     (lfsr[7:0]),
@@ -83,6 +87,9 @@ module rgmii_harness (
     .gmii_rxd     (rxd1),
     .gmii_rx_dv   (rx_dv1),
     .gmii_rx_er   (rx_er1),
+    .rx_delay_loadn     (lfsr[13]),
+    .rx_delay_move      (lfsr[14]),
+    .rx_delay_direction (lfsr[15]),
     .clk_sys      (osc_clk),
     .clk_tx90     (osc_clk),
     .gmii_txd     (lfsr[8:1]),

@@ -113,9 +113,21 @@ module tb_mac;
 
   localparam symbol_t IDLE_SYMBOL = {1'b0, 1'b1, 1'b0, 1'b0, 8'h00};
 
+  // RXC follows each data change by the lag of the board corner of the
+  // receive eye (Specification, section 10.2), which includes the FPGA clock
+  // path that the simulation leaves out
+  string   rx_corner = "nominal";
+  realtime rx_clock_lag;
+
   initial begin
     symbol_t   symbol;
     logic [7:0] byte_out;
+    void'($value$plusargs("rx_corner=%s", rx_corner));
+    case (rx_corner)
+      "late":  rx_clock_lag = 2130.0;
+      "early": rx_clock_lag = 3930.0;
+      default: rx_clock_lag = 3030.0;
+    endcase
     forever begin
       if (!rx_clock_run) begin
         #(rx_period);
@@ -126,15 +138,15 @@ module tb_mac;
         byte_out = symbol[10] ? {inband_status, inband_status} : symbol[7:0];
         rgmii_rxd    = byte_out[3:0];
         rgmii_rx_ctl = symbol[9];
-        #(rx_period / 4);
+        #(rx_clock_lag);
         rgmii_rxc = 1'b1;
         rx_edges++;
-        #(rx_period / 4);
+        #(rx_period / 2 - rx_clock_lag);
         rgmii_rxd    = byte_out[7:4];
         rgmii_rx_ctl = symbol[9] ^ symbol[8];
-        #(rx_period / 4);
+        #(rx_clock_lag);
         rgmii_rxc = 1'b0;
-        #(rx_period / 4);
+        #(rx_period / 2 - rx_clock_lag);
       end
     end
   end
@@ -191,6 +203,9 @@ module tb_mac;
   logic [7:0]   gmii_rxd;
   logic         gmii_rx_dv;
   logic         gmii_rx_er;
+  logic         rx_delay_loadn;
+  logic         rx_delay_move;
+  logic         rx_delay_direction;
   logic [7:0]   gmii_txd;
   logic         gmii_tx_en;
   logic         gmii_tx_er;
@@ -233,6 +248,9 @@ module tb_mac;
     .gmii_rxd     (gmii_rxd),
     .gmii_rx_dv   (gmii_rx_dv),
     .gmii_rx_er   (gmii_rx_er),
+    .rx_delay_loadn     (rx_delay_loadn),
+    .rx_delay_move      (rx_delay_move),
+    .rx_delay_direction (rx_delay_direction),
     .clk_sys      (clk_sys),
     .clk_tx90     (clk_tx90),
     .gmii_txd     (gmii_txd),
@@ -266,6 +284,9 @@ module tb_mac;
     .gmii_rxd       (gmii_rxd),
     .gmii_rx_dv     (gmii_rx_dv),
     .gmii_rx_er     (gmii_rx_er),
+    .rx_delay_loadn     (rx_delay_loadn),
+    .rx_delay_move      (rx_delay_move),
+    .rx_delay_direction (rx_delay_direction),
     .gmii_txd       (gmii_txd),
     .gmii_tx_en     (gmii_tx_en),
     .gmii_tx_er     (gmii_tx_er),
@@ -430,11 +451,15 @@ module tb_mac;
   Frame tx_jobs[$];
   Frame tx_expected[$];
 
+  bit rx_unchecked = 1'b0;
+
   task automatic rx_frame_done(input bit err);
     Frame entry;
     bit   matched = 1'b0;
     if (err) rx_errors_seen++;
     else     rx_frames_seen++;
+    if (rx_unchecked)
+      return;
     while (rx_expected.size() != 0 && !matched) begin
       entry = rx_expected.pop_front();
       matched = (entry.err == err) &&
@@ -798,6 +823,7 @@ module tb_mac;
   localparam logic [11:0] MAC_ADDR_HI       = 12'h038;
   localparam logic [11:0] MAC_ADDR_LO       = 12'h03C;
   localparam logic [11:0] PHY_CTRL          = 12'h040;
+  localparam logic [11:0] RX_DELAY          = 12'h044;
 
   // one quantum of 512 bit times, and the PAUSE refresh interval
   localparam realtime QUANTUM_TIME = 512_000.0;
@@ -833,6 +859,151 @@ module tb_mac;
       @(posedge clk_core);
       waited++;
     end
+  endtask
+
+  // ==========================================================================
+  // Receive delay
+  // ==========================================================================
+  task automatic set_rx_delay(input int taps);
+    logic [31:0] result;
+    int          polls = 0;
+    rb_write_register(RX_DELAY, 32'(taps));
+    do begin
+      rb_read_register(RX_DELAY, result);
+      polls++;
+    end while (result[31] && polls < 1000);
+    check(result == 32'(taps), $sformatf("RX_DELAY settles at %0d taps, reads 0x%08h", taps, result));
+  endtask
+
+  function automatic bit delay_lines_at(input int taps);
+    return u_io.g_rx[0].u_delay.taps == 7'(taps) && u_io.g_rx[1].u_delay.taps == 7'(taps) &&
+           u_io.g_rx[2].u_delay.taps == 7'(taps) && u_io.g_rx[3].u_delay.taps == 7'(taps) &&
+           u_io.g_rx[4].u_delay.taps == 7'(taps);
+  endfunction
+
+  // Window table of the RGMII receive budget (Specification, section 10.2):
+  // the taps that receive every frame, and the nibble-shifted taps that
+  // start no frame at all; -1 where there are none
+  task automatic eye_table(input string corner, input int step,
+                           output int good_first, output int good_last,
+                           output int shift_first, output int shift_last);
+    good_first  = -1;
+    good_last   = -1;
+    shift_first = -1;
+    shift_last  = -1;
+    if (corner == "late" && step == 25) begin
+      good_first = 0;  good_last = 72;  shift_first = 94; shift_last = 127;
+    end else if (corner == "late" && step == 46) begin
+      good_first = 0;  good_last = 39;  shift_first = 51; shift_last = 126;
+    end else if (corner == "nominal" && step == 25) begin
+      good_first = 0;  good_last = 108;
+    end else if (corner == "nominal" && step == 46) begin
+      good_first = 0;  good_last = 59;  shift_first = 71; shift_last = 127;
+    end else if (corner == "early" && step == 25) begin
+      good_first = 6;  good_last = 127;
+    end else if (corner == "early" && step == 46) begin
+      good_first = 3;  good_last = 78;  shift_first = 90; shift_last = 127;
+    end
+  endtask
+
+  function automatic string tap_ranges(input bit marks[128]);
+    string text = "";
+    int    first = -1;
+    for (int tap = 0; tap <= 128; tap++) begin
+      if (tap < 128 && marks[tap]) begin
+        if (first < 0) first = tap;
+      end else if (first >= 0) begin
+        text  = {text, (text == "") ? "" : ", ", $sformatf("%0d to %0d", first, tap - 1)};
+        first = -1;
+      end
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // good frames and the three error counts
+  task automatic read_receive_counts(output int counts[4]);
+    read_register(RX_FRAMES, counts[0]);
+    read_register(RX_FCS_ERRORS, counts[1]);
+    read_register(RX_LENGTH_ERRORS, counts[2]);
+    read_register(RX_ABORTS, counts[3]);
+  endtask
+
+  // Every tap is set in turn and a few frames are sent, as a host would sweep
+  // the delay. A tap inside the window must receive them all without error,
+  // a nibble-shifted tap must start none, and any other tap must lose or
+  // corrupt at least one.
+  localparam int EYE_FRAMES = 4;
+
+  task automatic eye_sweep();
+    int    step;
+    int    good_first, good_last, shift_first, shift_last;
+    int    counts_before[4];
+    int    counts_after[4];
+    int    good;
+    int    bad;
+    bit    good_taps[128];
+    bit    quiet_taps[128];
+    bit    in_window;
+    bit    shifted;
+
+    if (!$value$plusargs("delay_step_ps=%d", step))
+      step = 25;
+    eye_table(rx_corner, step, good_first, good_last, shift_first, shift_last);
+    check(good_first >= 0, $sformatf("window table has a row for the %s corner at %0d ps", rx_corner, step));
+
+    rx_unchecked = 1'b1;
+    read_receive_counts(counts_before);
+    for (int tap = 0; tap < 128; tap++) begin
+      set_rx_delay(tap);
+      for (int i = 0; i < EYE_FRAMES; i++)
+        rx_send(make_frame(60 + 17 * i));
+      wait (rx_symbols.size() == 0);
+      wait_core(150);
+      read_receive_counts(counts_after);
+      good = counts_after[0] - counts_before[0];
+      bad  = (counts_after[1] - counts_before[1]) + (counts_after[2] - counts_before[2]) + (counts_after[3] - counts_before[3]);
+      good_taps[tap]  = (good == EYE_FRAMES && bad == 0);
+      quiet_taps[tap] = (good == 0 && bad == 0);
+      in_window  = (tap >= good_first && tap <= good_last);
+      shifted = (tap >= shift_first && tap <= shift_last);
+      if (in_window)
+        check(good_taps[tap], $sformatf("tap %0d in_window the window: %0d good, %0d bad", tap, good, bad));
+      else if (shifted)
+        check(quiet_taps[tap], $sformatf("tap %0d nibble-shifted: %0d good, %0d bad", tap, good, bad));
+      else
+        check(!good_taps[tap], $sformatf("tap %0d outside the window: all %0d frames good", tap, good));
+      counts_before = counts_after;
+    end
+    rx_unchecked = 1'b0;
+    rx_assembly.delete();
+
+    $display("eye %s corner, %0d ps a tap: every frame at taps %s, no frame at taps %s",
+             rx_corner, step, tap_ranges(good_taps), tap_ranges(quiet_taps));
+  endtask
+
+  // frames at the delay now set, checked byte for byte
+  task automatic receive_at_set_delay(input string where);
+    bytes_t frame;
+    for (int i = 0; i < 8; i++) begin
+      frame = make_frame(60 + 101 * i);
+      rx_send(frame);
+      expect_rx(frame);
+    end
+    wait_rx_drained(200);
+    check(rx_expected.size() == 0 && rx_mismatches == 0,
+          $sformatf("frames at the set delay, %s: %0d missing, %0d mismatched",
+                    where, rx_expected.size(), rx_mismatches));
+    rx_expected.delete();
+  endtask
+
+  task automatic finish_run();
+    $display("tx frames %0d, pauses %0d, rx frames %0d, rx errors %0d, cut %0d, slowest access %0d",
+             tx_frames_out, pause_log.size(), rx_frames_seen, rx_errors_seen, rx_flush_cuts,
+             rb_max_cycles);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "mac unit test failed");
+    $finish;
   endtask
 
   // ==========================================================================
@@ -884,6 +1055,35 @@ module tb_mac;
     rb_read_register(LINK_STATUS, result);
     check(result[3:0] == 4'b1011, $sformatf("LINK_STATUS after bring-up 0x%08h", result));
     check(pause_log.size() == 0, "no PAUSE while XON");
+
+    // ------------------------------------------------------------------------
+    // Receive delay: reset value, stepping, the eye at each tap
+    // ------------------------------------------------------------------------
+    rb_read_register(RX_DELAY, result);
+    check(result == 32'd27, $sformatf("RX_DELAY after power-on 0x%08h", result));
+    check(delay_lines_at(27), "every RX delay line at 27 taps after power-on");
+
+    if ($test$plusargs("eye")) begin
+      if ($value$plusargs("rx_delay=%d", value)) begin
+        set_rx_delay(value);
+        receive_at_set_delay($sformatf("%0d taps", value));
+      end else begin
+        receive_at_set_delay("reset value");
+        eye_sweep();
+        set_rx_delay(27);
+        receive_at_set_delay("reset value after the sweep");
+      end
+      finish_run();
+    end
+
+    rb_write_register(RX_DELAY, 32'd35);
+    rb_read_register(RX_DELAY, result);
+    check(result == 32'h8000_0023, $sformatf("RX_DELAY busy while the line moves, 0x%08h", result));
+    set_rx_delay(35);
+    check(delay_lines_at(35), "every RX delay line stepped up to 35 taps");
+    set_rx_delay(20);
+    check(delay_lines_at(20), "every RX delay line stepped down to 20 taps");
+    set_rx_delay(27);
 
     // ------------------------------------------------------------------------
     // Frame sizes 64 to 1,518 bytes, received and sent back
@@ -1345,6 +1545,7 @@ module tb_mac;
     check(tx_expected.size() == 0 && tx_bad == 0, "core reset alone: transmit resumes");
 
     // register bus, with a read in the first bus cycle after the reset
+    set_rx_delay(26);
     rb_reset_request = 1'b1;
     wait_core(20);
     rb_reset_request = 1'b0;
@@ -1362,19 +1563,16 @@ module tb_mac;
           "register read in the first bus cycle after a bus reset");
     read_register(RX_FRAMES, value);
     check(value >= new_count["frames"], "counters readable after a bus reset");
+    rb_read_register(RX_DELAY, result);
+    check(result == 32'd26 && delay_lines_at(26), "RX_DELAY and the delay lines kept over a bus reset");
+    set_rx_delay(27);
 
     // ------------------------------------------------------------------------
     // End
     // ------------------------------------------------------------------------
     check(tx_bad == 0, "no corrupt frame on the TX pins");
     check(rx_mismatches == 0, "no receive mismatch overall");
-    $display("tx frames %0d, pauses %0d, rx frames %0d, rx errors %0d, cut %0d, slowest access %0d",
-             tx_frames_out, pause_log.size(), rx_frames_seen, rx_errors_seen, rx_flush_cuts,
-             rb_max_cycles);
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0)
-      $fatal(1, "mac unit test failed");
-    $finish;
+    finish_run();
   end
 
   // a stuck run fails rather than hangs
