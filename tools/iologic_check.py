@@ -17,6 +17,7 @@ Each rule is PORT_REGEX=FEATURE[,FEATURE...], with the features
   oddr     ODDRX1F in the I/O logic
   delay=N  input delay programmed with N taps (the load value of a DELAYF)
   stepped  input delay is a DELAYF with LOADN, MOVE and DIRECTION driven
+           by logic rather than constants
 
 After packing, the delay is read from DELAY.DEL_VALUE, the word that reaches
 the bitstream, because a DELAYG mode name alone does not set it. Before
@@ -34,6 +35,7 @@ IO_PRIMITIVES = {"OFS1P3DX", "OFS1P3BX", "OFS1P3IX", "OFS1P3JX", "IFS1P3DX", "IF
 FEATURES = {"out", "tri", "in", "iddr", "fall", "oddr", "delay", "stepped"}
 DELAY_CELLS = ("DELAYG", "DELAYF")
 STEP_PORTS = ("LOADN", "MOVE", "DIRECTION")
+CONSTANT_CELLS = ("$PACKER_VCC", "$PACKER_GND")
 
 
 class NetlistError(Exception):
@@ -83,7 +85,7 @@ def load_top(path):
 # ----------------------------------------------------------------------------
 # Packed or routed netlist
 # ----------------------------------------------------------------------------
-def packed_problems(logic, wanted):
+def packed_problems(logic, wanted, drivers):
     parameters = logic["parameters"]
     mode = parameters.get("MODE", "")
     connected = {port for port, bits in logic["connections"].items() if bits}
@@ -108,16 +110,27 @@ def packed_problems(logic, wanted):
         missing = [port for port in STEP_PORTS if port not in connected]
         if missing:
             found.append(f"input delay without {', '.join(missing)}")
+        # The packer ties an unused or constant control to its own VCC or GND
+        # cell, so a connection alone does not show that logic drives it.
+        for port in STEP_PORTS:
+            bits = logic["connections"].get(port, [])
+            if port in connected and drivers.get(bits[0], "") in CONSTANT_CELLS:
+                found.append(f"input delay {port} tied to {drivers[bits[0]]}")
     return found
 
 
 def check_packed(top, rules):
     cells = top["cells"]
     pads = {}
+    drivers = {}
     for name, cell in cells.items():
         if cell["type"] == "TRELLIS_IO":
             for bit in cell["connections"].get("B", []):
                 pads[bit] = name
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
 
     def problems(bit, wanted):
         pad = pads.get(bit)
@@ -126,7 +139,7 @@ def check_packed(top, rules):
         logic = cells.get(f"{pad}$IOL")
         if logic is None:
             return ["no I/O logic"]
-        return packed_problems(logic, wanted)
+        return packed_problems(logic, wanted, drivers)
 
     lines, passed, failed = each_bit(top, rules, problems)
     for name, cell in sorted(cells.items()):
