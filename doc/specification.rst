@@ -1852,7 +1852,9 @@ assumed 8M x 32 SDR device of the 166 MHz grade at CAS latency 3 (section 5.3). 
 bridge is an FT232H-style 245 synchronous FIFO at 60 MHz. The ECP5 figures are those of
 speed grade 8.
 
-The FPGA and board figures that several budgets share are given below. The cell figures
+The FPGA and board figures that several budgets share are given below. The delay step
+is read as 25 ps, and section 10.5 infers about 46 ps from the USB input figures, so the
+budgets that depend on it are given at both readings. The cell figures
 are the lowest and highest of the Project Trellis timing database for speed grade 8
 (cells IOLOGIC and PIO). That database leaves out the clock network and the board load,
 so the clock skew and duty-cycle figures stand for the network, from the PLL to the I/O
@@ -1861,7 +1863,7 @@ cells, and a budget adds the load where it matters.
 ================================================  ================  =======
 Figure                                            Value             Source
 ================================================  ================  =======
-DELAYG and DELAYF delay step                      25 ps             (A)
+DELAYG and DELAYF delay step                      25 ps or 46 ps    (A)
 Primary clock skew, I/O cells in one bank         0.15 ns           (A)
 Primary clock skew, I/O cells in two banks        0.40 ns           (A)
 Duty-cycle error of a PLL clock at the I/O cells  0.10 ns           (A)
@@ -1901,15 +1903,16 @@ of the whole design.
 
 The PHY launches data centered between the edges of RXC. Each RXC is on a PCLK ball and
 drives its IDDRX1F cells through the primary clock network, and RXD and RX_CTL pass a
-DELAYG of 39 taps. That is the delay of the SCLK_CENTERED setting, which the ECP5
-centered-receive figures assume, given as a tap count so that nextpnr programs it
-(section 10.1). Without it the data would reach the registers 0.98 ns (A) earlier
-against the clock, and the margins below would become 1.56 ns of setup and -0.40 ns of
-hold. The PHY figure is the minimum TsetupT and TholdT of RGMII v2.0 for a transmitter
-with integrated delay, 1.2 ns, as the KSZ9031RNX data sheet lists them (section 7.1,
-RGMII Timing, Table 7-1). RXC and its data lines share one bank, and the centered-receive
-figure includes the clock path from the PCLK ball, so no skew of section 10.1 is added.
-The budget for both ports is given below.
+DELAYF whose delay D is the tap count of RX_DELAY of the port (Interface specification,
+MAC window). The DELAYF is loaded with 27 taps at configuration and again by LOADN at
+power-on. The MAC steps it from rb_clk, which runs while RXC is absent, one tap in six bus
+cycles, so any move ends within 31 us. The PHY figure is the minimum TsetupT and TholdT
+of RGMII v2.0 for a transmitter with integrated delay, 1.2 ns, as the KSZ9031RNX data
+sheet lists them (section 7.1, RGMII Timing, Table 7-1). RXC and its data lines share one
+bank, and the centered-receive figure includes the clock path from the PCLK ball, so no
+skew of section 10.1 is added. The budget below holds for both ports at the delay of the
+SCLK_CENTERED setting, 39 taps of 25 ps (0.98 ns), for which the ECP5 centered-receive
+figure is given.
 
 +--------------------------------------------------------+------------+-----------+
 | Item                                                   | Setup (ns) | Hold (ns) |
@@ -1920,8 +1923,87 @@ The budget for both ports is given below.
 +--------------------------------------------------------+------------+-----------+
 | ECP5 GDDRX1 receive, centered, PCLK clock input (A)    | -0.52      | -0.52     |
 +--------------------------------------------------------+------------+-----------+
-| Margin                                                 | 0.58       | 0.58      |
+| Margin at D = 0.98 ns                                  | 0.58       | 0.58      |
 +--------------------------------------------------------+------------+-----------+
+
+Any other delay D moves the data against the clock by D - 0.98 ns and leaves 1.56 - D ns
+of setup and D - 0.40 ns of hold margin. The window 0.40 ns <= D <= 1.56 ns holds taps 16
+to 62 at 25 ps and taps 9 to 33 at 46 ps, so the 39 taps of release 2.0 fail setup at
+46 ps, and taps 16 to 33 fit both readings. The worst margin over both readings is the
+hold margin at 25 ps, 25n - 400 ps, or the setup margin at 46 ps, 1,560 - 46n ps. It is
+largest where the two are equal, at n = 27.6. 27 taps leave 275 and 318 ps and 28 taps
+leave 300 and 272 ps, so the reset value of RX_DELAY is 27. The margins at both counts and
+both readings are given below.
+
+=====  ======  =========  ================  ===============
+Taps   Step    D (ns)     Setup margin      Hold margin
+=====  ======  =========  ================  ===============
+39     25 ps   0.98       0.58 ns           0.58 ns
+39     46 ps   1.79       -0.23 ns          1.39 ns
+27     25 ps   0.68       0.89 ns           0.28 ns
+27     46 ps   1.24       0.32 ns           0.84 ns
+=====  ======  =========  ================  ===============
+
+Once the step of the fitted part is known, the delay can be moved to the middle of the
+window that a sweep of RX_DELAY finds. A move of the delay while a frame arrives can
+corrupt that frame, so the delay is changed while the port is idle, or the frames of that
+time are not counted.
+
+The simulation models the eye at the IDDRX1F cells. The DELAYF model delays each line by
+the taps times a step given at run time (``+delay_step_ps``, 25 ps by default), and the
+IDDRX1F model takes a random bit at an edge whose data changed less than 0.31 ns before it
+or less than 0.20 ns after it (section 10.1). The simulation has no pad or clock-network
+delay, so the lag L of RXC after each data change in the PHY model stands for the PHY, the
+board and the FPGA clock path together. The clock path is taken as 1.03 ns longer than the
+data path at zero taps, which centers the eye of the nominal corner at 0.975 ns, the
+39 taps of 25 ps for which the centered figure is given. The PHY holds its data at least
+1.2 ns on either side of an RXC edge, so a change falls 1.2 to 2.8 ns before the next edge
+of the 4 ns half period, and the board skew widens that to 1.1 to 2.9 ns. The three
+corners of the simulated board are given below.
+
+==========  ==================================  ============
+Corner      Data change before RXC, PHY pins    L (ns)
+==========  ==================================  ============
+Late data   1.1 ns                              2.13
+Nominal     2.0 ns                              3.03
+Early data  2.9 ns                              3.93
+==========  ==================================  ============
+
+A frame is received whole when L - 3.80 ns <= D <= L - 0.31 ns, because every change
+then reaches the register outside the setup and hold window of its edges. When
+L + 0.20 ns <= D <= L + 3.69 ns every edge takes the data of the half period before, so
+each byte is made of the high nibble of one byte and the low nibble of the next. The
+preamble still reads 0x55, but the SFD does not appear, so no frame starts and neither
+good nor errored frames are counted. At the taps between and beyond those two ranges a
+change meets the setup and hold window, and frames are lost or fail their FCS. The taps
+of each range are given below. A sweep that sends a few frames at each tap and counts
+them finds exactly these taps in simulation.
+
+==========  ======  ====================  ==========================
+Corner      Step    Frames received       Nibble-shifted, no frame
+==========  ======  ====================  ==========================
+Late data   25 ps   0 to 72               94 to 127
+Late data   46 ps   0 to 39               51 to 126
+Nominal     25 ps   0 to 108              none
+Nominal     46 ps   0 to 59               71 to 127
+Early data  25 ps   6 to 127              none
+Early data  46 ps   3 to 78               90 to 127
+==========  ======  ====================  ==========================
+
+Every row receives frames at the reset value of 27 taps. The simulated windows are wider
+than the budget window because the models carry no jitter, duty-cycle error or clock
+uncertainty, which the centered-receive figure includes. They show where the windows lie
+and that a sweep finds them, not the margin of the hardware.
+
+The MAC unit testbench runs in the model view at 25 ps and in the wrapper view at 46 ps,
+both at the nominal corner. Four further runs step RX_DELAY over every tap at the late and
+early corners, at each step, and must find the table above and receive frames at the
+reset value. A fifth run holds 80 taps at the late corner and 46 ps, in the
+nibble-shifted range, and must fail on its frames. The same testbench packs the pin cells
+and checks that every RX line has a DELAYF loaded with 27 taps whose LOADN, MOVE and
+DIRECTION are driven by logic. The top-level testbench runs at the nominal corner and at
+25 ps. It leaves the SDRAM data lines undelayed, because its SDRAM model already includes
+the read delay at the load value of section 10.4.
 
 10.3 RGMII transmit
 ~~~~~~~~~~~~~~~~~~~

@@ -20,12 +20,22 @@ Offset  Name             Bits     Access  Reset        Description
 0x00C   SCRATCH          [31:0]   RW      0            Free for software
 0x010   USB_BAD_OPCODE   [31:0]   RO      0            Bytes the USB parser discarded as a first byte
 0x014   RB_TIMEOUTS      [31:0]   RO      0            Accesses answered by the bus time-out
+0x018   CYCLE_LO         [31:0]   RO      0            Bits [31:0] of the clk_core cycle count
+0x01C   CYCLE_HI         [31:0]   RO      0            Bits [63:32] of the count, taken by the last
+                                                       read of CYCLE_LO
 ======  ===============  =======  ======  ===========  =====================================================
 
 core_reset_seen is set by a write of RESET_REQ with bit 0 set, in the same bus cycle, and
 only power-on clears it otherwise. SCRATCH and RB_TIMEOUTS are cleared by any reset of the
 register-bus domain. USB_BAD_OPCODE is cleared only at power-on, because the count crosses
 from usb_clk in gray code and must never jump. Both counters saturate at 0xFFFF_FFFF.
+
+The cycle count is a free-running 64-bit count of clk_core cycles. Only power-on clears
+it, and it counts through every domain reset. A read of CYCLE_LO returns the low half and
+copies the high half of the same count into CYCLE_HI, so reading CYCLE_LO and then CYCLE_HI
+gives one 64-bit value. CYCLE_HI reads 0 until the first read of CYCLE_LO. rb_clk is
+divided from clk_core and in phase with it, so the count is read without a synchronizer,
+and two reads differ by exactly the clk_core cycles between the bus cycles that take them.
 
 STATUS[4], the bus domain itself, always reads 0, since the window cannot answer while that
 domain is in reset. A domain bit follows its reset through a two-flop synchronizer, so a

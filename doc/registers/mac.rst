@@ -4,8 +4,9 @@
 .. ============================================================================
 
 Each MAC port has its own window, port 0 at 0x1000 and port 1 at 0x2000, with the same
-layout. The registers are listed below. The statistics, the station address and PHY_CTRL
-are cleared by the power-on reset only, so a reset of any one domain keeps them. MDIO_CTRL
+layout. The registers are listed below. The statistics, the station address, PHY_CTRL
+and RX_DELAY are cleared by the power-on reset only, so a reset of any one domain keeps
+them. MDIO_CTRL
 and MDIO_DATA are cleared by a register-bus reset. The counters saturate at 0xFFFF_FFFF.
 
 ======  =================  =======  ======  ===========  ===============================================
@@ -41,6 +42,9 @@ Offset  Name               Bits     Access  Reset        Description
                                             + p          reset value 02-00-00-00-00-01 + p. A write
                                                          commits the whole address
 0x040   PHY_CTRL           [0]      RW      0            Hold the PHY in reset (``eth_rst_n`` low)
+0x044   RX_DELAY           [6:0]    RW      27           Delay of the RX data and RX_CTL lines, in
+                                                         taps of the DELAYF
+\       \                  [31]     RO      0            Busy, the delay line is still moving
 ======  =================  =======  ======  ===========  ===============================================
 
 The receive counters (0x000 to 0x010 and 0x028) count in the rxc domain and the transmit
@@ -50,7 +54,7 @@ one that the counter held during the access and is never torn. The answer comes 
 about five bus cycles. If the counting clock has stopped, the read returns the last
 snapshot after 8 bus cycles, well inside the 16-cycle time-out of the fabric. TX_ERROR_DROPS, RX_CLOCK_LOSSES and the status bits are
 read directly from clk_core, of which rb_clk is a divided copy. Writes to read-only
-offsets and to offsets above 0x040 have no effect, and those offsets read as 0.
+offsets and to offsets above 0x044 have no effect, and those offsets read as 0.
 
 A frame with a bad FCS and a bad length counts in both RX_FCS_ERRORS and
 RX_LENGTH_ERRORS. A PAUSE frame with an error is not obeyed and counts only as an error.
@@ -80,3 +84,11 @@ write to MDIO_CTRL. For a write, MDIO_DATA must be written first. MDC runs at rb
 is in MDIO_DATA.
 
 Events 0x60+p to 0x66+p carry flow, tag and sequence number zero.
+
+A write of RX_DELAY sets the target tap count of the five receive delay lines of the
+port, and the lines are stepped to it one tap in six bus cycles, so a move of n taps
+takes 6n bus cycles (at most 31 us). Bit 31 reads 1 from the write until the lines hold
+the target. A write while the lines move takes effect at the next tap. The lines move
+while the receive clock is stopped too. A frame that arrives during a move can be lost or
+counted with an error. The reset value and the receive window at each tap step are given
+in the Specification, section 10.2.
