@@ -75,6 +75,7 @@ module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0)
     if (head == tail) begin
       @(queued);
     end else begin
+      // The wait is never zero, because the test skips it, which lint cannot see.
       // verilator lint_off ZERODLY
       if (dues[head] > $time)
         #(dues[head] - $time);
