@@ -375,3 +375,41 @@ the core reset copy into the end-of-frame stamp of an ingress. Hold passes on ev
 (worst slack 0.317 ns over 86,535 register inputs) and the crossing check finds 104
 crossings, none failing. Seed 2 packs 43,803 TRELLIS_COMB, 28,503 flip-flops, 134 DP16KD
 and 169 I/O.
+
+11 Runs 12 and 13: release 2.0 and run 11 from clean checkouts
+===============================================================
+
+The build folders of the release runs and of run 11 were lost with the machine, so both
+were made again from clean checkouts, run 12 on commit f41283a (release 2.0) and run 13
+on commit a4e0534 (the tree of run 11), each with ``make full`` and an empty HOME, side by
+side. nextpnr is deterministic for a given netlist and seed, and every Fmax below equals
+the figure of the release runs and of run 11 to the last digit. The router took longer in
+run 13 on seed 1 (79 minutes against 55) because the two runs and other work shared the
+machine.
+
+=====  ====  ========  =======  ========  ========  =======  ======  ==========  ==========
+Run    Seed  clk_core  clk_sys  eth0_rxc  eth1_rxc  usb_clk  Router  Hold (ns)   With skew
+=====  ====  ========  =======  ========  ========  =======  ======  ==========  ==========
+12     1     68.40     153.35   147.28    128.17    108.66   1,391   0.317       -0.022 (4)
+12     2     69.35     154.75   162.95    144.80    106.35   1,695   0.317       -0.015 (4)
+12     3     70.52     118.91   156.08    153.59    98.98    1,610   0.317       0.006
+12     4     67.74     138.79   152.98    117.33    103.86   1,261   0.359       -0.001 (4)
+13     1     64.46     134.39   156.86    156.79    101.28   4,738   0.359       0.134
+13     2     66.62     144.28   141.82    161.29    104.64   1,295   0.359       0.026
+13     3     68.15     133.26   163.21    145.73    99.10    1,607   0.359       -0.011 (4)
+13     4     59.85     145.22   152.95    159.24    118.15   2,202   0.317       0.003
+=====  ====  ========  =======  ========  ========  =======  ======  ==========  ==========
+
+Frequencies are in MHz and router times in seconds. ``tools/report.py`` gives "Committed
+seed 2: pass; other seeds passing: 1 of 1, 3, 4" for run 12 (seed 3 misses clk_sys and
+seed 4 eth1_rxc, as in the release runs) and "other seeds passing: 1, 3, 4 of 1, 3, 4" for
+run 13. Both find 104 crossings with none failing on every seed.
+
+The hold column is the worst slack of ``tools/hold_check.py`` as those commits had it,
+without clock skew. The last column is the worst slack of the check with the skew
+allowance of Specification, section 10.1, run afterwards on the same routed files, with
+the number of inputs below zero in parentheses. Each failing group is the four write
+inputs of one LUT-RAM cell whose address flop sits beside it across a quadrant boundary
+(run 12 seed 1: a reorder-point release stage, seed 2: the flow-table free queue, seed 4:
+a crossbar arrival queue; run 13 seed 3: a pool exception log), short by 0.001 to 0.022 ns.
+No fix has been made for them yet.
