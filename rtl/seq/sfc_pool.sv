@@ -471,11 +471,11 @@ module sfc_pool
       stage_valid <= return_write;
   end
 
+  // The stage loads in every cycle, so the pick drives no 128-bit enable. Only
+  // stage_valid writes the file.
   always_ff @(posedge clk) begin
-    if (return_write) begin
-      stage_address <= {return_pass, write_ptr[return_pass]};
-      stage_word    <= return_word;
-    end
+    stage_address <= {return_pass, write_ptr[return_pass]};
+    stage_word    <= return_word;
   end
 
   // head fill, round robin over passes
@@ -706,6 +706,33 @@ module sfc_pool
     end
   end
 
+  // The counters of the return write step one cycle after it, from flags and
+  // the stage word, so the pick and the returned descriptor reach no counter
+  // enable. A read adds the count still in flight (Register access).
+  logic count_answer;
+  logic count_drop;
+  logic count_exception;
+  logic count_timeout;
+  logic count_late;
+  logic count_lost;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      count_answer  <= 1'b0;
+      count_timeout <= 1'b0;
+      count_late    <= 1'b0;
+      count_lost    <= 1'b0;
+    end else begin
+      count_answer  <= answer_write;
+      count_timeout <= pick_forced;
+      count_late    <= pick_late;
+      count_lost    <= log_full_lost;
+    end
+  end
+
+  assign count_drop      = count_answer && stage_word.verdict == VERDICT_DROP;
+  assign count_exception = count_answer && stage_word.verdict[1];
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       dispatched         <= '0;
@@ -718,17 +745,17 @@ module sfc_pool
     end else begin
       if (take)
         dispatched <= saturating_inc(dispatched);
-      if (answer_write)
+      if (count_answer)
         returned <= saturating_inc(returned);
-      if (answer_write && return_word.verdict == VERDICT_DROP)
+      if (count_drop)
         verdict_drops <= saturating_inc(verdict_drops);
-      if (answer_write && return_word.verdict[1])
+      if (count_exception)
         verdict_exceptions <= saturating_inc(verdict_exceptions);
-      if (pick_forced)
+      if (count_timeout)
         timeouts <= saturating_inc(timeouts);
-      if (pick_late)
+      if (count_late)
         late_answers <= saturating_inc(late_answers);
-      if (log_full_lost)
+      if (count_lost)
         log_lost <= saturating_inc(log_lost);
     end
   end
@@ -739,6 +766,7 @@ module sfc_pool
   // RULE_DATA reads wait for a free table cycle and writes wait for the
   // power-on sweep, so both answer late through csr_done.
   logic [31:0] read_word;
+  logic        read_pending;
 
   always_comb begin
     case (csr_addr)
@@ -765,10 +793,29 @@ module sfc_pool
     endcase
   end
 
+  // A read in the cycle after a return write adds the count of that write,
+  // which its counter takes only at the next edge. Every read therefore
+  // returns the value that a count at the return write would give.
+  logic [31:0] read_hold;
+  logic        read_carry;
+
+  always_comb begin
+    case (csr_addr)
+      ADDR_RETURNED:          read_pending = count_answer;
+      ADDR_VERDICT_DROP:      read_pending = count_drop;
+      ADDR_VERDICT_EXCEPTION: read_pending = count_exception;
+      ADDR_TIMEOUTS:          read_pending = count_timeout;
+      ADDR_LATE_ANSWERS:      read_pending = count_late;
+      ADDR_EXC_LOG_LOST:      read_pending = count_lost;
+      default:                read_pending = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!csr_rst_n) begin
       csr_done      <= 1'b0;
-      csr_rdata     <= '0;
+      read_hold     <= '0;
+      read_carry    <= 1'b0;
       sw_read_wait  <= 1'b0;
       sw_read_busy  <= 1'b0;
       sw_write_wait <= 1'b0;
@@ -778,8 +825,9 @@ module sfc_pool
       if (csr_rd && csr_addr == ADDR_RULE_DATA) begin
         sw_read_wait <= 1'b1;
       end else if (csr_rd) begin
-        csr_rdata <= read_word;
-        csr_done  <= 1'b1;
+        read_hold  <= read_word;
+        read_carry <= read_pending && read_word != '1;
+        csr_done   <= 1'b1;
       end
 
       if (sw_read_issue) begin
@@ -788,7 +836,8 @@ module sfc_pool
       end
       if (sw_read_busy) begin
         sw_read_busy <= 1'b0;
-        csr_rdata    <= {9'h0, rule_rdata};
+        read_hold    <= {9'h0, rule_rdata};
+        read_carry   <= 1'b0;
         csr_done     <= 1'b1;
       end
 
@@ -803,6 +852,11 @@ module sfc_pool
       end
     end
   end
+
+  // The increment acts on the held word in the cycle after the read, where
+  // the target takes the answer, because inside the read multiplexer it
+  // costs about 130 LUTs. A saturated counter holds no carry.
+  assign csr_rdata = read_hold + 32'(read_carry);
 
 `ifdef SFC_ASSERT
   // --------------------------------------------------------------------------

@@ -23,7 +23,7 @@ VIEW_ecp5  := $(wildcard $(RTL)/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp5/*.v
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
              -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD +define+SFC_ASSERT --top-module tb_pool
 
-.PHONY: test model ecp5 ooc clean
+.PHONY: test model ecp5 ooc timing clean
 
 # ----------------------------------------------------------------------------
 # Both views, equal traces, one closing line
@@ -65,6 +65,36 @@ ooc:
 	  > /dev/null 2>&1 || { tail -n 20 $(BUILD)/ooc/pnr.log; exit 1; }
 	@grep -E ' (LUT4|CCU2C|TRELLIS_FF|DP16KD)$$' $(BUILD)/ooc/utilization.txt
 	@grep 'Max frequency' $(BUILD)/ooc/pnr.log | tail -n 1
+
+# ----------------------------------------------------------------------------
+# Pool alone at 66.7 MHz, seeds side by side
+# ----------------------------------------------------------------------------
+# A seed that misses 15 ns or does not finish fails the target, after every
+# seed has been reported. POOL_SOURCE names an older sfc_pool.sv for the same
+# run, and TIMING_NAME keeps its results apart.
+POOL_SOURCE  ?= $(RTL)/seq/sfc_pool.sv
+TIMING_NAME  ?= timing
+TIMING       := $(BUILD)/$(TIMING_NAME)
+TIMING_SEEDS ?= 1 2 3 4
+TIMING_FREQ  ?= 66.67
+
+timing:
+	@mkdir -p $(TIMING)
+	python3 $(ROOT)/flow/blackboxes.py $(ROOT)/sim/ecp5 $(TIMING)/blackboxes.sv
+	TMPDIR=/tmp yosys -q -l $(TIMING)/synth.log -p "read_slang -D SYNTHESIS \
+	  $(TIMING)/blackboxes.sv $(RTL)/cells/ecp5/*.sv $(RTL)/common/sfc_pkg.sv \
+	  $(RTL)/common/rb_target.sv $(POOL_SOURCE) --top sfc_pool; \
+	  synth_ecp5 -nowidelut -top sfc_pool -json $(TIMING)/sfc_pool.json; \
+	  tee -q -o $(TIMING)/utilization.txt stat"
+	@rm -f $(TIMING)/pnr*.log $(TIMING)/report*.json
+	@for seed in $(TIMING_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	    --freq $(TIMING_FREQ) --seed $$seed --json $(TIMING)/sfc_pool.json \
+	    --report $(TIMING)/report$$seed.json --detailed-timing-report \
+	    --log $(TIMING)/pnr$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@grep -E ' (LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$' $(TIMING)/utilization.txt
+	python3 ooc_paths.py $(TIMING) $(TIMING_SEEDS)
 
 clean:
 	rm -rf $(BUILD)

@@ -238,6 +238,19 @@ module tb_pool;
   int      limit_model   = LIMIT_RESET;
   longint  limit_write_cycle = -100;
   longint  pop_cycle = -100;
+
+  // --------------------------------------------------------------------------
+  // Counter reads, cycle by cycle
+  // --------------------------------------------------------------------------
+  // A counter read must return the count at the return write in whichever
+  // cycle it samples the counter. The trace carries no verdict, so drops and
+  // exceptions are counted here at the return write itself.
+  int          write_drops       = 0;
+  int          write_exceptions  = 0;
+  bit          read_expected     = 1'b0;
+  logic [31:0] read_expect;
+  longint      last_return_write = -10;
+  int          reads_after_write = 0;
   int      limit_race_hits = 0;
   int      pop_race_empty_hits = 0;
   int      pop_race_full_hits = 0;
@@ -452,6 +465,31 @@ module tb_pool;
       end
     end
 
+    // reference for a counter read in this cycle
+    if (rst_core_n && dut.u_rb_target.csr_rd) begin
+      read_expected = 1'b1;
+      case (dut.u_rb_target.csr_addr)
+        REG_RETURNED:          read_expect = 32'(model_count[COUNT_RETURNED]);
+        REG_VERDICT_DROP:      read_expect = 32'(write_drops);
+        REG_VERDICT_EXCEPTION: read_expect = 32'(write_exceptions);
+        REG_TIMEOUTS:          read_expect = 32'(model_count[COUNT_TIMEOUTS]);
+        REG_LATE_ANSWERS:      read_expect = 32'(model_count[COUNT_LATE]);
+        REG_EXC_LOG_LOST:      read_expect = 32'(model_count[COUNT_LOST]);
+        default:               read_expected = 1'b0;
+      endcase
+      if (read_expected && cycle == last_return_write + 1)
+        reads_after_write++;
+    end
+    if (!rst_core_n) begin
+      write_drops      = 0;
+      write_exceptions = 0;
+    end else if (dut.answer_write) begin
+      write_drops      += int'(dut.return_word.verdict == VERDICT_DROP);
+      write_exceptions += int'(dut.return_word.verdict[1]);
+    end
+    if (rst_core_n && dut.return_pick != '0)
+      last_return_write = cycle;
+
     // Register writes act at the end of the strobe cycle, after a record
     // written in the same cycle has been seen above.
     if (rst_core_n && dut.u_rb_target.csr_wr) begin
@@ -641,13 +679,17 @@ module tb_pool;
 
   task automatic bus_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
-    bus_is_write = write;
-    bus_addr     = addr;
-    bus_wdata    = wdata;
-    bus_done     = 0;
-    bus_go       = 1;
+    bus_is_write  = write;
+    bus_addr      = addr;
+    bus_wdata     = wdata;
+    bus_done      = 0;
+    read_expected = 1'b0;
+    bus_go        = 1;
     wait (bus_done);
     rdata = bus_rdata;
+    if (!write && read_expected)
+      check(rdata == read_expect, $sformatf("cycle %0d: counter %03h read %0d, %0d at its cycle",
+                                            cycle, addr, rdata, read_expect));
     @(posedge clk);
   endtask
 
@@ -1676,6 +1718,38 @@ module tb_pool;
   endtask
 
   // Power-on restores the limit and sweeps the hang bits away.
+  // Back-to-back reads of every counter of the return write while answers,
+  // forced skips, late answers and lost records are written in most cycles.
+  task automatic counter_reads_in_traffic(input int count);
+    logic [31:0] value;
+    logic [11:0] counters [6] = '{REG_RETURNED, REG_VERDICT_DROP, REG_VERDICT_EXCEPTION,
+                                  REG_TIMEOUTS, REG_LATE_ANSWERS, REG_EXC_LOG_LOST};
+    int          reads = 0;
+    int          near_start = reads_after_write;
+    int          lost_start = model_count[COUNT_LOST];
+    for (int i = 1; i < 16; i++)
+      write_rule_entry(8'hE0 + 8'(i), make_rule(draw_range(0, 0, 5) == 0, 2'(draw_range(0, 0, 3)),
+                                                 draw_range(0, 0, 12), 8'(draw_range(0, 0, 7))));
+    set_limit(10);
+    in_gap_percent = 10;
+    for (int i = 0; i < count; i++)
+      send(draw_range(0, 0, 3), 4'hE, 4'(draw_range(0, 1, 15)));
+    while (!(in_queue.size() == 0 && !in_valid && in_flight == 0 && late_pending == 0)) begin
+      bus_read(counters[reads % 6], value);
+      reads++;
+      repeat (draw_range(3, 0, 3)) @(posedge clk);
+    end
+    in_gap_percent = 0;
+    set_limit(LIMIT_RESET);
+    check(reads_after_write - near_start > 50 && model_count[COUNT_LOST] > lost_start,
+          $sformatf("%0d counter reads, %0d in the cycle after a return write, %0d records lost",
+                    reads, reads_after_write - near_start, model_count[COUNT_LOST] - lost_start));
+    check_counters("counter reads in traffic");
+    drain_log("counter reads in traffic");
+    $display("counter reads in traffic: %0d reads, %0d in the cycle after a return write",
+             reads, reads_after_write - near_start);
+  endtask
+
   task automatic power_on_again();
     logic [31:0] value;
     set_limit(77);
@@ -2046,6 +2120,7 @@ module tb_pool;
       timeout_registers();
       hang_rule_write_under_traffic();
       limit_zero_and_core_reset();
+      counter_reads_in_traffic(600);
       power_on_again();
     end
     $display("input queue peak fill %0d", fill_peak);
