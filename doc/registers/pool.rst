@@ -48,7 +48,10 @@ clears them, and the reset values of RULE_DATA are those that the power-on sweep
 into all 256 entries ({0, pass, 16, 0}, read as 0x0000_1000). A core reset clears the
 counters, empties the input queue, the slots, the return buffer and the exception log and
 reloads the LFSR from POOL_CTRL.
-Counters saturate at 0xFFFF_FFFF.
+Counters saturate at 0xFFFF_FFFF. RETURNED, VERDICT_DROP, VERDICT_EXCEPTION, TIMEOUTS,
+LATE_ANSWERS and EXC_LOG_LOST count at the return write, and a read of one of them
+includes every return write made before the clk_core cycle in which the pool takes the
+read, and none made in that cycle or later.
 
 A write of RULE_DATA stores the whole entry at RULE_INDEX, and a read returns it. Both
 share the table port with the slots, so a read waits for a cycle without a rule lookup
