@@ -180,16 +180,42 @@ Model view of the top_ci cases, a4e0534 pool         39 passed, traces equal to 
 4 Whole design
 ==============
 
-RESULT_WHOLE
+The whole design of commit 7b50b95 was synthesized with ``make synth`` (30,145 LUT4,
+3,811 CCU2C and 28,728 flip-flops, against 29,923, 3,747 and 28,708 for a4e0534) and
+placed and routed with ``flow/pnr.sh`` on seeds 2 and 4 side by side, the committed seed
+and the slowest of run 11. Both met every clock. The figures in MHz below come from the
+logs, next to those of run 11.
+
+=========  ===========  ===========  ===========  ===========
+Clock      Run 11, 2    7b50b95, 2   Run 11, 4    7b50b95, 4
+=========  ===========  ===========  ===========  ===========
+clk_core   66.62        69.67        59.85        69.20
+clk_sys    144.28       131.42       145.22       131.01
+eth0_rxc   141.82       150.94       152.95       159.21
+eth1_rxc   161.29       140.98       159.24       152.67
+usb_clk    104.64       108.01       118.15       99.78
+=========  ===========  ===========  ===========  ===========
+
+No return counter is among the 2,000 worst clk_core endpoints of
+``tools/setup_paths.py`` on either seed, so each keeps more than 7.85 ns of slack. On
+seed 2 the worst path runs in the trace capture, from ``queue_valid`` into
+``lost_events`` (14.35 ns in 50 levels, 68 percent routing), and the worst pool endpoint
+ranks 18th, from the core reset copy into ``queue_count`` of pool 0. On seed 4 the worst
+path is still a pool path of the same family, from ``mem_count`` of pool 3 through the
+pick into the enable of ``write_ptr[0]`` (14.45 ns in 15 levels, 79 percent routing).
+clk_core keeps 39 and 38 percent above 50 MHz, more than a third on both seeds.
 
 5 Not checked
 =============
 
 The pool timed alone places the counters next to the pick, so the routing across the
-die that makes the path long in the whole design is not in the figures of section 3.
+die that makes the path long in the whole design is not in the figures of section 3. Only
+seeds 2 and 4 of the whole design were routed, without ``make full``, the hold check, the
+crossing check or the netlist smoke test, and seeds 1 and 3 are not reported.
 The worst remaining family of the pool, from the return FIFO count through the pick into
 ``log_count``, the write pointers and the head registers, keeps its depth and was not
-changed, because the exception log and the file writes are visible in the cycle of the
-return write. The saturation of the read carry was not simulated, since no bench case
+changed, because the room check, the write pointers and the exception log act in the
+cycle of the return write, and their timing is seen at the return heads and in the log
+registers. It is the worst clk_core path of seed 4 in section 4. The saturation of the read carry was not simulated, since no bench case
 brings a counter near 0xFFFF_FFFF. The flip-flop merge of ``mac_rx`` is explained but
 not changed.
