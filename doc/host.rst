@@ -183,7 +183,8 @@ MAC_ADDR_LO                 low byte zero                    commits an address 
 RX_DELAY                    taps 0 when n is 3 to 6          delay line stepped to tap 0, set again by
                                                              the configuration or the sweep
 TIMEOUT_LIMIT               low byte zero, 0 for n 3 to 5    timeout changed or disabled, rewritten by
-                                                             the configuration
+                                                             the configuration. No hang entry exists
+                                                             while a limit is written (section 5.4)
 POOL_CTRL                   low byte zero                    LFSR reseeded, rewritten by the configuration
 RULE_DATA                   low byte zero                    one rule entry changed (jitter 0, and
                                                              more for smaller n), rewritten
@@ -508,8 +509,12 @@ different configuration, a trigger field that does not exist, and a missing ``ph
 line, or ``source`` line on the board, when the bring-up needs it. Two flows on one index with equal
 configuration are accepted and listed, because they share one sequence space.
 
-A rule answers late when service + jitter + 3 exceeds the timeout limit of its pool
-(Specification, section 4.5.3). The loader lists every rule of a profile in use that can
+A rule with ``hang=1`` in a pool whose timeout limit is 0 is refused. A slot samples the
+limit when it takes a packet and arms no timer at 0, so a hung packet would hold its slot
+until a core reset, and four of them stop the pool.
+
+A rule answers late when service + jitter + 3 exceeds a nonzero timeout limit of its
+pool (Specification, section 4.5.3). A limit of 0 makes no rule late. The loader lists every rule of a profile in use that can
 answer late. A rule marked ``late=1`` that cannot is an error, and one that can and is not
 marked is a warning, so the intent of each late setting is written in the file.
 
@@ -540,14 +545,20 @@ answers ``web`` late, and the capture fires on the first tag release of ``web``.
 The host writes the configuration in the order below and then reads every written value
 back. A difference fails the step and lists each register.
 
-1. TIMEOUT_LIMIT of each pool, before any rule, so a hang never meets a disabled timeout.
-2. The rule tables, 256 entries a pool (RULE_INDEX, RULE_DATA).
-3. POOL_CTRL of each pool.
-4. The flow table, 4,096 entries (FT_INDEX, FT_CONFIG, FT_COMMAND = 2).
-5. MAC_ADDR_HI, then MAC_ADDR_LO, READ_DELAY_CONTROL = 1, and RX_DELAY where the file
-   gives it.
-6. A clear of the capture, then the trace depths, triggers, mode, EVENT_ENABLE and
+1. The rule tables, 256 entries a pool (RULE_INDEX, RULE_DATA), every entry with hang
+   cleared.
+2. TIMEOUT_LIMIT of each pool.
+3. The entries with hang set, written again as the file gives them.
+4. POOL_CTRL of each pool.
+5. The flow table, 4,096 entries (FT_INDEX, FT_CONFIG, FT_COMMAND = 2).
+6. MAC_ADDR_HI, then MAC_ADDR_LO, READ_DELAY_CONTROL = 1, and RX_DELAY of both ports.
+7. A clear of the capture, then the trace depths, triggers, mode, EVENT_ENABLE and
    offload.
+
+A limit is therefore written only while no entry hangs. The write of a limit that a
+session end cuts at n 3 to 5 is completed as 0 (section 2.2), and with this order it can
+never meet a hang entry, because the hang entries of that configuration were not yet
+written.
 
 A flow entry is read back by writing FT_INDEX and FT_COMMAND = 1, reading FT_COMMAND until
 busy is clear and then reading FT_CONFIG. A merge leaves the sequence fields alone, so the
