@@ -613,12 +613,13 @@ minimum gap.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A capture meant for replay is taken by one capture device on both ports, with nanosecond
-timestamps and the FCS kept, and it starts before the core reset of the run (section 7.1).
+timestamps and the FCS kept, and it starts before the host starts the traffic of the run
+(section 7.1).
 The replay is then exact in the sense of section 7.3. A capture that breaks any of these
 is still replayed, and the comparison marks it approximate. The host reads the magic and
 FCS bits from the files themselves, and the engineer states the rest to ``trace compare``
-(``--pcap-device one|two``, ``--pcap-from-reset yes|no``). Without the statements the
-comparison takes two devices and a start after the reset.
+(``--pcap-device one|two``, ``--pcap-from-start yes|no``). Without the statements the
+comparison takes two devices and a start after the first frame.
 
 -------------
 7 Trace
@@ -627,20 +628,24 @@ comparison takes two devices and a start after the reset.
 7.1 Capture
 ~~~~~~~~~~~
 
-A capture for comparison starts at a core reset. The host verifies the configuration,
-sets trigger 1 to code 0x70 of unit 5 (the flow table's end of sweep) with TRIG_MODE 0,
-PRE_DEPTH 0 and POST_DEPTH 4,095, and EVENT_ENABLE 0x01F0 (units 4 to 8). It clears
-STATUS.core_reset_seen, writes RESET_REQ bit 0 and waits for the response. It then dwells
-100 cycles, which covers the 4 bus cycles before the reset, its 16 cycles and the
-synchronizer of STATUS, checks that STATUS shows core_reset_seen and the core bit clear,
-and arms. The flow-table sweep after the reset takes at least 4,096 cycles (82 us), so the
-arm lands before 0x70 is stored. The host reads TRACE_CTRL[0] back and arms again if it
-reads 0. The window is then the sweep-done word and the 4,095 words after it. Any other
-capture uses the triggers of the file and is compared as approximate.
+A capture for comparison starts at a core reset, with both ports idle, and the host
+starts the traffic itself. The host verifies the configuration and reads RX_FRAMES and
+the receive error counters of both MACs. It clears STATUS.core_reset_seen, writes
+RESET_REQ bit 0, waits for the response and waits for ``core_ready`` and for
+core_reset_seen. A core reset clears the capture, so the arm must follow it. The host
+sets trigger 1 to any word of unit 4 (value 4 and a mask on the unit field only) with
+TRIG_MODE 0, PRE_DEPTH 0 and POST_DEPTH 4,095 and EVENT_ENABLE 0x01F0 (units 4 to 8), and
+arms. It reads TRACE_CTRL[0] back and arms again if it reads 0. It then reads the MAC
+counters again and refuses to go on, with exit status 2, if any of them moved since the
+first reading. Only then does it start the traffic with the ``source`` command (``COMMAND
+pcap P FILE``). The window is the first ingress word and the 4,095 words after it, so no
+time between the reset and the arm matters. On the board that time is several USB round
+trips, up to a few milliseconds, far longer than the 82 us flow-table sweep after the
+reset. Any other capture uses the triggers of the file and is compared as approximate.
 
 ``trace replay`` makes the simulation side. It runs the same procedure on the simulated
-board with the same configuration and, once the capture is armed and ``core_ready`` is
-set, queues the pcap file of each port with ``rx``. Its decoded header names the files.
+board with the same configuration and queues the pcap file of each port with ``rx`` in
+place of the ``source`` command. Its decoded header names the files.
 
 The host reads the window from the offload stream (TRACE_CTRL.offload 1) and fills any
 index that a session restart lost through READ_INDEX and READ_DATA. It then reads
@@ -679,8 +684,8 @@ TRIGGER_INDEX. For example:
 
 .. code-block:: text
 
-   0000 000004113 u5 0x70 sweep_done t1 fire w=705000000000001011
-   0213 000011734 u5 0x20 issue flow=0x1a3 tag=17 seq=0 w=2051a3088000002dd6
+   0000 000011718 u4 0x10 in0.accept flow=0x1a3 t1 fire w=1041a3000000002dc6
+   0001 000011734 u5 0x20 issue flow=0x1a3 tag=17 seq=0 w=2051a3088000002dd6
 
 The event names and fields are listed below, with p, q, r and k as in the Specification,
 section 3.6.
@@ -754,14 +759,17 @@ finished in one, because the window ended, is listed and not compared.
 The result carries two qualifiers. It is incomplete when LOST_EVENTS or either TRACE_LOST
 counter is not zero in either trace, or a word is missing from the window. It is
 approximate when either trace does not start at a core reset, a pcap file has microsecond
-timestamps, lacks the FCS, was taken by two devices or does not start before the reset,
+timestamps, lacks the FCS, was taken by two devices or does not start before the traffic,
 or a flow arrives on both ports, whose order between the ports the replay keeps only
 approximately. Each mismatch is listed with its key, item, lab value and simulation
 value, the first 50 in full and the rest counted.
 
 The exit status is 0 for a match that is complete and exact, 1 for any mismatch, 2 when
-the comparison could not run (a missing file, a header item missing, an unparsed line),
-and 3 for a match that is incomplete or approximate.
+the comparison could not run (a missing file, a header item missing, an unparsed line, no
+key issued in both traces), and 3 for a match that is incomplete or approximate. Two
+traces with no common key are not comparable rather than different. A lab capture that
+starts at a trigger in the middle of traffic has keys from, say, sequence 4,812 and the
+simulation keys from 0.
 
 -------------------------
 8 Step times
