@@ -76,9 +76,10 @@ Command                    Answer and action
 ``quit``                   Ends the simulation after the answer
 =========================  ======================================================================
 
-Egress frames of each port go to ``port0.pcap`` and ``port1.pcap`` in the folder given by
-``--egress``. The board also takes ``--rx-tap-step PS`` (25 or 46) and ``--rx-corner
-fast|slow``, which set the receive eye model of section 9.2.
+Egress frames of each port go to ``egress0.pcap`` and ``egress1.pcap`` in the folder given
+by ``--egress``. The board also takes ``--rx-tap-step PS`` (25 or 46) and ``--rx-corner
+NAME``, a corner of the receive-delay window table of the Specification, section 10.2,
+which set the receive eye model of section 9.2.
 
 1.3 Hardware transport
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -180,8 +181,8 @@ MDIO_CTRL                   register 0, PHY address with     starts an MDIO acce
 PHY_CTRL                    bit 0 zero                       PHY reset released, as in normal operation
 MAC_ADDR_LO                 low byte zero                    commits an address with byte 5 zero,
                                                              rewritten by the configuration
-RX_DELAY                    taps 0 when n is 3 to 6          delay line stepped to tap 0, set again by
-                                                             the configuration or the sweep
+RX_DELAY                    taps 0 when n is 3 to 6          delay line stepped to tap 0, written and
+                                                             read back by every configuration
 TIMEOUT_LIMIT               low byte zero, 0 for n 3 to 5    timeout changed or disabled, rewritten by
                                                              the configuration. No hang entry exists
                                                              while a limit is written (section 5.4)
@@ -504,7 +505,7 @@ Every flow entry not named in the file is written invalid with a zero pass-list.
 
 The loader refuses the file, with the line, for any of the following: an unknown keyword
 or key, a value out of its field (service above 4,095, jitter above 255, profile above 15,
-taps above 127), a pass-list of more than four passes, two flows on one index with
+taps outside the receive window, section 9.2), a pass-list of more than four passes, two flows on one index with
 different configuration, a trigger field that does not exist, and a missing ``phy``
 line, or ``source`` line on the board, when the bring-up needs it. Two flows on one index with equal
 configuration are accepted and listed, because they share one sequence space.
@@ -564,6 +565,13 @@ A flow entry is read back by writing FT_INDEX and FT_COMMAND = 1, reading FT_COM
 busy is clear and then reading FT_CONFIG. A merge leaves the sequence fields alone, so the
 configuration may be written under traffic. ``configure --verify`` does the read-back
 alone.
+
+RX_DELAY of a port is taken from the ``rx_delay`` line of the file, else from the result
+of the last sweep of that port, else it is 27. The sweep keeps its result as an
+``rx_delay`` line in ``sweep_P.conf`` beside the configuration file. Because every
+configuration writes and reads back RX_DELAY of both ports, a delay that a cut write left
+at tap 0, or that a stopped sweep left at its last tap, fails ``configure --verify`` and
+the arm of a capture.
 
 -----------------------------
 6 Traffic from captures
@@ -868,7 +876,7 @@ Offset  Name      Bits     Access  Reset  Description
 \       \         [31]     RO      0      busy: the delay line is still moving to the target
 ======  ========  =======  ======  =====  ==========================================================
 
-A power-on reset alone clears RX_DELAY, and a register-bus reset keeps it. The sweep runs
+A power-on reset alone sets RX_DELAY to 27, and a register-bus reset keeps it. The sweep runs
 with every flow entry invalid, as after power-on, so the sweep frames are dropped at the
 flow table and never leave.
 
@@ -883,32 +891,52 @@ arguments ``frames P N B`` and which must return when the frames have left.
 
 A tap passes only when RX_FRAMES grew by exactly N and the four error counters did not
 grow. A tap where no frame starts (good and bad both 0), as at large delays where the
-capture shifts by a nibble, therefore fails. The widest run of passing taps is kept, the
-lower when two are equally wide, and RX_DELAY is set to first + (last - first) / 2. The
-sweep refuses, restores RX_DELAY to its value before the sweep and exits with status 1
-in any of the cases below.
+capture shifts by a nibble, therefore fails. When every tap has been measured, each
+failing tap with a passing tap on both sides is measured again, up to twice, and takes its
+last result, because a real eye has no hole. The widest run of passing taps is kept, the
+lower when two are equally wide, and RX_DELAY is set to first + (last - first) / 2.
+
+The refusal limit is taken from the window table of the Specification, section 10.2, as
+the window width divided by the step, rounded down, less one tap for the edges. With
+``--step`` and ``--corner`` (the simulated board) it is the entry of that step and corner.
+On the board neither can be read, so the limit is the smallest over both step readings
+and every corner, and the host reports the run width in ps for both step readings. A
+delay given by a configuration file must lie in the taps that every entry of the table
+passes, which the reset value 27 must do as well. The
+sweep refuses and exits with status 1 in any of the cases below.
 
 - The source sent fewer than N frames at a tap, or ``rx_stats`` shows fewer sent, so the
   tap cannot be judged.
 - No tap passes.
-- The widest run is narrower than the narrowest window of the Specification, section
-  10.2 for the port's step reading and board corner.
+- The widest run is narrower than the refusal limit.
 
 The in-band link status is static between frames, so it is read correctly at every tap,
-and a link that drops during the sweep is a real loss. A tap whose counters show a link
-loss (LINK_STATUS[3] clear at either reading, or RX_CLOCK_LOSSES grown) is void. The host
-then waits up to 5 s of device time for LINK_STATUS[3], dwells 1 ms and measures the same
-tap again. A tap void three times, or eight void taps in one sweep, make the sweep refuse
-as above.
+and a link that drops during the sweep is a real loss. A tap is void when its counters
+show a link loss (LINK_STATUS[3] clear at either reading, or RX_CLOCK_LOSSES grown) or
+when RX_FRAMES grew by more than N, which a stray frame from the link partner causes. The
+host then waits up to 5 s of device time for LINK_STATUS[3], dwells 1 ms and measures the
+same tap again. A tap void three times, or eight void taps in one sweep, make the sweep
+refuse. A link loss that falls between the two readings of a tap without showing in them
+cuts a frame, which counts in RX_ABORTS, and the tap fails. The measurement again of
+failing taps inside the run covers that case.
 
-The simulated board models the eye: it delays RX data and RX_CTL by the tap count times
-the step of ``--rx-tap-step`` and captures with the IDDRX1F setup and hold of
-``--rx-corner``. The kit's sweep test runs each port at both step readings and both
-corners, and the window must be the one that the table of the Specification, section
-10.2 gives for that reading and corner. It also brings the link down and up again with
-``link P down`` and ``link P up`` in the middle of a sweep, and the result must equal that
+The sweep restores RX_DELAY to its value before the sweep on every exit other than
+success, a stop by the user included, and on success it keeps its result for the
+configuration (section 5.4).
+
+The simulated board models the eye of the Specification, section 10.2. The PHY model
+holds RX data and RX_CTL valid for the data-valid time of that section around each RXC
+edge, placed by the corner of ``--rx-corner``, and the board delays them by the tap count
+times the step of ``--rx-tap-step``. The capture uses the IDDRX1F setup and hold of the
+Specification, section 10.1. A bit that changes inside the setup and hold time of its
+capture edge is captured inverted, so a static bit, such as the in-band status, is
+always captured correctly. The kit's sweep test runs each port at both step readings and
+every corner, and the run must be the window of that table for the step and corner. It
+also brings the link down and up again with ``link P down`` and ``link P up`` once
+``rx_stats`` shows half the frames of the center tap sent, and the result must equal that
 of a sweep without the loss. A source that sends fewer frames than asked must make the
-sweep refuse.
+sweep refuse, and recorded counters whose widest run is one tap below the refusal limit
+must refuse while a run at the limit passes.
 
 -------------------------
 10 Host package
@@ -922,24 +950,26 @@ session. The simulated board at 127.0.0.1:7601 is the default. The commands are 
 below. Exit status 0 is a pass, 1 a failed check, 2 a command that could not run, and 3 a
 comparison that is incomplete or approximate.
 
-=================================  ===================================================================
-Command                            Action
-=================================  ===================================================================
-``id``                             session start, ID, cycle count and cycles a wall second
-``read REG``                       one read, by name (``pool2.TIMEOUTS``) or address
-``write REG VALUE``                one write, refused for an action field without ``--action``
-``dump [--every C] [--count N]``   counter dumps C cycles apart with rates
-``configure FILE [--verify]``      writes and reads back a configuration, or reads it back only
-``exclog [--follow C]``            drains the exception logs, once or every C cycles
-``mdio P PHY REG [VALUE]``         one MDIO read or write
-``trace arm FILE [--reset]``       verifies the configuration and arms, from a core reset with
-                                   ``--reset`` (section 7.1)
-``trace read OUT``                 waits for done and writes the decoded trace
-``trace replay FILE PCAP0 PCAP1``  the simulation side of a comparison (section 7.1)
-``trace compare LAB SIM``          compares two decoded traces (section 7.3)
-``bringup FILE [--steps A-B]``     the steps of section 9.1
-``sweep P FILE``                   the receive sweep of one port
-=================================  ===================================================================
+=====================================  ==================================================================
+Command                                Action
+=====================================  ==================================================================
+``id``                                 session start, ID, cycle count and cycles a wall second
+``read REG``                           one read, by name (``pool2.TIMEOUTS``) or address
+``write REG VALUE``                    one write, refused for an action field without ``--action``
+``dump [--every C] [--count N]``       counter dumps C cycles apart with rates
+``configure FILE [--verify]``          writes and reads back a configuration, or reads it back only
+``exclog [--follow C]``                drains the exception logs, once or every C cycles
+``mdio P PHY REG [VALUE]``             one MDIO read or write
+``trace arm FILE [--reset P0 P1]``     verifies the configuration and arms, with ``--reset`` from a
+                                       core reset and followed by the pcap files P0 and P1 from the
+                                       source (section 7.1)
+``trace read OUT``                     waits for done and writes the decoded trace
+``trace replay FILE PCAP0 PCAP1``      the simulation side of a comparison (section 7.1)
+``trace compare LAB SIM``              compares two decoded traces (section 7.3)
+``bringup FILE [--steps A-B]``         the steps of section 9.1
+``sweep P FILE``                       the receive sweep of one port, with the step and corner of
+``[--step PS --corner NAME]``          the simulated board when given (section 9.2)
+=====================================  ==================================================================
 
 Register names are the block and its index, a dot and the register name: ``global``,
 ``mac0``, ``mac1``, ``pbuf``, ``ingress``, ``flowtable``, ``pool0`` to ``pool3``, ``rp0`` to
