@@ -38,7 +38,7 @@ in this document comes from a board.
 Both transports carry exactly the byte stream of the USB FIFO. Bytes from the host enter
 the bridge's host-to-device queue, and every byte that the design sends reaches the host
 in order. The host sees no difference between the two except speed. The simulated board
-runs about 3,000 times slower than the board, so the host takes every duration from the
+runs about 5,000 times slower than the board, so the host takes every duration from the
 device-time counter (section 3).
 
 1.2 Simulated board
@@ -249,8 +249,8 @@ usb_clk.
 2.4 Response time-out and repeated commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the design a response leaves within about 1.7 us of its command reaching the bridge,
-the 0.68 us access of Specification, section 9.6, the 16-bus-cycle fabric time-out of
+In the design a response leaves within about 1.6 us of its command reaching the bridge,
+the 0.61 us read of Specification, section 9.6, the 16-bus-cycle fabric time-out of
 0.64 us and one trace frame of 10 bytes ahead of it (0.33 us). A missing response cannot
 be timed by the device, so the response time-out is wall-clock time. It is 1 s on the
 hardware transport and 10 s on the simulated board, measured from the last response or
@@ -258,7 +258,9 @@ from the send when none is outstanding, and it is a backstop rather than a bound
 
 The host keeps up to 512 commands outstanding. Plain reads and writes of configuration
 are pipelined, and every write of a field marked ``action`` is sent with no other command
-outstanding and waited for. After a time-out the host starts the session again and then
+outstanding and waited for, with two exceptions. FT_COMMAND reads and merges are
+pipelined, because both are idempotent and the read-back finds a merge that was ignored
+while busy was set. The exception-log drain pipelines its pops as section 8 gives. After a time-out the host starts the session again and then
 treats each command whose response it lacks as given below.
 
 ==============================  ====================================================================
@@ -268,7 +270,10 @@ read without read effect        repeated
 READ_DATA0 to READ_DATA2        READ_INDEX written with the index of the first word whose READ_DATA2
                                 response is missing, and the readout continues from there
 write of a configuration field  repeated with the same value
-EXC_LOG_POP                     repeated, since a second pop of one number removes nothing
+EXC_LOG_POP and the reads of     not repeated. EXC_LOG_STATUS and EXC_LOG_DATA0 are read, and the
+its record                      number of the oldest record shows which pops ran (section 8). A
+                                record popped without both data responses is counted as lost
+                                and reported
 FT_COMMAND                      FT_COMMAND read until busy is clear, then repeated (a merge of the
                                 same FT_CONFIG and a read are both idempotent)
 MDIO_CTRL                       MDIO_CTRL read until busy is clear, then repeated
@@ -308,7 +313,7 @@ Offset  Name      Bits     Access  Reset  Description
 The host reads CYCLE_LO and then CYCLE_HI as one pipelined pair. It is the only reader, so
 the pair is one count. At the nominal 50 MHz a cycle is 20 ns and the count never wraps in
 practice. The time of a reading is the cycle at which CYCLE_LO was read, within one access
-(0.68 us) of when the host sent the pair.
+(0.61 us) of when the host sent the pair.
 
 3.2 Waits, dwells, deadlines and rates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,13 +326,14 @@ by the cycle difference of the two readings, times 50 MHz.
 Between polls the host sleeps for a quarter of the remaining device time, converted to
 wall time with the ratio of cycles to wall seconds it has measured over the session.
 Each wait also has a wall-clock backstop of 5 s plus K times its device duration, with K
-10 on the hardware transport and 10,000 on the simulated board. A backstop that expires
+10 on the hardware transport and 50,000 on the simulated board. A backstop that expires
 fails the step and reports the cycle count, which shows whether the device stopped or the
 deadline was simply too short.
 
 The host prints the measured ratio in the identification step. On the board it must be 50
 million cycles a wall second within 0.1 percent, which also checks the PLL. On the
-simulated board it is about 17,000, and it falls when the machine is loaded.
+simulated board it is about 10,000 (Verification, section 7), and it falls when the
+machine is loaded.
 
 -------------------------
 4 Register-map source
@@ -783,40 +789,47 @@ simulation keys from 0.
 8 Step times
 -------------------------
 
-The times below are those of the bridge from Specification, section 9.6: 30 MB/s towards
-the host, about 0.68 us an access, 1.5 million accesses a second with the commands
-pipelined. The simulated-board column multiplies by 3,000. On the board the USB round trip
-adds to every step that must wait for a response before it can go on.
+The times below are those of the bridge from Specification, section 9.6, at 30 MB/s
+towards the host and 0.61 us an access (a read, a write takes 0.55 us). A wait is a point
+at which the host needs a response before it can go on. On the board each wait adds one
+USB round trip of 125 us to 1 ms, which is not known here. The simulated-board column is
+the bridge time plus 2.5 us a wait for the socket pass, times 5,000.
 
-=========================  =========================================  ===========  ============
-Step                       Arithmetic                                 Board        Sim board
-=========================  =========================================  ===========  ============
-Session start              2 accesses and 6 bytes                     1.5 us       5 ms
-Device time                2 reads                                    1.4 us       4 ms
-Trace, offload             4,096 x 10 bytes / 30 MB/s                 1.37 ms      4.1 s
-Trace, registers           1 + 3 x 4,096 = 12,289 accesses            8.2 ms       25 s
-Counter dump               246 registers + 2 time reads = 248         0.17 ms      0.5 s
-Exception logs, 4 full     8 + 3 x 64 = 200 accesses                  0.13 ms      0.4 s
-Exception logs, sustained  3 accesses a record                        500,000
-                                                                      records/s
-Flow table written         3 x 4,096 = 12,288 accesses                8.2 ms       25 s
-Flow table read back       4 x 4,096 = 16,384 accesses                10.9 ms      33 s
-Rule tables                4 pools x 256 x (2 + 2) = 4,096            2.7 ms       8 s
-Whole configuration        about 32,900 accesses                      22 ms        66 s
-PHY setup                  about 8 MDIO accesses of 26 us             0.21 ms      0.6 s
-Receive sweep, one port    128 x (N x 672 ns + 20 accesses + 10 us)   N = 1,000:   N = 32:
-                                                                      89 ms        17 s
-=========================  =========================================  ===========  ============
+=========================  =========================================  =====  ===========  ============
+Step                       Arithmetic                                 Waits  Board        Sim board
+=========================  =========================================  =====  ===========  ============
+Session start              2 accesses and 6 bytes                     1      1.3 us       19 ms
+Device time                2 reads                                    1      1.2 us       19 ms
+Trace, offload             4,096 x 10 bytes / 30 MB/s                 1      1.37 ms      6.8 s
+Trace, registers           1 + 3 x 4,096 = 12,289 accesses            1      7.5 ms       38 s
+Counter dump               246 registers + 2 time reads = 248         1      0.15 ms      0.8 s
+Exception logs, 4 full     8 + 3 x 64 = 200 accesses                  7      0.12 ms      0.7 s
+Exception logs, sustained  12 records a round trip                    \-     12,000 to
+                                                                             96,000
+                                                                             records/s
+Flow table written         3 x 4,096 = 12,288 accesses                1      7.5 ms       38 s
+Flow table read back       4 x 4,096 = 16,384 accesses                1      10.0 ms      50 s
+Rule tables                4 pools x 256 x (2 + 2) = 4,096            1      2.5 ms       13 s
+Whole configuration        about 32,900 accesses                      8      20 ms        100 s
+PHY setup                  about 8 MDIO accesses of 26 us             8      0.21 ms      1.1 s
+Receive sweep, one port    128 x (N x 672 ns + 20 accesses + 10 us)   512    N = 1,000:   N = 32:
+                                                                             89 ms        34 s
+=========================  =========================================  =====  ===========  ============
 
 The trace readout through registers writes READ_INDEX once and reads three data
 registers a word, since READ_DATA2 steps the index. The counter dump reads every register
 except RESET_REQ, the four EXC_LOG_POP and the three READ_DATA registers, with the cycle
-count before and after. The exception-log figure reads EXC_LOG_STATUS and EXC_LOG_DATA0
-of every pool, then three accesses for each record the status counted, with the pop
-number taken from that DATA0 and counted up, so a pop never names a record that has not
-been read. Draining at the 93,000 timeouts a pool of Specification, section 9.8 needs
-1,116,000 accesses a second, so the other steps then run at about a quarter of their
-speed.
+count before and after. The flow-table steps pipeline FT_COMMAND (section 2.4), and the
+sweep waits four times a tap.
+
+The exception-log drain reads EXC_LOG_STATUS and EXC_LOG_DATA0 of every pool. It then
+sends DATA0, DATA1 and the pop for at most three records of each pool, with the pop
+number taken from the first DATA0 and counted up, and waits for their responses before it
+sends more. Because a pop numbers its record modulo 4, the three numbers in flight
+differ. After a restart the number of the oldest record therefore tells exactly which of
+them ran, and a record that was popped without both data responses is counted as lost and
+reported. At the 93,000 timeouts a pool of Specification, section 9.8 the drain cannot keep
+up, the logs fill and EXC_LOG_LOST counts the rest.
 
 -------------------------
 9 Bring-up

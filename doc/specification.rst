@@ -1703,14 +1703,16 @@ The 245 synchronous FIFO moves one byte per usb_clk cycle in one direction at a 
 60 MB/s at most. The bridge receives at that rate. It sends one byte every second cycle,
 30 MB/s, because each strobe is registered at the pin and TXE# is seen only one cycle
 after a byte is offered. A register write costs 7 command bytes and 3 response bytes,
-and a read 3 and 7. With one access outstanding, a read takes about 0.68 us: 117 ns to
+and a read 3 and 7. With one access outstanding, a read takes about 0.61 us: 50 ns to
 receive the command, about 120 ns for the toggle handshake into the bus, 160 ns for four
 bus cycles in the fabric and target, 50 ns for the answer toggle and 233 ns to send the
-response. Register traffic is therefore limited to about 1.5 million accesses a second.
+response. A write takes about 0.55 us, with 117 ns to receive and 100 ns to answer.
+Register traffic is therefore limited to about 1.6 million reads a second.
 
 A full trace of 4,096 words is offloaded as 4,096 frames of 10 bytes, 40,960 bytes,
-which takes 1.4 ms at 30 MB/s if the host keeps TXE# low. Read through registers
-(READ_INDEX and three READ_DATA words) it takes 16,384 accesses, about 11 ms. A live
+which takes 1.4 ms at 30 MB/s if the host keeps TXE# low. Read through registers it
+takes one write of READ_INDEX and three reads a word, because the read of READ_DATA2
+steps the index. That is 12,289 accesses, about 7.5 ms. A live
 stream sustains about 3 million events a second. At line rate with minimum frames and
 four passes the sequencer emits about 19 events per packet, 57 million a second, which
 is more than the capture stores (one per cycle) and far more than the stream carries. A
@@ -1899,11 +1901,15 @@ skips, and the ports keep line rate, while each hung packet is lost and counted 
 TIMEOUTS of its pool and EXCEPTIONS of its reorder point. A share of one in 32 at minimum
 frames makes 93,000 timeouts a second in each pool, 372,000 in the four. Each record
 costs three register accesses, the reads of EXC_LOG_DATA0 and EXC_LOG_DATA1 and the write
-of its number to EXC_LOG_POP, and no status read is needed because EXC_LOG_DATA0[31]
-marks a record. Emptying the four logs then takes 1,116,000 accesses a second, about
-three quarters of the 1.5 million that the USB bridge carries (section 9.6), and leaves
-about 384,000 a second for all other register traffic. A run that does not read the logs
-fills them, and EXC_LOG_LOST counts the rest. This
+of its number to EXC_LOG_POP, 1.78 us of bridge time (section 9.6), and no status read is
+needed because EXC_LOG_DATA0[31] marks a record. Emptying the four logs would take
+1,116,000 accesses and 0.66 s of bridge time every second. The host cannot keep that
+pace. A pop numbers its record modulo 4, so the host keeps at most three records of a
+pool in flight to know after a lost response which pops ran (Lab Kit,
+section 8). It then drains at most 12 records per USB round trip, 12,000 to 96,000 a
+second for round trips of 1 ms to 125 us. At this share of hung packets the logs
+therefore fill, and EXC_LOG_LOST counts the rest, while TIMEOUTS of each pool stays
+exact. A run that does not read the logs fills them the same way. This
 example rests on the arithmetic above, and the queue model of section 9.2 has no hung
 slots. The full-length run ``full_rate_64_hang`` with this setting is its check
 (Verification, sections 4.2 and 6.9).
