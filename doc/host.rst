@@ -175,7 +175,9 @@ ECC_INJECT (reorder)        mask 0, [10:8] may be set        targets armed with 
 EXC_LOG_POP                 number 0                         removes the oldest record only if its number
                                                              is 0, which is the record the cut pop named,
                                                              else nothing (a core reset in between can
-                                                             bring a new record 0)
+                                                             bring a new record 0). The close may have
+                                                             discarded its data responses, and the host
+                                                             then counts it as lost (section 8)
 MDIO_CTRL                   register 0, PHY address with     starts an MDIO access to register 0 (basic
                             [2:0] zero                       control), see below
 PHY_CTRL                    bit 0 zero                       PHY reset released, as in normal operation
@@ -199,8 +201,8 @@ MAC_ADDR_HI, FT_CONFIG)
 ==========================  ===============================  ============================================
 
 No completed write resets a domain, arms or clears the capture, starts a flow-table
-command or plants an ECC error, and a completed pop removes a record that was not read
-only in the case of a core reset given above. Configuration may have
+command or plants an ECC error, and a record removed by a completed pop is always one
+that the host counts, as read or as lost. Configuration may have
 changed, so the host never relies on configuration written in an earlier session. Before
 a capture is armed the host reads back the whole configuration (section 5.4), and a
 capture is armed only on a configuration that was written or verified in the same
