@@ -201,8 +201,8 @@ MAC_ADDR_HI, FT_CONFIG)
 ==========================  ===============================  ============================================
 
 No completed write resets a domain, arms or clears the capture, starts a flow-table
-command or plants an ECC error, and a record removed by a completed pop is always one
-that the host counts, as read or as lost. Configuration may have
+command or plants an ECC error. Apart from the core-reset case above, a record removed by
+a completed pop is one that the host counts, as read or as lost. Configuration may have
 changed, so the host never relies on configuration written in an earlier session. Before
 a capture is armed the host reads back the whole configuration (section 5.4), and a
 capture is armed only on a configuration that was written or verified in the same
