@@ -596,15 +596,20 @@ Item                   Rule
 Magic                  0xA1B23C4D (nanoseconds) written, 0xA1B2C3D4 (microseconds) also read, in either
                        byte order
 Link type              LINKTYPE_ETHERNET (1) in bits [15:0], any other refused
-FCS                    the F bit (bit 28) and the FCS length in 16-bit words (bits [31:29]). F set with
-                       length 2 means every frame ends in its 4-byte FCS, F clear means none, F set with
-                       another length is refused. Files written by the kit carry 0x5000_0001
+FCS                    bit 26 and the FCS length in 16-bit words (bits [31:28]), as libpcap and the
+                       simulated board use them. Bit 26 set with length 2 means every frame ends in
+                       its 4-byte FCS, and another length is refused. Files written by the kit and the
+                       board carry 0x2400_0001
 Record                 a record with captured length below its original length is refused
 =====================  ===============================================================================
 
-libpcap's own form of the FCS bits (bit 26 set, length in bits [31:28]) is read as well,
-and the two cannot be confused, because the kit's form sets bit 28 and libpcap's form with
-a length of 2 leaves it clear.
+Capture tools commonly write the link-type word 0x0000_0001 whether or not the frames
+carry their FCS. A file with bit 26 clear is therefore read only with the engineer's
+statement ``--pcap-fcs yes|no``, and one without it is refused. The host checks the
+statement against the CRC-32 of each frame. ``yes`` is refused when fewer than half of
+the frames end in their own CRC-32, and ``no`` when any frame does. A wrong ``no`` would
+send each frame with a second FCS, four bytes longer, and pad a lab runt to 60 bytes so
+that the design accepts it, after which every key of its flow is off by one.
 
 6.2 Replay in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
