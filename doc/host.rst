@@ -609,7 +609,9 @@ statement ``--pcap-fcs yes|no``, and one without it is refused. The host checks 
 statement against the CRC-32 of each frame. ``yes`` is refused when fewer than half of
 the frames end in their own CRC-32, and ``no`` when any frame does. A wrong ``no`` would
 send each frame with a second FCS, four bytes longer, and pad a lab runt to 60 bytes so
-that the design accepts it, after which every key of its flow is off by one.
+that the design accepts it, after which every key of its flow is off by one. Every
+command that reads a pcap file takes the statement, and ``trace replay`` writes such a file
+again with the stated bits before it queues it, because the board reads only the bits.
 
 6.2 Replay in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
