@@ -525,7 +525,10 @@ until a core reset, and four of them stop the pool.
 A rule answers late when service + jitter + 3 exceeds a nonzero timeout limit of its
 pool (Specification, section 4.5.3). A limit of 0 makes no rule late. The loader lists every rule of a profile in use that can
 answer late. A rule marked ``late=1`` that cannot is an error, and one that can and is not
-marked is a warning, so the intent of each late setting is written in the file.
+marked is a warning, so the intent of each late setting is written in the file. A rule
+with service + 3 <= L < service + jitter + 3 is listed as jittered, because whether a
+packet times out then depends on the LFSR state that it draws (the hold time reaches
+L - 2 only for some states).
 
 5.3 Example
 ~~~~~~~~~~~
@@ -673,7 +676,7 @@ place of the ``source`` command. Its decoded header names the files.
 The host reads the window from the offload stream (TRACE_CTRL.offload 1) and fills any
 index that a session restart lost through READ_INDEX and READ_DATA. It then reads
 TRACE_STATUS, TRIGGER_INDEX, LOST_EVENTS and the TRACE_LOST counters of the ingress and
-flow-table windows.
+flow-table windows, and RX_OVERFLOW_DROPS of both MACs, which it also reads at the arm.
 
 7.2 Decoded trace
 ~~~~~~~~~~~~~~~~~
@@ -689,6 +692,7 @@ Header item            Content
 ``# start``            ``core_reset`` or ``trigger``
 ``# capture``          ``count=N trigger_index=I status=0x... lost_events=N
                        trace_lost_ingress=N trace_lost_flowtable=N``
+``# overflow``         RX_OVERFLOW_DROPS of port 0 and port 1 at the arm and at the read
 ``# setup``            ``enable=0x... pre=N post=N mode=M``
 ``# trigger1``         each field as ``name=value``, ``name=value/mask`` or ``name=any``
 ``# trigger2``         as trigger 1
@@ -774,17 +778,34 @@ and the sent and port-down events are not compared. They depend on the pools' LF
 times, which one cycle of difference in arrival changes, and the sent events carry a
 buffer handle rather than a key. MAC and ECC events are listed but not compared.
 
+A key that passes a pool on a jittered rule (section 5.2), known from its flow's profile
+and destination nibble, has its timeout, late answer, later outcomes and egress left out.
+Two flows that reach the pool one cycle apart in the lab and in the other order in the
+simulation swap LFSR states, and so swap which of them times out. The timeouts and late
+answers of such keys are counted per pool and listed for both traces.
+
 A flow's sequence numbers are compared up to the smaller of its counts in the two
 traces. Keys beyond that are listed as beyond the window when the shorter trace ended
 with a full window, and as a mismatch when it did not. A key issued in both but not
 finished in one, because the window ended, is listed and not compared.
 
 The result carries two qualifiers. It is incomplete when LOST_EVENTS or either TRACE_LOST
-counter is not zero in either trace, or a word is missing from the window. It is
-approximate when either trace does not start at a core reset, a pcap file has microsecond
-timestamps, lacks the FCS, was taken by two devices or does not start before the traffic,
-or a flow arrives on both ports, whose order between the ports the replay keeps only
-approximately. Each mismatch is listed with its key, item, lab value and simulation
+counter is not zero in either trace, or a word is missing from the window. In an
+incomplete comparison an item that is absent from a trace with losses and present in the
+other is listed as possibly lost and is not a mismatch, while two different values remain
+a mismatch. The result is approximate in any of the cases below.
+
+- Either trace does not start at a core reset.
+- A pcap file has microsecond timestamps, lacks the FCS, was taken by two devices or does
+  not start before the traffic.
+- A flow arrives on both ports, whose order between the ports the replay keeps only
+  approximately.
+- A key passes a pool on a jittered rule.
+- RX_OVERFLOW_DROPS of either port changed between the arm and the read of the lab
+  trace. A lab partner that ignores PAUSE loses frames that the simulated PHY keeps, and
+  the keys of the flow shift from the first loss on.
+
+Each mismatch is listed with its key, item, lab value and simulation
 value, the first 50 in full and the rest counted.
 
 The exit status is 0 for a match that is complete and exact, 1 for any mismatch, 2 when
