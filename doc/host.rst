@@ -269,6 +269,8 @@ treats each command whose response it lacks as given below.
 Command                         After a time-out
 ==============================  ====================================================================
 read without read effect        repeated
+CYCLE_LO or CYCLE_HI            the pair repeated as one, because CYCLE_HI alone returns the high
+                                half latched by a later CYCLE_LO
 READ_DATA0 to READ_DATA2        READ_INDEX written with the index of the first word whose READ_DATA2
                                 response is missing, and the readout continues from there
 write of a configuration field  repeated with the same value
@@ -352,107 +354,71 @@ present names, and ``host/sfc_host/regmap.py``, and it fails when a register tab
 or reset value. A window that repeats (MAC, pool, reorder point) is given once with its
 base addresses.
 
-Each register has ``name`` and ``offset``, and each field has the keys below.
+Each register has ``name`` and ``offset``, may have ``read_effect`` (true when a read
+changes state) and ``note``, and each field has the keys below.
 
-===============  ==========================================================================
-Key              Meaning
-===============  ==========================================================================
-``name``         field name, the register name for a whole-word field
-``bits``         ``"[msb:lsb]"`` or ``"[bit]"``
-``access``       RO, RW, W1C, W1, WO or RC (Interface Specification, section 3.2)
-``reset``        reset value of the field, or ``"-"`` where the table gives none
-``check``        ``reset``, ``bringup``, ``live`` or ``undefined``
-``bringup``      value after the design's own initialization, present exactly when
-                 ``check`` is ``bringup``
-``action``       true when a write starts something
-``safe``         true when the write test may write the field and restore it
-``read_effect``  true when a read changes state
-===============  ==========================================================================
-
-The ``bringup`` key is the one addition to the field list. The class needs a value to
-compare against, and the value after initialization differs from the reset value.
+================  ==========================================================================
+Key               Meaning
+================  ==========================================================================
+``name``          field name, the register name for a whole-word field
+``bits``          ``"msb:lsb"`` or ``"bit"``
+``access``        RO, RW, W1C, W1, WO or RC (Interface Specification, section 3.2)
+``reset``         reset value of the field
+``reset_step``    added to the reset value once per instance of a repeated window
+``check``         ``reset``, ``bringup``, ``live`` or ``undefined``
+``expect``        present exactly when ``check`` is ``bringup``, an integer or an expression
+                  over ``value`` and the fields of the same window instance
+``action``        true when a write starts something
+``safe``          true when the write test may write the field and restore it
+================  ==========================================================================
 
 4.2 Check classes
 ~~~~~~~~~~~~~~~~~
 
-The register-map test reads every register once after power-on, when ``core_ready`` and
-``pb_ready`` are high, and compares each field by its class as below.
+The classes and flags are those of the Interface Specification, section 4, and the source
+is the one list of them. The register-map test compares each field by its class as
+below.
 
 ===========  ==============================================================================
 Class        Compared with
 ===========  ==============================================================================
 reset        the reset value
-bringup      the ``bringup`` value
-live         nothing, but a read answered by the bus time-out (0xDEAD_000u) fails
+bringup      the ``expect`` value or expression
+live         nothing within the field, but the bits outside it must read 0 and a read
+             answered by the bus time-out (0xDEAD_000u) fails
 undefined    nothing
 ===========  ==============================================================================
 
-Every field is of class ``reset`` and has all flags false unless the table below says
-otherwise. The windows are those of the Interface Specification, section 3.1.
+The choices that are not plain from the register pages are the following.
 
-========================  ===================  ==========  ========  =============================
-Register                  Field                Class       Value     Flags
-========================  ===================  ==========  ========  =============================
-STATUS                    core_ready [1]       bringup     1
-STATUS                    pll_lock [2]         bringup     1
-STATUS                    domains [8:3]        bringup     0
-RESET_REQ                 [5:0]                reset       0         action
-SCRATCH                   [31:0]               live                  safe
-USB_BAD_OPCODE            [31:0]               live
-RB_TIMEOUTS               [31:0]               live
-CYCLE_LO, CYCLE_HI        [31:0]               live
-LINK_STATUS               [0], [1], [3], [5]   live
-RX_CLOCK_LOSSES           [31:0]               live
-MDIO_CTRL                 every field                                action
-MDIO_DATA                 [15:0]                                     safe
-MAC_ADDR_HI               [15:0]                                     safe
-MAC_ADDR_LO               [31:0]                                     action
-PHY_CTRL                  [0]                                        action
-RX_DELAY                  taps [6:0]                                 safe
-RX_DELAY                  busy [31]            live
-PB_STATUS                 [0] to [3]           bringup     1 each
-FREE_COUNT0, 1            [11:0]               bringup     2,047
-SDRAM_RESETS              [31:0]               live
-REFRESHES0, 1             [31:0]               live
-READ_DELAY_CONTROL        [0]                                        safe
-READ_DELAY0, 1            taps, passing        live
-READ_DELAY0, 1            [8], [9]             bringup     1
-READ_WINDOW0, 1           every field          live
-FT_INDEX, FT_CONFIG       every field                                safe
-FT_COMMAND                [1:0]                                      action
-TAG_FREE                  [9:0]                bringup     512
-FT_ECC_INJECT             [7:0]                                      action
-RULE_INDEX, RULE_DATA     every field                                safe
-POOL_STATUS               sweep [8]            bringup     0
-TIMEOUT_LIMIT             [15:0]                                     safe
-EXC_LOG_POP               [1:0]                                      action
-ECC_INJECT                every field                                action
-TRACE_CTRL                every field                                action
-PRE_DEPTH to TRIG_MASK2   every field                                safe
-READ_INDEX                [11:0]                                     safe
-READ_DATA0                [31:0]               undefined             read_effect
-READ_DATA1                [31:0]               undefined
-READ_DATA2                [7:0]                undefined             read_effect
-EVENT_ENABLE              [15:0]                                     safe
-TRIG2_VALUE0 to           every field                                safe
-TRIG_MODE
-========================  ===================  ==========  ========  =============================
-
-POOL_CTRL is neither safe nor an action. A write reloads the LFSR, so it changes the hold
-times of later packets, and the write test leaves it alone. STATUS[0] is not safe either,
-because a write of 1 clears a flag that the test cannot set again.
+- The fields that the design's own initialization sets are of class ``bringup``:
+  STATUS[8:1], LINK_STATUS[3:0] (link, clock and port up, XOFF clear), PB_STATUS,
+  FREE_COUNT0 and 1 (2,047, because each idle parser holds one buffer), READ_DELAY0 and 1
+  and READ_WINDOW0 and 1 (the centered tap and a consistent window), TAG_FREE (512) and
+  POOL_STATUS[8].
+- USB_BAD_OPCODE is ``live``, because every session start adds to it. CYCLE_LO, CYCLE_HI,
+  REFRESHES0 and 1, the busy bit of RX_DELAY and the PHY interrupt bit are ``live`` as
+  well.
+- CYCLE_LO has a read effect (it latches CYCLE_HI), as do READ_DATA0 and READ_DATA2. The
+  READ_DATA registers are of class ``reset``, since an index at or beyond the count of an
+  empty window reads 0.
+- POOL_CTRL is neither safe nor an action. A write reloads the LFSR, so it changes the
+  hold times of later packets. RX_DELAY is not safe, because a write moves the delay line,
+  which may disturb the in-band link status while it steps. STATUS[0] is not safe either,
+  because a write of 1 clears a flag that the test cannot set again. The test leaves these
+  fields alone.
 
 4.3 Register-map test
 ~~~~~~~~~~~~~~~~~~~~~
 
-The test runs in CI on the simulated board through the host package. It starts a session,
-waits for ``core_ready`` and ``pb_ready`` with a deadline of 2 ms of device time, and reads
-every register once in address order, comparing by class. It then writes each ``safe``
-field, one at a time, with the complement of its value within the field, reads it back,
-checks the result by the access type, writes the original value and reads that back. It
-writes no field that is not marked ``safe``. At the end RB_TIMEOUTS must not have changed,
-and USB_BAD_OPCODE must have grown by exactly 6 for each session start and by nothing
-else.
+The test runs in CI on a simulated board that it starts itself, so no earlier session has
+written a register. It starts a session, waits for ``core_ready``, ``pb_ready`` and
+LINK_STATUS[3] of both ports with a deadline of 2 ms of device time, and reads every
+register once in address order, comparing by class. It then writes each ``safe`` field,
+one at a time, with the complement of its value within the field, reads it back, checks
+the result by the access type, writes the original value and reads that back. It writes
+no field that is not marked ``safe``. At the end RB_TIMEOUTS must still be 0, and
+USB_BAD_OPCODE must have grown by exactly 6 for each session start and by nothing else.
 
 -----------------------------
 5 Configuration file

@@ -40,7 +40,7 @@ REGISTERS = (
         Field("SCRATCH", 31, 0, "RW", 0, "reset", None, False, True),
     ), False),
     Register("GLOBAL.USB_BAD_OPCODE", "global", 0, 0x0010, (
-        Field("USB_BAD_OPCODE", 31, 0, "RO", 0, "reset", None, False, False),
+        Field("USB_BAD_OPCODE", 31, 0, "RO", 0, "live", None, False, False),
     ), False),
     Register("GLOBAL.RB_TIMEOUTS", "global", 0, 0x0014, (
         Field("RB_TIMEOUTS", 31, 0, "RO", 0, "reset", None, False, False),
