@@ -210,14 +210,21 @@ session.
 
 MDIO_CTRL is the one register whose completed write starts an action, an MDIO access to
 register 0 of PHY address 0, 8, 16 or 24, which is a write of MDIO_DATA unless n is 6 and
-the read bit was set. The host keeps this harmless as follows. After every MDIO access it
-writes MDIO_DATA with the basic-control value of the configuration (``phy ... bmcr=``,
-0x1140 by default), and the bring-up writes no PHY register other than register 0. Any
-completed write then puts a basic-control value into register 0 of that address. Note
-that a PHY that answers address 0 as a broadcast takes it, and a value with the restart
-bit set restarts auto-negotiation. The bring-up reads register 0 of each PHY and the link
+the read bit was set. The host keeps this harmless as follows. It writes MDIO_DATA
+immediately before every write of MDIO_CTRL, reads included, with the basic-control value
+of the configuration (``phy ... bmcr=``, 0x1140 by default) or with the value to be
+written, and the bring-up writes no PHY register other than register 0. MDIO_DATA can
+hold another value when a session ends, because a register-bus reset clears it to
+0x0000 and a completed read (n = 6) leaves the value read, 0xFFFF where no PHY answers.
+Those values would turn auto-negotiation off or reset and power the PHY down. Since the
+guard write comes before the MDIO_CTRL write in the same stream, any MDIO_CTRL write that
+a session end cuts still finds the guard value, and a completed write puts a
+basic-control value into register 0 of that address. Note that a PHY that answers address
+0 as a broadcast takes it, and a value with the restart bit set restarts
+auto-negotiation. The bring-up reads register 0 of each PHY and the link
 in every run, so a changed PHY is found there. A PHY write that the engineer gives by hand
-(``mdio write``) has no such guard, and the tool says so.
+(``mdio``) is guarded only by its own value, which a cut would write into register 0, and
+the tool says so.
 
 Reads have side effects in the registers below. Of them, a cut read can reach only
 RX_FRAMES, whose snapshot changes nothing, and a repeated read is handled as section 2.4
@@ -278,9 +285,12 @@ EXC_LOG_POP and the reads of     not repeated. EXC_LOG_STATUS and EXC_LOG_DATA0 
 its record                      number of the oldest record shows which pops ran (section 8). A
                                 record popped without both data responses is counted as lost
                                 and reported
-FT_COMMAND                      FT_COMMAND read until busy is clear, then repeated (a merge of the
-                                same FT_CONFIG and a read are both idempotent)
-MDIO_CTRL                       MDIO_CTRL read until busy is clear, then repeated
+FT_COMMAND                      FT_COMMAND read until busy is clear, then FT_INDEX, FT_CONFIG and
+                                FT_COMMAND repeated (a merge of the same FT_CONFIG and a read are
+                                both idempotent)
+RULE_DATA                       RULE_INDEX and RULE_DATA repeated
+MDIO_CTRL                       MDIO_CTRL read until busy is clear, then MDIO_DATA and MDIO_CTRL
+                                repeated
 TRACE_CTRL arm or clear         TRACE_CTRL and TRACE_STATUS read. The host clears the capture
                                 before every arm, so an arm is repeated only if arm reads 0, done
                                 is clear and count is 0. A clear is repeated if count is not 0
@@ -291,8 +301,10 @@ RESET_REQ                       never repeated. STATUS is read and reported (cor
 FT_ECC_INJECT, ECC_INJECT       never repeated, read back and reported
 ==============================  ====================================================================
 
-Three failed session starts in a row end the session with an error that names the last
-command sent.
+A command that uses an index or data register is repeated together with the writes of
+that register, as the table gives, because the session start may have changed it
+(section 2.2). Three failed session starts in a row end the session with an error that
+names the last command sent.
 
 -----------------
 3 Device time
