@@ -651,8 +651,14 @@ reset. Any other capture uses the triggers of the file and is compared as approx
 board with the same configuration and queues the pcap file of each port with ``rx`` in
 place of the ``source`` command. Its decoded header names the files.
 
-The host reads the window from the offload stream (TRACE_CTRL.offload 1) and fills any
-index that a session restart lost through READ_INDEX and READ_DATA. It then reads
+The host reads the window from the offload stream (TRACE_CTRL.offload 1). Trace frames
+carry no index, and the bytes that a session restart discards can hold whole frames. After
+any restart the host therefore sets offload again, which continues the stream at its next
+index (only an arm or a clear starts it again from index 0), waits for done and for the end
+of the stream, and counts the m words received after the last restart. With k words
+received before the first restart, the words k to count - m - 1 are read through
+READ_INDEX and READ_DATA, and the stream words between the restarts are dropped, because
+their indexes are not known. It then reads
 TRACE_STATUS, TRIGGER_INDEX, LOST_EVENTS and the TRACE_LOST counters of the ingress and
 flow-table windows, and RX_OVERFLOW_DROPS of both MACs, which it also reads at the arm.
 
