@@ -654,8 +654,9 @@ place of the ``source`` command. Its decoded header names the files.
 The host reads the window from the offload stream (TRACE_CTRL.offload 1). Trace frames
 carry no index, and the bytes that a session restart discards can hold whole frames. After
 any restart the host therefore sets offload again, which continues the stream at its next
-index (only an arm or a clear starts it again from index 0), waits for done and for the end
-of the stream, and counts the m words received after the last restart. With k words
+index (only an arm or a clear starts it again from index 0), waits for done and then
+until no trace frame has arrived for 2 ms of device time, longer than a whole offload,
+and counts the m words received after the last restart. With k words
 received before the first restart, the words k to count - m - 1 are read through
 READ_INDEX and READ_DATA, and the stream words between the restarts are dropped, because
 their indexes are not known. It then reads
