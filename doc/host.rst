@@ -489,11 +489,35 @@ Every rule entry starts from its power-on value {hang 0, verdict pass, service 1
 The entry index is profile x 16 + D, where D is the low nibble of the destination port.
 Every flow entry not named in the file is written invalid with a zero pass-list.
 
-The loader refuses the file, with the line, for any of the following: an unknown keyword
-or key, a value out of its field (service above 4,095, jitter above 255, profile above 15,
-taps outside the receive window, section 9.2), a pass-list of more than four passes, two flows on one index with
-different configuration, a trigger field that does not exist, and a missing ``phy``
-line, or ``source`` line on the board, when the bring-up needs it. Two flows on one index with equal
+The loader refuses the file, with the line, for any of the following.
+
+- An unknown keyword or key.
+- A value outside its range, as listed below.
+- A pass-list of more than four passes.
+- Two flows on one index with different configuration.
+- A trigger field that does not exist, or a value wider than its field.
+- A missing ``phy`` line, or ``source`` line on the board, when the bring-up needs it.
+
+The ranges are the following.
+
+==========================================  ==================================================
+Argument                                    Range
+==========================================  ==================================================
+``pool``                                    0 to 3, or ``*``
+``port``, ``egress``                        0 or 1
+``profile``                                 0 to 15, or ``*`` in a rule
+``dport``                                   0 to 15 (the destination nibble), or ``*``
+pass-list entry                             0 to 3, or ``x``
+``service``, ``jitter``                     0 to 4,095, 0 to 255
+``seed``, ``value`` of ``timeout_limit``    0 to 0xFFFF
+``taps``                                    the taps that every window passes (section 9.2)
+``pre``, ``post``                           0 to 4,095
+``enable``                                  0 to 0xFFFF
+``address`` of ``phy``                      0 to 31
+``frames``, ``bytes``                       1 or more, 64 to 1,518
+==========================================  ==================================================
+
+Two flows on one index with equal
 configuration are accepted and listed, because they share one sequence space.
 
 A rule with ``hang=1`` in a pool whose timeout limit is 0 is refused. A slot samples the
@@ -533,7 +557,9 @@ answers ``web`` late, and the capture fires on the first tag release of ``web``.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The host writes the configuration in the order below and then reads every written value
-back. A difference fails the step and lists each register.
+back. Only the RW fields are compared, by access type as in section 4.3, so TRACE_CTRL.arm of
+an armed capture and the busy bit of RX_DELAY are not. A difference fails the step and
+lists each register.
 
 1. The rule tables, 256 entries a pool (RULE_INDEX, RULE_DATA), every entry with hang
    cleared.
@@ -866,7 +892,8 @@ Step  Name                Expected reading                            A failure 
 3     clocks              cycles a wall second 50 M within 0.1 %      PLL or oscillator wrong
                           (board only). REFRESHES0 difference over
                           the cycle difference 125 / (50 x 960) =
-                          0.0026 within 1 %, no traffic
+                          0.0026 within 1 %, no traffic, over at
+                          least 76,800 cycles
 4     SDRAM               PB_STATUS[3:0] 0xF, FREE_COUNT0 and 1       READ_DELAY bit 9 clear when the read
                           2,047, READ_DELAYd bits 8 and 9 set,        timing of Specification, section 10.4
                           READ_WINDOWd width as Specification,        does not hold
@@ -883,12 +910,18 @@ Step  Name                Expected reading                            A failure 
                           the host writes. RX_FRAMES, FRAMES and      shows the unit
                           ISSUED grow by the frames sent, SENT by
                           those whose rules pass at every pass,
-                          TIMEOUTS and DROPS by the others, no
-                          error counter changes
+                          TIMEOUTS, DROPS and EXCEPTIONS by the
+                          others as their rules give, no error
+                          counter changes
 10    trace               a capture from a core reset (section 7.1)   lost events call for fewer units
                           with LOST_EVENTS 0 and a word for each of
                           the first traffic's events
 ====  ==================  ==========================================  ========================================
+
+The interval of step 3 follows from one refresh in 384 clk_core cycles and a count that
+can be off by one at each reading, so 1 percent needs 200 refreshes, 1.5 ms of device
+time and about 7.7 s on the simulated board. In step 9 a frame whose rule gives an
+exception or the reserved verdict counts only in EXCEPTIONS of its reorder point.
 
 9.2 RGMII receive-delay sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
