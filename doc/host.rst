@@ -1069,24 +1069,48 @@ Module              Contents
 The kit's own tests run in CI against the simulated board and are listed below. Each must
 be seen to fail once on a bad input, as its entry says.
 
-===========================  ======================================================  ==============================
-Test                         Checks                                                  Fails on
-===========================  ======================================================  ==============================
-session after a cut          for a write cut at each n of 1 to 6 into every          no zero bytes sent before the
-                             writable register and a read cut at n 1 and 2, with     token
-                             offload streaming: close, reconnect, session start,
-                             the outcome of section 2.2, USB_BAD_OPCODE grown by
-                             6 - m
-register map                 section 4.3                                             a changed reset value in the
-                                                                                     source
-generator                    ``tools/regmap.py`` against ``doc/registers/*.rst``     a table row changed
-configuration                a file written and read back, each refusal of           a rule out of range, an
-                             section 5.2                                             index collision
-replay                       section 6.2                                             a frame without padding
-time-out and repeat          a USB reset during pipelined reads and a trace          a READ_DATA2 read repeated
-                             readout, each class of section 2.4                      as a plain read
-receive sweep                section 9.2, both readings and corners, a link loss,    a pass rule of "no bad
-                             a short source                                          frames"
-comparison                   a simulation against itself (match), with one verdict   a lost event not marking the
-                             changed (mismatch), with LOST_EVENTS set (incomplete)   result incomplete
-===========================  ======================================================  ==============================
+=====================  ==========================================================  ================================
+Test                   Checks                                                      Fails on
+=====================  ==========================================================  ================================
+session after a cut    for a write cut at each n of 1 to 6 into every writable     no zero bytes sent before the
+                       register and a read cut at n 1 and 2, with offload          token
+                       streaming: close, reconnect, session start, the outcome
+                       of section 2.2, USB_BAD_OPCODE grown by 6 - m. A cut
+                       TIMEOUT_LIMIT at n 3 to 5 with a hang rule and traffic
+                       keeps every pool moving. A cut RX_DELAY fails a later
+                       ``configure --verify`` of a file without ``rx_delay``.
+                       MDIO_CTRL cut after a register-bus reset and after a cut
+                       read writes only the guard value
+register map           section 4.3 on a newly started board                        a changed reset value in the
+                                                                                   source
+generator              ``tools/regmap.py`` against ``doc/registers/*.rst``         a table row changed
+device time            two cycle readings 2 s of wall time apart advance by the    a board that advances only
+                       measured ratio, and a dwell of 76,800 cycles takes its      while bytes are pending
+                       device time whatever the machine load
+configuration          a file written and read back, each refusal and range of     a rule out of range, an index
+                       section 5.2, hang=1 with a limit of 0 refused, a verify     collision
+                       while armed, and the time of writing and reading back
+                       4,096 flow entries within the table of section 8
+replay                 section 6.2, a file with FCS and link type 0x0000_0001      a frame without padding
+                       read with ``--pcap-fcs``, and a file written by
+                       ``pcap.write`` replayed through the board
+time-out and repeat    a USB reset during pipelined reads and a trace readout,     a READ_DATA2 read repeated as a
+                       each class of section 2.4, responses cut between CYCLE_LO   plain read
+                       and CYCLE_HI, after the first record of a drain of four
+                       records (the lost ones reported) and after an FT_COMMAND
+                       cut at n = 2, and two restarts during one offload
+receive sweep          section 9.2: both step readings and every corner against    a pass rule of "no bad frames"
+                       the table, a link loss inside the burst of the center
+                       tap, a stray frame, a short source, and runs one tap
+                       below and at the refusal limit
+capture from a reset   section 7.1 with the arm delayed by 1 ms of device time     an arm before ``core_ready``
+                       after the core reset, the window starting at the first
+                       frame, and a refusal when a MAC counter moved
+bring-up               every step of section 9.1 with an exception rule            step 9 without EXCEPTIONS
+comparison             a simulation against itself (match), with one verdict       a lost event not marking the
+                       changed (mismatch), with words removed and LOST_EVENTS      result incomplete
+                       set (exit 3, and exit 1 with an outcome also changed), a
+                       capture with frames before the reset (no match), and two
+                       simulations with ``rx`` one frame time apart on a
+                       jittered rule (no mismatch)
+=====================  ==========================================================  ================================
