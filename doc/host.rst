@@ -203,28 +203,26 @@ MAC_ADDR_HI, FT_CONFIG)
 No completed write resets a domain, arms or clears the capture, starts a flow-table
 command or plants an ECC error. Apart from the core-reset case above, a record removed by
 a completed pop is one that the host counts, as read or as lost. Configuration may have
-changed, so the host never relies on configuration written in an earlier session. Before
-a capture is armed the host reads back the whole configuration (section 5.4), and a
-capture is armed only on a configuration that was written or verified in the same
-session.
+changed, so the host never relies on configuration written in an earlier session. Before a
+capture is armed the host reads back the whole configuration (section 5.4), and a capture
+is armed only on a configuration that was written or verified in the same session.
 
 MDIO_CTRL is the one register whose completed write starts an action, an MDIO access to
 register 0 of PHY address 0, 8, 16 or 24, which is a write of MDIO_DATA unless n is 6 and
 the read bit was set. The host keeps this harmless as follows. It writes MDIO_DATA
 immediately before every write of MDIO_CTRL, reads included, with the basic-control value
 of the configuration (``phy ... bmcr=``, 0x1140 by default) or with the value to be
-written, and the bring-up writes no PHY register other than register 0. MDIO_DATA can
-hold another value when a session ends, because a register-bus reset clears it to
-0x0000 and a completed read (n = 6) leaves the value read, 0xFFFF where no PHY answers.
-Those values would turn auto-negotiation off or reset and power the PHY down. Since the
-guard write comes before the MDIO_CTRL write in the same stream, any MDIO_CTRL write that
-a session end cuts still finds the guard value, and a completed write puts a
-basic-control value into register 0 of that address. Note that a PHY that answers address
-0 as a broadcast takes it, and a value with the restart bit set restarts
-auto-negotiation. The bring-up reads register 0 of each PHY and the link
-in every run, so a changed PHY is found there. A PHY write that the engineer gives by hand
-(``mdio``) is guarded only by its own value, which a cut would write into register 0, and
-the tool says so.
+written, and the bring-up writes no PHY register other than register 0. MDIO_DATA can hold
+another value when a session ends, because a register-bus reset clears it to 0x0000 and a
+completed read (n = 6) leaves the value read, 0xFFFF where no PHY answers. Those values
+would turn auto-negotiation off or reset and power the PHY down. Since the guard write
+comes before the MDIO_CTRL write in the same stream, any MDIO_CTRL write that a session
+end cuts still finds the guard value, and a completed write puts a basic-control value
+into register 0 of that address. Note that a PHY that answers address 0 as a broadcast
+takes it, and a value with the restart bit set restarts auto-negotiation. The bring-up
+reads register 0 of each PHY and the link in every run, so a changed PHY is found there. A
+PHY write that the engineer gives by hand (``mdio``) is guarded only by its own value,
+which a cut would write into register 0, and the tool says so.
 
 Reads have side effects in the registers below. Of them, a cut read can reach only
 RX_FRAMES, whose snapshot changes nothing, and a repeated read is handled as section 2.4
@@ -517,20 +515,20 @@ pass-list entry                             0 to 3, or ``x``
 ``frames``, ``bytes``                       1 or more, 64 to 1,518
 ==========================================  ==================================================
 
-Two flows on one index with equal
-configuration are accepted and listed, because they share one sequence space.
+Two flows on one index with equal configuration are accepted and listed, because they
+share one sequence space.
 
 A rule with ``hang=1`` in a pool whose timeout limit is 0 is refused. A slot samples the
 limit when it takes a packet and arms no timer at 0, so a hung packet would hold its slot
 until a core reset, and four of them stop the pool.
 
-A rule answers late when service + jitter + 3 exceeds a nonzero timeout limit of its
-pool (Specification, section 4.5.3). A limit of 0 makes no rule late. The loader lists every rule of a profile in use that can
-answer late. A rule marked ``late=1`` that cannot is an error, and one that can and is not
-marked is a warning, so the intent of each late setting is written in the file. A rule
-with service + 3 <= L < service + jitter + 3 is listed as jittered, because whether a
-packet times out then depends on the LFSR state that it draws (the hold time reaches
-L - 2 only for some states).
+A rule answers late when service + jitter + 3 exceeds a nonzero timeout limit of its pool
+(Specification, section 4.5.3). A limit of 0 makes no rule late. The loader lists every
+rule of a profile in use that can answer late. A rule marked ``late=1`` that cannot is an
+error, and one that can and is not marked is a warning, so the intent of each late setting
+is written in the file. A rule with service + 3 <= L < service + jitter + 3 is listed as
+jittered, because whether a packet times out then depends on the LFSR state that it draws
+(the hold time reaches L - 2 only for some states).
 
 5.3 Example
 ~~~~~~~~~~~
@@ -557,8 +555,8 @@ answers ``web`` late, and the capture fires on the first tag release of ``web``.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The host writes the configuration in the order below and then reads every written value
-back. Only the RW fields are compared, by access type as in section 4.3, so TRACE_CTRL.arm of
-an armed capture and the busy bit of RX_DELAY are not. A difference fails the step and
+back. Only the RW fields are compared, by access type as in section 4.3, so TRACE_CTRL.arm
+of an armed capture and the busy bit of RX_DELAY are not. A difference fails the step and
 lists each register.
 
 1. The rule tables, 256 entries a pool (RULE_INDEX, RULE_DATA), every entry with hang
@@ -644,12 +642,11 @@ minimum gap.
 
 A capture meant for replay is taken by one capture device on both ports, with nanosecond
 timestamps and the FCS kept, and it starts before the host starts the traffic of the run
-(section 7.1).
-The replay is then exact in the sense of section 7.3. A capture that breaks any of these
-is still replayed, and the comparison marks it approximate. The host reads the magic and
-FCS bits from the files themselves, and the engineer states the rest to ``trace compare``
-(``--pcap-device one|two``, ``--pcap-from-start yes|no``). Without the statements the
-comparison takes two devices and a start after the first frame.
+(section 7.1). The replay is then exact in the sense of section 7.3. A capture that breaks
+any of these is still replayed, and the comparison marks it approximate. The host reads
+the magic and FCS bits from the files themselves, and the engineer states the rest to
+``trace compare`` (``--pcap-device one|two``, ``--pcap-from-start yes|no``). Without the
+statements the comparison takes two devices and a start after the first frame.
 
 -------------
 7 Trace
@@ -680,14 +677,14 @@ place of the ``source`` command. Its decoded header names the files.
 The host reads the window from the offload stream (TRACE_CTRL.offload 1). Trace frames
 carry no index, and the bytes that a session restart discards can hold whole frames. After
 any restart the host therefore sets offload again, which continues the stream at its next
-index (only an arm or a clear starts it again from index 0), waits for done and then
-until no trace frame has arrived for 2 ms of device time, longer than a whole offload,
-and counts the m words received after the last restart. With k words
-received before the first restart, the words k to count - m - 1 are read through
-READ_INDEX and READ_DATA, and the stream words between the restarts are dropped, because
-their indexes are not known. It then reads
-TRACE_STATUS, TRIGGER_INDEX, LOST_EVENTS and the TRACE_LOST counters of the ingress and
-flow-table windows, and RX_OVERFLOW_DROPS of both MACs, which it also reads at the arm.
+index (only an arm or a clear starts it again from index 0), waits for done and then until
+no trace frame has arrived for 2 ms of device time, longer than a whole offload, and
+counts the m words received after the last restart. With k words received before the first
+restart, the words k to count - m - 1 are read through READ_INDEX and READ_DATA, and the
+stream words between the restarts are dropped, because their indexes are not known. It
+then reads TRACE_STATUS, TRIGGER_INDEX, LOST_EVENTS and the TRACE_LOST counters of the
+ingress and flow-table windows, and RX_OVERFLOW_DROPS of both MACs, which it also reads at
+the arm.
 
 7.2 Decoded trace
 ~~~~~~~~~~~~~~~~~
@@ -795,10 +792,10 @@ Two flows that reach the pool one cycle apart in the lab and in the other order 
 simulation swap LFSR states, and so swap which of them times out. The timeouts and late
 answers of such keys are counted per pool and listed for both traces.
 
-A flow's sequence numbers are compared up to the smaller of its counts in the two
-traces. Keys beyond that are listed as beyond the window when the shorter trace ended
-with a full window, and as a mismatch when it did not. A key issued in both but not
-finished in one, because the window ended, is listed and not compared.
+A flow's sequence numbers are compared up to the smaller of its counts in the two traces.
+Keys beyond that are listed as beyond the window when the shorter trace ended with a full
+window, and as a mismatch when it did not. A key issued in both but not finished in one,
+because the window ended, is listed and not compared.
 
 The result carries two qualifiers. It is incomplete when LOST_EVENTS or either TRACE_LOST
 counter is not zero in either trace, or a word is missing from the window. In an
@@ -816,8 +813,8 @@ a mismatch. The result is approximate in any of the cases below.
   trace. A lab partner that ignores PAUSE loses frames that the simulated PHY keeps, and
   the keys of the flow shift from the first loss on.
 
-Each mismatch is listed with its key, item, lab value and simulation
-value, the first 50 in full and the rest counted.
+Each mismatch is listed with its key, item, lab value and simulation value, the first 50
+in full and the rest counted.
 
 The exit status is 0 for a match that is complete and exact, 1 for any mismatch, 2 when
 the comparison could not run (a missing file, a header item missing, an unparsed line, no
@@ -937,9 +934,9 @@ Offset  Name      Bits     Access  Reset  Description
 \       \         [31]     RO      0      busy: the delay line is still moving to the target
 ======  ========  =======  ======  =====  ==========================================================
 
-A power-on reset alone sets RX_DELAY to 27, and a register-bus reset keeps it. The sweep runs
-with every flow entry invalid, as after power-on, so the sweep frames are dropped at the
-flow table and never leave.
+A power-on reset alone sets RX_DELAY to 27, and a register-bus reset keeps it. The sweep
+runs with every flow entry invalid, as after power-on, so the sweep frames are dropped at
+the flow table and never leave.
 
 The host sweeps one port at a time, from tap 0 up to 127. At each tap it writes RX_DELAY,
 reads it until busy is clear, reads the receive counters of the port (RX_FRAMES,
@@ -960,11 +957,11 @@ lower when two are equally wide, and RX_DELAY is set to first + (last - first) /
 The refusal limit is taken from the window table of the Specification, section 10.2, as
 the window width divided by the step, rounded down, less one tap for the edges. With
 ``--step`` and ``--corner`` (the simulated board) it is the entry of that step and corner.
-On the board neither can be read, so the limit is the smallest over both step readings
-and every corner, and the host reports the run width in ps for both step readings. A
-delay given by a configuration file must lie in the taps that every entry of the table
-passes, which the reset value 27 must do as well. The
-sweep refuses and exits with status 1 in any of the cases below.
+On the board neither can be read, so the limit is the smallest over both step readings and
+every corner, and the host reports the run width in ps for both step readings. A delay
+given by a configuration file must lie in the taps that every entry of the table passes,
+which the reset value 27 must do as well. The sweep refuses and exits with status 1 in any
+of the cases below.
 
 - The source sent fewer than N frames at a tap, or ``rx_stats`` shows fewer sent, so the
   tap cannot be judged.

@@ -1885,34 +1885,32 @@ and it is neither padded nor cut to meet either estimate.
 
 A slot whose engine hangs is busy from its take in cycle t until its forced skip is
 written, in cycle t + L + 1 at the earliest and never before t + 3, so it holds the slot
-for max(L + 2, 4) cycles against the mean occupancy S of an answered descriptor
-(section 9.2). The figures below take L >= 2. With a share h of
-the packets of a pool hanging, the mean occupancy is (1 - h) S + h (L + 2) cycles, and
-line rate needs it at or below the 57-cycle bound. The answered packets must therefore
-keep S <= (57 - h (L + 2)) / (1 - h). A late answer holds its slot until the answer,
-H + 4 cycles, as if it had not timed out. The limit must be at least the longest hold
-time of the rules in use plus 3 (section 4.5.3), so each hung packet costs L + 2 - S cycles
-more than an answered one.
+for max(L + 2, 4) cycles against the mean occupancy S of an answered descriptor (section
+9.2). The figures below take L >= 2. With a share h of the packets of a pool hanging, the
+mean occupancy is (1 - h) S + h (L + 2) cycles, and line rate needs it at or below the
+57-cycle bound. The answered packets must therefore keep S <= (57 - h (L + 2)) / (1 - h).
+A late answer holds its slot until the answer, H + 4 cycles, as if it had not timed out.
+The limit must be at least the longest hold time of the rules in use plus 3 (section
+4.5.3), so each hung packet costs L + 2 - S cycles more than an answered one.
 
 For example, with L = 80 and one packet in 32 hanging, S <= (57 - 82 / 32) / (31 / 32) =
 56.2 cycles, which service_cycles 45 with jitter_mask 0x0E meets (45 + 7 + 4 = 56). The
 mean occupancy is then 56.8 cycles. The pool carries every packet, the timed-out ones as
 skips, and the ports keep line rate, while each hung packet is lost and counted once in
 TIMEOUTS of its pool and EXCEPTIONS of its reorder point. A share of one in 32 at minimum
-frames makes 93,000 timeouts a second in each pool, 372,000 in the four. Each record
-costs three register accesses, the reads of EXC_LOG_DATA0 and EXC_LOG_DATA1 and the write
-of its number to EXC_LOG_POP, 1.78 us of bridge time (section 9.6), and no status read is
-needed because EXC_LOG_DATA0[31] marks a record. Emptying the four logs would take
-1,116,000 accesses and 0.66 s of bridge time every second. The host cannot keep that
-pace. A pop numbers its record modulo 4, so the host keeps at most three records of a
-pool in flight to know after a lost response which pops ran (Lab Kit,
-section 8). It then drains at most 12 records per USB round trip, 12,000 to 96,000 a
-second for round trips of 1 ms to 125 us. At this share of hung packets the logs
-therefore fill, and EXC_LOG_LOST counts the rest, while TIMEOUTS of each pool stays
-exact. A run that does not read the logs fills them the same way. This
-example rests on the arithmetic above, and the queue model of section 9.2 has no hung
-slots. The full-length run ``full_rate_64_hang`` with this setting is its check
-(Verification, sections 4.2 and 6.9).
+frames makes 93,000 timeouts a second in each pool, 372,000 in the four. Each record costs
+three register accesses, the reads of EXC_LOG_DATA0 and EXC_LOG_DATA1 and the write of its
+number to EXC_LOG_POP, 1.78 us of bridge time (section 9.6), and no status read is needed
+because EXC_LOG_DATA0[31] marks a record. Emptying the four logs would take 1,116,000
+accesses and 0.66 s of bridge time every second. The host cannot keep that pace. A pop
+numbers its record modulo 4, so the host keeps at most three records of a pool in flight
+to know after a lost response which pops ran (Lab Kit, section 8). It then drains at most
+12 records per USB round trip, 12,000 to 96,000 a second for round trips of 1 ms to 125
+us. At this share of hung packets the logs therefore fill, and EXC_LOG_LOST counts the
+rest, while TIMEOUTS of each pool stays exact. A run that does not read the logs fills
+them the same way. This example rests on the arithmetic above, and the queue model of
+section 9.2 has no hung slots. The full-length run ``full_rate_64_hang`` with this setting
+is its check (Verification, sections 4.2 and 6.9).
 
 A hung packet also holds the tags of the later packets of its flow. They pass their pools
 and wait at the reorder point of the hung pass until the forced skip arrives, up to L
