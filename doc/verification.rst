@@ -2098,6 +2098,85 @@ Sequence mode fires without its first step              the trigger word does no
 
 The fault on a pop in the cycle of a timeout is listed in section 6.8 as not covered.
 
+6.10 Read errors, cut frames and reset windows
+==============================================
+
+The checks of sections 1.2, 2.3, 2.5 and 2.8 that this subsection names were added in
+commit a0a547e, and ``run_top.py --views model,ecp5 --compare --jobs 2`` on the 39 CI
+cases then gave 117 passed and 0 failed. The figures below are the same in both views.
+
+In ``ci_reset_sys`` the egress counted 16 read errors, and SENT0 and SENT1 with the read
+errors of the packet buffer came to 166 and 174, each predicted as exactly that. In
+``ci_timeout_reset_sys`` there were 6 read errors and the sums were 79 and 110, again
+exact. The two differences read 0 in every case. The cut frames and reset windows of the
+cases that have them are listed below.
+
+============================  ===========  ===============  ==================================
+Case                          Cut frames,  Forced skips in  First cycle of ``pb_ready``
+                              port 0 / 1   the reset
+============================  ===========  ===============  ==================================
+``ci_reset_core``             1 / 0
+``ci_reset_straddle``         4 / 1
+``ci_reset_sys``              1 / 0                         one write word presented and taken
+``ci_timeout_reset_core``     1 / 0
+``ci_timeout_reset_rb``                    1 in 2.56 us
+``ci_timeout_reset_usb``                   18 in 17.06 us
+``ci_timeout_reset_rx1``                   3 in 8.20 us
+``ci_timeout_reset_sys``      0 / 0        1 in 0.50 us     one read request presented and
+                                                            taken
+============================  ===========  ===============  ==================================
+
+The frame cut in ``ci_reset_core`` started on the pins 16 ns after the sampled assertion
+of the core reset and ended with TX_ER 200 ns later, so it is excused only through the
+40 ns of section 1.2. The TX MAC started it from a whole frame in the TX FIFO before the
+reset reached the read side. With no allowance the other four cases with core or clk_sys
+resets still pass, ``ci_reset_straddle`` with its six core resets included. The
+full-length cases ``full_jitter_wide``, ``_sparse`` and ``_drop`` passed with stored
+shares of 1.98 to 3.64, 7.83 to 10.61 and 1.41 to 2.75 percent.
+
+The faults below were run in the model view on copies of the tree, never committed.
+
+=========================================  ===================================================
+Fault                                      Failure reported
+=========================================  ===================================================
+Egress frees a read-errored packet         EG READ_ERRORS - PB READ_ERRORS0 - PB READ_ERRORS1
+without counting it in READ_ERRORS         = -16 in ``ci_reset_sys`` and -6 in
+                                           ``ci_timeout_reset_sys``. The bench before these
+                                           sums passed both cases
+TX MAC keeps the CRC of an aborted frame   the PAUSE frame of port 0 at 296.28 us with a bad
+for the next one                           FCS, not the one frame on the wire when the core
+                                           reset asserted, in ``ci_reset_core``, with three
+                                           frames missing after it
+No start allowance after the assertion     the TX_ER frame of ``ci_reset_core`` above
+Traffic of ``ci_reset_sys`` stopped at     0 transfers presented in the first cycle of
+70 us, ahead of its reset event at 80 us   ``pb_ready``, at least 1 required
+``ci_timeout_reset_rb`` without the hung   0 forced skips while the rb reset was asserted
+and late flows                             (685.49 to 688.05 us), at least 1 required
+``full_jitter_wide`` with mask 0x0E        stored 0 to 0.08 percent at the four points, at
+(service 46), 400 us of traffic            least 1.5 required
+=========================================  ===================================================
+
+-------------------
+7 Simulated board
+-------------------
+
+The simulated board is ``sfc_top`` in the model view, built with the PHY, SDRAM, USB FIFO
+and MDIO models of the top-level testbench, and run without a reference model or a
+scoreboard. It stands in for the board on a host. It powers up as the testbench does,
+with ``rst_btn_n`` held low for 2 us, and both links come up by themselves because the
+PHY models start with link and receive clock present. From then on it runs free, also
+while no client is connected, so the design's own clocks and counters advance while the
+host sleeps. ``make -C tests/top board`` builds ``build/tb/board/sfc_board`` from
+``tb/board.cpp`` and ``tb/pcap.cpp`` in 44 seconds with four jobs.
+
+The loop is that of the testbench (section 1.1). Every 4,096 steps, about 2.5 us of
+simulated time or 120 clk_core cycles, it makes one non-blocking pass over its sockets.
+On a 15-core machine shared with other work, the board ran 3,033 us of simulated time in
+15 seconds (about 5,000 times slower than the board), and the socket passes took 0.013
+seconds of them. A pass at every step cut the rate to 2,400 us in the same 15 seconds.
+
+7.1 Options
+===========
 
 The options of ``sfc_board`` are listed below. A bad option or value, or a capture that
 cannot be read, stops it with exit status 2 before the simulation starts.
@@ -2254,83 +2333,3 @@ The board does not model the following.
   exchange.
 * The PHY interrupt lines, held high, and MDIO registers other than those of the MDIO
   model.
-=======
-6.10 Read errors, cut frames and reset windows
-==============================================
-
-The checks of sections 1.2, 2.3, 2.5 and 2.8 that this subsection names were added in
-commit a0a547e, and ``run_top.py --views model,ecp5 --compare --jobs 2`` on the 39 CI
-cases then gave 117 passed and 0 failed. The figures below are the same in both views.
-
-In ``ci_reset_sys`` the egress counted 16 read errors, and SENT0 and SENT1 with the read
-errors of the packet buffer came to 166 and 174, each predicted as exactly that. In
-``ci_timeout_reset_sys`` there were 6 read errors and the sums were 79 and 110, again
-exact. The two differences read 0 in every case. The cut frames and reset windows of the
-cases that have them are listed below.
-
-============================  ===========  ===============  ==================================
-Case                          Cut frames,  Forced skips in  First cycle of ``pb_ready``
-                              port 0 / 1   the reset
-============================  ===========  ===============  ==================================
-``ci_reset_core``             1 / 0
-``ci_reset_straddle``         4 / 1
-``ci_reset_sys``              1 / 0                         one write word presented and taken
-``ci_timeout_reset_core``     1 / 0
-``ci_timeout_reset_rb``                    1 in 2.56 us
-``ci_timeout_reset_usb``                   18 in 17.06 us
-``ci_timeout_reset_rx1``                   3 in 8.20 us
-``ci_timeout_reset_sys``      0 / 0        1 in 0.50 us     one read request presented and
-                                                            taken
-============================  ===========  ===============  ==================================
-
-The frame cut in ``ci_reset_core`` started on the pins 16 ns after the sampled assertion
-of the core reset and ended with TX_ER 200 ns later, so it is excused only through the
-40 ns of section 1.2. The TX MAC started it from a whole frame in the TX FIFO before the
-reset reached the read side. With no allowance the other four cases with core or clk_sys
-resets still pass, ``ci_reset_straddle`` with its six core resets included. The
-full-length cases ``full_jitter_wide``, ``_sparse`` and ``_drop`` passed with stored
-shares of 1.98 to 3.64, 7.83 to 10.61 and 1.41 to 2.75 percent.
-
-The faults below were run in the model view on copies of the tree, never committed.
-
-=========================================  ===================================================
-Fault                                      Failure reported
-=========================================  ===================================================
-Egress frees a read-errored packet         EG READ_ERRORS - PB READ_ERRORS0 - PB READ_ERRORS1
-without counting it in READ_ERRORS         = -16 in ``ci_reset_sys`` and -6 in
-                                           ``ci_timeout_reset_sys``. The bench before these
-                                           sums passed both cases
-TX MAC keeps the CRC of an aborted frame   the PAUSE frame of port 0 at 296.28 us with a bad
-for the next one                           FCS, not the one frame on the wire when the core
-                                           reset asserted, in ``ci_reset_core``, with three
-                                           frames missing after it
-No start allowance after the assertion     the TX_ER frame of ``ci_reset_core`` above
-Traffic of ``ci_reset_sys`` stopped at     0 transfers presented in the first cycle of
-70 us, ahead of its reset event at 80 us   ``pb_ready``, at least 1 required
-``ci_timeout_reset_rb`` without the hung   0 forced skips while the rb reset was asserted
-and late flows                             (685.49 to 688.05 us), at least 1 required
-``full_jitter_wide`` with mask 0x0E        stored 0 to 0.08 percent at the four points, at
-(service 46), 400 us of traffic            least 1.5 required
-=========================================  ===================================================
-
--------------------
-7 Simulated board
--------------------
-
-The simulated board is ``sfc_top`` in the model view, built with the PHY, SDRAM, USB FIFO
-and MDIO models of the top-level testbench, and run without a reference model or a
-scoreboard. It stands in for the board on a host. It powers up as the testbench does,
-with ``rst_btn_n`` held low for 2 us, and both links come up by themselves because the
-PHY models start with link and receive clock present. From then on it runs free, also
-while no client is connected, so the design's own clocks and counters advance while the
-host sleeps. ``make -C tests/top board`` builds ``build/tb/board/sfc_board`` from
-``tb/board.cpp`` and ``tb/pcap.cpp`` in 44 seconds with four jobs.
-
-The loop is that of the testbench (section 1.1). Every 4,096 steps, about 2.5 us of
-simulated time or 120 clk_core cycles, it makes one non-blocking pass over its sockets.
-On a 15-core machine shared with other work, the board ran 3,033 us of simulated time in
-15 seconds (about 5,000 times slower than the board), and the socket passes took 0.013
-seconds of them. A pass at every step cut the rate to 2,400 us in the same 15 seconds.
-
-7.1 Options
-====
