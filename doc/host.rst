@@ -983,13 +983,14 @@ success, a stop by the user included, and on success it keeps its result for the
 configuration (section 5.4).
 
 The simulated board models the eye of the Specification, section 10.2. The PHY model
-holds RX data and RX_CTL valid for the data-valid time of that section around each RXC
-edge, placed by the corner of ``--rx-corner``, and the board delays them by the tap count
-times the step of ``--rx-tap-step``. The capture uses the IDDRX1F setup and hold of the
-Specification, section 10.1. A bit that changes inside the setup and hold time of its
-capture edge is captured inverted, so a static bit, such as the in-band status, is
+changes RX data and RX_CTL at the lag of the corner of ``--rx-corner`` (``late``,
+``nominal`` or ``early``) before each RXC edge, and the DELAYF model delays them by the
+tap count times the step of ``--rx-tap-step``. The IDDRX1F model takes a random bit at an
+edge where the data changed inside its setup and hold time (Specification, section 10.1).
+A bit that does not change, such as the in-band status between frames, is therefore
 always captured correctly. The kit's sweep test runs each port at both step readings and
-every corner, and the run must be the window of that table for the step and corner. It
+every corner, and the run must be the "frames received" taps of the table of that section
+for the step and corner. It
 also brings the link down and up again with ``link P down`` and ``link P up`` once
 ``rx_stats`` shows half the frames of the center tap sent, and the result must equal that
 of a sweep without the loss. A source that sends fewer frames than asked must make the
