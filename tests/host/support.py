@@ -580,9 +580,16 @@ class Board:
             raise AssertionError(f"control command '{line}' answered '{answer}'")
         return answer.split()[1:]
 
-    def errors(self):
-        answer = self.command("errors")
-        return answer
+    def time_ps(self):
+        pairs, numbers = values(self.command_ok("time"))
+        return int(pairs.get("time_ps", numbers[0] if numbers else 0))
+
+    def rx_stats(self, port):
+        """Sent and pending frames of the PHY model, in either form of the answer."""
+        pairs, numbers = values(self.command_ok(f"rx_stats {port}"))
+        if "sent" in pairs:
+            return int(pairs["sent"]), int(pairs["pending"])
+        return numbers[-4], numbers[-1]
 
     def stop(self):
         if self.process.poll() is None:
@@ -598,5 +605,5 @@ class Board:
 def values(words):
     """key=value words of a control answer, and the bare numbers in order."""
     pairs = dict(word.split("=", 1) for word in words if "=" in word)
-    numbers = [int(word, 0) for word in words if "=" not in word]
+    numbers = [int(word, 0) for word in words if "=" not in word and word.isdigit()]
     return pairs, numbers
