@@ -22,7 +22,7 @@ SIM_ECP5    := $(sort $(wildcard sim/ecp5/*.v))
 LPF         := constr/sfc_top.lpf
 TOP         := sfc_top
 
-.PHONY: all ci ci-steps test pins settings regmap lint unit top synth synth-units pack pack-log floors pnr full mutants model clean tools-check
+.PHONY: all ci ci-steps test pins settings regmap lint unit top host-test synth synth-units pack pack-log floors pnr full mutants model clean tools-check
 
 all: test
 
@@ -34,7 +34,7 @@ all: test
 ci: tools-check
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: pins settings regmap lint unit top synth synth-units pack mutants
+ci-steps: pins settings regmap lint unit top host-test synth synth-units pack mutants
 
 test: ci
 
@@ -68,6 +68,12 @@ unit:
 
 top:
 	$(MAKE) -C tests/top ci JOBS=$(JOBS)
+
+# Lab kit tests, on stand-ins of the FTDI library and on the simulated board
+host-test:
+	$(MAKE) -C tests/top board JOBS=$(CI_JOBS)
+	mkdir -p $(BUILD)
+	python3 tests/host/run_tests.py
 
 # The planted copies start once the same checks have passed on this tree,
 # which is the clean run that each row needs.
