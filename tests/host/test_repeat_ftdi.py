@@ -33,7 +33,7 @@ class Repeat(FtdiCase):
     """Each test loses responses, so the host times out after 1 s and starts again."""
 
     def after_restart(self):
-        self.assertGreaterEqual(len(self.bridge.session_starts()), 2, "no session start after the time-out")
+        self.assertGreater(len(self.bridge.session_starts()), self.opened_starts, "no session start after the time-out")
         return self.bridge.accesses_after_start(len(self.bridge.session_starts()))
 
     def call_allowing_report(self, function, *arguments):
@@ -103,30 +103,55 @@ class Repeat(FtdiCase):
                 self.assertEqual(writes, [("w", address, value)])
 
     # ---- action fields
+    def repeated_after_busy(self, address, carried):
+        """The command is read until busy is clear, then repeated behind the writes it uses."""
+        after = [entry for entry in self.after_restart() if entry[0] in ("r", "w")]
+        repeat = max(position for position, entry in enumerate(after) if entry[:2] == ("w", address))
+        polls = [entry for entry in after[:repeat] if entry[:2] == ("r", address)]
+        self.assertTrue(polls, "repeated without reading busy")
+        self.assertEqual(polls[-1][2] >> 31, 0, "repeated while busy")
+        written = [entry[1] for entry in after[:repeat] if entry[0] == "w"]
+        for each in carried:
+            self.assertIn(each, written, f"0x{each:04x} not written again before the repeat")
+
     def test_flow_table_command_waits_for_busy(self):
         session = self.open()
-        session.write(ADDRESS["FLOWTABLE.FT_INDEX"], 0x123)
-        session.write(ADDRESS["FLOWTABLE.FT_CONFIG"], 0x4005)
+        session.write_many([(ADDRESS["FLOWTABLE.FT_INDEX"], 0x123), (ADDRESS["FLOWTABLE.FT_CONFIG"], 0x4005)])
         self.bridge.ft_busy_reads = 3
         self.bridge.mute_after = 0
         session.write(ADDRESS["FLOWTABLE.FT_COMMAND"], 2)
-        after = [entry for entry in self.after_restart() if entry[1] == ADDRESS["FLOWTABLE.FT_COMMAND"]]
-        repeat = next(position for position, entry in enumerate(after) if entry[0] == "w")
-        self.assertGreater(repeat, 0, "FT_COMMAND repeated without reading busy")
-        self.assertEqual(after[repeat - 1][2] >> 31, 0, "FT_COMMAND repeated while busy")
-        self.assertEqual(after[repeat], ("w", ADDRESS["FLOWTABLE.FT_COMMAND"], 2))
+        self.repeated_after_busy(ADDRESS["FLOWTABLE.FT_COMMAND"],
+                                 [ADDRESS["FLOWTABLE.FT_INDEX"], ADDRESS["FLOWTABLE.FT_CONFIG"]])
         self.assertEqual(self.bridge.flow_table[0x123], 0x4005)
+
+    def test_flow_table_command_cut_at_two(self):
+        # the start completes 01 50 as a write of 0 to FT_INDEX, so the
+        # repeat must carry its own index or it merges into entry 0
+        session = self.open()
+        session.write_many([(ADDRESS["FLOWTABLE.FT_INDEX"], 0x321), (ADDRESS["FLOWTABLE.FT_CONFIG"], 0x4009)])
+        self.bridge.read_budget = 2
+        session.write(ADDRESS["FLOWTABLE.FT_COMMAND"], 2)
+        self.assertEqual(self.bridge.flow_table.get(0x321), 0x4009)
+        self.assertNotIn(0, self.bridge.flow_table, "the merge landed in entry 0")
+
+    def test_rule_data_repeated_with_its_index(self):
+        session = self.open()
+        session.write(ADDRESS["POOL1.RULE_INDEX"], 0x2A)
+        self.bridge.mute_after = 0
+        session.write(ADDRESS["POOL1.RULE_DATA"], 0x1F0A)
+        after = [entry for entry in self.after_restart() if entry[0] == "w"]
+        self.assertEqual([entry[1] for entry in after][-2:], [ADDRESS["POOL1.RULE_INDEX"], ADDRESS["POOL1.RULE_DATA"]])
+        self.assertEqual(self.bridge.rule_tables[1][0x2A], 0x1F0A)
 
     def test_mdio_command_waits_for_busy(self):
         session = self.open()
         address = ADDRESS["MAC1.MDIO_CTRL"]
         self.bridge.mdio_busy_reads = 3
-        self.bridge.mute_after = 0
+
+        # MDIO_DATA goes first as the guard, and the response of MDIO_CTRL is lost
+        self.bridge.mute_after = 1
         session.write(address, 3 << 5 | 2 | 1 << 10)
-        after = [entry for entry in self.after_restart() if entry[1] == address]
-        repeat = next(position for position, entry in enumerate(after) if entry[0] == "w")
-        self.assertGreater(repeat, 0, "MDIO_CTRL repeated without reading busy")
-        self.assertEqual(after[repeat - 1][2] >> 31, 0, "MDIO_CTRL repeated while busy")
+        self.repeated_after_busy(address, [ADDRESS["MAC1.MDIO_DATA"]])
 
     def test_arm_that_ran_not_repeated(self):
         session = self.open()

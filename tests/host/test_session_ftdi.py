@@ -44,6 +44,7 @@ class FtdiCase(unittest.TestCase):
         self.sessions.append(session)
         if start:
             session.start()
+        self.opened_starts = len(self.bridge.session_starts())
         return session
 
 
@@ -75,14 +76,16 @@ class SessionStart(FtdiCase):
         self.assertEqual(first[:6], bytes(6))
         self.assertEqual(first[6:9], bytes([0x01, 0x00, 0x0C]))
         self.assertEqual(first[13:16], bytes([0x02, 0x00, 0x0C]))
-        self.assertEqual(self.bridge.registers[SCRATCH], int.from_bytes(first[9:13], "big"))
+        starts = [data for data in self.bridge.writes if data[6:9] == bytes([0x01, 0x00, 0x0C])]
+        self.assertTrue(all(len(data) == START_LENGTH for data in starts))
+        self.assertEqual(self.bridge.registers[SCRATCH], self.bridge.session_starts()[-1])
 
     def test_tokens_hold_no_opcode_byte(self):
         session = self.open()
         for _ in range(199):
             session.start()
         tokens = self.bridge.session_starts()
-        self.assertEqual(len(tokens), 200)
+        self.assertGreaterEqual(len(tokens), 200)
         for token in tokens:
             self.assertFalse({0x01, 0x02} & set(token.to_bytes(4, "big")), f"token 0x{token:08x}")
         self.assertGreater(len(set(tokens)), 190, "tokens are not drawn at random")
@@ -108,7 +111,8 @@ class SessionStart(FtdiCase):
                 before = self.bridge.registers[USB_BAD_OPCODE]
                 session = self.open()
                 self.assertEqual(session.read(SCRATCH), self.bridge.session_starts()[-1])
-                self.assertEqual(self.bridge.registers[USB_BAD_OPCODE] - before, cut - 1)
+                further = len(self.bridge.session_starts()) - 1
+                self.assertEqual(self.bridge.registers[USB_BAD_OPCODE] - before, cut - 1 + 6 * further)
                 completed = [entry for entry in self.bridge.log if entry[0] == "w"][0]
                 expected_address = {1: 0x0000, 2: intended & 0xFF00}.get(cut, intended)
                 expected_value = int.from_bytes(command[3:cut] + bytes(7 - cut), "big") if cut > 3 else 0
@@ -124,7 +128,8 @@ class SessionStart(FtdiCase):
                 before = self.bridge.registers[USB_BAD_OPCODE]
                 session = self.open()
                 self.assertEqual(session.read(ADDRESS["GLOBAL.ID"]), support.ID_VALUE)
-                self.assertEqual(self.bridge.registers[USB_BAD_OPCODE] - before, 3 + cut)
+                further = len(self.bridge.session_starts()) - 1
+                self.assertEqual(self.bridge.registers[USB_BAD_OPCODE] - before, 3 + cut + 6 * further)
                 completed = [entry for entry in self.bridge.log if entry[0] == "r"][0]
                 self.assertEqual(completed[1], 0x0000 if cut == 1 else intended & 0xFF00)
 
@@ -147,18 +152,20 @@ class Framing(FtdiCase):
     def test_bad_header_byte_restarts_the_session(self):
         session = self.open()
         self.bridge.registers[ADDRESS["TRACE.TRIG_VALUE1"]] = 0xCAFE
+        started = len(self.bridge.session_starts())
         self.bridge.bad_byte_after = 0
         self.assertEqual(session.read(ADDRESS["TRACE.TRIG_VALUE1"]), 0xCAFE)
         tokens = self.bridge.session_starts()
-        self.assertEqual(len(tokens), 2, "no new session start after a framing error")
-        self.assertNotEqual(tokens[0], tokens[1], "the new start reused the token")
+        self.assertEqual(len(tokens), started + 1, "no new session start after a framing error")
+        self.assertNotEqual(tokens[-2], tokens[-1], "the new start reused the token")
 
     def test_response_of_another_command_restarts_the_session(self):
         session = self.open()
         self.bridge.registers[ADDRESS["TRACE.TRIG_VALUE2"]] = 0xBEEF
+        started = len(self.bridge.session_starts())
         self.bridge.wrong_address_after = 0
         self.assertEqual(session.read(ADDRESS["TRACE.TRIG_VALUE2"]), 0xBEEF)
-        self.assertEqual(len(self.bridge.session_starts()), 2)
+        self.assertEqual(len(self.bridge.session_starts()), started + 1)
 
     def test_three_failed_starts_end_the_session(self):
         # the device takes every byte and answers nothing

@@ -3,6 +3,7 @@
 # Decoded-trace format and the trace comparison
 # ============================================================================
 
+import hashlib
 import re
 import shutil
 import unittest
@@ -90,6 +91,9 @@ class Comparison(unittest.TestCase):
 
     def setUp(self):
         self.folder = support.scratch_folder("compare")
+        text = tracegen.configuration()
+        (self.folder / "host_trace.cfg").write_text(text)
+        self.config = ("host_trace.cfg", hashlib.sha256(text.encode()).hexdigest())
 
     def tearDown(self):
         shutil.rmtree(self.folder, ignore_errors=True)
@@ -107,10 +111,10 @@ class Comparison(unittest.TestCase):
         return output
 
     def simulation(self, seed=1, **options):
-        return tracegen.text(tracegen.run(seed), **options)
+        return tracegen.text(tracegen.run(seed), config=self.config, **options)
 
     def lab(self, seed=1, run_options=None, **options):
-        return tracegen.text(tracegen.run(seed, **(run_options or {})), source="lab", **options)
+        return tracegen.text(tracegen.run(seed, **(run_options or {})), source="lab", config=self.config, **options)
 
     # ---- matches
     def test_simulation_against_itself(self):

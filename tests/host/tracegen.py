@@ -67,6 +67,16 @@ def line(index, time, value, marks=()):
     return " ".join(tokens)
 
 
+def configuration(flows=None):
+    """Configuration text of the scripted flows, every rule at its power-on value."""
+    lines = []
+    for flow in flows or FLOWS:
+        passes = ",".join(str(pool) for pool in flow.pools) or "-"
+        lines.append(f"flow f{flow.index:03x} port={flow.port} index=0x{flow.index:03x} pass={passes} "
+                     f"egress={flow.egress} profile=1")
+    return "\n".join(lines) + "\n"
+
+
 # ----------------------------------------------------------------------------
 # Scripted run
 # ----------------------------------------------------------------------------
@@ -151,7 +161,7 @@ def run(seed=1, flows=FLOWS, swap=None, missing_skip=None, start=11718):
 
 
 def text(events, source="sim", start="core_reset", lost_events=0, drop_words=(), pcap_unit="ns",
-         pcap_fcs="fcs", extra_header=(), skip_header=()):
+         pcap_fcs="fcs", extra_header=(), skip_header=(), config=("host_trace.cfg", "3c" * 32)):
     """The decoded trace of section 7.2, its first word the trigger."""
     count = min(len(events), WINDOW)
     header = {
@@ -163,7 +173,7 @@ def text(events, source="sim", start="core_reset", lost_events=0, drop_words=(),
         "setup": "enable=0x01f0 pre=0 post=4095 mode=1",
         "trigger1": "code=any unit=0x4 flow=any tag=any seq=any timestamp=any",
         "trigger2": "code=any unit=any flow=any tag=any seq=any timestamp=any",
-        "config": "host_trace.cfg " + "3c" * 32,
+        "config": f"{config[0]} {config[1]}",
     }
     lines = ["# sfc-trace 1"]
     for item, value in list(header.items()) + list(extra_header):
