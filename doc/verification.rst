@@ -2333,3 +2333,103 @@ The board does not model the following.
   exchange.
 * The PHY interrupt lines, held high, and MDIO registers other than those of the MDIO
   model.
+
+-----------------
+8 Lab kit tests
+-----------------
+
+The tests of the lab kit (Lab Kit Specification, section 11) are written from the kit's
+specification against the public interface of the host package: the command line and
+its exit statuses, the library names of section 10.2 and its four exceptions. They are
+Python standard-library ``unittest`` modules under ``tests/host``, and ``make host-test``
+runs them after building the simulated board. The hardware transport cannot be run on
+the build machine, so its framing, session start, time-out and repeat rules are tested
+against a stand-in for the ``ftdi1`` module whose device object holds a model of the
+design's USB side: the command parser with USB_BAD_OPCODE, the two FIFO queues that a
+purge empties, and the registers with the behavior of their action fields (busy of
+FT_COMMAND and MDIO_CTRL, the trace readout through READ_INDEX, the exception logs). A
+test arms a fault in it: responses lost until the next purge, the parser stalled after a
+given number of bytes, a bad header byte or a response with a wrong address. The other
+tests start ``build/tb/board/sfc_board`` on a free port pair, as the smoke test does.
+
+8.1 Tests
+=========
+
+The modules are listed below with what each checks and the bad input on which it was seen
+to fail.
+
+======================  ===========================================  ==========================================
+Module                  Checks                                       Seen failing on
+======================  ===========================================  ==========================================
+``test_bridge_model``   the stand-in's parser against the cut-       a start without its six zero bytes: token
+                        command table of section 2.2 (completed      not returned for every cut
+                        access, zeros taken, bad opcodes), and a
+                        start cut at every byte
+``test_session_ftdi``   synchronous FIFO mode, 1 ms latency and      a start without its zero bytes in the
+                        both purges before the start, the 16-byte    package: first write not 16 bytes, and
+                        start as one write, 200 tokens without       the cut cases fail
+                        0x01 or 0x02, stale bytes discarded, every
+                        write and read cut before a start, trace
+                        frames between responses, a restart on a
+                        bad header or a foreign response, three
+                        failed starts in 3 to 10 s
+``test_repeat_ftdi``    each class of the repeat table of section    READ_DATA2 repeated as a plain read:
+                        2.4 after a 1 s time-out: plain reads,       ``word 6`` of the readout differs
+                        the CYCLE_LO and CYCLE_HI pair, the trace
+                        readout from the first missing word,
+                        configuration writes cut at n = 3,
+                        RX_DELAY and POOL_CTRL, FT_COMMAND after
+                        busy (also cut at n = 2), RULE_DATA with
+                        its index, MDIO_CTRL behind MDIO_DATA, an
+                        arm that ran and one that was cut,
+                        RESET_REQ and ECC injection never repeated,
+                        an exception-log drain of four records
+                        with two reported lost
+``test_config``         the example of section 5.3 and a file with   a rule with service=5000, and a second
+                        an include, a shared index and every         flow on the index of ``web``, added to
+                        keyword, 14 refusals each naming its line,   the example (ConfigError at line 23)
+                        write order of section 5.4, tables written
+                        whole, read-back passing while armed and
+                        naming TIMEOUT_LIMIT and RX_DELAY when
+                        changed
+``test_pcap``           nanosecond magic and 0x2400_0001 written,    the link-type check removed from the
+                        both magics in both byte orders, refused     reader: a link type of 101 is read
+                        link type, FCS length and short record,
+                        and the ``--pcap-fcs`` statement checked
+                        against the CRC-32
+``test_trace``          ``trace compare`` on scripted traces: a      lost events left out of the incomplete
+                        match, hold times that differ (match), a     reasons: exit 0 in place of 3
+                        changed verdict, a reordered release and a
+                        missing skip (exit 1), LOST_EVENTS set and
+                        words removed (exit 3), an outcome changed
+                        with losses (exit 1), a trigger start,
+                        microsecond stamps and two devices (exit
+                        3), a missing file, header item or line and
+                        no common key (exit 2)
+``test_board_session``  a write cut at n 1 to 6 into every           a start without its zero bytes: the next
+                        writable register of the first instance of   session start gets no token
+                        each window, and a read cut at n 1 and 2,
+                        with offload streaming: the completed
+                        write of section 2.2, the action outcomes
+                        and USB_BAD_OPCODE grown by the start's
+                        count less m
+``test_board_regmap``   section 4.3: ready within 2 ms, every        MAC_ADDR_HI reset changed to 0x201 in
+                        register read once in address order by       the source: ``reads 0x200, reset value
+                        class (expressions of READ_DELAY and         0x201`` on both ports
+                        READ_WINDOW included), bits outside the
+                        fields zero, every safe field complemented
+                        and restored, RB_TIMEOUTS 0 and
+                        USB_BAD_OPCODE unchanged at the end
+``test_board_bringup``  bring-up steps 1 to 6 and the sweep of       not seen failing
+                        port 0 at 46 ps and the nominal corner,
+                        RX_DELAY at the center of taps 0 to 59
+                        and kept in ``sweep_0.conf``
+``test_board_replay``   the two mixed captures and the capture       the padding removed from the board's
+                        without FCS replayed, every egress frame     pcap reader: ``port 1 flow 0x869: 15
+                        equal to the prediction in bytes, port and   frames sent, 25 predicted``
+                        per-flow order, the decoded trace checked
+                        word by word against its raw words and
+                        compared with itself
+======================  ===========================================  ==========================================
+
+Each plant was made in a copy of the file under test and removed after the run.

@@ -101,6 +101,18 @@ def bringup_value(field):
     raise AssertionError(f"field {field.name} of class bringup has no value")
 
 
+def wait_ready(session, deadline=100000):
+    """core_ready, pb_ready and both ports up, within 2 ms of device time by default."""
+    first = session.cycles()
+    while True:
+        words = session.read_many([ADDRESS["GLOBAL.STATUS"], ADDRESS["PBUF.PB_STATUS"],
+                                   ADDRESS["MAC0.LINK_STATUS"], ADDRESS["MAC1.LINK_STATUS"]])
+        if words[0] & 2 and words[1] & 15 == 15 and words[2] & words[3] & 8:
+            return
+        if session.cycles() - first > deadline:
+            raise AssertionError("not ready within 2 ms: " + " ".join(f"0x{word:08x}" for word in words))
+
+
 # ----------------------------------------------------------------------------
 # Bridge stand-in behind the FTDI library
 # ----------------------------------------------------------------------------

@@ -38,6 +38,15 @@ class BringUp(unittest.TestCase):
         path = folder / "bringup.cfg"
         path.write_text(CONFIG)
 
+        # the board powers up as a board does, and bring-up starts once it is ready
+        transport = support.module("transport").SimTransport("127.0.0.1", self.board.port)
+        session = support.module("session").Session(transport)
+        session.start()
+        try:
+            support.wait_ready(session)
+        finally:
+            session.close()
+
         # identify to link
         result = support.run_cli(["--sim", self.board.address, "bringup", str(path), "--steps", "1-6"])
         self.assertEqual(result.returncode, 0, result.stdout[-3000:] + result.stderr[-3000:])

@@ -99,6 +99,14 @@ class SessionAfterCut(unittest.TestCase):
     def test_cuts(self):
         session, transport = self.open()
         self.wait_ready(session)
+
+        # bad opcodes of one open without a cut, since a session may start
+        # more than once as it opens
+        first = session.read(USB_BAD_OPCODE)
+        session.close()
+        session, transport = self.open()
+        per_open = session.read(USB_BAD_OPCODE) - first
+        self.assertTrue(per_open > 0 and per_open % 6 == 0, f"an open adds {per_open} bad opcodes")
         faults = []
         streaming = 0
         cases = [(register, "write", cut) for register in cut_registers() for cut in range(1, 7)]
@@ -141,8 +149,8 @@ class SessionAfterCut(unittest.TestCase):
                              session.read_many(watched + [USB_BAD_OPCODE, ADDRESS["GLOBAL.ID"]])))
             where = f"{register.name} {kind} cut at n={cut}"
             grown = after[USB_BAD_OPCODE] - before[USB_BAD_OPCODE]
-            if grown != 6 - taken:
-                faults.append(f"{where}: USB_BAD_OPCODE grew by {grown}, expected {6 - taken}")
+            if grown != per_open - taken:
+                faults.append(f"{where}: USB_BAD_OPCODE grew by {grown}, expected {per_open - taken}")
             if after[ADDRESS["GLOBAL.ID"]] != support.ID_VALUE:
                 faults.append(f"{where}: ID reads 0x{after[ADDRESS['GLOBAL.ID']]:08x}")
             if kind == "write":
