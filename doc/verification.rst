@@ -2433,3 +2433,69 @@ Module                  Checks                                       Seen failin
 ======================  ===========================================  ==========================================
 
 Each plant was made in a copy of the file under test and removed after the run.
+
+8.2 Running
+===========
+
+``make host-test`` builds the board with ``make -C tests/top board`` and then runs
+``tests/host/run_tests.py``, which starts three ``unittest`` processes side by side: the
+stand-in modules, and two board groups that each start one board at a time, so at most two
+boards run together. Each group writes its log to ``build/host-test-*.log``, and the step
+fails when any group fails, times out after 30 minutes or prints no summary. The session
+and register-map tests run the board with ``--poll-steps 1024``, because they are made
+of round trips. On this machine a waited access then takes about 0.11 s of wall time
+against 0.31 s at the default, and a pipelined read about 29 ms.
+
+8.3 Results
+===========
+
+The tests were run against the host package before it was merged into the tree, on a
+machine shared with other simulations. The results are listed below.
+
+=====================  ==============  ==========================================================
+Group                  Wall time       Result
+=====================  ==============  ==========================================================
+stand-in modules       48 to 54 s      61 of 62 pass. The refusal of ``hang=1`` with a limit of 0
+                                       names line 4, which set the service of the entry, and
+                                       neither the hang line nor the limit line
+session after a cut    209 to 230 s    226 cuts pass
+register map           100 to 111 s    fails on the source: SCRATCH has class ``reset`` although
+                                       every session start writes its token there, and
+                                       TX_PAUSE_FRAMES of both ports reads 3 after the design's
+                                       own bring-up against class ``reset`` 0
+bring-up and sweep     119 s           fails in step 3: a dwell of 100,000 cycles reached its
+                                       wall-clock backstop after 95,398 cycles (about 900 cycles
+                                       a second, 55,000 times slower than the board). The board
+                                       of the tree does not take ``--rx-tap-step`` yet, and the
+                                       run used a board built with the settled options
+replay                 157 s           the egress of all three captures equals the prediction,
+                                       then ``trace read`` fails when its end-of-stream dwell of
+                                       91,920 cycles reaches the backstop after 74,068 cycles
+=====================  ==============  ==========================================================
+
+The backstop of section 3.2 of the Lab Kit Specification allows 50,000 times the device
+duration, and the board ran below that rate while other boards shared the machine. The
+whole step took the time of its slowest group, given with the run in the table above.
+
+8.4 Not covered
+===============
+
+The following entries of the kit's test list are not written or not checked.
+
+* The cut tests cover the first instance of each window (MAC 0, pool 0, reorder point
+  0), not every instance. A cut TIMEOUT_LIMIT under a hang rule and traffic, a cut
+  RX_DELAY followed by ``configure --verify``, and MDIO_CTRL after a register-bus reset
+  are not tested on the board.
+* The device-time test, the capture from a reset, the bring-up of every step with an
+  exception rule, and the timing of 4,096 flow entries. A whole configuration is about
+  32,900 accesses, about 16 minutes of wall time at 29 ms an access, which no CI step
+  can hold.
+* The receive sweep at both step readings and every corner, with a link loss, a stray
+  frame, a short source and the refusal limit. Only one sweep of one port is run.
+* A replay of a file written by ``pcap.write``, and the ``--pcap-fcs`` statement through
+  the board. The statement is tested on the library only.
+* Two restarts during one offload, a comparison with frames before the reset, and two
+  simulations on a jittered rule. The scripted traces stand in for simulations in the
+  comparison verdicts, and the board trace is compared only with itself.
+* The trace-frame callback of the session, and decode through the library. Decode is
+  checked on the lines that ``trace read`` writes.
