@@ -60,7 +60,7 @@ extern "C" void tb_flowtable_release(int first_cycle, int valid_high) {
 
 // Ports sampled against the raw reset of the domain behind them, from the
 // monitor bound into sfc_top: faults as they happen, counts at the end
-static int port_closed_cycles[14];
+static int port_closed_cycles[16];
 
 extern "C" void tb_port_reset_error(const char* text) {
   errors().error(simtime_t(Verilated::threadContextp()->time()), "reset", text);
@@ -68,7 +68,7 @@ extern "C" void tb_port_reset_error(const char* text) {
 
 extern "C" void tb_port_reset_summary(int port, int closed_cycles, int transfers) {
   (void)transfers;
-  if (port >= 0 && port < 14) port_closed_cycles[port] = closed_cycles;
+  if (port >= 0 && port < 16) port_closed_cycles[port] = closed_cycles;
 }
 
 // Transfers aimed at the first cycle after an RX, USB or register-bus reset:
@@ -1034,6 +1034,19 @@ void Bench::event(const EventSpec& e) {
       call([this] { host_.set_tolerant(false); });
       call(resume, "log reader resumes");
     } else {
+      // pause_port aims a PAUSE from an idle partner into a clk_sys reset.
+      // It starts pause_after the request write, which is issued once the
+      // host is idle, so that the write always takes as long to reach the
+      // reset.
+      if (e.args.count("pause_port")) {
+        int pause_port = arg_int(e, "pause_port", 0) & 1;
+        uint16_t quanta = uint16_t(arg_int(e, "pause_quanta", 0xFFFF));
+        simtime_t after = arg_time(e, "pause_after", 0);
+        call([this, pause_port, quanta, after] {
+          errors().note(now_, "event", strprintf("PAUSE %u on port %d aimed into the reset", quanta, pause_port));
+          at(now_ + after, [this, pause_port, quanta] { phy_[pause_port].send_pause(quanta); });
+        }, "PAUSE aimed into the reset");
+      }
       write(regs::RESET_REQ, 1u << bit);
       if (domain == "rb") {
         // A SCRATCH read crosses while the bus is held in reset and waits
@@ -2615,6 +2628,9 @@ int Bench::run() {
       if (port_closed_cycles[port] == 0)
         errors().error(now_, "reset", strprintf("port %d of the reset monitor was never sampled in a %s reset", port,
                                                 domain.c_str()));
+    if (e.args.count("pause_port") && port_closed_cycles[14 + (arg_int(e, "pause_port", 0) & 1)] == 0)
+      errors().error(now_, "reset", strprintf("the PAUSE aimed into the %s reset did not wait at the handshake "
+                                              "while the reset was asserted", domain.c_str()));
   }
   return errors().count();
 }

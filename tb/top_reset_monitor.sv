@@ -284,15 +284,17 @@ module port_reset_monitor (
   input logic [1:0][1:0]  rdata_write,
   input logic             tr_valid,
   input logic             tr_ready,
-  input logic             tr_push
+  input logic             tr_push,
+  input logic [1:0]       pause_waiting,
+  input logic [1:0]       pause_take
 );
 
   import "DPI-C" function void tb_port_reset_error(input string text);
   import "DPI-C" function void tb_port_reset_summary(input int port, input int closed_cycles, input int transfers);
 
   // ports: pb, tx0, tx1, pb_wr0, pb_wr1, pb_rd0, pb_rd1, rx0, rx1,
-  // read data of device 0 port 0, 0 1, 1 0 and 1 1, trace
-  localparam int PORTS = 14;
+  // read data of device 0 port 0, 0 1, 1 0 and 1 1, trace, PAUSE 0 and 1
+  localparam int PORTS = 16;
 
   int closed_cycles [PORTS];
   int transfers     [PORTS];
@@ -307,7 +309,8 @@ module port_reset_monitor (
       7, 8:    return $sformatf("RX FIFO %0d", port - 7);
       9, 10, 11, 12:
                return $sformatf("read data %0d.%0d", (port - 9) / 2, (port - 9) % 2);
-      default: return "trace stream";
+      13:      return "trace stream";
+      default: return $sformatf("PAUSE %0d", port - 14);
     endcase
   endfunction
 
@@ -357,6 +360,16 @@ module port_reset_monitor (
   // usb_clk behind the trace stream
   always @(posedge clk_core) begin
     check(13, !rst_usb_n, tr_ready, (tr_valid && tr_ready) || tr_push);
+  end
+
+  // clk_sys behind the received PAUSE of each MAC
+  // The handshake has no ready, so only the cycles in which a request waits
+  // or is taken are counted, and a case that aims a PAUSE into the reset
+  // must see some.
+  always @(posedge clk_sys) begin
+    for (int p = 0; p < 2; p++)
+      if (pause_waiting[p] || pause_take[p])
+        check(14 + p, !rst_sys_n, 1'b0, pause_take[p]);
   end
 
   // Warning lengths: clk_core edges from core_closing to rst_core_n, and
@@ -440,7 +453,10 @@ bind sfc_top port_reset_monitor u_port_reset_monitor (
                      u_pbuf.u_manager.g_fifo[0].g_port[0].u_rdata.push}),
   .tr_valid        (tr_valid),
   .tr_ready        (tr_ready),
-  .tr_push         (u_usb.u_trace_fifo.push)
+  .tr_push         (u_usb.u_trace_fifo.push),
+  .pause_waiting   ({g_mac[1].u_mac.pause_request_sys != g_mac[1].u_mac.pause_answer_toggle,
+                     g_mac[0].u_mac.pause_request_sys != g_mac[0].u_mac.pause_answer_toggle}),
+  .pause_take      ({g_mac[1].u_mac.hold_valid, g_mac[0].u_mac.hold_valid})
 );
 
 // ----------------------------------------------------------------------------
