@@ -439,19 +439,17 @@ module mac_port
     .sync_out (pause_request_sys));
 
   // crossing: PAUSE quanta, held still by the handshake, rxc to clk_sys
+  // The TX MAC takes the hold in the cycle of the answer, gated by its own
+  // reset, so a PAUSE that arrives during a clk_sys reset waits for the
+  // release instead of being answered into a MAC that drops it.
+  assign hold_valid  = (pause_request_sys != pause_answer_toggle) && rst_sys_n;
+  assign hold_quanta = pause_held_quanta;
+
   always_ff @(posedge clk_sys or negedge por_sys_n) begin
-    if (!por_sys_n) begin
+    if (!por_sys_n)
       pause_answer_toggle <= 1'b0;
-      hold_valid          <= 1'b0;
-      hold_quanta         <= '0;
-    end else begin
-      hold_valid <= 1'b0;
-      if (pause_request_sys != pause_answer_toggle) begin
-        pause_answer_toggle <= pause_request_sys;
-        hold_valid          <= 1'b1;
-        hold_quanta         <= pause_held_quanta;
-      end
-    end
+    else if (hold_valid)
+      pause_answer_toggle <= pause_request_sys;
   end
 
   mac_tx #(.REFRESH_CYCLES(PAUSE_REFRESH)) u_tx (
