@@ -1445,13 +1445,11 @@ void Bench::check_reset_windows() {
 
 // A core or clk_sys reset may cut only the frame on the wire when it
 // asserts, one on each port. The loss monitor samples the reset at the
-// falling edge of clk_core, so its instant may be one core cycle late.
-// A core reset reaches the read side of the TX FIFO through two clk_sys
-// flops, and a start decision reaches the pins three clk_sys registers
-// later, so a frame may start up to 5 clk_sys cycles after the assertion.
+// falling edge of clk_core, which is half a core cycle after a core reset
+// asserts and up to one core cycle after a clk_sys reset does.
 void Bench::check_cut_frames() {
   const simtime_t sample = 20 * NS;
-  const simtime_t crossing = 40 * NS;
+  const simtime_t core_half = 10 * NS;
   int total[2] = {0, 0};
   for (int p = 0; p < 2; p++) {
     std::vector<bool> used(reset_marks_.size(), false);
@@ -1459,7 +1457,8 @@ void Bench::check_cut_frames() {
       size_t found = reset_marks_.size();
       for (size_t k = 0; k < reset_marks_.size() && found == reset_marks_.size(); k++) {
         const ResetMark& m = reset_marks_[k];
-        if (!used[k] && bad.start < m.asserted + crossing && bad.end + sample >= m.asserted &&
+        simtime_t asserted = m.core ? m.asserted - core_half : m.asserted;
+        if (!used[k] && bad.start < asserted && bad.end + sample >= m.asserted &&
             bad.end <= m.request + 30 * US)
           found = k;
       }
