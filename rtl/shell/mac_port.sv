@@ -405,6 +405,7 @@ module mac_port
   logic        hold_valid;
   logic [15:0] hold_quanta;
   logic        tx_held;
+  logic        core_closing_sys;
   logic [TX_COUNT-1:0] tx_events;
 
   // crossing: XOFF level, clk_core to clk_sys
@@ -452,6 +453,10 @@ module mac_port
       pause_answer_toggle <= pause_request_sys;
   end
 
+  // crossing: core reset warning, clk_core to clk_sys
+  sync_2ff #(.RESET_VALUE(1'b1)) u_core_closing_sys (
+    .clk (clk_sys), .rst_n (por_sys_n), .async_in (core_closing), .sync_out (core_closing_sys));
+
   mac_tx #(.REFRESH_CYCLES(PAUSE_REFRESH)) u_tx (
     .clk             (clk_sys),
     .rst_n           (rst_sys_n),
@@ -459,6 +464,7 @@ module mac_port
     .fifo_valid      (tx_fifo_valid),
     .fifo_ready      (tx_fifo_ready),
     .fifo_data       (tx_fifo_data),
+    .closing         (core_closing_sys),
     .xoff            (xoff_sys),
     .link_up         (port_up_sys),
     .hold_valid      (hold_valid),

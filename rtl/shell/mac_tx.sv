@@ -18,6 +18,7 @@ module mac_tx
   input  logic [71:0] fifo_data,
   // verilator lint_on UNUSEDSIGNAL
 
+  input  logic        closing,
   input  logic        xoff,
   input  logic        link_up,
   input  logic        hold_valid,
@@ -163,15 +164,19 @@ module mac_tx
     end
   end
 
+  // Once the core reset warning is up no data frame starts, and words that
+  // reach IDLE are dropped, because the TX FIFO flush would cut the frame. A
+  // frame already started goes on and ends with TX_ER if its words are lost.
   assign idle        = (state == IDLE);
   assign word_end    = (bytes_left == '0);
   assign pause_start = (state == IDLE) && pause_request;
-  assign start_data  = (state == IDLE) && next_valid && next_word[67] && !pause_request && !held_local;
+  assign start_data  = (state == IDLE) && next_valid && next_word[67] && !pause_request && !held_local &&
+                       !closing;
 
   always_comb begin
     take = 1'b0;
     if (state == IDLE)
-      take = next_valid && (!next_word[67] || start_data);
+      take = next_valid && (!next_word[67] || start_data || closing);
     else if (state == DATA && !pause_frame && word_end && !word_eof)
       take = next_valid;
   end
