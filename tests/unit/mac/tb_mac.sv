@@ -80,6 +80,17 @@ module tb_mac;
     end
   end
 
+  // core reset warning, registered as in sfc_reset
+  bit   core_warning = 1'b0;
+  logic core_closing;
+
+  always @(posedge clk_core or negedge por_n) begin
+    if (!por_n)
+      core_closing <= 1'b1;
+    else
+      core_closing <= core_warning || !rst_core_n;
+  end
+
   always @(posedge clk_sys or negedge por_n) begin
     if (!por_n)
       rst_sys_n <= 1'b0;
@@ -273,7 +284,7 @@ module tb_mac;
     .por_rx_n       (por_rx_n),
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
-    .core_closing   (!rst_core_n),
+    .core_closing   (core_closing),
     .clk_sys        (clk_sys),
     .rst_sys_n      (rst_sys_n),
     .rxc            (rgmii_rxc),
@@ -600,6 +611,7 @@ module tb_mac;
   int      tx_bad        = 0;
   realtime tx_frame_start;
   realtime tx_first_data_start = 0;
+  int      tx_core_reset_starts = 0;
 
   task automatic tx_frame_end();
     bytes_t body;
@@ -676,6 +688,8 @@ module tb_mac;
         tx_error_byte  = 1'b0;
         tx_frame_start = $realtime;
         tx_capture.delete();
+        if (!rst_core_n)
+          tx_core_reset_starts++;
         if (tx_idle_run < tx_min_ifg)
           tx_min_ifg = tx_idle_run;
       end
@@ -1543,6 +1557,34 @@ module tb_mac;
           "frame cut by the core reset leaves with TX_ER and counts in TX_ABORTS");
     check(rx_mismatches == 0 && rx_expected.size() == 0, "core reset alone: receive resumes");
     check(tx_expected.size() == 0 && tx_bad == 0, "core reset alone: transmit resumes");
+
+    // A frame held at the TX MAC by the partner's PAUSE when the core warning
+    // comes. The hold ends inside the reset, after the TX FIFO flush.
+    tx_cut_allowed = 1'b1;
+    count = tx_core_reset_starts;
+    rx_send(make_pause(16'hFFFF));
+    wait (rx_symbols.size() == 0);
+    value = tx_frames_out;
+    send_tx(make_frame(300), 1'b0, 1'b1);
+    wait_time(5_000_000);
+    check(tx_frames_out == value, "frame held at the TX MAC by PAUSE 0xFFFF");
+    core_warning = 1'b1;
+    wait_core(3);
+    #1000;
+    core_reset_request = 1'b1;
+    wait_core(20);
+    rx_send(make_pause(16'h0000));
+    wait (rx_symbols.size() == 0);
+    wait_time(2_000_000);
+    core_reset_request = 1'b0;
+    core_warning       = 1'b0;
+    wait (rst_core_n);
+    send_tx(make_frame(140));
+    wait_tx_idle();
+    tx_cut_allowed = 1'b0;
+    check(tx_core_reset_starts == count, $sformatf("%0d frames started on the TX pins during the core reset",
+                                                   tx_core_reset_starts - count));
+    check(tx_expected.size() == 0 && tx_bad == 0, "transmit resumes after the held frame is dropped");
 
     // register bus, with a read in the first bus cycle after the reset
     set_rx_delay(26);
