@@ -225,18 +225,35 @@ core        ``core_closing``,   RX FIFO write port of each MAC,    at the 3rd cl
                                 FIFOs (device and egress port),
                                 closed in clk_sys through
                                 sync_2ff within 3 clk_sys edges
-                                (24 ns)
+                                (24 ns), and the start of a data
+                                frame in each TX MAC, closed in
+                                clk_sys in the same way
 clk_sys     ``sys_closing``,    ``pb_ready``, ``pb_wr_ready``,     at the 7th clk_sys edge after
             clk_core            ``pb_rd_req_ready`` and so         ``sys_closing`` rises (the 8th if the
             (``SYS_DELAY`` 4)   ``tx_ready``, from the edge at     synchronizer resolves late), at least 48 ns
                                 which the request is taken         after the ports close
+clk_sys     MAC copy of         received PAUSE of each MAC,        with the copy, which asserts with
+            ``rst_sys_n``,      answered only while the copy is    ``rst_sys_n`` and releases one clk_sys
+            clk_sys             high                               cycle after it
 USB         ``usb_closing``,    trace stream (``tr_ready``), from  after the 64-cycle USB delay, about 1 us
             clk_core            the edge at which the request is   after the ports close
                                 taken
 ==========  ==================  =================================  ===========================================
 
 The 48 ns of the clk_sys phase also covers the command that the packet-buffer front end
-pushes one clk_core cycle after a grant. The core phase leaves 60 ns for the warning to
+pushes one clk_core cycle after a grant.
+
+A TX MAC that sees the core warning starts no data frame and drops the words that reach it
+between frames, because the TX FIFO flush would cut such a frame. A frame already started
+goes on and ends with TX_ER if the flush takes its remaining words, and the MAC's own
+PAUSE frames still start. A start decision reaches the pins 3 clk_sys cycles later, so
+every frame on the pins started at least 12 ns before the core reset asserts.
+
+The received PAUSE quanta cross into clk_sys through a handshake whose flops see only
+``por_sys_n``, so that its toggles stay in step across a clk_sys reset. The answer is
+given only in a cycle in which the MAC's copy of ``rst_sys_n`` is high, and the TX MAC
+takes the hold in that same cycle, so no warning is needed. A PAUSE that arrives during
+the reset waits at the handshake and is obeyed from the first cycle after the release. The core phase leaves 60 ns for the warning to
 cross into rxc and clk_sys, against 24 ns at most in either. ``sys_closing`` and
 ``usb_closing`` fall once the release of their domain has been seen in clk_core through
 sync_2ff. A reset caused by a stopped RX or USB clock, or by power-on, has no warning,
@@ -295,7 +312,10 @@ Interface Specification give, for each register, the resets that clear it.
 |                |                                        |                          | back with pb_rd_error and leaves the egress as an  |
 |                |                                        |                          | errored frame. The TX MAC drops it, READ_ERRORS    |
 |                |                                        |                          | counts it, and its buffer is freed. A PAUSE frame  |
-|                |                                        |                          | is sent at the end of the reset if XOFF is high.   |
+|                |                                        |                          | is sent at the end of the reset if XOFF is high. A |
+|                |                                        |                          | PAUSE from the partner that arrives during the     |
+|                |                                        |                          | reset waits at the handshake and is obeyed from    |
+|                |                                        |                          | the release, with its quanta counted from there.   |
 +----------------+----------------------------------------+--------------------------+----------------------------------------------------+
 | Core           | All sequence state: flow-table         | Flow-table configuration | Packets in flight are discarded without            |
 | (rst_core_n)   | sequence fields, expected-sequence     | fields, pool rule        | transmission, and their buffers are free again     |
@@ -304,13 +324,15 @@ Interface Specification give, for each register, the resets that clear it.
 |                | queues, crossbar, egress queues. The   | register-bus fabric and  | edges before the reset (section 2.2), and read     |
 |                | tag and buffer free lists, which are   | global registers, the    | data still returning is dropped at the closed      |
 |                | rebuilt. Registers of windows 0x3000   | MAC and SDRAM domains.   | port. The RX FIFOs and the read-data FIFOs are     |
-|                | to 0xA000 that their tables mark as    |                          | flushed, and a frame being sent may end with a bad |
-|                | cleared by a core reset, which include |                          | FCS. rx_ready is low until the sweep ends          |
-|                | every counter there. The trace capture |                          | (STATUS.core_ready). Accesses to windows 0x3000 to |
-|                | state. The clk_core side of every      |                          | 0xA000 get the time-out answer while the reset is  |
-|                | FIFO.                                  |                          | asserted. STATUS.core_reset_seen is set. Both      |
-|                |                                        |                          | ports may send PAUSE while the free lists are      |
-|                |                                        |                          | rebuilt. Event 0x70 marks the end of the sweep.    |
+|                | to 0xA000 that their tables mark as    |                          | flushed. No TX MAC starts a data frame once the    |
+|                | cleared by a core reset, which include |                          | warning has reached clk_sys, and a frame already   |
+|                | every counter there. The trace capture |                          | being sent may end with a bad FCS. rx_ready is low |
+|                | state. The clk_core side of every      |                          | until the sweep ends (STATUS.core_ready). Accesses |
+|                | FIFO.                                  |                          | to windows 0x3000 to 0xA000 get the time-out       |
+|                |                                        |                          | answer while the reset is asserted.                |
+|                |                                        |                          | STATUS.core_reset_seen is set. Both ports may send |
+|                |                                        |                          | PAUSE while the free lists are rebuilt. Event 0x70 |
+|                |                                        |                          | marks the end of the sweep.                        |
 +----------------+----------------------------------------+--------------------------+----------------------------------------------------+
 | Register bus   | Register-bus fabric. SCRATCH and       | All traffic. Every other | The write to RESET_REQ that requests this reset is |
 | (rst_rb_n)     | RB_TIMEOUTS. MDIO_CTRL and MDIO_DATA   | register, including      | acknowledged before the reset is asserted. A       |
@@ -414,7 +436,8 @@ both cell views.
 |                                |                          | are both synchronous                 | the pair     |
 +--------------------------------+--------------------------+--------------------------------------+--------------+
 | Core reset warning, each RX    | clk_core to rxc p and    | sync_2ff on ``core_closing``         | 8.0          |
-| port and the packet buffer     | clk_sys                  |                                      |              |
+| port, each TX MAC and the      | clk_sys                  |                                      |              |
+| packet buffer                  |                          |                                      |              |
 +--------------------------------+--------------------------+--------------------------------------+--------------+
 | Domain reset status            | every domain to rb_clk   | two flops stepping with rb_enable,   | smaller      |
 |                                | and clk_core             | sync_2ff into clk_core               | period of    |

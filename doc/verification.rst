@@ -88,12 +88,14 @@ Partner's PAUSE                         no data frame starts later than 1,024 bi
 A core or clk_sys reset may cut the frame being sent, so a frame with a bad preamble, a bad
 FCS or TX_ER that ends within 30 us of a reset event is kept and judged at the end of the
 run. Each such reset excuses at most one of them on each port, and only a frame that was
-on the wire when the reset asserted, that is one that started before the assertion and
-ended after it. The loss monitor samples the reset one core cycle late at most, and a core
-reset reaches the read side of the TX FIFO through two clk_sys flops, after which a start
-decision takes three clk_sys registers to reach the pins. The start is therefore allowed
-up to 40 ns (5 clk_sys cycles) after the sampled assertion. Any other bad frame fails the
-run, and the run reports how many were excused on each port.
+on the wire when the reset asserted, that is one that started on the pins before the
+assertion and ended after it. The loss monitor samples the reset at the falling edge of
+clk_core, so a core reset is taken to assert half a core cycle before the sample. A
+clk_sys reset is taken at the sample, which can be up to one core cycle late, but no frame
+can start after it because the TX MAC is in reset. No start is allowed after the
+assertion, because the TX MAC starts no data frame once the core warning has reached it
+(Specification, section 2.2). Any other bad frame fails the run, and the run reports how
+many were excused on each port.
 
 The partner honours a PAUSE frame from the design for quanta x 512 bit times, unless the
 case turns that off.
@@ -215,11 +217,16 @@ such as ``pb_ready``. The ports and the resets they are held against are ``pb_re
 ``tx_ready``, ``pb_wr``, ``pb_rd_req`` and the pushes into the TX and packet-buffer FIFOs
 against ``rst_sys_n``, the write port of each RX FIFO (at rxc) and of each of the four
 packet-buffer read-data FIFOs (at clk_sys) against ``rst_core_n``, and the trace stream
-against ``rst_usb_n``. A ready or a transfer in a sampled cycle of the reset is a fault.
+against ``rst_usb_n``. The received PAUSE of each MAC is held against ``rst_sys_n`` at
+clk_sys. Its handshake has no ready, so a cycle is sampled only while a request waits or
+the TX MAC takes the hold, and the take is the transfer. A ready or a transfer in a
+sampled cycle of the reset is a fault.
 It also requires ``rst_core_n`` to assert exactly 3 clk_core edges after ``core_closing``
 rises and ``rst_sys_n`` at the 7th clk_sys edge after ``sys_closing`` (Specification,
 section 2.2). At the end of a run the bench fails a case whose requested core, clk_sys or
-USB reset was never sampled by the monitor on every port behind it.
+USB reset was never sampled by the monitor on every port behind it, and a case that aims a
+PAUSE into a clk_sys reset (``pause_port``) if no request waited at that port during the
+reset.
 
 ``tb/rate_monitor.sv`` holds two monitors. The first is bound into every pool and
 reports each slot service through DPI with its length in core cycles, from the cycle in
@@ -791,6 +798,10 @@ The actions of ``at`` are listed below.
 Action                                          Effect
 ==============================================  =====================================================
 ``reset domain=``                               RESET_REQ of one domain (core, rb, sys, rx0, rx1, usb)
+``reset ... pause_port= pause_quanta=``         with ``pause_after=``, a PAUSE from the partner of
+                                                the port that starts that long after the RESET_REQ
+                                                write, which is issued once the host is idle. The
+                                                partner must have no frame of its own queued then.
 ``link_down port= for=``, ``clock_stop ...``    link or receive clock lost for the given time, and
                                                 with ``midframe=1`` only once a frame is half sent
 ``pause port= quanta=``                         a PAUSE frame from the partner
@@ -869,6 +880,10 @@ Case                         What it checks                                     
                              held word presented and taken in the first cycle of
                              pb_ready, read errors counted alike by the packet buffer,
                              the egress and the TX MAC, traffic resumes
+``ci_reset_sys_pause``       a PAUSE from partner 0 that reaches clk_sys 256 ns into a      DR-14
+                             512 ns clk_sys reset waits at the handshake, is obeyed from
+                             the release, and no data frame leaves port 0 before its 400
+                             quanta expire
 ``ci_reset_rx0``,            receive-domain reset of one port alone, a preamble on the      DR-14
 ``ci_reset_rx1``             first rxc edge after the release received as a good frame
 ``ci_reset_usb``             USB-domain reset alone, host resynchronizes, the first byte    DR-14
@@ -1030,8 +1045,9 @@ ingress         both parsers against a reference: directed frames, flush under s
                 rate, random frames, core reset
 mac             one MAC port over RGMII in its own clock domains: frames, errors, cut frames,
                 PAUSE in both directions, statistics, the station address taken only at a
-                write of MAC_ADDR_LO and kept across a TX reset; the I/O cells of the packed
-                port
+                write of MAC_ADDR_LO and kept across a TX reset, no frame started on the
+                pins during a core reset when a PAUSE hold ends inside it; the I/O cells of
+                the packed port
 pbuf            both SDRAM controllers against their own device models, with a DELAYF model
                 of 25 or 46 ps a tap and the read-budget corners of the board: the sweep
                 must find the passing taps of each corner to within one tap and set their
@@ -1996,8 +2012,7 @@ before the request and after the release, and the forced skips inside a reset ar
 only at the instant TIMEOUTS counts, one or more in each case but a single one in
 ``ci_timeout_reset_rb`` and ``ci_timeout_reset_sys``. A timeout inside a core reset cannot
 happen, because the pools are held in reset, and ``ci_timeout_reset_core`` requires none.
-A frame that the TX MAC starts up to 40 ns after a core reset asserts and then cuts is
-excused as the frame being sent (section 1.2). The hung share of ``full_rate_64_hang`` is drawn per frame, so
+The hung share of ``full_rate_64_hang`` is drawn per frame, so
 pool 2 saw 209 hangs against the 186 of one in 32, and the run holds for that draw only.
 The top-level bench runs the timeout cases in both views but the full-length cases in the
 model view only.
@@ -2254,7 +2269,7 @@ The board does not model the following.
   exchange.
 * The PHY interrupt lines, held high, and MDIO registers other than those of the MDIO
   model.
-=======
+
 6.10 Read errors, cut frames and reset windows
 ==============================================
 
@@ -2312,6 +2327,56 @@ and late flows                             (685.49 to 688.05 us), at least 1 req
 ``full_jitter_wide`` with mask 0x0E        stored 0 to 0.08 percent at the four points, at
 (service 46), 400 us of traffic            least 1.5 required
 =========================================  ===================================================
+
+6.11 Received PAUSE and transmit start at domain resets
+=======================================================
+
+The clk_sys side of the received PAUSE handshake sees only ``por_sys_n``, and it answered
+a request at once and passed the hold to the TX MAC one cycle later. A PAUSE that reached
+clk_sys while the MAC's copy of ``rst_sys_n`` was low was therefore answered into a MAC in
+reset and lost. The answer is now given only while that copy is high, in the cycle in
+which the TX MAC takes the hold, so the request waits for the release (Specification,
+section 2.2). ``ci_reset_sys_pause`` aims a PAUSE of 400 quanta from partner 0 into a
+clk_sys reset through the ``pause_port`` option of the reset event.
+
+In a core reset the TX MAC could start a whole stored frame after the reset had asserted,
+before the TX FIFO flush crossed into clk_sys, and the flush then cut it with TX_ER. The
+bench allowed that start for 40 ns after the sampled assertion. The allowance is removed,
+and the TX MAC now takes the core warning through its own ``sync_2ff``, starts no data
+frame while it is up and drops the words that reach it between frames. A frame already
+started goes on and may still end with TX_ER. The MAC unit bench holds a frame at the TX
+MAC with a PAUSE, ends the hold inside a core reset and requires that no frame starts on
+the pins during the reset.
+
+The results before and after the two fixes are listed below. The figures of the
+top-level cases are those of the model view.
+
+==================================  ================================  ================================
+Check                               Before                            After
+==================================  ================================  ================================
+``ci_reset_sys_pause``, port        hold taken at 315.156 us, 264 ns  33 clk_sys cycles waiting in the
+reset monitor                       into the reset, 1 fault           reset, hold taken 16 ns after
+                                                                      the release, 0 faults
+``ci_reset_sys_pause``, partner 0   30 data frames started inside     none
+                                    its PAUSE, the first 148.8 us
+                                    into it
+``ci_reset_core``, cut-frame rule   frame started 16 ns after the     0 cut frames
+                                    sampled assertion (26 ns after
+                                    the reset) and cut, fails
+``ci_timeout_reset_core``           1 cut frame, passes               1 cut frame, passes
+MAC unit bench, held frame          1 frame started on the pins       none, 13,086 checks passed in
+                                    during the core reset (model      all views, eyes and pin cells
+                                    view, 2,479 passed, 1 failed)
+==================================  ================================  ================================
+
+Both views of the 40 CI cases then gave 120 passed and 0 failed with
+``run_top.py --views model,ecp5 --compare --jobs 2``, ``ci_reset_sys_pause`` took 68.7 s
+in the model view, and ``make lint`` reported no unwaived message. The "before" runs used
+the design of the parent commit with the new checks, the unit one through the bench's
+``MAC`` variable pointed at a copy of that design. A case that aims the PAUSE where it
+misses the reset fails on the ``pause_port`` rule of section 1.5. The 12 ns by which a
+frame start leads a core reset (Specification, section 2.2) is derived and was not
+measured, and the flow was not run through place and route.
 
 -------------------
 7 Simulated board
