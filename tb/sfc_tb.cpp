@@ -60,7 +60,7 @@ extern "C" void tb_flowtable_release(int first_cycle, int valid_high) {
 
 // Ports sampled against the raw reset of the domain behind them, from the
 // monitor bound into sfc_top: faults as they happen, counts at the end
-static int port_closed_cycles[14];
+static int port_closed_cycles[16];
 
 extern "C" void tb_port_reset_error(const char* text) {
   errors().error(simtime_t(Verilated::threadContextp()->time()), "reset", text);
@@ -68,7 +68,7 @@ extern "C" void tb_port_reset_error(const char* text) {
 
 extern "C" void tb_port_reset_summary(int port, int closed_cycles, int transfers) {
   (void)transfers;
-  if (port >= 0 && port < 14) port_closed_cycles[port] = closed_cycles;
+  if (port >= 0 && port < 16) port_closed_cycles[port] = closed_cycles;
 }
 
 // Transfers aimed at the first cycle after an RX, USB or register-bus reset:
@@ -1034,6 +1034,19 @@ void Bench::event(const EventSpec& e) {
       call([this] { host_.set_tolerant(false); });
       call(resume, "log reader resumes");
     } else {
+      // pause_port aims a PAUSE from an idle partner into a clk_sys reset.
+      // It starts pause_after the request write, which is issued once the
+      // host is idle, so that the write always takes as long to reach the
+      // reset.
+      if (e.args.count("pause_port")) {
+        int pause_port = arg_int(e, "pause_port", 0) & 1;
+        uint16_t quanta = uint16_t(arg_int(e, "pause_quanta", 0xFFFF));
+        simtime_t after = arg_time(e, "pause_after", 0);
+        call([this, pause_port, quanta, after] {
+          errors().note(now_, "event", strprintf("PAUSE %u on port %d aimed into the reset", quanta, pause_port));
+          at(now_ + after, [this, pause_port, quanta] { phy_[pause_port].send_pause(quanta); });
+        }, "PAUSE aimed into the reset");
+      }
       write(regs::RESET_REQ, 1u << bit);
       if (domain == "rb") {
         // A SCRATCH read crosses while the bus is held in reset and waits
@@ -1432,13 +1445,11 @@ void Bench::check_reset_windows() {
 
 // A core or clk_sys reset may cut only the frame on the wire when it
 // asserts, one on each port. The loss monitor samples the reset at the
-// falling edge of clk_core, so its instant may be one core cycle late.
-// A core reset reaches the read side of the TX FIFO through two clk_sys
-// flops, and a start decision reaches the pins three clk_sys registers
-// later, so a frame may start up to 5 clk_sys cycles after the assertion.
+// falling edge of clk_core, which is half a core cycle after a core reset
+// asserts and up to one core cycle after a clk_sys reset does.
 void Bench::check_cut_frames() {
   const simtime_t sample = 20 * NS;
-  const simtime_t crossing = 40 * NS;
+  const simtime_t core_half = 10 * NS;
   int total[2] = {0, 0};
   for (int p = 0; p < 2; p++) {
     std::vector<bool> used(reset_marks_.size(), false);
@@ -1446,7 +1457,8 @@ void Bench::check_cut_frames() {
       size_t found = reset_marks_.size();
       for (size_t k = 0; k < reset_marks_.size() && found == reset_marks_.size(); k++) {
         const ResetMark& m = reset_marks_[k];
-        if (!used[k] && bad.start < m.asserted + crossing && bad.end + sample >= m.asserted &&
+        simtime_t asserted = m.core ? m.asserted - core_half : m.asserted;
+        if (!used[k] && bad.start < asserted && bad.end + sample >= m.asserted &&
             bad.end <= m.request + 30 * US)
           found = k;
       }
@@ -2615,6 +2627,9 @@ int Bench::run() {
       if (port_closed_cycles[port] == 0)
         errors().error(now_, "reset", strprintf("port %d of the reset monitor was never sampled in a %s reset", port,
                                                 domain.c_str()));
+    if (e.args.count("pause_port") && port_closed_cycles[14 + (arg_int(e, "pause_port", 0) & 1)] == 0)
+      errors().error(now_, "reset", strprintf("the PAUSE aimed into the %s reset did not wait at the handshake "
+                                              "while the reset was asserted", domain.c_str()));
   }
   return errors().count();
 }

@@ -405,6 +405,7 @@ module mac_port
   logic        hold_valid;
   logic [15:0] hold_quanta;
   logic        tx_held;
+  logic        core_closing_sys;
   logic [TX_COUNT-1:0] tx_events;
 
   // crossing: XOFF level, clk_core to clk_sys
@@ -439,20 +440,22 @@ module mac_port
     .sync_out (pause_request_sys));
 
   // crossing: PAUSE quanta, held still by the handshake, rxc to clk_sys
+  // The TX MAC takes the hold in the cycle of the answer, gated by its own
+  // reset, so a PAUSE that arrives during a clk_sys reset waits for the
+  // release instead of being answered into a MAC that drops it.
+  assign hold_valid  = (pause_request_sys != pause_answer_toggle) && rst_sys_n;
+  assign hold_quanta = pause_held_quanta;
+
   always_ff @(posedge clk_sys or negedge por_sys_n) begin
-    if (!por_sys_n) begin
+    if (!por_sys_n)
       pause_answer_toggle <= 1'b0;
-      hold_valid          <= 1'b0;
-      hold_quanta         <= '0;
-    end else begin
-      hold_valid <= 1'b0;
-      if (pause_request_sys != pause_answer_toggle) begin
-        pause_answer_toggle <= pause_request_sys;
-        hold_valid          <= 1'b1;
-        hold_quanta         <= pause_held_quanta;
-      end
-    end
+    else if (hold_valid)
+      pause_answer_toggle <= pause_request_sys;
   end
+
+  // crossing: core reset warning, clk_core to clk_sys
+  sync_2ff #(.RESET_VALUE(1'b1)) u_core_closing_sys (
+    .clk (clk_sys), .rst_n (por_sys_n), .async_in (core_closing), .sync_out (core_closing_sys));
 
   mac_tx #(.REFRESH_CYCLES(PAUSE_REFRESH)) u_tx (
     .clk             (clk_sys),
@@ -461,6 +464,7 @@ module mac_port
     .fifo_valid      (tx_fifo_valid),
     .fifo_ready      (tx_fifo_ready),
     .fifo_data       (tx_fifo_data),
+    .closing         (core_closing_sys),
     .xoff            (xoff_sys),
     .link_up         (port_up_sys),
     .hold_valid      (hold_valid),
