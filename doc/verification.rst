@@ -2241,28 +2241,6 @@ On a 15-core machine shared with other work, the board ran 3,033 us of simulated
 seconds of them. A pass at every step cut the rate to 2,400 us in the same 15 seconds.
 
 7.1 Options
-====
-
--------------------
-7 Simulated board
--------------------
-
-The simulated board is ``sfc_top`` in the model view, built with the PHY, SDRAM, USB FIFO
-and MDIO models of the top-level testbench, and run without a reference model or a
-scoreboard. It stands in for the board on a host. It powers up as the testbench does,
-with ``rst_btn_n`` held low for 2 us, and both links come up by themselves because the
-PHY models start with link and receive clock present. From then on it runs free, also
-while no client is connected, so the design's own clocks and counters advance while the
-host sleeps. ``make -C tests/top board`` builds ``build/tb/board/sfc_board`` from
-``tb/board.cpp`` and ``tb/pcap.cpp`` in 44 seconds with four jobs.
-
-The loop is that of the testbench (section 1.1). Every 4,096 steps, about 2.5 us of
-simulated time or 120 clk_core cycles, it makes one non-blocking pass over its sockets.
-On a 15-core machine shared with other work, the board ran 3,033 us of simulated time in
-15 seconds (about 5,000 times slower than the board), and the socket passes took 0.013
-seconds of them. A pass at every step cut the rate to 2,400 us in the same 15 seconds.
-
-7.1 Options
 ===========
 
 The options of ``sfc_board`` are listed below. A bad option or value, or a capture that
