@@ -49,10 +49,14 @@ bool read_pcap(const std::string& path, PcapFile& file, std::string& message) {
     message = strprintf("%s: link type %u, only Ethernet (1) is replayed", path.c_str(), file.link_type & 0xFFFF);
     return false;
   }
-  file.fcs_bytes = (file.link_type & LINKTYPE_FCS_PRESENT) ? int(file.link_type >> LINKTYPE_FCS_SHIFT) * 2 : 0;
-  if (file.fcs_bytes != 0 && file.fcs_bytes != 4) {
-    message = strprintf("%s: FCS of %d bytes, Ethernet carries 4", path.c_str(), file.fcs_bytes);
-    return false;
+  file.fcs_bytes = 0;
+  if (file.link_type & LINKTYPE_FCS_PRESENT) {
+    file.fcs_bytes = int(file.link_type >> LINKTYPE_FCS_SHIFT) * 2;
+    if (file.fcs_bytes != 4) {
+      message = strprintf("%s: link-type word 0x%08x gives an FCS of %d bytes, Ethernet carries 4", path.c_str(),
+                          file.link_type, file.fcs_bytes);
+      return false;
+    }
   }
 
   // records

@@ -16,8 +16,8 @@
 // File header fields
 // ----------------------------------------------------------------------------
 // The link-type word carries the FCS length in bits [31:28], counted in 16-bit
-// words, and the P bit [26] that says the length is given (PCAP Capture File
-// Format, section "LinkType and additional information").
+// words, and bit 26 that says the length is given, as libpcap writes them.
+// With bit 26 clear a file is read as frames without FCS.
 constexpr uint32_t PCAP_MAGIC_US = 0xA1B2C3D4u;
 constexpr uint32_t PCAP_MAGIC_NS = 0xA1B23C4Du;
 constexpr uint32_t LINKTYPE_ETHERNET = 1;

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # pcapgen.py
-# Generates the board_*.pcap test captures in tests/cases
+# Generates the pcap test captures in tests/cases
 # ============================================================================
 
 import argparse
@@ -12,8 +12,20 @@ import sys
 import zlib
 
 MAGIC_NS = 0xA1B23C4D
+MAGIC_US = 0xA1B2C3D4
 LINKTYPE_ETHERNET = 1
+
+# FCS bits of the link-type word in libpcap's form: bit 26 says that bits
+# [31:28] give the FCS length in 16-bit words
 LINKTYPE_ETHERNET_FCS = LINKTYPE_ETHERNET | 1 << 26 | 2 << 28
+
+
+def fcs_bytes(link_type):
+    """FCS bytes at the end of every frame, or None for a length that is refused."""
+    if not link_type & 1 << 26:
+        return 0
+    return 4 if link_type >> 28 == 2 else None
+
 
 # ----------------------------------------------------------------------------
 # Flows
@@ -130,12 +142,16 @@ def flow_index_of(name):
 # ----------------------------------------------------------------------------
 # Captures
 # ----------------------------------------------------------------------------
-def write_pcap(path, records, with_fcs):
+def write_pcap(path, records, with_fcs, microseconds=False):
+    link_type = LINKTYPE_ETHERNET_FCS if with_fcs else LINKTYPE_ETHERNET
     with open(path, "wb") as out:
-        link_type = LINKTYPE_ETHERNET_FCS if with_fcs else LINKTYPE_ETHERNET
-        out.write(struct.pack("<IHHiIII", MAGIC_NS, 2, 4, 0, 0, 65535, link_type))
+        out.write(struct.pack("<IHHiIII", MAGIC_US if microseconds else MAGIC_NS, 2, 4, 0, 0, 65535, link_type))
         for time_ns, data in records:
-            out.write(struct.pack("<IIII", time_ns // 1000000000, time_ns % 1000000000, len(data), len(data)))
+            if microseconds:
+                seconds, fraction = time_ns // 1000000000, time_ns % 1000000000 // 1000
+            else:
+                seconds, fraction = time_ns // 1000000000, time_ns % 1000000000
+            out.write(struct.pack("<IIII", seconds, fraction, len(data), len(data)))
             out.write(data)
 
 
@@ -199,6 +215,62 @@ def generate(out_dir):
     for name, (records, with_fcs) in sorted(made.items()):
         write_pcap(os.path.join(out_dir, name), records, with_fcs)
         print(f"{name:24s} {len(records):4d} frames, FCS {'kept' if with_fcs else 'absent'}")
+    generate_replay(out_dir)
+
+
+# ----------------------------------------------------------------------------
+# Replay case of the top-level testbench
+# ----------------------------------------------------------------------------
+def generate_replay(out_dir):
+    """replay_p0.pcap without FCS and replay_p1.pcap with it, for top_ci_replay."""
+    rng = random.Random(4711)
+    port_flows = [[n for n, f in FLOWS.items() if f["port"] == p] for p in (0, 1)]
+
+    # Port 0: frames without FCS, nanosecond stamps. The first is the 54-byte
+    # frame, and short and longer frames alternate in runs of six of one flow.
+    # Frames 30 to 37 share one timestamp and are short frames of a0, whose
+    # jitter of 63 cycles reorders them in every pool.
+    records = []
+    now = 2000
+    for number in range(48):
+        burst = 30 <= number < 38
+        flow = FLOWS["a0" if burst else port_flows[0][number // 6 % len(port_flows[0])]]
+        if number == 0:
+            length = 54
+        elif burst or number % 3 == 1:
+            length = 42 + rng.randrange(18)
+        else:
+            length = rng.choice([60, 61, 100, 250, 508, 1000])
+        frame = build_frame(flow, length, number, rng)
+        records.append((now, frame))
+        if not 30 <= number < 37:
+            now += int(wire_time(max(len(frame), 60) + 4) / 0.6)
+    write_pcap(os.path.join(out_dir, "replay_p0.pcap"), records, False)
+    print(f"{'replay_p0.pcap':24s} {len(records):4d} frames, FCS absent")
+
+    # Port 1: frames with FCS and microsecond stamps, with
+    # runts of a good FCS, frames with a bad FCS, a 64-byte frame and a burst
+    # of eight 64-byte frames of b0 within one microsecond.
+    records = []
+    now = 3000
+    for number in range(48):
+        burst = 20 <= number < 28
+        flow = FLOWS["b0" if burst else port_flows[1][number // 6 % len(port_flows[1])]]
+        size = 64 if number == 0 or burst else rng.choice([64, 65, 128, 300, 700])
+        frame = build_frame(flow, size - 4, number, rng)
+        wire = frame + fcs(frame)
+        if number % 8 == 3 and not burst:
+            short = frame[:44 + rng.randrange(12)]
+            wire = short + fcs(short)
+        elif number % 8 == 6 and not burst:
+            wire = wire[:-4] + bytes(b ^ 0x5A for b in wire[-4:])
+        records.append((now, wire))
+        if 20 <= number < 27:
+            now += 100
+        else:
+            now += int(wire_time(max(len(wire), 64)) / 0.6)
+    write_pcap(os.path.join(out_dir, "replay_p1.pcap"), records, True, microseconds=True)
+    print(f"{'replay_p1.pcap':24s} {len(records):4d} frames, FCS kept, microsecond stamps")
 
 
 def main():

@@ -267,7 +267,9 @@ def is_pause(frame):
 def expected_egress(path, programmed):
     """Frames of one replay of `path` that each egress port must send."""
     link_type, frames = read_pcap(path)
-    with_fcs = bool(link_type & 1 << 26)
+    if pcapgen.fcs_bytes(link_type) is None:
+        raise SmokeFailure(f"{path}: link-type word 0x{link_type:08x} gives an FCS other than 4 bytes")
+    with_fcs = pcapgen.fcs_bytes(link_type) == 4
     counts = [0, 0]
     for frame in frames:
         if with_fcs:
