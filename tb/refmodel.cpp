@@ -443,6 +443,33 @@ uint32_t Scoreboard::new_record(int port, const Bytes& data, FrameError error) {
   return next_id_ - 1;
 }
 
+uint32_t Scoreboard::new_replay_record(int port, const Bytes& data, FrameError error) {
+  FrameRecord r;
+  r.id = next_id_++;
+  r.in_port = port;
+  r.data = data;
+  r.error = error;
+  ParsedKey key = parse_key(r.data);
+  r.flow_index = key.flow;
+  r.l4_dport = key.l4_dport;
+  replayed_[r.data].push_back(r.id);
+  records_[r.id] = std::move(r);
+  return next_id_ - 1;
+}
+
+// Of several replayed frames with the same bytes, the earliest still unsent
+// is taken. Equal frames cannot be told apart at the egress, so only their
+// count and order are checked.
+uint32_t Scoreboard::replay_match(const Bytes& frame) const {
+  auto it = replayed_.find(frame);
+  if (it == replayed_.end()) return 0;
+  for (uint32_t id : it->second) {
+    const FrameRecord& r = records_.at(id);
+    if (r.on_wire && r.good && !r.transmitted) return id;
+  }
+  return it->second.front();
+}
+
 void Scoreboard::on_sent(int port, const PhyTxItem& item, simtime_t start, simtime_t end, bool complete,
                          bool uncertain) {
   if (!item.record) return;
@@ -503,7 +530,8 @@ void Scoreboard::on_received(int port, const Bytes& frame, simtime_t start, simt
 }
 
 void Scoreboard::take_output(int port, const Bytes& frame, simtime_t end, bool lost) {
-  uint32_t id = frame_id_of(frame);
+  uint32_t id = replay_match(frame);
+  if (!id) id = frame_id_of(frame);
   auto it = records_.find(id);
   if (it == records_.end()) {
     errors().error(end, "score", strprintf("port %d sent a frame nobody sent in (%zu bytes, id 0x%08x): %s", port,

@@ -283,6 +283,9 @@ class Scoreboard {
   explicit Scoreboard(ReferenceModel& reference) : reference_(reference) {}
 
   uint32_t new_record(int port, const Bytes& data, FrameError error);
+  // A replayed frame keeps its bytes, so its record is found by them at the
+  // egress rather than by an id in the payload
+  uint32_t new_replay_record(int port, const Bytes& data, FrameError error);
   void on_sent(int port, const PhyTxItem& item, simtime_t start, simtime_t end, bool complete, bool uncertain = false);
   void on_received(int port, const Bytes& frame, simtime_t start, simtime_t end);
   void add_window(const LossWindow& window) { windows_.push_back(window); }
@@ -376,6 +379,8 @@ class Scoreboard {
   std::vector<ResetMark> resets_;
   std::map<uint32_t, bool> seen_;
   std::map<uint32_t, bool> logged_;
+  std::map<Bytes, std::vector<uint32_t>> replayed_;
+  uint32_t replay_match(const Bytes& frame) const;
 
   // fluid model of each egress port at line rate, rebuilt after new frames
   struct EgressLoad {

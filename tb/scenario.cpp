@@ -329,6 +329,19 @@ static bool load_lines(const std::string& path, Scenario& s, std::string& messag
       if (args.count("start") && !parse_time_us(args["start"], t.start_us)) return fail("bad start");
       if (args.count("stop") && !parse_time_us(args["stop"], t.stop_us)) return fail("bad stop");
       s.traffic.push_back(t);
+    } else if (keyword == "replay") {
+      ReplaySpec r;
+      long long v;
+      if (!get_int("port", 0, v) || v < 0 || v > 1) return fail("bad port");
+      r.port = int(v);
+      if (!args.count("file") || args["file"].empty()) return fail("replay needs file=");
+      std::string folder = path.substr(0, path.find_last_of('/') + 1);
+      r.path = args["file"][0] == '/' ? args["file"] : folder + args["file"];
+      if (args.count("start") && !parse_time_us(args["start"], r.start_us)) return fail("bad replay start");
+      for (const auto& other : s.replays)
+        if (other.port == r.port) return fail("a second replay on one port");
+      r.line = original;
+      s.replays.push_back(r);
     } else if (keyword == "reg_write" || keyword == "reg_expect" || keyword == "end_expect") {
       RegisterStep step;
       long long v;

@@ -48,6 +48,14 @@ struct TrafficSpec {
   double start_us = 0, stop_us = -1;
 };
 
+// pcap capture replayed as the RX traffic of one port
+struct ReplaySpec {
+  int port = 0;
+  std::string path;
+  double start_us = 0;
+  std::string line;
+};
+
 struct EventSpec {
   double at_us = 0;
   std::string action;
@@ -81,6 +89,7 @@ struct Scenario {
   std::map<int, int> lfsr_seeds;
   std::vector<LimitSpec> limits;
   std::vector<TrafficSpec> traffic;
+  std::vector<ReplaySpec> replays;
   std::vector<EventSpec> events;
   std::vector<RegisterStep> register_steps;
   std::vector<RegisterStep> end_steps;     // checked reads after the drain

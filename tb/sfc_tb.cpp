@@ -18,6 +18,7 @@
 
 #include "frame.h"
 #include "mdio_phy.h"
+#include "pcap.h"
 #include "refmodel.h"
 #include "regmap.h"
 #include "rgmii_phy.h"
@@ -222,6 +223,9 @@ class Bench {
   void register_step(bool is_write, uint16_t addr, uint32_t value, uint32_t mask, const std::string& line);
   void mdio_step(const RegisterStep& step);
   void trace_capture_check();
+  void start_replays();
+  PhyTxItem replay_item(int port, ReplayFrame& frame);
+  void replay_egress_check();
   void exc_log_tick();
   void exc_log_visit(int pool, bool draining);
   void exc_log_next(int pool, bool draining);
@@ -344,6 +348,19 @@ class Bench {
   std::vector<std::pair<int, simtime_t>> domain_requests_;   // RESET_REQ bit and request time of each reset event
   void check_reset_windows();
 
+  // ---- pcap replay
+  struct ReplayQueued {
+    simtime_t due;
+    ReplayFrame frame;
+  };
+  std::deque<ReplayQueued> replay_[2];
+  PcapWriter egress_pcap_[2];
+  std::vector<Bytes> egress_sent_[2];
+  uint64_t replay_sent_[2] = {0, 0}, replay_padded_[2] = {0, 0}, replay_bad_fcs_[2] = {0, 0};
+ public:
+  std::string egress_prefix_;
+ private:
+
   // trace words from the offload stream
   uint64_t trace_words_ = 0;
   uint64_t trace_back_steps_ = 0;
@@ -365,12 +382,26 @@ Bench::Bench(VerilatedContext* context, const Scenario& scenario)
       return uint64_t(score_.new_record(port, data, error));
     };
     TrafficGenerator* g = generator_[p].get();
-    phy_[p].source = [g](simtime_t t, PhyTxItem& item) { return g->next(t, item); };
+    phy_[p].source = [this, g, p](simtime_t t, PhyTxItem& item) {
+      if (!replay_[p].empty() && replay_[p].front().due <= t) {
+        item = replay_item(p, replay_[p].front().frame);
+        replay_[p].pop_front();
+        return true;
+      }
+      return g->next(t, item);
+    };
     phy_[p].on_sent = [this](int port, const PhyTxItem& item, simtime_t s, simtime_t e, bool complete, bool uncertain) {
       score_.on_sent(port, item, s, e, complete, uncertain);
       frame_arrived(item, e, complete);
     };
-    phy_[p].on_received = [this](int port, const Bytes& f, simtime_t s, simtime_t e) { score_.on_received(port, f, s, e); };
+    phy_[p].on_received = [this](int port, const Bytes& f, simtime_t s, simtime_t e) {
+      score_.on_received(port, f, s, e);
+      if (scenario_.replays.empty()) return;
+      Bytes wire = f;
+      append_fcs(wire);
+      egress_pcap_[port].write(s, wire);
+      egress_sent_[port].push_back(std::move(wire));
+    };
     phy_[p].on_lost = [this](int port, const Bytes& f, simtime_t s, simtime_t e) { score_.on_lost(port, f, s, e); };
     phy_[p].on_link = [this](int port, bool up, bool clock, simtime_t t) {
       if (!traffic_start_) return;
@@ -847,6 +878,7 @@ void Bench::start_traffic() {
   set_inflight_bound();
   counting_releases = true;
   errors().note(now_, "seq", "traffic starts");
+  start_replays();
   for (int p = 0; p < 2; p++) {
     generator_[p]->start(now_);
     if (scenario_.ppm_start[p] != scenario_.ppm_end[p])
@@ -862,6 +894,90 @@ void Bench::start_traffic() {
   schedule_events();
   at(now_ + simtime_t(scenario_.traffic_us * double(US)), [this] { drain(); });
   pump();
+}
+
+// ----------------------------------------------------------------------------
+// pcap replay
+// ----------------------------------------------------------------------------
+// Frames are due at the start of the traffic plus the replay's start and the
+// offset of their timestamp. The PHY puts each on the wire at the first byte
+// boundary after that, with its preamble, and never closer than the 12-byte
+// gap behind the frame before.
+void Bench::start_replays() {
+  for (const auto& spec : scenario_.replays) {
+    PcapFile file;
+    std::vector<ReplayFrame> frames;
+    std::string message;
+    if (!read_pcap(spec.path, file, message) || !replay_frames(file, frames, message)) {
+      errors().error(now_, "replay", spec.path + ": " + message);
+      continue;
+    }
+    if (frames.empty()) errors().error(now_, "replay", spec.path + ": no frames");
+    simtime_t base = now_ + simtime_t(spec.start_us * double(US));
+    for (size_t i = 0; i < frames.size(); i++) {
+      // The MAC counts such a frame as both a length and an FCS error, which
+      // the model of one error a frame cannot give.
+      if (frames[i].bad_fcs && frames[i].data.size() + 4 < 64) {
+        errors().error(now_, "replay", strprintf("%s: record %zu is a runt with a bad FCS, not predicted",
+                                                 spec.path.c_str(), i));
+        continue;
+      }
+      replay_[spec.port].push_back({base + frames[i].offset, std::move(frames[i])});
+    }
+    errors().note(now_, "replay", strprintf("port %d: %zu frames from %s, FCS %s", spec.port, replay_[spec.port].size(),
+                                            spec.path.c_str(), file.fcs_bytes ? "kept" : "absent"));
+  }
+  if (scenario_.replays.empty()) return;
+  for (int p = 0; p < 2; p++) {
+    std::string message;
+    std::string path = egress_prefix_ + strprintf("egress%d.pcap", p);
+    if (!egress_pcap_[p].open(path, message)) errors().error(now_, "replay", message);
+  }
+}
+
+PhyTxItem Bench::replay_item(int port, ReplayFrame& frame) {
+  size_t wire = frame.data.size() + 4;
+  bool vlan = frame.data.size() >= 14 && frame.data[12] == 0x81 && frame.data[13] == 0x00;
+  FrameError error = FrameError::None;
+  if (wire < 64) error = FrameError::Runt;
+  else if (wire > (vlan ? 1522u : 1518u)) error = FrameError::Giant;
+  else if (frame.bad_fcs) error = FrameError::Fcs;
+  PhyTxItem item;
+  item.data = std::move(frame.data);
+  item.bad_fcs = frame.bad_fcs;
+  item.record = score_.new_replay_record(port, item.data, error);
+  replay_sent_[port]++;
+  replay_padded_[port] += frame.padded;
+  replay_bad_fcs_[port] += frame.bad_fcs;
+  return item;
+}
+
+// The egress captures are read back and must hold exactly the frames that the
+// PHY models took from each port, with FCS, in order.
+void Bench::replay_egress_check() {
+  if (scenario_.replays.empty()) return;
+  for (int p = 0; p < 2; p++) {
+    egress_pcap_[p].close();
+    std::string path = egress_prefix_ + strprintf("egress%d.pcap", p);
+    PcapFile file;
+    std::string message;
+    if (!read_pcap(path, file, message)) {
+      errors().error(now_, "replay", message);
+      continue;
+    }
+    if (file.fcs_bytes != 4) errors().error(now_, "replay", path + ": written without the FCS bits");
+    size_t same = 0;
+    while (same < file.records.size() && same < egress_sent_[p].size() &&
+           file.records[same].data == egress_sent_[p][same])
+      same++;
+    if (same != file.records.size() || same != egress_sent_[p].size())
+      errors().error(now_, "replay", strprintf("%s holds %zu frames, %zu left port %d, first difference at frame %zu",
+                                               path.c_str(), file.records.size(), egress_sent_[p].size(), p, same));
+    errors().note(now_, "replay", strprintf("port %d: %llu frames replayed (%llu padded, %llu with a bad FCS), %zu "
+                                            "egress frames in %s", p, (unsigned long long)replay_sent_[p],
+                                            (unsigned long long)replay_padded_[p],
+                                            (unsigned long long)replay_bad_fcs_[p], file.records.size(), path.c_str()));
+  }
 }
 
 // ----------------------------------------------------------------------------
@@ -1711,7 +1827,12 @@ void Bench::straddle_evaluate() {
 void Bench::drain() {
   errors().note(now_, "seq", strprintf("traffic stops, %llu frames on the wire",
                                        (unsigned long long)score_.stats.sent));
-  for (int p = 0; p < 2; p++) phy_[p].source = nullptr;
+  for (int p = 0; p < 2; p++) {
+    phy_[p].source = nullptr;
+    if (!replay_[p].empty())
+      errors().error(now_, "replay", strprintf("port %d: %zu frames of the capture not sent by the end of the traffic",
+                                               p, replay_[p].size()));
+  }
   drain_deadline_ = now_ + simtime_t(scenario_.drain_us * double(US));
   resolve_resets();
 
@@ -2071,7 +2192,10 @@ void Bench::final_checks() {
       });
     }
   }
-  call([this] { report(); }, "report");
+  call([this] {
+    replay_egress_check();
+    report();
+  }, "report");
   pump();
 }
 
@@ -2628,6 +2752,7 @@ int main(int argc, char** argv) {
   uint64_t seed_override = 0;
   bool list_flows = false;
   std::string trace_log_path;
+  std::string egress_prefix;
   for (int i = 1; i < argc; i++) {
     std::string a = argv[i];
     if (a == "--case" && i + 1 < argc) case_path = argv[++i];
@@ -2635,10 +2760,11 @@ int main(int argc, char** argv) {
     else if (a == "--seed" && i + 1 < argc) seed_override = std::strtoull(argv[++i], nullptr, 0);
     else if (a == "--list-flows") list_flows = true;
     else if (a == "--trace-log" && i + 1 < argc) trace_log_path = argv[++i];
+    else if (a == "--egress-prefix" && i + 1 < argc) egress_prefix = argv[++i];
   }
   std::setvbuf(stdout, nullptr, _IOLBF, 0);
   if (case_path.empty()) {
-    std::fprintf(stderr, "usage: %s --case FILE [--seed N] [--coverage FILE] [+core_trace=FILE]\n", argv[0]);
+    std::fprintf(stderr, "usage: %s --case FILE [--seed N] [--coverage FILE] [--egress-prefix PATH] [+core_trace=FILE]\n", argv[0]);
     return 2;
   }
   Scenario scenario;
@@ -2678,6 +2804,7 @@ int main(int argc, char** argv) {
   {
     Bench bench(context.get(), scenario);
     if (!trace_log_path.empty()) bench.trace_log_ = std::fopen(trace_log_path.c_str(), "w");
+    bench.egress_prefix_ = egress_prefix.empty() ? scenario.name + "." : egress_prefix;
     failures = bench.run();
     if (bench.trace_log_) std::fclose(bench.trace_log_);
     // the coverage points live in the model, so they are written before it goes

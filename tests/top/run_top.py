@@ -16,7 +16,8 @@ def run_case(binary, case, out_dir, view, coverage, seed, timeout):
     name = os.path.splitext(os.path.basename(case))[0]
     log = os.path.join(out_dir, "%s.%s.log" % (name, view))
     trace = os.path.join(out_dir, "%s.%s.trace" % (name, view))
-    command = [binary, "--case", case, "+core_trace=" + trace]
+    command = [binary, "--case", case, "+core_trace=" + trace,
+               "--egress-prefix", os.path.join(out_dir, "%s.%s." % (name, view))]
     if coverage:
         command += ["--coverage", os.path.join(out_dir, "%s.%s.cov" % (name, view))]
     if seed:
