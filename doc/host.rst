@@ -38,7 +38,7 @@ in this document comes from a board.
 Both transports carry exactly the byte stream of the USB FIFO. Bytes from the host enter
 the bridge's host-to-device queue, and every byte that the design sends reaches the host
 in order. The host sees no difference between the two except speed. The simulated board
-runs about 3,000 times slower than the board, so the host takes every duration from the
+runs about 5,000 times slower than the board, so the host takes every duration from the
 device-time counter (section 3).
 
 1.2 Simulated board
@@ -76,9 +76,10 @@ Command                    Answer and action
 ``quit``                   Ends the simulation after the answer
 =========================  ======================================================================
 
-Egress frames of each port go to ``port0.pcap`` and ``port1.pcap`` in the folder given by
-``--egress``. The board also takes ``--rx-tap-step PS`` (25 or 46) and ``--rx-corner
-fast|slow``, which set the receive eye model of section 9.2.
+Egress frames of each port go to ``egress0.pcap`` and ``egress1.pcap`` in the folder given
+by ``--egress``. The board also takes ``--rx-tap-step PS`` (25 or 46) and ``--rx-corner
+NAME``, a corner of the receive-delay window table of the Specification, section 10.2,
+which set the receive eye model of section 9.2.
 
 1.3 Hardware transport
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -174,16 +175,19 @@ ECC_INJECT (reorder)        mask 0, [10:8] may be set        targets armed with 
 EXC_LOG_POP                 number 0                         removes the oldest record only if its number
                                                              is 0, which is the record the cut pop named,
                                                              else nothing (a core reset in between can
-                                                             bring a new record 0)
+                                                             bring a new record 0). The close may have
+                                                             discarded its data responses, and the host
+                                                             then counts it as lost (section 8)
 MDIO_CTRL                   register 0, PHY address with     starts an MDIO access to register 0 (basic
                             [2:0] zero                       control), see below
 PHY_CTRL                    bit 0 zero                       PHY reset released, as in normal operation
 MAC_ADDR_LO                 low byte zero                    commits an address with byte 5 zero,
                                                              rewritten by the configuration
-RX_DELAY                    taps 0 when n is 3 to 6          delay line stepped to tap 0, set again by
-                                                             the configuration or the sweep
+RX_DELAY                    taps 0 when n is 3 to 6          delay line stepped to tap 0, written and
+                                                             read back by every configuration
 TIMEOUT_LIMIT               low byte zero, 0 for n 3 to 5    timeout changed or disabled, rewritten by
-                                                             the configuration
+                                                             the configuration. No hang entry exists
+                                                             while a limit is written (section 5.4)
 POOL_CTRL                   low byte zero                    LFSR reseeded, rewritten by the configuration
 RULE_DATA                   low byte zero                    one rule entry changed (jitter 0, and
                                                              more for smaller n), rewritten
@@ -197,23 +201,28 @@ MAC_ADDR_HI, FT_CONFIG)
 ==========================  ===============================  ============================================
 
 No completed write resets a domain, arms or clears the capture, starts a flow-table
-command or plants an ECC error, and a completed pop removes a record that was not read
-only in the case of a core reset given above. Configuration may have
-changed, so the host never relies on configuration written in an earlier session. Before
-a capture is armed the host reads back the whole configuration (section 5.4), and a
-capture is armed only on a configuration that was written or verified in the same
-session.
+command or plants an ECC error. Apart from the core-reset case above, a record removed by
+a completed pop is one that the host counts, as read or as lost. Configuration may have
+changed, so the host never relies on configuration written in an earlier session. Before a
+capture is armed the host reads back the whole configuration (section 5.4), and a capture
+is armed only on a configuration that was written or verified in the same session.
 
 MDIO_CTRL is the one register whose completed write starts an action, an MDIO access to
 register 0 of PHY address 0, 8, 16 or 24, which is a write of MDIO_DATA unless n is 6 and
-the read bit was set. The host keeps this harmless as follows. After every MDIO access it
-writes MDIO_DATA with the basic-control value of the configuration (``phy ... bmcr=``,
-0x1140 by default), and the bring-up writes no PHY register other than register 0. Any
-completed write then puts a basic-control value into register 0 of that address. Note
-that a PHY that answers address 0 as a broadcast takes it, and a value with the restart
-bit set restarts auto-negotiation. The bring-up reads register 0 of each PHY and the link
-in every run, so a changed PHY is found there. A PHY write that the engineer gives by hand
-(``mdio write``) has no such guard, and the tool says so.
+the read bit was set. The host keeps this harmless as follows. It writes MDIO_DATA
+immediately before every write of MDIO_CTRL, reads included, with the basic-control value
+of the configuration (``phy ... bmcr=``, 0x1140 by default) or with the value to be
+written, and the bring-up writes no PHY register other than register 0. MDIO_DATA can hold
+another value when a session ends, because a register-bus reset clears it to 0x0000 and a
+completed read (n = 6) leaves the value read, 0xFFFF where no PHY answers. Those values
+would turn auto-negotiation off or reset and power the PHY down. Since the guard write
+comes before the MDIO_CTRL write in the same stream, any MDIO_CTRL write that a session
+end cuts still finds the guard value, and a completed write puts a basic-control value
+into register 0 of that address. Note that a PHY that answers address 0 as a broadcast
+takes it, and a value with the restart bit set restarts auto-negotiation. The bring-up
+reads register 0 of each PHY and the link in every run, so a changed PHY is found there. A
+PHY write that the engineer gives by hand (``mdio``) is guarded only by its own value,
+which a cut would write into register 0, and the tool says so.
 
 Reads have side effects in the registers below. Of them, a cut read can reach only
 RX_FRAMES, whose snapshot changes nothing, and a repeated read is handled as section 2.4
@@ -247,8 +256,8 @@ usb_clk.
 2.4 Response time-out and repeated commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the design a response leaves within about 1.7 us of its command reaching the bridge,
-the 0.68 us access of Specification, section 9.6, the 16-bus-cycle fabric time-out of
+In the design a response leaves within about 1.6 us of its command reaching the bridge,
+the 0.61 us read of Specification, section 9.6, the 16-bus-cycle fabric time-out of
 0.64 us and one trace frame of 10 bytes ahead of it (0.33 us). A missing response cannot
 be timed by the device, so the response time-out is wall-clock time. It is 1 s on the
 hardware transport and 10 s on the simulated board, measured from the last response or
@@ -256,20 +265,30 @@ from the send when none is outstanding, and it is a backstop rather than a bound
 
 The host keeps up to 512 commands outstanding. Plain reads and writes of configuration
 are pipelined, and every write of a field marked ``action`` is sent with no other command
-outstanding and waited for. After a time-out the host starts the session again and then
+outstanding and waited for, with two exceptions. FT_COMMAND reads and merges are
+pipelined, because both are idempotent and the read-back finds a merge that was ignored
+while busy was set. The exception-log drain pipelines its pops as section 8 gives. After a time-out the host starts the session again and then
 treats each command whose response it lacks as given below.
 
 ==============================  ====================================================================
 Command                         After a time-out
 ==============================  ====================================================================
 read without read effect        repeated
+CYCLE_LO or CYCLE_HI            the pair repeated as one, because CYCLE_HI alone returns the high
+                                half latched by a later CYCLE_LO
 READ_DATA0 to READ_DATA2        READ_INDEX written with the index of the first word whose READ_DATA2
                                 response is missing, and the readout continues from there
 write of a configuration field  repeated with the same value
-EXC_LOG_POP                     repeated, since a second pop of one number removes nothing
-FT_COMMAND                      FT_COMMAND read until busy is clear, then repeated (a merge of the
-                                same FT_CONFIG and a read are both idempotent)
-MDIO_CTRL                       MDIO_CTRL read until busy is clear, then repeated
+EXC_LOG_POP and the reads of     not repeated. EXC_LOG_STATUS and EXC_LOG_DATA0 are read, and the
+its record                      number of the oldest record shows which pops ran (section 8). A
+                                record popped without both data responses is counted as lost
+                                and reported
+FT_COMMAND                      FT_COMMAND read until busy is clear, then FT_INDEX, FT_CONFIG and
+                                FT_COMMAND repeated (a merge of the same FT_CONFIG and a read are
+                                both idempotent)
+RULE_DATA                       RULE_INDEX and RULE_DATA repeated
+MDIO_CTRL                       MDIO_CTRL read until busy is clear, then MDIO_DATA and MDIO_CTRL
+                                repeated
 TRACE_CTRL arm or clear         TRACE_CTRL and TRACE_STATUS read. The host clears the capture
                                 before every arm, so an arm is repeated only if arm reads 0, done
                                 is clear and count is 0. A clear is repeated if count is not 0
@@ -280,8 +299,10 @@ RESET_REQ                       never repeated. STATUS is read and reported (cor
 FT_ECC_INJECT, ECC_INJECT       never repeated, read back and reported
 ==============================  ====================================================================
 
-Three failed session starts in a row end the session with an error that names the last
-command sent.
+A command that uses an index or data register is repeated together with the writes of
+that register, as the table gives, because the session start may have changed it
+(section 2.2). Three failed session starts in a row end the session with an error that
+names the last command sent.
 
 -----------------
 3 Device time
@@ -306,7 +327,7 @@ Offset  Name      Bits     Access  Reset  Description
 The host reads CYCLE_LO and then CYCLE_HI as one pipelined pair. It is the only reader, so
 the pair is one count. At the nominal 50 MHz a cycle is 20 ns and the count never wraps in
 practice. The time of a reading is the cycle at which CYCLE_LO was read, within one access
-(0.68 us) of when the host sent the pair.
+(0.61 us) of when the host sent the pair.
 
 3.2 Waits, dwells, deadlines and rates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,13 +340,14 @@ by the cycle difference of the two readings, times 50 MHz.
 Between polls the host sleeps for a quarter of the remaining device time, converted to
 wall time with the ratio of cycles to wall seconds it has measured over the session.
 Each wait also has a wall-clock backstop of 5 s plus K times its device duration, with K
-10 on the hardware transport and 10,000 on the simulated board. A backstop that expires
+10 on the hardware transport and 50,000 on the simulated board. A backstop that expires
 fails the step and reports the cycle count, which shows whether the device stopped or the
 deadline was simply too short.
 
 The host prints the measured ratio in the identification step. On the board it must be 50
 million cycles a wall second within 0.1 percent, which also checks the PLL. On the
-simulated board it is about 17,000, and it falls when the machine is loaded.
+simulated board it is about 10,000 (Verification, section 7), and it falls when the
+machine is loaded.
 
 -------------------------
 4 Register-map source
@@ -342,107 +364,71 @@ present names, and ``host/sfc_host/regmap.py``, and it fails when a register tab
 or reset value. A window that repeats (MAC, pool, reorder point) is given once with its
 base addresses.
 
-Each register has ``name`` and ``offset``, and each field has the keys below.
+Each register has ``name`` and ``offset``, may have ``read_effect`` (true when a read
+changes state) and ``note``, and each field has the keys below.
 
-===============  ==========================================================================
-Key              Meaning
-===============  ==========================================================================
-``name``         field name, the register name for a whole-word field
-``bits``         ``"[msb:lsb]"`` or ``"[bit]"``
-``access``       RO, RW, W1C, W1, WO or RC (Interface Specification, section 3.2)
-``reset``        reset value of the field, or ``"-"`` where the table gives none
-``check``        ``reset``, ``bringup``, ``live`` or ``undefined``
-``bringup``      value after the design's own initialization, present exactly when
-                 ``check`` is ``bringup``
-``action``       true when a write starts something
-``safe``         true when the write test may write the field and restore it
-``read_effect``  true when a read changes state
-===============  ==========================================================================
-
-The ``bringup`` key is the one addition to the field list. The class needs a value to
-compare against, and the value after initialization differs from the reset value.
+================  ==========================================================================
+Key               Meaning
+================  ==========================================================================
+``name``          field name, the register name for a whole-word field
+``bits``          ``"msb:lsb"`` or ``"bit"``
+``access``        RO, RW, W1C, W1, WO or RC (Interface Specification, section 3.2)
+``reset``         reset value of the field
+``reset_step``    added to the reset value once per instance of a repeated window
+``check``         ``reset``, ``bringup``, ``live`` or ``undefined``
+``expect``        present exactly when ``check`` is ``bringup``, an integer or an expression
+                  over ``value`` and the fields of the same window instance
+``action``        true when a write starts something
+``safe``          true when the write test may write the field and restore it
+================  ==========================================================================
 
 4.2 Check classes
 ~~~~~~~~~~~~~~~~~
 
-The register-map test reads every register once after power-on, when ``core_ready`` and
-``pb_ready`` are high, and compares each field by its class as below.
+The classes and flags are those of the Interface Specification, section 4, and the source
+is the one list of them. The register-map test compares each field by its class as
+below.
 
 ===========  ==============================================================================
 Class        Compared with
 ===========  ==============================================================================
 reset        the reset value
-bringup      the ``bringup`` value
-live         nothing, but a read answered by the bus time-out (0xDEAD_000u) fails
+bringup      the ``expect`` value or expression
+live         nothing within the field, but the bits outside it must read 0 and a read
+             answered by the bus time-out (0xDEAD_000u) fails
 undefined    nothing
 ===========  ==============================================================================
 
-Every field is of class ``reset`` and has all flags false unless the table below says
-otherwise. The windows are those of the Interface Specification, section 3.1.
+The choices that are not plain from the register pages are the following.
 
-========================  ===================  ==========  ========  =============================
-Register                  Field                Class       Value     Flags
-========================  ===================  ==========  ========  =============================
-STATUS                    core_ready [1]       bringup     1
-STATUS                    pll_lock [2]         bringup     1
-STATUS                    domains [8:3]        bringup     0
-RESET_REQ                 [5:0]                reset       0         action
-SCRATCH                   [31:0]               live                  safe
-USB_BAD_OPCODE            [31:0]               live
-RB_TIMEOUTS               [31:0]               live
-CYCLE_LO, CYCLE_HI        [31:0]               live
-LINK_STATUS               [0], [1], [3], [5]   live
-RX_CLOCK_LOSSES           [31:0]               live
-MDIO_CTRL                 every field                                action
-MDIO_DATA                 [15:0]                                     safe
-MAC_ADDR_HI               [15:0]                                     safe
-MAC_ADDR_LO               [31:0]                                     action
-PHY_CTRL                  [0]                                        action
-RX_DELAY                  taps [6:0]                                 safe
-RX_DELAY                  busy [31]            live
-PB_STATUS                 [0] to [3]           bringup     1 each
-FREE_COUNT0, 1            [11:0]               bringup     2,047
-SDRAM_RESETS              [31:0]               live
-REFRESHES0, 1             [31:0]               live
-READ_DELAY_CONTROL        [0]                                        safe
-READ_DELAY0, 1            taps, passing        live
-READ_DELAY0, 1            [8], [9]             bringup     1
-READ_WINDOW0, 1           every field          live
-FT_INDEX, FT_CONFIG       every field                                safe
-FT_COMMAND                [1:0]                                      action
-TAG_FREE                  [9:0]                bringup     512
-FT_ECC_INJECT             [7:0]                                      action
-RULE_INDEX, RULE_DATA     every field                                safe
-POOL_STATUS               sweep [8]            bringup     0
-TIMEOUT_LIMIT             [15:0]                                     safe
-EXC_LOG_POP               [1:0]                                      action
-ECC_INJECT                every field                                action
-TRACE_CTRL                every field                                action
-PRE_DEPTH to TRIG_MASK2   every field                                safe
-READ_INDEX                [11:0]                                     safe
-READ_DATA0                [31:0]               undefined             read_effect
-READ_DATA1                [31:0]               undefined
-READ_DATA2                [7:0]                undefined             read_effect
-EVENT_ENABLE              [15:0]                                     safe
-TRIG2_VALUE0 to           every field                                safe
-TRIG_MODE
-========================  ===================  ==========  ========  =============================
-
-POOL_CTRL is neither safe nor an action. A write reloads the LFSR, so it changes the hold
-times of later packets, and the write test leaves it alone. STATUS[0] is not safe either,
-because a write of 1 clears a flag that the test cannot set again.
+- The fields that the design's own initialization sets are of class ``bringup``:
+  STATUS[8:1], LINK_STATUS[3:0] (link, clock and port up, XOFF clear), PB_STATUS,
+  FREE_COUNT0 and 1 (2,047, because each idle parser holds one buffer), READ_DELAY0 and 1
+  and READ_WINDOW0 and 1 (the centered tap and a consistent window), TAG_FREE (512) and
+  POOL_STATUS[8].
+- USB_BAD_OPCODE is ``live``, because every session start adds to it. CYCLE_LO, CYCLE_HI,
+  REFRESHES0 and 1, the busy bit of RX_DELAY and the PHY interrupt bit are ``live`` as
+  well.
+- CYCLE_LO has a read effect (it latches CYCLE_HI), as do READ_DATA0 and READ_DATA2. The
+  READ_DATA registers are of class ``reset``, since an index at or beyond the count of an
+  empty window reads 0.
+- POOL_CTRL is neither safe nor an action. A write reloads the LFSR, so it changes the
+  hold times of later packets. RX_DELAY is not safe, because a write moves the delay line,
+  which may disturb the in-band link status while it steps. STATUS[0] is not safe either,
+  because a write of 1 clears a flag that the test cannot set again. The test leaves these
+  fields alone.
 
 4.3 Register-map test
 ~~~~~~~~~~~~~~~~~~~~~
 
-The test runs in CI on the simulated board through the host package. It starts a session,
-waits for ``core_ready`` and ``pb_ready`` with a deadline of 2 ms of device time, and reads
-every register once in address order, comparing by class. It then writes each ``safe``
-field, one at a time, with the complement of its value within the field, reads it back,
-checks the result by the access type, writes the original value and reads that back. It
-writes no field that is not marked ``safe``. At the end RB_TIMEOUTS must not have changed,
-and USB_BAD_OPCODE must have grown by exactly 6 for each session start and by nothing
-else.
+The test runs in CI on a simulated board that it starts itself, so no earlier session has
+written a register. It starts a session, waits for ``core_ready``, ``pb_ready`` and
+LINK_STATUS[3] of both ports with a deadline of 2 ms of device time, and reads every
+register once in address order, comparing by class. It then writes each ``safe`` field,
+one at a time, with the complement of its value within the field, reads it back, checks
+the result by the access type, writes the original value and reads that back. It writes
+no field that is not marked ``safe``. At the end RB_TIMEOUTS must still be 0, and
+USB_BAD_OPCODE must have grown by exactly 6 for each session start and by nothing else.
 
 -----------------------------
 5 Configuration file
@@ -501,17 +487,48 @@ Every rule entry starts from its power-on value {hang 0, verdict pass, service 1
 The entry index is profile x 16 + D, where D is the low nibble of the destination port.
 Every flow entry not named in the file is written invalid with a zero pass-list.
 
-The loader refuses the file, with the line, for any of the following: an unknown keyword
-or key, a value out of its field (service above 4,095, jitter above 255, profile above 15,
-taps above 127), a pass-list of more than four passes, two flows on one index with
-different configuration, a trigger field that does not exist, and a missing ``phy``
-line, or ``source`` line on the board, when the bring-up needs it. Two flows on one index with equal
-configuration are accepted and listed, because they share one sequence space.
+The loader refuses the file, with the line, for any of the following.
 
-A rule answers late when service + jitter + 3 exceeds the timeout limit of its pool
-(Specification, section 4.5.3). The loader lists every rule of a profile in use that can
-answer late. A rule marked ``late=1`` that cannot is an error, and one that can and is not
-marked is a warning, so the intent of each late setting is written in the file.
+- An unknown keyword or key.
+- A value outside its range, as listed below.
+- A pass-list of more than four passes.
+- Two flows on one index with different configuration.
+- A trigger field that does not exist, or a value wider than its field.
+- A missing ``phy`` line, or ``source`` line on the board, when the bring-up needs it.
+
+The ranges are the following.
+
+==========================================  ==================================================
+Argument                                    Range
+==========================================  ==================================================
+``pool``                                    0 to 3, or ``*``
+``port``, ``egress``                        0 or 1
+``profile``                                 0 to 15, or ``*`` in a rule
+``dport``                                   0 to 15 (the destination nibble), or ``*``
+pass-list entry                             0 to 3, or ``x``
+``service``, ``jitter``                     0 to 4,095, 0 to 255
+``seed``, ``value`` of ``timeout_limit``    0 to 0xFFFF
+``taps``                                    the taps that every window passes (section 9.2)
+``pre``, ``post``                           0 to 4,095
+``enable``                                  0 to 0xFFFF
+``address`` of ``phy``                      0 to 31
+``frames``, ``bytes``                       1 or more, 64 to 1,518
+==========================================  ==================================================
+
+Two flows on one index with equal configuration are accepted and listed, because they
+share one sequence space.
+
+A rule with ``hang=1`` in a pool whose timeout limit is 0 is refused. A slot samples the
+limit when it takes a packet and arms no timer at 0, so a hung packet would hold its slot
+until a core reset, and four of them stop the pool.
+
+A rule answers late when service + jitter + 3 exceeds a nonzero timeout limit of its pool
+(Specification, section 4.5.3). A limit of 0 makes no rule late. The loader lists every
+rule of a profile in use that can answer late. A rule marked ``late=1`` that cannot is an
+error, and one that can and is not marked is a warning, so the intent of each late setting
+is written in the file. A rule with service + 3 <= L < service + jitter + 3 is listed as
+jittered, because whether a packet times out then depends on the LFSR state that it draws
+(the hold time reaches L - 2 only for some states).
 
 5.3 Example
 ~~~~~~~~~~~
@@ -538,21 +555,36 @@ answers ``web`` late, and the capture fires on the first tag release of ``web``.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The host writes the configuration in the order below and then reads every written value
-back. A difference fails the step and lists each register.
+back. Only the RW fields are compared, by access type as in section 4.3, so TRACE_CTRL.arm
+of an armed capture and the busy bit of RX_DELAY are not. A difference fails the step and
+lists each register.
 
-1. TIMEOUT_LIMIT of each pool, before any rule, so a hang never meets a disabled timeout.
-2. The rule tables, 256 entries a pool (RULE_INDEX, RULE_DATA).
-3. POOL_CTRL of each pool.
-4. The flow table, 4,096 entries (FT_INDEX, FT_CONFIG, FT_COMMAND = 2).
-5. MAC_ADDR_HI, then MAC_ADDR_LO, READ_DELAY_CONTROL = 1, and RX_DELAY where the file
-   gives it.
-6. A clear of the capture, then the trace depths, triggers, mode, EVENT_ENABLE and
+1. The rule tables, 256 entries a pool (RULE_INDEX, RULE_DATA), every entry with hang
+   cleared.
+2. TIMEOUT_LIMIT of each pool.
+3. The entries with hang set, written again as the file gives them.
+4. POOL_CTRL of each pool.
+5. The flow table, 4,096 entries (FT_INDEX, FT_CONFIG, FT_COMMAND = 2).
+6. MAC_ADDR_HI, then MAC_ADDR_LO, READ_DELAY_CONTROL = 1, and RX_DELAY of both ports.
+7. A clear of the capture, then the trace depths, triggers, mode, EVENT_ENABLE and
    offload.
+
+A limit is therefore written only while no entry hangs. The write of a limit that a
+session end cuts at n 3 to 5 is completed as 0 (section 2.2), and with this order it can
+never meet a hang entry, because the hang entries of that configuration were not yet
+written.
 
 A flow entry is read back by writing FT_INDEX and FT_COMMAND = 1, reading FT_COMMAND until
 busy is clear and then reading FT_CONFIG. A merge leaves the sequence fields alone, so the
 configuration may be written under traffic. ``configure --verify`` does the read-back
 alone.
+
+RX_DELAY of a port is taken from the ``rx_delay`` line of the file, else from the result
+of the last sweep of that port, else it is 27. The sweep keeps its result as an
+``rx_delay`` line in ``sweep_P.conf`` beside the configuration file. Because every
+configuration writes and reads back RX_DELAY of both ports, a delay that a cut write left
+at tap 0, or that a stopped sweep left at its last tap, fails ``configure --verify`` and
+the arm of a capture.
 
 -----------------------------
 6 Traffic from captures
@@ -569,15 +601,22 @@ Item                   Rule
 Magic                  0xA1B23C4D (nanoseconds) written, 0xA1B2C3D4 (microseconds) also read, in either
                        byte order
 Link type              LINKTYPE_ETHERNET (1) in bits [15:0], any other refused
-FCS                    the F bit (bit 28) and the FCS length in 16-bit words (bits [31:29]). F set with
-                       length 2 means every frame ends in its 4-byte FCS, F clear means none, F set with
-                       another length is refused. Files written by the kit carry 0x5000_0001
+FCS                    bit 26 and the FCS length in 16-bit words (bits [31:28]), as libpcap and the
+                       simulated board use them. Bit 26 set with length 2 means every frame ends in
+                       its 4-byte FCS, and another length is refused. Files written by the kit and the
+                       board carry 0x2400_0001
 Record                 a record with captured length below its original length is refused
 =====================  ===============================================================================
 
-libpcap's own form of the FCS bits (bit 26 set, length in bits [31:28]) is read as well,
-and the two cannot be confused, because the kit's form sets bit 28 and libpcap's form with
-a length of 2 leaves it clear.
+Capture tools commonly write the link-type word 0x0000_0001 whether or not the frames
+carry their FCS. A file with bit 26 clear is therefore read only with the engineer's
+statement ``--pcap-fcs yes|no``, and one without it is refused. The host checks the
+statement against the CRC-32 of each frame. ``yes`` is refused when fewer than half of
+the frames end in their own CRC-32, and ``no`` when any frame does. A wrong ``no`` would
+send each frame with a second FCS, four bytes longer, and pad a lab runt to 60 bytes so
+that the design accepts it, after which every key of its flow is off by one. Every
+command that reads a pcap file takes the statement, and ``trace replay`` writes such a file
+again with the stated bits before it queues it, because the board reads only the bits.
 
 6.2 Replay in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,12 +641,12 @@ minimum gap.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A capture meant for replay is taken by one capture device on both ports, with nanosecond
-timestamps and the FCS kept, and it starts before the core reset of the run (section 7.1).
-The replay is then exact in the sense of section 7.3. A capture that breaks any of these
-is still replayed, and the comparison marks it approximate. The host reads the magic and
-FCS bits from the files themselves, and the engineer states the rest to ``trace compare``
-(``--pcap-device one|two``, ``--pcap-from-reset yes|no``). Without the statements the
-comparison takes two devices and a start after the reset.
+timestamps and the FCS kept, and it starts before the host starts the traffic of the run
+(section 7.1). The replay is then exact in the sense of section 7.3. A capture that breaks
+any of these is still replayed, and the comparison marks it approximate. The host reads
+the magic and FCS bits from the files themselves, and the engineer states the rest to
+``trace compare`` (``--pcap-device one|two``, ``--pcap-from-start yes|no``). Without the
+statements the comparison takes two devices and a start after the first frame.
 
 -------------
 7 Trace
@@ -616,25 +655,36 @@ comparison takes two devices and a start after the reset.
 7.1 Capture
 ~~~~~~~~~~~
 
-A capture for comparison starts at a core reset. The host verifies the configuration,
-sets trigger 1 to code 0x70 of unit 5 (the flow table's end of sweep) with TRIG_MODE 0,
-PRE_DEPTH 0 and POST_DEPTH 4,095, and EVENT_ENABLE 0x01F0 (units 4 to 8). It clears
-STATUS.core_reset_seen, writes RESET_REQ bit 0 and waits for the response. It then dwells
-100 cycles, which covers the 4 bus cycles before the reset, its 16 cycles and the
-synchronizer of STATUS, checks that STATUS shows core_reset_seen and the core bit clear,
-and arms. The flow-table sweep after the reset takes at least 4,096 cycles (82 us), so the
-arm lands before 0x70 is stored. The host reads TRACE_CTRL[0] back and arms again if it
-reads 0. The window is then the sweep-done word and the 4,095 words after it. Any other
-capture uses the triggers of the file and is compared as approximate.
+A capture for comparison starts at a core reset, with both ports idle, and the host
+starts the traffic itself. The host verifies the configuration and reads RX_FRAMES and
+the receive error counters of both MACs. It clears STATUS.core_reset_seen, writes
+RESET_REQ bit 0, waits for the response and waits for ``core_ready`` and for
+core_reset_seen. A core reset clears the capture, so the arm must follow it. The host
+sets trigger 1 to any word of unit 4 (value 4 and a mask on the unit field only) with
+TRIG_MODE 0, PRE_DEPTH 0 and POST_DEPTH 4,095 and EVENT_ENABLE 0x01F0 (units 4 to 8), and
+arms. It reads TRACE_CTRL[0] back and arms again if it reads 0. It then reads the MAC
+counters again and refuses to go on, with exit status 2, if any of them moved since the
+first reading. Only then does it start the traffic with the ``source`` command (``COMMAND
+pcap P FILE``). The window is the first ingress word and the 4,095 words after it, so no
+time between the reset and the arm matters. On the board that time is several USB round
+trips, up to a few milliseconds, far longer than the 82 us flow-table sweep after the
+reset. Any other capture uses the triggers of the file and is compared as approximate.
 
 ``trace replay`` makes the simulation side. It runs the same procedure on the simulated
-board with the same configuration and, once the capture is armed and ``core_ready`` is
-set, queues the pcap file of each port with ``rx``. Its decoded header names the files.
+board with the same configuration and queues the pcap file of each port with ``rx`` in
+place of the ``source`` command. Its decoded header names the files.
 
-The host reads the window from the offload stream (TRACE_CTRL.offload 1) and fills any
-index that a session restart lost through READ_INDEX and READ_DATA. It then reads
-TRACE_STATUS, TRIGGER_INDEX, LOST_EVENTS and the TRACE_LOST counters of the ingress and
-flow-table windows.
+The host reads the window from the offload stream (TRACE_CTRL.offload 1). Trace frames
+carry no index, and the bytes that a session restart discards can hold whole frames. After
+any restart the host therefore sets offload again, which continues the stream at its next
+index (only an arm or a clear starts it again from index 0), waits for done and then until
+no trace frame has arrived for 2 ms of device time, longer than a whole offload, and
+counts the m words received after the last restart. With k words received before the first
+restart, the words k to count - m - 1 are read through READ_INDEX and READ_DATA, and the
+stream words between the restarts are dropped, because their indexes are not known. It
+then reads TRACE_STATUS, TRIGGER_INDEX, LOST_EVENTS and the TRACE_LOST counters of the
+ingress and flow-table windows, and RX_OVERFLOW_DROPS of both MACs, which it also reads at
+the arm.
 
 7.2 Decoded trace
 ~~~~~~~~~~~~~~~~~
@@ -650,6 +700,7 @@ Header item            Content
 ``# start``            ``core_reset`` or ``trigger``
 ``# capture``          ``count=N trigger_index=I status=0x... lost_events=N
                        trace_lost_ingress=N trace_lost_flowtable=N``
+``# overflow``         RX_OVERFLOW_DROPS of port 0 and port 1 at the arm and at the read
 ``# setup``            ``enable=0x... pre=N post=N mode=M``
 ``# trigger1``         each field as ``name=value``, ``name=value/mask`` or ``name=any``
 ``# trigger2``         as trigger 1
@@ -668,8 +719,8 @@ TRIGGER_INDEX. For example:
 
 .. code-block:: text
 
-   0000 000004113 u5 0x70 sweep_done t1 fire w=705000000000001011
-   0213 000011734 u5 0x20 issue flow=0x1a3 tag=17 seq=0 w=2051a3088000002dd6
+   0000 000011718 u4 0x10 in0.accept flow=0x1a3 t1 fire w=1041a3000000002dc6
+   0001 000011734 u5 0x20 issue flow=0x1a3 tag=17 seq=0 w=2051a3088000002dd6
 
 The event names and fields are listed below, with p, q, r and k as in the Specification,
 section 3.6.
@@ -735,61 +786,88 @@ and the sent and port-down events are not compared. They depend on the pools' LF
 times, which one cycle of difference in arrival changes, and the sent events carry a
 buffer handle rather than a key. MAC and ECC events are listed but not compared.
 
-A flow's sequence numbers are compared up to the smaller of its counts in the two
-traces. Keys beyond that are listed as beyond the window when the shorter trace ended
-with a full window, and as a mismatch when it did not. A key issued in both but not
-finished in one, because the window ended, is listed and not compared.
+A key that passes a pool on a jittered rule (section 5.2), known from its flow's profile
+and destination nibble, has its timeout, late answer, later outcomes and egress left out.
+Two flows that reach the pool one cycle apart in the lab and in the other order in the
+simulation swap LFSR states, and so swap which of them times out. The timeouts and late
+answers of such keys are counted per pool and listed for both traces.
+
+A flow's sequence numbers are compared up to the smaller of its counts in the two traces.
+Keys beyond that are listed as beyond the window when the shorter trace ended with a full
+window, and as a mismatch when it did not. A key issued in both but not finished in one,
+because the window ended, is listed and not compared.
 
 The result carries two qualifiers. It is incomplete when LOST_EVENTS or either TRACE_LOST
-counter is not zero in either trace, or a word is missing from the window. It is
-approximate when either trace does not start at a core reset, a pcap file has microsecond
-timestamps, lacks the FCS, was taken by two devices or does not start before the reset,
-or a flow arrives on both ports, whose order between the ports the replay keeps only
-approximately. Each mismatch is listed with its key, item, lab value and simulation
-value, the first 50 in full and the rest counted.
+counter is not zero in either trace, or a word is missing from the window. In an
+incomplete comparison an item that is absent from a trace with losses and present in the
+other is listed as possibly lost and is not a mismatch, while two different values remain
+a mismatch. The result is approximate in any of the cases below.
+
+- Either trace does not start at a core reset.
+- A pcap file has microsecond timestamps, lacks the FCS, was taken by two devices or does
+  not start before the traffic.
+- A flow arrives on both ports, whose order between the ports the replay keeps only
+  approximately.
+- A key passes a pool on a jittered rule.
+- RX_OVERFLOW_DROPS of either port changed between the arm and the read of the lab
+  trace. A lab partner that ignores PAUSE loses frames that the simulated PHY keeps, and
+  the keys of the flow shift from the first loss on.
+
+Each mismatch is listed with its key, item, lab value and simulation value, the first 50
+in full and the rest counted.
 
 The exit status is 0 for a match that is complete and exact, 1 for any mismatch, 2 when
-the comparison could not run (a missing file, a header item missing, an unparsed line),
-and 3 for a match that is incomplete or approximate.
+the comparison could not run (a missing file, a header item missing, an unparsed line, no
+key issued in both traces), and 3 for a match that is incomplete or approximate. Two
+traces with no common key are not comparable rather than different. A lab capture that
+starts at a trigger in the middle of traffic has keys from, say, sequence 4,812 and the
+simulation keys from 0.
 
 -------------------------
 8 Step times
 -------------------------
 
-The times below are those of the bridge from Specification, section 9.6: 30 MB/s towards
-the host, about 0.68 us an access, 1.5 million accesses a second with the commands
-pipelined. The simulated-board column multiplies by 3,000. On the board the USB round trip
-adds to every step that must wait for a response before it can go on.
+The times below are those of the bridge from Specification, section 9.6, at 30 MB/s
+towards the host and 0.61 us an access (a read, a write takes 0.55 us). A wait is a point
+at which the host needs a response before it can go on. On the board each wait adds one
+USB round trip of 125 us to 1 ms, which is not known here. The simulated-board column is
+the bridge time plus 2.5 us a wait for the socket pass, times 5,000.
 
-=========================  =========================================  ===========  ============
-Step                       Arithmetic                                 Board        Sim board
-=========================  =========================================  ===========  ============
-Session start              2 accesses and 6 bytes                     1.5 us       5 ms
-Device time                2 reads                                    1.4 us       4 ms
-Trace, offload             4,096 x 10 bytes / 30 MB/s                 1.37 ms      4.1 s
-Trace, registers           1 + 3 x 4,096 = 12,289 accesses            8.2 ms       25 s
-Counter dump               246 registers + 2 time reads = 248         0.17 ms      0.5 s
-Exception logs, 4 full     8 + 3 x 64 = 200 accesses                  0.13 ms      0.4 s
-Exception logs, sustained  3 accesses a record                        500,000
-                                                                      records/s
-Flow table written         3 x 4,096 = 12,288 accesses                8.2 ms       25 s
-Flow table read back       4 x 4,096 = 16,384 accesses                10.9 ms      33 s
-Rule tables                4 pools x 256 x (2 + 2) = 4,096            2.7 ms       8 s
-Whole configuration        about 32,900 accesses                      22 ms        66 s
-PHY setup                  about 8 MDIO accesses of 26 us             0.21 ms      0.6 s
-Receive sweep, one port    128 x (N x 672 ns + 20 accesses + 10 us)   N = 1,000:   N = 32:
-                                                                      89 ms        17 s
-=========================  =========================================  ===========  ============
+=========================  =========================================  =====  ===========  ============
+Step                       Arithmetic                                 Waits  Board        Sim board
+=========================  =========================================  =====  ===========  ============
+Session start              2 accesses and 6 bytes                     1      1.3 us       19 ms
+Device time                2 reads                                    1      1.2 us       19 ms
+Trace, offload             4,096 x 10 bytes / 30 MB/s                 1      1.37 ms      6.8 s
+Trace, registers           1 + 3 x 4,096 = 12,289 accesses            1      7.5 ms       38 s
+Counter dump               246 registers + 2 time reads = 248         1      0.15 ms      0.8 s
+Exception logs, 4 full     8 + 3 x 64 = 200 accesses                  7      0.12 ms      0.7 s
+Exception logs, sustained  12 records a round trip                    \-     12,000 to
+                                                                             96,000
+                                                                             records/s
+Flow table written         3 x 4,096 = 12,288 accesses                1      7.5 ms       38 s
+Flow table read back       4 x 4,096 = 16,384 accesses                1      10.0 ms      50 s
+Rule tables                4 pools x 256 x (2 + 2) = 4,096            1      2.5 ms       13 s
+Whole configuration        about 32,900 accesses                      8      20 ms        100 s
+PHY setup                  about 8 MDIO accesses of 26 us             8      0.21 ms      1.1 s
+Receive sweep, one port    128 x (N x 672 ns + 20 accesses + 10 us)   512    N = 1,000:   N = 32:
+                                                                             89 ms        34 s
+=========================  =========================================  =====  ===========  ============
 
 The trace readout through registers writes READ_INDEX once and reads three data
 registers a word, since READ_DATA2 steps the index. The counter dump reads every register
 except RESET_REQ, the four EXC_LOG_POP and the three READ_DATA registers, with the cycle
-count before and after. The exception-log figure reads EXC_LOG_STATUS and EXC_LOG_DATA0
-of every pool, then three accesses for each record the status counted, with the pop
-number taken from that DATA0 and counted up, so a pop never names a record that has not
-been read. Draining at the 93,000 timeouts a pool of Specification, section 9.8 needs
-1,116,000 accesses a second, so the other steps then run at about a quarter of their
-speed.
+count before and after. The flow-table steps pipeline FT_COMMAND (section 2.4), and the
+sweep waits four times a tap.
+
+The exception-log drain reads EXC_LOG_STATUS and EXC_LOG_DATA0 of every pool. It then
+sends DATA0, DATA1 and the pop for at most three records of each pool, with the pop
+number taken from the first DATA0 and counted up, and waits for their responses before it
+sends more. Because a pop numbers its record modulo 4, the three numbers in flight
+differ. After a restart the number of the oldest record therefore tells exactly which of
+them ran, and a record that was popped without both data responses is counted as lost and
+reported. At the 93,000 timeouts a pool of Specification, section 9.8 the drain cannot keep
+up, the logs fill and EXC_LOG_LOST counts the rest.
 
 -------------------------
 9 Bring-up
@@ -811,7 +889,8 @@ Step  Name                Expected reading                            A failure 
 3     clocks              cycles a wall second 50 M within 0.1 %      PLL or oscillator wrong
                           (board only). REFRESHES0 difference over
                           the cycle difference 125 / (50 x 960) =
-                          0.0026 within 1 %, no traffic
+                          0.0026 within 1 %, no traffic, over at
+                          least 76,800 cycles
 4     SDRAM               PB_STATUS[3:0] 0xF, FREE_COUNT0 and 1       READ_DELAY bit 9 clear when the read
                           2,047, READ_DELAYd bits 8 and 9 set,        timing of Specification, section 10.4
                           READ_WINDOWd width as Specification,        does not hold
@@ -828,12 +907,18 @@ Step  Name                Expected reading                            A failure 
                           the host writes. RX_FRAMES, FRAMES and      shows the unit
                           ISSUED grow by the frames sent, SENT by
                           those whose rules pass at every pass,
-                          TIMEOUTS and DROPS by the others, no
-                          error counter changes
+                          TIMEOUTS, DROPS and EXCEPTIONS by the
+                          others as their rules give, no error
+                          counter changes
 10    trace               a capture from a core reset (section 7.1)   lost events call for fewer units
                           with LOST_EVENTS 0 and a word for each of
                           the first traffic's events
 ====  ==================  ==========================================  ========================================
+
+The interval of step 3 follows from one refresh in 384 clk_core cycles and a count that
+can be off by one at each reading, so 1 percent needs 200 refreshes, 1.5 ms of device
+time and about 7.7 s on the simulated board. In step 9 a frame whose rule gives an
+exception or the reserved verdict counts only in EXCEPTIONS of its reorder point.
 
 9.2 RGMII receive-delay sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -849,9 +934,9 @@ Offset  Name      Bits     Access  Reset  Description
 \       \         [31]     RO      0      busy: the delay line is still moving to the target
 ======  ========  =======  ======  =====  ==========================================================
 
-A power-on reset alone clears RX_DELAY, and a register-bus reset keeps it. The sweep runs
-with every flow entry invalid, as after power-on, so the sweep frames are dropped at the
-flow table and never leave.
+A power-on reset alone sets RX_DELAY to 27, and a register-bus reset keeps it. The sweep
+runs with every flow entry invalid, as after power-on, so the sweep frames are dropped at
+the flow table and never leave.
 
 The host sweeps one port at a time, from tap 0 up to 127. At each tap it writes RX_DELAY,
 reads it until busy is clear, reads the receive counters of the port (RX_FRAMES,
@@ -864,32 +949,53 @@ arguments ``frames P N B`` and which must return when the frames have left.
 
 A tap passes only when RX_FRAMES grew by exactly N and the four error counters did not
 grow. A tap where no frame starts (good and bad both 0), as at large delays where the
-capture shifts by a nibble, therefore fails. The widest run of passing taps is kept, the
-lower when two are equally wide, and RX_DELAY is set to first + (last - first) / 2. The
-sweep refuses, restores RX_DELAY to its value before the sweep and exits with status 1
-in any of the cases below.
+capture shifts by a nibble, therefore fails. When every tap has been measured, each
+failing tap with a passing tap on both sides is measured again, up to twice, and takes its
+last result, because a real eye has no hole. The widest run of passing taps is kept, the
+lower when two are equally wide, and RX_DELAY is set to first + (last - first) / 2.
+
+The refusal limit is taken from the window table of the Specification, section 10.2, as
+the window width divided by the step, rounded down, less one tap for the edges. With
+``--step`` and ``--corner`` (the simulated board) it is the entry of that step and corner.
+On the board neither can be read, so the limit is the smallest over both step readings and
+every corner, and the host reports the run width in ps for both step readings. A delay
+given by a configuration file must lie in the taps that every entry of the table passes,
+which the reset value 27 must do as well. The sweep refuses and exits with status 1 in any
+of the cases below.
 
 - The source sent fewer than N frames at a tap, or ``rx_stats`` shows fewer sent, so the
   tap cannot be judged.
 - No tap passes.
-- The widest run is narrower than the narrowest window of the Specification, section
-  10.2 for the port's step reading and board corner.
+- The widest run is narrower than the refusal limit.
 
 The in-band link status is static between frames, so it is read correctly at every tap,
-and a link that drops during the sweep is a real loss. A tap whose counters show a link
-loss (LINK_STATUS[3] clear at either reading, or RX_CLOCK_LOSSES grown) is void. The host
-then waits up to 5 s of device time for LINK_STATUS[3], dwells 1 ms and measures the same
-tap again. A tap void three times, or eight void taps in one sweep, make the sweep refuse
-as above.
+and a link that drops during the sweep is a real loss. A tap is void when its counters
+show a link loss (LINK_STATUS[3] clear at either reading, or RX_CLOCK_LOSSES grown) or
+when RX_FRAMES grew by more than N, which a stray frame from the link partner causes. The
+host then waits up to 5 s of device time for LINK_STATUS[3], dwells 1 ms and measures the
+same tap again. A tap void three times, or eight void taps in one sweep, make the sweep
+refuse. A link loss that falls between the two readings of a tap without showing in them
+cuts a frame, which counts in RX_ABORTS, and the tap fails. The measurement again of
+failing taps inside the run covers that case.
 
-The simulated board models the eye: it delays RX data and RX_CTL by the tap count times
-the step of ``--rx-tap-step`` and captures with the IDDRX1F setup and hold of
-``--rx-corner``. The kit's sweep test runs each port at both step readings and both
-corners, and the window must be the one that the table of the Specification, section
-10.2 gives for that reading and corner. It also brings the link down and up again with
-``link P down`` and ``link P up`` in the middle of a sweep, and the result must equal that
+The sweep restores RX_DELAY to its value before the sweep on every exit other than
+success, a stop by the user included, and on success it keeps its result for the
+configuration (section 5.4).
+
+The simulated board models the eye of the Specification, section 10.2. The PHY model
+changes RX data and RX_CTL at the lag of the corner of ``--rx-corner`` (``late``,
+``nominal`` or ``early``) before each RXC edge, and the DELAYF model delays them by the
+tap count times the step of ``--rx-tap-step``. The IDDRX1F model takes a random bit at an
+edge where the data changed inside its setup and hold time (Specification, section 10.1).
+A bit that does not change, such as the in-band status between frames, is therefore
+always captured correctly. The kit's sweep test runs each port at both step readings and
+every corner, and the run must be the "frames received" taps of the table of that section
+for the step and corner. It
+also brings the link down and up again with ``link P down`` and ``link P up`` once
+``rx_stats`` shows half the frames of the center tap sent, and the result must equal that
 of a sweep without the loss. A source that sends fewer frames than asked must make the
-sweep refuse.
+sweep refuse, and recorded counters whose widest run is one tap below the refusal limit
+must refuse while a run at the limit passes.
 
 -------------------------
 10 Host package
@@ -903,24 +1009,26 @@ session. The simulated board at 127.0.0.1:7601 is the default. The commands are 
 below. Exit status 0 is a pass, 1 a failed check, 2 a command that could not run, and 3 a
 comparison that is incomplete or approximate.
 
-=================================  ===================================================================
-Command                            Action
-=================================  ===================================================================
-``id``                             session start, ID, cycle count and cycles a wall second
-``read REG``                       one read, by name (``pool2.TIMEOUTS``) or address
-``write REG VALUE``                one write, refused for an action field without ``--action``
-``dump [--every C] [--count N]``   counter dumps C cycles apart with rates
-``configure FILE [--verify]``      writes and reads back a configuration, or reads it back only
-``exclog [--follow C]``            drains the exception logs, once or every C cycles
-``mdio P PHY REG [VALUE]``         one MDIO read or write
-``trace arm FILE [--reset]``       verifies the configuration and arms, from a core reset with
-                                   ``--reset`` (section 7.1)
-``trace read OUT``                 waits for done and writes the decoded trace
-``trace replay FILE PCAP0 PCAP1``  the simulation side of a comparison (section 7.1)
-``trace compare LAB SIM``          compares two decoded traces (section 7.3)
-``bringup FILE [--steps A-B]``     the steps of section 9.1
-``sweep P FILE``                   the receive sweep of one port
-=================================  ===================================================================
+=====================================  ==================================================================
+Command                                Action
+=====================================  ==================================================================
+``id``                                 session start, ID, cycle count and cycles a wall second
+``read REG``                           one read, by name (``pool2.TIMEOUTS``) or address
+``write REG VALUE``                    one write, refused for an action field without ``--action``
+``dump [--every C] [--count N]``       counter dumps C cycles apart with rates
+``configure FILE [--verify]``          writes and reads back a configuration, or reads it back only
+``exclog [--follow C]``                drains the exception logs, once or every C cycles
+``mdio P PHY REG [VALUE]``             one MDIO read or write
+``trace arm FILE [--reset P0 P1]``     verifies the configuration and arms, with ``--reset`` from a
+                                       core reset and followed by the pcap files P0 and P1 from the
+                                       source (section 7.1)
+``trace read OUT``                     waits for done and writes the decoded trace
+``trace replay FILE PCAP0 PCAP1``      the simulation side of a comparison (section 7.1)
+``trace compare LAB SIM``              compares two decoded traces (section 7.3)
+``bringup FILE [--steps A-B]``         the steps of section 9.1
+``sweep P FILE``                       the receive sweep of one port, with the step and corner of
+``[--step PS --corner NAME]``          the simulated board when given (section 9.2)
+=====================================  ==================================================================
 
 Register names are the block and its index, a dot and the register name: ``global``,
 ``mac0``, ``mac1``, ``pbuf``, ``ingress``, ``flowtable``, ``pool0`` to ``pool3``, ``rp0`` to
@@ -959,24 +1067,48 @@ Module              Contents
 The kit's own tests run in CI against the simulated board and are listed below. Each must
 be seen to fail once on a bad input, as its entry says.
 
-===========================  ======================================================  ==============================
-Test                         Checks                                                  Fails on
-===========================  ======================================================  ==============================
-session after a cut          for a write cut at each n of 1 to 6 into every          no zero bytes sent before the
-                             writable register and a read cut at n 1 and 2, with     token
-                             offload streaming: close, reconnect, session start,
-                             the outcome of section 2.2, USB_BAD_OPCODE grown by
-                             6 - m
-register map                 section 4.3                                             a changed reset value in the
-                                                                                     source
-generator                    ``tools/regmap.py`` against ``doc/registers/*.rst``     a table row changed
-configuration                a file written and read back, each refusal of           a rule out of range, an
-                             section 5.2                                             index collision
-replay                       section 6.2                                             a frame without padding
-time-out and repeat          a USB reset during pipelined reads and a trace          a READ_DATA2 read repeated
-                             readout, each class of section 2.4                      as a plain read
-receive sweep                section 9.2, both readings and corners, a link loss,    a pass rule of "no bad
-                             a short source                                          frames"
-comparison                   a simulation against itself (match), with one verdict   a lost event not marking the
-                             changed (mismatch), with LOST_EVENTS set (incomplete)   result incomplete
-===========================  ======================================================  ==============================
+=====================  ==========================================================  ================================
+Test                   Checks                                                      Fails on
+=====================  ==========================================================  ================================
+session after a cut    for a write cut at each n of 1 to 6 into every writable     no zero bytes sent before the
+                       register and a read cut at n 1 and 2, with offload          token
+                       streaming: close, reconnect, session start, the outcome
+                       of section 2.2, USB_BAD_OPCODE grown by 6 - m. A cut
+                       TIMEOUT_LIMIT at n 3 to 5 with a hang rule and traffic
+                       keeps every pool moving. A cut RX_DELAY fails a later
+                       ``configure --verify`` of a file without ``rx_delay``.
+                       MDIO_CTRL cut after a register-bus reset and after a cut
+                       read writes only the guard value
+register map           section 4.3 on a newly started board                        a changed reset value in the
+                                                                                   source
+generator              ``tools/regmap.py`` against ``doc/registers/*.rst``         a table row changed
+device time            two cycle readings 2 s of wall time apart advance by the    a board that advances only
+                       measured ratio, and a dwell of 76,800 cycles takes its      while bytes are pending
+                       device time whatever the machine load
+configuration          a file written and read back, each refusal and range of     a rule out of range, an index
+                       section 5.2, hang=1 with a limit of 0 refused, a verify     collision
+                       while armed, and the time of writing and reading back
+                       4,096 flow entries within the table of section 8
+replay                 section 6.2, a file with FCS and link type 0x0000_0001      a frame without padding
+                       read with ``--pcap-fcs``, and a file written by
+                       ``pcap.write`` replayed through the board
+time-out and repeat    a USB reset during pipelined reads and a trace readout,     a READ_DATA2 read repeated as a
+                       each class of section 2.4, responses cut between CYCLE_LO   plain read
+                       and CYCLE_HI, after the first record of a drain of four
+                       records (the lost ones reported) and after an FT_COMMAND
+                       cut at n = 2, and two restarts during one offload
+receive sweep          section 9.2: both step readings and every corner against    a pass rule of "no bad frames"
+                       the table, a link loss inside the burst of the center
+                       tap, a stray frame, a short source, and runs one tap
+                       below and at the refusal limit
+capture from a reset   section 7.1 with the arm delayed by 1 ms of device time     an arm before ``core_ready``
+                       after the core reset, the window starting at the first
+                       frame, and a refusal when a MAC counter moved
+bring-up               every step of section 9.1 with an exception rule            step 9 without EXCEPTIONS
+comparison             a simulation against itself (match), with one verdict       a lost event not marking the
+                       changed (mismatch), with words removed and LOST_EVENTS      result incomplete
+                       set (exit 3, and exit 1 with an outcome also changed), a
+                       capture with frames before the reset (no match), and two
+                       simulations with ``rx`` one frame time apart on a
+                       jittered rule (no mismatch)
+=====================  ==========================================================  ================================

@@ -1703,14 +1703,16 @@ The 245 synchronous FIFO moves one byte per usb_clk cycle in one direction at a 
 60 MB/s at most. The bridge receives at that rate. It sends one byte every second cycle,
 30 MB/s, because each strobe is registered at the pin and TXE# is seen only one cycle
 after a byte is offered. A register write costs 7 command bytes and 3 response bytes,
-and a read 3 and 7. With one access outstanding, a read takes about 0.68 us: 117 ns to
+and a read 3 and 7. With one access outstanding, a read takes about 0.61 us: 50 ns to
 receive the command, about 120 ns for the toggle handshake into the bus, 160 ns for four
 bus cycles in the fabric and target, 50 ns for the answer toggle and 233 ns to send the
-response. Register traffic is therefore limited to about 1.5 million accesses a second.
+response. A write takes about 0.55 us, with 117 ns to receive and 100 ns to answer.
+Register traffic is therefore limited to about 1.6 million reads a second.
 
 A full trace of 4,096 words is offloaded as 4,096 frames of 10 bytes, 40,960 bytes,
-which takes 1.4 ms at 30 MB/s if the host keeps TXE# low. Read through registers
-(READ_INDEX and three READ_DATA words) it takes 16,384 accesses, about 11 ms. A live
+which takes 1.4 ms at 30 MB/s if the host keeps TXE# low. Read through registers it
+takes one write of READ_INDEX and three reads a word, because the read of READ_DATA2
+steps the index. That is 12,289 accesses, about 7.5 ms. A live
 stream sustains about 3 million events a second. At line rate with minimum frames and
 four passes the sequencer emits about 19 events per packet, 57 million a second, which
 is more than the capture stores (one per cycle) and far more than the stream carries. A
@@ -1883,30 +1885,32 @@ and it is neither padded nor cut to meet either estimate.
 
 A slot whose engine hangs is busy from its take in cycle t until its forced skip is
 written, in cycle t + L + 1 at the earliest and never before t + 3, so it holds the slot
-for max(L + 2, 4) cycles against the mean occupancy S of an answered descriptor
-(section 9.2). The figures below take L >= 2. With a share h of
-the packets of a pool hanging, the mean occupancy is (1 - h) S + h (L + 2) cycles, and
-line rate needs it at or below the 57-cycle bound. The answered packets must therefore
-keep S <= (57 - h (L + 2)) / (1 - h). A late answer holds its slot until the answer,
-H + 4 cycles, as if it had not timed out. The limit must be at least the longest hold
-time of the rules in use plus 3 (section 4.5.3), so each hung packet costs L + 2 - S cycles
-more than an answered one.
+for max(L + 2, 4) cycles against the mean occupancy S of an answered descriptor (section
+9.2). The figures below take L >= 2. With a share h of the packets of a pool hanging, the
+mean occupancy is (1 - h) S + h (L + 2) cycles, and line rate needs it at or below the
+57-cycle bound. The answered packets must therefore keep S <= (57 - h (L + 2)) / (1 - h).
+A late answer holds its slot until the answer, H + 4 cycles, as if it had not timed out.
+The limit must be at least the longest hold time of the rules in use plus 3 (section
+4.5.3), so each hung packet costs L + 2 - S cycles more than an answered one.
 
 For example, with L = 80 and one packet in 32 hanging, S <= (57 - 82 / 32) / (31 / 32) =
 56.2 cycles, which service_cycles 45 with jitter_mask 0x0E meets (45 + 7 + 4 = 56). The
 mean occupancy is then 56.8 cycles. The pool carries every packet, the timed-out ones as
 skips, and the ports keep line rate, while each hung packet is lost and counted once in
 TIMEOUTS of its pool and EXCEPTIONS of its reorder point. A share of one in 32 at minimum
-frames makes 93,000 timeouts a second in each pool, 372,000 in the four. Each record
-costs three register accesses, the reads of EXC_LOG_DATA0 and EXC_LOG_DATA1 and the write
-of its number to EXC_LOG_POP, and no status read is needed because EXC_LOG_DATA0[31]
-marks a record. Emptying the four logs then takes 1,116,000 accesses a second, about
-three quarters of the 1.5 million that the USB bridge carries (section 9.6), and leaves
-about 384,000 a second for all other register traffic. A run that does not read the logs
-fills them, and EXC_LOG_LOST counts the rest. This
-example rests on the arithmetic above, and the queue model of section 9.2 has no hung
-slots. The full-length run ``full_rate_64_hang`` with this setting is its check
-(Verification, sections 4.2 and 6.9).
+frames makes 93,000 timeouts a second in each pool, 372,000 in the four. Each record costs
+three register accesses, the reads of EXC_LOG_DATA0 and EXC_LOG_DATA1 and the write of its
+number to EXC_LOG_POP, 1.78 us of bridge time (section 9.6), and no status read is needed
+because EXC_LOG_DATA0[31] marks a record. Emptying the four logs would take 1,116,000
+accesses and 0.66 s of bridge time every second. The host cannot keep that pace. A pop
+numbers its record modulo 4, so the host keeps at most three records of a pool in flight
+to know after a lost response which pops ran (Lab Kit, section 8). It then drains at most
+12 records per USB round trip, 12,000 to 96,000 a second for round trips of 1 ms to 125
+us. At this share of hung packets the logs therefore fill, and EXC_LOG_LOST counts the
+rest, while TIMEOUTS of each pool stays exact. A run that does not read the logs fills
+them the same way. This example rests on the arithmetic above, and the queue model of
+section 9.2 has no hung slots. The full-length run ``full_rate_64_hang`` with this setting
+is its check (Verification, sections 4.2 and 6.9).
 
 A hung packet also holds the tags of the later packets of its flow. They pass their pools
 and wait at the reorder point of the hung pass until the forced skip arrives, up to L
@@ -1934,7 +1938,9 @@ assumed 8M x 32 SDR device of the 166 MHz grade at CAS latency 3 (section 5.3). 
 bridge is an FT232H-style 245 synchronous FIFO at 60 MHz. The ECP5 figures are those of
 speed grade 8.
 
-The FPGA and board figures that several budgets share are given below. The cell figures
+The FPGA and board figures that several budgets share are given below. The delay step
+is read as 25 ps, and section 10.5 infers about 46 ps from the USB input figures, so the
+budgets that depend on it are given at both readings. The cell figures
 are the lowest and highest of the Project Trellis timing database for speed grade 8
 (cells IOLOGIC and PIO). That database leaves out the clock network and the board load,
 so the clock skew and duty-cycle figures stand for the network, from the PLL to the I/O
@@ -1943,7 +1949,7 @@ cells, and a budget adds the load where it matters.
 ================================================  ================  =======
 Figure                                            Value             Source
 ================================================  ================  =======
-DELAYG and DELAYF delay step                      25 ps             (A)
+DELAYG and DELAYF delay step                      25 ps or 46 ps    (A)
 Primary clock skew, I/O cells in one bank         0.15 ns           (A)
 Primary clock skew, I/O cells in two banks        0.40 ns           (A)
 Duty-cycle error of a PLL clock at the I/O cells  0.10 ns           (A)
@@ -1994,15 +2000,16 @@ of the whole design.
 
 The PHY launches data centered between the edges of RXC. Each RXC is on a PCLK ball and
 drives its IDDRX1F cells through the primary clock network, and RXD and RX_CTL pass a
-DELAYG of 39 taps. That is the delay of the SCLK_CENTERED setting, which the ECP5
-centered-receive figures assume, given as a tap count so that nextpnr programs it
-(section 10.1). Without it the data would reach the registers 0.98 ns (A) earlier
-against the clock, and the margins below would become 1.56 ns of setup and -0.40 ns of
-hold. The PHY figure is the minimum TsetupT and TholdT of RGMII v2.0 for a transmitter
-with integrated delay, 1.2 ns, as the KSZ9031RNX data sheet lists them (section 7.1,
-RGMII Timing, Table 7-1). RXC and its data lines share one bank, and the centered-receive
-figure includes the clock path from the PCLK ball, so no skew of section 10.1 is added.
-The budget for both ports is given below.
+DELAYF whose delay D is the tap count of RX_DELAY of the port (Interface specification,
+MAC window). The DELAYF is loaded with 27 taps at configuration and again by LOADN at
+power-on. The MAC steps it from rb_clk, which runs while RXC is absent, one tap in six bus
+cycles, so any move ends within 31 us. The PHY figure is the minimum TsetupT and TholdT
+of RGMII v2.0 for a transmitter with integrated delay, 1.2 ns, as the KSZ9031RNX data
+sheet lists them (section 7.1, RGMII Timing, Table 7-1). RXC and its data lines share one
+bank, and the centered-receive figure includes the clock path from the PCLK ball, so no
+skew of section 10.1 is added. The budget below holds for both ports at the delay of the
+SCLK_CENTERED setting, 39 taps of 25 ps (0.98 ns), for which the ECP5 centered-receive
+figure is given.
 
 +--------------------------------------------------------+------------+-----------+
 | Item                                                   | Setup (ns) | Hold (ns) |
@@ -2013,8 +2020,87 @@ The budget for both ports is given below.
 +--------------------------------------------------------+------------+-----------+
 | ECP5 GDDRX1 receive, centered, PCLK clock input (A)    | -0.52      | -0.52     |
 +--------------------------------------------------------+------------+-----------+
-| Margin                                                 | 0.58       | 0.58      |
+| Margin at D = 0.98 ns                                  | 0.58       | 0.58      |
 +--------------------------------------------------------+------------+-----------+
+
+Any other delay D moves the data against the clock by D - 0.98 ns and leaves 1.56 - D ns
+of setup and D - 0.40 ns of hold margin. The window 0.40 ns <= D <= 1.56 ns holds taps 16
+to 62 at 25 ps and taps 9 to 33 at 46 ps, so the 39 taps of release 2.0 fail setup at
+46 ps, and taps 16 to 33 fit both readings. The worst margin over both readings is the
+hold margin at 25 ps, 25n - 400 ps, or the setup margin at 46 ps, 1,560 - 46n ps. It is
+largest where the two are equal, at n = 27.6. 27 taps leave 275 and 318 ps and 28 taps
+leave 300 and 272 ps, so the reset value of RX_DELAY is 27. The margins at both counts and
+both readings are given below.
+
+=====  ======  =========  ================  ===============
+Taps   Step    D (ns)     Setup margin      Hold margin
+=====  ======  =========  ================  ===============
+39     25 ps   0.98       0.58 ns           0.58 ns
+39     46 ps   1.79       -0.23 ns          1.39 ns
+27     25 ps   0.68       0.89 ns           0.28 ns
+27     46 ps   1.24       0.32 ns           0.84 ns
+=====  ======  =========  ================  ===============
+
+Once the step of the fitted part is known, the delay can be moved to the middle of the
+window that a sweep of RX_DELAY finds. A move of the delay while a frame arrives can
+corrupt that frame, so the delay is changed while the port is idle, or the frames of that
+time are not counted.
+
+The simulation models the eye at the IDDRX1F cells. The DELAYF model delays each line by
+the taps times a step given at run time (``+delay_step_ps``, 25 ps by default), and the
+IDDRX1F model takes a random bit at an edge whose data changed less than 0.31 ns before it
+or less than 0.20 ns after it (section 10.1). The simulation has no pad or clock-network
+delay, so the lag L of RXC after each data change in the PHY model stands for the PHY, the
+board and the FPGA clock path together. The clock path is taken as 1.03 ns longer than the
+data path at zero taps, which centers the eye of the nominal corner at 0.975 ns, the
+39 taps of 25 ps for which the centered figure is given. The PHY holds its data at least
+1.2 ns on either side of an RXC edge, so a change falls 1.2 to 2.8 ns before the next edge
+of the 4 ns half period, and the board skew widens that to 1.1 to 2.9 ns. The three
+corners of the simulated board are given below.
+
+==========  ==================================  ============
+Corner      Data change before RXC, PHY pins    L (ns)
+==========  ==================================  ============
+Late data   1.1 ns                              2.13
+Nominal     2.0 ns                              3.03
+Early data  2.9 ns                              3.93
+==========  ==================================  ============
+
+A frame is received whole when L - 3.80 ns <= D <= L - 0.31 ns, because every change
+then reaches the register outside the setup and hold window of its edges. When
+L + 0.20 ns <= D <= L + 3.69 ns every edge takes the data of the half period before, so
+each byte is made of the high nibble of one byte and the low nibble of the next. The
+preamble still reads 0x55, but the SFD does not appear, so no frame starts and neither
+good nor errored frames are counted. At the taps between and beyond those two ranges a
+change meets the setup and hold window, and frames are lost or fail their FCS. The taps
+of each range are given below. A sweep that sends a few frames at each tap and counts
+them finds exactly these taps in simulation.
+
+==========  ======  ====================  ==========================
+Corner      Step    Frames received       Nibble-shifted, no frame
+==========  ======  ====================  ==========================
+Late data   25 ps   0 to 72               94 to 127
+Late data   46 ps   0 to 39               51 to 126
+Nominal     25 ps   0 to 108              none
+Nominal     46 ps   0 to 59               71 to 127
+Early data  25 ps   6 to 127              none
+Early data  46 ps   3 to 78               90 to 127
+==========  ======  ====================  ==========================
+
+Every row receives frames at the reset value of 27 taps. The simulated windows are wider
+than the budget window because the models carry no jitter, duty-cycle error or clock
+uncertainty, which the centered-receive figure includes. They show where the windows lie
+and that a sweep finds them, not the margin of the hardware.
+
+The MAC unit testbench runs in the model view at 25 ps and in the wrapper view at 46 ps,
+both at the nominal corner. Four further runs step RX_DELAY over every tap at the late and
+early corners, at each step, and must find the table above and receive frames at the
+reset value. A fifth run holds 80 taps at the late corner and 46 ps, in the
+nibble-shifted range, and must fail on its frames. The same testbench packs the pin cells
+and checks that every RX line has a DELAYF loaded with 27 taps whose LOADN, MOVE and
+DIRECTION are driven by logic. The top-level testbench runs at the nominal corner and at
+25 ps. It leaves the SDRAM data lines undelayed, because its SDRAM model already includes
+the read delay at the load value of section 10.4.
 
 10.3 RGMII transmit
 ~~~~~~~~~~~~~~~~~~~
