@@ -713,6 +713,65 @@ words have left the ring. TRACE_STATUS[3] and [4] must equal the matches of the 
 word, and TRACE_STATUS[2] must be set after a sequence capture. Trigger 2 left at its reset
 value has a zero mask and matches every word.
 
+2.10 Captures replayed
+======================
+
+A ``replay`` statement reads a pcap capture at the start of traffic and sends its frames
+on one port by the rules of the Lab Kit Specification, section 6.2. A frame without FCS
+shorter than 60 bytes is padded with zeros to 60 bytes, a frame with FCS is sent as
+captured, and the PHY model keeps the preamble and the 12-byte gap. Each frame is due at
+the start of traffic plus the statement's ``start`` and the offset of its timestamp from
+the first record. The reference model takes every frame as sent, after padding. A frame
+under 64 bytes with its FCS is a runt, one over 1,518 bytes (1,522 with a VLAN tag) a
+giant, and one with a wrong FCS an FCS error, so each is predicted as a drop by the MAC
+and counted there. A frame that is both a runt and a bad FCS counts twice in the MAC,
+which the model does not give, and is refused with an error.
+
+Captured frames carry no record number, so an egress frame is matched to its record by
+its bytes, and of equal frames the earliest still unsent is taken. The frame must then be
+predicted for that port, and it must follow the earlier frames of its flow and ingress
+port, as in section 2. Frames predicted to leave and still missing after the drain fail
+the run, and so does a capture frame still queued at the end of the traffic window. Every
+egress frame is also written with its FCS to ``<case>.<view>.egress0.pcap`` and
+``egress1.pcap`` in the run folder, with the link-type word 0x2400_0001, and the files are
+read back at the end. They must hold exactly the frames that the PHY models took from
+each port, in order.
+
+``tools/pcapgen.py`` writes the two captures of ``ci_replay``, listed below. The flows are
+those of ``top_flows.inc``, and the case adds rules of 4 to 131 cycles for a0 and b0, so
+that the 64-byte frames of a burst, 34 core cycles apart, finish out of order in every
+pool.
+
+=================  ======  =============================================================
+Capture            Frames  Content
+=================  ======  =============================================================
+``replay_p0``      48      no FCS and nanosecond stamps. The first frame is 54 bytes long,
+                           22 are padded, and frames 30 to 37 (a0) share one stamp
+``replay_p1``      48      FCS kept and microsecond stamps, 5 runts of 48 to 59 bytes with
+                           a good FCS, 5 frames with a bad FCS and eight 64-byte frames of
+                           b0 within 0.7 us
+=================  ======  =============================================================
+
+In both views the case passed with the cycle traces identical (27,378 cycles), in 23 and
+26 seconds. Of the 96 frames, 10 were dropped by the MAC as predicted and 86 of 86 left
+on their ports, in flow order, and equal to the egress files. Each reorder point stored
+3.5 to 7.0 percent of its arrivals, above the case minimum of 2 percent. With the padding
+removed from every padded frame on its way to the PHY model and left in the prediction,
+the case failed as listed below.
+
+=====================================  ===================  ==========================================
+Check                                  Without the plant    With the plant
+=====================================  ===================  ==========================================
+Frames out of those expected           86 of 86             64 of 86, ``22 frames missing in all``
+Drain                                  empty                ``22 frames still expected after the
+                                                            drain time of 200 us``
+Counters (IN FRAMES0, EG SENT0/1)      exact                ``in.frames0 = 26, expected 48..48``,
+                                                            ``eg.sent1 = 23, expected 41..41``
+Result                                 ``PASS ci_replay``   ``FAIL ci_replay (58 errors)``
+=====================================  ===================  ==========================================
+
+The 22 frames sent short are the padded frames of port 0, which the MAC took as runts.
+
 ----------------
 3 Scenario files
 ----------------
@@ -744,6 +803,8 @@ Statement                                 Meaning
 ``traffic port= load= sizes=``            traffic of one port: load in percent of line rate, sizes as a
                                           list or a range, ``flows=``, ``errors=fcs:p,runt:p,...``,
                                           ``start=`` and ``stop=``
+``replay port= file= start=``            a pcap capture replayed as the traffic of one port from
+                                          ``start`` after traffic starts (section 2.10)
 ``ppm port= start= end=``                 receive clock offset drifting over the traffic window
 ``honor_pause port= value=``              whether the partner obeys the design's PAUSE
 ``background_reads``, ``trace_offload``   counter reads and the trace stream during traffic
@@ -829,7 +890,7 @@ bench takes no action. A loss always ends after its ``for=`` time.
 4.1 CI cases
 ============
 
-The 39 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
+The 40 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
 with the cycle traces compared. The last column names the finding of the design review
 that the case covers.
 
@@ -945,6 +1006,10 @@ Case                         What it checks                                     
 ``ci_trace_both``            TRIG_MODE 3: only a word that matches both triggers fires
 ``ci_trace_sequence``        TRIG_MODE 4: trigger 2 words before the first step do not
                              fire, the first after it does, first step in TRACE_STATUS
+``ci_replay``                a capture without FCS on port 0 and one with FCS on port 1,
+                             padding, runts, bad FCS and bursts below the minimum gap,
+                             every egress frame predicted in bytes, port and flow order
+                             (section 2.10)
 ===========================  =============================================================  ==============
 
 The top-level bench does not cover DR-11 and DR-12 (timing and resources), and covers DR-2
@@ -2189,8 +2254,9 @@ Option                      Effect
                             folder)
 ``--rx0 FILE``              capture replayed on port 0 from simulated time 0
 ``--rx1 FILE``              capture replayed on port 1 from simulated time 0
-``--corner C``              ``typical``, ``early`` or ``late``: RXC 2.0, 1.2 or 2.8 ns after
-                            the data of both PHYs
+``--rx-tap-step PS``        DELAYF step of 25 or 46 ps (``+delay_step_ps``, 25)
+``--rx-corner NAME``        receive-eye corner of both PHY models, ``late``, ``nominal`` or
+                            ``early`` (Specification, section 10.2), ``nominal`` by default
 ``--time-limit T``          stop at simulated time T (``us``, ``ms``, ``s``), exit status 3
 ``--wall-limit S``          stop after S seconds of run time, exit status 3
 ``--poll-steps N``          loop steps between socket passes (4,096)
@@ -2221,18 +2287,21 @@ or ``error``. The commands are listed below.
 ========================  =======================================================================
 Command                   Answer and effect
 ========================  =======================================================================
-``time``                  ``time_ps`` simulated time and ``core_cycles`` rising edges of
-                          clk_core counted by the board since time 0
+``time``                  ``ok PS CYCLES``, simulated time and rising edges of clk_core
+                          counted by the board since time 0, then both again as
+                          ``time_ps`` and ``core_cycles``
 ``rx P FILE``             queues a capture for port P behind the frames already queued, and
                           gives its frames, those with a bad FCS and those padded
 ``frames P N BYTES``      queues N good frames of BYTES bytes (64 to 1,518, FCS included) on
                           port P, TCP from 10.P.0.1:1024 to 10.0.1.1:80
 ``link P up|down``        link of the PHY of port P, in-band status and MDIO register 1
 ``clock P stop|start``    receive clock of the PHY of port P
-``rx_stats P``            frames queued, pending and sent towards the design, frames cut,
-                          PAUSE sent, bad FCS, padded, link and clock state, egress frames
-                          written, PAUSE frames received and frames lost to a link that was
-                          down
+``rx_stats P``            ``ok SENT GOOD BAD PENDING``, data frames sent towards the design
+                          (a runt, giant, bad FCS, RX_ER or cut frame counts as bad) and
+                          frames still queued, then by name frames queued, pending and sent,
+                          frames cut, PAUSE sent, bad FCS, padded, link and clock state,
+                          egress frames written, PAUSE frames received and frames lost to a
+                          link that was down
 ``errors``                errors reported by the models since time 0
 ``quit``                  stops the board after the answer
 ========================  =======================================================================
@@ -2244,7 +2313,8 @@ The board reads classic pcap files with the nanosecond magic 0xA1B2_3C4D or the
 microsecond magic, in either byte order, and only the Ethernet link type. The FCS bits of
 the link-type word (bits [31:28] give the FCS length in 16-bit words when bit 26 is set,
 PCAP Capture File Format, section "LinkType and additional information") tell whether
-the frames carry their FCS. A frame without FCS shorter than 60 bytes is padded with
+the frames carry their FCS, and bit 26 with any length other than 2 is refused. A file
+with bit 26 clear is read as frames without FCS. A frame without FCS shorter than 60 bytes is padded with
 zeros to 60 bytes, and the PHY model appends the FCS. A frame with FCS is sent as
 captured, runts and bad FCS included. A record cut by the snapshot length, a truncated
 file or another link type is refused with an ``error`` answer. Each frame keeps its
@@ -2269,6 +2339,7 @@ Capture                   Frames  Content
 ``board_errors_p0``       40      every fifth frame a 44-byte runt with a good FCS, every fifth
                                   a frame with its FCS inverted
 ``board_nofcs_p0``        40      no FCS, every second frame 42 to 58 bytes long
+``replay_p0/p1``          48      the captures of ``ci_replay`` (section 2.10)
 ========================  ======  =============================================================
 
 7.4 Smoke test
@@ -2285,7 +2356,13 @@ capture and at most 20 us more. Each egress file must then hold exactly the good
 of programmed flows for its port, counted from the captures by the script, and
 TX_FRAMES and TX_PAUSE_FRAMES of each MAC must advance by the data and PAUSE frames
 written. After the traffic the script drops the link of port 0 and stops the receive
-clock of port 1 and waits for each to return in LINK_STATUS. It closes the data socket
+clock of port 1 and waits for each to return in LINK_STATUS. The board runs at the late
+corner and 46 ps, where RX_DELAY 80 lies in the nibble-shifted taps, so with RX_DELAY of
+port 0 at 80 eight test frames must leave no frame at either egress, and RX_DELAY then
+returns to 27. The answers of ``time`` and ``rx_stats`` must give their fields in the
+order of section 7.2, with SENT equal to GOOD plus BAD, and ``--rx-tap-step 30``,
+``--rx-corner typical`` and the retired ``--corner`` must each stop the board with exit
+status 2. It closes the data socket
 with a command cut short, and the next session must read its own token and ID. The
 models must report no error. Every wait is bounded by 120 seconds, and a board that
 exits, a socket that times out or a count that differs fails the test with a message.
@@ -2316,9 +2393,8 @@ expected at each egress (``timed out after 20.0 s waiting for ... egress frames 
 
 The board does not model the following.
 
-* The receive eye. The DELAYF and IDDRX1F models pass data without delay or checks, so
-  ``--corner`` moves the RXC edge of the PHY models but changes no captured bit, and a
-  sweep of the receive delay finds every tap passing.
+* Receive jitter, duty-cycle error and pad delay. The eye is that of the Specification,
+  section 10.2, set by ``--rx-corner`` and ``--rx-tap-step``, and wider than the budget.
 * The FCS value of a frame captured with a bad FCS. The PHY model sends the correct FCS
   with its last byte inverted in four bits, which the MAC counts as an FCS error like
   the captured value.
