@@ -2357,9 +2357,10 @@ of programmed flows for its port, counted from the captures by the script, and
 TX_FRAMES and TX_PAUSE_FRAMES of each MAC must advance by the data and PAUSE frames
 written. After the traffic the script drops the link of port 0 and stops the receive
 clock of port 1 and waits for each to return in LINK_STATUS. The board runs at the late
-corner and 46 ps, where RX_DELAY 80 lies in the nibble-shifted taps, so with RX_DELAY of
-port 0 at 80 eight test frames must leave no frame at either egress, and RX_DELAY then
-returns to 27. The answers of ``time`` and ``rx_stats`` must give their fields in the
+corner and 46 ps by default. RX_DELAY of port 0 is then set to a tap in the
+nibble-shifted range of the corner and step (80 there), eight test frames must leave no
+frame at either egress, and RX_DELAY returns to 27. At the nominal and early corners at
+25 ps, which have no such range, the test fails. The answers of ``time`` and ``rx_stats`` must give their fields in the
 order of section 7.2, with SENT equal to GOOD plus BAD, and ``--rx-tap-step 30``,
 ``--rx-corner typical`` and the retired ``--corner`` must each stop the board with exit
 status 2. It closes the data socket

@@ -47,12 +47,10 @@ static bool parse_time(const std::string& text, simtime_t& value) {
   return true;
 }
 
-bool corner_clock_delay(const std::string& corner, simtime_t& delay) {
-  // The early and late corners put the RXC edge 1.2 ns from either data edge,
-  // the least data-valid time of the PHY (Specification, section 10.2).
-  if (corner == "typical") delay = 2000 * PS;
-  else if (corner == "early") delay = 1200 * PS;
-  else if (corner == "late") delay = 2800 * PS;
+bool rx_corner_of(const std::string& name, RgmiiPhy::RxCorner& corner) {
+  if (name == "late") corner = RgmiiPhy::RX_LATE_DATA;
+  else if (name == "nominal") corner = RgmiiPhy::RX_NOMINAL;
+  else if (name == "early") corner = RgmiiPhy::RX_EARLY_DATA;
   else return false;
   return true;
 }
@@ -78,13 +76,20 @@ bool parse_board_options(int argc, char** argv, BoardOptions& options, std::stri
       options.egress_dir = value;
     } else if (option == "--rx0" || option == "--rx1") {
       options.rx_file[option == "--rx1"] = value;
-    } else if (option == "--corner") {
-      simtime_t delay;
-      if (!corner_clock_delay(value, delay)) {
-        message = "--corner " + value + ": typical, early or late";
+    } else if (option == "--rx-tap-step") {
+      long step = std::strtol(value.c_str(), &end, 10);
+      if (*end || (step != 25 && step != 46)) {
+        message = "--rx-tap-step " + value + ": 25 or 46 (ps)";
         return false;
       }
-      options.corner = value;
+      options.rx_tap_step_ps = int(step);
+    } else if (option == "--rx-corner") {
+      RgmiiPhy::RxCorner corner;
+      if (!rx_corner_of(value, corner)) {
+        message = "--rx-corner " + value + ": late, nominal or early";
+        return false;
+      }
+      options.rx_corner = value;
     } else if (option == "--time-limit") {
       if (!parse_time(value, options.time_limit)) {
         message = "--time-limit " + value + ": a time with its unit (ns, us, ms, s)";
@@ -321,6 +326,7 @@ class Board {
   struct ReplayStats {
     uint64_t queued = 0, bad_fcs = 0, padded = 0, test_frames = 0;
   } replay_stats_[2];
+  uint64_t sent_good_[2] = {0, 0}, sent_bad_[2] = {0, 0};
   uint32_t next_frame_id_ = 1;
   Random random_{7601};
 
@@ -336,10 +342,17 @@ class Board {
 
 Board::Board(VerilatedContext* context, const BoardOptions& options)
     : context_(context), top_(new Vsfc_top(context, "TOP")), options_(options) {
-  simtime_t delay = 2000 * PS;
-  corner_clock_delay(options.corner, delay);
+  RgmiiPhy::RxCorner corner = RgmiiPhy::RX_NOMINAL;
+  rx_corner_of(options.rx_corner, corner);
   for (int p = 0; p < 2; p++) {
-    phy_[p].rx_clock_delay = delay;
+    phy_[p].set_rx_corner(corner);
+    phy_[p].on_sent = [this](int port, const PhyTxItem& item, simtime_t, simtime_t, bool complete, bool) {
+      if (item.control) return;
+      size_t wire = item.data.size() + 4;
+      bool vlan = item.data.size() >= 14 && item.data[12] == 0x81 && item.data[13] == 0x00;
+      bool good = complete && !item.bad_fcs && item.rx_er_at < 0 && wire >= 64 && wire <= (vlan ? 1522u : 1518u);
+      (good ? sent_good_ : sent_bad_)[port]++;
+    };
     phy_[p].source = [this, p](simtime_t now, PhyTxItem& item) {
       if (replay_[p].empty() || replay_[p].front().due > now) return false;
       item = std::move(replay_[p].front().item);
@@ -509,8 +522,11 @@ std::string Board::command(const std::string& line) {
     return true;
   };
 
+  // The answers give the fields of the command table in order, and then the
+  // same and further fields by name for scripts.
   if (verb == "time")
-    return strprintf("ok time_ps=%llu core_cycles=%llu", (unsigned long long)now_, (unsigned long long)core_cycles_);
+    return strprintf("ok %llu %llu time_ps=%llu core_cycles=%llu", (unsigned long long)now_,
+                     (unsigned long long)core_cycles_, (unsigned long long)now_, (unsigned long long)core_cycles_);
   if (verb == "quit") {
     quit_ = true;
     return "ok quit";
@@ -545,9 +561,12 @@ std::string Board::command(const std::string& line) {
     if (!take_port()) return "error usage: rx_stats P";
     const RgmiiPhy::Stats& s = phy_[port].stats;
     const ReplayStats& r = replay_stats_[port];
-    return strprintf("ok rx_stats %d queued=%llu pending=%zu sent=%llu cut=%llu pause_sent=%llu bad_fcs=%llu "
+    uint64_t sent = sent_good_[port] + sent_bad_[port];
+    return strprintf("ok %llu %llu %llu %zu queued=%llu pending=%zu sent=%llu cut=%llu pause_sent=%llu bad_fcs=%llu "
                      "padded=%llu link=%s clock=%s egress=%llu pause_received=%llu lost=%llu",
-                     port, (unsigned long long)r.queued, replay_[port].size(), (unsigned long long)s.sent_frames,
+                     (unsigned long long)sent, (unsigned long long)sent_good_[port],
+                     (unsigned long long)sent_bad_[port], replay_[port].size(),
+                     (unsigned long long)r.queued, replay_[port].size(), (unsigned long long)sent,
                      (unsigned long long)s.sent_cut, (unsigned long long)s.sent_pause, (unsigned long long)r.bad_fcs,
                      (unsigned long long)r.padded, phy_[port].link() ? "up" : "down",
                      phy_[port].clock_running() ? "running" : "stopped", (unsigned long long)egress_[port].frames(),
@@ -605,8 +624,8 @@ int Board::run() {
       return 2;
     }
   }
-  std::printf("sfc_board listening data %d control %d corner %s\n", options_.port, options_.port + 1,
-              options_.corner.c_str());
+  std::printf("sfc_board listening data %d control %d rx corner %s tap step %d ps\n", options_.port,
+              options_.port + 1, options_.rx_corner.c_str(), options_.rx_tap_step_ps);
 
   auto wall_start = std::chrono::steady_clock::now();
   top_->rst_btn_n = 0;
@@ -656,8 +675,9 @@ int main(int argc, char** argv) {
   std::string message;
   if (!parse_board_options(argc, argv, options, message)) {
     std::fprintf(stderr, "sfc_board: %s\n"
-                 "usage: sfc_board [--port N] [--egress DIR] [--rx0 FILE] [--rx1 FILE] [--corner typical|early|late]\n"
-                 "                 [--time-limit T] [--wall-limit SECONDS] [--poll-steps N]\n", message.c_str());
+                 "usage: sfc_board [--port N] [--egress DIR] [--rx0 FILE] [--rx1 FILE] [--rx-tap-step 25|46]\n"
+                 "                 [--rx-corner late|nominal|early] [--time-limit T] [--wall-limit SECONDS]\n"
+                 "                 [--poll-steps N]\n", message.c_str());
     return 2;
   }
   std::setvbuf(stdout, nullptr, _IOLBF, 0);
@@ -666,8 +686,13 @@ int main(int argc, char** argv) {
   std::signal(SIGPIPE, SIG_IGN);
   errors().set_limit(200);
 
+  // The DELAYF models take their step from a plusarg when they start.
+  std::vector<std::string> words(argv, argv + argc);
+  words.push_back(strprintf("+delay_step_ps=%d", options.rx_tap_step_ps));
+  std::vector<const char*> plusargs;
+  for (const auto& word : words) plusargs.push_back(word.c_str());
   auto context = std::make_unique<VerilatedContext>();
-  context->commandArgs(argc, argv);
+  context->commandArgs(int(plusargs.size()), plusargs.data());
   context->timeunit(-12);
   context->timeprecision(-12);
   Board board(context.get(), options);

@@ -9,13 +9,15 @@
 #include <string>
 #include <vector>
 
+#include "rgmii_phy.h"
 #include "tb_common.h"
 
 struct BoardOptions {
   int port = 7601;
   std::string egress_dir = ".";
   std::string rx_file[2];
-  std::string corner = "typical";
+  int rx_tap_step_ps = 25;           // DELAYF step, +delay_step_ps of the run
+  std::string rx_corner = "nominal";
   simtime_t time_limit = NEVER;      // simulated
   double wall_limit = 0;             // seconds, 0 for none
   uint64_t poll_steps = 4096;
@@ -24,8 +26,8 @@ struct BoardOptions {
 // Returns false with `message` on an unknown option or a bad value
 bool parse_board_options(int argc, char** argv, BoardOptions& options, std::string& message);
 
-// PHY clock delay of RGMII-ID at each board corner
-bool corner_clock_delay(const std::string& corner, simtime_t& delay);
+// Receive-eye corner of the PHY model by its name (late, nominal, early)
+bool rx_corner_of(const std::string& name, RgmiiPhy::RxCorner& corner);
 
 // ----------------------------------------------------------------------------
 // Sockets

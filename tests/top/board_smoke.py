@@ -40,6 +40,9 @@ def mac(port, offset):
 MAC_TX_FRAMES = 0x014
 MAC_TX_PAUSE_FRAMES = 0x018
 MAC_LINK_STATUS = 0x01C
+MAC_RX_DELAY = 0x044
+RX_DELAY_BUSY = 1 << 31
+RX_DELAY_RESET = 27
 
 
 def pool(index, offset):
@@ -74,7 +77,8 @@ class Board:
         os.makedirs(args.out, exist_ok=True)
         self.log_path = os.path.join(args.out, "board.log")
         self.log = open(self.log_path, "w")
-        command = [args.board, "--port", str(self.port), "--egress", args.out, "--wall-limit", str(args.wall_limit)]
+        command = [args.board, "--port", str(self.port), "--egress", args.out, "--wall-limit", str(args.wall_limit),
+                   "--rx-tap-step", str(args.rx_tap_step), "--rx-corner", args.rx_corner]
         self.process = subprocess.Popen(command, stdout=self.log, stderr=subprocess.STDOUT)
         self.wait_for(lambda: "listening" in open(self.log_path).read(), "the board to listen")
         self.control = socket.create_connection(("127.0.0.1", self.port + 1), timeout=self.timeout)
@@ -389,8 +393,56 @@ def replay(board, args, plan, programmed):
     traffic(board, args, expected, " and ".join(os.path.basename(capture) for capture, _ in plan))
 
 
+def refused_options(args):
+    """Values outside section 1.2 of the lab kit stop the board with status 2."""
+    for option, value in (("--rx-tap-step", "30"), ("--rx-corner", "typical"), ("--corner", "late")):
+        result = subprocess.run([args.board, option, value], capture_output=True, text=True, timeout=args.timeout)
+        if result.returncode != 2:
+            raise SmokeFailure(f"{option} {value} gave exit status {result.returncode}, 2 expected")
+        print(f"{option} {value} refused: {result.stderr.splitlines()[0]}")
+
+
+def positional(board):
+    """time and rx_stats give the fields of the command table in order."""
+    words = board.command("time").split()
+    named = dict(word.split("=", 1) for word in words if "=" in word)
+    if words[1:3] != [named.get("time_ps"), named.get("core_cycles")]:
+        raise SmokeFailure(f"time answered '{' '.join(words)}', not ok PS CYCLES")
+    for port in (0, 1):
+        words = board.command(f"rx_stats {port}").split()
+        named = dict(word.split("=", 1) for word in words if "=" in word)
+        sent, good, bad, pending = (int(word) for word in words[1:5])
+        if sent != good + bad or sent != int(named["sent"]) or pending != int(named["pending"]):
+            raise SmokeFailure(f"rx_stats {port} answered '{' '.join(words)}', not ok SENT GOOD BAD PENDING")
+        print(f"rx_stats {port}: {sent} sent, {good} good, {bad} bad, {pending} pending")
+
+
+# A tap inside the nibble-shifted range of each corner and step that has one
+# (Specification, section 10.2)
+SHIFTED_TAP = {("late", 25): 110, ("late", 46): 80, ("nominal", 46): 100, ("early", 46): 110}
+
+
+def nibble_shift(board, args):
+    """A tap in the nibble-shifted range of the board's corner and step starts no frame."""
+    tap = SHIFTED_TAP.get((args.rx_corner, args.rx_tap_step))
+    if tap is None:
+        raise SmokeFailure(f"no nibble-shifted tap at the {args.rx_corner} corner and {args.rx_tap_step} ps, "
+                           f"so the eye model cannot be checked")
+    port, count = 0, 8
+    board.write(mac(port, MAC_RX_DELAY), tap)
+    board.poll(mac(port, MAC_RX_DELAY), RX_DELAY_BUSY, 0, f"RX_DELAY of port {port} at tap {tap}")
+    sent = int(board.command_ok(f"rx_stats {port}")["sent"])
+    board.command_ok(f"frames {port} {count} 128")
+    board.wait_for(lambda: int(board.command_ok(f"rx_stats {port}")["sent"]) >= sent + count,
+                   f"port {port} to send {count} frames")
+    traffic(board, args, [0, 0], f"{count} frames at tap {tap}")
+    board.write(mac(port, MAC_RX_DELAY), RX_DELAY_RESET)
+    board.poll(mac(port, MAC_RX_DELAY), RX_DELAY_BUSY, 0, f"RX_DELAY of port {port} back at {RX_DELAY_RESET}")
+
+
 def run(args):
     started = time.monotonic()
+    refused_options(args)
     board = Board(args)
     try:
         # ---- session and identity
@@ -438,6 +490,9 @@ def run(args):
             expected[TEST_FLOWS[port]["egress"]] += count
         traffic(board, args, expected, "test frames")
 
+        positional(board)
+        nibble_shift(board, args)
+
         # ---- link and receive clock lost and back
         for port, verb, down, up, bit in ((0, "link", "down", "up", 1), (1, "clock", "stop", "start", 2)):
             board.command_ok(f"{verb} {port} {down}")
@@ -476,6 +531,8 @@ def main():
     parser.add_argument("--pair", nargs=2, help="replayed on port 0 and port 1 together")
     parser.add_argument("--extra", nargs="*", default=[], help="replayed on port 0 after it")
     parser.add_argument("--port", type=int, default=0)
+    parser.add_argument("--rx-tap-step", type=int, default=46, choices=(25, 46))
+    parser.add_argument("--rx-corner", default="late", choices=("late", "nominal", "early"))
     parser.add_argument("--timeout", type=float, default=120.0, help="bound of every wait, seconds")
     parser.add_argument("--wall-limit", type=float, default=600.0, help="run time of the board, seconds")
     parser.add_argument("--idle", type=float, default=2.0, help="idle time between the two time commands")
