@@ -749,11 +749,12 @@ Capture            Frames  Content
                            22 are padded, and frames 30 to 37 (a0) share one stamp
 ``replay_p1``      48      FCS kept and microsecond stamps, 5 runts of 48 to 59 bytes with
                            a good FCS, 5 frames with a bad FCS and eight 64-byte frames of
-                           b0 within 0.7 us
+                           b0 stamped within 1 us
 =================  ======  =============================================================
 
-In both views the case passed with the cycle traces identical (27,378 cycles), in 23 and
-26 seconds. Of the 96 frames, 10 were dropped by the MAC as predicted and 86 of 86 left
+In both views the case passed with the cycle traces identical (27,378 cycles), in 17.3
+and 18.5 seconds of a CI run at two jobs (``make -C tests/top ci JOBS=2``, 120 passed and
+0 failed in 25.0 minutes). Of the 96 frames, 10 were dropped by the MAC as predicted and 86 of 86 left
 on their ports, in flow order, and equal to the egress files. Each reorder point stored
 3.5 to 7.0 percent of its arrivals, above the case minimum of 2 percent. With the padding
 removed from every padded frame on its way to the PHY model and left in the prediction,
@@ -2370,7 +2371,9 @@ exits, a socket that times out or a count that differs fails the test with a mes
 
 The traffic of one run on commit 346e58d is given below. The ``frames`` commands sent 20
 frames of 128 bytes on port 0 and 12 of 1,518 bytes on port 1. The test passed in 21.0
-seconds.
+seconds. With the eye model, at the late corner and 46 ps, it passed in 152.4 seconds,
+with the same egress counts, replays of 86.0 to 298.0 us, ``rx_stats`` giving 280 frames
+sent on port 0 (16 bad) and 192 on port 1, and no frame at tap 80.
 
 =================================  =========  ===============  ================  ============
 Traffic                            Ports      Egress 0 and 1   Replay            Capture span
@@ -2387,7 +2390,9 @@ and none during the traffic. The failure paths were each seen once: the board st
 signal in the middle of the first replay (``board exited with code 4``), one frame more
 expected at each egress (``timed out after 20.0 s waiting for ... egress frames [31,
 91]``) and one frame fewer (``egress pcap holds [30, 90] data frames, expected [29,
-89]``).
+89]``). A board that parsed ``--rx-tap-step`` and ``--rx-corner`` but passed neither to
+its models received the frames at tap 80 (``8 frames at tap 80: egress pcap holds [0, 8]
+data frames, expected [0, 0]``).
 
 7.5 Limits
 ==========
