@@ -2372,7 +2372,7 @@ exits, a socket that times out or a count that differs fails the test with a mes
 The traffic of one run on commit 346e58d is given below. The ``frames`` commands sent 20
 frames of 128 bytes on port 0 and 12 of 1,518 bytes on port 1. The test passed in 21.0
 seconds. With the eye model, at the late corner and 46 ps, it passed in 152.4 seconds,
-with the same egress counts, replays of 86.0 to 298.0 us, ``rx_stats`` giving 280 frames
+with the same egress counts, replays of 86.0 to 298.2 us, ``rx_stats`` giving 280 frames
 sent on port 0 (16 bad) and 192 on port 1, and no frame at tap 80.
 
 =================================  =========  ===============  ================  ============
