@@ -811,7 +811,7 @@ Statement                                 Meaning
 ``traffic port= load= sizes=``            traffic of one port: load in percent of line rate, sizes as a
                                           list or a range, ``flows=``, ``errors=fcs:p,runt:p,...``,
                                           ``start=`` and ``stop=``
-``replay port= file= start=``            a pcap capture replayed as the traffic of one port from
+``replay port= file= start=``             a pcap capture replayed as the traffic of one port from
                                           ``start`` after traffic starts (section 2.10)
 ``ppm port= start= end=``                 receive clock offset drifting over the traffic window
 ``honor_pause port= value=``              whether the partner obeys the design's PAUSE
