@@ -6,11 +6,12 @@ The architecture plan was reviewed before any design work, independently of its 
 and from the requirements and the plan alone. Concrete cases were worked through its
 rates, buffer depths, clock crossings, resources and pins, and each fault was reported
 with its failing case. The plan was then fixed, and the fixed plan was reviewed again in
-the same way, which gave findings DR-13 to DR-16. Two later architecture changes, the
-pool input queues and the outcomes of uncorrectable ECC errors, got the same review and
-gave findings DR-17 to DR-41. Findings DR-42 to DR-61 came from reading the built design
-and its testbench, DR-62 to DR-88 from reading release 1.0 and from the full-size runs
-of the second release, and DR-89 to DR-97 from the review of the reorder timeout.
+the same way, which gave findings DR-13 to DR-16. Two later architecture changes, the pool
+input queues and the outcomes of uncorrectable ECC errors, got the same review and gave
+findings DR-17 to DR-41. Findings DR-42 to DR-61 came from reading the built design and
+its testbench, DR-62 to DR-88 from reading release 1.0 and from the full-size runs of the
+second release, DR-89 to DR-97 from the review of the reorder timeout, DR-98 to DR-110
+from reading release 2.0, and DR-111 to DR-134 from the reviews of the lab kit.
 
 Severity is high where traffic stops, is reordered or carries wrong data, medium where a
 rate or resource target is missed or a counter or rule that software or verification
@@ -946,4 +947,466 @@ directed cases of Verification, section 4.3.1.
 |        |           | (56 and 82 cycles) and releases a      |                                    |                                            |
 |        |           | burst of its flow at the next reorder  |                                    |                                            |
 |        |           | point. No run backs the claim.         |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+
+-------------------------
+7 Findings on release 2.0
+-------------------------
+
+The findings below came from reading release 2.0 (commit f41283a) and the commits after it
+up to 07be597, without a flow run. Each case was first shown on the design or the bench as
+it stood, with a test, a check or a planted fault, and then fixed at its cause or listed
+with its reason. A changed check was seen to fail once on a bad input, as Verification,
+section 6 records. The RTL changes are closed by the full runs of the third release.
+
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| ID     | Severity  | Failing case                           | Fix, or reason for none            | Covered by                                 |
++========+===========+========================================+====================================+============================================+
+| DR-98  | medium    | Core reset in mid-traffic. The four    | core_closing crosses into clk_sys  | top_ci_reset_core and                      |
+|        |           | packet-buffer read-data FIFOs (clk_sys | through a two-flop synchronizer    | top_ci_timeout_reset_core with the port    |
+|        |           | to clk_core) kept wr_ready high for 2  | and gates the push and the ready   | reset monitor sampling the read-data write |
+|        |           | clk_sys edges after rst_core_n fell,   | of the four read-data FIFOs within | ports at clk_sys against the raw           |
+|        |           | because their write side saw the       | 3 clk_sys edges, at least 36 ns    | rst_core_n, which failed both cases before |
+|        |           | reader's reset only through the FIFO's | before rst_core_n asserts. The     | the fix. tests/unit/pbuf: a long read cut  |
+|        |           | own synchronizer, and core_closing     | words of a read cut there are      | by the warning, then traffic, SDRAM timing |
+|        |           | reached only the MAC ports. In         | dropped at the port, and the       | and the free lists checked, plant          |
+|        |           | ci_reset_core a word of device 1 for   | controller abandons the read when  | no_core_warning caught.                    |
+|        |           | egress port 0 was pushed into a FIFO   | its command FIFO flushes           |                                            |
+|        |           | whose reader was in reset. The port    | (Specification, sections 2.2 and   |                                            |
+|        |           | reset monitor did not sample these     | 2.3).                              |                                            |
+|        |           | ports and passed.                      |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-99  | high      | The received PAUSE quanta cross from   | The PAUSE is answered only while   | top_ci_reset_sys_pause (a PAUSE from an    |
+|        |           | rxc into clk_sys through a handshake   | the MAC's own copy of rst_sys_n is | idle partner aimed 256 ns into the reset   |
+|        |           | whose clk_sys side is reset only at    | high, in the cycle in which the TX | by the reset event's pause_after option,   |
+|        |           | power-on, and the reset table of       | MAC takes the hold, so a PAUSE     | failing unless the request waited in the   |
+|        |           | Specification, section 2.2 left this   | that meets a clk_sys reset waits   | reset) and the port reset monitor, ports   |
+|        |           | port out. A PAUSE that reached clk_sys | and is obeyed from the release.    | 14 and 15 at clk_sys against the raw       |
+|        |           | during a clk_sys reset was answered    | The port is listed in the reset    | rst_sys_n; both failed the design before   |
+|        |           | into a TX MAC in reset and lost: in    | table (Specification, sections 2.2 | the fix.                                   |
+|        |           | top_ci_reset_sys_pause the hold was    | and 2.3).                          |                                            |
+|        |           | taken 264 ns into the reset, and port  |                                    |                                            |
+|        |           | 0 then sent 30 data frames inside the  |                                    |                                            |
+|        |           | partner's PAUSE.                       |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-100 | medium    | top_ci_reset_sys.                      | The sums are predicted as one      | top_ci_reset_sys and                       |
+|        |           | CounterSet::add_alternatives turned    | range each: SENT of each egress    | top_ci_timeout_reset_sys (Verification,    |
+|        |           | the choice of each excused frame       | port plus the packet-buffer        | sections 2.3 and 6.10). The plant of an    |
+|        |           | (sent, or a read error) into           | READ_ERRORS of its device, the     | egress that never counts READ_ERRORS fails |
+|        |           | independent ranges per counter, so a   | egress READ_ERRORS equal to the    | both, and passed the bench before the      |
+|        |           | frame counted nowhere still fitted. An | sum of the two devices', and the   | change.                                    |
+|        |           | egress that frees a read-errored       | packet-buffer READ_ERRORS of each  |                                            |
+|        |           | packet without counting it passed the  | device equal to the TX_ERROR_DROPS |                                            |
+|        |           | case with 16 such frames.              | of its MAC.                        |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-101 | medium    | After a core or clk_sys reset the PHY  | At most one cut frame per port and | top_ci_reset_core, top_ci_reset_straddle,  |
+|        |           | model excused every bad frame for 30   | reset, and only a frame that had   | top_ci_reset_sys and the core and clk_sys  |
+|        |           | us (tolerate_until), and rx_tolerated  | started on the wire when the reset | timeout-reset cases (Verification, section |
+|        |           | was never checked, while the           | asserted, counted and printed. The | 1.2). The plant of a TX MAC that keeps the |
+|        |           | specification allows only the frame on | rule first needed 40 ns of grace   | CRC of an aborted frame fails              |
+|        |           | the wire on each port to end badly. A  | for the frames of DR-102, and is   | top_ci_reset_core.                         |
+|        |           | MAC that corrupts the next frame after | strict since that fix.             |                                            |
+|        |           | a cut passed.                          |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-102 | medium    | top_ci_reset_core. The TX MAC starts a | The core reset warning crosses     | top_ci_reset_core under the strict         |
+|        |           | whole stored frame 12 to 32 ns after   | into clk_sys through a two-flop    | cut-frame rule (it failed the design       |
+|        |           | the core reset asserts, before the TX  | synchronizer to each TX MAC, which | before the fix with a frame started 26 ns  |
+|        |           | FIFO flush has crossed into clk_sys,   | then starts no data frame and      | after the reset asserted), and the MAC     |
+|        |           | and the flush then cuts it with TX_ER. | drops words reaching it in IDLE. A | unit bench's held-frame case in a core     |
+|        |           | The frame was sent after the ports     | frame already started goes on and  | reset.                                     |
+|        |           | were meant to be closed.               | ends with TX_ER if the flush takes |                                            |
+|        |           |                                        | its words (Specification, section  |                                            |
+|        |           |                                        | 2.2). The cut-frame rule of DR-101 |                                            |
+|        |           |                                        | no longer allows 40 ns after the   |                                            |
+|        |           |                                        | reset.                             |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-103 | low       | Three checks could not fail. The       | Case keywords pb_first_cycle min=, | top_ci_reset_sys,                          |
+|        |           | packet-buffer first-cycle monitor of   | stored_share min= and              | top_ci_timeout_reset_sys, the four timeout |
+|        |           | top_ci_reset_sys only printed when     | reset_timeouts min= make each case | reset cases and the three jitter           |
+|        |           | nothing was presented in the first     | require its figure: a transfer in  | full-length cases (Verification, sections  |
+|        |           | cycle of pb_ready, so the coverage of  | the first cycle of pb_ready,       | 2.5, 2.8, 4.1 and 6.10), each seen failing |
+|        |           | DR-69 could disappear. The stored      | stored shares of 1.5 (wide), 5     | on a plant (traffic stopped before the     |
+|        |           | share of the jitter cases (DR-71) was  | (sparse) and 1 (drop) percent, and | reset, the hung and late flows removed,    |
+|        |           | printed with no minimum. The timeouts  | at least one forced skip inside    | jitter mask 0x0E).                         |
+|        |           | counted around each reset in the       | the reset window of the rb, usb,   |                                            |
+|        |           | timeout reset cases were printed and   | rx1 and clk_sys timeout cases.     |                                            |
+|        |           | never checked. DR-69 also says that no |                                    |                                            |
+|        |           | read is made in that cycle, but        |                                    |                                            |
+|        |           | top_ci_timeout_reset_sys makes one,    |                                    |                                            |
+|        |           | answered with pb_rd_error.             |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-104 | medium    | The hold check took clock arrival from | The check adds a skew allowance to | tools/hold_check.py in make full;          |
+|        |           | nextpnr's SDF, which gives every load  | the required time of each register | tests/unit/flowtools (the allowance fails  |
+|        |           | of a global clock the same arrival, so | pair: 0.15 ns for two loads in one | a block once it exceeds the slack, a       |
+|        |           | no skew entered it, while the status   | quadrant of the clock tree, 0.40   | quadrant boundary through the block gives  |
+|        |           | row said hold was met. Its worst slack | ns for two quadrants, with the     | its paths the larger figure, a database    |
+|        |           | was 0.317 ns on every seed, below the  | quadrants taken from the Trellis   | without quadrants stops the check).        |
+|        |           | 0.40 ns skew between banks of          | database (Specification, section   |                                            |
+|        |           | Specification, section 10.1.           | 10.1). It reports the slack with   |                                            |
+|        |           |                                        | and without it. On the release     |                                            |
+|        |           |                                        | runs 4 inputs fall below the       |                                            |
+|        |           |                                        | allowance on seeds 1, 2 and 4      |                                            |
+|        |           |                                        | (worst -0.022 ns), each a LUT-RAM  |                                            |
+|        |           |                                        | write input next to its address    |                                            |
+|        |           |                                        | flop across a quadrant boundary.   |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-105 | medium    | A unit instance that lost its logic or | flow/synth_units.sh synthesizes    | make pack in CI: each of the three copies  |
+|        |           | its LUT-RAM passed CI.                 | the design again with every unit   | fails it, naming the instance. The floors  |
+|        |           | tools/pack_check.py floored block RAM  | instance kept as a module, and     | are regenerated at the release commit. No  |
+|        |           | per unit but LUT and flip-flops only   | tools/pack_check.py compares the   | unit test of the instance rows.            |
+|        |           | as whole-design totals within 3        | LUT4, CCU2C and flip-flops of each |                                            |
+|        |           | percent (about 1,300 LUTs), and        | of the 21 instances within 5       |                                            |
+|        |           | LUT-RAM not at all. Copies with the    | percent, and their LUT-RAM and     |                                            |
+|        |           | ingress parser of port 1 reduced to    | block RAM exactly, with            |                                            |
+|        |           | wires (-1.0 percent TRELLIS_COMB), one | flow/floors.tsv (Specification,    |                                            |
+|        |           | crossbar arrival queue bypassed (-32   | section 9.7). The kept netlist     |                                            |
+|        |           | TRELLIS_DPR16X4) and the exception log | must agree with the flattened one  |                                            |
+|        |           | of pool 2 never written (-15) passed   | within 10 percent in logic and     |                                            |
+|        |           | make pack.                             | exactly in memory.                 |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-106 | high      | The RX data and RX_CTL lines of both   | Each RX line passes a DELAYF       | tests/unit/mac: sweeps of every tap at the |
+|        |           | ports passed a fixed 39-tap DELAYG,    | loaded from RX_DELAY (MAC offset   | late and early corners and both readings   |
+|        |           | and Specification, section 10.2 gave   | 0x044, reset 27, stepped from      | match the table of section 10.2 and        |
+|        |           | its margins (setup 1.56 - D, hold D -  | rb_clk one tap every 6 bus         | receive at 27 taps, and 80 taps at the     |
+|        |           | 0.40 ns) at 25 ps a tap only. At the   | cycles). 27 taps leave 0.275 ns of | late corner and 46 ps loses its frames.    |
+|        |           | 46 ps a tap that section 10.5 infers,  | hold at 25 ps and 0.318 ns of      | tools/iologic_check.py requires a 27-tap   |
+|        |           | D is 1.79 ns and setup is -0.23 ns on  | setup at 46 ps, the largest worst  | DELAYF with LOADN, MOVE and DIRECTION      |
+|        |           | both ports.                            | margin over both readings. Section | driven by logic, and fails constant        |
+|        |           |                                        | 10.2 gives the margins at both     | controls and 39 taps.                      |
+|        |           |                                        | readings and the window of the     |                                            |
+|        |           |                                        | simulation models per step reading |                                            |
+|        |           |                                        | and board corner.                  |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-107 | medium    | At commit a4e0534 clk_core fell to     | The six counters fed by the return | tests/unit/pool: a counter-read check      |
+|        |           | 59.85 to 68.15 MHz, short of 66.7 MHz  | write step one cycle later, from   | against a count made at the return write,  |
+|        |           | on three seeds, although no clk_core   | registered flags and the stage     | a traffic case with reads in the cycle     |
+|        |           | logic changed. On five of the eight    | word, and a counter read adds the  | after a return write (fails 25 times       |
+|        |           | seeds of release 2.0 and a4e0534 the   | count still in flight, so every    | without the read carry), and make -C       |
+|        |           | worst clk_core path runs in a pool     | read returns what it returned      | tests/unit/pool timing, a logic-depth      |
+|        |           | from mem_count through the room check, | before. The return stage loads     | check from the return FIFO count;          |
+|        |           | the round-robin return pick and        | every cycle without an enable. The | runs/full_size (pool out of context, and   |
+|        |           | return_word into the enable of a       | merged MAC registers are left as   | the full runs of the third release).       |
+|        |           | 32-bit return counter (seed 4 of       | they are (Interface Specification, |                                            |
+|        |           | a4e0534: 16.71 ns, 15 levels, 81       | pool registers).                   |                                            |
+|        |           | percent routing), and it is within     |                                    |                                            |
+|        |           | 0.72 ns of the worst path on the       |                                    |                                            |
+|        |           | others. The flip-flop count fell by    |                                    |                                            |
+|        |           | 128 because a4e0534 made the RX word   |                                    |                                            |
+|        |           | and RX FIFO data registers of each MAC |                                    |                                            |
+|        |           | load the same value every cycle, and   |                                    |                                            |
+|        |           | synthesis merged them (64 a port),     |                                    |                                            |
+|        |           | which moved the whole placement around |                                    |                                            |
+|        |           | a path that was always marginal.       |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-108 | medium    | The README quoted clean-checkout       | The unsupported figures are        | runs/full_size, section 11.                |
+|        |           | figures of commit a4e0534 (.ci/run in  | removed from the README. Release   |                                            |
+|        |           | 12.0 minutes, mutants, full-length,    | 2.0 and a4e0534 were remade from   |                                            |
+|        |           | coverage, four-state) that no record   | clean checkouts with make full     |                                            |
+|        |           | in runs/ held, and run 11 was not a    | (runs 12 and 13), whose record     |                                            |
+|        |           | clean run and gave no hold, crossing   | gives the report verdict,          |                                            |
+|        |           | or report verdict.                     | crossings and hold of every seed.  |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-109 | low       | Specification, section 9.8 counted two | Section 9.8 recomputed with three  | none, text only. The pop write is in       |
+|        |           | data reads for each exception record,  | accesses a record and the room     | tests/unit/pool.                           |
+|        |           | but each record also needs a write of  | left for other traffic (about      |                                            |
+|        |           | EXC_LOG_POP. At one hung packet in 32  | 384,000 accesses a second).        |                                            |
+|        |           | the four logs take 1,116,000 accesses  |                                    |                                            |
+|        |           | a second, about three quarters of the  |                                    |                                            |
+|        |           | register bus, not half.                |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-110 | low       | The Interface Specification's row for  | Both sentences corrected: the word | tests/unit/trace/tb_trace.sv, the mode 4   |
+|        |           | a trace word that matches both         | sets the first step while it is    | cases with a word matching both triggers,  |
+|        |           | triggers said that sequence mode takes | clear, and fires once it is set.   | both views.                                |
+|        |           | it as its first step only, and         |                                    |                                            |
+|        |           | Specification, section 8 said the      |                                    |                                            |
+|        |           | same, while the RTL (fire on the       |                                    |                                            |
+|        |           | second match once the first step is    |                                    |                                            |
+|        |           | set), the register page and tb_trace   |                                    |                                            |
+|        |           | fire on it once the first step is set. |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+
+---------
+8 Lab kit
+---------
+
+The lab kit of the third release (Lab Kit) adds a host package, a simulated
+board, device time, a register-map source, capture replay, trace comparison and a
+receive-delay sweep around the sequencer. Its plan was reviewed before the kit was
+specified, and findings DR-111 to DR-115 below are the cases raised
+against it. The kit's specification was then reviewed independently of its writing,
+from the requirements and the changed documents alone, before any of its code, and gave
+findings DR-116 to DR-134. The fixes of both were made in the documents
+before the code. The review worked every cut point of a write and a read into every
+writable register, the repeat rules, the latched cycle counter across a wrap and a core
+reset, the pcap conventions, the comparison of two simulations with different hold times,
+the receive sweep at both step readings, and the step times, and found the cut-command
+table, the repeat rules for TRACE_CTRL and READ_DATA, the cycle counter and the arithmetic
+of Specification, section 9.8 sound.
+
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| ID     | Severity  | Failing case                           | Fix, or reason for none            | Covered by                                 |
++========+===========+========================================+====================================+============================================+
+| DR-111 | medium    | Register reset values cannot all be    | Lab Kit, section 4 now takes the   | register map test of Lab Kit, section 11,  |
+|        |           | compared over USB, because             | classes and flags from the         | failing on a changed reset value in the    |
+|        |           | synchronizer bits, free counts, link   | register-map source as the one     | source                                     |
+|        |           | status, the read delay and REFRESHES   | list, with the unobvious choices   |                                            |
+|        |           | have moved by the time the host reads  | stated (bringup fields,            |                                            |
+|        |           | them, many registers are actions, and  | USB_BAD_OPCODE live, CYCLE_LO with |                                            |
+|        |           | a read of READ_DATA2 steps the trace   | a read effect, RX_DELAY and        |                                            |
+|        |           | index.                                 | POOL_CTRL not safe). The test of   |                                            |
+|        |           |                                        | section 4.3 starts its own board,  |                                            |
+|        |           |                                        | waits for core_ready, pb_ready and |                                            |
+|        |           |                                        | port_up of both ports, and writes  |                                            |
+|        |           |                                        | only safe fields. READ_INDEX       |                                            |
+|        |           |                                        | (0x028) is read before READ_DATA2  |                                            |
+|        |           |                                        | (0x034), and an index beyond the   |                                            |
+|        |           |                                        | count of an empty window reads 0,  |                                            |
+|        |           |                                        | so READ_DATA stays of class reset. |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-112 | medium    | The simulated board runs about 5,000   | The board runs free (Verification, | device time test of Lab Kit, section 11    |
+|        |           | times slower than the board, so        | section 7), and every wait, dwell, |                                            |
+|        |           | durations and rates taken from wall    | deadline and rate is counted in    |                                            |
+|        |           | time are wrong, and a board that       | clk_core cycles of CYCLE_LO and    |                                            |
+|        |           | advances only while bytes are pending  | CYCLE_HI (Lab Kit, section 3).     |                                            |
+|        |           | advances nothing during a host sleep.  | Section 1.1 and 3.2 now give the   |                                            |
+|        |           |                                        | measured factor of about 5,000     |                                            |
+|        |           |                                        | (10,000 cycles a wall second) and  |                                            |
+|        |           |                                        | a backstop K of 50,000, and only   |                                            |
+|        |           |                                        | the response time-out is wall      |                                            |
+|        |           |                                        | time.                              |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-113 | high      | The receive sweep is vacuous unless    | Lab Kit, section 9.2 passes a tap  | receive sweep test of Lab Kit, section 11, |
+|        |           | the eye is modeled, and at 46 ps taps  | only with exactly N good frames    | failing on a pass rule of no bad frames    |
+|        |           | 96 to 120 shift the capture by a       | and no error count, so a tap where |                                            |
+|        |           | nibble, so no frame starts and a rule  | no frame starts fails. The eye     |                                            |
+|        |           | of no bad frames finds a false window. | model, refusal limit and link loss |                                            |
+|        |           |                                        | inside a tap are settled under     |                                            |
+|        |           |                                        | DR-117 to DR-119.                  |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-114 | medium    | Replay cannot reproduce a lab run,     | A comparison capture starts at a   | comparison test of Lab Kit, section 11     |
+|        |           | because sequence numbers continue from | core reset, keys are flow and      |                                            |
+|        |           | the last core reset, the pools' LFSR   | sequence number, tags, timestamps, |                                            |
+|        |           | hold times change with one cycle of    | stores, dispatches and returns are |                                            |
+|        |           | arrival difference, and host captures  | not compared, and a frame without  |                                            |
+|        |           | lack FCS and padding.                  | FCS is padded to 60 bytes (Lab     |                                            |
+|        |           |                                        | Kit, sections 6 and 7). The arm    |                                            |
+|        |           |                                        | after the reset (DR-116), the FCS  |                                            |
+|        |           |                                        | bits (DR-124), frames before the   |                                            |
+|        |           |                                        | reset (DR-125), jittered timeouts  |                                            |
+|        |           |                                        | (DR-126) and lost events (DR-127)  |                                            |
+|        |           |                                        | are now fixed as those rows give.  |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-115 | high      | No session resynchronization, because  | Six zero bytes end every cut       | session after a cut test of Lab Kit,       |
+|        |           | a cut command absorbs the next         | command and the token, which holds | section 11                                 |
+|        |           | session's bytes and streaming trace    | no 0x01 or 0x02, marks the first   |                                            |
+|        |           | bytes parse as headers.                | byte of the session (Lab Kit,      |                                            |
+|        |           |                                        | sections 2.1 and 2.2). Words lost  |                                            |
+|        |           |                                        | from the offload stream are        |                                            |
+|        |           |                                        | recovered as DR-132 gives. A       |                                            |
+|        |           |                                        | command tail read after a USB      |                                            |
+|        |           |                                        | reset that the host did not ask    |                                            |
+|        |           |                                        | for is still executed, and section |                                            |
+|        |           |                                        | 2.3 states it, because the framing |                                            |
+|        |           |                                        | cannot prevent it.                 |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-116 | medium    | After RESET_REQ the host needs at      | Lab Kit, section 7.1 now arms      | capture from a reset test of Lab Kit,      |
+|        |           | least three USB round trips (0.4 to 3  | after core_ready with both ports   | section 11, with the arm delayed by 1 ms   |
+|        |           | ms) before its arm, while the          | idle, triggers on any word of unit | of device time                             |
+|        |           | flow-table sweep stores 0x70 about 82  | 4 with PRE_DEPTH 0, and starts the |                                            |
+|        |           | us after the reset, so on the board    | traffic with the source command    |                                            |
+|        |           | trigger 1 never matches and the        | only then. The host refuses to go  |                                            |
+|        |           | capture never fires. The simulated     | on when RX_FRAMES or a receive     |                                            |
+|        |           | board hides it.                        | error counter of either MAC moved  |                                            |
+|        |           |                                        | between the reset and the arm. The |                                            |
+|        |           |                                        | decoded example of section 7.2     |                                            |
+|        |           |                                        | starts at an ingress word.         |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-117 | medium    | The board's eye model (data valid the  | The simulation models now carry    | receive sweep test of Lab Kit, section 11; |
+|        |           | whole half period, IDDRX1F setup and   | the eye: the DELAYF model delays   | tests/unit/mac sweeps of every tap at the  |
+|        |           | hold, no clock insertion) passes taps  | each line by the taps times the    | late and early corners and both steps.     |
+|        |           | 0 to 67 at 25 ps, far from the         | step of --rx-tap-step, the IDDRX1F |                                            |
+|        |           | budget's 16 to 62, so the sweep test   | model takes a random bit at an     |                                            |
+|        |           | cannot match a table taken from the    | edge where the data changed inside |                                            |
+|        |           | budget. The corner names and the value | its setup and hold time, and the   |                                            |
+|        |           | captured on a violation were not       | PHY model places the data change   |                                            |
+|        |           | given.                                 | by the corner of --rx-corner       |                                            |
+|        |           |                                        | (late, nominal, early).            |                                            |
+|        |           |                                        | Specification, section 10.2 gives  |                                            |
+|        |           |                                        | the taps at which frames are       |                                            |
+|        |           |                                        | received and the nibble-shifted    |                                            |
+|        |           |                                        | taps for each step and corner, and |                                            |
+|        |           |                                        | Lab Kit, section 9.2 tests the     |                                            |
+|        |           |                                        | sweep against them. The simulated  |                                            |
+|        |           |                                        | windows are wider than the budget  |                                            |
+|        |           |                                        | window, which section 10.2 states. |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-118 | medium    | On the board neither the step (25 or   | Lab Kit, section 9.2 takes the     | receive sweep test of Lab Kit, section 11, |
+|        |           | 46 ps) nor the corner can be read, so  | refusal limit as the window width  | with runs one tap below and at the limit   |
+|        |           | a refusal width for the port's step    | of the table divided by the step,  |                                            |
+|        |           | and corner cannot be applied, and a    | rounded down, less one tap. With   |                                            |
+|        |           | window of 1.16 ns gives 46 or 47 taps  | --step and --corner (the simulated |                                            |
+|        |           | at 25 ps by where its edges fall.      | board) it is that entry, on the    |                                            |
+|        |           |                                        | board the smallest over both steps |                                            |
+|        |           |                                        | and every corner, and the run      |                                            |
+|        |           |                                        | width is reported in ps for both   |                                            |
+|        |           |                                        | steps.                             |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-119 | medium    | A link loss between the two readings   | Lab Kit, section 9.2 measures      | receive sweep test of Lab Kit, section 11  |
+|        |           | of a tap leaves LINK_STATUS[3] set and | every failing tap that has passing |                                            |
+|        |           | RX_CLOCK_LOSSES unchanged and counts   | taps on both sides again, up to    |                                            |
+|        |           | in RX_ABORTS, so the tap fails rather  | twice, and treats a tap with more  |                                            |
+|        |           | than being void and the window splits. | than N frames as void. The test    |                                            |
+|        |           | A stray frame from the partner fails a | drops the link once rx_stats shows |                                            |
+|        |           | good tap by the exactly-N rule.        | half the frames of the center tap  |                                            |
+|        |           |                                        | sent.                              |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-120 | medium    | EXC_LOG_POP was an action waited for,  | Lab Kit, section 8 keeps at most   | time-out and repeat test of Lab Kit,       |
+|        |           | yet the drain pipelined three accesses | three records of a pool in flight, | section 11, with responses cut after the   |
+|        |           | a record. With four records pipelined  | whose pop numbers modulo 4 then    | first record of a drain of four            |
+|        |           | and responses lost, the repeated reads | differ. After a restart the number |                                            |
+|        |           | see an empty log or a new record,      | of the oldest record shows which   |                                            |
+|        |           | three records are gone unread and      | pops ran, and a record popped      |                                            |
+|        |           | EXC_LOG_LOST does not count them.      | without its data responses is      |                                            |
+|        |           |                                        | counted as lost (sections 2.2 and  |                                            |
+|        |           |                                        | 2.4). Section 8 gives 12 records a |                                            |
+|        |           |                                        | round trip, and Specification,     |                                            |
+|        |           |                                        | section 9.8 now states that the    |                                            |
+|        |           |                                        | drain cannot keep up with 93,000   |                                            |
+|        |           |                                        | timeouts a pool, so the logs fill  |                                            |
+|        |           |                                        | and EXC_LOG_LOST counts the rest.  |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-121 | medium    | The simulated board is about 5,000     | Lab Kit, section 8 now uses 0.61   | configuration test of Lab Kit, section 11, |
+|        |           | times slower, not 3,000, so the        | us an access, counts the waits of  | timing 4,096 flow entries against section  |
+|        |           | simulated column was 1.6 times short   | each step and multiplies by 5,000  | 8                                          |
+|        |           | and the backstop K of 10,000 too       | with 2.5 us a wait, and K is       |                                            |
+|        |           | small. FT_COMMAND as a waited action   | 50,000 (section 3.2). FT_COMMAND   |                                            |
+|        |           | costs 8,192 round trips for a flow     | reads and merges are pipelined,    |                                            |
+|        |           | table, and Specification, section 9.6  | and the read-back finds a merge    |                                            |
+|        |           | gave 16,384 accesses and 0.68 us a     | ignored while busy (section 2.4).  |                                            |
+|        |           | read against 12,289 and 0.61 us.       | Specification, section 9.6 gives   |                                            |
+|        |           |                                        | 0.61 us a read, 0.55 us a write    |                                            |
+|        |           |                                        | and 12,289 accesses (7.5 ms) for   |                                            |
+|        |           |                                        | the trace readout.                 |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-122 | high      | A TIMEOUT_LIMIT write cut after 3      | Lab Kit, section 5.2 refuses       | session after a cut test of Lab Kit,       |
+|        |           | bytes is completed as 0 while a hang   | hang=1 in a pool whose limit is 0  | section 11 (TIMEOUT_LIMIT at n 3 to 5 with |
+|        |           | rule exists. The slot that takes the   | and counts no rule late against 0. | a hang rule and traffic), and the          |
+|        |           | next packet samples limit 0 and arms   | Section 5.4 writes the rule tables | configuration test refusing hang=1 with a  |
+|        |           | no timer (timeout_on is limit != 0 in  | with hang cleared, then the        | limit of 0                                 |
+|        |           | sfc_pool), so four such packets stop   | limits, then the hang entries, so  |                                            |
+|        |           | the pool and the ports stay in XOFF    | a limit is written, or completed   |                                            |
+|        |           | until a core reset. A file with hang=1 | as 0, only while no entry hangs    |                                            |
+|        |           | and value=0 also loaded.               | (section 2.2 names it). No RTL     |                                            |
+|        |           |                                        | change is made.                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-123 | medium    | A sweep closed while writing a tap     | Lab Kit, section 5.4 now writes    | session after a cut test of Lab Kit,       |
+|        |           | leaves RX_DELAY at 0 after the next    | and reads back RX_DELAY of both    | section 11, with a later configure         |
+|        |           | session start, and a stopped sweep     | ports in every configuration, from | --verify of a file without rx_delay        |
+|        |           | leaves its last tap, yet configure     | the file, else the last sweep's    | failing                                    |
+|        |           | --verify and trace arm pass because    | result kept in sweep_P.conf, else  |                                            |
+|        |           | RX_DELAY was written only where the    | 27, and a configured value must    |                                            |
+|        |           | file gave it.                          | lie in the taps that every window  |                                            |
+|        |           |                                        | passes. Section 9.2 restores       |                                            |
+|        |           |                                        | RX_DELAY on every exit other than  |                                            |
+|        |           |                                        | success.                           |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-124 | medium    | Capture tools write link type          | Lab Kit, section 6.1 now reads and | replay test of Lab Kit, section 11         |
+|        |           | 0x0000_0001 whatever the frames carry, | writes only the libpcap form (bit  |                                            |
+|        |           | so a lab capture with FCS gained a     | 26, length in [31:28], 0x2400_0001 |                                            |
+|        |           | second FCS and a runt was padded and   | as the board writes). A file with  |                                            |
+|        |           | accepted. The kit wrote its own FCS    | bit 26 clear needs --pcap-fcs      |                                            |
+|        |           | form (0x5000_0001) that the board does | yes|no, checked against the CRC-32 |                                            |
+|        |           | not read, and named the egress files   | of the frames, and trace replay    |                                            |
+|        |           | differently from the board.            | rewrites it with the stated bits.  |                                            |
+|        |           |                                        | Section 1.2 names egress0.pcap and |                                            |
+|        |           |                                        | egress1.pcap.                      |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-125 | medium    | A lab capture that starts before the   | With DR-116 the host starts the    | comparison test of Lab Kit, section 11,    |
+|        |           | reset with traffic running holds       | traffic after the arm and refuses  | with a capture holding frames before the   |
+|        |           | frames numbered before the reset, so   | when the MAC receive counters      | reset                                      |
+|        |           | the replay numbers them from 0 and     | moved (Lab Kit, section 7.1), so   |                                            |
+|        |           | every key of the flow mismatches, and  | the capture holds no earlier       |                                            |
+|        |           | a capture starting at a trigger shares | frame. Section 7.3 exits with      |                                            |
+|        |           | no key with the simulation but reads   | status 2 when no key is issued in  |                                            |
+|        |           | as a mismatch.                         | both traces.                       |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-126 | medium    | A rule with service + 3 <= L < service | Lab Kit, section 5.2 lists such    | comparison test of Lab Kit, section 11,    |
+|        |           | + jitter + 3 times out only for some   | rules as jittered, and section 7.3 | with two simulations whose rx commands are |
+|        |           | LFSR states, so two flows reaching a   | leaves the timeout, late answer,   | one frame time apart                       |
+|        |           | pool in the other order swap which of  | later outcomes and egress of keys  |                                            |
+|        |           | them times out, and the per-key        | on them out, lists their timeouts  |                                            |
+|        |           | timeout, outcome and egress mismatch   | per pool, and marks the result     |                                            |
+|        |           | on a correct design.                   | approximate.                       |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-127 | medium    | At line rate with 64-byte frames the   | Lab Kit, section 7.3 lists an item | comparison test of Lab Kit, section 11,    |
+|        |           | units emit about 51 million events a   | absent from a trace with losses as | exiting 3 with words removed and 1 with an |
+|        |           | second against 50 million stored, and  | possibly lost rather than a        | outcome also changed                       |
+|        |           | a lost release reads as none against   | mismatch, while two different      |                                            |
+|        |           | release, a mismatch that cannot be     | values remain one. The header      |                                            |
+|        |           | told from a design fault. A partner    | carries RX_OVERFLOW_DROPS at the   |                                            |
+|        |           | that ignores PAUSE loses frames that   | arm and the read (section 7.2),    |                                            |
+|        |           | the simulated PHY keeps.               | and a change marks the result      |                                            |
+|        |           |                                        | approximate.                       |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-128 | low       | The register-map source differed from  | Lab Kit, section 4 now describes   | make regmap, and the register map test of  |
+|        |           | Lab Kit, section 4 in its keys         | the source's keys and takes the    | Lab Kit, section 11                        |
+|        |           | (expect, reset_step) and in many       | source as the one list of classes, |                                            |
+|        |           | classes (LINK_STATUS, RX_CLOCK_LOSSES, | stating only the unobvious         |                                            |
+|        |           | RX_DELAY, READ_DELAY), and the test    | choices, and RX_DELAY stays not    |                                            |
+|        |           | read a free-running board on which an  | safe. In the source USB_BAD_OPCODE |                                            |
+|        |           | earlier session had left MDIO_DATA at  | became live, because every session |                                            |
+|        |           | 0x1140.                                | start moves it, and the generated  |                                            |
+|        |           |                                        | module was regenerated. The test   |                                            |
+|        |           |                                        | of section 4.3 starts its own      |                                            |
+|        |           |                                        | board.                             |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-129 | low       | CYCLE_LO had no read effect in Lab     | CYCLE_LO has a read effect, as the | time-out and repeat test of Lab Kit,       |
+|        |           | Kit, section 4.2, so after a time-out  | source gives (Lab Kit, section     | section 11, with the responses cut between |
+|        |           | a CYCLE_HI repeated alone returns the  | 4.2), and section 2.4 repeats      | CYCLE_LO and CYCLE_HI                      |
+|        |           | high half latched by a later CYCLE_LO, | CYCLE_LO and CYCLE_HI as one pair. |                                            |
+|        |           | 2^32 cycles off when the low half      |                                    |                                            |
+|        |           | wrapped.                               |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-130 | low       | A register-bus reset clears MDIO_DATA, | Lab Kit, section 2.2 now writes    | session after a cut test of Lab Kit,       |
+|        |           | and a completed MDIO read leaves       | MDIO_DATA (the bmcr value, or the  | section 11, with MDIO_CTRL after a         |
+|        |           | 0xFFFF there, so a later cut MDIO_CTRL | value to write) immediately before | register-bus reset and after a cut read    |
+|        |           | write puts 0x0000 or 0xFFFF into       | every MDIO_CTRL write, reads       |                                            |
+|        |           | register 0 of PHY address 0, turning   | included, so any cut MDIO_CTRL     |                                            |
+|        |           | auto-negotiation off or powering the   | finds the guard value. A hand      |                                            |
+|        |           | PHY down.                              | write is guarded only by its own   |                                            |
+|        |           |                                        | value, which the tool states.      |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-131 | medium    | A session start can change FT_INDEX,   | Lab Kit, section 2.4 repeats       | time-out and repeat test of Lab Kit,       |
+|        |           | RULE_INDEX or MDIO_DATA, so a repeated | FT_COMMAND with FT_INDEX and       | section 11, with an FT_COMMAND cut at n =  |
+|        |           | FT_COMMAND after a cut merged the      | FT_CONFIG, RULE_DATA with          | 2 before the restart                       |
+|        |           | intended FT_CONFIG into entry 0, and a | RULE_INDEX and MDIO_CTRL with      |                                            |
+|        |           | repeated RULE_DATA wrote entry 0 of    | MDIO_DATA, and states the rule for |                                            |
+|        |           | pool 0.                                | every command that uses an index   |                                            |
+|        |           |                                        | or data register.                  |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-132 | low       | Trace frames carry no index, and a     | Lab Kit, section 7.1 sets offload  | time-out and repeat test of Lab Kit,       |
+|        |           | restart can discard whole frames, so   | again, which continues the stream  | section 11, with two restarts during one   |
+|        |           | the lost run is known only once the    | (only an arm or a clear restarts   | offload                                    |
+|        |           | stream has ended and two restarts      | it), waits for done and 2 ms       |                                            |
+|        |           | leave the split unknown. Whether       | without a frame, reads words k to  |                                            |
+|        |           | setting offload again continues or     | count - m - 1 through READ_INDEX   |                                            |
+|        |           | restarts the stream was not given.     | and READ_DATA, and drops the       |                                            |
+|        |           |                                        | stream words between restarts. The |                                            |
+|        |           |                                        | trace register page itself does    |                                            |
+|        |           |                                        | not yet state the continue rule.   |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-133 | low       | Bring-up step 9 expected SENT,         | Lab Kit, section 9.1 adds          | bring-up test of Lab Kit, section 11, with |
+|        |           | TIMEOUTS and DROPS only, but an        | EXCEPTIONS to step 9 and measures  | an exception rule                          |
+|        |           | exception or reserved verdict counts   | step 3 over at least 76,800 cycles |                                            |
+|        |           | only in EXCEPTIONS, and step 3 gave    | (200 refreshes at one in 384       |                                            |
+|        |           | the REFRESHES ratio within 1 percent   | cycles, about 7.7 s on the         |                                            |
+|        |           | with no interval.                      | simulated board).                  |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-134 | low       | The loader gave no range for pool,     | Lab Kit, section 5.2 lists every   | configuration test of Lab Kit, section 11, |
+|        |           | dport (a nibble, so dport=80 would act | range in a table, and section 5.4  | with each out-of-range value refused and a |
+|        |           | on nibble 0), egress, port or a        | compares only the RW fields by     | verify while armed                         |
+|        |           | pass-list entry, and the read-back     | access type as section 4.3 does.   |                                            |
+|        |           | compared whole words, so TRACE_CTRL    |                                    |                                            |
+|        |           | while armed and RX_DELAY while busy    |                                    |                                            |
+|        |           | differ from the value written.         |                                    |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
