@@ -8,7 +8,7 @@ import os
 import re
 
 from . import CheckFailed, ConfigError
-from .session import BUSY, address_of, field_of
+from .session import BUSY, address_of, field_of, register_at
 
 POOLS = 4
 PORTS = 2
@@ -292,10 +292,56 @@ class Config:
         for name, pairs in self.writes(rx_delay):
             if progress:
                 progress(f"writing {name}, {len(pairs)} writes")
-            session.write_many(pairs)
-        self.verify(session, rx_delay, progress)
+            operations = [("w", address_of(register), value) for register, value in pairs]
+            session.transact(operations, pipeline={address_of("flowtable.FT_COMMAND")})
 
-    def verify(self, session, rx_delay=None, progress=None):
+        # A merge written while the last one is still busy is ignored, so
+        # the entries the read-back finds wrong are merged again one by one.
+        table = self.flow_table()
+        wrong = self.flow_differences(session, progress)
+        if wrong:
+            if progress:
+                progress(f"merging {len(wrong)} flow entries again")
+            for index in wrong:
+                session.write_many([("flowtable.FT_INDEX", index), ("flowtable.FT_CONFIG", table[index]),
+                                    ("flowtable.FT_COMMAND", FT_MERGE)])
+                session.wait_until("flowtable.FT_COMMAND", (BUSY, 0), FT_DEADLINE, f"flow entry 0x{index:03X} merge")
+        self.verify(session, rx_delay, progress, flows=False)
+        differences = [self.flow_text(index, table[index], read) for index, read in
+                       ((index, read_flow(session, index)) for index in wrong) if (read ^ table[index]) & FLOW_MASK]
+        if differences:
+            raise CheckFailed(self.failure(differences))
+
+    def flow_differences(self, session, progress=None):
+        """Indexes of the flow entries whose read-back differs."""
+        if progress:
+            progress(f"reading back {FLOWS} flow entries")
+        table = self.flow_table()
+        operations = []
+        for index in range(FLOWS):
+            operations += [("w", address_of("flowtable.FT_INDEX"), index), ("w", address_of("flowtable.FT_COMMAND"), FT_READ),
+                           ("r", address_of("flowtable.FT_COMMAND")), ("r", address_of("flowtable.FT_CONFIG"))]
+        values = [value for value in session.transact(operations, pipeline={address_of("flowtable.FT_COMMAND")})
+                  if value is not None]
+        wrong = []
+        for index in range(FLOWS):
+            status, read = values[2 * index], values[2 * index + 1]
+            if status & BUSY or (read ^ table[index]) & FLOW_MASK:
+                # a read ignored while busy leaves the last entry in FT_CONFIG
+                if (read_flow(session, index) ^ table[index]) & FLOW_MASK:
+                    wrong.append(index)
+        return wrong
+
+    def flow_text(self, index, value, read):
+        names = ", ".join(flow.name for flow in self.flows if flow.index == index) or "unnamed"
+        return f"flow entry 0x{index:03X} ({names}) wrote 0x{value:08X} read 0x{read & FLOW_MASK:08X}"
+
+    def failure(self, differences):
+        shown = "\n  ".join(differences[:50])
+        more = f"\n  and {len(differences) - 50} more" if len(differences) > 50 else ""
+        return f"configuration read-back of {self.path}: {len(differences)} differences\n  {shown}{more}"
+
+    def verify(self, session, rx_delay=None, progress=None, flows=True):
         """Reads back every written value and raises CheckFailed on any difference."""
         differences = []
         expected = {}
@@ -329,28 +375,23 @@ class Config:
                     differences.append(f"pool{pool} rule {index} (profile {index >> 4}, dport {index & 15}) "
                                        f"wrote 0x{value:08X} read 0x{read & mask:08X}")
 
-        if progress:
-            progress(f"reading back {FLOWS} flow entries")
-        mask = writable_mask(address_of("flowtable.FT_CONFIG"))
-        for index, value in enumerate(self.flow_table()):
-            read = read_flow(session, index)
-            if (read ^ value) & mask:
-                names = ", ".join(flow.name for flow in self.flows if flow.index == index) or "unnamed"
-                differences.append(f"flow entry 0x{index:03X} ({names}) wrote 0x{value:08X} read 0x{read & mask:08X}")
+        if flows:
+            table = self.flow_table()
+            for index in self.flow_differences(session, progress):
+                differences.append(self.flow_text(index, table[index], read_flow(session, index)))
         if differences:
-            shown = "\n  ".join(differences[:50])
-            more = f"\n  and {len(differences) - 50} more" if len(differences) > 50 else ""
-            raise CheckFailed(f"configuration read-back of {self.path}: {len(differences)} differences\n  "
-                              f"{shown}{more}")
+            raise CheckFailed(self.failure(differences))
 
 
 def writable_mask(address):
-    from .session import register_at
     mask = 0
     for field in register_at(address).fields:
         if "RW" in field.access:
             mask |= (1 << field.high - field.low + 1) - 1 << field.low
     return mask
+
+
+FLOW_MASK = writable_mask(address_of("flowtable.FT_CONFIG"))
 
 
 def read_flow(session, index):
@@ -597,13 +638,19 @@ def _finish(config, need_phy, need_source):
                     if entry["hang"] and limit == 0:
                         raise rule.line.error(f"pool {pool} entry profile {profile} dport {dport} hangs "
                                               "with its timeout disabled (limit 0)")
+    # each entry is judged against the last rule that set its service time
+    responsible = {}
+    for rule in config.rules:
+        if set(rule.settings) & {"service", "jitter"}:
+            for entry in rule.entries():
+                responsible[entry] = rule
     for rule in config.rules:
         can = []
         jittered = []
         for pool, index in rule.entries():
             limit = config.limit(pool)
             entry = table[pool, index]
-            if limit == 0 or entry["hang"] or index >> 4 not in in_use:
+            if responsible.get((pool, index)) is not rule or limit == 0 or entry["hang"] or index >> 4 not in in_use:
                 continue
             if entry["service"] + entry["jitter"] + LATE_MARGIN > limit:
                 can.append((pool, index))

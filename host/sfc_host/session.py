@@ -238,8 +238,11 @@ class Session:
     def write_many(self, pairs):
         self.transact([("w", address_of(register), value) for register, value in pairs])
 
-    def transact(self, operations):
-        """Runs reads and writes in order, pipelined, and returns the read values."""
+    def transact(self, operations, pipeline=()):
+        """Runs reads and writes in order, pipelined, and returns the read values.
+
+        Writes of action registers wait alone unless their address is in
+        pipeline, which suits only an idempotent action (FT_COMMAND)."""
         results = [None] * len(operations)
         batch = bytearray()
         for index, operation in enumerate(operations):
@@ -253,10 +256,10 @@ class Session:
                 if address == RESET_REQ and value & RESET_USB and value != RESET_USB:
                     raise ConfigError("RESET_REQ bit 5 (usb) must be written alone")
             command = self._command(operation, results, index)
-            if kind == "w" and is_action(address):
+            if kind == "w" and is_action(address) and address not in pipeline:
                 self._flush(batch)
                 self._collect(0)
-                self._flush(self._queue(command))
+                self.transport.send(self._queue(command))
                 self._collect(0)
                 if address == RESET_REQ and operation[2] & RESET_USB:
                     self.start()
