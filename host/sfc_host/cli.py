@@ -60,7 +60,7 @@ def parser():
     actions = trace.add_subparsers(dest="action", metavar="ACTION", required=True)
     command = actions.add_parser("arm")
     command.add_argument("file")
-    command.add_argument("--reset", action="store_true")
+    command.add_argument("--reset", nargs=2, metavar=("P0", "P1"))
     command = actions.add_parser("read")
     command.add_argument("out")
     command = actions.add_parser("replay")
@@ -71,8 +71,9 @@ def parser():
     command.add_argument("lab")
     command.add_argument("sim")
     command.add_argument("--pcap-device", choices=("one", "two"))
-    command.add_argument("--pcap-from-reset", choices=("yes", "no"))
-    command.add_argument("--pcap-fcs", choices=("yes", "no"))
+    command.add_argument("--pcap-from-start", choices=("yes", "no"))
+    for pcap_command in (actions.choices["arm"], actions.choices["replay"], command):
+        pcap_command.add_argument("--pcap-fcs", choices=("yes", "no"))
 
     command = commands.add_parser("bringup", help="the bring-up steps")
     command.add_argument("file")
@@ -80,6 +81,8 @@ def parser():
     command = commands.add_parser("sweep", help="receive sweep of one port")
     command.add_argument("port", type=number, choices=(0, 1))
     command.add_argument("file")
+    command.add_argument("--step", type=number, choices=(25, 46), metavar="PS")
+    command.add_argument("--corner", choices=("late", "nominal", "early"))
     return top
 
 
@@ -178,7 +181,8 @@ def command_mdio(session, args):
         value = mdio(session, args.port, args.phy, args.reg)
         print(f"port {args.port} PHY {args.phy} register {args.reg}: 0x{value:04X}")
     else:
-        print("note: a PHY register written by hand is not guarded or checked by the bring-up", file=sys.stderr)
+        print("note: this write is guarded only by its own value, which a cut MDIO_CTRL write would put "
+              "into register 0", file=sys.stderr)
         mdio(session, args.port, args.phy, args.reg, args.value)
         print(f"port {args.port} PHY {args.phy} register {args.reg}: 0x{args.value:04X} written")
     return PASS

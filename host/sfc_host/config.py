@@ -27,6 +27,18 @@ FT_READ = 1
 FT_MERGE = 2
 FT_DEADLINE = 10_000
 
+# "Frames received" taps of the simulated board by corner and step,
+# Specification, section 10.2
+RX_WINDOWS = {
+    ("late", 25): (0, 72),
+    ("late", 46): (0, 39),
+    ("nominal", 25): (0, 108),
+    ("nominal", 46): (0, 59),
+    ("early", 25): (6, 127),
+    ("early", 46): (3, 78),
+}
+RX_TAPS = (max(low for low, _ in RX_WINDOWS.values()), min(high for _, high in RX_WINDOWS.values()))
+
 # Fields of the 72-bit trace word, as (high, low)
 WORD_FIELDS = {
     "code": (71, 64),
@@ -196,6 +208,7 @@ class Config:
         self.triggers = {1: (0, 0, {}), 2: (0, 0, {})}
         self.macs = {}
         self.rx_delays = {}
+        self.swept = {}
         self.phys = {}
         self.sweep = dict(frames=1000, bytes=64)
         self.source = None
@@ -285,7 +298,7 @@ class Config:
             return self.rx_delays[port]
         if override and port in override:
             return override[port]
-        return DEFAULT_RX_DELAY
+        return self.swept.get(port, DEFAULT_RX_DELAY)
 
     # ---- device access
     def write(self, session, rx_delay=None, progress=None):
@@ -412,7 +425,26 @@ def load(path, need_phy=False, need_source=False):
     _read(config, path, digest, [])
     config.digest = digest.hexdigest()
     _finish(config, need_phy, need_source)
+    _sweep_results(config)
     return config
+
+
+def sweep_path(config_path, port):
+    return os.path.join(os.path.dirname(os.path.abspath(config_path)), f"sweep_{port}.conf")
+
+
+def _sweep_results(config):
+    """RX_DELAY kept by the last sweep of a port, for a port the file leaves open."""
+    for port in range(PORTS):
+        path = sweep_path(config.path, port)
+        if port in config.rx_delays or not os.path.exists(path):
+            continue
+        kept = Config(path)
+        _read(kept, path, hashlib.sha256(), [])
+        if set(kept.rx_delays) != {port} or kept.flows or kept.rules:
+            raise ConfigError(f"{path}: expected one rx_delay line for port {port}")
+        config.swept[port] = kept.rx_delays[port]
+        config.notes.append(f"port {port}: RX_DELAY {kept.rx_delays[port]} from {path}")
 
 
 def _read(config, path, digest, stack):
@@ -590,7 +622,7 @@ HANDLERS = {
     "trace": _trace,
     "trigger": _trigger,
     "mac": _port_line("macs", "address", mac_address),
-    "rx_delay": _port_line("rx_delays", "taps", lambda text, line, key: number(text, line, key, 0, 127)),
+    "rx_delay": _port_line("rx_delays", "taps", lambda text, line, key: number(text, line, key, *RX_TAPS)),
     "phy": _phy,
     "sweep": _sweep,
 }

@@ -104,6 +104,10 @@ RULE_INDEX = {pool: address_of(f"POOL{pool}.RULE_INDEX") for pool in range(4)}
 RULE_DATA = {pool: address_of(f"POOL{pool}.RULE_DATA") for pool in range(4)}
 ECC_INJECT = {address_of(f"REORDER{point}.ECC_INJECT") for point in range(4)} | {FT_ECC_INJECT}
 
+EXC_LOG_POP = {address_of(f"POOL{pool}.EXC_LOG_POP"): (address_of(f"POOL{pool}.EXC_LOG_STATUS"),
+                                                       address_of(f"POOL{pool}.EXC_LOG_DATA0"))
+               for pool in range(4)}
+
 # Writes that a repeat must be preceded by, since a cut write in the
 # restart can have moved the index they act on
 PRECEDING = {FT_COMMAND: (FT_INDEX, FT_CONFIG)}
@@ -116,7 +120,8 @@ WAIT_IDLE = {FT_COMMAND} | set(MDIO_CTRL.values())
 # Commands
 # ----------------------------------------------------------------------------
 class Command:
-    __slots__ = ("kind", "address", "value", "results", "slot", "word", "fetch", "pair", "preceding", "done")
+    __slots__ = ("kind", "address", "value", "results", "slot", "word", "fetch", "pair", "preceding", "done",
+                 "repeat")
 
     def __init__(self, kind, address, value=None, results=None, slot=None):
         self.kind = kind
@@ -129,6 +134,7 @@ class Command:
         self.pair = None
         self.preceding = ()
         self.done = False
+        self.repeat = True
 
     def encode(self):
         if self.kind == "w":
@@ -138,12 +144,21 @@ class Command:
     def copy(self):
         again = Command(self.kind, self.address, self.value, self.results, self.slot)
         again.word, again.fetch, again.pair, again.preceding = self.word, self.fetch, self.pair, self.preceding
+        again.repeat = self.repeat
         return again
 
     def __str__(self):
         if self.kind == "w":
             return f"write {name_of(self.address)} 0x{self.value:08X}"
         return f"read {name_of(self.address)}"
+
+
+class SessionRestarted(BridgeTimeout):
+    """A restart dropped commands of a transaction sent without repeats."""
+
+    def __init__(self, message, results):
+        super().__init__(message)
+        self.results = results
 
 
 def new_token():
@@ -164,6 +179,7 @@ class Session:
         self.log = log or (lambda text: print(text, file=sys.stderr))
         self.trace_words = []
         self.reports = []
+        self.dropped = []
         self.buffer = bytearray()
         self.pending = collections.deque()
         self.shadow = {}
@@ -238,12 +254,14 @@ class Session:
     def write_many(self, pairs):
         self.transact([("w", address_of(register), value) for register, value in pairs])
 
-    def transact(self, operations, pipeline=()):
+    def transact(self, operations, pipeline=(), repeat=True):
         """Runs reads and writes in order, pipelined, and returns the read values.
 
         Writes of action registers wait alone unless their address is in
-        pipeline, which suits only an idempotent action (FT_COMMAND)."""
+        pipeline. Without repeat a restart drops the commands that lack
+        their response and raises SessionRestarted with the results so far."""
         results = [None] * len(operations)
+        dropped = len(self.dropped)
         batch = bytearray()
         for index, operation in enumerate(operations):
             kind, address = operation[0], operation[1]
@@ -256,6 +274,7 @@ class Session:
                 if address == RESET_REQ and value & RESET_USB and value != RESET_USB:
                     raise ConfigError("RESET_REQ bit 5 (usb) must be written alone")
             command = self._command(operation, results, index)
+            command.repeat = repeat
             if kind == "w" and is_action(address) and address not in pipeline:
                 self._flush(batch)
                 self._collect(0)
@@ -270,6 +289,9 @@ class Session:
                 self._collect(MAX_OUTSTANDING // 2)
         self._flush(batch)
         self._collect(0)
+        if len(self.dropped) > dropped:
+            lost = ", ".join(str(command) for command in self.dropped[dropped:])
+            raise SessionRestarted(f"session restarted, not repeated: {lost}", results)
         return results
 
     def _command(self, operation, results, slot):
@@ -385,8 +407,13 @@ class Session:
         self._run([Command("r", address, None, results, 0)])
         return results[0]
 
+    def read_many_now(self, addresses):
+        results = [None] * len(addresses)
+        self._run([Command("r", address, None, results, slot) for slot, address in enumerate(addresses)])
+        return results
+
     def _wait_idle(self, address):
-        deadline = time.monotonic() + 5.0 + self.backstop_factor * 0.01
+        deadline = self._backstop(10_000)
         while self._sync_read(address) & BUSY:
             if time.monotonic() > deadline:
                 raise BridgeTimeout(f"{name_of(address)} still busy after a session restart")
@@ -395,6 +422,9 @@ class Session:
         index_fixed = False
         for command in lost:
             address = command.address
+            if not command.repeat:
+                self.dropped.append(command)
+                continue
             if command.kind == "r":
                 if address in READ_DATA:
                     group = []
@@ -413,6 +443,11 @@ class Session:
             if address == RESET_REQ:
                 status = self._sync_read(STATUS)
                 self._report(f"{command} not repeated after a restart, STATUS reads 0x{status:08X}")
+                continue
+            if address in EXC_LOG_POP:
+                status, oldest = self.read_many_now(EXC_LOG_POP[address])
+                self._report(f"{command} not repeated after a restart, EXC_LOG_STATUS 0x{status:08X} "
+                             f"EXC_LOG_DATA0 0x{oldest:08X}")
                 continue
             if address in ECC_INJECT:
                 value = self._sync_read(address)
@@ -511,9 +546,9 @@ MDIO_DEADLINE = 10_000
 
 
 def mdio(session, port, phy, register, value=None, guard=0x1140):
-    """One MDIO access. MDIO_DATA holds the guard value before and after it,
-    so that a cut MDIO_CTRL write completed by a later session start can only
-    put the basic-control value into register 0."""
+    """One MDIO access. MDIO_DATA is written just before MDIO_CTRL, with the
+    guard for a read, so that a cut MDIO_CTRL write completed by a later
+    session start finds a basic-control value (or the value to be written)."""
     if not (0 <= phy < 32 and 0 <= register < 32):
         raise ConfigError(f"MDIO PHY address {phy} or register {register} out of range")
     control = phy << MDIO_PHY.low | register << MDIO_REGISTER.low
@@ -523,6 +558,4 @@ def mdio(session, port, phy, register, value=None, guard=0x1140):
     session.write(MDIO_DATA[port], data)
     session.write(MDIO_CTRL[port], control | (MDIO_READ if value is None else 0))
     session.wait_until(MDIO_CTRL[port], (BUSY, 0), MDIO_DEADLINE, f"MDIO access on port {port}")
-    result = session.read(MDIO_DATA[port]) if value is None else value
-    session.write(MDIO_DATA[port], guard)
-    return result
+    return session.read(MDIO_DATA[port]) if value is None else value
