@@ -335,9 +335,22 @@ class Session:
                 if remaining > 0:
                     self.buffer += self.transport.receive(min(remaining, 0.05))
                     continue
-                problem = f"no response in {self.response_timeout:.0f} s to {self.pending[0]}"
+                self._recover(f"no response in {self.response_timeout:g} s to {self.pending[0]}", BridgeTimeout)
+            elif problem is not None:
+                self._recover(problem, FramingError)
+
+    def poll(self, seconds):
+        """Takes trace frames for a wall-clock time with no command outstanding."""
+        self._collect(0)
+        deadline = time.monotonic() + seconds
+        while True:
+            problem = self._parse()
             if problem is not None:
-                self._recover(problem)
+                self._recover(problem, FramingError)
+            remaining = deadline - time.monotonic()
+            if remaining <= 0:
+                return
+            self.buffer += self.transport.receive(min(remaining, 0.05))
 
     def _parse(self):
         """Takes every whole frame from the buffer, or returns a framing problem."""
@@ -373,13 +386,13 @@ class Session:
         return None
 
     # ---- restart and repeat
-    def _recover(self, problem):
+    def _recover(self, problem, failure):
         lost = list(self.pending)
         self.pending.clear()
         self.failures_in_row += 1
         self.restarts += 1
         if self.failures_in_row >= START_ATTEMPTS:
-            raise BridgeTimeout(f"{problem}, session restarted {START_ATTEMPTS - 1} times, "
+            raise failure(f"{problem}, session restarted {START_ATTEMPTS - 1} times, "
                                 f"last command {self.last_command}")
         self.log(f"session restart: {problem}, {len(lost)} commands without response")
         self.transport.reset()
