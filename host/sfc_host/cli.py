@@ -56,33 +56,11 @@ def parser():
     command.add_argument("reg", type=number)
     command.add_argument("value", type=number, nargs="?")
 
-    trace = commands.add_parser("trace", help="trace capture, readout, replay and comparison")
-    actions = trace.add_subparsers(dest="action", metavar="ACTION", required=True)
-    command = actions.add_parser("arm")
-    command.add_argument("file")
-    command.add_argument("--reset", nargs=2, metavar=("P0", "P1"))
-    command = actions.add_parser("read")
-    command.add_argument("out")
-    command = actions.add_parser("replay")
-    command.add_argument("file")
-    command.add_argument("pcap0")
-    command.add_argument("pcap1")
-    command = actions.add_parser("compare")
-    command.add_argument("lab")
-    command.add_argument("sim")
-    command.add_argument("--pcap-device", choices=("one", "two"))
-    command.add_argument("--pcap-from-start", choices=("yes", "no"))
-    for pcap_command in (actions.choices["arm"], actions.choices["replay"], command):
-        pcap_command.add_argument("--pcap-fcs", choices=("yes", "no"))
-
-    command = commands.add_parser("bringup", help="the bring-up steps")
-    command.add_argument("file")
-    command.add_argument("--steps", metavar="A-B")
-    command = commands.add_parser("sweep", help="receive sweep of one port")
-    command.add_argument("port", type=number, choices=(0, 1))
-    command.add_argument("file")
-    command.add_argument("--step", type=number, choices=(25, 46), metavar="PS")
-    command.add_argument("--corner", choices=("late", "nominal", "early"))
+    # The trace and bring-up modules parse their own words
+    for name, text in (("trace", "trace arm, read, replay and compare"), ("bringup", "the bring-up steps"),
+                       ("sweep", "receive sweep of one port")):
+        command = commands.add_parser(name, help=text, add_help=False)
+        command.add_argument("words", nargs=argparse.REMAINDER)
     return top
 
 
@@ -194,7 +172,8 @@ def delegated(module_name):
             module = importlib.import_module(f".{module_name}", __package__)
         except ModuleNotFoundError as error:
             raise ConfigError(f"the {module_name} module is not available ({error})") from None
-        return module.run_command(session, args)
+        words = args.words if args.command == "trace" else [args.command] + args.words
+        return module.run_command(session, words)
     return run
 
 
@@ -228,7 +207,7 @@ def main(argv=None):
     session = None
     try:
         # A comparison reads two files and needs no board
-        if not (args.command == "trace" and args.action == "compare"):
+        if not (args.command == "trace" and args.words[:1] == ["compare"]):
             session = Session(open_transport(args))
         status = COMMANDS[args.command](session, args)
         if session is not None:

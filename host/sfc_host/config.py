@@ -178,9 +178,13 @@ def pass_list_word(passes):
 # Configuration
 # ----------------------------------------------------------------------------
 class Flow:
-    def __init__(self, name, index, port, passes, egress, profile, valid, line):
+    def __init__(self, name, index, port, passes, egress, profile, valid, line, key=None):
         self.name, self.index, self.port, self.passes = name, index, port, passes
         self.egress, self.profile, self.valid, self.line = egress, profile, valid, line
+        key = key or {}
+        self.type, self.src, self.dst = key.get("type"), key.get("src"), key.get("dst")
+        self.dmac, self.smac = key.get("dmac"), key.get("smac")
+        self.ethertype = int(key.get("ethertype", "0x88B5"), 0) if self.type == "nonip" else None
 
     def word(self):
         return (int(self.valid) | pass_list_word(self.passes) << 1 | self.egress << 13 | self.profile << 14)
@@ -215,6 +219,10 @@ class Config:
         self.notes = []
         self.late_rules = []
         self._trigger_lines = []
+
+    @property
+    def phy(self):
+        return self.phys
 
     # ---- derived tables
     def rule_table(self):
@@ -522,7 +530,8 @@ def _flow(config, line, plain, arguments):
     flow = Flow(name, index, port, pass_list(arguments.get("pass", "-"), line),
                 number(arguments["egress"], line, "egress", 0, PORTS - 1),
                 number(arguments.get("profile", "0"), line, "profile", 0, 15),
-                number(arguments.get("valid", "1"), line, "valid", 0, 1), line)
+                number(arguments.get("valid", "1"), line, "valid", 0, 1), line,
+                {key: arguments[key] for key in ("type", "src", "dst", "dmac", "smac", "ethertype") if key in arguments})
     for other in config.flows:
         if other.index == flow.index:
             if other.word() != flow.word():
