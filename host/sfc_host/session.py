@@ -115,6 +115,11 @@ PRECEDING.update({RULE_DATA[pool]: (RULE_INDEX[pool],) for pool in range(4)})
 PRECEDING.update({MDIO_CTRL[port]: (MDIO_DATA[port],) for port in (0, 1)})
 WAIT_IDLE = {FT_COMMAND} | set(MDIO_CTRL.values())
 
+# MDIO_DATA always goes just before MDIO_CTRL, so that a cut MDIO_CTRL write
+# completed by a later session start finds a basic-control value
+MDIO_GUARD = 0x1140
+MDIO_GUARDED = {MDIO_CTRL[port]: MDIO_DATA[port] for port in (0, 1)}
+
 
 # ----------------------------------------------------------------------------
 # Commands
@@ -273,6 +278,11 @@ class Session:
                     raise ConfigError(f"value 0x{value:X} for {name_of(address)} does not fit 32 bits")
                 if address == RESET_REQ and value & RESET_USB and value != RESET_USB:
                     raise ConfigError("RESET_REQ bit 5 (usb) must be written alone")
+            if kind == "w" and address in MDIO_GUARDED:
+                data = MDIO_GUARDED[address]
+                last = self.last_command
+                if last is None or last.kind != "w" or last.address != data:
+                    batch += self._queue(self._command(("w", data, self.shadow.get(data, MDIO_GUARD)), None, None))
             command = self._command(operation, results, index)
             command.repeat = repeat
             if kind == "w" and is_action(address) and address not in pipeline:
@@ -558,7 +568,7 @@ MDIO_REGISTER = field_of("MAC0.MDIO_CTRL", "REG_ADDRESS")
 MDIO_DEADLINE = 10_000
 
 
-def mdio(session, port, phy, register, value=None, guard=0x1140):
+def mdio(session, port, phy, register, value=None, guard=MDIO_GUARD):
     """One MDIO access. MDIO_DATA is written just before MDIO_CTRL, with the
     guard for a read, so that a cut MDIO_CTRL write completed by a later
     session start finds a basic-control value (or the value to be written)."""
