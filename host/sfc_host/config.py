@@ -641,7 +641,6 @@ HANDLERS = {
 # Whole-file checks
 # ----------------------------------------------------------------------------
 def _finish(config, need_phy, need_source):
-    last_line = Line(config.path, 0, "")
 
     # triggers, after every flow name is known
     for number_, arguments, line in config._trigger_lines:
@@ -711,6 +710,6 @@ def _finish(config, need_phy, need_source):
     if need_phy:
         for port in range(PORTS):
             if port not in config.phys:
-                raise last_line.error(f"no phy line for port {port}, which the bring-up needs")
+                raise ConfigError(f"{config.path}: no phy line for port {port}, which the bring-up needs")
     if need_source and config.source is None:
-        raise last_line.error("no source line, which the bring-up on the board needs")
+        raise ConfigError(f"{config.path}: no source line, which the bring-up on the board needs")
