@@ -641,7 +641,6 @@ HANDLERS = {
 # Whole-file checks
 # ----------------------------------------------------------------------------
 def _finish(config, need_phy, need_source):
-
     # triggers, after every flow name is known
     for number_, arguments, line in config._trigger_lines:
         value, mask, shown = 0, 0, {}
