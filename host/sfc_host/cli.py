@@ -144,7 +144,7 @@ def command_exclog(session, args):
     if args.follow is not None and args.follow < 1:
         raise ConfigError("--follow must be a positive number of cycles")
     while True:
-        for record in exclog.drain(session):
+        for record in sorted(exclog.drain(session), key=lambda record: record.pool):
             print(record, flush=True)
         if args.follow is None:
             break

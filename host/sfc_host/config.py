@@ -20,7 +20,9 @@ TRIGGER_MODES = {"1": 0, "2": 1, "either": 2, "both": 3, "1then2": 4}
 DEFAULT_TIMEOUT = field_of("POOL0.TIMEOUT_LIMIT", "TIMEOUT_LIMIT").reset
 DEFAULT_SEED = field_of("POOL0.POOL_CTRL", "SEED").reset
 DEFAULT_RX_DELAY = field_of("MAC0.RX_DELAY", "DELAY").reset
-DEFAULT_MAC = bytes((0x02, 0, 0, 0, 0, 0x01))
+DEFAULT_MAC = {port: (field_of(f"MAC{port}.MAC_ADDR_HI", "MAC_ADDR_HI").reset << 32
+                      | field_of(f"MAC{port}.MAC_ADDR_LO", "MAC_ADDR_LO").reset).to_bytes(6, "big")
+               for port in (0, 1)}
 DEFAULT_BMCR = 0x1140
 LATE_MARGIN = 3
 FT_READ = 1
@@ -281,7 +283,7 @@ class Config:
 
         ports = []
         for port in range(PORTS):
-            address = self.macs.get(port, DEFAULT_MAC)
+            address = self.macs.get(port, DEFAULT_MAC[port])
             ports += [(f"mac{port}.MAC_ADDR_HI", int.from_bytes(address[:2], "big")),
                       (f"mac{port}.MAC_ADDR_LO", int.from_bytes(address[2:], "big"))]
         ports.append(("pbuf.READ_DELAY_CONTROL", 1))
