@@ -117,7 +117,7 @@ def command_dump(session, args):
         if previous is None:
             for register in counters.DUMPED:
                 value = current.values[register.address]
-                state = "saturated" if value == counters.SATURATED else ""
+                state = "saturated" if value == counters.SATURATED and register.address in counters.COUNTERS else ""
                 print(counters.format_line(register, value, state=state))
         else:
             for rate in counters.rates(previous, current):

@@ -13,6 +13,14 @@ DUMPED = tuple(register for register in regmap.REGISTERS
                           for skip in SKIPPED))
 
 
+def is_counter(register):
+    return (len(register.fields) == 1 and register.fields[0].access == "RO"
+            and (register.fields[0].high, register.fields[0].low) == (31, 0))
+
+
+COUNTERS = {register.address for register in DUMPED if is_counter(register)}
+
+
 class Dump:
     def __init__(self, before, after, values):
         self.before = before
@@ -51,11 +59,14 @@ def rates(first, second):
         old, new = first.values[register.address], second.values[register.address]
         difference = new - old
         state = ""
-        if new == SATURATED:
-            state = "saturated"
-        elif difference < 0:
-            state = "cleared"
-        rate = difference * NOMINAL_HZ / cycles if cycles > 0 and difference >= 0 else None
+        rate = None
+        if register.address in COUNTERS:
+            if new == SATURATED:
+                state = "saturated"
+            elif difference < 0:
+                state = "cleared"
+            elif cycles > 0:
+                rate = difference * NOMINAL_HZ / cycles
         result.append(Rate(register, new, difference, rate, state))
     return result
 
