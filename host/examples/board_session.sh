@@ -33,9 +33,9 @@ python3 - "$control_host" "$control_port" <<'EOF'
 import sys
 from sfc_host.transport import SimControl
 control = SimControl(sys.argv[1], int(sys.argv[2]))
-print(control.command("frames 0 8 64"))
-print(control.command("rx_stats 0"))
+print(control.command("frames 0 6 64"))
+print(control.command("frames 1 4 64"))
 EOF
-sleep 5
+sleep 20
 run exclog
-run dump
+run dump --every 2000 --count 2
