@@ -88,12 +88,14 @@ Partner's PAUSE                         no data frame starts later than 1,024 bi
 A core or clk_sys reset may cut the frame being sent, so a frame with a bad preamble, a bad
 FCS or TX_ER that ends within 30 us of a reset event is kept and judged at the end of the
 run. Each such reset excuses at most one of them on each port, and only a frame that was
-on the wire when the reset asserted, that is one that started before the assertion and
-ended after it. The loss monitor samples the reset one core cycle late at most, and a core
-reset reaches the read side of the TX FIFO through two clk_sys flops, after which a start
-decision takes three clk_sys registers to reach the pins. The start is therefore allowed
-up to 40 ns (5 clk_sys cycles) after the sampled assertion. Any other bad frame fails the
-run, and the run reports how many were excused on each port.
+on the wire when the reset asserted, that is one that started on the pins before the
+assertion and ended after it. The loss monitor samples the reset at the falling edge of
+clk_core, so a core reset is taken to assert half a core cycle before the sample. A
+clk_sys reset is taken at the sample, which can be up to one core cycle late, but no frame
+can start after it because the TX MAC is in reset. No start is allowed after the
+assertion, because the TX MAC starts no data frame once the core warning has reached it
+(Specification, section 2.2). Any other bad frame fails the run, and the run reports how
+many were excused on each port.
 
 The partner honours a PAUSE frame from the design for quanta x 512 bit times, unless the
 case turns that off.
@@ -215,11 +217,16 @@ such as ``pb_ready``. The ports and the resets they are held against are ``pb_re
 ``tx_ready``, ``pb_wr``, ``pb_rd_req`` and the pushes into the TX and packet-buffer FIFOs
 against ``rst_sys_n``, the write port of each RX FIFO (at rxc) and of each of the four
 packet-buffer read-data FIFOs (at clk_sys) against ``rst_core_n``, and the trace stream
-against ``rst_usb_n``. A ready or a transfer in a sampled cycle of the reset is a fault.
+against ``rst_usb_n``. The received PAUSE of each MAC is held against ``rst_sys_n`` at
+clk_sys. Its handshake has no ready, so a cycle is sampled only while a request waits or
+the TX MAC takes the hold, and the take is the transfer. A ready or a transfer in a
+sampled cycle of the reset is a fault.
 It also requires ``rst_core_n`` to assert exactly 3 clk_core edges after ``core_closing``
 rises and ``rst_sys_n`` at the 7th clk_sys edge after ``sys_closing`` (Specification,
 section 2.2). At the end of a run the bench fails a case whose requested core, clk_sys or
-USB reset was never sampled by the monitor on every port behind it.
+USB reset was never sampled by the monitor on every port behind it, and a case that aims a
+PAUSE into a clk_sys reset (``pause_port``) if no request waited at that port during the
+reset.
 
 ``tb/rate_monitor.sv`` holds two monitors. The first is bound into every pool and
 reports each slot service through DPI with its length in core cycles, from the cycle in
@@ -713,6 +720,66 @@ words have left the ring. TRACE_STATUS[3] and [4] must equal the matches of the 
 word, and TRACE_STATUS[2] must be set after a sequence capture. Trigger 2 left at its reset
 value has a zero mask and matches every word.
 
+2.10 Captures replayed
+======================
+
+A ``replay`` statement reads a pcap capture at the start of traffic and sends its frames
+on one port by the rules of the Lab Kit Specification, section 6.2. A frame without FCS
+shorter than 60 bytes is padded with zeros to 60 bytes, a frame with FCS is sent as
+captured, and the PHY model keeps the preamble and the 12-byte gap. Each frame is due at
+the start of traffic plus the statement's ``start`` and the offset of its timestamp from
+the first record. The reference model takes every frame as sent, after padding. A frame
+under 64 bytes with its FCS is a runt, one over 1,518 bytes (1,522 with a VLAN tag) a
+giant, and one with a wrong FCS an FCS error, so each is predicted as a drop by the MAC
+and counted there. A frame that is both a runt and a bad FCS counts twice in the MAC,
+which the model does not give, and is refused with an error.
+
+Captured frames carry no record number, so an egress frame is matched to its record by
+its bytes, and of equal frames the earliest still unsent is taken. The frame must then be
+predicted for that port, and it must follow the earlier frames of its flow and ingress
+port, as in section 2. Frames predicted to leave and still missing after the drain fail
+the run, and so does a capture frame still queued at the end of the traffic window. Every
+egress frame is also written with its FCS to ``<case>.<view>.egress0.pcap`` and
+``egress1.pcap`` in the run folder, with the link-type word 0x2400_0001, and the files are
+read back at the end. They must hold exactly the frames that the PHY models took from
+each port, in order.
+
+``tools/pcapgen.py`` writes the two captures of ``ci_replay``, listed below. The flows are
+those of ``top_flows.inc``, and the case adds rules of 4 to 131 cycles for a0 and b0, so
+that the 64-byte frames of a burst, 34 core cycles apart, finish out of order in every
+pool.
+
+=================  ======  =============================================================
+Capture            Frames  Content
+=================  ======  =============================================================
+``replay_p0``      48      no FCS and nanosecond stamps. The first frame is 54 bytes long,
+                           22 are padded, and frames 30 to 37 (a0) share one stamp
+``replay_p1``      48      FCS kept and microsecond stamps, 5 runts of 48 to 59 bytes with
+                           a good FCS, 5 frames with a bad FCS and eight 64-byte frames of
+                           b0 stamped within 1 us
+=================  ======  =============================================================
+
+In both views the case passed with the cycle traces identical (27,378 cycles), in 17.3
+and 18.5 seconds of a CI run at two jobs (``make -C tests/top ci JOBS=2``, 120 passed and
+0 failed in 25.0 minutes). Of the 96 frames, 10 were dropped by the MAC as predicted and 86 of 86 left
+on their ports, in flow order, and equal to the egress files. Each reorder point stored
+3.5 to 7.0 percent of its arrivals, above the case minimum of 2 percent. With the padding
+removed from every padded frame on its way to the PHY model and left in the prediction,
+the case failed as listed below.
+
+=====================================  ===================  ==========================================
+Check                                  Without the plant    With the plant
+=====================================  ===================  ==========================================
+Frames out of those expected           86 of 86             64 of 86, ``22 frames missing in all``
+Drain                                  empty                ``22 frames still expected after the
+                                                            drain time of 200 us``
+Counters (IN FRAMES0, EG SENT0/1)      exact                ``in.frames0 = 26, expected 48..48``,
+                                                            ``eg.sent1 = 23, expected 41..41``
+Result                                 ``PASS ci_replay``   ``FAIL ci_replay (58 errors)``
+=====================================  ===================  ==========================================
+
+The 22 frames sent short are the padded frames of port 0, which the MAC took as runts.
+
 ----------------
 3 Scenario files
 ----------------
@@ -744,6 +811,8 @@ Statement                                 Meaning
 ``traffic port= load= sizes=``            traffic of one port: load in percent of line rate, sizes as a
                                           list or a range, ``flows=``, ``errors=fcs:p,runt:p,...``,
                                           ``start=`` and ``stop=``
+``replay port= file= start=``             a pcap capture replayed as the traffic of one port from
+                                          ``start`` after traffic starts (section 2.10)
 ``ppm port= start= end=``                 receive clock offset drifting over the traffic window
 ``honor_pause port= value=``              whether the partner obeys the design's PAUSE
 ``background_reads``, ``trace_offload``   counter reads and the trace stream during traffic
@@ -791,6 +860,10 @@ The actions of ``at`` are listed below.
 Action                                          Effect
 ==============================================  =====================================================
 ``reset domain=``                               RESET_REQ of one domain (core, rb, sys, rx0, rx1, usb)
+``reset ... pause_port= pause_quanta=``         with ``pause_after=``, a PAUSE from the partner of
+                                                the port that starts that long after the RESET_REQ
+                                                write, which is issued once the host is idle. The
+                                                partner must have no frame of its own queued then.
 ``link_down port= for=``, ``clock_stop ...``    link or receive clock lost for the given time, and
                                                 with ``midframe=1`` only once a frame is half sent
 ``pause port= quanta=``                         a PAUSE frame from the partner
@@ -829,7 +902,7 @@ bench takes no action. A loss always ends after its ``for=`` time.
 4.1 CI cases
 ============
 
-The 39 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
+The 40 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
 with the cycle traces compared. The last column names the finding of the design review
 that the case covers.
 
@@ -869,6 +942,10 @@ Case                         What it checks                                     
                              held word presented and taken in the first cycle of
                              pb_ready, read errors counted alike by the packet buffer,
                              the egress and the TX MAC, traffic resumes
+``ci_reset_sys_pause``       a PAUSE from partner 0 that reaches clk_sys 256 ns into a      DR-14
+                             512 ns clk_sys reset waits at the handshake, is obeyed from
+                             the release, and no data frame leaves port 0 before its 400
+                             quanta expire
 ``ci_reset_rx0``,            receive-domain reset of one port alone, a preamble on the      DR-14
 ``ci_reset_rx1``             first rxc edge after the release received as a good frame
 ``ci_reset_usb``             USB-domain reset alone, host resynchronizes, the first byte    DR-14
@@ -945,6 +1022,10 @@ Case                         What it checks                                     
 ``ci_trace_both``            TRIG_MODE 3: only a word that matches both triggers fires
 ``ci_trace_sequence``        TRIG_MODE 4: trigger 2 words before the first step do not
                              fire, the first after it does, first step in TRACE_STATUS
+``ci_replay``                a capture without FCS on port 0 and one with FCS on port 1,
+                             padding, runts, bad FCS and bursts below the minimum gap,
+                             every egress frame predicted in bytes, port and flow order
+                             (section 2.10)
 ===========================  =============================================================  ==============
 
 The top-level bench does not cover DR-11 and DR-12 (timing and resources), and covers DR-2
@@ -1030,8 +1111,9 @@ ingress         both parsers against a reference: directed frames, flush under s
                 rate, random frames, core reset
 mac             one MAC port over RGMII in its own clock domains: frames, errors, cut frames,
                 PAUSE in both directions, statistics, the station address taken only at a
-                write of MAC_ADDR_LO and kept across a TX reset; the I/O cells of the packed
-                port
+                write of MAC_ADDR_LO and kept across a TX reset, no frame started on the
+                pins during a core reset when a PAUSE hold ends inside it; the I/O cells of
+                the packed port
 pbuf            both SDRAM controllers against their own device models, with a DELAYF model
                 of 25 or 46 ps a tap and the read-budget corners of the board: the sweep
                 must find the passing taps of each corner to within one tap and set their
@@ -1996,8 +2078,7 @@ before the request and after the release, and the forced skips inside a reset ar
 only at the instant TIMEOUTS counts, one or more in each case but a single one in
 ``ci_timeout_reset_rb`` and ``ci_timeout_reset_sys``. A timeout inside a core reset cannot
 happen, because the pools are held in reset, and ``ci_timeout_reset_core`` requires none.
-A frame that the TX MAC starts up to 40 ns after a core reset asserts and then cuts is
-excused as the frame being sent (section 1.2). The hung share of ``full_rate_64_hang`` is drawn per frame, so
+The hung share of ``full_rate_64_hang`` is drawn per frame, so
 pool 2 saw 209 hangs against the 186 of one in 32, and the run holds for that draw only.
 The top-level bench runs the timeout cases in both views but the full-length cases in the
 model view only.
@@ -2156,6 +2237,56 @@ and late flows                             (685.49 to 688.05 us), at least 1 req
 (service 46), 400 us of traffic            least 1.5 required
 =========================================  ===================================================
 
+6.11 Received PAUSE and transmit start at domain resets
+=======================================================
+
+The clk_sys side of the received PAUSE handshake sees only ``por_sys_n``, and it answered
+a request at once and passed the hold to the TX MAC one cycle later. A PAUSE that reached
+clk_sys while the MAC's copy of ``rst_sys_n`` was low was therefore answered into a MAC in
+reset and lost. The answer is now given only while that copy is high, in the cycle in
+which the TX MAC takes the hold, so the request waits for the release (Specification,
+section 2.2). ``ci_reset_sys_pause`` aims a PAUSE of 400 quanta from partner 0 into a
+clk_sys reset through the ``pause_port`` option of the reset event.
+
+In a core reset the TX MAC could start a whole stored frame after the reset had asserted,
+before the TX FIFO flush crossed into clk_sys, and the flush then cut it with TX_ER. The
+bench allowed that start for 40 ns after the sampled assertion. The allowance is removed,
+and the TX MAC now takes the core warning through its own ``sync_2ff``, starts no data
+frame while it is up and drops the words that reach it between frames. A frame already
+started goes on and may still end with TX_ER. The MAC unit bench holds a frame at the TX
+MAC with a PAUSE, ends the hold inside a core reset and requires that no frame starts on
+the pins during the reset.
+
+The results before and after the two fixes are listed below. The figures of the
+top-level cases are those of the model view.
+
+==================================  ================================  ================================
+Check                               Before                            After
+==================================  ================================  ================================
+``ci_reset_sys_pause``, port        hold taken at 315.156 us, 264 ns  33 clk_sys cycles waiting in the
+reset monitor                       into the reset, 1 fault           reset, hold taken 16 ns after
+                                                                      the release, 0 faults
+``ci_reset_sys_pause``, partner 0   30 data frames started inside     none
+                                    its PAUSE, the first 148.8 us
+                                    into it
+``ci_reset_core``, cut-frame rule   frame started 16 ns after the     0 cut frames
+                                    sampled assertion (26 ns after
+                                    the reset) and cut, fails
+``ci_timeout_reset_core``           1 cut frame, passes               1 cut frame, passes
+MAC unit bench, held frame          1 frame started on the pins       none, 13,086 checks passed in
+                                    during the core reset (model      all views, eyes and pin cells
+                                    view, 2,479 passed, 1 failed)
+==================================  ================================  ================================
+
+Both views of the 40 CI cases then gave 120 passed and 0 failed with
+``run_top.py --views model,ecp5 --compare --jobs 2``, ``ci_reset_sys_pause`` took 68.7 s
+in the model view, and ``make lint`` reported no unwaived message. The "before" runs used
+the design of the parent commit with the new checks, the unit one through the bench's
+``MAC`` variable pointed at a copy of that design. A case that aims the PAUSE where it
+misses the reset fails on the ``pause_port`` rule of section 1.5. The 12 ns by which a
+frame start leads a core reset (Specification, section 2.2) is derived and was not
+measured, and the flow was not run through place and route.
+
 -------------------
 7 Simulated board
 -------------------
@@ -2189,8 +2320,9 @@ Option                      Effect
                             folder)
 ``--rx0 FILE``              capture replayed on port 0 from simulated time 0
 ``--rx1 FILE``              capture replayed on port 1 from simulated time 0
-``--corner C``              ``typical``, ``early`` or ``late``: RXC 2.0, 1.2 or 2.8 ns after
-                            the data of both PHYs
+``--rx-tap-step PS``        DELAYF step of 25 or 46 ps (``+delay_step_ps``, 25)
+``--rx-corner NAME``        receive-eye corner of both PHY models, ``late``, ``nominal`` or
+                            ``early`` (Specification, section 10.2), ``nominal`` by default
 ``--time-limit T``          stop at simulated time T (``us``, ``ms``, ``s``), exit status 3
 ``--wall-limit S``          stop after S seconds of run time, exit status 3
 ``--poll-steps N``          loop steps between socket passes (4,096)
@@ -2221,18 +2353,21 @@ or ``error``. The commands are listed below.
 ========================  =======================================================================
 Command                   Answer and effect
 ========================  =======================================================================
-``time``                  ``time_ps`` simulated time and ``core_cycles`` rising edges of
-                          clk_core counted by the board since time 0
+``time``                  ``ok PS CYCLES``, simulated time and rising edges of clk_core
+                          counted by the board since time 0, then both again as
+                          ``time_ps`` and ``core_cycles``
 ``rx P FILE``             queues a capture for port P behind the frames already queued, and
                           gives its frames, those with a bad FCS and those padded
 ``frames P N BYTES``      queues N good frames of BYTES bytes (64 to 1,518, FCS included) on
                           port P, TCP from 10.P.0.1:1024 to 10.0.1.1:80
 ``link P up|down``        link of the PHY of port P, in-band status and MDIO register 1
 ``clock P stop|start``    receive clock of the PHY of port P
-``rx_stats P``            frames queued, pending and sent towards the design, frames cut,
-                          PAUSE sent, bad FCS, padded, link and clock state, egress frames
-                          written, PAUSE frames received and frames lost to a link that was
-                          down
+``rx_stats P``            ``ok SENT GOOD BAD PENDING``, data frames sent towards the design
+                          (a runt, giant, bad FCS, RX_ER or cut frame counts as bad) and
+                          frames still queued, then by name frames queued, pending and sent,
+                          frames cut, PAUSE sent, bad FCS, padded, link and clock state,
+                          egress frames written, PAUSE frames received and frames lost to a
+                          link that was down
 ``errors``                errors reported by the models since time 0
 ``quit``                  stops the board after the answer
 ========================  =======================================================================
@@ -2244,7 +2379,8 @@ The board reads classic pcap files with the nanosecond magic 0xA1B2_3C4D or the
 microsecond magic, in either byte order, and only the Ethernet link type. The FCS bits of
 the link-type word (bits [31:28] give the FCS length in 16-bit words when bit 26 is set,
 PCAP Capture File Format, section "LinkType and additional information") tell whether
-the frames carry their FCS. A frame without FCS shorter than 60 bytes is padded with
+the frames carry their FCS, and bit 26 with any length other than 2 is refused. A file
+with bit 26 clear is read as frames without FCS. A frame without FCS shorter than 60 bytes is padded with
 zeros to 60 bytes, and the PHY model appends the FCS. A frame with FCS is sent as
 captured, runts and bad FCS included. A record cut by the snapshot length, a truncated
 file or another link type is refused with an ``error`` answer. Each frame keeps its
@@ -2269,6 +2405,7 @@ Capture                   Frames  Content
 ``board_errors_p0``       40      every fifth frame a 44-byte runt with a good FCS, every fifth
                                   a frame with its FCS inverted
 ``board_nofcs_p0``        40      no FCS, every second frame 42 to 58 bytes long
+``replay_p0/p1``          48      the captures of ``ci_replay`` (section 2.10)
 ========================  ======  =============================================================
 
 7.4 Smoke test
@@ -2285,14 +2422,23 @@ capture and at most 20 us more. Each egress file must then hold exactly the good
 of programmed flows for its port, counted from the captures by the script, and
 TX_FRAMES and TX_PAUSE_FRAMES of each MAC must advance by the data and PAUSE frames
 written. After the traffic the script drops the link of port 0 and stops the receive
-clock of port 1 and waits for each to return in LINK_STATUS. It closes the data socket
+clock of port 1 and waits for each to return in LINK_STATUS. The board runs at the late
+corner and 46 ps by default. RX_DELAY of port 0 is then set to a tap in the
+nibble-shifted range of the corner and step (80 there), eight test frames must leave no
+frame at either egress, and RX_DELAY returns to 27. At the nominal and early corners at
+25 ps, which have no such range, the test fails. The answers of ``time`` and ``rx_stats`` must give their fields in the
+order of section 7.2, with SENT equal to GOOD plus BAD, and ``--rx-tap-step 30``,
+``--rx-corner typical`` and the retired ``--corner`` must each stop the board with exit
+status 2. It closes the data socket
 with a command cut short, and the next session must read its own token and ID. The
 models must report no error. Every wait is bounded by 120 seconds, and a board that
 exits, a socket that times out or a count that differs fails the test with a message.
 
 The traffic of one run on commit 346e58d is given below. The ``frames`` commands sent 20
 frames of 128 bytes on port 0 and 12 of 1,518 bytes on port 1. The test passed in 21.0
-seconds.
+seconds. With the eye model, at the late corner and 46 ps, it passed in 152.4 seconds,
+with the same egress counts, replays of 86.0 to 298.2 us, ``rx_stats`` giving 280 frames
+sent on port 0 (16 bad) and 192 on port 1, and no frame at tap 80.
 
 =================================  =========  ===============  ================  ============
 Traffic                            Ports      Egress 0 and 1   Replay            Capture span
@@ -2309,16 +2455,17 @@ and none during the traffic. The failure paths were each seen once: the board st
 signal in the middle of the first replay (``board exited with code 4``), one frame more
 expected at each egress (``timed out after 20.0 s waiting for ... egress frames [31,
 91]``) and one frame fewer (``egress pcap holds [30, 90] data frames, expected [29,
-89]``).
+89]``). A board that parsed ``--rx-tap-step`` and ``--rx-corner`` but passed neither to
+its models received the frames at tap 80 (``8 frames at tap 80: egress pcap holds [0, 8]
+data frames, expected [0, 0]``).
 
 7.5 Limits
 ==========
 
 The board does not model the following.
 
-* The receive eye. The DELAYF and IDDRX1F models pass data without delay or checks, so
-  ``--corner`` moves the RXC edge of the PHY models but changes no captured bit, and a
-  sweep of the receive delay finds every tap passing.
+* Receive jitter, duty-cycle error and pad delay. The eye is that of the Specification,
+  section 10.2, set by ``--rx-corner`` and ``--rx-tap-step``, and wider than the budget.
 * The FCS value of a frame captured with a bad FCS. The PHY model sends the correct FCS
   with its last byte inverted in four bits, which the MAC counts as an FCS error like
   the captured value.
