@@ -4,6 +4,7 @@
 # ============================================================================
 
 import random
+import re
 import unittest
 
 import support
@@ -85,7 +86,8 @@ class Grammar(unittest.TestCase):
                     self.load(text)
                 message = str(caught.exception)
                 numbers = [str(line_number + offset) for offset in range(line.count("\n") + 1)]
-                self.assertTrue(any(number in message for number in numbers),
+                named = re.findall(r"(?::|line )(\d+)\b", message)
+                self.assertTrue(set(named) & set(numbers),
                                 f"refusal does not name line {line_number}: {message}")
 
     def test_comments_blank_lines_and_hexadecimal(self):
