@@ -2596,33 +2596,34 @@ against 0.31 s at the default, and a pipelined read about 29 ms.
 8.3 Results
 ===========
 
-The tests were run against the host package before it was merged into the tree, on a
-machine shared with other simulations. The results are listed below.
+The last run used the host package of the tree and trace and bring-up modules that were
+not yet part of it, on a machine shared with other simulations. ``make host-test`` took
+637 s, of which 59 s rebuilt the board and 578 s ran the tests. The results are listed
+below. The two tests of a board group share its time.
 
-=====================  ==============  ==========================================================
-Group                  Wall time       Result
-=====================  ==============  ==========================================================
-stand-in modules       48 to 54 s      61 of 62 pass. The refusal of ``hang=1`` with a limit of 0
-                                       names line 4, which set the service of the entry, and
-                                       neither the hang line nor the limit line
-session after a cut    209 to 230 s    226 cuts pass
-register map           100 to 111 s    fails on the source: SCRATCH has class ``reset`` although
-                                       every session start writes its token there, and
-                                       TX_PAUSE_FRAMES of both ports reads 3 after the design's
-                                       own bring-up against class ``reset`` 0
-bring-up and sweep     119 s           fails in step 3: a dwell of 100,000 cycles reached its
-                                       wall-clock backstop after 95,398 cycles (about 900 cycles
-                                       a second, 55,000 times slower than the board). The board
-                                       of the tree does not take ``--rx-tap-step`` yet, and the
-                                       run used a board built with the settled options
-replay                 157 s           the egress of all three captures equals the prediction,
-                                       then ``trace read`` fails when its end-of-stream dwell of
-                                       91,920 cycles reaches the backstop after 74,068 cycles
-=====================  ==============  ==========================================================
+=====================  ===========  =============================================================
+Test                   Wall time    Result
+=====================  ===========  =============================================================
+stand-in modules       43 s         61 of 62 pass. The refusal of ``hang=1`` with a limit of 0
+                                    names line 4, which set the service of the entry, and
+                                    neither the hang line nor the limit line
+session after a cut    257 s        226 cuts pass
+register map                        fails on the source: SCRATCH has class ``reset`` although
+                                    every session start writes its token there, and
+                                    TX_PAUSE_FRAMES of both ports reads 3 after the design's
+                                    own bring-up against class ``reset`` 0
+replay                 578 s        the egress of all three captures equals the prediction and
+                                    ``trace read`` writes the trace, but the test expected
+                                    ``# pcap`` lines, which only ``trace replay`` writes
+bring-up and sweep                  steps 1 to 4 pass, and step 5 fails when a dwell of 25,000
+                                    cycles reaches its wall-clock backstop after 24,196 cycles
+=====================  ===========  =============================================================
 
-The backstop of section 3.2 of the Lab Kit Specification allows 50,000 times the device
-duration, and the board ran below that rate while other boards shared the machine. The
-whole step took the time of its slowest group, given with the run in the table above.
+The backstop of the Lab Kit Specification, section 3.2 allows 50,000 times the device
+duration, and the board ran at about 900 cycles a second, 55,000 times slower than the
+board, while other boards shared the machine. The same backstop stopped ``trace read``
+in an earlier run after 74,068 of 91,920 cycles. The step is over its 8-minute aim, and
+the board's rate decides most of it.
 
 8.4 Not covered
 ===============

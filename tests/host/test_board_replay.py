@@ -156,7 +156,7 @@ class Replay(unittest.TestCase):
         text = trace_path.read_text()
 
         # the trace itself, and its per-flow egress order
-        self.assertEqual(test_trace.check_decoded(text, simulation=True)[:20], [])
+        self.assertEqual(test_trace.check_decoded(text)[:20], [])
         queued = {}
         for line in text.splitlines():
             if ".queue " in line:
