@@ -2513,9 +2513,9 @@ Module                  Checks                                       Seen failin
                         access, zeros taken, bad opcodes), and a
                         start cut at every byte
 ``test_session_ftdi``   synchronous FIFO mode, 1 ms latency and      a start without its zero bytes in the
-                        both purges before the start, the 16-byte    package: first write not 16 bytes, and
-                        start as one write, 200 tokens without       the cut cases fail
-                        0x01 or 0x02, stale bytes discarded, every
+                        both purges before the start, the 16-byte    package: no start is found among the
+                        start as one write, 200 tokens without       writes, and the framing tests see no
+                        0x01 or 0x02, stale bytes discarded, every   new start
                         write and read cut before a start, trace
                         frames between responses, a restart on a
                         bad header or a foreign response, three
@@ -2614,7 +2614,9 @@ register map                        fails on the source: SCRATCH has class ``res
                                     own bring-up against class ``reset`` 0
 replay                 578 s        the egress of all three captures equals the prediction and
                                     ``trace read`` writes the trace, but the test expected
-                                    ``# pcap`` lines, which only ``trace replay`` writes
+                                    ``# pcap`` lines, which only ``trace replay`` writes. Run
+                                    again alone without that expectation, it passes in 231 s,
+                                    the comparison of the trace with itself exiting 3
 bring-up and sweep                  steps 1 to 4 pass, and step 5 fails when a dwell of 25,000
                                     cycles reaches its wall-clock backstop after 24,196 cycles
 =====================  ===========  =============================================================
