@@ -6,7 +6,8 @@
 import hashlib
 import json
 import os
-import re
+import shlex
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
@@ -244,9 +245,9 @@ def decode(capture):
         "# trigger2 " + format_trigger(*capture.trigger2),
         f"# config {capture.config[0]} {capture.config[1]}",
     ]
-    if capture.rx_overflow is not None:
-        armed, read = capture.rx_overflow
-        lines.append(f"# rx_overflow arm={armed[0]},{armed[1]} read={read[0]},{read[1]}")
+    if capture.rx_overflow is not None and capture.rx_overflow[0] is not None:
+        armed, final = capture.rx_overflow
+        lines.append(f"# rx_overflow arm={armed[0]},{armed[1]} read={final[0]},{final[1]}")
     for port, path, digest, unit, fcs in capture.pcaps:
         lines.append(f"# pcap {port} {path} {digest} {unit} {fcs}")
 
@@ -521,7 +522,7 @@ def _key_text(flow, seq):
     return f"flow=0x{flow:x} seq={seq}"
 
 
-def compare(lab, sim, pcap_device="two", pcap_from_reset="no"):
+def compare(lab, sim, pcap_device="two", pcap_from_start="no"):
     """Compare a lab trace with the simulation of the same captures and configuration."""
     result = Comparison()
     traces = {"lab": lab, "sim": sim}
@@ -546,8 +547,8 @@ def compare(lab, sim, pcap_device="two", pcap_from_reset="no"):
             result.approximate.append(f"pcap {name} lacks the FCS")
     if pcap_device != "one":
         result.approximate.append("pcap files not stated as taken by one device")
-    if pcap_from_reset != "yes":
-        result.approximate.append("pcap files not stated as starting before the core reset")
+    if pcap_from_start != "yes":
+        result.approximate.append("pcap files not stated as starting before the traffic")
 
     packets = {side: Packets(trace) for side, trace in traces.items()}
     for side, gathered in packets.items():
@@ -662,12 +663,13 @@ CTRL_OFFLOAD = 1 << 1
 CTRL_CLEAR = 1 << 2
 STATUS_CORE_RESET_SEEN = 1 << 0
 STATUS_CORE_READY = 1 << 1
-STATUS_CORE_IN_RESET = 1 << 3
 RESET_CORE = 1 << 0
 
-RESET_DWELL = 100
 CORE_READY_DEADLINE = 100_000
 ARM_STATE = "sfc_trace_arm.json"
+
+# 2 ms of device time without a new word ends a capture that the traffic did not fill
+QUIET_CYCLES = 100_000
 
 RX_COUNTERS = ("RX_FRAMES", "RX_FCS_ERRORS", "RX_LENGTH_ERRORS", "RX_ABORTS",
                "RX_OVERFLOW_DROPS")
@@ -716,49 +718,65 @@ def _arm_capture(session, offload):
             raise CheckFailed("TRACE_CTRL.arm reads 0 after two arms")
 
 
-def arm(session, config, config_path=None, reset=False, state_path=ARM_STATE):
-    """Verify the configuration and arm, from a core reset when asked."""
+class TraceRefused(Exception):
+    """The capture cannot start as asked, so the command could not run."""
+
+
+def arm(session, config, config_path=None, reset=False, start_traffic=None, state_path=ARM_STATE):
+    """Verify the configuration and arm, from a core reset with the traffic started after it."""
     config.verify(session)
     offload = bool(session.read(_address(TRACE_CTRL)) & CTRL_OFFLOAD)
     record = {"config": [config_path or "-", _file_digest(config_path) if config_path else "-"],
               "start": "trigger"}
+    before = _rx_counters(session)
 
     if reset:
-        # Arm after core_ready and fire on the first ingress word, because on the board
-        # the USB round trips after the reset outlast the flow-table sweep.
-        session.write(_address(TRACE_CTRL), CTRL_CLEAR)
+        session.write(_address("GLOBAL.STATUS"), STATUS_CORE_RESET_SEEN)
+        session.write(_address("GLOBAL.RESET_REQ"), RESET_CORE)
+        ready = STATUS_CORE_READY | STATUS_CORE_RESET_SEEN
+        session.wait_until(_address("GLOBAL.STATUS"), lambda value: value & ready == ready,
+                           CORE_READY_DEADLINE)
+
+        # the reset cleared the capture, so its setup and arm follow it
+        session.write(_address(TRACE_CTRL), CTRL_CLEAR | (CTRL_OFFLOAD if offload else 0))
         session.write_many([(_address("TRACE.TRIG_MODE"), 0), (_address("TRACE.PRE_DEPTH"), 0),
                             (_address("TRACE.POST_DEPTH"), WINDOW_WORDS - 1),
                             (_address("TRACE.EVENT_ENABLE"), RESET_ENABLE)])
         _write_trigger(session, 1, RESET_TRIGGER)
-        session.write(_address("GLOBAL.STATUS"), STATUS_CORE_RESET_SEEN)
-        session.write(_address("GLOBAL.RESET_REQ"), RESET_CORE)
-        session.dwell(RESET_DWELL)
-        status = session.read(_address("GLOBAL.STATUS"))
-        if not status & STATUS_CORE_RESET_SEEN or status & STATUS_CORE_IN_RESET:
-            raise CheckFailed(f"STATUS 0x{status:08x} after the core reset: core_reset_seen "
-                              f"clear or the core still in reset")
-        session.wait_until(_address("GLOBAL.STATUS"), lambda value: value & STATUS_CORE_READY,
-                           CORE_READY_DEADLINE)
-        before = _rx_counters(session)
         _arm_capture(session, offload)
+
         after = _rx_counters(session)
         moved = [f"{name} {before[name]} to {after[name]}" for name in before
                  if before[name] != after[name]]
         if moved:
-            raise CheckFailed("frames arrived between the core reset and the arm, so the "
-                              "capture cannot start at the reset: " + ", ".join(moved))
+            raise TraceRefused("the MACs received frames between the core reset and the arm, so "
+                               "the capture would not start with the traffic: " + ", ".join(moved))
         record["start"] = "core_reset"
-        record["rx_overflow_arm"] = [after[f"MAC{port}.RX_OVERFLOW_DROPS"] for port in range(2)]
+        before = after
     else:
-        overflow = _rx_counters(session)
         _arm_capture(session, offload)
-        record["rx_overflow_arm"] = [overflow[f"MAC{port}.RX_OVERFLOW_DROPS"] for port in range(2)]
 
+    record["rx_overflow_arm"] = [before[f"MAC{port}.RX_OVERFLOW_DROPS"] for port in range(2)]
     if state_path:
         with open(state_path, "w") as stream:
             json.dump(record, stream)
+    if start_traffic:
+        start_traffic()
     return record
+
+
+def source_traffic(config, pcap_paths):
+    """Start of the traffic by the source command of the configuration, one file a port."""
+    command = getattr(config, "source", None)
+    if not command:
+        raise ConfigError("the configuration has no source line to start the traffic")
+
+    def start():
+        for port, path in enumerate(pcap_paths):
+            finished = subprocess.run(shlex.split(command) + ["pcap", str(port), path])
+            if finished.returncode:
+                raise CheckFailed(f"source pcap {port} {path} exited with {finished.returncode}")
+    return start
 
 
 class StreamCollector:
@@ -798,13 +816,18 @@ def read(session, done_deadline=5_000_000, armed_here=False, collector=None):
     session.on_trace = collector
     status_address = _address(TRACE_STATUS)
 
-    # done, or the deadline with the window as it stands
+    # done, a window that stopped growing, or the deadline
     start = session.cycles()
+    last_count = -1
     while True:
         status = session.read(status_address)
+        count = (status >> 16) & 0x1FFF
         if status & STATUS_DONE or session.cycles() - start > done_deadline:
             break
-        session.dwell(max(1000, done_deadline // 50))
+        if status & STATUS_TRIGGERED and count == last_count:
+            break
+        last_count = count
+        session.dwell(QUIET_CYCLES)
     count = (session.read(status_address) >> 16) & 0x1FFF
     offload = bool(session.read(_address(TRACE_CTRL)) & CTRL_OFFLOAD)
 
@@ -889,16 +912,17 @@ def _pcap_header(path):
 
 
 def replay(session, control, config, config_path, pcap_paths, done_deadline=5_000_000):
-    """Simulation side of a comparison: arm from a core reset, queue the captures, read."""
-    record = arm(session, config, config_path, reset=True, state_path=None)
-    session.wait_until(_address("GLOBAL.STATUS"), lambda value: value & STATUS_CORE_READY,
-                       CORE_READY_DEADLINE)
+    """Simulation side of a comparison, with the rx command in place of the source."""
     collector = StreamCollector(session)
-    session.on_trace = collector
-    for port, path in enumerate(pcap_paths):
-        answer = control.command(f"rx {port} {os.path.abspath(path)}")
-        if not answer.startswith("ok"):
-            raise CheckFailed(f"rx {port} {path}: {answer}")
+
+    def start():
+        session.on_trace = collector
+        for port, path in enumerate(pcap_paths):
+            answer = control.command(f"rx {port} {os.path.abspath(path)}")
+            if not answer.startswith("ok"):
+                raise CheckFailed(f"rx {port} {path}: {answer}")
+
+    record = arm(session, config, config_path, reset=True, start_traffic=start, state_path=None)
     capture = read(session, done_deadline, armed_here=True, collector=collector)
     _finish_capture(capture, record, "sim", _transport_text(session))
     capture.pcaps = [(port, os.path.basename(path), _file_digest(path), *_pcap_header(path))
@@ -911,10 +935,10 @@ def replay(session, control, config, config_path, pcap_paths, done_deadline=5_00
 # ============================================================================
 
 USAGE = """usage:
-  trace arm FILE [--reset]
+  trace arm FILE [--reset P0 P1]
   trace read OUT [--deadline CYCLES]
   trace replay FILE PCAP0 PCAP1 [--out OUT] [--deadline CYCLES]
-  trace compare LAB SIM [--pcap-device one|two] [--pcap-from-reset yes|no]"""
+  trace compare LAB SIM [--pcap-device one|two] [--pcap-from-start yes|no]"""
 
 
 def _options(words, flags, valued):
@@ -962,23 +986,25 @@ def run_command(session, args, out=sys.stdout):
     command, words = words[0], words[1:]
     try:
         if command == "compare":
-            positional, options = _options(words, (), ("--pcap-device", "--pcap-from-reset"))
+            positional, options = _options(words, (), ("--pcap-device", "--pcap-from-start"))
             device = options.get("--pcap-device", "two")
-            from_reset = options.get("--pcap-from-reset", "no")
-            if len(positional) != 2 or device not in ("one", "two") or from_reset not in ("yes", "no"):
+            from_start = options.get("--pcap-from-start", "no")
+            if len(positional) != 2 or device not in ("one", "two") or from_start not in ("yes", "no"):
                 raise ValueError("trace compare LAB SIM [--pcap-device one|two] "
-                                 "[--pcap-from-reset yes|no]")
+                                 "[--pcap-from-start yes|no]")
             lab, sim = DecodedTrace(positional[0]), DecodedTrace(positional[1])
-            result = compare(lab, sim, device, from_reset)
+            result = compare(lab, sim, device, from_start)
             print("\n".join(result.report(positional[0], positional[1])), file=out)
             return result.status
 
         if command == "arm":
-            positional, options = _options(words, ("--reset",), ())
-            if len(positional) != 1:
-                raise ValueError("trace arm FILE [--reset]")
-            record = arm(session, _load_config(positional[0]), positional[0],
-                         reset=options.get("--reset", False))
+            reset = "--reset" in words
+            positional, _ = _options([word for word in words if word != "--reset"], (), ())
+            if len(positional) != (3 if reset else 1):
+                raise ValueError("trace arm FILE [--reset P0 P1]")
+            config = _load_config(positional[0])
+            traffic = source_traffic(config, positional[1:]) if reset else None
+            record = arm(session, config, positional[0], reset=reset, start_traffic=traffic)
             print(f"armed, start {record['start']}", file=out)
             return 0
 
@@ -1009,7 +1035,7 @@ def run_command(session, args, out=sys.stdout):
             write_decoded(target, capture)
             print(f"{target}: {capture.count} words, status 0x{capture.status:08x}", file=out)
             return 0
-    except (ValueError, TraceFormatError, ConfigError, OSError) as error:
+    except (ValueError, TraceFormatError, TraceRefused, ConfigError, OSError) as error:
         print(f"trace {command}: {error}", file=sys.stderr)
         return 2
     except CheckFailed as error:
