@@ -121,22 +121,35 @@ class SimSource:
         self.wall_limit = wall_limit
 
     def _stats(self, port):
+        # sent, good, bad and pending, positional or as key=value
         answer = self.control.command(f"rx_stats {port}")
         words = answer.split()
-        if words[:1] != ["ok"] or len(words) != 5:
-            raise CheckFailed(f"rx_stats {port} answered '{answer}'")
-        return [int(word) for word in words[1:]]
+        named = dict(word.split("=", 1) for word in words if "=" in word)
+        try:
+            if words[:1] == ["ok"] and "sent" in named and "pending" in named:
+                return [int(named["sent"]), 0, 0, int(named["pending"])]
+            if words[:1] == ["ok"] and len(words) == 5:
+                return [int(word) for word in words[1:]]
+        except ValueError:
+            pass
+        raise CheckFailed(f"rx_stats {port} answered '{answer}'")
 
     def send(self, port, count, size):
         sent_before = self._stats(port)[0]
         answer = self.control.command(f"frames {port} {count} {size}")
         if not answer.startswith("ok"):
             raise CheckFailed(f"frames {port} {count} {size} answered '{answer}'")
+        # a frame can be on the wire with nothing pending, so a short count must hold twice
         deadline = time.monotonic() + self.wall_limit
+        settled = None
         while True:
             sent, _, _, pending = self._stats(port)
-            if pending == 0:
+            if sent - sent_before >= count:
                 return sent - sent_before
+            if pending == 0:
+                if settled == sent:
+                    return sent - sent_before
+                settled = sent
             if time.monotonic() > deadline:
                 raise CheckFailed(f"port {port}: {pending} frames still queued after "
                                   f"{self.wall_limit} s")
