@@ -9,6 +9,7 @@ import os
 import shlex
 import subprocess
 import sys
+import zlib
 from collections import Counter, defaultdict
 
 from . import regmap
@@ -191,8 +192,8 @@ def mode_name(mode):
 # Decoded text
 # ============================================================================
 
-HEADER_ITEMS = ("sfc-trace", "source", "start", "capture", "setup", "trigger1", "trigger2",
-                "config")
+HEADER_ITEMS = ("sfc-trace", "source", "start", "capture", "overflow", "setup", "trigger1",
+                "trigger2", "config")
 CAPTURE_KEYS = ("count", "trigger_index", "status", "lost_events", "trace_lost_ingress",
                 "trace_lost_flowtable")
 STATUS_TRIGGERED = 1 << 0
@@ -239,15 +240,17 @@ def decode(capture):
         f"status=0x{capture.status:08x} lost_events={capture.lost_events} "
         f"trace_lost_ingress={capture.trace_lost_ingress} "
         f"trace_lost_flowtable={capture.trace_lost_flowtable}",
+    ]
+    armed, final = capture.rx_overflow or (None, None)
+    lines.append("# overflow arm=" + (",".join(map(str, armed)) if armed else "-,-")
+                 + " read=" + (",".join(map(str, final)) if final else "-,-"))
+    lines += [
         f"# setup enable=0x{capture.enable:04x} pre={capture.pre} post={capture.post} "
         f"mode={mode_name(capture.mode)}",
         "# trigger1 " + format_trigger(*capture.trigger1),
         "# trigger2 " + format_trigger(*capture.trigger2),
         f"# config {capture.config[0]} {capture.config[1]}",
     ]
-    if capture.rx_overflow is not None and capture.rx_overflow[0] is not None:
-        armed, final = capture.rx_overflow
-        lines.append(f"# rx_overflow arm={armed[0]},{armed[1]} read={final[0]},{final[1]}")
     for port, path, digest, unit, fcs in capture.pcaps:
         lines.append(f"# pcap {port} {path} {digest} {unit} {fcs}")
 
@@ -381,11 +384,10 @@ class DecodedTrace:
                 raise ValueError("source or start")
             self.trigger1 = parse_trigger(self.header["trigger1"])
             self.trigger2 = parse_trigger(self.header["trigger2"])
-            self.rx_overflow = None
-            if "rx_overflow" in self.header:
-                settings = dict(token.split("=", 1) for token in self.header["rx_overflow"].split())
-                self.rx_overflow = tuple(tuple(int(part) for part in settings[key].split(","))
-                                         for key in ("arm", "read"))
+            settings = dict(token.split("=", 1) for token in self.header["overflow"].split())
+            self.rx_overflow = tuple(None if settings[key] == "-,-" else
+                                     tuple(int(part) for part in settings[key].split(","))
+                                     for key in ("arm", "read"))
         except (ValueError, KeyError) as error:
             raise TraceFormatError(f"{self.path}: header cannot be parsed ({error})")
         count = self.capture["count"]
@@ -538,8 +540,12 @@ def compare(lab, sim, pcap_device="two", pcap_from_start="no"):
             result.incomplete.append(f"{side} {trace.missing} words missing from the window")
         if trace.start != "core_reset":
             result.approximate.append(f"{side} trace starts at a trigger")
-        if trace.rx_overflow and trace.rx_overflow[0] != trace.rx_overflow[1]:
-            result.approximate.append(f"{side} RX_OVERFLOW_DROPS moved during the capture")
+    armed, final = lab.rx_overflow
+    if armed is None or final is None:
+        result.approximate.append("lab RX_OVERFLOW_DROPS not known at the arm and the read")
+    elif armed != final:
+        result.approximate.append(f"lab RX_OVERFLOW_DROPS moved from {armed} to {final} "
+                                  f"during the capture")
     for port, name, _, unit, fcs in sim.pcaps:
         if unit == "us":
             result.approximate.append(f"pcap {name} has microsecond timestamps")
@@ -882,7 +888,7 @@ def _finish_capture(capture, record, source, transport_text):
     capture.start = record.get("start", "trigger")
     capture.config = tuple(record.get("config", ("-", "-")))
     armed = record.get("rx_overflow_arm")
-    capture.rx_overflow = (armed, capture.rx_overflow[1]) if armed else None
+    capture.rx_overflow = (armed, capture.rx_overflow[1])
     return capture
 
 
@@ -895,38 +901,86 @@ def _transport_text(session):
     return f"ftdi:{device}" if device is not None else type(transport).__name__
 
 
+PCAP_FCS_BITS = 0x24000000
+
+
 def _pcap_header(path):
+    """Timestamp unit, byte order and link-type word of a pcap file."""
     with open(path, "rb") as stream:
         head = stream.read(24)
-    if len(head) < 24:
-        raise ConfigError(f"{path}: no pcap header")
-    for order in ("<", ">"):
-        magic = int.from_bytes(head[:4], "little" if order == "<" else "big")
-        if magic in (0xA1B2C3D4, 0xA1B23C4D):
-            link = int.from_bytes(head[20:24], "little" if order == "<" else "big")
-            unit = "ns" if magic == 0xA1B23C4D else "us"
-            kit_form = bool(link & (1 << 28)) and (link >> 29) == 2
-            libpcap_form = bool(link & (1 << 26)) and ((link >> 28) & 0xF) == 2
-            return unit, "fcs" if kit_form or libpcap_form else "nofcs"
+    if len(head) == 24:
+        for order in ("little", "big"):
+            magic = int.from_bytes(head[:4], order)
+            if magic in (0xA1B2C3D4, 0xA1B23C4D):
+                return "ns" if magic == 0xA1B23C4D else "us", order, int.from_bytes(head[20:24], order)
     raise ConfigError(f"{path}: not a pcap file")
 
 
-def replay(session, control, config, config_path, pcap_paths, done_deadline=5_000_000):
+def _frames_ending_in_crc(path, order):
+    with open(path, "rb") as stream:
+        data = stream.read()
+    ending = total = 0
+    at = 24
+    while at + 16 <= len(data):
+        captured = int.from_bytes(data[at + 8:at + 12], order)
+        frame = data[at + 16:at + 16 + captured]
+        at += 16 + captured
+        total += 1
+        if len(frame) > 4 and zlib.crc32(frame[:-4]) & 0xFFFFFFFF == int.from_bytes(frame[-4:], "little"):
+            ending += 1
+    return ending, total
+
+
+def stated_pcap(path, statement, folder):
+    """The file to queue and its FCS reading, with the engineer's statement where the bits lack."""
+    unit, order, link = _pcap_header(path)
+    if link & 0xFFFF != 1:
+        raise ConfigError(f"{path}: link type {link & 0xFFFF}, not Ethernet")
+    if link & (1 << 26):
+        if (link >> 28) & 0xF != 2:
+            raise ConfigError(f"{path}: FCS length {(link >> 28) & 0xF} x 16 bits")
+        return path, unit, "fcs"
+    if statement not in ("yes", "no"):
+        raise ConfigError(f"{path}: no FCS bits in the link type, so --pcap-fcs yes|no is needed")
+    ending, total = _frames_ending_in_crc(path, order)
+    if statement == "yes" and 2 * ending < total:
+        raise ConfigError(f"{path}: --pcap-fcs yes but {ending} of {total} frames end in their CRC-32")
+    if statement == "no" and ending:
+        raise ConfigError(f"{path}: --pcap-fcs no but {ending} frames end in their CRC-32")
+    if statement == "no":
+        return path, unit, "nofcs"
+
+    # the board reads only the bits, so the stated FCS goes into a copy
+    with open(path, "rb") as stream:
+        data = bytearray(stream.read())
+    data[20:24] = (link | PCAP_FCS_BITS).to_bytes(4, order)
+    copy = os.path.join(folder, "fcs_" + os.path.basename(path))
+    with open(copy, "wb") as stream:
+        stream.write(data)
+    return copy, unit, "fcs"
+
+
+def replay(session, control, config, config_path, pcap_paths, done_deadline=5_000_000,
+           pcap_fcs=None, folder="."):
     """Simulation side of a comparison, with the rx command in place of the source."""
+    stated = [stated_pcap(path, pcap_fcs, folder) for path in pcap_paths]
+    queued = [path for path, _, _ in stated]
     collector = StreamCollector(session)
 
     def start():
         session.on_trace = collector
-        for port, path in enumerate(pcap_paths):
+        for port, path in enumerate(queued):
             answer = control.command(f"rx {port} {os.path.abspath(path)}")
             if not answer.startswith("ok"):
                 raise CheckFailed(f"rx {port} {path}: {answer}")
 
+    # a simulated board starts from power-on, so the configuration is written before the check
+    config.write(session)
     record = arm(session, config, config_path, reset=True, start_traffic=start, state_path=None)
     capture = read(session, done_deadline, armed_here=True, collector=collector)
     _finish_capture(capture, record, "sim", _transport_text(session))
-    capture.pcaps = [(port, os.path.basename(path), _file_digest(path), *_pcap_header(path))
-                     for port, path in enumerate(pcap_paths)]
+    capture.pcaps = [(port, os.path.basename(path), _file_digest(path), unit, fcs)
+                     for port, (path, (_, unit, fcs)) in enumerate(zip(pcap_paths, stated))]
     return capture
 
 
@@ -937,7 +991,7 @@ def replay(session, control, config, config_path, pcap_paths, done_deadline=5_00
 USAGE = """usage:
   trace arm FILE [--reset P0 P1]
   trace read OUT [--deadline CYCLES]
-  trace replay FILE PCAP0 PCAP1 [--out OUT] [--deadline CYCLES]
+  trace replay FILE PCAP0 PCAP1 [--out OUT] [--pcap-fcs yes|no] [--deadline CYCLES]
   trace compare LAB SIM [--pcap-device one|two] [--pcap-from-start yes|no]"""
 
 
@@ -1024,14 +1078,15 @@ def run_command(session, args, out=sys.stdout):
             return 0
 
         if command == "replay":
-            positional, options = _options(words, (), ("--out", "--deadline"))
+            positional, options = _options(words, (), ("--out", "--deadline", "--pcap-fcs"))
             if len(positional) != 3:
-                raise ValueError("trace replay FILE PCAP0 PCAP1 [--out OUT]")
+                raise ValueError("trace replay FILE PCAP0 PCAP1 [--out OUT] [--pcap-fcs yes|no]")
             config_path, pcap0, pcap1 = positional
+            target = options.get("--out", "sim.trace")
             capture = replay(session, _simulation_control(session), _load_config(config_path),
                              config_path, (pcap0, pcap1),
-                             int(options.get("--deadline", 5_000_000), 0))
-            target = options.get("--out", "sim.trace")
+                             int(options.get("--deadline", 5_000_000), 0),
+                             options.get("--pcap-fcs"), os.path.dirname(os.path.abspath(target)))
             write_decoded(target, capture)
             print(f"{target}: {capture.count} words, status 0x{capture.status:08x}", file=out)
             return 0

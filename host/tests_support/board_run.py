@@ -25,6 +25,15 @@ from socket_session import SocketSession  # noqa: E402
 class VerifiedConfig:
     """The smoke test's flows and rules, already written and taken as verified."""
 
+    def __init__(self, sweep_frames=4):
+        self.phy = {port: {"address": 1 + 2 * port, "id": (0x0141, 0x0DD1), "bmcr": 0x1140}
+                    for port in (0, 1)}
+        self.sweep = {"frames": sweep_frames, "bytes": 64}
+        self.path = None
+
+    def write(self, session):
+        pass
+
     def verify(self, session):
         pass
 
@@ -44,6 +53,7 @@ def main():
     parser.add_argument("--frames", type=int, default=12)
     parser.add_argument("--sweep-frames", type=int, default=4)
     parser.add_argument("--skip-sweep", action="store_true")
+    parser.add_argument("--steps", default="", help="bring-up steps to run after the sweep, A-B")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -85,6 +95,10 @@ def main():
             mark = time.monotonic()
             result = bringup.sweep(session, 0, bringup.SimSource(control), args.sweep_frames, 64)
             print("\n".join(result.lines()) + f" ({time.monotonic() - mark:.0f} s)")
+        if args.steps:
+            mark = time.monotonic()
+            bringup.run(session, VerifiedConfig(args.sweep_frames), bringup._steps(args.steps))
+            print(f"bring-up steps {args.steps} passed ({time.monotonic() - mark:.0f} s)")
         session.close()
     finally:
         board.stop()
