@@ -1,6 +1,6 @@
 # ============================================================================
 # socket_session.py
-# Minimal socket session on the simulated board for module runs
+# Socket session on the simulated board for module runs
 # ============================================================================
 
 import random
