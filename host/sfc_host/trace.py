@@ -412,9 +412,10 @@ LISTED_LIMIT = 50
 
 
 class KeyRecord:
-    __slots__ = ("outcome", "timeouts", "late", "egress")
+    __slots__ = ("outcome", "timeouts", "late", "egress", "pools")
 
     def __init__(self):
+        self.pools = set()
         self.outcome = ["none"] * 4
         self.timeouts = [0] * 4
         self.late = [0] * 4
@@ -446,6 +447,8 @@ class Packets:
             self._record(entry)
         elif unit.startswith("rp") and event in OUTCOMES:
             self._record(entry).outcome[int(unit[2:])] = event
+        elif unit.startswith("pool") and event == "dispatch":
+            self._record(entry).pools.add(int(unit[4:]))
         elif unit.startswith("pool") and event == "timeout":
             self._record(entry).timeouts[int(unit[4:])] += 1
         elif unit.startswith("pool") and event == "late":
@@ -476,6 +479,8 @@ class Comparison:
         self.unfinished = []
         self.not_compared = []
         self.compared_keys = 0
+        self.jittered_keys = 0
+        self.jittered = []
         self.incomplete = []
         self.approximate = []
         self.listed = {}
@@ -497,10 +502,11 @@ class Comparison:
     def report(self, lab_path, sim_path):
         lines = [f"lab {lab_path}", f"sim {sim_path}",
                  f"keys compared {self.compared_keys}, beyond the window {len(self.beyond)}, "
-                 f"unfinished {len(self.unfinished)}"]
+                 f"unfinished {len(self.unfinished)}, on jittered rules {self.jittered_keys}"]
         for title, items in (("mismatch", self.mismatches), ("possibly lost", self.possibly_lost),
                              ("beyond the window", self.beyond),
                              ("unfinished, not compared", self.unfinished),
+                             ("jittered rule, counted per pool", self.jittered),
                              ("not compared", self.not_compared)):
             for item in items[:LISTED_LIMIT]:
                 lines.append(f"{title}: {item}")
@@ -524,9 +530,14 @@ def _key_text(flow, seq):
     return f"flow=0x{flow:x} seq={seq}"
 
 
-def compare(lab, sim, pcap_device="two", pcap_from_start="no"):
-    """Compare a lab trace with the simulation of the same captures and configuration."""
+def compare(lab, sim, pcap_device="two", pcap_from_start="no", jittered=()):
+    """Compare a lab trace with the simulation of the same captures and configuration.
+
+    jittered holds (flow, pool) pairs whose rule times out only for some LFSR states.
+    """
     result = Comparison()
+    jittered = set(jittered)
+    jittered_counts = {"lab": Counter(), "sim": Counter()}
     traces = {"lab": lab, "sim": sim}
 
     # qualifiers
@@ -602,6 +613,16 @@ def compare(lab, sim, pcap_device="two", pcap_from_start="no"):
             if ended:
                 result.unfinished.append(f"{text} not finished in {' and '.join(ended)}")
                 continue
+            uncertain = sorted(pool for pool in lab_record.pools | sim_record.pools
+                               if (flow, pool) in jittered)
+            if uncertain:
+                # which key draws a timing-out LFSR state depends on arrival order
+                for side, record in (("lab", lab_record), ("sim", sim_record)):
+                    for pool in range(4):
+                        jittered_counts[side][(pool, flow, "timeout")] += record.timeouts[pool]
+                        jittered_counts[side][(pool, flow, "late")] += record.late[pool]
+                result.jittered_keys += 1
+                continue
             result.compared_keys += 1
             compared[flow].add(seq)
             for r in range(4):
@@ -618,6 +639,14 @@ def compare(lab, sim, pcap_device="two", pcap_from_start="no"):
 
     if not in_both:
         raise TraceFormatError("no key was issued in both traces, so they cannot be compared")
+    if result.jittered_keys:
+        result.approximate.append(f"{result.jittered_keys} keys pass a pool on a jittered rule")
+        for pool, flow, event in sorted(set(jittered_counts["lab"]) | set(jittered_counts["sim"])):
+            if not jittered_counts["lab"][(pool, flow, event)] + jittered_counts["sim"][(pool, flow, event)]:
+                continue
+            result.jittered.append(
+                f"pool{pool}.{event} flow=0x{flow:x}: lab {jittered_counts['lab'][(pool, flow, event)]}, "
+                f"sim {jittered_counts['sim'][(pool, flow, event)]}")
 
     # egress order of each flow over the keys queued in both
     for flow in flows:

@@ -238,6 +238,14 @@ class CompareChecks(unittest.TestCase):
                                            "--pcap-device", "one", "--pcap-from-start", "yes"], out)
             self.assertEqual(got, status, name + "\n" + out.getvalue())
 
+    def test_jittered_rule_leaves_its_keys_out(self):
+        lab = trace.DecodedTrace(os.path.join(CASES, "host_trace_lab_jitter.trace"))
+        sim = trace.DecodedTrace(os.path.join(CASES, "host_trace_sim.trace"))
+        self.assertEqual(trace.compare(lab, sim, "one", "yes").status, 1)
+        result = trace.compare(lab, sim, "one", "yes", jittered={(0x1A3, 1)})
+        self.assertEqual(result.status, 3)
+        self.assertEqual(result.jittered_keys, 4)
+
     def test_broken_line_cannot_run(self):
         got = trace.run_command(None, ["compare", os.path.join(CASES, "host_trace_lab.trace"),
                                        os.path.join(CASES, "host_trace_sim_broken.trace")],

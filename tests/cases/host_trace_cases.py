@@ -61,10 +61,10 @@ def packet_events(flow, port, seq, tag, pools, arrival, hold, egress, fate=None)
     return events
 
 
-def run(holds, tags, extra=()):
+def run(holds, tags, extra=(), web_fates=None):
     """Words of a small run of two flows, with per-packet pool hold times."""
     events = []
-    web_fates = {2: (1, "timeout")}
+    web_fates = web_fates or {2: (1, "timeout")}
     dns_fates = {1: (0, "drop")}
     for seq in range(4):
         events += packet_events(WEB, 0, seq, tags["web"] + seq, [0, 1, 2, 3], 1000 + 120 * seq,
@@ -161,6 +161,10 @@ def main():
                           trigger2=(trace.make_word(unit=8), trace.field_mask("unit")),
                           source="lab", transport="ftdi:0", config=("host_trace.cfg", "3c" * 32)),
     }
+
+    # a jittered rule of pool 1 that timed out another key of web
+    files["host_trace_lab_jitter.trace"] = capture(
+        run(LAB_HOLDS, {"web": 3, "dns": 61}, web_fates={3: (1, "timeout")}), "lab")
 
     # the second egress of web put ahead of the first
     reordered = list(lab_words)
