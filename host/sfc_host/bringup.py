@@ -16,7 +16,7 @@ from . import regmap
 from . import trace
 
 try:
-    from .session import CheckFailed, ConfigError
+    from . import CheckFailed, ConfigError
 except ImportError:
     CheckFailed = trace.CheckFailed
     ConfigError = trace.ConfigError

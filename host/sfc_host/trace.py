@@ -15,7 +15,7 @@ from collections import Counter, defaultdict
 from . import regmap
 
 try:
-    from .session import CheckFailed, ConfigError
+    from . import CheckFailed, ConfigError
 except ImportError:
     class CheckFailed(Exception):
         pass
@@ -1044,6 +1044,38 @@ def _options(words, flags, valued):
     return positional, options
 
 
+def jittered_rules(config):
+    """(flow index, pool) pairs whose rule times out for some LFSR states only."""
+    table = config.rule_table()
+    pairs = set()
+    for flow in config.flows:
+        if not flow.valid:
+            continue
+        _, _, port = (flow.dst or "").partition(":")
+        entry = flow.profile * 16 + (int(port) & 15 if port else 0)
+        for pool in flow.passes:
+            if pool is None:
+                continue
+            rule, limit = table[(pool, entry)], config.limit(pool)
+            if limit and rule["service"] + 3 <= limit < rule["service"] + rule["jitter"] + 3:
+                pairs.add((flow.index, pool))
+    return pairs
+
+
+def _header_jittered(traces):
+    """Jittered pairs from the configuration named in the headers, None when it cannot be read."""
+    for trace in traces:
+        name, _, digest = trace.header["config"].partition(" ")
+        folder = os.path.dirname(os.path.abspath(trace.path))
+        for path in (name, os.path.join(folder, name)):
+            if name != "-" and os.path.isfile(path) and _file_digest(path) == digest.strip():
+                try:
+                    return jittered_rules(_load_config(path))
+                except ImportError:
+                    return None
+    return None
+
+
 def _load_config(path):
     from . import config as config_module
     return config_module.load(path)
@@ -1076,7 +1108,11 @@ def run_command(session, args, out=sys.stdout):
                 raise ValueError("trace compare LAB SIM [--pcap-device one|two] "
                                  "[--pcap-from-start yes|no]")
             lab, sim = DecodedTrace(positional[0]), DecodedTrace(positional[1])
-            result = compare(lab, sim, device, from_start)
+            jittered = _header_jittered((sim, lab))
+            result = compare(lab, sim, device, from_start, jittered or ())
+            if jittered is None:
+                result.approximate.append("configuration of the headers not found, so keys on "
+                                          "jittered rules are not known")
             print("\n".join(result.report(positional[0], positional[1])), file=out)
             return result.status
 
