@@ -1135,7 +1135,7 @@ def run_command(session, args, out=sys.stdout):
             if os.path.exists(ARM_STATE):
                 with open(ARM_STATE) as stream:
                     record = json.load(stream)
-            capture = read(session, int(options.get("--deadline", 5_000_000), 0))
+            capture = read(session, int(options.get("--deadline", "5000000"), 0))
             _finish_capture(capture, record, "lab", _transport_text(session))
             write_decoded(positional[0], capture)
             print(f"{positional[0]}: {capture.count} words, status 0x{capture.status:08x}, "
@@ -1150,7 +1150,7 @@ def run_command(session, args, out=sys.stdout):
             target = options.get("--out", "sim.trace")
             capture = replay(session, _simulation_control(session), _load_config(config_path),
                              config_path, (pcap0, pcap1),
-                             int(options.get("--deadline", 5_000_000), 0),
+                             int(options.get("--deadline", "5000000"), 0),
                              options.get("--pcap-fcs"), os.path.dirname(os.path.abspath(target)))
             write_decoded(target, capture)
             print(f"{target}: {capture.count} words, status 0x{capture.status:08x}", file=out)
