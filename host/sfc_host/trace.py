@@ -703,7 +703,7 @@ RESET_CORE = 1 << 0
 CORE_READY_DEADLINE = 100_000
 ARM_STATE = "sfc_trace_arm.json"
 
-# 2 ms of device time without a new word ends a capture that the traffic did not fill
+# 2 ms of device time without a new word ends the stream, or a capture the traffic did not fill
 QUIET_CYCLES = 100_000
 
 RX_COUNTERS = ("RX_FRAMES", "RX_FCS_ERRORS", "RX_LENGTH_ERRORS", "RX_ABORTS",
@@ -851,6 +851,10 @@ def read(session, done_deadline=5_000_000, armed_here=False, collector=None):
     session.on_trace = collector
     status_address = _address(TRACE_STATUS)
 
+    # a cut write in the trace window can clear offload, and setting it again continues the stream
+    if session.read(_address(TRACE_CTRL)) & CTRL_OFFLOAD:
+        session.on_restart = lambda: session.write(_address(TRACE_CTRL), CTRL_OFFLOAD)
+
     # done, a window that stopped growing, or the deadline
     start = session.cycles()
     last_count = -1
@@ -866,12 +870,11 @@ def read(session, done_deadline=5_000_000, armed_here=False, collector=None):
     count = (session.read(status_address) >> 16) & 0x1FFF
     offload = bool(session.read(_address(TRACE_CTRL)) & CTRL_OFFLOAD)
 
-    # the stream runs at about 17 clk_core cycles a word, so quiet for longer means ended
+    # 2 ms without a trace frame is longer than a whole offload, so the stream has ended
     if offload and status & STATUS_TRIGGERED:
-        quiet = 20 * WINDOW_WORDS + 10_000
         while collector.received() < count or len(collector.segments) > 1:
             seen = collector.received()
-            session.dwell(quiet)
+            session.dwell(QUIET_CYCLES)
             session.read(status_address)
             if collector.received() == seen:
                 break
@@ -893,6 +896,7 @@ def read(session, done_deadline=5_000_000, armed_here=False, collector=None):
             if words[index] is None:
                 words[index] = word
     session.on_trace = None
+    session.on_restart = None
 
     names = ["TRACE.TRACE_STATUS", "TRACE.TRIGGER_INDEX", "TRACE.LOST_EVENTS",
              "INGRESS.TRACE_LOST", "FLOWTABLE.TRACE_LOST", "TRACE.EVENT_ENABLE",
