@@ -835,6 +835,13 @@ class StreamCollector:
         return sum(len(segment) for segment in self.segments)
 
 
+def _dwell_in_steps(session, cycles, steps=20):
+    # Short dwells keep each wall-clock backstop within reach on a loaded machine and let
+    # the session take trace frames between them.
+    for _ in range(steps):
+        session.dwell(max(1, cycles // steps))
+
+
 def _read_words(session, first, last):
     if last < first:
         return []
@@ -866,7 +873,7 @@ def read(session, done_deadline=5_000_000, armed_here=False, collector=None):
         if status & STATUS_TRIGGERED and count == last_count:
             break
         last_count = count
-        session.dwell(QUIET_CYCLES)
+        _dwell_in_steps(session, QUIET_CYCLES)
     count = (session.read(status_address) >> 16) & 0x1FFF
     offload = bool(session.read(_address(TRACE_CTRL)) & CTRL_OFFLOAD)
 
@@ -874,7 +881,7 @@ def read(session, done_deadline=5_000_000, armed_here=False, collector=None):
     if offload and status & STATUS_TRIGGERED:
         while collector.received() < count or len(collector.segments) > 1:
             seen = collector.received()
-            session.dwell(QUIET_CYCLES)
+            _dwell_in_steps(session, QUIET_CYCLES)
             session.read(status_address)
             if collector.received() == seen:
                 break
