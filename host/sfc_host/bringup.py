@@ -430,7 +430,7 @@ def step_clocks(session, config, context):
         if abs(rate / CYCLES_PER_SECOND - 1) > 0.001:
             _fail(3, readings[-1])
     first = (_read(session, "PBUF.REFRESHES0"), session.cycles())
-    session.dwell(REFRESH_INTERVAL)
+    trace._dwell_in_steps(session, REFRESH_INTERVAL)
     second = (_read(session, "PBUF.REFRESHES0"), session.cycles())
     ratio = (second[0] - first[0]) / (second[1] - first[1])
     readings.append(f"REFRESHES0 {ratio:.6f} a cycle")
@@ -475,7 +475,7 @@ def step_phy(session, config, context):
         control = _read(session, f"MAC{port}.PHY_CTRL")
         if control & 1:
             _fail(5, f"PHY_CTRL of port {port} reads {control}")
-    session.dwell(PHY_SETTLE)
+    trace._dwell_in_steps(session, PHY_SETTLE)
     readings = []
     for port in (0, 1):
         phy = phys[port]
@@ -579,7 +579,7 @@ def step_first_traffic(session, config, context):
     while sum(session.read_many(finishing)) - finished_before < issued:
         if session.cycles() - start > TRAFFIC_DEADLINE:
             break
-        session.dwell(TRAFFIC_DEADLINE // 20)
+        trace._dwell_in_steps(session, TRAFFIC_DEADLINE // 20)
     after = dict(zip(names, session.read_many([_address(name) for name in names])))
     grown = {name: after[name] - before[name] for name in names}
 
