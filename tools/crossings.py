@@ -53,10 +53,17 @@ DUAL_CLOCK_MEMORIES = ["rtl/cells/ecp5/cell_sram_dc.sv"]
 
 DATA_PORTS = {"DI", "M"}
 
+# Controls of the DELAYF inside an I/O cell. No register of the cell samples
+# them: LOADN and DIRECTION are levels and MOVE steps the line on its edge, so
+# a source in another domain is not a metastable capture. They must come from
+# one register each, and the delay may only move while the port carries no
+# frame (Specification, section 10.2).
+DELAY_CONTROL_PORTS = {"LOADN", "MOVE", "DIRECTION"}
+
 # Inputs that must come straight from one register, through nothing but
 # buffers and inverters. Logic that combines two signals can glitch, and a
 # glitch sampled here becomes a value the source never held.
-SINGLE_SOURCE = ("level synchronizer", "reset generator", "synchronizer reset")
+SINGLE_SOURCE = ("level synchronizer", "reset generator", "synchronizer reset", "delay control")
 LUT_INPUTS = ("A", "B", "C", "D")
 
 
@@ -476,7 +483,9 @@ class Crossings:
         relative, line = source_of(cell)
 
         kind = instance = None
-        if asynchronous:
+        if cell.type in ("IOLOGIC", "SIOLOGIC") and port in DELAY_CONTROL_PORTS:
+            kind = "delay control"
+        elif asynchronous:
             if relative in RESET_GENERATORS:
                 kind = "reset generator"
             elif relative in RESET_TOLERANT:
@@ -500,7 +509,7 @@ class Crossings:
 
         delay, note = self.routed_delay((cell.name, port), clock["event"], domain)
         bound = None
-        if asynchronous:
+        if asynchronous or kind == "delay control":
             pass
         elif domain in self.periods and clock["domain"] in self.periods:
             bound = min(self.periods[domain], self.periods[clock["domain"]])

@@ -440,18 +440,30 @@ module mac_port
     .sync_out (pause_request_sys));
 
   // crossing: PAUSE quanta, held still by the handshake, rxc to clk_sys
-  // The TX MAC takes the hold in the cycle of the answer, gated by its own
-  // reset, so a PAUSE that arrives during a clk_sys reset waits for the
-  // release instead of being answered into a MAC that drops it.
-  assign hold_valid  = (pause_request_sys != pause_answer_toggle) && rst_sys_n;
-  assign hold_quanta = pause_held_quanta;
+  // The quanta are captured once the request is seen and kept through a
+  // clk_sys reset. The TX MAC takes the hold only while its own reset is
+  // released, so a PAUSE that arrives during a clk_sys reset is obeyed from
+  // the release instead of being answered into a MAC that drops it.
+  logic hold_ready;
 
   always_ff @(posedge clk_sys or negedge por_sys_n) begin
-    if (!por_sys_n)
+    if (!por_sys_n) begin
       pause_answer_toggle <= 1'b0;
-    else if (hold_valid)
-      pause_answer_toggle <= pause_request_sys;
+      hold_quanta         <= '0;
+      hold_ready          <= 1'b0;
+    end else begin
+      if (pause_request_sys != pause_answer_toggle && !hold_ready) begin
+        hold_quanta <= pause_held_quanta;
+        hold_ready  <= 1'b1;
+      end
+      if (hold_valid) begin
+        pause_answer_toggle <= pause_request_sys;
+        hold_ready          <= 1'b0;
+      end
+    end
   end
+
+  assign hold_valid = hold_ready && rst_sys_n;
 
   // crossing: core reset warning, clk_core to clk_sys
   sync_2ff #(.RESET_VALUE(1'b1)) u_core_closing_sys (

@@ -413,3 +413,36 @@ inputs of one LUT-RAM cell whose address flop sits beside it across a quadrant b
 (run 12 seed 1: a reorder-point release stage, seed 2: the flow-table free queue, seed 4:
 a crossbar arrival queue; run 13 seed 3: a pool exception log), short by 0.001 to 0.022 ns.
 No fix has been made for them yet.
+
+12 Run 15: the RTL of the third release so far
+===============================================
+
+Run 15 is ``make full`` with an empty HOME on a clean checkout of commit f1ed2d3, whose
+RTL carries the fixes of the findings on release 2.0: the read-data FIFOs of the packet
+buffer closed by the core reset warning, the received PAUSE taken only while the TX MAC
+is out of reset, no frame started after the core warning, the pool return counters a
+cycle later with the return stage loaded without an enable, the RX DELAYF of each port
+with its RX_DELAY stepper, and the 64-bit cycle counter of the global window. A run on
+the tree before the MAC fixes was stopped in routing and gave no figures.
+
+=====  ========  =======  ========  ========  =======  ======  ============  ==========
+Seed   clk_core  clk_sys  eth0_rxc  eth1_rxc  usb_clk  Router  Hold, skew    No skew
+=====  ========  =======  ========  ========  =======  ======  ============  ==========
+1      71.11     141.74   163.11    140.57    112.50   S1_R    0.003         0.359
+2      70.64     147.71   151.75    134.44    104.55   S2_R    0.002         0.317
+3      SEED3_ROW
+4      66.81     142.51   153.82    152.37    107.27   S4_R    0.009         0.317
+=====  ========  =======  ========  ========  =======  ======  ============  ==========
+
+Frequencies are in MHz and router times in seconds. The hold columns are the worst slack
+in ns of ``tools/hold_check.py`` with the clock skew allowance of Specification, section
+10.1 and without it. REPORT_LINE
+
+clk_core keeps a third of margin on seeds 1, 2 and 4 (66.81 to 71.11 MHz against 59.85 to
+68.15 MHz in run 13). No pool return counter is among the worst clk_core paths. The worst
+path of seed 4 now runs from ``tx_ready`` of MAC 0 through the read-data stage of the
+packet buffer into the ``committed`` word count of the packet-buffer manager (14.97 ns,
+35 levels, 9.95 ns of routing), and the second from the core reset copy into
+``record_room`` of the flow table. clk_sys keeps 8 to 15 percent, short of a third, as
+in the earlier runs. The netlist smoke test, the full-length runs, coverage, the
+four-state run and ``make model`` were not run on this commit.
