@@ -406,9 +406,13 @@ The choices that are not plain from the register pages are the following.
   FREE_COUNT0 and 1 (2,047, because each idle parser holds one buffer), READ_DELAY0 and 1
   and READ_WINDOW0 and 1 (the centered tap and a consistent window), TAG_FREE (512) and
   POOL_STATUS[8].
-- USB_BAD_OPCODE is ``live``, because every session start adds to it. CYCLE_LO, CYCLE_HI,
-  REFRESHES0 and 1, the busy bit of RX_DELAY and the PHY interrupt bit are ``live`` as
-  well.
+- USB_BAD_OPCODE is ``live``, because every session start adds to it. SCRATCH is ``live``,
+  because every session start writes its token there. TX_PAUSE_FRAMES is ``live``, because
+  the port sends PAUSE frames at its own bring-up (XOFF while the init sweeps empty the free
+  lists, XON at their end and one more at link-up while XOFF is high), and their number
+  depends on when the link comes up. The simulated board reads 3 on both ports. CYCLE_LO,
+  CYCLE_HI, REFRESHES0 and 1, the busy bit of RX_DELAY and the PHY interrupt bit are
+  ``live`` as well.
 - CYCLE_LO has a read effect (it latches CYCLE_HI), as do READ_DATA0 and READ_DATA2. The
   READ_DATA registers are of class ``reset``, since an index at or beyond the count of an
   empty window reads 0.

@@ -37,7 +37,7 @@ REGISTERS = (
         Field("RESET_REQ", 5, 0, "WO", 0, "reset", None, True, False),
     ), False),
     Register("GLOBAL.SCRATCH", "global", 0, 0x000C, (
-        Field("SCRATCH", 31, 0, "RW", 0, "reset", None, False, True),
+        Field("SCRATCH", 31, 0, "RW", 0, "live", None, False, True),
     ), False),
     Register("GLOBAL.USB_BAD_OPCODE", "global", 0, 0x0010, (
         Field("USB_BAD_OPCODE", 31, 0, "RO", 0, "live", None, False, False),
@@ -70,7 +70,7 @@ REGISTERS = (
         Field("TX_FRAMES", 31, 0, "RO", 0, "reset", None, False, False),
     ), False),
     Register("MAC0.TX_PAUSE_FRAMES", "mac", 0, 0x1018, (
-        Field("TX_PAUSE_FRAMES", 31, 0, "RO", 0, "reset", None, False, False),
+        Field("TX_PAUSE_FRAMES", 31, 0, "RO", 0, "live", None, False, False),
     ), False),
     Register("MAC0.LINK_STATUS", "mac", 0, 0x101C, (
         Field("LINK_UP", 0, 0, "RO", 0, "bringup", 1, False, False),
@@ -133,7 +133,7 @@ REGISTERS = (
         Field("TX_FRAMES", 31, 0, "RO", 0, "reset", None, False, False),
     ), False),
     Register("MAC1.TX_PAUSE_FRAMES", "mac", 1, 0x2018, (
-        Field("TX_PAUSE_FRAMES", 31, 0, "RO", 0, "reset", None, False, False),
+        Field("TX_PAUSE_FRAMES", 31, 0, "RO", 0, "live", None, False, False),
     ), False),
     Register("MAC1.LINK_STATUS", "mac", 1, 0x201C, (
         Field("LINK_UP", 0, 0, "RO", 0, "bringup", 1, False, False),
