@@ -522,7 +522,9 @@ pass-list entry                             0 to 3, or ``x``
 Two flows on one index with equal configuration are accepted and listed, because they
 share one sequence space.
 
-A rule with ``hang=1`` in a pool whose timeout limit is 0 is refused. A slot samples the
+A rule with ``hang=1`` in a pool whose timeout limit is 0 is refused. The refusal names
+the line of that rule and the ``timeout_limit`` line that set the limit to 0, never an
+earlier rule that set other fields of the same entry. A slot samples the
 limit when it takes a packet and arms no timer at 0, so a hung packet would hold its slot
 until a core reset, and four of them stop the pool.
 

@@ -210,6 +210,7 @@ class Config:
         self.rules = []
         self.seeds = {}
         self.limits = {}
+        self.value_lines = {}
         self.trace = dict(enable=0xFFFF, pre=0, post=4095, mode=0, offload=1)
         self.triggers = {1: (0, 0, {}), 2: (0, 0, {})}
         self.macs = {}
@@ -573,6 +574,7 @@ def _pool_value(store, key, high):
         value = number(arguments[key], line, key, 0, high)
         for pool in targets(arguments["pool"], line, "pool", POOLS):
             getattr(config, store)[pool] = value
+            config.value_lines[store, pool] = line
     return handler
 
 
@@ -670,15 +672,14 @@ def _finish(config, need_phy, need_source):
     # late answers of the profiles in use
     in_use = {flow.profile for flow in config.flows if flow.valid}
     table = config.rule_table()
+    # hang entries with the timeout disabled, named by the rule that set hang
     for rule in config.rules:
-        for pool in rule.pools:
-            limit = config.limit(pool)
-            for profile in rule.profiles:
-                for dport in rule.dports:
-                    entry = table[pool, profile * 16 + dport]
-                    if entry["hang"] and limit == 0:
-                        raise rule.line.error(f"pool {pool} entry profile {profile} dport {dport} hangs "
-                                              "with its timeout disabled (limit 0)")
+        if rule.settings.get("hang") != 1:
+            continue
+        for pool, index in rule.entries():
+            if table[pool, index]["hang"] and config.limit(pool) == 0:
+                raise rule.line.error(f"pool {pool} entry profile {index >> 4} dport {index & 15} hangs "
+                                      f"with its timeout disabled (limit 0 set at {config.value_lines['limits', pool]})")
     # each entry is judged against the last rule that set its service time
     responsible = {}
     for rule in config.rules:
