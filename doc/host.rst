@@ -340,14 +340,33 @@ by the cycle difference of the two readings, times 50 MHz.
 Between polls the host sleeps for a quarter of the remaining device time, converted to
 wall time with the ratio of cycles to wall seconds it has measured over the session.
 Each wait also has a wall-clock backstop of 5 s plus K times its device duration, with K
-10 on the hardware transport and 50,000 on the simulated board. A backstop that expires
+10 on the hardware transport and 500,000 on the simulated board. A backstop that expires
 fails the step and reports the cycle count, which shows whether the device stopped or the
-deadline was simply too short.
+deadline was simply too short. It is meant to catch a device that no longer counts, and it
+must never be the limit on a working board.
 
 The host prints the measured ratio in the identification step. On the board it must be 50
 million cycles a wall second within 0.1 percent, which also checks the PLL. On the
 simulated board it is about 10,000 (Verification, section 7), and it falls when the
 machine is loaded.
+
+K of the simulated board is derived from the slowest rate seen, as follows.
+
+=================================  ====================================================  =============
+Item                               Arithmetic                                            Value
+=================================  ====================================================  =============
+Slowest rate seen, loaded machine  74,068 cycles in a 97 s backstop of ``trace read``    about 760 /s
+                                   (Verification, section 8.3)
+Slowdown against the board         50,000,000 / 760                                      65,800
+K                                  chosen                                                500,000
+Slowest rate K allows              50,000,000 / 500,000                                  100 /s
+Margin under the slowest rate      760 / 100                                             7.6
+=================================  ====================================================  =============
+
+A dwell of 25,000 cycles (the steps of the PHY settle time) then has a backstop of
+5 s + 500,000 x 0.5 ms = 255 s, against 33 s at the slowest rate seen. A long dwell is
+split into such steps, so that a stopped device is reported by its backstop well inside
+the 600 s that the kit's tests allow one command.
 
 -------------------------
 4 Register-map source

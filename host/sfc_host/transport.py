@@ -18,7 +18,7 @@ DEFAULT_PORT = 7601
 class SimTransport:
     kind = "sim"
     response_timeout = 10.0
-    backstop_factor = 50_000
+    backstop_factor = 500_000
     nominal_rate = 10_000
 
     def __init__(self, host=DEFAULT_HOST, port=DEFAULT_PORT):
