@@ -117,7 +117,7 @@ class SocketSession:
 
     def cycles(self):
         answer = self.control.command("time")
-        return int(dict(word.split("=") for word in answer.split()[1:])["core_cycles"])
+        return int(dict(word.split("=", 1) for word in answer.split() if "=" in word)["core_cycles"])
 
     def dwell(self, cycles):
         start = self.cycles()
