@@ -15,6 +15,11 @@ CORNER = "nominal"
 WINDOW = (0, 59)
 CENTER = WINDOW[0] + (WINDOW[1] - WINDOW[0]) // 2
 
+# Steps 3 and 5 alone take 576,800 cycles of device time, 760 s at the slowest board rate
+# seen (760 cycles a wall second), so the default 600 s of a command cannot hold them
+BRINGUP_WALL_LIMIT = 1200
+BOARD_WALL_LIMIT = 1600
+
 CONFIG = """\
 phy port=0 address=1 id=0x0141:0x0DD1
 phy port=1 address=3 id=0x0141:0x0DD1
@@ -27,7 +32,7 @@ class BringUp(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
         cls.board = support.Board("bringup", options=["--rx-tap-step", str(STEP_PS), "--rx-corner", CORNER,
-                                                      "--poll-steps", "1024"])
+                                                      "--poll-steps", "1024"], wall_limit=BOARD_WALL_LIMIT)
 
     @classmethod
     def tearDownClass(cls):
@@ -48,7 +53,8 @@ class BringUp(unittest.TestCase):
             session.close()
 
         # identify to link
-        result = support.run_cli(["--sim", self.board.address, "bringup", str(path), "--steps", "1-6"])
+        result = support.run_cli(["--sim", self.board.address, "bringup", str(path), "--steps", "1-6"],
+                                 timeout=BRINGUP_WALL_LIMIT)
         self.assertEqual(result.returncode, 0, result.stdout[-3000:] + result.stderr[-3000:])
 
         # receive sweep of port 0
