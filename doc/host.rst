@@ -346,9 +346,12 @@ deadline was simply too short. It is meant to catch a device that no longer coun
 must never be the limit on a working board.
 
 The host prints the measured ratio in the identification step. On the board it must be 50
-million cycles a wall second within 0.1 percent, which also checks the PLL. On the
-simulated board it is about 10,000 (Verification, section 7), and it falls when the
-machine is loaded.
+million cycles a wall second within 0.1 percent, which also checks the PLL. The
+simulated board with the RX delay line ran 810 to 935 cycles a wall second on a machine
+with a load average of 2 to 3, read from its ``time`` command over 15 to 20 s, which is
+far below the 10,000 of Verification, section 7. The rate falls further when the machine
+is loaded. At 900 cycles a wall second the 576,800 cycles of bring-up steps 3 and 5
+(section 9.1) take about 11 minutes.
 
 K of the simulated board is derived from the slowest rate seen, as follows.
 
