@@ -340,14 +340,36 @@ by the cycle difference of the two readings, times 50 MHz.
 Between polls the host sleeps for a quarter of the remaining device time, converted to
 wall time with the ratio of cycles to wall seconds it has measured over the session.
 Each wait also has a wall-clock backstop of 5 s plus K times its device duration, with K
-10 on the hardware transport and 50,000 on the simulated board. A backstop that expires
+10 on the hardware transport and 500,000 on the simulated board. A backstop that expires
 fails the step and reports the cycle count, which shows whether the device stopped or the
-deadline was simply too short.
+deadline was simply too short. It is meant to catch a device that no longer counts, and it
+must never be the limit on a working board.
 
 The host prints the measured ratio in the identification step. On the board it must be 50
-million cycles a wall second within 0.1 percent, which also checks the PLL. On the
-simulated board it is about 10,000 (Verification, section 7), and it falls when the
-machine is loaded.
+million cycles a wall second within 0.1 percent, which also checks the PLL. The
+simulated board with the RX delay line ran 810 to 935 cycles a wall second on a machine
+with a load average of 2 to 3, read from its ``time`` command over 15 to 20 s, which is
+far below the 10,000 of Verification, section 7. The rate falls further when the machine
+is loaded. At 900 cycles a wall second the 576,800 cycles of bring-up steps 3 and 5
+(section 9.1) take about 11 minutes.
+
+K of the simulated board is derived from the slowest rate seen, as follows.
+
+=================================  ====================================================  =============
+Item                               Arithmetic                                            Value
+=================================  ====================================================  =============
+Slowest rate seen, loaded machine  74,068 cycles in a 97 s backstop of ``trace read``    about 760 /s
+                                   (Verification, section 8.3)
+Slowdown against the board         50,000,000 / 760                                      65,800
+K                                  chosen                                                500,000
+Slowest rate K allows              50,000,000 / 500,000                                  100 /s
+Margin under the slowest rate      760 / 100                                             7.6
+=================================  ====================================================  =============
+
+A dwell of 25,000 cycles (the steps of the PHY settle time) then has a backstop of
+5 s + 500,000 x 0.5 ms = 255 s, against 33 s at the slowest rate seen. A long dwell is
+split into such steps, so that a stopped device is reported by its backstop well inside
+the 600 s that the kit's tests allow one command.
 
 -------------------------
 4 Register-map source
@@ -406,9 +428,13 @@ The choices that are not plain from the register pages are the following.
   FREE_COUNT0 and 1 (2,047, because each idle parser holds one buffer), READ_DELAY0 and 1
   and READ_WINDOW0 and 1 (the centered tap and a consistent window), TAG_FREE (512) and
   POOL_STATUS[8].
-- USB_BAD_OPCODE is ``live``, because every session start adds to it. CYCLE_LO, CYCLE_HI,
-  REFRESHES0 and 1, the busy bit of RX_DELAY and the PHY interrupt bit are ``live`` as
-  well.
+- USB_BAD_OPCODE is ``live``, because every session start adds to it. SCRATCH is ``live``,
+  because every session start writes its token there. TX_PAUSE_FRAMES is ``live``, because
+  the port sends PAUSE frames at its own bring-up (XOFF while the init sweeps empty the free
+  lists, XON at their end and one more at link-up while XOFF is high), and their number
+  depends on when the link comes up. The simulated board reads 3 on both ports. CYCLE_LO,
+  CYCLE_HI, REFRESHES0 and 1, the busy bit of RX_DELAY and the PHY interrupt bit are
+  ``live`` as well.
 - CYCLE_LO has a read effect (it latches CYCLE_HI), as do READ_DATA0 and READ_DATA2. The
   READ_DATA registers are of class ``reset``, since an index at or beyond the count of an
   empty window reads 0.
@@ -518,7 +544,9 @@ pass-list entry                             0 to 3, or ``x``
 Two flows on one index with equal configuration are accepted and listed, because they
 share one sequence space.
 
-A rule with ``hang=1`` in a pool whose timeout limit is 0 is refused. A slot samples the
+A rule with ``hang=1`` in a pool whose timeout limit is 0 is refused. The refusal names
+the line of that rule and the ``timeout_limit`` line that set the limit to 0, never an
+earlier rule that set other fields of the same entry. A slot samples the
 limit when it takes a packet and arms no timer at 0, so a hung packet would hold its slot
 until a core reset, and four of them stop the pool.
 
