@@ -485,7 +485,7 @@ Keyword            Arguments
 ``trigger``        ``1`` or ``2``, then field matches (below)
 ``mac``            ``port=P address=02:00:00:00:00:01``
 ``rx_delay``       ``port=P taps=T``
-``phy``            ``port=P address=A id=0xID1:0xID2 bmcr=0x1140``
+``phy``            ``port=P address=A id=0xID1:0xID2 bmcr=0x1140 settle_us=10000``
 ``sweep``          ``frames=N`` (1,000), ``bytes=B`` (64)
 ``source``         ``command=COMMAND``, run as ``COMMAND frames P N B`` or ``COMMAND pcap P
                    FILE`` on the board (the simulated board's control port)
@@ -538,6 +538,7 @@ pass-list entry                             0 to 3, or ``x``
 ``pre``, ``post``                           0 to 4,095
 ``enable``                                  0 to 0xFFFF
 ``address`` of ``phy``                      0 to 31
+``settle_us`` of ``phy``                    1 to 1,000,000
 ``frames``, ``bytes``                       1 or more, 64 to 1,518
 ==========================================  ==================================================
 
@@ -923,9 +924,10 @@ Step  Name                Expected reading                            A failure 
                           2,047, READ_DELAYd bits 8 and 9 set,        timing of Specification, section 10.4
                           READ_WINDOWd width as Specification,        does not hold
                           section 10.4 gives
-5     PHY                 PHY_CTRL 0, after 10 ms MDIO registers 2    0xFFFF from a wrong PHY address,
-                          and 3 equal the ``phy id``, register 0      MDC/MDIO or a PHY held in reset
-                          equals ``bmcr`` (0x1140)
+5     PHY                 PHY_CTRL 0, after ``settle_us`` (10 ms      0xFFFF from a wrong PHY address,
+                          unless the ``phy`` line says less) MDIO     MDC/MDIO or a PHY held in reset
+                          registers 2 and 3 equal the ``phy id``,
+                          register 0 equals ``bmcr`` (0x1140)
 6     link                LINK_STATUS [0], [1] and [3] set within     cable, link partner or
                           5 s, STATUS rx bits clear                   auto-negotiation
 7     receive sweep       a window as section 9.2, RX_DELAY set to    see section 9.2

@@ -362,7 +362,7 @@ STATUS_RX = (1 << 6) | (1 << 7)
 ID_VALUE = 0x5FC00001
 REFRESH_RATIO = 125 / (50 * 960)
 REFRESH_INTERVAL = 100_000
-PHY_SETTLE = CYCLES_PER_SECOND // 100
+PHY_SETTLE_US = 10_000
 PB_READY_ALL = 0xF
 FREE_BUFFERS = 2047
 READ_DELAY_RUN = 1 << 8
@@ -475,7 +475,9 @@ def step_phy(session, config, context):
         control = _read(session, f"MAC{port}.PHY_CTRL")
         if control & 1:
             _fail(5, f"PHY_CTRL of port {port} reads {control}")
-    trace._dwell_in_steps(session, PHY_SETTLE)
+    # The settle time is the longest of the ports' PHYs (10 ms unless stated).
+    settle = max(int(_get(phys[port], "settle_us", PHY_SETTLE_US)) for port in (0, 1))
+    trace._dwell_in_steps(session, settle * (CYCLES_PER_SECOND // 1_000_000))
     readings = []
     for port in (0, 1):
         phy = phys[port]

@@ -63,7 +63,7 @@ ARGUMENTS = {
     "trigger": set(WORD_FIELDS) | {"value", "mask"},
     "mac": {"port", "address"},
     "rx_delay": {"port", "taps"},
-    "phy": {"port", "address", "id", "bmcr"},
+    "phy": {"port", "address", "id", "bmcr", "settle_us"},
     "sweep": {"frames", "bytes"},
     "source": {"command"},
 }
@@ -616,7 +616,8 @@ def _phy(config, line, plain, arguments):
     config.phys[number(arguments["port"], line, "port", 0, PORTS - 1)] = dict(
         address=number(arguments["address"], line, "address", 0, 31),
         id=(number(first, line, "id", 0, 0xFFFF), number(second, line, "id", 0, 0xFFFF)),
-        bmcr=number(arguments.get("bmcr", hex(DEFAULT_BMCR)), line, "bmcr", 0, 0xFFFF))
+        bmcr=number(arguments.get("bmcr", hex(DEFAULT_BMCR)), line, "bmcr", 0, 0xFFFF),
+        settle_us=number(arguments.get("settle_us", "10000"), line, "settle_us", 1, 1_000_000))
 
 
 def _sweep(config, line, plain, arguments):

@@ -566,6 +566,27 @@ class Board:
     def address(self):
         return f"127.0.0.1:{self.port}"
 
+    def release_control(self):
+        """Close the control socket, so that a command line tool can take it."""
+        self.control.close()
+        self.buffer = b""
+
+    def take_control(self):
+        deadline = time.monotonic() + self.timeout
+        while True:
+            self.alive()
+            try:
+                # The board refuses a client while it still serves the last
+                # one, so a connection counts only once it answers.
+                self.control = socket.create_connection(("127.0.0.1", self.port + 1), timeout=self.timeout)
+                self.buffer = b""
+                self.command("time")
+                return
+            except (OSError, AssertionError):
+                if time.monotonic() > deadline:
+                    raise AssertionError(f"control port not free again after {self.timeout} s")
+                time.sleep(0.2)
+
     def alive(self):
         code = self.process.poll()
         if code is not None:

@@ -20,9 +20,11 @@ CENTER = WINDOW[0] + (WINDOW[1] - WINDOW[0]) // 2
 BRINGUP_WALL_LIMIT = 1200
 BOARD_WALL_LIMIT = 1600
 
+# The PHY model answers MDIO as soon as its reset ends, so the test settles
+# for 100 us rather than the 10 ms a real PHY needs.
 CONFIG = """\
-phy port=0 address=1 id=0x0141:0x0DD1
-phy port=1 address=3 id=0x0141:0x0DD1
+phy port=0 address=1 id=0x0141:0x0DD1 settle_us=100
+phy port=1 address=3 id=0x0141:0x0DD1 settle_us=100
 sweep frames=8 bytes=64
 """
 
@@ -57,9 +59,11 @@ class BringUp(unittest.TestCase):
                                  timeout=BRINGUP_WALL_LIMIT)
         self.assertEqual(result.returncode, 0, result.stdout[-3000:] + result.stderr[-3000:])
 
-        # receive sweep of port 0
+        # receive sweep of port 0, which needs the board's one control client
+        self.board.release_control()
         result = support.run_cli(["--sim", self.board.address, "sweep", "0", str(path),
                                   "--step", str(STEP_PS), "--corner", CORNER])
+        self.board.take_control()
         self.assertEqual(result.returncode, 0, result.stdout[-3000:] + result.stderr[-3000:])
 
         transport = support.module("transport").SimTransport("127.0.0.1", self.board.port)
