@@ -38,8 +38,8 @@ in this document comes from a board.
 Both transports carry exactly the byte stream of the USB FIFO. Bytes from the host enter
 the bridge's host-to-device queue, and every byte that the design sends reaches the host
 in order. The host sees no difference between the two except speed. The simulated board
-runs about 5,000 times slower than the board, so the host takes every duration from the
-device-time counter (section 3).
+runs about 55,000 times slower than the board (about 900 clk_core cycles a wall second,
+section 3.2), so the host takes every duration from the device-time counter (section 3).
 
 1.2 Simulated board
 ~~~~~~~~~~~~~~~~~~~

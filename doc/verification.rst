@@ -2305,6 +2305,9 @@ simulated time or 120 clk_core cycles, it makes one non-blocking pass over its s
 On a 15-core machine shared with other work, the board ran 3,033 us of simulated time in
 15 seconds (about 5,000 times slower than the board), and the socket passes took 0.013
 seconds of them. A pass at every step cut the rate to 2,400 us in the same 15 seconds.
+Those figures were taken before the simulation models carried the receive eye. With the
+delayed RX lines the board runs about 900 clk_core cycles a wall second (18 us of
+simulated time), about 55,000 times slower than the board (Lab Kit, section 3.2).
 
 7.1 Options
 ===========

@@ -73,7 +73,7 @@ The crossing check of this run is not quoted. It reads each register's source li
 the current checkout, and the power-on resets of the shell were reworked between this
 synthesis and the check, so its classification does not apply to this netlist.
 
-The placement picture of this run is ``floorplan.png`` in this folder.
+The placement picture ``floorplan.png`` in this folder is that of the latest run (section 12).
 
 2 Run 2: the rebuilt free merge, four seeds
 ============================================
@@ -428,15 +428,29 @@ the tree before the MAC fixes was stopped in routing and gave no figures.
 =====  ========  =======  ========  ========  =======  ======  ============  ==========
 Seed   clk_core  clk_sys  eth0_rxc  eth1_rxc  usb_clk  Router  Hold, skew    No skew
 =====  ========  =======  ========  ========  =======  ======  ============  ==========
-1      71.11     141.74   163.11    140.57    112.50   S1_R    0.003         0.359
-2      70.64     147.71   151.75    134.44    104.55   S2_R    0.002         0.317
-3      SEED3_ROW
-4      66.81     142.51   153.82    152.37    107.27   S4_R    0.009         0.317
+1      71.11     141.74   163.11    140.57    112.50   1,229   0.003         0.359
+2      70.64     147.71   151.75    134.44    104.55   1,042   0.002         0.317
+3      69.67     138.81   152.18    154.49    98.63    2,193   0.100         0.317
+4      66.81     142.51   153.82    152.37    107.27   1,381   0.009         0.317
 =====  ========  =======  ========  ========  =======  ======  ============  ==========
 
 Frequencies are in MHz and router times in seconds. The hold columns are the worst slack
 in ns of ``tools/hold_check.py`` with the clock skew allowance of Specification, section
-10.1 and without it. REPORT_LINE
+10.1 and without it. Every seed meets every clock, and hold with the skew allowance too,
+but ``tools/report.py`` gives "Committed seed 2: fail; other seeds passing: none of 1, 3,
+4", because the crossing check finds 142 crossings with 38 failing on every seed. Seed 2
+packs 44,269 TRELLIS_COMB, 28,628 flip-flops, 134 DP16KD and 169 I/O.
+
+Six of the failing crossings are the LOADN, MOVE and DIRECTION inputs of the new RX
+DELAYF cells, driven from clk_core and counted against the RX clock of their I/O cell,
+which never samples them. The check now gives them a kind of their own (delay control),
+which must come from one register. The other 32 are the PAUSE quanta of each MAC, which
+the fix for the PAUSE at a clk_sys reset had fed from the rxc register through the hold
+counter's load multiplexer instead of through a clk_sys capture register. Commit e2949bb
+captures them into ``hold_quanta`` again, taken once the request is seen and kept through
+a clk_sys reset, and it passes the MAC unit bench (13,088 checks) and the top-level CI
+cases (123 passed). Run 16 is ``make full`` on that commit. ``floorplan.png`` in this
+folder shows the placement of seed 2 of run 15.
 
 clk_core keeps a third of margin on seeds 1, 2 and 4 (66.81 to 71.11 MHz against 59.85 to
 68.15 MHz in run 13). No pool return counter is among the worst clk_core paths. The worst
@@ -446,3 +460,39 @@ packet buffer into the ``committed`` word count of the packet-buffer manager (14
 ``record_room`` of the flow table. clk_sys keeps 8 to 15 percent, short of a third, as
 in the earlier runs. The netlist smoke test, the full-length runs, coverage, the
 four-state run and ``make model`` were not run on this commit.
+
+13 Run 16: PAUSE quanta captured in clk_sys
+===========================================
+
+Run 16 is ``make full`` with an empty HOME on a clean checkout of commit e2949bb, which
+captures the PAUSE quanta of each MAC into the clk_sys register ``hold_quanta`` and gives
+the DELAYF controls their own kind in the crossing check. At the time of this record
+seeds 2, 3 and 4 had finished routing and seed 1 had not, so ``tools/report.py`` had
+given no verdict. The figures below were taken from the logs and from
+``tools/hold_check.py`` and ``tools/crossings.py`` run by hand on the routed files.
+
+=====  ========  =======  ===========  ========  =======  ============
+Seed   clk_core  clk_sys  eth0_rxc     eth1_rxc  usb_clk  Hold, skew
+=====  ========  =======  ===========  ========  =======  ============
+2      66.91     145.58   159.18       113.02    109.13   0.003
+3      69.55     138.43   156.86       130.50    116.47   0.006
+4      71.53     129.38   151.33       126.33    124.83   0.138
+=====  ========  =======  ===========  ========  =======  ============
+
+Seeds 3 and 4 meet every clock, and hold with the skew allowance, on every input. The
+crossing check passes on seed 3 with 112 crossings, none failing, so the PAUSE quanta and
+the delay controls no longer fail; it was not run on seeds 2 and 4. The committed seed 2
+misses eth1_rxc by 0.85 ns on the power-on reset of RX port 1, from the second stage of
+its synchronizer to the reset inputs of the release synchronizer and the RX FIFO flags,
+one level of logic and 7.99 ns of routing:
+
+::
+
+    -0.848  u_reset.g_rx[1].u_rx.release_sync/LSR      from u_reset.g_rx_power[1].u_por_rx.stage1/Q
+    -0.674  g_mac[1].u_mac.u_rx_fifo.full/LSR          from u_reset.g_rx_power[1].u_por_rx.stage1/Q
+    -0.337  g_mac[1].u_mac.u_core_closing.stage1/LSR   from u_reset.g_rx_power[1].u_por_rx.stage1/Q
+
+The reset net of the port is placed far from its loads on this seed. No change has been
+made for it yet; a local copy of that reset beside the RX FIFO, as the core resets have
+(Specification, section 2.2), is the likely fix. eth1_rxc also fell to 126.33 MHz on
+seed 4. The release runs of the third release are still to be made.

@@ -39,17 +39,22 @@ make ci
 write separate build folders and run side by side (`CI_JOBS`, 4 by default, and `JOBS`
 within a step), and a failing step fails `make ci` once the others have finished.
 In the release runs of release 2.0 (`runs/release_2.0.rst`), `.ci/run` with an empty HOME
-and a cold build folder took 6.4 minutes on commit f41283a, on a 15-core machine. The
-unit tests are the longest step.
+and a cold build folder took 6.4 minutes on commit f41283a, on a 15-core machine. On main, `.ci/run` with an empty HOME
+on a clean checkout of commit 7e349fd took 21.8 minutes while a place-and-route run shared
+the machine; its pack step failed on the floors, which were then regenerated (known issue
+26), and every other step passed. The lab kit's tests and the unit tests are the longest
+steps.
 
 | Step | Make target | What it checks |
 |---|---|---|
 | tools | `tools-check` | Yosys, nextpnr-ecp5, Verilator, Icarus, python3 and g++ are present (a missing tool fails) |
 | pins | `pins` | the committed LPF and pin table equal what `tools/pinplan.py` derives from the Trellis database; every pin's standard and bank voltage and every clock frequency agree with the port list and clock table (`tools/lpf_check.py`); the pin, standard and frequency lines equal those of release 1.0 (`tools/release_plan.py` against `constr/release_1.0_plan.txt`) |
 | settings | `settings` | the synthesis, pack and place-and-route options of `flow/synth.sh` and `flow/pnr.sh` equal their expected values, device, package and speed grade from the part number (`tools/flow_check.py`) |
+| regmap | `regmap` | the register tables of `doc/registers/*.rst` and the generated `tb/regmap_gen.h` and `host/sfc_host/regmap.py` equal what `tools/regmap.py` derives from `regmap/registers.toml` |
 | lint | `lint` | Verilator lint of `sfc_top` in both cell views, no message left after `flow/lint.vlt` |
 | unit | `unit` | every unit testbench under `tests/unit` in both cell views, and the flow tools on small blocks |
 | top | `top` | the top-level testbench on the CI cases in both cell views, with the cycle traces of `sfc_core` compared |
+| host-test | `host-test` | the lab kit's tests (`tests/host`): the host package against a stand-in of the FTDI library, and over the simulated board (`make -C tests/top board`) the register-map test, sessions after a cut command, a short bring-up and a capture replay with the trace comparison |
 | synth | `synth` | whole-design `synth_ecp5 -nowidelut` |
 | pack | `pack` | `nextpnr-ecp5 --pack-only` with the committed LPF fails a port without a site or on a ball the package lacks, and `tools/pack_check.py` fails any resource used beyond the device's count, block RAM of any unit other than its floor, LUT and flip-flop totals more than 3 percent from theirs, or any unit instance (each MAC, parser, pool and reorder point, the flow table, packet buffer, egress, USB bridge, register bus, trace, crossbar and free merge) whose LUT4, CCU2C or flip-flops are more than 5 percent from its floor or whose LUT RAM or block RAM differs at all, counted in a second synthesis that keeps the units (`make synth-units`, `flow/synth_units.sh`). The floors (`flow/floors.tsv`) are written by `make floors` |
 | mutants | `mutants` | after `top` and `pins` have passed on the tree, each planted fault of `tests/mutants.tsv` is built in a copy of the tree and must make its check fail, and a copy that does not build fails the step |
@@ -67,6 +72,8 @@ Other targets, run outside CI:
 | `make -C tests/top full` | full-length line-rate runs, with the reorder timeout enabled, and one with hung engines |
 | `make -C tests/top coverage` | line coverage of `rtl/` over the passing CI cases, with a failing case failing the target |
 | `make -C tests/top fourstate` | Icarus four-state check of every output after reset |
+| `make -C tests/top board` | the simulated board `build/tb/board/sfc_board`, served over a local socket (`doc/host.rst` section 1.2), and `board-smoke`, its own smoke test |
+| `python3 -m sfc_host` (in `host/`) | the lab kit's command line (`doc/host.rst` section 10) |
 
 `PRE_PLACE=FILE` passes a placement script to nextpnr (`--pre-place`) in `make pnr` and
 `make full`.
@@ -78,36 +85,48 @@ inputs changes (`tools/stage.py`).
 
 Release 2.0 is commit f41283a. It adds to release 1.0 (commit f5a9098) the reorder timeout
 with its forced skip, slot abort and exception log, a hang rule for the pool stand-ins,
-and a second trace trigger, on the same clocks and pinout. It also carries the fixes of
-the findings on release 1.0 (`doc/design_review.rst`, section 5): ports that close before
-a requested reset, reset and line-rate checks that compare every counter and the backlog,
-a run-time SDRAM read delay centered by a read-window sweep, checks of the flow's meaning,
-resource floors, and the flow-table, egress and packet-buffer grants from flops. Every
-figure below names the run that made it, and the run records are in `runs/`. "Release
-runs" are the runs of `runs/release_2.0.rst`, made from a clean checkout of the release
-commit. "Run 10" is `make full BUILD=build/run10` on commit 2aca615 (`runs/full_size`),
-whose RTL differs from the release in the PAUSE-hold flag of the TX MAC alone.
+and a second trace trigger, on the same clocks and pinout, with the fixes of the findings
+on release 1.0 (`doc/design_review.rst`, section 5). "Release runs" are the runs of
+`runs/release_2.0.rst`, made from a clean checkout of the release commit. `make full` of
+the release commit was made again from a clean checkout as run 12 and gave the same
+figures to the last digit (`runs/full_size`, section 11).
 
-Commit a4e0534, after the release, removes the wide enables of the MAC word registers
-whose paths seeds 3 and 4 missed. In run 11 (`make full BUILD=build/run11` on the tree of
-a4e0534, `runs/full_size`, section 10) every seed meets every clock, and the MAC unit
-testbench, the top-level CI cases and the 20 full-length cases pass on it. From a clean
-checkout of a4e0534, `.ci/run` with an empty HOME passed in 12.0 minutes (117 of 117 top
-level, mutants 5 of 5), `make -C tests/top full` passed 20 of 20, coverage reached 97.7
-percent of 3,564 lines and the four-state run passed. Its `make full` from a clean checkout
-and its netlist smoke test did not finish before this record was written and are not
-recorded, so the figures of the table below are those of release 2.0 unless a row names
-run 11 or a4e0534.
+The third release is under way on main and is not made. Main carries the fixes of the
+findings on release 2.0 (`doc/design_review.rst`, section 7): the packet-buffer read
+data closed before a core reset, a received PAUSE held through a clk_sys reset, no frame
+started by the TX MAC after a core reset, reset and coverage checks that can now fail,
+per-unit floors, a clock skew allowance in the hold check, the RGMII receive delay as a
+DELAYF of each port loaded from RX_DELAY (reset 27 taps, inside the window at both tap
+step readings), and the pool return counters taken out of the clk_core path. It also
+carries the first part of the lab kit (`doc/host.rst`, reviewed before its code, section
+8 of the review): the free-running clk_core cycle counter, the register-map source and
+its generator, the simulated board, capture replay in the top-level testbench, the host
+package `sfc_host` with its command line, and the kit's tests. What the kit still lacks
+is listed in the known issues. "Run 15" is `make full` on a clean checkout of commit
+f1ed2d3, whose RTL is that of main.
 
-Release 2.0 meets the requirements of both releases in the table below, with the
-exceptions stated there and in the known issues.
+In run 15 every seed meets every clock, clk_core at 66.81 to 71.11 MHz, and hold with the
+clock skew allowance too (worst 0.002 ns), but the crossing check finds 38 failing
+crossings on every seed, so `tools/report.py` fails the run. They are the RX delay
+controls, which the check now classifies as delay controls, and the PAUSE quanta of both
+MACs, which commit e2949bb captures in clk_sys again (`runs/full_size`, section 12).
+Run 16 is `make full` on a clean checkout of e2949bb (the RTL of main at this record). At
+the time of this record its seeds 2, 3 and 4 had finished and seed 1 was still routing.
+Seeds 3 and 4 meet every clock (clk_core 69.55 and 71.53 MHz), and the crossing check
+passes on seed 3 (112 crossings, none failing). The committed seed 2 misses eth1_rxc
+(113.02 MHz) on the fan-out of the power-on reset of RX port 1 to the reset inputs of its
+synchronizers and RX FIFO (8.0 ns of routing), with clk_core at 66.91 MHz. Run 16 has no
+`tools/report.py` verdict yet (`runs/full_size`, section 13).
+
+The table below gives the requirements of the first two releases with the figures of
+release 2.0, and the rows of the third release with the figures of main.
 
 | Requirement | Status | Figure and source |
 |---|---|---|
 | Whole function at full size on the LFE5U-85F-8BG554 | met | release runs, committed seed 2: 43,812 TRELLIS_COMB (4,704 of them LUT RAM), 28,631 flip-flops, 134 of 208 DP16KD, 169 I/O, 1 PLL |
-| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on the committed seed 2 and on seed 1; seeds 3 and 4 each miss one clock | release runs: committed seed 2: clk_core 69.35, clk_sys 154.75, eth0_rxc 162.95, eth1_rxc 144.80, usb_clk 106.35 MHz; seed 1 meets every clock (68.40, 153.35, 147.28, 128.17, 108.66 MHz); seed 3 misses clk_sys (118.91 MHz) and seed 4 eth1_rxc (117.33 MHz) (known issue 1); run 11 on a4e0534: every seed meets every clock |
-| clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds of release 2.0, on one seed of run 11 | release runs: 67.74 to 70.52 MHz; run 11 on a4e0534: 59.85 to 68.15 MHz (release 1.0, run 6: 56.30 to 64.35 MHz) (known issue 1) |
-| Hold on every clock | met on all four seeds | release runs: worst hold slack 0.317 ns (0.359 ns on seed 1) over 86,933 register inputs, none below zero (`tools/hold_check.py`) |
+| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on the committed seed 2 and on seed 1 of release 2.0; seeds 3 and 4 each miss one clock | release runs and run 12: committed seed 2: clk_core 69.35, clk_sys 154.75, eth0_rxc 162.95, eth1_rxc 144.80, usb_clk 106.35 MHz; seed 1 meets every clock (68.40, 153.35, 147.28, 128.17, 108.66 MHz); seed 3 misses clk_sys (118.91 MHz) and seed 4 eth1_rxc (117.33 MHz) (known issue 1); run 13 (a4e0534) and run 15 (main): every seed meets every clock in both; run 15: clk_core 66.81 to 71.11, clk_sys 138.81 to 147.71, eth0_rxc 151.75 to 163.11, eth1_rxc 134.44 to 154.49, usb_clk 98.63 to 112.50 MHz, with 38 crossings failing (known issue 1) |
+| clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds of release 2.0; met on all four seeds of run 15 | release runs: 67.74 to 70.52 MHz; run 13 (a4e0534): 59.85 to 68.15 MHz; run 15 (main): 66.81 to 71.11 MHz (known issue 1) |
+| Hold on every clock | met without clock skew on all four seeds; with the skew allowance of `doc/specification.rst` section 10.1, 4 inputs short on seeds 1, 2 and 4 of release 2.0 | release runs: worst hold slack 0.317 ns over 86,933 register inputs, none below zero, without skew; run 12 with the allowance (0.15 ns in one quadrant of the clock tree, 0.40 ns between quadrants): worst -0.022 ns, the four write inputs of one LUT-RAM cell beside its address flop across a quadrant boundary; run 15: worst 0.002 ns with the allowance, no input below it, on all four seeds (known issue 16) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | release runs: 104 crossings, 0 failing on each seed (`tools/crossings.py`) |
 | Same clocks and pinout as release 1.0 | met | `make pins`: 169 pins, 169 I/O standards and 4 clock frequencies equal release 1.0 (`tools/release_plan.py`) |
 | Every port has its pin and I/O standard | met | `make pins`: 169 pins in 7 banks checked against the Trellis database, the port list and the clock table |
@@ -124,27 +143,27 @@ exceptions stated there and in the known issues.
 | Architecture change reviewed before its RTL | met | `doc/design_review.rst`, section 6 (DR-89 to DR-97), all fixed in the specification before the RTL |
 | Planted bugs caught by CI | met | release runs: 5 of 5 caught, each check passing on the unplanted tree first (`tests/mutants.tsv`: two in `rtl/seq`, one in the LPF, one in the pin-plan source, one in a flow setting) |
 | Each external interface has a timing budget with assumed figures marked | met, margins on assumed figures | `doc/specification.rst` section 10, `runs/io_timing.rst` |
-| CI within about 20 minutes | met | release runs: `.ci/run` with an empty HOME passed in 6.4 minutes |
+| CI within about 20 minutes | met on release 2.0 | release runs: `.ci/run` with an empty HOME passed in 6.4 minutes; on main: `.ci/run` on 7e349fd in 21.8 minutes beside a four-seed place-and-route run, every step passing but the pack floors, since regenerated (known issue 26) |
+| Third release: findings on release 2.0 fixed and reviewed | met on main, closed by the release runs, which are not made | `doc/design_review.rst` section 7 (DR-98 to DR-110), each with its covering test or run |
+| Third release: lab kit specified and reviewed before its code | met | `doc/host.rst`; `doc/design_review.rst` section 8 (DR-111 to DR-134, of which DR-111 to DR-115 are the cases raised against the plan) |
+| Third release: kit built and tested on the simulated board in CI | partly met | `.ci/run` on 7e349fd: `host-test` 3 of 3 groups pass in 647 s (62 stand-in tests, the register-map test, sessions after a cut, one replay with its trace comparison, bring-up steps 1 to 6 and one receive sweep); `top_ci_replay` passes in both views (known issue 22) |
+| Third release: bring-up guide followed from a clean checkout | not met | the guide is not written (known issue 22) |
+| Third release: release 3.0 closed from a clean checkout | not met | no release commit; run 15 is the only full run of the final RTL so far (known issue 1) |
 
 ## 3. Known issues
 
 Each item is open, with its reason.
 
-1. In the release runs of release 2.0 (f41283a), seeds 3 and 4 each miss one clock. Seed
-   4 misses eth1_rxc (117.33 MHz) on the RX MAC of port 1, from the `payload` flag through
-   `write_word` into the word counter, and seed 3 misses clk_sys (118.91 MHz) on the TX MAC
-   of port 0, from `next_word` through the start decision into the word enables. Both flags
-   fanned out to enables of 64 to 72 flops. After the first release run the committed seed
-   was moved from 4 to 2, a choice among the four reported seeds rather than a fix
-   (`runs/release_2.0.rst`). Commit a4e0534 removes those enables, and in run 11 every
-   seed meets every clock, but its `make full` and netlist smoke test have not run from a
-   clean checkout (section 2).
-   In run 11 clk_core fell to 59.85 to 68.15 MHz, short of a third of margin on three
-   seeds, although no clk_core logic changed. Its worst path runs in a pool, from the
-   return FIFO count through the room check, the return pick and the returned descriptor
-   into the enable of a 32-bit return counter (16.71 ns, 14 levels on seed 4). Counting the
-   returns one cycle later and loading the return stage register without an enable would
-   shorten it and were not tried. clk_sys keeps 6 to 16 percent in run 11, short of a third.
+1. In the release runs of release 2.0 (f41283a), seeds 3 and 4 each miss one clock, on
+   MAC paths whose flags fanned out to enables of 64 to 72 flops (seed 4 eth1_rxc 117.33
+   MHz, seed 3 clk_sys 118.91 MHz). After the first release run the committed seed was
+   moved from 4 to 2, a choice among the four reported seeds rather than a fix
+   (`runs/release_2.0.rst`). Commit a4e0534 removed those enables, and every seed of run 13
+   met every clock, but clk_core fell to 59.85 to 68.15 MHz on a pool return-counter path
+   that had always been within 0.72 ns of the worst (`runs/full_size/pool_ooc.rst`). Main
+   counts the returns a cycle later (DR-107). In run 15, on the RTL of main before commit e2949bb, every seed meets every clock with clk_core at 66.81 to 71.11 MHz, but 38 crossings fail on every seed (the RX delay controls and the PAUSE quanta, `runs/full_size` section 12), which e2949bb addresses. In run 16 on e2949bb the committed seed 2 misses eth1_rxc (113.02 MHz) on the RX power-on
+   reset fan-out of port 1, while seeds 3 and 4 meet every clock. The release runs of the third
+   release, from a clean checkout of a release commit, have not been made.
 2. The region floorplan of `flow/regions.py` (nextpnr `--pre-place`) was made for the
    netlist of run 2. On the netlist of run 6 it made placement worse (placer estimate of
    clk_core 31.98 against 51.31 MHz on seed 4), so no region constraint is used and
@@ -214,8 +233,13 @@ Each item is open, with its reason.
     against a Lattice document available here. Whether DELAYF's MOVE samples DIRECTION on
     its rising or falling edge was not confirmed either; the sweep holds DIRECTION steady
     across each pulse, and nextpnr does not time the DELAYF control inputs.
-16. The hold check reads clock arrival from nextpnr's SDF, which gives zero insertion
-    delay on global clocks, so skew between global-clock loads is not seen.
+16. nextpnr gives every load of a global clock the same arrival, so the hold check adds an
+    assumed skew allowance by position (0.15 ns within a quadrant of the clock tree, 0.40
+    ns between quadrants, `doc/specification.rst` section 10.1). With it, 4 inputs fall
+    short on seeds 1, 2 and 4 of release 2.0 and on seed 3 of run 13, by at most 0.022 ns,
+    each the write inputs of a LUT-RAM cell placed beside its address or data flop across
+    a quadrant boundary; in run 15 no input falls below it (worst 0.002 ns on seed 2). No fix has been made: nextpnr has no hold repair,
+    and the allowance between neighbours across the boundary is an assumption.
 17. The crossing check classifies a register by the source lines in the netlist and the
     current checkout, and it skips asynchronous reset inputs with no launching register
     (the PLL lock and reset button into the power-on reset), which are not crossings.
@@ -227,3 +251,37 @@ Each item is open, with its reason.
 20. The USB bridge offers a byte every second usb_clk cycle (at most 30 MB/s out).
 21. Every interface timing figure marked assumed in `doc/specification.rst` section 10
     is unchecked against a fitted part, and nothing has run on hardware.
+22. The lab kit is not complete. Built and in CI: the register-map source and its check,
+    the simulated board, capture replay in the top-level testbench (`top_ci_replay`), the
+    host package with its command line, and the kit's tests of `doc/verification.rst`
+    section 8 (stand-in tests of framing, sessions, repeat rules, configuration, pcap and
+    trace comparison; over the simulated board the register-map test, sessions after a cut
+    into the first instance of each window, one replay with the trace comparison, and
+    bring-up steps 1 to 6 with a receive sweep of port 0 at one step reading and corner).
+    Not built or not run: the bring-up guide and its transcript; the sweep test at both
+    step readings and every corner, with a link loss and a short source, on the board (the
+    pass rule and refusals are shown on a stand-in only); the device-time test; a capture
+    from a core reset through `trace arm --reset`; bring-up steps 7 to 10 in CI; cuts into
+    the other instances of each window; the FTDI transport on hardware (tested against a
+    stand-in of the library only). The simulated board runs about 900 clk_core cycles a
+    wall second, about 55,000 times slower than the board, not the 3,000 of the plan, so
+    a whole configuration of 4,096 flows takes about 15 minutes on it and CI configures
+    only what each test needs. The bring-up test sets the PHY settle time to 100 us,
+    since the PHY model needs none.
+23. The simulated receive eye has no jitter, duty-cycle error or clock uncertainty, so its
+    windows (`doc/specification.rst` section 10.2) are wider than the budget window of the
+    same section, and the top-level testbench leaves the SDRAM data lines undelayed
+    because its SDRAM model already applies the read delay.
+24. Commit a4e0534 made the RX word and RX FIFO data registers of each MAC load the same
+    value, and synthesis merges them (64 flops a port); the merged flops take an enable
+    back from the lane hold, which that commit meant to remove.
+25. The register-map test compares TX_PAUSE_FRAMES and SCRATCH as live fields, because the
+    ports send PAUSE frames at their own bring-up and every session writes its token to
+    SCRATCH, so neither reset value is checked over USB.
+26. The per-instance logic floors of the pack step (5 percent) move with unrelated changes:
+    between the syntheses of commits 9127ba8 and 7e349fd, which differ only in the MAC
+    port's PAUSE handshake, the LUT4 count of the crossbar moved by 6.6 percent and those
+    of the two MACs by 9.7 and -6.3 percent, so the pack step of `.ci/run` on 7e349fd
+    failed and the floors were regenerated from that commit. The tolerance was chosen
+    from a smaller sample and must be set again from the spread of several unrelated
+    changes, or the count taken from a synthesis whose instances do not interact.
