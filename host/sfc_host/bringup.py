@@ -476,7 +476,7 @@ def step_phy(session, config, context):
         if control & 1:
             _fail(5, f"PHY_CTRL of port {port} reads {control}")
     # The settle time is the longest of the ports' PHYs (10 ms unless stated).
-    settle = max(int(_get(phys[port], "settle_us", PHY_SETTLE_US)) for port in (0, 1))
+    settle = max(_get(phys[port], "settle_us") or PHY_SETTLE_US for port in (0, 1))
     trace._dwell_in_steps(session, settle * (CYCLES_PER_SECOND // 1_000_000))
     readings = []
     for port in (0, 1):

@@ -617,7 +617,8 @@ def _phy(config, line, plain, arguments):
         address=number(arguments["address"], line, "address", 0, 31),
         id=(number(first, line, "id", 0, 0xFFFF), number(second, line, "id", 0, 0xFFFF)),
         bmcr=number(arguments.get("bmcr", hex(DEFAULT_BMCR)), line, "bmcr", 0, 0xFFFF),
-        settle_us=number(arguments.get("settle_us", "10000"), line, "settle_us", 1, 1_000_000))
+        settle_us=(number(arguments["settle_us"], line, "settle_us", 1, 1_000_000)
+                   if "settle_us" in arguments else None))
 
 
 def _sweep(config, line, plain, arguments):

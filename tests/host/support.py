@@ -575,6 +575,7 @@ class Board:
         deadline = time.monotonic() + self.timeout
         while True:
             self.alive()
+            self.control = None
             try:
                 # The board refuses a client while it still serves the last
                 # one, so a connection counts only once it answers.
@@ -583,6 +584,8 @@ class Board:
                 self.command("time")
                 return
             except (OSError, AssertionError):
+                if self.control is not None:
+                    self.control.close()
                 if time.monotonic() > deadline:
                     raise AssertionError(f"control port not free again after {self.timeout} s")
                 time.sleep(0.2)
