@@ -2464,8 +2464,12 @@ numbered as in the Interface Specification.
 +--------------+-----------+------------------------------------------+------------------------------------+
 
 ``rst_sys_n`` reaches the MAC ports and the packet buffer through the two local copies of
-section 2.2, which release one clk_sys cycle after it. Every other reset reaches its
-domain directly. A core, clk_sys or USB reset requested through RESET_REQ asserts only after
+section 2.2, which release one clk_sys cycle after it. ``por_rx_n[p]`` reaches the receive
+side of MAC port p through a local copy of the same kind (``u_por_local``), because it
+resets about 240 flops there and one net from the reset controller missed eth1_rxc on one
+seed (run 16). Every other reset reaches its domain directly. The snapshot registers of
+the MAC statistics have no reset, since the register-bus side takes them only after the
+source has answered a request and so loaded them. A core, clk_sys or USB reset requested through RESET_REQ asserts only after
 a warning phase in which the ports into that domain close (``core_closing``,
 ``sys_closing`` and ``usb_closing``, sections 2.2 and 2.3), and the TX MAC's register-bus
 copy of its PAUSE-hold flag resets on ``por_sys_n`` alone.

@@ -88,6 +88,7 @@ module mac_port
   // ==========================================================================
   // Receive clock domain
   // ==========================================================================
+  logic                       por_local_n;
   logic                       rx_fifo_valid;
   logic                       rx_fifo_ready;
   logic [71:0]                rx_fifo_data;
@@ -119,6 +120,19 @@ module mac_port
   );
 
   // --------------------------------------------------------------------------
+  // Local power-on copy
+  // --------------------------------------------------------------------------
+  // The power-on reset reaches about 240 flops of the port, so the port takes
+  // it through a flop of its own placed among them. The copy asserts with
+  // por_rx_n and releases one rxc cycle later, long before rst_rx_n.
+  reset_retime u_por_local (
+    .clk       (rxc),
+    .rst_in_n  (por_rx_n),
+    .release_n (1'b1),
+    .rst_out_n (por_local_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Receive counters
   // --------------------------------------------------------------------------
   // Statistics and handshake flops see only the power-on reset of their own
@@ -126,8 +140,8 @@ module mac_port
   // step.
   logic [RX_COUNT*32-1:0] rx_counters;
 
-  always_ff @(posedge rxc or negedge por_rx_n) begin
-    if (!por_rx_n)
+  always_ff @(posedge rxc or negedge por_local_n) begin
+    if (!por_local_n)
       rx_counters <= '0;
     else
       for (int index = 0; index < RX_COUNT; index++)
@@ -148,12 +162,12 @@ module mac_port
 
   // crossing: PAUSE answer toggle, clk_sys to rxc
   sync_2ff u_pause_answer (
-    .clk (rxc), .rst_n (por_rx_n), .async_in (pause_answer_toggle), .sync_out (pause_answer_rx));
+    .clk (rxc), .rst_n (por_local_n), .async_in (pause_answer_toggle), .sync_out (pause_answer_rx));
 
   assign pause_busy = (pause_request_toggle != pause_answer_rx);
 
-  always_ff @(posedge rxc or negedge por_rx_n) begin
-    if (!por_rx_n) begin
+  always_ff @(posedge rxc or negedge por_local_n) begin
+    if (!por_local_n) begin
       pause_pending        <= 1'b0;
       pause_pending_quanta <= '0;
       pause_held_quanta    <= '0;
@@ -178,8 +192,8 @@ module mac_port
   logic [2:0] rx_divider;
   logic       rx_toggle;
 
-  always_ff @(posedge rxc or negedge por_rx_n) begin
-    if (!por_rx_n) begin
+  always_ff @(posedge rxc or negedge por_local_n) begin
+    if (!por_local_n) begin
       rx_divider <= '0;
       rx_toggle  <= 1'b0;
     end else begin
@@ -202,7 +216,7 @@ module mac_port
   // reset itself, and reopens once the FIFO's own flush has taken over.
   // crossing: core reset warning, clk_core to rxc
   sync_2ff #(.RESET_VALUE(1'b1)) u_core_closing (
-    .clk (rxc), .rst_n (por_rx_n), .async_in (core_closing), .sync_out (core_closing_rx));
+    .clk (rxc), .rst_n (por_local_n), .async_in (core_closing), .sync_out (core_closing_rx));
 
   assign rx_fifo_ready = rx_fifo_open && !core_closing_rx;
 
@@ -527,7 +541,7 @@ module mac_port
 
   mac_snapshot #(.COUNT(RX_COUNT)) u_rx_snapshot (
     .por_n        (por_n),
-    .src_por_n    (por_rx_n),
+    .src_por_n    (por_local_n),
     .src_clk      (rxc),
     .src_counters (rx_counters),
     .rb_clk       (rb_clk),

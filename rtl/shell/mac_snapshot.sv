@@ -38,13 +38,17 @@ module mac_snapshot #(
     .clk (src_clk), .rst_n (src_por_n), .async_in (request_toggle), .sync_out (request_src));
 
   always_ff @(posedge src_clk or negedge src_por_n) begin
-    if (!src_por_n) begin
+    if (!src_por_n)
       answer_toggle <= 1'b0;
-      snap          <= '0;
-    end else if (request_src != answer_toggle) begin
+    else
       answer_toggle <= request_src;
-      snap          <= src_counters;
-    end
+  end
+
+  // snap has no reset, which keeps the power-on reset off its flops. The bus
+  // side captures it only after an answer, so it is always loaded by then.
+  always_ff @(posedge src_clk) begin
+    if (request_src != answer_toggle)
+      snap <= src_counters;
   end
 
   // --------------------------------------------------------------------------
