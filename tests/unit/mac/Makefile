@@ -13,6 +13,7 @@ SOURCES := $(ROOT)/rtl/common/sfc_pkg.sv \
            $(ROOT)/rtl/common/sync_2ff_en.sv \
            $(ROOT)/rtl/common/fifo_out_stage.sv \
            $(ROOT)/rtl/common/async_fifo.sv \
+           $(ROOT)/rtl/common/reset_retime.sv \
            $(MAC)/mac_pkg.sv \
            $(MAC)/mac_rx.sv \
            $(MAC)/mac_tx.sv \
