@@ -2465,9 +2465,12 @@ numbered as in the Interface Specification.
 
 ``rst_sys_n`` reaches the MAC ports and the packet buffer through the two local copies of
 section 2.2, which release one clk_sys cycle after it. ``por_rx_n[p]`` reaches the receive
-side of MAC port p through a local copy of the same kind (``u_por_local``), because it
-resets about 240 flops there and one net from the reset controller missed eth1_rxc on one
-seed (run 16). Every other reset reaches its domain directly. The snapshot registers of
+statistics and handshakes of MAC port p through a local copy of the same kind
+(``u_por_local``), because it resets about 240 flops there and one net from the reset
+controller missed eth1_rxc on one seed (run 16). The synchronizer of ``core_closing`` into
+rxc p sits beside the RX FIFO's write side, far from those flops, and takes the FIFO's
+write reset ``rst_rx_n[p]`` instead (run 17), so it also starts closed after an RX domain
+reset. Every other reset reaches its domain directly. The snapshot registers of
 the MAC statistics have no reset, since the register-bus side takes them only after the
 source has answered a request and so loaded them. A core, clk_sys or USB reset requested through RESET_REQ asserts only after
 a warning phase in which the ports into that domain close (``core_closing``,

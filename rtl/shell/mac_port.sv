@@ -122,9 +122,10 @@ module mac_port
   // --------------------------------------------------------------------------
   // Local power-on copy
   // --------------------------------------------------------------------------
-  // The power-on reset reaches about 240 flops of the port, so the port takes
-  // it through a flop of its own placed among them. The copy asserts with
-  // por_rx_n and releases one rxc cycle later, long before rst_rx_n.
+  // The power-on reset reaches about 240 flops of the receive statistics and
+  // handshakes, so the port takes it through a flop of its own placed among
+  // them. The copy asserts with por_rx_n and releases one rxc cycle later,
+  // long before rst_rx_n.
   reset_retime u_por_local (
     .clk       (rxc),
     .rst_in_n  (por_rx_n),
@@ -213,10 +214,13 @@ module mac_port
   logic                      core_closing_rx;
 
   // The write port closes on the warning of a core reset, ahead of the
-  // reset itself, and reopens once the FIFO's own flush has taken over.
+  // reset itself, and reopens once the FIFO's own flush has taken over. The
+  // closing flops sit by the FIFO's write side, far from the receive
+  // counters, so they take the FIFO's write reset rather than the power-on
+  // copy, and start closed after an RX domain reset as well.
   // crossing: core reset warning, clk_core to rxc
   sync_2ff #(.RESET_VALUE(1'b1)) u_core_closing (
-    .clk (rxc), .rst_n (por_local_n), .async_in (core_closing), .sync_out (core_closing_rx));
+    .clk (rxc), .rst_n (rst_rx_n), .async_in (core_closing), .sync_out (core_closing_rx));
 
   assign rx_fifo_ready = rx_fifo_open && !core_closing_rx;
 
