@@ -26,10 +26,8 @@
 #include "verilated.h"
 
 #include "frame.h"
-#include "mdio_phy.h"
+#include "harness.h"
 #include "pcap.h"
-#include "rgmii_phy.h"
-#include "sdram_model.h"
 #include "usb_host.h"
 
 static volatile std::sig_atomic_t stop_requested = 0;
@@ -285,37 +283,24 @@ void BoardSockets::answer(const std::string& line) {
 // ----------------------------------------------------------------------------
 // Board
 // ----------------------------------------------------------------------------
-class Board {
+class Board : public Harness {
  public:
   Board(VerilatedContext* context, const BoardOptions& options);
   int run();
 
  private:
-  void step();
-  void drive_inputs();
-  void observe_outputs();
-  UsbDutOutputs usb_outputs() const;
+  void at_time(simtime_t t) override;
+  void after_observe() override;
 
   void service();
   std::string command(const std::string& line);
   std::string queue_capture(int port, const std::string& path);
   std::string queue_test_frames(int port, long count, long bytes);
 
-  VerilatedContext* context_;
-  std::unique_ptr<Vsfc_top> top_;
   const BoardOptions& options_;
-  simtime_t now_ = 0;
   bool quit_ = false;
   uint64_t core_cycles_ = 0;
   uint8_t core_clock_ = 0;
-
-  // models
-  RgmiiPhy phy_[2] = {RgmiiPhy(0), RgmiiPhy(1)};
-  MdioPhy mdio_[2] = {MdioPhy(0), MdioPhy(1)};
-  SdramModel sdram_[2] = {SdramModel("sdram_a"), SdramModel("sdram_b")};
-  UsbFifo usb_;
-  double osc_next_ = 20000.0;
-  uint8_t osc_ = 0;
 
   // RX replay, by due time
   struct Queued {
@@ -341,7 +326,7 @@ class Board {
 };
 
 Board::Board(VerilatedContext* context, const BoardOptions& options)
-    : context_(context), top_(new Vsfc_top(context, "TOP")), options_(options) {
+    : Harness(context), options_(options) {
   RgmiiPhy::RxCorner corner = RgmiiPhy::RX_NOMINAL;
   rx_corner_of(options.rx_corner, corner);
   for (int p = 0; p < 2; p++) {
@@ -373,46 +358,16 @@ Board::Board(VerilatedContext* context, const BoardOptions& options)
 }
 
 // ----------------------------------------------------------------------------
-// Pins
+// Step hooks
 // ----------------------------------------------------------------------------
-UsbDutOutputs Board::usb_outputs() const {
-  return {top_->usb_rd_n, top_->usb_wr_n, top_->usb_oe_n, top_->usb_siwu_n, top_->usb_d__out, top_->usb_d__en};
+void Board::at_time(simtime_t t) {
+  if (!top_->rst_btn_n && t >= 2 * US) {
+    top_->rst_btn_n = 1;
+    usb_.enabled = true;
+  }
 }
 
-void Board::drive_inputs() {
-  top_->osc_clk = osc_;
-  top_->eth0_rxc = phy_[0].rxc;
-  top_->eth0_rxd = phy_[0].rxd;
-  top_->eth0_rx_ctl = phy_[0].rx_ctl;
-  top_->eth1_rxc = phy_[1].rxc;
-  top_->eth1_rxd = phy_[1].rxd;
-  top_->eth1_rx_ctl = phy_[1].rx_ctl;
-  top_->eth0_int_n = 1;
-  top_->eth1_int_n = 1;
-  top_->eth0_mdio = mdio_[0].value(top_->eth0_mdio__out, top_->eth0_mdio__en);
-  top_->eth1_mdio = mdio_[1].value(top_->eth1_mdio__out, top_->eth1_mdio__en);
-  top_->sda_dq = sdram_[0].bus_value(top_->sda_dq__out, top_->sda_dq__en);
-  top_->sdb_dq = sdram_[1].bus_value(top_->sdb_dq__out, top_->sdb_dq__en);
-  top_->usb_clk = usb_.clk;
-  top_->usb_rxf_n = usb_.rxf_n;
-  top_->usb_txe_n = usb_.txe_n;
-  uint8_t pull = 0xFF;
-  top_->usb_d = usb_.d_drive_en ? usb_.d_drive : uint8_t((top_->usb_d__out & top_->usb_d__en) | (pull & ~top_->usb_d__en));
-}
-
-void Board::observe_outputs() {
-  phy_[0].observe(now_, top_->eth0_txc, top_->eth0_txd, top_->eth0_tx_ctl);
-  phy_[1].observe(now_, top_->eth1_txc, top_->eth1_txd, top_->eth1_tx_ctl);
-  mdio_[0].observe(now_, top_->eth0_mdc, top_->eth0_mdio__out, top_->eth0_mdio__en);
-  mdio_[1].observe(now_, top_->eth1_mdc, top_->eth1_mdio__out, top_->eth1_mdio__en);
-  SdramPins a{top_->sda_clk, top_->sda_cke, top_->sda_cs_n, top_->sda_ras_n, top_->sda_cas_n, top_->sda_we_n,
-              top_->sda_ba, top_->sda_dqm, top_->sda_a, top_->sda_dq__out, top_->sda_dq__en};
-  SdramPins b{top_->sdb_clk, top_->sdb_cke, top_->sdb_cs_n, top_->sdb_ras_n, top_->sdb_cas_n, top_->sdb_we_n,
-              top_->sdb_ba, top_->sdb_dqm, top_->sdb_a, top_->sdb_dq__out, top_->sdb_dq__en};
-  sdram_[0].observe(now_, a);
-  sdram_[1].observe(now_, b);
-  usb_.observe(now_, usb_outputs());
-
+void Board::after_observe() {
   uint8_t clock = top_->rootp->sfc_top__DOT__clk_core;
   if (clock && !core_clock_) core_cycles_++;
   core_clock_ = clock;
@@ -424,43 +379,6 @@ void Board::observe_outputs() {
       append_fcs(wire);
       egress_[p].write(phy_[p].pauses[pauses_written_[p]].first - simtime_t(wire.size() + 8) * 8 * NS, wire);
     }
-}
-
-void Board::step() {
-  simtime_t t = simtime_t(osc_next_);
-  t = std::min(t, phy_[0].next_time());
-  t = std::min(t, phy_[1].next_time());
-  t = std::min(t, sdram_[0].next_time());
-  t = std::min(t, sdram_[1].next_time());
-  t = std::min(t, usb_.next_time());
-  t = std::min(t, mdio_[0].next_time());
-  t = std::min(t, mdio_[1].next_time());
-  if (top_->eventsPending()) t = std::min(t, simtime_t(top_->nextTimeSlot()));
-  now_ = t;
-  context_->time(t);
-
-  UsbDutOutputs usb_before = usb_outputs();
-  if (t == simtime_t(osc_next_)) {
-    osc_ ^= 1;
-    osc_next_ += 20000.0;
-  }
-  phy_[0].advance(t);
-  phy_[1].advance(t);
-  sdram_[0].advance(t);
-  sdram_[1].advance(t);
-  mdio_[0].advance(t);
-  mdio_[1].advance(t);
-  usb_.advance(t, usb_before);
-  if (!top_->rst_btn_n && t >= 2 * US) {
-    top_->rst_btn_n = 1;
-    usb_.enabled = true;
-  }
-  drive_inputs();
-  top_->eval();
-  observe_outputs();
-  // a second pass lets the DUT see bus values that depend on its own enables
-  drive_inputs();
-  top_->eval();
 }
 
 // ----------------------------------------------------------------------------

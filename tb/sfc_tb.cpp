@@ -17,13 +17,11 @@
 #include "verilated_cov.h"
 
 #include "frame.h"
-#include "mdio_phy.h"
+#include "harness.h"
 #include "pcap.h"
 #include "refmodel.h"
 #include "regmap.h"
-#include "rgmii_phy.h"
 #include "scenario.h"
-#include "sdram_model.h"
 #include "tb_common.h"
 #include "usb_host.h"
 
@@ -187,17 +185,16 @@ struct Op {
   std::string what;
 };
 
-class Bench {
+class Bench : public Harness {
  public:
   Bench(VerilatedContext* context, const Scenario& scenario);
   int run();
 
  private:
-  // ---- time and pins
-  void step();
-  void drive_inputs();
-  void observe_outputs();
-  UsbDutOutputs usb_outputs() const;
+  // ---- time
+  simtime_t next_due() const override { return timers_.empty() ? NEVER : timers_.begin()->first; }
+  void at_time(simtime_t t) override;
+  void after_eval() override;
   void at(simtime_t t, std::function<void()> action) { timers_.insert({t, std::move(action)}); }
 
   // ---- sequence
@@ -253,24 +250,15 @@ class Bench {
   void final_checks();
   void report();
 
-  VerilatedContext* context_;
-  std::unique_ptr<Vsfc_top> top_;
   const Scenario& scenario_;
-  simtime_t now_ = 0;
   bool finished_ = false;
 
   // models
-  RgmiiPhy phy_[2] = {RgmiiPhy(0), RgmiiPhy(1)};
-  MdioPhy mdio_[2] = {MdioPhy(0), MdioPhy(1)};
-  SdramModel sdram_[2] = {SdramModel("sdram_a"), SdramModel("sdram_b")};
-  UsbFifo usb_;
   RegisterHost host_{usb_};
   ReferenceModel reference_;
   Scoreboard score_{reference_};
   std::unique_ptr<TrafficGenerator> generator_[2];
 
-  double osc_next_ = 20000.0;
-  uint8_t osc_ = 0;
   std::multimap<simtime_t, std::function<void()>> timers_;
   std::deque<Op> ops_;
   bool op_blocked_ = false;
@@ -301,7 +289,6 @@ class Bench {
   uint32_t timeouts_recovered_ = 0;
   uint64_t timeout_answers_recovered_ = 0;
   uint64_t refreshes_at_core_[2] = {0, 0};
-  uint8_t phy_int_n_[2] = {1, 1};
   uint64_t refreshes_at_read_[2] = {0, 0};
   int ecc_planted_[2] = {0, 0};   // flow entries written with one and with two flipped bits
 
@@ -375,7 +362,7 @@ class Bench {
 // Construction
 // ----------------------------------------------------------------------------
 Bench::Bench(VerilatedContext* context, const Scenario& scenario)
-    : context_(context), top_(new Vsfc_top(context, "TOP")), scenario_(scenario) {
+    : Harness(context), scenario_(scenario) {
   for (int p = 0; p < 2; p++) {
     generator_[p].reset(new TrafficGenerator(p, scenario, scenario.seed));
     generator_[p]->make_record = [this](int port, const Bytes& data, FrameError error) {
@@ -435,85 +422,18 @@ Bench::Bench(VerilatedContext* context, const Scenario& scenario)
 }
 
 // ----------------------------------------------------------------------------
-// Pins
+// Step hooks
 // ----------------------------------------------------------------------------
-UsbDutOutputs Bench::usb_outputs() const {
-  return {top_->usb_rd_n, top_->usb_wr_n, top_->usb_oe_n, top_->usb_siwu_n, top_->usb_d__out, top_->usb_d__en};
-}
-
-void Bench::drive_inputs() {
-  top_->osc_clk = osc_;
-  top_->eth0_rxc = phy_[0].rxc;
-  top_->eth0_rxd = phy_[0].rxd;
-  top_->eth0_rx_ctl = phy_[0].rx_ctl;
-  top_->eth1_rxc = phy_[1].rxc;
-  top_->eth1_rxd = phy_[1].rxd;
-  top_->eth1_rx_ctl = phy_[1].rx_ctl;
-  top_->eth0_int_n = phy_int_n_[0];
-  top_->eth1_int_n = phy_int_n_[1];
-  top_->eth0_mdio = mdio_[0].value(top_->eth0_mdio__out, top_->eth0_mdio__en);
-  top_->eth1_mdio = mdio_[1].value(top_->eth1_mdio__out, top_->eth1_mdio__en);
-  top_->sda_dq = sdram_[0].bus_value(top_->sda_dq__out, top_->sda_dq__en);
-  top_->sdb_dq = sdram_[1].bus_value(top_->sdb_dq__out, top_->sdb_dq__en);
-  top_->usb_clk = usb_.clk;
-  top_->usb_rxf_n = usb_.rxf_n;
-  top_->usb_txe_n = usb_.txe_n;
-  uint8_t pull = 0xFF;
-  top_->usb_d = usb_.d_drive_en ? usb_.d_drive : uint8_t((top_->usb_d__out & top_->usb_d__en) | (pull & ~top_->usb_d__en));
-}
-
-void Bench::observe_outputs() {
-  phy_[0].observe(now_, top_->eth0_txc, top_->eth0_txd, top_->eth0_tx_ctl);
-  phy_[1].observe(now_, top_->eth1_txc, top_->eth1_txd, top_->eth1_tx_ctl);
-  mdio_[0].observe(now_, top_->eth0_mdc, top_->eth0_mdio__out, top_->eth0_mdio__en);
-  mdio_[1].observe(now_, top_->eth1_mdc, top_->eth1_mdio__out, top_->eth1_mdio__en);
-  SdramPins a{top_->sda_clk, top_->sda_cke, top_->sda_cs_n, top_->sda_ras_n, top_->sda_cas_n, top_->sda_we_n,
-              top_->sda_ba, top_->sda_dqm, top_->sda_a, top_->sda_dq__out, top_->sda_dq__en};
-  SdramPins b{top_->sdb_clk, top_->sdb_cke, top_->sdb_cs_n, top_->sdb_ras_n, top_->sdb_cas_n, top_->sdb_we_n,
-              top_->sdb_ba, top_->sdb_dqm, top_->sdb_a, top_->sdb_dq__out, top_->sdb_dq__en};
-  sdram_[0].observe(now_, a);
-  sdram_[1].observe(now_, b);
-  usb_.observe(now_, usb_outputs());
-}
-
-void Bench::step() {
-  simtime_t t = simtime_t(osc_next_);
-  t = std::min(t, phy_[0].next_time());
-  t = std::min(t, phy_[1].next_time());
-  t = std::min(t, sdram_[0].next_time());
-  t = std::min(t, sdram_[1].next_time());
-  t = std::min(t, usb_.next_time());
-  t = std::min(t, mdio_[0].next_time());
-  t = std::min(t, mdio_[1].next_time());
-  if (!timers_.empty()) t = std::min(t, timers_.begin()->first);
-  if (top_->eventsPending()) t = std::min(t, simtime_t(top_->nextTimeSlot()));
-  now_ = t;
-  context_->time(t);
-
-  UsbDutOutputs usb_before = usb_outputs();
-  if (t == simtime_t(osc_next_)) {
-    osc_ ^= 1;
-    osc_next_ += 20000.0;
-  }
-  phy_[0].advance(t);
-  phy_[1].advance(t);
-  sdram_[0].advance(t);
-  sdram_[1].advance(t);
-  mdio_[0].advance(t);
-  mdio_[1].advance(t);
-  usb_.advance(t, usb_before);
+void Bench::at_time(simtime_t t) {
   while (!timers_.empty() && timers_.begin()->first <= t) {
     auto action = std::move(timers_.begin()->second);
     timers_.erase(timers_.begin());
     action();
   }
-  drive_inputs();
-  top_->eval();
+}
+
+void Bench::after_eval() {
   if (loss_events.size() != loss_events_seen_) watch_loss_events();
-  observe_outputs();
-  // a second pass lets the DUT see bus values that depend on its own enables
-  drive_inputs();
-  top_->eval();
 }
 
 // ----------------------------------------------------------------------------

@@ -19,7 +19,7 @@ PRIMITIVES  := $(sort $(wildcard $(SIM_ECP5)/*.v))
 CELLS_model := $(sort $(wildcard $(ROOT)/rtl/cells/model/*.sv))
 CELLS_ecp5  := $(sort $(wildcard $(ROOT)/rtl/cells/ecp5/*.sv))
 TB_CPP      := $(addprefix $(TB)/,tb_common.cpp frame.cpp rgmii_phy.cpp sdram_model.cpp usb_host.cpp \
-                                  scenario.cpp refmodel.cpp pcap.cpp sfc_tb.cpp)
+                                  scenario.cpp refmodel.cpp pcap.cpp harness.cpp sfc_tb.cpp)
 TB_H        := $(wildcard $(TB)/*.h)
 MONITOR     := $(BUILD)/gen/sfc_core_monitor.sv $(TB)/top_reset_monitor.sv $(TB)/reset_sync_monitor.sv \
                $(TB)/rate_monitor.sv \
@@ -137,7 +137,8 @@ $(BUILD)/stub/sfc_tb: $(TB)/stub/sfc_top.sv $(PRIMITIVES) $(TB_CPP) $(TB_H) Make
 # ----------------------------------------------------------------------------
 # Simulated board, model view
 # ----------------------------------------------------------------------------
-BOARD_CPP := $(addprefix $(TB)/,tb_common.cpp frame.cpp rgmii_phy.cpp sdram_model.cpp usb_host.cpp pcap.cpp board.cpp)
+BOARD_CPP := $(addprefix $(TB)/,tb_common.cpp frame.cpp rgmii_phy.cpp sdram_model.cpp usb_host.cpp pcap.cpp harness.cpp \
+                                 board.cpp)
 
 board: $(BUILD)/board/sfc_board
 
