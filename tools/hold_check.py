@@ -116,6 +116,7 @@ class HoldAnalysis:
         self.problems = []
         self.notes = []
         self.clock_cache = {}
+        self.unplaced = {}
 
     def problem(self, text):
         self.problems.append(text)
@@ -124,8 +125,14 @@ class HoldAnalysis:
         location = self.netlist.cells[cell_name].location
         quadrant = self.database.quadrant(location) if location else None
         if quadrant is None:
-            self.problem(f"{cell_name} is at {location}, in no quadrant of the clock tree")
+            self.unplaced.setdefault(cell_name, location)
         return quadrant
+
+    def report_unplaced(self):
+        if not self.unplaced:
+            return
+        first = ", ".join(f"{name} at {location}" for name, location in list(self.unplaced.items())[:3])
+        self.problem(f"{len(self.unplaced)} cells are in no quadrant of the clock tree (first: {first})")
 
     # ------------------------------------------------------------------------
     # Files agree
@@ -369,6 +376,7 @@ class HoldAnalysis:
         self.build()
         self.propagate()
         self.check_endpoints()
+        self.report_unplaced()
 
         domains = {}
         for result in self.results:
