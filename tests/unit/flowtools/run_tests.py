@@ -85,6 +85,9 @@ def build_cases():
     compare = synthesize("compare", "cdc_pair", common, ["PLANT_COMPARE"])
     reset_logic = synthesize("reset_logic", "cdc_pair", common, ["PLANT_RESET_LOGIC"])
     skew = synthesize("skew", "hold_skew", [lut4, "tests/cases/flowtools/hold_skew.sv"])
+    delay = {name: synthesize(name, "delay_control", [blackboxes, "tests/cases/flowtools/delay_control.sv"], defines)
+             for name, defines in (("delay", []), ("delay_two_registers", ["PLANT_TWO_REGISTERS"]),
+                                   ("delay_two_domains", ["PLANT_TWO_DOMAINS"]))}
 
     fast_lpf = BUILD / "cdc_pair_fast.lpf"
     constraints = (CASES / "cdc_pair.lpf").read_text()
@@ -100,6 +103,8 @@ def build_cases():
     place(compare, CASES / "cdc_pair.lpf", BUILD / "compare" / "pnr" / "seed1")
     place(reset_logic, CASES / "cdc_pair.lpf", BUILD / "reset_logic" / "pnr" / "seed1")
     place(skew, CASES / "hold_skew.lpf", BUILD / "skew" / "pnr" / "seed1")
+    for name, netlist in delay.items():
+        place(netlist, CASES / "delay_control.lpf", BUILD / name / "pnr" / "seed1")
 
 
 def copy_seed(source, target):
@@ -185,11 +190,22 @@ def test_hold():
     check("hold stops without the quadrants of the device", result.returncode == 1
           and "quadrant" in result.stdout, result.stdout[-300:])
 
+    # cells outside every quadrant make one problem, however many there are
+    gap_db = split_quadrants(good / "routed.json", gap=True)
+    result = run([sys.executable, TOOLS / "hold_check.py", "--routed", good / "routed.json",
+                  "--sdf", good / "sfc_top.sdf", "--json", BUILD / "hold_gap.json"], env={"TRELLIS_DB": gap_db})
+    problems = json.loads((BUILD / "hold_gap.json").read_text())["problems"] \
+        if (BUILD / "hold_gap.json").is_file() else []
+    outside = [problem for problem in problems if "in no quadrant" in problem]
+    count = int(outside[0].split()[0]) if len(outside) == 1 and outside[0].split()[0].isdigit() else 0
+    check("hold gives one problem for the cells outside every quadrant",
+          result.returncode == 1 and count > 3 and outside[0].count(" at (") == 3, "; ".join(problems)[:400])
 
-def split_quadrants(routed, drop=False):
+
+def split_quadrants(routed, drop=False, gap=False):
     """A database folder whose quadrant boundary runs through the placed block."""
     from routed import Netlist
-    root = BUILD / ("db_noquadrants" if drop else "db_split")
+    root = BUILD / ("db_noquadrants" if drop else "db_gap" if gap else "db_split")
     if root.exists():
         shutil.rmtree(root)
     source = None
@@ -209,6 +225,9 @@ def split_quadrants(routed, drop=False):
                  "UR": {"x0": middle + 1, "y0": 0, "x1": 126, "y1": 46},
                  "LL": {"x0": 0, "y0": 47, "x1": middle, "y1": 95},
                  "LR": {"x0": middle + 1, "y0": 47, "x1": 126, "y1": 95}}
+    if gap:
+        for name in ("UR", "LR"):
+            quadrants[name]["x0"] = quadrants[name]["x1"] = 200
     if not drop:
         (root / "ECP5" / "LFE5U-85F" / "globals.json").write_text(json.dumps({"quadrants": quadrants}))
     return root
@@ -296,6 +315,29 @@ def test_crossings():
         if result.returncode != 1 else []
     check("crossings fail a delay over the bound",
           result.returncode == 2 and any(row["verdict"] == "over bound" for row in rows))
+
+    # LOADN, MOVE and DIRECTION of a DELAYF, each from one clk_a register
+    result = crossing_run(BUILD / "delay" / "pnr" / "seed1", name="crossings_delay")
+    rows = json.loads((BUILD / "crossings_delay.json").read_text())["crossings"] \
+        if result.returncode != 1 else []
+    controls = sorted(row["worst_endpoint"].split("/")[-1] for row in rows if row["kind"] == "delay control")
+    check("crossings pass single-source delay controls", result.returncode == 0
+          and controls == ["DIRECTION", "LOADN", "MOVE"] and all(row["verdict"] == "pass" for row in rows),
+          result.stdout[-600:])
+
+    # MOVE from two clk_a registers, and from a clk_a and a clk_b register
+    for name, what, sources in (("delay_two_registers", "two registers", 2),
+                                ("delay_two_domains", "logic of two domains", 1)):
+        result = crossing_run(BUILD / name / "pnr" / "seed1", name=f"crossings_{name}")
+        rows = json.loads((BUILD / f"crossings_{name}.json").read_text())["crossings"] \
+            if result.returncode != 1 else []
+        failing = [row for row in rows if row["verdict"] != "pass"]
+        check(f"crossings fail a delay control fed from {what}", result.returncode == 2
+              and len(failing) == 1 and failing[0]["kind"] == "delay control"
+              and failing[0]["verdict"] == "fed by logic" and failing[0]["worst_endpoint"].endswith("/MOVE")
+              and len(failing[0]["sources"]) == sources
+              and any(note.startswith("2 source registers") for note in failing[0]["notes"]),
+              result.stdout[-600:])
 
 
 # ----------------------------------------------------------------------------
