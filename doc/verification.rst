@@ -23,8 +23,10 @@ The parts of the bench are listed below. All of them live in ``tb/``.
 ============================  ==================================================================
 Part                          Function
 ============================  ==================================================================
-``sfc_tb.cpp``                event loop, pin glue, register sequence, timed events, ECC plants,
+``sfc_tb.cpp``                event loop, register sequence, timed events, ECC plants,
                               end checks
+``harness.cpp``               pin glue and the step of every model, shared with the simulated
+                              board
 ``rgmii_phy.cpp``             RGMII-ID PHY and link partner of one port
 ``sdram_model.cpp``           8M x 32 SDR SDRAM with its own timing checks
 ``usb_host.cpp``              host side of the 245 synchronous FIFO and the command framing
@@ -2298,7 +2300,7 @@ with ``rst_btn_n`` held low for 2 us, and both links come up by themselves becau
 PHY models start with link and receive clock present. From then on it runs free, also
 while no client is connected, so the design's own clocks and counters advance while the
 host sleeps. ``make -C tests/top board`` builds ``build/tb/board/sfc_board`` from
-``tb/board.cpp`` and ``tb/pcap.cpp`` in 44 seconds with four jobs.
+``tb/board.cpp``, ``tb/harness.cpp`` and ``tb/pcap.cpp`` in 44 seconds with four jobs.
 
 The loop is that of the testbench (section 1.1). Every 4,096 steps, about 2.5 us of
 simulated time or 120 clk_core cycles, it makes one non-blocking pass over its sockets.
