@@ -6,6 +6,7 @@
 
 import argparse
 import os
+import pathlib
 import socket
 import struct
 import subprocess
@@ -13,8 +14,11 @@ import sys
 import time
 import zlib
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tools"))
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tools"))
+sys.path.insert(0, str(ROOT / "tests" / "host"))
 import pcapgen  # noqa: E402
+import support  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Registers
@@ -68,27 +72,17 @@ class SmokeFailure(Exception):
 
 
 # ----------------------------------------------------------------------------
-# Board process and sockets
+# Board process and data port
 # ----------------------------------------------------------------------------
-class Board:
-    def __init__(self, args):
-        self.timeout = args.timeout
-        self.port = args.port or free_port_pair()
-        os.makedirs(args.out, exist_ok=True)
-        self.log_path = os.path.join(args.out, "board.log")
-        self.log = open(self.log_path, "w")
-        command = [args.board, "--port", str(self.port), "--egress", args.out, "--wall-limit", str(args.wall_limit),
-                   "--rx-tap-step", str(args.rx_tap_step), "--rx-corner", args.rx_corner]
-        self.process = subprocess.Popen(command, stdout=self.log, stderr=subprocess.STDOUT)
-        self.wait_for(lambda: "listening" in open(self.log_path).read(), "the board to listen")
-        self.control = socket.create_connection(("127.0.0.1", self.port + 1), timeout=self.timeout)
-        self.control_buffer = b""
-        self.data = None
+class Board(support.Board):
+    """The lab kit's board process and control client, and a raw client of the data port."""
 
-    def alive(self):
-        code = self.process.poll()
-        if code is not None:
-            raise SmokeFailure(f"board exited with code {code} (log {self.log_path})")
+    def __init__(self, args):
+        support.BOARD = pathlib.Path(args.board)
+        support.OUT = pathlib.Path(args.out)
+        super().__init__("smoke", ("--rx-tap-step", str(args.rx_tap_step), "--rx-corner", args.rx_corner),
+                         timeout=args.timeout, wall_limit=args.wall_limit)
+        self.data = None
 
     def wait_for(self, condition, what):
         deadline = time.monotonic() + self.timeout
@@ -98,31 +92,9 @@ class Board:
                 raise SmokeFailure(f"timed out after {self.timeout} s waiting for {what}")
             time.sleep(0.05)
 
-    # ---- control port
-    def command(self, line):
-        self.alive()
-        self.control.sendall(line.encode() + b"\n")
-        deadline = time.monotonic() + self.timeout
-        while b"\n" not in self.control_buffer:
-            self.alive()
-            if time.monotonic() > deadline:
-                raise SmokeFailure(f"control command '{line}' got no answer in {self.timeout} s")
-            self.control.settimeout(0.2)
-            try:
-                chunk = self.control.recv(4096)
-            except socket.timeout:
-                continue
-            if not chunk:
-                raise SmokeFailure(f"control port closed during '{line}'")
-            self.control_buffer += chunk
-        answer, self.control_buffer = self.control_buffer.split(b"\n", 1)
-        return answer.decode()
-
-    def command_ok(self, line):
-        answer = self.command(line)
-        if not answer.startswith("ok"):
-            raise SmokeFailure(f"'{line}' answered '{answer}'")
-        return dict(word.split("=", 1) for word in answer.split() if "=" in word)
+    def fields(self, line):
+        """key=value fields of an answer that starts with ok."""
+        return support.values(self.command_ok(line))[0]
 
     # ---- data port
     def connect(self):
@@ -133,20 +105,24 @@ class Board:
         self.data.close()
         self.data = None
 
-    def receive(self, count):
+    def fill(self, enough, what):
+        """Reads the data port until enough() holds."""
         deadline = time.monotonic() + self.timeout
-        while len(self.data_buffer) < count:
+        while not enough():
             self.alive()
             if time.monotonic() > deadline:
-                raise SmokeFailure(f"data port: {len(self.data_buffer)} of {count} bytes in {self.timeout} s")
+                raise SmokeFailure(f"data port: no {what} in {self.timeout} s ({len(self.data_buffer)} bytes held)")
             self.data.settimeout(0.2)
             try:
                 chunk = self.data.recv(65536)
             except socket.timeout:
                 continue
             if not chunk:
-                raise SmokeFailure("data port closed by the board")
+                raise SmokeFailure(f"data port closed by the board while waiting for {what}")
             self.data_buffer += chunk
+
+    def receive(self, count):
+        self.fill(lambda: len(self.data_buffer) >= count, f"{count} bytes")
         taken, self.data_buffer = self.data_buffer[:count], self.data_buffer[count:]
         return taken
 
@@ -154,19 +130,7 @@ class Board:
         # six zero bytes end any command cut by the last session
         self.data.sendall(bytes(6) + struct.pack(">BHI", 1, SCRATCH, token) + struct.pack(">BH", 2, SCRATCH))
         answer = struct.pack(">BHI", 0x82, SCRATCH, token)
-        deadline = time.monotonic() + self.timeout
-        while answer not in self.data_buffer:
-            self.alive()
-            if time.monotonic() > deadline:
-                raise SmokeFailure(f"no SCRATCH answer with token 0x{token:08x} in {self.timeout} s")
-            self.data.settimeout(0.2)
-            try:
-                chunk = self.data.recv(65536)
-            except socket.timeout:
-                continue
-            if not chunk:
-                raise SmokeFailure("data port closed during the session start")
-            self.data_buffer += chunk
+        self.fill(lambda: answer in self.data_buffer, f"SCRATCH answer with token 0x{token:08x}")
         self.data_buffer = self.data_buffer[self.data_buffer.index(answer) + len(answer):]
 
     def response(self):
@@ -207,38 +171,6 @@ class Board:
                 return read
             if time.monotonic() > deadline:
                 raise SmokeFailure(f"{what}: 0x{address:04x} reads 0x{read:08x} after {self.timeout} s")
-
-    def stop(self):
-        if self.process.poll() is None:
-            try:
-                self.command("quit")
-            except (SmokeFailure, OSError):
-                pass
-            try:
-                self.process.wait(timeout=self.timeout)
-            except subprocess.TimeoutExpired:
-                self.process.kill()
-                self.process.wait()
-        self.log.close()
-
-
-def free_port_pair():
-    for _ in range(50):
-        probe = socket.socket()
-        probe.bind(("127.0.0.1", 0))
-        port = probe.getsockname()[1]
-        probe.close()
-        if port >= 65535:
-            continue
-        try:
-            with socket.socket() as first, socket.socket() as second:
-                first.bind(("127.0.0.1", port))
-                second.bind(("127.0.0.1", port + 1))
-            return port
-        except OSError:
-            continue
-    raise SmokeFailure("no free pair of adjacent ports")
-
 
 # ----------------------------------------------------------------------------
 # Captures
@@ -336,14 +268,14 @@ def traffic(board, args, expected, what):
     data_before, pauses_before = board.egress_before
     before = board.counters_before
     target = [b + e for b, e in zip(data_before, expected)]
-    board.wait_for(lambda: all(c >= t for c, t in zip(egress_counts(args.out)[0], target)),
+    board.wait_for(lambda: all(c >= t for c, t in zip(egress_counts(board.folder)[0], target)),
                    f"{what}: egress frames {expected}")
 
     # nothing more may arrive once the traffic is through
-    mark = int(board.command_ok("time")["time_ps"])
-    board.wait_for(lambda: int(board.command_ok("time")["time_ps"]) > mark + args.settle_us * 1000000,
+    mark = int(board.fields("time")["time_ps"])
+    board.wait_for(lambda: int(board.fields("time")["time_ps"]) > mark + args.settle_us * 1000000,
                    f"{args.settle_us} us of settling")
-    data, pauses = egress_counts(args.out)
+    data, pauses = egress_counts(board.folder)
     counts = [d - b for d, b in zip(data, data_before)]
     pauses = [p - b for p, b in zip(pauses, pauses_before)]
     after = [board.read(address) for address in counters]
@@ -362,7 +294,7 @@ def traffic(board, args, expected, what):
 def mark_traffic(board, args):
     counters = [mac(port, offset) for port in (0, 1) for offset in (MAC_TX_FRAMES, MAC_TX_PAUSE_FRAMES)]
     board.counters_before = [board.read(address) for address in counters]
-    board.egress_before = egress_counts(args.out)
+    board.egress_before = egress_counts(board.folder)
 
 
 def replay(board, args, plan, programmed):
@@ -374,9 +306,9 @@ def replay(board, args, plan, programmed):
         span = read_pcap.stamps[-1] - read_pcap.stamps[0]
         expected = [e + len(ports) * o for e, o in zip(expected, once)]
         for port in ports:
-            sent = int(board.command_ok(f"rx_stats {port}")["sent"])
-            start = int(board.command_ok("time")["time_ps"])
-            answer = board.command_ok(f"rx {port} {capture}")
+            sent = int(board.fields(f"rx_stats {port}")["sent"])
+            start = int(board.fields("time")["time_ps"])
+            answer = board.fields(f"rx {port} {capture}")
             spans[port] = (span, start, sent + int(answer["frames"]))
             print(f"{os.path.basename(capture)} on port {port}: {answer['frames']} frames, "
                   f"{answer['bad_fcs']} with a bad FCS, {answer['padded']} padded")
@@ -384,9 +316,9 @@ def replay(board, args, plan, programmed):
     # The last frame of a capture goes out no earlier than its stamp says and,
     # with no PAUSE from the design, within a few us of it.
     for port, (span, start, total) in spans.items():
-        board.wait_for(lambda: int(board.command_ok(f"rx_stats {port}")["sent"]) >= total,
+        board.wait_for(lambda: int(board.fields(f"rx_stats {port}")["sent"]) >= total,
                        f"port {port} to send {total} frames")
-        took = (int(board.command_ok("time")["time_ps"]) - start) / 1e6
+        took = (int(board.fields("time")["time_ps"]) - start) / 1e6
         print(f"port {port}: capture spans {span / 1e3:.1f} us, replay took {took:.1f} us")
         if took < span / 1e3 or took > span / 1e3 + args.replay_slack_us:
             raise SmokeFailure(f"port {port}: replay took {took:.1f} us for a capture of {span / 1e3:.1f} us")
@@ -399,6 +331,8 @@ def refused_options(args):
         result = subprocess.run([args.board, option, value], capture_output=True, text=True, timeout=args.timeout)
         if result.returncode != 2:
             raise SmokeFailure(f"{option} {value} gave exit status {result.returncode}, 2 expected")
+        if not result.stderr.strip():
+            raise SmokeFailure(f"{option} {value} was refused without a message")
         print(f"{option} {value} refused: {result.stderr.splitlines()[0]}")
 
 
@@ -431,9 +365,9 @@ def nibble_shift(board, args):
     port, count = 0, 8
     board.write(mac(port, MAC_RX_DELAY), tap)
     board.poll(mac(port, MAC_RX_DELAY), RX_DELAY_BUSY, 0, f"RX_DELAY of port {port} at tap {tap}")
-    sent = int(board.command_ok(f"rx_stats {port}")["sent"])
+    sent = int(board.fields(f"rx_stats {port}")["sent"])
     board.command_ok(f"frames {port} {count} 128")
-    board.wait_for(lambda: int(board.command_ok(f"rx_stats {port}")["sent"]) >= sent + count,
+    board.wait_for(lambda: int(board.fields(f"rx_stats {port}")["sent"]) >= sent + count,
                    f"port {port} to send {count} frames")
     traffic(board, args, [0, 0], f"{count} frames at tap {tap}")
     board.write(mac(port, MAC_RX_DELAY), RX_DELAY_RESET)
@@ -459,9 +393,9 @@ def run(args):
             board.poll(mac(port, MAC_LINK_STATUS), 3, 3, f"MAC{port} link")
 
         # ---- time runs while the sockets are idle
-        first = board.command_ok("time")
+        first = board.fields("time")
         time.sleep(args.idle)
-        second = board.command_ok("time")
+        second = board.fields("time")
         advanced = int(second["time_ps"]) - int(first["time_ps"])
         cycles = int(second["core_cycles"]) - int(first["core_cycles"])
         print(f"idle {args.idle:.1f} s: {advanced / 1e6:.1f} us and {cycles} clk_core cycles simulated")
@@ -511,7 +445,7 @@ def run(args):
         if scratch != 0x5EED0002 or identity != ID_VALUE:
             raise SmokeFailure(f"second session reads SCRATCH 0x{scratch:08x}, ID 0x{identity:08x}")
         print("second session: SCRATCH and ID read back")
-        errors = int(board.command_ok("errors")["errors"])
+        errors = int(board.fields("errors")["errors"])
         if errors:
             raise SmokeFailure(f"the board's models report {errors} errors (log {board.log_path})")
         board.command_ok("quit")
@@ -530,7 +464,6 @@ def main():
     parser.add_argument("--capture", required=True, help="replayed on both ports")
     parser.add_argument("--pair", nargs=2, help="replayed on port 0 and port 1 together")
     parser.add_argument("--extra", nargs="*", default=[], help="replayed on port 0 after it")
-    parser.add_argument("--port", type=int, default=0)
     parser.add_argument("--rx-tap-step", type=int, default=46, choices=(25, 46))
     parser.add_argument("--rx-corner", default="late", choices=("late", "nominal", "early"))
     parser.add_argument("--timeout", type=float, default=120.0, help="bound of every wait, seconds")
@@ -542,7 +475,7 @@ def main():
     args = parser.parse_args()
     try:
         run(args)
-    except (SmokeFailure, OSError) as failure:
+    except (SmokeFailure, AssertionError, OSError) as failure:
         print(f"FAIL board smoke test: {failure}")
         return 1
     return 0
