@@ -169,13 +169,19 @@ void BoardSockets::close_control() {
   commands_.clear();
 }
 
-static int accept_one(int listen_fd) {
+static bool accept_into(int listen_fd, int& client, uint64_t& refused) {
   int fd = ::accept(listen_fd, nullptr, nullptr);
-  if (fd < 0) return -1;
+  if (fd < 0) return false;
+  if (client >= 0) {
+    ::close(fd);
+    refused++;
+    return false;
+  }
   ::fcntl(fd, F_SETFL, O_NONBLOCK);
   int one = 1;
   ::setsockopt(fd, IPPROTO_TCP, TCP_NODELAY, &one, sizeof one);
-  return fd;
+  client = fd;
+  return true;
 }
 
 void BoardSockets::service() {
@@ -216,25 +222,8 @@ void BoardSockets::service() {
 
   // New clients after the reads, so that a close and a new connection in
   // one pass start a new session. A second client of a kind is refused.
-  if (fds[0].revents & POLLIN) {
-    int fd = accept_one(data_listen_);
-    if (fd >= 0 && data_fd_ >= 0) {
-      ::close(fd);
-      refused++;
-    } else if (fd >= 0) {
-      data_fd_ = fd;
-      sessions++;
-    }
-  }
-  if (fds[1].revents & POLLIN) {
-    int fd = accept_one(control_listen_);
-    if (fd >= 0 && control_fd_ >= 0) {
-      ::close(fd);
-      refused++;
-    } else if (fd >= 0) {
-      control_fd_ = fd;
-    }
-  }
+  if ((fds[0].revents & POLLIN) && accept_into(data_listen_, data_fd_, refused)) sessions++;
+  if (fds[1].revents & POLLIN) accept_into(control_listen_, control_fd_, refused);
 
   // control lines
   if (control_index >= 0 && (fds[control_index].revents & (POLLIN | POLLHUP | POLLERR))) {
