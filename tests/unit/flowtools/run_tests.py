@@ -386,24 +386,17 @@ def test_report():
     result = report_run(build, "1", "4")
     check("report stops on a missing report.json", result.returncode == 1)
 
-    copy_seed(build / "pnr" / "seed2", build / "pnr" / "seed5")
-    log = build / "pnr" / "seed5" / "pnr.log"
-    log.write_text(log.read_text().replace("Program finished normally", ""))
-    result = report_run(build, "1", "5")
-    check("report stops on an unfinished log", result.returncode == 1)
-
-    copy_seed(build / "pnr" / "seed2", build / "pnr" / "seed6")
-    log = build / "pnr" / "seed6" / "pnr.log"
-    log.write_text(log.read_text().replace("Max frequency for clock", "Max freq for clock"))
-    result = report_run(build, "1", "6")
-    check("report stops when the log has no frequencies", result.returncode == 1)
-
-    copy_seed(build / "pnr" / "seed2", build / "pnr" / "seed7")
-    log = build / "pnr" / "seed7" / "pnr.log"
-    log.write_text(log.read_text().replace("Router1 time", "Router1 took"))
-    result = report_run(build, "1", "7")
-    check("report stops when the log has no router time",
-          result.returncode == 1 and "no router time" in result.stdout, result.stdout[-300:])
+    # logs with a line the report needs taken out, each in a copy of seed 2
+    for seed, line, changed, name, said in (
+            (5, "Program finished normally", "", "on an unfinished log", None),
+            (6, "Max frequency for clock", "Max freq for clock", "when the log has no frequencies", None),
+            (7, "Router1 time", "Router1 took", "when the log has no router time", "no router time")):
+        copy_seed(build / "pnr" / "seed2", build / "pnr" / f"seed{seed}")
+        log = build / "pnr" / f"seed{seed}" / "pnr.log"
+        log.write_text(log.read_text().replace(line, changed))
+        result = report_run(build, "1", str(seed))
+        check(f"report stops {name}", result.returncode == 1 and (said is None or said in result.stdout),
+              result.stdout[-300:])
 
     result = report_run(build, "1", "9")
     check("report stops on a missing seed", result.returncode == 1)
