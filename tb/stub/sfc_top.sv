@@ -86,12 +86,14 @@ module sfc_top (
   // --------------------------------------------------------------------------
   // Loopback between the ports
   // --------------------------------------------------------------------------
-  assign eth1_txc    = eth0_rxc;
-  assign eth1_txd    = eth0_rxd;
-  assign eth1_tx_ctl = eth0_rx_ctl;
-  assign eth0_txc    = eth1_rxc;
-  assign eth0_txd    = eth1_rxd;
-  assign eth0_tx_ctl = eth1_rx_ctl;
+  // The receive pins change about 1 ns after each RXC edge, short of the PHY
+  // model's 1 ns transmit hold, so the looped data lines are delayed by 1 ns.
+  assign       eth1_txc    = eth0_rxc;
+  assign #1000 eth1_txd    = eth0_rxd;
+  assign #1000 eth1_tx_ctl = eth0_rx_ctl;
+  assign       eth0_txc    = eth1_rxc;
+  assign #1000 eth0_txd    = eth1_rxd;
+  assign #1000 eth0_tx_ctl = eth1_rx_ctl;
 
   assign eth0_mdc  = 1'b0;
   assign eth1_mdc  = 1'b0;
