@@ -22,7 +22,7 @@ SIM_ECP5    := $(sort $(wildcard sim/ecp5/*.v))
 LPF         := constr/sfc_top.lpf
 TOP         := sfc_top
 
-.PHONY: all ci ci-steps test pins settings regmap lint unit top host-test synth synth-units pack pack-log floors pnr full mutants model clean tools-check
+.PHONY: all ci ci-steps test pins settings regmap lint unit top host-test synth synth-units pack pack-log floors pnr full mutants model host-sweep clean tools-check
 
 all: test
 
@@ -159,6 +159,15 @@ full: synth
 
 model:
 	$(MAKE) -C model all
+
+# Receive sweep of both ports at both step readings and every corner, six
+# boards side by side, with a link loss and a stray frame on each board
+SWEEP_JOBS ?= 6
+
+host-sweep:
+	$(MAKE) -C tests/top board JOBS=$(CI_JOBS)
+	mkdir -p $(BUILD)
+	python3 tests/host/test_board_sweep.py matrix --jobs $(SWEEP_JOBS)
 
 clean:
 	rm -rf $(BUILD)/*

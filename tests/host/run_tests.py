@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # run_tests.py
-# Runs the lab kit tests, two boards at a time
+# Runs the lab kit tests, three boards at a time
 # ============================================================================
 
 import pathlib
@@ -12,11 +12,12 @@ import time
 HERE = pathlib.Path(__file__).resolve().parent
 
 # Each group runs in its own process. The board groups each start one
-# simulated board at a time, so at most two run side by side.
+# simulated board at a time, so at most three run side by side.
 GROUPS = [
     ["test_bridge_model", "test_session_ftdi", "test_repeat_ftdi", "test_config", "test_pcap", "test_trace"],
     ["test_board_session", "test_board_regmap"],
     ["test_board_replay", "test_board_bringup"],
+    ["test_board_sweep"],
 ]
 TIMEOUT = 1800
 
