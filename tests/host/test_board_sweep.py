@@ -73,6 +73,13 @@ def within_one_tap(found, window):
     return abs(found[0] - window[0]) <= 1 and abs(found[1] - window[1]) <= 1
 
 
+def notable(lines):
+    """Sweep output without the first result of every tap, for a failure message."""
+    if isinstance(lines, str):
+        lines = lines.splitlines()
+    return "\n".join(line for line in lines if not line.startswith("tap ") or " void" in line)[-3000:]
+
+
 # ----------------------------------------------------------------------------
 # Stand-in of one board's receive path
 # ----------------------------------------------------------------------------
@@ -212,7 +219,7 @@ class StandInSweep(unittest.TestCase):
                     stand_in = EyeStandIn(narrowed, self.shifted[key])
                     stand_in.delay[0] = MOVED_DELAY
                     status, out, err = stand_in_command(stand_in, 0, *key, support.scratch_folder("sweep_limit"))
-                    self.assertEqual(status, expected, out + err)
+                    self.assertEqual(status, expected, notable(out + err))
                     if expected:
                         self.assertIn(f"is {width} taps, below the limit of {limit}", err)
                         self.assertEqual(stand_in.delay[0], MOVED_DELAY, "RX_DELAY not restored")
@@ -226,7 +233,7 @@ class StandInSweep(unittest.TestCase):
         stand_in.delay[0] = MOVED_DELAY
         stand_in.short = True
         status, out, err = stand_in_command(stand_in, 0, 46, "nominal", folder)
-        self.assertEqual(status, 1, out + err)
+        self.assertEqual(status, 1, notable(out + err))
         self.assertIn(f"the source sent {FRAMES - 1} of {FRAMES} frames at tap 0", err)
         self.assertEqual(stand_in.delay[0], MOVED_DELAY, "RX_DELAY not restored")
         self.assertEqual(sum(stand_in.sends.values()), 1, "the sweep went on after a short source")
@@ -238,7 +245,7 @@ class StandInSweep(unittest.TestCase):
         stand_in.strays[(0, tap)] = 1
         result, lines = self.sweep(stand_in, 25, "late")
         self.assertEqual((result.first, result.last, stand_in.delay[0]), window + (center(window),))
-        self.assertTrue(any(line.startswith(f"tap {tap:3d} void") for line in lines), lines)
+        self.assertTrue(any(line.startswith(f"tap {tap:3d} void") for line in lines), notable(lines))
         self.assertEqual(stand_in.sends[(0, tap)], 2)
 
     def test_stray_frame_three_times_refuses(self):
@@ -267,7 +274,7 @@ class StandInSweep(unittest.TestCase):
         stand_in.losses[(0, tap)] = 1
         result, lines = self.sweep(stand_in, 46, "early")
         self.assertEqual((result.first, result.last, stand_in.delay[0]), window + (center(window),))
-        self.assertTrue(any(line.startswith(f"tap {tap:3d} void: link lost") for line in lines), lines)
+        self.assertTrue(any(line.startswith(f"tap {tap:3d} void: link lost") for line in lines), notable(lines))
 
     def test_cut_frame_measured_again(self):
         window = self.received[(46, "early")]
@@ -415,9 +422,9 @@ class BoardSweep(unittest.TestCase):
             self.board, CI_PORT, CI_STEP, CI_CORNER,
             lambda session: FaultSource(self.board, session, loss_tap=tap), lines.append)
         self.assertIsNotNone(source.loss, "no link loss made")
-        self.assertEqual((result.first, result.last), self.window, "\n".join(lines))
+        self.assertEqual((result.first, result.last), self.window, notable(lines))
         self.assertEqual(delay, center(self.window))
-        self.assertGreaterEqual(source.sends[tap], 2, f"tap {tap} not measured again: {lines}")
+        self.assertGreaterEqual(source.sends[tap], 2, f"tap {tap} not measured again: {notable(lines)}")
         self.assertEqual(self.board.command("errors").split()[-1], "errors=0")
 
     def test_short_source(self):
@@ -489,8 +496,6 @@ def board_matrix(step, corner, index, out):
             delays = read_delays(board)
             record["sweeps"][f"plain{port}"] = {"found": found, "delay": delays[port],
                                                  "seconds": round(time.monotonic() - begun)}
-            if not within_one_tap(found, window):
-                miss(f"port {port} found taps {found[0]} to {found[1]}, table {window[0]} to {window[1]}")
             if delays[port] != center(found):
                 miss(f"port {port} RX_DELAY {delays[port]}, center of the run {center(found)}")
             if port == 0 and delays[1] != 27:
@@ -533,45 +538,63 @@ def board_matrix(step, corner, index, out):
 
 
 def report(records, received):
-    """The table of found windows against the table's, and the count of misses."""
-    rows = []
-    misses = 0
-    for (step, corner) in sorted(received, key=lambda key: (key[0], ["late", "nominal", "early"].index(key[1]))):
-        record = records.get((step, corner))
+    """Found windows against the table's, and every miss."""
+    order = sorted(received, key=lambda key: (key[0], ["late", "nominal", "early"].index(key[1])))
+    lines = [f"{'step':>4s}  {'corner':8s}  P  {'table':10s}  {'found':10s}  {'RX_DELAY':>8s}  {'seconds':>7s}  "
+             f"{'fault':13s}  verdict"]
+    misses = []
+    for step, corner in order:
         window = received[(step, corner)]
+        record = records.get((step, corner))
         if record is None:
-            rows.append(f"{step:4d}  {corner:8s}  no result")
-            misses += 1
+            misses.append(f"{step} ps {corner}: no result")
             continue
-        misses += len(record["misses"])
+        misses += [f"{step} ps {corner}: {text}" for text in record["misses"]]
         for port in (0, 1):
             plain = record["sweeps"].get(f"plain{port}")
             if plain is None:
-                rows.append(f"{step:4d}  {corner:8s}  {port}  {window[0]:3d} to {window[1]:3d}  not run")
+                misses.append(f"{step} ps {corner}: port {port} not swept")
                 continue
             found = tuple(plain["found"])
-            faults = [f"{name} {'=' if tuple(item['found']) == found else '!='}"
+            verdict = "pass"
+            if not within_one_tap(found, window):
+                verdict = "miss"
+                misses.append(f"{step} ps {corner}: port {port} found taps {found[0]} to {found[1]}, "
+                              f"table {window[0]} to {window[1]}")
+            faults = [f"{name} {'same' if tuple(item['found']) == found else 'differs'}"
                       for name, item in record["sweeps"].items() if name in ("loss", "stray") and item["port"] == port]
-            verdict = "pass" if within_one_tap(found, window) and plain["delay"] == center(found) else "miss"
-            rows.append(f"{step:4d}  {corner:8s}  {port}  {window[0]:3d} to {window[1]:3d}  "
-                        f"{found[0]:3d} to {found[1]:3d}  {plain['delay']:3d}  {plain['seconds']:5d}  "
-                        f"{' '.join(faults) or '-':8s}  {verdict}")
-    header = "step  corner    P  table        found        RX_DELAY  s   faults    verdict"
-    return [header] + rows, misses
+            lines.append(f"{step:4d}  {corner:8s}  {port}  {window[0]:3d} to {window[1]:3d}  "
+                         f"{found[0]:3d} to {found[1]:3d}  {plain['delay']:8d}  {plain['seconds']:7d}  "
+                         f"{' '.join(faults) or '-':13s}  {verdict}")
+    return lines, misses
+
+
+def print_report(folder, received, started=None):
+    records = {}
+    for path in sorted(folder.glob("*.json")):
+        record = json.loads(path.read_text())
+        records[(record["step"], record["corner"])] = record
+    lines, misses = report(records, received)
+    print("\n".join(lines))
+    for text in misses:
+        print(f"miss: {text}")
+    took = f" in {time.monotonic() - started:.0f} s" if started is not None else ""
+    print(f"host-sweep: {len(misses)} misses over {len(received)} boards{took}")
+    return 1 if misses else 0
 
 
 def matrix(jobs, folder):
     received, _ = table_windows()
     folder.mkdir(parents=True, exist_ok=True)
+    for path in folder.glob("*.json"):
+        path.unlink()
     started = time.monotonic()
     queue = list(enumerate(sorted(received)))
     running = []
-    records = {}
     while queue or running:
         while queue and len(running) < jobs:
             index, (step, corner) = queue.pop(0)
             out = folder / f"{step}_{corner}.json"
-            out.unlink(missing_ok=True)
             log = open(folder / f"{step}_{corner}.log", "w")
             process = subprocess.Popen([sys.executable, __file__, "board", str(step), corner, str(index), str(out)],
                                        cwd=pathlib.Path(__file__).parent, stdout=log, stderr=subprocess.STDOUT)
@@ -582,18 +605,10 @@ def matrix(jobs, folder):
                 continue
             running.remove(item)
             log.close()
-            if out.exists():
-                records[(step, corner)] = json.loads(out.read_text())
-            print(f"{step} ps {corner}: exit {process.returncode}, "
-                  f"{len(records.get((step, corner), {}).get('misses', ['no result']))} misses", flush=True)
+            print(f"{step} ps {corner}: board exit {process.returncode}"
+                  f"{'' if out.exists() else ', no result'}", flush=True)
         time.sleep(1)
-    lines, misses = report(records, received)
-    print("\n".join(lines))
-    for record in records.values():
-        for text in record["misses"]:
-            print(f"miss: {record['step']} ps {record['corner']}: {text}")
-    print(f"host-sweep: {misses} misses over {len(received)} boards in {time.monotonic() - started:.0f} s")
-    return 1 if misses else 0
+    return print_report(folder, received, started)
 
 
 def main():
@@ -602,6 +617,8 @@ def main():
     run = commands.add_parser("matrix")
     run.add_argument("--jobs", type=int, default=6)
     run.add_argument("--out", default=str(support.ROOT / "build" / "host-sweep"))
+    again = commands.add_parser("report")
+    again.add_argument("--out", default=str(support.ROOT / "build" / "host-sweep"))
     one = commands.add_parser("board")
     one.add_argument("step", type=int)
     one.add_argument("corner")
@@ -610,6 +627,8 @@ def main():
     args = parser.parse_args()
     if args.command == "matrix":
         return matrix(max(1, min(args.jobs, 6)), pathlib.Path(args.out))
+    if args.command == "report":
+        return print_report(pathlib.Path(args.out), table_windows()[0])
     record = board_matrix(args.step, args.corner, args.index, args.out)
     return 1 if record["misses"] else 0
 
