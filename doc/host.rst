@@ -1128,9 +1128,13 @@ time-out and repeat    a USB reset during pipelined reads and a trace readout,  
                        records (the lost ones reported) and after an FT_COMMAND
                        cut at n = 2, and two restarts during one offload
 receive sweep          section 9.2: both step readings and every corner against    a pass rule of "no bad frames"
-                       the table, a link loss inside the burst of the center
-                       tap, a stray frame, a short source, and runs one tap
-                       below and at the refusal limit
+                       the table, each edge of the run within one tap of the
+                       table's, a link loss inside the burst of the center tap,
+                       a stray frame, a short source, and runs one tap below
+                       and at the refusal limit. CI runs one board (25 ps,
+                       early corner) with the link loss and the short source,
+                       and a stand-in eye for the rest. ``make host-sweep``
+                       runs the whole matrix
 capture from a reset   section 7.1 with the arm delayed by 1 ms of device time     an arm before ``core_ready``
                        after the core reset, the window starting at the first
                        frame, and a refusal when a MAC counter moved

@@ -2574,6 +2574,21 @@ Module                  Checks                                       Seen failin
                         port 0 at 46 ps and the nominal corner,
                         RX_DELAY at the center of taps 0 to 59
                         and kept in ``sweep_0.conf``
+``test_board_sweep``    the window table of the Specification,       a pass rule of "no bad frames": taps 51 to
+                        section 10.2, read from that document and    126 found at 46 ps and the late corner.
+                        equal to the host's. On a stand-in eye, the  Failing taps not measured again: the sweep
+                        window of every entry, runs one tap below    with the link loss on the board refuses
+                        and at the refusal limit through the sweep   its widest run, taps 67 to 127. A stray
+                        command (exit 1 with RX_DELAY restored,      frame not void, a short source accepted,
+                        exit 0 at the center), a short source, a     RX_DELAY not restored, and a row of the
+                        stray frame void and measured again, three   table changed in the specification
+                        strays at one tap and eight void taps
+                        refused, a link loss seen in LINK_STATUS
+                        and a cut frame measured again. On a board
+                        at 25 ps and the early corner, a link loss
+                        at the center tap of port 1 (run equal to
+                        the table, RX_DELAY at its center) and a
+                        short source (exit 1, RX_DELAY restored)
 ``test_board_replay``   the two mixed captures and the capture       the padding removed from the board's
                         without FCS replayed, every egress frame     pcap reader: ``port 1 flow 0x869: 15
                         equal to the prediction in bytes, port and   frames sent, 25 predicted``
@@ -2584,17 +2599,32 @@ Module                  Checks                                       Seen failin
 
 Each plant was made in a copy of the file under test and removed after the run.
 
+The stand-in eye of ``test_board_sweep`` is the session and the source at once. Inside
+the table's window every frame is counted good, in the nibble-shifted range nothing is
+counted, at the taps beside the window half the frames fail their FCS, and elsewhere every
+frame fails its FCS and one abort is counted.
+
 8.2 Running
 ===========
 
 ``make host-test`` builds the board with ``make -C tests/top board`` and then runs
-``tests/host/run_tests.py``, which starts three ``unittest`` processes side by side: the
-stand-in modules, and two board groups that each start one board at a time, so at most two
-boards run together. Each group writes its log to ``build/host-test-*.log``, and the step
+``tests/host/run_tests.py``, which starts four ``unittest`` processes side by side: the
+stand-in modules, and three board groups that each start one board at a time, so at most
+three boards run together. Each group writes its log to ``build/host-test-*.log``, and the step
 fails when any group fails, times out after 30 minutes or prints no summary. The session
 and register-map tests run the board with ``--poll-steps 1024``, because they are made
 of round trips. On this machine a waited access then takes about 0.11 s of wall time
 against 0.31 s at the default, and a pipelined read about 29 ms.
+
+``make host-sweep`` runs the receive-sweep matrix outside CI. Six boards, one for each step
+reading and corner, run side by side (``SWEEP_JOBS``). Each sweeps port 0 and then port 1
+with the ``sweep`` command, each port with its own configuration file, and then sweeps one
+port again with a link loss at the center tap and the other with a stray frame at the tap a
+quarter into the window, alternating the ports from board to board. A plain run must lie
+within one tap of the table at each edge and leave RX_DELAY at its own center, and a run
+with a fault must equal the plain run of its port. The stray tap must be reported void,
+and both fault taps must be measured more than once. The target fails on any miss, and it
+prints the table of found windows.
 
 8.3 Results
 ===========
@@ -2643,8 +2673,11 @@ The following entries of the kit's test list are not written or not checked.
   exception rule, and the timing of 4,096 flow entries. A whole configuration is about
   32,900 accesses, about 16 minutes of wall time at 29 ms an access, which no CI step
   can hold.
-* The receive sweep at both step readings and every corner, with a link loss, a stray
-  frame, a short source and the refusal limit. Only one sweep of one port is run.
+* The receive-sweep matrix runs outside CI. In CI the sweep with a link loss is compared
+  with the table, which the sweep without the loss matched exactly in the matrix, and not
+  with a sweep on the same board. The refusal limit, three strays at one tap, eight void
+  taps and a link loss seen in LINK_STATUS are run on the stand-in eye only. The link loss
+  made on the board is too short to show at a reading, so it is caught as a cut frame.
 * A replay of a file written by ``pcap.write``, and the ``--pcap-fcs`` statement through
   the board. The statement is tested on the library only.
 * Two restarts during one offload, a comparison with frames before the reset, and two
