@@ -333,7 +333,8 @@ class FaultSource(bringup.SimSource):
         if tap != self.loss_tap or self.loss is not None:
             return super().send(port, count, size)
 
-        # link down once half the burst has left, up again after down_ps
+        # Link down once half the burst has left, and up again after down_ps of board time,
+        # long enough for the MAC to take the in-band status of the lost link.
         before = board_stats(self.board, port)
         self.board.command_ok(f"frames {port} {count} {size}")
         wait_sent(self.board, port, before["sent"] + count // 2)

@@ -54,7 +54,7 @@ steps.
 | lint | `lint` | Verilator lint of `sfc_top` in both cell views, no message left after `flow/lint.vlt` |
 | unit | `unit` | every unit testbench under `tests/unit` in both cell views, and the flow tools on small blocks |
 | top | `top` | the top-level testbench on the CI cases in both cell views, with the cycle traces of `sfc_core` compared |
-| host-test | `host-test` | the lab kit's tests (`tests/host`): the host package against a stand-in of the FTDI library, and over the simulated board (`make -C tests/top board`) the register-map test, sessions after a cut command, a short bring-up and a capture replay with the trace comparison |
+| host-test | `host-test` | the lab kit's tests (`tests/host`): the host package against a stand-in of the FTDI library, and over the simulated board (`make -C tests/top board`) the register-map test, sessions after a cut command, a short bring-up, a capture replay with the trace comparison, and the receive sweep with a link loss and a short source (the refusal limit and stray frames on a stand-in eye) |
 | synth | `synth` | whole-design `synth_ecp5 -nowidelut` |
 | pack | `pack` | `nextpnr-ecp5 --pack-only` with the committed LPF fails a port without a site or on a ball the package lacks, and `tools/pack_check.py` fails any resource used beyond the device's count, block RAM of any unit other than its floor, LUT and flip-flop totals more than 3 percent from theirs, or any unit instance (each MAC, parser, pool and reorder point, the flow table, packet buffer, egress, USB bridge, register bus, trace, crossbar and free merge) whose LUT4, CCU2C or flip-flops are more than 5 percent from its floor or whose LUT RAM or block RAM differs at all, counted in a second synthesis that keeps the units (`make synth-units`, `flow/synth_units.sh`). The floors (`flow/floors.tsv`) are written by `make floors` |
 | mutants | `mutants` | after `top` and `pins` have passed on the tree, each planted fault of `tests/mutants.tsv` is built in a copy of the tree and must make its check fail, and a copy that does not build fails the step |
@@ -72,6 +72,7 @@ Other targets, run outside CI:
 | `make -C tests/top full` | full-length line-rate runs, with the reorder timeout enabled, and one with hung engines |
 | `make -C tests/top coverage` | line coverage of `rtl/` over the passing CI cases, with a failing case failing the target |
 | `make -C tests/top fourstate` | Icarus four-state check of every output after reset |
+| `make host-sweep` | the receive sweep of both ports at both tap step readings and every corner, six simulated boards side by side, each run within one tap of the window table and a sweep with a link loss and one with a stray frame on each board equal to the plain sweep of their port (`runs/sweep_matrix.rst`) |
 | `make -C tests/top board` | the simulated board `build/tb/board/sfc_board`, served over a local socket (`doc/host.rst` section 1.2), and `board-smoke`, its own smoke test |
 | `python3 -m sfc_host` (in `host/`) | the lab kit's command line (`doc/host.rst` section 10) |
 
