@@ -2660,6 +2660,13 @@ board, while other boards shared the machine. The same backstop stopped ``trace 
 in an earlier run after 74,068 of 91,920 cycles. The step is over its 8-minute aim, and
 the board's rate decides most of it.
 
+With the receive-sweep group added (commit 66cd573), ``make host-test`` passed 4 of 4
+groups in 628 s on the shared machine. The receive-sweep group ran its 11 tests in 291 s
+beside the replay and bring-up group, which took 627 s. ``make host-sweep`` on commit
+f508d19 found exactly the table's window in all 12 sweeps, and every sweep with a link
+loss or a stray frame equal to the plain sweep of its port, in 1,212 s (run record
+"Receive-sweep matrix on the simulated board").
+
 8.4 Not covered
 ===============
 
