@@ -537,6 +537,11 @@ def step_sweep(session, config, context):
         except SweepRefused as error:
             _fail(7, str(error))
         readings += result.lines()
+
+        # the configuration of step 8 was loaded before the sweep, and takes its result
+        swept = _get(config, "swept")
+        if isinstance(swept, dict):
+            swept[port] = result.center
     return "; ".join(readings)
 
 
@@ -551,10 +556,73 @@ def step_configure(session, config, context):
 
 TRAFFIC_COUNTERS = ["MAC0.RX_FRAMES", "MAC1.RX_FRAMES", "INGRESS.FRAMES0", "INGRESS.FRAMES1",
                     "FLOWTABLE.ISSUED", "EGRESS.SENT0", "EGRESS.SENT1", "EGRESS.SKIPS"]
+OUTCOME_COUNTERS = ([f"REORDER{r}.DROPS" for r in range(4)] + [f"REORDER{r}.EXCEPTIONS" for r in range(4)]
+                    + [f"POOL{k}.TIMEOUTS" for k in range(4)])
 TRAFFIC_ERRORS = (["MAC0.RX_FCS_ERRORS", "MAC1.RX_FCS_ERRORS", "MAC0.RX_OVERFLOW_DROPS",
                    "MAC1.RX_OVERFLOW_DROPS", "PBUF.READ_ERRORS0", "PBUF.READ_ERRORS1",
                    "EGRESS.READ_ERRORS", "INGRESS.ERR_DROPS0", "INGRESS.ERR_DROPS1"]
-                  + [f"REORDER{r}.ECC_DOUBLE" for r in range(4)])
+                  + [f"REORDER{r}.ECC_DOUBLE" for r in range(4)]
+                  + [f"REORDER{r}.PORT_DOWN_DROPS" for r in range(4)])
+FINISHED = ("EGRESS.SENT0", "EGRESS.SENT1", "EGRESS.SKIPS")
+TRAFFIC_POLL = 2_000
+VERDICT_PASS, VERDICT_DROP = 0, 1
+TIMEOUT_MARGIN = 2
+
+
+def _rule_entry(flow):
+    # the rule index takes the low nibble of the layer-4 destination port, 0 without one
+    _, _, port = (_get(flow, "dst") or "").partition(":")
+    return int(_get(flow, "profile", 0)) * 16 + (int(port) & 15 if port else 0)
+
+
+def _timeouts(rule, limit):
+    """'always', 'never' or 'some' for a slot that takes a packet under this rule."""
+    if rule["hang"]:
+        return "always"
+    if not limit:
+        return "never"
+    # a slot times out exactly when its hold time H reaches L - 2, and H spans service to
+    # service + jitter over the LFSR states
+    if rule["service"] >= limit - TIMEOUT_MARGIN:
+        return "always"
+    if rule["service"] + rule["jitter"] < limit - TIMEOUT_MARGIN:
+        return "never"
+    return "some"
+
+
+def predict_outcomes(config, count):
+    """Low and high bound of every outcome counter for count frames of each valid flow."""
+    table = config.rule_table()
+    bounds = {name: [0, 0] for name in OUTCOME_COUNTERS + list(FINISHED)}
+
+    def add(name, low, high):
+        bounds[name][0] += low
+        bounds[name][1] += high
+
+    for flow in _get(config, "flows", []) or []:
+        if not int(_get(flow, "valid", 1)):
+            continue
+        entry = _rule_entry(flow)
+        low, high = count, count
+        for point, pool in enumerate(_get(flow, "passes", ()) or ()):
+            if pool is None or not high:
+                continue
+            rule = table[pool, entry]
+            timing = _timeouts(rule, config.limit(pool))
+            timed = {"always": (low, high), "never": (0, 0), "some": (0, high)}[timing]
+            add(f"POOL{pool}.TIMEOUTS", *timed)
+            add(f"REORDER{point}.EXCEPTIONS", *timed)
+            answered = {"always": (0, 0), "never": (low, high), "some": (0, high)}[timing]
+            if rule["verdict"] == VERDICT_PASS:
+                low, high = answered
+            else:
+                # exception and the reserved verdict both count in EXCEPTIONS
+                name = "DROPS" if rule["verdict"] == VERDICT_DROP else "EXCEPTIONS"
+                add(f"REORDER{point}.{name}", *answered)
+                low, high = 0, 0
+        add(f"EGRESS.SENT{int(_get(flow, 'egress', 0))}", low, high)
+        add("EGRESS.SKIPS", count - high, count - low)
+    return {name: tuple(value) for name, value in bounds.items()}
 
 
 def _first_traffic(session, config, context):
@@ -564,9 +632,18 @@ def _first_traffic(session, config, context):
     return paths, per_port, valid
 
 
+def _within(value, bounds):
+    return bounds[0] <= value <= bounds[1]
+
+
+def _bounds_text(bounds):
+    return str(bounds[0]) if bounds[0] == bounds[1] else f"{bounds[0]} to {bounds[1]}"
+
+
 def step_first_traffic(session, config, context):
     paths, per_port, valid = _first_traffic(session, config, context)
-    names = TRAFFIC_COUNTERS + TRAFFIC_ERRORS
+    predicted = predict_outcomes(config, FIRST_TRAFFIC_FRAMES)
+    names = TRAFFIC_COUNTERS + OUTCOME_COUNTERS + TRAFFIC_ERRORS
     before = dict(zip(names, session.read_many([_address(name) for name in names])))
     source = _source(session, config)
     for port, path in enumerate(paths):
@@ -575,13 +652,13 @@ def step_first_traffic(session, config, context):
     issued = valid[0] + valid[1]
 
     # the frames are through once egress has sent or retired every issued packet
-    finishing = [_address(name) for name in TRAFFIC_COUNTERS[-3:]]
-    finished_before = sum(before[name] for name in TRAFFIC_COUNTERS[-3:])
+    finishing = [_address(name) for name in FINISHED]
+    finished_before = sum(before[name] for name in FINISHED)
     start = session.cycles()
     while sum(session.read_many(finishing)) - finished_before < issued:
         if session.cycles() - start > TRAFFIC_DEADLINE:
             break
-        trace._dwell_in_steps(session, TRAFFIC_DEADLINE // 20)
+        session.dwell(TRAFFIC_POLL)
     after = dict(zip(names, session.read_many([_address(name) for name in names])))
     grown = {name: after[name] - before[name] for name in names}
 
@@ -591,18 +668,34 @@ def step_first_traffic(session, config, context):
     for name, value in expected.items():
         if grown[name] != value:
             _fail(9, f"{name} grew by {grown[name]}, expected {value}")
-    finished = grown["EGRESS.SENT0"] + grown["EGRESS.SENT1"] + grown["EGRESS.SKIPS"]
+    finished = sum(grown[name] for name in FINISHED)
     if finished != issued:
         _fail(9, f"EGRESS SENT and SKIPS grew by {finished}, expected {issued}")
+    for name in OUTCOME_COUNTERS + list(FINISHED):
+        if not _within(grown[name], predicted[name]):
+            _fail(9, f"{name} grew by {grown[name]}, expected {_bounds_text(predicted[name])} "
+                     "from the rules")
     for name in TRAFFIC_ERRORS:
         if grown[name]:
             _fail(9, f"{name} grew by {grown[name]}")
+    context["outcomes"] = {name: grown[name] for name in OUTCOME_COUNTERS + list(FINISHED)}
+    counted = ", ".join(f"{name} {grown[name]}" for name in OUTCOME_COUNTERS if grown[name])
     return (f"{per_port[0]} + {per_port[1]} frames, {issued} issued, "
-            f"{grown['EGRESS.SENT0'] + grown['EGRESS.SENT1']} sent, {grown['EGRESS.SKIPS']} skips")
+            f"{grown['EGRESS.SENT0'] + grown['EGRESS.SENT1']} sent, {grown['EGRESS.SKIPS']} skips"
+            + (f", {counted}" if counted else ""))
+
+
+# trace codes that each count one outcome of the first traffic
+OUTCOME_CODES = {0x20: "issue", 0x50: "EGRESS.SENT0", 0x51: "EGRESS.SENT1", 0x52: "EGRESS.SKIPS"}
+OUTCOME_CODES.update({0x38 + r: f"REORDER{r}.DROPS" for r in range(4)})
+OUTCOME_CODES.update({0x3C + r: f"REORDER{r}.EXCEPTIONS" for r in range(4)})
+OUTCOME_CODES.update({0x48 + k: f"POOL{k}.TIMEOUTS" for k in range(4)})
 
 
 def step_trace(session, config, context):
     paths, per_port, valid = _first_traffic(session, config, context)
+    predicted = predict_outcomes(config, FIRST_TRAFFIC_FRAMES)
+    predicted["issue"] = (valid[0] + valid[1],) * 2
     source = _source(session, config)
 
     def start():
@@ -615,15 +708,25 @@ def step_trace(session, config, context):
     except trace.TraceRefused as error:
         _fail(10, str(error))
     capture = trace.read(session, CYCLES_PER_SECOND // 10)
-    issues = sum(1 for word in capture.words
-                 if word is not None and trace.field(word, "code") == 0x20)
     if capture.lost_events or capture.trace_lost_ingress or capture.trace_lost_flowtable:
         _fail(10, f"LOST_EVENTS {capture.lost_events}, TRACE_LOST {capture.trace_lost_ingress} "
                   f"and {capture.trace_lost_flowtable}")
-    if issues != valid[0] + valid[1]:
-        _fail(10, f"{issues} issue words for {valid[0] + valid[1]} frames")
+    missing = sum(1 for word in capture.words if word is None)
+    if missing:
+        _fail(10, f"{missing} of {capture.count} words missing from the window")
+
+    # a word for each event of the first traffic
+    seen = {name: 0 for name in predicted if name in OUTCOME_CODES.values() or name == "issue"}
+    for word in capture.words:
+        name = OUTCOME_CODES.get(trace.field(word, "code"))
+        if name in seen:
+            seen[name] += 1
+    for name, value in seen.items():
+        if not _within(value, predicted[name]):
+            what = "issue words" if name == "issue" else f"words counting {name}"
+            _fail(10, f"{value} {what}, expected {_bounds_text(predicted[name])}")
     context["capture"] = capture
-    return f"{capture.count} words from {record['start']}, {issues} issues, no lost events"
+    return f"{capture.count} words from {record['start']}, {seen['issue']} issues, no lost events"
 
 
 STEPS = {1: step_identify, 2: step_status, 3: step_clocks, 4: step_sdram, 5: step_phy,

@@ -181,6 +181,7 @@ class Session:
         self.transport = transport
         self.on_trace = on_trace
         self.on_restart = None
+        self.control = None
         self.log = log or (lambda text: print(text, file=sys.stderr))
         self.trace_words = []
         self.reports = []
@@ -245,6 +246,9 @@ class Session:
                 self._collect(0)
         finally:
             self.transport.close()
+            if self.control is not None:
+                self.control.close()
+                self.control = None
 
     # ---- register access
     def read(self, register):

@@ -9,18 +9,22 @@ import os
 import shlex
 import subprocess
 import sys
+import time
 import zlib
 from collections import Counter, defaultdict
 
 from . import regmap
 
 try:
-    from . import CheckFailed, ConfigError
+    from . import BridgeTimeout, CheckFailed, ConfigError
 except ImportError:
     class CheckFailed(Exception):
         pass
 
     class ConfigError(Exception):
+        pass
+
+    class BridgeTimeout(Exception):
         pass
 
 
@@ -1092,13 +1096,33 @@ def _load_config(path):
     return config_module.load(path)
 
 
+CONTROL_ATTEMPTS = 50
+
+
 def _simulation_control(session):
     control = getattr(session, "control", None)
     if control is not None:
         return control
     from .transport import SimControl
     transport = session.transport
-    return SimControl(transport.host, transport.port + 1)
+
+    # The board serves one control client and closes a newer one until it has seen the
+    # last one go, so a connection counts once it answers. The session keeps it for
+    # every later step.
+    for attempt in range(CONTROL_ATTEMPTS):
+        control = None
+        try:
+            control = SimControl(transport.host, transport.port + 1)
+            if control.command("time").startswith("ok"):
+                session.control = control
+                return control
+        except BridgeTimeout:
+            pass
+        if control is not None:
+            control.close()
+        time.sleep(0.2)
+    raise BridgeTimeout(f"control port {transport.host}:{transport.port + 1} refused "
+                        f"{CONTROL_ATTEMPTS} connections")
 
 
 def run_command(session, args, out=sys.stdout):
