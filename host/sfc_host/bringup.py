@@ -340,7 +340,7 @@ def write_first_traffic(config, count, folder):
     for flow in _get(config, "flows", []) or []:
         port = int(_get(flow, "port", 0))
         for sequence in range(count):
-            frames[port].append(flow_frame(flow, sequence))
+            frames[port].append((len(frames[port]) * FIRST_TRAFFIC_SPACING_NS, flow_frame(flow, sequence)))
         if int(_get(flow, "valid", 1)):
             valid[port] += count
     paths = []
@@ -370,6 +370,13 @@ READ_DELAY_FOUND = 1 << 9
 # narrowest SDRAM read window of Specification, section 10.4 (47 to 60 at 46 ps)
 READ_WINDOW_TAPS = 14
 FIRST_TRAFFIC_FRAMES = 8
+# About 19 trace events a packet against one stored word a cycle (Specification,
+# section 9.6), so the first traffic is spaced for the capture of step 10 to keep
+# every event
+FIRST_TRAFFIC_SPACING_NS = 4000
+# Eight frames of a flow through four passes at the power-on limit of 4,353 cycles
+# take under 0.8 ms, so a capture that has not fired after 10 ms never will
+TRACE_DEADLINE = 500_000
 TRAFFIC_DEADLINE = CYCLES_PER_SECOND // 10
 
 STEP_NAMES = {1: "identify", 2: "status", 3: "clocks", 4: "SDRAM", 5: "PHY", 6: "link",
@@ -651,11 +658,17 @@ def step_first_traffic(session, config, context):
             source.pcap(port, path)
     issued = valid[0] + valid[1]
 
-    # the frames are through once egress has sent or retired every issued packet
-    finishing = [_address(name) for name in FINISHED]
-    finished_before = sum(before[name] for name in FINISHED)
+    # The frames are through once every one has entered and egress has sent or retired
+    # every issued packet. Frames of an invalid flow can still arrive after that.
+    arrivals = ["MAC0.RX_FRAMES", "MAC1.RX_FRAMES", "INGRESS.FRAMES0", "INGRESS.FRAMES1"]
+    wanted = [per_port[0], per_port[1], per_port[0], per_port[1]]
+    watched = [_address(name) for name in arrivals + list(FINISHED)]
     start = session.cycles()
-    while sum(session.read_many(finishing)) - finished_before < issued:
+    while True:
+        now = dict(zip(arrivals + list(FINISHED), session.read_many(watched)))
+        entered = all(now[name] - before[name] >= count for name, count in zip(arrivals, wanted))
+        if entered and sum(now[name] - before[name] for name in FINISHED) >= issued:
+            break
         if session.cycles() - start > TRAFFIC_DEADLINE:
             break
         session.dwell(TRAFFIC_POLL)
@@ -707,7 +720,7 @@ def step_trace(session, config, context):
                            state_path=None)
     except trace.TraceRefused as error:
         _fail(10, str(error))
-    capture = trace.read(session, CYCLES_PER_SECOND // 10)
+    capture = trace.read(session, TRACE_DEADLINE)
     if capture.lost_events or capture.trace_lost_ingress or capture.trace_lost_flowtable:
         _fail(10, f"LOST_EVENTS {capture.lost_events}, TRACE_LOST {capture.trace_lost_ingress} "
                   f"and {capture.trace_lost_flowtable}")

@@ -365,12 +365,15 @@ class Config:
         more = f"\n  and {len(differences) - 50} more" if len(differences) > 50 else ""
         return f"configuration read-back of {self.path}: {len(differences)} differences\n  {shown}{more}"
 
-    def verify(self, session, rx_delay=None, progress=None, flows=True):
-        """Reads back every written value and raises CheckFailed on any difference."""
+    def verify(self, session, rx_delay=None, progress=None, flows=True, trace=True):
+        """Reads back every written value and raises CheckFailed on any difference.
+
+        Without trace the trace setup is left out, which a capture from a core
+        reset replaces with its own."""
         differences = []
         expected = {}
         for name, pairs in self.writes(rx_delay):
-            if name in ("flow table", "hang rules", "rule tables, hang cleared"):
+            if name in ("flow table", "hang rules", "rule tables, hang cleared") or name == "trace" and not trace:
                 continue
             for register, value in pairs:
                 expected[address_of(register)] = (register, value)

@@ -763,7 +763,10 @@ class TraceRefused(Exception):
 
 def arm(session, config, config_path=None, reset=False, start_traffic=None, state_path=ARM_STATE):
     """Verify the configuration and arm, from a core reset with the traffic started after it."""
-    config.verify(session)
+    if reset:
+        config.verify(session, trace=False)
+    else:
+        config.verify(session)
     offload = bool(session.read(_address(TRACE_CTRL)) & CTRL_OFFLOAD)
     record = {"config": [config_path or "-", _file_digest(config_path) if config_path else "-"],
               "start": "trigger"}
