@@ -22,7 +22,7 @@ SIM_ECP5    := $(sort $(wildcard sim/ecp5/*.v))
 LPF         := constr/sfc_top.lpf
 TOP         := sfc_top
 
-.PHONY: all ci ci-steps test pins settings regmap lint unit top host-test synth synth-units pack pack-log floors pnr full mutants model clean tools-check
+.PHONY: all ci ci-steps test pins settings regmap lint unit top host-test host-test-full synth synth-units pack pack-log floors pnr full mutants model clean tools-check
 
 all: test
 
@@ -74,6 +74,13 @@ host-test:
 	$(MAKE) -C tests/top board JOBS=$(CI_JOBS)
 	mkdir -p $(BUILD)
 	python3 tests/host/run_tests.py
+
+# Bring-up steps 1 to 10 with the whole configuration, about an hour on the
+# simulated board, outside CI
+host-test-full:
+	$(MAKE) -C tests/top board JOBS=$(JOBS)
+	mkdir -p $(BUILD)
+	cd tests/host && python3 -m unittest -v test_board_bringup.FullBringUp
 
 # The planted copies start once the same checks have passed on this tree,
 # which is the clean run that each row needs.

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # run_tests.py
-# Runs the lab kit tests, two boards at a time
+# Runs the lab kit tests, four boards at a time
 # ============================================================================
 
 import pathlib
@@ -12,11 +12,14 @@ import time
 HERE = pathlib.Path(__file__).resolve().parent
 
 # Each group runs in its own process. The board groups each start one
-# simulated board at a time, so at most two run side by side.
+# simulated board at a time, so at most four run side by side. The step 9 and
+# capture classes share one board.
 GROUPS = [
     ["test_bridge_model", "test_session_ftdi", "test_repeat_ftdi", "test_config", "test_pcap", "test_trace"],
-    ["test_board_session", "test_board_regmap"],
-    ["test_board_replay", "test_board_bringup"],
+    ["test_board_session"],
+    ["test_board_replay", "test_board_time"],
+    ["test_board_regmap", "test_board_bringup.FirstTraffic", "test_board_capture"],
+    ["test_board_bringup.BringUp"],
 ]
 TIMEOUT = 1800
 

@@ -3,6 +3,7 @@
 # Shared pieces of the lab kit tests
 # ============================================================================
 
+import atexit
 import importlib
 import os
 import pathlib
@@ -643,3 +644,89 @@ def values(words):
     pairs = dict(word.split("=", 1) for word in words if "=" in word)
     numbers = [int(word, 0) for word in words if "=" not in word and word.isdigit()]
     return pairs, numbers
+
+
+_SHARED = {}
+
+
+def shared_board(name, options=(), wall_limit=1800):
+    """One board for every test class of a process that asks for it by name."""
+    if name not in _SHARED:
+        _SHARED[name] = Board(name, options=options, wall_limit=wall_limit)
+        atexit.register(_SHARED[name].stop)
+    return _SHARED[name]
+
+
+# ----------------------------------------------------------------------------
+# Configuration of the named entries only
+# ----------------------------------------------------------------------------
+# A whole configuration is about 32,900 accesses, which the simulated board
+# needs about half an hour for. A board fresh from power-on holds every flow
+# entry invalid and every rule entry at its power-on value, so writing only the
+# entries that the file names leaves the same state. The read-back covers the
+# same entries, and the whole tables are read back outside CI.
+def named_entries(config):
+    rules = sorted({entry for rule in config.rules for entry in rule.entries()})
+    flows = sorted({flow.index for flow in config.flows})
+    return rules, flows
+
+
+def write_named(session, config):
+    rules, flows = named_entries(config)
+    rule_index = {f"pool{pool}.RULE_INDEX": pool for pool in range(4)}
+    for name, pairs in config.writes():
+        if name == "flow table":
+            continue
+        if name in ("rule tables, hang cleared", "hang rules"):
+            kept = []
+            for (index_register, index), data in zip(pairs[0::2], pairs[1::2]):
+                if (rule_index[index_register], index) in rules:
+                    kept += [(index_register, index), data]
+            pairs = kept
+        session.write_many(pairs)
+    words = config.flow_table()
+    for index in flows:
+        session.write_many([(ADDRESS["FLOWTABLE.FT_INDEX"], index), (ADDRESS["FLOWTABLE.FT_CONFIG"], words[index])])
+        session.write(ADDRESS["FLOWTABLE.FT_COMMAND"], 2)
+        session.wait_until(ADDRESS["FLOWTABLE.FT_COMMAND"], (1 << 31, 0), 10_000, f"flow entry 0x{index:03x}")
+    verify_named(session, config)
+
+
+def verify_named(session, config, trace=True):
+    """Config.verify over the registers and the named entries, raising CheckFailed."""
+    configuration = module("config")
+    rules, flows = named_entries(config)
+    differences = []
+    expected = {}
+    for name, pairs in config.writes():
+        if name not in ("flow table", "hang rules", "rule tables, hang cleared") and (trace or name != "trace"):
+            for register, value in pairs:
+                expected[module("session").address_of(register)] = (register, value)
+    addresses = sorted(expected)
+    for address, read in zip(addresses, session.read_many(addresses)):
+        register, value = expected[address]
+        mask = configuration.writable_mask(address)
+        if (read ^ value) & mask:
+            differences.append(f"{register} wrote 0x{value & mask:08X} read 0x{read & mask:08X}")
+    table = config.rule_table()
+    for pool, index in rules:
+        session.write(ADDRESS[f"POOL{pool}.RULE_INDEX"], index)
+        read = session.read(ADDRESS[f"POOL{pool}.RULE_DATA"])
+        mask = configuration.writable_mask(ADDRESS[f"POOL{pool}.RULE_DATA"])
+        value = config.rule_word(table[pool, index])
+        if (read ^ value) & mask:
+            differences.append(f"pool{pool} rule {index} wrote 0x{value:08X} read 0x{read & mask:08X}")
+    words = config.flow_table()
+    for index in flows:
+        read = configuration.read_flow(session, index)
+        if (read ^ words[index]) & configuration.FLOW_MASK:
+            differences.append(config.flow_text(index, words[index], read))
+    if differences:
+        raise exception("CheckFailed")(config.failure(differences))
+
+
+def load_named(path):
+    """A configuration whose verify reads back the named entries only."""
+    config = module("config").load(str(path))
+    config.verify = lambda session, *arguments, trace=True, **options: verify_named(session, config, trace)
+    return config

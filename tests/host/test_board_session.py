@@ -1,6 +1,6 @@
 # ============================================================================
 # test_board_session.py
-# Session after a cut command, simulated board
+# Session after a cut into every register instance, simulated board
 # ============================================================================
 
 import struct
@@ -13,11 +13,13 @@ from support import ADDRESS, USB_BAD_OPCODE, field_mask, regmap
 # because this test is made of round trips.
 BOARD_OPTIONS = ["--poll-steps", "1024"]
 INTENDED_VALUE = 0xA5C3E1F7
-READ_CUTS = ("MAC0.RX_FRAMES", "TRACE.READ_DATA2")
+READ_CUTS = ("MAC0.RX_FRAMES", "MAC1.RX_FRAMES", "TRACE.READ_DATA2")
 
 TRACE_CTRL = ADDRESS["TRACE.TRACE_CTRL"]
 TRACE_STATUS = ADDRESS["TRACE.TRACE_STATUS"]
 OFFLOAD, ARM, CLEAR = 2, 1, 4
+MDIO_CTRL_OFFSET = ADDRESS["MAC0.MDIO_CTRL"] & 0xFFF
+MDIO_DATA_OFFSET = ADDRESS["MAC0.MDIO_DATA"] & 0xFFF
 
 
 def rw_mask(address):
@@ -30,12 +32,8 @@ def rw_mask(address):
 
 
 def cut_registers():
-    """Every register with a writable field, first instance of each window."""
-    chosen = []
-    for register in regmap.REGISTERS:
-        if register.instance == 0 and any(support.writable(field) for field in register.fields):
-            chosen.append(register)
-    return chosen
+    """Every register with a writable field, in every instance of its window."""
+    return [register for register in regmap.REGISTERS if any(support.writable(field) for field in register.fields)]
 
 
 def completed_write(address, cut):
@@ -125,8 +123,8 @@ class SessionAfterCut(unittest.TestCase):
                     if each not in originals:
                         originals[each] = session.read(each)
                     setup.append((each, rw_mask(each)))
-            if address == ADDRESS["MAC0.MDIO_CTRL"]:
-                setup.append((ADDRESS["MAC0.MDIO_DATA"], 0x1140))
+            if register.name.endswith(".MDIO_CTRL"):
+                setup.append((address - MDIO_CTRL_OFFSET + MDIO_DATA_OFFSET, 0x1140))
                 self.wait_mdio(session, address)
             session.write_many(setup)
             if number % 8 == 0:
@@ -195,7 +193,7 @@ class SessionAfterCut(unittest.TestCase):
             if not all(link & 8 for link in links):
                 faults.append(f"{where}: LINK_STATUS 0x{links[0]:x} 0x{links[1]:x}, a port went down")
         elif name == "EXC_LOG_POP":
-            if session.read(ADDRESS["POOL0.EXC_LOG_STATUS"]) & 0x1F:
+            if session.read(ADDRESS[f"POOL{register.instance}.EXC_LOG_STATUS"]) & 0x1F:
                 faults.append(f"{where}: the exception log holds records")
         return faults
 
