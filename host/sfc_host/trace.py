@@ -747,14 +747,20 @@ def _file_digest(path):
         return hashlib.sha256(stream.read()).hexdigest()
 
 
+def _armed(value):
+    # the bus time-out answer 0xDEAD_0009 has bit 0 set as well
+    return value & CTRL_ARM and not value & ~(CTRL_ARM | CTRL_OFFLOAD | CTRL_CLEAR)
+
+
 def _arm_capture(session, offload):
     # clear before every arm, so a repeated arm after a time-out can be judged
     session.write(_address(TRACE_CTRL), CTRL_CLEAR | (CTRL_OFFLOAD if offload else 0))
     session.write(_address(TRACE_CTRL), CTRL_ARM | (CTRL_OFFLOAD if offload else 0))
-    if not session.read(_address(TRACE_CTRL)) & CTRL_ARM:
+    if not _armed(session.read(_address(TRACE_CTRL))):
         session.write(_address(TRACE_CTRL), CTRL_ARM | (CTRL_OFFLOAD if offload else 0))
-        if not session.read(_address(TRACE_CTRL)) & CTRL_ARM:
-            raise CheckFailed("TRACE_CTRL.arm reads 0 after two arms")
+        value = session.read(_address(TRACE_CTRL))
+        if not _armed(value):
+            raise CheckFailed(f"TRACE_CTRL reads 0x{value:08X} after two arms")
 
 
 class TraceRefused(Exception):
