@@ -14,6 +14,8 @@ CONFIG = CASES / "host_first_traffic.cfg"
 BOARD_OPTIONS = ["--poll-steps", "1024"]
 ARM_DELAY = 50_000
 CORE_READY = 1 << 1
+RESET_CORE = 1 << 0
+ARM = 1 << 0
 ACCEPT_CODES = (0x10, 0x11)
 ISSUE = 0x20
 INGRESS_UNIT = 4
@@ -27,17 +29,31 @@ def board():
 
 class DelayedArm(support.module("session").Session):
     """A session that waits ARM_DELAY cycles once the core reset of a capture has ended,
-    after running an optional action there, so that the arm is late by device time."""
+    after running an optional action there, so that the arm is late by device time.
+    It notes for every arm whether core_ready had been read since the last core reset."""
 
     def __init__(self, transport, delay=None, action=None):
         self.delay = delay
         self.action = action
         self.marks = []
+        self.arms = []
+        self.ready = True
         super().__init__(transport)
+
+    def transact(self, operations, pipeline=(), repeat=True):
+        for operation in operations:
+            if operation[0] == "w" and operation[1] == ADDRESS["GLOBAL.RESET_REQ"] and operation[2] & RESET_CORE:
+                self.ready = False
+            if operation[0] == "w" and operation[1] == ADDRESS["TRACE.TRACE_CTRL"] and operation[2] & ARM:
+                self.arms.append(self.ready)
+        return super().transact(operations, pipeline, repeat)
 
     def wait_until(self, register, condition, deadline, what=None):
         value = super().wait_until(register, condition, deadline, what)
-        if self.delay is not None and support.module("session").address_of(register) == ADDRESS["GLOBAL.STATUS"]:
+        if support.module("session").address_of(register) != ADDRESS["GLOBAL.STATUS"] or not value & CORE_READY:
+            return value
+        self.ready = True
+        if self.delay is not None:
             ready = self.cycles()
             if self.action:
                 self.action(self)
@@ -90,6 +106,7 @@ class CaptureFromReset(unittest.TestCase):
               file=sys.stderr)
 
         # the arm came 1 ms of device time after core_ready
+        self.assertTrue(session.arms and all(session.arms), f"TRACE_CTRL armed before core_ready: {session.arms}")
         self.assertEqual(len(session.marks), 1, "the capture waited for core_ready other than once")
         self.assertGreaterEqual(session.marks[0][1] - session.marks[0][0], ARM_DELAY)
         self.assertIn("from core_reset", reading)
