@@ -685,8 +685,9 @@ statements the comparison takes two devices and a start after the first frame.
 ~~~~~~~~~~~
 
 A capture for comparison starts at a core reset, with both ports idle, and the host
-starts the traffic itself. The host verifies the configuration and reads RX_FRAMES and
-the receive error counters of both MACs. It clears STATUS.core_reset_seen, writes
+starts the traffic itself. The host verifies the configuration, all but its trace setup,
+which this capture replaces, and reads RX_FRAMES and the receive error counters of both
+MACs. It clears STATUS.core_reset_seen, writes
 RESET_REQ bit 0, waits for the response and waits for ``core_ready`` and for
 core_reset_seen. A core reset clears the capture, so the arm must follow it. The host
 sets trigger 1 to any word of unit 4 (value 4 and a mask on the unit field only) with
@@ -948,7 +949,13 @@ Step  Name                Expected reading                            A failure 
 The interval of step 3 follows from one refresh in 384 clk_core cycles and a count that
 can be off by one at each reading, so 1 percent needs 200 refreshes, 1.5 ms of device
 time and about 7.7 s on the simulated board. In step 9 a frame whose rule gives an
-exception or the reserved verdict counts only in EXCEPTIONS of its reorder point.
+exception or the reserved verdict counts only in EXCEPTIONS of its reorder point. A frame
+that times out counts in TIMEOUTS of its pool and in EXCEPTIONS of the point, and the
+host takes a timeout from the hold-time bounds of section 5.2. A frame on a jittered rule
+may or may not time out, so its counts are checked as a range from none to all of the
+flow's frames. The host writes the first traffic one frame every 4 us on each port.
+Minimum frames at line rate give about 19 events a packet against one stored word a cycle
+(Specification, section 9.6), and the capture of step 10 would lose some of them.
 
 9.2 RGMII receive-delay sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1101,10 +1108,11 @@ be seen to fail once on a bad input, as its entry says.
 Test                   Checks                                                      Fails on
 =====================  ==========================================================  ================================
 session after a cut    for a write cut at each n of 1 to 6 into every writable     no zero bytes sent before the
-                       register and a read cut at n 1 and 2, with offload          token
-                       streaming: close, reconnect, session start, the outcome
-                       of section 2.2, USB_BAD_OPCODE grown by 6 - m. A cut
-                       TIMEOUT_LIMIT at n 3 to 5 with a hang rule and traffic
+                       register of every window instance (both MACs, every pool    token
+                       and reorder point) and a read cut at n 1 and 2, with
+                       offload streaming: close, reconnect, session start, the
+                       outcome of section 2.2, USB_BAD_OPCODE grown by 6 - m. A
+                       cut TIMEOUT_LIMIT at n 3 to 5 with a hang rule and traffic
                        keeps every pool moving. A cut RX_DELAY fails a later
                        ``configure --verify`` of a file without ``rx_delay``.
                        MDIO_CTRL cut after a register-bus reset and after a cut
@@ -1113,8 +1121,12 @@ register map           section 4.3 on a newly started board                     
                                                                                    source
 generator              ``tools/regmap.py`` against ``doc/registers/*.rst``         a table row changed
 device time            two cycle readings 2 s of wall time apart advance by the    a board that advances only
-                       measured ratio, and a dwell of 76,800 cycles takes its      while bytes are pending
-                       device time whatever the machine load
+                       measured ratio, within a factor of two on the simulated     while bytes are pending
+                       board, whose rate falls while the bridge is busy, and keep
+                       a constant offset to the board's own count. A dwell of
+                       76,800 cycles takes its device time with the board
+                       stopped for 3 s inside it. The rates of ``dump`` equal the
+                       offered line rate of both ports
 configuration          a file written and read back, each refusal and range of     a rule out of range, an index
                        section 5.2, hang=1 with a limit of 0 refused, a verify     collision
                        while armed, and the time of writing and reading back
@@ -1131,10 +1143,18 @@ receive sweep          section 9.2: both step readings and every corner against 
                        the table, a link loss inside the burst of the center
                        tap, a stray frame, a short source, and runs one tap
                        below and at the refusal limit
-capture from a reset   section 7.1 with the arm delayed by 1 ms of device time     an arm before ``core_ready``
-                       after the core reset, the window starting at the first
-                       frame, and a refusal when a MAC counter moved
-bring-up               every step of section 9.1 with an exception rule            step 9 without EXCEPTIONS
+capture from a reset   section 7.1 through bring-up step 10 with the arm delayed   an arm before ``core_ready``
+                       by 1 ms of device time after the core reset, the window
+                       starting at the first frame with every sequence number
+                       from 0, and a refusal when a frame arrives between the
+                       reset and the arm
+bring-up               every step of section 9.1 with a hang, an exception, a      step 9 without EXCEPTIONS
+                       drop and the reserved verdict, and step 9 again with the
+                       exception moved to another reorder point. Steps 1 to 7
+                       and 9 run in CI, step 10 in the capture test, and in
+                       place of step 8 only the entries that the file names are
+                       written and read back. All ten steps with the whole
+                       configuration take about an hour and run outside CI
 comparison             a simulation against itself (match), with one verdict       a lost event not marking the
                        changed (mismatch), with words removed and LOST_EVENTS      result incomplete
                        set (exit 3, and exit 1 with an outcome also changed), a

@@ -2556,13 +2556,15 @@ Module                  Checks                                       Seen failin
                         microsecond stamps and two devices (exit
                         3), a missing file, header item or line and
                         no common key (exit 2)
-``test_board_session``  a write cut at n 1 to 6 into every           a start without its zero bytes: the next
-                        writable register of the first instance of   session start gets no token
-                        each window, and a read cut at n 1 and 2,
-                        with offload streaming: the completed
-                        write of section 2.2, the action outcomes
-                        and USB_BAD_OPCODE grown by the start's
-                        count less m
+``test_board_session``  a write cut at n 1 to 6 into every writable  a start without its zero bytes: ``an open
+                        register of every window instance (both      adds 0 bad opcodes`` before the first cut
+                        MACs, every pool and reorder point, 62
+                        registers), and a read cut at n 1 and 2 of
+                        RX_FRAMES of both MACs and READ_DATA2, with
+                        offload streaming: the completed write of
+                        section 2.2, the action outcomes and
+                        USB_BAD_OPCODE grown by the start's count
+                        less m
 ``test_board_regmap``   section 4.3: ready within 2 ms, every        MAC_ADDR_HI reset changed to 0x201 in
                         register read once in address order by       the source: ``reads 0x200, reset value
                         class (expressions of READ_DELAY and         0x201`` on both ports
@@ -2570,10 +2572,44 @@ Module                  Checks                                       Seen failin
                         fields zero, every safe field complemented
                         and restored, RB_TIMEOUTS 0 and
                         USB_BAD_OPCODE unchanged at the end
-``test_board_bringup``  bring-up steps 1 to 6 and the sweep of       not seen failing
-                        port 0 at 46 ps and the nominal corner,
-                        RX_DELAY at the center of taps 0 to 59
-                        and kept in ``sweep_0.conf``
+``test_board_bringup``  steps 1 to 7 by the command line, with       step 9 without its EXCEPTIONS check:
+                        RX_DELAY of both ports at the center of      ``StepFailed not raised`` for the moved
+                        taps 0 to 59 and kept in ``sweep_P.conf``,   exception
+                        and step 9 by the library after the named
+                        entries of a file with a hang, an
+                        exception, a drop and the reserved verdict
+                        are written: every DROPS, EXCEPTIONS and
+                        TIMEOUTS as the rules give, and a failure
+                        naming EXCEPTIONS when the exception is
+                        moved on the board from pool 1 at pass 1 to
+                        pool 3 at pass 3, which leaves every total
+                        unchanged
+``test_board_time``     the cycle count read 2 s apart with nothing  the bridge stand-in, whose count moves
+                        sent advances at 0.5 to 2 times the rate     only with responses, kept as a test:
+                        measured while polling, and keeps its        ``idle readings advanced 2000 cycles in
+                        offset to the board's own clk_core count     2.00 s (1000 a second), against 4104170 a
+                        within 200 cycles. A dwell of 76,800 cycles  second measured while polling``. A dwell
+                        with the board stopped by SIGSTOP for 3 s    that sleeps its cycles at the measured
+                        inside it lasts at least that long and at    ratio: the board counted 96,756 cycles
+                        most 10 percent longer by the board's        (``the dwell overshot its device time``)
+                        count. ``dump --every 20000 --count 3``
+                        gives RX_FRAMES, FRAMES and NO_FLOW_DROPS
+                        of each port within 0.5 percent and two
+                        frames of the offered line rate (64-byte
+                        frames on port 0, 1,518 on port 1) and no
+                        receive error
+``test_board_capture``  bring-up step 10 on the file of              the wait for ``core_ready`` moved after
+                        ``test_board_bringup`` with the arm 50,000   the arm: ``TRACE_CTRL armed before
+                        cycles after ``core_ready``: every arm       core_ready: [False]``. The capture itself
+                        written after ``core_ready`` was read, no    still began at the first frame, because
+                        lost event, word 0 an accept word of unit 4  the arm reached the design after the reset
+                        at TRIGGER_INDEX 0, an accept word for each  had ended, during the flow-table sweep
+                        of the 56 frames, the issue words of every
+                        valid flow numbered 0 to 7, and a word for
+                        every predicted outcome. A frame sent
+                        between the reset and the arm makes the
+                        step fail on the moved MAC counter, and
+                        ``trace arm`` exits 2 on a refusal
 ``test_board_replay``   the two mixed captures and the capture       the padding removed from the board's
                         without FCS replayed, every egress frame     pcap reader: ``port 1 flow 0x869: 15
                         equal to the prediction in bytes, port and   frames sent, 25 predicted``
@@ -2588,10 +2624,14 @@ Each plant was made in a copy of the file under test and removed after the run.
 ===========
 
 ``make host-test`` builds the board with ``make -C tests/top board`` and then runs
-``tests/host/run_tests.py``, which starts three ``unittest`` processes side by side: the
-stand-in modules, and two board groups that each start one board at a time, so at most two
-boards run together. Each group writes its log to ``build/host-test-*.log``, and the step
-fails when any group fails, times out after 30 minutes or prints no summary. The session
+``tests/host/run_tests.py``, which starts five ``unittest`` processes side by side: the
+stand-in modules, and four board groups that each start one board at a time, so at most
+four boards run together. The groups are the cut test alone, replay with device time,
+register map with step 9 and the capture (the last two on one board), and bring-up steps
+1 to 7 alone. Each group writes its log to ``build/host-test-*.log``, and the step
+fails when any group fails, times out after 30 minutes or prints no summary.
+``make host-test-full``, outside CI, runs ``bringup`` with all ten steps and the whole
+configuration on a board of its own. The session
 and register-map tests run the board with ``--poll-steps 1024``, because they are made
 of round trips. On this machine a waited access then takes about 0.11 s of wall time
 against 0.31 s at the default, and a pipelined read about 29 ms.
@@ -2630,19 +2670,71 @@ board, while other boards shared the machine. The same backstop stopped ``trace 
 in an earlier run after 74,068 of 91,920 cycles. The step is over its 8-minute aim, and
 the board's rate decides most of it.
 
+The device-time, capture and bring-up tests and the cuts into every window instance were
+run later on the tree of commit 293ce68, group by group and at most two boards at a time,
+on a machine with a load average of 15 to 40. The four board groups of CI were therefore
+not run side by side here, and the wall time of ``make host-test`` with them is not
+measured. The results are listed below.
+
+=====================================  ===========  =====================================================
+Group                                  Wall time    Result
+=====================================  ===========  =====================================================
+stand-in modules                       45 s         62 of 62 pass
+cuts                                   364 s        378 cuts pass
+replay and device time                 370 s        5 of 5 pass. Idle ratio 1,029 against 1,053 cycles a
+                                                    second polled, offset to the board's count 25 to 26
+                                                    cycles, dwell of 76,800 cycles seen as 77,019 by the
+                                                    board across the 3 s stop, RX_FRAMES rates 1,487,004
+                                                    to 1,488,394 against 1,488,095 on port 0 and 80,454
+                                                    to 82,611 against 81,274 on port 1
+register map, step 9 and capture       568 s        6 of 6 pass. Step 9 counts DROPS 8 at point 2,
+                                                    EXCEPTIONS 8 and 16 at points 0 and 1 and TIMEOUTS 8
+                                                    in pool 2, and fails on the moved exception
+                                                    (``REORDER1.EXCEPTIONS grew by 8, expected 16``).
+                                                    The capture holds 592 words with none lost, armed
+                                                    50,184 cycles after ``core_ready``, and the frame
+                                                    before the arm is refused (``MAC0.RX_FRAMES 96 to
+                                                    97``)
+bring-up steps 1 to 7                  589 s        pass, RX_DELAY 29 on both ports (746 s in an earlier
+                                                    run at a load average near 40)
+``make host-test-full``                2,346 s      all ten steps pass, RX_DELAY 29 on both ports after
+                                                    step 8 (2,439 s in an earlier run)
+=====================================  ===========  =====================================================
+
+The two longest groups take 568 to 746 s, against 647 s for the whole of the last CI run
+of ``make host-test``. In the bring-up group step 3 alone dwells 100,000 cycles, and each
+sweep runs 128 taps. Four boards beside the other CI steps may run slower than the two
+boards of these runs.
+
+The tests found the following faults in the host package, which were fixed. The capture
+of step 10 lost an event when the first traffic came at line rate on both ports, so the
+host now writes one frame every 4 us on each port. Step 9 stopped waiting once the valid
+flows had left, while frames of an invalid flow were still arriving. A second capture
+from a core reset on one file failed its read-back, because the first had replaced the
+trace setup, which that read-back now leaves out. Step 8 wrote RX_DELAY 27 rather than
+the centers that step 7 had just found, because the file was loaded before the sweep.
+The arm read-back took the bus time-out answer 0xDEAD_0009 for an armed capture, since
+its bit 0 is set. Steps 9 and 10 opened a new control connection of the board each time,
+which the board refuses while it still serves the last one.
+
 8.4 Not covered
 ===============
 
 The following entries of the kit's test list are not written or not checked.
 
-* The cut tests cover the first instance of each window (MAC 0, pool 0, reorder point
-  0), not every instance. A cut TIMEOUT_LIMIT under a hang rule and traffic, a cut
-  RX_DELAY followed by ``configure --verify``, and MDIO_CTRL after a register-bus reset
-  are not tested on the board.
-* The device-time test, the capture from a reset, the bring-up of every step with an
-  exception rule, and the timing of 4,096 flow entries. A whole configuration is about
-  32,900 accesses, about 16 minutes of wall time at 29 ms an access, which no CI step
-  can hold.
+* A cut TIMEOUT_LIMIT under a hang rule and traffic, a cut RX_DELAY followed by
+  ``configure --verify``, and MDIO_CTRL after a register-bus reset are not tested on the
+  board. No register of the packet buffer is per SDRAM device and writable, so the cuts
+  reach both devices through READ_DELAY_CONTROL only.
+* Step 8 of the bring-up, and the read-back of the whole tables before the arm of step
+  10, in CI. A whole configuration is about 32,900 accesses and its read-back about
+  20,000, roughly 40 ms each on the board, so CI writes and reads back only the entries
+  that the file names, on a board fresh from power-on whose other entries hold their
+  reset values. All ten steps run in ``make host-test-full``. The timing of 4,096 flow
+  entries against section 8 of the Lab Kit Specification is not checked.
+* The ratio of the device-time test is held to a factor of two, because the simulated
+  board slows down while the bridge is busy. The exact check is the offset to the
+  board's own count, which a hardware board does not have.
 * The receive sweep at both step readings and every corner, with a link loss, a stray
   frame, a short source and the refusal limit. Only one sweep of one port is run.
 * A replay of a file written by ``pcap.write``, and the ``--pcap-fcs`` statement through
