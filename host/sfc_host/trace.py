@@ -9,18 +9,22 @@ import os
 import shlex
 import subprocess
 import sys
+import time
 import zlib
 from collections import Counter, defaultdict
 
 from . import regmap
 
 try:
-    from . import CheckFailed, ConfigError
+    from . import BridgeTimeout, CheckFailed, ConfigError
 except ImportError:
     class CheckFailed(Exception):
         pass
 
     class ConfigError(Exception):
+        pass
+
+    class BridgeTimeout(Exception):
         pass
 
 
@@ -743,14 +747,20 @@ def _file_digest(path):
         return hashlib.sha256(stream.read()).hexdigest()
 
 
+def _armed(value):
+    # the bus time-out answer 0xDEAD_0009 has bit 0 set as well
+    return value & CTRL_ARM and not value & ~(CTRL_ARM | CTRL_OFFLOAD | CTRL_CLEAR)
+
+
 def _arm_capture(session, offload):
     # clear before every arm, so a repeated arm after a time-out can be judged
     session.write(_address(TRACE_CTRL), CTRL_CLEAR | (CTRL_OFFLOAD if offload else 0))
     session.write(_address(TRACE_CTRL), CTRL_ARM | (CTRL_OFFLOAD if offload else 0))
-    if not session.read(_address(TRACE_CTRL)) & CTRL_ARM:
+    if not _armed(session.read(_address(TRACE_CTRL))):
         session.write(_address(TRACE_CTRL), CTRL_ARM | (CTRL_OFFLOAD if offload else 0))
-        if not session.read(_address(TRACE_CTRL)) & CTRL_ARM:
-            raise CheckFailed("TRACE_CTRL.arm reads 0 after two arms")
+        value = session.read(_address(TRACE_CTRL))
+        if not _armed(value):
+            raise CheckFailed(f"TRACE_CTRL reads 0x{value:08X} after two arms")
 
 
 class TraceRefused(Exception):
@@ -759,7 +769,10 @@ class TraceRefused(Exception):
 
 def arm(session, config, config_path=None, reset=False, start_traffic=None, state_path=ARM_STATE):
     """Verify the configuration and arm, from a core reset with the traffic started after it."""
-    config.verify(session)
+    if reset:
+        config.verify(session, trace=False)
+    else:
+        config.verify(session)
     offload = bool(session.read(_address(TRACE_CTRL)) & CTRL_OFFLOAD)
     record = {"config": [config_path or "-", _file_digest(config_path) if config_path else "-"],
               "start": "trigger"}
@@ -1092,13 +1105,33 @@ def _load_config(path):
     return config_module.load(path)
 
 
+CONTROL_ATTEMPTS = 50
+
+
 def _simulation_control(session):
     control = getattr(session, "control", None)
     if control is not None:
         return control
     from .transport import SimControl
     transport = session.transport
-    return SimControl(transport.host, transport.port + 1)
+
+    # The board serves one control client and closes a newer one until it has seen the
+    # last one go, so a connection counts once it answers. The session keeps it for
+    # every later step.
+    for attempt in range(CONTROL_ATTEMPTS):
+        control = None
+        try:
+            control = SimControl(transport.host, transport.port + 1)
+            if control.command("time").startswith("ok"):
+                session.control = control
+                return control
+        except BridgeTimeout:
+            pass
+        if control is not None:
+            control.close()
+        time.sleep(0.2)
+    raise BridgeTimeout(f"control port {transport.host}:{transport.port + 1} refused "
+                        f"{CONTROL_ATTEMPTS} connections")
 
 
 def run_command(session, args, out=sys.stdout):
