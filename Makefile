@@ -98,12 +98,17 @@ synth: $(BUILD)/synth/ecp5_blackboxes.sv
 	  bash flow/synth.sh $(BUILD)/synth $(TOP) $(BUILD)/synth/ecp5_blackboxes.sv $(CELLS_ECP5) $(DESIGN)
 
 # The flattened netlist names logic cells after nets, so the cells of each
-# unit instance are counted in a second synthesis that keeps the units.
+# unit instance are counted in a synthesis of that instance alone, and those
+# outside the units in one with the units as blackboxes.
+UNITS := mac_port sfc_ingress sfc_flowtable sfc_pool sfc_reorder pbuf_top sfc_egress \
+         usb_bridge sfc_regbus sfc_trace sfc_xbar sfc_free_merge
+
 synth-units: $(BUILD)/synth/ecp5_blackboxes.sv
 	python3 tools/stage.py --stamp $(BUILD)/units/units.stamp \
 	  --inputs $(CELLS_ECP5) $(DESIGN) $(BUILD)/synth/ecp5_blackboxes.sv flow/synth_units.sh \
-	  --outputs $(BUILD)/units/$(TOP).json -- \
-	  bash flow/synth_units.sh $(BUILD)/units $(TOP) $(BUILD)/synth/ecp5_blackboxes.sv $(CELLS_ECP5) $(DESIGN)
+	  flow/unit_instances.py --outputs $(BUILD)/units/instances.tsv -- \
+	  bash flow/synth_units.sh $(BUILD)/units $(TOP) "$(UNITS)" \
+	  $(BUILD)/synth/ecp5_blackboxes.sv $(CELLS_ECP5) $(DESIGN)
 
 # Packing places every I/O at its LPF site and maps the netlist onto the
 # device's cells, but nextpnr prints the utilisation without failing on an
@@ -113,7 +118,7 @@ synth-units: $(BUILD)/synth/ecp5_blackboxes.sv
 # synthesis removed or shrank fails here.
 pack: pack-log synth-units
 	python3 tools/pack_check.py $(BUILD)/pack/pack.log $(BUILD)/synth/$(TOP).json \
-	  --units $(BUILD)/units/$(TOP).json
+	  --units $(BUILD)/units/instances.tsv
 
 pack-log: synth
 	mkdir -p $(BUILD)/pack
@@ -125,7 +130,7 @@ pack-log: synth
 # new floor file from this target, committed with it.
 floors: pack-log synth-units
 	python3 tools/floors.py $(BUILD)/synth/$(TOP).json $(BUILD)/pack/pack.log \
-	  --units $(BUILD)/units/$(TOP).json
+	  --units $(BUILD)/units/instances.tsv
 
 # ----------------------------------------------------------------------------
 # Full-size implementation, outside CI

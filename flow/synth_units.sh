@@ -1,36 +1,56 @@
 #!/usr/bin/env bash
 # ============================================================================
 # synth_units.sh
-# Synthesis that keeps every unit instance as a module
+# Separate synthesis of every unit instance and of the logic between them
 # ============================================================================
 set -euo pipefail
 
 out=$1
 top=$2
-shift 2
-mkdir -p "$out"
+units=$3
+shift 3
+rm -rf "$out/instances"
+mkdir -p "$out/instances"
 
-# read_slang names every instance body after its path, so each kept module is
-# exactly one instance and opt_hier may rewrite its ports. Logic between the
-# units is flattened into the top.
-units="mac_port\$* sfc_ingress\$* sfc_flowtable\$* sfc_pool\$* sfc_reorder\$* pbuf_top\$*
-       sfc_egress\$* usb_bridge\$* sfc_regbus\$* sfc_trace\$* sfc_xbar\$* sfc_free_merge\$*"
+# ----------------------------------------------------------------------------
+# Instance list
+# ----------------------------------------------------------------------------
+yosys -q -l "$out/list.log" -p "read_slang -D SYNTHESIS --dump-ast $* --top $top" > "$out/ast.json"
+python3 flow/unit_instances.py "$out/ast.json" "$out" --top "$top" --units $units --sources "$@"
 
-# Constants and unused outputs are pushed across the kept boundaries twice, so
-# that a unit whose results are dropped in its parent loses its logic here as
-# it does in the flattened synthesis.
-yosys -q -l "$out/synth.log" -p "
-read_slang -D SYNTHESIS --keep-hierarchy $* --top $top
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+# Every instance gets a Yosys process of its own with the parameters of the
+# instance, because the mapping of a module depends on what the process did
+# before it. The crossbar maps to 4,079 LUT4 alone and to 4,674 after an
+# unrelated module was synthesized and deleted in the same process.
+synth_unit() {
+  local name=$1 module=$2
+  shift 2
+  yosys -q -l "$out/instances/$name.log" -p "
+read_slang -D SYNTHESIS $sources --top $module $*
+hierarchy -top $module
+synth_ecp5 -nowidelut -top $module -json $out/instances/$name.json
+" > /dev/null
+}
+export -f synth_unit
+export out
+export sources="$*"
+
+# Parameter values such as 1'b0 must reach Yosys unquoted, so every job line
+# is split by the shell alone.
+xargs -d '\n' -n 1 -P "${UNIT_JOBS:-4}" bash -c 'synth_unit $1' _ < "$out/jobs.txt"
+
+# ----------------------------------------------------------------------------
+# Logic outside the units
+# ----------------------------------------------------------------------------
+# The units enter as blackbox stubs, so this count does not move with their
+# bodies. Their instances lose the parameters, which Yosys refuses on a
+# blackbox.
+yosys -q -l "$out/instances/$top.log" -p "
+read_slang -D SYNTHESIS -f $out/remainder.f --top $top
+script $out/unset.ys
 hierarchy -top $top
-setattr -mod -set keep_hierarchy 1 $(echo $units)
-synth_ecp5 -nowidelut -top $top -run begin:coarse
-proc
-flatten
-opt -full
-opt_hier
-opt -full
-opt_hier
-opt_clean
-synth_ecp5 -nowidelut -top $top -run coarse: -json $out/$top.json
-tee -o $out/utilization.txt stat
-"
+synth_ecp5 -nowidelut -top $top -json $out/instances/$top.json
+" > /dev/null

@@ -5,8 +5,8 @@
 # ============================================================================
 """Writes flow/floors.tsv from a synthesized netlist and a nextpnr log that holds
 its device utilisation (a --pack-only log or the log of a full run), and the cells
-of every unit instance from the netlist of flow/synth_units.sh. pack_check.py
-reads the file back."""
+of every unit instance from the separate netlists of flow/synth_units.sh.
+pack_check.py reads the file back."""
 
 import argparse
 import collections
@@ -22,9 +22,26 @@ FLOORS = ROOT / "flow" / "floors.tsv"
 # Logic may move by this share between the floor run and a later build.
 LOGIC_TOLERANCE = 0.03
 
-# Like instances with the same logic differ by up to 2.9 percent in LUT4 from
-# the mapping alone, so the logic of an instance gets 5 percent.
-INSTANCE_TOLERANCE = 0.05
+# Every instance is synthesized in a process of its own, and an instance
+# whose own source did not change keeps exactly its counts (REASONS below),
+# so its logic is compared exactly like its memories.
+INSTANCE_TOLERANCE = 0.0
+
+# The separate netlists miss the optimization across unit boundaries, and the
+# flattened one moves within LOGIC_TOLERANCE.
+NETLIST_TOLERANCE = 0.10
+
+REASONS = """\
+Each unit instance is synthesized alone with the parameters of its instance,
+and the logic between the units with the units as blackboxes. The syntheses
+of commits 9127ba8, 7e349fd and 8cddf46, and of two copies of 8cddf46 with
+signals renamed in the MAC port and in the pool, gave every instance whose
+own source did not change the same LUT4, CCU2C, LUT RAM, flip-flop and block
+RAM counts, so the instance tolerance is 0 and a changed count means a
+changed unit. The sum of the separate netlists exceeds the flattened netlist
+by 5.3 percent in LUT4, 2.2 percent in flip-flops and 0.2 percent in CCU2C at
+8cddf46, because no optimization crosses a unit boundary there, and the
+flattened counts may move by 3 percent, so the two agree within 10 percent."""
 CELL_TYPES = ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD")
 EXACT_TYPES = ("TRELLIS_DPR16X4", "DP16KD")
 
@@ -113,25 +130,41 @@ def is_blackbox(module):
     return int(value, 2) != 0 if isinstance(value, str) else bool(value)
 
 
-def cells_by_instance(netlist_path, top="sfc_top"):
-    """{instance: {cell type: count}} of a netlist that keeps the units as
-    modules. Cells outside every unit count under the name of the top."""
+def cells_of(netlist_path, top):
+    """{cell type: count} of one netlist, its submodules included."""
     modules = load_modules(netlist_path, top)
-    instances = {}
+    counts = dict.fromkeys(CELL_TYPES, 0)
 
-    def walk(module_name, instance):
-        counts = dict.fromkeys(CELL_TYPES, 0)
-        for name, cell in modules[module_name]["cells"].items():
+    def walk(module_name):
+        for cell in modules[module_name]["cells"].values():
             kind = cell.get("type")
             if kind in modules and not is_blackbox(modules[kind]):
-                walk(kind, name if instance == top else f"{instance}.{name}")
+                walk(kind)
             elif kind in counts:
                 counts[kind] += 1
-        instances[instance] = counts
 
-    walk(top, top)
+    walk(top)
+    return counts
+
+
+def cells_by_instance(index_path):
+    """{instance: {cell type: count}} from the index of flow/synth_units.sh,
+    which names the netlist of every unit instance and of the logic between
+    them, the latter under the name of the top."""
+    path = pathlib.Path(index_path)
+    if not path.is_file():
+        raise FloorError(f"{path} is missing")
+    instances = {}
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        fields = text.split("\t")
+        if len(fields) != 3:
+            raise FloorError(f"{path}:{number}: cannot read '{text}'")
+        name, module, netlist = fields
+        if name in instances:
+            raise FloorError(f"{path}:{number}: {name} is listed twice")
+        instances[name] = cells_of(path.parent / netlist, module)
     if len(instances) < 2:
-        raise FloorError(f"{netlist_path} keeps no unit below {top}")
+        raise FloorError(f"{path} lists no unit instance")
     return dict(sorted(instances.items()))
 
 
@@ -152,7 +185,8 @@ def read_floors(path=FLOORS):
     if not path.is_file():
         raise FloorError(f"{path} is missing")
     floors = {"unit": {}, "total": {}, "device": {}, "instance": {}, "tolerance": None,
-              "instance_tolerance": None}
+              "instance_tolerance": None, "netlist_tolerance": None}
+    tolerances = {"logic": "tolerance", "instance": "instance_tolerance", "netlists": "netlist_tolerance"}
     for number, text in enumerate(path.read_text().splitlines(), 1):
         if not text.strip() or text.startswith(("#", "kind\t")):
             continue
@@ -161,8 +195,8 @@ def read_floors(path=FLOORS):
             raise FloorError(f"{path}:{number}: cannot read '{text}'")
         kind, name, value = fields
         try:
-            if kind == "tolerance" and name in ("logic", "instance"):
-                floors["tolerance" if name == "logic" else "instance_tolerance"] = float(value)
+            if kind == "tolerance" and name in tolerances:
+                floors[tolerances[name]] = float(value)
             elif kind == "tolerance":
                 raise FloorError(f"{path}:{number}: no tolerance is named '{name}'")
             elif kind in CELL_TYPES:
@@ -176,8 +210,8 @@ def read_floors(path=FLOORS):
     for name in TOTALS:
         if name not in floors["total"]:
             raise FloorError(f"{path} has no total of {name}")
-    if floors["instance"] and floors["instance_tolerance"] is None:
-        raise FloorError(f"{path} has instance rows without their tolerance")
+    if floors["instance"] and None in (floors["instance_tolerance"], floors["netlist_tolerance"]):
+        raise FloorError(f"{path} has instance rows without their instance and netlists tolerances")
     return floors
 
 
@@ -189,11 +223,16 @@ def write_floors(units, used, source, path=FLOORS, instances=None):
         "# " + "=" * 76,
         f"# Source: {source}",
         "# Regenerate with: make floors",
+    ]
+    if instances:
+        lines += ["#"] + ["# " + line for line in REASONS.splitlines()]
+    lines += [
         "kind\tname\tvalue",
         f"tolerance\tlogic\t{LOGIC_TOLERANCE}",
     ]
     if instances:
         lines.append(f"tolerance\tinstance\t{INSTANCE_TOLERANCE}")
+        lines.append(f"tolerance\tnetlists\t{NETLIST_TOLERANCE}")
     lines += [f"unit\t{name}\t{count}" for name, count in units.items()]
     lines += [f"total\t{name}\t{used[name][0]}" for name in TOTALS]
     lines += [f"device\t{name}\t{used[name][1]}" for name in DEVICE]
@@ -215,7 +254,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write flow/floors.tsv from a build")
     parser.add_argument("netlist", help="synthesized sfc_top.json")
     parser.add_argument("log", help="nextpnr log with the device utilisation table")
-    parser.add_argument("--units", help="netlist of flow/synth_units.sh, for the cells of each instance")
+    parser.add_argument("--units", help="instances.tsv of flow/synth_units.sh, for the cells of each instance")
     parser.add_argument("--out", default=str(FLOORS))
     parser.add_argument("--source", help="run named in the file (default: the checkout's commit)")
     args = parser.parse_args()

@@ -48,10 +48,10 @@ def compare_instances(instances, flat, floors):
     tolerance = floors["instance_tolerance"]
     for name in sorted(set(instances) | set(floors["instance"])):
         if name not in instances:
-            problems.append(f"{name}: not in the unit netlist")
+            problems.append(f"{name}: not in the unit netlists")
             continue
         if name not in floors["instance"]:
-            problems.append(f"{name}: in the unit netlist without a floor")
+            problems.append(f"{name}: in the unit netlists without a floor")
             continue
         for kind in floor_file.CELL_TYPES:
             count, expected = instances[name][kind], floors["instance"][name][kind]
@@ -61,19 +61,18 @@ def compare_instances(instances, flat, floors):
             elif abs(count - expected) > tolerance * expected:
                 change = 100.0 * (count - expected) / expected if expected else 100.0
                 problems.append(f"{name}: {kind} {count}, floor {expected} "
-                                f"({change:+.1f} percent, {100 * tolerance:.0f} allowed)")
+                                f"({change:+.1f} percent, {100 * tolerance:g} allowed)")
 
-    # The kept boundaries stop some optimization, which costs about 4 percent
-    # of LUT4 at present, so the two netlists are compared at twice the
-    # instance tolerance. Memories must agree exactly.
+    # The separate netlists against the flattened one. Memories must agree exactly.
+    margin = floors["netlist_tolerance"]
     for kind in floor_file.CELL_TYPES:
         count = sum(counts[kind] for counts in instances.values())
         if kind in floor_file.EXACT_TYPES:
             if count != flat[kind]:
-                problems.append(f"unit netlist holds {count} {kind}, the synthesized netlist {flat[kind]}")
-        elif abs(count - flat[kind]) > 2 * tolerance * flat[kind]:
-            problems.append(f"unit netlist holds {count} {kind}, the synthesized netlist {flat[kind]} "
-                            f"(more than {200 * tolerance:.0f} percent apart)")
+                problems.append(f"unit netlists hold {count} {kind}, the synthesized netlist {flat[kind]}")
+        elif abs(count - flat[kind]) > margin * flat[kind]:
+            problems.append(f"unit netlists hold {count} {kind}, the synthesized netlist {flat[kind]} "
+                            f"(more than {100 * margin:.0f} percent apart)")
     return problems
 
 
@@ -84,7 +83,7 @@ def main():
         "when one does not, and 1 when an input is missing or cannot be read."))
     parser.add_argument("log", help="nextpnr log of a --pack-only or full run")
     parser.add_argument("netlist", nargs="?", help="synthesized netlist (JSON) that the log packed")
-    parser.add_argument("--units", help="netlist of flow/synth_units.sh, needed when the floors hold instances")
+    parser.add_argument("--units", help="instances.tsv of flow/synth_units.sh, needed when the floors hold instances")
     parser.add_argument("--floors", default=str(floor_file.FLOORS))
     parser.add_argument("--device-only", action="store_true",
                         help="compare with the device's counts alone, for a block other than sfc_top")
@@ -104,8 +103,8 @@ def main():
             floors = floor_file.read_floors(args.floors)
             instances = None
             if floors["instance"] and not args.units:
-                raise floor_file.FloorError("the floors hold unit instances, so the unit netlist "
-                                            "(--units) must be given")
+                raise floor_file.FloorError("the floors hold unit instances, so the index of the unit "
+                                            "netlists (--units) must be given")
             if args.units:
                 if not floors["instance"]:
                     raise floor_file.FloorError(f"{args.floors} holds no instance rows for {args.units}")

@@ -421,6 +421,99 @@ def test_pack():
 
 
 # ----------------------------------------------------------------------------
+# Separate synthesis of unit instances
+# ----------------------------------------------------------------------------
+UNIT_CASE = CASES / "units"
+UNIT_FILES = ("unit_pkg.sv", "count_unit.sv", "queue_unit.sv", "units_top.sv")
+
+
+def unit_variant(name, file_name=None, old=None, new=None):
+    """Copy of the unit test block with old replaced by new in one file."""
+    folder = BUILD / "units" / name / "rtl"
+    folder.mkdir(parents=True, exist_ok=True)
+    for source in UNIT_FILES:
+        text = (UNIT_CASE / source).read_text()
+        if source == file_name:
+            if old not in text:
+                raise SystemExit(f"run_tests.py: '{old}' not found in {source}")
+            text = text.replace(old, new)
+        (folder / source).write_text(text)
+    return [folder / source for source in UNIT_FILES]
+
+
+def synth_units(name, sources, units="count_unit queue_unit"):
+    out = BUILD / "units" / name / "units"
+    result = run(["bash", ROOT / "flow" / "synth_units.sh", out, "units_top", units, *sources],
+                 log=BUILD / "units" / name / "synth_units.log")
+    return result, out / "instances.tsv"
+
+
+def test_units():
+    import floors
+    import pack_check
+
+    sources = unit_variant("good")
+    result, index = synth_units("good", sources)
+    check("units: the block synthesizes unit by unit", result.returncode == 0 and index.is_file(),
+          result.stdout[-300:] + result.stderr[-300:])
+    good = floors.cells_by_instance(index)
+    check("units: two counters, the queue and the logic around them",
+          sorted(good) == ["g_count[0].u_count", "g_count[1].u_count", "u_queue", "units_top"], str(sorted(good)))
+    jobs = (index.parent / "jobs.txt").read_text()
+    check("units: each counter gets the parameters of its instance",
+          "g_count[0].u_count count_unit -G STEP=3" in jobs and "g_count[1].u_count count_unit -G STEP=4" in jobs,
+          jobs)
+    check("units: the queue is in LUT RAM and the top keeps its own logic",
+          good["u_queue"]["TRELLIS_DPR16X4"] > 0 and good["units_top"]["LUT4"] > 0 and
+          good["units_top"]["TRELLIS_DPR16X4"] == 0, str(good))
+
+    flat = floors.cell_totals(synthesize("units_flat", "units_top", sources), "units_top")
+    # The block is small enough to lose a sixth of its LUT4 across the unit
+    # boundaries, so its netlists are compared within 25 percent.
+    limits = {"instance": good, "instance_tolerance": 0.0, "netlist_tolerance": 0.25}
+    problems = pack_check.compare_instances(good, flat, limits)
+    check("units: the block at its own floors passes", not problems, "; ".join(problems))
+
+    # A counter edited leaves the queue and the top exactly as they were
+    sources = unit_variant("edited", "count_unit.sv", "last_tag <= item.tag;",
+                           "last_tag <= item.tag ^ 4'(STEP);")
+    result, index = synth_units("edited", sources)
+    edited = floors.cells_by_instance(index) if result.returncode == 0 else {}
+    check("units: another unit edited leaves the queue and the top unchanged",
+          edited and edited["u_queue"] == good["u_queue"] and edited["units_top"] == good["units_top"],
+          str(edited))
+
+    sources = unit_variant("smaller", "count_unit.sv", "total    <= total + weight;",
+                           "total    <= total + 16'(item.value);")
+    result, index = synth_units("smaller", sources)
+    problems = pack_check.compare_instances(floors.cells_by_instance(index), flat, limits)
+    check("units: a counter made smaller fails", any(problem.startswith("g_count[0].u_count: LUT4")
+                                                     for problem in problems), "; ".join(problems))
+
+    sources = unit_variant("flops", "queue_unit.sv", "  always_ff @(posedge clk) begin\n    if (push)",
+                           "  always_ff @(posedge clk) begin\n    if (!rst_n)\n      store <= '{default: '0};\n"
+                           "    else if (push)")
+    result, index = synth_units("flops", sources)
+    problems = pack_check.compare_instances(floors.cells_by_instance(index), flat, limits)
+    check("units: the queue turned into flops fails",
+          "u_queue: TRELLIS_DPR16X4 0, floor 4 (exact)" in problems, "; ".join(problems))
+
+    sources = unit_variant("missing", "units_top.sv", "index < 2; index++", "index < 1; index++")
+    result, index = synth_units("missing", sources)
+    problems = pack_check.compare_instances(floors.cells_by_instance(index), flat, limits)
+    check("units: a missing instance fails", "g_count[1].u_count: not in the unit netlists" in problems,
+          "; ".join(problems))
+
+    sources = unit_variant("broken", "queue_unit.sv", "endmodule", "")
+    result, index = synth_units("broken", sources)
+    check("units: a unit that does not parse stops the flow", result.returncode != 0)
+
+    result, index = synth_units("unknown", unit_variant("unknown"), units="count_unit fifo_unit")
+    check("units: a unit without an instance stops the flow", result.returncode != 0 and
+          "no instance of fifo_unit" in result.stdout, result.stdout[-300:])
+
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 def test_floorplan():
@@ -449,6 +542,7 @@ def main():
     test_crossings()
     test_report()
     test_pack()
+    test_units()
     test_floorplan()
     print(f"{len(PASSED)} passed, {len(FAILED)} failed")
     return 1 if FAILED else 0
