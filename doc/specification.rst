@@ -1819,65 +1819,67 @@ trace and USB bridge 4, the flow table 3 and the egress 1, while the ingress nee
 its 4. With the crossbar the LUT estimate is about 56,600 of 83,640 (68 percent).
 
 The flattened netlist names logic cells after nets, so the logic of each unit instance is
-counted in a second synthesis (``flow/synth_units.sh``) that keeps every instance below as
-a module of its own and flattens the rest. Constants and unused outputs are pushed across
-the kept boundaries (Yosys ``opt_hier``), so an instance whose results its parent drops
-loses its logic there as it does in the flattened netlist. The cells of each instance
-from the synthesis inputs of commit 07be597 are listed below. The row ``sfc_top`` holds
-the logic outside the instances, which is the top level of the sequencer, the ingress
-registers, the global registers and the reset controller.
+counted in a synthesis of that instance alone (``flow/synth_units.sh``), in a Yosys process
+of its own that elaborates the unit's module as the top with the parameters of the
+instance. The logic outside the instances is counted in one more synthesis of ``sfc_top``
+in which every unit is a blackbox stub with the unit's ports. The cells of each instance
+from the RTL of commit 8cddf46 are listed below. The row ``sfc_top`` holds the logic
+outside the instances, which is the top level of the sequencer, the ingress registers,
+the global registers and the reset controller.
 
 =================================  =================  ======  =====  =======  ======  ======
 Instance                           Unit               LUT4    CCU2C  DPR16X4  FF      DP16KD
 =================================  =================  ======  =====  =======  ======  ======
-``g_mac[0].u_mac``                 RGMII MAC          1,656   288    36       2,319   6
-``g_mac[1].u_mac``                 RGMII MAC          1,666   288    36       2,319   6
-``u_core.g_ingress[0].u_ingress``  Ingress parser     325     20     0        489     0
-``u_core.g_ingress[1].u_ingress``  Ingress parser     325     20     0        492     0
-``u_core.u_flowtable``             Flow table         1,601   146    33       1,584   19
-``u_core.g_pool[0].u_pool``        Engine pool        1,437   189    79       1,894   1
-``u_core.g_pool[1].u_pool``        Engine pool        1,420   189    79       1,894   1
-``u_core.g_pool[2].u_pool``        Engine pool        1,420   189    79       1,894   1
-``u_core.g_pool[3].u_pool``        Engine pool        1,422   189    79       1,894   1
-``u_core.g_reorder[0].u_reorder``  Reorder point      1,983   239    3        1,495   13
-``u_core.g_reorder[1].u_reorder``  Reorder point      1,927   239    3        1,495   13
-``u_core.g_reorder[2].u_reorder``  Reorder point      1,932   239    3        1,495   13
-``u_core.g_reorder[3].u_reorder``  Reorder point      1,872   239    3        1,370   13
-``u_pbuf``                         Packet buffer      3,114   558    176      3,032   20
-``u_core.u_egress``                Egress             620     162    6        649     7
-``u_usb``                          USB bridge         487     31     20       667     2
-``u_core.u_regbus``                Register bus       280     16     0        129     0
-``u_core.u_trace``                 Trace              2,358   117    18       2,402   18
-``u_core.u_xbar``                  Crossbar           4,141   192    128      547     0
-``u_core.u_free_merge``            Buffer-free merge  118     0      3        7       0
-``sfc_top``                        Outside units      1,084   149    0        694     0
-Total                                                 31,188  3,699  784      28,761  134
+``g_mac[0].u_mac``                 RGMII MAC          1,624   312    36       2,347   6
+``g_mac[1].u_mac``                 RGMII MAC          1,696   312    36       2,347   6
+``u_core.g_ingress[0].u_ingress``  Ingress parser     344     20     0        493     0
+``u_core.g_ingress[1].u_ingress``  Ingress parser     327     20     0        494     0
+``u_core.u_flowtable``             Flow table         1,595   146    33       1,586   19
+``u_core.g_pool[0].u_pool``        Engine pool        1,425   205    79       1,903   1
+``u_core.g_pool[1].u_pool``        Engine pool        1,427   205    79       1,903   1
+``u_core.g_pool[2].u_pool``        Engine pool        1,427   205    79       1,903   1
+``u_core.g_pool[3].u_pool``        Engine pool        1,528   205    79       1,903   1
+``u_core.g_reorder[0].u_reorder``  Reorder point      1,932   244    3        1,502   13
+``u_core.g_reorder[1].u_reorder``  Reorder point      1,961   244    3        1,502   13
+``u_core.g_reorder[2].u_reorder``  Reorder point      1,916   244    3        1,502   13
+``u_core.g_reorder[3].u_reorder``  Reorder point      1,951   244    3        1,502   13
+``u_pbuf``                         Packet buffer      2,998   566    176      3,053   20
+``u_core.u_egress``                Egress             613     162    6        651     7
+``u_usb``                          USB bridge         480     31     20       669     2
+``u_core.u_regbus``                Register bus       511     16     0        137     0
+``u_core.u_trace``                 Trace              2,579   117    18       2,606   18
+``u_core.u_xbar``                  Crossbar           4,079   192    128      553     0
+``u_core.u_free_merge``            Buffer-free merge  121     0      3        12      0
+``sfc_top``                        Outside units      1,338   181    0        942     0
+Total                                                 31,872  3,871  784      29,510  134
 =================================  =================  ======  =====  =======  ======  ======
 
-The kept boundaries stop part of the optimization of the whole-design synthesis. The totals
-of the two netlists of the same inputs are compared below.
+No constant and no unused output crosses a unit boundary in these syntheses, so their sum
+exceeds the flattened netlist of the same inputs, as compared below.
 
 ===============  =====================  =====================  ==========
-Cell             Flattened (synth.sh)   Units kept             Difference
+Cell             Flattened (synth.sh)   Units alone            Difference
 ===============  =====================  =====================  ==========
-LUT4             29,923                 31,188                 +4.2 %
-CCU2C            3,747                  3,699                  -1.3 %
+LUT4             30,261                 31,872                 +5.3 %
+CCU2C            3,865                  3,871                  +0.2 %
 TRELLIS_DPR16X4  784                    784                    0
-TRELLIS_FF       28,708                 28,761                 +0.2 %
+TRELLIS_FF       28,867                 29,510                 +2.2 %
 DP16KD           134                    134                    0
 ===============  =====================  =====================  ==========
 
-Without ``opt_hier`` the kept netlist holds 31,881 LUT4 (+6.5 %) and 29,348 flip-flops
-(+2.2 %), and the register bus keeps 231 LUT4 whose outputs its parent does not use. Two
-runs of the same inputs give the same counts, so the spread that the floors must allow
-comes from the mapping of the logic alone. Instances of one unit that differ only in
-their index differ by up to 2.9 % in LUT4 (reorder points 0 to 2, 1,927 to 1,983) and by
-at most 3 flip-flops, and their CCU2C, LUT RAM and block RAM agree. The pack step therefore compares the LUT4, CCU2C and
-flip-flops of every instance with ``flow/floors.tsv`` within 5 %, and its LUT RAM and
-block RAM exactly. The two netlists must hold the same LUT RAM and block RAM and agree
-within 10 % in logic. One ingress parser, the smallest unit that must not vanish unseen,
-is about 1 % of the design and so passes the 3 % whole-design totals, while its own floor
-catches it.
+The mapping of a module in Yosys depends on what the same process did before it, so an
+instance counted in a process shared with other units moves when they change. Counted
+alone, an instance whose own source, packages and tools did not change keeps every count
+exactly. Commits 9127ba8, 7e349fd and 8cddf46 and six altered copies of 8cddf46 gave the
+same counts for every instance that was not edited (run record "Unit instance floors").
+The pack step therefore compares the LUT4, CCU2C, LUT RAM, flip-flops and block RAM of
+every instance with ``flow/floors.tsv`` exactly. The separate netlists must hold the same
+LUT RAM and block RAM as the flattened netlist and lie within 10 % of it in logic, which
+covers the 5.3 % lost at the boundaries and the 3 % that the flattened counts may move.
+Because nothing crosses a boundary, an instance whose outputs its parent stops using keeps
+its floor, and only the whole-design totals, its block RAM and the 10 % comparison can
+see it. The register bus shows the effect, since it counts 511 LUT4 alone while its
+parent leaves 231 of them unused.
 
 The figures of record are those of the synthesis and placement reports of the full-size
 run. The utilization of run 10 is given below next to the requirements' totals. The

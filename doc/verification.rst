@@ -1149,7 +1149,9 @@ xbar            the crossbar against a model in every cycle (round robin at ever
                 with four pools through four passes (reused pass-lists filling every pool
                 queue, a return reaching its point four cycles after the return write)
 flowtools       ``hold_check.py``, ``crossings.py``, ``report.py`` and ``floorplan.py`` on
-                small placed and routed blocks, each with inputs that must fail
+                small placed and routed blocks, each with inputs that must fail, and
+                ``flow/synth_units.sh`` on a block of three unit instances with a counter
+                made smaller, a queue turned into flops and an instance removed
 setuptools      ``setup_paths.py`` on a block of known path depth
 checktools      ``lpf_check.py``, ``flow_check.py``, the floors of ``pack_check.py`` and the
                 idle-clock rule of ``report.py`` on altered copies of the LPF, pin table,
@@ -1344,11 +1346,13 @@ device holds without an error, and compares the design with the floors of
 ``flow/floors.tsv``. The DP16KD count of every unit (an instance below ``sfc_top``, or
 below ``u_core`` for the sequencer) must equal its floor exactly, and the TRELLIS_COMB and
 TRELLIS_FF totals must lie within 3 percent of theirs. The LUT4, CCU2C, LUT RAM,
-flip-flops and block RAM of every unit instance are counted in a synthesis that keeps the
-units (``make synth-units``) and compared with their floors as Specification, section 9.7
-gives, so a unit or one instance of it that synthesis removed or shrank fails CI. The
-floors are written by ``tools/floors.py``. A
-change of the design that moves them on purpose is followed by ``make floors``, which
+flip-flops and block RAM of every unit instance are counted in a synthesis of that
+instance alone (``make synth-units``, Specification, section 9.7) and must equal their
+floors exactly, so a unit or one instance of it that shrank or lost its LUT RAM, and an
+instance that is no longer in the design, fail CI. The sum of those netlists must equal
+the flattened netlist in LUT RAM and block RAM and lie within 10 percent of it in logic.
+The floors are written by ``tools/floors.py``. A change of a unit's source, a package or
+the tools moves its floors on purpose and is followed by ``make floors``, which
 synthesizes and packs the tree and writes the file again, and the new file is committed
 with the change.
 
@@ -1399,8 +1403,8 @@ Step            Work
 ``unit``        every unit folder of section 4.3 through ``tools/run_units.py``
 ``top``         the ``ci`` target above
 ``synth``       ``synth_ecp5 -nowidelut`` of the whole design
-``pack``        ``nextpnr-ecp5 --pack-only``, ``make synth-units`` and ``pack_check.py``
-                (section 4.5)
+``pack``        ``nextpnr-ecp5 --pack-only``, ``make synth-units`` (one Yosys process
+                per unit instance, four at a time) and ``pack_check.py`` (section 4.5)
 ``mutants``     the planted bugs of section 4.5, once ``top``, ``pins`` and
                 ``settings`` have passed
 ==============  ==================================================================

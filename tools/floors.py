@@ -34,14 +34,15 @@ NETLIST_TOLERANCE = 0.10
 REASONS = """\
 Each unit instance is synthesized alone with the parameters of its instance,
 and the logic between the units with the units as blackboxes. The syntheses
-of commits 9127ba8, 7e349fd and 8cddf46, and of two copies of 8cddf46 with
-signals renamed in the MAC port and in the pool, gave every instance whose
-own source did not change the same LUT4, CCU2C, LUT RAM, flip-flop and block
-RAM counts, so the instance tolerance is 0 and a changed count means a
-changed unit. The sum of the separate netlists exceeds the flattened netlist
-by 5.3 percent in LUT4, 2.2 percent in flip-flops and 0.2 percent in CCU2C at
-8cddf46, because no optimization crosses a unit boundary there, and the
-flattened counts may move by 3 percent, so the two agree within 10 percent."""
+of commits 9127ba8, 7e349fd and 8cddf46 and of six copies of 8cddf46 with a
+MAC port or a pool edited (a signal renamed, a reset value, the XOFF and XON
+levels, the exception-log depth) gave every instance that was not edited the
+same LUT4, CCU2C, LUT RAM, flip-flop and block RAM counts, so the instance
+tolerance is 0 and a changed count means a changed unit. The sum of the
+separate netlists exceeds the flattened netlist by 5.3 percent in LUT4, 2.2
+percent in flip-flops and 0.2 percent in CCU2C at 8cddf46, because nothing is
+optimized across a unit boundary there, and the flattened counts may move by
+3 percent, so the two agree within 10 percent."""
 CELL_TYPES = ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD")
 EXACT_TYPES = ("TRELLIS_DPR16X4", "DP16KD")
 
