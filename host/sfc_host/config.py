@@ -453,12 +453,20 @@ def _sweep_results(config):
         path = sweep_path(config.path, port)
         if port in config.rx_delays or not os.path.exists(path):
             continue
-        kept = Config(path)
-        _read(kept, path, hashlib.sha256(), [])
-        if set(kept.rx_delays) != {port} or kept.flows or kept.rules:
+        # A swept center may lie outside the taps allowed for a delay given by
+        # hand, so the kept line is read with the whole range of the delay line.
+        with open(path, encoding="utf-8") as stream:
+            lines = [raw.split("#", 1)[0].split() for raw in stream]
+        lines = [words for words in lines if words]
+        expected = [f"port={port}", "taps="]
+        if (len(lines) != 1 or len(lines[0]) != 3 or lines[0][0] != "rx_delay"
+                or lines[0][1] != expected[0] or not lines[0][2].startswith(expected[1])):
             raise ConfigError(f"{path}: expected one rx_delay line for port {port}")
-        config.swept[port] = kept.rx_delays[port]
-        config.notes.append(f"port {port}: RX_DELAY {kept.rx_delays[port]} from {path}")
+        text = lines[0][2][len(expected[1]):]
+        if not text.isdigit() or int(text) > 127:
+            raise ConfigError(f"{path}: taps={text} is not a tap of the delay line (0 to 127)")
+        config.swept[port] = int(text)
+        config.notes.append(f"port {port}: RX_DELAY {config.swept[port]} from {path}")
 
 
 def _read(config, path, digest, stack):
