@@ -496,3 +496,66 @@ The reset net of the port is placed far from its loads on this seed. No change h
 made for it yet; a local copy of that reset beside the RX FIFO, as the core resets have
 (Specification, section 2.2), is the likely fix. eth1_rxc also fell to 126.33 MHz on
 seed 4. The release runs of the third release are still to be made.
+
+14 Run 17: a local copy of the RX power-on reset
+================================================
+
+Run 16 showed the power-on reset of RX port 1 reaching 432 flops through one inverter
+from the reset controller. Commit 7fe1cfb gave each MAC port a local copy of that reset
+(``reset_retime u_por_local``) and took the reset off the statistics snapshot registers,
+which the register-bus side reads only after the source has loaded them, so the copy
+drives 237 flops. Run 17 is ``make full`` on a clean checkout of that commit. Seeds 2 and
+3 finished and both missed eth1_rxc, so seeds 1 and 4 were stopped during routing.
+
+=====  ========  =======  ========  =============  =======
+Seed   clk_core  clk_sys  eth0_rxc  eth1_rxc       usb_clk
+=====  ========  =======  ========  =============  =======
+2      70.59     125.23   154.99    108.17 (fail)  131.10
+3      72.11     142.03   144.63    121.08 (fail)  119.39
+=====  ========  =======  ========  =============  =======
+
+Both misses are one path from the copy through its inverter to the ``core_closing``
+synchronizer beside the RX FIFO's write side:
+
+::
+
+    clk-to-q  0.40  0.40 Source u_reset.g_rx_power[1].u_por_rx.stage1_..._TRELLIS_FF_LSR.Q
+    routing   4.34  4.74 Net ..._TRELLIS_FF_LSR_Q (113,27) -> (19,20)
+    logic     0.18  4.92 Source ..._TRELLIS_FF_LSR_Q_LUT4_D.F
+    routing   4.04  8.96 Net ..._TRELLIS_FF_LSR_Q_LUT4_D_Z (19,20) -> (104,31)
+    setup     0.29  9.24 Source g_mac[1].u_mac.u_rx_fifo.full_LUT4_B_C_TRELLIS_FF_Q.LSR
+
+On seed 2 the 192 counter flops of the copy lie at columns 12 to 23, beside the pins,
+while the two ``core_closing`` flops lie at column 104 beside the FIFO, and the copy itself
+was placed at column 113. The inverter follows the counters, so the path crosses the die
+twice. Commit baa0abf resets the ``core_closing`` synchronizer with the FIFO's own write
+reset ``rst_rx_n``, which already reaches that side, so every load of the copy lies beside
+the pins. The synchronizer then also starts closed after an RX domain reset, which the
+write port already is in that reset. The MAC unit bench and the top-level CI cases were
+run on each commit (section 15).
+
+15 Run 18: the RTL of release 3.0
+=================================
+
+Run 18 is ``make full`` with an empty HOME on a clean checkout of commit baa0abf, whose
+RTL is that of release 3.0. It took 82 minutes on a machine shared with other runs.
+``tools/report.py`` gives "Committed seed 2: pass; other seeds passing: 1, 3, 4", with
+112 crossings and none failing on each seed. Seed 2 packs 44,344 TRELLIS_COMB, 28,664
+flip-flops, 134 DP16KD and 169 I/O.
+
+=====  ========  =======  ========  ========  =======  ==========  ========
+Seed   clk_core  clk_sys  eth0_rxc  eth1_rxc  usb_clk  Hold, skew  Routing
+=====  ========  =======  ========  ========  =======  ==========  ========
+1      73.42     136.31   158.70    145.26    107.49   0.009 ns    27.8 min
+2      67.26     138.06   160.21    136.33    115.30   0.006 ns    25.2 min
+3      70.94     128.70   141.78    145.96    114.82   0.006 ns    28.0 min
+4      71.73     135.28   150.29    146.56    126.18   0.006 ns    55.3 min
+=====  ========  =======  ========  ========  =======  ==========  ========
+
+The RX power-on reset no longer appears among the worst paths of either RX clock. The
+worst eth1_rxc path of seed 2 now runs from the ``payload`` flag of the RX MAC into its
+word room flag (0.665 ns of slack, 5.86 ns of routing), and the worst clk_core path from
+``tx_ready`` of MAC 0 into the ``committed`` count of the packet-buffer manager (5.132 ns
+of slack, 34 levels, 10.03 ns of routing), as in run 15. clk_core keeps a third of margin
+on every seed, the committed seed by 0.56 MHz. The worst hold slack with the skew
+allowance is 0.006 ns, on a reorder-point pipeline register of clk_core.
