@@ -364,10 +364,23 @@ class ShortControl:
         return self.board.command(" ".join(words))
 
 
+class BoardControl:
+    """The test's control client of a board, kept open when a session closes."""
+
+    def __init__(self, board):
+        self.board = board
+
+    def command(self, text, *args, **kwargs):
+        return self.board.command(text, *args, **kwargs)
+
+    def close(self):
+        pass
+
+
 def open_session(board):
     transport = support.module("transport").SimTransport("127.0.0.1", board.port)
     session = support.module("session").Session(transport)
-    session.control = board
+    session.control = BoardControl(board)
     return session
 
 
