@@ -309,7 +309,8 @@ def flow_frame(flow, sequence, size=64):
         source, destination = _get(flow, "src"), _get(flow, "dst")
         source_ip, _, source_port = source.partition(":")
         destination_ip, _, destination_port = destination.partition(":")
-        protocol = {"tcp": 6, "udp": 17, "icmp": 1}.get(kind, 253)
+        # option and fragment frames are keyed as TCP, as the configuration computes them
+        protocol = {"udp": 17, "icmp": 1}.get(kind, 6)
         payload = struct.pack(">I", sequence)
         if kind == "tcp":
             layer4 = struct.pack(">HHIIBBHHH", int(source_port), int(destination_port), sequence,
