@@ -800,8 +800,13 @@ def arm(session, config, config_path=None, reset=False, start_traffic=None, stat
     return record
 
 
-def source_traffic(config, pcap_paths):
+def source_traffic(config, pcap_paths, control=None):
     """Start of the traffic by the source command of the configuration, one file a port."""
+    if control is not None:
+        def queue():
+            for port, path in enumerate(pcap_paths):
+                _queue_capture(control, port, path)
+        return queue
     command = getattr(config, "source", None)
     if not command:
         raise ConfigError("the configuration has no source line to start the traffic")
@@ -1000,6 +1005,12 @@ def stated_pcap(path, statement, folder):
     return copy, unit, "fcs"
 
 
+def _queue_capture(control, port, path):
+    answer = control.command(f"rx {port} {os.path.abspath(path)}")
+    if not answer.startswith("ok"):
+        raise CheckFailed(f"rx {port} {path}: {answer}")
+
+
 def replay(session, control, config, config_path, pcap_paths, done_deadline=5_000_000,
            pcap_fcs=None, folder="."):
     """Simulation side of a comparison, with the rx command in place of the source."""
@@ -1133,7 +1144,9 @@ def run_command(session, args, out=sys.stdout):
             if len(positional) != (3 if reset else 1):
                 raise ValueError("trace arm FILE [--reset P0 P1]")
             config = _load_config(positional[0])
-            traffic = source_traffic(config, positional[1:]) if reset else None
+            # the simulated board is its own source, as in the bring-up
+            control = _simulation_control(session) if "Sim" in type(session.transport).__name__ else None
+            traffic = source_traffic(config, positional[1:], control) if reset else None
             record = arm(session, config, positional[0], reset=reset, start_traffic=traffic)
             print(f"armed, start {record['start']}", file=out)
             return 0
