@@ -1,0 +1,511 @@
+.. ============================================================================
+.. bringup.rst
+.. Lab bring-up guide of the prototype
+.. ============================================================================
+
+=====================================================
+Service-Chaining Sequencer Prototype Bring-Up Guide
+=====================================================
+
+The prototype is one LFE5U-85F-8BG554 with two RGMII PHYs, two SDR SDRAMs and a
+synchronous FIFO bridge to USB. The host reaches the register bus and the event trace
+through the bridge with the lab kit of the Lab Kit Specification, which holds the host
+package ``sfc_host``, its configuration file and the simulated board. This guide takes a
+lab engineer from power-on to a trace of the first traffic, the comparison of a capture
+with a simulation of the same traffic, and the replay of a mismatch in the top-level
+testbench.
+
+The kit has run only against the simulated board. No step of this guide has run on a
+board, and every reading below is that of the simulated board. Where the board must read
+otherwise, the text gives the board's value from the specifications. The times are those
+of the simulated board on a shared 15-core machine.
+
+-----------------
+1 Setup
+-----------------
+
+1.1 Connections
+~~~~~~~~~~~~~~~
+
+On the board the host PC is connected to the USB bridge. Each Ethernet port is connected
+to a link partner that acts as the traffic source, and one capture device taps both ports
+with nanosecond timestamps and the FCS kept (Lab Kit Specification, section 6.3). The
+source is driven by a command that the configuration file names (section 1.5).
+
+The simulated board needs no connection. It is a Verilator build of the whole design with
+models of the PHYs, SDRAMs and USB FIFO, and it serves the FIFO stream on a data port and
+a text control port over TCP on 127.0.0.1 (Lab Kit Specification, section 1.2). The
+control port is the traffic source of the simulated board. It takes one client at a time,
+so no other tool may hold it while a host command runs.
+
+1.2 Tools and build
+~~~~~~~~~~~~~~~~~~~
+
+The host needs Python 3.11 or later and nothing outside its standard library. The
+simulated board needs Verilator, g++ and make. It is built from the top of a checkout as
+below, in a few minutes, and written to ``build/tb/board/sfc_board``.
+
+.. code-block:: text
+
+   make -C tests/top board JOBS=4
+
+The bitstream is written by ``make full`` to ``build/pnr/seedS/sfc_top.bit``, where S is
+the committed seed of ``flow/seed``, and the same target reports the timing of every
+clock. No bitstream is committed, and the kit has no programming step. The FPGA is loaded
+through its JTAG port with the lab's own programmer.
+
+1.3 Simulated board
+~~~~~~~~~~~~~~~~~~~
+
+Every command of this guide runs in ``build/lab``, which git ignores, so the folder holds
+the configuration, captures and traces of the session. The board runs in a terminal of
+its own and is started as below.
+
+.. code-block:: text
+
+   mkdir -p build/lab
+   cd build/lab
+   ../tb/board/sfc_board --rx-tap-step 46 --rx-corner nominal
+
+It prints ``sfc_board listening data 7601 control 7602 rx corner nominal tap step 46 ps``
+and runs until it is stopped with Ctrl-C. The egress frames of both ports are written to
+``egress0.pcap`` and ``egress1.pcap`` in the current folder. The options are listed below.
+
+=======================  ==============================================================
+Option                   Use
+=======================  ==============================================================
+``--rx-tap-step 46``     step of the RX delay line in ps, 25 or 46
+``--rx-corner nominal``  receive-eye corner, ``late``, ``nominal`` or ``early``
+                         (Specification, section 10.2)
+``--port N``             data port N and control port N + 1, 7601 by default
+``--egress DIR``         folder of the egress files
+=======================  ==============================================================
+
+The board starts from power-on and runs the design's own initialization before it reports
+ready. It runs about 900 clk_core cycles a wall second, about 55,000 times slower than the
+board, so a step that takes milliseconds on the board takes minutes here.
+
+1.4 Host package
+~~~~~~~~~~~~~~~~
+
+The package is used from the checkout without installation. In the terminal of the host
+commands the path is set once, as below.
+
+.. code-block:: text
+
+   cd build/lab
+   export PYTHONPATH=$(realpath ../../host)
+
+Every command is then ``python3 -m sfc_host [--sim HOST:PORT | --ftdi DEVICE] COMMAND``.
+The simulated board at 127.0.0.1:7601 is the default. The board is reached with ``--ftdi``
+and a libftdi device string, such as ``--ftdi i:0x0403:0x6014``, which needs the ``ftdi1``
+Python binding. The commands are those of the Lab Kit Specification, section 10.1. Exit
+status 0 is a pass, 1 a failed check, 2 a command that could not run and 3 a comparison
+that is incomplete or approximate.
+
+1.5 Configuration file
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration is a text file whose lines are those of the Lab Kit Specification,
+section 5. The file below is the one this guide uses, written to ``build/lab/lab.cfg``. It
+takes the flows and rules of the top-level cases from ``tests/cases/top_flows.inc``, to
+which the committed captures ``board_mixed_p0.pcap`` and ``board_mixed_p1.pcap`` belong,
+and it makes pool 2 hang on flow ``b0`` at its second pass, so that the exception logs
+fill.
+
+.. code-block:: text
+
+   phy port=0 address=1 id=0x0141:0x0DD1 settle_us=100
+   phy port=1 address=3 id=0x0141:0x0DD1 settle_us=100
+   sweep frames=8 bytes=64
+
+   include ../../tests/cases/top_flows.inc
+   rule pool=2 profile=1 dport=11 hang=1
+   timeout_limit pool=* value=200
+
+   trace enable=0x01F0 pre=0 post=4095 mode=1
+   trigger 1 unit=4
+
+The first three lines suit the simulated board. Its PHY model answers MDIO as soon as its
+reset ends, so the PHY settle time is 100 us, and eight frames a tap keep the receive sweep
+of one port near ten minutes. On the board ``settle_us`` is left out, which gives the
+10 ms that a PHY needs, and ``sweep`` takes its default of 1,000 frames. The board also
+needs a ``source`` line naming the command of the lab's traffic source, which the host runs
+as ``COMMAND frames P N B`` and ``COMMAND pcap P FILE`` and which must return once the
+frames have left. The simulated board needs none, because the host queues the frames on
+its control port.
+
+The last two lines hold the capture setup that a capture from a core reset writes (Lab
+Kit Specification, section 7.1). Every capture first verifies the configuration, and with
+any other setup in the file the verify of the next capture fails on TRIG_VALUE1,
+TRIG_MASK1 and EVENT_ENABLE, which the last capture left changed.
+
+With a timeout limit of 200 cycles no rule of the file answers late, since the slowest
+(20 cycles of service and 63 of jitter) is done by cycle 86. The hanging packets of ``b0``
+therefore time out at pool 2 and leave as skips.
+
+-----------------
+2 Bring-up
+-----------------
+
+2.1 Steps 1 to 6
+~~~~~~~~~~~~~~~~
+
+Bring-up follows the steps of the Lab Kit Specification, section 9.1, which gives the rule
+of every reading and what its failure means. ``bringup`` stops at the first step that
+fails and names the reading. The first six steps need no traffic and run as one command,
+in about 3 minutes, most of it the refresh count of step 3.
+
+.. code-block:: text
+
+   python3 -m sfc_host bringup lab.cfg --steps 1-6
+
+The readings of the simulated board are listed below, with what to check first when a
+step fails.
+
+====  ========  =====================================================  ======================================
+Step  Name      Reading on the simulated board                         On a failure, check first
+====  ========  =====================================================  ======================================
+1     identify  ``ID 0x5fc00001, cycles 15288 to 16892``               USB cable, bitstream loaded, FTDI
+                                                                       device string
+2     status    ``STATUS 0x00000006``, pll_lock and core_ready with    the clock of the domain still in reset
+                no domain in reset
+3     clocks    ``REFRESHES0 0.002598 a cycle``                        oscillator and PLL
+4     SDRAM     ``PB_STATUS 0xF, FREE_COUNT 2047, READ_WINDOW0 0 to    SDRAM read timing (Specification,
+                127, READ_WINDOW1 0 to 127``                           section 10.4)
+5     PHY       ``port 0 PHY 1 id 0x0141:0x0dd1, port 1 PHY 3 id       ``address`` and ``id`` of the ``phy``
+                0x0141:0x0dd1``                                        lines, PHY reset, MDC and MDIO
+6     link      ``both links up``                                      cable, link partner, auto-negotiation
+====  ========  =====================================================  ======================================
+
+Two readings differ on the board. Step 3 also prints the cycles a wall second, which must
+be 50 million within 0.1 percent. In step 4 the SDRAM model of the simulated board applies
+the read delay itself, so every tap passes and the window is 0 to 127. On the board the
+window is that of the fitted part, 86 to 111 taps at 25 ps or 47 to 60 at 46 ps on the
+assumed figures of the Specification, section 10.4, and READ_DELAY lies at its center.
+
+2.2 Receive sweep
+~~~~~~~~~~~~~~~~~
+
+Step 7 sweeps the RGMII receive delay of each port and sets RX_DELAY to the center of the
+widest passing run of taps (Lab Kit Specification, section 9.2). On the simulated board
+each port is swept alone with the step and corner that the board was started with, so that
+the sweep judges the run against the window of that step and corner in the Specification,
+section 10.2.
+
+.. code-block:: text
+
+   python3 -m sfc_host sweep 0 lab.cfg --step 46 --corner nominal
+   python3 -m sfc_host sweep 1 lab.cfg --step 46 --corner nominal
+
+Each command takes about 9 minutes, prints one line a tap and ends with the result, as in
+the lines below.
+
+.. code-block:: text
+
+   tap  59 pass good=8
+   tap  60 fail good=0 rx_fcs_errors=4 rx_aborts=2
+   tap  71 fail good=0
+   port 0: window taps 0 to 59, 60 taps (1500 ps at 25 ps, 2760 ps at 46 ps), RX_DELAY set to 29, refusal limit 59 taps
+
+Taps 0 to 59 receive every frame. Taps 60 to 70 lose frames to FCS errors and aborts, and
+from tap 71 on no frame starts, because the capture has shifted by a nibble. The result is
+kept as ``rx_delay port=P taps=29`` in ``sweep_P.conf`` beside ``lab.cfg``, and the next
+configuration writes it.
+
+On the board neither the step nor the corner can be read, so the sweep runs as
+``bringup lab.cfg --steps 7``. It sweeps both ports against a refusal limit of 39 taps,
+the narrowest window of the table, and prints the run width at both step readings. A
+refusal exits with status 1 and restores RX_DELAY. A source that sent fewer frames than
+asked points at the source command, no passing tap at the PHY or its clock, and a run
+below the limit at the receive timing of the board.
+
+2.3 Configuration
+~~~~~~~~~~~~~~~~~
+
+Step 8 writes the whole configuration and reads every value back (Lab Kit Specification,
+section 5.4). It is run as a command of its own, whose progress lines show.
+
+.. code-block:: text
+
+   python3 -m sfc_host configure lab.cfg
+
+The command first names each delay it takes from a sweep, as ``port 0: RX_DELAY 29 from
+.../sweep_0.conf``, prints a line for each group it writes and reads back, and ends with
+``lab.cfg: written and read back``. The 4,096 flow entries make up most of its 32,900
+accesses, so it takes about 13 minutes on the simulated board, against about 20 ms of
+bridge time on the board. A difference fails the command and names each register with the
+value written and the value read. ``configure lab.cfg --verify`` reads back alone.
+
+2.4 First traffic
+~~~~~~~~~~~~~~~~~
+
+Step 9 writes eight frames of each flow of the file into one pcap file a port, sends them
+through the source and checks the counters. It takes about 5 minutes.
+
+.. code-block:: text
+
+   python3 -m sfc_host bringup lab.cfg --steps 9
+
+The step passes with ``40 + 40 frames, 80 issued, 72 sent, 8 skips``. The ten flows give
+40 frames a port, and the eight frames of ``b0`` time out at pool 2 and leave as skips. A
+counter that falls short names the unit where the frames stopped. Note that the step waits
+up to 5,000,000 cycles (0.1 s of device time) for the egress to account for every issued
+frame before it judges, which is more than an hour on the simulated board. A step 9 that
+runs beyond 10 minutes there has failed, and a dump (section 2.5) from a second terminal
+after stopping it with Ctrl-C shows which counter fell short.
+
+2.5 Counter dumps and exception logs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dump prints every readable register that has no read effect, between two cycle
+readings, one line a register with its address, name and value. With ``--every C
+--count N`` it dumps N times C clk_core cycles apart and prints from the second dump on the
+difference of each register and its rate a second.
+
+.. code-block:: text
+
+   python3 -m sfc_host dump > dump0.txt
+   python3 -m sfc_host dump --every 100000 --count 2 > rates.txt
+
+The single dump takes a few seconds and the pair about 2 minutes. After the first traffic
+the dump holds the lines below, among others.
+
+.. code-block:: text
+
+   0x5010  FLOWTABLE.ISSUED             0x00000050
+   0x6828  POOL2.TIMEOUTS               0x00000008
+   0x7410  REORDER1.EXCEPTIONS          0x00000008
+   0x8010  EGRESS.SKIPS                 0x00000008
+
+With no traffic, the rates of the second dump show only the clocks, CYCLE_LO at 50,002,850
+a second and REFRESHES0 and REFRESHES1 at 130,151 a second, one refresh in 384 cycles.
+
+The exception logs of the four pools are drained by ``exclog``, which prints one record a
+line and the count that each pool lost (Lab Kit Specification, section 8).
+
+.. code-block:: text
+
+   python3 -m sfc_host exclog
+
+After the first traffic it prints the eight timeouts of ``b0`` at its second pass (pass
+index 1) and no loss, as below. A pool log holds 16 records, and a full log counts the rest
+in EXC_LOG_LOST.
+
+.. code-block:: text
+
+   pool2 number=0 flow=0xb16 seq=0 tag=3 pass=1 slot=2 timestamp=48973
+   lost pool0=0 pool1=0 pool2=0 pool3=0
+
+2.6 Trace of the first traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Step 10 sends the first traffic again, captured from a core reset as in section 3.1, and
+checks that every frame of a configured flow gave an ``issue`` word and that no event was
+lost.
+
+.. code-block:: text
+
+   python3 -m sfc_host bringup lab.cfg --steps 10
+
+The step takes about 9 minutes, most of it the read-back of the configuration before the
+arm, and passes with ``994 words from core_reset, 80 issues, no lost events``. Lost events
+call for fewer units in EVENT_ENABLE, and an issue count below the frames sent points at
+the first traffic of section 2.4.
+
+-----------------------------
+3 Capture and comparison
+-----------------------------
+
+3.1 Capture from a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A capture that is compared with a simulation starts at a core reset (Lab Kit
+Specification, section 7.1). The comparison keys every packet by its flow index and
+sequence number, and sequence numbers count from the last core reset, in the lab and in
+the simulation alike. Only a core reset with both ports idle gives the two sides the same
+keys. A capture that a trigger starts in the middle of traffic has keys from, say,
+sequence 4,812 on, against 0 in the simulation, and the two share no key.
+
+The host therefore verifies the configuration, resets the core, arms a capture that fires
+on the first ingress word and only then starts the traffic. It refuses with exit status 2
+when a MAC counted a frame between the reset and the arm, because that frame would be
+missing from the capture files. The link partner must stay silent until the source starts.
+
+3.2 Lab capture
+~~~~~~~~~~~~~~~
+
+The capture of this guide sends the two committed captures of mixed frame sizes through
+the source. The arm reads the whole configuration back first, and the read waits for the
+capture to stop growing, so each command takes about 6 minutes on the simulated board.
+
+.. code-block:: text
+
+   python3 -m sfc_host trace arm lab.cfg --reset ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap
+   python3 -m sfc_host trace read lab.trace
+
+The arm prints ``armed, start core_reset``, and the read ``lab.trace: 1575 words, status
+0x06270019, lost_events 0``. The arm leaves ``sfc_trace_arm.json`` in the current folder,
+from which the read takes the start and the configuration, so both run in the same folder.
+The decoded trace begins with its header (Lab Kit Specification, section 7.2).
+
+.. code-block:: text
+
+   # sfc-trace 1
+   # source lab sim:127.0.0.1:7601 id=0x5fc00001
+   # start core_reset
+   # capture count=1575 trigger_index=0 status=0x06270019 lost_events=0 trace_lost_ingress=0 trace_lost_flowtable=0
+   # config lab.cfg 2abe7cb0d05645f76e8abb71f57c7af4e7d4ff0e92875501584e47bb1a87c2d6
+   0000 000007352 u4 0x10 in0.accept flow=0x869 t1 fire w=104869000000001cb8
+
+On the board the source sends the same files, and the files given to the simulation in
+section 3.3 are those of the capture device for the same run, since they hold what
+actually reached the ports.
+
+3.3 Simulation of the same traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``trace replay`` makes the simulation side on the simulated board. It writes the whole
+configuration, runs the procedure of section 3.1 and queues each file on the control port
+in place of the source. It writes everything it relies on, so it can run on the board of
+the bring-up, and it takes about 24 minutes.
+
+.. code-block:: text
+
+   python3 -m sfc_host trace replay lab.cfg ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --out sim.trace
+
+It prints ``sim.trace: 1575 words, status 0x06270019``. The header of a simulation trace
+also names each capture file with its SHA-256, timestamp unit and FCS form, as ``# pcap 0
+board_mixed_p0.pcap afc4d30a... ns fcs``. A file whose link-type word lacks the FCS bits
+needs the statement ``--pcap-fcs yes`` or ``--pcap-fcs no`` (Lab Kit Specification,
+section 6.1). The committed captures carry the bits.
+
+3.4 Comparison
+~~~~~~~~~~~~~~
+
+The two traces are compared by ``trace compare``, which needs no board. The committed
+captures were taken by one device and start before their traffic, which the engineer
+states, since the files cannot show it (Lab Kit Specification, section 6.3).
+
+.. code-block:: text
+
+   python3 -m sfc_host trace compare lab.trace sim.trace --pcap-device one --pcap-from-start yes
+
+The result below is a complete and exact match, exit status 0.
+
+.. code-block:: text
+
+   keys compared 120, beyond the window 0, unfinished 0, on jittered rules 0
+   result match
+
+Without the two statements the same traces give ``result match (approximate)`` and exit
+status 3, with a line for each missing statement. The items compared and the rules for
+keys beyond the window and on jittered rules are those of the Lab Kit Specification,
+section 7.3. Status 1 lists each mismatch with its key, item, lab value and simulation
+value.
+
+-----------------------------
+4 Mismatch
+-----------------------------
+
+4.1 Reading a mismatch
+~~~~~~~~~~~~~~~~~~~~~~
+
+A mismatch means that the lab and the simulation treated a packet differently. The headers
+of both traces are read before the packets. The ``# config`` lines must give the same
+SHA-256, and the ``# pcap`` lines of the simulation must name the capture files of the lab
+run. A configuration that differs is the commonest cause, and it explains the mismatch by
+itself.
+
+The simulated board gives the same trace on both sides, so the mismatch below was made on
+purpose. The simulation ran with ``changed.cfg``, which differs from ``lab.cfg`` in one
+rule, a drop in pool 1 for flow ``b3`` (profile 4, destination nibble 5).
+
+.. code-block:: text
+
+   include lab.cfg
+   rule pool=1 profile=4 dport=5 verdict=drop
+
+.. code-block:: text
+
+   python3 -m sfc_host trace replay changed.cfg ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --out changed.trace
+   python3 -m sfc_host trace compare lab.trace changed.trace --pcap-device one --pcap-from-start yes
+
+The replay takes about 20 minutes. The comparison exits with status 1 and lists two
+mismatches for each of the 15 packets of ``b3``, which pool 1 drops at the third pass, as
+in the lines below. The ``# config`` line of ``changed.trace`` names ``changed.cfg`` with
+another SHA-256, which accounts for them.
+
+.. code-block:: text
+
+   mismatch: flow=0x845 seq=0 rp2: lab release, sim skip_drop
+   mismatch: flow=0x845 seq=0 egress: lab queue0, sim skip
+   result mismatch
+
+4.2 Replay in the top-level testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the configurations agree, the capture is replayed in the top-level testbench, whose
+reference model predicts every egress frame (Lab Kit Specification, section 6.2, and
+Verification, section 2.10). The committed case ``top_ci_replay`` is an example. A pass
+shows that the design and the model agree on that traffic and configuration, so a lab
+trace that differs from the simulation points at the board. A failure names the frame and
+the counter at which the design leaves the model.
+
+The testbench of the model view is built once from the top of the checkout, in a few
+minutes.
+
+.. code-block:: text
+
+   make -C tests/top $PWD/build/tb/model/sfc_tb JOBS=4
+
+A case takes the flow, rule, ``lfsr`` and ``timeout_limit`` lines of the configuration,
+which have the same form there, and a ``replay`` line for each capture file (Verification,
+section 3). The other lines of a configuration have no place in a case. The traffic window
+must cover the longest capture, 301 us here. The case below is written to
+``build/lab/lab_replay.txt``.
+
+.. code-block:: text
+
+   name            lab_replay
+   seed            1
+   traffic_time    320us
+   drain_time      200us
+   time_limit      2ms
+   include         ../../tests/cases/top_flows.inc
+   rule pool=2 profile=1 dport=11 hang=1
+   timeout_limit pool=* value=200
+   replay port=0 file=../../tests/cases/board_mixed_p0.pcap start=4us
+   replay port=1 file=../../tests/cases/board_mixed_p1.pcap start=4us
+   trace_offload on
+
+It runs from ``build/lab`` as below, in under a minute. The trace words go to
+``lab_replay.log``, the egress frames to ``lab_replay.egress0.pcap`` and
+``lab_replay.egress1.pcap`` and the cycle trace of ``sfc_core`` to ``lab_replay.core``.
+
+.. code-block:: text
+
+   ../tb/model/sfc_tb --case lab_replay.txt --trace-log lab_replay.log --egress-prefix lab_replay. +core_trace=lab_replay.core
+
+The run ends with the lines below. The 15 frames dropped as predicted are those of
+``b0``, which time out at pool 2.
+
+.. code-block:: text
+
+   frames out      105 of 105 expected (excused 0, missing 0, dropped as predicted 15)
+   pool 2 timeout  15 timeouts, 0 late answers, log holds 15, 0 not logged, 0 records read
+   PASS lab_replay (0 errors)
+
+The key of a mismatch is then followed through both files. The testbench log gives one
+line a trace word with its code, unit, flow and sequence number, and its events for a key
+must be those of the lab trace in the same order.
+
+.. code-block:: text
+
+   grep "flow 845 .*seq     3 " lab_replay.log
+   grep "flow=0x845 .*seq=3 " lab.trace
+
+Both give the 14 events of ``b3`` sequence 3 from ``issue`` (code 0x20) through the four
+pool passes and reorder releases (0x34 to 0x37) to ``eg0.queue`` (0x50), 192 cycles
+apart in both. The cycle trace of ``sfc_core`` then shows the cycles around the first
+event at which the two differ.
