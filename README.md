@@ -57,7 +57,7 @@ steps.
 | top | `top` | the top-level testbench on the CI cases in both cell views, with the cycle traces of `sfc_core` compared |
 | host-test | `host-test` | the lab kit's tests (`tests/host`): the host package against a stand-in of the FTDI library, and over the simulated board (`make -C tests/top board`) the register-map test, sessions after a cut command, a short bring-up, a capture replay with the trace comparison, and the receive sweep with a link loss and a short source (the refusal limit and stray frames on a stand-in eye) |
 | synth | `synth` | whole-design `synth_ecp5 -nowidelut` |
-| pack | `pack` | `nextpnr-ecp5 --pack-only` with the committed LPF fails a port without a site or on a ball the package lacks, and `tools/pack_check.py` fails any resource used beyond the device's count, block RAM of any unit other than its floor, LUT and flip-flop totals more than 3 percent from theirs, or any unit instance (each MAC, parser, pool and reorder point, the flow table, packet buffer, egress, USB bridge, register bus, trace, crossbar and free merge) whose LUT4, CCU2C or flip-flops are more than 5 percent from its floor or whose LUT RAM or block RAM differs at all, counted in a second synthesis that keeps the units (`make synth-units`, `flow/synth_units.sh`). The floors (`flow/floors.tsv`) are written by `make floors` |
+| pack | `pack` | `nextpnr-ecp5 --pack-only` with the committed LPF fails a port without a site or on a ball the package lacks, and `tools/pack_check.py` fails any resource used beyond the device's count, block RAM of any unit other than its floor, LUT and flip-flop totals more than 3 percent from theirs, or any unit instance (each MAC, parser, pool and reorder point, the flow table, packet buffer, egress, USB bridge, register bus, trace, crossbar and free merge) whose LUT4, CCU2C, LUT RAM, flip-flop or block RAM count differs at all from its floor. Each instance is synthesized alone with its parameters in a Yosys process of its own (`make synth-units`, `flow/synth_units.sh`), and the sum of those netlists must equal the flattened netlist in LUT RAM and block RAM and lie within 10 percent of it in logic (`runs/unit_floors.rst`). The floors (`flow/floors.tsv`) are written by `make floors`, which must follow any change to a unit's source |
 | mutants | `mutants` | after `top` and `pins` have passed on the tree, each planted fault of `tests/mutants.tsv` is built in a copy of the tree and must make its check fail, and a copy that does not build fails the step |
 
 The pack step does not see two ports on one ball or an I/O standard that disagrees with
@@ -74,6 +74,7 @@ Other targets, run outside CI:
 | `make -C tests/top coverage` | line coverage of `rtl/` over the passing CI cases, with a failing case failing the target |
 | `make -C tests/top fourstate` | Icarus four-state check of every output after reset |
 | `make host-sweep` | the receive sweep of both ports at both tap step readings and every corner, six simulated boards side by side, each run within one tap of the window table and a sweep with a link loss and one with a stray frame on each board equal to the plain sweep of their port (`runs/sweep_matrix.rst`) |
+| `make host-test-full` | bring-up steps 1 to 10 of `doc/host.rst` section 9.1 with the whole configuration on one simulated board (about 40 minutes) |
 | `make -C tests/top board` | the simulated board `build/tb/board/sfc_board`, served over a local socket (`doc/host.rst` section 1.2), and `board-smoke`, its own smoke test |
 | `python3 -m sfc_host` (in `host/`) | the lab kit's command line (`doc/host.rst` section 10) |
 
@@ -253,23 +254,23 @@ Each item is open, with its reason.
 20. The USB bridge offers a byte every second usb_clk cycle (at most 30 MB/s out).
 21. Every interface timing figure marked assumed in `doc/specification.rst` section 10
     is unchecked against a fitted part, and nothing has run on hardware.
-22. The lab kit is not complete. Built and in CI: the register-map source and its check,
-    the simulated board, capture replay in the top-level testbench (`top_ci_replay`), the
-    host package with its command line, and the kit's tests of `doc/verification.rst`
-    section 8 (stand-in tests of framing, sessions, repeat rules, configuration, pcap and
-    trace comparison; over the simulated board the register-map test, sessions after a cut
-    into the first instance of each window, one replay with the trace comparison, and
-    bring-up steps 1 to 6 with a receive sweep of port 0 at one step reading and corner).
-    Not built or not run: the bring-up guide and its transcript; the sweep test at both
-    step readings and every corner, with a link loss and a short source, on the board (the
-    pass rule and refusals are shown on a stand-in only); the device-time test; a capture
-    from a core reset through `trace arm --reset`; bring-up steps 7 to 10 in CI; cuts into
-    the other instances of each window; the FTDI transport on hardware (tested against a
-    stand-in of the library only). The simulated board runs about 900 clk_core cycles a
-    wall second, about 55,000 times slower than the board, not the 3,000 of the plan, so
-    a whole configuration of 4,096 flows takes about 15 minutes on it and CI configures
-    only what each test needs. The bring-up test sets the PHY settle time to 100 us,
-    since the PHY model needs none.
+22. The lab kit has run only against the simulated board and stand-ins, never on
+    hardware, and the FTDI transport is tested against a stand-in of the library only.
+    CI runs bring-up steps 1 to 7 and 9, and step 10 inside the capture test, but writes
+    and reads back only the entries that the test's file names (step 8 in part), because
+    a whole configuration of 4,096 flows takes about 15 minutes on the simulated board,
+    which runs about 900 clk_core cycles a wall second, about 55,000 times slower than
+    the board. All ten steps with the whole configuration run in `make host-test-full`
+    (about 40 minutes), and the receive sweep at both step readings and every corner in
+    `make host-sweep`, outside CI. In CI the sweep with a link loss is compared with the
+    window table rather than with a sweep without the loss on the same board, and the
+    refusal limit, repeated stray frames and a link loss seen in LINK_STATUS are shown on
+    a stand-in eye only. A cut TIMEOUT_LIMIT under a hang rule and traffic, a cut RX_DELAY
+    followed by `configure --verify`, and MDIO_CTRL cut after a register-bus reset are not
+    tested. The device-time test allows a factor of two on the idle ratio, because the
+    simulated board slows down while the bridge is busy. The timing of 4,096 flow entries
+    against `doc/host.rst` section 8 is not checked. The bring-up tests set the PHY settle
+    time to 100 us, since the PHY model needs none.
 23. The simulated receive eye has no jitter, duty-cycle error or clock uncertainty, so its
     windows (`doc/specification.rst` section 10.2) are wider than the budget window of the
     same section, and the top-level testbench leaves the SDRAM data lines undelayed
@@ -280,10 +281,9 @@ Each item is open, with its reason.
 25. The register-map test compares TX_PAUSE_FRAMES and SCRATCH as live fields, because the
     ports send PAUSE frames at their own bring-up and every session writes its token to
     SCRATCH, so neither reset value is checked over USB.
-26. The per-instance logic floors of the pack step (5 percent) move with unrelated changes:
-    between the syntheses of commits 9127ba8 and 7e349fd, which differ only in the MAC
-    port's PAUSE handshake, the LUT4 count of the crossbar moved by 6.6 percent and those
-    of the two MACs by 9.7 and -6.3 percent, so the pack step of `.ci/run` on 7e349fd
-    failed and the floors were regenerated from that commit. The tolerance was chosen
-    from a smaller sample and must be set again from the spread of several unrelated
-    changes, or the count taken from a synthesis whose instances do not interact.
+26. The instance floors of the pack step are exact, since each unit instance is now
+    synthesized alone and no untouched instance moved by one cell over nine syntheses of
+    unrelated changes (`runs/unit_floors.rst`). An instance whose outputs its parent
+    stops using keeps its own floor, so such a loss is seen only by the whole-design
+    totals, the unit's block RAM and the 10 percent comparison of the netlists. Another
+    Yosys or yosys-slang build is expected to move every count and need `make floors`.
