@@ -1177,9 +1177,12 @@ def run_command(session, args, out=sys.stdout):
             if len(positional) != (3 if reset else 1):
                 raise ValueError("trace arm FILE [--reset P0 P1]")
             config = _load_config(positional[0])
-            # the simulated board is its own source, as in the bring-up
-            control = _simulation_control(session) if "Sim" in type(session.transport).__name__ else None
-            traffic = source_traffic(config, positional[1:], control) if reset else None
+            traffic = None
+            if reset:
+                # the simulated board is its own source, as in the bring-up
+                simulated = "Sim" in type(session.transport).__name__
+                control = _simulation_control(session) if simulated else None
+                traffic = source_traffic(config, positional[1:], control)
             record = arm(session, config, positional[0], reset=reset, start_traffic=traffic)
             print(f"armed, start {record['start']}", file=out)
             return 0
