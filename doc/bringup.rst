@@ -43,7 +43,7 @@ so no other tool may hold it while a host command runs.
 
 The host needs Python 3.11 or later and nothing outside its standard library. The
 simulated board needs Verilator, g++ and make. It is built from the top of a checkout as
-below, in a few minutes, and written to ``build/tb/board/sfc_board``.
+below, in one to a few minutes, and written to ``build/tb/board/sfc_board``.
 
 .. code-block:: text
 
@@ -154,14 +154,15 @@ therefore time out at pool 2 and leave as skips.
 Bring-up follows the steps of the Lab Kit Specification, section 9.1, which gives the rule
 of every reading and what its failure means. ``bringup`` stops at the first step that
 fails and names the reading. The first six steps need no traffic and run as one command,
-in about 3 minutes, most of it the refresh count of step 3.
+in 2 to 3 minutes, most of it the refresh count of step 3.
 
 .. code-block:: text
 
    python3 -m sfc_host bringup lab.cfg --steps 1-6
 
 The readings of the simulated board are listed below, with what to check first when a
-step fails.
+step fails. The cycle counts of step 1 and the last digits of step 3 depend on when the
+command runs.
 
 ====  ========  =====================================================  ======================================
 Step  Name      Reading on the simulated board                         On a failure, check first
@@ -198,8 +199,9 @@ section 10.2.
    python3 -m sfc_host sweep 0 lab.cfg --step 46 --corner nominal
    python3 -m sfc_host sweep 1 lab.cfg --step 46 --corner nominal
 
-Each command takes about 9 minutes, prints one line a tap and ends with the result, as in
-the lines below.
+Each command takes 7 to 9 minutes, prints one line a tap and ends with the result, as in
+the lines below. The error counts of the failing taps differ from run to run, because the
+model takes a random bit at an edge that meets the setup and hold window.
 
 .. code-block:: text
 
@@ -233,7 +235,7 @@ section 5.4). It is run as a command of its own, whose progress lines show.
 The command first names each delay it takes from a sweep, as ``port 0: RX_DELAY 29 from
 .../sweep_0.conf``, prints a line for each group it writes and reads back, and ends with
 ``lab.cfg: written and read back``. The 4,096 flow entries make up most of its 32,900
-accesses, so it takes about 13 minutes on the simulated board, against about 20 ms of
+accesses, so it takes 11 to 13 minutes on the simulated board, against about 20 ms of
 bridge time on the board. A difference fails the command and names each register with the
 value written and the value read. ``configure lab.cfg --verify`` reads back alone.
 
@@ -252,8 +254,8 @@ The step passes with ``40 + 40 frames, 80 issued, 72 sent, 8 skips``. The ten fl
 counter that falls short names the unit where the frames stopped. Note that the step waits
 up to 5,000,000 cycles (0.1 s of device time) for the egress to account for every issued
 frame before it judges, which is more than an hour on the simulated board. A step 9 that
-runs beyond 10 minutes there has failed, and a dump (section 2.5) from a second terminal
-after stopping it with Ctrl-C shows which counter fell short.
+runs beyond 10 minutes there has failed. It is then stopped with Ctrl-C, and a dump
+(section 2.5) shows which counter fell short.
 
 2.5 Counter dumps and exception logs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,8 +280,9 @@ the dump holds the lines below, among others.
    0x7410  REORDER1.EXCEPTIONS          0x00000008
    0x8010  EGRESS.SKIPS                 0x00000008
 
-With no traffic, the rates of the second dump show only the clocks, CYCLE_LO at 50,002,850
-a second and REFRESHES0 and REFRESHES1 at 130,151 a second, one refresh in 384 cycles.
+With no traffic, the second dump shows only the clocks moving, CYCLE_LO at about 50.00
+million a second and REFRESHES0 and REFRESHES1 at about 130,100 a second, one refresh in
+384 cycles.
 
 The exception logs of the four pools are drained by ``exclog``, which prints one record a
 line and the count that each pool lost (Lab Kit Specification, section 8).
@@ -289,12 +292,13 @@ line and the count that each pool lost (Lab Kit Specification, section 8).
    python3 -m sfc_host exclog
 
 After the first traffic it prints the eight timeouts of ``b0`` at its second pass (pass
-index 1) and no loss, as below. A pool log holds 16 records, and a full log counts the rest
-in EXC_LOG_LOST.
+index 1), sequence numbers 0 to 7, and no loss, as below. The tags and timestamps depend on
+the traffic before. A pool log holds 16 records, and a full log counts the rest in
+EXC_LOG_LOST.
 
 .. code-block:: text
 
-   pool2 number=0 flow=0xb16 seq=0 tag=3 pass=1 slot=2 timestamp=48973
+   pool2 number=0 flow=0xb16 seq=0 tag=451 pass=1 slot=2 timestamp=50781
    lost pool0=0 pool1=0 pool2=0 pool3=0
 
 2.6 Trace of the first traffic
@@ -308,8 +312,8 @@ lost.
 
    python3 -m sfc_host bringup lab.cfg --steps 10
 
-The step takes about 9 minutes, most of it the read-back of the configuration before the
-arm, and passes with ``994 words from core_reset, 80 issues, no lost events``. Lost events
+The step takes about 10 minutes, most of it the read-back of the configuration before the
+arm, and passes with ``1018 words from core_reset, 80 issues, no lost events``. Lost events
 call for fewer units in EVENT_ENABLE, and an issue count below the frames sent points at
 the first traffic of section 2.4.
 
@@ -337,7 +341,7 @@ missing from the capture files. The link partner must stay silent until the sour
 
 The capture of this guide sends the two committed captures of mixed frame sizes through
 the source. The arm reads the whole configuration back first, and the read waits for the
-capture to stop growing, so each command takes about 6 minutes on the simulated board.
+capture to stop growing, so each command takes 6 to 8 minutes on the simulated board.
 
 .. code-block:: text
 
@@ -347,7 +351,9 @@ capture to stop growing, so each command takes about 6 minutes on the simulated 
 The arm prints ``armed, start core_reset``, and the read ``lab.trace: 1575 words, status
 0x06270019, lost_events 0``. The arm leaves ``sfc_trace_arm.json`` in the current folder,
 from which the read takes the start and the configuration, so both run in the same folder.
-The decoded trace begins with its header (Lab Kit Specification, section 7.2).
+The decoded trace begins with its header (Lab Kit Specification, section 7.2). The
+SHA-256 of ``# config`` is that of the file as written, and the times of the words depend
+on the run.
 
 .. code-block:: text
 
@@ -355,8 +361,8 @@ The decoded trace begins with its header (Lab Kit Specification, section 7.2).
    # source lab sim:127.0.0.1:7601 id=0x5fc00001
    # start core_reset
    # capture count=1575 trigger_index=0 status=0x06270019 lost_events=0 trace_lost_ingress=0 trace_lost_flowtable=0
-   # config lab.cfg 2abe7cb0d05645f76e8abb71f57c7af4e7d4ff0e92875501584e47bb1a87c2d6
-   0000 000007352 u4 0x10 in0.accept flow=0x869 t1 fire w=104869000000001cb8
+   # config lab.cfg e47bfe5782b8129eec40958467a3753b5993deefd7beb5fc6b6c14d808ea033e
+   0000 000006863 u4 0x10 in0.accept flow=0x869 t1 fire w=104869000000001acf
 
 On the board the source sends the same files, and the files given to the simulation in
 section 3.3 are those of the capture device for the same run, since they hold what
@@ -431,7 +437,7 @@ rule, a drop in pool 1 for flow ``b3`` (profile 4, destination nibble 5).
    python3 -m sfc_host trace replay changed.cfg ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --out changed.trace
    python3 -m sfc_host trace compare lab.trace changed.trace --pcap-device one --pcap-from-start yes
 
-The replay takes about 20 minutes. The comparison exits with status 1 and lists two
+The replay takes 20 to 25 minutes. The comparison exits with status 1 and lists two
 mismatches for each of the 15 packets of ``b3``, which pool 1 drops at the third pass, as
 in the lines below. The ``# config`` line of ``changed.trace`` names ``changed.cfg`` with
 another SHA-256, which accounts for them.
@@ -452,8 +458,8 @@ shows that the design and the model agree on that traffic and configuration, so 
 trace that differs from the simulation points at the board. A failure names the frame and
 the counter at which the design leaves the model.
 
-The testbench of the model view is built once from the top of the checkout, in a few
-minutes.
+The testbench of the model view is built once from the top of the checkout, in one to a
+few minutes.
 
 .. code-block:: text
 
@@ -479,7 +485,8 @@ must cover the longest capture, 301 us here. The case below is written to
    replay port=1 file=../../tests/cases/board_mixed_p1.pcap start=4us
    trace_offload on
 
-It runs from ``build/lab`` as below, in under a minute. The trace words go to
+It runs from ``build/lab`` as below, in under a minute, while the simulated board may
+keep running. The trace words go to
 ``lab_replay.log``, the egress frames to ``lab_replay.egress0.pcap`` and
 ``lab_replay.egress1.pcap`` and the cycle trace of ``sfc_core`` to ``lab_replay.core``.
 
