@@ -1881,20 +1881,24 @@ its floor, and only the whole-design totals, its block RAM and the 10 % comparis
 see it. The register bus shows the effect, since it counts 511 LUT4 alone while its
 parent leaves 231 of them unused.
 
-The figures of record are those of the synthesis and placement reports of the full-size
-run. The utilization of run 10 is given below next to the requirements' totals. The
-packed counts are those of placement on seed 4.
+The figures of record are those of the synthesis and placement reports of the release
+runs of release 3.0 (commit 472cb64), given below next to the requirements' totals. The
+packed counts are those of placement on the committed seed 2.
 
 ==============  ===================  ==========================  =====================  ======
-Resource        Estimate             Run 10, synthesis           Run 10, packed         Device
+Resource        Estimate             Release 3.0, synthesis      Release 3.0, packed    Device
 ==============  ===================  ==========================  =====================  ======
-LUTs            52,500               29,967 LUT4, 3,747 CCU2C    43,847 (TRELLIS_COMB)  83,640
+LUTs            52,500               30,180 LUT4, 3,865 CCU2C    44,344 (TRELLIS_COMB)  83,640
 LUT RAM         not given            784 (TRELLIS_DPR16X4)       784 (TRELLIS_RAMW)     10,455
-Flip-flops      not given            28,834 (TRELLIS_FF)         28,629 (TRELLIS_FF)    83,640
+Flip-flops      not given            28,869 (TRELLIS_FF)         28,664 (TRELLIS_FF)    83,640
 Block RAM       146                  134 (DP16KD)                134 (DP16KD)           208
 ==============  ===================  ==========================  =====================  ======
 
-The packed count of 43,847 TRELLIS_COMB (52 percent) includes 4,704 cells of LUT RAM,
+The third release adds 497 TRELLIS_COMB and 35 flip-flops to run 10 (43,847 and 28,629)
+with the receive-delay control, the cycle counter and the fixes of the review of release
+2.0. How the difference divides among them was not measured.
+
+The packed count of run 10, 43,847 TRELLIS_COMB (52 percent), includes 4,704 cells of LUT RAM,
 because each TRELLIS_DPR16X4 takes four RAM cells and two write-port cells. The LUT RAM of
 the pools (316 primitives, 1,896 cells) and of the reorder-point input queues (128
 primitives, 768 cells) is the main part. Against release 1.0 (run 6: 39,817 TRELLIS_COMB

@@ -559,3 +559,6 @@ word room flag (0.665 ns of slack, 5.86 ns of routing), and the worst clk_core p
 of slack, 34 levels, 10.03 ns of routing), as in run 15. clk_core keeps a third of margin
 on every seed, the committed seed by 0.56 MHz. The worst hold slack with the skew
 allowance is 0.006 ns, on a reorder-point pipeline register of clk_core.
+
+``floorplan.png`` in this folder now shows the placement of seed 2 of the release runs of
+release 3.0 (commit 472cb64), which is that of run 18.

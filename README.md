@@ -39,12 +39,7 @@ make ci
 `.ci/run` installs the Debian packages it needs and calls exactly this. The steps below
 write separate build folders and run side by side (`CI_JOBS`, 4 by default, and `JOBS`
 within a step), and a failing step fails `make ci` once the others have finished.
-In the release runs of release 2.0 (`runs/release_2.0.rst`), `.ci/run` with an empty HOME
-and a cold build folder took 6.4 minutes on commit f41283a, on a 15-core machine. On main, `.ci/run` with an empty HOME
-on a clean checkout of commit 7e349fd took 21.8 minutes while a place-and-route run shared
-the machine; its pack step failed on the floors, which were then regenerated (known issue
-26), and every other step passed. The lab kit's tests and the unit tests are the longest
-steps.
+In the release runs of release 3.0 (`runs/release_3.0.rst`), `.ci/run` with an empty HOME and a cold build folder took 30.5 minutes on commit 472cb64, on a 15-core machine shared with a four-seed place-and-route run; on commit 5a5a31b, where it failed on floors not yet regenerated and on one host test, both since fixed, it took 19.3 minutes beside the bring-up guide run. The lab kit's board tests (`host-test`, 988 s in the release runs) and the unit tests are the longest steps.
 
 | Step | Make target | What it checks |
 |---|---|---|
@@ -86,87 +81,61 @@ inputs changes (`tools/stage.py`).
 
 ## 2. Status
 
-Release 2.0 is commit f41283a. It adds to release 1.0 (commit f5a9098) the reorder timeout
-with its forced skip, slot abort and exception log, a hang rule for the pool stand-ins,
-and a second trace trigger, on the same clocks and pinout, with the fixes of the findings
-on release 1.0 (`doc/design_review.rst`, section 5). "Release runs" are the runs of
-`runs/release_2.0.rst`, made from a clean checkout of the release commit. `make full` of
-the release commit was made again from a clean checkout as run 12 and gave the same
-figures to the last digit (`runs/full_size`, section 11).
+Release 3.0 is commit 472cb64. It adds to release 2.0 (commit f41283a) the lab bring-up
+kit on the same clocks and pinout: a free-running clk_core cycle counter, the register-map
+source and its generator, the RGMII receive delay as a DELAYF of each port loaded from
+RX_DELAY, the simulated board, capture replay in the top-level testbench, the host package
+`sfc_host` with its command line, the kit's tests and the bring-up guide
+(`doc/bringup.rst`). It carries the fixes of the findings on release 2.0
+(`doc/design_review.rst`, section 7) and of the review of the kit before its code
+(section 8), and a local copy of the RX power-on reset in each MAC port, which run 16 had
+shown missing eth1_rxc. "Release runs" are the runs of `runs/release_3.0.rst`, made from a
+clean checkout of the release commit. Run 18 (`runs/full_size`, section 15) is `make full`
+on commit baa0abf, whose RTL is that of the release.
 
-The third release is under way on main and is not made. Main carries the fixes of the
-findings on release 2.0 (`doc/design_review.rst`, section 7): the packet-buffer read
-data closed before a core reset, a received PAUSE held through a clk_sys reset, no frame
-started by the TX MAC after a core reset, reset and coverage checks that can now fail,
-per-unit floors, a clock skew allowance in the hold check, the RGMII receive delay as a
-DELAYF of each port loaded from RX_DELAY (reset 27 taps, inside the window at both tap
-step readings), and the pool return counters taken out of the clk_core path. It also
-carries the first part of the lab kit (`doc/host.rst`, reviewed before its code, section
-8 of the review): the free-running clk_core cycle counter, the register-map source and
-its generator, the simulated board, capture replay in the top-level testbench, the host
-package `sfc_host` with its command line, and the kit's tests. What the kit still lacks
-is listed in the known issues. "Run 15" is `make full` on a clean checkout of commit
-f1ed2d3, whose RTL is that of main.
-
-In run 15 every seed meets every clock, clk_core at 66.81 to 71.11 MHz, and hold with the
-clock skew allowance too (worst 0.002 ns), but the crossing check finds 38 failing
-crossings on every seed, so `tools/report.py` fails the run. They are the RX delay
-controls, which the check now classifies as delay controls, and the PAUSE quanta of both
-MACs, which commit e2949bb captures in clk_sys again (`runs/full_size`, section 12).
-Run 16 is `make full` on a clean checkout of e2949bb (the RTL of main at this record). At
-the time of this record its seeds 2, 3 and 4 had finished and seed 1 was still routing.
-Seeds 3 and 4 meet every clock (clk_core 69.55 and 71.53 MHz), and the crossing check
-passes on seed 3 (112 crossings, none failing). The committed seed 2 misses eth1_rxc
-(113.02 MHz) on the fan-out of the power-on reset of RX port 1 to the reset inputs of its
-synchronizers and RX FIFO (8.0 ns of routing), with clk_core at 66.91 MHz. Run 16 has no
-`tools/report.py` verdict yet (`runs/full_size`, section 13).
-
-The table below gives the requirements of the first two releases with the figures of
-release 2.0, and the rows of the third release with the figures of main.
+The table below gives the requirements with the figures of release 3.0.
 
 | Requirement | Status | Figure and source |
 |---|---|---|
-| Whole function at full size on the LFE5U-85F-8BG554 | met | release runs, committed seed 2: 43,812 TRELLIS_COMB (4,704 of them LUT RAM), 28,631 flip-flops, 134 of 208 DP16KD, 169 I/O, 1 PLL |
-| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on the committed seed 2 and on seed 1 of release 2.0; seeds 3 and 4 each miss one clock | release runs and run 12: committed seed 2: clk_core 69.35, clk_sys 154.75, eth0_rxc 162.95, eth1_rxc 144.80, usb_clk 106.35 MHz; seed 1 meets every clock (68.40, 153.35, 147.28, 128.17, 108.66 MHz); seed 3 misses clk_sys (118.91 MHz) and seed 4 eth1_rxc (117.33 MHz) (known issue 1); run 13 (a4e0534) and run 15 (main): every seed meets every clock in both; run 15: clk_core 66.81 to 71.11, clk_sys 138.81 to 147.71, eth0_rxc 151.75 to 163.11, eth1_rxc 134.44 to 154.49, usb_clk 98.63 to 112.50 MHz, with 38 crossings failing (known issue 1) |
-| clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds of release 2.0; met on all four seeds of run 15 | release runs: 67.74 to 70.52 MHz; run 13 (a4e0534): 59.85 to 68.15 MHz; run 15 (main): 66.81 to 71.11 MHz (known issue 1) |
-| Hold on every clock | met without clock skew on all four seeds; with the skew allowance of `doc/specification.rst` section 10.1, 4 inputs short on seeds 1, 2 and 4 of release 2.0 | release runs: worst hold slack 0.317 ns over 86,933 register inputs, none below zero, without skew; run 12 with the allowance (0.15 ns in one quadrant of the clock tree, 0.40 ns between quadrants): worst -0.022 ns, the four write inputs of one LUT-RAM cell beside its address flop across a quadrant boundary; run 15: worst 0.002 ns with the allowance, no input below it, on all four seeds (known issue 16) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | release runs: 104 crossings, 0 failing on each seed (`tools/crossings.py`) |
-| Same clocks and pinout as release 1.0 | met | `make pins`: 169 pins, 169 I/O standards and 4 clock frequencies equal release 1.0 (`tools/release_plan.py`) |
+| Whole function at full size on the LFE5U-85F-8BG554 | met | release runs, committed seed 2: 44,344 TRELLIS_COMB, 28,664 flip-flops, 134 of 208 DP16KD, 169 I/O, 1 PLL |
+| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on the committed seed 2 and seeds 1 and 3 | release runs: committed seed 2: clk_core 67.26, clk_sys 138.06, eth0_rxc 160.21, eth1_rxc 136.33, usb_clk 115.30 MHz; seed 1 (73.42, 136.31, 158.70, 145.26, 107.49 MHz) and seed 3 (70.94, 128.70, 141.78, 145.96, 114.82 MHz) meet every clock; seed 4 was still routing when the release record was written (in run 18, on the same netlist, it met every clock) |
+| clk_core a third above 50 MHz (66.7 MHz) | met on every reported seed | release runs: 67.26 to 73.42 MHz; the committed seed by 0.56 MHz |
+| Hold on every clock, with the clock skew allowance | met on seeds 1, 2 and 3 | release runs: worst hold slack 0.006 ns with the allowance of `doc/specification.rst` section 10.1 (0.15 ns within a quadrant of the clock tree, 0.40 ns between quadrants), none below it, over 85,831 register inputs (known issue 16) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 2 and 3 | release runs: 112 crossings, 0 failing on each seed (`tools/crossings.py`) |
+| Same clocks and pinout as release 1.0 | met | release runs, `make pins`: 169 pins, 169 I/O standards and 4 clock frequencies equal release 1.0 (`tools/release_plan.py`) |
 | Every port has its pin and I/O standard | met | `make pins`: 169 pins in 7 banks checked against the Trellis database, the port list and the clock table |
 | Bitstream packs | met | release runs (`ecppack --compress`, seed 2) |
 | Lint | met | release runs: 0 unwaived messages |
-| Self-checking top-level testbench, both cell views, traces compared | met | release runs: 117 passed, 0 failed (39 cases in both views, 39 traces identical) |
-| Unit testbenches in both cell views | met | release runs: 1,924,872 checks passed, 0 failed |
-| 90 percent line coverage of the RTL | met | release runs: 97.7 percent of 3,564 lines over the 39 passing CI runs, every file at 90.2 percent or more (`make -C tests/top coverage`) |
+| Self-checking top-level testbench, both cell views, traces compared | met | release runs: 123 passed, 0 failed (the CI cases in both views, traces identical) |
+| Unit testbenches in both cell views | met | release runs: 1,960,387 checks passed, 0 failed |
+| 90 percent line coverage of the RTL | met | release runs: 97.3 percent of 3,624 lines over the 41 passing CI runs; `rtl/shell/mac_port.sv` at 89.0 percent, every other file at 90.2 percent or more (`make -C tests/top coverage`) |
 | Four-state run: no unknown control output after reset | met | release runs: 33 of 33 outputs defined after reset (`make -C tests/top fourstate`) |
-| Netlist smoke test | met | release runs: `ci_short_stalls` passes on the synthesized netlist (`make -C tests/top netlist`, 38.8 minutes) |
-| Line rate, 64 to 1,518 bytes, four-pass lists | met | release runs: 20 of 20 full-length cases carry the offered load by the rate criterion (64, 65, 69, 73, 128, 256, 512, 1,024 and 1,518 bytes, a mix, a 20 ms case at 64 bytes, wide jitter with up to 10.6 percent of arrivals stored, a fifth of the traffic dropped, pool-reuse lists inside the per-pool bound, and one packet in 32 hung), with backlog growth of at most 0.6 frames, mean slot occupancy of 56.4 to 58.0 cycles a pool (14.4 and 28.7 cycles a pass for reused pools), no loss beyond the dropped and timed-out packets and no XOFF during traffic (`runs/release_2.0.rst`) |
-| Reorder timeout with forced skip, slot abort and exception log, and a second trace trigger | met | release runs: pool unit bench 287,739 and trace unit bench 5,217 checks in both views; 11 top-level cases (hangs on each pass and the last, late answers, the answer in the cycle of the timeout, timeouts in each domain reset and a link loss, the log under traffic, the triggers alone and combined); `full_rate_64_hang` loses exactly its 718 hung frames at line rate |
-| Reorder timeout and protocol model-checked before their RTL | met | the message model with the timeout (four broken-rule variants) ran before the pool RTL was merged; release runs: `make model` passes four runs (2,057,206, 2,171,949, 1,880,955 and 1,005,494 states) and the eleven broken-rule variants fail as they must, in 10.1 minutes |
-| Architecture change reviewed before its RTL | met | `doc/design_review.rst`, section 6 (DR-89 to DR-97), all fixed in the specification before the RTL |
-| Planted bugs caught by CI | met | release runs: 5 of 5 caught, each check passing on the unplanted tree first (`tests/mutants.tsv`: two in `rtl/seq`, one in the LPF, one in the pin-plan source, one in a flow setting) |
-| Each external interface has a timing budget with assumed figures marked | met, margins on assumed figures | `doc/specification.rst` section 10, `runs/io_timing.rst` |
-| CI within about 20 minutes | met on release 2.0 | release runs: `.ci/run` with an empty HOME passed in 6.4 minutes; on main: `.ci/run` on 7e349fd in 21.8 minutes beside a four-seed place-and-route run, every step passing but the pack floors, since regenerated (known issue 26) |
-| Third release: findings on release 2.0 fixed and reviewed | met on main, closed by the release runs, which are not made | `doc/design_review.rst` section 7 (DR-98 to DR-110), each with its covering test or run |
-| Third release: lab kit specified and reviewed before its code | met | `doc/host.rst`; `doc/design_review.rst` section 8 (DR-111 to DR-134, of which DR-111 to DR-115 are the cases raised against the plan) |
-| Third release: kit built and tested on the simulated board in CI | partly met | `.ci/run` on 7e349fd: `host-test` 3 of 3 groups pass in 647 s (62 stand-in tests, the register-map test, sessions after a cut, one replay with its trace comparison, bring-up steps 1 to 6 and one receive sweep); `top_ci_replay` passes in both views (known issue 22) |
-| Third release: bring-up guide followed from a clean checkout | not met | the guide is not written (known issue 22) |
-| Third release: release 3.0 closed from a clean checkout | not met | no release commit; run 15 is the only full run of the final RTL so far (known issue 1) |
+| Netlist smoke test | not met on release 3.0 | the netlist build of the release runs had not finished when the record was written; release 2.0: `ci_short_stalls` passed on the synthesized netlist (`runs/release_2.0.rst`) |
+| Line rate, 64 to 1,518 bytes, four-pass lists | met | release runs: 20 of 20 full-length cases pass (`make -C tests/top full`); the per-case figures of release 2.0 are in `runs/release_2.0.rst` |
+| Reorder timeout with forced skip, slot abort and exception log, and a second trace trigger | met | release 2.0 (`runs/release_2.0.rst`); release runs: the pool and trace unit benches and the 11 top-level timeout and trigger cases pass in both views |
+| Reorder timeout and protocol model-checked before their RTL | met | release runs: `make model` passes four runs (2,057,206, 2,171,949, 1,880,955 and 1,005,494 states) and the eleven broken-rule variants fail as they must |
+| Architecture change reviewed before its RTL | met | `doc/design_review.rst`, sections 6 (DR-89 to DR-97) and 8 (DR-111 to DR-134, the kit) |
+| Planted bugs caught by CI | met | release runs: 5 of 5 caught, each check passing on the unplanted tree first |
+| Each external interface has a timing budget with assumed figures marked | met, margins on assumed figures | `doc/specification.rst` section 10, `runs/io_timing.rst`; the receive-delay window at both tap step readings in section 10.2 |
+| CI within about 20 minutes | not met on the release runs | release runs: `.ci/run` with an empty HOME passed in 30.5 minutes while four place-and-route seeds and the netlist build shared the machine (19.3 minutes on 5a5a31b beside the guide run, a run that failed on floors and one host test since fixed); host-test is the longest step at 988 s |
+| Findings on release 2.0 fixed and reviewed | met | `doc/design_review.rst` section 7 (DR-98 to DR-110), each with its covering test or run, closed by the release runs |
+| Lab kit specified and reviewed before its code | met | `doc/host.rst`; `doc/design_review.rst` section 8 (DR-111 to DR-134, of which DR-111 to DR-115 are the cases raised against the plan) |
+| Lab kit built and tested on the simulated board in CI | met, with the gaps of known issue 22 | release runs: host-test 5 of 5 groups: 62 stand-in tests, the register-map test, 378 cuts into every window instance, replay with the trace comparison, device time, bring-up steps 1 to 7 and 9, a capture from a core reset, and the receive sweep with a link loss and a short source; all ten steps with the whole configuration in `make host-test-full` (2,346 s on 293ce68) |
+| Receive-delay sweep finds the window of each step reading and corner | met on the simulated board | `make host-sweep` on f508d19: 12 of 12 sweeps equal to the window table of `doc/specification.rst` section 10.2, and 6 sweeps with a link loss and 6 with a stray frame equal to the plain ones (`runs/sweep_matrix.rst`) |
+| Bring-up guide followed from a clean checkout | met on 78ee9c4; on the release commit partly followed (to section 3.3) | `runs/bringup_guide.rst`: every command passed from a clean clone of 78ee9c4 in 108 minutes, comparison a complete match, a planted mismatch found and replayed (`lab_replay`, 105 of 105 frames); `runs/release_3.0.rst` section 3: on the release code to the simulation of section 3.3 in 75 minutes, with ten deviations of readings |
+| Release 3.0 closed from a clean checkout | partly met | `runs/release_3.0.rst`: `.ci/run`, three of four seeds of `make full`, the full-length cases, coverage, the four-state run and `make model` pass on 472cb64; seed 4 and the netlist smoke test had not finished, and the guide was followed on the release code only to its section 3.3 (known issues 1 and 27) |
 
 ## 3. Known issues
 
 Each item is open, with its reason.
 
-1. In the release runs of release 2.0 (f41283a), seeds 3 and 4 each miss one clock, on
-   MAC paths whose flags fanned out to enables of 64 to 72 flops (seed 4 eth1_rxc 117.33
-   MHz, seed 3 clk_sys 118.91 MHz). After the first release run the committed seed was
-   moved from 4 to 2, a choice among the four reported seeds rather than a fix
-   (`runs/release_2.0.rst`). Commit a4e0534 removed those enables, and every seed of run 13
-   met every clock, but clk_core fell to 59.85 to 68.15 MHz on a pool return-counter path
-   that had always been within 0.72 ns of the worst (`runs/full_size/pool_ooc.rst`). Main
-   counts the returns a cycle later (DR-107). In run 15, on the RTL of main before commit e2949bb, every seed meets every clock with clk_core at 66.81 to 71.11 MHz, but 38 crossings fail on every seed (the RX delay controls and the PAUSE quanta, `runs/full_size` section 12), which e2949bb addresses. In run 16 on e2949bb the committed seed 2 misses eth1_rxc (113.02 MHz) on the RX power-on
-   reset fan-out of port 1, while seeds 3 and 4 meet every clock. The release runs of the third
-   release, from a clean checkout of a release commit, have not been made.
+1. clk_core keeps a third of margin on the committed seed by only 0.56 MHz (67.26 MHz in
+   the release runs), on a path from `tx_ready` of MAC 0 through the read-data stage of
+   the packet buffer into its `committed` count (34 levels, 10.0 ns of routing), and
+   clk_sys keeps 3 to 10 percent on the reported seeds, short of a third. In run 16 the
+   RX power-on reset of port 1 missed eth1_rxc on the committed seed, and in run 17 its
+   first local copy did the same on seeds 2 and 3; the fix of commit baa0abf is shown by
+   run 18 and the release runs only, on four seeds (`runs/full_size`, sections 13 to 15).
 2. The region floorplan of `flow/regions.py` (nextpnr `--pre-place`) was made for the
    netlist of run 2. On the netlist of run 6 it made placement worse (placer estimate of
    clk_core 31.98 against 51.31 MHz on seed 4), so no region constraint is used and
@@ -287,3 +256,20 @@ Each item is open, with its reason.
     stops using keeps its own floor, so such a loss is seen only by the whole-design
     totals, the unit's block RAM and the 10 percent comparison of the netlists. Another
     Yosys or yosys-slang build is expected to move every count and need `make floors`.
+27. The bring-up guide was followed in full before the release commit and only to its
+    section 3.3 on the release code, where the 75 minutes given beside the release runs
+    ran out (`runs/release_3.0.rst`, section 3). That run found ten deviations of readings
+    from the guide, among them 1,016 trace words in step 10 against 994 and a
+    configuration digest that differs from the guide's, whose causes were not found.
+28. The host package has weaknesses that its tests do not cover: step 9 waits up to
+    5,000,000 cycles before it judges a shortfall (over 1.5 hours on the simulated board),
+    `trace arm` checks the trace registers that a capture from a core reset is about to
+    rewrite, so a second capture needs the trace setup in the configuration file, and the
+    simulated board refuses a control client that connects just after another has closed,
+    which the host does not retry.
+29. `rtl/shell/mac_port.sv` has 89.0 percent line coverage over the CI cases, below the 90
+    percent that every other file reaches; the total is 97.3 percent.
+30. The crossing check reports a disagreement between the nextpnr report and the SDF, and
+    fails, when a launch clock is not on a global network, because the report counts its
+    local routing to the flop and the SDF arrival does not. Every clock of `sfc_top` is
+    global, so the design is not affected.
