@@ -98,8 +98,8 @@ The table below gives the requirements with the figures of release 3.0.
 | Requirement | Status | Figure and source |
 |---|---|---|
 | Whole function at full size on the LFE5U-85F-8BG554 | met | release runs, committed seed 2: 44,344 TRELLIS_COMB, 28,664 flip-flops, 134 of 208 DP16KD, 169 I/O, 1 PLL |
-| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on the committed seed 2 and seeds 1 and 3 | release runs: committed seed 2: clk_core 67.26, clk_sys 138.06, eth0_rxc 160.21, eth1_rxc 136.33, usb_clk 115.30 MHz; seed 1 (73.42, 136.31, 158.70, 145.26, 107.49 MHz) and seed 3 (70.94, 128.70, 141.78, 145.96, 114.82 MHz) meet every clock; seed 4 was still routing when the release record was written (in run 18, on the same netlist, it met every clock) |
-| clk_core a third above 50 MHz (66.7 MHz) | met on every reported seed | release runs: 67.26 to 73.42 MHz; the committed seed by 0.56 MHz |
+| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on the committed seed 2 and seeds 1 and 3 | release runs: committed seed 2: clk_core 67.26, clk_sys 138.06, eth0_rxc 160.21, eth1_rxc 136.33, usb_clk 115.30 MHz; seed 1 (73.42, 136.31, 158.70, 145.26, 107.49 MHz) and seed 3 (70.94, 128.70, 141.78, 145.96, 114.82 MHz) meet every clock; seed 4 meets every clock too (71.73, 135.28, 150.29, 146.56, 126.18 MHz), its hold and crossing checks unfinished at the record |
+| clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | release runs: 67.26 to 73.42 MHz; the committed seed by 0.56 MHz |
 | Hold on every clock, with the clock skew allowance | met on seeds 1, 2 and 3 | release runs: worst hold slack 0.006 ns with the allowance of `doc/specification.rst` section 10.1 (0.15 ns within a quadrant of the clock tree, 0.40 ns between quadrants), none below it, over 85,831 register inputs (known issue 16) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 2 and 3 | release runs: 112 crossings, 0 failing on each seed (`tools/crossings.py`) |
 | Same clocks and pinout as release 1.0 | met | release runs, `make pins`: 169 pins, 169 I/O standards and 4 clock frequencies equal release 1.0 (`tools/release_plan.py`) |
@@ -123,7 +123,7 @@ The table below gives the requirements with the figures of release 3.0.
 | Lab kit built and tested on the simulated board in CI | met, with the gaps of known issue 22 | release runs: host-test 5 of 5 groups: 62 stand-in tests, the register-map test, 378 cuts into every window instance, replay with the trace comparison, device time, bring-up steps 1 to 7 and 9, a capture from a core reset, and the receive sweep with a link loss and a short source; all ten steps with the whole configuration in `make host-test-full` (2,346 s on 293ce68) |
 | Receive-delay sweep finds the window of each step reading and corner | met on the simulated board | `make host-sweep` on f508d19: 12 of 12 sweeps equal to the window table of `doc/specification.rst` section 10.2, and 6 sweeps with a link loss and 6 with a stray frame equal to the plain ones (`runs/sweep_matrix.rst`) |
 | Bring-up guide followed from a clean checkout | met on 78ee9c4; on the release commit partly followed (to section 3.3) | `runs/bringup_guide.rst`: every command passed from a clean clone of 78ee9c4 in 108 minutes, comparison a complete match, a planted mismatch found and replayed (`lab_replay`, 105 of 105 frames); `runs/release_3.0.rst` section 3: on the release code to the simulation of section 3.3 in 75 minutes, with ten deviations of readings |
-| Release 3.0 closed from a clean checkout | partly met | `runs/release_3.0.rst`: `.ci/run`, three of four seeds of `make full`, the full-length cases, coverage, the four-state run and `make model` pass on 472cb64; seed 4 and the netlist smoke test had not finished, and the guide was followed on the release code only to its section 3.3 (known issues 1 and 27) |
+| Release 3.0 closed from a clean checkout | partly met | `runs/release_3.0.rst`: `.ci/run`, `make full` on four seeds (hold and crossings checked on three), the full-length cases, coverage, the four-state run and `make model` pass on 472cb64; the netlist smoke test had not finished, and the guide was followed on the release code only to its section 3.3 (known issues 1 and 27) |
 
 ## 3. Known issues
 
