@@ -125,8 +125,8 @@ stopped and started again on 472cb64.
 
 Nothing ran on hardware, and the lab kit has run only against the simulated board and
 stand-ins. The full-length cases ran in the model view only, one seed each.
-Seed 4 of ``make full`` and the netlist smoke test had not finished when this record was
-written, and are open. The bring-up guide was followed on the release code only to its
+The hold and crossing checks of seed 4 and the netlist smoke test had not finished when
+this record was written, and are open. The bring-up guide was followed on the release code only to its
 section 3.3 (section 3). ``make host-sweep`` and ``make host-test-full`` were not run on
 the release commit; their records are of commits f508d19 and 293ce68, whose sweep and
 bring-up code equal the release's but for the fixes merged later. The full-length cases
