@@ -15,25 +15,36 @@ UsbDutOutputs Harness::usb_outputs() const {
   return {top_->usb_rd_n, top_->usb_wr_n, top_->usb_oe_n, top_->usb_siwu_n, top_->usb_d__out, top_->usb_d__en};
 }
 
-void Harness::drive_inputs() {
-  top_->osc_clk = osc_;
-  top_->eth0_rxc = phy_[0].rxc;
-  top_->eth0_rxd = phy_[0].rxd;
-  top_->eth0_rx_ctl = phy_[0].rx_ctl;
-  top_->eth1_rxc = phy_[1].rxc;
-  top_->eth1_rxd = phy_[1].rxd;
-  top_->eth1_rx_ctl = phy_[1].rx_ctl;
-  top_->eth0_int_n = phy_int_n_[0];
-  top_->eth1_int_n = phy_int_n_[1];
-  top_->eth0_mdio = mdio_[0].value(top_->eth0_mdio__out, top_->eth0_mdio__en);
-  top_->eth1_mdio = mdio_[1].value(top_->eth1_mdio__out, top_->eth1_mdio__en);
-  top_->sda_dq = sdram_[0].bus_value(top_->sda_dq__out, top_->sda_dq__en);
-  top_->sdb_dq = sdram_[1].bus_value(top_->sdb_dq__out, top_->sdb_dq__en);
-  top_->usb_clk = usb_.clk;
-  top_->usb_rxf_n = usb_.rxf_n;
-  top_->usb_txe_n = usb_.txe_n;
+// Sets a pin and notes whether it moved
+template <typename Pin, typename Value>
+static void drive(Pin& pin, Value value, bool& changed) {
+  if (pin != Pin(value)) {
+    pin = Pin(value);
+    changed = true;
+  }
+}
+
+bool Harness::drive_inputs() {
+  bool changed = false;
+  drive(top_->osc_clk, osc_, changed);
+  drive(top_->eth0_rxc, phy_[0].rxc, changed);
+  drive(top_->eth0_rxd, phy_[0].rxd, changed);
+  drive(top_->eth0_rx_ctl, phy_[0].rx_ctl, changed);
+  drive(top_->eth1_rxc, phy_[1].rxc, changed);
+  drive(top_->eth1_rxd, phy_[1].rxd, changed);
+  drive(top_->eth1_rx_ctl, phy_[1].rx_ctl, changed);
+  drive(top_->eth0_int_n, phy_int_n_[0], changed);
+  drive(top_->eth1_int_n, phy_int_n_[1], changed);
+  drive(top_->eth0_mdio, mdio_[0].value(top_->eth0_mdio__out, top_->eth0_mdio__en), changed);
+  drive(top_->eth1_mdio, mdio_[1].value(top_->eth1_mdio__out, top_->eth1_mdio__en), changed);
+  drive(top_->sda_dq, sdram_[0].bus_value(top_->sda_dq__out, top_->sda_dq__en), changed);
+  drive(top_->sdb_dq, sdram_[1].bus_value(top_->sdb_dq__out, top_->sdb_dq__en), changed);
+  drive(top_->usb_clk, usb_.clk, changed);
+  drive(top_->usb_rxf_n, usb_.rxf_n, changed);
+  drive(top_->usb_txe_n, usb_.txe_n, changed);
   uint8_t pull = 0xFF;
-  top_->usb_d = usb_.d_drive_en ? usb_.d_drive : uint8_t((top_->usb_d__out & top_->usb_d__en) | (pull & ~top_->usb_d__en));
+  drive(top_->usb_d, usb_.d_drive_en ? usb_.d_drive : uint8_t((top_->usb_d__out & top_->usb_d__en) | (pull & ~top_->usb_d__en)), changed);
+  return changed;
 }
 
 void Harness::observe_outputs() {
@@ -85,7 +96,7 @@ void Harness::step() {
   after_eval();
   observe_outputs();
   after_observe();
-  // a second pass lets the DUT see bus values that depend on its own enables
-  drive_inputs();
-  top_->eval();
+  // A second pass lets the DUT see bus values that depend on its own enables.
+  // It is skipped when no pin moved, which halves the evaluations of a step.
+  if (drive_inputs()) top_->eval();
 }

@@ -25,7 +25,7 @@ class Harness {
 
  protected:
   void step();
-  void drive_inputs();
+  bool drive_inputs();
   void observe_outputs();
   UsbDutOutputs usb_outputs() const;
 

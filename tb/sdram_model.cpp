@@ -19,7 +19,7 @@ uint32_t SdramModel::bus_value(uint32_t dut_out, uint32_t dut_en) {
   // Bits that are changing or floating get a new value at every step, so that
   // a capture outside the valid window shows up as corrupted data.
   uint32_t other = ~(dut_en | seen_valid_);
-  return (dut_out & dut_en) | (seen_data_ & seen_valid_ & ~dut_en) | (junk() & other);
+  return (dut_out & dut_en) | (seen_data_ & seen_valid_ & ~dut_en) | (step_junk_ & other);
 }
 
 // ----------------------------------------------------------------------------
@@ -118,6 +118,8 @@ static uint32_t byte_bits(uint8_t mask) {
 }
 
 void SdramModel::advance(simtime_t now) {
+  // one draw a step, so that the second pass of a step sees the same bus
+  step_junk_ = junk();
   while (!events_.empty() && events_.front().time <= now) {
     Event event = events_.front();
     events_.pop_front();

@@ -156,6 +156,7 @@ class SdramModel {
   uint32_t pins_en_ = 0;
   uint32_t seen_data_ = 0;
   uint32_t seen_valid_ = 0;
+  uint32_t step_junk_ = 0;
   std::deque<OutWord> out_;
   std::deque<OutWord> delivered_;
   std::deque<Event> events_;

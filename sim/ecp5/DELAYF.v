@@ -12,7 +12,9 @@
 // The lines under u_pbuf pass undelayed unless +delay_sdram is given. The
 // SDRAM model of the top-level testbench adds the read delay at its load
 // value itself, and it draws new values on undriven lines at every time step,
-// which a delayed copy would turn into an ever denser train of steps.
+// which a delayed copy would turn into an ever denser train of steps. A line
+// with a zero step bypasses the queue, whose process wake-ups on those steps
+// took most of the simulated board's time.
 `timescale 1ps / 1ps
 module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0)
   (input A, input LOADN, input MOVE, input DIRECTION, output Z, output CFLAG);
@@ -60,7 +62,7 @@ module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0)
     tail = 8'd0;
   end
 
-  always @(A) begin
+  always @(A) if (step_ps != 0) begin
     if (tail + 8'd1 == head)
       $fatal(1, "%m: more than 255 changes in the delay line");
     dues[tail] = $time + taps * step_ps;
@@ -85,6 +87,6 @@ module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0)
     end
   end
 
-  assign Z = delayed;
+  assign Z = step_ps == 0 ? A : delayed;
 
 endmodule
