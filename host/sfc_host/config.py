@@ -455,21 +455,15 @@ def _sweep_results(config):
             continue
         # A swept center may lie outside the taps allowed for a delay given by
         # hand, so the kept line is read with the whole range of the delay line.
-        with open(path, encoding="utf-8") as stream:
-            lines = [raw.split("#", 1)[0].split() for raw in stream]
-        lines = [words for words in lines if words]
-        expected = [f"port={port}", "taps="]
-        if (len(lines) != 1 or len(lines[0]) != 3 or lines[0][0] != "rx_delay"
-                or lines[0][1] != expected[0] or not lines[0][2].startswith(expected[1])):
+        kept = Config(path)
+        _read(kept, path, hashlib.sha256(), [], keywords={"rx_delay"}, taps=(0, 127))
+        if list(kept.rx_delays) != [port]:
             raise ConfigError(f"{path}: expected one rx_delay line for port {port}")
-        text = lines[0][2][len(expected[1]):]
-        if not text.isdigit() or int(text) > 127:
-            raise ConfigError(f"{path}: taps={text} is not a tap of the delay line (0 to 127)")
-        config.swept[port] = int(text)
+        config.swept[port] = kept.rx_delays[port]
         config.notes.append(f"port {port}: RX_DELAY {config.swept[port]} from {path}")
 
 
-def _read(config, path, digest, stack):
+def _read(config, path, digest, stack, keywords=ARGUMENTS, taps=RX_TAPS):
     real = os.path.realpath(path)
     if real in stack:
         raise ConfigError(f"{path}: included from itself")
@@ -485,13 +479,13 @@ def _read(config, path, digest, stack):
         if not body:
             continue
         keyword, _, rest = body.partition(" ")
-        if keyword not in ARGUMENTS:
+        if keyword not in keywords:
             raise line.error(f"unknown keyword '{keyword}'")
         if keyword == "include":
             included = rest.strip()
             if not included:
                 raise line.error("include needs a file")
-            _read(config, os.path.join(os.path.dirname(path), included), digest, stack + [real])
+            _read(config, os.path.join(os.path.dirname(path), included), digest, stack + [real], keywords, taps)
             continue
         if keyword == "source":
             if not rest.strip().startswith("command="):
@@ -511,7 +505,8 @@ def _read(config, path, digest, stack):
             if key in arguments:
                 raise line.error(f"{key}= given twice")
             arguments[key] = value
-        HANDLERS[keyword](config, line, plain, arguments)
+        handler = _rx_delay(taps) if keyword == "rx_delay" else HANDLERS[keyword]
+        handler(config, line, plain, arguments)
 
 
 def _no_plain(line, plain):
@@ -616,6 +611,10 @@ def _port_line(store, key, convert):
     return handler
 
 
+def _rx_delay(taps):
+    return _port_line("rx_delays", "taps", lambda text, line, key: number(text, line, key, *taps))
+
+
 def _phy(config, line, plain, arguments):
     _no_plain(line, plain)
     for key in ("port", "address", "id"):
@@ -648,7 +647,6 @@ HANDLERS = {
     "trace": _trace,
     "trigger": _trigger,
     "mac": _port_line("macs", "address", mac_address),
-    "rx_delay": _port_line("rx_delays", "taps", lambda text, line, key: number(text, line, key, *RX_TAPS)),
     "phy": _phy,
     "sweep": _sweep,
 }
