@@ -730,3 +730,15 @@ def load_named(path):
     config = module("config").load(str(path))
     config.verify = lambda session, *arguments, trace=True, **options: verify_named(session, config, trace)
     return config
+
+
+def configure_named(path, open_session):
+    """Writes the named entries of a configuration once the core is ready."""
+    config = load_named(path)
+    session = open_session()
+    try:
+        wait_ready(session)
+        write_named(session, config)
+    finally:
+        session.close()
+    return config

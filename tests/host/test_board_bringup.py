@@ -98,13 +98,7 @@ class FirstTraffic(unittest.TestCase):
     def setUpClass(cls):
         cls.board = support.shared_board("later", options=["--poll-steps", "1024"])
         cls.board.release_control()
-        cls.config = support.load_named(CONFIG)
-        session = open_session(cls.board.port)
-        try:
-            support.wait_ready(session)
-            support.write_named(session, cls.config)
-        finally:
-            session.close()
+        cls.config = support.configure_named(CONFIG, lambda: open_session(cls.board.port))
 
     def step_nine(self, session):
         return support.module("bringup").step_first_traffic(

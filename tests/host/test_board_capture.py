@@ -84,13 +84,7 @@ class CaptureFromReset(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
         cls.board = board()
-        cls.config = support.load_named(CONFIG)
-        session = open_session(cls.board.port)
-        try:
-            support.wait_ready(session)
-            support.write_named(session, cls.config)
-        finally:
-            session.close()
+        cls.config = support.configure_named(CONFIG, lambda: open_session(cls.board.port))
 
     def test_arm_late_after_the_reset(self):
         bringup = support.module("bringup")
