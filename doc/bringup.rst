@@ -251,11 +251,10 @@ through the source and checks the counters. It takes about 5 minutes.
 
 The step passes with ``40 + 40 frames, 80 issued, 72 sent, 8 skips``. The ten flows give
 40 frames a port, and the eight frames of ``b0`` time out at pool 2 and leave as skips. A
-counter that falls short names the unit where the frames stopped. Note that the step waits
-up to 5,000,000 cycles (0.1 s of device time) for the egress to account for every issued
-frame before it judges, which is more than an hour on the simulated board. A step 9 that
-runs beyond 10 minutes there has failed. It is then stopped with Ctrl-C, and a dump
-(section 2.5) shows which counter fell short.
+counter that falls short names the unit where the frames stopped. When a counter falls
+short, the step judges only after no counter has moved for the settle time of the Lab Kit
+Specification, section 9.1, 379,520 cycles with this file, which takes a few minutes on the
+simulated board. A dump (section 2.5) then shows which counter fell short.
 
 2.5 Counter dumps and exception logs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

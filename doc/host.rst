@@ -954,6 +954,12 @@ that times out counts in TIMEOUTS of its pool and in EXCEPTIONS of the point, an
 host takes a timeout from the hold-time bounds of section 5.2. A frame on a jittered rule
 may or may not time out, so its counts are checked as a range from none to all of the
 flow's frames. The host writes the first traffic one frame every 4 us on each port.
+It judges the counters once every issued packet is sent or skipped, or once no arrival
+or egress counter has moved for the settle time. That time takes every pass of every
+frame one after another at the longest service, jitter and timeout limit of the rules
+that the flows use, adds the wire time of a 1,518-byte frame for each frame and 100,000
+cycles, and is capped at 5,000,000 cycles (0.1 s of device time). For the configuration
+of the Bring-Up Guide it is 379,520 cycles.
 Minimum frames at line rate give about 19 events a packet against one stored word a cycle
 (Specification, section 9.6), and the capture of step 10 would lose some of them.
 

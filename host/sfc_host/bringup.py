@@ -573,6 +573,10 @@ TRAFFIC_ERRORS = (["MAC0.RX_FCS_ERRORS", "MAC1.RX_FCS_ERRORS", "MAC0.RX_OVERFLOW
                   + [f"REORDER{r}.PORT_DOWN_DROPS" for r in range(4)])
 FINISHED = ("EGRESS.SENT0", "EGRESS.SENT1", "EGRESS.SKIPS")
 TRAFFIC_POLL = 2_000
+PASS_POINTS = 4
+# a 1,518-byte frame with preamble and gap at 1 Gb/s, in clk_core cycles
+WIRE_CYCLES = 1_538 * 8 // 20
+SETTLE_SLACK = 100_000
 VERDICT_PASS, VERDICT_DROP = 0, 1
 TIMEOUT_MARGIN = 2
 
@@ -633,6 +637,25 @@ def predict_outcomes(config, count):
     return {name: tuple(value) for name, value in bounds.items()}
 
 
+def settle_cycles(config, frames):
+    """Cycles without a counter moving after which no more frames can finish.
+
+    Every pass of every frame is taken one after another at its longest service
+    and its pool's timeout, and each frame also gets the wire time of a largest
+    frame, so a shortfall is judged long before TRAFFIC_DEADLINE with the usual
+    rules.
+    """
+    table = config.rule_table()
+    longest = 0
+    for flow in _get(config, "flows", []) or []:
+        entry = _rule_entry(flow)
+        for pool in _get(flow, "passes", ()) or ():
+            if pool is not None:
+                rule = table[pool, entry]
+                longest = max(longest, rule["service"] + rule["jitter"] + config.limit(pool))
+    return frames * (PASS_POINTS * longest + WIRE_CYCLES) + SETTLE_SLACK
+
+
 def _first_traffic(session, config, context):
     folder = context.setdefault("folder", tempfile.mkdtemp(prefix="sfc_bringup_"))
     paths, per_port, valid = write_first_traffic(config, FIRST_TRAFFIC_FRAMES, folder)
@@ -664,13 +687,19 @@ def step_first_traffic(session, config, context):
     arrivals = ["MAC0.RX_FRAMES", "MAC1.RX_FRAMES", "INGRESS.FRAMES0", "INGRESS.FRAMES1"]
     wanted = [per_port[0], per_port[1], per_port[0], per_port[1]]
     watched = [_address(name) for name in arrivals + list(FINISHED)]
-    start = session.cycles()
+    settle = settle_cycles(config, issued + per_port[0] + per_port[1])
+    start = moved = session.cycles()
+    seen = None
     while True:
-        now = dict(zip(arrivals + list(FINISHED), session.read_many(watched)))
+        values = session.read_many(watched)
+        cycles = session.cycles()
+        if values != seen:
+            seen, moved = values, cycles
+        now = dict(zip(arrivals + list(FINISHED), values))
         entered = all(now[name] - before[name] >= count for name, count in zip(arrivals, wanted))
         if entered and sum(now[name] - before[name] for name in FINISHED) >= issued:
             break
-        if session.cycles() - start > TRAFFIC_DEADLINE:
+        if cycles - start > TRAFFIC_DEADLINE or cycles - moved > settle:
             break
         session.dwell(TRAFFIC_POLL)
     after = dict(zip(names, session.read_many([_address(name) for name in names])))

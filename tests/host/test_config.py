@@ -97,6 +97,34 @@ class Grammar(unittest.TestCase):
         with self.assertRaises(support.exception("ConfigError")):
             self.load(BASE + "include no_such_file.inc\n")
 
+    def test_settle_time_of_step_nine(self):
+        # the wait for a shortfall follows the rules on the flows' passes
+        bringup = support.module("bringup")
+        base = bringup.settle_cycles(self.load(BASE), 16)
+        self.assertLess(base, bringup.TRAFFIC_DEADLINE)
+        unused = bringup.settle_cycles(self.load(BASE + "rule pool=3 profile=1 dport=* service=4000\n"), 16)
+        self.assertEqual(unused, base)
+        slower = bringup.settle_cycles(self.load(BASE + "rule pool=1 profile=1 dport=* service=4000\n"), 16)
+        self.assertEqual(slower - base, 16 * 4 * (4000 - 45))
+        later = bringup.settle_cycles(self.load(BASE + "timeout_limit pool=0 value=1000\n"), 16)
+        self.assertEqual(later - base, 16 * 4 * (1000 - 100))
+
+    def test_kept_sweep_result(self):
+        # A kept center outside the hand-given range is taken, and a file with
+        # anything but one rx_delay line for its own port is refused.
+        folder = support.scratch_folder("config")
+        path = folder / "case.cfg"
+        path.write_text(BASE)
+        kept = folder / "sweep_0.conf"
+        kept.write_text("# kept by the sweep\nrx_delay port=0 taps=66\n")
+        self.assertEqual(support.module("config").load(str(path)).rx_delay(0), 66)
+        for text in ("rx_delay port=0 taps=128\n", "rx_delay port=1 taps=20\n",
+                     "flow web index=1 egress=0\n", "# empty\n"):
+            with self.subTest(kept=text.strip()):
+                kept.write_text(text)
+                with self.assertRaises(support.exception("ConfigError")):
+                    support.module("config").load(str(path))
+
 
 class WriteAndReadBack(FtdiCase):
     """The example written through the hardware transport stand-in and read back."""
