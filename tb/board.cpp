@@ -166,7 +166,6 @@ void BoardSockets::close_control() {
   control_fd_ = -1;
   control_in_.clear();
   control_out_.clear();
-  commands_.clear();
 }
 
 static bool accept_into(int listen_fd, int& client, uint64_t& refused) {
@@ -220,13 +219,8 @@ void BoardSockets::service() {
     else if (sent < 0 && errno != EAGAIN && errno != EWOULDBLOCK) close_data();
   }
 
-  // New clients after the reads, so that a close and a new connection in
-  // one pass start a new session. A second client of a kind is refused.
-  if ((fds[0].revents & POLLIN) && accept_into(data_listen_, data_fd_, refused)) sessions++;
-  if (fds[1].revents & POLLIN) accept_into(control_listen_, control_fd_, refused);
-
-  // control lines
-  if (control_index >= 0 && (fds[control_index].revents & (POLLIN | POLLHUP | POLLERR))) {
+  // control lines, up to the end of file as for the data stream
+  while (control_index >= 0 && control_fd_ >= 0 && (fds[control_index].revents & (POLLIN | POLLHUP | POLLERR))) {
     ssize_t got = ::recv(control_fd_, buffer, sizeof buffer, 0);
     if (got > 0) {
       control_in_.append(reinterpret_cast<char*>(buffer), size_t(got));
@@ -235,12 +229,19 @@ void BoardSockets::service() {
         std::string line = control_in_.substr(0, end);
         if (!line.empty() && line.back() == '\r') line.pop_back();
         control_in_.erase(0, end + 1);
-        commands_.push_back(line);
+        commands_.emplace_back(control_client_, line);
       }
-    } else if (got == 0 || (errno != EAGAIN && errno != EWOULDBLOCK)) {
-      close_control();
+      continue;
     }
+    if (got == 0 || (errno != EAGAIN && errno != EWOULDBLOCK)) close_control();
+    break;
   }
+
+  // New clients after the reads, so that a close and a new connection in
+  // one pass start a new session. A second client of a kind is refused.
+  if ((fds[0].revents & POLLIN) && accept_into(data_listen_, data_fd_, refused)) sessions++;
+  if ((fds[1].revents & POLLIN) && accept_into(control_listen_, control_fd_, refused)) control_client_++;
+
   if (control_index >= 0 && control_fd_ >= 0 && (fds[control_index].revents & POLLOUT)) {
     ssize_t sent = ::send(control_fd_, control_out_.data(), control_out_.size(), MSG_NOSIGNAL);
     if (sent > 0) control_out_.erase(0, size_t(sent));
@@ -256,13 +257,14 @@ std::vector<uint8_t> BoardSockets::take_from_client() {
 
 bool BoardSockets::next_command(std::string& line) {
   if (commands_.empty()) return false;
-  line = commands_.front();
+  answering_ = commands_.front().first;
+  line = commands_.front().second;
   commands_.pop_front();
   return true;
 }
 
 void BoardSockets::answer(const std::string& line) {
-  if (control_fd_ < 0) return;
+  if (control_fd_ < 0 || answering_ != control_client_) return;
   control_out_ += line + "\n";
   // answered at once, since the next service may be thousands of steps away
   ssize_t sent = ::send(control_fd_, control_out_.data(), control_out_.size(), MSG_NOSIGNAL);

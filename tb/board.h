@@ -7,6 +7,7 @@
 #include <cstdint>
 #include <deque>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "rgmii_phy.h"
@@ -62,5 +63,8 @@ class BoardSockets {
   std::vector<uint8_t> incoming_;
   std::deque<uint8_t> outgoing_;
   std::string control_in_, control_out_;
-  std::deque<std::string> commands_;
+  // Each command keeps the number of the client that sent it, so that the
+  // answer to a command of a closed client never reaches the next one.
+  std::deque<std::pair<uint64_t, std::string>> commands_;
+  uint64_t control_client_ = 0, answering_ = 0;
 };

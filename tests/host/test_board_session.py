@@ -94,6 +94,29 @@ class SessionAfterCut(unittest.TestCase):
         while session.read(address) >> 31:
             self.assertLess(session.cycles() - first, 10000, "MDIO access still busy after 200 us")
 
+    def test_control_client_right_after_another(self):
+        # A client that connects as soon as the last one closed is served, and
+        # never answered for the commands of the last one.
+        control = support.module("transport").SimControl
+        self.board.release_control()
+        try:
+            for round_ in range(20):
+                first = control("127.0.0.1", self.board.port + 1, timeout=60)
+                self.assertTrue(first.command("time").startswith("ok"))
+                first.socket.sendall(b"time\ntime\n")
+                first.close()
+                second = control("127.0.0.1", self.board.port + 1, timeout=60)
+                try:
+                    stats = second.command("rx_stats 0")
+                    clock = second.command("time")
+                finally:
+                    second.close()
+                with self.subTest(round=round_):
+                    self.assertIn("queued=", stats)
+                    self.assertIn("time_ps=", clock)
+        finally:
+            self.board.take_control()
+
     def test_cuts(self):
         session, transport = self.open()
         self.wait_ready(session)
