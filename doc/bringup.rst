@@ -135,10 +135,10 @@ as ``COMMAND frames P N B`` and ``COMMAND pcap P FILE`` and which must return on
 frames have left. The simulated board needs none, because the host queues the frames on
 its control port.
 
-The last two lines hold the capture setup that a capture from a core reset writes (Lab
-Kit Specification, section 7.1). Every capture first verifies the configuration, and with
-any other setup in the file the verify of the next capture fails on TRIG_VALUE1,
-TRIG_MASK1 and EVENT_ENABLE, which the last capture left changed.
+The last two lines equal the capture setup that a capture from a core reset writes (Lab
+Kit Specification, section 7.1), so the trace registers still read back as the file gives
+after such a capture. The capture itself verifies the configuration without its trace
+setup, which it replaces.
 
 With a timeout limit of 200 cycles no rule of the file answers late, since the slowest
 (20 cycles of service and 63 of jitter) is done by cycle 86. The hanging packets of ``b0``

@@ -38,7 +38,7 @@ in this document comes from a board.
 Both transports carry exactly the byte stream of the USB FIFO. Bytes from the host enter
 the bridge's host-to-device queue, and every byte that the design sends reaches the host
 in order. The host sees no difference between the two except speed. The simulated board
-runs about 55,000 times slower than the board (about 900 clk_core cycles a wall second,
+runs about 17,000 times slower than the board (about 2,900 clk_core cycles a wall second,
 section 3.2), so the host takes every duration from the device-time counter (section 3).
 
 1.2 Simulated board
@@ -347,11 +347,16 @@ must never be the limit on a working board.
 
 The host prints the measured ratio in the identification step. On the board it must be 50
 million cycles a wall second within 0.1 percent, which also checks the PLL. The
-simulated board with the RX delay line ran 810 to 935 cycles a wall second on a machine
-with a load average of 2 to 3, read from its ``time`` command over 15 to 20 s, which is
-far below the 10,000 of Verification, section 7. The rate falls further when the machine
-is loaded. At 900 cycles a wall second the 576,800 cycles of bring-up steps 3 and 5
-(section 9.1) take about 11 minutes.
+simulated board ran 2,940 cycles a wall second idle and 2,630 with 64-byte frames queued
+on both ports, read from its ``time`` command over 30 s on a 15-core machine at a load
+average of 10. That is below the 10,000 of Verification, section 7, and the rate falls
+further when the machine is more loaded. Two changes of the simulation models took it from
+the 700 to 935 cycles a wall second of the first boards with the RX delay line. The
+DELAYF model passes a line with a zero step straight through, where every change of the
+SDRAM data lines, which the SDRAM model redraws at every time step while they float,
+had woken a process. The second evaluation of each time step runs only when a pin has
+moved. At 2,900 cycles a wall second the 576,800 cycles of bring-up steps 3 and 5
+(section 9.1) take about 3.3 minutes.
 
 K of the simulated board is derived from the slowest rate seen, as follows.
 

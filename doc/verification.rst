@@ -52,8 +52,10 @@ system clocks from it in both builds. Each step of the loop advances to the earl
 pending event of any model or of the design's own delayed processes, lets every model act
 on the outputs the design held before that instant, drives the new inputs and evaluates.
 Models that watch a clock the design drives (TXC, the SDRAM clock, MDC) sample after the
-evaluation in which the edge appears. The build defines ``SFC_ASSERT``, so the assertions
-of the RTL stop a run as well.
+evaluation in which the edge appears. Every input is then driven again, because the
+SDRAM data, MDIO and USB data lines depend on the design's own output enables, and the
+step evaluates a second time only when an input moved. The build defines ``SFC_ASSERT``, so the
+assertions of the RTL stop a run as well.
 
 1.2 RGMII PHY and link partner
 ==============================
@@ -2312,8 +2314,8 @@ On a 15-core machine shared with other work, the board ran 3,033 us of simulated
 15 seconds (about 5,000 times slower than the board), and the socket passes took 0.013
 seconds of them. A pass at every step cut the rate to 2,400 us in the same 15 seconds.
 Those figures were taken before the simulation models carried the receive eye. With the
-delayed RX lines the board runs about 900 clk_core cycles a wall second (18 us of
-simulated time), about 55,000 times slower than the board (Lab Kit, section 3.2).
+delayed RX lines the board runs about 2,900 clk_core cycles a wall second (58 us of
+simulated time), about 17,000 times slower than the board (Lab Kit, section 3.2).
 
 7.1 Options
 ===========
