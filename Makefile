@@ -34,7 +34,9 @@ all: test
 ci: tools-check
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: pins settings regmap lint unit top host-test synth synth-units pack mutants
+# Make starts the steps in this order, the longest chain (top, then mutants)
+# first.
+ci-steps: top unit host-test synth pins settings regmap lint synth-units pack mutants
 
 test: ci
 
@@ -67,6 +69,7 @@ unit:
 	python3 tools/run_units.py --jobs $(JOBS) tests/unit
 
 top:
+	$(MAKE) -C tests/top -j2 build JOBS=$(JOBS)
 	$(MAKE) -C tests/top ci JOBS=$(JOBS)
 
 # Lab kit tests, on stand-ins of the FTDI library and on the simulated board

@@ -62,8 +62,8 @@ KINDS = {
 # Build step of each known check. A constraint check reads the file it tests
 # and has none. A check without an entry cannot be run.
 BUILD_STEPS = {
-    "make -C tests/top ci": "make -C tests/top build",
-    "make top":             "make -C tests/top build",
+    "make -C tests/top ci": "make -C tests/top -j2 build",
+    "make top":             "make -C tests/top -j2 build",
     "make pack":            "make synth",
     "make pins":            None,
     "python3 tools/pinplan.py --check": None,

@@ -20,8 +20,12 @@ SOURCES := $(RTL)/common/sfc_pkg.sv \
 VIEW_model := $(wildcard $(RTL)/cells/model/*.sv)
 VIEW_ecp5  := $(wildcard $(RTL)/cells/ecp5/*.sv) $(wildcard $(ROOT)/sim/ecp5/*.v)
 
+# The testbench's one initial process becomes a coroutine of about 170,000
+# lines, which g++ takes nine minutes to optimize. Unoptimized it builds in
+# about a minute and still runs in seconds.
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-             -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD +define+SFC_ASSERT --top-module tb_pool
+             -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD +define+SFC_ASSERT --top-module tb_pool \
+             -MAKEFLAGS OPT_FAST=-O0
 
 .PHONY: test model ecp5 ooc timing clean
 
