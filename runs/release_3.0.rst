@@ -28,21 +28,25 @@ Target                            Time        Result
                                               pack check with every instance at its floor, planted
                                               bugs 5 of 5 caught
 ``make full``                     92 min      every seed meets every clock (table below).
-                                              Seed 4 routed last, and its hold and crossing
-                                              checks had not finished at this record.
-                                              ``tools/report.py build 2 1 3`` run by hand
-                                              earlier: "Committed seed 2: pass; other seeds
-                                              passing: 1, 3", hold and 112 crossings pass on
-                                              each. ``ecppack --compress`` of seed 2 was run by
-                                              hand and packed the bitstream
+                                              Seed 4 routed last, and the report of all
+                                              four seeds came from ``make full`` run again
+                                              later in the same clone, whose stages found
+                                              every seed up to date and ran only
+                                              ``ecppack``, the floorplan, the setup paths
+                                              and ``tools/report.py`` (4.9 min): "Committed
+                                              seed 2: pass; other seeds passing: 1, 3, 4 of
+                                              1, 3, 4", hold and 112 crossings passing on
+                                              each
 ``make -C tests/top full``        23.5 min    pass. 20 of 20 full-length cases
 ``make -C tests/top coverage``    10.3 min    pass. 97.3 percent of 3,624 lines over the 41 passing
                                               runs; ``rtl/shell/mac_port.sv`` has 89.0 percent and
                                               every other file 90.2 percent or more
 ``make -C tests/top fourstate``   7.5 min     pass. 33 of 33 outputs defined after reset
-``make -C tests/top netlist``     unfinished  not finished. The build of the netlist view was still
-                                              compiling when this record was written, about 70
-                                              minutes after it started
+``make -C tests/top netlist``     90.2 min    pass. ``top_ci_short_stalls`` passed on the
+                                              synthesized netlist in 33.6 s of simulation;
+                                              the synthesis and the Verilator build of the
+                                              netlist took the rest. It finished after the
+                                              first version of this record was written
 ``make model``                    14.3 min    pass. Four runs pass (messages_poison 2,057,206,
                                               messages_lost 2,171,949, messages_timeout 1,880,955
                                               and pipe 1,005,494 states) and the eleven broken-rule
@@ -67,15 +71,24 @@ Seed   clk_core  clk_sys  eth0_rxc  eth1_rxc  usb_clk  Hold, skew  Routing
 1      73.42     136.31   158.70    145.26    107.49   0.009 ns    21.7 min
 2      67.26     138.06   160.21    136.33    115.30   0.006 ns    22.8 min
 3      70.94     128.70   141.78    145.96    114.82   0.006 ns    23.4 min
-4      71.73     135.28   150.29    146.56    126.18   not run     60.7 min
+4      71.73     135.28   150.29    146.56    126.18   0.006 ns    60.7 min
 =====  ========  =======  ========  ========  =======  ==========  ========
 
-The committed seed 2 and seeds 1 and 3 meet every clock, with the same figures as run 18,
-because the netlist and the seeds are the same and nextpnr is deterministic. clk_core keeps
-a third of margin on each, the committed seed by 0.56 MHz. Seed 4 finished routing while
-this record was written and meets every clock by the nextpnr log, with the figures of run
-18. Its hold and crossing checks, which ``make full`` runs after the last seed, had not
-finished when this record was committed.
+Every seed meets every clock, with the same figures as run 18, because the netlist and
+the seeds are the same and nextpnr is deterministic. clk_core keeps a third of margin on
+each, the committed seed by 0.56 MHz. Each seed's hold check passes with the skew
+allowance (0.317 to 0.359 ns without it), and each has 112 crossings with none failing.
+The report of seed 4 reads as below.
+
+::
+
+  | 4 | pass | 60.7 | 12.2 | 82.0 |
+  Worst hold slack 0.006 ns over 85831 register inputs, 0 below zero, with a clock skew
+  allowance of 0.15 ns between loads in one quadrant and 0.40 ns between quadrants.
+  Without the allowance the worst slack is 0.317 ns, and 0 inputs fail only because of it.
+  The crossing check found 112 crossings, 0 failing; crossings.md lists them.
+  Committed seed 2: pass; other seeds passing: 1, 3, 4 of 1, 3, 4.
+
 Seed 2 packs 44,344 TRELLIS_COMB, 28,664 flip-flops, 134 of 208 DP16KD and 169 I/O, and its bitstream was
 packed by ``ecppack --compress``, run by hand.
 
@@ -125,8 +138,7 @@ stopped and started again on 472cb64.
 
 Nothing ran on hardware, and the lab kit has run only against the simulated board and
 stand-ins. The full-length cases ran in the model view only, one seed each.
-The hold and crossing checks of seed 4 and the netlist smoke test had not finished when
-this record was written, and are open. The bring-up guide was followed on the release code only to its
+The bring-up guide was followed on the release code only to its
 section 3.3 (section 3). ``make host-sweep`` and ``make host-test-full`` were not run on
 the release commit; their records are of commits f508d19 and 293ce68, whose sweep and
 bring-up code equal the release's but for the fixes merged later. The full-length cases

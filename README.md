@@ -39,7 +39,12 @@ make ci
 `.ci/run` installs the Debian packages it needs and calls exactly this. The steps below
 write separate build folders and run side by side (`CI_JOBS`, 4 by default, and `JOBS`
 within a step), and a failing step fails `make ci` once the others have finished.
-In the release runs of release 3.0 (`runs/release_3.0.rst`), `.ci/run` with an empty HOME and a cold build folder took 30.5 minutes on commit 472cb64, on a 15-core machine shared with a four-seed place-and-route run; on commit 5a5a31b, where it failed on floors not yet regenerated and on one host test, both since fixed, it took 19.3 minutes beside the bring-up guide run. The lab kit's board tests (`host-test`, 988 s in the release runs) and the unit tests are the longest steps.
+`.ci/run` with an empty HOME and a cold build folder took 16.5 minutes on commit 6696b1a, on a
+15-core machine shared with two bring-up guide runs (`runs/ci_time.rst`). The top-level
+step and the planted faults that follow it are the longest chain. In the release runs of
+release 3.0 (`runs/release_3.0.rst`) it took 30.5 minutes on commit 472cb64 beside a
+four-seed place-and-route run, before the simulated board was made about four times
+faster and the pool unit bench was built unoptimized.
 
 | Step | Make target | What it checks |
 |---|---|---|
@@ -69,7 +74,7 @@ Other targets, run outside CI:
 | `make -C tests/top coverage` | line coverage of `rtl/` over the passing CI cases, with a failing case failing the target |
 | `make -C tests/top fourstate` | Icarus four-state check of every output after reset |
 | `make host-sweep` | the receive sweep of both ports at both tap step readings and every corner, six simulated boards side by side, each run within one tap of the window table and a sweep with a link loss and one with a stray frame on each board equal to the plain sweep of their port (`runs/sweep_matrix.rst`) |
-| `make host-test-full` | bring-up steps 1 to 10 of `doc/host.rst` section 9.1 with the whole configuration on one simulated board (about 40 minutes) |
+| `make host-test-full` | bring-up steps 1 to 10 of `doc/host.rst` section 9.1 with the whole configuration on one simulated board (2,346 s on 293ce68, before the board was made faster) |
 | `make -C tests/top board` | the simulated board `build/tb/board/sfc_board`, served over a local socket (`doc/host.rst` section 1.2), and `board-smoke`, its own smoke test |
 | `python3 -m sfc_host` (in `host/`) | the lab kit's command line (`doc/host.rst` section 10) |
 
@@ -98,10 +103,10 @@ The table below gives the requirements with the figures of release 3.0.
 | Requirement | Status | Figure and source |
 |---|---|---|
 | Whole function at full size on the LFE5U-85F-8BG554 | met | release runs, committed seed 2: 44,344 TRELLIS_COMB, 28,664 flip-flops, 134 of 208 DP16KD, 169 I/O, 1 PLL |
-| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on the committed seed 2 and seeds 1 and 3 | release runs: committed seed 2: clk_core 67.26, clk_sys 138.06, eth0_rxc 160.21, eth1_rxc 136.33, usb_clk 115.30 MHz; seed 1 (73.42, 136.31, 158.70, 145.26, 107.49 MHz) and seed 3 (70.94, 128.70, 141.78, 145.96, 114.82 MHz) meet every clock; seed 4 meets every clock too (71.73, 135.28, 150.29, 146.56, 126.18 MHz), its hold and crossing checks unfinished at the record |
+| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on all four seeds | release runs: committed seed 2: clk_core 67.26, clk_sys 138.06, eth0_rxc 160.21, eth1_rxc 136.33, usb_clk 115.30 MHz; seed 1 (73.42, 136.31, 158.70, 145.26, 107.49 MHz), seed 3 (70.94, 128.70, 141.78, 145.96, 114.82 MHz) and seed 4 (71.73, 135.28, 150.29, 146.56, 126.18 MHz) meet every clock |
 | clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | release runs: 67.26 to 73.42 MHz; the committed seed by 0.56 MHz |
-| Hold on every clock, with the clock skew allowance | met on seeds 1, 2 and 3 | release runs: worst hold slack 0.006 ns with the allowance of `doc/specification.rst` section 10.1 (0.15 ns within a quadrant of the clock tree, 0.40 ns between quadrants), none below it, over 85,831 register inputs (known issue 16) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 2 and 3 | release runs: 112 crossings, 0 failing on each seed (`tools/crossings.py`) |
+| Hold on every clock, with the clock skew allowance | met on all four seeds | release runs: worst hold slack 0.006 ns (0.009 ns on seed 1) with the allowance of `doc/specification.rst` section 10.1 (0.15 ns within a quadrant of the clock tree, 0.40 ns between quadrants), none below it, over 85,831 register inputs (known issue 16) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | release runs: 112 crossings, 0 failing on each seed (`tools/crossings.py`) |
 | Same clocks and pinout as release 1.0 | met | release runs, `make pins`: 169 pins, 169 I/O standards and 4 clock frequencies equal release 1.0 (`tools/release_plan.py`) |
 | Every port has its pin and I/O standard | met | `make pins`: 169 pins in 7 banks checked against the Trellis database, the port list and the clock table |
 | Bitstream packs | met | release runs (`ecppack --compress`, seed 2) |
@@ -110,20 +115,20 @@ The table below gives the requirements with the figures of release 3.0.
 | Unit testbenches in both cell views | met | release runs: 1,960,387 checks passed, 0 failed |
 | 90 percent line coverage of the RTL | met | release runs: 97.3 percent of 3,624 lines over the 41 passing CI runs; `rtl/shell/mac_port.sv` at 89.0 percent, every other file at 90.2 percent or more (`make -C tests/top coverage`) |
 | Four-state run: no unknown control output after reset | met | release runs: 33 of 33 outputs defined after reset (`make -C tests/top fourstate`) |
-| Netlist smoke test | not met on release 3.0 | the netlist build of the release runs had not finished when the record was written; release 2.0: `ci_short_stalls` passed on the synthesized netlist (`runs/release_2.0.rst`) |
+| Netlist smoke test | met | release runs: `top_ci_short_stalls` passed on the synthesized netlist (`make -C tests/top netlist`, 90.2 minutes with its build) |
 | Line rate, 64 to 1,518 bytes, four-pass lists | met | release runs: 20 of 20 full-length cases pass (`make -C tests/top full`); the per-case figures of release 2.0 are in `runs/release_2.0.rst` |
 | Reorder timeout with forced skip, slot abort and exception log, and a second trace trigger | met | release 2.0 (`runs/release_2.0.rst`); release runs: the pool and trace unit benches and the 11 top-level timeout and trigger cases pass in both views |
 | Reorder timeout and protocol model-checked before their RTL | met | release runs: `make model` passes four runs (2,057,206, 2,171,949, 1,880,955 and 1,005,494 states) and the eleven broken-rule variants fail as they must |
 | Architecture change reviewed before its RTL | met | `doc/design_review.rst`, sections 6 (DR-89 to DR-97) and 8 (DR-111 to DR-134, the kit) |
 | Planted bugs caught by CI | met | release runs: 5 of 5 caught, each check passing on the unplanted tree first |
 | Each external interface has a timing budget with assumed figures marked | met, margins on assumed figures | `doc/specification.rst` section 10, `runs/io_timing.rst`; the receive-delay window at both tap step readings in section 10.2 |
-| CI within about 20 minutes | not met on the release runs | release runs: `.ci/run` with an empty HOME passed in 30.5 minutes while four place-and-route seeds and the netlist build shared the machine (19.3 minutes on 5a5a31b beside the guide run, a run that failed on floors and one host test since fixed); host-test is the longest step at 988 s |
+| CI within about 20 minutes | met after the release, not on the release runs | `runs/ci_time.rst`: `.ci/run` with an empty HOME passed in 16.5 minutes on 6696b1a on a shared machine; release runs: 30.5 minutes on 472cb64, while four place-and-route seeds and the netlist build shared the machine |
 | Findings on release 2.0 fixed and reviewed | met | `doc/design_review.rst` section 7 (DR-98 to DR-110), each with its covering test or run, closed by the release runs |
 | Lab kit specified and reviewed before its code | met | `doc/host.rst`; `doc/design_review.rst` section 8 (DR-111 to DR-134, of which DR-111 to DR-115 are the cases raised against the plan) |
 | Lab kit built and tested on the simulated board in CI | met, with the gaps of known issue 22 | release runs: host-test 5 of 5 groups: 62 stand-in tests, the register-map test, 378 cuts into every window instance, replay with the trace comparison, device time, bring-up steps 1 to 7 and 9, a capture from a core reset, and the receive sweep with a link loss and a short source; all ten steps with the whole configuration in `make host-test-full` (2,346 s on 293ce68) |
 | Receive-delay sweep finds the window of each step reading and corner | met on the simulated board | `make host-sweep` on f508d19: 12 of 12 sweeps equal to the window table of `doc/specification.rst` section 10.2, and 6 sweeps with a link loss and 6 with a stray frame equal to the plain ones (`runs/sweep_matrix.rst`) |
 | Bring-up guide followed from a clean checkout | met on 78ee9c4; on the release commit partly followed (to section 3.3) | `runs/bringup_guide.rst`: every command passed from a clean clone of 78ee9c4 in 108 minutes, comparison a complete match, a planted mismatch found and replayed (`lab_replay`, 105 of 105 frames); `runs/release_3.0.rst` section 3: on the release code to the simulation of section 3.3 in 75 minutes, with ten deviations of readings |
-| Release 3.0 closed from a clean checkout | partly met | `runs/release_3.0.rst`: `.ci/run`, `make full` on four seeds (hold and crossings checked on three), the full-length cases, coverage, the four-state run and `make model` pass on 472cb64; the netlist smoke test had not finished, and the guide was followed on the release code only to its section 3.3 (known issues 1 and 27) |
+| Release 3.0 closed from a clean checkout | partly met | `runs/release_3.0.rst`: `.ci/run`, `make full` on four seeds with hold and crossings on each, the full-length cases, coverage, the four-state run, the netlist smoke test and `make model` pass on 472cb64; the guide was followed on the release code only to its section 3.3 (known issue 27) |
 
 ## 3. Known issues
 
@@ -261,12 +266,14 @@ Each item is open, with its reason.
     ran out (`runs/release_3.0.rst`, section 3). That run found ten deviations of readings
     from the guide, among them 1,016 trace words in step 10 against 994 and a
     configuration digest that differs from the guide's, whose causes were not found.
-28. The host package has weaknesses that its tests do not cover: step 9 waits up to
-    5,000,000 cycles before it judges a shortfall (over 1.5 hours on the simulated board),
-    `trace arm` checks the trace registers that a capture from a core reset is about to
-    rewrite, so a second capture needs the trace setup in the configuration file, and the
-    simulated board refuses a control client that connects just after another has closed,
-    which the host does not retry.
+28. Two weaknesses of the host on the release commit are fixed after it. Step 9 waited up
+    to 5,000,000 cycles before it judged a shortfall, and the simulated board refused a
+    control client that connected just after another had closed. Step 9 now judges once no
+    arrival or egress counter has moved for a settle time derived from the rules that the
+    flows use (`doc/host.rst` section 9.1). That time takes every pass of every frame one
+    after another at its longest service and timeout, which is an argument and not a proof
+    that no frame can finish later. The item of earlier lists on a second capture that
+    needed the trace setup in the file was already fixed in the release (commit 9da3519).
 29. `rtl/shell/mac_port.sv` has 89.0 percent line coverage over the CI cases, below the 90
     percent that every other file reaches; the total is 97.3 percent.
 30. The crossing check reports a disagreement between the nextpnr report and the SDF, and
