@@ -2751,6 +2751,12 @@ of ``make host-test``. In the bring-up group step 3 alone dwells 100,000 cycles,
 sweep runs 128 taps. Four boards beside the other CI steps may run slower than the two
 boards of these runs.
 
+After the simulation models were made about four times faster (run record "CI time and
+simulated-board speed"), ``make host-test`` passed its five groups in 223 s and 321 s in
+two runs of ``.ci/run``, and ``make host-test-full`` passed all ten steps in 668 s on
+commit 1b7a162 at a load average of 4 to 8, with the step 9 reading ``32 + 24 frames, 48
+issued, 16 sent, 32 skips`` and 592 trace words in step 10.
+
 The tests found the following faults in the host package, which were fixed. The capture
 of step 10 lost an event when the first traffic came at line rate on both ports, so the
 host now writes one frame every 4 us on each port. Step 9 stopped waiting once the valid

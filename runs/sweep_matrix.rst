@@ -43,6 +43,18 @@ Every run equals the table exactly, although one tap at each edge is allowed. Th
 run of the target, on commit a470282 under a load average of 24 to 40, gave the same
 windows and RX_DELAY values in 2,016 s.
 
+The target ran again on commit 1b7a162, after the simulation models were made about four
+times faster (run record "CI time and simulated-board speed", section 2), from a clean
+clone at a load average of 4 to 8.
+Every window and RX_DELAY equals the table above, each fault sweep equals its plain sweep,
+and the six boards took 341 s, each port's plain sweep 77 to 87 s.
+
+::
+
+  46  nominal   0    0 to  59    0 to  59        29       80  stray same     pass
+  46  early     1    3 to  78    3 to  78        40       87  loss same      pass
+  host-sweep: 0 misses over 6 boards in 341 s
+
 2 Faults
 ========
 

@@ -74,7 +74,7 @@ Other targets, run outside CI:
 | `make -C tests/top coverage` | line coverage of `rtl/` over the passing CI cases, with a failing case failing the target |
 | `make -C tests/top fourstate` | Icarus four-state check of every output after reset |
 | `make host-sweep` | the receive sweep of both ports at both tap step readings and every corner, six simulated boards side by side, each run within one tap of the window table and a sweep with a link loss and one with a stray frame on each board equal to the plain sweep of their port (`runs/sweep_matrix.rst`) |
-| `make host-test-full` | bring-up steps 1 to 10 of `doc/host.rst` section 9.1 with the whole configuration on one simulated board (2,346 s on 293ce68, before the board was made faster) |
+| `make host-test-full` | bring-up steps 1 to 10 of `doc/host.rst` section 9.1 with the whole configuration on one simulated board (668 s on 1b7a162) |
 | `make -C tests/top board` | the simulated board `build/tb/board/sfc_board`, served over a local socket (`doc/host.rst` section 1.2), and `board-smoke`, its own smoke test |
 | `python3 -m sfc_host` (in `host/`) | the lab kit's command line (`doc/host.rst` section 10) |
 
@@ -126,7 +126,7 @@ The table below gives the requirements with the figures of release 3.0.
 | Findings on release 2.0 fixed and reviewed | met | `doc/design_review.rst` section 7 (DR-98 to DR-110), each with its covering test or run, closed by the release runs |
 | Lab kit specified and reviewed before its code | met | `doc/host.rst`; `doc/design_review.rst` section 8 (DR-111 to DR-134, of which DR-111 to DR-115 are the cases raised against the plan) |
 | Lab kit built and tested on the simulated board in CI | met, with the gaps of known issue 22 | release runs: host-test 5 of 5 groups: 62 stand-in tests, the register-map test, 378 cuts into every window instance, replay with the trace comparison, device time, bring-up steps 1 to 7 and 9, a capture from a core reset, and the receive sweep with a link loss and a short source; all ten steps with the whole configuration in `make host-test-full` (2,346 s on 293ce68) |
-| Receive-delay sweep finds the window of each step reading and corner | met on the simulated board | `make host-sweep` on f508d19: 12 of 12 sweeps equal to the window table of `doc/specification.rst` section 10.2, and 6 sweeps with a link loss and 6 with a stray frame equal to the plain ones (`runs/sweep_matrix.rst`) |
+| Receive-delay sweep finds the window of each step reading and corner | met on the simulated board | `make host-sweep` on f508d19 and again on 1b7a162 (341 s): 12 of 12 sweeps equal to the window table of `doc/specification.rst` section 10.2, and 6 sweeps with a link loss and 6 with a stray frame equal to the plain ones (`runs/sweep_matrix.rst`) |
 | Bring-up guide followed from a clean checkout | met on 78ee9c4; on the release commit partly followed (to section 3.3) | `runs/bringup_guide.rst`: every command passed from a clean clone of 78ee9c4 in 108 minutes, comparison a complete match, a planted mismatch found and replayed (`lab_replay`, 105 of 105 frames); `runs/release_3.0.rst` section 3: on the release code to the simulation of section 3.3 in 75 minutes, with ten deviations of readings |
 | Release 3.0 closed from a clean checkout | partly met | `runs/release_3.0.rst`: `.ci/run`, `make full` on four seeds with hold and crossings on each, the full-length cases, coverage, the four-state run, the netlist smoke test and `make model` pass on 472cb64; the guide was followed on the release code only to its section 3.3 (known issue 27) |
 
