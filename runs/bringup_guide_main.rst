@@ -26,17 +26,17 @@ value that the guide prints.
 The 15-core machine was shared with another simulated board and with CI runs. Ports 7601
 and 7602 were held by the other board when the run started, so the board was started with
 ``--port 7831`` and every host command was given ``--sim 127.0.0.1:7831``. No other
-option of any command was changed. One board ran at a time. The load average was read at the clone, before step 10,
-before the first replay and at the end, as below.
+option of any command was changed. One board ran at a time. The load average was read
+at the clone, before step 10, before the first replay and at the end, as below.
 
-=========  ========  ==================
-Point      Time      Load (1, 5, 15 min)
-=========  ========  ==================
-Clone      07:07:00  12.79, 7.33, 5.48
-Step 10    07:21:55  5.26, 8.43, 8.64
-Replay     07:29:02  5.45, 8.30, 8.74
-End        07:44:22  2.81, 3.94, 5.79
-=========  ========  ==================
+==============  ========  ====================
+Point           Time      Load (1, 5, 15 min)
+==============  ========  ====================
+Clone           07:07:00  12.79, 7.33, 5.48
+Before step 10  07:21:55  5.26, 8.43, 8.64
+Before replay   07:29:02  5.45, 8.30, 8.74
+End             07:44:22  2.81, 3.94, 5.79
+==============  ========  ====================
 
 The run took 37.4 minutes from the clone to the stop of the board, against a limit of
 150 minutes. The commands of the guide took 1,930 s of it (32.2 minutes), against about
