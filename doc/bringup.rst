@@ -18,7 +18,7 @@ testbench.
 The kit has run only against the simulated board. No step of this guide has run on a
 board, and every reading below is that of the simulated board. Where the board must read
 otherwise, the text gives the board's value from the specifications. The times are those
-of the simulated board on a shared 15-core machine.
+of the simulated board on a shared 15-core machine at a load average of 3 to 19.
 
 -----------------
 1 Setup
@@ -68,7 +68,9 @@ its own and is started as below.
    ../tb/board/sfc_board --rx-tap-step 46 --rx-corner nominal
 
 It prints ``sfc_board listening data 7601 control 7602 rx corner nominal tap step 46 ps``
-and runs until it is stopped with Ctrl-C. The egress frames of both ports are written to
+and runs until it is stopped with Ctrl-C. A board that finds its port taken stops with
+``port 7601: Address already in use``. It is then started with another ``--port N``, and
+every host command is given ``--sim 127.0.0.1:N``. The egress frames of both ports are written to
 ``egress0.pcap`` and ``egress1.pcap`` in the current folder. The options are listed below.
 
 =======================  ==============================================================
@@ -82,8 +84,8 @@ Option                   Use
 =======================  ==============================================================
 
 The board starts from power-on and runs the design's own initialization before it reports
-ready. It runs about 900 clk_core cycles a wall second, about 55,000 times slower than the
-board, so a step that takes milliseconds on the board takes minutes here.
+ready. It runs about 2,900 to 3,600 clk_core cycles a wall second, 14,000 to 17,000 times
+slower than the board, so a step that takes milliseconds on the board takes minutes here.
 
 1.4 Host package
 ~~~~~~~~~~~~~~~~
@@ -128,7 +130,7 @@ fill.
 
 The first three lines suit the simulated board. Its PHY model answers MDIO as soon as its
 reset ends, so the PHY settle time is 100 us, and eight frames a tap keep the receive sweep
-of one port near ten minutes. On the board ``settle_us`` is left out, which gives the
+of one port near three minutes. On the board ``settle_us`` is left out, which gives the
 10 ms that a PHY needs, and ``sweep`` takes its default of 1,000 frames. The board also
 needs a ``source`` line naming the command of the lab's traffic source, which the host runs
 as ``COMMAND frames P N B`` and ``COMMAND pcap P FILE`` and which must return once the
@@ -154,7 +156,7 @@ therefore time out at pool 2 and leave as skips.
 Bring-up follows the steps of the Lab Kit Specification, section 9.1, which gives the rule
 of every reading and what its failure means. ``bringup`` stops at the first step that
 fails and names the reading. The first six steps need no traffic and run as one command,
-in 2 to 3 minutes, most of it the refresh count of step 3.
+in 1 to 2 minutes, most of it the refresh count of step 3.
 
 .. code-block:: text
 
@@ -199,7 +201,7 @@ section 10.2.
    python3 -m sfc_host sweep 0 lab.cfg --step 46 --corner nominal
    python3 -m sfc_host sweep 1 lab.cfg --step 46 --corner nominal
 
-Each command takes 7 to 9 minutes, prints one line a tap and ends with the result, as in
+Each command takes about 3 minutes, prints one line a tap and ends with the result, as in
 the lines below. The error counts of the failing taps differ from run to run, because the
 model takes a random bit at an edge that meets the setup and hold window.
 
@@ -210,8 +212,9 @@ model takes a random bit at an edge that meets the setup and hold window.
    tap  71 fail good=0
    port 0: window taps 0 to 59, 60 taps (1500 ps at 25 ps, 2760 ps at 46 ps), RX_DELAY set to 29, refusal limit 59 taps
 
-Taps 0 to 59 receive every frame. Taps 60 to 70 lose frames to FCS errors and aborts, and
-from tap 71 on no frame starts, because the capture has shifted by a nibble. The result is
+Taps 0 to 59 receive every frame. Taps 60 to 70 lose frames to FCS errors and aborts,
+though some of them may count no error at all, and from tap 71 on no frame starts, because
+the capture has shifted by a nibble. The result is
 kept as ``rx_delay port=P taps=29`` in ``sweep_P.conf`` beside ``lab.cfg``, and the next
 configuration writes it.
 
@@ -235,7 +238,7 @@ section 5.4). It is run as a command of its own, whose progress lines show.
 The command first names each delay it takes from a sweep, as ``port 0: RX_DELAY 29 from
 .../sweep_0.conf``, prints a line for each group it writes and reads back, and ends with
 ``lab.cfg: written and read back``. The 4,096 flow entries make up most of its 32,900
-accesses, so it takes 11 to 13 minutes on the simulated board, against about 20 ms of
+accesses, so it takes 3 to 4 minutes on the simulated board, against about 20 ms of
 bridge time on the board. A difference fails the command and names each register with the
 value written and the value read. ``configure lab.cfg --verify`` reads back alone.
 
@@ -243,18 +246,19 @@ value written and the value read. ``configure lab.cfg --verify`` reads back alon
 ~~~~~~~~~~~~~~~~~
 
 Step 9 writes eight frames of each flow of the file into one pcap file a port, sends them
-through the source and checks the counters. It takes about 5 minutes.
+through the source and checks the counters. It takes a few seconds.
 
 .. code-block:: text
 
    python3 -m sfc_host bringup lab.cfg --steps 9
 
-The step passes with ``40 + 40 frames, 80 issued, 72 sent, 8 skips``. The ten flows give
-40 frames a port, and the eight frames of ``b0`` time out at pool 2 and leave as skips. A
+The step passes with ``40 + 40 frames, 80 issued, 72 sent, 8 skips, REORDER1.EXCEPTIONS 8,
+POOL2.TIMEOUTS 8``. The ten flows give 40 frames a port, and the eight frames of ``b0``
+time out at pool 2 and leave as skips. The reading names every outcome counter that grew. A
 counter that falls short names the unit where the frames stopped. When a counter falls
 short, the step judges only after no counter has moved for the settle time of the Lab Kit
-Specification, section 9.1, 379,520 cycles with this file, which takes a few minutes on the
-simulated board. A dump (section 2.5) then shows which counter fell short.
+Specification, section 9.1, 379,520 cycles with this file, which takes about 2 minutes on
+the simulated board. A dump (section 2.5) then shows which counter fell short.
 
 2.5 Counter dumps and exception logs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +273,7 @@ difference of each register and its rate a second.
    python3 -m sfc_host dump > dump0.txt
    python3 -m sfc_host dump --every 100000 --count 2 > rates.txt
 
-The single dump takes a few seconds and the pair about 2 minutes. After the first traffic
+The single dump takes a few seconds and the pair about 30 seconds. After the first traffic
 the dump holds the lines below, among others.
 
 .. code-block:: text
@@ -280,8 +284,10 @@ the dump holds the lines below, among others.
    0x8010  EGRESS.SKIPS                 0x00000008
 
 With no traffic, the second dump shows only the clocks moving, CYCLE_LO at about 50.00
-million a second and REFRESHES0 and REFRESHES1 at about 130,100 a second, one refresh in
-384 cycles.
+million a second and REFRESHES0 and REFRESHES1 at about 130,200 a second, one refresh in
+384 cycles. One refresh more or less in the 100,000 cycles of the pair moves that rate by
+0.4 percent. The dump also shows USB_BAD_OPCODE, which grows by 6 at every session start
+(Lab Kit Specification, section 2.1).
 
 The exception logs of the four pools are drained by ``exclog``, which prints one record a
 line and the count that each pool lost (Lab Kit Specification, section 8).
@@ -291,13 +297,14 @@ line and the count that each pool lost (Lab Kit Specification, section 8).
    python3 -m sfc_host exclog
 
 After the first traffic it prints the eight timeouts of ``b0`` at its second pass (pass
-index 1), sequence numbers 0 to 7, and no loss, as below. The tags and timestamps depend on
-the traffic before. A pool log holds 16 records, and a full log counts the rest in
-EXC_LOG_LOST.
+index 1), sequence numbers 0 to 7, and no loss, as below. The tags, slots and timestamps
+depend on the traffic before, and ``number`` is the record number, which counts modulo 4
+(Specification, section 4.5.3). A pool log holds 16 records, and a full log counts the rest
+in EXC_LOG_LOST.
 
 .. code-block:: text
 
-   pool2 number=0 flow=0xb16 seq=0 tag=451 pass=1 slot=2 timestamp=50781
+   pool2 number=0 flow=0xb16 seq=0 tag=449 pass=1 slot=1 timestamp=26767
    lost pool0=0 pool1=0 pool2=0 pool3=0
 
 2.6 Trace of the first traffic
@@ -311,8 +318,10 @@ lost.
 
    python3 -m sfc_host bringup lab.cfg --steps 10
 
-The step takes about 10 minutes, most of it the read-back of the configuration before the
-arm, and passes with ``1018 words from core_reset, 80 issues, no lost events``. Lost events
+The step takes about 3 minutes, most of it the read-back of the configuration before the
+arm, and passes with ``1016 words from core_reset, 80 issues, no lost events``. It judges
+the issue words and the lost events only. The word count was 1016 in the last two runs and
+1018 in an earlier one, a difference whose cause was not traced. Lost events
 call for fewer units in EVENT_ENABLE, and an issue count below the frames sent points at
 the first traffic of section 2.4.
 
@@ -340,7 +349,7 @@ missing from the capture files. The link partner must stay silent until the sour
 
 The capture of this guide sends the two committed captures of mixed frame sizes through
 the source. The arm reads the whole configuration back first, and the read waits for the
-capture to stop growing, so each command takes 6 to 8 minutes on the simulated board.
+capture to stop growing, so each command takes about 2 minutes on the simulated board.
 
 .. code-block:: text
 
@@ -351,8 +360,9 @@ The arm prints ``armed, start core_reset``, and the read ``lab.trace: 1575 words
 0x06270019, lost_events 0``. The arm leaves ``sfc_trace_arm.json`` in the current folder,
 from which the read takes the start and the configuration, so both run in the same folder.
 The decoded trace begins with its header (Lab Kit Specification, section 7.2). The
-SHA-256 of ``# config`` is that of the file as written, and the times of the words depend
-on the run.
+SHA-256 of ``# config`` is that of the file as written. The times of the words depend on
+the run, and so do the timestamp bits of each word's ``w`` field. The file ends with a
+``# summary`` line of the word counts.
 
 .. code-block:: text
 
@@ -360,8 +370,12 @@ on the run.
    # source lab sim:127.0.0.1:7601 id=0x5fc00001
    # start core_reset
    # capture count=1575 trigger_index=0 status=0x06270019 lost_events=0 trace_lost_ingress=0 trace_lost_flowtable=0
+   # overflow arm=0,0 read=0,0
+   # setup enable=0x01f0 pre=0 post=4095 mode=1
+   # trigger1 code=any unit=0x4 flow=any tag=any seq=any timestamp=any
+   # trigger2 code=any unit=any flow=any tag=any seq=any timestamp=any
    # config lab.cfg e47bfe5782b8129eec40958467a3753b5993deefd7beb5fc6b6c14d808ea033e
-   0000 000006863 u4 0x10 in0.accept flow=0x869 t1 fire w=104869000000001acf
+   0000 000010035 u4 0x10 in0.accept flow=0x869 t1 fire w=104869000000002733
 
 On the board the source sends the same files, and the files given to the simulation in
 section 3.3 are those of the capture device for the same run, since they hold what
@@ -373,7 +387,7 @@ actually reached the ports.
 ``trace replay`` makes the simulation side on the simulated board. It writes the whole
 configuration, runs the procedure of section 3.1 and queues each file on the control port
 in place of the source. It writes everything it relies on, so it can run on the board of
-the bring-up, and it takes about 24 minutes.
+the bring-up, and it takes about 6 minutes.
 
 .. code-block:: text
 
@@ -400,6 +414,8 @@ The result below is a complete and exact match, exit status 0.
 
 .. code-block:: text
 
+   lab lab.trace
+   sim sim.trace
    keys compared 120, beyond the window 0, unfinished 0, on jittered rules 0
    result match
 
@@ -436,7 +452,7 @@ rule, a drop in pool 1 for flow ``b3`` (profile 4, destination nibble 5).
    python3 -m sfc_host trace replay changed.cfg ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --out changed.trace
    python3 -m sfc_host trace compare lab.trace changed.trace --pcap-device one --pcap-from-start yes
 
-The replay takes 20 to 25 minutes. The comparison exits with status 1 and lists two
+The replay takes about 6 minutes. The comparison exits with status 1 and lists two
 mismatches for each of the 15 packets of ``b3``, which pool 1 drops at the third pass, as
 in the lines below. The ``# config`` line of ``changed.trace`` names ``changed.cfg`` with
 another SHA-256, which accounts for them.

@@ -953,7 +953,7 @@ Step  Name                Expected reading                            A failure 
 
 The interval of step 3 follows from one refresh in 384 clk_core cycles and a count that
 can be off by one at each reading, so 1 percent needs 200 refreshes, 1.5 ms of device
-time and about 7.7 s on the simulated board. In step 9 a frame whose rule gives an
+time and about 26 s on the simulated board. In step 9 a frame whose rule gives an
 exception or the reserved verdict counts only in EXCEPTIONS of its reorder point. A frame
 that times out counts in TIMEOUTS of its pool and in EXCEPTIONS of the point, and the
 host takes a timeout from the hold-time bounds of section 5.2. A frame on a jittered rule
@@ -1169,7 +1169,7 @@ bring-up               every step of section 9.1 with a hang, an exception, a   
                        and 9 run in CI, step 10 in the capture test, and in
                        place of step 8 only the entries that the file names are
                        written and read back. All ten steps with the whole
-                       configuration take about an hour and run outside CI
+                       configuration take about 11 minutes and run outside CI
 comparison             a simulation against itself (match), with one verdict       a lost event not marking the
                        changed (mismatch), with words removed and LOST_EVENTS      result incomplete
                        set (exit 3, and exit 1 with an outcome also changed), a

@@ -232,11 +232,11 @@ Each item is open, with its reason.
     hardware, and the FTDI transport is tested against a stand-in of the library only.
     CI runs bring-up steps 1 to 7 and 9, and step 10 inside the capture test, but writes
     and reads back only the entries that the test's file names (step 8 in part), because
-    a whole configuration of 4,096 flows takes about 15 minutes on the simulated board,
-    which runs about 900 clk_core cycles a wall second, about 55,000 times slower than
-    the board. All ten steps with the whole configuration run in `make host-test-full`
-    (about 40 minutes), and the receive sweep at both step readings and every corner in
-    `make host-sweep`, outside CI. In CI the sweep with a link loss is compared with the
+    a whole configuration of 4,096 flows takes 3 to 4 minutes on the simulated board,
+    which runs about 2,900 to 3,600 clk_core cycles a wall second, 14,000 to 17,000 times
+    slower than the board. All ten steps with the whole configuration run in
+    `make host-test-full` (668 s on 1b7a162), and the receive sweep at both step readings
+    and every corner in `make host-sweep` (341 s), outside CI. In CI the sweep with a link loss is compared with the
     window table rather than with a sweep without the loss on the same board, and the
     refusal limit, repeated stray frames and a link loss seen in LINK_STATUS are shown on
     a stand-in eye only. A cut TIMEOUT_LIMIT under a hang rule and traffic, a cut RX_DELAY
