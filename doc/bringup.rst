@@ -57,9 +57,9 @@ through its JTAG port with the lab's own programmer.
 1.3 Simulated board
 ~~~~~~~~~~~~~~~~~~~
 
-Every command of this guide runs in ``build/lab``, which git ignores, so the folder holds
-the configuration, captures and traces of the session. The board runs in a terminal of
-its own and is started as below.
+Every command of this guide but the two builds, which run from the top of the checkout,
+runs in ``build/lab``. Git ignores that folder, so it holds the configuration, captures and
+traces of the session. The board runs in a terminal of its own and is started as below.
 
 .. code-block:: text
 
@@ -393,7 +393,8 @@ the bring-up, and it takes about 6 minutes.
 
    python3 -m sfc_host trace replay lab.cfg ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --out sim.trace
 
-It prints ``sim.trace: 1575 words, status 0x06270019``. The header of a simulation trace
+It prints a line for each group of the configuration that it writes and one before the
+arm and the read, and ends with ``sim.trace: 1575 words, status 0x06270019``. The header of a simulation trace
 also names each capture file with its SHA-256, timestamp unit and FCS form, as ``# pcap 0
 board_mixed_p0.pcap afc4d30a... ns fcs``. A file whose link-type word lacks the FCS bits
 needs the statement ``--pcap-fcs yes`` or ``--pcap-fcs no`` (Lab Kit Specification,

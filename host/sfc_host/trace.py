@@ -1025,8 +1025,9 @@ def _queue_capture(control, port, path):
 
 
 def replay(session, control, config, config_path, pcap_paths, done_deadline=5_000_000,
-           pcap_fcs=None, folder="."):
+           pcap_fcs=None, folder=".", progress=None):
     """Simulation side of a comparison, with the rx command in place of the source."""
+    progress = progress or (lambda text: None)
     stated = [stated_pcap(path, pcap_fcs, folder) for path in pcap_paths]
     queued = [path for path, _, _ in stated]
     collector = StreamCollector(session)
@@ -1039,8 +1040,10 @@ def replay(session, control, config, config_path, pcap_paths, done_deadline=5_00
                 raise CheckFailed(f"rx {port} {path}: {answer}")
 
     # a simulated board starts from power-on, so the configuration is written before the check
-    config.write(session)
+    config.write(session, progress=progress)
+    progress("verifying, core reset and arm")
     record = arm(session, config, config_path, reset=True, start_traffic=start, state_path=None)
+    progress("armed, start core_reset, reading the capture")
     capture = read(session, done_deadline, armed_here=True, collector=collector)
     _finish_capture(capture, record, "sim", _transport_text(session))
     capture.pcaps = [(port, os.path.basename(path), _file_digest(path), unit, fcs)
@@ -1211,7 +1214,8 @@ def run_command(session, args, out=sys.stdout):
             capture = replay(session, _simulation_control(session), _load_config(config_path),
                              config_path, (pcap0, pcap1),
                              int(options.get("--deadline", "5000000"), 0),
-                             options.get("--pcap-fcs"), os.path.dirname(os.path.abspath(target)))
+                             options.get("--pcap-fcs"), os.path.dirname(os.path.abspath(target)),
+                             lambda text: print(text, file=out, flush=True))
             write_decoded(target, capture)
             print(f"{target}: {capture.count} words, status 0x{capture.status:08x}", file=out)
             return 0
