@@ -339,8 +339,11 @@ void RgmiiPhy::finish_rx_frame(simtime_t now) {
         break;
       }
     if (quanta != 0 && quanta != 0xFFFF) error(now, strprintf("PAUSE quanta 0x%04x", quanta));
-    if (!std::equal(station.begin(), station.end(), frame.begin() + 6))
-      error(now, strprintf("PAUSE frame from source %s, not the station address", hex_bytes(Bytes(frame.begin() + 6, frame.begin() + 12)).c_str()));
+    std::string source = hex_bytes(Bytes(frame.begin() + 6, frame.begin() + 12));
+    if (!station_legal(frame, rx_start_))
+      error(now, strprintf("PAUSE frame from source %s, not the station address", source.c_str()));
+    else if (!stations_.empty())
+      errors().note(now, name_, strprintf("PAUSE 0x%04x from source %s", quanta, source.c_str()));
     pauses.push_back({now, quanta});
     if (quanta) {
       stats.rx_pause_xoff++;
@@ -365,4 +368,28 @@ void RgmiiPhy::finish_rx_frame(simtime_t now) {
   stats.rx_frames++;
   stats.rx_bytes += frame.size() + 4;
   if (on_received) on_received(port_, frame, rx_start_, now);
+}
+
+// ----------------------------------------------------------------------------
+// Station address changes
+// ----------------------------------------------------------------------------
+void RgmiiPhy::station_written(simtime_t now, const std::array<uint8_t, 6>& address) {
+  if (stations_.empty()) stations_.push_back({station, 0, NEVER});
+  stations_.push_back({address, now, NEVER});
+  station = address;
+}
+
+void RgmiiPhy::station_answered(simtime_t now) {
+  if (stations_.size() < 2) return;
+  StationWindow& before = stations_[stations_.size() - 2];
+  before.until = std::min(before.until, now + station_grace);
+}
+
+bool RgmiiPhy::station_legal(const Bytes& frame, simtime_t start) const {
+  if (stations_.empty()) return std::equal(station.begin(), station.end(), frame.begin() + 6);
+  for (const auto& window : stations_)
+    if (start >= window.from && start <= window.until &&
+        std::equal(window.address.begin(), window.address.end(), frame.begin() + 6))
+      return true;
+  return false;
 }

@@ -85,6 +85,12 @@ class RgmiiPhy {
 
   // Source address the DUT's own PAUSE frames must carry (its station address)
   std::array<uint8_t, 6> station{{0x02, 0, 0, 0, 0, 1}};
+  // A commit of the station address is sent at `station_written` and answered
+  // at `station_answered`. The address before it stays legal until
+  // station_grace after the answer, and the new one is legal from the send.
+  void station_written(simtime_t now, const std::array<uint8_t, 6>& address);
+  void station_answered(simtime_t now);
+  simtime_t station_grace = 25 * US;
 
   // A core or clk_sys reset may cut the frame being sent. A bad frame that
   // ends in one of these windows is kept for the bench to judge against the
@@ -154,6 +160,12 @@ class RgmiiPhy {
   bool holding_ = false;
   bool start_now_ = false;
   std::vector<std::pair<simtime_t, simtime_t>> cut_windows_;
+  struct StationWindow {
+    std::array<uint8_t, 6> address;
+    simtime_t from, until;
+  };
+  std::vector<StationWindow> stations_;
+  bool station_legal(const Bytes& frame, simtime_t start) const;
 
   double ppm_start_ = 0.0, ppm_end_ = 0.0;
   simtime_t ppm_t0_ = 0, ppm_t1_ = 1;

@@ -271,6 +271,7 @@ class Bench : public Harness {
   std::map<std::string, uint32_t> readback_;
   std::map<uint16_t, int> hammer_answers_, hammer_timeouts_;
   int rules_read_back_ = 0;
+  uint16_t station_high_[2] = {0x0200, 0x0200};   // MAC_ADDR_HI last written, taken by the next MAC_ADDR_LO
 
   // ---- counters around resets
   // Requests of core and clk_sys resets, resolved into reset marks with the
@@ -679,6 +680,19 @@ void Bench::read_back_rules(const std::vector<RuleSpec>& rules) {
 }
 
 void Bench::register_step(bool is_write, uint16_t addr, uint32_t value, uint32_t mask, const std::string& line) {
+  int port = (addr & 0xF000) == regs::WINDOW_MAC ? 0 : (addr & 0xF000) == regs::WINDOW_MAC + regs::WINDOW_MAC_STRIDE ? 1 : -1;
+  uint16_t offset = addr & 0x0FFF;
+  if (is_write && port >= 0 && offset == regs::MAC_ADDR_HI) station_high_[port] = uint16_t(value);
+  if (is_write && port >= 0 && offset == regs::MAC_ADDR_LO) {
+    std::array<uint8_t, 6> address{{uint8_t(station_high_[port] >> 8), uint8_t(station_high_[port]), uint8_t(value >> 24),
+                                    uint8_t(value >> 16), uint8_t(value >> 8), uint8_t(value)}};
+    call([this, port, address] { phy_[port].station_written(now_, address); }, "station address sent");
+    write(addr, value, [this, port](uint32_t) {
+      errors().note(now_, "seq", strprintf("MAC_ADDR_LO write of port %d answered", port));
+      phy_[port].station_answered(now_);
+    });
+    return;
+  }
   if (is_write) {
     write(addr, value);
     return;
