@@ -83,7 +83,8 @@ FCS and length                          correct FCS, 64 to 1,518 bytes, TX_EN ne
                                         than 3,000 bytes
 Gap                                     at least 12 byte times between frames
 TX_ER                                   never asserted, no carrier extension
-PAUSE frames from the design            zero padding, quanta 0xFFFF or 0, source the station address
+PAUSE frames from the design            zero padding, quanta 0xFFFF or 0, source a committed station
+                                        address
 Partner's PAUSE                         no data frame starts later than 1,024 bit times after
                                         the end of a PAUSE frame sent by the partner and before
                                         its quanta expire
@@ -103,6 +104,13 @@ many were excused on each port.
 
 The partner honours a PAUSE frame from the design for quanta x 512 bit times, unless the
 case turns that off.
+
+The bench follows the MAC_ADDR_HI and MAC_ADDR_LO writes of a case. A PAUSE frame that
+starts after a MAC_ADDR_LO write has been sent may carry the address that the write
+commits, and the address committed before it stays allowed until 25 us after the write
+is answered (Interface Specification, section 5). A MAC_ADDR_HI write alone changes
+neither. The answer follows the bus write by less than 1 us, so the check is that much
+looser than the specification.
 
 1.3 SDRAM devices
 =================
@@ -906,7 +914,7 @@ bench takes no action. A loss always ends after its ``for=`` time.
 4.1 CI cases
 ============
 
-The 40 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
+The 42 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
 with the cycle traces compared. The last column names the finding of the design review
 that the case covers.
 
@@ -975,6 +983,14 @@ Case                         What it checks                                     
                              undefined offsets of every window, station address, MDIO
                              reads and writes to both PHYs, PHY reset and interrupt pins,
                              discarded USB bytes
+``ci_station_delay``         station address of port 0 committed around its XOFF and XON
+                             frames under load, a MAC_ADDR_HI write alone changing no
+                             frame and a commit reaching the port during the source bytes
+                             of a PAUSE frame, every PAUSE frame carrying one committed
+                             address whole, and RX_DELAY of port 1 moved between bursts
+                             to 70 taps, then towards 100 and back to 27 in mid-move,
+                             busy read during each move and clear after it, every frame
+                             received good
 ``ci_read_delay``            READ_DELAY_CONTROL, READ_DELAY0/1 and READ_WINDOW0/1 after
                              the power-on sweep of both devices: sweep run, window found,
                              all 128 taps passing and tap 63 set
@@ -2044,8 +2060,17 @@ without a ready, and the words that the clk_sys side reads from a FIFO whose clk
 side has just entered a core reset are not checked by the port monitor. The end
 check of POOL_STATUS leaves out the input-queue fill, which a frame left behind would
 show only as a missing frame. No planted fault on record shows the XON check after the
-drain, the window and readout checks of the trace capture or the PAUSE source check
-failing.
+drain or the window and readout checks of the trace capture failing.
+
+The PAUSE source check and the RX_DELAY reads of ``ci_station_delay`` failed on six faults
+planted by hand in copies of ``mac_port`` and ``mac_csr``, which are not in the CI list of
+planted bugs: a transfer that keeps the old low bytes, a transfer that never lands, a
+MAC_ADDR_HI write that commits at once, a transfer taken while the transmitter sends, a
+delay stepped the wrong way and a busy bit that never sets. The fourth is caught only
+because the commit at 259.39 us reaches clk_sys during the 48 ns of the source bytes, an
+aim that a change of the bridge or bus latency moves. A delay inside the receive window
+passes every frame at the nominal corner, so the case shows that a move does not disturb
+reception, not that the line holds the tap written. The sweeps of the MAC unit bench show that.
 
 The further seeds of the CI cases run in the model view only, and the full-length runs are
 not compared between the views. The pass-lists that reuse a pool run at full length for
