@@ -2070,7 +2070,8 @@ delay stepped the wrong way and a busy bit that never sets. The fourth is caught
 because the commit at 259.39 us reaches clk_sys during the 48 ns of the source bytes, an
 aim that a change of the bridge or bus latency moves. A delay inside the receive window
 passes every frame at the nominal corner, so the case shows that a move does not disturb
-reception, not that the line holds the tap written. The sweeps of the MAC unit bench show that.
+reception, not that the line holds the tap written. The sweeps of the MAC unit bench show
+that.
 
 The further seeds of the CI cases run in the model view only, and the full-length runs are
 not compared between the views. The pass-lists that reuse a pool run at full length for
