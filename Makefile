@@ -22,7 +22,7 @@ SIM_ECP5    := $(sort $(wildcard sim/ecp5/*.v))
 LPF         := constr/sfc_top.lpf
 TOP         := sfc_top
 
-.PHONY: all ci ci-steps test pins settings regmap lint unit top host-test host-test-full synth synth-units pack pack-log floors pnr full mutants model host-sweep clean tools-check
+.PHONY: all ci ci-steps test pins settings regmap lint models unit top host-test host-test-full synth synth-units pack pack-log floors pnr full mutants model host-sweep clean tools-check
 
 all: test
 
@@ -36,7 +36,7 @@ ci: tools-check
 
 # Make starts the steps in this order, the longest chain (top, then mutants)
 # first.
-ci-steps: top unit host-test synth pins settings regmap lint synth-units pack mutants
+ci-steps: top unit host-test synth pins settings regmap lint models synth-units pack mutants
 
 test: ci
 
@@ -67,6 +67,10 @@ lint:
 
 unit:
 	python3 tools/run_units.py --jobs $(JOBS) tests/unit
+
+# Testbench models checked against each other, without the design
+models:
+	$(MAKE) -C tests/top selftest
 
 top:
 	$(MAKE) -C tests/top -j2 build JOBS=$(JOBS)

@@ -1401,7 +1401,7 @@ Target          Work
 ``coverage``    the CI cases in a coverage build, ``rtl/`` lines run by passing cases
 ``fourstate``   the Icarus four-state check
 ``netlist``     synthesis and the smoke test on the netlist, outside CI
-``selftest``    the model self-tests
+``selftest``    the model self-tests, in CI
 ``stub``        the loopback stand-in, to check the bench itself
 ==============  ==================================================================
 

@@ -106,6 +106,10 @@ static void test_phy() {
   std::vector<Bytes> sent, got;
   int to_send = 20;
   a.set_ppm(-100, 100, 0, 200 * US);
+  // The receive corners delay the clock as far as the FPGA's capture flops,
+  // 0.97 ns before the next data change at the nominal one, which the other
+  // model's transmit check would call a hold fault. The loop centres it.
+  a.rx_clock_delay = 2000 * PS;
   a.source = [&](simtime_t, PhyTxItem& item) {
     if (to_send <= 0) return false;
     to_send--;

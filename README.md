@@ -54,6 +54,7 @@ faster and the pool unit bench was built unoptimized.
 | regmap | `regmap` | the register tables of `doc/registers/*.rst` and the generated `tb/regmap_gen.h` and `host/sfc_host/regmap.py` equal what `tools/regmap.py` derives from `regmap/registers.toml` |
 | lint | `lint` | Verilator lint of `sfc_top` in both cell views, no message left after `flow/lint.vlt` |
 | unit | `unit` | every unit testbench under `tests/unit` in both cell views, and the flow tools on small blocks |
+| models | `models` | the self-test of the top-level testbench's frame builder, PHY, SDRAM and USB models and reference model against each other, without the design (`make -C tests/top selftest`) |
 | top | `top` | the top-level testbench on the CI cases in both cell views, with the cycle traces of `sfc_core` compared |
 | host-test | `host-test` | the lab kit's tests (`tests/host`): the host package against a stand-in of the FTDI library, and over the simulated board (`make -C tests/top board`) the register-map test, sessions after a cut command, a short bring-up, a capture replay with the trace comparison, and the receive sweep with a link loss and a short source (the refusal limit and stray frames on a stand-in eye) |
 | synth | `synth` | whole-design `synth_ecp5 -nowidelut` |
