@@ -333,21 +333,27 @@ class FaultSource(bringup.SimSource):
         if tap != self.loss_tap or self.loss is not None:
             return super().send(port, count, size)
 
-        # Link down once half the burst has left, and up again after down_ps of board time,
-        # long enough for the MAC to take the in-band status of the lost link.
+        # Link down once the first frame has left, and up again after down_ps of board time,
+        # long enough for the MAC to take the in-band status of the lost link. Two control
+        # round trips take about three 64-byte frames of board time, so the loss lands near
+        # the middle of the burst. A loss that falls between two frames holds the rest of
+        # the burst and cuts none, so it is made again after the next frame until one is cut.
         before = board_stats(self.board, port)
         self.board.command_ok(f"frames {port} {count} {size}")
-        wait_sent(self.board, port, before["sent"] + count // 2)
-        self.board.command_ok(f"link {port} down")
-        at_loss = board_stats(self.board, port)
-        self.loss = {"sent": at_loss["sent"] - before["sent"], "pending": at_loss["pending"],
-                     "cut": at_loss["cut"] - before["cut"]}
-        down_at = self.board.time_ps()
-        while self.board.time_ps() - down_at < self.down_ps:
-            time.sleep(0.02)
-        self.board.command_ok(f"link {port} up")
-        if not (self.loss["pending"] or self.loss["cut"]):
-            raise AssertionError(f"the link loss at tap {tap} came after the burst: {self.loss}")
+        for tries, sent in enumerate(range(1, count), 1):
+            wait_sent(self.board, port, before["sent"] + sent)
+            self.board.command_ok(f"link {port} down")
+            at_loss = board_stats(self.board, port)
+            self.loss = {"sent": at_loss["sent"] - before["sent"], "pending": at_loss["pending"],
+                         "cut": at_loss["cut"] - before["cut"], "tries": tries}
+            down_at = self.board.time_ps()
+            while self.board.time_ps() - down_at < self.down_ps:
+                time.sleep(0.02)
+            self.board.command_ok(f"link {port} up")
+            if self.loss["cut"]:
+                break
+        if not self.loss["cut"]:
+            raise AssertionError(f"no link loss at tap {tap} cut a frame: {self.loss}")
         return wait_sent(self.board, port, before["sent"] + count)["sent"] - before["sent"]
 
 
@@ -436,6 +442,7 @@ class BoardSweep(unittest.TestCase):
             self.board, CI_PORT, CI_STEP, CI_CORNER,
             lambda session: FaultSource(self.board, session, loss_tap=tap), lines.append)
         self.assertIsNotNone(source.loss, "no link loss made")
+        print(f"\nlink loss at tap {tap}: {source.loss}", file=sys.stderr)
         self.assertEqual((result.first, result.last), self.window, notable(lines))
         self.assertEqual(delay, center(self.window))
         self.assertGreaterEqual(source.sends[tap], 2, f"tap {tap} not measured again: {notable(lines)}")
