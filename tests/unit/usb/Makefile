@@ -78,7 +78,9 @@ pll_sim:
 	@grep -q ' passed, 0 failed$$' $(BUILD)/pll_sim.log
 
 # The yosys blackbox of EHXPLLL carries no parameters into read_slang, so a
-# copy of its declaration is read as a SystemVerilog blackbox.
+# copy of its declaration is read as a SystemVerilog blackbox. The heap placer
+# places this design of about 160 cells, because the static placer aborted on
+# it once in a loaded CI run (init_dens_penalty not finite).
 pll_pnr:
 	@mkdir -p $(BUILD)/pll_pnr
 	@rm -f $(BUILD)/pll_pnr.log
@@ -90,7 +92,7 @@ pll_pnr:
 	   $(ROOT)/rtl/shell/sfc_pll.sv pll_check_top.sv; \
 	   synth_ecp5 -nowidelut -top pll_check_top -json $(BUILD)/pll_pnr/pll.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/pll_pnr/pll.json \
-	  --lpf $(BUILD)/pll_pnr/pll.lpf --placer static \
+	  --lpf $(BUILD)/pll_pnr/pll.lpf --placer heap \
 	  --textcfg $(BUILD)/pll_pnr/pll.config > $(BUILD)/pll_pnr/nextpnr.log 2>&1 || true
 	@python3 check_pll.py $(BUILD)/pll_pnr/nextpnr.log > $(BUILD)/pll_pnr.log; \
 	 cat $(BUILD)/pll_pnr.log; grep -q ' passed, 0 failed$$' $(BUILD)/pll_pnr.log
