@@ -156,7 +156,7 @@ therefore time out at pool 2 and leave as skips.
 Bring-up follows the steps of the Lab Kit Specification, section 9.1, which gives the rule
 of every reading and what its failure means. ``bringup`` stops at the first step that
 fails and names the reading. The first six steps need no traffic and run as one command,
-in 1 to 2 minutes, most of it the refresh count of step 3.
+in under 2 minutes, most of it the refresh count of step 3.
 
 .. code-block:: text
 
@@ -387,7 +387,7 @@ actually reached the ports.
 ``trace replay`` makes the simulation side on the simulated board. It writes the whole
 configuration, runs the procedure of section 3.1 and queues each file on the control port
 in place of the source. It writes everything it relies on, so it can run on the board of
-the bring-up, and it takes about 6 minutes.
+the bring-up, and it takes 6 to 9 minutes, the longer on a loaded machine.
 
 .. code-block:: text
 
@@ -453,7 +453,7 @@ rule, a drop in pool 1 for flow ``b3`` (profile 4, destination nibble 5).
    python3 -m sfc_host trace replay changed.cfg ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --out changed.trace
    python3 -m sfc_host trace compare lab.trace changed.trace --pcap-device one --pcap-from-start yes
 
-The replay takes about 6 minutes. The comparison exits with status 1 and lists two
+The replay takes 6 to 9 minutes. The comparison exits with status 1 and lists two
 mismatches for each of the 15 packets of ``b3``, which pool 1 drops at the third pass, as
 in the lines below. The ``# config`` line of ``changed.trace`` names ``changed.cfg`` with
 another SHA-256, which accounts for them.
@@ -510,8 +510,8 @@ keep running. The trace words go to
 
    ../tb/model/sfc_tb --case lab_replay.txt --trace-log lab_replay.log --egress-prefix lab_replay. +core_trace=lab_replay.core
 
-The run ends with the lines below. The 15 frames dropped as predicted are those of
-``b0``, which time out at pool 2.
+The run passes with the lines below among its summary. The 15 frames dropped as predicted
+are those of ``b0``, which time out at pool 2.
 
 .. code-block:: text
 
@@ -530,5 +530,17 @@ must be those of the lab trace in the same order.
 
 Both give the 14 events of ``b3`` sequence 3 from ``issue`` (code 0x20) through the four
 pool passes and reorder releases (0x34 to 0x37) to ``eg0.queue`` (0x50), 192 cycles
-apart in both. The cycle trace of ``sfc_core`` then shows the cycles around the first
-event at which the two differ.
+apart in both. The tags can differ between the two, because the two ports' first frames
+enter in another order on the simulated board and in the testbench, so a key is followed
+by flow and sequence number only.
+
+The testbench log holds fewer words than the lab trace, 1,156 of 1,575 here, because the
+run ends before the trace offload has read the whole window. Keys from sequence 11 on are
+missing from it, and a later ``drain_time`` does not bring them. A mismatch at such a key
+is followed in the reference model's egress and the counters instead.
+
+``lab_replay.core`` holds one hash of the ports of ``sfc_core`` a cycle. To see the ports
+themselves, the case is run again with ``+core_trace_hex`` added, which writes each
+sampled vector, and two such files are compared with ``tests/top/trace_diff.py``
+(Verification, section 1.5). The line number of the cycle trace runs ahead of the trace
+word stamps, by 141 cycles in this run.
