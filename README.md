@@ -87,7 +87,7 @@ inputs changes (`tools/stage.py`).
 
 ## 2. Status
 
-Release 3.0 is commit 472cb64. It adds to release 2.0 (commit f41283a) the lab bring-up
+Release 3.0 is commit 461d1c5. It adds to release 2.0 (commit f41283a) the lab bring-up
 kit on the same clocks and pinout: a free-running clk_core cycle counter, the register-map
 source and its generator, the RGMII receive delay as a DELAYF of each port loaded from
 RX_DELAY, the simulated board, capture replay in the top-level testbench, the host package
@@ -97,7 +97,11 @@ RX_DELAY, the simulated board, capture replay in the top-level testbench, the ho
 (section 8), and a local copy of the RX power-on reset in each MAC port, which run 16 had
 shown missing eth1_rxc. "Release runs" are the runs of `runs/release_3.0.rst`, made from a
 clean checkout of the release commit. Run 18 (`runs/full_size`, section 15) is `make full`
-on commit baa0abf, whose RTL is that of the release.
+on commit baa0abf, whose RTL is that of the release. A first release commit, 472cb64,
+passed every release run too, but its CI took 30.5 minutes and its guide deviated from
+the board; 461d1c5 adds the faster simulation models, the host fixes, the corrected
+guide and the CI case `ci_station_delay` (`runs/release_3.0.rst`, sections 1 and 5).
+Commits after 461d1c5 change documents and run records only.
 
 The table below gives the requirements with the figures of release 3.0.
 
@@ -112,24 +116,24 @@ The table below gives the requirements with the figures of release 3.0.
 | Every port has its pin and I/O standard | met | `make pins`: 169 pins in 7 banks checked against the Trellis database, the port list and the clock table |
 | Bitstream packs | met | release runs (`ecppack --compress`, seed 2) |
 | Lint | met | release runs: 0 unwaived messages |
-| Self-checking top-level testbench, both cell views, traces compared | met | release runs: 123 passed, 0 failed (the CI cases in both views, traces identical) |
+| Self-checking top-level testbench, both cell views, traces compared | met | release runs: 126 passed, 0 failed (the 42 CI cases in both views, traces identical) and the model self-test 40 of 40 |
 | Unit testbenches in both cell views | met | release runs: 1,960,387 checks passed, 0 failed |
-| 90 percent line coverage of the RTL | met | release runs: 97.3 percent of 3,624 lines over the 41 passing CI runs; `rtl/shell/mac_port.sv` at 89.0 percent, every other file at 90.2 percent or more (`make -C tests/top coverage`) |
+| 90 percent line coverage of the RTL | met | release runs: 97.8 percent of 3,624 lines over the 42 passing CI runs; `rtl/shell/mac_port.sv` at 100 percent, every file at 90.2 percent or more (`make -C tests/top coverage`) |
 | Four-state run: no unknown control output after reset | met | release runs: 33 of 33 outputs defined after reset (`make -C tests/top fourstate`) |
-| Netlist smoke test | met | release runs: `top_ci_short_stalls` passed on the synthesized netlist (`make -C tests/top netlist`, 90.2 minutes with its build) |
-| Line rate, 64 to 1,518 bytes, four-pass lists | met | release runs: 20 of 20 full-length cases pass (`make -C tests/top full`); the per-case figures of release 2.0 are in `runs/release_2.0.rst` |
+| Netlist smoke test | met | release runs: `top_ci_short_stalls` passed on the synthesized netlist (`make -C tests/top netlist`, 69.1 minutes with its build) |
+| Line rate, 64 to 1,518 bytes, four-pass lists | met | release runs: 20 of 20 full-length cases pass (`make -C tests/top full`, 6.5 minutes); the per-case figures of release 2.0 are in `runs/release_2.0.rst` |
 | Reorder timeout with forced skip, slot abort and exception log, and a second trace trigger | met | release 2.0 (`runs/release_2.0.rst`); release runs: the pool and trace unit benches and the 11 top-level timeout and trigger cases pass in both views |
 | Reorder timeout and protocol model-checked before their RTL | met | release runs: `make model` passes four runs (2,057,206, 2,171,949, 1,880,955 and 1,005,494 states) and the eleven broken-rule variants fail as they must |
 | Architecture change reviewed before its RTL | met | `doc/design_review.rst`, sections 6 (DR-89 to DR-97) and 8 (DR-111 to DR-134, the kit) |
 | Planted bugs caught by CI | met | release runs: 5 of 5 caught, each check passing on the unplanted tree first |
 | Each external interface has a timing budget with assumed figures marked | met, margins on assumed figures | `doc/specification.rst` section 10, `runs/io_timing.rst`; the receive-delay window at both tap step readings in section 10.2 |
-| CI within about 20 minutes | met after the release, not on the release runs | `runs/ci_time.rst`: `.ci/run` with an empty HOME passed in 16.5 minutes on 6696b1a on a shared machine; release runs: 30.5 minutes on 472cb64, while four place-and-route seeds and the netlist build shared the machine |
+| CI within about 20 minutes | met | release runs: `.ci/run` with an empty HOME passed in 15.7 minutes beside four place-and-route seeds, the netlist build and the guide run (load average up to 24); 30.5 minutes on the first release commit 472cb64 (`runs/ci_time.rst`) |
 | Findings on release 2.0 fixed and reviewed | met | `doc/design_review.rst` section 7 (DR-98 to DR-110), each with its covering test or run, closed by the release runs |
 | Lab kit specified and reviewed before its code | met | `doc/host.rst`; `doc/design_review.rst` section 8 (DR-111 to DR-134, of which DR-111 to DR-115 are the cases raised against the plan) |
-| Lab kit built and tested on the simulated board in CI | met, with the gaps of known issue 22 | release runs: host-test 5 of 5 groups: 62 stand-in tests, the register-map test, 378 cuts into every window instance, replay with the trace comparison, device time, bring-up steps 1 to 7 and 9, a capture from a core reset, and the receive sweep with a link loss and a short source; all ten steps with the whole configuration in `make host-test-full` (2,346 s on 293ce68) |
+| Lab kit built and tested on the simulated board in CI | met, with the gaps of known issue 22 | release runs: host-test 5 of 5 groups in 232 s: 64 stand-in tests, the register-map test, 378 cuts into every window instance, a control client right after another, replay with the trace comparison, device time, bring-up steps 1 to 7 and 9, a capture from a core reset, and the receive sweep with a link loss and a short source; all ten steps with the whole configuration in `make host-test-full` (668 s on 1b7a162) |
 | Receive-delay sweep finds the window of each step reading and corner | met on the simulated board | `make host-sweep` on f508d19 and again on 1b7a162 (341 s): 12 of 12 sweeps equal to the window table of `doc/specification.rst` section 10.2, and 6 sweeps with a link loss and 6 with a stray frame equal to the plain ones (`runs/sweep_matrix.rst`) |
-| Bring-up guide followed from a clean checkout | met on 78ee9c4; on the release commit partly followed (to section 3.3) | `runs/bringup_guide.rst`: every command passed from a clean clone of 78ee9c4 in 108 minutes, comparison a complete match, a planted mismatch found and replayed (`lab_replay`, 105 of 105 frames); `runs/release_3.0.rst` section 3: on the release code to the simulation of section 3.3 in 75 minutes, with ten deviations of readings |
-| Release 3.0 closed from a clean checkout | partly met | `runs/release_3.0.rst`: `.ci/run`, `make full` on four seeds with hold and crossings on each, the full-length cases, coverage, the four-state run, the netlist smoke test and `make model` pass on 472cb64; the guide was followed on the release code only to its section 3.3 (known issue 27) |
+| Bring-up guide followed from a clean checkout | met | `runs/release_3.0_guide_final.rst`: followed in full on the release commit in 35.2 minutes, every reading the guide states held, comparison a complete match (120 keys), the planted mismatch found (30 mismatches) and replayed (`lab_replay`, 105 of 105 frames); eight deviations of times and of the testbench section, corrected in the guide after the release |
+| Release 3.0 closed from a clean checkout | met | `runs/release_3.0.rst`: `.ci/run`, `make full` on four seeds with hold and crossings on each, the full-length cases, coverage, the four-state run, the netlist smoke test, `make model` and the bring-up guide pass on 461d1c5 |
 
 ## 3. Known issues
 
@@ -262,22 +266,28 @@ Each item is open, with its reason.
     stops using keeps its own floor, so such a loss is seen only by the whole-design
     totals, the unit's block RAM and the 10 percent comparison of the netlists. Another
     Yosys or yosys-slang build is expected to move every count and need `make floors`.
-27. The bring-up guide was followed in full before the release commit and only to its
-    section 3.3 on the release code, where the 75 minutes given beside the release runs
-    ran out (`runs/release_3.0.rst`, section 3). That run found ten deviations of readings
-    from the guide, among them 1,016 trace words in step 10 against 994 and a
-    configuration digest that differs from the guide's, whose causes were not found.
-28. Two weaknesses of the host on the release commit are fixed after it. Step 9 waited up
-    to 5,000,000 cycles before it judged a shortfall, and the simulated board refused a
-    control client that connected just after another had closed. Step 9 now judges once no
-    arrival or egress counter has moved for a settle time derived from the rules that the
-    flows use (`doc/host.rst` section 9.1). That time takes every pass of every frame one
-    after another at its longest service and timeout, which is an argument and not a proof
-    that no frame can finish later. The item of earlier lists on a second capture that
-    needed the trace setup in the file was already fixed in the release (commit 9da3519).
-29. `rtl/shell/mac_port.sv` has 89.0 percent line coverage over the CI cases, below the 90
-    percent that every other file reaches; the total is 97.3 percent.
+27. The bring-up guide's times are those of the simulated board on a shared machine and
+    vary with its load; on the release commit the configuration took 261.5 s against the
+    3 to 4 minutes that the guide gives (`runs/release_3.0_guide_final.rst`).
+28. Step 9 judges a shortfall once no arrival or egress counter has moved for a settle
+    time derived from the rules that the flows use (`doc/host.rst` section 9.1). That time
+    takes every pass of every frame one after another at its longest service and timeout,
+    which is an argument and not a proof that no frame can finish later. The shortfall
+    wait was not provoked on the simulated board. Before release 3.0's final commit step 9
+    waited up to 5,000,000 cycles, and the simulated board refused a control client that
+    connected just after another had closed; the first release commit 472cb64 has both.
+29. The CI case `ci_station_delay` catches a station address taken while the transmitter
+    sends only through one commit aimed into a window of about 40 ns, which a change of bus
+    latency would lose silently, and its RX_DELAY moves show that reception is undisturbed,
+    not that the delay line reached the tap written. The bench allows the old address
+    25 us from the write's answer rather than from the bus write.
 30. The crossing check reports a disagreement between the nextpnr report and the SDF, and
     fails, when a launch clock is not on a global network, because the report counts its
     local routing to the flop and the SDF arrival does not. Every clock of `sfc_top` is
     global, so the design is not affected.
+31. In the replay of the bring-up guide (section 4.2) the top-level testbench's trace log
+    holds 1,156 of the lab trace's 1,575 words, so keys from sequence 11 on cannot be
+    followed in it. A later `drain_time` gives the same count, and the cause was not found.
+32. Several unit benches place their out-of-context and pin designs with nextpnr's static
+    placer, which aborted once on the 160 cells of the PLL check in a loaded CI run. That
+    check now uses the heap placer; the pbuf pin check still uses the static one.
