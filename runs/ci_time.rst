@@ -73,6 +73,7 @@ release runs (``.ci/run``)  472cb64         988 s       1,200 s     30.5 min
 ``make ci``                 4f31371         711 s       1,200 s     24.3 min
 ``.ci/run``, board faster   a570715         223 s       1,160 s     20.1 min
 ``.ci/run``, build order    6696b1a         321 s       278 s       16.5 min
+release runs (``.ci/run``)  461d1c5         232 s       221 s       15.7 min
 ==========================  ==============  ==========  ==========  ==========
 
 The host-test figures are the time of the five groups, without the board's build. In the
@@ -80,6 +81,11 @@ last run the chain of the top-level step (views built by 5 minutes, cases done b
 minutes) and the planted faults (the two RTL copies built in 4 minutes and checked in 2)
 ended last, at 16.2 minutes. The pbuf unit bench (592 s) and the host-test step had
 finished by then.
+
+The release commit 461d1c5 adds the model self-test step and the CI case
+``ci_station_delay``, and its ``.ci/run`` passed in 15.7 minutes beside four
+place-and-route seeds, the netlist build and a bring-up guide run, at a load average of up
+to 24.
 
 4 Not checked
 =============
