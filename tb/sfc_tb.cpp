@@ -271,7 +271,7 @@ class Bench : public Harness {
   std::map<std::string, uint32_t> readback_;
   std::map<uint16_t, int> hammer_answers_, hammer_timeouts_;
   int rules_read_back_ = 0;
-  uint16_t station_high_[2] = {0x0200, 0x0200};   // MAC_ADDR_HI last written, taken by the next MAC_ADDR_LO
+  uint16_t station_high_[2] = {regs::MAC_ADDR_HI_RESET, regs::MAC_ADDR_HI_RESET};   // taken by the next MAC_ADDR_LO
 
   // ---- counters around resets
   // Requests of core and clk_sys resets, resolved into reset marks with the
@@ -680,10 +680,9 @@ void Bench::read_back_rules(const std::vector<RuleSpec>& rules) {
 }
 
 void Bench::register_step(bool is_write, uint16_t addr, uint32_t value, uint32_t mask, const std::string& line) {
-  int port = (addr & 0xF000) == regs::WINDOW_MAC ? 0 : (addr & 0xF000) == regs::WINDOW_MAC + regs::WINDOW_MAC_STRIDE ? 1 : -1;
-  uint16_t offset = addr & 0x0FFF;
-  if (is_write && port >= 0 && offset == regs::MAC_ADDR_HI) station_high_[port] = uint16_t(value);
-  if (is_write && port >= 0 && offset == regs::MAC_ADDR_LO) {
+  for (int port = 0; is_write && port < regs::WINDOW_MAC_COUNT; port++) {
+    if (addr == regs::mac(port, regs::MAC_ADDR_HI)) station_high_[port] = uint16_t(value);
+    if (addr != regs::mac(port, regs::MAC_ADDR_LO)) continue;
     std::array<uint8_t, 6> address{{uint8_t(station_high_[port] >> 8), uint8_t(station_high_[port]), uint8_t(value >> 24),
                                     uint8_t(value >> 16), uint8_t(value >> 8), uint8_t(value)}};
     call([this, port, address] { phy_[port].station_written(now_, address); }, "station address sent");
