@@ -101,7 +101,8 @@ on commit baa0abf, whose RTL is that of the release. A first release commit, 472
 passed every release run too, but its CI took 30.5 minutes and its guide deviated from
 the board; 461d1c5 adds the faster simulation models, the host fixes, the corrected
 guide and the CI case `ci_station_delay` (`runs/release_3.0.rst`, sections 1 and 5).
-Commits after 461d1c5 change documents and run records only.
+Commits after 461d1c5 change documents and run records, and one commit (3a5e47c) takes the
+station address decoding of the top-level bench from the generated register header.
 
 The table below gives the requirements with the figures of release 3.0.
 
