@@ -80,6 +80,7 @@ module sfc_core
   output logic                                tr_valid,
   input  logic                                tr_ready,
   output logic [71:0]                         tr_data,
+  output logic                                tr_restart,
 
   // observation ports, ingress
   output logic [NUM_PORTS-1:0]                obs_ingress_error,
@@ -604,9 +605,10 @@ module sfc_core
     .rb_ack   (trace_rb_ack),
     .rb_rdata (trace_rb_rdata),
     .events   (trace_events),
-    .tr_valid (tr_valid),
-    .tr_ready (tr_ready),
-    .tr_data  (tr_data)
+    .tr_valid   (tr_valid),
+    .tr_ready   (tr_ready),
+    .tr_data    (tr_data),
+    .tr_restart (tr_restart)
   );
 
 endmodule

@@ -25,7 +25,8 @@ module sfc_trace
 
   output logic                               tr_valid,
   input  logic                               tr_ready,
-  output logic [71:0]                        tr_data
+  output logic [71:0]                        tr_data,
+  output logic                               tr_restart
 );
 
   localparam int SOURCE_W = (NUM_SOURCES > 1) ? $clog2(NUM_SOURCES) : 1;
@@ -145,6 +146,10 @@ module sfc_trace
 
   assign restart = csr_wr && (csr_addr == ADDR_CTRL) && (csr_wdata[0] || csr_wdata[2]);
   assign arm     = csr_wdata[0];
+
+  // The stream restarts from index 0 too, so the words of the old window that
+  // were fetched into the trace-stream crossing are dropped there.
+  assign tr_restart = restart;
 
   // --------------------------------------------------------------------------
   // Timestamp

@@ -8,7 +8,7 @@ module mac_mdio #(
 ) (
   input  logic        rb_clk,
   input  logic        rb_enable,
-  input  logic        rst_n,
+  input  logic        por_n,
 
   input  logic        start,
   input  logic        read,
@@ -37,7 +37,7 @@ module mac_mdio #(
 
   // crossing: MDIO pin to rb_clk
   sync_2ff_en u_mdio_in (
-    .clk (rb_clk), .enable (rb_enable), .rst_n (rst_n), .async_in (mdio_in), .sync_out (mdio_sampled));
+    .clk (rb_clk), .enable (rb_enable), .rst_n (por_n), .async_in (mdio_in), .sync_out (mdio_sampled));
 
   // --------------------------------------------------------------------------
   // Frame shifter
@@ -47,8 +47,12 @@ module mac_mdio #(
   // synchronizer hands on the pin as it was one bus cycle before that edge.
   // This leaves 60 ns after the 300 ns PHY output delay of clause 22 and
   // 40 ns before the PHY may change the line again.
-  always_ff @(posedge rb_clk) begin
-    if (!rst_n) begin
+  //
+  // Only power-on resets the master. A clause 22 frame has no abort, and a PHY
+  // that has seen its start counts on to its end, so a frame once started is
+  // always finished as it was issued, across a register-bus reset too.
+  always_ff @(posedge rb_clk or negedge por_n) begin
+    if (!por_n) begin
       busy      <= 1'b0;
       read_done <= 1'b0;
       reading   <= 1'b0;

@@ -810,7 +810,7 @@ module mac_port
   mac_mdio u_mdio (
     .rb_clk      (rb_clk),
     .rb_enable   (rb_enable),
-    .rst_n       (rst_rb_n),
+    .por_n       (por_n),
     .start       (mdio_start),
     .read        (rb_wdata[10]),
     .phy_address (rb_wdata[9:5]),

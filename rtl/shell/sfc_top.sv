@@ -499,6 +499,7 @@ module sfc_top
   logic        tr_ready;
   logic        tr_fifo_ready;
   logic [71:0] tr_data;
+  logic        tr_restart;
   trace_event_t check_trace;
 
   // observation ports into the checkers
@@ -580,6 +581,7 @@ module sfc_top
     .tr_valid         (tr_valid),
     .tr_ready         (tr_ready),
     .tr_data          (tr_data),
+    .tr_restart       (tr_restart),
     .obs_ingress_error       (obs_ingress_error),
     .obs_ingress_abort       (obs_ingress_abort),
     .obs_tag_valid           (obs_tag_valid),
@@ -731,7 +733,8 @@ module sfc_top
     .rst_core_n       (rst_core_n),
     .tr_valid         (tr_valid && tr_open),
     .tr_ready         (tr_fifo_ready),
-    .tr_data          (tr_data)
+    .tr_data          (tr_data),
+    .tr_restart       (tr_restart)
   );
 
   // --------------------------------------------------------------------------

@@ -35,7 +35,8 @@ module usb_bridge (
   input  logic        rst_core_n,
   input  logic        tr_valid,
   output logic        tr_ready,
-  input  logic [71:0] tr_data
+  input  logic [71:0] tr_data,
+  input  logic        tr_restart
 );
 
   localparam logic [7:0] OP_WRITE     = 8'h01;
@@ -467,9 +468,41 @@ module usb_bridge (
   // ==========================================================================
   // Trace stream, clk_core to usb_clk
   // ==========================================================================
+  // An arm or a clear of the capture restarts the stream from window index 0,
+  // so the words of the old window in the crossing are dropped: the FIFO is
+  // flushed from both sides, as at a core reset. The FIFO needs a flush of
+  // eight cycles of the slower clock to reach the far side and come back
+  // before the write side may push again. clk_core (20 ns) is the slower, and
+  // 16 cycles leave twice that. The read side then flushes within three
+  // usb_clk edges, long before the answer to the TRACE_CTRL write crosses
+  // back, so no word of the old window follows that answer. The flush
+  // register is reset asynchronously by rst_core_n, so the FIFO sees a core
+  // reset as it did before, and it is the one flop that drives the FIFO's
+  // write-side reset.
+  localparam int TRACE_FLUSH_CYCLES = 16;
+
+  logic [4:0] trace_flush_left;
+  logic       trace_fifo_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      trace_flush_left <= '0;
+    else if (tr_restart)
+      trace_flush_left <= 5'(TRACE_FLUSH_CYCLES - 1);
+    else if (trace_flush_left != '0)
+      trace_flush_left <= trace_flush_left - 1'b1;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      trace_fifo_rst_n <= 1'b0;
+    else
+      trace_fifo_rst_n <= !tr_restart && (trace_flush_left == '0);
+  end
+
   async_fifo #(.WIDTH(72), .DEPTH(512)) u_trace_fifo (
     .wr_clk      (clk_core),
-    .wr_rst_n    (rst_core_n),
+    .wr_rst_n    (trace_fifo_rst_n),
     .wr_valid    (tr_valid),
     .wr_ready    (tr_ready),
     .wr_data     (tr_data),
