@@ -18,16 +18,18 @@ RUN_UNTIL_US  ?= 110
 
 # Icarus reads no SystemVerilog assignment patterns, so the RTL of the model
 # view goes through read_slang and proc first. Flops, latches and memories
-# keep their X until written, which is what this check looks for.
+# keep their X until written, which is what this check looks for. proc can
+# leave bit-wise multiplexers as $bwmux cells, which write_verilog writes as
+# instances that Icarus does not know, so bwmuxmap turns them into gates.
 run: $(BUILD)/fourstate.vvp
 	vvp -n $< +check_from_us=$(CHECK_FROM_US) +run_until_us=$(RUN_UNTIL_US) | tee $(BUILD)/fourstate.log
 	@grep -q ' passed, 0 failed$$' $(BUILD)/fourstate.log
 
-$(BUILD)/sfc_top_rtl.v: $(RTL) $(CELLS) $(PRIMITIVES)
+$(BUILD)/sfc_top_rtl.v: $(RTL) $(CELLS) $(PRIMITIVES) Makefile
 	@mkdir -p $(BUILD)
 	python3 $(ROOT)/flow/blackboxes.py $(ROOT)/sim/ecp5 $(BUILD)/blackboxes.v
 	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_slang -D SYNTHESIS $(BUILD)/blackboxes.v $(CELLS) $(RTL) --top sfc_top; \
-	  proc; memory_collect; opt_clean; write_verilog -noattr $@"
+	  proc; bwmuxmap; memory_collect; opt_clean; write_verilog -noattr $@"
 
 $(BUILD)/fourstate.vvp: tb_fourstate.sv $(BUILD)/sfc_top_rtl.v $(PRIMITIVES)
 	iverilog -g2012 -o $@ tb_fourstate.sv $(BUILD)/sfc_top_rtl.v $(PRIMITIVES)
