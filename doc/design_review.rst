@@ -13,7 +13,8 @@ its testbench, DR-62 to DR-88 from reading release 1.0 and from the full-size ru
 second release, DR-89 to DR-97 from the review of the reorder timeout, DR-98 to DR-110
 from reading release 2.0, DR-111 to DR-134 from the reviews of the lab kit, DR-135 to
 DR-147 from reading release 3.0, and DR-148 to DR-168 from the plan, the review and the
-building of the at-speed checkers.
+building of the at-speed checkers. DR-169 and DR-170 concern the trace stream at a capture
+restart and the MDIO master at a register-bus reset.
 
 Severity is high where traffic stops, is reordered or carries wrong data, medium where a
 rate or resource target is missed or a counter or rule that software or verification
@@ -1805,3 +1806,42 @@ path of checker events. A covering test marked planned has not been built or run
 |        |           | error in the read path stopped at the  | 1), and a run that cannot be       |                                            |
 |        |           | bench's error limit before the report. | judged exits 2 and is not caught.  |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+
+-------------------------------------
+11 Trace restart and MDIO at a reset
+-------------------------------------
+
+Two faults of the fourth release's design are listed below, one in the trace stream at an
+arm or a clear of the capture and one in the MDIO master at a register-bus reset. Each was
+fixed at its cause, and each fix has a top-level case.
+
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| ID     | Severity  | Failing case                           | Fix, or reason for none            | Covered by                                 |
++========+===========+========================================+====================================+============================================+
+| DR-169 | medium    | After an arm or a clear, the trace     | The trace unit passes its restart  | make top: top_ci_trace_restart, a clear    |
+|        |           | stream still sent the emptied window.  | to the USB bridge, which holds the | and an arm in mid-stream, then a new       |
+|        |           | The restart reset the trace unit's     | FIFO's write reset low for 16      | capture.                                   |
+|        |           | offload index and stage, but the       | clk_core cycles through a flop     |                                            |
+|        |           | trace-stream FIFO (512 x 72) was       | that rst_core_n also clears, so    |                                            |
+|        |           | flushed only by the core and USB       | the FIFO is flushed from both      |                                            |
+|        |           | resets, so up to 512 fetched words of  | sides as at a core reset. No trace |                                            |
+|        |           | the old window, with the FIFO's output | frame after the response to the    |                                            |
+|        |           | stage, were sent before the new        | TRACE_CTRL write carries a word of |                                            |
+|        |           | capture. A clear was followed by 165   | the old window (Interface          |                                            |
+|        |           | to 167 frames in the next 60 us, and   | Specification, sections 2.3 and    |                                            |
+|        |           | then by the rest of the old window to  | 4.9). Clearing offload alone is    |                                            |
+|        |           | its word 400.                          | still a pause.                     |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-170 | high      | A register-bus reset cut an MDIO       | The MDIO master is reset only at   | make top: top_ci_mdio_reset, a             |
+|        |           | frame, because mac_mdio was reset by   | power-on, so a frame in flight     | register-bus reset at several points of a  |
+|        |           | rst_rb_n. A clause 22 PHY took the     | ends as it was issued. Until it    | write and of a read on each port, with a   |
+|        |           | ones of the next preamble as the rest  | ends MDIO_CTRL reads busy and      | PHY model that follows clause 22 frames    |
+|        |           | of the cut frame and received a write  | ignores writes, as MDIO_DATA does, | and logs every write.                      |
+|        |           | of 0xFFFF to PHY 15 register 31, and   | and the data of a read is written  |                                            |
+|        |           | at other cut points to PHY 31 register | to MDIO_DATA when it ends          |                                            |
+|        |           | 31 and PHY 1 register 11. A cut in the | (Specification, section 2.3;       |                                            |
+|        |           | turnaround or data of a register 0     | Interface Specification, section   |                                            |
+|        |           | write would set reset, loopback and    | 4.2).                              |                                            |
+|        |           | power-down.                            |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+

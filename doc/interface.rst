@@ -137,7 +137,17 @@ Header   Bytes                                                                  
 Every command gets exactly one response, also when its target is in reset (section 3.3).
 A reset of the USB domain or a stopped ``usb_clk`` can cut a response, and the host then
 repeats the command.
-Trace frames are sent only while TRACE_CTRL.offload is 1.
+
+Trace words are fetched for the stream only while TRACE_CTRL.offload is 1, and those
+already fetched still leave after it is cleared (section 4.9). A TRACE_CTRL write that
+arms or clears the capture drops the words of the old window that were fetched, and no
+trace frame sent after its response carries a word of the old window. Before that
+response, the frame being sent ends whole, and at most one more frame of the old window
+can start, in the few usb_clk cycles (up to 3 edges) that the flush takes to reach the
+read side of the trace-stream FIFO. The response always crosses back later than the
+flush, because the write is answered at least one clk_core cycle after the FIFO's write
+reset asserts, and the answer then passes a two-flop synchronizer into usb_clk, as the
+flush does, and one more register.
 
 ----------------
 3 Register bus

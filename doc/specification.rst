@@ -195,13 +195,15 @@ asynchronous assertion during a flow-table write could store a whole valid word 
 an address. An RX or USB domain whose clock has stopped is held in reset asynchronously,
 which is safe because none of its SRAMs can be written without that clock. Each domain
 reset comes from one generator (``sfc_reset_domain``) clocked by the domain's own clock.
-The MAC ports and the packet buffer take ``rst_sys_n`` through flops of their own
-(``reset_retime``), one shared by both MAC ports and one for the packet buffer. Each
-asserts with ``rst_sys_n`` and releases one clk_sys cycle later, so the release is an
-ordinary clk_sys path that nextpnr times. No constraint places these flops. In run 6
-(seed 4) the placer put the MAC copy at X95/Y43 and the MAC ports' flops around columns
-76 to 79 (median) of the 126, near the middle of the die rather than beside their pins
-on the left edge, and every clk_sys path met timing there.
+The MAC ports and the packet buffer take ``rst_sys_n`` through three local copies
+(``reset_retime``), one in each MAC port (``u_sys_local``) and one for the packet buffer
+(``u_sys_reset_pbuf``). Each copy asserts with ``rst_sys_n`` and releases one clk_sys
+cycle later, so the release is an ordinary clk_sys path that nextpnr times. In the same
+way each of the four reorder points takes ``rst_core_n`` through a copy of its own
+(``u_gate_reset``), which gates its arrival, release and free ports. The copy releases
+one clk_core cycle after the core, while the init sweep still holds every port idle, and
+the rest of the reorder point takes ``rst_core_n`` directly. No constraint places these
+flops.
 
 No port accepts a transfer while the logic behind it is in reset. Ready is held low, and
 both sides of each FIFO into a domain in reset are flushed. A free list that a reset
@@ -262,6 +264,13 @@ register bus hold their commands in the USB bridge (section 2.3). The trace stre
 one port into the USB domain, also closes on ``usb_alive``, the clk_core flop whose fall
 asserts the USB reset when usb_clk stops, so it is closed from that same cycle. The flush
 of the trace FIFO would reach its write side only two clk_core cycles later.
+
+The write reset of the trace-stream FIFO is a clk_core flop that ``rst_core_n`` clears
+asynchronously and that an arm or a clear of the trace capture also holds low for 16
+clk_core cycles. The FIFO is then flushed from both sides as at a core reset, so the words
+of the old window in it are dropped (Interface Specification, sections 2.3 and 4.9). The
+16 cycles are twice the eight cycles of the slower clock (clk_core) that a flush needs to
+reach the read side and come back.
 
 The SDRAM controllers keep running through a core reset, so refresh continues and the
 devices stay initialized. A read whose data is being returned when the read-data ports
@@ -338,13 +347,13 @@ Interface Specification give, for each register, the resets that clear it.
 |                |                                        |                          | marks the end of the sweep.                        |
 +----------------+----------------------------------------+--------------------------+----------------------------------------------------+
 | Register bus   | Register-bus fabric. SCRATCH and       | All traffic. Every other | The write to RESET_REQ that requests this reset is |
-| (rst_rb_n)     | RB_TIMEOUTS. MDIO_CTRL and MDIO_DATA   | register, including      | acknowledged before the reset is asserted. A       |
-|                | of both MACs. The bus side of the USB  | STATUS.core_reset_seen,  | command that crosses from the USB side during the  |
-|                | bridge, which answers an access cut by | USB_BAD_OPCODE and the   | reset waits at the bridge's bus side, which is     |
-|                | the reset as a time-out.               | MAC statistics.          | itself in reset. The bridge presents its access in |
-|                |                                        |                          | the second bus cycle after the release, and the    |
-|                |                                        |                          | target sees it in the third, through the fabric    |
-|                |                                        |                          | register, and answers it normally. The fabric      |
+| (rst_rb_n)     | RB_TIMEOUTS. The fields of MDIO_CTRL   | register, including      | acknowledged before the reset is asserted. A       |
+|                | and MDIO_DATA of both MACs. The bus    | STATUS.core_reset_seen,  | command that crosses from the USB side during the  |
+|                | side of the USB bridge, which answers  | USB_BAD_OPCODE and the   | reset waits at the bridge's bus side, which is     |
+|                | an access cut by the reset as a        | MAC statistics. The MDIO | itself in reset. The bridge presents its access in |
+|                | time-out.                              | master of each MAC port, | the second bus cycle after the release, and the    |
+|                |                                        | which sees only          | target sees it in the third, through the fabric    |
+|                |                                        | power-on.                | register, and answers it normally. The fabric      |
 |                |                                        |                          | takes no access while it is in reset. An access    |
 |                |                                        |                          | that another master presents at the fabric's       |
 |                |                                        |                          | master port in the first bus cycle after the       |
@@ -352,16 +361,19 @@ Interface Specification give, for each register, the resets that clear it.
 |                |                                        |                          | taken at the end of that cycle, reaches its target |
 |                |                                        |                          | in the second bus cycle and is answered normally,  |
 |                |                                        |                          | with the target's reset values. Only a testbench   |
-|                |                                        |                          | master can present it that early.                  |
+|                |                                        |                          | master can present it that early. An MDIO frame in |
+|                |                                        |                          | flight is not cut and ends as it was issued.       |
+|                |                                        |                          | MDIO_CTRL reads busy until it ends (Interface      |
+|                |                                        |                          | Specification, section 4.2).                       |
 +----------------+----------------------------------------+--------------------------+----------------------------------------------------+
 | USB            | USB bridge state and a partly received | Register-bus and         | usb_rd_n, usb_wr_n and usb_oe_n stay high, so the  |
 | (rst_usb_n)    | command. The answer of an access in    | trace-capture state,     | host's bytes wait in the FT232H. A register access |
 |                | flight, which is dropped when it       | USB_BAD_OPCODE. Trace    | already passed to the bus completes, but its       |
 |                | arrives. Both sides of the             | words not yet handed to  | response can be lost, and the host must repeat a   |
-|                | trace-stream FIFO, so trace words      | the stream.              | command that got no response. tr_ready falls with  |
-|                | already in the crossing are lost.      |                          | usb_closing before the reset (section 2.2) and is  |
-|                |                                        |                          | low during it. A byte waiting in the FT232H at the |
-|                |                                        |                          | release is taken at the 4th usb_clk edge after it  |
+|                | trace-stream FIFO, so the trace words  | the stream.              | command that got no response. tr_ready falls with  |
+|                | already in the crossing are lost, up   |                          | usb_closing before the reset (section 2.2) and is  |
+|                | to 516 (the FIFO, its output stage and |                          | low during it. A byte waiting in the FT232H at the |
+|                | the frame being sent).                 |                          | release is taken at the 4th usb_clk edge after it  |
 |                |                                        |                          | (usb_rd_n low from the 3rd), because the flags are |
 |                |                                        |                          | read through a register. A stopped usb_clk asserts |
 |                |                                        |                          | the reset asynchronously 1.28 to 1.40 us after its |
@@ -678,7 +690,7 @@ Code       Event
 =========  ========================================================================
 0x10+p     frame accepted from the RX FIFO
 0x12+p     frame dropped at ingress (FCS, length, abort or overflow), tag field 0
-0x14+p     frame dropped at ingress because its flow entry is not valid
+0x14+p     frame dropped because its flow entry is not valid (unit 5, flow table)
 0x20       descriptor issued, sequence number allocated
 0x21       tag released at egress, flow-table tail update done
 0x22       software flow-table write
@@ -1530,9 +1542,11 @@ wrong data.
 
 Each RX FIFO holds 8 KB as 1,024 frame words. A frame is admitted only if the FIFO has
 room for a maximum frame when its first word arrives. Otherwise it is dropped whole and
-counted in RX_OVERFLOW_DROPS, so a frame is never dropped silently. The RX MAC marks
-``err`` on the last word for a bad FCS, for a frame shorter than 64 or longer than 1,518
-bytes (1,522 with a VLAN tag), and for RX_ER or an abort.
+counted in RX_OVERFLOW_DROPS, so a frame is never dropped silently. A frame starts at the
+SFD after any number of preamble bytes, none included. A frame in which another byte comes
+before the SFD is ignored and not counted. The RX MAC marks ``err`` on the last word for a
+bad FCS, for a frame shorter than 64 or longer than 1,518 bytes (1,522 with a VLAN tag),
+and for RX_ER or an abort.
 
 XOFF of port p is computed on clk_core. It is raised when the RX FIFO of port p holds
 more than 4 KB, when fewer than 32 tags are free, or when fewer than 32 buffers of
@@ -1545,8 +1559,11 @@ While XOFF is high the TX MAC sends a PAUSE frame (destination 01-80-C2-00-00-01
 0x8808, opcode 1) with quanta 0xFFFF on the rising edge of XOFF, at link-up, at the end of
 a TX reset and every half quanta period (16.8 ms at 1 Gb/s). When XOFF clears it sends
 quanta 0. A received PAUSE frame is consumed, counted in RX_PAUSE_FRAMES and never
-forwarded. It holds back data frames for the received quanta and never holds back the
-MAC's PAUSE frames, and a partner that pauses us while still sending is paused in turn.
+forwarded. A PAUSE frame has destination 01-80-C2-00-00-01, type 0x8808 and opcode 1.
+Other frames, a PAUSE frame to the station address (which IEEE 802.3 Annex 31B also
+allows) and MAC control frames with other opcodes included, are data frames. A received
+PAUSE frame holds back data frames for the received quanta and never holds back the MAC's
+PAUSE frames, and a partner that pauses us while still sending is paused in turn.
 The TX FIFO stores two maximum frames and starts a frame only when its last word is in
 the FIFO. A frame with ``err`` on its last word is dropped there. The headroom above the
 XOFF level is derived in section 9.4.
@@ -2764,14 +2781,19 @@ numbered as in the Interface Specification.
 |              |           | loss of usb_clk (asynchronous)           | the clock alive                    |
 +--------------+-----------+------------------------------------------+------------------------------------+
 
-``rst_sys_n`` reaches the MAC ports and the packet buffer through the two local copies of
-section 2.2, which release one clk_sys cycle after it. ``por_rx_n[p]`` reaches the receive
-statistics and handshakes of MAC port p through a local copy of the same kind
-(``u_por_local``), because it resets about 240 flops there and one net from the reset
+``rst_sys_n`` reaches the MAC ports and the packet buffer through the three local copies of
+section 2.2, one in each MAC port and one for the packet buffer, which release one clk_sys
+cycle after it. ``rst_core_n`` reaches the arrival, release and free ports of each reorder
+point through a copy in that reorder point, four in all, which releases one clk_core cycle
+after it. ``por_rx_n[p]`` reaches the receive statistics and handshakes of MAC port p
+through a local copy of the same kind (``u_por_local``), because it resets about 240 flops there and one net from the reset
 controller missed eth1_rxc on one seed (run 16). The synchronizer of ``core_closing`` into
 rxc p sits beside the RX FIFO's write side, far from those flops, and takes the FIFO's
 write reset ``rst_rx_n[p]`` instead (run 17), so it also starts closed after an RX domain
-reset. Every other reset reaches its domain directly. The snapshot registers of
+reset. The read side of each RX FIFO and the write side of the trace-stream FIFO take
+``rst_core_n`` through a clk_core flop that also holds them in reset, while the receive
+clock is lost (section 7) or for 16 cycles after an arm or a clear of the trace capture
+(section 2.2). Every other reset reaches its domain directly. The snapshot registers of
 the MAC statistics have no reset, since the register-bus side takes them only after the
 source has answered a request and so loaded them. A core, clk_sys or USB reset requested through RESET_REQ asserts only after
 a warning phase in which the ports into that domain close (``core_closing``,

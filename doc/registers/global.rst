@@ -126,9 +126,9 @@ rx0, rx1       1,024 RX clock edges            2 bus cycles and a two-flop synch
 usb            1,024 usb_clk edges             2 bus cycles, a two-flop synchronizer, 64 usb_clk cycles
 =============  ==============================  ========================================================
 
-HOLD_CYCLES is a parameter of the reset controller, 16 by default and at least 16. The
-bus and USB requests wait so that the write answer has left the bridge before the domain
-that carries it stops. The core, clk_sys and USB requests also close the ports into their
+HOLD_CYCLES is a parameter of the reset controller, 16 by default and at least 16.
+``sfc_top`` sets HOLD_CYCLES to 64. The bus and USB requests wait so that the write answer
+has left the bridge before the domain that carries it stops. The core, clk_sys and USB requests also close the ports into their
 domain before the reset asserts (Specification, section 2.2). The USB bridge stops its
 strobes four usb_clk cycles before its reset, so no byte moves at the edge where the
 reset is taken. A command the host sends while the USB domain is in reset waits in the

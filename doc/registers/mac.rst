@@ -6,8 +6,8 @@
 Each MAC port has its own window, port 0 at 0x1000 and port 1 at 0x2000, with the same
 layout. The registers are listed below. The statistics, the station address, PHY_CTRL
 and RX_DELAY are cleared by the power-on reset only, so a reset of any one domain keeps
-them. MDIO_CTRL
-and MDIO_DATA are cleared by a register-bus reset. The counters saturate at 0xFFFF_FFFF.
+them. MDIO_DATA and the fields of MDIO_CTRL other than busy are cleared by a register-bus
+reset. The counters saturate at 0xFFFF_FFFF.
 
 ======  ====================  =======  ======  ===========  ===============================================
 Offset  Name                  Bits     Access  Reset        Description
@@ -29,9 +29,15 @@ Offset  Name                  Bits     Access  Reset        Description
 0x020   MDIO_CTRL             [4:0]    RW      0            PHY register address
 \       \                     [9:5]    RW      0            PHY address
 \       \                     [10]     RW      0            1 read, 0 write
-\       \                     [31]     RO      0            Busy, writes are ignored while set
-0x024   MDIO_DATA             [15:0]   RW      0            Write data, replaced by the read result
-0x028   RX_ABORTS             [31:0]   RO      0            Frames with RX_ER, or cut by a FIFO flush
+\       \                     [31]     RO      0            Busy until the frame ends, also across a
+                                                            register-bus reset. Writes to MDIO_CTRL and
+                                                            MDIO_DATA are ignored while set
+0x024   MDIO_DATA             [15:0]   RW      0            Write data, replaced by the read result when
+                                                            the frame ends
+0x028   RX_ABORTS             [31:0]   RO      0            Frames with RX_ER, or cut when the RX FIFO
+                                                            closes for a core reset. A frame cut by a
+                                                            reset of the RX domain, a stopped receive
+                                                            clock included, is not counted
 0x02C   TX_ABORTS             [31:0]   RO      0            Frames ended with TX_ER, TX FIFO emptied
                                                             in mid-frame
 0x030   TX_ERROR_DROPS        [31:0]   RO      0            Frames dropped by the TX FIFO
@@ -94,6 +100,12 @@ An MDIO access is a clause 22 frame of 32 preamble bits and 32 frame bits, start
 write to MDIO_CTRL. For a write, MDIO_DATA must be written first. MDC runs at rb_clk / 10
 (2.5 MHz), so an access takes 26 us, after which MDIO_CTRL.busy falls and a read result
 is in MDIO_DATA.
+
+The MDIO master is reset only at power-on, so a register-bus reset does not cut an MDIO
+frame, and a frame in flight ends as it was issued. Until it ends, MDIO_CTRL reads busy
+with its other fields 0, and writes to MDIO_CTRL and MDIO_DATA are ignored, as during any
+frame. The data of a read in flight is written to MDIO_DATA when the frame ends, unless it
+ends while the register bus is still in reset, and MDIO_DATA then stays 0.
 
 Events 0x60+p to 0x66+p carry flow, tag and sequence number zero.
 

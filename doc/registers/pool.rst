@@ -60,9 +60,9 @@ up the entry in the cycle of the write gets the old entry or the new one, never 
 
 The hold time of a descriptor is ``service_cycles + (lfsr[7:0] & jitter_mask)``. The
 LFSR is a 16-bit Fibonacci register with taps 16, 14, 13 and 11. It shifts left with
-bit 15 XOR bit 13 XOR bit 12 XOR bit 10 entering bit 0, once per rule lookup, so each
-dispatched descriptor uses the next state. A seed of zero holds it at zero and removes
-the jitter.
+bit 15 XOR bit 13 XOR bit 12 XOR bit 10 entering bit 0, once per rule lookup. A lookup
+uses the current state and then steps it, so the first lookup after a write of POOL_CTRL
+or a core reset uses the seed. A seed of zero holds it at zero and removes the jitter.
 
 Besides the hold time, a slot is busy for a fixed overhead of four cycles: the cycle in
 which it takes the descriptor from the input queue, the rule read, the cycle that loads

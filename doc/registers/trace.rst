@@ -49,10 +49,11 @@ Offset  Name           Bits     Access  Reset   Description
 ==========
 
 Arming and clearing both empty the window and clear LOST_EVENTS, the offload position and
-the source queues. Arming then starts writing every enabled event into the ring. A
-trigger matches a stored word for which (word & mask) == (value & mask), so a zero mask
-matches every word. TRIG_VALUE and TRIG_MASK set trigger 1, and TRIG2_VALUE and
-TRIG2_MASK set trigger 2 with the same rule.
+the source queues, and they drop the words of the old window already fetched for the
+stream. Arming then starts writing every enabled event into the ring. A trigger matches a
+stored word for which (word & mask) == (value & mask), so a zero mask matches every word.
+TRIG_VALUE and TRIG_MASK set trigger 1, and TRIG2_VALUE and TRIG2_MASK set trigger 2 with
+the same rule.
 
 TRIG_MODE decides which stored word fires the capture. Mode 0 fires on a word that
 matches trigger 1 and mode 1 on a word that matches trigger 2. Mode 2 fires on a word that
@@ -96,8 +97,16 @@ word. An index at or beyond count reads as 0.
 With offload set, the window is streamed to the USB bridge from index 0 once the capture
 has triggered, each word once and in order, following the capture as post-trigger words
 arrive. A register fetch takes the buffer read port first and delays the stream by one
-cycle. Clearing offload stops further fetches, and the few words already fetched still
-leave. Arm and clear restart the stream from index 0.
+cycle. Clearing offload stops further fetches, and the words already fetched still leave.
+These are the words in the offload stage (3), the trace-stream FIFO (512) with its output
+stage (3) and the frame being sent (1), so 519 words leave after offload is cleared on a
+full stream. Setting offload again goes on from the next word, each word once and in
+order.
+
+Arm and clear restart the stream from index 0 of the new window. The offload stage is
+emptied, and the trace-stream FIFO is flushed from both sides for 16 clk_core cycles, as
+at a core reset, so the words of the old window already fetched are dropped. Section 2.3
+gives the trace frames that can still leave before the response to the TRACE_CTRL write.
 
 3. Resets
 =========
