@@ -13,8 +13,8 @@ its testbench, DR-62 to DR-88 from reading release 1.0 and from the full-size ru
 second release, DR-89 to DR-97 from the review of the reorder timeout, DR-98 to DR-110
 from reading release 2.0, DR-111 to DR-134 from the reviews of the lab kit, DR-135 to
 DR-147 from reading release 3.0, and DR-148 to DR-168 from the plan, the review and the
-building of the at-speed checkers. DR-169 and DR-170 concern the trace stream at a capture
-restart and the MDIO master at a register-bus reset.
+building of the at-speed checkers. DR-169 to DR-171 concern the trace stream at a capture
+restart, the MDIO master at a register-bus reset and the RX abort count.
 
 Severity is high where traffic stops, is reordered or carries wrong data, medium where a
 rate or resource target is missed or a counter or rule that software or verification
@@ -1811,9 +1811,10 @@ path of checker events. A covering test marked planned has not been built or run
 11 Trace restart and MDIO at a reset
 -------------------------------------
 
-Two faults of the fourth release's design are listed below, one in the trace stream at an
-arm or a clear of the capture and one in the MDIO master at a register-bus reset. Each was
-fixed at its cause, and each fix has a top-level case.
+The faults below were found in the design on main after the checkers were built. The
+first two, in the trace stream at an arm or a clear of the capture and in the MDIO master
+at a register-bus reset, were fixed at their cause, and each fix has a top-level case. The
+third was found by reading the RX MAC and is not yet fixed.
 
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
 | ID     | Severity  | Failing case                           | Fix, or reason for none            | Covered by                                 |
@@ -1844,4 +1845,10 @@ fixed at its cause, and each fix has a top-level case.
 |        |           | write would set reset, loopback and    | 4.2).                              |                                            |
 |        |           | power-down.                            |                                    |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
-
+| DR-171 | low       | A frame that carries RX_ER and is also | None yet: the count was left as it | None. README known issue 37.               |
+|        |           | cut when the RX FIFO closes for a core | is in the change that fixed DR-169 |                                            |
+|        |           | reset counts twice in RX_ABORTS, once  | and DR-170. Counting the           |                                            |
+|        |           | at the cut and once at its end,        | end-of-frame term only for a frame |                                            |
+|        |           | because the end-of-frame term of the   | that was not cut would mend it.    |                                            |
+|        |           | count does not look at the cut flag.   |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+

@@ -1093,7 +1093,7 @@ when RX_FRAMES grew by more than N, which a stray frame from the link partner ca
 host then waits up to 5 s of device time for LINK_STATUS[3], dwells 1 ms and measures the
 same tap again. A tap void three times, or eight void taps in one sweep, make the sweep
 refuse. A link loss that falls between the two readings of a tap without showing in them
-cuts a frame, which counts in RX_ABORTS, and the tap fails. The measurement again of
+cuts a frame, which counts in an error counter of the tap, and the tap fails. The measurement again of
 failing taps inside the run covers that case.
 
 The sweep restores RX_DELAY to its value before the sweep on every exit other than

@@ -1608,8 +1608,8 @@ The trace capture merges the ``trace_event_t`` outputs of all units through smal
 adds unit and timestamp, and stores at most one word per clk_core cycle in a 4,096 x 72
 ``cell_sram_2p``. An event that cannot be stored is counted in LOST_EVENTS. After arming,
 the capture keeps PRE_DEPTH words before the word that fires it and POST_DEPTH words
-after it. The words are read through registers or streamed to the USB bridge while
-TRACE_CTRL.offload is set.
+after it. The words are read through registers or streamed to the USB bridge, which
+fetches them while TRACE_CTRL.offload is set.
 
 Two triggers, each a masked match on the 72-bit word with its own value and mask, are
 instances of one module. TRIG_MODE combines them: trigger 1 alone, which is the reset

@@ -69,7 +69,8 @@ to read-only offsets and to offsets above 0x050 have no effect, and those offset
 0.
 
 A frame with a bad FCS and a bad length counts in both RX_FCS_ERRORS and
-RX_LENGTH_ERRORS. A PAUSE frame with an error is not obeyed and counts only as an error.
+RX_LENGTH_ERRORS. A PAUSE frame with an error is not obeyed, is not written to the RX FIFO,
+and counts only in RX_FCS_ERRORS, RX_LENGTH_ERRORS or RX_ABORTS, as its errors apply.
 RX_OVERFLOW_DROPS counts a frame that finds less room than a maximum frame (191 words
 plus four) in the RX FIFO, or the FIFO being flushed, when its first byte is written.
 TX_ERROR_DROPS counts a frame with ``err`` on its last word, a frame cut short by the

@@ -105,8 +105,9 @@ order.
 
 Arm and clear restart the stream from index 0 of the new window. The offload stage is
 emptied, and the trace-stream FIFO is flushed from both sides for 16 clk_core cycles, as
-at a core reset, so the words of the old window already fetched are dropped. Section 2.3
-gives the trace frames that can still leave before the response to the TRACE_CTRL write.
+at a core reset, so the words of the old window already fetched are dropped. The Interface
+Specification, section 2.3, gives the trace frames that can still leave before the response
+to the TRACE_CTRL write.
 
 3. Resets
 =========
