@@ -138,16 +138,29 @@ module mac_port
     .rst_out_n (por_local_n)
   );
 
+  // Local clk_sys power-on copy
+  // The clk_sys power-on reset clears a few hundred flops of the port, and one
+  // net from the reset controller to all of them can miss clk_sys, so the port
+  // takes it through a flop of its own, which releases one clk_sys cycle later.
+  logic por_sys_local_n;
+
+  reset_retime u_por_sys_local (
+    .clk       (clk_sys),
+    .rst_in_n  (por_sys_n),
+    .release_n (1'b1),
+    .rst_out_n (por_sys_local_n)
+  );
+
   // Local clk_sys copy
   // One copy for both ports crossed the die to the far port's transmit logic,
   // so each port keeps its own. It asserts with rst_sys_n and releases one
-  // clk_sys cycle later, on por_sys_n, which is high by then.
+  // clk_sys cycle later, on the local power-on copy, which is high by then.
   logic sys_local_n;
 
   reset_retime u_sys_local (
     .clk       (clk_sys),
     .rst_in_n  (rst_sys_n),
-    .release_n (por_sys_n),
+    .release_n (por_sys_local_n),
     .rst_out_n (sys_local_n)
   );
 
@@ -476,14 +489,14 @@ module mac_port
 
   // crossing: station address request toggle, rb_clk to clk_sys
   sync_2ff u_station_request (
-    .clk (clk_sys), .rst_n (por_sys_n), .async_in (station_request),
+    .clk (clk_sys), .rst_n (por_sys_local_n), .async_in (station_request),
     .sync_out (station_request_sys));
 
   // crossing: station address, held still by the handshake, rb_clk to clk_sys
   // The transmitter takes a new address only while idle, so a PAUSE frame
   // never carries parts of two addresses.
-  always_ff @(posedge clk_sys or negedge por_sys_n) begin
-    if (!por_sys_n) begin
+  always_ff @(posedge clk_sys or negedge por_sys_local_n) begin
+    if (!por_sys_local_n) begin
       station_answer      <= 1'b0;
       station_address_sys <= STATION_RESET;
     end else if (station_request_sys != station_answer && tx_idle) begin
@@ -494,7 +507,7 @@ module mac_port
 
   // crossing: PAUSE request toggle, rxc to clk_sys
   sync_2ff u_pause_request (
-    .clk (clk_sys), .rst_n (por_sys_n), .async_in (pause_request_toggle),
+    .clk (clk_sys), .rst_n (por_sys_local_n), .async_in (pause_request_toggle),
     .sync_out (pause_request_sys));
 
   // crossing: PAUSE quanta, held still by the handshake, rxc to clk_sys
@@ -504,8 +517,8 @@ module mac_port
   // the release instead of being answered into a MAC that drops it.
   logic hold_ready;
 
-  always_ff @(posedge clk_sys or negedge por_sys_n) begin
-    if (!por_sys_n) begin
+  always_ff @(posedge clk_sys or negedge por_sys_local_n) begin
+    if (!por_sys_local_n) begin
       pause_answer_toggle <= 1'b0;
       hold_quanta         <= '0;
       hold_ready          <= 1'b0;
@@ -525,12 +538,12 @@ module mac_port
 
   // crossing: core reset warning, clk_core to clk_sys
   sync_2ff #(.RESET_VALUE(1'b1)) u_core_closing_sys (
-    .clk (clk_sys), .rst_n (por_sys_n), .async_in (core_closing), .sync_out (core_closing_sys));
+    .clk (clk_sys), .rst_n (por_sys_local_n), .async_in (core_closing), .sync_out (core_closing_sys));
 
   mac_tx #(.REFRESH_CYCLES(PAUSE_REFRESH)) u_tx (
     .clk             (clk_sys),
     .rst_n           (sys_local_n),
-    .por_n           (por_sys_n),
+    .por_n           (por_sys_local_n),
     .fifo_valid      (tx_fifo_valid),
     .fifo_ready      (tx_fifo_ready),
     .fifo_data       (tx_fifo_data),
@@ -556,8 +569,8 @@ module mac_port
 
   logic [TX_COUNT*32-1:0] tx_counters;
 
-  always_ff @(posedge clk_sys or negedge por_sys_n) begin
-    if (!por_sys_n)
+  always_ff @(posedge clk_sys or negedge por_sys_local_n) begin
+    if (!por_sys_local_n)
       tx_counters <= '0;
     else
       for (int index = 0; index < TX_COUNT; index++)
@@ -581,8 +594,8 @@ module mac_port
   logic        mismatch_request_core;
   logic        mismatch_answer;
 
-  always_ff @(posedge clk_sys or negedge por_sys_n) begin
-    if (!por_sys_n) begin
+  always_ff @(posedge clk_sys or negedge por_sys_local_n) begin
+    if (!por_sys_local_n) begin
       mismatch_pending        <= 1'b0;
       mismatch_pending_handle <= '0;
       mismatch_request        <= 1'b0;
@@ -621,12 +634,12 @@ module mac_port
 
   // crossing: payload mismatch answer toggle, clk_core to clk_sys
   sync_2ff u_mismatch_answer (
-    .clk (clk_sys), .rst_n (por_sys_n), .async_in (mismatch_answer),
+    .clk (clk_sys), .rst_n (por_sys_local_n), .async_in (mismatch_answer),
     .sync_out (mismatch_answer_sys));
 
 `ifdef SFC_ASSERT
   always_ff @(posedge clk_sys) begin
-    if (por_sys_n)
+    if (por_sys_local_n)
       assert (!(mismatch_valid && mismatch_pending))
         else $error("mac_port %0d: payload mismatch while the last one waits", PORT);
   end
@@ -669,7 +682,7 @@ module mac_port
 
   mac_snapshot #(.COUNT(TX_COUNT)) u_tx_snapshot (
     .por_n        (por_n),
-    .src_por_n    (por_sys_n),
+    .src_por_n    (por_sys_local_n),
     .src_clk      (clk_sys),
     .src_counters (tx_counters),
     .rb_clk       (rb_clk),

@@ -394,26 +394,33 @@ module sfc_check_owner
   // --------------------------------------------------------------------------
   // Held counts and violations, third cycle
   // --------------------------------------------------------------------------
-  logic free_returned_twice;
-  logic alloc_taken_twice;
-  logic free_device;
-  logic alloc_device;
+  logic                 free_returned_twice;
+  logic                 alloc_taken_twice;
+  logic                 free_device;
+  logic                 alloc_device;
+  logic [NUM_PORTS-1:0] handle_taken;
+  logic [NUM_PORTS-1:0] handle_returned;
 
   assign free_returned_twice = free_stage2_valid && !free_held;
   assign alloc_taken_twice   = alloc_stage2_valid && alloc_held;
   assign free_device         = free_stage2_handle[HANDLE_W-1];
   assign alloc_device        = alloc_stage2_handle[HANDLE_W-1];
 
+  // The held counts move a cycle after the map, which keeps the map read and
+  // its forwarding off the count's carry chain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      handle_taken          <= '0;
+      handle_returned       <= '0;
       handles_held          <= '0;
       free_violation.valid  <= 1'b0;
       alloc_violation.valid <= 1'b0;
     end else begin
       for (int device = 0; device < NUM_PORTS; device++) begin
-        handles_held[device] <= handles_held[device]
-                                + 12'(alloc_stage2_valid && !alloc_held && alloc_device == 1'(device))
-                                - 12'(free_stage2_valid  &&  free_held  && free_device  == 1'(device));
+        handle_taken[device]    <= alloc_stage2_valid && !alloc_held && alloc_device == 1'(device);
+        handle_returned[device] <= free_stage2_valid  &&  free_held  && free_device  == 1'(device);
+        handles_held[device]    <= handles_held[device] + 12'(handle_taken[device])
+                                                        - 12'(handle_returned[device]);
       end
       free_violation.valid  <= free_returned_twice;
       alloc_violation.valid <= alloc_taken_twice;
