@@ -20,6 +20,10 @@ module sync_2ff_en #(
   (* async_reg = "true" *) logic [WIDTH-1:0] stage1;
   (* async_reg = "true" *) logic [WIDTH-1:0] stage2;
 
+  // Kept, so that synthesis never merges the synchronizers of two crossings
+  // that share an input into one pair of flops driving both receivers, which
+  // may sit far apart.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= RESET_VALUE;
