@@ -30,7 +30,8 @@ Part                          Function
 ``rgmii_phy.cpp``             RGMII-ID PHY and link partner of one port
 ``sdram_model.cpp``           8M x 32 SDR SDRAM with its own timing checks
 ``usb_host.cpp``              host side of the 245 synchronous FIFO and the command framing
-``mdio_phy.h``                clause 22 management slave of the PHY
+``mdio_phy.h``                clause 22 management slave of the PHY, with a log of the frames
+                              it takes
 ``refmodel.cpp``              reference model, frame generator and egress scoreboard
 ``scenario.cpp``              scenario-file parser
 ``frame.cpp``                 frame builder, FCS, flow key and index
@@ -41,6 +42,7 @@ Part                          Function
 ``rate_monitor.sv``           slot services of every pool and stores of every reorder point
 ``loss_monitor.sv``           instants of ``port_up`` changes, port-down drops and domain
                               reset edges
+``trace_ctrl_monitor.sv``     instants at which the trace unit takes TRACE_CTRL writes
 ``netlist_cells.v``           models of the ECP5 logic cells for the netlist build
 ``selftest/selftest.cpp``     checks of the models against each other, without the design
 ``stub/sfc_top.sv``           loopback stand-in used to bring the bench up, not part of the design
@@ -179,6 +181,17 @@ within one reset epoch of its window (section 2.1). MDIO accesses go through MDI
 window to the clause 22 slave of the PHY model, which answers at any PHY address, returns
 BMSR with the link state, and keeps what is written.
 
+The slave counts bits at the rising edges of MDC, however long MDC pauses between them. It
+stays idle until it has seen at least 32 ones and a 0, and then takes the second ST bit,
+OP, PHYAD, REGAD, the turnaround and 16 data bits. A second ST bit of 0 returns it to idle,
+and once it has taken a start it counts on to the end of the frame, whatever OP holds. It
+logs every frame it completes with its OP, PHY address, register and the value written or
+driven. At the end of every case the log of each PHY must equal the accesses that the case
+issued to it, in order, a read with the value that the case expects.
+
+The host notes the usb_clk edge at which the header byte of each trace frame is taken, so
+the start of every trace frame is known against the instants of register writes.
+
 1.5 Monitors
 ============
 
@@ -264,6 +277,11 @@ because a slot freed by a pick can take again in the next cycle. It also reports
 instant of every forced skip, the cycle in which TIMEOUTS counts. The second is bound into
 every reorder point and reports each stored arrival with the number of descriptors then
 stored. Section 2.5 uses both.
+
+``tb/trace_ctrl_monitor.sv`` is bound into ``sfc_trace`` and reports every TRACE_CTRL
+write in the clk_core cycle in which the unit's register port presents it, with the
+written value. The write acts at the rising edge that ends that cycle. The monitor samples
+at the falling edge half a cycle earlier, so the bench adds 10 ns to the instant.
 
 ``tb/reset_sync_monitor.sv`` is bound into every domain reset generator
 (``sfc_reset_domain``) and stops the run when a domain reset falls away from an edge of
@@ -999,6 +1017,19 @@ Action                                          Effect
                                                 ahead of the traffic statements
 ``reset_straddle tries=``                       core resets with a flow-table access aimed at their
                                                 end (section 2.7), one per case
+``mdio_write``, ``mdio_expect``                 as before traffic
+``mdio_cut port= op= phy= reg= value=``         a write or a read cut by a register-bus reset
+                                                requested at frame bit ``bit=``, which must land in
+                                                ``phase=`` (``preamble``, ``header``,
+                                                ``turnaround`` or ``data``)
+``trace_restart ctrl= window= frames=``         an old window filled and offloaded, a clear
+                                                (``ctrl=0x6``) or an arm (``0x3``) after
+                                                ``after=`` to ``after_max=`` trace frames, and a
+                                                new window of ``window2=`` words filled by
+                                                ``frames2=`` frames of ``flows=``
+``trace_pause window= frames= after=``          a window armed with offload, offload cleared
+                                                alone after ``after=`` trace frames and set again
+                                                once the window is done
 ==============================================  =====================================================
 
 A reset event writes RESET_REQ and then reads a register of the reset unit back to back
@@ -1014,6 +1045,37 @@ reported, with the forced skips that fell while the domain was in reset. Note th
 the parser also accepts the event names ``link_up`` and ``clock_start``, on which the
 bench takes no action. A loss always ends after its ``for=`` time.
 
+The trace steps send 64-byte frames of the named flows in turn, one every ``every=`` (1 us
+by default), with every trigger mask 0, TRIG_MODE 0 and PRE_DEPTH 0, so that a window
+holds the first words stored after the arm. ``trace_restart`` arms the old window without
+offload, waits until TRACE_STATUS shows it done with ``window`` words and sets offload. The
+restart write is sent from the host's callback of the trace frame that makes ``after``, and
+``trace_ctrl_monitor`` must show it taken after ``after`` to ``after_max`` frames have
+reached the host. A clear must leave count 0 in TRACE_STATUS and is followed by POST_DEPTH
+and an arm with offload. Once the new window is done and the stream has been quiet for 10
+us, the window is read back through READ_INDEX and READ_DATA0 to READ_DATA2. From the
+instant the write was taken, the trace frames must be the words read back from index 0,
+each once and in order, all of them. Any other frame counts as old. At most one old frame
+may start before the answer to the write, and none after it (Interface Specification,
+section 2.3). ``trace_pause`` arms a window with offload, clears offload alone from the
+callback of frame ``after``, waits until the window is done and the stream quiet, and sets
+offload again. At most 519 frames may leave after the clear was taken (Interface
+Specification, section 4.9), the stream must stop short of the window, and the whole
+stream must equal the window read back.
+
+``mdio_cut`` writes MDIO_DATA for a write and then MDIO_CTRL. The PHY model calls the bench
+after each frame bit it takes, and the RESET_REQ write for the register bus is sent 200 ns
+after bit ``bit``. The reset asserts about 0.77 us after the write is sent, so it lands near
+the middle of a bit. The run fails unless it asserts inside the frame and in the named
+phase, taken from the next bit the PHY will take: 0 to 31 preamble, 32 to 45 ST to REGAD
+(``header``), 46 and 47 turnaround, 48 to 63 data. Once the loss monitor has seen the reset
+end, MDIO_CTRL must read 0x8000_0000. MDIO_DATA and MDIO_CTRL are then written with another
+access, after which MDIO_CTRL must still read 0x8000_0000 and MDIO_DATA 0, and each of these
+reads must be answered before the frame ends. When busy has fallen, MDIO_CTRL must read 0
+and MDIO_DATA 0 after a write or ``value`` after a read (Interface Specification, section
+4.2). The log check of section 1.4 shows that the cut frame reached the PHY as issued and
+that the ignored access never did.
+
 -----------
 4 Test plan
 -----------
@@ -1021,7 +1083,7 @@ bench takes no action. A loss always ends after its ``for=`` time.
 4.1 CI cases
 ============
 
-The 45 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
+The 47 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
 with the cycle traces compared. The last column names the finding of the design review
 that the case covers.
 
@@ -1174,6 +1236,22 @@ Case                         What it checks                                     
                              padding, runts, bad FCS and bursts below the minimum gap,
                              every egress frame predicted in bytes, port and flow order
                              (section 2.10)
+``ci_trace_restart``         one flow through pools 0 to 3 from both ports fills a          DR-169
+                             400-word window that is offloaded, and after 40 to 140
+                             trace frames a clear with offload kept (count 0, then a
+                             150-word window armed with offload) or an arm of the
+                             150-word window: no frame after the answer to the write
+                             carries an old word, at most one old frame starts before
+                             it, and the new window arrives from index 0 whole as read
+                             back. Offload cleared alone and set again streams a
+                             400-word window once and in order
+``ci_mdio_reset``            register-bus resets landing in the preamble, ST to REGAD,      DR-170
+                             the turnaround and the data bits of a write and of a read
+                             on each port: the frame ends as issued, MDIO_CTRL reads
+                             busy alone and ignores writes, as MDIO_DATA does, until it
+                             ends, then 0, and MDIO_DATA 0 or the read data. A read of
+                             the register follows each cut write, and each PHY's log
+                             equals the accesses issued
 ===========================  =============================================================  ==============
 
 The top-level bench does not cover DR-11 and DR-12 (timing and resources), and covers DR-2

@@ -4,6 +4,7 @@
 // ============================================================================
 #include "scenario.h"
 
+#include <algorithm>
 #include <cstdlib>
 #include <cstring>
 #include <fstream>
@@ -119,6 +120,14 @@ bool load_scenario(const std::string& path, Scenario& s, std::string& message) {
       message = path + ": expect_overtakes names unknown flow " + kv.first;
       return false;
     }
+  for (const auto& e : s.events) {
+    if (e.action != "trace_restart" && e.action != "trace_pause") continue;
+    for (const auto& name : split(e.args.at("flows"), ','))
+      if (!s.flow(name)) {
+        message = path + ": " + e.action + " names unknown flow " + name + ": " + e.line;
+        return false;
+      }
+  }
   for (const auto& e : s.events) {
     if (e.action != "ecc_inject" && e.action != "send") continue;
     auto it = e.args.find("flow");
@@ -488,10 +497,36 @@ static bool load_lines(const std::string& path, Scenario& s, std::string& messag
       if (!plain.empty()) e.args["_"] = plain[0];
       static const char* known[] = {"reset", "link_down", "link_up", "clock_stop", "clock_start", "pause",
                                     "usb_throttle", "set_flow", "rule", "check_xoff", "reg_write", "reg_expect",
-                                    "ecc_inject", "send", "reset_straddle", "timeout_limit", "usb_stop", "pbuf_inject", nullptr};
+                                    "ecc_inject", "send", "reset_straddle", "timeout_limit", "usb_stop", "pbuf_inject",
+                                    "trace_restart", "trace_pause", "mdio_cut", "mdio_write", "mdio_expect", nullptr};
       bool ok = false;
       for (int i = 0; known[i]; i++) ok |= e.action == known[i];
       if (!ok) return fail("unknown event " + e.action);
+      if (e.action == "trace_restart" || e.action == "trace_pause") {
+        long long ctrl, window, frames, after, window2, frames2;
+        double every;
+        if (!get_int("ctrl", 6, ctrl) || (e.action == "trace_restart" && ctrl != 6 && ctrl != 3) ||
+            !get_int("window", 400, window) || window < 1 || window > 4096 || !get_int("frames", 40, frames) ||
+            frames < 1 || !get_int("after", 40, after) || after < 1 || !get_int("window2", 150, window2) ||
+            window2 < 1 || window2 > 4096 || !get_int("frames2", 20, frames2) || frames2 < 1 ||
+            (args.count("every") && !parse_time_us(args["every"], every)))
+          return fail("bad " + e.action);
+        if (!args.count("flows")) return fail(e.action + " needs flows=");
+      }
+      if (e.action == "mdio_cut") {
+        long long port, bit;
+        static const std::vector<std::string> phases = {"preamble", "header", "turnaround", "data"};
+        std::string op = args.count("op") ? args["op"] : "", phase = args.count("phase") ? args["phase"] : "";
+        if (!get_int("port", 0, port) || port < 0 || port > 1 || !get_int("bit", -1, bit) || bit < 0 || bit > 63 ||
+            (op != "write" && op != "read") || std::find(phases.begin(), phases.end(), phase) == phases.end())
+          return fail("bad mdio_cut, which needs port=, op=write or read, bit= and phase=");
+      }
+      if (e.action == "mdio_write" || e.action == "mdio_expect") {
+        long long port, phy, reg;
+        if (!get_int("port", 0, port) || port < 0 || port > 1 || !get_int("phy", 1, phy) || phy < 0 || phy > 31 ||
+            !get_int("reg", 0, reg) || reg < 0 || reg > 31 || !args.count("value"))
+          return fail("bad MDIO access");
+      }
       s.events.push_back(e);
     } else {
       return fail("unknown keyword " + keyword);

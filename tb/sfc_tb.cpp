@@ -10,6 +10,7 @@
 #include <map>
 #include <memory>
 #include <set>
+#include <sstream>
 #include <string>
 
 #include "Vsfc_top.h"
@@ -185,6 +186,18 @@ extern "C" void tb_pb_first_cycle(int write_valid, int write_taken, int read_val
       {write_valid, write_taken, read_valid, read_taken, simtime_t(Verilated::threadContextp()->time())});
 }
 
+// TRACE_CTRL writes as the trace unit takes them, from the monitor bound into
+// sfc_trace. The monitor samples half a core cycle before the edge that acts.
+struct TraceCtrlWrite {
+  uint32_t value;
+  simtime_t at;
+};
+static std::vector<TraceCtrlWrite> trace_ctrl_writes;
+
+extern "C" void tb_trace_ctrl_write(int value) {
+  trace_ctrl_writes.push_back({uint32_t(value), simtime_t(Verilated::threadContextp()->time()) + 10 * NS});
+}
+
 // Port state, port-down drops and domain reset levels, from the monitor bound
 // into sfc_top
 struct LossEvent {
@@ -283,6 +296,15 @@ class Bench : public Harness {
   void usb_stop(const EventSpec& e);
   void new_offload(int window);
   void usb_stop_report();
+  std::vector<const FlowSpec*> event_flows(const EventSpec& e);
+  void send_in_turn(const std::vector<const FlowSpec*>& flows, int count, simtime_t every);
+  void trace_setup(int words, uint32_t ctrl);
+  void trace_quiet(const std::string& what);
+  void trace_read_window(int words, std::shared_ptr<std::vector<TraceWord>> window);
+  void trace_restart(const EventSpec& e);
+  void trace_pause(const EventSpec& e);
+  void mdio_cut(const EventSpec& e);
+  void mdio_report();
   void straddle_attempt();
   void straddle_evaluate();
   void read_counters(std::function<void(const std::map<std::string, uint32_t>&)> done,
@@ -380,6 +402,30 @@ class Bench : public Harness {
   };
   std::vector<UsbStop> usb_stops_;
   std::vector<std::string> usb_stop_lines_;
+
+  // ---- trace stream across arm, clear and pause
+  // Every trace frame with the instants its header and its last byte arrived.
+  // stream_aim_ runs after each frame until it returns true.
+  struct StreamWord {
+    simtime_t start, end;
+    TraceWord word;
+  };
+  std::vector<StreamWord> stream_;
+  std::function<bool()> stream_aim_;
+  std::vector<std::string> trace_lines_;
+  int steps_open_ = 0;   // trace and MDIO steps not yet finished
+
+  // ---- MDIO frames cut by register-bus resets
+  // Accesses issued to each PHY, and the frame position of both PHYs at each
+  // assertion of the register-bus reset
+  std::vector<MdioFrame> mdio_issued_[2];
+  struct RbAssertion {
+    simtime_t at, released;
+    int position[2];
+    size_t frames[2];
+  };
+  std::vector<RbAssertion> rb_assertions_;
+  std::vector<std::string> mdio_lines_;
 
   // ---- access across the end of a core reset
   struct Straddle {
@@ -502,6 +548,8 @@ Bench::Bench(VerilatedContext* context, const Scenario& scenario)
     }
     trace_last_stamp_ = w.timestamp();
     trace_any_ = true;
+    stream_.push_back({host_.frame_start(), t, w});
+    if (stream_aim_ && stream_aim_()) stream_aim_ = nullptr;
     if (w.code >= 0x48 && w.code <= 0x4B) timeout_event_tags_[std::make_tuple(w.code - 0x48, int(w.flow()), int(w.seq()))] = int(w.tag());
     if (trace_log_)
       std::fprintf(trace_log_, "%10.3f us  code %02x unit %2u flow %03x tag %3u seq %5u stamp %7u\n", to_us(t), w.code,
@@ -793,7 +841,13 @@ void Bench::register_step(bool is_write, uint16_t addr, uint32_t value, uint32_t
 void Bench::mdio_step(const RegisterStep& step) {
   uint16_t ctrl = regs::mac(step.port, regs::MAC_MDIO_CTRL);
   uint16_t data = regs::mac(step.port, regs::MAC_MDIO_DATA);
+  MdioFrame issued;
+  issued.op = step.write ? 1 : 2;
+  issued.phy = step.phy;
+  issued.reg = step.reg;
+  issued.value = uint16_t(step.value);
   if (step.write) write(data, step.value);
+  call([this, step, issued] { mdio_issued_[step.port].push_back(issued); }, "MDIO access logged");
   write(ctrl, regs::mdio_ctrl(step.phy, step.reg, !step.write));
   poll(ctrl, regs::MDIO_BUSY, 0, 80 * US, "MDIO busy");
   if (!step.write) register_step(false, data, step.value, 0xFFFF, step.line);
@@ -1357,6 +1411,27 @@ void Bench::event(const EventSpec& e) {
     straddle_.max_tries = arg_int(e, "tries", 10);
     call([this] { straddle_attempt(); }, "straddle");
     pump();
+  } else if (e.action == "trace_restart") {
+    trace_restart(e);
+    pump();
+  } else if (e.action == "trace_pause") {
+    trace_pause(e);
+    pump();
+  } else if (e.action == "mdio_cut") {
+    mdio_cut(e);
+    pump();
+  } else if (e.action == "mdio_write" || e.action == "mdio_expect") {
+    RegisterStep step;
+    step.kind = RegisterStep::Mdio;
+    step.mdio = true;
+    step.write = e.action == "mdio_write";
+    step.port = port;
+    step.phy = arg_int(e, "phy", 1);
+    step.reg = arg_int(e, "reg", 0);
+    step.value = uint32_t(arg_int(e, "value", 0)) & 0xFFFF;
+    step.line = e.line;
+    mdio_step(step);
+    pump();
   } else if (e.action == "reg_write" || e.action == "reg_expect") {
     uint32_t mask = e.args.count("mask") ? uint32_t(std::strtoul(e.args.at("mask").c_str(), nullptr, 0)) : 0xFFFFFFFFu;
     register_step(e.action == "reg_write", uint16_t(arg_int(e, "addr", 0)),
@@ -1555,6 +1630,391 @@ void Bench::usb_stop_report() {
   for (const auto& line : usb_stop_lines_) std::printf("usb_clk stop    %s\n", line.c_str());
 }
 
+// ----------------------------------------------------------------------------
+// Trace stream across an arm, a clear and a pause
+// ----------------------------------------------------------------------------
+static bool same_word(const TraceWord& a, const TraceWord& b) { return a.low == b.low && a.code == b.code; }
+
+static std::string word_text(const TraceWord& w) {
+  return strprintf("code %02x unit %u flow %03x tag %u seq %u stamp %u", w.code, w.unit(), w.flow(), w.tag(), w.seq(),
+                   w.timestamp());
+}
+
+std::vector<const FlowSpec*> Bench::event_flows(const EventSpec& e) {
+  std::vector<const FlowSpec*> flows;
+  std::stringstream list(e.args.count("flows") ? e.args.at("flows") : "");
+  std::string name;
+  while (std::getline(list, name, ','))
+    if (const FlowSpec* flow = scenario_.flow(name)) flows.push_back(flow);
+  return flows;
+}
+
+// 64-byte frames, one every `every`, taking the flows in turn
+void Bench::send_in_turn(const std::vector<const FlowSpec*>& flows, int count, simtime_t every) {
+  for (int i = 0; i < count; i++) {
+    const FlowSpec* flow = flows[size_t(i) % flows.size()];
+    at(now_ + simtime_t(i) * every, [this, flow] { generator_[flow->port]->send_now(flow, 64, 1); });
+  }
+}
+
+// A window of `words` words from the first stored word on
+void Bench::trace_setup(int words, uint32_t ctrl) {
+  for (uint16_t addr : {regs::TRACE_TRIG_VALUE0, regs::TRACE_TRIG_VALUE1, regs::TRACE_TRIG_VALUE2,
+                        regs::TRACE_TRIG_MASK0, regs::TRACE_TRIG_MASK1, regs::TRACE_TRIG_MASK2, regs::TRACE_TRIG_MODE,
+                        regs::TRACE_PRE_DEPTH})
+    write(addr, 0);
+  write(regs::TRACE_POST_DEPTH, uint32_t(words - 1));
+  write(regs::TRACE_CTRL, ctrl);
+}
+
+void Bench::trace_quiet(const std::string& what) {
+  auto quiet = std::make_shared<std::pair<size_t, simtime_t>>(0, 0);
+  wait_for([this, quiet] {
+    if (stream_.size() != quiet->first || !quiet->second) {
+      *quiet = {stream_.size(), now_};
+      return false;
+    }
+    return now_ - quiet->second >= 10 * US;
+  }, 600 * US, what);
+}
+
+void Bench::trace_read_window(int words, std::shared_ptr<std::vector<TraceWord>> window) {
+  write(regs::TRACE_READ_INDEX, 0);
+  for (int i = 0; i < words; i++) {
+    auto word = std::make_shared<TraceWord>();
+    read(regs::TRACE_READ_DATA0, [word](uint32_t v) { word->low = v; });
+    read(regs::TRACE_READ_DATA1, [word](uint32_t v) { word->low |= uint64_t(v) << 32; });
+    read(regs::TRACE_READ_DATA2, [word, window](uint32_t v) {
+      word->code = uint8_t(v);
+      window->push_back(*word);
+    });
+  }
+}
+
+// Old window offloaded, then a clear (0x6) or an arm (0x3) aimed at trace
+// frame `after`. Words that are not the next one of the new window count as
+// old, and only one of them may start before the answer to the write.
+void Bench::trace_restart(const EventSpec& e) {
+  struct Restart {
+    size_t base = 0;
+    simtime_t issued = 0, answered = 0;
+  };
+  auto run = std::make_shared<Restart>();
+  std::vector<const FlowSpec*> flows = event_flows(e);
+  uint32_t ctrl = uint32_t(arg_int(e, "ctrl", 0x6));
+  int window = arg_int(e, "window", 400), frames = arg_int(e, "frames", 40);
+  int after = arg_int(e, "after", 40), most = arg_int(e, "after_max", 140);
+  int window2 = arg_int(e, "window2", 150), frames2 = arg_int(e, "frames2", 20);
+  simtime_t every = arg_time(e, "every", 1);
+  bool clear = (ctrl & 4) != 0;
+  steps_open_++;
+
+  // old window, done before the offload starts
+  trace_setup(window, 0x1);
+  call([this, flows, frames, every] { send_in_turn(flows, frames, every); }, "old window frames");
+  poll(regs::TRACE_STATUS, 0x1FFF0002, uint32_t(window) << 16 | 2, 300 * US, "old trace window done");
+  if (!clear) write(regs::TRACE_POST_DEPTH, uint32_t(window2 - 1));
+
+  // the restart goes out straight from the trace callback
+  call([this, run, after, ctrl] {
+    run->base = stream_.size();
+    stream_aim_ = [this, run, after, ctrl] {
+      if (stream_.size() - run->base < size_t(after)) return false;
+      run->issued = now_;
+      host_.write(regs::TRACE_CTRL, ctrl, [this, run](uint32_t) {
+        run->answered = now_;
+        pump();
+      });
+      return true;
+    };
+  }, "trace restart aimed");
+  write(regs::TRACE_CTRL, 0x2);
+  wait_for([run] { return run->answered != 0; }, 300 * US, "answer to the TRACE_CTRL restart");
+
+  if (clear) {
+    read(regs::TRACE_STATUS, [this](uint32_t v) {
+      if ((v >> 16) & 0x1FFF)
+        errors().error(now_, "trace", strprintf("TRACE_STATUS 0x%08x after the clear, count 0 expected", v));
+    });
+    write(regs::TRACE_POST_DEPTH, uint32_t(window2 - 1));
+    write(regs::TRACE_CTRL, 0x3);
+  }
+  call([this, flows, frames2, every] { send_in_turn(flows, frames2, every); }, "new window frames");
+  poll(regs::TRACE_STATUS, 0x1FFF0002, uint32_t(window2) << 16 | 2, 300 * US, "new trace window done");
+  trace_quiet("quiet trace stream after the new window");
+  auto fresh = std::make_shared<std::vector<TraceWord>>();
+  trace_read_window(window2, fresh);
+
+  call([this, run, fresh, ctrl, after, most, window2] {
+    steps_open_--;
+    errors().note(now_, "trace", strprintf("restart with TRACE_CTRL 0x%x done", ctrl));
+    simtime_t effect = NEVER;
+    for (const auto& w : trace_ctrl_writes)
+      if (w.at >= run->issued && w.value == ctrl) {
+        effect = w.at;
+        break;
+      }
+    if (effect == NEVER || effect > run->answered) {
+      errors().error(now_, "trace", strprintf("TRACE_CTRL 0x%x was not seen taken by the trace unit before its answer",
+                                              ctrl));
+      return;
+    }
+    size_t reached = 0;
+    for (size_t i = run->base; i < stream_.size() && stream_[i].end <= effect; i++) reached++;
+    if (reached < size_t(after) || reached > size_t(most))
+      errors().error(effect, "trace", strprintf("TRACE_CTRL 0x%x took effect after %zu trace frames of the old window, "
+                                                "%d to %d aimed", ctrl, reached, after, most));
+
+    // new words must follow each other from index 0, and any other word is old
+    size_t next = 0;
+    int between = 0, late = 0;
+    for (size_t i = run->base; i < stream_.size(); i++) {
+      const StreamWord& s = stream_[i];
+      if (s.start < effect) continue;
+      if (next < fresh->size() && same_word(s.word, (*fresh)[next])) {
+        next++;
+        continue;
+      }
+      if (s.start < run->answered) {
+        between++;
+        continue;
+      }
+      if (late++ < 3)
+        errors().error(s.start, "trace", strprintf("trace frame %.3f us after the answer to TRACE_CTRL 0x%x is not word "
+                                                   "%zu of the new window: %s", to_us(s.start - run->answered), ctrl,
+                                                   next, word_text(s.word).c_str()));
+    }
+    if (between > 1)
+      errors().error(run->answered, "trace", strprintf("%d trace frames of the old window started between TRACE_CTRL "
+                                                       "0x%x taking effect and its answer, at most 1 allowed", between,
+                                                       ctrl));
+    if (late > 3)
+      errors().error(now_, "trace", strprintf("%d trace frames in all after the answer to TRACE_CTRL 0x%x were not the "
+                                              "next word of the new window", late, ctrl));
+    if (fresh->size() != size_t(window2) || next != fresh->size())
+      errors().error(now_, "trace", strprintf("%zu of the %zu words read back from the new window arrived in order "
+                                              "after TRACE_CTRL 0x%x, %d expected", next, fresh->size(), ctrl, window2));
+    trace_lines_.push_back(strprintf("0x%x after %zu frames: taken %.3f us after it was sent, answered %.3f us later, "
+                                     "old frames started in between %d, foreign frames after %d, new window %zu of %zu "
+                                     "words in order", ctrl, reached, to_us(effect - run->issued),
+                                     to_us(run->answered - effect), between, late, next, fresh->size()));
+  }, "trace restart check");
+}
+
+// Offload cleared alone at trace frame `after` and set again once the window
+// is done. Up to 519 fetched words may leave in the pause.
+void Bench::trace_pause(const EventSpec& e) {
+  struct Pause {
+    size_t base = 0, paused = 0;
+    simtime_t issued = 0, answered = 0;
+  };
+  auto run = std::make_shared<Pause>();
+  std::vector<const FlowSpec*> flows = event_flows(e);
+  int window = arg_int(e, "window", 400), frames = arg_int(e, "frames", 40), after = arg_int(e, "after", 100);
+  simtime_t every = arg_time(e, "every", 4);
+  steps_open_++;
+
+  call([this, run, after] {
+    run->base = stream_.size();
+    stream_aim_ = [this, run, after] {
+      if (stream_.size() - run->base < size_t(after)) return false;
+      run->issued = now_;
+      host_.write(regs::TRACE_CTRL, 0x0, [this, run](uint32_t) {
+        run->answered = now_;
+        pump();
+      });
+      return true;
+    };
+  }, "trace pause aimed");
+  trace_setup(window, 0x3);
+  call([this, flows, frames, every] { send_in_turn(flows, frames, every); }, "paused window frames");
+  wait_for([run] { return run->answered != 0; }, 300 * US, "answer to the TRACE_CTRL pause");
+  poll(regs::TRACE_STATUS, 0x1FFF0002, uint32_t(window) << 16 | 2, 400 * US, "paused trace window done");
+  trace_quiet("quiet trace stream in the pause");
+  call([this, run] { run->paused = stream_.size() - run->base; }, "pause length");
+  write(regs::TRACE_CTRL, 0x2);
+  trace_quiet("quiet trace stream after the pause");
+  auto whole = std::make_shared<std::vector<TraceWord>>();
+  trace_read_window(window, whole);
+
+  call([this, run, whole, window] {
+    steps_open_--;
+    errors().note(now_, "trace", "pause done");
+    simtime_t effect = NEVER;
+    for (const auto& w : trace_ctrl_writes)
+      if (w.at >= run->issued && w.value == 0) {
+        effect = w.at;
+        break;
+      }
+    if (effect == NEVER || effect > run->answered) {
+      errors().error(now_, "trace", "TRACE_CTRL 0x0 was not seen taken by the trace unit before its answer");
+      return;
+    }
+    size_t reached = 0;
+    for (size_t i = run->base; i < stream_.size() && stream_[i].end <= effect; i++) reached++;
+    size_t drained = run->paused - reached;
+    if (drained > 519)
+      errors().error(now_, "trace", strprintf("%zu trace frames left after offload was cleared, at most 519 fetched",
+                                              drained));
+    if (run->paused >= size_t(window))
+      errors().error(now_, "trace", strprintf("the stream did not stop when offload was cleared: %zu of %d words "
+                                              "before offload was set again", run->paused, window));
+    size_t got = stream_.size() - run->base, same = 0;
+    while (same < got && same < whole->size() && same_word(stream_[run->base + same].word, (*whole)[same])) same++;
+    if (whole->size() != size_t(window) || got != whole->size() || same != got)
+      errors().error(now_, "trace", strprintf("paused offload streamed %zu words for a window of %zu, first difference "
+                                              "at word %zu", got, whole->size(), same));
+    trace_lines_.push_back(strprintf("pause after %zu frames: %zu more left in the pause, stream stopped at %zu of %d, "
+                                     "%zu of %zu words once and in order after offload was set again", reached,
+                                     drained, run->paused, window, same, whole->size()));
+  }, "trace pause check");
+}
+
+// ----------------------------------------------------------------------------
+// MDIO frames cut by a register-bus reset
+// ----------------------------------------------------------------------------
+// Frame bits of a clause 22 access with its 32-bit preamble
+static const char* mdio_phase(int bit) {
+  if (bit < 32) return "preamble";
+  if (bit < 46) return "header";
+  if (bit < 48) return "turnaround";
+  if (bit < 64) return "data";
+  return "idle";
+}
+
+// An MDIO access cut by a register-bus reset requested from the PHY model at
+// frame bit `bit`, which must land in `phase`
+void Bench::mdio_cut(const EventSpec& e) {
+  struct Cut {
+    bool fired = false;
+    size_t frames = 0;
+    simtime_t requested = 0, answered = 0;
+  };
+  auto cut = std::make_shared<Cut>();
+  int port = arg_int(e, "port", 0) & 1, phy = arg_int(e, "phy", 1), reg = arg_int(e, "reg", 0);
+  int aim = arg_int(e, "bit", 0);
+  bool is_read = e.args.count("op") && e.args.at("op") == "read";
+  uint16_t value = uint16_t(arg_int(e, "value", 0));
+  std::string phase = e.args.count("phase") ? e.args.at("phase") : "";
+  uint16_t ctrl = regs::mac(port, regs::MAC_MDIO_CTRL), data = regs::mac(port, regs::MAC_MDIO_DATA);
+  MdioFrame issued;
+  issued.op = is_read ? 2 : 1;
+  issued.phy = phy;
+  issued.reg = reg;
+  issued.value = value;
+  steps_open_++;
+
+  if (!is_read) write(data, value);
+  call([this, cut, port, aim, issued] {
+    cut->frames = mdio_[port].log.size();
+    mdio_issued_[port].push_back(issued);
+    // The write leaves 200 ns after the MDC edge. The reset asserts about
+    // 0.8 us after the write is sent, so it lands near the middle of a bit.
+    mdio_[port].on_bit = [this, cut, aim](simtime_t t, int bit) {
+      if (cut->fired || bit != aim) return;
+      cut->fired = true;
+      at(t + 200 * NS, [this, cut] {
+        cut->requested = now_;
+        any_reset_ = true;
+        domain_requests_.push_back({1, now_});
+        host_.write(regs::RESET_REQ, 1u << regs::domain_bit("rb"), [this, cut](uint32_t) {
+          cut->answered = now_;
+          pump();
+        });
+      });
+    };
+  }, "MDIO cut aimed");
+  write(ctrl, regs::mdio_ctrl(phy, reg, is_read));
+  wait_for([this, cut] {
+    if (!cut->answered) return false;
+    for (const auto& a : rb_assertions_)
+      if (a.at >= cut->requested) return a.released != NEVER;
+    return false;
+  }, 60 * US, strprintf("register-bus reset at MDIO bit %d", aim));
+
+  // where the reset landed
+  call([this, cut, port, aim, phase, e] {
+    mdio_[port].on_bit = nullptr;
+    const RbAssertion* landing = nullptr;
+    for (const auto& a : rb_assertions_)
+      if (!landing && a.at >= cut->requested) landing = &a;
+    if (!landing) {
+      errors().error(now_, "mdio", "no register-bus reset seen for the MDIO cut: " + e.line);
+      return;
+    }
+    int bit = landing->position[port];
+    bool inside = landing->frames[port] == cut->frames && bit > 0;
+    const char* landed = inside ? mdio_phase(bit) : "outside the frame";
+    mdio_lines_.push_back(strprintf("port %d %s: RESET_REQ sent 0.2 us after bit %d, reset asserted %.3f us later "
+                                    "before bit %d (%s)", port, phase.c_str(), aim,
+                                    to_us(landing->at - cut->requested), bit, landed));
+    if (!inside || phase != landed)
+      errors().error(landing->at, "mdio", strprintf("port %d: the register-bus reset asserted at frame bit %d (%s), "
+                                                    "the %s was aimed at", port, bit, landed, phase.c_str()));
+  }, "MDIO cut landing");
+
+  // while the cut frame runs
+  auto running = [this, cut, port](const char* what, uint32_t v, uint32_t want) {
+    if (mdio_[port].log.size() != cut->frames)
+      errors().error(now_, "mdio", strprintf("port %d: the cut frame ended before %s was answered", port, what));
+    else if (v != want)
+      errors().error(now_, "mdio", strprintf("port %d: %s reads 0x%08x while the cut frame runs, 0x%08x expected", port,
+                                             what, v, want));
+  };
+  read(ctrl, [running](uint32_t v) { running("MDIO_CTRL", v, regs::MDIO_BUSY); });
+  write(data, 0xA5A5);
+  write(ctrl, regs::mdio_ctrl((phy + 1) & 31, 0, false));
+  read(ctrl, [running](uint32_t v) { running("MDIO_CTRL after the ignored writes", v, regs::MDIO_BUSY); });
+  read(data, [running](uint32_t v) { running("MDIO_DATA after the ignored writes", v, 0); });
+
+  // after it
+  poll(ctrl, regs::MDIO_BUSY, 0, 60 * US, "MDIO busy after the cut frame");
+  read(ctrl, [this, port](uint32_t v) {
+    if (v)
+      errors().error(now_, "mdio", strprintf("port %d: MDIO_CTRL reads 0x%08x after the cut frame, 0 expected", port,
+                                             v));
+  });
+  read(data, [this, port, is_read, value](uint32_t v) {
+    uint32_t want = is_read ? value : 0;
+    if (v != want)
+      errors().error(now_, "mdio", strprintf("port %d: MDIO_DATA reads 0x%08x after the cut %s, 0x%04x expected", port,
+                                             v, is_read ? "read" : "write", want));
+  });
+  call([this, port] {
+    steps_open_--;
+    errors().note(now_, "mdio", strprintf("port %d: cut frame checked", port));
+  }, "MDIO cut done");
+}
+
+// Every frame each PHY took must be an access the host issued, in order
+void Bench::mdio_report() {
+  static const char* ops[4] = {"op 00", "write", "read", "op 11"};
+  for (int p = 0; p < 2; p++) {
+    const std::vector<MdioFrame>& got = mdio_[p].log;
+    const std::vector<MdioFrame>& want = mdio_issued_[p];
+    size_t same = 0;
+    auto equal = [](const MdioFrame& a, const MdioFrame& b) {
+      return a.op == b.op && a.phy == b.phy && a.reg == b.reg && a.value == b.value;
+    };
+    while (same < got.size() && same < want.size() && equal(got[same], want[same])) same++;
+    if (!got.empty() || !want.empty())
+      std::printf("mdio            port %d: %zu frames taken by the PHY, the last ending at %.3f us, %zu issued, %zu "
+                  "alike in order\n", p, got.size(), got.empty() ? 0.0 : to_us(got.back().end), want.size(), same);
+    if (same == got.size() && same == want.size()) continue;
+    std::string took = "nothing", issued = "nothing";
+    if (same < got.size())
+      took = strprintf("%s PHY %d register %d value 0x%04x at %.3f us", ops[got[same].op & 3], got[same].phy,
+                       got[same].reg, got[same].value, to_us(got[same].end));
+    if (same < want.size())
+      issued = strprintf("%s PHY %d register %d value 0x%04x", ops[want[same].op & 3], want[same].phy, want[same].reg,
+                         want[same].value);
+    errors().error(now_, "mdio", strprintf("port %d: MDIO frame %zu took %s, the host issued %s", p, same, took.c_str(),
+                                           issued.c_str()));
+  }
+  for (const auto& line : mdio_lines_) std::printf("mdio cut        %s\n", line.c_str());
+  for (const auto& line : trace_lines_) std::printf("trace restart   %s\n", line.c_str());
+}
+
 // The bench master's access in place of the bridge. Its target is SCRATCH
 // in the global registers, which the fabric reaches through its own register
 // one bus cycle after the master presents the access. A read is answered
@@ -1749,6 +2209,14 @@ void Bench::read_overflow_after(int port) {
 void Bench::watch_loss_events() {
   for (; loss_events_seen_ < loss_events.size(); loss_events_seen_++) {
     const LossEvent& e = loss_events[loss_events_seen_];
+    if (e.kind == LossEvent::Reset && e.index == 1) {
+      if (!e.value) {
+        rb_assertions_.push_back({e.at, NEVER, {mdio_[0].position(), mdio_[1].position()},
+                                  {mdio_[0].log.size(), mdio_[1].log.size()}});
+      } else if (!rb_assertions_.empty()) {
+        rb_assertions_.back().released = e.at;
+      }
+    }
     if (e.kind != LossEvent::Reset || e.value != 1) continue;
     if (e.index == 1) rb_epoch_++;
     if (e.index != 0) continue;
@@ -2144,6 +2612,9 @@ void Bench::drain() {
   }
   drain_deadline_ = now_ + simtime_t(scenario_.drain_us * double(US));
   resolve_resets();
+  if (steps_open_)
+    errors().error(now_, "seq", strprintf("%d trace or MDIO steps still running when the traffic stopped",
+                                          steps_open_));
 
   // PAUSE from a partner stops its port, so the quanta it sent extend the bound
   for (const auto& e : scenario_.events)
@@ -3161,6 +3632,7 @@ void Bench::report() {
                 (unsigned long long)exc_.empty_pops, tags_checked);
   for (const auto& line : reset_timeouts_) std::printf("reset timeouts  %s\n", line.c_str());
   check_reset_windows();
+  mdio_report();
   for (const auto& line : master_lines_) std::printf("bench master    %s\n", line.c_str());
   usb_stop_report();
   for (const auto& line : straddle_.lines) std::printf("straddle        %s\n", line.c_str());

@@ -140,6 +140,7 @@ void RegisterHost::on_byte(simtime_t t, uint8_t byte) {
       else errors().error(t, "usb", strprintf("unknown header byte 0x%02x from the device", byte));
       return;
     }
+    frame_start_ = t;
   }
   frame_.push_back(byte);
   if (frame_.size() == expect_) {

@@ -104,6 +104,8 @@ class RegisterHost {
   // bytes of the frame being received from the device, and its header
   size_t frame_bytes() const { return frame_.size(); }
   uint8_t frame_header() const { return frame_.empty() ? 0 : frame_[0]; }
+  // the instant the header byte of the frame being received was taken
+  simtime_t frame_start() const { return frame_start_; }
 
   std::function<void(simtime_t now, const TraceWord& word)> on_trace;
   uint64_t responses = 0, trace_words = 0, dropped = 0;
@@ -121,6 +123,7 @@ class RegisterHost {
   UsbFifo& fifo_;
   std::deque<Pending> outstanding_;
   std::vector<uint8_t> frame_;
+  simtime_t frame_start_ = 0;
   size_t expect_ = 0;
   bool tolerant_ = false;
 };
