@@ -59,7 +59,23 @@ output register takes 4.26 ns of the 12.51 ns.
   setup     0.00  12.51 Source u_check.u_owner.handles_held_TRELLIS_FF_Q_12.DI
   Info: Max frequency for clock 'clk_core': 79.92 MHz (PASS at 50.00 MHz)
 
-3 Not checked
+3 Held counts a cycle after the map
+===================================
+
+Commit 292bba7 registers the increments of the held-handle counts, so that each count
+moves one cycle after the handle map and its carry chain is off the map's read path. The
+same target on that commit gives the figures below. The worst path of both seeds now ends
+in the allocation stage's word register (``alloc_stage3``), read from ``u_free_array_a``
+through the forwarding, 11.77 and 11.81 ns with 48 and 49 percent in routing.
+
+======  =========  ==========  =====  =====  =======  =====  ======
+Seed    Fmax, MHz  Target      LUT4   CCU2C  DPR16X4  FF     DP16KD
+======  =========  ==========  =====  =====  =======  =====  ======
+1       84.99      66.67 met   3,705  786    8        3,319  10
+2       84.68      66.67 met   3,705  786    8        3,319  10
+======  =========  ==========  =====  =====  =======  =====  ======
+
+4 Not checked
 =============
 
 The block was not placed inside the whole design, where the observation ports of
