@@ -278,16 +278,24 @@ module mac_port
   // First words written, gray coded
   // --------------------------------------------------------------------------
   // Kept by every reset but power-on, so that the frames a flush loses can be
-  // counted on the core side as the written count less the taken count.
+  // counted on the core side as the written count less the taken count. The
+  // count moves a cycle after the write, which keeps the FIFO's push off the
+  // enables of the count, and the core side reads it only at the end of a
+  // flush, long after the last write.
   logic [10:0] rx_first_count;
+  logic        rx_first_written;
 
   always_ff @(posedge rxc or negedge por_local_n) begin
     if (!por_local_n) begin
-      rx_first_count <= '0;
-      rx_first_gray  <= '0;
-    end else if (rx_fifo_valid && rx_fifo_ready && rx_fifo_data[67]) begin
-      rx_first_count <= rx_first_count + 1'b1;
-      rx_first_gray  <= (rx_first_count + 1'b1) ^ ((rx_first_count + 1'b1) >> 1);
+      rx_first_written <= 1'b0;
+      rx_first_count   <= '0;
+      rx_first_gray    <= '0;
+    end else begin
+      rx_first_written <= rx_fifo_valid && rx_fifo_ready && rx_fifo_data[67];
+      if (rx_first_written) begin
+        rx_first_count <= rx_first_count + 1'b1;
+        rx_first_gray  <= (rx_first_count + 1'b1) ^ ((rx_first_count + 1'b1) >> 1);
+      end
     end
   end
 
