@@ -24,7 +24,7 @@ every I/O cell. The documents in `doc/` are the reference:
 |---|---|
 | `doc/specification.rst` | design, cells, clocks, resets, crossings, formats, protocol, budgets, interface timing, pin and floorplan plan |
 | `doc/interface.rst` | top-level ports, USB framing, register map, outcomes where requests meet |
-| `doc/design_review.rst` | review findings DR-1 to DR-97 with fixes and coverage |
+| `doc/design_review.rst` | review findings DR-1 to DR-171 with fixes and coverage |
 | `doc/verification.rst` | testbench, reference model, test plan and results |
 | `doc/reorder.rst` | reorder-point pipeline and what the protocol models decided |
 | `doc/host.rst` | lab kit: host sessions, device time, register-map source, configuration file, pcap replay, trace decoding and comparison, bring-up, soak and injection runs (coded, run against scripted stand-ins only) |
@@ -39,9 +39,9 @@ make ci
 `.ci/run` installs the Debian packages it needs and calls exactly this. The steps below
 write separate build folders and run side by side (`CI_JOBS`, 4 by default, and `JOBS`
 within a step), and a failing step fails `make ci` once the others have finished.
-`.ci/run` with an empty HOME and a cold build folder took 15.5 minutes on commit 67f4992,
-beside a four-seed place-and-route run, and 16.5 minutes on commit 6696b1a
-(`runs/ci_time.rst`). The top-level step and the planted faults that follow it are the
+`.ci/run` with an empty HOME and a cold build folder took 15.1 minutes on commit ddc6463
+beside a four-seed place-and-route run, 15.5 minutes on commit 67f4992, also beside one,
+and 16.5 minutes on commit 6696b1a (`runs/ci_time.rst`). The top-level step and the planted faults that follow it are the
 longest chain. In the release runs of release 3.0 (`runs/release_3.0.rst`) it took 30.5
 minutes on commit 472cb64 beside a four-seed place-and-route run, before the simulated
 board was made about four times faster and the pool unit bench was built unoptimized.
@@ -138,42 +138,53 @@ The table below gives the requirements with the figures of release 3.0.
 | Bring-up guide followed from a clean checkout | partly met | `runs/release_3.0_guide_final.rst`: followed on the release commit in 35.2 minutes, every reading that was taken held, comparison a complete match (120 keys), the planted mismatch found (30 mismatches) and replayed (`lab_replay`, 105 of 105 frames). The testbench replay ran only in part (its trace log held 1,156 of the lab trace's 1,575 words, known issue 31), and step 7, `configure --verify`, the ten-step bring-up and the shortfall wait were not run. Eight deviations of times and of the testbench section were corrected in the guide after that run (eef9b28), and the corrected guide has not been followed |
 | Release 3.0 closed from a clean checkout | met | `runs/release_3.0.rst`: `.ci/run`, `make full` on four seeds with hold and crossings on each, the full-length cases, coverage, the four-state run, the netlist smoke test, `make model` and the bring-up guide pass on 461d1c5 |
 
-### 2.1 Fourth release on main
+### 2.1 Main after release 3.0
 
 Main after release 3.0 carries the fixes of the findings on release 3.0
-(`doc/design_review.rst`, section 9) and the at-speed checkers of the fourth release
+(`doc/design_review.rst`, section 9), the at-speed checkers of the fourth release
 (Specification, section 12; `doc/design_review.rst`, section 10), which is not yet closed
-(known issue 34). The table below gives what has run on main, with its commit.
+(known issue 34), and the fixes of DR-169 and DR-170 (section 11). The RTL of main is that
+of commit 0e2edd1, and the table below gives what has run on it or, where it says so, on
+an earlier commit. No ECO or metal-change script was used, and none is in the tree.
 
 | Part | Status | Figure and source |
 |---|---|---|
 | Findings on release 3.0 fixed | fixed, release runs to come | DR-135 to DR-147, each with its test or run; trace comparison, receive delay (RX_DELAY 39), sweep in ps, per-instance floors from the placed netlist, the committed count, reset cases, kit tests and records |
+| Trace stream restarts from index 0 at an arm or a clear | met in simulation | DR-169: the trace-stream FIFO is flushed for 16 clk_core cycles at a restart. `ci_trace_restart` in both views on 0e2edd1: after a clear and after an arm in mid-stream no frame of the old window starts once the write has taken effect, and the new window arrives 150 of 150 in order; a pause of offload keeps all 400 words once and in order. The case fails on b2a2561 (359 frames after the answer not of the new window) |
+| An MDIO frame is never cut by a register-bus reset | met in simulation | DR-170: the MDIO master sees only power-on. `ci_mdio_reset` in both views on 0e2edd1: 16 resets aimed into the preamble, header, turnaround and data of writes and reads on both ports, the PHY models' frame logs 16 of 16 equal to the host's accesses per port, MDIO_CTRL and MDIO_DATA as the MAC register page gives. It fails on b2a2561 (184 errors, among them a write of 0xFFFF to PHY 7 register 31 that the host never made). Every other case now also requires the PHY log to equal the host's accesses |
 | Checker specification reviewed before its RTL | met | `doc/design_review.rst`, section 10: DR-148 to DR-152 from the plan, DR-153 to DR-157 from the independent review, DR-158 to DR-167 from building |
-| Order, tag and handle checks, conservation counts, records and trace events | built, tested in simulation | `sfc_check`; its unit bench, written from the specification by another hand, 16,049 checks in both views on cec9a79; out of context 79.92 and 79.56 MHz (`runs/full_size/check_ooc.rst`) |
-| Payload check and packet-buffer injection | built, tested in simulation | MAC bench 13,213 checks, packet-buffer bench 41 in both views; `ci_payload_inject` (`runs/full_size/payload_ooc.rst`) |
-| Checkers on in every top-level case | met in CI | `make top` on 19663b6: 135 passed, 0 failed (45 cases in both views, traces identical), every case free of violations with the audit terms of the bench met, `ci_payload_inject` with its one payload violation; the reorder-point gate of 19663b6 left every model-view trace of b4144b1 unchanged |
-| Planted faults that make each checker fire | met in CI | `make mutants` on 21eef28: 13 of 13 caught; rows M9 to M13 (reorder point 3 early, a handle freed twice, a tag returned twice, a read-data bit inverted, RELEASED_SKIPS uncounted) each caught by its own checker in a view without the RTL assertions (`tests/top/checker_fault.py`, DR-168) |
+| Order, tag and handle checks, conservation counts, records and trace events | built, tested in simulation | `sfc_check`; its unit bench, written from the specification by another hand, 16,049 checks in both views on 0e2edd1; out of context 84.99 and 84.68 MHz on 292bba7 (`runs/full_size/check_ooc.rst`) |
+| Payload check and packet-buffer injection | built, tested in simulation | MAC bench 13,300 checks on 0e2edd1, packet-buffer bench 41 in both views; `ci_payload_inject` (`runs/full_size/payload_ooc.rst`) |
+| Self-checking top-level testbench, both cell views, traces compared | met | `make -C tests/top ci` on 0e2edd1: 141 passed, 0 failed (47 cases in both views, traces identical), every case free of checker violations with the audit terms of the bench met |
+| Planted faults that make each checker fire | met in CI | `.ci/run` on ddc6463: 13 of 13 caught; rows M9 to M13 each caught by its own checker in a view without the RTL assertions (`tests/top/checker_fault.py`, DR-168) |
+| CI | met | `.ci/run` with an empty HOME from a clean clone of ddc6463: passed in 15.1 minutes beside `make full` (units, top 141 passed, host-test, mutants 13 of 13) |
 | Kit `soak` and `inject` | built, tested on stand-ins and the simulated board | `make host-test` on ab240fd: 6 of 6 groups, `test_soak` 17, `test_inject` 8, `test_board_soak` 3 tests; known issue 33 |
-| Every clock meets timing with the checkers | met on seeds 1, 2 and 3, not on seed 4 | run 23 on 6447ea3 (RTL of main): 52,516 TRELLIS_COMB, 32,907 flip-flops, 158 of 208 DP16KD; committed seed 2: clk_core 70.44, clk_sys 125.49, eth0_rxc 147.71, eth1_rxc 138.08, usb_clk 111.94 MHz, hold 0.002 ns with the skew allowance, 123 crossings and none failing; clk_core a third of margin on seeds 1, 2 and 4, not on seed 3 (64.04 MHz); seed 4 misses clk_sys (114.89 MHz) (known issue 1) |
+| Every clock meets timing, hold with the skew allowance, on the committed seed and one of three others, all four reported | met on the committed seed and seeds 3 and 4 | run 27 on 0e2edd1 (`runs/full_size`, section 24): committed seed 2: clk_core 64.37, clk_sys 134.88, eth0_rxc 166.56, eth1_rxc 140.35, usb_clk 132.93 MHz, hold 0.006 ns with the allowance; seed 3 (69.97, 136.82, 166.72, 136.43, 138.39 MHz, hold 0.002 ns) and seed 4 (68.02, 135.03, 175.28, 131.44, 132.56 MHz, hold 0.004 ns) meet every clock; seed 1 meets every clock in setup (62.52, 147.60, 159.13, 139.45, 124.60 MHz) and misses hold with the allowance by 0.019 ns (known issue 16). With 0.40 ns of skew on every input no seed meets hold (-0.041 to -0.083 ns) |
+| clk_core a third above 50 MHz (66.7 MHz) | met on seeds 3 and 4, not on seeds 1 and 2 | run 27: 62.52 to 69.97 MHz, on a path from the reset and closing flops through `pb_ready` and `core_ready` into the ingress (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | run 27: 138 crossings, 0 failing on each seed (`tools/crossings.py`); every synchronizer now keeps its own flops (runs 25 and 26) |
+| Resources and floors | met | run 27, committed seed: 52,609 TRELLIS_COMB, 32,970 flip-flops, 158 of 208 DP16KD, 169 I/O, 1 PLL; the pack step equals `flow/floors.tsv` of 0e2edd1 exactly |
+| 90 percent line coverage of the RTL | met | `make -C tests/top coverage` on 0e2edd1: 96.8 percent of 4,328 lines over 47 passing CI runs; `rtl/shell/sfc_check.sv` at 80.8 percent and every other file at 91.2 percent or more |
+| Four-state run: no unknown control output after reset | met | `make -C tests/top fourstate` on 0e2edd1: 33 of 33 outputs defined after reset. On b2a2561 the run stopped at elaboration on three `$bwmux` cells of the checker, which the netlist step now maps to gates (fba5f90) |
+| Netlist smoke test | met | `make -C tests/top netlist` with an empty HOME from a clean clone of 0e2edd1: `top_ci_short_stalls` passed on the synthesized netlist, 47.7 minutes with its build |
 
 ## 3. Known issues
 
 Each item is open, with its reason.
 
-1. clk_core and clk_sys are not yet closed on every seed with the RTL of the fourth
-   release. On release 3.0 the committed seed kept a third of margin on clk_core by 0.56
-   MHz, on a path from `tx_ready` of MAC 0 into the `committed` count of the packet buffer,
-   which commit 76912d6 takes off that path (out of context 76.4 to 80.7 MHz before, 82.0
-   to 88.6 after, `runs/full_size/pbuf_committed_ooc.rst`; the path is gone in run 20).
-   On the RTL of main (run 23 on 6447ea3, `runs/full_size`, section 20) seeds 1, 2 and 3
-   meet every clock, seed 4 misses clk_sys by 1.05 ns, and clk_core keeps a third of
-   margin on seeds 1, 2 and 4 (69.07 to 70.44 MHz) and misses it on seed 3 (64.04 MHz).
-   The worst clk_core path of seeds 2 and 3 is the checkers' own, from a handle-map read
-   port into HANDLES_HELD (21 levels). clk_sys meets 125 MHz on the committed seed by
-   0.031 ns and keeps 0 to 15 percent on the others, short of a third. Runs 20 to 23
-   each moved the worst paths as the design grew (a core reset gate, the trace's lost
-   count, the MAC clk_sys reset copy), and each fix named by a run was made and shown in
-   the next.
+1. clk_core keeps a third of margin above 50 MHz on seeds 3 and 4 of run 27 (69.97 and
+   68.02 MHz) and misses it on the committed seed 2 (64.37 MHz) and seed 1 (62.52 MHz),
+   though every seed meets 50 MHz. The worst clk_core path of every seed runs from a reset
+   or closing flop through `pb_ready` and `core_ready` into the ingress's word take and the
+   enables of its end-of-frame stamp, with 12.3 to 14.0 ns of routing. Registering either
+   ready on the way into the ingress would move first cycles that the Specification,
+   section 2.3, gives exactly, and was not tried. Runs 24 to 26 each named a path that was
+   then fixed and shown gone in the next run: the clk_sys power-on reset into MAC 0 (a local
+   copy in each port), the checker's handle-map read into HANDLES_HELD (the increments
+   registered, out of context 79.9 to 85.0 MHz), a synchronizer that synthesis had merged
+   across four packet-buffer FIFOs (every synchronizer kept) and the RX FIFO push into the
+   enables of the first-word count (a registered flag). clk_sys keeps 8 to 18 percent and
+   the receive clocks 5 to 40 percent on run 27, short of a third
+   (`runs/full_size`, sections 21 to 24).
 2. The region floorplan of `flow/regions.py` (nextpnr `--pre-place`) was made for the
    netlist of run 2. On the netlist of run 6 it made placement worse (placer estimate of
    clk_core 31.98 against 51.31 MHz on seed 4), so no region constraint is used and
@@ -256,7 +267,9 @@ Each item is open, with its reason.
     ns between quadrants, `doc/specification.rst` section 10.1). With it, 4 inputs fall
     short on seeds 1, 2 and 4 of release 2.0 and on seed 3 of run 13, by at most 0.022 ns,
     each the write inputs of a LUT-RAM cell placed beside its address or data flop across
-    a quadrant boundary; in run 15 no input falls below it (worst 0.002 ns on seed 2). No fix has been made: nextpnr has no hold repair,
+    a quadrant boundary; in run 15 no input falls below it (worst 0.002 ns on seed 2). In run 27
+    on 0e2edd1 seed 1 falls short by 0.019 ns on the write address of the USB bridge's byte
+    queue, and seeds 1 and 2 of run 26 by 0.022 and 0.014 ns, all of the same kind. No fix has been made: nextpnr has no hold repair,
     and the allowance between neighbours across the boundary is an assumption.
 17. The crossing check classifies a register by the source lines in the netlist and the
     current checkout, and it skips asynchronous reset inputs with no launching register
@@ -360,3 +373,16 @@ Each item is open, with its reason.
     32,903 flip-flops and 158 of 208 DP16KD, against 45,361, 28,736 and 134 before them.
     The MAC port's clk_sys margin out of context fell from 182.3 to 176.6 MHz on the
     payload compare path (`runs/full_size/payload_ooc.rst`), and no fix was tried.
+37. RX_ABORTS counts a frame twice that carries RX_ER and is also cut when the RX FIFO
+    closes for a core reset, once at the cut and once at its end (DR-171). No case makes
+    such a frame, and the count was left as it is.
+38. The cases of DR-169 and DR-170 depend on bus latencies. `ci_mdio_reset` aims each
+    register-bus reset at an MDIO frame bit from the RESET_REQ write (the reset asserts
+    about 0.77 us after it), and a change of that latency makes the case fail on its aim
+    check, not pass silently. The bound of at most one old trace frame between a restart
+    and its answer cannot be reached by the present bridge, whose answer comes 0.3 us
+    after the restart, within one trace frame (0.33 us), and was seen failing only on a
+    planted fault. The 519-word bound of a paused offload is exercised by a 700-word trial
+    outside the committed case, and the words of the old window before a restart are not
+    compared with a read-back. The netlist view has no monitors, so neither case runs on
+    the netlist.
