@@ -39,8 +39,8 @@ make ci
 `.ci/run` installs the Debian packages it needs and calls exactly this. The steps below
 write separate build folders and run side by side (`CI_JOBS`, 4 by default, and `JOBS`
 within a step), and a failing step fails `make ci` once the others have finished.
-`.ci/run` with an empty HOME and a cold build folder took 15.1 minutes on commit ddc6463
-beside a four-seed place-and-route run, 15.5 minutes on commit 67f4992, also beside one,
+`.ci/run` with an empty HOME and a cold build folder took 15.1 minutes on commit 198cc27,
+15.1 minutes on commit ddc6463 beside a four-seed place-and-route run, 15.5 minutes on commit 67f4992, also beside one,
 and 16.5 minutes on commit 6696b1a (`runs/ci_time.rst`). The top-level step and the planted faults that follow it are the
 longest chain. In the release runs of release 3.0 (`runs/release_3.0.rst`) it took 30.5
 minutes on commit 472cb64 beside a four-seed place-and-route run, before the simulated
@@ -156,8 +156,8 @@ an earlier commit. No ECO or metal-change script was used, and none is in the tr
 | Order, tag and handle checks, conservation counts, records and trace events | built, tested in simulation | `sfc_check`; its unit bench, written from the specification by another hand, 16,049 checks in both views on 0e2edd1; out of context 84.99 and 84.68 MHz on 292bba7 (`runs/full_size/check_ooc.rst`) |
 | Payload check and packet-buffer injection | built, tested in simulation | MAC bench 13,300 checks on 0e2edd1, packet-buffer bench 41 in both views; `ci_payload_inject` (`runs/full_size/payload_ooc.rst`) |
 | Self-checking top-level testbench, both cell views, traces compared | met | `make -C tests/top ci` on 0e2edd1: 141 passed, 0 failed (47 cases in both views, traces identical), every case free of checker violations with the audit terms of the bench met |
-| Planted faults that make each checker fire | met in CI | `.ci/run` on ddc6463: 13 of 13 caught; rows M9 to M13 each caught by its own checker in a view without the RTL assertions (`tests/top/checker_fault.py`, DR-168) |
-| CI | met | `.ci/run` with an empty HOME from a clean clone of ddc6463: passed in 15.1 minutes beside `make full` (units, top 141 passed, host-test, mutants 13 of 13) |
+| Planted faults that make each checker fire | met in CI | `.ci/run` on 198cc27: 13 of 13 caught; rows M9 to M13 each caught by its own checker in a view without the RTL assertions (`tests/top/checker_fault.py`, DR-168) |
+| CI | met | `.ci/run` with an empty HOME from a clean clone of 198cc27 (RTL of 0e2edd1): passed in 15.1 minutes, with 1,976,669 unit checks, top 141 passed, model self-test 46 of 46, host-test 6 of 6 groups and mutants 13 of 13; also 15.1 minutes on ddc6463 beside `make full` |
 | Kit `soak` and `inject` | built, tested on stand-ins and the simulated board | `make host-test` on ab240fd: 6 of 6 groups, `test_soak` 17, `test_inject` 8, `test_board_soak` 3 tests; known issue 33 |
 | Every clock meets timing, hold with the skew allowance, on the committed seed and one of three others, all four reported | met on the committed seed and seeds 3 and 4 | run 27 on 0e2edd1 (`runs/full_size`, section 24): committed seed 2: clk_core 64.37, clk_sys 134.88, eth0_rxc 166.56, eth1_rxc 140.35, usb_clk 132.93 MHz, hold 0.006 ns with the allowance; seed 3 (69.97, 136.82, 166.72, 136.43, 138.39 MHz, hold 0.002 ns) and seed 4 (68.02, 135.03, 175.28, 131.44, 132.56 MHz, hold 0.004 ns) meet every clock; seed 1 meets every clock in setup (62.52, 147.60, 159.13, 139.45, 124.60 MHz) and misses hold with the allowance by 0.019 ns (known issue 16). With 0.40 ns of skew on every input no seed meets hold (-0.041 to -0.083 ns) |
 | clk_core a third above 50 MHz (66.7 MHz) | met on seeds 3 and 4, not on seeds 1 and 2 | run 27: 62.52 to 69.97 MHz, on a path from the reset and closing flops through `pb_ready` and `core_ready` into the ingress (known issue 1) |
