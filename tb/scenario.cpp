@@ -87,7 +87,7 @@ static int verdict_code(const std::string& text) {
   return -1;
 }
 
-static std::vector<std::string> split(const std::string& text, char separator) {
+std::vector<std::string> split(const std::string& text, char separator) {
   std::vector<std::string> parts;
   std::stringstream stream(text);
   std::string part;

@@ -137,3 +137,4 @@ struct Scenario {
 
 bool load_scenario(const std::string& path, Scenario& scenario, std::string& message);
 bool parse_pass_list(const std::string& text, uint16_t& pass_list);
+std::vector<std::string> split(const std::string& text, char separator);

@@ -10,7 +10,6 @@
 #include <map>
 #include <memory>
 #include <set>
-#include <sstream>
 #include <string>
 
 #include "Vsfc_top.h"
@@ -301,6 +300,7 @@ class Bench : public Harness {
   void trace_setup(int words, uint32_t ctrl);
   void trace_quiet(const std::string& what);
   void trace_read_window(int words, std::shared_ptr<std::vector<TraceWord>> window);
+  simtime_t trace_ctrl_taken(simtime_t issued, uint32_t value, size_t base, size_t& reached);
   void trace_restart(const EventSpec& e);
   void trace_pause(const EventSpec& e);
   void mdio_cut(const EventSpec& e);
@@ -1642,9 +1642,7 @@ static std::string word_text(const TraceWord& w) {
 
 std::vector<const FlowSpec*> Bench::event_flows(const EventSpec& e) {
   std::vector<const FlowSpec*> flows;
-  std::stringstream list(e.args.count("flows") ? e.args.at("flows") : "");
-  std::string name;
-  while (std::getline(list, name, ','))
+  for (const auto& name : split(e.args.count("flows") ? e.args.at("flows") : "", ','))
     if (const FlowSpec* flow = scenario_.flow(name)) flows.push_back(flow);
   return flows;
 }
@@ -1689,6 +1687,20 @@ void Bench::trace_read_window(int words, std::shared_ptr<std::vector<TraceWord>>
       window->push_back(*word);
     });
   }
+}
+
+// The first TRACE_CTRL write of `value` that the trace unit took from `issued`
+// on, or NEVER, with the trace frames from `base` that had ended by then
+simtime_t Bench::trace_ctrl_taken(simtime_t issued, uint32_t value, size_t base, size_t& reached) {
+  simtime_t taken = NEVER;
+  for (const auto& w : trace_ctrl_writes)
+    if (w.at >= issued && w.value == value) {
+      taken = w.at;
+      break;
+    }
+  reached = 0;
+  for (size_t i = base; i < stream_.size() && stream_[i].end <= taken; i++) reached++;
+  return taken;
 }
 
 // Old window offloaded, then a clear (0x6) or an arm (0x3) aimed at trace
@@ -1748,19 +1760,13 @@ void Bench::trace_restart(const EventSpec& e) {
   call([this, run, fresh, ctrl, after, most, window2] {
     steps_open_--;
     errors().note(now_, "trace", strprintf("restart with TRACE_CTRL 0x%x done", ctrl));
-    simtime_t effect = NEVER;
-    for (const auto& w : trace_ctrl_writes)
-      if (w.at >= run->issued && w.value == ctrl) {
-        effect = w.at;
-        break;
-      }
+    size_t reached;
+    simtime_t effect = trace_ctrl_taken(run->issued, ctrl, run->base, reached);
     if (effect == NEVER || effect > run->answered) {
       errors().error(now_, "trace", strprintf("TRACE_CTRL 0x%x was not seen taken by the trace unit before its answer",
                                               ctrl));
       return;
     }
-    size_t reached = 0;
-    for (size_t i = run->base; i < stream_.size() && stream_[i].end <= effect; i++) reached++;
     if (reached < size_t(after) || reached > size_t(most))
       errors().error(effect, "trace", strprintf("TRACE_CTRL 0x%x took effect after %zu trace frames of the old window, "
                                                 "%d to %d aimed", ctrl, reached, after, most));
@@ -1840,18 +1846,12 @@ void Bench::trace_pause(const EventSpec& e) {
   call([this, run, whole, window] {
     steps_open_--;
     errors().note(now_, "trace", "pause done");
-    simtime_t effect = NEVER;
-    for (const auto& w : trace_ctrl_writes)
-      if (w.at >= run->issued && w.value == 0) {
-        effect = w.at;
-        break;
-      }
+    size_t reached;
+    simtime_t effect = trace_ctrl_taken(run->issued, 0, run->base, reached);
     if (effect == NEVER || effect > run->answered) {
       errors().error(now_, "trace", "TRACE_CTRL 0x0 was not seen taken by the trace unit before its answer");
       return;
     }
-    size_t reached = 0;
-    for (size_t i = run->base; i < stream_.size() && stream_[i].end <= effect; i++) reached++;
     size_t drained = run->paused - reached;
     if (drained > 519)
       errors().error(now_, "trace", strprintf("%zu trace frames left after offload was cleared, at most 519 fetched",
@@ -2684,18 +2684,8 @@ void Bench::trace_capture_check() {
   });
   read(regs::TRACE_TRIGGER_INDEX, [trigger](uint32_t v) { *trigger = v & 0xFFF; });
   read(regs::TRACE_LOST_EVENTS, [this](uint32_t v) { readback_["trace.lost"] = v; });
-  write(regs::TRACE_READ_INDEX, 0);
   call([this, count, trigger, words, status] {
-    // one fetch of three data words per stored word, in window order
-    for (uint32_t i = 0; i < *count && i < 4096; i++) {
-      auto word = std::make_shared<TraceWord>();
-      read(regs::TRACE_READ_DATA0, [word](uint32_t v) { word->low = v; });
-      read(regs::TRACE_READ_DATA1, [word](uint32_t v) { word->low |= uint64_t(v) << 32; });
-      read(regs::TRACE_READ_DATA2, [word, words](uint32_t v) {
-        word->code = uint8_t(v);
-        words->push_back(*word);
-      });
-    }
+    trace_read_window(int(std::min<uint32_t>(*count, 4096)), words);
     call([this, count, trigger, words, status] {
       uint32_t flow = scenario_.trace_flow.empty() ? 0 : flow_index_of(*scenario_.flow(scenario_.trace_flow));
       uint32_t flow2 = scenario_.trace_flow2.empty() ? 0 : flow_index_of(*scenario_.flow(scenario_.trace_flow2));
