@@ -200,6 +200,7 @@ module mac_rx
     logic       valid;
     logic       marker;
     logic       error;
+    logic       rx_error;
     logic       pause;
     logic [7:0] data;
   } line_entry_t;
@@ -211,10 +212,12 @@ module mac_rx
       for (int stage = 0; stage <= OUT; stage++)
         line[stage] <= '0;
     end else begin
-      line[0] <= '{valid: data_byte, marker: frame_end, error: 1'b0, pause: 1'b0, data: rxd};
+      line[0] <= '{valid: data_byte, marker: frame_end, error: 1'b0, rx_error: 1'b0, pause: 1'b0,
+                   data: rxd};
 
       line[1]       <= line[0];
       line[1].error <= line[0].marker && end_error;
+      line[1].rx_error <= line[0].marker && end_code_error;
 
       for (int stage = 2; stage <= OUT; stage++)
         line[stage] <= line[stage-1];
@@ -336,10 +339,15 @@ module mac_rx
         words_written   <= '0;
         words_room      <= 1'b1;
         frame_truncated <= 1'b0;
-        frame_cut       <= 1'b0;
-      end else if (refused) begin
-        frame_cut <= 1'b1;
       end
+
+      // A frame is counted once, as its end marker leaves the line. Its last
+      // refusal comes three cycles before that, and the next frame's first
+      // refusal at least four cycles after.
+      if (line[OUT].marker)
+        frame_cut <= 1'b0;
+      else if (refused)
+        frame_cut <= 1'b1;
 
       if (payload) begin
         frame_open <= !last;
@@ -378,7 +386,7 @@ module mac_rx
       count_abort <= 1'b0;
     end else begin
       count_frame <= fifo_valid && fifo_ready && fifo_data[68] && !fifo_data[69];
-      count_abort <= (end_seen && end_code_error) || (refused && !frame_cut);
+      count_abort <= line[OUT].marker && (line[OUT].rx_error || frame_cut);
     end
   end
 
