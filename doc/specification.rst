@@ -202,8 +202,9 @@ cycle later, so the release is an ordinary clk_sys path that nextpnr times. In t
 way each of the four reorder points takes ``rst_core_n`` through a copy of its own
 (``u_gate_reset``), which gates its arrival, release and free ports. The copy releases
 one clk_core cycle after the core, while the init sweep still holds every port idle, and
-the rest of the reorder point takes ``rst_core_n`` directly. No constraint places these
-flops.
+the rest of the reorder point takes ``rst_core_n`` directly. ``por_sys_n`` reaches the
+clk_sys logic of each MAC port through a local copy (``u_por_sys_local``), which releases
+one clk_sys cycle after it. No constraint places these flops.
 
 No port accepts a transfer while the logic behind it is in reset. Ready is held low, and
 both sides of each FIFO into a domain in reset are flushed. A free list that a reset
@@ -2790,7 +2791,8 @@ through a local copy of the same kind (``u_por_local``), because it resets about
 controller missed eth1_rxc on one seed (run 16). The synchronizer of ``core_closing`` into
 rxc p sits beside the RX FIFO's write side, far from those flops, and takes the FIFO's
 write reset ``rst_rx_n[p]`` instead (run 17), so it also starts closed after an RX domain
-reset. The read side of each RX FIFO and the write side of the trace-stream FIFO take
+reset. ``por_sys_n`` reaches the clk_sys logic of each MAC port through a local copy
+(``u_por_sys_local``), which releases one clk_sys cycle after it. The read side of each RX FIFO and the write side of the trace-stream FIFO take
 ``rst_core_n`` through a clk_core flop that also holds them in reset, while the receive
 clock is lost (section 7) or for 16 cycles after an arm or a clear of the trace capture
 (section 2.2). Every other reset reaches its domain directly. The snapshot registers of
@@ -2798,7 +2800,7 @@ the MAC statistics have no reset, since the register-bus side takes them only af
 source has answered a request and so loaded them. A core, clk_sys or USB reset requested through RESET_REQ asserts only after
 a warning phase in which the ports into that domain close (``core_closing``,
 ``sys_closing`` and ``usb_closing``, sections 2.2 and 2.3), and the TX MAC's register-bus
-copy of its PAUSE-hold flag resets on ``por_sys_n`` alone.
+copy of its PAUSE-hold flag resets on ``u_por_sys_local`` alone.
 
 11.3 Floorplan
 ~~~~~~~~~~~~~~
