@@ -52,6 +52,9 @@ module sfc_core
   input  logic                                pb_free_ready,
   output logic [HANDLE_W-1:0]                 pb_free_handle,
   input  logic                                pb_ready,
+  input  logic                                pb_rebuilt_next,
+  input  logic                                pb_sdram_ok,
+  input  logic                                sys_closing_next,
 
   // admission
   output logic [9:0]                          tag_free_count,
@@ -228,6 +231,8 @@ module sfc_core
   trace_event_t [NUM_PORTS-1:0]        ingress_port_trace;
   trace_event_t                        ingress_trace;
   logic                                flow_ready;
+  logic                                flow_ready_next;
+  logic [NUM_PORTS-1:0]                ingress_ready;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_ingress
     sfc_ingress #(.PORT(1'(port))) u_ingress (
@@ -238,7 +243,7 @@ module sfc_core
       .rx_ready        (rx_ready[port]),
       .rx_flush        (rx_flush[port]),
       .pb_ready        (pb_ready),
-      .core_ready      (core_ready),
+      .core_ready      (ingress_ready[port]),
       .pb_alloc_valid  (pb_alloc_valid[port]),
       .pb_alloc_ready  (pb_alloc_ready[port]),
       .pb_alloc_handle (pb_alloc_handle[port]),
@@ -323,6 +328,7 @@ module sfc_core
     .free_handle    (flow_free_handle),
     .tag_free_count (tag_free_count),
     .core_ready     (flow_ready),
+    .core_ready_next(flow_ready_next),
     .rb_phase       (rb_phase),
     .rb_valid       (tgt_valid[WINDOW_FLOW]),
     .rb_write       (tgt_write),
@@ -417,6 +423,7 @@ module sfc_core
   logic  [NUM_PASSES-1:0]                 rp_free_ready;
   logic  [NUM_PASSES-1:0][HANDLE_W-1:0]   rp_free_handle;
   logic  [NUM_PASSES-1:0]                 rp_ready;
+  logic  [NUM_PASSES-1:0]                 rp_ready_next;
   trace_event_t [NUM_PASSES-1:0]          rp_trace;
   logic  [NUM_PASSES-1:0]                 rp_poison_valid;
   logic  [NUM_PASSES-1:0][FLOW_W-1:0]     rp_poison_flow;
@@ -441,6 +448,7 @@ module sfc_core
       .lnk_set_to    (lnk_set_to),
       .port_up       (port_up),
       .sweep_done    (rp_ready[point]),
+      .sweep_done_next (rp_ready_next[point]),
       .rb_phase      (rb_phase),
       .rb_valid      (rp_rb_valid[point]),
       .rb_write      (tgt_write),
@@ -577,6 +585,38 @@ module sfc_core
   // Readiness
   // --------------------------------------------------------------------------
   assign core_ready = flow_ready && (&rp_ready) && pb_ready;
+
+  // Each ingress takes core_ready from its own flop, loaded with the next
+  // state of every term but the SDRAM flags, which are flops themselves.
+  // The copy equals core_ready in every cycle in which rst_core_n is high,
+  // and the ingress ignores it otherwise.
+  logic ready_next;
+
+  assign ready_next = flow_ready_next && (&rp_ready_next) && pb_rebuilt_next &&
+                      !sys_closing_next;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_ready
+    logic ready_copy;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n)
+        ready_copy <= 1'b0;
+      else
+        ready_copy <= ready_next;
+    end
+
+    assign ingress_ready[port] = ready_copy && pb_sdram_ok;
+
+`ifdef SFC_ASSERT
+    always_ff @(posedge clk_core) begin
+      if (rst_core_n)
+        assert (ingress_ready[port] == core_ready)
+          else $error("core: ingress %0d ready copy %0b, core_ready %0b", port,
+                      ingress_ready[port], core_ready);
+    end
+`endif
+  end
 
   // --------------------------------------------------------------------------
   // Trace capture

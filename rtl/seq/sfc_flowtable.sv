@@ -35,6 +35,7 @@ module sfc_flowtable
 
   output logic [9:0]                    tag_free_count,
   output logic                          core_ready,
+  output logic                          core_ready_next,
 
   input  logic                          rb_phase,
   input  logic                          rb_valid,
@@ -609,6 +610,8 @@ module sfc_flowtable
 
   assign sweep_finish = sweeping && sweep_issued && !s0_valid &&
                         !s1_valid && !s2_valid && !s3_valid && !s4_valid;
+
+  assign core_ready_next = rst_n && (core_ready || sweep_finish);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

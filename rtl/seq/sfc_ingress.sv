@@ -99,7 +99,8 @@ module sfc_ingress
   logic take_pad;
   logic last_fire;
 
-  assign allow    = rst_n && pb_ready && core_ready && !rx_flush;
+  // core_ready includes pb_ready
+  assign allow    = rst_n && core_ready && !rx_flush;
 
   // A last word waits until the record and free registers are both empty, so
   // its end action always has a place to go.

@@ -31,6 +31,7 @@ module sfc_reorder
 
   input  logic [NUM_PORTS-1:0] port_up,
   output logic                 sweep_done,
+  output logic                 sweep_done_next,
 
   input  logic                 rb_phase,
   input  logic                 rb_valid,
@@ -112,7 +113,8 @@ module sfc_reorder
   end
 
   assign sweep_tags = sweep_active && (sweep_index < FLOW_W'(NUM_TAGS));
-  assign sweep_done = !sweep_active;
+  assign sweep_done      = !sweep_active;
+  assign sweep_done_next = rst_n && (!sweep_active || sweep_index == '1);
 
   // --------------------------------------------------------------------------
   // Pipeline registers

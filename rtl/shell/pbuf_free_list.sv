@@ -17,6 +17,7 @@ module pbuf_free_list
   input  logic [BUFFER_W-1:0] free_buffer,
 
   output logic                rebuilding,
+  output logic                rebuilt_next,
   output logic [BUFFER_W-1:0] rebuild_index,
   output logic [11:0]         free_count
 );
@@ -60,6 +61,8 @@ module pbuf_free_list
     .raddr (head),
     .rdata (sram_rdata)
   );
+
+  assign rebuilt_next = rst_n && (!rebuilding || sweep_index == BUFFER_W'(BUFFERS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -47,6 +47,8 @@ module pbuf_manager
   output logic [11:0]                    pb_free_count0,
   output logic [11:0]                    pb_free_count1,
   output logic                           pb_ready,
+  output logic                           pb_rebuilt_next,
+  output logic                           pb_sdram_ok,
 
   // --------------------------------------------------------------------------
   // Statistics, clk_core
@@ -161,6 +163,7 @@ module pbuf_manager
   // Free lists
   // --------------------------------------------------------------------------
   logic [1:0]                rebuilding;
+  logic [1:0]                rebuilt_next;
   logic [1:0][BUFFER_W-1:0]  rebuild_index;
   logic [1:0][BUFFER_W-1:0]  alloc_buffer;
   logic [1:0][11:0]          free_count;
@@ -181,6 +184,7 @@ module pbuf_manager
       .free_valid    (free_accept && pb_free_handle[11] == 1'(d)),
       .free_buffer   (pb_free_handle[BUFFER_W-1:0]),
       .rebuilding    (rebuilding[d]),
+      .rebuilt_next  (rebuilt_next[d]),
       .rebuild_index (rebuild_index[d]),
       .free_count    (free_count[d])
     );
@@ -197,6 +201,11 @@ module pbuf_manager
   assign pb_free_count0 = free_count[0];
   assign pb_free_count1 = free_count[1];
   assign pb_ready       = rst_core_n && (rebuilding == 2'b00) && (sdram_ok == 2'b11) && !sys_closing;
+
+  // pb_ready is rebuilt next to each ingress from these and the next state
+  // of sys_closing (sfc_core).
+  assign pb_rebuilt_next = &rebuilt_next;
+  assign pb_sdram_ok     = &sdram_ok;
   assign stat_rebuilt   = (rebuilding == 2'b00);
 
   // --------------------------------------------------------------------------

@@ -58,6 +58,8 @@ module pbuf_top
   output logic [11:0]         pb_free_count0,
   output logic [11:0]         pb_free_count1,
   output logic                pb_ready,
+  output logic                pb_rebuilt_next,
+  output logic                pb_sdram_ok,
 
   // payload check beside the sequencer's RX and TX ports
   input  logic [1:0]          rx_valid,
@@ -159,6 +161,8 @@ module pbuf_top
     .pb_free_count0   (pb_free_count0),
     .pb_free_count1   (pb_free_count1),
     .pb_ready         (pb_ready),
+    .pb_rebuilt_next  (pb_rebuilt_next),
+    .pb_sdram_ok      (pb_sdram_ok),
     .stat_write       (stat_write),
     .stat_read        (stat_read),
     .stat_read_error  (stat_read_error),

@@ -43,6 +43,7 @@ module sfc_reset #(
   output logic       usb_quiesce,
   output logic       core_closing,
   output logic       sys_closing,
+  output logic       sys_closing_next,
   output logic       usb_closing,
   output logic [5:0] in_reset
 );
@@ -266,7 +267,9 @@ module sfc_reset #(
   // clock has no warning.
   logic [1:0] far_reset_core;
   logic [1:0] far_reset_seen;
+  logic [1:0] far_reset_seen_next;
   logic [1:0] far_closing;
+  logic [1:0] far_closing_next;
   logic [1:0] far_request;
 
   assign far_request = {request_core[5], request_core[2]};
@@ -279,29 +282,39 @@ module sfc_reset #(
     .sync_out (far_reset_core)
   );
 
+  always_comb begin
+    far_closing_next    = far_closing;
+    far_reset_seen_next = far_reset_seen;
+    for (int far = 0; far < 2; far++) begin
+      if (far_request[far]) begin
+        far_closing_next[far]    = 1'b1;
+        far_reset_seen_next[far] = 1'b0;
+      end else if (far_closing[far] && far_reset_core[far]) begin
+        far_reset_seen_next[far] = 1'b1;
+      end else if (far_reset_seen[far]) begin
+        far_closing_next[far]    = 1'b0;
+        far_reset_seen_next[far] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge por_n) begin
     if (!por_n) begin
       far_closing    <= 2'b00;
       far_reset_seen <= 2'b00;
       core_closing   <= 1'b1;
     end else begin
-      for (int far = 0; far < 2; far++) begin
-        if (far_request[far]) begin
-          far_closing[far]    <= 1'b1;
-          far_reset_seen[far] <= 1'b0;
-        end else if (far_closing[far] && far_reset_core[far]) begin
-          far_reset_seen[far] <= 1'b1;
-        end else if (far_reset_seen[far]) begin
-          far_closing[far]    <= 1'b0;
-          far_reset_seen[far] <= 1'b0;
-        end
-      end
-      core_closing <= core_warn || !rst_core_n;
+      far_closing    <= far_closing_next;
+      far_reset_seen <= far_reset_seen_next;
+      core_closing   <= core_warn || !rst_core_n;
     end
   end
 
-  assign sys_closing = far_closing[0];
-  assign usb_closing = far_closing[1];
+  // sys_closing_next is used only beside rst_core_n, which is low whenever
+  // por_n is (sfc_core).
+  assign sys_closing      = far_closing[0];
+  assign sys_closing_next = far_closing_next[0];
+  assign usb_closing      = far_closing[1];
 
   // --------------------------------------------------------------------------
   // Core-side RX flush

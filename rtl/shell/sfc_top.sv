@@ -108,6 +108,7 @@ module sfc_top
   logic       usb_quiesce;
   logic       core_closing;
   logic       sys_closing;
+  logic       sys_closing_next;
   logic       usb_closing;
   logic [5:0] in_reset;
   logic [5:0] reset_req;
@@ -143,6 +144,7 @@ module sfc_top
     .usb_quiesce (usb_quiesce),
     .core_closing (core_closing),
     .sys_closing  (sys_closing),
+    .sys_closing_next (sys_closing_next),
     .usb_closing  (usb_closing),
     .in_reset   (in_reset)
   );
@@ -234,6 +236,8 @@ module sfc_top
   logic [1:0]       tx_ready;
   logic [1:0]       tx_fifo_ready;
   logic             pb_ready;
+  logic             pb_rebuilt_next;
+  logic             pb_sdram_ok;
   logic [1:0]       port_up;
   logic [9:0]       tag_free_count;
   logic [1:0][11:0] buffers_free;
@@ -451,6 +455,8 @@ module sfc_top
     .pb_free_count0   (buffers_free[0]),
     .pb_free_count1   (buffers_free[1]),
     .pb_ready         (pb_ready),
+    .pb_rebuilt_next  (pb_rebuilt_next),
+    .pb_sdram_ok      (pb_sdram_ok),
     .rx_valid         (rx_valid),
     .rx_ready         (rx_ready),
     .rx_sof           ({rx_data[1][67], rx_data[0][67]}),
@@ -561,6 +567,9 @@ module sfc_top
     .pb_free_ready    (pb_free_ready),
     .pb_free_handle   (pb_free_handle),
     .pb_ready         (pb_ready),
+    .pb_rebuilt_next  (pb_rebuilt_next),
+    .pb_sdram_ok      (pb_sdram_ok),
+    .sys_closing_next (sys_closing_next),
     .tag_free_count   (tag_free_count),
     .core_ready       (core_ready),
     .rbm_valid        (rbm_valid),
