@@ -78,6 +78,12 @@ module sfc_reorder
     return (value == '1) ? value : value + 32'd1;
   endfunction
 
+  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [1:0] step);
+    logic [32:0] sum;
+    sum = {1'b0, value} + 33'(step);
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
+
   // --------------------------------------------------------------------------
   // Port gates
   // --------------------------------------------------------------------------
@@ -699,10 +705,13 @@ module sfc_reorder
       if (count_drop)      drops           <= saturating_inc(drops);
       if (count_exception) exceptions      <= saturating_inc(exceptions);
       if (count_port_down) port_down_drops <= saturating_inc(port_down_drops);
-      if (table_corrected || count_store_corrected)
-        ecc_corrected <= saturating_inc(ecc_corrected);
-      if (poisoning || count_store_double)
-        ecc_double <= saturating_inc(ecc_double);
+
+      // The table and the descriptor store can each report an error in the
+      // same cycle.
+      ecc_corrected <= saturating_add(ecc_corrected,
+                                      2'(table_corrected) + 2'(count_store_corrected));
+      ecc_double    <= saturating_add(ecc_double, 2'(poisoning) + 2'(count_store_double));
+
       if (count_ecc_drop)    ecc_drops   <= saturating_inc(ecc_drops);
       for (int p = 0; p < NUM_PORTS; p++)
         if (count_ecc_unfreed[p]) ecc_unfreed[p] <= saturating_inc(ecc_unfreed[p]);

@@ -90,6 +90,12 @@ module mac_port
     return (increment && value != '1) ? value + 1'b1 : value;
   endfunction
 
+  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [1:0] step);
+    logic [32:0] sum;
+    sum = {1'b0, value} + 33'(step);
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
+
   // ==========================================================================
   // Receive clock domain
   // ==========================================================================
@@ -432,7 +438,7 @@ module mac_port
   logic         tx_fifo_valid;
   logic         tx_fifo_ready;
   logic [104:0] tx_fifo_data;
-  logic         tx_drop;
+  logic [1:0]   tx_drop;
 
   mac_tx_fifo #(.DEPTH(TX_DEPTH)) u_tx_fifo (
     .wr_clk   (clk_core),
@@ -461,7 +467,7 @@ module mac_port
       clock_losses   <= '0;
       store_errors   <= '0;
     end else begin
-      tx_error_drops <= saturating_increment(tx_error_drops, tx_drop);
+      tx_error_drops <= saturating_add(tx_error_drops, tx_drop);
       clock_losses   <= saturating_increment(clock_losses, clock_lost);
       store_errors   <= saturating_increment(store_errors, payload_store_error);
     end

@@ -17,7 +17,7 @@ module mac_tx_fifo #(
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
-  output logic             wr_drop,
+  output logic [1:0]       wr_drop,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
@@ -107,7 +107,7 @@ module mac_tx_fifo #(
   always_ff @(posedge wr_clk) begin
     if (wr_flush) begin
       in_frame <= 1'b0;
-      wr_drop  <= 1'b0;
+      wr_drop  <= 2'd0;
       if (flush_age[2]) begin
         write_ptr    <= '0;
         commit_ptr   <= '0;
@@ -115,9 +115,11 @@ module mac_tx_fifo #(
         publish_gray <= '0;
       end
     end else begin
-      wr_drop <= accept && ((word_sof && in_frame) ||
-                            (word_eof && word_err && (word_sof || in_frame)) ||
-                            (word_eof && !word_sof && !in_frame));
+      // A start inside a frame drops the open frame, and the new one may be
+      // an errored one-word frame dropped in the same cycle.
+      wr_drop <= accept ? 2'(word_sof && in_frame) +
+                          2'(word_eof && word_err && (word_sof || in_frame)) +
+                          2'(word_eof && !word_sof && !in_frame) : 2'd0;
 
       if (store) begin
         if (word_eof && word_err) begin

@@ -362,7 +362,7 @@ module sfc_check
   // --------------------------------------------------------------------------
   // Only power-on and a write of 1 to the checker's status bit clear them.
   // The clear acts first, so a violation in its cycle is recorded after it.
-  function automatic logic [31:0] saturate(input logic [31:0] value, input logic [1:0] step);
+  function automatic logic [31:0] saturate(input logic [31:0] value, input logic [2:0] step);
     logic [32:0] sum;
     sum = {1'b0, value} + 33'(step);
     return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
@@ -446,7 +446,7 @@ module sfc_check
       // payload
       for (int port = 0; port < NUM_PORTS; port++)
         payload_violations[port] <= saturate(status_clear[0] ? 32'h0 : payload_violations[port],
-                                             2'(mismatch[port]));
+                                             3'(mismatch[port]));
       if (status_clear[0]) begin
         payload_code   <= '0;
         payload_handle <= '0;
@@ -464,7 +464,7 @@ module sfc_check
 
       // order
       order_violations <= saturate(status_clear[1] ? 32'h0 : order_violations,
-                                   2'(order_violation.valid));
+                                   3'(order_violation.valid));
       if (status_clear[1]) begin
         order_code     <= '0;
         order_tag      <= '0;
@@ -486,7 +486,7 @@ module sfc_check
 
       // tag map
       tag_violations <= saturate(status_clear[2] ? 32'h0 : tag_violations,
-                                 2'(tag_violation.valid));
+                                 3'(tag_violation.valid));
       if (status_clear[2]) begin
         tag_code <= '0;
         tag_tag  <= '0;
@@ -506,7 +506,7 @@ module sfc_check
 
       // handle map
       handle_violations <= saturate(status_clear[3] ? 32'h0 : handle_violations,
-                                    2'(free_violation.valid) + 2'(alloc_violation.valid));
+                                    3'(free_violation.valid) + 3'(alloc_violation.valid));
       if (status_clear[3]) begin
         handle_code   <= '0;
         handle_handle <= '0;
@@ -534,10 +534,9 @@ module sfc_check
       owner_unchecked <= '0;
       trace_lost      <= '0;
     end else begin
-      order_unchecked <= saturate(counts_clear ? 32'h0 : order_unchecked, 2'(order_unchecked_step));
+      order_unchecked <= saturate(counts_clear ? 32'h0 : order_unchecked, 3'(order_unchecked_step));
       owner_unchecked <= counts_clear ? 32'(owner_unchecked_steps) :
-                         saturate(saturate(owner_unchecked, owner_unchecked_steps[1:0]),
-                                  {owner_unchecked_steps[2], 1'b0});
+                         saturate(owner_unchecked, owner_unchecked_steps);
       trace_lost      <= counts_clear ? 32'(lost_now) :
                          (trace_lost > 32'hFFFF_FFFF - 32'(lost_now)) ? 32'hFFFF_FFFF :
                          trace_lost + 32'(lost_now);

@@ -38,7 +38,7 @@ module return_timing_harness
   input  logic [1:0]               tx_fifo_ready,
   output logic [1:0]               tx_fifo_valid,
   output logic [1:0][71:0]         tx_fifo_data,
-  output logic [1:0]               tx_drop,
+  output logic [1:0][1:0]          tx_drop,
 
   input  logic [1:0]               pb_wr_valid,
   output logic [1:0]               pb_wr_ready,
@@ -124,7 +124,7 @@ module return_timing_harness
   logic                      rb_ack_d;
   logic [31:0]               rb_rdata_d;
   trace_event_t              trace_d;
-  logic [1:0]                tx_drop_d;
+  logic [1:0][1:0]           tx_drop_d;
   logic [1:0]                pb_wr_ready_d;
   logic [1:0]                pb_alloc_valid_d;
   logic [1:0][11:0]          pb_alloc_handle_d;
