@@ -906,6 +906,50 @@ every CI case, the RX reset and link-loss cases included. The payload violations
 port must equal the payload mismatches that its MAC reported. A9 of the payload check, A5
 and the 48-bit halves through COUNT_HIGH are not read.
 
+2.12 Receive statistics around a core reset
+===========================================
+
+``rx_trial`` checks the receive statistics of the MACs for single frames that a core reset
+meets at a chosen point. A trial sends one frame on each of its flows, at most one on each
+port, with RX_ER on a chosen byte, and can request a core reset a chosen time after the
+first byte of each frame. No other frame may be on either wire during a trial. Trials run
+one at a time in the order of their times, and a trial whose time comes while another runs
+waits for it.
+
+The MAC statistics of both ports are read first, with the reads ahead of a reset of
+section 2.1 when the trial has one, and the host is then idle. The frame that starts
+furthest ahead of the reset is queued first, and each other frame is queued so that the
+RESET_REQ write is handed to the host the trial's time after its first preamble byte
+reaches the pins. The reset then runs as a ``reset domain=core`` event with all its
+checks. Once every frame of the trial has been off the wire for 2 us, and after a reset
+once STATUS shows the core ready and the counters of section 2.1 have been read again, the
+statistics are read a second time. Each counter named in ``grow=`` must have grown by
+exactly the given count on the port of each frame.
+
+The instant at which the loss monitor saw the reset assert (section 1.5) places it in each
+frame, and the run prints one line for each frame with that place and the growth of every
+named counter. The trial fails on the conditions below, because its count would then have
+no single meaning.
+
+==================================  ==================================================================
+Condition                           Failure
+==================================  ==================================================================
+Request against the frame           the RESET_REQ write handed to the host more than 20 ns away from
+                                    the asked time after the frame's first byte, for example because
+                                    a PAUSE held the partner
+RX_ER byte                          the reset asserted within 250 ns of the RX_ER byte on the pins
+End of the frame                    the reset asserted from 250 ns before to 1 us after the last
+                                    byte on the pins
+Reset                               not seen asserted and released
+Unfinished                          a trial still running or waiting when the traffic stops, or not
+                                    judged by the end of the case
+==================================  ==================================================================
+
+The 250 ns cover the three clk_core edges from ``core_closing`` to the reset, the two-flop
+synchronizer into rxc and the few rxc cycles from the pins to the RX FIFO write port. The
+reset asserts about 0.52 us after the request, so a reset asked 0.2 us into a frame
+clears the 250 ns only for RX_ER on byte 57 or earlier.
+
 ----------------
 3 Scenario files
 ----------------
@@ -1030,6 +1074,13 @@ Action                                          Effect
 ``trace_pause window= frames= after=``          a window armed with offload, offload cleared
                                                 alone after ``after=`` trace frames and set again
                                                 once the window is done
+``rx_trial flows= rx_er= reset_after= grow=``   one frame of ``size=`` bytes (1,518 by default) on
+                                                each of one or two flows, RX_ER on the listed byte
+                                                counted from the first preamble byte (``-`` for
+                                                none), a core reset the listed time after each
+                                                frame starts (none if left out), and the growth of
+                                                each named MAC counter as ``name:count``
+                                                (section 2.12)
 ==============================================  =====================================================
 
 A reset event writes RESET_REQ and then reads a register of the reset unit back to back
@@ -1083,7 +1134,7 @@ that the ignored access never did.
 4.1 CI cases
 ============
 
-The 47 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
+The 48 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
 with the cycle traces compared. The last column names the finding of the design review
 that the case covers.
 
@@ -1252,6 +1303,15 @@ Case                         What it checks                                     
                              ends, then 0, and MDIO_DATA 0 or the read data. A read of
                              the register follows each cut write, and each PHY's log
                              equals the accesses issued
+``ci_rx_abort_cut``          maximum frames with RX_ER on byte 16 to 79 and a core reset    DR-171
+                             requested 0.2 to 6.7 us after their first byte, at four
+                             points on each port and once on port 1 alone: RX_ABORTS of
+                             the port grows by exactly 1 for each, as it does for a frame
+                             cut without RX_ER, for one with RX_ER and no reset and for
+                             one with RX_ER that ended before the reset. RX_FRAMES,
+                             RX_FCS_ERRORS, RX_LENGTH_ERRORS, RX_OVERFLOW_DROPS,
+                             RX_PAUSE_FRAMES and RX_CLOCK_LOSSES do not move (section
+                             2.12)
 ===========================  =============================================================  ==============
 
 The top-level bench does not cover DR-11 and DR-12 (timing and resources), and covers DR-2

@@ -363,24 +363,30 @@ TrafficGenerator::TrafficGenerator(int port, const Scenario& scenario, uint64_t 
 }
 
 void TrafficGenerator::send_now(const FlowSpec* flow, int size, int count) {
-  for (int i = 0; i < count; i++) queued_.push_back({flow, size});
+  for (int i = 0; i < count; i++) queued_.push_back({flow, size, -1, nullptr});
+}
+
+void TrafficGenerator::send_marked(const FlowSpec* flow, int size, int rx_er_at, StartCall on_start) {
+  queued_.push_back({flow, size, rx_er_at, std::move(on_start)});
 }
 
 bool TrafficGenerator::next(simtime_t now, PhyTxItem& item) {
   if (!running_) return false;
   if (!queued_.empty()) {
-    const FlowSpec* flow = queued_.front().first;
-    int size = queued_.front().second;
+    Queued queued = std::move(queued_.front());
     queued_.pop_front();
-    Bytes data = build_frame(flow->key, size, 0, random_);
-    uint64_t record = make_record ? make_record(port_, data, FrameError::None) : 0;
+    Bytes data = build_frame(queued.flow->key, queued.size, 0, random_);
+    FrameError error = queued.rx_er_at >= 0 ? FrameError::RxEr : FrameError::None;
+    uint64_t record = make_record ? make_record(port_, data, error) : 0;
     uint32_t id = uint32_t(record);
     for (int i = 0; i < 4; i++) data[data.size() - 4 + size_t(i)] = uint8_t(id >> (24 - 8 * i));
     item = PhyTxItem{};
     item.data = data;
     item.record = record;
+    item.rx_er_at = queued.rx_er_at;
     generated++;
     next_start_ = std::max(next_start_, now + simtime_t((8.0 + double(data.size()) + 4.0 + 12.0) * 8000.0));
+    if (queued.on_start) queued.on_start(now, item);
     return true;
   }
   if (now < next_start_) return false;

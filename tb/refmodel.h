@@ -201,11 +201,21 @@ class TrafficGenerator {
   // frames of one flow sent ahead of the traffic statements, as soon as the
   // wire is free
   void send_now(const FlowSpec* flow, int size, int count);
+  // one such frame with RX_ER on byte rx_er_at after the SFD, and a call when
+  // its first preamble byte goes on the pins
+  using StartCall = std::function<void(simtime_t start, const PhyTxItem& item)>;
+  void send_marked(const FlowSpec* flow, int size, int rx_er_at, StartCall on_start);
   std::function<uint64_t(int port, const Bytes& data, FrameError error)> make_record;
   uint64_t generated = 0;
 
  private:
-  std::deque<std::pair<const FlowSpec*, int>> queued_;
+  struct Queued {
+    const FlowSpec* flow;
+    int size;
+    int rx_er_at;
+    StartCall on_start;
+  };
+  std::deque<Queued> queued_;
   int port_;
   const Scenario& scenario_;
   Random random_;

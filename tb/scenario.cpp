@@ -10,6 +10,8 @@
 #include <fstream>
 #include <sstream>
 
+#include "regmap.h"
+
 const FlowSpec* Scenario::flow(const std::string& name) const {
   for (const auto& f : flows)
     if (f.name == name) return &f;
@@ -97,6 +99,85 @@ std::vector<std::string> split(const std::string& text, char separator) {
 }
 
 // ----------------------------------------------------------------------------
+// Receive trial
+// ----------------------------------------------------------------------------
+bool parse_rx_trial(const EventSpec& e, const Scenario& s, RxTrialSpec& trial, std::string& message) {
+  auto arg = [&e](const char* key) {
+    auto it = e.args.find(key);
+    return it == e.args.end() ? std::string() : it->second;
+  };
+  trial.flows = split(arg("flows"), ',');
+  if (trial.flows.empty() || trial.flows.size() > 2) {
+    message = "rx_trial needs flows= naming one or two flows";
+    return false;
+  }
+  int ports = 0;
+  for (const auto& name : trial.flows) {
+    const FlowSpec* flow = s.flow(name);
+    if (!flow) {
+      message = "rx_trial names unknown flow " + name;
+      return false;
+    }
+    if (ports & (1 << flow->port)) {
+      message = "rx_trial needs its flows on different ports";
+      return false;
+    }
+    ports |= 1 << flow->port;
+  }
+  long long size = 1518;
+  if (!arg("size").empty() && (!parse_number(arg("size"), size) || size < 64 || size > 1518)) {
+    message = "rx_trial size must be 64 to 1518";
+    return false;
+  }
+  trial.size = int(size);
+
+  // RX_ER bytes, counted from the first preamble byte, so 8 is the first after the SFD
+  std::vector<std::string> bytes = split(arg("rx_er"), ',');
+  if (bytes.size() != trial.flows.size()) {
+    message = "rx_trial needs one rx_er= entry for each flow, - for none";
+    return false;
+  }
+  for (const auto& text : bytes) {
+    long long byte = -1;
+    if (text != "-" && (!parse_number(text, byte) || byte < 8 || byte >= 8 + size)) {
+      message = "rx_trial rx_er byte " + text + " is not inside the frame";
+      return false;
+    }
+    trial.rx_er.push_back(int(byte));
+  }
+
+  std::vector<std::string> times = split(arg("reset_after"), ',');
+  if (!times.empty() && times.size() != trial.flows.size()) {
+    message = "rx_trial needs one reset_after= time for each flow, or none";
+    return false;
+  }
+  for (const auto& text : times) {
+    double us;
+    if (!parse_time_us(text, us) || us < 0) {
+      message = "rx_trial has a bad reset_after time " + text;
+      return false;
+    }
+    trial.reset_after_us.push_back(us);
+  }
+
+  for (const auto& part : split(arg("grow"), ',')) {
+    size_t colon = part.find(':');
+    long long count;
+    if (colon == std::string::npos || !parse_number(part.substr(colon + 1), count) || count < 0 ||
+        !regs::counters().count("mac0." + part.substr(0, colon))) {
+      message = "rx_trial grow entry " + part + " is not a MAC counter and a count";
+      return false;
+    }
+    trial.grow.push_back({part.substr(0, colon), uint32_t(count)});
+  }
+  if (trial.grow.empty()) {
+    message = "rx_trial needs grow= with at least one counter";
+    return false;
+  }
+  return true;
+}
+
+// ----------------------------------------------------------------------------
 // Lines
 // ----------------------------------------------------------------------------
 static bool load_lines(const std::string& path, Scenario& s, std::string& message, int depth);
@@ -133,6 +214,15 @@ bool load_scenario(const std::string& path, Scenario& s, std::string& message) {
     auto it = e.args.find("flow");
     if (it == e.args.end() || !s.flow(it->second)) {
       message = path + ": " + e.action + " needs flow= naming a known flow: " + e.line;
+      return false;
+    }
+  }
+  for (const auto& e : s.events) {
+    if (e.action != "rx_trial") continue;
+    RxTrialSpec trial;
+    std::string why;
+    if (!parse_rx_trial(e, s, trial, why)) {
+      message = path + ": " + why + ": " + e.line;
       return false;
     }
   }
@@ -498,7 +588,8 @@ static bool load_lines(const std::string& path, Scenario& s, std::string& messag
       static const char* known[] = {"reset", "link_down", "link_up", "clock_stop", "clock_start", "pause",
                                     "usb_throttle", "set_flow", "rule", "check_xoff", "reg_write", "reg_expect",
                                     "ecc_inject", "send", "reset_straddle", "timeout_limit", "usb_stop", "pbuf_inject",
-                                    "trace_restart", "trace_pause", "mdio_cut", "mdio_write", "mdio_expect", nullptr};
+                                    "trace_restart", "trace_pause", "mdio_cut", "mdio_write", "mdio_expect", "rx_trial",
+                                    nullptr};
       bool ok = false;
       for (int i = 0; known[i]; i++) ok |= e.action == known[i];
       if (!ok) return fail("unknown event " + e.action);

@@ -63,6 +63,17 @@ struct EventSpec {
   std::string line;
 };
 
+// One frame on each named flow, RX_ER on a chosen byte of each, a core reset
+// requested a chosen time after each frame's first preamble byte, and the
+// exact growth of MAC statistics of each frame's port
+struct RxTrialSpec {
+  std::vector<std::string> flows;
+  int size = 1518;
+  std::vector<int> rx_er;                  // byte counted from the first preamble byte, -1 for none
+  std::vector<double> reset_after_us;      // empty for no reset
+  std::vector<std::pair<std::string, uint32_t>> grow;
+};
+
 // Register step run before traffic, in file order
 struct RegisterStep {
   enum Kind { Register, Mdio, UsbRaw, PhyInterrupt, PinExpect } kind = Register;
@@ -136,5 +147,6 @@ struct Scenario {
 };
 
 bool load_scenario(const std::string& path, Scenario& scenario, std::string& message);
+bool parse_rx_trial(const EventSpec& event, const Scenario& scenario, RxTrialSpec& trial, std::string& message);
 bool parse_pass_list(const std::string& text, uint16_t& pass_list);
 std::vector<std::string> split(const std::string& text, char separator);

@@ -291,7 +291,8 @@ class Bench : public Harness {
   void ecc_plant(const EventSpec& e);
   void frame_arrived(const PhyTxItem& item, simtime_t end, bool complete);
   void master_access_check();
-  void wait_for(std::function<bool()> condition, simtime_t timeout, const std::string& what);
+  void wait_for(std::function<bool()> condition, simtime_t timeout, const std::string& what,
+                const std::string& source = "usb");
   void usb_stop(const EventSpec& e);
   void new_offload(int window);
   void usb_stop_report();
@@ -307,6 +308,14 @@ class Bench : public Harness {
   void mdio_report();
   void straddle_attempt();
   void straddle_evaluate();
+  void rx_trial(const EventSpec& e);
+  void trial_start(size_t n);
+  void trial_queue(size_t n, size_t frame, std::function<void(simtime_t)> then);
+  void trial_send(size_t n);
+  void trial_reset(size_t n);
+  void trial_finish(size_t n);
+  void trial_judge(size_t n);
+  void trial_report();
   void read_counters(std::function<void(const std::map<std::string, uint32_t>&)> done,
                      std::function<bool(uint16_t)> select = nullptr);
   void counters_before_reset();
@@ -439,6 +448,23 @@ class Bench : public Harness {
     std::vector<std::string> lines;
   } straddle_;
 
+  // ---- receive statistics around frames cut by a core reset
+  // Trials run one at a time. The MAC statistics are read before the frames
+  // are queued and again once the frames have ended and the core is back.
+  struct RxTrial {
+    RxTrialSpec spec;
+    std::string line;
+    uint64_t record[2] = {0, 0};
+    simtime_t start[2] = {NEVER, NEVER}, end[2] = {NEVER, NEVER};
+    simtime_t request = NEVER;
+    std::map<std::string, uint32_t> before, after;
+    bool judged = false;
+  };
+  std::vector<RxTrial> trials_;
+  std::deque<size_t> trials_waiting_;
+  bool trial_running_ = false;
+  std::vector<std::string> trial_lines_;
+
   // ---- exception logs read and popped under traffic
   struct ExcLogReader {
     bool running = false, suspended = false, busy = false, found = false;
@@ -503,6 +529,9 @@ Bench::Bench(VerilatedContext* context, const Scenario& scenario)
     phy_[p].on_sent = [this](int port, const PhyTxItem& item, simtime_t s, simtime_t e, bool complete, bool uncertain) {
       score_.on_sent(port, item, s, e, complete, uncertain);
       frame_arrived(item, e, complete);
+      for (auto& trial : trials_)
+        for (size_t i = 0; i < trial.spec.flows.size(); i++)
+          if (item.record && trial.record[i] == item.record) trial.end[i] = e;
     };
     phy_[p].on_received = [this](int port, const Bytes& f, simtime_t s, simtime_t e) {
       score_.on_received(port, f, s, e);
@@ -1420,6 +1449,8 @@ void Bench::event(const EventSpec& e) {
   } else if (e.action == "mdio_cut") {
     mdio_cut(e);
     pump();
+  } else if (e.action == "rx_trial") {
+    rx_trial(e);
   } else if (e.action == "mdio_write" || e.action == "mdio_expect") {
     RegisterStep step;
     step.kind = RegisterStep::Mdio;
@@ -1443,18 +1474,19 @@ void Bench::event(const EventSpec& e) {
 
 // Holds the sequence until the condition holds, or fails the run after the
 // time-out
-void Bench::wait_for(std::function<bool()> condition, simtime_t timeout, const std::string& what) {
-  call([this, condition, timeout, what] {
+void Bench::wait_for(std::function<bool()> condition, simtime_t timeout, const std::string& what,
+                     const std::string& source) {
+  call([this, condition, timeout, what, source] {
     op_blocked_ = true;
     simtime_t deadline = now_ + timeout;
     auto check = std::make_shared<std::function<void()>>();
-    *check = [this, condition, deadline, what, check] {
+    *check = [this, condition, deadline, what, source, check] {
       bool met = condition();
       if (!met && now_ < deadline) {
         at(now_ + 1 * US, *check);
         return;
       }
-      if (!met) errors().error(now_, "usb", "no " + what + " within the time allowed");
+      if (!met) errors().error(now_, source, "no " + what + " within the time allowed");
       op_blocked_ = false;
       pump();
     };
@@ -2366,7 +2398,8 @@ void Bench::check_cut_frames() {
 void Bench::check_port_down_times() {
   bool events = false, seen = false;
   for (const auto& e : scenario_.events)
-    events |= e.action == "reset" || e.action == "link_down" || e.action == "clock_stop" || e.action == "reset_straddle";
+    events |= e.action == "reset" || e.action == "link_down" || e.action == "clock_stop" || e.action == "reset_straddle" ||
+              (e.action == "rx_trial" && e.args.count("reset_after"));
   for (const auto& e : loss_events) seen |= (e.kind == LossEvent::Reset || e.kind == LossEvent::PortUp) && e.at >= traffic_start_;
   if (events && !seen)
     errors().error(now_, "event", "the loss monitor reported no reset or port_up edge during traffic, so resets and "
@@ -2599,6 +2632,182 @@ void Bench::straddle_evaluate() {
 }
 
 // ----------------------------------------------------------------------------
+// Receive statistics around frames cut by a core reset
+// ----------------------------------------------------------------------------
+static bool mac_window(uint16_t addr) {
+  return addr >= regs::WINDOW_MAC && addr < regs::WINDOW_MAC + regs::WINDOW_MAC_STRIDE * regs::WINDOW_MAC_COUNT;
+}
+
+void Bench::rx_trial(const EventSpec& e) {
+  RxTrial trial;
+  std::string message;
+  if (!parse_rx_trial(e, scenario_, trial.spec, message)) {
+    errors().error(now_, "trial", message + ": " + e.line);
+    return;
+  }
+  trial.line = e.line;
+  trials_.push_back(trial);
+  if (trial_running_) {
+    trials_waiting_.push_back(trials_.size() - 1);
+    return;
+  }
+  trial_start(trials_.size() - 1);
+}
+
+void Bench::trial_start(size_t n) {
+  trial_running_ = true;
+  bool reset = !trials_[n].spec.reset_after_us.empty();
+  call([this, n, reset] {
+    errors().note(now_, "trial", strprintf("trial %zu starts: %s", n + 1, trials_[n].line.c_str()));
+    if (reset) counters_before_reset();
+    read_counters([this, n](const std::map<std::string, uint32_t>& values) { trials_[n].before = values; },
+                  mac_window);
+  }, "counters ahead of the trial");
+  // the host must be idle, so that the reset request leaves when it is handed over
+  wait_for([this, n] { return !trials_[n].before.empty() && !host_.outstanding(); }, 200 * US,
+           "counters read ahead of the trial", "trial");
+  call([this, n] { trial_send(n); }, "trial frames");
+  pump();
+}
+
+void Bench::trial_queue(size_t n, size_t frame, std::function<void(simtime_t)> then) {
+  const RxTrialSpec& spec = trials_[n].spec;
+  const FlowSpec* flow = scenario_.flow(spec.flows[frame]);
+  int byte = spec.rx_er[frame];
+  generator_[flow->port]->send_marked(flow, spec.size, byte < 0 ? -1 : byte - 8,
+                                      [this, n, frame, then](simtime_t start, const PhyTxItem& item) {
+                                        trials_[n].start[frame] = start;
+                                        trials_[n].record[frame] = item.record;
+                                        if (then) then(start);
+                                      });
+}
+
+// The frame that starts furthest ahead of the reset goes first, and each
+// other frame is queued so that the reset falls its own time after its start.
+void Bench::trial_send(size_t n) {
+  const RxTrialSpec& spec = trials_[n].spec;
+  size_t frames = spec.flows.size();
+  if (spec.reset_after_us.empty()) {
+    for (size_t i = 0; i < frames; i++) trial_queue(n, i, nullptr);
+    trial_finish(n);
+    return;
+  }
+  size_t lead = 0;
+  for (size_t i = 1; i < frames; i++)
+    if (spec.reset_after_us[i] > spec.reset_after_us[lead]) lead = i;
+  trial_queue(n, lead, [this, n, lead, frames](simtime_t start) {
+    const RxTrialSpec& spec = trials_[n].spec;
+    auto delay = [](double us) { return simtime_t(us * double(US)); };
+    for (size_t i = 0; i < frames; i++)
+      if (i != lead)
+        at(start + delay(spec.reset_after_us[lead] - spec.reset_after_us[i]), [this, n, i] { trial_queue(n, i, nullptr); });
+    at(start + delay(spec.reset_after_us[lead]), [this, n] { trial_reset(n); });
+  });
+}
+
+void Bench::trial_reset(size_t n) {
+  EventSpec reset;
+  reset.action = "reset";
+  reset.args["domain"] = "core";
+  reset.line = strprintf("core reset of trial %zu", n + 1);
+  trials_[n].request = now_;
+  event(reset);
+  trial_finish(n);
+  pump();
+}
+
+// The statistics are read again once every frame of the trial has ended and,
+// after a reset, once the reset sequence has seen the core ready.
+void Bench::trial_finish(size_t n) {
+  wait_for([this, n] {
+    const RxTrial& trial = trials_[n];
+    for (size_t i = 0; i < trial.spec.flows.size(); i++)
+      if (trial.end[i] == NEVER || now_ < trial.end[i] + 2 * US) return false;
+    return true;
+  }, 100 * US, "end of the trial frames", "trial");
+  call([this, n] {
+    read_counters([this, n](const std::map<std::string, uint32_t>& values) {
+      trials_[n].after = values;
+      trial_judge(n);
+      trial_running_ = false;
+      if (trials_waiting_.empty()) return;
+      size_t next = trials_waiting_.front();
+      trials_waiting_.pop_front();
+      trial_start(next);
+    }, mac_window);
+  }, "counters after the trial");
+}
+
+// Each frame must have met the reset where the trial means it to, clear of
+// its RX_ER byte and of its end, so that its count has one meaning.
+void Bench::trial_judge(size_t n) {
+  RxTrial& trial = trials_[n];
+  const RxTrialSpec& spec = trial.spec;
+  const simtime_t byte_time = 8 * NS, clear = 250 * NS, settled = 1 * US;
+  trial.judged = true;
+  simtime_t asserted = NEVER;
+  if (trial.request != NEVER) {
+    resolve_resets();
+    for (const auto& m : reset_marks_)
+      if (m.core && m.request == trial.request && m.released != NEVER && m.asserted > m.request)
+        asserted = m.asserted - 10 * NS;
+    if (asserted == NEVER)
+      errors().error(now_, "trial", strprintf("trial %zu: the core reset requested at %.3f us was not seen asserted "
+                                              "and released", n + 1, to_us(trial.request)));
+  }
+  for (size_t i = 0; i < spec.flows.size(); i++) {
+    int port = scenario_.flow(spec.flows[i])->port;
+    simtime_t start = trial.start[i];
+    std::string where = trial.request == NEVER ? "no reset" : "reset not seen";
+    if (trial.request != NEVER && asserted != NEVER) {
+      simtime_t asked = simtime_t(spec.reset_after_us[i] * double(US));
+      simtime_t offset = trial.request - start;
+      if (offset + 20 * NS < asked || offset > asked + 20 * NS)
+        errors().error(now_, "trial", strprintf("trial %zu port %d: reset requested %.3f us after the frame started, "
+                                                "%.3f us asked", n + 1, port, to_us(offset), to_us(asked)));
+      simtime_t marked = spec.rx_er[i] < 0 ? NEVER : start + simtime_t(spec.rx_er[i]) * byte_time;
+      bool near_mark = marked != NEVER && asserted + clear > marked && asserted < marked + clear;
+      bool near_end = asserted + clear > trial.end[i] && asserted < trial.end[i] + settled;
+      if (near_mark || near_end)
+        errors().error(now_, "trial", strprintf("trial %zu port %d: the reset asserted %.3f us into the frame, too "
+                                                "close to its %s to judge", n + 1, port, to_us(asserted - start),
+                                                near_mark ? "RX_ER byte" : "end"));
+      if (asserted < trial.end[i])
+        where = marked == NEVER ? "cut, no RX_ER" : asserted > marked ? "cut after RX_ER" : "cut ahead of RX_ER";
+      else
+        where = "ended before the reset";
+      where = strprintf("reset asked %.3f us, asserted %.3f us, %s", to_us(offset), to_us(asserted - start),
+                        where.c_str());
+    }
+    std::string growth;
+    for (const auto& want : spec.grow) {
+      std::string name = strprintf("mac%d.", port) + want.first;
+      auto before = trial.before.find(name), after = trial.after.find(name);
+      if (before == trial.before.end() || after == trial.after.end()) {
+        errors().error(now_, "trial", strprintf("trial %zu: %s not read on both sides", n + 1, name.c_str()));
+        continue;
+      }
+      uint32_t grew = after->second - before->second;
+      growth += strprintf(" %s +%u", want.first.c_str(), grew);
+      if (grew != want.second)
+        errors().error(now_, "trial", strprintf("trial %zu port %d: %s grew by %u, %u expected (%s)", n + 1, port,
+                                                want.first.c_str(), grew, want.second, trial.line.c_str()));
+    }
+    trial_lines_.push_back(strprintf("rx trial %-5zu port %d, RX_ER %s, frame %.3f us, %s:%s", n + 1, port,
+                                     spec.rx_er[i] < 0 ? "none" : strprintf("byte %d", spec.rx_er[i]).c_str(),
+                                     to_us(trial.end[i] - start), where.c_str(), growth.c_str()));
+  }
+}
+
+void Bench::trial_report() {
+  for (const auto& line : trial_lines_) std::printf("%s\n", line.c_str());
+  size_t judged = 0;
+  for (const auto& trial : trials_) judged += trial.judged;
+  if (judged != trials_.size())
+    errors().error(now_, "trial", strprintf("%zu of %zu receive trials judged", judged, trials_.size()));
+}
+
+// ----------------------------------------------------------------------------
 // Drain and end checks
 // ----------------------------------------------------------------------------
 void Bench::drain() {
@@ -2615,6 +2824,9 @@ void Bench::drain() {
   if (steps_open_)
     errors().error(now_, "seq", strprintf("%d trace or MDIO steps still running when the traffic stopped",
                                           steps_open_));
+  if (trial_running_ || !trials_waiting_.empty())
+    errors().error(now_, "trial", strprintf("%zu receive trials not finished when the traffic stopped",
+                                            trials_waiting_.size() + (trial_running_ ? 1 : 0)));
 
   // PAUSE from a partner stops its port, so the quanta it sent extend the bound
   for (const auto& e : scenario_.events)
@@ -3165,6 +3377,7 @@ void Bench::report() {
   score_.finish(now_, predicted);
   check_port_down_times();
   check_cut_frames();
+  trial_report();
 
   // no kept FCS fails its parity, and only an injected frame mismatches
   for (const auto& ev : payload_events)
