@@ -950,6 +950,28 @@ synchronizer into rxc and the few rxc cycles from the pins to the RX FIFO write 
 reset asserts about 0.52 us after the request, so a reset asked 0.2 us into a frame
 clears the 250 ns only for RX_ER on byte 57 or earlier.
 
+``ci_rx_abort_cut`` runs 15 frames in 8 trials, 7 of them with a core reset. On commit
+85579d1, before RX_ABORTS was mended, it failed in both cell views with 9 errors, one for
+each frame cut after its RX_ER byte, the first of them ``trial 1 port 0: rx_aborts grew
+by 2, 1 expected``. With the mended count (commit 5f51d81) it passed in both views with
+the cycle traces identical (130,273 cycles), in 22.6 and 26.1 s alone and in 45.6 and
+37.7 s of a CI run at twelve jobs, which passed 144 and failed none. The growth of
+RX_ABORTS in each kind of trial is listed below.
+
+======================================  ===========  ===============  ===============
+Frames                                  Count        85579d1          5f51d81
+======================================  ===========  ===============  ===============
+RX_ER, then cut (both ports, port 1     9            +2 each          +1 each
+alone once)
+Cut without RX_ER                       2            +1 each          +1 each
+RX_ER, ended before the reset           2            +1 each          +1 each
+RX_ER, no reset                         2            +1 each          +1 each
+======================================  ===========  ===============  ===============
+
+The other receive statistics named in the trials did not move for any frame in either
+run, and every standing check of the case passed in both, so the 9 errors were the
+trials' own.
+
 ----------------
 3 Scenario files
 ----------------
