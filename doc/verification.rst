@@ -955,8 +955,10 @@ clears the 250 ns only for RX_ER on byte 57 or earlier.
 each frame cut after its RX_ER byte, the first of them ``trial 1 port 0: rx_aborts grew
 by 2, 1 expected``. With the mended count (commit 5f51d81) it passed in both views with
 the cycle traces identical (130,273 cycles), in 22.6 and 26.1 s alone and in 45.6 and
-37.7 s of a CI run at twelve jobs, which passed 144 and failed none. The growth of
-RX_ABORTS in each kind of trial is listed below.
+37.7 s of a CI run at twelve jobs, which passed 144 and failed none. It passed again on
+commit 89b3c2b, which adds a later fix of the statistics counters, where the CI run at
+twelve jobs also passed 144 and failed none. The growth of RX_ABORTS in each kind of
+trial is listed below.
 
 ======================================  ===========  ===============  ===============
 Frames                                  Count        85579d1          5f51d81
