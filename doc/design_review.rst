@@ -14,7 +14,8 @@ second release, DR-89 to DR-97 from the review of the reorder timeout, DR-98 to 
 from reading release 2.0, DR-111 to DR-134 from the reviews of the lab kit, DR-135 to
 DR-147 from reading release 3.0, and DR-148 to DR-168 from the plan, the review and the
 building of the at-speed checkers. DR-169 to DR-171 concern the trace stream at a capture
-restart, the MDIO master at a register-bus reset and the RX abort count.
+restart, the MDIO master at a register-bus reset and the RX abort count, and DR-172 to
+DR-176 the statistics that take two events in one cycle and the readiness of the ingress.
 
 Severity is high where traffic stops, is reordered or carries wrong data, medium where a
 rate or resource target is missed or a counter or rule that software or verification
@@ -1814,7 +1815,7 @@ path of checker events. A covering test marked planned has not been built or run
 The faults below were found in the design on main after the checkers were built. The
 first two, in the trace stream at an arm or a clear of the capture and in the MDIO master
 at a register-bus reset, were fixed at their cause, and each fix has a top-level case. The
-third was found by reading the RX MAC and is not yet fixed.
+third, found by reading the RX MAC, was fixed with the faults of section 12.
 
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
 | ID     | Severity  | Failing case                           | Fix, or reason for none            | Covered by                                 |
@@ -1845,10 +1846,11 @@ third was found by reading the RX MAC and is not yet fixed.
 |        |           | write would set reset, loopback and    | 4.2).                              |                                            |
 |        |           | power-down.                            |                                    |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
-| DR-171 | low       | A frame that carries RX_ER and is also | None yet: the count was left as it | None. README known issue 37.               |
-|        |           | cut when the RX FIFO closes for a core | is in the change that fixed DR-169 |                                            |
-|        |           | reset counts twice in RX_ABORTS, once  | and DR-170. Counting the           |                                            |
-|        |           | at the cut and once at its end,        | end-of-frame term only for a frame |                                            |
-|        |           | because the end-of-frame term of the   | that was not cut would mend it.    |                                            |
-|        |           | count does not look at the cut flag.   |                                    |                                            |
+| DR-171 | low       | A frame that carries RX_ER and is also | RX_ABORTS is counted at one point  | make top: top_ci_rx_abort_cut, nine frames |
+|        |           | cut when the RX FIFO closes for a core | of each frame, as its end marker   | with RX_ER cut by core resets 0.2 to 6.7   |
+|        |           | reset counted twice in RX_ABORTS, once | leaves the receive delay line. The | us after their start on both ports, a cut  |
+|        |           | at the cut and once at its end,        | RX_ER flag rides with the marker,  | frame, a frame with RX_ER alone and one    |
+|        |           | because the end-of-frame term of the   | and the cut flag of the frame is   | whose end passed before the reset, each    |
+|        |           | count did not look at the cut flag.    | cleared there (MAC register page). | growing RX_ABORTS by exactly one. It fails |
+|        |           |                                        |                                    | on d707d65 (nine frames grow it by two).   |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+

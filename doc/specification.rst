@@ -2787,11 +2787,11 @@ section 2.2, one in each MAC port and one for the packet buffer, which release o
 cycle after it. ``rst_core_n`` reaches the arrival, release and free ports of each reorder
 point through a copy in that reorder point, four in all, which releases one clk_core cycle
 after it. ``por_rx_n[p]`` reaches the receive statistics and handshakes of MAC port p
-through a local copy of the same kind (``u_por_local``), because it resets about 240 flops there and one net from the reset
-controller missed eth1_rxc on one seed (run 16). The synchronizer of ``core_closing`` into
-rxc p sits beside the RX FIFO's write side, far from those flops, and takes the FIFO's
-write reset ``rst_rx_n[p]`` instead (run 17), so it also starts closed after an RX domain
-reset. ``por_sys_n`` reaches the clk_sys logic of each MAC port through a local copy
+through a local copy of the same kind (``u_por_local``), because it resets about 240 flops
+there and one net from the reset controller is too slow for them. The synchronizer of
+``core_closing`` into rxc p sits beside the RX FIFO's write side, far from those flops, and
+takes the FIFO's write reset ``rst_rx_n[p]`` instead, so it also starts closed after an RX
+domain reset. ``por_sys_n`` reaches the clk_sys logic of each MAC port through a local copy
 (``u_por_sys_local``), which releases one clk_sys cycle after it. The read side of each RX FIFO and the write side of the trace-stream FIFO take
 ``rst_core_n`` through a clk_core flop that also holds them in reset, while the receive
 clock is lost (section 7) or for 16 cycles after an arm or a clear of the trace capture
@@ -2801,6 +2801,14 @@ source has answered a request and so loaded them. A core, clk_sys or USB reset r
 a warning phase in which the ports into that domain close (``core_closing``,
 ``sys_closing`` and ``usb_closing``, sections 2.2 and 2.3), and the TX MAC's register-bus
 copy of its PAUSE-hold flag resets on ``u_por_sys_local`` alone.
+
+Each ingress takes ``core_ready`` from a flop of its own in ``sfc_core``, loaded with the
+next state of the flow table's, the reorder points' and the free lists' ready terms and of
+``sys_closing``, and ANDed with the two SDRAM ready flags, which are flops already. The
+copy equals ``core_ready`` in every cycle in which ``rst_core_n`` is high, and the ingress
+uses it only then, so no first cycle of section 2.3 moves. An assertion in ``sfc_core``
+checks the equality in every top-level case. The copy takes the logic of the packet buffer
+and the reset controller, which sit far from the ingress, off the path into its word take.
 
 11.3 Floorplan
 ~~~~~~~~~~~~~~

@@ -74,7 +74,12 @@ and counts only in RX_FCS_ERRORS, RX_LENGTH_ERRORS or RX_ABORTS, as its errors a
 RX_OVERFLOW_DROPS counts a frame that finds less room than a maximum frame (191 words
 plus four) in the RX FIFO, or the FIFO being flushed, when its first byte is written.
 TX_ERROR_DROPS counts a frame with ``err`` on its last word, a frame cut short by the
-next ``sof`` and a run of words that arrives without a ``sof``.
+next ``sof`` and a run of words that arrives without a ``sof``. A ``sof`` that cuts a frame
+and is itself an errored one-word frame counts two.
+
+RX_ABORTS counts a frame once, whether it carries RX_ER, is cut or both. The count is
+taken as the frame's end leaves the 20-byte receive delay line, 20 rxc cycles after its
+last byte, so a reset of the RX domain within those cycles loses it.
 
 PAYLOAD_CHECKS and PAYLOAD_MISMATCHES count a data frame in the cycle in which TX_FRAMES
 counts it, so TX_FRAMES equals PAYLOAD_CHECKS plus the data frames sent without a compare

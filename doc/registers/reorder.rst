@@ -57,7 +57,8 @@ ECC_DOUBLE counts each double-bit error that the point acts on, once for each ex
 entry that poisons its flow and once for each descriptor read, whether one or both of its
 words have the error. With the traffic stopped it therefore equals SEQ_LOST + ECC_DROPS.
 ECC_CORRECTED counts once for each expected-table read whose word is used and each
-descriptor read that has a single-bit error. UNORDERED counts every release without the order check:
+descriptor read that has a single-bit error. The expected table and the descriptor store
+can each report an error in the same cycle, and both counters then step by two. UNORDERED counts every release without the order check:
 the release that poisons a flow, every later release of that flow at the point, and every
 release of a descriptor with ``unordered`` set, each once. The outcomes are those of the
 Specification, section 4.9.
