@@ -1340,9 +1340,11 @@ flowtable       issue, release, no-flow drops, tag exhaustion with 512 tags in f
 ingress         both parsers against a reference: directed frames, flush under stall, line
                 rate, random frames, core reset
 mac             one MAC port over RGMII in its own clock domains: frames, errors, cut frames,
-                PAUSE in both directions, statistics, the station address taken only at a
-                write of MAC_ADDR_LO and kept across a TX reset, no frame started on the
-                pins during a core reset when a PAUSE hold ends inside it; the payload check:
+                PAUSE in both directions, statistics, TX_ERROR_DROPS up by two when the
+                start of an errored one-word frame cuts a TX frame, the station address
+                taken only at a write of MAC_ADDR_LO and kept across a TX reset, no frame
+                started on the pins during a core reset when a PAUSE hold ends inside it;
+                the payload check:
                 the kept FCS of every good frame, the RX first-word gray count, the compare
                 of every frame sent back (PAYLOAD_CHECKS equal to TX_FRAMES less the two
                 store-error frames over the run, no PAUSE frame compared), a byte changed
@@ -1379,7 +1381,12 @@ regbus          ``rb_target`` across a reset of its domain: a valid high during 
                 bus clock and with resets shorter and longer than the time-out
 reorder         two chained reorder points replaying the ``model_*.txt`` counterexamples,
                 stalled releases, the release rate, random traffic, a core reset in traffic,
-                and ECC errors written into the arrays (model view only)
+                ECC errors written into the arrays (model view only), and single and
+                double errors planted through ECC_INJECT in an expected entry and in the
+                descriptor of the arrival that writes it, the entry read by a second
+                arrival 1 to 16 cycles later: ECC_CORRECTED and ECC_DOUBLE count the error
+                of each memory also when both report in one cycle, and ECC_DOUBLE equals
+                SEQ_LOST plus ECC_DROPS
 trace           window, trigger, readout and offload of the trace capture, accesses
                 presented during a core reset or in its last bus cycle getting no answer and
                 having no effect, and the second trigger (section 4.3.2)
@@ -1565,6 +1572,9 @@ Two violations in one cycle        a free and an allocation: HANDLE_VIOLATIONS u
 Full holding register              allocations in two consecutive cycles of both devices: the sum
                                    of OWNER_UNCHECKED and HANDLES_HELD, and each allocation not
                                    applied returned twice at its free
+Unchecked events in one cycle      a tag event, a free and an allocation of each device during
+                                   the map clears, the tag event moved from two cycles before
+                                   the others to two after: OWNER_UNCHECKED up by four each time
 Payload events                     counts per port, one record, MARK only with INJECT.done and
                                    the same handle, store errors traced and not counted
 Trace queue                        four events of one cycle in the order 0x80, 0x81, 0x88, 0x89,

@@ -1783,6 +1783,43 @@ module tb_check;
     expect_all();
   endtask
 
+  // A tag event, a free and an allocation of each device while both maps are
+  // cleared after a core reset: four events not applied. The handle streams
+  // register their handshakes and the tag map does not, so the tag event is
+  // moved from two cycles before the handle events to two after, which puts
+  // all four into one step.
+  task automatic unchecked_step_case();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    begin_case("four unchecked events in one cycle");
+    for (int shift = -2; shift <= 2; shift++) begin
+      bus_read(OWNER_UNCHECKED, old_value);
+      core_reset(0);
+      wait_after_release(40);
+      if (shift < 0) begin
+        tag_now(0, 300, 70, 0);
+        idle(-shift);
+      end
+      free_now(12'h0C0);
+      alloc_now(0, 12'h0C1);
+      alloc_now(1, 12'h8C1);
+      if (shift == 0)
+        tag_now(0, 300, 70, 0);
+      if (shift > 0) begin
+        idle(shift);
+        tag_now(0, 300, 70, 0);
+      end
+      tick();
+      idle(4);
+      bus_read(OWNER_UNCHECKED, new_value);
+      check(new_value - old_value == 4,
+            $sformatf("OWNER_UNCHECKED rose by %0d with the tag event at offset %0d",
+                      new_value - old_value, shift));
+    end
+    wait_after_release(ORDER_SWEEP + 16);
+    expect_all();
+  endtask
+
   // --------------------------------------------------------------------------
   // Payload events, records and the trace queue
   // --------------------------------------------------------------------------
@@ -2545,6 +2582,7 @@ module tb_check;
     parity_case();
     tag_case();
     handle_case();
+    unchecked_step_case();
     payload_case();
     counts_case();
     flush_case();

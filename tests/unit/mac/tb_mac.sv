@@ -351,8 +351,9 @@ module tb_mac;
   // ==========================================================================
   typedef logic [7:0] bytes_t[$];
 
-  // kept, handle and store_error form the side field of the TX words, and
-  // inverted marks a frame expected on the pins with its FCS inverted
+  // kept, handle and store_error form the side field of the TX words,
+  // inverted marks a frame expected on the pins with its FCS inverted, and a
+  // nonzero cut_words ends a TX frame after that many words without an eof
   class Frame;
     bytes_t      data;
     bit          err;
@@ -362,6 +363,7 @@ module tb_mac;
     logic [11:0] handle;
     bit          store_error;
     bit          inverted;
+    int          cut_words;
   endclass
 
   function automatic logic [31:0] crc32(input bytes_t data);
@@ -608,7 +610,7 @@ module tb_mac;
 
   always @(posedge clk_core) begin
     if (tx_valid && tx_ready) begin
-      if (tx_data[68]) begin
+      if (tx_data[68] || tx_word_index + 1 == tx_current.cut_words) begin
         tx_last_eof_time = $realtime;
         tx_current = null;
         tx_word_index = 0;
@@ -651,6 +653,15 @@ module tb_mac;
     end
     if (wrong_kept && !store_error && !err)
       planted_handles.push_back(job.handle);
+  endtask
+
+  // a frame that stops after `words` words and is never sent
+  task automatic send_cut_tx(input bytes_t frame, input int words);
+    Frame job = new;
+    job.data      = frame;
+    job.handle    = 12'(tx_handle_next++);
+    job.cut_words = words;
+    tx_jobs.push_back(job);
   endtask
 
   // ==========================================================================
@@ -1503,6 +1514,34 @@ module tb_mac;
     check(new_count["txdrop"] - old_count["txdrop"] == 2, "TX_ERROR_DROPS +2");
     read_register(TX_FRAMES, new_count["txframes"]);
     check(new_count["txframes"] - old_count["txframes"] == 14, "TX_FRAMES +14");
+
+    // Two drops in one write: frame A ({sof}, {}) cut by the start of a
+    // one-word frame {sof, eof, err}. Then A cut by a good frame and an
+    // errored frame alone, two drops in two writes.
+    read_register(TX_ERROR_DROPS, old_count["txdrop"]);
+    read_register(TX_FRAMES, old_count["txframes"]);
+    send_cut_tx(make_frame(100), 2);
+    send_tx(make_frame(8), 1'b1);
+    wait_tx_idle();
+    read_register(TX_ERROR_DROPS, new_count["txdrop"]);
+    check(new_count["txdrop"] - old_count["txdrop"] == 2,
+          $sformatf("TX_ERROR_DROPS +%0d for a frame cut by an errored one-word frame",
+                    new_count["txdrop"] - old_count["txdrop"]));
+
+    read_register(TX_ERROR_DROPS, old_count["txdrop"]);
+    send_cut_tx(make_frame(100), 2);
+    send_tx(make_frame(70));
+    send_tx(make_frame(8), 1'b1);
+    wait_tx_idle();
+    check(tx_expected.size() == 0 && tx_bad == 0, "good frame after a cut frame sent whole");
+    read_register(TX_ERROR_DROPS, new_count["txdrop"]);
+    check(new_count["txdrop"] - old_count["txdrop"] == 2,
+          $sformatf("TX_ERROR_DROPS +%0d for a frame cut by a good frame and an errored frame",
+                    new_count["txdrop"] - old_count["txdrop"]));
+    read_register(TX_FRAMES, new_count["txframes"]);
+    check(new_count["txframes"] - old_count["txframes"] == 1,
+          $sformatf("TX_FRAMES +%0d over the cut frames", new_count["txframes"] -
+                    old_count["txframes"]));
 
     // ------------------------------------------------------------------------
     // Payload check: a byte changed between the MACs, a wrong kept FCS, a

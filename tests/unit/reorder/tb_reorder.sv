@@ -20,6 +20,11 @@ module tb_reorder;
   localparam logic [11:0] REG_ECC_CORRECTED   = 12'h018;
   localparam logic [11:0] REG_ECC_DOUBLE      = 12'h01C;
   localparam logic [11:0] REG_RELEASE_WAITING = 12'h020;
+  localparam logic [11:0] REG_ECC_DROPS       = 12'h024;
+  localparam logic [11:0] REG_ECC_UNFREED0    = 12'h028;
+  localparam logic [11:0] REG_UNORDERED       = 12'h02C;
+  localparam logic [11:0] REG_SEQ_LOST        = 12'h030;
+  localparam logic [11:0] REG_ECC_INJECT      = 12'h034;
 
   // --------------------------------------------------------------------------
   // Clock, resets, results
@@ -402,11 +407,15 @@ module tb_reorder;
     return out;
   endfunction
 
+  // A case that keeps its own account sets reference_off, and only the
+  // offers are still popped here.
+  bit reference_off = 0;
+
   always @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < POINTS; p++) begin
         offer_taken[p] = arr_valid[p] && arr_ready[p];
-        if (offer_taken[p]) begin
+        if (offer_taken[p] && !reference_off) begin
           automatic int t = int'(arr_desc[p].tag);
           check(!arrived[p][t], $sformatf("point %0d took tag %0d twice", p, t));
           arrived[p][t] = 1;
@@ -414,7 +423,7 @@ module tb_reorder;
           ref_arrivals[p]++;
         end
 
-        if (rel_valid[p] && rel_ready[p]) begin
+        if (rel_valid[p] && rel_ready[p] && !reference_off) begin
           automatic desc_t got  = rel_desc[p];
           automatic int    t    = int'(got.tag);
           automatic desc_t want;
@@ -448,7 +457,7 @@ module tb_reorder;
           end
         end
 
-        if (free_valid[p] && free_ready[p]) begin
+        if (free_valid[p] && free_ready[p] && !reference_off) begin
           automatic int h = int'(free_handle[p]);
           automatic int t = handle_tag[h];
           signature = signature * 31 + longint'({cycle, 4'(p), 4'hF, 12'(h)});
@@ -1126,6 +1135,151 @@ module tb_reorder;
 `endif
 
   // --------------------------------------------------------------------------
+  // ECC errors of both memories reported together
+  // --------------------------------------------------------------------------
+  int own_taken [$];
+  int own_releases;
+  int own_frees;
+
+  always @(posedge clk)
+    if (rst_n && reference_off) begin
+      if (arr_valid[0] && arr_ready[0]) own_taken.push_back(cycle);
+      if (rel_valid[0] && rel_ready[0]) own_releases++;
+      if (free_valid[0] && free_ready[0]) own_frees++;
+    end
+
+  // ECC_INJECT arms the expected entry and word 0 of flow 7 with one mask.
+  // A1 (seq 0, tag 1) is released at once and plants both errors, and A2
+  // (seq 1, tag 2) follows `offset` cycles later and reads the entry. No tag
+  // is issued, so no link forms and no pseudo-arrival of flow 7 rewrites the
+  // entry between the two.
+  task automatic ecc_pair_run(input logic [7:0] mask, input int offset,
+                              output logic [31:0] corrected, output logic [31:0] doubled,
+                              output int taken_offset);
+    desc_t       first;
+    desc_t       second;
+    offer_t      o;
+    int          start;
+    bit          from_table;
+    logic [31:0] value;
+    logic [31:0] seq_lost;
+    logic [31:0] ecc_drops;
+    logic [31:0] unordered;
+    logic [31:0] unfreed;
+    bit          is_double;
+    string       where;
+
+    is_double    = $countones(mask) == 2;
+    where        = $sformatf("mask 0x%02h, A2 at c+%0d", mask, offset);
+    taken_offset = offset;
+
+    core_reset(0);
+    reference_off = 1;
+    own_taken.delete();
+    own_releases = 0;
+    own_frees    = 0;
+
+    bus_write(0, REG_ECC_INJECT, {8'h00, 12'd7, 1'b0, 3'b011, mask});
+    bus_read(0, REG_ECC_INJECT, value);
+    check(value == {8'h00, 12'd7, 1'b0, 3'b011, mask},
+          $sformatf("%s: ECC_INJECT reads 0x%08h after the write", where, value));
+
+    first           = '0;
+    first.tag       = TAG_W'(1);
+    first.flow      = FLOW_W'(7);
+    first.handle    = HANDLE_W'(12'h031);
+    first.length    = LEN_W'(100);
+    first.pass_list = 12'hFFF;
+    second          = first;
+    second.tag      = TAG_W'(2);
+    second.seq      = SEQ_W'(1);
+    second.handle   = HANDLE_W'(12'h032);
+
+    start        = cycle + 2;
+    o.desc       = first;
+    o.from_cycle = start;
+    offers[0].push_back(o);
+    o.desc       = second;
+    o.from_cycle = start + offset;
+    offers[0].push_back(o);
+
+    while ((own_releases < 2 || rel_valid[0] || free_valid[0]) && cycle - start < 400)
+      next_cycle();
+    repeat (20) next_cycle();
+
+    // The read-back of a descriptor with a double-bit error holds arr_ready
+    // low for one cycle, which can put A2 a cycle later.
+    check(own_taken.size() == 2 && own_taken[0] == start,
+          $sformatf("%s: %0d arrivals taken, the first at c+%0d", where, own_taken.size(),
+                    own_taken.size() ? own_taken[0] - start : 0));
+    if (own_taken.size() == 2) begin
+      taken_offset = own_taken[1] - own_taken[0];
+      check(taken_offset == offset || (is_double && taken_offset == offset + 1),
+            $sformatf("%s: A2 taken at c+%0d", where, taken_offset));
+    end
+    check(own_releases == 2, $sformatf("%s: %0d releases", where, own_releases));
+    check(own_frees == 0, $sformatf("%s: %0d frees", where, own_frees));
+    bus_read(0, REG_ECC_INJECT, value);
+    check(value[10:8] == 3'b000, $sformatf("%s: ECC_INJECT 0x%08h, targets not taken", where,
+                                           value));
+    bus_read(0, REG_STORED_NOW, value);
+    check(value == 0, $sformatf("%s: STORED_NOW %0d", where, value));
+    bus_read(0, REG_RELEASE_WAITING, value);
+    check(value == 0, $sformatf("%s: RELEASE_WAITING %0d", where, value));
+
+    bus_read(0, REG_ECC_CORRECTED, corrected);
+    bus_read(0, REG_ECC_DOUBLE, doubled);
+    bus_read(0, REG_SEQ_LOST, seq_lost);
+    bus_read(0, REG_ECC_DROPS, ecc_drops);
+    bus_read(0, REG_UNORDERED, unordered);
+    bus_read(0, REG_ECC_UNFREED0, unfreed);
+
+    // A2 takes the entry from the bypass, which erases the error unseen, when
+    // it enters S0 no later than the S4 cycle of A1.
+    from_table = taken_offset > 4;
+
+    if (is_double) begin
+      check(corrected == 0, $sformatf("%s: ECC_CORRECTED %0d, expected 0", where,
+                                      corrected));
+      check(ecc_drops == 1, $sformatf("%s: ECC_DROPS %0d, expected 1", where, ecc_drops));
+      check(seq_lost == 32'(from_table),
+            $sformatf("%s: SEQ_LOST %0d, expected %0d", where, seq_lost, from_table));
+      check(doubled == seq_lost + ecc_drops,
+            $sformatf("%s: ECC_DOUBLE %0d, SEQ_LOST %0d + ECC_DROPS %0d", where, doubled,
+                      seq_lost, ecc_drops));
+      check(doubled == 32'(1 + from_table),
+            $sformatf("%s: ECC_DOUBLE %0d, expected %0d", where, doubled, 1 + from_table));
+      check(unordered == 32'(from_table),
+            $sformatf("%s: UNORDERED %0d, expected %0d", where, unordered, from_table));
+      check(unfreed == 1, $sformatf("%s: ECC_UNFREED0 %0d, expected 1", where, unfreed));
+    end else begin
+      check(corrected == 32'(1 + from_table),
+            $sformatf("%s: ECC_CORRECTED %0d, expected %0d", where, corrected,
+                      1 + from_table));
+      check(doubled == 0 && seq_lost == 0 && ecc_drops == 0 && unordered == 0 && unfreed == 0,
+            $sformatf("%s: ECC_DOUBLE %0d, SEQ_LOST %0d, ECC_DROPS %0d, UNORDERED %0d, %s %0d",
+                      where, doubled, seq_lost, ecc_drops, unordered, "ECC_UNFREED0",
+                      unfreed));
+    end
+
+    reference_off = 0;
+  endtask
+
+  task automatic ecc_pair_case(input logic [7:0] mask);
+    logic [31:0] corrected;
+    logic [31:0] doubled;
+    int          taken_offset;
+    string       counts;
+    counts = "";
+    for (int offset = 1; offset <= 16; offset++) begin
+      ecc_pair_run(mask, offset, corrected, doubled, taken_offset);
+      counts = {counts, $sformatf(" c+%0d %0d/%0d", taken_offset, corrected, doubled)};
+    end
+    core_reset(0);
+    $display("ecc pair, mask 0x%02h, A2 taken at, ECC_CORRECTED/ECC_DOUBLE:%s", mask, counts);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   string case_list;
@@ -1231,6 +1385,15 @@ module tb_reorder;
     ecc_case();
     end_case();
 `endif
+
+    // after the signature, so that the replayed traces stay as they were
+    begin_case("ECC errors of both memories, single-bit");
+    ecc_pair_case(8'h01);
+    end_case();
+
+    begin_case("ECC errors of both memories, double-bit");
+    ecc_pair_case(8'h03);
+    end_case();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
