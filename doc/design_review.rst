@@ -1854,3 +1854,56 @@ third, found by reading the RX MAC, was fixed with the faults of section 12.
 |        |           | count did not look at the cut flag.    | cleared there (MAC register page). | growing RX_ABORTS by exactly one. It fails |
 |        |           |                                        |                                    | on d707d65 (nine frames grow it by two).   |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+
+----------------------------------------------
+12 Statistics and the readiness of the ingress
+----------------------------------------------
+
+Every statistics counter of the design was read for events that reach one counter through
+two terms, after DR-171. The reads found the faults DR-172 to DR-175, each a counter that
+takes two events of one cycle as one, and no other counter that counts one frame, packet
+or descriptor twice. DR-176 is the clk_core path of the layout of the fixes of section 11.
+
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| ID     | Severity  | Failing case                           | Fix, or reason for none            | Covered by                                 |
++========+===========+========================================+====================================+============================================+
+| DR-172 | medium    | In a reorder point, a corrected read   | Both counters add the sum of their | Reorder unit bench, errors of both         |
+|        |           | of the expected-sequence table and a   | two terms with saturation          | memories: the second arrival 1 to 16       |
+|        |           | corrected descriptor read from the     | (reorder-point register page).     | cycles after the first with single-bit and |
+|        |           | store can fall in the same cycle, and  |                                    | double-bit masks, each count as the page   |
+|        |           | ECC_CORRECTED took the OR of the two   |                                    | gives. It fails on d707d65 at offsets 7    |
+|        |           | and counted one. With ECC_INJECT =     |                                    | and 10.                                    |
+|        |           | 0x0000_7301 (flow 7, expected entry    |                                    |                                            |
+|        |           | and word 0), arrivals of sequence 0    |                                    |                                            |
+|        |           | and 1 seven cycles apart gave 1 for    |                                    |                                            |
+|        |           | two errors. ECC_DOUBLE lost one in the |                                    |                                            |
+|        |           | same way, so it read 1 while SEQ_LOST  |                                    |                                            |
+|        |           | and ECC_DROPS read 1 each.             |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-173 | low       | At the TX FIFO write port, a frame     | The FIFO reports a drop count of   | MAC unit bench: the cut frame and the      |
+|        |           | without its end followed by an errored | up to two, and the MAC port adds   | errored one-word frame grow TX_ERROR_DROPS |
+|        |           | one-word frame ({sof, eof, err}) drops | it with saturation (MAC register   | by two, and a control of a cut by a good   |
+|        |           | two frames, and TX_ERROR_DROPS counted | page).                             | frame then an errored frame by two. It     |
+|        |           | one, because the three drop terms were |                                    | fails on d707d65 (+1).                     |
+|        |           | ORed into one pulse. The egress sends  |                                    |                                            |
+|        |           | no frame of one word, so the full      |                                    |                                            |
+|        |           | design cannot make this input.         |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-174 | low       | OWNER_UNCHECKED took a step of four (a | The checker's saturating add takes | Checker unit bench, four unchecked events  |
+|        |           | tag event, a free and both allocations | a three-bit step.                  | in one cycle after a core reset: +4. It    |
+|        |           | unchecked in one cycle) as two,        |                                    | fails on d707d65 (+2).                     |
+|        |           | because bit 2 of the step was added    |                                    |                                            |
+|        |           | with the weight of bit 1. The clears   |                                    |                                            |
+|        |           | after a reset end before the sweeps    |                                    |                                            |
+|        |           | that would give such a cycle, so the   |                                    |                                            |
+|        |           | full design does not reach it.         |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-175 | low       | REFRESHES of the packet buffer is      | None yet. Frames of at most 191    | None. README known issue 39.               |
+|        |           | counted in clk_core from a four-phase  | words keep the wait for a refresh  |                                            |
+|        |           | handshake, and a second refresh less   | under about 780 cycles of the 960  |                                            |
+|        |           | than about 18 clk_sys cycles after the | between them, so no second refresh |                                            |
+|        |           | first is lost or counted by phase. Two | is owed in the full design. This   |                                            |
+|        |           | refreshes go out 9 cycles apart only   | rests on cycle counts and was not  |                                            |
+|        |           | when two are owed, which the register  | simulated. A pending count in      |                                            |
+|        |           | page allows for longer transfers.      | clk_sys would mend it.             |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
