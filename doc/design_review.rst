@@ -1907,3 +1907,14 @@ or descriptor twice. DR-176 is the clk_core path of the layout of the fixes of s
 |        |           | when two are owed, which the register  | simulated. A pending count in      |                                            |
 |        |           | page allows for longer transfers.      | clk_sys would mend it.             |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-176 | medium    | The layout of the fixes of DR-169 and  | Each ingress takes core_ready from | The assertion in sfc_core in all 144       |
+|        |           | DR-170 (run 27) kept a third of        | a flop of its own, loaded with the | top-level runs, seen firing without the    |
+|        |           | clk_core margin only on seeds 3 and 4, | next state of every term except    | sys_closing term. Run 28 on 42ec86b:       |
+|        |           | with the committed seed at 64.37 MHz.  | the SDRAM ready flags and ANDed    | clk_core 66.88 to 71.00 MHz on all four    |
+|        |           | Every seed's worst path ran from       | with those flags. The copy equals  | seeds, the committed seed 70.26 MHz        |
+|        |           | sys_closing or a reset flop through    | core_ready whenever rst_core_n is  | (runs/full_size, section 25).              |
+|        |           | pb_ready in the packet buffer and      | high, so no first cycle of         |                                            |
+|        |           | core_ready in the core into the        | Specification, section 2.3 moves   |                                            |
+|        |           | ingress's word take, three long routes | (Specification, section 11.2).     |                                            |
+|        |           | in a row.                              |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+

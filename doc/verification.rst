@@ -57,7 +57,10 @@ Models that watch a clock the design drives (TXC, the SDRAM clock, MDC) sample a
 evaluation in which the edge appears. Every input is then driven again, because the
 SDRAM data, MDIO and USB data lines depend on the design's own output enables, and the
 step evaluates a second time only when an input moved. The build defines ``SFC_ASSERT``, so the
-assertions of the RTL stop a run as well.
+assertions of the RTL stop a run as well. Among them, ``sfc_core`` requires in every
+clk_core cycle with ``rst_core_n`` high that the ready copy of each ingress equals
+``core_ready`` (Specification, section 11.2), and that check fired at 314.66 us of
+``ci_reset_sys`` with the ``sys_closing`` term left out of the copy.
 
 1.2 RGMII PHY and link partner
 ==============================

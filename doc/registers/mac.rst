@@ -75,7 +75,8 @@ RX_OVERFLOW_DROPS counts a frame that finds less room than a maximum frame (191 
 plus four) in the RX FIFO, or the FIFO being flushed, when its first byte is written.
 TX_ERROR_DROPS counts a frame with ``err`` on its last word, a frame cut short by the
 next ``sof`` and a run of words that arrives without a ``sof``. A ``sof`` that cuts a frame
-and is itself an errored one-word frame counts two.
+and is itself an errored one-word frame counts two. TX_ABORTS does not count a frame cut
+by a clk_sys reset, because the TX MAC is held in reset from that edge.
 
 RX_ABORTS counts a frame once, whether it carries RX_ER, is cut or both. The count is
 taken as the frame's end leaves the 20-byte receive delay line, 20 rxc cycles after its
