@@ -75,7 +75,21 @@ Seed    Fmax, MHz  Target      LUT4   CCU2C  DPR16X4  FF     DP16KD
 2       84.68      66.67 met   3,705  786    8        3,319  10
 ======  =========  ==========  =====  =====  =======  =====  ======
 
-4 Not checked
+4 Step of four for OWNER_UNCHECKED
+==================================
+
+Commit 8209d1f lets the checker's saturating add take a three-bit step, so that a step of
+four in OWNER_UNCHECKED counts four (DR-174). ``make -C tests/ooc check`` on commit 42ec86b
+gives the figures below.
+
+======  =========  ==========  =====  =====  =======  =====  ======
+Seed    Fmax, MHz  Target      LUT4   CCU2C  DPR16X4  FF     DP16KD
+======  =========  ==========  =====  =====  =======  =====  ======
+1       86.08      66.67 met   3,679  770    8        3,319  10
+2       91.96      66.67 met   3,679  770    8        3,319  10
+======  =========  ==========  =====  =====  =======  =====  ======
+
+5 Not checked
 =============
 
 The block was not placed inside the whole design, where the observation ports of
