@@ -60,6 +60,14 @@ module cell_sram_dc #(
   end
 
   // The output register loads only in the cycle after a read, as in the model.
+  // Behind an output register the array is read in every cycle, because only
+  // a word that the register takes can be seen. The read enable then reaches
+  // no tile: its hold time at CEB (71 ps) fell short beside a flop in the next
+  // quadrant, while OCEB has none.
+  logic read_enable;
+
+  assign read_enable = (OUTREG != 0) ? 1'b1 : re;
+
   always_ff @(posedge rclk)
     read_done <= re;
 
@@ -129,7 +137,7 @@ module cell_sram_dc #(
       .DOA8  (port_a_out[8]),  .DOA7  (port_a_out[7]),  .DOA6  (port_a_out[6]),
       .DOA5  (port_a_out[5]),  .DOA4  (port_a_out[4]),  .DOA3  (port_a_out[3]),
       .DOA2  (port_a_out[2]),  .DOA1  (port_a_out[1]),  .DOA0  (port_a_out[0]),
-      .CLKB (rclk), .CEB (re), .OCEB (read_done), .WEB (1'b0), .RSTB (1'b0),
+      .CLKB (rclk), .CEB (read_enable), .OCEB (read_done), .WEB (1'b0), .RSTB (1'b0),
       .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
       .ADB13 (read_address[13]), .ADB12 (read_address[12]), .ADB11 (read_address[11]),
       .ADB10 (read_address[10]), .ADB9  (read_address[9]),  .ADB8  (read_address[8]),
