@@ -102,7 +102,11 @@ location is written before it is read, by an init sweep where necessary.
 
 The ECP5 view builds each memory from tiles whose shape depends on the depth alone, as
 given below, and splits the width over as many tiles as needed. No depth multiplexer is
-built, and the read path through a cell does not grow with its depth.
+built, and the read path through a cell does not grow with its depth. With ``OUTREG`` at 1
+each tile reads in every cycle (CEB high), and ``re`` reaches the tiles only as the enable
+of their output registers (OCEB) a cycle later, so the same words appear on ``rdata``. The
+read enable of a wide memory drives many tiles across the die, one of which can sit beside
+its flop in the next quadrant, and CEB has a hold time of 71 ps while OCEB has none.
 
 ==========  ================================================
 Depth       Tile
