@@ -15,7 +15,8 @@ from reading release 2.0, DR-111 to DR-134 from the reviews of the lab kit, DR-1
 DR-147 from reading release 3.0, and DR-148 to DR-168 from the plan, the review and the
 building of the at-speed checkers. DR-169 to DR-171 concern the trace stream at a capture
 restart, the MDIO master at a register-bus reset and the RX abort count, and DR-172 to
-DR-176 the statistics that take two events in one cycle and the readiness of the ingress.
+DR-177 the statistics that take two events in one cycle, the readiness of the ingress and
+the block RAM read enables.
 
 Severity is high where traffic stops, is reordered or carries wrong data, medium where a
 rate or resource target is missed or a counter or rule that software or verification
@@ -1862,7 +1863,8 @@ third, found by reading the RX MAC, was fixed with the faults of section 12.
 Every statistics counter of the design was read for events that reach one counter through
 two terms, after DR-171. The reads found the faults DR-172 to DR-175, each a counter that
 takes two events of one cycle as one, and no other counter that counts one frame, packet
-or descriptor twice. DR-176 is the clk_core path of the layout of the fixes of section 11.
+or descriptor twice. DR-176 is the clk_core path of the layout of the fixes of section
+11, and DR-177 the hold miss of the layout that fixed it.
 
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
 | ID     | Severity  | Failing case                           | Fix, or reason for none            | Covered by                                 |
@@ -1917,4 +1919,14 @@ or descriptor twice. DR-176 is the clk_core path of the layout of the fixes of s
 |        |           | core_ready in the core into the        | Specification, section 2.3 moves   |                                            |
 |        |           | ingress's word take, three long routes | (Specification, section 11.2).     |                                            |
 |        |           | in a row.                              |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-177 | medium    | The layout of DR-176 (run 28) missed   | The ECP5 view of a memory with an  | make -C tests/top ci, 144 passed with the  |
+|        |           | hold with the skew allowance on the    | output register reads the array in | traces of both views identical; make unit. |
+|        |           | committed seed by 0.068 ns on one      | every cycle (CEB high) and takes   | Run 29 on bce79c4: every clock with hold   |
+|        |           | input, CEB of a flow-table block RAM   | re only as the enable of the       | on the allowance on all four seeds,        |
+|        |           | driven by s0_valid from the next       | output register (OCEB, no hold     | clk_core 70.66 to 74.86 MHz                |
+|        |           | quadrant over 0.553 ns of route. The   | time), so the same words appear on | (runs/full_size, section 26).              |
+|        |           | read enable of a wide memory drives    | rdata (Specification, section 1).  |                                            |
+|        |           | CEB of every tile across the die, and  |                                    |                                            |
+|        |           | CEB holds for 71 ps.                   |                                    |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+

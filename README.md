@@ -24,7 +24,7 @@ every I/O cell. The documents in `doc/` are the reference:
 |---|---|
 | `doc/specification.rst` | design, cells, clocks, resets, crossings, formats, protocol, budgets, interface timing, pin and floorplan plan |
 | `doc/interface.rst` | top-level ports, USB framing, register map, outcomes where requests meet |
-| `doc/design_review.rst` | review findings DR-1 to DR-176 with fixes and coverage |
+| `doc/design_review.rst` | review findings DR-1 to DR-177 with fixes and coverage |
 | `doc/verification.rst` | testbench, reference model, test plan and results |
 | `doc/reorder.rst` | reorder-point pipeline and what the protocol models decided |
 | `doc/host.rst` | lab kit: host sessions, device time, register-map source, configuration file, pcap replay, trace decoding and comparison, bring-up, soak and injection runs (coded, run against scripted stand-ins only) |
@@ -144,10 +144,11 @@ Main after release 3.0 carries the fixes of the findings on release 3.0
 (`doc/design_review.rst`, section 9), the at-speed checkers of the fourth release
 (Specification, section 12; `doc/design_review.rst`, section 10), which is not yet closed
 (known issue 34), the fixes of DR-169 to DR-171 (section 11) and those of DR-172 to DR-176
-(section 12): every statistic that can take two events in one cycle steps by two, and each
-ingress takes `core_ready` from a ready copy of its own. The RTL of main is that of commit
-42ec86b, and the table below gives what has run on it or, where it says so, on an earlier
-commit. No ECO or metal-change script was used, and none is in the tree.
+(section 12): every statistic that can take two events in one cycle steps by two, each
+ingress takes `core_ready` from a ready copy of its own, and the ECP5 view of a memory with
+an output register keeps its read enable off the block RAM clock enables. The RTL of main
+is that of commit bce79c4, and the table below gives what has run on it or, where it says
+so, on an earlier commit. No ECO or metal-change script was used, and none is in the tree.
 
 | Part | Status | Figure and source |
 |---|---|---|
@@ -155,36 +156,35 @@ commit. No ECO or metal-change script was used, and none is in the tree.
 | Trace stream restarts from index 0 at an arm or a clear | met in simulation | DR-169: the trace-stream FIFO is flushed for 16 clk_core cycles at a restart. `ci_trace_restart` in both views on 0e2edd1: after a clear and after an arm in mid-stream no frame of the old window starts once the write has taken effect, and the new window arrives 150 of 150 in order; a pause of offload keeps all 400 words once and in order. The case fails on b2a2561 (359 frames after the answer not of the new window) |
 | An MDIO frame is never cut by a register-bus reset | met in simulation | DR-170: the MDIO master sees only power-on. `ci_mdio_reset` in both views on 0e2edd1: 16 resets aimed into the preamble, header, turnaround and data of writes and reads on both ports, the PHY models' frame logs 16 of 16 equal to the host's accesses per port, MDIO_CTRL and MDIO_DATA as the MAC register page gives. It fails on b2a2561 (184 errors, among them a write of 0xFFFF to PHY 7 register 31 that the host never made). Every other case now also requires the PHY log to equal the host's accesses |
 | Checker specification reviewed before its RTL | met | `doc/design_review.rst`, section 10: DR-148 to DR-152 from the plan, DR-153 to DR-157 from the independent review, DR-158 to DR-167 from building |
-| Order, tag and handle checks, conservation counts, records and trace events | built, tested in simulation | `sfc_check`; its unit bench, written from the specification by another hand, 16,377 checks in both views on 42ec86b; out of context (`make -C tests/ooc check`) 86.08 and 91.96 MHz on 42ec86b, 84.99 and 84.68 MHz on 292bba7 (`runs/full_size/check_ooc.rst`) |
-| Payload check and packet-buffer injection | built, tested in simulation | MAC bench 13,320 checks on 42ec86b, packet-buffer bench 41 in both views; `ci_payload_inject` (`runs/full_size/payload_ooc.rst`) |
-| RX_ABORTS counts a frame once | met in simulation | DR-171: `ci_rx_abort_cut` in both views on 42ec86b: nine frames with RX_ER cut by core resets 0.2 to 6.7 us after their start on both ports, a cut frame without RX_ER, a frame with RX_ER alone and one whose end passed before the reset, each growing RX_ABORTS by exactly one and the other receive statistics by none. It fails on d707d65 (nine frames grow it by two) |
-| Statistics that take two events in one cycle | met in simulation | DR-172 to DR-174: reorder-point ECC_CORRECTED and ECC_DOUBLE with errors of both memories 1 to 16 cycles apart, TX_ERROR_DROPS for a cut frame and an errored one-word frame, OWNER_UNCHECKED for four unchecked events, each in its unit bench in both views on 42ec86b, each failing on d707d65. DR-175 (REFRESHES) is open, known issue 39 |
+| Order, tag and handle checks, conservation counts, records and trace events | built, tested in simulation | `sfc_check`; its unit bench, written from the specification by another hand, 16,377 checks in both views on fad33f1; out of context (`make -C tests/ooc check`) 86.08 and 91.96 MHz on 42ec86b, 84.99 and 84.68 MHz on 292bba7 (`runs/full_size/check_ooc.rst`) |
+| Payload check and packet-buffer injection | built, tested in simulation | MAC bench 13,320 checks on fad33f1, packet-buffer bench 41 in both views; `ci_payload_inject` (`runs/full_size/payload_ooc.rst`) |
+| RX_ABORTS counts a frame once | met in simulation | DR-171: `ci_rx_abort_cut` in both views on fad33f1: nine frames with RX_ER cut by core resets 0.2 to 6.7 us after their start on both ports, a cut frame without RX_ER, a frame with RX_ER alone and one whose end passed before the reset, each growing RX_ABORTS by exactly one and the other receive statistics by none. It fails on d707d65 (nine frames grow it by two) |
+| Statistics that take two events in one cycle | met in simulation | DR-172 to DR-174: reorder-point ECC_CORRECTED and ECC_DOUBLE with errors of both memories 1 to 16 cycles apart, TX_ERROR_DROPS for a cut frame and an errored one-word frame, OWNER_UNCHECKED for four unchecked events, each in its unit bench in both views on fad33f1, each failing on d707d65. DR-175 (REFRESHES) is open, known issue 39 |
 | Self-checking top-level testbench, both cell views, traces compared | met | `.ci/run` on a1805e7 (RTL of 42ec86b): 144 passed, 0 failed (48 cases in both views, traces identical), every case free of checker violations with the audit terms of the bench met; the ready-copy assertion of `sfc_core` holds in every run |
 | Planted faults that make each checker fire | met in CI | `.ci/run` on 198cc27: 13 of 13 caught; rows M9 to M13 each caught by its own checker in a view without the RTL assertions (`tests/top/checker_fault.py`, DR-168) |
 | CI | met | `.ci/run` with an empty HOME from a clean clone of a1805e7 (RTL of 42ec86b): passed in 16.7 minutes beside `make full` and the netlist smoke test, with 1,977,021 unit checks, top 144 passed, model self-test 46 of 46, host-test 6 of 6 groups and mutants 13 of 13 |
 | Kit `soak` and `inject` | built, tested on stand-ins and the simulated board | `make host-test` on ab240fd: 6 of 6 groups, `test_soak` 17, `test_inject` 8, `test_board_soak` 3 tests; known issue 33 |
-| Every clock meets timing, hold with the skew allowance, on the committed seed and one of three others, all four reported | setup met on all four seeds; hold with the allowance met on seeds 1, 3 and 4, missed on the committed seed by 0.068 ns on one input | run 28 on 42ec86b (`runs/full_size`, section 25): committed seed 2: clk_core 70.26, clk_sys 136.33, eth0_rxc 158.13, eth1_rxc 139.57, usb_clk 117.90 MHz, hold -0.068 ns with the allowance on the clock enable of one flow-table block RAM across a quadrant boundary (0.317 ns without it, known issue 16); seed 1 (71.00, 125.39, 164.69, 132.94, 143.37 MHz, hold 0.006 ns), seed 3 (66.88, 135.32, 187.65, 148.61, 115.21 MHz, hold 0.006 ns) and seed 4 (70.49, 147.30, 179.53, 140.57, 137.72 MHz, hold 0.002 ns) meet every clock with hold. With 0.40 ns of skew on every input no seed meets hold (-0.083 ns) |
-| clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | run 28: 66.88 to 71.00 MHz, the committed seed 70.26 MHz; seed 3 by 0.21 MHz (known issue 1) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | run 28: 138 crossings, 0 failing on each seed (`tools/crossings.py`) |
-| Resources and floors | met | run 28, committed seed: 52,925 TRELLIS_COMB, 33,054 flip-flops, 158 of 208 DP16KD, 169 I/O, 1 PLL; the pack step equals `flow/floors.tsv` of 42ec86b exactly |
-| 90 percent line coverage of the RTL | met | `make -C tests/top coverage` on a1805e7 (RTL of 42ec86b): 96.9 percent of 4,350 lines over 48 passing CI runs; `rtl/shell/sfc_check.sv` at 80.7 percent and every other file at 91.2 percent or more |
-| Four-state run: no unknown control output after reset | met | `make -C tests/top fourstate` on a1805e7 (RTL of 42ec86b): 33 of 33 outputs defined after reset |
-| Netlist smoke test | met | `make -C tests/top netlist` with an empty HOME from a clean clone of 42ec86b: `top_ci_short_stalls` passed on the synthesized netlist, 50.4 minutes with its build |
+| Every clock meets timing, hold with the skew allowance, on the committed seed and one of three others, all four reported | met on all four seeds | run 29 on bce79c4 (`runs/full_size`, section 26): committed seed 2: clk_core 73.65, clk_sys 151.40, eth0_rxc 156.62, eth1_rxc 149.23, usb_clk 111.16 MHz, hold 0.006 ns with the allowance; seed 1 (74.86, 132.08, 134.97, 129.55, 123.90 MHz, hold 0.002 ns), seed 3 (70.66, 131.70, 173.37, 139.20, 130.80 MHz, hold 0.002 ns) and seed 4 (73.77, 142.82, 158.20, 126.74, 122.76 MHz, hold 0.003 ns) meet every clock with hold. With 0.40 ns of skew on every input no seed meets hold (-0.041 to -0.083 ns). Run 28 on 42ec86b, before DR-177, missed hold with the allowance on the committed seed by 0.068 ns (section 25) |
+| clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | run 29: 70.66 to 74.86 MHz, the committed seed 73.65 MHz (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | run 29: 138 crossings, 0 failing on each seed (`tools/crossings.py`) |
+| Resources and floors | met | run 29, committed seed: 53,023 TRELLIS_COMB, 33,054 flip-flops, 158 of 208 DP16KD, 169 I/O, 1 PLL; the pack step equals `flow/floors.tsv` of bce79c4 exactly |
+| 90 percent line coverage of the RTL | met | `make -C tests/top coverage` on bce79c4: 96.9 percent of 4,350 lines over 48 passing CI runs; `rtl/shell/sfc_check.sv` at 80.7 percent and every other file at 91.2 percent or more |
+| Four-state run: no unknown control output after reset | met | `make -C tests/top fourstate` on bce79c4: 33 of 33 outputs defined after reset |
+| Netlist smoke test | met | `make -C tests/top netlist` with an empty HOME from a clean clone of bce79c4: `top_ci_short_stalls` passed on the synthesized netlist, 47.4 minutes with its build |
 
 ## 3. Known issues
 
 Each item is open, with its reason.
 
-1. clk_core keeps a third of margin above 50 MHz on all four seeds of run 28 (66.88 to
-   71.00 MHz, the committed seed 70.26 MHz), but seed 3 only by 0.21 MHz. Since each
-   ingress takes a ready copy of its own (DR-176), the worst clk_core paths stay inside the
-   packet-buffer manager: on seeds 3 and 4 from the stamp table's block RAM (4.26 ns from
-   clock to output) through the command push into the committed count (14.95 and 14.19 ns),
-   and on the committed seed from the write slice's pop into the write-data FIFO level
-   (14.23 ns). No change has been tried on these paths. clk_sys keeps 0.3 percent on seed 1
-   (125.39 MHz, the TX FIFO's publish pointer into its block RAM clock enable) and 8 to 18
-   percent on the other seeds, and the receive clocks 6 to 50 percent, short of a third
-   (`runs/full_size`, section 25).
+1. clk_core keeps a third of margin above 50 MHz on all four seeds of run 29 (70.66 to
+   74.86 MHz, the committed seed 73.65 MHz), with 4 to 8 percent to spare over the third.
+   The worst paths now lie in the packet buffer (the stamp table's block RAM, 4.26 ns from
+   clock to output, into the committed count, 13.58 ns on the committed seed), in the
+   checker's unchecked-order step (14.15 ns on seed 3) and from `pb_wr_ready`, which
+   `sys_closing` closes, into the ingress's end-of-frame stamp (13.36 ns on seed 1). No
+   change has been tried on them. clk_sys keeps 5 to 21 percent and the receive clocks 1 to
+   39 percent, short of a third, eth1_rxc on seed 4 by 1.4 percent (`runs/full_size`,
+   section 26).
 2. The region floorplan of `flow/regions.py` (nextpnr `--pre-place`) was made for the
    netlist of run 2. On the netlist of run 6 it made placement worse (placer estimate of
    clk_core 31.98 against 51.31 MHz on seed 4), so no region constraint is used and
@@ -269,13 +269,14 @@ Each item is open, with its reason.
     each the write inputs of a LUT-RAM cell placed beside its address or data flop across
     a quadrant boundary; in run 15 no input falls below it (worst 0.002 ns on seed 2). In run 27
     on 0e2edd1 seed 1 falls short by 0.019 ns on the write address of the USB bridge's byte
-    queue, and seeds 1 and 2 of run 26 by 0.022 and 0.014 ns, all of the same kind. In run
-    28 on 42ec86b the committed seed falls short by 0.068 ns on one input of another kind,
-    the clock enable of a flow-table block RAM driven by `s0_valid` from the next quadrant
-    over 0.553 ns of route (0.317 ns of slack without the allowance), while seeds 1, 3 and 4
-    meet hold. No fix has been made: nextpnr has no hold repair, a delay cell on the block
-    RAM read enables would lengthen the TX FIFO path that limits clk_sys on seed 1, and the
-    allowance between neighbours across the boundary is an assumption.
+    queue, and seeds 1 and 2 of run 26 by 0.022 and 0.014 ns, all of the same kind. Run 28
+    fell short by 0.068 ns on the committed seed at CEB of a flow-table block RAM, which
+    the ECP5 view of memories with an output register no longer drives from the read
+    enable (DR-177); in run 29 every seed meets hold with the allowance, by 0.002 to 0.006
+    ns. Block RAM inputs other than CEB and OCEB (the write enables, CEA and the read
+    address, with hold times of 74 to 88 ps) are still driven from flops directly and can
+    fall short in the same way. nextpnr has no hold repair, and the allowance between
+    neighbours across the boundary is an assumption.
 17. The crossing check classifies a register by the source lines in the netlist and the
     current checkout, and it skips asynchronous reset inputs with no launching register
     (the PLL lock and reset button into the power-on reset), which are not crossings.
