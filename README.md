@@ -160,9 +160,9 @@ so, on an earlier commit. No ECO or metal-change script was used, and none is in
 | Payload check and packet-buffer injection | built, tested in simulation | MAC bench 13,320 checks on fad33f1, packet-buffer bench 41 in both views; `ci_payload_inject` (`runs/full_size/payload_ooc.rst`) |
 | RX_ABORTS counts a frame once | met in simulation | DR-171: `ci_rx_abort_cut` in both views on fad33f1: nine frames with RX_ER cut by core resets 0.2 to 6.7 us after their start on both ports, a cut frame without RX_ER, a frame with RX_ER alone and one whose end passed before the reset, each growing RX_ABORTS by exactly one and the other receive statistics by none. It fails on d707d65 (nine frames grow it by two) |
 | Statistics that take two events in one cycle | met in simulation | DR-172 to DR-174: reorder-point ECC_CORRECTED and ECC_DOUBLE with errors of both memories 1 to 16 cycles apart, TX_ERROR_DROPS for a cut frame and an errored one-word frame, OWNER_UNCHECKED for four unchecked events, each in its unit bench in both views on fad33f1, each failing on d707d65. DR-175 (REFRESHES) is open, known issue 39 |
-| Self-checking top-level testbench, both cell views, traces compared | met | `.ci/run` on a1805e7 (RTL of 42ec86b): 144 passed, 0 failed (48 cases in both views, traces identical), every case free of checker violations with the audit terms of the bench met; the ready-copy assertion of `sfc_core` holds in every run |
+| Self-checking top-level testbench, both cell views, traces compared | met | `.ci/run` on facc0c3 (RTL of bce79c4): 144 passed, 0 failed (48 cases in both views, traces identical), every case free of checker violations with the audit terms of the bench met; the ready-copy assertion of `sfc_core` holds in every run |
 | Planted faults that make each checker fire | met in CI | `.ci/run` on 198cc27: 13 of 13 caught; rows M9 to M13 each caught by its own checker in a view without the RTL assertions (`tests/top/checker_fault.py`, DR-168) |
-| CI | met | `.ci/run` with an empty HOME from a clean clone of a1805e7 (RTL of 42ec86b): passed in 16.7 minutes beside `make full` and the netlist smoke test, with 1,977,021 unit checks, top 144 passed, model self-test 46 of 46, host-test 6 of 6 groups and mutants 13 of 13 |
+| CI | met | `.ci/run` with an empty HOME from a clean clone of facc0c3 (RTL of bce79c4): passed in 17.2 minutes, with 1,977,021 unit checks, top 144 passed, model self-test 46 of 46, host-test 6 of 6 groups and mutants 13 of 13; also in 16.7 minutes on a1805e7 beside `make full` and the netlist smoke test |
 | Kit `soak` and `inject` | built, tested on stand-ins and the simulated board | `make host-test` on ab240fd: 6 of 6 groups, `test_soak` 17, `test_inject` 8, `test_board_soak` 3 tests; known issue 33 |
 | Every clock meets timing, hold with the skew allowance, on the committed seed and one of three others, all four reported | met on all four seeds | run 29 on bce79c4 (`runs/full_size`, section 26): committed seed 2: clk_core 73.65, clk_sys 151.40, eth0_rxc 156.62, eth1_rxc 149.23, usb_clk 111.16 MHz, hold 0.006 ns with the allowance; seed 1 (74.86, 132.08, 134.97, 129.55, 123.90 MHz, hold 0.002 ns), seed 3 (70.66, 131.70, 173.37, 139.20, 130.80 MHz, hold 0.002 ns) and seed 4 (73.77, 142.82, 158.20, 126.74, 122.76 MHz, hold 0.003 ns) meet every clock with hold. With 0.40 ns of skew on every input no seed meets hold (-0.041 to -0.083 ns). Run 28 on 42ec86b, before DR-177, missed hold with the allowance on the committed seed by 0.068 ns (section 25) |
 | clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | run 29: 70.66 to 74.86 MHz, the committed seed 73.65 MHz (known issue 1) |
