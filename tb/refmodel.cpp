@@ -363,7 +363,7 @@ TrafficGenerator::TrafficGenerator(int port, const Scenario& scenario, uint64_t 
 }
 
 void TrafficGenerator::send_now(const FlowSpec* flow, int size, int count) {
-  for (int i = 0; i < count; i++) queued_.push_back({flow, size, -1, nullptr});
+  for (int i = 0; i < count; i++) send_marked(flow, size, -1, nullptr);
 }
 
 void TrafficGenerator::send_marked(const FlowSpec* flow, int size, int rx_er_at, StartCall on_start) {

@@ -271,6 +271,11 @@ struct Outage {
 struct ResetMark {
   bool core = true;
   simtime_t request = 0, asserted = 0, released = NEVER;
+
+  // The monitor samples at the falling edge of clk_core, half a core cycle
+  // after a core reset asserts and up to one core cycle after a clk_sys reset
+  // does, so only the core time is moved back.
+  simtime_t assert_edge() const { return core ? asserted - 10 * NS : asserted; }
 };
 
 // Where a frame stands against the last core reset, for the counters it clears

@@ -2357,12 +2357,9 @@ void Bench::check_reset_windows() {
 }
 
 // A core or clk_sys reset may cut only the frame on the wire when it
-// asserts, one on each port. The loss monitor samples the reset at the
-// falling edge of clk_core, which is half a core cycle after a core reset
-// asserts and up to one core cycle after a clk_sys reset does.
+// asserts, one on each port.
 void Bench::check_cut_frames() {
   const simtime_t sample = 20 * NS;
-  const simtime_t core_half = 10 * NS;
   int total[2] = {0, 0};
   for (int p = 0; p < 2; p++) {
     std::vector<bool> used(reset_marks_.size(), false);
@@ -2370,7 +2367,7 @@ void Bench::check_cut_frames() {
       size_t found = reset_marks_.size();
       for (size_t k = 0; k < reset_marks_.size() && found == reset_marks_.size(); k++) {
         const ResetMark& m = reset_marks_[k];
-        simtime_t asserted = m.core ? m.asserted - core_half : m.asserted;
+        simtime_t asserted = m.assert_edge();
         if (!used[k] && bad.start < asserted && bad.end + sample >= m.asserted &&
             bad.end <= m.request + 30 * US)
           found = k;
@@ -2750,7 +2747,7 @@ void Bench::trial_judge(size_t n) {
     resolve_resets();
     for (const auto& m : reset_marks_)
       if (m.core && m.request == trial.request && m.released != NEVER && m.asserted > m.request)
-        asserted = m.asserted - 10 * NS;
+        asserted = m.assert_edge();
     if (asserted == NEVER)
       errors().error(now_, "trial", strprintf("trial %zu: the core reset requested at %.3f us was not seen asserted "
                                               "and released", n + 1, to_us(trial.request)));
