@@ -17,7 +17,7 @@ Offset  Name                  Bits     Access  Reset        Description
 0x008   RX_LENGTH_ERRORS      [31:0]   RO      0            Frames under 64 or over 1,518 bytes (1,522
                                                             tagged)
 0x00C   RX_OVERFLOW_DROPS     [31:0]   RO      0            Frames dropped whole at their first byte
-0x010   RX_PAUSE_FRAMES       [31:0]   RO      0            PAUSE frames received without error and obeyed
+0x010   RX_PAUSE_FRAMES       [31:0]   RO      0            PAUSE frames received without error
 0x014   TX_FRAMES             [31:0]   RO      0            Data frames sent
 0x018   TX_PAUSE_FRAMES       [31:0]   RO      0            PAUSE frames sent
 0x01C   LINK_STATUS           [0]      RO      0            Link up from the in-band status
@@ -71,6 +71,9 @@ to read-only offsets and to offsets above 0x050 have no effect, and those offset
 A frame with a bad FCS and a bad length counts in both RX_FCS_ERRORS and
 RX_LENGTH_ERRORS. A PAUSE frame with an error is not obeyed, is not written to the RX FIFO,
 and counts only in RX_FCS_ERRORS, RX_LENGTH_ERRORS or RX_ABORTS, as its errors apply.
+RX_PAUSE_FRAMES counts a PAUSE frame when it is received. Its quanta then wait for the
+clk_sys handshake, and a later PAUSE frame that arrives while they wait, as during a
+clk_sys reset, replaces them, so the two frames are counted but obeyed as one.
 RX_OVERFLOW_DROPS counts a frame that finds less room than a maximum frame (191 words
 plus four) in the RX FIFO, or the FIFO being flushed, when its first byte is written.
 TX_ERROR_DROPS counts a frame with ``err`` on its last word, a frame cut short by the

@@ -406,5 +406,5 @@ Each item is open, with its reason.
     was not simulated, and no fix has been made.
 40. RX_PAUSE_FRAMES counts a PAUSE frame at reception. A PAUSE whose quanta replace those
     of an earlier one that still waits at the clk_sys handshake, as during a clk_sys reset,
-    is counted though the two are obeyed as one. This was found by reading the RTL and is
-    neither tested nor stated on the MAC register page.
+    is counted though the two are obeyed as one. This was found by reading the RTL, is
+    stated on the MAC register page and is not tested.
