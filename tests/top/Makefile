@@ -33,7 +33,7 @@ VERILATOR := verilator --cc --exe --build -j $(JOBS) --timing --pins-inout-enabl
              -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
              --top-module sfc_top -CFLAGS "-O2 -I$(TB)" -o sfc_tb
 
-.PHONY: ci full coverage fourstate netlist selftest stub build noassert board board-smoke clean
+.PHONY: ci full full-wrapper coverage fourstate netlist selftest stub build noassert board board-smoke clean
 
 # ----------------------------------------------------------------------------
 # CI: short cases in both cell views, traces compared
@@ -72,6 +72,15 @@ $(BUILD)/noassert/sfc_tb: $(RTL) $(CELLS_model) $(PRIMITIVES) $(MONITOR) $(TB_CP
 # ----------------------------------------------------------------------------
 full: $(BUILD)/model/sfc_tb
 	python3 run_top.py --build $(BUILD) --views model --jobs $(JOBS) --out $(BUILD)/full --timeout 14400 $(FULL_CASES)
+	python3 full_table.py $(BUILD)/full
+
+# The shortest and the longest frame again in the wrapper view
+WRAPPER_CASES := $(addprefix $(ROOT)/tests/cases/top_full_rate_,64.txt 1518.txt)
+
+full-wrapper: $(BUILD)/ecp5/sfc_tb
+	python3 run_top.py --build $(BUILD) --views ecp5 --jobs $(JOBS) --out $(BUILD)/full_wrapper --timeout 14400 \
+	  $(WRAPPER_CASES)
+	python3 full_table.py $(BUILD)/full_wrapper
 
 # ----------------------------------------------------------------------------
 # Line coverage of rtl/ over the CI cases, model view

@@ -71,7 +71,8 @@ Other targets, run outside CI:
 | `make full` | synthesis, place and route of the committed seed and three others side by side, `ecppack` of the committed seed, the floorplan picture, the setup paths of the committed seed (`tools/setup_paths.py`) and `tools/report.py` (Fmax and hold of every clock, crossings, utilization, router time of each seed) |
 | `make pnr` | place and route of the committed seed alone |
 | `make model` | the two Murphi models of the reorder protocol, the message model with the reorder timeout, and their broken-rule variants, with rumur (`apt-get install rumur`) |
-| `make -C tests/top full` | full-length line-rate runs, with the reorder timeout enabled, and one with hung engines |
+| `make -C tests/top full` | full-length line-rate runs, with the reorder timeout enabled, and one with hung engines, followed by the table of each run's carried share, line rate, backlog growth, PAUSE frames and result (`tests/top/full_table.py`, which fails a run whose log lacks one of those lines) |
+| `make -C tests/top full-wrapper` | the full-length runs at 64 and 1,518 bytes in the wrapper view, with the same table |
 | `make -C tests/top coverage` | line coverage of `rtl/` over the passing CI cases, with a failing case failing the target |
 | `make -C tests/top fourstate` | Icarus four-state check of every output after reset |
 | `make host-sweep` | the receive sweep of both ports at both tap step readings and every corner, six simulated boards side by side, frames received at the RX_DELAY reset value on every board, each run within one tap of the window table, the step found from the edges where the table gives both, and a sweep with a link loss and one with a stray frame on each board equal to the plain sweep of their port (`runs/sweep_matrix.rst`) |
