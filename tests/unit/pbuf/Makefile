@@ -168,9 +168,11 @@ iopack: $(PINS)/harness.json
 	@python3 $(HERE)/iopack_check.py $(PINS)/packed.json > $(PINS)/iopack.txt; status=$$?; \
 	  cat $(PINS)/iopack.txt; exit $$status
 
+# The heap placer places the harness, because the static placer aborted on a
+# small design once in a loaded CI run.
 pins: $(PINS)/harness.json
 	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf $(PINS)/harness.lpf \
-	  --seed 1 --placer static --write $(PINS)/routed.json --report $(PINS)/report.json \
+	  --seed 1 --placer heap --write $(PINS)/routed.json --report $(PINS)/report.json \
 	  --log $(PINS)/pnr.log > /dev/null 2>&1; echo $$? > $(PINS)/rc
 	python3 $(HERE)/iopack_check.py $(PINS)/routed.json
 	@grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|IOLOGIC|SIOLOGIC):" $(PINS)/pnr.log

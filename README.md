@@ -346,9 +346,10 @@ Each item is open, with its reason.
     because the run ended before the USB offload had delivered the capture; the bench now
     waits for every counted word (DR-144), and the replay test requires all 1,575. The
     corrected guide has not been followed again in full.
-32. Several unit benches place their out-of-context and pin designs with nextpnr's static
-    placer, which aborted once on the 160 cells of the PLL check in a loaded CI run. That
-    check now uses the heap placer; the pbuf pin check still uses the static one.
+32. nextpnr's static placer aborted once on the 160 cells of the PLL check in a loaded CI
+    run. That check and the packet buffer's pin check (`make -C tests/unit/pbuf pins`,
+    outside CI) now use the heap placer. The out-of-context timing runs of the unit benches,
+    none of them in CI, keep the static placer and can abort in the same way.
 33. The `soak` and `inject` commands run in CI against scripted stand-ins of the checker
     block and, in `tests/host/test_board_soak.py`, on the simulated board: a soak with
     drops on both ports, a flow back out of its own port and a link flap, one injection
