@@ -1694,14 +1694,14 @@ path of checker events. A covering test marked planned has not been built or run
 |        |           | allocation of 0x004 gives a false      |                                    |                                            |
 |        |           | 0x86.                                  |                                    |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
-| DR-154 | high      | The reset table cleared the FCS hold   | rx_flush clears only the flag of   | Planned: a top-level case holding an eof   |
-|        |           | register of port p at rx_flush. A last | the port, and the hold register    | word in the ingress output register across |
-|        |           | word that waits in the ingress output  | keeps its value until the next eof | an RX reset, the frame sent and compared   |
-|        |           | register across an RX reset is still   | word loads it (Specification,      | with no mismatch.                          |
-|        |           | written normally, so the store took 0, | sections 2.3 and 12.2.2).          |                                            |
-|        |           | and a good frame was compared against  |                                    |                                            |
-|        |           | 0, counted as a payload violation and  |                                    |                                            |
-|        |           | sent with its FCS inverted.            |                                    |                                            |
+| DR-154 | high      | The reset table cleared the FCS hold   | rx_flush clears only the flag of   | make top: top_ci_rx_reset_eof_hold, six RX |
+|        |           | register of port p at rx_flush. A last | the port, and the hold register    | resets, three on each port, whose flush    |
+|        |           | word that waits in the ingress output  | keeps its value until the next eof | begins with the last word of a good frame  |
+|        |           | register across an RX reset is still   | word loads it (Specification,      | held in the ingress output register behind |
+|        |           | written normally, so the store took 0, | sections 2.3 and 12.2.2).          | a stalled flow table: each word written    |
+|        |           | and a good frame was compared against  |                                    | after the flush began and its frame        |
+|        |           | 0, counted as a payload violation and  |                                    | compared without a mismatch. A reset that  |
+|        |           | sent with its FCS inverted.            |                                    | misses the held word fails the case.       |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
 | DR-155 | medium    | Two violations of one checker in one   | HANDLE_VIOLATIONS steps by two and | sfc_check unit bench: two and three        |
 |        |           | cycle were left open: a free and an    | saturates, the payload counts are  | violations decided in one cycle.           |

@@ -43,6 +43,8 @@ Part                          Function
 ``loss_monitor.sv``           instants of ``port_up`` changes, port-down drops and domain
                               reset edges
 ``trace_ctrl_monitor.sv``     instants at which the trace unit takes TRACE_CTRL writes
+``flush_hold_monitor.sv``     ingress output register at each RX flush, and every payload
+                              compare of the TX MACs (section 1.5)
 ``netlist_cells.v``           models of the ECP5 logic cells for the netlist build
 ``selftest/selftest.cpp``     checks of the models against each other, without the design
 ``stub/sfc_top.sv``           loopback stand-in used to bring the bench up, not part of the design
@@ -305,6 +307,17 @@ takes, and reports each payload mismatch and each kept-FCS store error with its 
 port and handle. Any store error fails the run, and so does any mismatch in a case that
 arms no injection. In a case that arms one, exactly one mismatch must be reported, on the
 port that received the inverted frame and with the handle that INJECT latched.
+
+``tb/flush_hold_monitor.sv`` is bound into ``sfc_top``. In the first clk_core cycle of
+each ``rx_flush`` of a port, as the ingress and the FCS store see it, it reports whether
+the ingress holds the last word of a good frame in its output register without writing it
+in that cycle, with the handle of the word. It then reports the cycle of that word's
+write, counted from the first flush cycle, and it reports every compare of each TX MAC
+with its handle and outcome. A reset event with ``eof_held=1`` fails the run unless the
+first flush after its request met such a word, the word was written, and the first
+compare of its handle after the flush matched. Such a word has loaded the hold register
+of the payload check before the flush and is written to the FCS store after it
+(Specification, section 12.2.2).
 
 The design is built with ``--x-initial-edge``. ``por_n`` is low from time zero, and
 without an initial edge the flops that reset on it, and whose clock is stopped during
@@ -720,6 +733,8 @@ early and a late probe.
 Each reset case aims one transfer at the first cycle in which the port behind the reset
 may take it, and checks it with the monitors of section 1.5 at the port itself. The
 probes and their rules are listed below. A probe that is never reported fails the run.
+A case may reset one RX domain more than once, and each of those resets makes its own
+probe.
 
 =============  ===============================================  ======================================
 Reset          Probe                                            Required result
@@ -1062,6 +1077,10 @@ Action                                          Effect
                                                 the port that starts that long after the RESET_REQ
                                                 write, which is issued once the host is idle. The
                                                 partner must have no frame of its own queued then.
+``reset domain=rxP eof_held=1``                 the flush of the RX reset must meet the last word
+                                                of a good frame held in the ingress output
+                                                register, and that frame must be compared at a
+                                                TX MAC without a mismatch (section 1.5)
 ``usb_stop aim= for=``                          ``usb_clk`` stopped for the given time (section 2.8),
                                                 with ``aim=command`` after a SCRATCH write has
                                                 been received whole and 6 bytes into a second
@@ -1161,7 +1180,7 @@ that the ignored access never did.
 4.1 CI cases
 ============
 
-The 48 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
+The 49 short cases below (``tests/cases/top_ci_*.txt``) run in CI in both cell views,
 with the cycle traces compared. The last column names the finding of the design review
 that the case covers.
 
@@ -1310,6 +1329,12 @@ Case                         What it checks                                     
                              of MAC 1 is 1, one mismatch event carries the handle of
                              INJECT, which reads DONE, and PAYLOAD_CHECKS equals
                              TX_FRAMES on both ports
+``ci_rx_reset_eof_hold``     slow pools stall the flow table, so each ingress holds the     DR-154
+                             last word of a frame in its output register, and six RX
+                             resets, three on each port, begin their flush with it held:
+                             each held word written after the flush began, its frame
+                             compared at the other port without a mismatch, the release
+                             probe of every reset met
 ``ci_replay``                a capture without FCS on port 0 and one with FCS on port 1,
                              padding, runts, bad FCS and bursts below the minimum gap,
                              every egress frame predicted in bytes, port and flow order
@@ -2928,8 +2953,35 @@ TARGET 0 flip left out of ``pbuf_manager``     pbuf bench: first word of the hit
 A change of the read priority of the two egress ports at one store half was also tried and
 passed, because either order gives each port its own word. The cases of the Interface
 Specification, section 5, in which a register write of INJECT meets a hit in the same
-cycle, are not aimed at by either bench, and no top-level case uses TARGET 1, arms an
-injection across a reset or holds an eof word in the ingress across an RX reset.
+cycle, are not aimed at by either bench, and no top-level case uses TARGET 1 or arms an
+injection across a reset.
+
+``ci_rx_reset_eof_hold`` holds the last word of a frame in the ingress output register
+across an RX reset (DR-154). Each reset is requested 100 us after both pools of the
+traffic were slowed to 2,000 cycles a service, and the pools are set back once the reset
+is over. The six resets gave the figures below in both views.
+
+=====  ====  ===========  ======  ==================  =============  ========
+Trial  Port  Flush (us)   Handle  Write (flush        Compared (us,  Result
+                                  cycle)              port)
+=====  ====  ===========  ======  ==================  =============  ========
+1      0     334.490      0x020   255                 474.240, 1     match
+2      1     634.490      0x89F   295                 771.592, 0     match
+3      0     934.490      0x12E   258                 1,072.600, 1   match
+4      1     1,234.490    0x9A5   267                 1,371.848, 0   match
+5      0     1,534.490    0x23C   276                 1,675.000, 1   match
+6      1     1,834.490    0xAA9   254                 1,972.456, 0   match
+=====  ====  ===========  ======  ==================  =============  ========
+
+With the hold register cleared at ``rx_flush`` in a copy of ``pbuf_fcs_store``, never
+committed, the case failed in the model view with all six held frames compared as
+mismatches and received by the partner with a bad FCS, 3 payload violations on each port
+and SENT of each egress 3 above the frames that its partner took. ``ci_reset_rx0``, ``ci_reset_rx1`` and
+``ci_timeout_reset_rx1`` passed on that copy. With the slow pools left out, every reset
+found the ingress idle and the case failed on its aim check six times. Before the bench
+gave each RX reset its own release probe, the partner kept its frames held from the
+second reset of a port on, because the release callback found the probe of the first
+reset already reported.
 
 6.14 Planted faults of the at-speed checkers
 ============================================

@@ -604,6 +604,12 @@ static bool load_lines(const std::string& path, Scenario& s, std::string& messag
           return fail("bad " + e.action);
         if (!args.count("flows")) return fail(e.action + " needs flows=");
       }
+      if (e.action == "reset" && args.count("eof_held")) {
+        long long held;
+        std::string domain = args.count("domain") ? args["domain"] : "core";
+        if ((domain != "rx0" && domain != "rx1") || !get_int("eof_held", 0, held) || held < 0 || held > 1)
+          return fail("eof_held=1 is for a reset of domain rx0 or rx1");
+      }
       if (e.action == "mdio_cut") {
         long long port, bit;
         static const std::vector<std::string> phases = {"preamble", "header", "turnaround", "data"};

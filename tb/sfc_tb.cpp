@@ -78,6 +78,7 @@ struct FirstCycleProbe {
   int position = -1, value = -1, extra = -1;
 };
 static FirstCycleProbe rx_probe[2], usb_probe, rb_probe;
+static std::vector<FirstCycleProbe> rx_probes_taken[2];   // earlier RX resets of each port, in order
 static const int RX_FIRST_DV_EDGE = 3, USB_FIRST_BYTE_EDGE = 5, RB_FIRST_POSITION = 2, MASTER_TARGET_POSITION = 1;
 static RgmiiPhy* rx_probe_phy[2] = {nullptr, nullptr};
 
@@ -222,6 +223,39 @@ extern "C" void tb_payload_event(int kind, int port, int handle) {
   payload_events.push_back({kind, port, handle, simtime_t(Verilated::threadContextp()->time())});
 }
 
+// Ingress output register at the first cycle of each RX flush, and every
+// compare of the TX MACs, from flush_hold_monitor
+struct FlushHold {
+  int port;
+  bool held;
+  int handle;
+  simtime_t at;
+  int written = -1;        // clk_core cycles from the first flush cycle to the write
+};
+struct PayloadCompare {
+  int port, handle;
+  bool mismatch;
+  simtime_t at;
+};
+static std::vector<FlushHold> flush_holds;
+static std::vector<PayloadCompare> payload_compares;
+
+extern "C" void tb_flush_hold(int port, int held, int handle) {
+  flush_holds.push_back({port, held != 0, handle, simtime_t(Verilated::threadContextp()->time())});
+}
+
+extern "C" void tb_flush_hold_written(int port, int cycles) {
+  for (auto it = flush_holds.rbegin(); it != flush_holds.rend(); ++it)
+    if (it->port == port) {
+      it->written = cycles;
+      break;
+    }
+}
+
+extern "C" void tb_payload_compare(int port, int handle, int mismatch) {
+  payload_compares.push_back({port, handle, mismatch != 0, simtime_t(Verilated::threadContextp()->time())});
+}
+
 static ParsedKey key_of(const FlowSpec& flow) {
   Random random(1);
   return parse_key(build_frame(flow.key, 64, 0, random));
@@ -316,6 +350,7 @@ class Bench : public Harness {
   void trial_finish(size_t n);
   void trial_judge(size_t n);
   void trial_report();
+  void flush_hold_report();
   void read_counters(std::function<void(const std::map<std::string, uint32_t>&)> done,
                      std::function<bool(uint16_t)> select = nullptr);
   void counters_before_reset();
@@ -464,6 +499,11 @@ class Bench : public Harness {
   std::deque<size_t> trials_waiting_;
   bool trial_running_ = false;
   std::vector<std::string> trial_lines_;
+
+  // ---- last words held in the ingress across an RX reset
+  // RX resets whose flush must find ingress p holding the last word of a good
+  // frame, by port and request time
+  std::vector<std::pair<int, simtime_t>> hold_aims_;
 
   // ---- exception logs read and popped under traffic
   struct ExcLogReader {
@@ -1188,6 +1228,7 @@ void Bench::event(const EventSpec& e) {
       });
     } else if (domain == "rx0" || domain == "rx1") {
       int p = domain == "rx0" ? 0 : 1;
+      if (arg_int(e, "eof_held", 0)) hold_aims_.push_back({p, now_});
       // a statistics read waits for the snapshot of the domain in reset, so the
       // bus stays busy across the release
       probe = regs::mac(p, regs::MAC_RX_FRAMES);
@@ -1202,6 +1243,8 @@ void Bench::event(const EventSpec& e) {
         phy_[p].hold_frames();
         generator_[p]->send_now(first, 64, 1);
         rx_probe_phy[p] = &phy_[p];
+        if (rx_probe[p].armed) rx_probes_taken[p].push_back(rx_probe[p]);
+        rx_probe[p] = FirstCycleProbe();
         rx_probe[p].armed = true;
       }
     } else if (domain == "rb") {
@@ -2804,6 +2847,44 @@ void Bench::trial_report() {
     errors().error(now_, "trial", strprintf("%zu of %zu receive trials judged", judged, trials_.size()));
 }
 
+// Each aimed RX reset must have met the last word of a good frame waiting in
+// the ingress output register at the first cycle of its flush. That frame is
+// written after the flush began, so its kept FCS must come from the hold
+// register, and it must be compared at a TX MAC without a mismatch.
+void Bench::flush_hold_report() {
+  for (const auto& aim : hold_aims_) {
+    int port = aim.first;
+    const FlushHold* hold = nullptr;
+    for (const auto& h : flush_holds)
+      if (!hold && h.port == port && h.at >= aim.second) hold = &h;
+    if (!hold) {
+      errors().error(now_, "hold", strprintf("no RX flush of port %d after the reset requested at %.3f us", port,
+                                             to_us(aim.second)));
+      continue;
+    }
+    if (!hold->held) {
+      errors().error(hold->at, "hold", strprintf("aim missed: ingress %d held no last word of a good frame when its "
+                                                 "flush began at %.3f us", port, to_us(hold->at)));
+      continue;
+    }
+    const PayloadCompare* compare = nullptr;
+    for (const auto& c : payload_compares)
+      if (!compare && c.handle == hold->handle && c.at > hold->at) compare = &c;
+    std::string outcome = "never compared";
+    if (compare)
+      outcome = strprintf("compared on port %d at %.3f us, %s", compare->port, to_us(compare->at),
+                          compare->mismatch ? "MISMATCH" : "match");
+    std::printf("flush hold    port %d, reset requested at %.3f us, flush at %.3f us: handle 0x%03x held, written "
+                "in flush cycle %d, %s\n", port, to_us(aim.second), to_us(hold->at), hold->handle, hold->written,
+                outcome.c_str());
+    if (hold->written < 1)
+      errors().error(now_, "hold", strprintf("the held last word of handle 0x%03x was never written", hold->handle));
+    if (!compare || compare->mismatch)
+      errors().error(now_, "hold", strprintf("the frame of handle 0x%03x held across the flush of port %d was %s",
+                                             hold->handle, port, outcome.c_str()));
+  }
+}
+
 // ----------------------------------------------------------------------------
 // Drain and end checks
 // ----------------------------------------------------------------------------
@@ -3375,6 +3456,7 @@ void Bench::report() {
   check_port_down_times();
   check_cut_frames();
   trial_report();
+  flush_hold_report();
 
   // no kept FCS fails its parity, and only an injected frame mismatches
   for (const auto& ev : payload_events)
@@ -3789,12 +3871,18 @@ void Bench::report() {
   // at the fifth. The bus master leaves reset with the bus, so its first
   // access reaches a target through the fabric register in bus cycle 2.
   const int rx_dv_edge = RX_FIRST_DV_EDGE, usb_byte_edge = USB_FIRST_BYTE_EDGE, rb_position = RB_FIRST_POSITION;
+  std::vector<FirstCycleProbe> rx_probes[2];
+  size_t rx_next[2] = {0, 0};
+  for (int p = 0; p < 2; p++) {
+    rx_probes[p] = rx_probes_taken[p];
+    if (rx_probe[p].armed) rx_probes[p].push_back(rx_probe[p]);
+  }
   for (const auto& e : scenario_.events) {
     if (e.action != "reset" || !e.args.count("domain")) continue;
     const std::string& domain = e.args.at("domain");
     if (domain == "rx0" || domain == "rx1") {
       int p = domain == "rx0" ? 0 : 1;
-      const FirstCycleProbe& probe = rx_probe[p];
+      FirstCycleProbe probe = rx_next[p] < rx_probes[p].size() ? rx_probes[p][rx_next[p]++] : FirstCycleProbe();
       std::printf("%s release     first frame: gmii_rx_dv at rxc edge %d, receive events 0x%02x\n", domain.c_str(),
                   probe.position, probe.value);
       if (!probe.reported || probe.position != rx_dv_edge || probe.value != 1)

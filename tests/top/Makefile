@@ -23,7 +23,8 @@ TB_CPP      := $(addprefix $(TB)/,tb_common.cpp frame.cpp rgmii_phy.cpp sdram_mo
 TB_H        := $(wildcard $(TB)/*.h)
 MONITOR     := $(BUILD)/gen/sfc_core_monitor.sv $(TB)/top_reset_monitor.sv $(TB)/reset_sync_monitor.sv \
                $(TB)/rate_monitor.sv \
-               $(TB)/loss_monitor.sv $(TB)/rb_master_probe.sv $(TB)/payload_monitor.sv $(TB)/trace_ctrl_monitor.sv
+               $(TB)/loss_monitor.sv $(TB)/rb_master_probe.sv $(TB)/payload_monitor.sv $(TB)/trace_ctrl_monitor.sv \
+               $(TB)/flush_hold_monitor.sv
 
 CI_CASES   := $(sort $(wildcard $(ROOT)/tests/cases/top_ci_*.txt))
 FULL_CASES := $(sort $(wildcard $(ROOT)/tests/cases/top_full_*.txt))

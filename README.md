@@ -366,13 +366,15 @@ Each item is open, with its reason.
     four-state run, `make model`, `make host-test-full`, `make host-sweep`, a soak of one
     million clk_core cycles and the guide followed in full all remain to be run on one
     release commit.
-35. No top-level case holds an eof word in the ingress output register across an RX reset
-    (DR-154), arms an injection across a clk_sys reset or uses TARGET 1, and no bench
-    writes INJECT in the cycle of a hit (Interface Specification, section 5). The handle
-    map's holding register, the map clears and the checker trace queue under bursts are
-    exercised by the `sfc_check` unit bench only. The allowed range of UNORDERED_RELEASES
-    plus EXEMPT_RELEASES after a poison is wide (up to the releases of reorder point 3),
-    and FLUSH_LOSSES is printed but not judged in the RX-reset and link-loss cases.
+35. No top-level case arms an injection across a clk_sys reset or uses TARGET 1, and no
+    bench writes INJECT in the cycle of a hit (Interface Specification, section 5).
+    `ci_rx_reset_eof_hold` holds the last word of a frame in the ingress output register
+    across an RX reset (DR-154) only behind a stalled flow table, never behind a
+    packet-buffer write port that is not ready. The handle map's holding register, the
+    map clears and the checker trace queue under bursts are exercised by the `sfc_check`
+    unit bench only. The allowed range of UNORDERED_RELEASES plus EXEMPT_RELEASES after a
+    poison is wide (up to the releases of reorder point 3), and FLUSH_LOSSES is printed
+    but not judged in the RX-reset and link-loss cases.
 36. The checkers, the payload check and the injection add 7,144 TRELLIS_COMB and 24
     DP16KD, against about 2,000 LUTs and 15 to 18 DP16KD in the plan and about 3,878
     TRELLIS_COMB in the estimate of the Specification, section 9.9, which are estimates
