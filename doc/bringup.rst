@@ -12,13 +12,13 @@ synchronous FIFO bridge to USB. The host reaches the register bus and the event 
 through the bridge with the lab kit of the Lab Kit Specification, which holds the host
 package ``sfc_host``, its configuration file and the simulated board. This guide takes a
 lab engineer from power-on to a trace of the first traffic, the comparison of a capture
-with a simulation of the same traffic, and the replay of a mismatch in the top-level
-testbench.
+with a simulation of the same traffic and the replay of a mismatch in the top-level
+testbench, and then through a soak run and an injection campaign.
 
 The kit has run only against the simulated board. No step of this guide has run on a
 board, and every reading below is that of the simulated board. Where the board must read
 otherwise, the text gives the board's value from the specifications. The times are those
-of the simulated board on a shared 15-core machine at a load average of 3 to 19.
+of the simulated board on a shared 15-core machine at a load average of 2 to 19.
 
 -----------------
 1 Setup
@@ -43,7 +43,7 @@ so no other tool may hold it while a host command runs.
 
 The host needs Python 3.11 or later and nothing outside its standard library. The
 simulated board needs Verilator, g++ and make. It is built from the top of a checkout as
-below, in one to a few minutes, and written to ``build/tb/board/sfc_board``.
+below, in half a minute to a few minutes, and written to ``build/tb/board/sfc_board``.
 
 .. code-block:: text
 
@@ -69,9 +69,10 @@ traces of the session. The board runs in a terminal of its own and is started as
 
 It prints ``sfc_board listening data 7601 control 7602 rx corner nominal tap step 46 ps``
 and runs until it is stopped with Ctrl-C. A board that finds its port taken stops with
-``port 7601: Address already in use``. It is then started with another ``--port N``, and
-every host command is given ``--sim 127.0.0.1:N``. The egress frames of both ports are written to
-``egress0.pcap`` and ``egress1.pcap`` in the current folder. The options are listed below.
+``sfc_board: port 7601: Address already in use`` and exit status 2. It is then started
+with another ``--port N``, and every host command is given ``--sim 127.0.0.1:N``. The
+egress frames of both ports are written to ``egress0.pcap`` and ``egress1.pcap`` in the
+current folder. The options are listed below.
 
 =======================  ==============================================================
 Option                   Use
@@ -84,7 +85,7 @@ Option                   Use
 =======================  ==============================================================
 
 The board starts from power-on and runs the design's own initialization before it reports
-ready. It runs about 2,900 to 3,600 clk_core cycles a wall second, 14,000 to 17,000 times
+ready. It runs about 2,900 to 4,500 clk_core cycles a wall second, 11,000 to 17,000 times
 slower than the board, so a step that takes milliseconds on the board takes minutes here.
 
 1.4 Host package
@@ -156,7 +157,7 @@ therefore time out at pool 2 and leave as skips.
 Bring-up follows the steps of the Lab Kit Specification, section 9.1, which gives the rule
 of every reading and what its failure means. ``bringup`` stops at the first step that
 fails and names the reading. The first six steps need no traffic and run as one command,
-in under 2 minutes, most of it the refresh count of step 3.
+in under a minute, most of it the refresh count of step 3.
 
 .. code-block:: text
 
@@ -164,7 +165,9 @@ in under 2 minutes, most of it the refresh count of step 3.
 
 The readings of the simulated board are listed below, with what to check first when a
 step fails. The cycle counts of step 1 and the last digits of step 3 depend on when the
-command runs.
+command runs. STATUS reads 0x00000007 once the core has been reset since power-on, by step
+10 or a capture for example, because bit 0 (core_reset_seen) stays set until a write of 1
+clears it. The step judges only pll_lock, core_ready and the reset bits, so both values pass.
 
 ====  ========  =====================================================  ======================================
 Step  Name      Reading on the simulated board                         On a failure, check first
@@ -203,7 +206,7 @@ simulated board each port can be swept alone at the step that the board was star
    python3 -m sfc_host sweep 0 lab.cfg --tap-step 46
    python3 -m sfc_host sweep 1 lab.cfg --tap-step 46
 
-Each command takes about a minute and a half, prints one line a tap and ends with the
+Each command takes 1.5 to 2 minutes, prints one line a tap and ends with the
 result, as in the lines below. The error counts of the failing taps differ from run to
 run, because the model takes a random bit at an edge that meets the setup and hold window.
 
@@ -215,19 +218,20 @@ run, because the model takes a random bit at an edge that meets the setup and ho
    tap  77 fail good=0 rx_fcs_errors=5 rx_aborts=1
    tap  89 fail good=0
    again tap  89 fail good=0
+   again tap  89 fail good=0
    port 0: window taps 2 to 76, 75 taps, 3450 ps at 46 ps a tap, given, 45.5 ps from the edges, RX_DELAY set to 39, budget window 1160 ps
 
 Taps 2 to 76 receive every frame, and the center is the reset value, 39. Taps 0 and 1
 count a few errors or nothing. Taps 77 to 88 lose frames to FCS errors and aborts, though one of them may
 count nothing at all, and from tap 89 on no frame starts, because the capture has shifted
-by a nibble. The first tap of that range is measured again to confirm its start, which
-gives the step of 45.5 ps from the edges. The result is kept as
+by a nibble. The first tap of that range is measured twice more to confirm its start,
+which gives the step of 45.5 ps from the edges. The result is kept as
 ``rx_delay port=P taps=39`` in ``sweep_P.conf`` beside ``lab.cfg``, and the next
 configuration writes it.
 
 On the board the step is not known, so the sweep runs as ``bringup lab.cfg --steps 7``,
-which sweeps both ports. On the simulated board it takes about 2.5 minutes and reads as
-below.
+which sweeps both ports. On the simulated board it takes 2.5 to 3 minutes, prints no line
+a tap and reads as below.
 
 .. code-block:: text
 
@@ -255,9 +259,13 @@ section 5.4). It is run as a command of its own, whose progress lines show.
 The command first names each delay it takes from a sweep, as ``port 0: RX_DELAY 39 from
 .../sweep_0.conf``, prints a line for each group it writes and reads back, and ends with
 ``lab.cfg: written and read back``. The 4,096 flow entries make up most of its 32,900
-accesses, so it takes 3 to 4 minutes on the simulated board, against about 20 ms of
+accesses, so it takes 2.5 to 4 minutes on the simulated board, against about 20 ms of
 bridge time on the board. A difference fails the command and names each register with the
-value written and the value read. ``configure lab.cfg --verify`` reads back alone.
+value written and the value read.
+
+``configure lab.cfg --verify`` reads back alone, in about 1.5 minutes. It names the sweep
+files as above, prints a line for the registers, the rule entries and the flow entries, and
+ends with ``lab.cfg: every value read back equal``.
 
 2.4 First traffic
 ~~~~~~~~~~~~~~~~~
@@ -272,10 +280,24 @@ through the source and checks the counters. It takes a few seconds.
 The step passes with ``40 + 40 frames, 80 issued, 72 sent, 8 skips, REORDER1.EXCEPTIONS 8,
 POOL2.TIMEOUTS 8``. The ten flows give 40 frames a port, and the eight frames of ``b0``
 time out at pool 2 and leave as skips. The reading names every outcome counter that grew. A
-counter that falls short names the unit where the frames stopped. When a counter falls
-short, the step judges only after no counter has moved for the settle time of the Lab Kit
-Specification, section 9.1, 379,520 cycles with this file, which takes about 2 minutes on
-the simulated board. A dump (section 2.5) then shows which counter fell short.
+counter that falls short names the unit where the frames stopped, and the command exits
+with status 1. When a counter falls short, the step judges only after no counter has moved
+for the settle time of the Lab Kit Specification, section 9.1, 379,520 cycles with this
+file, which takes 1.5 to 2 minutes on the simulated board. A dump (section 2.5) then shows
+which counter fell short.
+
+The wait can be seen on the simulated board with the receive delay of port 0 moved into
+the nibble-shifted taps, where no frame starts. The swept value is written back after the
+step.
+
+.. code-block:: text
+
+   python3 -m sfc_host write MAC0.RX_DELAY 100
+   python3 -m sfc_host bringup lab.cfg --steps 9
+   python3 -m sfc_host write MAC0.RX_DELAY 39
+
+The step then fails with ``bringup: step 9 (first traffic) failed: MAC0.RX_FRAMES grew by
+0, expected 40``.
 
 2.5 Counter dumps and exception logs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,12 +357,28 @@ lost.
 
    python3 -m sfc_host bringup lab.cfg --steps 10
 
-The step takes about 3 minutes, most of it the read-back of the configuration before the
+The step takes 2 to 3 minutes, most of it the read-back of the configuration before the
 arm, and passes with ``1016 words from core_reset, 80 issues, no lost events``. It judges
-the issue words and the lost events only. The word count was 1016 in the last two runs and
+the issue words and the lost events only. The word count was 1016 in the last four runs and
 1018 in an earlier one, a difference whose cause was not traced. Lost events
 call for fewer units in EVENT_ENABLE, and an issue count below the frames sent points at
 the first traffic of section 2.4.
+
+2.7 Whole bring-up
+~~~~~~~~~~~~~~~~~~
+
+Once each step has been seen on its own, the ten steps run as one command, which stops at
+the first step that fails.
+
+.. code-block:: text
+
+   python3 -m sfc_host bringup lab.cfg
+
+It takes about 10 minutes on the simulated board, most of it steps 7, 8 and 10. Step 7
+sweeps both ports without a given step and reads as in section 2.2. Step 8 writes the whole
+configuration, with the delays that step 7 has just set, and reads it back, and it passes
+with ``every value read back equal``. The other steps read as in sections 2.1, 2.4 and
+2.6.
 
 -----------------------------
 3 Capture and comparison
@@ -366,7 +404,7 @@ missing from the capture files. The link partner must stay silent until the sour
 
 The capture of this guide sends the two committed captures of mixed frame sizes through
 the source. The arm reads the whole configuration back first, and the read waits for the
-capture to stop growing, so each command takes about 2 minutes on the simulated board.
+capture to stop growing, so each command takes 1 to 2 minutes on the simulated board.
 
 .. code-block:: text
 
@@ -404,14 +442,14 @@ actually reached the ports.
 ``trace replay`` makes the simulation side on the simulated board. It writes the whole
 configuration, runs the procedure of section 3.1 and queues each file on the control port
 in place of the source. It writes everything it relies on, so it can run on the board of
-the bring-up, and it takes 6 to 9 minutes, the longer on a loaded machine.
+the bring-up, and it takes 5 to 9 minutes, the longer on a loaded machine.
 
 .. code-block:: text
 
    python3 -m sfc_host trace replay lab.cfg ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --out sim.trace
 
-It prints a line for each group of the configuration that it writes and one before the
-arm and the read, and ends with ``sim.trace: 1575 words, status 0x06270019``. The header of a simulation trace
+It prints a line for each group of the configuration that it writes, three lines of the
+read-back and one before the arm and the read, and ends with ``sim.trace: 1575 words, status 0x06270019``. The header of a simulation trace
 also names each capture file with its SHA-256, timestamp unit and FCS form, as ``# pcap 0
 board_mixed_p0.pcap afc4d30a... ns fcs``. A file whose link-type word lacks the FCS bits
 needs the statement ``--pcap-fcs yes`` or ``--pcap-fcs no`` (Lab Kit Specification,
@@ -470,7 +508,7 @@ rule, a drop in pool 1 for flow ``b3`` (profile 4, destination nibble 5).
    python3 -m sfc_host trace replay changed.cfg ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --out changed.trace
    python3 -m sfc_host trace compare lab.trace changed.trace --pcap-device one --pcap-from-start yes
 
-The replay takes 6 to 9 minutes. The comparison exits with status 1 and lists two
+The replay takes 5 to 9 minutes. The comparison exits with status 1 and lists two
 mismatches for each of the 15 packets of ``b3``, which pool 1 drops at the third pass, as
 in the lines below. The ``# config`` line of ``changed.trace`` names ``changed.cfg`` with
 another SHA-256, which accounts for them.
@@ -557,7 +595,7 @@ fewer than 3 trace words a microsecond, while the two captures give about 5, so 
 last expected frame has left the capture memory and the bridge's trace FIFO still hold
 about 660 words. A run that writes a trace log therefore waits after its end-of-run reads
 until the stream has delivered every word that TRACE_STATUS counts, which ends this run at
-890 us, and it fails when the stream stops short. ``time_limit`` must leave about 0.4 us
+909 us, and it fails when the stream stops short. ``time_limit`` must leave about 0.4 us
 for each word still held when the drain ends.
 
 The testbench of release 3.0 ended the run without this wait, and its log held 1,156 words,
@@ -568,8 +606,22 @@ window.
 ``lab_replay.core`` holds one hash of the ports of ``sfc_core`` a cycle. To see the ports
 themselves, the case is run again with ``+core_trace_hex`` added, which writes each
 sampled vector, and two such files are compared with ``tests/top/trace_diff.py``
-(Verification, section 1.5). The line number of the cycle trace runs ahead of the trace
-word stamps, by 141 cycles in this run.
+(Verification, section 1.5). For the mismatch of section 4.1 the second file comes from a
+copy of the case, ``changed_replay.txt``, with the name ``changed_replay`` and the drop rule
+of ``changed.cfg`` added as its last line.
+
+.. code-block:: text
+
+   ../tb/model/sfc_tb --case lab_replay.txt --trace-log lab_replay.log --egress-prefix lab_replay. +core_trace=lab_replay_hex.core +core_trace_hex
+   ../tb/model/sfc_tb --case changed_replay.txt --trace-log changed_replay.log --egress-prefix changed_replay. +core_trace=changed_replay_hex.core +core_trace_hex
+   python3 ../../tests/top/trace_diff.py lab_replay_hex.core changed_replay_hex.core
+
+The changed case passes with 90 of 90 frames and 30 dropped as predicted. The script names
+the first five differing cycles, which here are the register-bus writes of the extra rule
+from cycle 8720 on, before any traffic. A third argument raises the number of cycles
+shown. The line number of the cycle trace runs
+ahead of the trace word stamps, by 134 cycles at the issue of ``b3`` sequence 3 in this
+run.
 
 -----------------------------
 5 Soak and injection runs
@@ -579,44 +631,75 @@ The checkers of the Specification, section 12, count and record every fault at l
 for as long as the traffic runs. A soak run reads them at a fixed interval of device time
 and audits the device once the traffic has stopped, and an injection campaign plants one
 error at a time to show that each checker answers as predicted. Both commands are those of
-the Lab Kit Specification, section 12.
-
-Neither has been followed on the simulated board yet, because the RTL of the checkers and
-of the injection was written apart from the kit and the board of this guide does not hold
-their registers. This section therefore gives no readings, only the form of each output.
+the Lab Kit Specification, section 12, and the simulated board holds the checker and
+injection registers that they use.
 
 5.1 Soak run
 ~~~~~~~~~~~~
 
 A soak writes and reads back the configuration, so it follows a bring-up as far as step 8
-(section 2.3). The run below uses ``soak.cfg``, whose flows belong to the two captures
-``soak0.pcap`` and ``soak1.pcap``, and replays them in a loop for 400,000 cycles (8 ms)
-with a link loss of 1 ms on port 1.
+(section 2.3). The run below uses ``soak.cfg``, written to ``build/lab`` as below. It holds
+the flows and rules of ``lab.cfg`` without its sweep and trace lines, because a file that
+sets trigger 1 makes the capture fire on that trigger as well as on the first checker
+event.
 
 .. code-block:: text
 
-   python3 -m sfc_host soak soak.cfg --pcap soak0.pcap soak1.pcap --length 400000 --flap 1 100000 --out soak_a
+   phy port=0 address=1 id=0x0141:0x0DD1 settle_us=100
+   phy port=1 address=3 id=0x0141:0x0DD1 settle_us=100
+
+   include ../../tests/cases/top_flows.inc
+   rule pool=2 profile=1 dport=11 hang=1
+   timeout_limit pool=* value=200
+
+The run replays the two committed captures in a loop for 400,000 cycles (8 ms), and the
+link of port 1 is lost for 1 ms from cycle 100,000 of the run.
+
+.. code-block:: text
+
+   python3 -m sfc_host soak soak.cfg --pcap ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --length 400000 --flap 1 100000 --out soak_a
 
 On the board the traffic comes from the ``source`` line of the file, ``--flap`` is not
 available and the defaults are a minute of traffic with a reading every second. Without
-``--pcap`` the source sends test frames of ``--bytes`` at line rate on both ports. The
-simulated board needs about 2 to 3 minutes of wall time for every 400,000 cycles with
-traffic.
+``--pcap`` the source sends test frames of ``--bytes`` at line rate on both ports. On the
+simulated board the command takes about 4.5 minutes, about 2.5 of them for the
+configuration and about 2 for the 400,000 cycles of traffic.
 
 The command checks that the device is at rest, clears the checkers, arms the capture on
-the first checker event and starts the traffic. Every ``--interval`` cycles it prints one
-line, as below, with the device time in seconds, the rates of the conservation counts in
-frames a second, the frames lost to RX FIFO flushes since the start, the handles and tags
-held, and the sum of the violation counts, marked ``!`` while CHECK_STATUS is not 0.
+the first checker event and starts the traffic. Every ``--interval`` cycles, 100,000 by
+default on the simulated board, it prints one line with the device time in seconds, the
+rates of the conservation counts in frames a second, the frames lost to RX FIFO flushes
+since the start, the handles and tags held, and the sum of the violation counts, marked
+``!`` while CHECK_STATUS is not 0. Once the length has passed the host waits for the
+traffic to stop (Specification, section 12.8) and prints the terms A1 to A9, each with
+both sides and ``ok`` or ``FAIL``. The run above printed the lines below among others, and
+exited with status 0.
 
 .. code-block:: text
 
-      0.002001 s taken0=R taken1=R issued=R released=R skips=R sent0=R sent1=R dropped=R lost=N checked0=R checked1=R unordered=R tags=N handles=N,N violations=N
+      0.002024 s taken0=114800 taken1=114800 issued=229599 released=229599 skips=28700 sent0=86100 sent1=114800 dropped=0 lost=0 checked0=86100 checked1=114800 unordered=0 tags=0 handles=1,1 violations=0
+   link of port 1 down
+   link of port 1 up
+      0.004025 s taken0=119921 taken1=59960 issued=179881 released=179881 skips=59960 sent0=59960 sent1=59960 dropped=0 lost=0 checked0=59960 checked1=59960 unordered=0 tags=0 handles=1,1 violations=0
+   step 6 traffic stopped
+   part 1 from 0.000000 s: passed
+     A1       FRAMES_TAKEN0 + FRAMES_TAKEN1 = DESCRIPTORS_ISSUED + drops             1800             1800  ok
+     A6 d=0   HANDLES_HELD.DEVICE0 = 1 + ECC_UNFREED0                                   1                1  ok
+     A7       TAG_FREE = 512                                                          512              512  ok
+     A8       violation counts = 0                                                      0                0  ok
+   soak: exit status 0 after 272 s, files in soak_a
 
-An interval in which a port lost its link, its receive clock or frames to a flush carries a
-mark such as ``port1:link_down,FLUSH_LOSSES1`` at the end of its line. Once the length has
-passed the host waits for the traffic to stop (Specification, section 12.8) and prints the
-terms A1 to A9, each with both sides and ``ok`` or ``FAIL``.
+Port 0 took 960 frames, 16 passes of its capture, and port 1 took 840, because no frame
+reached it while the link was down. Of the 300 skips, 210 are frames of ``b0``, which time
+out at pool 2 as in section 2.4, and 90 are frames for port 1 that reorder point 0 dropped
+while the port was down (REORDER0.PORT_DOWN_DROPS). Term A6 counts the one handle that
+each device holds at rest.
+
+The link loss shows as the two ``link of port 1`` lines and as the halved rates of the
+second interval, and that interval line carries no mark. The host marks an interval only
+when a port reads down at the interval read, or when FLUSH_LOSSESp or RX_CLOCK_LOSSES of
+its MAC moved. Here the link was up again at the read and no frame was lost to a flush.
+Such a mark reads ``port1:link_down,FLUSH_LOSSES1`` at the end of the line.
 
 The exit statuses are the following.
 
@@ -626,51 +709,96 @@ Status  Meaning
 0       every part audited and passed, no checker event
 1       a violation, a store error, a failed term or traffic that did not stop in 5,000,000
         cycles
-2       the run could not start or go on, such as a device not at rest or a lost session
+2       the run could not start or go on, such as a device not at rest, a missing file or a
+        lost session
 3       a core reset that the host did not request left a part unaudited
 ======  =====================================================================================
 
 A run that should cross a core reset is given ``--core-reset C``. The host then stops the
 traffic at C, audits the first part, resets the core and audits the rest separately. The
-folder of ``--out`` holds ``intervals.txt``, ``records.txt``, ``trace.txt`` and
-``audit.txt``. A failed term with no violation points at a count rather than a packet, and
-the values line of ``audit.txt`` gives every term's reading.
+folder of ``--out`` holds ``intervals.txt`` and ``audit.txt``, and ``records.txt`` and
+``trace.txt`` once a checker event has been seen. A failed term with no violation points
+at a count rather than a packet, and the values line of ``audit.txt`` gives every term's
+reading.
 
 5.2 Reading a violation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+A violation is planted on the simulated board with an injection that the soak does not
+expect. The packet-buffer injection is armed on device 0 with bit 0 of the mask, so the
+next frame written to device 0 leaves with that bit flipped and its FCS inverted
+(Specification, section 12.7), and the soak above is run again without the link loss.
+
+.. code-block:: text
+
+   python3 -m sfc_host write PBUF.INJECT_MASK_LO 1
+   python3 -m sfc_host write PBUF.INJECT_MASK_HI 0
+   python3 -m sfc_host write PBUF.INJECT 2 --action
+   python3 -m sfc_host soak soak.cfg --pcap ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --length 400000 --out soak_b
+
+Every interval line then ends in ``violations=1!``, the term A8 fails on CHECK_STATUS and
+on the violation counts, and the command exits with status 1 after about 4.5 minutes. The
+simulated board prints ``ERROR ... phy1 bad FCS on a 256-byte frame`` in its own terminal
+when the planted frame leaves, and counts it among the model errors of its stop line. Each
+P1 run of section 5.4 adds one such line.
+
 The first violation of each checker is kept in its record, and ``records.txt`` is written
-as soon as an interval read sees it, so it survives a session lost afterwards. Its lines
-have the form below. The time is the device cycle of the observed event and its distance
+as soon as an interval read sees it, so it survives a session lost afterwards. It holds
+CHECK_STATUS, the violation counts, the store errors of both MACs, a line for each record
+and INJECT, as below. The time is the device cycle of the observed event and its distance
 from the start of the run.
 
 .. code-block:: text
 
-   CHECK_STATUS 0x00000002
-   order: code=0x82 chk.order port=P tag=0xTTT flow=0xFFF seq=S expected=E time=C cycles, D cycles (T s) into the run
-   INJECT 0x00000000 device=0 target=0 armed=0 done=0 handle=0x000
+   CHECK_STATUS 0x00000001
+   PAYLOAD_VIOLATIONS0 0
+   PAYLOAD_VIOLATIONS1 1
+   ORDER_VIOLATIONS 0
+   TAG_VIOLATIONS 0
+   HANDLE_VIOLATIONS 0
+   MAC0.PAYLOAD_STORE_ERRORS 0
+   MAC1.PAYLOAD_STORE_ERRORS 0
+   payload: code=0x81 chk.payload1 port=1 handle=0x3c0 mark=1 time=2177153 cycles, 913 cycles (0.000018 s) into the run
+   INJECT 0x03C00200 device=0 target=0 armed=0 done=1 handle=0x3c0
 
-The checker names the question that follows. An order record gives the flow and the
+The checker names the question that follows. An order record has the form ``order:
+code=0x82 chk.order port=P tag=0xTTT flow=0xFFF seq=S expected=E``, with the flow and the
 sequence number released against the one expected, so the packets of that flow are read.
 A tag or handle record gives the tag or buffer handle taken or returned twice, so the
 events of that tag or handle are read. A payload record gives the handle of a frame whose
 FCS differed at the TX MAC. With ``mark=1`` the handle is that of an armed injection and
-the record is planted, not a fault.
+the record is planted, not a fault, as here.
 
-``trace.txt`` holds the capture around the first checker event, decoded as in section 2.6,
-with 3,072 words before it and 1,023 after it unless the file sets the depths. The checker
-word has unit 0 and carries ``fire``. The key of the record is then followed back through
-the window, for an order record as below, and for a payload record by its handle among
-the ``egQ.sent`` words.
+``trace.txt`` holds the capture around the first checker event, decoded as in section
+3.2, with up to 3,072 words before it and 1,023 after it unless the file sets the depths.
+Here the event came 913 cycles into the run, so the window holds 62 words before it. The
+checker word has unit 0 and carries ``fire``. The key of the record is then followed back
+through the window, for a payload record by its handle among the ``egQ.sent`` words.
 
 .. code-block:: text
 
-   grep " fire " soak_a/trace.txt
-   grep "flow=0xfff .*seq=S " soak_a/trace.txt
+   grep " fire " soak_b/trace.txt
+   grep "handle=0x3c0 " soak_b/trace.txt
 
-The events of the key show at which reorder point or pass it left its flow's order. A
-window whose first word is later than the key's issue lacks its early events, and the
-earlier packets of the flow are then the ones to follow.
+Both give the lines below. The frame of handle 0x3c0 is the first that port 0 took in the
+run (flow ``a0``), and it left on port 1 122 cycles before the check fired at the end of
+the frame.
+
+.. code-block:: text
+
+   0041 002176969 u8 0x55 eg1.sent handle=0x3c0 w=5580000001e02137c9
+   0062 002177091 u0 0x81 chk.payload1 handle=0x3c0 t2 fire w=8100000001e0213843
+
+For an order record the flow and sequence number are followed in the same way, with
+``grep "flow=0xfff .*seq=S "``. The events of the key show at which reorder point or pass
+it left its flow's order. A window whose first word is later than the key's issue lacks
+its early events, and the earlier packets of the flow are then the ones to follow.
+
+The trace stamps count from the end of the last core reset, while the record time counts
+from power-on, so the two differ by a fixed offset. It was 62 cycles on a board with no core
+reset since it started (2,177,153 against 2,177,091 here). The ``# config`` line of the
+window gives the SHA-256 over the file and the files it includes, which differs from the
+SHA-256 of the file alone that ``trace arm`` and ``trace replay`` give (section 3.2).
 
 5.3 Replay of a violation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,26 +808,59 @@ The traffic up to the first record is replayed in the top-level testbench as in 
 the capture device, which taps both ports during the soak. On the simulated board the
 looped files are unrolled into one file a port that covers the run up to the record's
 time, because a case takes one replay line a port. The kit has no command for this, and a
-few lines with the library do it.
+few lines with the library do it in the terminal of the host commands.
 
 .. code-block:: text
 
    python3 - <<'END'
    from sfc_host import pcap
    for port in (0, 1):
-       frames = pcap.read(f"soak{port}.pcap")
+       frames = pcap.read(f"../../tests/cases/board_mixed_p{port}.pcap").frames
        span = frames[-1][0] + 1000
-       loops = 1 + 4_000_000 // span
+       loops = 1 + 1_000_000 // span
        pcap.write(f"unrolled{port}.pcap", [(loop * span + time, frame) for loop in range(loops) for time, frame in frames])
    END
 
-Here 4,000,000 ns covers a record 2 ms into the run. The unrolled files keep the frames
+Here 1,000,000 ns covers a record 18 us into the run with room to spare, and each file
+holds four passes of its capture, 1,141 us on port 0. The unrolled files keep the frames
 and their order but not the gaps that the host left between two passes of the loop. The
-case sets ``traffic_time`` to the same span and ``trace_offload on``, and its trace log is
-then read for the same key as the lab window. The testbench's reference model predicts every egress
-frame and its own checks name the first frame at which the design leaves the model. A
-replay that passes while the soak failed points at the board or at traffic that the
-captures do not hold, such as a flushed frame.
+case is that of section 4.2 with the unrolled files, a traffic window that covers the
+longer file and a time limit that leaves room for the trace drain. It is written to
+``soak_replay.txt``.
+
+.. code-block:: text
+
+   name            soak_replay
+   seed            1
+   traffic_time    1150us
+   drain_time      200us
+   time_limit      4ms
+   include         ../../tests/cases/top_flows.inc
+   rule pool=2 profile=1 dport=11 hang=1
+   timeout_limit pool=* value=200
+   replay port=0 file=unrolled0.pcap start=4us
+   replay port=1 file=unrolled1.pcap start=4us
+   trace_offload on
+
+.. code-block:: text
+
+   ../tb/model/sfc_tb --case soak_replay.txt --trace-log soak_replay.log --egress-prefix soak_replay.
+
+The run takes about 20 s and passes with the lines below among its summary.
+
+.. code-block:: text
+
+   checker         status 0x000, violations payload 0/0 order 0 tag 0 handle 0
+   frames out      420 of 420 expected (excused 0, missing 0, dropped as predicted 60)
+   PASS soak_replay (0 errors)
+
+Its trace log is then read for the same key as the lab window. Handles are not a key
+across the two, because the testbench starts from reset and the board from its own
+history, so a payload record is followed by the frame that carried the handle. The
+testbench's reference model predicts every egress frame and its own checks name the first
+frame at which the design leaves the model. A replay that passes while the soak failed
+points at the board or at traffic that the captures do not hold, such as a flushed frame.
+Here it points at the planted injection, which the case does not hold.
 
 5.4 Injection campaign
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -708,18 +869,35 @@ The campaign plants errors in the flow table, the expected tables and descriptor
 the reorder points and the packet buffer, one at a time, and checks each against its
 predicted counters, outcome and checker response (Lab Kit Specification, section 12.2).
 It writes its own flow entries and rules for the test frames of each port, which on the
-simulated board are those of its ``frames`` command. The file gives only the ``phy``,
-``mac`` and ``source`` lines, and on the board the first flow of each port in the file
+simulated board are those of its ``frames`` command. It uses only the ``phy``, ``mac`` and
+``source`` lines of the file, and on the board the first flow of each port in the file
 names the key of the source's test frames.
 
 .. code-block:: text
 
    python3 -m sfc_host inject lab.cfg --cases F1,E1,D1,P1 --out inject_a
 
-Each run prints ``case NAME: match`` or its deviations, one a counter with the change seen
-and the change predicted, and ``inject_a/inject.txt`` adds every reading before and after.
-A case that predicts a checker event keeps its records and window in a folder of its own,
-as a soak does. The campaign resets the core after F2, E2, E3, D4 and P6, which leave a
-flow unordered, poisoned or exempt, or a buffer allocated, until a core reset. Exit status
-0 is a match of every case, 1 any deviation and 2 a case that did not run, such as an
-injection that stayed armed.
+A case runs once for each device d or reorder point r that it names, and each run prints
+its name and ``match`` or its deviations, one a counter with the change seen and the change
+predicted. The command above ran 12 runs in about 3 minutes and exited with status 0, as
+below.
+
+.. code-block:: text
+
+   case F1 d=0: match
+   case F1 d=1: match
+   case E1 r=0 d=0: match
+   case E1 r=3 d=0: match
+   case D1 r=0 d=0: match
+   case D1 r=3 d=0: match
+   case P1 d=0: match
+   case P1 d=1: match
+   inject: exit status 0 after 175 s, inject_a/inject.txt
+
+``inject_a/inject.txt`` adds every reading before and after. A case that predicts a checker
+event keeps its records and window in a folder of its own, as a soak does, and the P1 runs
+left ``inject_a/P1_d0`` and ``inject_a/P1_d1``, each with a payload record with
+``mark=1``. The campaign resets the core after F2, E2, E3, D4 and P6, which leave a flow
+unordered, poisoned or exempt, or a buffer allocated, until a core reset. Exit status 0 is
+a match of every case, 1 any deviation and 2 a case that did not run, such as an injection
+that stayed armed.
