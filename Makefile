@@ -22,7 +22,7 @@ SIM_ECP5    := $(sort $(wildcard sim/ecp5/*.v))
 LPF         := constr/sfc_top.lpf
 TOP         := sfc_top
 
-.PHONY: all ci ci-steps test pins settings regmap lint models unit tb-model tb-ecp5 top host-test host-test-full synth pack pack-log floors pnr full mutants model host-sweep clean tools-check
+.PHONY: all ci ci-steps test pins settings regmap lint models unit tb-model tb-ecp5 top host-test host-test-full synth pack pack-log floors pnr full mutants model host-sweep host-soak clean tools-check
 
 all: test
 
@@ -182,6 +182,16 @@ host-sweep:
 	$(MAKE) -C tests/top board JOBS=$(CI_JOBS)
 	mkdir -p $(BUILD)
 	python3 tests/host/test_board_sweep.py matrix --jobs $(SWEEP_JOBS)
+
+# Release soak of 1,000,000 clk_core cycles and the whole injection campaign,
+# each on a board of its own, one after the other. HOST_SOAK_PORT fixes the
+# data port of the boards, which otherwise take a free pair.
+HOST_SOAK_PORT ?=
+
+host-soak:
+	$(MAKE) -C tests/top board JOBS=$(CI_JOBS)
+	mkdir -p $(BUILD)
+	python3 tests/host/host_soak.py --out $(BUILD)/host-soak $(if $(HOST_SOAK_PORT),--port $(HOST_SOAK_PORT))
 
 clean:
 	rm -rf $(BUILD)/*

@@ -137,11 +137,8 @@ class Run:
 def runs_of(case):
     if case[0] in "FP":
         return [Run(case, d) for d in (0, 1)]
-    if case == "E2":
-        return [Run(case, 0, point) for point in range(3)]
-    if case == "E3":
-        return [Run(case, 0, 3)]
-    return [Run(case, 0, point) for point in PASSES]
+    points = {"E2": range(3), "E3": (3,)}.get(case, PASSES)
+    return [Run(case, d, point) for d in (0, 1) for point in points]
 
 
 def predict(run):
@@ -428,12 +425,19 @@ class Campaign:
         q, d = run.q, run.d
         self.traffic.pcap(q, pause_capture(self.out, q))
         written = self.read(f"PBUF.WRITES{d}")
+        queued = self.read(f"EGRESS.QUEUED{q}")
         self.traffic.frames(d, run.frames - 1, LARGEST)
         self.session.wait_until(address_of(f"PBUF.WRITES{d}"), lambda value: value >= written + run.frames - 1,
                                 soak.SETTLE_LIMIT)
         self.arm_injection(run)
         self.traffic.frames(d, 1, LARGEST)
-        self.session.wait_until(address_of(f"EGRESS.QUEUE_DEPTH{q}"), lambda value: value > 0, soak.SETTLE_LIMIT)
+
+        # QUEUE_DEPTHq is above 0 from the fourth frame on, so the wait is for
+        # the hit frame itself, or the reset would cut it while it arrives
+        self.session.wait_until(address_of(f"EGRESS.QUEUED{q}"), lambda value: value >= queued + run.frames,
+                                soak.SETTLE_LIMIT)
+        if not self.read(f"EGRESS.QUEUE_DEPTH{q}"):
+            raise CaseNotRun(f"{run.name}: the hit frame left the egress queue of port {q} before the reset")
         self.write("GLOBAL.RESET_REQ", RESET_SYS)
         self.session.wait_until(address_of("PBUF.PB_STATUS"), lambda value: value & IN_SERVICE[run.d],
                                 SYS_READY_DEADLINE)

@@ -428,6 +428,7 @@ class Soak:
         self.violation_seen = False
         self.store_error_seen = False
         self.trace_saved = False
+        self.flapped = set()
         self.collector = None
         self.origin = None
         self.previous = None
@@ -512,16 +513,18 @@ class Soak:
             part = Part(len(self.parts) + 1, reading.cycle, store)
             self.parts.append(part)
 
+        # a flap of the host's own falls between two reads, so LINK_STATUS alone misses it
         if previous is not None:
             for port in (0, 1):
                 moved = [name for name in (f"GLOBAL.FLUSH_LOSSES{port}", CLOCK_LOSSES[port])
                          if reading[name] != previous[name]]
-                down = not reading[LINKS[port]] & PORT_UP
+                down = not reading[LINKS[port]] & PORT_UP or port in self.flapped
                 if moved or down:
                     text = f"port{port}:" + ",".join(["link_down"] * down + [short(name) for name in moved])
                     entry.marks.append(text)
                     self.flushes.append(f"{entry.seconds:.6f} s {text}")
 
+        self.flapped.clear()
         if reading["GLOBAL.CHECK_STATUS"] & CHECK_BITS:
             self.violation_seen = True
         if any(reading[name] != self.start_values[name] for name in STORE_ERRORS):
@@ -634,6 +637,8 @@ class Soak:
                 part = self.interval(part)
             elif kind in ("down", "up"):
                 self.traffic.link(options.flap[0], kind == "up")
+                if kind == "down":
+                    self.flapped.add(options.flap[0])
                 self.log(f"link of port {options.flap[0]} {kind}")
             elif kind == "reset":
                 part = self.core_reset(part)

@@ -542,12 +542,12 @@ def free_port_pair():
 class Board:
     """build/tb/board/sfc_board on a free port, with its control socket."""
 
-    def __init__(self, name, options=(), timeout=120.0, wall_limit=900):
+    def __init__(self, name, options=(), timeout=120.0, wall_limit=900, port=None, folder=None):
         if not BOARD.exists():
             raise AssertionError(f"{BOARD} is missing: make -C tests/top board")
         self.timeout = timeout
-        self.folder = scratch_folder(name)
-        self.port = free_port_pair()
+        self.folder = folder or scratch_folder(name)
+        self.port = port or free_port_pair()
         self.log_path = self.folder / "board.log"
         self.log = open(self.log_path, "w")
         command = [str(BOARD), "--port", str(self.port), "--egress", str(self.folder),

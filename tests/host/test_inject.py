@@ -47,7 +47,7 @@ class Expectations(unittest.TestCase):
         run = Campaign("match", MODELLED)
         self.assertEqual(run.status, 0, "\n".join(run.lines))
         report = run.report()
-        self.assertEqual(report.count(": match"), 2 + 2 + 4 + 3 + 1 + 4 * 5 + 2 * 5)
+        self.assertEqual(report.count(": match"), 2 + 2 + 2 * (4 + 3 + 1 + 4 * 5) + 2 * 5)
         self.assertNotIn("deviation", report)
         self.assertIn("moved ", report)
 
@@ -74,7 +74,7 @@ class Expectations(unittest.TestCase):
         run = Campaign("missing", ("D3",), lambda device: device.uncounted.add("REORDER2.ECC_DROPS"))
         self.assertEqual(run.status, 1)
         self.assertIn("REORDER2.ECC_DROPS moved +0, predicted +1", run.report())
-        self.assertEqual(run.report().count(": match"), 3)
+        self.assertEqual(run.report().count(": match"), 6)
 
     def test_wrong_checker_response_is_a_deviation(self):
         def prepare(device):

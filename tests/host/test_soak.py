@@ -209,6 +209,14 @@ class Flush(unittest.TestCase):
         self.assertRegex(run.text("audit.txt"), r"flush or link event at 0\.00\d+ s port1:.*FLUSH_LOSSES1")
         self.assertIn("FLUSH_LOSSES1=1", run.text("audit.txt"))
 
+    def test_flap_between_two_reads_is_listed(self):
+        # down at 120,000 and up at 170,000 cycles, with no frame in the RX FIFO
+        def quiet_flap(device):
+            device.set_link = lambda port, up: device.link_up.__setitem__(port, up)
+        run = Run("flap_between", quiet_flap, flap=(1, 120_000))
+        self.assertEqual(run.status, 0, run.output())
+        self.assertRegex(run.text("audit.txt"), r"flush or link event at 0\.00\d+ s port1:link_down\n")
+
 
 class Command(unittest.TestCase):
 
