@@ -1637,9 +1637,9 @@ path of checker events. A covering test marked planned has not been built or run
 |        |           | arrival order until a core reset. The  | until a core reset. Unordered      | 3; ci_ecc_flow_entry counts 23 unordered   |
 |        |           | descriptor shows nothing, so an egress | releases and releases of exempt    | releases; the sfc_check unit bench's       |
 |        |           | order check flags every overtake and   | flows are counted apart            | poison cases from 2 cycles before to 2     |
-|        |           | ci_ecc_poison fails. Setting the entry | (UNORDERED_RELEASES,               | after a release. Planned: the inject       |
-|        |           | from an unordered release flags the    | EXEMPT_RELEASES) and leave the     | campaign's reorder-point 3 case on the     |
-|        |           | ordered packets of a zeroed flow still | expected entry as it is            | simulated board in the release runs.       |
+|        |           | ci_ecc_poison fails. Setting the entry | (UNORDERED_RELEASES,               | after a release. The inject campaign's E3  |
+|        |           | from an unordered release flags the    | EXEMPT_RELEASES) and leave the     | on both devices on the simulated board     |
+|        |           | ordered packets of a zeroed flow still | expected entry as it is            | (make host-soak, runs/host_soak.rst).      |
 |        |           | in flight.                             | (Specification, sections 12.1 and  |                                            |
 |        |           |                                        | 12.3).                             |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
@@ -1656,9 +1656,9 @@ path of checker events. A covering test marked planned has not been built or run
 | DR-150 | medium    | Plan, C-3: the 32-bit counters         | 23 conservation counts of 48 bits  | sfc_check unit bench: all 23 counts near   |
 |        |           | saturate after 24 minutes at 64-byte   | in sfc_check, the high half        | 2^32 and 2^48 with COUNT_HIGH latched      |
 |        |           | line rate (issue and reorder-point     | latched in COUNT_HIGH on a read of | across a step; the soak's COUNT_HIGH test  |
-|        |           | counts) and 48 minutes (port counts),  | the low half, and COUNTS_RESET for | of test_soak. Planned: a soak of at least  |
-|        |           | so a soak audit then fails or hides    | a core reset since the last clear  | one million clk_core cycles in the release |
-|        |           | losses.                                | (Specification, sections 9.9 and   | runs.                                      |
+|        |           | counts) and 48 minutes (port counts),  | the low half, and COUNTS_RESET for | of test_soak. A soak of 1,000,400 clk_core |
+|        |           | so a soak audit then fails or hides    | a core reset since the last clear  | cycles on the simulated board, audited     |
+|        |           | losses.                                | (Specification, sections 9.9 and   | (make host-soak, runs/host_soak.rst).      |
 |        |           |                                        | 12.5): 3.0 years at both ports'    |                                            |
 |        |           |                                        | 64-byte rate.                      |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
@@ -1678,9 +1678,9 @@ path of checker events. A covering test marked planned has not been built or run
 |        |           | frames that are never sent, and, armed | word), latches the handle,         | with its FCS inverted, counted by the MAC  |
 |        |           | across a clk_sys reset, hits the       | predicts a mismatch only when the  | and by sfc_check; test_inject on the       |
 |        |           | read-window sweep pattern so that      | frame is sent, and is disarmed by  | scripted device and the inject runs of     |
-|        |           | every tap fails.                       | a clk_sys or core reset and while  | test_board_soak. Planned: the whole        |
-|        |           |                                        | the device is out of service       | campaign on the simulated board in the     |
-|        |           |                                        | (Specification, section 12.7).     | release runs.                              |
+|        |           | every tap fails.                       | a clk_sys or core reset and while  | test_board_soak. The whole campaign, 76    |
+|        |           |                                        | the device is out of service       | runs, on the simulated board (make         |
+|        |           |                                        | (Specification, section 12.7).     | host-soak, runs/host_soak.rst).            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
 | DR-153 | high      | Each handle-map array was specified as | Each decision takes its word from  | sfc_check unit bench: frees of h and h^1   |
 |        |           | 1,024 words of four handles, written   | the pipeline wherever an earlier   | in consecutive cycles, one word of four at |

@@ -1270,17 +1270,19 @@ soak audit             on a scripted checker block: balanced counts pass, each  
                        session is lost later, a core reset not requested leaves
                        its part incomplete (exit 3), one requested by
                        ``--core-reset`` gives two audited parts, a link flap is
-                       listed and the run audited whole
-injection campaign     on a scripted device: the 42 runs of the cases other than   an extra, a missing counter move
+                       listed, also one that ends between two reads, and the run
+                       audited whole
+injection campaign     on a scripted device: the 70 runs of the cases other than   an extra, a missing counter move
                        P4 to P6 match their predictions, an extra or missing       or a cleared record mark passing
                        counter move and a wrong record are deviations (exit 1),
                        an injection never taken has not run (exit 2)
 soak on the board      ``test_board_soak``: a soak of looped captures with drops   an injection that the soak was
                        on both ports, a flow back out of its own port and a link   not told of, which must exit 1
                        flap (exit 0), one run each of F1, E1, D1 and P1, and a
-                       soak with an unexpected injection. It needs the checker
-                       registers in the simulated board and is not in the CI list
-                       until they are there
+                       soak with an unexpected injection
+release soak           ``make host-soak``, outside CI: the soak of section 12.3    a wrong prediction of one case
+                       of 1,000,000 clk_core cycles and the whole campaign, 76
+                       runs, each on a simulated board of its own
 =====================  ==========================================================  ================================
 
 --------------------------
@@ -1293,9 +1295,10 @@ frame at line rate. The host reads them at a fixed interval of device time, prin
 and audits the device once the traffic has stopped. An injection campaign plants one
 error at a time in each checked store and predicts, for each, the counters, the outcome of
 the frame and the response of the checkers. The host package holds both commands
-(``soak`` and ``inject``) and decodes the checker events of section 7.2. They have run
-against scripted stand-ins of the checker block only, because the simulated board does
-not yet hold the checker registers.
+(``soak`` and ``inject``) and decodes the checker events of section 7.2. Both run in CI
+against scripted stand-ins of the checker block and, in short runs, on the simulated
+board, which holds the whole checker block. The release run of section 12.3 takes a soak
+of one million clk_core cycles and the whole campaign on the simulated board.
 
 12.1 Soak
 ~~~~~~~~~
@@ -1396,7 +1399,10 @@ the clears, and restarts the source for the rest of the length, so that both par
 audited. A flush of an RX FIFO, by a link loss, a stopped receive clock or an RX reset,
 does not split the run, because every count starts where the ingress takes a frame. The
 host lists each interval in which FLUSH_LOSSESp or RX_CLOCK_LOSSES of the MAC moved or the
-link of a port went down, and the run is audited whole.
+link of a port went down, and the run is audited whole. A link that the host took down
+with ``--flap`` is listed for the interval in which it went down, also when it is up again
+at the next read, while a link loss of the partner's making is seen only if it lasts
+over a read.
 
 The exit status is given below. A status of 1 wins over 3.
 
@@ -1462,7 +1468,9 @@ TAG_RELEASES counts the tag that the egress returns for every issued packet, ski
 included, and WRITES of device d counts every frame that the ingress writes, so both
 belong to a frame that is dropped as well (the no-flow frame of F2 moves WRITES). The table below names what a case
 adds to or takes from them. A reorder point r that the case names is each of 0 to 3 in
-turn, and a device d each of 0 and 1, so a row stands for four or two runs.
+turn (0 to 2 in E2), and a device d each of 0 and 1. A row of the E and D cases stands
+for a run at every reorder point with each device, eight runs (six for E2 and two for
+E3), and every other row for two, 76 runs in all.
 
 The ECC cases plant errors through FT_ECC_INJECT and ECC_INJECT (Interface
 Specification, sections 4.5 and 4.7), which flip data bits [7:0] after the check bits
@@ -1575,9 +1583,12 @@ every later frame of F_d would count in UNORDERED of that point.
 |      | sends a PAUSE of       | READ_ERROR_FRAMESq and             |                    |                        |
 |      | 0xFFFF quanta, four    | TX_ERROR_DROPS of MAC q.           |                    |                        |
 |      | frames of 1,518 bytes  | PAYLOAD_CHECKS and                 |                    |                        |
-|      | fill TX FIFO q, the    | PAYLOAD_MISMATCHES of MAC q do not |                    |                        |
-|      | hit frame follows and  | move for it. INJECT reads DONE 1   |                    |                        |
-|      | waits in the egress    | and HANDLE h                       |                    |                        |
+|      | fill TX FIFO q, and    | PAYLOAD_MISMATCHES of MAC q do not |                    |                        |
+|      | the hit frame follows. | move for it. INJECT reads DONE 1   |                    |                        |
+|      | Once QUEUEDq of the    | and HANDLE h                       |                    |                        |
+|      | egress has grown by    |                                    |                    |                        |
+|      | five, the hit frame    |                                    |                    |                        |
+|      | waits in the egress    |                                    |                    |                        |
 |      | queue (QUEUE_DEPTHq    |                                    |                    |                        |
 |      | above 0), and          |                                    |                    |                        |
 |      | RESET_REQ then resets  |                                    |                    |                        |
@@ -1605,7 +1616,59 @@ exit status 2. The cases with a sent frame need the link of port q up, because a
 for a down port is freed unread and would look like P3. In P5 the frames that had
 reached TX FIFO q before the reset count as sent in FRAMES_SENTq and leave no TX_FRAMES,
 so the case predicts TX_FRAMES and FRAMES_SENTq of port q from the egress counters
-rather than as fixed numbers. The campaign writes ``inject.txt`` in the ``--out`` folder
-with every case, the readings before and after, the differences and the prediction, and
-saves the checker records and the capture window of each case that predicts a checker
-event, as ``soak`` does.
+rather than as fixed numbers. Its reset waits for QUEUEDq to grow by all five frames,
+because the four frames ahead already hold QUEUE_DEPTHq above 0, and a reset taken then
+cuts the hit frame as it arrives, which is never written and leaves WRITES of device d one
+short.
+
+The campaign writes ``inject.txt`` in the ``--out`` folder with every case, the readings
+before and after, the differences and the prediction, and saves the checker records and
+the capture window of each case that predicts a checker event, as ``soak`` does.
+
+12.3 Release run
+~~~~~~~~~~~~~~~~
+
+``make host-soak`` builds the simulated board and runs ``tests/host/host_soak.py``, which
+starts a board for the soak and, once that board has stopped, a new one for the campaign,
+and writes every file under ``build/host-soak``. Both commands are run through the command
+line with ``tests/cases/host_soak.cfg``, whose flows carry a drop on each port (drop0 by
+pool 1, drop1 by pool 2) and a flow that leaves on its own ingress port (own1). The
+captures are generated into the output folder from the flows of that file. Each holds 180
+frames of its port, its two flows and a frame of no flow in turn, at sizes of 64, 128,
+256, 512, 1,024 and 1,518 bytes, spaced for 80 percent of line rate, so one file lasts
+about 1 ms and is queued again whenever its port runs dry. The soak options are given
+below.
+
+=================  ==============================================================
+Option             Value
+=================  ==============================================================
+``--length``       1,000,000 cycles
+``--interval``     100,000 cycles
+``--pcap``         the two generated captures
+``--flap``         port 1 at 400,000 cycles, up again 1 ms later
+=================  ==============================================================
+
+The target fails unless the soak exits with status 0 and its audit shows no-flow drops of
+both ports, released skips, frames sent on port 1 and an interval that lists port 1 down,
+the egress capture of port 1 holds frames of own1, the campaign exits with status 0, and
+all 76 runs of section 12.2 are reported, each matching its prediction. Either part runs
+whatever the other gave. ``HOST_SOAK_PORT=N`` sets the data port of both boards, which
+otherwise take a free pair of ports. The results of the run on commit f804650 are
+listed below.
+
+==============================  ===============================================================
+Item                            Result
+==============================  ===============================================================
+Soak traffic                    1,000,400 clk_core cycles, 10 interval reads, exit status 0
+Frames taken                    2,520 on port 0 and 2,340 on port 1
+Drops                           840 and 780 no-flow, 1,652 released skips, 1 error drop on
+                                port 1 at the link flap
+Frames sent                     1,587 on port 1, of which 779 of own1
+Audit                           15 of 15 terms ok, every reported count 0
+Campaign                        76 runs, 76 match, exit status 0
+Wall time                       28.5 minutes: board build 1.0, soak 6.9, campaign 20.5
+==============================  ===============================================================
+
+Three runs of the soak on the same inputs gave the same counts at the end of the run.
+The deviations that the first runs found, and their fixes, are kept in the run record
+Release Soak and Injection Campaign on the Simulated Board.

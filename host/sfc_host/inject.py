@@ -432,8 +432,8 @@ class Campaign:
         self.arm_injection(run)
         self.traffic.frames(d, 1, LARGEST)
 
-        # QUEUE_DEPTHq is above 0 from the fourth frame on, so the wait is for
-        # the hit frame itself, or the reset would cut it while it arrives
+        # The frames ahead already hold QUEUE_DEPTHq above 0, so the wait is for
+        # the hit frame itself, or the reset would cut it while it arrives.
         self.session.wait_until(address_of(f"EGRESS.QUEUED{q}"), lambda value: value >= queued + run.frames,
                                 soak.SETTLE_LIMIT)
         if not self.read(f"EGRESS.QUEUE_DEPTH{q}"):

@@ -27,7 +27,7 @@ every I/O cell. The documents in `doc/` are the reference:
 | `doc/design_review.rst` | review findings DR-1 to DR-177 with fixes and coverage |
 | `doc/verification.rst` | testbench, reference model, test plan and results |
 | `doc/reorder.rst` | reorder-point pipeline and what the protocol models decided |
-| `doc/host.rst` | lab kit: host sessions, device time, register-map source, configuration file, pcap replay, trace decoding and comparison, bring-up, soak and injection runs (coded, run against scripted stand-ins only) |
+| `doc/host.rst` | lab kit: host sessions, device time, register-map source, configuration file, pcap replay, trace decoding and comparison, bring-up, soak and injection runs (run on scripted stand-ins and the simulated board) |
 | `doc/bringup.rst` | lab bring-up guide: build, simulated board, bring-up steps, capture, comparison and replay of a mismatch in the testbench, soak runs and reading a violation (not yet followed) |
 
 ## 1. Test command
@@ -75,6 +75,7 @@ Other targets, run outside CI:
 | `make -C tests/top coverage` | line coverage of `rtl/` over the passing CI cases, with a failing case failing the target |
 | `make -C tests/top fourstate` | Icarus four-state check of every output after reset |
 | `make host-sweep` | the receive sweep of both ports at both tap step readings and every corner, six simulated boards side by side, frames received at the RX_DELAY reset value on every board, each run within one tap of the window table, the step found from the edges where the table gives both, and a sweep with a link loss and one with a stray frame on each board equal to the plain sweep of their port (`runs/sweep_matrix.rst`) |
+| `make host-soak` | the release soak and the whole injection campaign of `doc/host.rst` section 12.3, each on a simulated board of its own: a soak of 1,000,000 clk_core cycles with looped captures of the flows of `tests/cases/host_soak.cfg` (drops on both ports, a flow back out of its own port, a link flap of port 1), which must exit 0 with each of those seen, then the campaign's 76 runs, which must all match. Files go to `build/host-soak`, with `summary.txt`, and `HOST_SOAK_PORT=N` fixes the boards' data port (28.5 minutes on f804650, `runs/host_soak.rst`) |
 | `make host-test-full` | bring-up steps 1 to 10 of `doc/host.rst` section 9.1 with the whole configuration on one simulated board (668 s on 1b7a162) |
 | `make -C tests/top board` | the simulated board `build/tb/board/sfc_board`, served over a local socket (`doc/host.rst` section 1.2), and `board-smoke`, its own smoke test |
 | `python3 -m sfc_host` (in `host/`) | the lab kit's command line (`doc/host.rst` section 10) |
@@ -163,7 +164,7 @@ so, on an earlier commit. No ECO or metal-change script was used, and none is in
 | Self-checking top-level testbench, both cell views, traces compared | met | `.ci/run` on facc0c3 (RTL of bce79c4): 144 passed, 0 failed (48 cases in both views, traces identical), every case free of checker violations with the audit terms of the bench met; the ready-copy assertion of `sfc_core` holds in every run |
 | Planted faults that make each checker fire | met in CI | `.ci/run` on 198cc27: 13 of 13 caught; rows M9 to M13 each caught by its own checker in a view without the RTL assertions (`tests/top/checker_fault.py`, DR-168) |
 | CI | met | `.ci/run` with an empty HOME from a clean clone of facc0c3 (RTL of bce79c4): passed in 17.2 minutes, with 1,977,021 unit checks, top 144 passed, model self-test 46 of 46, host-test 6 of 6 groups and mutants 13 of 13; also in 16.7 minutes on a1805e7 beside `make full` and the netlist smoke test |
-| Kit `soak` and `inject` | built, tested on stand-ins and the simulated board | `make host-test` on ab240fd: 6 of 6 groups, `test_soak` 17, `test_inject` 8, `test_board_soak` 3 tests; known issue 33 |
+| Kit `soak` and `inject` | built, tested on stand-ins and the simulated board | `make host-test` on ab240fd: 6 of 6 groups, `test_soak` 17, `test_inject` 8, `test_board_soak` 3 tests; `make host-soak` on f804650: a soak of 1,000,400 clk_core cycles with 15 of 15 audit terms ok, and 76 of 76 campaign runs matching (`runs/host_soak.rst`); known issue 33 |
 | Every clock meets timing, hold with the skew allowance, on the committed seed and one of three others, all four reported | met on all four seeds | run 29 on bce79c4 (`runs/full_size`, section 26): committed seed 2: clk_core 73.65, clk_sys 151.40, eth0_rxc 156.62, eth1_rxc 149.23, usb_clk 111.16 MHz, hold 0.006 ns with the allowance; seed 1 (74.86, 132.08, 134.97, 129.55, 123.90 MHz, hold 0.002 ns), seed 3 (70.66, 131.70, 173.37, 139.20, 130.80 MHz, hold 0.002 ns) and seed 4 (73.77, 142.82, 158.20, 126.74, 122.76 MHz, hold 0.003 ns) meet every clock with hold. With 0.40 ns of skew on every input no seed meets hold (-0.041 to -0.083 ns). Run 28 on 42ec86b, before DR-177, missed hold with the allowance on the committed seed by 0.068 ns (section 25) |
 | clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | run 29: 70.66 to 74.86 MHz, the committed seed 73.65 MHz (known issue 1) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | run 29: 138 crossings, 0 failing on each seed (`tools/crossings.py`) |
@@ -349,15 +350,16 @@ Each item is open, with its reason.
     placer, which aborted once on the 160 cells of the PLL check in a loaded CI run. That
     check now uses the heap placer; the pbuf pin check still uses the static one.
 33. The `soak` and `inject` commands run in CI against scripted stand-ins of the checker
-    block and, in `tests/host/test_board_soak.py`, on the simulated board: a soak with
-    drops on both ports, a flow back out of its own port and a link flap, one injection
-    of each kind, and a soak with an unexpected injection that must exit 1. The whole
-    campaign has not run on the simulated board, and its predictions of P4, P5 and P6
-    (clk_sys and core resets, a partner's PAUSE) are tested on no model; those of P5 are
-    taken in part from the egress counters. The path counts include TAG_RELEASES of the
-    flow table and the no-flow frame of F2 moves WRITES (DR-162), and E2 is followed by a
-    core reset (DR-163). Section 5 of the bring-up guide (soak runs and reading a
-    violation) has not been followed on the simulated board.
+    block and, in `tests/host/test_board_soak.py`, briefly on the simulated board.
+    `make host-soak` on f804650 ran a soak of 1,000,400 clk_core cycles with drops on both
+    ports, a flow back out of its own port and a link flap (exit 0, 15 of 15 audit terms),
+    and the whole campaign, 76 runs with P4 to P6 and the E and D rows on both devices,
+    each matching its prediction (`runs/host_soak.rst`). Its first run found P5
+    resetting clk_sys before the hit frame had been written, a fault of the kit, which now
+    waits for the frame at the egress. The soak is 20 ms of device time with no core
+    reset, P5 takes TX_FRAMES and FRAMES_SENTq from the egress counters, nothing has run
+    on a board, and section 5 of the bring-up guide (soak runs and reading a violation)
+    has not been followed on the simulated board.
 34. The fourth release is not closed. Its specification, review, RTL, unit benches,
     top-level checks and kit commands are on main, and no release 4.0 run has been made:
     the four-seed `make full` on the final RTL (known issue 1), the full-length cases with
