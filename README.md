@@ -164,7 +164,7 @@ so, on an earlier commit. No ECO or metal-change script was used, and none is in
 | Self-checking top-level testbench, both cell views, traces compared | met | `.ci/run` on facc0c3 (RTL of bce79c4): 144 passed, 0 failed (48 cases in both views, traces identical), every case free of checker violations with the audit terms of the bench met; the ready-copy assertion of `sfc_core` holds in every run |
 | Planted faults that make each checker fire | met in CI | `.ci/run` on 198cc27: 13 of 13 caught; rows M9 to M13 each caught by its own checker in a view without the RTL assertions (`tests/top/checker_fault.py`, DR-168) |
 | CI | met | `.ci/run` with an empty HOME from a clean clone of facc0c3 (RTL of bce79c4): passed in 17.2 minutes, with 1,977,021 unit checks, top 144 passed, model self-test 46 of 46, host-test 6 of 6 groups and mutants 13 of 13; also in 16.7 minutes on a1805e7 beside `make full` and the netlist smoke test |
-| Kit `soak` and `inject` | built, tested on stand-ins and the simulated board | `make host-test` on ab240fd: 6 of 6 groups, `test_soak` 17, `test_inject` 8, `test_board_soak` 3 tests; `make host-soak` on f804650: a soak of 1,000,400 clk_core cycles with 15 of 15 audit terms ok, and 76 of 76 campaign runs matching (`runs/host_soak.rst`); known issue 33 |
+| Kit `soak` and `inject` | built, tested on stand-ins and the simulated board | `make host-test` on 1786275: 6 of 6 groups in 215 s, `test_soak` 18, `test_inject` 8, `test_board_soak` 3 tests; `make host-soak` on f804650: a soak of 1,000,400 clk_core cycles with 15 of 15 audit terms ok, and 76 of 76 campaign runs matching (`runs/host_soak.rst`); known issue 33 |
 | Every clock meets timing, hold with the skew allowance, on the committed seed and one of three others, all four reported | met on all four seeds | run 29 on bce79c4 (`runs/full_size`, section 26): committed seed 2: clk_core 73.65, clk_sys 151.40, eth0_rxc 156.62, eth1_rxc 149.23, usb_clk 111.16 MHz, hold 0.006 ns with the allowance; seed 1 (74.86, 132.08, 134.97, 129.55, 123.90 MHz, hold 0.002 ns), seed 3 (70.66, 131.70, 173.37, 139.20, 130.80 MHz, hold 0.002 ns) and seed 4 (73.77, 142.82, 158.20, 126.74, 122.76 MHz, hold 0.003 ns) meet every clock with hold. With 0.40 ns of skew on every input no seed meets hold (-0.041 to -0.083 ns). Run 28 on 42ec86b, before DR-177, missed hold with the allowance on the committed seed by 0.068 ns (section 25) |
 | clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | run 29: 70.66 to 74.86 MHz, the committed seed 73.65 MHz (known issue 1) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | run 29: 138 crossings, 0 failing on each seed (`tools/crossings.py`) |
@@ -354,9 +354,9 @@ Each item is open, with its reason.
     `make host-soak` on f804650 ran a soak of 1,000,400 clk_core cycles with drops on both
     ports, a flow back out of its own port and a link flap (exit 0, 15 of 15 audit terms),
     and the whole campaign, 76 runs with P4 to P6 and the E and D rows on both devices,
-    each matching its prediction (`runs/host_soak.rst`). Its first run found P5
-    resetting clk_sys before the hit frame had been written, a fault of the kit, which now
-    waits for the frame at the egress. The soak is 20 ms of device time with no core
+    each matching its prediction (`runs/host_soak.rst`). The first campaign on the board
+    found P5 resetting clk_sys before the hit frame had been written, a fault of the kit,
+    which now waits for the frame at the egress. The soak is 20 ms of device time with no core
     reset, P5 takes TX_FRAMES and FRAMES_SENTq from the egress counters, nothing has run
     on a board, and section 5 of the bring-up guide (soak runs and reading a violation)
     has not been followed on the simulated board.
