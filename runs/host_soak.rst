@@ -125,6 +125,13 @@ after 1,278 s, so the target failed after 1,683 s with make's status 2.
     74 of 76 runs match, 76 expected
   make: *** [Makefile:194: host-soak] Error 1
 
+The checks of the soak's outputs were each seen failing on the saved files of section 1,
+with the board and the command replaced by those files and one item taken out at a time:
+NO_FLOW_DROPS0 set to 0, RELEASED_SKIPS set to 0, the flap line removed from the audit,
+the egress capture of port 0 in place of port 1 (no frame of own1) and the last interval
+line removed (900,400 cycles, short of 1,000,000). The flap check also failed the first
+soak of section 2.
+
 4 Not run
 =========
 
