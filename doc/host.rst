@@ -1433,7 +1433,9 @@ File                Content
                     packet-buffer window
 ``trace.txt``       the capture window decoded as in section 7.2, read once TRACE_STATUS shows
                     done, as in section 7.1, with TRIGGER_INDEX at the first checker event. The
-                    capture is not armed again, so the window is the one around the first event
+                    capture is not armed again, so the window is the one around the first event.
+                    Its ``# config`` line gives the SHA-256 of the configuration file alone, as
+                    ``trace arm`` does
 ``audit.txt``       each audited part with its equations, the values read and the reported
                     counts, and ``incomplete`` for a part that could not be audited
 ==================  ============================================================================
@@ -1623,7 +1625,8 @@ short.
 
 The campaign writes ``inject.txt`` in the ``--out`` folder with every case, the readings
 before and after, the differences and the prediction, and saves the checker records and
-the capture window of each case that predicts a checker event, as ``soak`` does.
+the capture window of each case that predicts a checker event, as ``soak`` does. A
+campaign has no run start, so the time of a record is given in device cycles only.
 
 12.3 Release run
 ~~~~~~~~~~~~~~~~

@@ -340,7 +340,7 @@ class Campaign:
         with open(os.path.join(folder, "records.txt"), "w") as stream:
             stream.write("\n".join(soak.records(self.session, None)) + "\n")
         capture = trace.read(self.session, soak.SETTLE_GAP, armed_here=True)
-        trace._finish_capture(capture, {"start": "trigger", "config": [self.config.path, self.config.digest or "-"]},
+        trace._finish_capture(capture, {"start": "trigger", "config": trace.config_entry(self.config.path)},
                               "sim" if isinstance(self.traffic, soak.SimTraffic) else "lab",
                               trace._transport_text(self.session))
         trace.write_decoded(os.path.join(folder, "trace.txt"), capture)

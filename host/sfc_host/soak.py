@@ -561,8 +561,7 @@ class Soak:
     def save_trace(self, deadline):
         collector = self.collector or trace.StreamCollector(self.session)
         capture = trace.read(self.session, deadline, armed_here=True, collector=collector)
-        digest = getattr(self.config, "digest", None) or "-"
-        record = {"start": "trigger", "config": [self.config.path or "-", digest],
+        record = {"start": "trigger", "config": trace.config_entry(self.config.path),
                   "rx_overflow_arm": self.rx_overflow_arm}
         source = "sim" if isinstance(self.traffic, SimTraffic) else "lab"
         trace._finish_capture(capture, record, source, trace._transport_text(self.session))
@@ -722,7 +721,6 @@ def records(session, origin):
         code = fields.get("CODE", 0)
         event = trace.EVENTS.get(code, trace.UNKNOWN)[0]
         time_value = values[f"GLOBAL.{title}_TIME_HI"] << 32 | values[f"GLOBAL.{title}_TIME_LO"]
-        since = time_value - origin if origin is not None else time_value
         what = {"payload": "handle", "handle": "handle"}.get(checker, "tag")
         words = [f"{checker}: code=0x{code:02x} {event} port={fields.get('PORT', 0)} "
                  f"{what}=0x{fields.get('ID', 0):03x}"]
@@ -732,7 +730,11 @@ def records(session, origin):
             words.append(f"expected={fields['EXPECTED']}")
         if "MARK" in fields:
             words.append(f"mark={fields['MARK']}")
-        words.append(f"time={time_value} cycles, {since} cycles ({since / NOMINAL_HZ:.6f} s) into the run")
+        if origin is None:
+            words.append(f"time={time_value} cycles")
+        else:
+            since = time_value - origin
+            words.append(f"time={time_value} cycles, {since} cycles ({since / NOMINAL_HZ:.6f} s) into the run")
         lines.append(" ".join(words))
     inject = _fields("PBUF.INJECT", values["PBUF.INJECT"])
     lines.append(f"INJECT 0x{values['PBUF.INJECT']:08X} device={inject['DEVICE']} target={inject['TARGET']} "

@@ -826,6 +826,11 @@ def _file_digest(path):
         return hashlib.sha256(stream.read()).hexdigest()
 
 
+def config_entry(path):
+    """Name and SHA-256 of the configuration file alone, for the # config line."""
+    return [path or "-", _file_digest(path) if path and os.path.isfile(path) else "-"]
+
+
 def _armed(value):
     # the bus time-out answer 0xDEAD_0009 has bit 0 set as well
     return value & CTRL_ARM and not value & ~(CTRL_ARM | CTRL_OFFLOAD | CTRL_CLEAR)
@@ -853,7 +858,7 @@ def arm(session, config, config_path=None, reset=False, start_traffic=None, stat
     else:
         config.verify(session)
     offload = bool(session.read(_address(TRACE_CTRL)) & CTRL_OFFLOAD)
-    record = {"config": [config_path or "-", _file_digest(config_path) if config_path else "-"],
+    record = {"config": config_entry(config_path),
               "start": "trigger"}
     before = _rx_counters(session)
 

@@ -3,6 +3,7 @@
 # Soak, injections and a planted violation, simulated board
 # ============================================================================
 
+import hashlib
 import sys
 import unittest
 
@@ -131,7 +132,12 @@ class BoardSoak(unittest.TestCase):
         self.assertEqual(status, 1, output)
         records = (self.folder / "planted" / "records.txt").read_text()
         self.assertRegex(records, r"payload: code=0x8[01] chk\.payload[01] port=[01] handle=0x[0-9a-f]{3} mark=1")
-        self.assertRegex((self.folder / "planted" / "trace.txt").read_text(), r" u0 0x8[01] chk\.payload")
+        window = (self.folder / "planted" / "trace.txt").read_text()
+        self.assertRegex(window, r" u0 0x8[01] chk\.payload")
+
+        # the window names its configuration as trace arm does, by the file alone
+        digest = hashlib.sha256(CONFIG.read_bytes()).hexdigest()
+        self.assertRegex(window, rf"# config \S*host_soak\.cfg {digest}\n")
 
 
 if __name__ == "__main__":

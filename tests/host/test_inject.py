@@ -63,6 +63,9 @@ class Expectations(unittest.TestCase):
         self.assertEqual(run.status, 0, "\n".join(run.lines))
         records = (run.folder / "P1_d1" / "records.txt").read_text()
         self.assertRegex(records, r"payload: code=0x81 chk\.payload1 port=1 handle=0x[0-9a-f]{3} mark=1")
+
+        # a campaign has no run start, so the time is the device cycle alone
+        self.assertRegex(records, r"mark=1 time=\d+ cycles\n")
         self.assertIn("chk.payload1", (run.folder / "P1_d1" / "trace.txt").read_text())
 
     def test_extra_counter_move_is_a_deviation(self):

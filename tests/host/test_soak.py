@@ -3,6 +3,8 @@
 # Soak run and audit against the scripted checker block
 # ============================================================================
 
+import hashlib
+import pathlib
 import re
 import sys
 import unittest
@@ -50,7 +52,7 @@ class StandinConfig:
 class Run:
     """One soak on a fresh scripted device."""
 
-    def __init__(self, name, prepare=None, **settings):
+    def __init__(self, name, prepare=None, config=None, **settings):
         self.folder = support.scratch_folder(f"soak_{name}")
         self.session = standin.StandinSession()
         self.device = standin.CheckerDevice(self.session)
@@ -64,7 +66,7 @@ class Run:
         if prepare:
             prepare(self.device)
         self.lines = []
-        self.config = StandinConfig()
+        self.config = config or StandinConfig()
         self.status, self.soak = soak.run(self.session, self.config, self.options, self.traffic, self.lines.append)
 
     def text(self, name):
@@ -135,6 +137,16 @@ class Violation(unittest.TestCase):
         self.assertIn("# start trigger", window)
         self.assertRegex(window, r"0040 \d+ u0 0x82 chk\.order flow=0x1a3 tag=17 seq=9 .*fire")
         self.assertIn("A8", run.failed_terms())
+
+    def test_window_names_the_file_alone(self):
+        # the loader's digest covers the included files too, which trace arm's does not
+        config = StandinConfig()
+        config.path = str(support.scratch_folder("soak_digest") / "soak.cfg")
+        pathlib.Path(config.path).write_text("include flows.cfg\n")
+        config.digest = "0" * 64
+        run = Run("digest", lambda device: device.violation(150_000), config=config)
+        digest = hashlib.sha256(b"include flows.cfg\n").hexdigest()
+        self.assertIn(f"# config {config.path} {digest}\n", run.text("trace.txt"))
 
     def test_first_records_kept_when_the_session_is_lost(self):
         def prepare(device):
