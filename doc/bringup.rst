@@ -677,10 +677,10 @@ exited with status 0.
 
 .. code-block:: text
 
-      0.002024 s taken0=114800 taken1=114800 issued=229599 released=229599 skips=28700 sent0=86100 sent1=114800 dropped=0 lost=0 checked0=86100 checked1=114800 unordered=0 tags=0 handles=1,1 violations=0
+      0.002024 s taken0=114795 taken1=114795 issued=229590 released=229590 skips=28699 sent0=86096 sent1=114795 dropped=0 lost=0 checked0=86096 checked1=114795 unordered=0 tags=0 handles=1,1 violations=0
    link of port 1 down
    link of port 1 up
-      0.004025 s taken0=119921 taken1=59960 issued=179881 released=179881 skips=59960 sent0=59960 sent1=59960 dropped=0 lost=0 checked0=59960 checked1=59960 unordered=0 tags=0 handles=1,1 violations=0
+      0.004025 s taken0=119933 taken1=59966 issued=179899 released=179899 skips=59966 sent0=59966 sent1=59966 dropped=0 lost=0 checked0=59966 checked1=59966 unordered=0 tags=0 handles=1,1 violations=0 port1:link_down
    step 6 traffic stopped
    part 1 from 0.000000 s: passed
      A1       FRAMES_TAKEN0 + FRAMES_TAKEN1 = DESCRIPTORS_ISSUED + drops             1800             1800  ok
@@ -695,11 +695,12 @@ out at pool 2 as in section 2.4, and 90 are frames for port 1 that reorder point
 while the port was down (REORDER0.PORT_DOWN_DROPS). Term A6 counts the one handle that
 each device holds at rest.
 
-The link loss shows as the two ``link of port 1`` lines and as the halved rates of the
-second interval, and that interval line carries no mark. The host marks an interval only
-when a port reads down at the interval read, or when FLUSH_LOSSESp or RX_CLOCK_LOSSES of
-its MAC moved. Here the link was up again at the read and no frame was lost to a flush.
-Such a mark reads ``port1:link_down,FLUSH_LOSSES1`` at the end of the line.
+The link loss shows as the two ``link of port 1`` lines, as the halved rates of the
+second interval and as the mark ``port1:link_down`` at the end of that interval line. The
+host marks an interval in which it took a link down itself, a port that reads down at the
+interval read, and a move of FLUSH_LOSSESp or RX_CLOCK_LOSSES of its MAC, which adds a mark
+such as ``port1:link_down,FLUSH_LOSSES1``. A link loss of the partner's making that ends
+between two reads leaves no mark.
 
 The exit statuses are the following.
 
@@ -797,8 +798,8 @@ its early events, and the earlier packets of the flow are then the ones to follo
 The trace stamps count from the end of the last core reset, while the record time counts
 from power-on, so the two differ by a fixed offset. It was 62 cycles on a board with no core
 reset since it started (2,177,153 against 2,177,091 here). The ``# config`` line of the
-window gives the SHA-256 over the file and the files it includes, which differs from the
-SHA-256 of the file alone that ``trace arm`` and ``trace replay`` give (section 3.2).
+window gives the SHA-256 of the file alone, as ``trace arm`` and ``trace replay`` do
+(section 3.2).
 
 5.3 Replay of a violation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -879,7 +880,7 @@ names the key of the source's test frames.
 
 A case runs once for each device d or reorder point r that it names, and each run prints
 its name and ``match`` or its deviations, one a counter with the change seen and the change
-predicted. The command above ran 12 runs in about 3 minutes and exited with status 0, as
+predicted. The command above ran 20 runs in about 4 minutes and exited with status 0, as
 below.
 
 .. code-block:: text
@@ -887,17 +888,30 @@ below.
    case F1 d=0: match
    case F1 d=1: match
    case E1 r=0 d=0: match
+   case E1 r=1 d=0: match
+   case E1 r=2 d=0: match
    case E1 r=3 d=0: match
+   case E1 r=0 d=1: match
+   case E1 r=1 d=1: match
+   case E1 r=2 d=1: match
+   case E1 r=3 d=1: match
    case D1 r=0 d=0: match
+   case D1 r=1 d=0: match
+   case D1 r=2 d=0: match
    case D1 r=3 d=0: match
+   case D1 r=0 d=1: match
+   case D1 r=1 d=1: match
+   case D1 r=2 d=1: match
+   case D1 r=3 d=1: match
    case P1 d=0: match
    case P1 d=1: match
-   inject: exit status 0 after 175 s, inject_a/inject.txt
+   inject: exit status 0 after 251 s, inject_a/inject.txt
 
 ``inject_a/inject.txt`` adds every reading before and after. A case that predicts a checker
 event keeps its records and window in a folder of its own, as a soak does, and the P1 runs
 left ``inject_a/P1_d0`` and ``inject_a/P1_d1``, each with a payload record with
-``mark=1``. The campaign resets the core after F2, E2, E3, D4 and P6, which leave a flow
+``mark=1`` and a time in device cycles only, because a campaign has no run start. The
+campaign resets the core after F2, E2, E3, D4 and P6, which leave a flow
 unordered, poisoned or exempt, or a buffer allocated, until a core reset. Exit status 0 is
 a match of every case, 1 any deviation and 2 a case that did not run, such as an injection
 that stayed armed.

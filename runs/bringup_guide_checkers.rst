@@ -270,6 +270,15 @@ the time "into the run" as the absolute cycle count (``time=3411301 cycles, 3411
 Lab Kit Specification, section 12, also still says that the simulated board does not hold
 the checker registers. No board fault was found.
 
+All four were then mended in the kit and its documents. The host lists a link flap of its
+own in the interval in which it went down, soak and campaign windows give the SHA-256 of
+the file alone, and a campaign record gives its time in device cycles only. The soak of
+section 5.1 and the campaign of section 5.4 were run again on commit 48e51ce, on a board of
+the same RTL with the same configuration files, and their lines in the guide were replaced
+by those of that run: the second interval line ends in ``port1:link_down``, and the
+campaign ran 20 runs in 251 s, E1 and D1 on both devices, each a match. The rest of the
+guide was not followed again on that commit.
+
 6 Not run
 =========
 

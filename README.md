@@ -28,7 +28,7 @@ every I/O cell. The documents in `doc/` are the reference:
 | `doc/verification.rst` | testbench, reference model, test plan and results |
 | `doc/reorder.rst` | reorder-point pipeline and what the protocol models decided |
 | `doc/host.rst` | lab kit: host sessions, device time, register-map source, configuration file, pcap replay, trace decoding and comparison, bring-up, soak and injection runs (run on scripted stand-ins and the simulated board) |
-| `doc/bringup.rst` | lab bring-up guide: build, simulated board, bring-up steps, capture, comparison and replay of a mismatch in the testbench, soak runs and reading a violation (not yet followed) |
+| `doc/bringup.rst` | lab bring-up guide: build, simulated board, bring-up steps, capture, comparison and replay of a mismatch in the testbench, soak runs and reading a violation |
 
 ## 1. Test command
 
@@ -359,9 +359,10 @@ Each item is open, with its reason.
     each matching its prediction (`runs/host_soak.rst`). The first campaign on the board
     found P5 resetting clk_sys before the hit frame had been written, a fault of the kit,
     which now waits for the frame at the egress. The soak is 20 ms of device time with no core
-    reset, P5 takes TX_FRAMES and FRAMES_SENTq from the egress counters, nothing has run
-    on a board, and section 5 of the bring-up guide (soak runs and reading a violation)
-    has not been followed on the simulated board.
+    reset, P5 takes TX_FRAMES and FRAMES_SENTq from the egress counters, and nothing has
+    run on a board. Section 5 of the bring-up guide (soak runs and reading a violation)
+    was followed on the simulated board on d2d191e without an order, tag or handle
+    violation and without `--core-reset` (`runs/bringup_guide_checkers.rst`).
 34. The fourth release is not closed. Its specification, review, RTL, unit benches,
     top-level checks and kit commands are on main, and no release 4.0 run has been made:
     the four-seed `make full` on the final RTL (known issue 1), the full-length cases with
