@@ -16,7 +16,8 @@ DR-147 from reading release 3.0, and DR-148 to DR-168 from the plan, the review 
 building of the at-speed checkers. DR-169 to DR-171 concern the trace stream at a capture
 restart, the MDIO master at a register-bus reset and the RX abort count, and DR-172 to
 DR-177 the statistics that take two events in one cycle, the readiness of the ingress and
-the block RAM read enables.
+the block RAM read enables. DR-178 to DR-183 came from the first runs of the whole
+injection campaign, a long soak and section 5 of the bring-up guide on the simulated board.
 
 Severity is high where traffic stops, is reordered or carries wrong data, medium where a
 rate or resource target is missed or a counter or rule that software or verification
@@ -1929,4 +1930,58 @@ or descriptor twice. DR-176 is the clk_core path of the layout of the fixes of s
 |        |           | read enable of a wide memory drives    | rdata (Specification, section 1).  |                                            |
 |        |           | CEB of every tile across the die, and  |                                    |                                            |
 |        |           | CEB holds for 71 ps.                   |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+
+
+13 Kit on the simulated board
+-----------------------------
+
+The whole injection campaign and a soak of one million clk_core cycles ran on the
+simulated board for the first time before the fourth release, and the bring-up guide was
+followed with its section 5. They found the faults below, all in the kit and the guide.
+No fault of the design was found.
+
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| ID     | Severity  | Failing case                           | Fix, or reason for none            | Covered by                                 |
++========+===========+========================================+====================================+============================================+
+| DR-178 | medium    | The campaign's P5 requested the        | The campaign waits for QUEUEDq of  | make host-soak on f804650 and in the       |
+|        |           | clk_sys reset once QUEUE_DEPTHq read   | the egress to grow by all five     | release runs: P5 matches on both devices;  |
+|        |           | above 0. With port q paused, the four  | frames and then requires           | it deviated on the kit of d2d191e          |
+|        |           | frames ahead of the hit frame already  | QUEUE_DEPTHq above 0, or the run   | (runs/host_soak.rst).                      |
+|        |           | hold the queue above 0, so the reset   | has not run (Lab Kit               |                                            |
+|        |           | cut the hit frame as it arrived, it    | Specification, section 12.2). The  |                                            |
+|        |           | was never written and WRITESd moved +4 | design follows its specification.  |                                            |
+|        |           | against +5 on both devices.            |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-179 | medium    | The campaign ran the E and D rows on   | Every E and D row runs with each   | make host-soak: 56 of 56 E and D runs      |
+|        |           | device 0 only, although each row names | device, 76 runs in the whole       | match; test_inject counts 70 stand-in runs |
+|        |           | a device d, so ECC_UNFREED1 and        | campaign.                          | in place of 42.                            |
+|        |           | FREE_COUNT1 after a lost word 0 were   |                                    |                                            |
+|        |           | never read.                            |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-180 | medium    | A link flap of the soak's own making   | The host lists its own flap in the | test_soak: a flap between two reads,       |
+|        |           | that fell between two interval reads   | interval in which it took the link | failing before the change; make host-soak  |
+|        |           | was listed in no interval, because the | down. A link loss of the partner's | requires the flap line.                    |
+|        |           | host saw a link only as LINK_STATUS    | making is still seen only when it  |                                            |
+|        |           | read it.                               | lasts across a read.               |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-181 | low       | The # config line of a soak or         | Soak and campaign windows give the | test_soak: a window of a file with an      |
+|        |           | campaign window gave the SHA-256 over  | SHA-256 of the file alone (Lab Kit | include names the digest of the file       |
+|        |           | the file and its includes, while trace | Specification, section 12.1).      | alone, failing before the change;          |
+|        |           | arm gives that of the file alone, so   |                                    | test_board_soak on the board.              |
+|        |           | the trace comparison could not read    |                                    |                                            |
+|        |           | the jittered rules from the            |                                    |                                            |
+|        |           | configuration that such a window       |                                    |                                            |
+|        |           | names.                                 |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-182 | low       | A campaign record gave its time as     | A campaign record gives the time   | test_inject: the P1 record ends in its     |
+|        |           | cycles into the run with the absolute  | in device cycles only (Lab Kit     | device cycles, failing before the change.  |
+|        |           | cycle count, because a campaign has no | Specification, section 12.2).      |                                            |
+|        |           | run start.                             |                                    |                                            |
++--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
+| DR-183 | low       | Section 5 of the bring-up guide named  | The guide gives the file, loops    | The following of the guide on d2d191e      |
+|        |           | soak.cfg and two captures that did not | the committed captures, plants a   | (runs/bringup_guide_checkers.rst) and on   |
+|        |           | exist, its unroll lines failed on the  | payload injection with three       | the release commit                         |
+|        |           | capture type, and it gave no way to    | writes and shows the readings of a | (runs/release_4.0_guide.rst).              |
+|        |           | plant a violation and no readings.     | following on the simulated board.  |                                            |
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+

@@ -24,7 +24,7 @@ every I/O cell. The documents in `doc/` are the reference:
 |---|---|
 | `doc/specification.rst` | design, cells, clocks, resets, crossings, formats, protocol, budgets, interface timing, pin and floorplan plan |
 | `doc/interface.rst` | top-level ports, USB framing, register map, outcomes where requests meet |
-| `doc/design_review.rst` | review findings DR-1 to DR-177 with fixes and coverage |
+| `doc/design_review.rst` | review findings DR-1 to DR-183 with fixes and coverage |
 | `doc/verification.rst` | testbench, reference model, test plan and results |
 | `doc/reorder.rst` | reorder-point pipeline and what the protocol models decided |
 | `doc/host.rst` | lab kit: host sessions, device time, register-map source, configuration file, pcap replay, trace decoding and comparison, bring-up, soak and injection runs (run on scripted stand-ins and the simulated board) |
