@@ -18,7 +18,7 @@ testbench, and then through a soak run and an injection campaign.
 The kit has run only against the simulated board. No step of this guide has run on a
 board, and every reading below is that of the simulated board. Where the board must read
 otherwise, the text gives the board's value from the specifications. The times are those
-of the simulated board on a shared 15-core machine at a load average of 2 to 19.
+of the simulated board on a shared 15-core machine at a load average of 2 to 24.
 
 -----------------
 1 Setup
@@ -230,7 +230,7 @@ which gives the step of 45.5 ps from the edges. The result is kept as
 configuration writes it.
 
 On the board the step is not known, so the sweep runs as ``bringup lab.cfg --steps 7``,
-which sweeps both ports. On the simulated board it takes 2.5 to 3 minutes, prints no line
+which sweeps both ports. On the simulated board it takes 3 to 3.5 minutes, prints no line
 a tap and reads as below.
 
 .. code-block:: text
@@ -284,20 +284,7 @@ counter that falls short names the unit where the frames stopped, and the comman
 with status 1. When a counter falls short, the step judges only after no counter has moved
 for the settle time of the Lab Kit Specification, section 9.1, 379,520 cycles with this
 file, which takes 1.5 to 2 minutes on the simulated board. A dump (section 2.5) then shows
-which counter fell short.
-
-The wait can be seen on the simulated board with the receive delay of port 0 moved into
-the nibble-shifted taps, where no frame starts. The swept value is written back after the
-step.
-
-.. code-block:: text
-
-   python3 -m sfc_host write MAC0.RX_DELAY 100
-   python3 -m sfc_host bringup lab.cfg --steps 9
-   python3 -m sfc_host write MAC0.RX_DELAY 39
-
-The step then fails with ``bringup: step 9 (first traffic) failed: MAC0.RX_FRAMES grew by
-0, expected 40``.
+which counter fell short, and the end of that section shows how the wait can be seen.
 
 2.5 Counter dumps and exception logs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,6 +332,20 @@ in EXC_LOG_LOST.
 
    pool2 number=0 flow=0xb16 seq=0 tag=449 pass=1 slot=1 timestamp=26767
    lost pool0=0 pool1=0 pool2=0 pool3=0
+
+The shortfall wait of step 9 (section 2.4) can be seen on the simulated board with the
+receive delay of port 0 moved into the nibble-shifted taps, where no frame starts. The
+swept value is written back after the step.
+
+.. code-block:: text
+
+   python3 -m sfc_host write MAC0.RX_DELAY 100
+   python3 -m sfc_host bringup lab.cfg --steps 9
+   python3 -m sfc_host write MAC0.RX_DELAY 39
+
+The step then fails with ``bringup: step 9 (first traffic) failed: MAC0.RX_FRAMES grew by
+0, expected 40``. The wait sends 40 more frames on port 1, so the readings above are
+those taken before it.
 
 2.6 Trace of the first traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,7 +443,7 @@ actually reached the ports.
 ``trace replay`` makes the simulation side on the simulated board. It writes the whole
 configuration, runs the procedure of section 3.1 and queues each file on the control port
 in place of the source. It writes everything it relies on, so it can run on the board of
-the bring-up, and it takes 5 to 9 minutes, the longer on a loaded machine.
+the bring-up, and it takes 4.5 to 9 minutes, the longer on a loaded machine.
 
 .. code-block:: text
 
@@ -508,7 +509,7 @@ rule, a drop in pool 1 for flow ``b3`` (profile 4, destination nibble 5).
    python3 -m sfc_host trace replay changed.cfg ../../tests/cases/board_mixed_p0.pcap ../../tests/cases/board_mixed_p1.pcap --out changed.trace
    python3 -m sfc_host trace compare lab.trace changed.trace --pcap-device one --pcap-from-start yes
 
-The replay takes 5 to 9 minutes. The comparison exits with status 1 and lists two
+The replay takes 4.5 to 9 minutes. The comparison exits with status 1 and lists two
 mismatches for each of the 15 packets of ``b3``, which pool 1 drops at the third pass, as
 in the lines below. The ``# config`` line of ``changed.trace`` names ``changed.cfg`` with
 another SHA-256, which accounts for them.
@@ -529,8 +530,8 @@ shows that the design and the model agree on that traffic and configuration, so 
 trace that differs from the simulation points at the board. A failure names the frame and
 the counter at which the design leaves the model.
 
-The testbench of the model view is built once from the top of the checkout, in one to a
-few minutes.
+The testbench of the model view is built once from the top of the checkout, in under a
+minute to a few minutes.
 
 .. code-block:: text
 
@@ -717,7 +718,7 @@ Status  Meaning
 
 A run that should cross a core reset is given ``--core-reset C``. The host then stops the
 traffic at C, audits the first part, resets the core and audits the rest separately. The
-folder of ``--out`` holds ``intervals.txt`` and ``audit.txt``, and ``records.txt`` and
+folder of ``--out`` holds ``intervals.txt``, ``audit.txt`` and ``records.txt``, and
 ``trace.txt`` once a checker event has been seen. A failed term with no violation points
 at a count rather than a packet, and the values line of ``audit.txt`` gives every term's
 reading.
@@ -744,10 +745,13 @@ when the planted frame leaves, and counts it among the model errors of its stop 
 P1 run of section 5.4 adds one such line.
 
 The first violation of each checker is kept in its record, and ``records.txt`` is written
-as soon as an interval read sees it, so it survives a session lost afterwards. It holds
+as soon as an interval read sees it, so it survives a session lost afterwards, and again at
+the end of the run. It holds
 CHECK_STATUS, the violation counts, the store errors of both MACs, a line for each record
 and INJECT, as below. The time is the device cycle of the observed event and its distance
-from the start of the run.
+from the start of the run. The readings of this section were taken on a board started
+afresh before section 4.2. The handle of the planted frame depends on what the board has
+carried before the soak, and is 0x3c0 here.
 
 .. code-block:: text
 
@@ -779,9 +783,9 @@ through the window, for a payload record by its handle among the ``egQ.sent`` wo
 .. code-block:: text
 
    grep " fire " soak_b/trace.txt
-   grep "handle=0x3c0 " soak_b/trace.txt
+   grep "handle=0xHHH " soak_b/trace.txt
 
-Both give the lines below. The frame of handle 0x3c0 is the first that port 0 took in the
+Here HHH is the handle of the record, and both give the lines below. The frame of handle 0x3c0 is the first that port 0 took in the
 run (flow ``a0``), and it left on port 1 122 cycles before the check fired at the end of
 the frame.
 
@@ -796,8 +800,10 @@ it left its flow's order. A window whose first word is later than the key's issu
 its early events, and the earlier packets of the flow are then the ones to follow.
 
 The trace stamps count from the end of the last core reset, while the record time counts
-from power-on, so the two differ by a fixed offset. It was 62 cycles on a board with no core
-reset since it started (2,177,153 against 2,177,091 here). The ``# config`` line of the
+from power-on, so the two differ by a fixed offset, the cycle at which the last core reset
+ended. It was 62 cycles on the board started afresh (2,177,153 against 2,177,091 here),
+and 10,108,161 cycles on a board that had served the whole guide, whose step 10, capture
+and replays each reset the core. The ``# config`` line of the
 window gives the SHA-256 of the file alone, as ``trace arm`` and ``trace replay`` do
 (section 3.2).
 
@@ -857,7 +863,11 @@ The run takes about 20 s and passes with the lines below among its summary.
 
 Its trace log is then read for the same key as the lab window. Handles are not a key
 across the two, because the testbench starts from reset and the board from its own
-history, so a payload record is followed by the frame that carried the handle. The
+history, so a payload record is followed by the frame that carried the handle. Sequence
+numbers are not either, because a soak does not reset the core and its window begins with
+the numbers that the flows had reached (255 for ``a0`` on a board that had served the
+whole guide), while the replay numbers each flow from 0. An order record is therefore
+followed by its position among the frames of its flow since the start of the run. The
 testbench's reference model predicts every egress frame and its own checks name the first
 frame at which the design leaves the model. A replay that passes while the soak failed
 points at the board or at traffic that the captures do not hold, such as a flushed frame.
