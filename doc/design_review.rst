@@ -1432,7 +1432,8 @@ of Specification, section 9.8 sound.
 
 A reading of release 3.0 (commit 461d1c5, documents to 8c4a715) gave the findings below.
 Each was fixed, found wrong or listed with its reason, and each fix has a test or run that
-is seen to fail where it is a check. The release 4.0 runs cover them all.
+is seen to fail where it is a check. The release runs of release 4.0 on commit 4d39dfa
+cover them all (run record "Release 4.0 release runs").
 
 +--------+-----------+----------------------------------------+------------------------------------+--------------------------------------------+
 | ID     | Severity  | Failing case                           | Fix, or reason for none            | Covered by                                 |

@@ -39,12 +39,11 @@ make ci
 `.ci/run` installs the Debian packages it needs and calls exactly this. The steps below
 write separate build folders and run side by side (`CI_JOBS`, 4 by default, and `JOBS`
 within a step), and a failing step fails `make ci` once the others have finished.
-`.ci/run` with an empty HOME and a cold build folder took 15.1 minutes on commit 198cc27,
-15.1 minutes on commit ddc6463 beside a four-seed place-and-route run, 15.5 minutes on commit 67f4992, also beside one,
-and 16.5 minutes on commit 6696b1a (`runs/ci_time.rst`). The top-level step and the planted faults that follow it are the
-longest chain. In the release runs of release 3.0 (`runs/release_3.0.rst`) it took 30.5
-minutes on commit 472cb64 beside a four-seed place-and-route run, before the simulated
-board was made about four times faster and the pool unit bench was built unoptimized.
+`.ci/run` with an empty HOME and a cold build folder took 17.2 minutes on commit facc0c3
+and 19.0 minutes on the release commit 4d39dfa, there beside a four-seed place-and-route
+run, the netlist build and a simulated board at a load average of up to 17
+(`runs/release_4.0.rst`; earlier figures in `runs/ci_time.rst`). The top-level step and
+the planted faults that follow it are the longest chain.
 
 | Step | Make target | What it checks |
 |---|---|---|
@@ -76,8 +75,8 @@ Other targets, run outside CI:
 | `make -C tests/top coverage` | line coverage of `rtl/` over the passing CI cases, with a failing case failing the target |
 | `make -C tests/top fourstate` | Icarus four-state check of every output after reset |
 | `make host-sweep` | the receive sweep of both ports at both tap step readings and every corner, six simulated boards side by side, frames received at the RX_DELAY reset value on every board, each run within one tap of the window table, the step found from the edges where the table gives both, and a sweep with a link loss and one with a stray frame on each board equal to the plain sweep of their port (`runs/sweep_matrix.rst`) |
-| `make host-soak` | the release soak and the whole injection campaign of `doc/host.rst` section 12.3, each on a simulated board of its own: a soak of 1,000,000 clk_core cycles with looped captures of the flows of `tests/cases/host_soak.cfg` (drops on both ports, a flow back out of its own port, a link flap of port 1), which must exit 0 with each of those seen, then the campaign's 76 runs, which must all match. Files go to `build/host-soak`, with `summary.txt`, and `HOST_SOAK_PORT=N` fixes the boards' data port (28.5 minutes on f804650, `runs/host_soak.rst`) |
-| `make host-test-full` | bring-up steps 1 to 10 of `doc/host.rst` section 9.1 with the whole configuration on one simulated board (668 s on 1b7a162) |
+| `make host-soak` | the release soak and the whole injection campaign of `doc/host.rst` section 12.3, each on a simulated board of its own: a soak of 1,000,000 clk_core cycles with looped captures of the flows of `tests/cases/host_soak.cfg` (drops on both ports, a flow back out of its own port, a link flap of port 1), which must exit 0 with each of those seen, then the campaign's 76 runs, which must all match. Files go to `build/host-soak`, with `summary.txt`, and `HOST_SOAK_PORT=N` fixes the boards' data port (26.0 minutes on the release commit 4d39dfa, `runs/release_4.0.rst`; 28.5 minutes on f804650, `runs/host_soak.rst`) |
+| `make host-test-full` | bring-up steps 1 to 10 of `doc/host.rst` section 9.1 with the whole configuration on one simulated board (9.8 minutes with its build on the release commit 4d39dfa) |
 | `make -C tests/top board` | the simulated board `build/tb/board/sfc_board`, served over a local socket (`doc/host.rst` section 1.2), and `board-smoke`, its own smoke test |
 | `python3 -m sfc_host` (in `host/`) | the lab kit's command line (`doc/host.rst` section 10) |
 
@@ -89,97 +88,63 @@ inputs changes (`tools/stage.py`).
 
 ## 2. Status
 
-Release 3.0 is commit 461d1c5. It adds to release 2.0 (commit f41283a) the lab bring-up
-kit on the same clocks and pinout: a free-running clk_core cycle counter, the register-map
-source and its generator, the RGMII receive delay as a DELAYF of each port loaded from
-RX_DELAY, the simulated board, capture replay in the top-level testbench, the host package
-`sfc_host` with its command line, the kit's tests and the bring-up guide
-(`doc/bringup.rst`). It carries the fixes of the findings on release 2.0
-(`doc/design_review.rst`, section 7) and of the review of the kit before its code
-(section 8), and a local copy of the RX power-on reset in each MAC port, which run 16 had
-shown missing eth1_rxc. "Release runs" are the runs of `runs/release_3.0.rst`, made from a
-clean checkout of the release commit. Run 18 (`runs/full_size`, section 15) is `make full`
-on commit baa0abf, whose RTL is that of the release. A first release commit, 472cb64,
-passed every release run too, but its CI took 30.5 minutes and its guide deviated from
-the board; 461d1c5 adds the faster simulation models, the host fixes, the corrected
-guide and the CI case `ci_station_delay` (`runs/release_3.0.rst`, sections 1 and 5).
-Commits after 461d1c5 change documents and run records, and one commit (3a5e47c) takes the
-station address decoding of the top-level bench from the generated register header.
+Release 4.0 is commit 4d39dfa. It adds to release 3.0 (commit 461d1c5), on the same clocks
+and pinout, the at-speed checkers of the Specification, section 12 (order, tag and handle
+checks, conservation counts, violation records and their trace events), the payload check
+of the FCS kept with each frame, the packet-buffer injection, and the kit's `soak` and
+`inject` commands with `make host-soak`. It carries the fixes of the findings on release
+3.0 (`doc/design_review.rst`, section 9), of the review and building of the checkers
+(section 10), of DR-169 to DR-177 (sections 11 and 12) and of the kit faults DR-178 to
+DR-183 (section 13). Its RTL is that of commit bce79c4, on which run 29 of the full-size
+record was made, and its `make full` reproduced run 29 on every seed. "Release runs" are
+the runs of `runs/release_4.0.rst`, made from clean clones of the release commit with an
+empty HOME. Commits after 4d39dfa change documents and run records only. No ECO or
+metal-change script was used, and none is in the tree. Release 3.0 and its runs are
+recorded in `runs/release_3.0.rst`.
 
-The table below gives the requirements with the figures of release 3.0.
+The table below gives the requirements with the figures of release 4.0.
 
 | Requirement | Status | Figure and source |
 |---|---|---|
-| Whole function at full size on the LFE5U-85F-8BG554 | met | release runs, committed seed 2: 44,344 TRELLIS_COMB, 28,664 flip-flops, 134 of 208 DP16KD, 169 I/O, 1 PLL |
-| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on all four seeds | release runs: committed seed 2: clk_core 67.26, clk_sys 138.06, eth0_rxc 160.21, eth1_rxc 136.33, usb_clk 115.30 MHz; seed 1 (73.42, 136.31, 158.70, 145.26, 107.49 MHz), seed 3 (70.94, 128.70, 141.78, 145.96, 114.82 MHz) and seed 4 (71.73, 135.28, 150.29, 146.56, 126.18 MHz) meet every clock |
-| clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | release runs: 67.26 to 73.42 MHz; the committed seed by 0.56 MHz |
-| Hold on every clock, with the clock skew allowance | met on an assumed allowance, on all four seeds | release runs: worst hold slack 0.006 ns (0.009 ns on seed 1) with the allowance of `doc/specification.rst` section 10.1 (0.15 ns within a quadrant of the clock tree, 0.40 ns between quadrants, both assumed because the Trellis database holds no clock-tree delay), none below it, over 85,831 register inputs (known issue 16); the slack with 0.40 ns on every input was not reported on that release |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | release runs: 112 crossings, 0 failing on each seed (`tools/crossings.py`) |
+| Whole function at full size on the LFE5U-85F-8BG554 | met | release runs, committed seed 2: 53,023 TRELLIS_COMB, 33,054 flip-flops, 158 of 208 DP16KD, 169 I/O, 1 PLL; the pack step equals `flow/floors.tsv` for 16 units, 2 totals and 21 unit instances |
+| Every clock meets timing, hold too, on the committed seed and one of three others, all four reported | met on all four seeds | release runs: committed seed 2: clk_core 73.65, clk_sys 151.40, eth0_rxc 156.62, eth1_rxc 149.23, usb_clk 111.16 MHz; seed 1 (74.86, 132.08, 134.97, 129.55, 123.90 MHz), seed 3 (70.66, 131.70, 173.37, 139.20, 130.80 MHz) and seed 4 (73.77, 142.82, 158.20, 126.74, 122.76 MHz) meet every clock |
+| clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | release runs: 70.66 to 74.86 MHz, the committed seed 73.65 MHz (known issue 1); the checkers' own worst clk_core path is named in `runs/release_4.0.rst`, section 2 |
+| Hold on every clock, with the clock skew allowance | met on an assumed allowance, on all four seeds | release runs: worst hold slack 0.006 ns on the committed seed and 0.002 to 0.003 ns on the others over 96,652 register inputs, with the allowance of `doc/specification.rst` section 10.1 (0.15 ns within a quadrant of the clock tree, 0.40 ns between quadrants, both assumed because the Trellis database holds no clock-tree delay); with 0.40 ns on every input no seed meets hold (known issue 16) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | release runs: 138 crossings, 0 failing on each seed (`tools/crossings.py`) |
 | Same clocks and pinout as release 1.0 | met | release runs, `make pins`: 169 pins, 169 I/O standards and 4 clock frequencies equal release 1.0 (`tools/release_plan.py`) |
-| Every port has its pin and I/O standard | met | `make pins`: 169 pins in 7 banks checked against the Trellis database, the port list and the clock table |
+| Every port has its pin and I/O standard | met | release runs, `make pins`: 169 pins in 7 banks checked against the Trellis database, the port list and the clock table |
 | Bitstream packs | met | release runs (`ecppack --compress`, seed 2) |
 | Lint | met | release runs: 0 unwaived messages |
-| Self-checking top-level testbench, both cell views, traces compared | met | release runs: 126 passed, 0 failed (the 42 CI cases in both views, traces identical) and the model self-test 40 of 40 |
-| Unit testbenches in both cell views | met | release runs: 1,960,387 checks passed, 0 failed |
-| 90 percent line coverage of the RTL | met | release runs: 97.8 percent of 3,624 lines over the 42 passing CI runs; `rtl/shell/mac_port.sv` at 100 percent, every file at 90.2 percent or more (`make -C tests/top coverage`) |
-| Four-state run: no unknown control output after reset | met | release runs: 33 of 33 outputs defined after reset (`make -C tests/top fourstate`) |
-| Netlist smoke test | met | release runs: `top_ci_short_stalls` passed on the synthesized netlist (`make -C tests/top netlist`, 69.1 minutes with its build) |
-| Line rate, 64 to 1,518 bytes, four-pass lists | met in simulation | release runs on 461d1c5: 20 of 20 full-length cases pass (`make -C tests/top full`, 6.5 minutes), each requiring at least 99 percent of the partner's offered load, no loss and a full drain; the per-case rate, backlog and PAUSE figures were tabulated on release 2.0 only (`runs/release_2.0.rst`) |
-| PAUSE when the core falls behind, no silent drop | met in simulation | release runs on 461d1c5, CI cases in both views: `top_ci_pool_reuse` (two pools overloaded, both partners paused, every frame delivered), `top_ci_xoff_paused`, `top_ci_xoff_bounce`, `top_ci_long_pause` and `top_ci_reset_sys_pause`; in every case the scoreboard fails a frame that neither leaves nor is counted by a drop counter |
-| A port losing link or receive clock mid-frame wedges no reorder point | met in simulation | release runs on 461d1c5, CI cases in both views: `top_ci_link_loss`, `top_ci_clock_loss` and `top_ci_timeout_link_loss` (in-flight frames leave through the drop path, traffic resumes and all later traffic arrives); on the simulated board the receive sweep with a link loss (host-test and `make host-sweep` on 1b7a162) |
-| Reorder timeout with forced skip, slot abort and exception log, and a second trace trigger | met | release 2.0 (`runs/release_2.0.rst`); release runs: the pool and trace unit benches and the 11 top-level timeout and trigger cases pass in both views |
+| Self-checking top-level testbench, both cell views, traces compared | met | release runs: 147 passed, 0 failed (49 CI cases in both views, traces identical), every case free of checker violations with the bench's audit terms met and the ready-copy assertion of `sfc_core` holding; the model self-test 46 of 46 |
+| Unit testbenches in both cell views | met | release runs: 1,977,021 checks passed, 0 failed, among them the `sfc_check` bench written from the specification by another hand (16,377 checks) |
+| 90 percent line coverage of the RTL | met | release runs: 96.9 percent of 4,350 lines over the 49 passing CI runs; `rtl/shell/sfc_check.sv` at 80.7 percent and every other file at 91.2 percent or more |
+| Four-state run: no unknown control output after reset | met | release runs: 33 of 33 outputs defined after reset |
+| Netlist smoke test | met | release runs: `top_ci_short_stalls` passed on the synthesized netlist with the checkers, 52.6 minutes with its build |
+| Line rate, 64 to 1,518 bytes, four-pass lists | met in simulation | release runs: 20 of 20 full-length cases pass in the model view (4.3 minutes), and the 64- and 1,518-byte cases also in the wrapper view, each requiring at least 99 percent of the partner's offered load, no loss and a full drain; every case carried 99.6 percent or more of its offered load with no XOFF PAUSE during traffic (table in `runs/release_4.0.rst`, section 3) |
+| PAUSE when the core falls behind, no silent drop | met in simulation | release runs, CI cases in both views: `top_ci_pool_reuse` (two pools overloaded, both partners paused, every frame delivered), `top_ci_xoff_paused`, `top_ci_xoff_bounce`, `top_ci_long_pause` and `top_ci_reset_sys_pause`; in every case the scoreboard fails a frame that neither leaves nor is counted by a drop counter, and the conservation counts of the checkers balance |
+| A port losing link or receive clock mid-frame wedges no reorder point | met in simulation | release runs, CI cases in both views: `top_ci_link_loss`, `top_ci_clock_loss` and `top_ci_timeout_link_loss` (in-flight frames leave through the drop path, traffic resumes and all later traffic arrives); on the simulated board the receive sweep with a link loss (`make host-sweep`) and the soak with a link flap of `make host-soak`, audited |
+| Reorder timeout with forced skip, slot abort and exception log, and a second trace trigger | met | release runs: the pool and trace unit benches and the 11 top-level timeout and trigger cases pass in both views |
 | Reorder timeout and protocol model-checked before their RTL | met | release runs: `make model` passes four runs (2,057,206, 2,171,949, 1,880,955 and 1,005,494 states) and the eleven broken-rule variants fail as they must |
-| Architecture change reviewed before its RTL | met | `doc/design_review.rst`, sections 6 (DR-89 to DR-97) and 8 (DR-111 to DR-134, the kit) |
-| Planted bugs caught by CI | met | release runs: 5 of 5 caught, each check passing on the unplanted tree first |
+| Architecture changes reviewed before their RTL | met | `doc/design_review.rst`, sections 6, 8 and 10 (the checkers: DR-148 to DR-152 from the plan, DR-153 to DR-157 from the independent review) |
+| Planted bugs caught by CI | met | release runs: 13 of 13 caught, each check passing on the unplanted tree first; rows M9 to M13 each caught by its own checker in a view without the RTL assertions |
 | Each external interface has a timing budget with assumed figures marked | met, margins on assumed figures | `doc/specification.rst` section 10, `runs/io_timing.rst`; the receive-delay window at both tap step readings in section 10.2 |
-| CI within about 20 minutes | met | release runs: `.ci/run` with an empty HOME passed in 15.7 minutes beside four place-and-route seeds, the netlist build and the guide run (load average up to 24); 30.5 minutes on the first release commit 472cb64 (`runs/ci_time.rst`) |
-| Findings on release 2.0 fixed and reviewed | met | `doc/design_review.rst` section 7 (DR-98 to DR-110), each with its covering test or run, closed by the release runs |
-| Lab kit specified and reviewed before its code | met | `doc/host.rst`; `doc/design_review.rst` section 8 (DR-111 to DR-134, of which DR-111 to DR-115 are the cases raised against the plan) |
-| Lab kit built and tested on the simulated board in CI | met, with the gaps of known issue 22 | release runs on 461d1c5: host-test 5 of 5 groups in 232 s: 64 stand-in tests, the register-map test, 378 cuts into every window instance, a control client right after another, replay with the trace comparison, device time, bring-up steps 1 to 7 and 9, a capture from a core reset, and the receive sweep with a link loss and a short source. All ten steps with the whole configuration (`make host-test-full`) ran on 1b7a162 (668 s) and on 8c4a715 (`runs/host_full.rst`), not on the release commit |
-| Receive-delay sweep finds the window of each step reading and corner | met on the simulated board, not on the release commit | `make host-sweep` on 7806a29 (195 s) with the eye whose clock path follows the tap step and the RX_DELAY reset value 39, not rerun on 461d1c5: 8 of 8 frames at the reset value on both ports of all six boards, 12 of 12 sweeps equal to the window table of `doc/specification.rst` section 10.2, the step found from the edges at 46 ps (nominal and early), and 6 sweeps with a link loss and 6 with a stray frame equal to the plain ones (`runs/sweep_matrix.rst`); the run on 87eb72d missed the step once and is recorded there |
-| Bring-up guide followed from a clean checkout | partly met | `runs/release_3.0_guide_final.rst`: followed on the release commit in 35.2 minutes, every reading that was taken held, comparison a complete match (120 keys), the planted mismatch found (30 mismatches) and replayed (`lab_replay`, 105 of 105 frames). The testbench replay ran only in part (its trace log held 1,156 of the lab trace's 1,575 words, known issue 31), and step 7, `configure --verify`, the ten-step bring-up and the shortfall wait were not run. Eight deviations of times and of the testbench section were corrected in the guide after that run (eef9b28), and the corrected guide has not been followed |
-| Release 3.0 closed from a clean checkout | met | `runs/release_3.0.rst`: `.ci/run`, `make full` on four seeds with hold and crossings on each, the full-length cases, coverage, the four-state run, the netlist smoke test, `make model` and the bring-up guide pass on 461d1c5 |
-
-### 2.1 Main after release 3.0
-
-Main after release 3.0 carries the fixes of the findings on release 3.0
-(`doc/design_review.rst`, section 9), the at-speed checkers of the fourth release
-(Specification, section 12; `doc/design_review.rst`, section 10), which is not yet closed
-(known issue 34), the fixes of DR-169 to DR-171 (section 11) and those of DR-172 to DR-176
-(section 12): every statistic that can take two events in one cycle steps by two, each
-ingress takes `core_ready` from a ready copy of its own, and the ECP5 view of a memory with
-an output register keeps its read enable off the block RAM clock enables. The RTL of main
-is that of commit bce79c4, and the table below gives what has run on it or, where it says
-so, on an earlier commit. No ECO or metal-change script was used, and none is in the tree.
-
-| Part | Status | Figure and source |
-|---|---|---|
-| Findings on release 3.0 fixed | fixed, release runs to come | DR-135 to DR-147, each with its test or run; trace comparison, receive delay (RX_DELAY 39), sweep in ps, per-instance floors from the placed netlist, the committed count, reset cases, kit tests and records |
-| Trace stream restarts from index 0 at an arm or a clear | met in simulation | DR-169: the trace-stream FIFO is flushed for 16 clk_core cycles at a restart. `ci_trace_restart` in both views on 0e2edd1: after a clear and after an arm in mid-stream no frame of the old window starts once the write has taken effect, and the new window arrives 150 of 150 in order; a pause of offload keeps all 400 words once and in order. The case fails on b2a2561 (359 frames after the answer not of the new window) |
-| An MDIO frame is never cut by a register-bus reset | met in simulation | DR-170: the MDIO master sees only power-on. `ci_mdio_reset` in both views on 0e2edd1: 16 resets aimed into the preamble, header, turnaround and data of writes and reads on both ports, the PHY models' frame logs 16 of 16 equal to the host's accesses per port, MDIO_CTRL and MDIO_DATA as the MAC register page gives. It fails on b2a2561 (184 errors, among them a write of 0xFFFF to PHY 7 register 31 that the host never made). Every other case now also requires the PHY log to equal the host's accesses |
-| Checker specification reviewed before its RTL | met | `doc/design_review.rst`, section 10: DR-148 to DR-152 from the plan, DR-153 to DR-157 from the independent review, DR-158 to DR-167 from building |
-| Order, tag and handle checks, conservation counts, records and trace events | built, tested in simulation | `sfc_check`; its unit bench, written from the specification by another hand, 16,377 checks in both views on fad33f1; out of context (`make -C tests/ooc check`) 86.08 and 91.96 MHz on 42ec86b, 84.99 and 84.68 MHz on 292bba7 (`runs/full_size/check_ooc.rst`) |
-| Payload check and packet-buffer injection | built, tested in simulation | MAC bench 13,320 checks on fad33f1, packet-buffer bench 41 in both views; `ci_payload_inject` (`runs/full_size/payload_ooc.rst`) |
-| RX_ABORTS counts a frame once | met in simulation | DR-171: `ci_rx_abort_cut` in both views on fad33f1: nine frames with RX_ER cut by core resets 0.2 to 6.7 us after their start on both ports, a cut frame without RX_ER, a frame with RX_ER alone and one whose end passed before the reset, each growing RX_ABORTS by exactly one and the other receive statistics by none. It fails on d707d65 (nine frames grow it by two) |
-| Statistics that take two events in one cycle | met in simulation | DR-172 to DR-174: reorder-point ECC_CORRECTED and ECC_DOUBLE with errors of both memories 1 to 16 cycles apart, TX_ERROR_DROPS for a cut frame and an errored one-word frame, OWNER_UNCHECKED for four unchecked events, each in its unit bench in both views on fad33f1, each failing on d707d65. DR-175 (REFRESHES) is open, known issue 39 |
-| Self-checking top-level testbench, both cell views, traces compared | met | `.ci/run` on facc0c3 (RTL of bce79c4): 144 passed, 0 failed (48 cases in both views, traces identical), every case free of checker violations with the audit terms of the bench met; the ready-copy assertion of `sfc_core` holds in every run |
-| Planted faults that make each checker fire | met in CI | `.ci/run` on 198cc27: 13 of 13 caught; rows M9 to M13 each caught by its own checker in a view without the RTL assertions (`tests/top/checker_fault.py`, DR-168) |
-| CI | met | `.ci/run` with an empty HOME from a clean clone of facc0c3 (RTL of bce79c4): passed in 17.2 minutes, with 1,977,021 unit checks, top 144 passed, model self-test 46 of 46, host-test 6 of 6 groups and mutants 13 of 13; also in 16.7 minutes on a1805e7 beside `make full` and the netlist smoke test |
-| Kit `soak` and `inject` | built, tested on stand-ins and the simulated board | `make host-test` on 1786275: 6 of 6 groups in 215 s, `test_soak` 18, `test_inject` 8, `test_board_soak` 3 tests; `make host-soak` on f804650: a soak of 1,000,400 clk_core cycles with 15 of 15 audit terms ok, and 76 of 76 campaign runs matching (`runs/host_soak.rst`); known issue 33 |
-| Every clock meets timing, hold with the skew allowance, on the committed seed and one of three others, all four reported | met on all four seeds | run 29 on bce79c4 (`runs/full_size`, section 26): committed seed 2: clk_core 73.65, clk_sys 151.40, eth0_rxc 156.62, eth1_rxc 149.23, usb_clk 111.16 MHz, hold 0.006 ns with the allowance; seed 1 (74.86, 132.08, 134.97, 129.55, 123.90 MHz, hold 0.002 ns), seed 3 (70.66, 131.70, 173.37, 139.20, 130.80 MHz, hold 0.002 ns) and seed 4 (73.77, 142.82, 158.20, 126.74, 122.76 MHz, hold 0.003 ns) meet every clock with hold. With 0.40 ns of skew on every input no seed meets hold (-0.041 to -0.083 ns). Run 28 on 42ec86b, before DR-177, missed hold with the allowance on the committed seed by 0.068 ns (section 25) |
-| clk_core a third above 50 MHz (66.7 MHz) | met on all four seeds | run 29: 70.66 to 74.86 MHz, the committed seed 73.65 MHz (known issue 1) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds | run 29: 138 crossings, 0 failing on each seed (`tools/crossings.py`) |
-| Resources and floors | met | run 29, committed seed: 53,023 TRELLIS_COMB, 33,054 flip-flops, 158 of 208 DP16KD, 169 I/O, 1 PLL; the pack step equals `flow/floors.tsv` of bce79c4 exactly |
-| 90 percent line coverage of the RTL | met | `make -C tests/top coverage` on bce79c4: 96.9 percent of 4,350 lines over 48 passing CI runs; `rtl/shell/sfc_check.sv` at 80.7 percent and every other file at 91.2 percent or more |
-| Four-state run: no unknown control output after reset | met | `make -C tests/top fourstate` on bce79c4: 33 of 33 outputs defined after reset |
-| Netlist smoke test | met | `make -C tests/top netlist` with an empty HOME from a clean clone of bce79c4: `top_ci_short_stalls` passed on the synthesized netlist, 47.4 minutes with its build |
+| CI within about 20 minutes | met | release runs: `.ci/run` with an empty HOME passed in 19.0 minutes beside `make full`, the netlist build and the guide (load average up to 17) |
+| Findings on release 3.0 fixed and reviewed | met | `doc/design_review.rst` section 9 (DR-135 to DR-147), each with its test or run, closed by the release runs |
+| Findings after release 3.0 fixed | met, DR-175 open | DR-169 to DR-177 and DR-178 to DR-183 with their tests; DR-175 (REFRESHES) is known issue 39 |
+| Lab kit built and tested on the simulated board in CI | met, with the gaps of known issue 22 | release runs: host-test 6 of 6 groups in 205 s |
+| All ten bring-up steps with the whole configuration | met on the simulated board | release runs: `make host-test-full`, steps 1 to 10 in 547 s |
+| Receive-delay sweep finds the window of each step reading and corner | met on the simulated board | release runs: `make host-sweep`, 0 misses over 6 boards in 272 s: 8 of 8 frames at the reset value on both ports of every board, 12 of 12 sweeps equal to the window table, the step found from the edges at 46 ps, and the sweeps with a link loss and a stray frame equal to the plain ones |
+| Checkers, payload check and injection proved on the simulated board | met on the simulated board | release runs: `make host-soak`, a soak of 1,000,350 clk_core cycles with drops on both ports, a flow back out of its own port and a link flap, audited with 15 of 15 terms ok, and the whole injection campaign, 76 of 76 runs matching their predictions: single and double ECC errors in the flow table and in the expected tables and descriptor stores of every reorder point, and payload errors into each device, on both devices (`runs/release_4.0.rst`, section 4) |
+| Bring-up guide followed from a clean checkout | met, with seven deviations corrected after the release | `runs/release_4.0_guide.rst`: followed in full on the release commit in 57.0 minutes, every step of it, among them step 7, `configure --verify`, the ten-step bring-up, the shortfall wait, the testbench replay (105 of 105 frames, 1,575 of 1,575 trace words) and section 5 (soak, planted violation, its replay and the campaign). Seven deviations of load, times, section order, a literal handle and two sentences were corrected in the guide after the release (72dbbfa), and the corrected guide has not been followed |
+| Release 4.0 closed from a clean checkout | met | `runs/release_4.0.rst`: `.ci/run`, `make full` on four seeds with hold and crossings on each, the full-length cases with their table, the wrapper-view cases, coverage, the four-state run, the netlist smoke test, `make model`, `make host-test-full`, `make host-sweep`, `make host-soak` and the bring-up guide on 4d39dfa |
 
 ## 3. Known issues
 
 Each item is open, with its reason.
 
-1. clk_core keeps a third of margin above 50 MHz on all four seeds of run 29 (70.66 to
-   74.86 MHz, the committed seed 73.65 MHz), with 4 to 8 percent to spare over the third.
+1. clk_core keeps a third of margin above 50 MHz on all four seeds of run 29 and of the
+   release runs, which equal it (70.66 to 74.86 MHz, the committed seed 73.65 MHz), with 4
+   to 8 percent to spare over the third.
    The worst paths now lie in the packet buffer (the stamp table's block RAM, 4.26 ns from
    clock to output, into the committed count, 13.58 ns on the committed seed), in the
    checker's unchecked-order step (14.15 ns on seed 3) and from `pb_wr_ready`, which
@@ -295,10 +260,10 @@ Each item is open, with its reason.
     CI runs bring-up steps 1 to 7 and 9, and step 10 inside the capture test, but writes
     and reads back only the entries that the test's file names (step 8 in part), because
     a whole configuration of 4,096 flows takes 3 to 4 minutes on the simulated board,
-    which runs about 2,900 to 3,600 clk_core cycles a wall second, 14,000 to 17,000 times
+    which runs about 2,900 to 4,500 clk_core cycles a wall second, 11,000 to 17,000 times
     slower than the board. All ten steps with the whole configuration run in
-    `make host-test-full` (668 s on 1b7a162), and the receive sweep at both step readings
-    and every corner in `make host-sweep` (195 s on 7806a29), outside CI. In CI the sweep with a link loss is compared with the
+    `make host-test-full` (547 s on the release commit 4d39dfa), and the receive sweep at
+    both step readings and every corner in `make host-sweep` (272 s on 4d39dfa), outside CI. In CI the sweep with a link loss is compared with the
     window table rather than with a sweep without the loss on the same board, and the
     budget-window judgement, repeated stray frames and a link loss seen in LINK_STATUS are shown on
     a stand-in eye only. A cut TIMEOUT_LIMIT under a hang rule and traffic, a cut RX_DELAY
@@ -325,13 +290,15 @@ Each item is open, with its reason.
     every change of the RTL is followed by `make floors` (`runs/unit_floors.rst`). Another
     Yosys or yosys-slang build is expected to move every count.
 27. The bring-up guide's times are those of the simulated board on a shared machine and
-    vary with its load; on the release commit the configuration took 261.5 s against the
-    3 to 4 minutes that the guide gives (`runs/release_3.0_guide_final.rst`).
+    vary with its load. On release 4.0 step 7 took 214.6 s against the 2.5 to 3 minutes
+    that the guide then gave, and the replay and the testbench build ran below its lower
+    bounds (`runs/release_4.0_guide.rst`); the guide's ranges were widened after it.
 28. Step 9 judges a shortfall once no arrival or egress counter has moved for a settle
     time derived from the rules that the flows use (`doc/host.rst` section 9.1). That time
     takes every pass of every frame one after another at its longest service and timeout,
     which is an argument and not a proof that no frame can finish later. The shortfall
-    wait was not provoked on the simulated board. Before release 3.0's final commit step 9
+    wait was provoked on the simulated board only with no frame arriving on one port
+    (RX_DELAY in the nibble-shifted taps), in the guide. Before release 3.0's final commit step 9
     waited up to 5,000,000 cycles, and the simulated board refused a control client that
     connected just after another had closed; the first release commit 472cb64 has both.
 29. The CI case `ci_station_delay` catches a station address taken while the transmitter
@@ -344,32 +311,34 @@ Each item is open, with its reason.
     local routing to the flop and the SDF arrival does not. Every clock of `sfc_top` is
     global, so the design is not affected.
 31. The testbench trace log of the guide's replay held 1,156 of 1,575 words on release 3.0,
-    because the run ended before the USB offload had delivered the capture; the bench now
-    waits for every counted word (DR-144), and the replay test requires all 1,575. The
-    corrected guide has not been followed again in full.
+    because the run ended before the USB offload had delivered the capture. The bench now
+    waits for every counted word (DR-144), the replay test requires all 1,575, and the
+    guide's replay on release 4.0 held 1,575 of 1,575. The replay runs 908.6 us against
+    the guide's older 890 us, a difference whose cause was not traced.
 32. nextpnr's static placer aborted once on the 160 cells of the PLL check in a loaded CI
     run. That check and the packet buffer's pin check (`make -C tests/unit/pbuf pins`,
     outside CI) now use the heap placer. The out-of-context timing runs of the unit benches,
     none of them in CI, keep the static placer and can abort in the same way.
 33. The `soak` and `inject` commands run in CI against scripted stand-ins of the checker
     block and, in `tests/host/test_board_soak.py`, briefly on the simulated board.
-    `make host-soak` on f804650 ran a soak of 1,000,400 clk_core cycles with drops on both
-    ports, a flow back out of its own port and a link flap (exit 0, 15 of 15 audit terms),
-    and the whole campaign, 76 runs with P4 to P6 and the E and D rows on both devices,
-    each matching its prediction (`runs/host_soak.rst`). The first campaign on the board
+    `make host-soak` on the release commit ran a soak of 1,000,350 clk_core cycles with
+    drops on both ports, a flow back out of its own port and a link flap (exit 0, 15 of 15
+    audit terms), and the whole campaign, 76 runs with P4 to P6 and the E and D rows on
+    both devices, each matching its prediction (`runs/release_4.0.rst`, section 4, and
+    `runs/host_soak.rst`). The first campaign on the board
     found P5 resetting clk_sys before the hit frame had been written, a fault of the kit,
     which now waits for the frame at the egress. The soak is 20 ms of device time with no core
     reset, P5 takes TX_FRAMES and FRAMES_SENTq from the egress counters, and nothing has
-    run on a board. Section 5 of the bring-up guide (soak runs and reading a violation)
-    was followed on the simulated board on d2d191e without an order, tag or handle
-    violation and without `--core-reset` (`runs/bringup_guide_checkers.rst`).
-34. The fourth release is not closed. Its specification, review, RTL, unit benches,
-    top-level checks and kit commands are on main, and no release 4.0 run has been made:
-    the four-seed `make full` on the final RTL (known issue 1), the full-length cases with
-    their tabulated rates, coverage, the netlist smoke test with the checkers, the
-    four-state run, `make model`, `make host-test-full`, `make host-sweep`, a soak of one
-    million clk_core cycles and the guide followed in full all remain to be run on one
-    release commit.
+    run on a board. A link loss of the partner's making that ends between two interval
+    reads is listed in no interval. Section 5 of the bring-up guide (soak runs and reading
+    a violation) was followed on the simulated board on d2d191e and on the release commit
+    without an order, tag or handle violation and without `--core-reset`, so the order
+    record and its grep line were not seen.
+34. The bring-up guide was corrected after release 4.0 from its seven deviations on the
+    release commit (commit 72dbbfa), and the corrected guide has not been followed. Its
+    examples of section 5.2 come from a board started afresh before section 4.2, so a
+    reader who serves the whole guide from one board sees another handle and another
+    record-time offset, as the guide now says.
 35. No top-level case arms an injection across a clk_sys reset or uses TARGET 1, and no
     bench writes INJECT in the cycle of a hit (Interface Specification, section 5).
     `ci_rx_reset_eof_hold` holds the last word of a frame in the ingress output register
