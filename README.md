@@ -41,7 +41,7 @@ write separate build folders and run side by side (`CI_JOBS`, 4 by default, and 
 within a step), and a failing step fails `make ci` once the others have finished.
 `.ci/run` with an empty HOME and a cold build folder took 17.2 minutes on commit facc0c3
 and 19.0 minutes on the release commit 4d39dfa, there beside a four-seed place-and-route
-run, the netlist build and a simulated board at a load average of up to 17
+run, the netlist build and a simulated board at a load average of up to 24
 (`runs/release_4.0.rst`; earlier figures in `runs/ci_time.rst`). The top-level step and
 the planted faults that follow it are the longest chain.
 
@@ -128,7 +128,7 @@ The table below gives the requirements with the figures of release 4.0.
 | Architecture changes reviewed before their RTL | met | `doc/design_review.rst`, sections 6, 8 and 10 (the checkers: DR-148 to DR-152 from the plan, DR-153 to DR-157 from the independent review) |
 | Planted bugs caught by CI | met | release runs: 13 of 13 caught, each check passing on the unplanted tree first; rows M9 to M13 each caught by its own checker in a view without the RTL assertions |
 | Each external interface has a timing budget with assumed figures marked | met, margins on assumed figures | `doc/specification.rst` section 10, `runs/io_timing.rst`; the receive-delay window at both tap step readings in section 10.2 |
-| CI within about 20 minutes | met | release runs: `.ci/run` with an empty HOME passed in 19.0 minutes beside `make full`, the netlist build and the guide (load average up to 17) |
+| CI within about 20 minutes | met | release runs: `.ci/run` with an empty HOME passed in 19.0 minutes beside `make full`, the netlist build and the guide (load average up to 24) |
 | Findings on release 3.0 fixed and reviewed | met | `doc/design_review.rst` section 9 (DR-135 to DR-147), each with its test or run, closed by the release runs |
 | Findings after release 3.0 fixed | met, DR-175 open | DR-169 to DR-177 and DR-178 to DR-183 with their tests; DR-175 (REFRESHES) is known issue 39 |
 | Lab kit built and tested on the simulated board in CI | met, with the gaps of known issue 22 | release runs: host-test 6 of 6 groups in 205 s |
