@@ -3,7 +3,6 @@
 # Configuration file loader, writer and read-back
 # ============================================================================
 
-import hashlib
 import os
 import re
 
@@ -205,7 +204,6 @@ class Rule:
 class Config:
     def __init__(self, path):
         self.path = path
-        self.digest = None
         self.flows = []
         self.rules = []
         self.seeds = {}
@@ -436,9 +434,7 @@ def read_flow(session, index):
 # ----------------------------------------------------------------------------
 def load(path, need_phy=False, need_source=False):
     config = Config(path)
-    digest = hashlib.sha256()
-    _read(config, path, digest, [])
-    config.digest = digest.hexdigest()
+    _read(config, path, [])
     _finish(config, need_phy, need_source)
     _sweep_results(config)
     return config
@@ -457,14 +453,14 @@ def _sweep_results(config):
         # A swept center may lie outside the taps allowed for a delay given by
         # hand, so the kept line is read with the whole range of the delay line.
         kept = Config(path)
-        _read(kept, path, hashlib.sha256(), [], keywords={"rx_delay"}, taps=(0, 127))
+        _read(kept, path, [], keywords={"rx_delay"}, taps=(0, 127))
         if list(kept.rx_delays) != [port]:
             raise ConfigError(f"{path}: expected one rx_delay line for port {port}")
         config.swept[port] = kept.rx_delays[port]
         config.notes.append(f"port {port}: RX_DELAY {config.swept[port]} from {path}")
 
 
-def _read(config, path, digest, stack, keywords=ARGUMENTS, taps=RX_TAPS):
+def _read(config, path, stack, keywords=ARGUMENTS, taps=RX_TAPS):
     real = os.path.realpath(path)
     if real in stack:
         raise ConfigError(f"{path}: included from itself")
@@ -473,7 +469,6 @@ def _read(config, path, digest, stack, keywords=ARGUMENTS, taps=RX_TAPS):
             text = stream.read()
     except OSError as error:
         raise ConfigError(f"{path}: {error.strerror}") from None
-    digest.update(text.encode())
     for number_, raw in enumerate(text.splitlines(), 1):
         line = Line(path, number_, raw)
         body = raw.split("#", 1)[0].strip()
@@ -486,7 +481,7 @@ def _read(config, path, digest, stack, keywords=ARGUMENTS, taps=RX_TAPS):
             included = rest.strip()
             if not included:
                 raise line.error("include needs a file")
-            _read(config, os.path.join(os.path.dirname(path), included), digest, stack + [real], keywords, taps)
+            _read(config, os.path.join(os.path.dirname(path), included), stack + [real], keywords, taps)
             continue
         if keyword == "source":
             if not rest.strip().startswith("command="):

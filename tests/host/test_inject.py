@@ -21,7 +21,6 @@ MODELLED = ("F1", "F2", "E1", "E2", "E3", "D1", "D2", "D3", "D4", "D5", "P1", "P
 
 class StandinConfig:
     path = "standin.cfg"
-    digest = "-"
     flows = []
 
 

@@ -37,7 +37,6 @@ PLANTS = {
 
 class StandinConfig:
     path = "standin.cfg"
-    digest = "-"
 
     def __init__(self):
         self.trace = dict(enable=0x01F0, pre=0, post=4095, mode=0, offload=0)
@@ -139,11 +138,10 @@ class Violation(unittest.TestCase):
         self.assertIn("A8", run.failed_terms())
 
     def test_window_names_the_file_alone(self):
-        # the loader's digest covers the included files too, which trace arm's does not
+        # the SHA-256 of the file itself, not of the file and its includes
         config = StandinConfig()
         config.path = str(support.scratch_folder("soak_digest") / "soak.cfg")
         pathlib.Path(config.path).write_text("include flows.cfg\n")
-        config.digest = "0" * 64
         run = Run("digest", lambda device: device.violation(150_000), config=config)
         digest = hashlib.sha256(b"include flows.cfg\n").hexdigest()
         self.assertIn(f"# config {config.path} {digest}\n", run.text("trace.txt"))
